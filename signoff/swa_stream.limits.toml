@@ -1,0 +1,29 @@
+# swa_stream, the stream partition: limits from the specification
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 30000
+
+[limits]
+ir_drop_pct = 2.0
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+[[timing.clock]]
+name = ["clk_core*"]
+modes = ["func"]
+period_ns = 9.7
+uncertainty_ns = [0.05, 0.3]
+
+[[timing.clock]]
+name = ["clk_cam*"]
+modes = ["func"]
+period_ns = 13.468
+uncertainty_ns = [0.05, 0.3]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.3]
