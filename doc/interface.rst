@@ -1,0 +1,584 @@
+Interface
+=========
+
+Annan-SWA is seen from outside through five port groups at ``swa_top``: four capture ports, the fetch port, the
+completion port, the doorbell output and an AHB-Lite slave. Inside, each stream partition ``swa_stream`` meets
+the top through a block interface, a slot release and a read port. This chapter gives every port, register and
+memory format, and the outcome wherever two requests meet on one address or resource. Byte order is little
+endian throughout: byte 0 of a 128-bit beat is bits 7:0, and word 0 is bits 31:0.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - function
+   * - ``clk_core``
+     - core and AHB-Lite clock, 9.7 ns
+   * - ``rst_core_n``
+     - core reset, active low, asserted asynchronously and released synchronously to ``clk_core`` by the system
+   * - ``clk_cam0`` .. ``clk_cam3``
+     - capture clocks, 13.468 ns, asynchronous to the core and to each other
+   * - ``rst_cam0_n`` .. ``rst_cam3_n``
+     - capture resets, active low, asserted asynchronously, released through a synchronizer in their own domain
+
+Core reset
+~~~~~~~~~~
+
+u_ahb's front end uses ``rst_core_n`` directly. Every other core register is reset by ``rst_core_n`` through
+the core reset synchronizer in u_clkctl (two ``clk_core`` cycles of release delay). The synchronized reset is
+called the internal core reset below. While it is asserted:
+
+* ``fetch_req_ready`` and ``cpl_ready`` are low, and ``fetch_rsp_valid`` and ``db_valid`` are low;
+* an AHB-Lite transfer to any register other than ``ID`` and ``STATUS`` is held in its data phase with
+  ``ahb_hreadyout`` low until the internal core reset ends, and then completes normally;
+* every stream's FIFO is held empty from both sides, and each capture side discards words until the end of
+  the frame that follows (see Capture reset).
+
+A core reset returns every unit to idle and forgets every command in flight. The SSD's I/O queues must be
+considered invalid: software deletes and creates them again on the SSD before setting ``CTRL.run``. After the
+internal core reset ends, u_cpl writes zeros to all 256 rows of the CQ memory with ``cpl_ready`` low
+(256 cycles), and only then sets ``STATUS.ready``. The expected phase starts at 1, the CQ head at 0, the SQ tail
+at 0, and every tag is free.
+
+Capture reset
+~~~~~~~~~~~~~
+
+A capture reset of one stream alone drops that stream's frame in progress and counts it in ``LOST`` (one per
+reset that found a frame in progress, or words in the FIFO or the packer). Blocks of that frame that were
+already announced to u_cmd are written and retired normally; the partial block is discarded and never
+announced. The other streams carry on. After the reset, the capture side discards words up to and including
+the next word with ``eof`` high, so the next block starts on a frame boundary.
+
+Each FIFO is reset from both sides. The capture reset is synchronized into the core domain and the internal
+core reset into the capture domain, each by a synchronizer whose flops are cleared asynchronously, so that
+both pointers are cleared at once, and each side leaves reset only when both resets have ended in its own
+view. A reset of either domain alone therefore never leaves the pointers apart.
+
+Test mode
+~~~~~~~~~
+
+With ``test_mode`` high, every reset synchronizer is bypassed so that ``rst_core_n`` and ``rst_camN_n`` control
+their registers directly, and every clock gate is transparent. ``scan_en`` selects shift. Neither is used in
+functional mode, where both must be low.
+
+Capture port
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - function
+   * - ``camN_data[31:0]``
+     - in
+     - pixel word
+   * - ``camN_valid``
+     - in
+     - word present in this ``clk_camN`` cycle
+   * - ``camN_eol``
+     - in
+     - last word of a line, qualified by ``camN_valid``
+   * - ``camN_eof``
+     - in
+     - last word of a frame, qualified by ``camN_valid``
+
+The port has no ready. A word is accepted in every ``clk_camN`` cycle with ``camN_valid`` high while the stream
+is enabled (``CTRL.enable[N]``, synchronized into the capture domain), the capture side is out of reset and has
+seen the end of a frame since then, and the FIFO has room. A word that finds the FIFO full is dropped and sets
+``STATUS.overflow[N]``; the block then lacks that word and its CRC is that of the words stored. Words are stored
+in arrival order, four to a beat, word 0 first. A frame may end on any word. A frame that does not end on a
+block boundary must be followed by at least one block time (27.6 us at full rate) with ``camN_valid`` low.
+Clearing ``CTRL.enable[N]`` while a frame is in progress drops that frame exactly as a capture reset does
+(``LOST`` counts it); setting it again restarts capture after the next ``eof``.
+
+Lines
+~~~~~
+
+``eol`` is carried through the FIFO with its word. The stream counts the words with ``eol`` in each frame, and
+``LINES`` gives the count of the last complete frame.
+
+Blocks
+~~~~~~
+
+The words of a frame fill 8 KB blocks (512 beats). A block is closed when it is full or when the frame's last
+word is stored; the last block of a frame is then short, its length is four bytes times its word count, and a
+partial last beat is padded with zero words. A closed block is announced to u_cmd with its slot, LBA, frame
+number, last flag, byte count and CRC-32.
+
+The CRC is the IEEE 802.3 CRC-32 (polynomial 0x04C11DB7, reflected, initial value 0xFFFFFFFF, final XOR
+0xFFFFFFFF, as for Ethernet) over the block's valid bytes in address order. The pad bytes are not included.
+
+Frame numbers start at 0 after a core reset and count every frame that began, lost frames included. Block
+LBAs follow a ring per stream: the k-th block after a core reset gets ``LBA_BASE + 16 * (k mod LBA_BLOCKS)``,
+so every block, short or full, uses 16 LBAs of the ring. Lost partial blocks use no LBA.
+
+Slots
+~~~~~
+
+Each stream has two slots of 8 KB. Blocks fill slot 0, slot 1, slot 0 and so on. A slot is free again when
+u_cpl releases it after the block's command has completed and the block has retired. A stream whose next slot
+is not free stops writing to the macros, and its FIFO fills and then drops words.
+
+Fetch port
+----------
+
+The SSD reads submission entries, block data and index data through the fetch port. Addresses are byte
+addresses within a 256 KB window, given in 16-byte beats (``fetch_req_addr[17:4]``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - function
+   * - ``fetch_req_valid``
+     - in
+     - request present
+   * - ``fetch_req_ready``
+     - out
+     - request accepted in a cycle with both high
+   * - ``fetch_req_addr[17:4]``
+     - in
+     - first beat
+   * - ``fetch_req_beats[5:0]``
+     - in
+     - beats, 1 to 32; 0 is taken as 32
+   * - ``fetch_req_tag[7:0]``
+     - in
+     - returned with every beat
+   * - ``fetch_rsp_valid``
+     - out
+     - beat present; there is no ready, the controller takes one beat a cycle
+   * - ``fetch_rsp_data[127:0]``
+     - out
+     - beat
+   * - ``fetch_rsp_tag[7:0]``
+     - out
+     - the request's tag
+   * - ``fetch_rsp_last``
+     - out
+     - last beat of the request
+   * - ``fetch_rsp_error``
+     - out
+     - the request was outside a readable region; data is zero
+
+A request must stay inside one 4 KB page. Responses return in request order, each request as its beats in
+address order, one beat per cycle at most. Beats of one request from a stream buffer are returned in
+consecutive cycles; the SQ and the index buffer are 64 bits wide and return one beat every two cycles. The
+router queues up to four requests; ``fetch_req_ready`` is low while the queue is full and during the internal
+core reset.
+
+.. list-table:: Fetch window
+   :header-rows: 1
+
+   * - address
+     - size
+     - region
+     - read
+   * - 0x00000 + 0x4000 n + 0x2000 s
+     - 8 KB
+     - stream n, slot s
+     - block data; beats past the block's byte count, and every beat of a free slot, read as zero
+   * - 0x10000
+     - 4 KB
+     - SQ, 64 entries of 64 B
+     - entry rows as written
+   * - 0x11000
+     - 4 KB
+     - index buffer, halves at 0x11000 and 0x11800
+     - records as written
+   * - 0x12000
+     - 2 KB
+     - CQ, 128 entries of 16 B
+     - not readable: error
+   * - 0x12800 to 0x3FFFF
+     - 
+     - unmapped
+     - error
+
+A request whose first beat lies outside a readable region is answered with ``fetch_rsp_error`` high and zero
+data on each of its beats, in its turn among the responses.
+
+Latency
+~~~~~~~
+
+Uncontended, the first beat of a request appears on the fetch port 7 cycles after the cycle in which it is
+accepted: the request is registered at edge 0 and the first beat at edge 7. A request is uncontended when the
+router holds no earlier request and no response is in flight. The bound is 10 cycles.
+
+Completion port
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - function
+   * - ``cpl_valid``
+     - in
+     - a completion entry is present
+   * - ``cpl_ready``
+     - out
+     - entry taken in a cycle with both high
+   * - ``cpl_addr[17:4]``
+     - in
+     - its address, in the CQ region
+   * - ``cpl_data[127:0]``
+     - in
+     - the 16-byte completion entry
+
+An entry whose address is outside the CQ region (0x12000 to 0x127FF) is taken and dropped, and counts in
+``ERRORS.cpl_addr``. The CQ memory is 64 bits wide, so an entry takes two cycles to write and ``cpl_ready`` is
+low in the cycle after each accepted entry. ``cpl_ready`` is also low during the internal core reset and the
+CQ clear that follows it.
+
+Doorbells
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - function
+   * - ``db_valid``
+     - out
+     - a doorbell write in this cycle; there is no ready
+   * - ``db_cq``
+     - out
+     - 0 for the SQ tail doorbell, 1 for the CQ head doorbell
+   * - ``db_value[15:0]``
+     - out
+     - the new SQ tail (0 to 63) or CQ head (0 to 127)
+
+The SQ tail doorbell is rung once for each command, after its last row is in the SQ memory. The CQ head
+doorbell is rung after each completion entry is consumed, with the head past that entry.
+
+Queues and commands
+-------------------
+
+The SSD namespace is formatted with 512-byte LBAs. Software creates one I/O submission queue of 64 entries at
+window address 0x10000 and one I/O completion queue of 128 entries at window address 0x12000 on the SSD,
+addressed through the host address in ``WINDOW``, and gives the namespace in ``NSID``.
+
+Command
+~~~~~~~
+
+u_cmd writes one NVMe Write command (opcode 0x01) per block and per index half. The 64-byte entry is written as
+eight 64-bit rows, row 0 first. Unlisted fields are zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - dword
+     - field
+     - value
+   * - 0
+     - opcode, PSDT, CID
+     - 0x01 in bits 7:0, PRPs (PSDT 0), CID = tag (0 to 15) in bits 31:16
+   * - 1
+     - NSID
+     - ``NSID``
+   * - 6, 7
+     - PRP1
+     - ``WINDOW`` + the buffer's window address
+   * - 8, 9
+     - PRP2
+     - PRP1 + 0x1000 when the transfer is longer than 4 KB, else zero
+   * - 10, 11
+     - SLBA
+     - the block's LBA (index: the index ring's LBA)
+   * - 12
+     - NLB
+     - bits 15:0 = LBAs - 1; a block uses ceil(bytes / 512) LBAs, an index half 4
+
+Completion entry
+~~~~~~~~~~~~~~~~
+
+u_cpl reads dword 3 of each entry (row 2k+1 of the CQ memory, bits 63:32): CID in bits 15:0, phase in bit 16,
+status in bits 31:17. Dwords 0 to 2 are not read.
+
+Tags and retirement
+~~~~~~~~~~~~~~~~~~~
+
+Every command holds one of 16 tags from its SQ write until it retires. A tag holds the block's stream, slot,
+LBA, frame, last flag, byte count and CRC, or the index half. At most eight data commands (four streams, two
+slots) and two index commands can be in flight, so a free tag is always found.
+
+u_cpl polls the CQ entry at its head until the entry's phase equals the expected phase. It then consumes the
+entry, advances the head (mod 128, inverting the expected phase at the wrap) and rings the CQ head doorbell.
+An entry whose CID is 16 or more, or names a free tag or a tag already completed, is counted in
+``ERRORS.unknown_tag`` and has no other effect. A known CID marks its tag complete with its status.
+
+Blocks retire in announcement order within each stream, although completions arrive in any order: a
+complete block retires only when the stream's older blocks have retired. Retiring a block writes its index
+record, releases its slot to the stream and frees its tag. A block whose status is not zero retires the same
+way, is marked in its index record and counts in ``ERRORS.status``. An index command retires on completion and
+frees its half.
+
+Index
+~~~~~
+
+Each retired block adds one 16-byte record to the current index half.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 47:0
+     - LBA
+   * - 61:48
+     - byte count
+   * - 63:62
+     - stream
+   * - 95:64
+     - CRC-32
+   * - 125:96
+     - frame number, bits 29:0
+   * - 126
+     - last block of its frame
+   * - 127
+     - completion status was not zero
+
+A half of 128 records is written to the SSD as one 2 KB command (4 LBAs at the index ring's next LBA) when it
+fills, or on ``CTRL.flush`` when it holds at least one record, in which case the rest of the half reads as zero.
+The next records go to the other half. While both halves wait for their commands, retirement waits.
+Index LBAs follow their own ring: ``IDX_BASE + 4 * (k mod IDX_BLOCKS)``.
+
+Contention
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - resource
+     - requests that meet
+     - outcome
+   * - stream macros
+     - capture write against fetch reads
+     - A read burst, once started, takes every macro cycle until its last beat. Between bursts, a capture
+       write goes first when the FIFO holds 16 or more words, otherwise reads go first. Beats of a slot that
+       is still being filled read the memory as it is; the SSD reads only announced blocks.
+   * - SQ memory
+     - command row writes against fetch reads
+     - A fetch read goes first and the write waits a cycle. A fetch of an entry that no doorbell has announced
+       returns whatever its rows hold at the read; the order between the two is free.
+   * - CQ memory
+     - ``cpl_`` writes against u_cpl reads and the clear
+     - An accepted entry's two row writes go first; u_cpl's read waits, so a poll never sees half an entry.
+       The clear after reset runs with ``cpl_ready`` low, so nothing meets it.
+   * - index memory
+     - record writes against fetch reads
+     - A fetch read goes first and the record write waits. The SSD reads only a half whose command has been
+       issued, which is never written until that command retires.
+   * - registers
+     - AHB-Lite write against a running stream
+     - ``LBA_BASE`` and ``LBA_BLOCKS`` of a stream are refused with an ERROR response while the stream is
+       enabled or holds blocks, and keep their value. ``WINDOW``, ``NSID``, ``IDX_BASE`` and ``IDX_BLOCKS``
+       are refused while ``CTRL.run`` is set.
+   * - u_cmd
+     - blocks of several streams and an index half ready together
+     - The index half goes first, then the streams in round-robin order.
+
+Registers
+---------
+
+The AHB-Lite slave takes 32-bit transfers (``ahb_hsize`` 2) at word addresses. A transfer of another size, to an
+unmapped address, a write to a read-only register or a refused write gets the two-cycle ERROR response and
+has no effect. Other transfers complete with no wait state, except as stated under Core reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x5357_4131
+     - constant
+   * - 0x004
+     - CTRL
+     - RW
+     - 0
+     - bits 3:0 enable per stream; bit 8 run (commands may be issued); bit 16 flush (write 1, reads 0)
+   * - 0x008
+     - STATUS
+     - RO
+     - 0
+     - bit 0 ready (CQ clear done); bits 7:4 overflow per stream (sticky until reset); bits 11:8 active per
+       stream; bits 20:16 tags in flight
+   * - 0x010, 0x014
+     - WINDOW
+     - RW
+     - 0
+     - host address of the fetch window, bits 31:0 and 63:32; bits 17:0 must be zero
+   * - 0x018
+     - NSID
+     - RW
+     - 1
+     - namespace
+   * - 0x020 + 0x10 n
+     - LBA_BASE_LO n
+     - RW
+     - 0
+     - stream n ring base LBA, bits 31:0
+   * - 0x024 + 0x10 n
+     - LBA_BASE_HI n
+     - RW
+     - 0
+     - bits 47:32 in bits 15:0
+   * - 0x028 + 0x10 n
+     - LBA_BLOCKS n
+     - RW
+     - 1
+     - ring length in blocks, bits 23:0, 1 or more
+   * - 0x02C + 0x10 n
+     - STREAM n
+     - RO
+     - 0
+     - bits 15:0 LOST (frames lost), bits 31:16 LINES
+   * - 0x060, 0x064
+     - IDX_BASE
+     - RW
+     - 0
+     - index ring base LBA, bits 31:0 and 47:32
+   * - 0x068
+     - IDX_BLOCKS
+     - RW
+     - 1
+     - index ring length in halves, bits 23:0
+   * - 0x070 + 4 n
+     - RETIRED n
+     - RO
+     - 0
+     - blocks of stream n retired, modulo 2^32
+   * - 0x080
+     - ERRORS
+     - RO
+     - 0
+     - bits 7:0 status (completions with non-zero status), bits 15:8 unknown_tag, bits 23:16 cpl_addr;
+       each saturates at 255
+
+Partition interface
+-------------------
+
+The ports of ``swa_stream`` below are internal to the design. Every signal port except clocks, resets,
+``scan_en`` and ``test_mode`` is registered inside the partition next to its pin, and the top registers what it
+sends and receives as well, so every signal between the levels has a register at both ends.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - clock
+     - function
+   * - ``cam_data[31:0]``, ``cam_valid``, ``cam_eol``, ``cam_eof``
+     - in
+     - ``clk_cam``
+     - capture port of the stream
+   * - ``clk_cam``, ``rst_cam_n``
+     - in
+     - 
+     - capture clock and raw capture reset
+   * - ``cfg_enable``
+     - in
+     - ``clk_core``
+     - ``CTRL.enable[n]``, also synchronized into the capture domain inside the partition
+   * - ``cfg_lba_base[47:0]``, ``cfg_lba_blocks[23:0]``
+     - in
+     - ``clk_core``
+     - static while the stream is enabled or holds blocks
+   * - ``sts_active``
+     - out
+     - ``clk_cam``
+     - capture activity: high from a cycle with ``cam_valid`` until 32 ``clk_cam`` cycles after the last one
+   * - ``sts_overflow``
+     - out
+     - ``clk_cam``
+     - a word was dropped at a full FIFO; sticky until either reset
+   * - ``sts_busy``
+     - out
+     - ``clk_core``
+     - the partition holds words, a block, a request or a beat
+   * - ``sts_lost_frames[15:0]``, ``sts_lines[15:0]``
+     - out
+     - ``clk_core``
+     - ``LOST`` and ``LINES``
+   * - ``clk_core``, ``rst_core_n``
+     - in
+     - 
+     - the partition's gated core clock and the internal core reset
+   * - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 
+     - 
+     - scan; chains are stitched in the layout
+   * - ``blk_*``
+     - out
+     - ``clk_core``
+     - block announcement, see below
+   * - ``rel_valid``, ``rel_slot``
+     - in
+     - ``clk_core``
+     - a one-cycle pulse frees the slot
+   * - ``rd_req_*``, ``rd_ready``
+     - in
+     - ``clk_core``
+     - read requests and their grants
+   * - ``rd_valid``, ``rd_data[127:0]``, ``rd_last``
+     - out
+     - ``clk_core``
+     - read beats
+
+Block announcement
+~~~~~~~~~~~~~~~~~~
+
+``blk_valid`` rises when a block is closed and stays high, with ``blk_slot``, ``blk_lba``, ``blk_frame``,
+``blk_last``, ``blk_bytes`` (4 to 8192) and ``blk_crc`` stable, until a cycle with ``blk_ready`` high. A stream
+announces its blocks in order, and has at most two announced and unreleased blocks.
+
+Read requests and grants
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A request (``rd_req_slot``, first beat ``rd_req_beat``, ``rd_req_beats`` from 1 to 32, 0 meaning 32) is taken
+in a cycle with ``rd_req_valid`` and ``rd_req_ready`` high. Requests stay inside one 256-beat half of a slot.
+The partition holds up to two requests and reads ahead for them into its return buffer of ``RETBUF_DEPTH``
+beats.
+
+``rd_ready`` is a one-cycle grant for the partition's oldest ungranted request. The router grants a request
+when it is next in return order. After its grant, the partition sends the request's beats on
+``rd_valid``/``rd_data`` in consecutive cycles, ``rd_last`` with the last one, and it starts the burst only
+when it can send every beat without a gap. The first beat can leave the partition's output register three
+cycles after the grant leaves the router's register (the grant is registered at the partition's pin, and the
+beat at its output). So that bursts follow each other without an idle cycle, the router grants the next
+request, in whatever source, as soon as it can tell that the next burst cannot overlap the current one: when
+it sees the first beat of an N-beat burst at its input register, it may grant the next request N - 3 cycles
+later (at once when N is 3 or less).
+
+Uncontended timing, counted from the router's fetch request register (edge 0): decode and the request to the
+source at edge 1 (request and grant together), the partition's input registers at edge 2, the macros sample
+the address at edge 3, the read registers at the macro pins at edge 4, the partition's ``rd_data`` register at
+edge 5, the router's return mux register at edge 6 and ``fetch_rsp_data`` at edge 7. The SQ and index sources
+inside the top follow the same schedule for their first beat.
+
+Clock gating and wake
+---------------------
+
+u_clkctl holds five root clock gates, one for each partition and one for u_cmd, u_cpl and u_index together.
+The router's port registers, u_ahb, u_clkctl and the wake synchronizers run on the free clock. A gate's enable
+register is reset to 1 and is cleared only after its branch has been idle for 16 cycles: for a partition, no
+``sts_busy``, no synchronized ``sts_active``, no request queued for it in the router and no block of it in
+flight; for the command branch, no tag in flight, no block announced, no index record pending, the CQ clear
+done, and no ``cpl_valid``. Any of these sets the enable again. The router holds a request or a completion
+for a gated branch until its enable register is set, so gating never loses a transfer; it can add up to three
+cycles to the latency of a request that finds its source gated. A gated branch keeps all its state.
