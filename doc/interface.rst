@@ -362,9 +362,11 @@ Contention
      - outcome
    * - stream macros
      - capture write against fetch reads
-     - A read burst, once started, takes every macro cycle until its last beat. Between bursts, a capture
-       write goes first when the FIFO holds 16 or more words, otherwise reads go first. Beats of a slot that
-       is still being filled read the memory as it is; the SSD reads only announced blocks.
+     - A read burst, once started at the port, is never interrupted there: the partition starts it only when
+       it can send every beat without a gap. Capture writes take the macro cycles that the return buffer can
+       spare, so that at the sustained rate the FIFO never overflows; words are dropped only when the SSD
+       falls behind and both slots are full. Beats of a slot that is still being filled read the memory as it
+       is; the SSD reads only announced blocks.
    * - SQ memory
      - command row writes against fetch reads
      - A fetch read goes first and the write waits a cycle. A fetch of an entry that no doorbell has announced
@@ -473,8 +475,8 @@ Partition interface
 -------------------
 
 The ports of ``swa_stream`` below are internal to the design. Every signal port except clocks, resets,
-``scan_en`` and ``test_mode`` is registered inside the partition next to its pin, and the top registers what it
-sends and receives as well, so every signal between the levels has a register at both ends.
+``scan_en`` and ``test_mode`` is registered inside the partition next to its pin. The top registers what it
+sends and receives as well, except the capture buses, which cross the top as wires from its west edge.
 
 .. list-table::
    :header-rows: 1
@@ -560,10 +562,11 @@ when it is next in return order. After its grant, the partition sends the reques
 ``rd_valid``/``rd_data`` in consecutive cycles, ``rd_last`` with the last one, and it starts the burst only
 when it can send every beat without a gap. The first beat can leave the partition's output register three
 cycles after the grant leaves the router's register (the grant is registered at the partition's pin, and the
-beat at its output). So that bursts follow each other without an idle cycle, the router grants the next
-request, in whatever source, as soon as it can tell that the next burst cannot overlap the current one: when
-it sees the first beat of an N-beat burst at its input register, it may grant the next request N - 3 cycles
-later (at once when N is 3 or less).
+beat at its output). The router's return mux register is the top's register for ``rd_data``, so a beat that a
+grant at edge t can release is in that register at edge t + 3 at the earliest. So that bursts follow each
+other without an idle cycle, the router grants the next request, in whatever source, as soon as the next burst
+can no longer overlap the current one: when the first beat of an N-beat burst is in its return mux register at
+edge T, it may grant the next request at edge T + N - 3 (at once when N is 3 or less).
 
 Uncontended timing, counted from the router's fetch request register (edge 0): decode and the request to the
 source at edge 1 (request and grant together), the partition's input registers at edge 2, the macros sample
