@@ -1,0 +1,345 @@
+Clocking
+========
+
+The design runs on one core clock and four camera clocks. ``clk_core`` clocks the core logic of both levels
+and the AHB-Lite slave, and is also the clock of the AHB-Lite fabric. Each camera clock clocks the capture side
+of one stream, up to the write side of its FIFO. The domains meet only in the FIFOs and in a few synchronized
+control and status bits.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - ports
+     - period
+     - relation
+   * - ``clk_core``
+     - ``clk_core`` at both levels
+     - 9.7 ns (103 MHz)
+     - core and AHB-Lite fabric
+   * - ``clk_cam0`` to ``clk_cam3``
+     - ``clk_camN`` at the top, ``clk_cam`` at the partition
+     - 13.468 ns (74.25 MHz)
+     - asynchronous to ``clk_core`` and to each other
+
+In mode shift all clock ports run at 40 ns (25 MHz). The SDC clock names starts with ``clk_core`` or
+``clk_cam``.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - timed
+   * - func
+     - 0
+     - 0
+     - functional paths at the periods above
+   * - shift
+     - 1
+     - 1
+     - scan shift paths at 40 ns on all clocks
+
+Each mode has an SDC per level (``constraints/swa_stream/`` and ``constraints/swa_top/``), and the two
+values are set by case analysis. The capture cycle of a scan test (``test_mode`` 1, ``scan_en`` 0) is not a
+separate mode. Its paths are the functional paths, which func times at 9.7 ns, and it is meant to run at the
+shift period.
+
+Resets and synchronizers
+------------------------
+
+All resets are active low and asserted asynchronously.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - released
+     - synchronizer
+     - resets
+   * - ``rst_core_n``
+     - by the system, synchronously to ``clk_core``
+     - none
+     - u_ahb front end
+   * - internal core reset
+     - two ``clk_core`` cycles after ``rst_core_n``
+     - swa_sync in u_clkctl, free branch
+     - all other core registers, through the ``rst_core_n`` pin of each partition
+   * - ``rst_camN_n``
+     - by the camera side, at any time
+     - swa_sync in ``clk_cam``, in the partition
+     - capture side of stream N
+   * - FIFO write side
+     - when both resets have ended in the ``clk_cam`` view
+     - swa_sync of the internal core reset into ``clk_cam``
+     - write pointer and its synchronizers
+   * - FIFO read side
+     - when both resets have ended in the ``clk_core`` view
+     - swa_sync of the capture reset into ``clk_core``
+     - read pointer and its synchronizers
+
+With ``test_mode`` high, the reset synchronizers are bypassed, so the reset ports control their registers
+directly.
+
+Reset of one domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each domain can be reset while the others run, and no port accepts a transfer while the logic behind it is in
+reset. The outcomes are specified in :doc:`interface`, sections Core reset and Capture reset. Three points set
+the clock and reset structure:
+
+* The FIFO of a stream is reset from both sides. Each reset reaches the other domain through a synchronizer whose
+  flops are cleared asynchronously, so both pointers are cleared together and stay at zero until both domains
+  have left reset (design review, R1).
+* A core reset invalidates the SSD's I/O queues. After it, u_cpl clears all 256 CQ rows with ``cpl_ready`` low
+  before it polls, so no completion from before the reset is taken (R2).
+* ``rst_core_n`` is the AHB-Lite fabric's reset. u_ahb's front end uses it directly and is timed against it, and
+  it holds ``ahb_hreadyout`` low in the data phase of any transfer that reaches logic still in reset. A transfer
+  in the first cycle after the reset is therefore never lost (R7).
+
+Crossings
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from
+     - to
+     - scheme
+   * - capture words
+     - ``clk_cam``
+     - ``clk_core``
+     - FIFO storage read under the read pointer, Gray pointers through swa_sync
+   * - ``cfg_enable``
+     - ``clk_core``
+     - ``clk_cam``
+     - swa_sync in the partition
+   * - ``sts_active``, ``sts_overflow``
+     - ``clk_cam``
+     - ``clk_core``
+     - swa_sync in u_clkctl, free branch
+   * - ``rst_camN_n``, ``rst_core_n``
+     - asynchronous
+     - each domain
+     - reset synchronizers as above
+
+Each crossing is constrained by a maximum delay with the clock latency ignored and has no hold check. The
+static configuration (``cfg_lba_base``, ``cfg_lba_blocks``) stays in the core domain and changes only while its
+stream is disabled and holds no block.
+
+Clock tree
+----------
+
+``clk_core`` enters at the north edge and runs as a trunk to u_clkctl at the centre of the top. There five root
+gates start the gated branches, and the free branch continues without a gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - branch
+     - clocks
+   * - four partition gates
+     - one partition each, through its ``clk_core`` pin, with its macros
+   * - command gate
+     - u_cmd, u_cpl and u_index with the SQ, CQ and index macros
+   * - free branch
+     - router port registers, u_ahb, u_clkctl and the wake synchronizers
+
+Each gate's enable register is clocked from the balanced tree like the other core registers and is placed beside
+its gate, with only a short wire between them. The gate sits at the root, where the clock arrives about 3 ns
+before it reaches the registers, so the hop from the enable register to the gate loses that much of the period.
+After 0.3 ns of uncertainty, the register's clock to output and the gate's setup, more than 5 ns remain for a few
+microns of wire. The logic that computes the enable works a whole cycle ahead of the register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment
+     - limit
+   * - ``clk_core`` port to a partition's ``clk_core`` pin
+     - 2.5 ns
+   * - partition ``clk_core`` pin to any of its registers
+     - 2.6 ns
+   * - ``clk_core`` port to any core register
+     - 5.1 ns
+   * - skew over all core registers of both levels
+     - 0.7 ns
+
+The top's registers are balanced with the partitions' registers, so their insertion delay also lies close to
+5.1 ns.
+
+The macro clock pins are taken from an earlier branch point than the registers because of the 1024x64 read.
+Its clock to output is up to 7.47 ns at the slow corner with a 0.19 ns clock slew, or 7.84 ns after the 5% late
+derate. The setup of the read register (about 0.35 ns) and the uncertainty bring this to about 8.5 ns, so with
+the macro and the register clocked together about 1.2 ns is left. The early clock adds to this margin. The
+macro's address and data inputs have negative setup times, so the write side can spare it.
+
+Each camera clock enters at the west edge beside its capture pins and runs to the ``clk_cam`` pin of its
+partition. The camera trees need no insertion limit, because port budgets count from the mean clock arrival
+(see Timing budgets).
+
+Idle power and wake
+-------------------
+
+Idle is the core and camera clocks running, with all ``camN_valid`` inputs low, no command outstanding and no port
+traffic. In idle the standard-cell power must be at most 15% of the sustained workload's, measured by the same
+method at the same corner.
+
+The limit is met by stopping whole branches at the root. A partition's gate closes after the partition has been
+idle for 16 cycles, and the command gate closes when no tag is in flight and no block, record or completion is
+pending. The conditions are listed in :doc:`interface`, section Clock gating and wake. In idle only the trunk,
+the free branch and the capture side of each stream are clocked. The FIFO storage is clocked at 74.25 MHz
+whether or not a word arrives, so its entries are written through clock gates to avoid clocking 1,088 flops per
+stream for nothing.
+
+A partition wakes when its ``sts_active`` rises. The wake path is a register in the capture domain, a
+two-stage synchronizer, the enable logic and the enable register, about five core cycles. The 32-entry FIFO
+holds 44 core cycles of camera words, so no word is lost while the partition wakes.
+
+Scan
+----
+
+Both levels use full scan. Each chain stays within one clock domain and holds at most 512 flops, so no lockup
+latch is needed, and the chains shift at 40 ns. The test enable of each ``swa_clkgate`` is ``test_mode`` or
+``scan_en``. A gate inferred by Yosys ``clockgate`` gets its test pin tied low, so such a gate is only allowed
+once the synthesis script has reconnected that pin to the same test enable. No chain ends on the first stage of
+a synchronizer, because that flop can be metastable after a capture cycle and would drive a scan output
+directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top ``scan_in`` and ``scan_out`` bits
+     - chains
+   * - 8n to 8n+7
+     - u_stream n, on its ``scan_in[7:0]`` and ``scan_out[7:0]``
+   * - 32 to 39
+     - flops of the top outside the partitions
+
+A partition has about 1,170 flops in the capture domain (the FIFO storage, the capture registers, the pointers and
+their synchronizers), which take three chains. The remaining five chains hold at most 2,560 core flops, and this
+bounds ``RETBUF_DEPTH``. The top's flops outside the partitions, about 3,000, are all in the core domain and fill
+its eight chains to about 375 each. This holds only while the capture buses cross the top without a register,
+because a register in each camera domain would need four more chains. The capture path needs no register there,
+since the top's share of the camera period leaves about 4 ns for the wire from the west pins to the farthest
+partition.
+
+Timing budgets
+--------------
+
+Port budgets at the top
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The budgets are the specification's. They count from the mean clock arrival at the registers, so the insertion
+delay is not charged to them. Minimum input and output delays are 0 ns. Inputs are driven by sg13g2_buf_4 and
+clock ports by sg13g2_buf_8, and outputs drive 10 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input delay
+     - output delay
+     - left inside (in, out)
+   * - ``ahb_*``
+     - ``clk_core``
+     - 5.3 ns
+     - 5.3 ns
+     - 4.1 ns, 4.1 ns
+   * - ``rst_core_n``
+     - ``clk_core``
+     - 5.3 ns
+     -
+     - 4.1 ns
+   * - ``camN_*``
+     - ``clk_camN``
+     - 5.4 ns
+     -
+     - 7.77 ns
+   * - ``fetch_*``, ``cpl_*``
+     - ``clk_core``
+     - 4.4 ns
+     - 4.9 ns
+     - 5.0 ns, 4.5 ns
+   * - ``db_*``
+     - ``clk_core``
+     -
+     - 4.4 ns
+     - 5.0 ns
+   * - all ports, in shift
+     - all clocks
+     - 10 ns
+     - 10 ns
+     - 29.7 ns, 29.7 ns
+
+The space left inside is the period less the budget and the 0.3 ns setup uncertainty. ``rst_core_n`` is released
+by the AHB-Lite fabric, so it takes the fabric's budget. ``rst_camN_n`` is asynchronous and is covered as a
+crossing.
+
+Split between the levels
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each core-domain signal between the partition and the top has a register at both ends, and the capture buses have
+one at the partition end (see Scan). Of the period, the partition gets 20% between its pin and its register, the
+top gets 70% for wire and the return mux, and 10% is kept for skew between the levels and derates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - share
+     - ``clk_core`` ports (9.7 ns)
+     - ``clk_cam`` ports (13.468 ns)
+   * - partition, pin to register (20%)
+     - 1.94 ns
+     - 2.69 ns
+   * - top, wire and return mux (70%)
+     - 6.79 ns
+     - 9.43 ns, of which 5.4 ns lies outside the chip
+   * - reserve (10%)
+     - 0.97 ns
+     - 1.35 ns
+
+In the partition's SDC this is an input and output delay of 7.76 ns on ``clk_core`` ports and 10.77 ns on
+``clk_cam`` ports. Each level's run also subtracts the 0.3 ns uncertainty. Neither level sees the skew between
+its port registers and those of the other level, so the reserve is checked by the flat timing script across both
+levels.
+
+Derates, uncertainty and corners
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Uncertainty is 0.3 ns for setup and 0.05 ns for hold in both modes. Cells and nets carry 5% early and late
+derates. The partition is timed at the top through its Liberty model, one for each corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - RC
+     - checks
+   * - slow_1p08V_125C
+     - maximum
+     - setup and hold
+   * - fast_1p32V_m40C
+     - minimum
+     - hold
+   * - typ_1p20V_25C
+     - nominal
+     - power, IR drop, clock slew
+
+The kit ships the fast view of the SRAM macros at -55 C only (fast_1p32V_m55C), and that view is used in the
+fast corner.
+
+IR drop
+~~~~~~~
+
+The specification allows a static drop of 3% per rail. Because the drops of the two levels add, the partition
+is allowed 2.0% (24 mV of 1.2 V) and the top 1.0% (12 mV).

@@ -1,0 +1,174 @@
+Verification
+============
+
+The design is verified against this specification from three sides. A transaction model predicts what the
+ports must show, Murphi models check the command, completion and retirement protocol, and a self-checking
+testbench drives ``swa_top`` on RTL and on netlists. Sign-off is the installed ``signoff`` command, and a few
+project scripts cover the targets that it does not measure.
+
+The transaction model and the testbench exist. The protocol models are being written, and most of the netlist
+and layout checks below exist only as plans so far. Each section says which.
+
+Transaction model
+-----------------
+
+``model/swa_model.sv`` is a SystemVerilog model of :doc:`interface`. Given the camera words of each stream, it
+predicts the blocks (bytes, CRC, LBA, frame number, last flag, slot), the SQ commands, the index records and
+commands, and the contents of the fetch window. The testbench scoreboard compares each fetched byte and each
+command field against it, so the SLBA and NLB of data and index commands are checked in all runs (design
+review, R11).
+
+Protocol models
+---------------
+
+The command, completion and retirement protocol is model-checked in Murphi ahead of the RTL of u_cmd and u_cpl.
+One model covers the messages at the smallest size at which requests collide, and one covers u_cpl's pipeline
+cycle by cycle with its tag table. Both check ownership, data, order and deadlock. ``make model`` runs them
+outside CI. Their findings, the decisions they forced and what each model leaves out are given in
+:doc:`protocol_model`, and each counterexample becomes a check in one of the testbench runs.
+
+Testbench
+---------
+
+The testbench (top ``swa_tb``, files in ``tb/``) holds the design once as ``dut``. It contains camera drivers,
+an AHB-Lite master and an SSD model that creates its queues as software would, fetches commands and data through
+the fetch port with 512-byte and 128-byte reads inside 4 KB pages, and completes commands out of order through
+the completion port with phase bits. The camera clocks are genlocked, with their edges offset from the core
+edges. Each run checks itself, has a watchdog and ends with ``BENCH PASS`` or ``BENCH FAIL``.
+``tests/run_bench.sh`` builds the bench once with Verilator and runs each of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it checks
+     - findings
+   * - sustained
+     - four cameras at full rate with whole-block frames, all blocks, commands and index records intact, no word
+       lost, ``FIGURE sustained_mbps``
+     - R5, R11
+   * - fetch
+     - all window regions, uncontended latency from each source (``FIGURE fetch_latency_cycles``), requests
+       outside a readable region, free slots reading as zero
+     - R11
+   * - short_frames
+     - frames that end mid-block, each followed by the minimum blank, zero beats past the byte count, CRC over
+       the valid bytes
+     - R6, R11
+   * - cam_reset
+     - each capture reset alone in mid-traffic with the FIFO pointers apart, camera words in the first cycle
+       after the reset, other streams unaffected, lost-frame count
+     - R1, R11
+   * - core_reset
+     - the core reset alone in mid-traffic, an AHB access in the first cycle after ``rst_core_n`` rises, the CQ
+       clear, queues created again, no stale completion taken
+     - R1, R2, R7, R11
+   * - wrap
+     - CQ phase, SQ tail, LBA ring and index ring wrapping
+     - R11
+   * - errors
+     - completions with error status, unknown tags, completions outside the CQ, refused and erroneous AHB-Lite
+       transfers
+     - R11
+
+.. list-table:: Bench figures
+   :header-rows: 1
+
+   * - figure
+     - definition
+     - limit
+   * - ``sustained_mbps``
+     - camera bytes accepted per microsecond over whole camera periods, printed only when no word was lost and
+       every block reached the SSD model intact
+     - at least 1,188
+   * - ``fetch_latency_cycles``
+     - longest latency of an uncontended request, from the cycle in which it is accepted to its first beat
+     - at most 10
+
+The sustained run also gives the switching activity for the power checks. ``signoff`` runs the bench itself,
+at most twelve runs, with the runs above as its list.
+
+Mutants and coverage
+--------------------
+
+Both are ``signoff`` checks on the RTL with the runs above, and neither has been run yet. The mutant check draws
+single-bit faults over all modules and over control logic, and a surviving mutant is answered with a better test.
+It is run from the first landing whose testbench passes. The coverage check (lines and branches) is run from RTL
+freeze.
+
+Gate-level simulation and equivalence
+-------------------------------------
+
+``signoff`` repeats each run on the synthesized and the final netlist of each level, from random and all-ones
+starts, with ``scan_en`` and ``test_mode`` held low. It proves the final netlist equal to the synthesized one and
+matches it to the RTL. None of these has been run, because no final netlist exists yet.
+
+Trace comparison
+----------------
+
+The sky130 reference netlist is synthesized from the same RTL with the sky130 wrappers (``make ref``). The trace
+comparison runs the sustained workload on the IHP final netlists and on the reference netlist and compares
+all ports in each cycle. Both netlists run without delays, and each camera clock is offset from the core clock
+so that no camera edge meets a core edge. A coincident edge would let the two netlists sample a Gray pointer a
+cycle apart and the traces would differ with both designs correct (R10). The comparison is planned as
+``make trace`` and has not been written.
+
+Project scripts
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - measures
+     - limit
+     - status
+   * - floorplan and scan check
+     - utilization, macro halos and orientation, pin sides and order, routing layers, test pin of each clock
+       gate
+     - :doc:`floorplan`
+     - being written, run in CI
+   * - cell count
+     - placed cells of each level and of all levels
+     - reported against 77,000
+     - planned
+   * - flat timing
+     - setup and hold across both levels in one session, from each level's final netlist and parasitics
+     - no negative slack
+     - planned
+   * - skew and insertion
+     - insertion delay at the partition pins and at each core register, skew over both levels
+     - 2.5 ns, 5.1 ns, 0.7 ns
+     - planned
+   * - idle power
+     - standard-cell power in idle against the sustained workload, same method and corner
+     - 15%
+     - planned
+   * - scan shift
+     - a pattern shifted through each chain of both levels in mode shift
+     - each bit out as shifted in
+     - planned
+   * - four-state simulation
+     - a short Icarus run from reset with all registers unknown
+     - no control output unknown after reset
+     - planned
+
+Each script must fail when it cannot run, and must be seen to fail once on a bad input kept in
+``tests/cases/``.
+
+Sign-off
+--------
+
+``signoff run signoff/swa_stream.toml`` signs off the partition and ``signoff run signoff/swa_top.toml`` the top,
+which needs a passing run of the partition on the same GDS and RTL. Each run checks the bench on RTL and netlists,
+coverage, mutants, equivalence, crossings, timing in both modes at the slow and fast corners with extracted
+parasitics, electrical limits, placement, routing, antennas, the power grid, static IR drop, DRC and LVS. The size
+check allows synthesized cells up to 1.5 times the locked figure of each level (30,000 for the partition and
+34,000 for the top).
+
+CI runs ``signoff run --only lock,design,bench`` on every landing, ``signoff run --early`` on each level's placed
+database or synthesized netlist, and the partition flow through global placement. ``make signoff`` rebuilds
+all levels from a clean checkout to GDS and runs ``signoff`` and the project scripts. It takes hours and runs
+outside CI. Until one such run passes at all levels, each miss stands in ``signoff/pending`` with its figure.
+
+No complete sign-off run has been made yet.
