@@ -546,16 +546,27 @@ Block announcement
 ~~~~~~~~~~~~~~~~~~
 
 ``blk_valid`` rises when a block is closed and stays high, with ``blk_slot``, ``blk_lba``, ``blk_frame``,
-``blk_last``, ``blk_bytes`` (4 to 8192) and ``blk_crc`` stable, until a cycle with ``blk_ready`` high. A stream
-announces its blocks in order, and has at most two announced and unreleased blocks.
+``blk_last``, ``blk_bytes`` (4 to 8192) and ``blk_crc`` stable, until the partition has seen ``blk_ready``.
+Both ends register these signals, so the handshake is a pulse: u_cmd takes the block with a one-cycle
+``blk_ready`` pulse and raises ``blk_ready`` again only after it has seen ``blk_valid`` low. ``blk_valid`` stays
+high for one cycle after the partition registers the pulse, showing the same block, and is then low for at
+least one cycle. A stream announces its blocks in order, and has at most two announced and unreleased
+blocks.
 
 Read requests and grants
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-A request (``rd_req_slot``, first beat ``rd_req_beat``, ``rd_req_beats`` from 1 to 32, 0 meaning 32) is taken
-in a cycle with ``rd_req_valid`` and ``rd_req_ready`` high. Requests stay inside one 256-beat half of a slot.
-The partition holds up to two requests and reads ahead for them into its return buffer of ``RETBUF_DEPTH``
-beats.
+A request (``rd_req_slot``, first beat ``rd_req_beat``, ``rd_req_beats`` from 1 to 32, 0 meaning 32) is a
+one-cycle ``rd_req_valid`` pulse. The partition holds up to two requests and reads ahead for them into its
+return buffer of ``RETBUF_DEPTH`` beats. ``rd_req_ready`` is high while its queue has room; because it reaches
+the router a cycle late, the router itself never has more than two requests of one partition that have not
+finished their bursts. Requests stay inside one 256-beat half of a slot.
+
+The partition shares its macros between capture writes and reads. A burst starts at once when the FIFO holds
+fewer than 4 words and two beats are in hand, which gives the uncontended latency. Otherwise it starts once
+``RETBUF_DEPTH`` - 1 beats have been read ahead, and capture writes then take macro cycles inside the burst
+while the read-ahead stays two beats or more ahead of the port. A request that finds the FIFO behind can
+therefore wait longer than the uncontended latency.
 
 ``rd_ready`` is a one-cycle grant for the partition's oldest ungranted request. The router grants a request
 when it is next in return order. After its grant, the partition sends the request's beats on
