@@ -1,0 +1,1030 @@
+`timescale 1ns / 1ps
+
+module swa_tb;
+
+  import swa_model::*;
+  import swa_tb_env::*;
+
+  localparam real CameraPeriod = 13.468;
+  localparam int MinBlank = 2050;
+  localparam int LeadIn = 300;
+
+  // clocks
+  real core_period = 9.7;
+  logic clk_core = 0;
+  logic clk_cam0 = 0;
+  logic clk_cam1 = 0;
+  logic clk_cam2 = 0;
+  logic clk_cam3 = 0;
+
+  // camera edges sit an odd number of picoseconds off the core edges; both half periods are even
+  // in picoseconds, which keeps every camera edge off every core edge
+  initial begin
+    if ($value$plusargs("period_ns=%f", core_period))
+      $display("core clock period %0.3f ns", core_period);
+    forever #(core_period / 2.0) clk_core = ~clk_core;
+  end
+
+  initial begin
+    #1.001;
+    forever #(CameraPeriod / 2.0) clk_cam0 = ~clk_cam0;
+  end
+
+  initial begin
+    #2.229;
+    forever #(CameraPeriod / 2.0) clk_cam1 = ~clk_cam1;
+  end
+
+  initial begin
+    #3.457;
+    forever #(CameraPeriod / 2.0) clk_cam2 = ~clk_cam2;
+  end
+
+  initial begin
+    #4.685;
+    forever #(CameraPeriod / 2.0) clk_cam3 = ~clk_cam3;
+  end
+
+  // resets
+  logic rst_core_n = 1;
+  logic rst_cam0_n;
+  logic rst_cam1_n;
+  logic rst_cam2_n;
+  logic rst_cam3_n;
+  bit core_release = 0;
+
+  // rst_core_n is released on a clk_core edge, like every other input driven from here
+  always @(posedge clk_core)
+    if (core_release) begin
+      rst_core_n <= 1'b1;
+      core_release = 0;
+    end
+
+  // ports
+  logic        ahb_hsel;
+  logic [15:0] ahb_haddr;
+  logic [1:0]  ahb_htrans;
+  logic        ahb_hwrite;
+  logic [2:0]  ahb_hsize;
+  logic [31:0] ahb_hwdata;
+  logic        ahb_hready;
+  logic        ahb_hreadyout;
+  logic [31:0] ahb_hrdata;
+  logic        ahb_hresp;
+
+  logic [31:0] cam0_data;
+  logic        cam0_valid;
+  logic        cam0_eol;
+  logic        cam0_eof;
+  logic [31:0] cam1_data;
+  logic        cam1_valid;
+  logic        cam1_eol;
+  logic        cam1_eof;
+  logic [31:0] cam2_data;
+  logic        cam2_valid;
+  logic        cam2_eol;
+  logic        cam2_eof;
+  logic [31:0] cam3_data;
+  logic        cam3_valid;
+  logic        cam3_eol;
+  logic        cam3_eof;
+
+  logic         fetch_req_valid;
+  logic         fetch_req_ready;
+  logic [17:4]  fetch_req_addr;
+  logic [5:0]   fetch_req_beats;
+  logic [7:0]   fetch_req_tag;
+  logic         fetch_rsp_valid;
+  logic [127:0] fetch_rsp_data;
+  logic [7:0]   fetch_rsp_tag;
+  logic         fetch_rsp_last;
+  logic         fetch_rsp_error;
+
+  logic         cpl_valid;
+  logic         cpl_ready;
+  logic [17:4]  cpl_addr;
+  logic [127:0] cpl_data;
+
+  logic         db_valid;
+  logic         db_cq;
+  logic [15:0]  db_value;
+
+  logic [39:0]  scan_out;
+
+  // one slave on the bus
+  assign ahb_hready = ahb_hreadyout;
+
+  swa_top dut (
+    .clk_core        (clk_core),
+    .rst_core_n      (rst_core_n),
+    .ahb_hsel        (ahb_hsel),
+    .ahb_haddr       (ahb_haddr),
+    .ahb_htrans      (ahb_htrans),
+    .ahb_hwrite      (ahb_hwrite),
+    .ahb_hsize       (ahb_hsize),
+    .ahb_hwdata      (ahb_hwdata),
+    .ahb_hready      (ahb_hready),
+    .ahb_hreadyout   (ahb_hreadyout),
+    .ahb_hrdata      (ahb_hrdata),
+    .ahb_hresp       (ahb_hresp),
+    .clk_cam0        (clk_cam0),
+    .rst_cam0_n      (rst_cam0_n),
+    .cam0_data       (cam0_data),
+    .cam0_valid      (cam0_valid),
+    .cam0_eol        (cam0_eol),
+    .cam0_eof        (cam0_eof),
+    .clk_cam1        (clk_cam1),
+    .rst_cam1_n      (rst_cam1_n),
+    .cam1_data       (cam1_data),
+    .cam1_valid      (cam1_valid),
+    .cam1_eol        (cam1_eol),
+    .cam1_eof        (cam1_eof),
+    .clk_cam2        (clk_cam2),
+    .rst_cam2_n      (rst_cam2_n),
+    .cam2_data       (cam2_data),
+    .cam2_valid      (cam2_valid),
+    .cam2_eol        (cam2_eol),
+    .cam2_eof        (cam2_eof),
+    .clk_cam3        (clk_cam3),
+    .rst_cam3_n      (rst_cam3_n),
+    .cam3_data       (cam3_data),
+    .cam3_valid      (cam3_valid),
+    .cam3_eol        (cam3_eol),
+    .cam3_eof        (cam3_eof),
+    .fetch_req_valid (fetch_req_valid),
+    .fetch_req_ready (fetch_req_ready),
+    .fetch_req_addr  (fetch_req_addr),
+    .fetch_req_beats (fetch_req_beats),
+    .fetch_req_tag   (fetch_req_tag),
+    .fetch_rsp_valid (fetch_rsp_valid),
+    .fetch_rsp_data  (fetch_rsp_data),
+    .fetch_rsp_tag   (fetch_rsp_tag),
+    .fetch_rsp_last  (fetch_rsp_last),
+    .fetch_rsp_error (fetch_rsp_error),
+    .cpl_valid       (cpl_valid),
+    .cpl_ready       (cpl_ready),
+    .cpl_addr        (cpl_addr),
+    .cpl_data        (cpl_data),
+    .db_valid        (db_valid),
+    .db_cq           (db_cq),
+    .db_value        (db_value),
+    .scan_en         (1'b0),
+    .test_mode       (1'b0),
+    .scan_in         (40'h0),
+    .scan_out        (scan_out)
+  );
+
+  swa_tb_ahb u_ahb (
+    .clk    (clk_core),
+    .hsel   (ahb_hsel),
+    .haddr  (ahb_haddr),
+    .htrans (ahb_htrans),
+    .hwrite (ahb_hwrite),
+    .hsize  (ahb_hsize),
+    .hwdata (ahb_hwdata),
+    .hready (ahb_hready),
+    .hrdata (ahb_hrdata),
+    .hresp  (ahb_hresp)
+  );
+
+  swa_tb_ssd u_ssd (
+    .clk             (clk_core),
+    .rst_n           (rst_core_n),
+    .fetch_req_valid (fetch_req_valid),
+    .fetch_req_ready (fetch_req_ready),
+    .fetch_req_addr  (fetch_req_addr),
+    .fetch_req_beats (fetch_req_beats),
+    .fetch_req_tag   (fetch_req_tag),
+    .fetch_rsp_valid (fetch_rsp_valid),
+    .fetch_rsp_data  (fetch_rsp_data),
+    .fetch_rsp_tag   (fetch_rsp_tag),
+    .fetch_rsp_last  (fetch_rsp_last),
+    .fetch_rsp_error (fetch_rsp_error),
+    .cpl_valid       (cpl_valid),
+    .cpl_ready       (cpl_ready),
+    .cpl_addr        (cpl_addr),
+    .cpl_data        (cpl_data),
+    .db_valid        (db_valid),
+    .db_cq           (db_cq),
+    .db_value        (db_value)
+  );
+
+  swa_tb_camera #(.Id(0)) u_cam0 (
+    .clk   (clk_cam0),
+    .rst_n (rst_cam0_n),
+    .data  (cam0_data),
+    .valid (cam0_valid),
+    .eol   (cam0_eol),
+    .eof   (cam0_eof)
+  );
+
+  swa_tb_camera #(.Id(1)) u_cam1 (
+    .clk   (clk_cam1),
+    .rst_n (rst_cam1_n),
+    .data  (cam1_data),
+    .valid (cam1_valid),
+    .eol   (cam1_eol),
+    .eof   (cam1_eof)
+  );
+
+  swa_tb_camera #(.Id(2)) u_cam2 (
+    .clk   (clk_cam2),
+    .rst_n (rst_cam2_n),
+    .data  (cam2_data),
+    .valid (cam2_valid),
+    .eol   (cam2_eol),
+    .eof   (cam2_eof)
+  );
+
+  swa_tb_camera #(.Id(3)) u_cam3 (
+    .clk   (clk_cam3),
+    .rst_n (rst_cam3_n),
+    .data  (cam3_data),
+    .valid (cam3_valid),
+    .eol   (cam3_eol),
+    .eof   (cam3_eof)
+  );
+
+  // core-side checks after each release of rst_core_n
+  int high_edges = 0;
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      high_edges = 0;
+    end else begin
+      high_edges++;
+      if (high_edges <= 2 && (fetch_req_ready || cpl_ready || fetch_rsp_valid || db_valid))
+        fail($sformatf("fetch_req_ready %0d cpl_ready %0d fetch_rsp_valid %0d db_valid %0d sampled %0d cycles after rst_core_n rose, inside the internal core reset",
+                       fetch_req_ready, cpl_ready, fetch_rsp_valid, db_valid, high_edges));
+      if (high_edges <= 258 && cpl_ready)
+        fail($sformatf("cpl_ready high %0d cycles after rst_core_n rose, before the CQ clear can have ended",
+                       high_edges));
+    end
+  end
+
+  // configuration that software writes
+  logic [47:0] lba_base[4];
+  int lba_blocks[4];
+  logic [47:0] index_base = 48'h0000_8000_0000;
+  int index_blocks = 64;
+  logic [63:0] window_value = 64'h0000_0042_8004_0000;
+  logic [31:0] nsid_value = 32'h0000_0001;
+  logic [31:0] ctrl = 0;
+
+  string test_name = "sustained";
+  longint watchdog_ns = 400_000;
+  int expect_lost[4] = '{0, 0, 0, 0};
+  bit quiet = 0;
+
+  // helpers over the four cameras
+  function automatic void camera_frame(int n, int words, int line, int blank, bit measure = 0);
+    case (n)
+      0: u_cam0.add_frame(words, line, blank, measure);
+      1: u_cam1.add_frame(words, line, blank, measure);
+      2: u_cam2.add_frame(words, line, blank, measure);
+      default: u_cam3.add_frame(words, line, blank, measure);
+    endcase
+  endfunction
+
+  function automatic void camera_enable(int n, bit on);
+    case (n)
+      0: u_cam0.set_enable(on);
+      1: u_cam1.set_enable(on);
+      2: u_cam2.set_enable(on);
+      default: u_cam3.set_enable(on);
+    endcase
+  endfunction
+
+  function automatic void camera_core_reset();
+    u_cam0.core_reset();
+    u_cam1.core_reset();
+    u_cam2.core_reset();
+    u_cam3.core_reset();
+  endfunction
+
+  function automatic bit camera_idle(int n);
+    case (n)
+      0: return u_cam0.idle();
+      1: return u_cam1.idle();
+      2: return u_cam2.idle();
+      default: return u_cam3.idle();
+    endcase
+  endfunction
+
+  function automatic int camera_to_eof(int n);
+    case (n)
+      0: return u_cam0.cycles_to_eof();
+      1: return u_cam1.cycles_to_eof();
+      2: return u_cam2.cycles_to_eof();
+      default: return u_cam3.cycles_to_eof();
+    endcase
+  endfunction
+
+  function automatic int camera_block_words(int n);
+    case (n)
+      0: return u_cam0.block_words();
+      1: return u_cam1.block_words();
+      2: return u_cam2.block_words();
+      default: return u_cam3.block_words();
+    endcase
+  endfunction
+
+  function automatic void camera_seed(logic [31:0] seed);
+    u_cam0.seed = seed;
+    u_cam1.seed = seed;
+    u_cam2.seed = seed;
+    u_cam3.seed = seed;
+  endfunction
+
+  task automatic cycles(int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  // returns on the camera edge where the reset is released
+  task automatic camera_reset_pulse(int n, int length);
+    int released;
+    case (n)
+      0: begin
+        released = u_cam0.releases;
+        u_cam0.pulse_reset(length);
+        while (u_cam0.releases <= released)
+          @(posedge clk_cam0);
+      end
+      1: begin
+        released = u_cam1.releases;
+        u_cam1.pulse_reset(length);
+        while (u_cam1.releases <= released)
+          @(posedge clk_cam1);
+      end
+      2: begin
+        released = u_cam2.releases;
+        u_cam2.pulse_reset(length);
+        while (u_cam2.releases <= released)
+          @(posedge clk_cam2);
+      end
+      default: begin
+        released = u_cam3.releases;
+        u_cam3.pulse_reset(length);
+        while (u_cam3.releases <= released)
+          @(posedge clk_cam3);
+      end
+    endcase
+  endtask
+
+  // release rst_core_n on an edge and make an access in the cycle that follows
+  task automatic release_core(input logic [31:0] nsid_first);
+    logic [31:0] rdata;
+    bit error;
+    int waits;
+    @(posedge clk_core);
+    #1.0;
+    core_release = 1;
+    u_ahb.transfer(1, RegNsid, nsid_first, 3'd2, rdata, error, waits);
+    check(!error, "ahb: write in the first cycle after rst_core_n rose got ERROR");
+    check(waits >= 1, "ahb: write in the first cycle after rst_core_n rose completed inside the internal core reset");
+    nsid = nsid_first;
+    u_ahb.expect_read(RegNsid, nsid_first, 32'hFFFF_FFFF);
+  endtask
+
+  task automatic power_on();
+    #0.5;
+    rst_core_n = 0;
+    cycles(12);
+    u_cam0.release_reset();
+    u_cam1.release_reset();
+    u_cam2.release_reset();
+    u_cam3.release_reset();
+    while (u_cam0.releases == 0 || u_cam1.releases == 0 || u_cam2.releases == 0 || u_cam3.releases == 0)
+      cycles(1);
+    cycles(4);
+    release_core(nsid_value);
+  endtask
+
+  task automatic wait_ready();
+    logic [31:0] status;
+    int polls = 0;
+    bit early = high_edges < 250;
+    u_ahb.read(RegStatus, status);
+    if (early)
+      check(!status[0], $sformatf("STATUS.ready set %0d cycles after rst_core_n rose, before the CQ clear", high_edges));
+    while (!status[0] && polls < 200) begin
+      cycles(4);
+      u_ahb.read(RegStatus, status);
+      polls++;
+    end
+    check(status[0], "STATUS.ready never set after reset");
+  endtask
+
+  // register reset values
+  task automatic check_reset_values();
+    u_ahb.expect_read(RegId, IdValue, 32'hFFFF_FFFF);
+    u_ahb.expect_read(RegCtrl, 32'h0, 32'hFFFF_FFFF);
+    u_ahb.expect_read(RegWindowLow, 32'h0, 32'hFFFF_FFFF);
+    u_ahb.expect_read(RegWindowHigh, 32'h0, 32'hFFFF_FFFF);
+    u_ahb.expect_read(RegIndexBaseLow, 32'h0, 32'hFFFF_FFFF);
+    u_ahb.expect_read(RegIndexBaseHigh, 32'h0, 32'hFFFF_FFFF);
+    u_ahb.expect_read(RegIndexBlocks, 32'h1, 32'h00FF_FFFF);
+    for (int n = 0; n < 4; n++) begin
+      u_ahb.expect_read(RegLbaBaseLow + 16'(16 * n), 32'h0, 32'hFFFF_FFFF);
+      u_ahb.expect_read(RegLbaBaseHigh + 16'(16 * n), 32'h0, 32'h0000_FFFF);
+      u_ahb.expect_read(RegLbaBlocks + 16'(16 * n), 32'h1, 32'h00FF_FFFF);
+      u_ahb.expect_read(RegStream + 16'(16 * n), 32'h0, 32'hFFFF_FFFF);
+      u_ahb.expect_read(RegRetired + 16'(4 * n), 32'h0, 32'hFFFF_FFFF);
+    end
+    u_ahb.expect_read(RegErrors, 32'h0, 32'h00FF_FFFF);
+  endtask
+
+  // software set-up: registers, then the SSD's I/O queues, then run
+  task automatic configure();
+    wait_ready();
+    u_ahb.write(RegWindowLow, window_value[31:0]);
+    u_ahb.write(RegWindowHigh, window_value[63:32]);
+    u_ahb.write(RegNsid, nsid_value);
+    for (int n = 0; n < 4; n++) begin
+      u_ahb.write(RegLbaBaseLow + 16'(16 * n), lba_base[n][31:0]);
+      u_ahb.write(RegLbaBaseHigh + 16'(16 * n), {16'h0, lba_base[n][47:32]});
+      u_ahb.write(RegLbaBlocks + 16'(16 * n), 32'(lba_blocks[n]));
+      streams[n].configure(lba_base[n], lba_blocks[n]);
+    end
+    u_ahb.write(RegIndexBaseLow, index_base[31:0]);
+    u_ahb.write(RegIndexBaseHigh, {16'h0, index_base[47:32]});
+    u_ahb.write(RegIndexBlocks, 32'(index_blocks));
+    index.configure(index_base, index_blocks);
+    window = window_value;
+    nsid = nsid_value;
+    u_ahb.expect_read(RegWindowHigh, window_value[63:32], 32'hFFFF_FFFF);
+    u_ahb.expect_read(RegLbaBaseHigh + 16'h30, {16'h0, lba_base[3][47:32]}, 32'h0000_FFFF);
+    u_ahb.expect_read(RegIndexBlocks, 32'(index_blocks), 32'h00FF_FFFF);
+    u_ssd.create_queues();
+    ctrl = CtrlRun;
+    u_ahb.write(RegCtrl, ctrl);
+  endtask
+
+  // enable streams away from any eof, so the model knows which frame is the first
+  task automatic enable_streams(logic [3:0] mask);
+    int guard = 0;
+    bit safe;
+    do begin
+      safe = 1;
+      for (int n = 0; n < 4; n++)
+        if (mask[n] && camera_to_eof(n) < 48)
+          safe = 0;
+      if (!safe)
+        cycles(1);
+      guard++;
+    end while (!safe && guard < 100);
+    ctrl = ctrl | {28'h0, mask};
+    u_ahb.write(RegCtrl, ctrl);
+    for (int n = 0; n < 4; n++)
+      if (mask[n])
+        camera_enable(n, 1);
+  endtask
+
+  task automatic wait_probes(longint limit_ns);
+    while (u_ssd.probes_done < u_ssd.probes_queued && $realtime < limit_ns)
+      cycles(16);
+    if (u_ssd.probes_done != u_ssd.probes_queued) begin
+      fail($sformatf("fetch: %0d of %0d probes returned", u_ssd.probes_done, u_ssd.probes_queued));
+      u_ssd.report_state();
+    end
+  endtask
+
+  task automatic flush_index();
+    u_ahb.write(RegCtrl, ctrl | CtrlFlush);
+    u_ahb.expect_read(RegCtrl, ctrl, 32'hFFFF_FFFF);
+  endtask
+
+  function automatic int unindexed();
+    int count = 0;
+    for (int n = 0; n < 4; n++)
+      count += streams[n].retiring.size();
+    return count;
+  endfunction
+
+  function automatic bit all_commanded();
+    for (int n = 0; n < 4; n++)
+      if (streams[n].announced.size() > 0)
+        return 0;
+    return 1;
+  endfunction
+
+  // wait for every block to reach the SSD and retire, then index the rest
+  task automatic drain(int limit_us);
+    longint deadline;
+    logic [31:0] retired;
+    int stable = 0;
+
+    // the watchdog bounds the frames; the limit counts from the last word
+    while (!(camera_idle(0) && camera_idle(1) && camera_idle(2) && camera_idle(3)))
+      cycles(64);
+    deadline = longint'($realtime) + 1000 * longint'(limit_us);
+    while (stable < 400 && $realtime < deadline) begin
+      cycles(8);
+      if (all_commanded() && u_ssd.idle())
+        stable += 8;
+      else
+        stable = 0;
+    end
+    for (int n = 0; n < 4; n++)
+      if (streams[n].announced.size() > 0)
+        fail($sformatf("drain: %0d blocks of stream %0d never reached the SSD, the first %s", streams[n].announced.size(),
+                       n, streams[n].announced[0].describe()));
+    if (!u_ssd.idle()) begin
+      fail("drain: the SSD still has commands or reads after the time limit");
+      u_ssd.report_state();
+    end
+    for (int n = 0; n < 4; n++) begin
+      retired = 0;
+      while ($realtime < deadline) begin
+        u_ahb.read(RegRetired + 16'(4 * n), retired);
+        if (retired == 32'(streams[n].blocks))
+          break;
+        cycles(16);
+      end
+      check(retired == 32'(streams[n].blocks),
+            $sformatf("RETIRED %0d reads %0d, expected %0d", n, retired, streams[n].blocks));
+    end
+    if (unindexed() > 0) begin
+      flush_index();
+      while ($realtime < deadline && !(unindexed() == 0 && u_ssd.idle()))
+        cycles(16);
+    end
+    check(unindexed() == 0, $sformatf("drain: %0d retired blocks never appeared in an index half", unindexed()));
+    cycles(40);
+  endtask
+
+  task automatic final_checks(int lines[4]);
+    logic [31:0] value;
+    int tags;
+    u_ahb.read(RegStatus, value);
+    check(value[7:4] == 0, $sformatf("STATUS.overflow is 0x%0h", value[7:4]));
+    check(value[11:8] == 0, $sformatf("STATUS.active is 0x%0h with the cameras stopped", value[11:8]));
+    tags = int'(value[20:16]);
+    check(tags == 0, $sformatf("STATUS reports %0d tags in flight after the drain", tags));
+    for (int n = 0; n < 4; n++) begin
+      u_ahb.read(RegStream + 16'(16 * n), value);
+      check(int'(value[15:0]) == streams[n].lost,
+            $sformatf("STREAM %0d LOST reads %0d, expected %0d", n, value[15:0], streams[n].lost));
+      if (lines[n] >= 0)
+        check(int'(value[31:16]) == lines[n],
+              $sformatf("STREAM %0d LINES reads %0d, expected %0d", n, value[31:16], lines[n]));
+      check(streams[n].lines == lines[n] || lines[n] < 0,
+            $sformatf("bench: model counted %0d lines on stream %0d, the test planned %0d", streams[n].lines, n,
+                      lines[n]));
+    end
+    u_ahb.read(RegErrors, value);
+    check(int'(value[7:0]) == (u_ssd.expect_status > 255 ? 255 : u_ssd.expect_status),
+          $sformatf("ERRORS.status reads %0d, expected %0d", value[7:0], u_ssd.expect_status));
+    check(int'(value[15:8]) == (u_ssd.expect_unknown_tag > 255 ? 255 : u_ssd.expect_unknown_tag),
+          $sformatf("ERRORS.unknown_tag reads %0d, expected %0d", value[15:8], u_ssd.expect_unknown_tag));
+    check(int'(value[23:16]) == (u_ssd.expect_cpl_address > 255 ? 255 : u_ssd.expect_cpl_address),
+          $sformatf("ERRORS.cpl_addr reads %0d, expected %0d", value[23:16], u_ssd.expect_cpl_address));
+  endtask
+
+  // a frame plan, the same shape on every camera; the lead-in ends a frame that capture never sees
+  task automatic plan_frames(int count, int words, int line, int blank, int stagger);
+    for (int n = 0; n < 4; n++) begin
+      camera_frame(n, LeadIn + stagger * n, LeadIn, 0);
+      for (int f = 0; f < count; f++)
+        camera_frame(n, words, line, blank);
+    end
+  endtask
+
+  task automatic default_config();
+    for (int n = 0; n < 4; n++) begin
+      lba_base[n] = 48'h0123_4000_0000 + 48'h10_0000 * n;
+      lba_blocks[n] = 4096;
+    end
+  endtask
+
+  // sustained workload: four genlocked cameras, valid every cycle, frames of two whole blocks
+  task automatic test_sustained();
+    int lines[4] = '{8, 8, 8, 8};
+    longint words = 0;
+    int measured = 0;
+    logic [31:0] value;
+    real microseconds;
+    real mbps;
+
+    watchdog_ns = 400_000;
+    configure();
+    u_ssd.mixed_reads = 1;
+    u_ssd.hold_completions = 3;
+    u_ssd.completion_wait = 120;
+    enable_streams(4'hF);
+    for (int n = 0; n < 4; n++) begin
+      camera_frame(n, LeadIn, LeadIn, 0);
+      for (int f = 0; f < 2; f++)
+        camera_frame(n, 2 * BlockWords, 512, 0, 1);
+    end
+    cycles(3000);
+    u_ahb.read(RegStatus, value);
+    check(value[11:8] == 4'hF, $sformatf("sustained: STATUS.active reads 0x%0h with every camera running", value[11:8]));
+    drain(150);
+    final_checks(lines);
+
+    measured = u_cam0.window_cycles;
+    words = u_cam0.window_words + u_cam1.window_words + u_cam2.window_words + u_cam3.window_words;
+    check(u_cam1.window_cycles == measured && u_cam2.window_cycles == measured && u_cam3.window_cycles == measured,
+          "sustained: the cameras did not drive the same number of cycles");
+    check(words == 4 * longint'(measured), $sformatf("sustained: %0d of %0d words in the window were accepted", words,
+                                                     4 * measured));
+    for (int n = 0; n < 4; n++)
+      check(streams[n].blocks == 4, $sformatf("sustained: stream %0d closed %0d blocks, expected 4", n,
+                                              streams[n].blocks));
+    microseconds = measured * CameraPeriod / 1000.0;
+    mbps = 4.0 * words / microseconds;
+    $display("sustained: %0d words over %0d camera cycles (%0.3f us)", words, measured, microseconds);
+    if (failures == 0 && measured > 0)
+      $display("FIGURE sustained_mbps %0.1f", mbps);
+  endtask
+
+  // fetch port: every region, uncontended latency, errors, free slots
+  task automatic test_fetch();
+    int lines[4] = '{3, 3, 3, 3};
+
+    watchdog_ns = 300_000;
+    configure();
+    u_ssd.request_gap = 24;
+
+    // idle: free slots read as zero
+    for (int n = 0; n < 4; n++)
+      for (int s = 0; s < 2; s++) begin
+        u_ssd.probe(slot_address(n, s), 32, ProbeZero);
+        u_ssd.probe(slot_address(n, s) + 18'h0FF0, 1, ProbeZero);
+        u_ssd.probe(slot_address(n, s) + 18'h1800, 8, ProbeZero);
+        u_ssd.probe(slot_address(n, s) + 18'h1FF0, 1, ProbeZero);
+      end
+    u_ssd.probe_as_zero(slot_address(2, 1) + 18'h1000, ProbeZero);
+    u_ssd.probe(SqRegion, 4, ProbeAny);
+    u_ssd.probe(SqRegion + 18'h0FC0, 4, ProbeAny);
+    u_ssd.probe(IndexRegion, 8, ProbeAny);
+    u_ssd.probe(IndexRegion + 18'h0800, 32, ProbeAny);
+
+    // outside a readable region
+    u_ssd.probe(CqRegion, 4, ProbeError);
+    u_ssd.probe(CqRegion + 18'h07F0, 1, ProbeError);
+    u_ssd.probe(UnmappedRegion, 8, ProbeError);
+    u_ssd.probe(18'h13000, 32, ProbeError);
+    u_ssd.probe(18'h20000, 32, ProbeError);
+    u_ssd.probe_as_zero(18'h3F000, ProbeError);
+    u_ssd.probe(18'h3FFF0, 1, ProbeError);
+    wait_probes(100_000);
+
+    // after a long idle the branches may be gated
+    cycles(300);
+    for (int n = 0; n < 4; n++) begin
+      u_ssd.probe(slot_address(n, 1) + 18'h0400, 2, ProbeZero);
+      u_ssd.probe(SqRegion + 18'h0200, 2, ProbeAny);
+    end
+    u_ssd.request_gap = 60;
+    wait_probes(150_000);
+
+    // one full and one short block per stream, each read uncontended
+    u_ssd.request_gap = 24;
+    u_ssd.read_bytes = 512;
+    enable_streams(4'hF);
+    for (int n = 0; n < 4; n++) begin
+      camera_frame(n, LeadIn + 53 * n, LeadIn, 0);
+      camera_frame(n, BlockWords + 300 + 4 * n, 1024, 0);
+    end
+    drain(150);
+
+    // back to back across sources: responses stay in request order
+    u_ssd.request_gap = 0;
+    for (int k = 0; k < 3; k++) begin
+      u_ssd.probe(slot_address(k, 0), 32, ProbeZero);
+      u_ssd.probe(SqRegion + 18'(64 * k), 4, ProbeAny);
+      u_ssd.probe(18'h30000 + 18'(16 * k), 3, ProbeError);
+      u_ssd.probe(slot_address(3 - k, 1) + 18'h0100, 8, ProbeZero);
+      u_ssd.probe(IndexRegion + 18'h0400, 5, ProbeAny);
+    end
+    wait_probes(280_000);
+    final_checks(lines);
+    check(u_ssd.uncontended_requests > 40, $sformatf("fetch: only %0d uncontended requests measured",
+                                                     u_ssd.uncontended_requests));
+  endtask
+
+  // frames that end mid-block, each followed by the minimum blank
+  task automatic test_short_frames();
+    int lines[4];
+
+    watchdog_ns = 400_000;
+    configure();
+    u_ssd.mixed_reads = 1;
+    enable_streams(4'hF);
+    for (int n = 0; n < 4; n++)
+      camera_frame(n, LeadIn + 41 * n, LeadIn, 0);
+    camera_frame(0, BlockWords + 517, 128, MinBlank);
+    camera_frame(0, 1, 1, MinBlank);
+    camera_frame(0, BlockWords, 256, 0);
+    camera_frame(0, 700, 100, 0);
+    camera_frame(1, 3, 3, MinBlank);
+    camera_frame(1, 2 * BlockWords + 1, 512, MinBlank);
+    camera_frame(1, 513, 64, 0);
+    camera_frame(2, BlockWords - 1, 89, MinBlank);
+    camera_frame(2, BlockWords + 1, BlockWords + 1, MinBlank);
+    camera_frame(2, 4, 2, 0);
+    camera_frame(3, 128, 16, MinBlank);
+    camera_frame(3, 2 * BlockWords, 1024, 0);
+    camera_frame(3, 1, 1, MinBlank);
+    camera_frame(3, 1500, 500, 0);
+    lines = '{7, 9, 2, 3};
+    drain(150);
+    final_checks(lines);
+    check(streams[0].blocks == 5 && streams[1].blocks == 5 && streams[2].blocks == 4 && streams[3].blocks == 5,
+          $sformatf("short_frames: blocks per stream %0d %0d %0d %0d, expected 5 5 4 5", streams[0].blocks,
+                    streams[1].blocks, streams[2].blocks, streams[3].blocks));
+  endtask
+
+  // each capture reset alone, in mid-traffic, while the SSD reads that stream
+  task automatic test_cam_reset();
+    int lines[4] = '{8, 8, 8, 8};
+    logic [31:0] value;
+
+    watchdog_ns = 400_000;
+    configure();
+    u_ssd.read_bytes = 512;
+    enable_streams(4'hF);
+    plan_frames(6, BlockWords, 256, 0, 61);
+    for (int n = 0; n < 4; n++) begin
+      int guard = 0;
+      bit during_burst = 0;
+      // between 200 and 1500 words into a block, so no block closes near the reset
+      while (guard < 20000) begin
+        int words = camera_block_words(n);
+        bit placed = streams[n].blocks >= 1 && words >= 200 && words <= 1500 && camera_to_eof(n) > 400;
+        during_burst = u_ssd.bursting(n);
+        if (placed && (during_burst || words >= 1400))
+          break;
+        cycles(1);
+        guard++;
+      end
+      if (guard == 20000) begin
+        fail($sformatf("cam_reset: no place found for the reset of camera %0d", n));
+        break;
+      end
+      note($sformatf("cam_reset: rst_cam%0d_n pulsed %s, %0d words into the block", n,
+                     during_burst ? "during a read burst of its stream" : "with no burst of its stream",
+                     camera_block_words(n)));
+      expect_lost[n] = 1;
+      camera_reset_pulse(n, 3);
+      u_ahb.read(RegStream + 16'(16 * n), value);
+      cycles(400);
+    end
+
+    // clearing CTRL.enable drops the frame in progress as a capture reset does
+    while (!(camera_block_words(1) >= 600 && camera_block_words(1) <= 1500 && camera_to_eof(1) > 400))
+      cycles(1);
+    ctrl[1] = 1'b0;
+    u_ahb.write(RegCtrl, ctrl);
+    camera_enable(1, 0);
+    expect_lost[1]++;
+    cycles(300);
+    enable_streams(4'b0010);
+
+    drain(150);
+    final_checks(lines);
+    for (int n = 0; n < 4; n++)
+      check(streams[n].lost == expect_lost[n], $sformatf("cam_reset: model lost %0d frames on stream %0d, the run planned %0d",
+                                                          streams[n].lost, n, expect_lost[n]));
+  endtask
+
+  // the core reset alone, in mid-traffic, then queues created again
+  task automatic test_core_reset();
+    int lines[4] = '{4, 4, 4, 4};
+    int guard = 0;
+
+    watchdog_ns = 500_000;
+    configure();
+    u_ssd.mixed_reads = 1;
+    u_ssd.hold_completions = 4;
+    u_ssd.completion_wait = 300;
+    enable_streams(4'hF);
+    plan_frames(7, BlockWords, 512, 0, 29);
+    while (guard < 40000 && !(u_ssd.completions_posted >= 6 && u_ssd.bursting(0) && streams[0].blocks >= 3)) begin
+      cycles(1);
+      guard++;
+    end
+    note($sformatf("core_reset: rst_core_n asserted after %0d completions, %s", u_ssd.completions_posted,
+                   u_ssd.bursting(0) ? "during a read burst of stream 0" : "with no burst of stream 0"));
+
+    // asserted between edges
+    #(core_period * 0.3);
+    rst_core_n = 1'b0;
+    u_ssd.abort();
+    camera_core_reset();
+    for (int n = 0; n < 4; n++)
+      streams[n].core_reset();
+    index.core_reset();
+
+    // held through the reset: neither may be taken before the logic behind it leaves reset
+    u_ssd.probe(slot_address(0, 0), 8, ProbeZero);
+    u_ssd.post_outside(14'h1280);
+    cycles(20);
+
+    nsid_value = 32'h0000_0007;
+    release_core(nsid_value);
+    wait_ready();
+    u_ahb.expect_read(RegCtrl, 32'h0, 32'hFFFF_FFFF);
+    u_ahb.expect_read(RegWindowLow, 32'h0, 32'hFFFF_FFFF);
+    u_ahb.expect_read(RegLbaBlocks, 32'h1, 32'h00FF_FFFF);
+    u_ahb.expect_read(RegIndexBlocks, 32'h1, 32'h00FF_FFFF);
+    u_ahb.expect_read(RegRetired, 32'h0, 32'hFFFF_FFFF);
+    u_ahb.expect_read(RegStream, 32'h0, 32'hFFFF_FFFF);
+    u_ahb.expect_read(RegErrors, 32'h0, 32'h0000_FFFF);
+
+    configure();
+    enable_streams(4'hF);
+    drain(150);
+    final_checks(lines);
+    for (int n = 0; n < 4; n++)
+      check(streams[n].blocks >= 2, $sformatf("core_reset: stream %0d closed only %0d blocks after the reset", n,
+                                              streams[n].blocks));
+  endtask
+
+  // CQ phase, SQ tail, LBA rings and the index ring all wrap
+  task automatic test_wrap();
+    int lines[4] = '{2, 2, 2, 2};
+    logic [31:0] value;
+    int retired = 0;
+    int seen = 0;
+
+    watchdog_ns = 600_000;
+    lba_base = '{48'h0000_0000_1000, 48'h0012_0000_0000, 48'h0001_FFFF_FFE0, 48'hFFFF_FFFF_FF00};
+    lba_blocks = '{3, 4, 5, 7};
+    index_base = 48'h0000_FFFF_FFF8;
+    index_blocks = 3;
+    configure();
+    u_ssd.mixed_reads = 1;
+    u_ssd.junk_per_completion = 2;
+    u_ssd.entry_batch = 2;
+    enable_streams(4'hF);
+    plan_frames(10, BlockWords, 1024, 0, 17);
+
+    // an index command after every retirement
+    while (!(camera_idle(0) && camera_idle(1) && camera_idle(2) && camera_idle(3)) && $realtime < 500_000) begin
+      cycles(16);
+      retired = 0;
+      for (int n = 0; n < 4; n++) begin
+        u_ahb.read(RegRetired + 16'(4 * n), value);
+        retired += int'(value);
+      end
+      if (retired > seen) begin
+        seen = retired;
+        flush_index();
+      end
+    end
+    drain(150);
+    final_checks(lines);
+    check(u_ssd.cq_wraps >= 1, "wrap: the CQ never wrapped");
+    check(u_ssd.sq_wraps >= 1, "wrap: the SQ tail never wrapped");
+    check(index.commands > index_blocks, $sformatf("wrap: only %0d index commands", index.commands));
+    for (int n = 0; n < 4; n++)
+      check(streams[n].blocks > lba_blocks[n], $sformatf("wrap: stream %0d LBA ring never wrapped", n));
+  endtask
+
+  // error completions, unknown tags, completions outside the CQ and refused AHB transfers
+  task automatic test_errors();
+    int lines[4] = '{1, 1, 1, 1};
+    logic [15:0] unmapped[8] = '{16'h00C, 16'h01C, 16'h06C, 16'h084, 16'h0FC, 16'h100, 16'h800, 16'hFFFC};
+    logic [15:0] read_only[7] = '{RegId, RegStatus, RegStream, RegStream + 16'h30, RegRetired, RegRetired + 16'hC,
+                                  RegErrors};
+    logic [47:0] moved = 48'h0000_7777_0000;
+
+    watchdog_ns = 500_000;
+
+    // refused whatever the state
+    foreach (unmapped[i]) begin
+      u_ahb.expect_error(0, unmapped[i], 32'h0, 3'd2);
+      u_ahb.expect_error(1, unmapped[i], 32'hFFFF_FFFF, 3'd2);
+    end
+    foreach (read_only[i])
+      u_ahb.expect_error(1, read_only[i], 32'hFFFF_FFFF, 3'd2);
+    u_ahb.expect_error(1, RegCtrl, 32'h0000_010F, 3'd0);
+    u_ahb.expect_error(1, RegCtrl, 32'h0000_010F, 3'd1);
+    u_ahb.expect_error(0, RegNsid, 32'h0, 3'd1);
+    u_ahb.expect_error(1, RegNsid, 32'h5, 3'd3);
+    u_ahb.expect_read(RegId, IdValue, 32'hFFFF_FFFF);
+    u_ahb.expect_read(RegCtrl, 32'h0, 32'hFFFF_FFFF);
+    u_ahb.expect_read(RegNsid, nsid, 32'hFFFF_FFFF);
+    u_ahb.expect_read(RegRetired, 32'h0, 32'hFFFF_FFFF);
+    u_ahb.expect_read(RegErrors, 32'h0, 32'hFFFF_FFFF);
+
+    // refused while run is set
+    configure();
+    u_ahb.expect_error(1, RegWindowLow, 32'h0004_0000, 3'd2);
+    u_ahb.expect_error(1, RegWindowHigh, 32'h0000_0001, 3'd2);
+    u_ahb.expect_error(1, RegNsid, 32'h0000_0009, 3'd2);
+    u_ahb.expect_error(1, RegIndexBaseLow, 32'h1, 3'd2);
+    u_ahb.expect_error(1, RegIndexBaseHigh, 32'h1, 3'd2);
+    u_ahb.expect_error(1, RegIndexBlocks, 32'h9, 3'd2);
+    u_ahb.expect_read(RegWindowLow, window_value[31:0], 32'hFFFF_FFFF);
+    u_ahb.expect_read(RegWindowHigh, window_value[63:32], 32'hFFFF_FFFF);
+    u_ahb.expect_read(RegNsid, nsid_value, 32'hFFFF_FFFF);
+    u_ahb.expect_read(RegIndexBaseLow, index_base[31:0], 32'hFFFF_FFFF);
+    u_ahb.expect_read(RegIndexBlocks, 32'(index_blocks), 32'h00FF_FFFF);
+
+    // refused while the stream is enabled; a stream that is off and empty takes a new ring
+    enable_streams(4'b0101);
+    u_ahb.expect_error(1, RegLbaBaseLow, 32'h1234_5678, 3'd2);
+    u_ahb.expect_error(1, RegLbaBaseHigh, 32'h0000_0042, 3'd2);
+    u_ahb.expect_error(1, RegLbaBlocks, 32'h3, 3'd2);
+    u_ahb.expect_error(1, RegLbaBlocks + 16'h20, 32'h3, 3'd2);
+    u_ahb.expect_read(RegLbaBaseLow, lba_base[0][31:0], 32'hFFFF_FFFF);
+    u_ahb.expect_read(RegLbaBaseHigh, {16'h0, lba_base[0][47:32]}, 32'h0000_FFFF);
+    u_ahb.expect_read(RegLbaBlocks, 32'(lba_blocks[0]), 32'h00FF_FFFF);
+    u_ahb.write(RegLbaBaseLow + 16'h10, moved[31:0]);
+    u_ahb.write(RegLbaBaseHigh + 16'h10, {16'h0, moved[47:32]});
+    u_ahb.write(RegLbaBlocks + 16'h10, 32'h5);
+    lba_base[1] = moved;
+    lba_blocks[1] = 5;
+    streams[1].configure(moved, 5);
+    enable_streams(4'b1010);
+
+    // a non-zero status on every third data command, and a second entry for a tag that cannot retire yet
+    u_ssd.error_every = 3;
+    u_ssd.duplicate_younger = 1;
+    u_ssd.younger_first = 1;
+    for (int n = 0; n < 4; n++) begin
+      camera_frame(n, LeadIn + 23 * n, LeadIn, 0);
+      camera_frame(n, 2 * BlockWords, 1024, MinBlank);
+      camera_frame(n, BlockWords + 500 + n, BlockWords + 500 + n, 0);
+    end
+    drain(150);
+    final_checks(lines);
+    check(u_ssd.expect_status > 0, "errors: no completion carried an error status");
+    check(u_ssd.expect_unknown_tag > 0, "errors: no completion named a tag already completed");
+
+    // every tag is free now
+    for (int t = 0; t < Tags; t++)
+      u_ssd.post_unknown(16'(t), t % 2 == 1 ? 15'h0004 : 15'h0);
+    u_ssd.post_outside(14'h1280);
+    u_ssd.post_outside(14'h0000);
+    u_ssd.post_outside(14'h11FF);
+    u_ssd.post_outside(14'h3FFF);
+    while (!u_ssd.idle() && $realtime < 450_000)
+      cycles(16);
+    cycles(64);
+    final_checks(lines);
+
+    // each count saturates
+    repeat (260) begin
+      u_ssd.post_outside(14'($urandom_range(32'h1280, 32'h3FFF)));
+      u_ssd.post_unknown(16'($urandom_range(16, 65535)), 15'h0001);
+    end
+    while (!u_ssd.idle() && $realtime < 490_000)
+      cycles(16);
+    cycles(64);
+    final_checks(lines);
+  endtask
+
+  // watchdog
+  initial begin
+    forever begin
+      #1000;
+      if ($realtime > watchdog_ns) begin
+        fail($sformatf("watchdog: run %s still going after %0d us", test_name, watchdog_ns / 1000));
+        u_ssd.report_state();
+        $display("BENCH FAIL");
+        $finish;
+      end
+    end
+  end
+
+  initial begin
+    logic [31:0] seed;
+    setup();
+    void'($value$plusargs("test=%s", test_name));
+    seed = $urandom();
+    camera_seed(seed);
+    default_config();
+    $display("run %s, camera seed 0x%08h", test_name, seed);
+
+    power_on();
+    case (test_name)
+      "sustained": test_sustained();
+      "fetch": test_fetch();
+      "short_frames": test_short_frames();
+      "cam_reset": test_cam_reset();
+      "core_reset": test_core_reset();
+      "wrap": test_wrap();
+      "errors": test_errors();
+      default: fail($sformatf("unknown run %s", test_name));
+    endcase
+
+    if (u_ssd.uncontended_requests > 0)
+      $display("FIGURE fetch_latency_cycles %0d", u_ssd.max_latency);
+    $display("run %s: %0d commands, %0d index commands, %0d completions, %0d reads, %0d CQ wraps, %0d SQ wraps",
+             test_name, u_ssd.commands_seen, u_ssd.index_commands_seen, u_ssd.completions_posted, u_ssd.reads_done,
+             u_ssd.cq_wraps, u_ssd.sq_wraps);
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", failures);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,190 @@
+`timescale 1ns / 1ps
+
+module swa_tb_camera #(
+  parameter int Id = 0
+) (
+  input  logic        clk,
+  output logic        rst_n,
+  output logic [31:0] data,
+  output logic        valid,
+  output logic        eol,
+  output logic        eof
+);
+
+  import swa_model::*;
+  import swa_tb_env::*;
+
+  // an eof this close to a reset or enable change could go either way
+  localparam int Settle = 16;
+
+  typedef struct {
+    int words;
+    int line;
+    int blank;
+    bit measure;
+  } frame_t;
+
+  frame_t plan[$];
+  bit in_frame = 0;
+  int position = 0;
+  int blank_left = 0;
+  frame_t frame;
+  logic [31:0] seed = 0;
+  longint serial = 0;
+  longint cycle = 0;
+
+  bit enabled = 0;
+  bit armed = 0;
+  bit in_reset = 1;
+  int settle = Settle;
+  int words_accepted = 0;
+  int words_dropped = 0;
+
+  // reset driver: low from the first edge until released
+  int reset_hold = 1;
+  bit reset_release = 0;
+  int releases = 0;
+
+  // throughput window: camera cycles of measured frames, and the words accepted in them
+  bit port_measure = 0;
+  int window_cycles = 0;
+  int window_words = 0;
+
+  function automatic void add_frame(int words, int line, int blank, bit measure);
+    frame_t entry;
+    entry.words = words;
+    entry.line = line;
+    entry.blank = blank;
+    entry.measure = measure;
+    plan.push_back(entry);
+  endfunction
+
+  function automatic void release_reset();
+    reset_release = 1;
+  endfunction
+
+  function automatic void pulse_reset(int length);
+    reset_hold = length;
+    reset_release = 1;
+  endfunction
+
+  function automatic void set_enable(bit on);
+    if (!on && enabled)
+      void'(streams[Id].drop_frame());
+    if (!on)
+      armed = 0;
+    enabled = on;
+    settle = Settle;
+  endfunction
+
+  // the core reset clears CTRL and drops the stream's state
+  function automatic void core_reset();
+    enabled = 0;
+    armed = 0;
+    settle = Settle;
+  endfunction
+
+  function automatic bit idle();
+    return !in_frame && blank_left == 0 && plan.size() == 0;
+  endfunction
+
+  // camera cycles until the next eof leaves the port
+  function automatic int cycles_to_eof();
+    if (in_frame)
+      return frame.words - position;
+    if (plan.size() > 0)
+      return blank_left + plan[0].words;
+    return 1 << 30;
+  endfunction
+
+  function automatic int block_words();
+    if (streams[Id].current == null)
+      return 0;
+    return streams[Id].current.words.size();
+  endfunction
+
+  always @(negedge rst_n) begin
+    in_reset = 1;
+    armed = 0;
+    settle = Settle;
+    if (streams[Id] != null && enabled)
+      if (streams[Id].drop_frame())
+        note($sformatf("camera %0d: reset dropped a frame in progress", Id));
+  end
+
+  always @(posedge clk) begin
+    cycle++;
+
+    // the word on the port during the cycle that ends here
+    if (rst_n)
+      in_reset = 0;
+    if (valid && port_measure)
+      window_cycles++;
+    if (valid && !in_reset) begin
+      if (armed) begin
+        streams[Id].push(data, eol, eof, cycle);
+        words_accepted++;
+        if (port_measure)
+          window_words++;
+      end else begin
+        words_dropped++;
+        if (eof && settle > 0)
+          fail($sformatf("camera %0d: bench scenario puts an eof within %0d cycles of a reset or enable change",
+                         Id, Settle));
+        if (eof && enabled && settle == 0)
+          armed = 1;
+      end
+    end
+    if (!in_reset && settle > 0)
+      settle--;
+
+    if (reset_hold > 0) begin
+      rst_n <= 1'b0;
+      if (reset_release)
+        reset_hold--;
+    end else if (reset_release) begin
+      rst_n <= 1'b1;
+      reset_release = 0;
+      releases++;
+    end
+
+    // next word
+    if (!in_frame && blank_left == 0 && plan.size() > 0) begin
+      frame = plan.pop_front();
+      in_frame = 1;
+      position = 0;
+    end
+    if (in_frame) begin
+      data <= camera_word(seed, Id, serial);
+      valid <= 1'b1;
+      eol <= (position + 1) % frame.line == 0 || position + 1 == frame.words;
+      eof <= position + 1 == frame.words;
+      port_measure = frame.measure;
+      last_word[Id] = $realtime;
+      serial++;
+      position++;
+      if (position == frame.words) begin
+        in_frame = 0;
+        blank_left = frame.blank;
+      end
+    end else begin
+      // junk on the data lines while valid is low
+      data <= $urandom();
+      valid <= 1'b0;
+      eol <= 1'($urandom_range(0, 1));
+      eof <= 1'($urandom_range(0, 1));
+      port_measure = 0;
+      if (blank_left > 0)
+        blank_left--;
+    end
+  end
+
+  initial begin
+    rst_n = 1;
+    data = 0;
+    valid = 0;
+    eol = 0;
+    eof = 0;
+  end
+
+endmodule

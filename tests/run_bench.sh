@@ -1,0 +1,146 @@
+#!/usr/bin/env bash
+set -u
+
+design=designs/swa_top.json
+build=build/bench
+threads=4
+only=""
+swaps=()
+
+while [ $# -gt 0 ]; do
+  case "$1" in
+    --design) design=$2; shift 2 ;;
+    --swap) swaps+=("$2"); shift 2 ;;
+    --only) only=$2; shift 2 ;;
+    --threads) threads=$2; shift 2 ;;
+    --build) build=$2; shift 2 ;;
+    *) echo "run_bench: unknown option $1" >&2; exit 2 ;;
+  esac
+done
+
+cd "$(dirname "$0")/.."
+
+die() {
+  echo "run_bench: $*" >&2
+  echo "BENCH RUNS FAIL"
+  exit 1
+}
+
+for tool in verilator jq perl timeout bc; do
+  command -v $tool >/dev/null || die "$tool not found"
+done
+[ -f "$design" ] || die "design file $design not found"
+[ -n "${PDK_ROOT:-}" ] && [ -n "${FLOW_HOME:-}" ] || die "PDK_ROOT and FLOW_HOME must be set"
+
+expand() {
+  local path=$1
+  path=${path//\$PDK_ROOT/$PDK_ROOT}
+  path=${path//\$FLOW_HOME/$FLOW_HOME}
+  for swap in "${swaps[@]+"${swaps[@]}"}"; do
+    [ "$path" = "${swap%%=*}" ] && path=${swap#*=}
+  done
+  echo "$path"
+}
+
+json() {
+  jq -er "$1" "$design" 2>/dev/null
+}
+
+top=$(json '.top') || die "no top in $design"
+bench_top=$(json '.bench.top') || die "no bench top in $design"
+timescale=$(jq -r '.bench.timescale // "1ns/1ps"' "$design")
+mapfile -t rtl < <(jq -r '.files[]' "$design")
+mapfile -t bench < <(jq -r '.bench.files[]' "$design")
+mapfile -t runs < <(jq -r '.bench.plusargs[]' "$design")
+mapfile -t incs < <(jq -r '(.inc // [])[], (.bench.inc // [])[]' "$design")
+mapfile -t defines < <(jq -r '(.defines // [])[], (.bench.defines // [])[]' "$design")
+period=$(jq -r '.clocks[0].period_ns' "$design")
+[ ${#rtl[@]} -gt 0 ] || die "no RTL files in $design"
+[ ${#bench[@]} -gt 0 ] || die "no bench files in $design"
+[ ${#runs[@]} -gt 0 ] || die "no runs in $design"
+[ "$period" != "null" ] || die "no clock period in $design"
+
+mkdir -p "$build"
+
+# the kit cell models get their timing-check delayed nets tied to the pins, because verilator ignores
+# the specify blocks that drive those nets and would leave every flip-flop clock and reset at zero
+cells_source=$FLOW_HOME/platforms/ihp-sg13g2/verilog/sg13g2_stdcell.v
+[ -f "$cells_source" ] || die "$cells_source not found"
+cells=$build/sg13g2_stdcell_sim.v
+perl -pe 'if (/^\s*wire\s+(delayed_\w+(\s*,\s*delayed_\w+)*)\s*;/) {
+            my @n = split(/\s*,\s*/, $1);
+            $_ = join("", map { my $p = $_; $p =~ s/^delayed_//; "\twire $_ = $p;\n" } @n);
+          }' "$cells_source" > "$cells" || die "cannot prepare the cell models"
+
+# macro models
+models=("$cells" "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v")
+for size in 1024x64 512x64 256x64; do
+  models+=("$FLOW_HOME/platforms/ihp-sg13g2/verilog/RM_IHPSG13_1P_${size}_c2_bm_bist.v")
+done
+
+sources=()
+for file in "${rtl[@]}" "${bench[@]}"; do
+  path=$(expand "$file")
+  case "$(basename "$path")" in
+    sg13g2_stdcell.v|RM_IHPSG13_1P_*) continue ;;
+  esac
+  [ -f "$path" ] || die "source $path not found"
+  sources+=("$path")
+done
+for path in "${models[@]}"; do
+  [ -f "$path" ] || die "model $path not found"
+done
+
+flags=(--binary --timing -j "$threads" --top-module "$bench_top" --timescale "$timescale"
+       -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD +define+FUNCTIONAL
+       -Mdir "$build/obj" -o Vbench)
+for dir in "${incs[@]+"${incs[@]}"}"; do
+  flags+=("+incdir+$dir")
+done
+for define in "${defines[@]+"${defines[@]}"}"; do
+  flags+=("+define+$define")
+done
+
+echo "building $bench_top around $top (${#sources[@]} sources)"
+start=$(date +%s.%N)
+if ! verilator "${flags[@]}" "${models[@]}" "${sources[@]}" > "$build/build.log" 2>&1; then
+  grep -m 20 '%Error' "$build/build.log" >&2
+  die "verilator build failed, see $build/build.log"
+fi
+[ -x "$build/obj/Vbench" ] || die "no executable after the build"
+printf 'built in %.1f s\n' "$(echo "$(date +%s.%N) - $start" | bc)"
+
+failed=0
+total=0
+printf '%-28s %-6s %9s  %s\n' run result seconds figures
+for args in "${runs[@]}"; do
+  name=$(echo "$args" | sed 's/^+//; s/ +/,/g')
+  if [ -n "$only" ] && [ "$name" != "$only" ] && [ "$name" != "test=$only" ]; then
+    continue
+  fi
+  log=$build/${name//[^A-Za-z0-9_=,.-]/_}.log
+  start=$(date +%s.%N)
+  timeout 300 "$build/obj/Vbench" $args "+period_ns=$period" > "$log" 2>&1
+  code=$?
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  total=$(echo "$total + $seconds" | bc)
+  last=$(grep -v '^- ' "$log" | tail -n 1)
+  result=PASS
+  if [ $code -ne 0 ] || [ "$last" != "BENCH PASS" ] || grep -q -e 'BENCH FAIL' -e '%Error' -e '%Fatal' "$log"; then
+    result=FAIL
+    failed=$((failed + 1))
+  fi
+  figures=$(grep '^FIGURE ' "$log" | cut -d' ' -f2- | tr '\n' ' ')
+  printf '%-28s %-6s %9.2f  %s\n' "$name" "$result" "$seconds" "$figures"
+  if [ $result = FAIL ]; then
+    [ $code -eq 124 ] && echo "    timed out after 300 s"
+    grep -m 5 'ERROR' "$log" | sed 's/^/    /'
+  fi
+done
+
+printf 'total run time %.2f s\n' "$total"
+if [ $failed -gt 0 ]; then
+  echo "BENCH RUNS FAIL ($failed failed)"
+  exit 1
+fi
+echo "BENCH RUNS PASS"
