@@ -40,7 +40,10 @@ called the internal core reset below. While it is asserted:
 A core reset returns every unit to idle and forgets every command in flight. The SSD's I/O queues must be
 considered invalid: software deletes and creates them again on the SSD before setting ``CTRL.run``. After the
 internal core reset ends, u_cpl writes zeros to all 256 rows of the CQ memory with ``cpl_ready`` low
-(256 cycles), and only then sets ``STATUS.ready``. The expected phase starts at 1, the CQ head at 0, the SQ tail
+(256 cycles), and only then sets ``STATUS.ready``. From then until ``CTRL.run`` is set, u_cpl takes every
+``cpl_`` entry and drops it, with no CQ write, poll, doorbell or error count. The clear alone cannot stop a
+completion of the old queues that the controller delivers late; this rule relies on the controller delivering
+every SSD write of the old queues before their deletion completes. The expected phase starts at 1, the CQ head at 0, the SQ tail
 at 0, and every tag is free.
 
 Capture reset
@@ -234,7 +237,7 @@ Completion port
 
 An entry whose address is outside the CQ region (0x12000 to 0x127FF) is taken and dropped, and counts in
 ``ERRORS.cpl_addr``. The CQ memory is 64 bits wide, so an entry takes two cycles to write and ``cpl_ready`` is
-low in the cycle after each accepted entry. ``cpl_ready`` is also low during the internal core reset and the
+low in the cycle after each accepted entry. Row 2k (dwords 0 and 1) is written first, then row 2k+1. ``cpl_ready`` is also low during the internal core reset and the
 CQ clear that follows it.
 
 Doorbells
@@ -313,13 +316,20 @@ slots) and two index commands can be in flight, so a free tag is always found.
 u_cpl polls the CQ entry at its head until the entry's phase equals the expected phase. It then consumes the
 entry, advances the head (mod 128, inverting the expected phase at the wrap) and rings the CQ head doorbell.
 An entry whose CID is 16 or more, or names a free tag or a tag already completed, is counted in
-``ERRORS.unknown_tag`` and has no other effect. A known CID marks its tag complete with its status.
+``ERRORS.unknown_tag`` and has no other effect. A known CID marks its tag complete with its status. The count
+is a diagnostic only: a CID that names a free tag is counted only if no new command has taken that tag before
+the entry is consumed, so the SSD must return only CIDs that it has fetched. u_cmd never reads the SQ head from
+the completions. The SQ cannot overflow because at most 16 commands are in flight against 64 entries, and the
+CQ likewise holds at most 16 unconsumed entries of 128.
 
 Blocks retire in announcement order within each stream, although completions arrive in any order: a
 complete block retires only when the stream's older blocks have retired. Retiring a block writes its index
 record, releases its slot to the stream and frees its tag. A block whose status is not zero retires the same
 way, is marked in its index record and counts in ``ERRORS.status``. An index command retires on completion and
-frees its half.
+frees its half; a non-zero status on it also counts in ``ERRORS.status``, and its records are not written again.
+
+A closed index half takes the next free tag before any block does, and halves are issued in the order in
+which they closed, so the index ring stays in order even when both halves wait for a tag.
 
 Index
 ~~~~~
@@ -347,7 +357,9 @@ Each retired block adds one 16-byte record to the current index half.
      - completion status was not zero
 
 A half of 128 records is written to the SSD as one 2 KB command (4 LBAs at the index ring's next LBA) when it
-fills, or on ``CTRL.flush`` when it holds at least one record, in which case the rest of the half reads as zero.
+fills, or on ``CTRL.flush`` when it holds at least one record, in which case the half is closed with the records
+already written and the rest of it reads as zero. A record whose retirement starts in the cycle of the flush
+waits for the next half. After a core reset the first record goes to half 0.
 The next records go to the other half. While both halves wait for their commands, retirement waits.
 Index LBAs follow their own ring: ``IDX_BASE + 4 * (k mod IDX_BLOCKS)``.
 
