@@ -1,0 +1,143 @@
+LEVEL ?= swa_stream
+NUM_THREADS ?= 8
+FLOW_OUT ?= build/$(LEVEL)
+DESIGN_JSON ?= designs/$(LEVEL).json
+CLOCK_GATE_MIN_BITS ?= 8
+STAGE_TIMEOUT ?= 2h
+
+export LEVEL FLOW_OUT NUM_THREADS CLOCK_GATE_MIN_BITS
+
+# design inputs
+FLOW_TOP := $(shell jq -r .top $(DESIGN_JSON))
+RTL_FILES := $(shell jq -r '.files[]' $(DESIGN_JSON))
+CLOCK_PERIOD_NS := $(shell jq -r '.clocks[0].period_ns' $(DESIGN_JSON))
+KIT_MACROS := $(shell jq -r '.macros[] | select(startswith("RM_IHPSG13"))' $(DESIGN_JSON))
+FLOW_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+SYNTH_BLACKBOXES_swa_top := swa_stream
+SYNTH_BLACKBOXES := $(SYNTH_BLACKBOXES_$(LEVEL))
+SYNTH_BLACKBOX_PARAMETERS := RETBUF_DEPTH
+
+OPENROAD := openroad -exit -no_init -no_splash -threads $(NUM_THREADS)
+LIB_TCL := $(wildcard flow/lib/*.tcl)
+SETUP := flow/$(LEVEL)/setup.tcl $(LIB_TCL)
+
+# The top reads the partition's abstract, written from its placed database.
+ifeq ($(LEVEL),swa_top)
+PARTITION_VIEWS := build/swa_stream/swa_stream.lef \
+  build/swa_stream/swa_stream_slow_1p08V_125C.lib \
+  build/swa_stream/swa_stream_typ_1p20V_25C.lib \
+  build/swa_stream/swa_stream_fast_1p32V_m40C.lib
+$(PARTITION_VIEWS) &: FORCE
+	$(MAKE) LEVEL=swa_stream FLOW_OUT=build/swa_stream abstract
+endif
+
+# A stage is redone when the content of its inputs or settings changes, never for a date alone.
+define flow_stamp
+@mkdir -p $(@D)
+@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(@F) changed"; fi
+endef
+
+define flow_run
+@echo "$(LEVEL): $(notdir $(2))"
+@timeout $(STAGE_TIMEOUT) $(1) > $(2).log 2>&1 || { tail -40 $(2).log; echo "$(LEVEL): $(notdir $(2)) failed, see $(2).log"; exit 1; }
+endef
+
+.PHONY: synth scan floorplan grid place report picture abstract ci-flow ci-flow-fails floorplan-check floorplan-check-fails FORCE
+.DELETE_ON_ERROR:
+
+synth: $(FLOW_OUT)/1_synth.v
+scan: $(FLOW_OUT)/2_scan.odb
+floorplan: $(FLOW_OUT)/3_floorplan.odb
+grid: $(FLOW_OUT)/4_grid.odb
+place: $(FLOW_OUT)/5_place.odb
+
+# synthesis
+$(FLOW_OUT)/1_synth.sha: $(RTL_FILES) $(DESIGN_JSON) flow/synth.tcl FORCE
+	$(call flow_stamp,$(FLOW_TOP) $(CLOCK_PERIOD_NS) $(CLOCK_GATE_MIN_BITS) $(SYNTH_BLACKBOXES) $(KIT_MACROS))
+
+$(FLOW_OUT)/1_synth.v: $(FLOW_OUT)/1_synth.sha
+	$(call flow_run,env TOP=$(FLOW_TOP) RTL_FILES="$(RTL_FILES)" CLOCK_PERIOD_NS=$(CLOCK_PERIOD_NS) \
+	  SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES)" SYNTH_BLACKBOX_PARAMETERS="$(SYNTH_BLACKBOX_PARAMETERS)" \
+	  SYNTH_LIBERTY=$(FLOW_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  MACRO_LIBERTY="$(foreach m,$(KIT_MACROS),$(FLOW_KIT)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)" \
+	  DONT_USE_CELLS="sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2" \
+	  yosys -c flow/synth.tcl,$(FLOW_OUT)/1_synth)
+	@grep -A3 "Chip area" $(FLOW_OUT)/1_synth.stat.txt | tail -4 || true
+
+# scan replacement
+$(FLOW_OUT)/2_scan.sha: $(FLOW_OUT)/1_synth.v flow/steps/scan.tcl $(SETUP) $(PARTITION_VIEWS) FORCE
+	$(call flow_stamp,$(FLOW_TOP))
+
+$(FLOW_OUT)/2_scan.odb: $(FLOW_OUT)/2_scan.sha
+	$(call flow_run,$(OPENROAD) flow/steps/scan.tcl,$(FLOW_OUT)/2_scan)
+
+# floorplan, macros and pins
+$(FLOW_OUT)/3_floorplan.sha: $(FLOW_OUT)/2_scan.odb flow/steps/floorplan.tcl flow/$(LEVEL)/floorplan.tcl $(SETUP) FORCE
+	$(call flow_stamp,$(FLOW_TOP))
+
+$(FLOW_OUT)/3_floorplan.odb: $(FLOW_OUT)/3_floorplan.sha
+	$(call flow_run,$(OPENROAD) flow/steps/floorplan.tcl,$(FLOW_OUT)/3_floorplan)
+
+# power grid
+$(FLOW_OUT)/4_grid.sha: $(FLOW_OUT)/3_floorplan.odb flow/steps/grid.tcl flow/$(LEVEL)/pdn.tcl $(SETUP) FORCE
+	$(call flow_stamp,$(FLOW_TOP))
+
+$(FLOW_OUT)/4_grid.odb: $(FLOW_OUT)/4_grid.sha
+	$(call flow_run,$(OPENROAD) flow/steps/grid.tcl,$(FLOW_OUT)/4_grid)
+
+# placement and repair
+$(FLOW_OUT)/5_place.sha: $(FLOW_OUT)/4_grid.odb flow/steps/place.tcl constraints/$(LEVEL)/func.sdc $(SETUP) FORCE
+	$(call flow_stamp,$(FLOW_TOP))
+
+$(FLOW_OUT)/5_place.odb: $(FLOW_OUT)/5_place.sha
+	$(call flow_run,$(OPENROAD) flow/steps/place.tcl,$(FLOW_OUT)/5_place)
+
+report: $(FLOW_OUT)/5_place.odb
+	$(call flow_run,$(OPENROAD) flow/steps/report.tcl,$(FLOW_OUT)/5_report)
+	@head -1 $(FLOW_OUT)/5_report.txt
+
+# picture of the placed level
+picture: $(FLOW_OUT)/5_place.odb
+	$(call flow_run,$(OPENROAD) flow/steps/picture.tcl,$(FLOW_OUT)/5_picture)
+	$(PYTHON_EXE) flow/steps/picture.py $(FLOW_OUT)/5_place.boxes.tsv runs/$(LEVEL)_place.png
+
+# views of the placed partition for the top, one session for each corner
+
+$(FLOW_OUT)/abstract.sha: $(FLOW_OUT)/5_place.odb flow/steps/abstract.tcl constraints/$(LEVEL)/func.sdc $(SETUP) FORCE
+	$(call flow_stamp,$(FLOW_TOP))
+
+$(FLOW_OUT)/$(FLOW_TOP).lef: $(FLOW_OUT)/abstract.sha
+	$(call flow_run,env VIEW_CORNER=fast_1p32V_m40C $(OPENROAD) flow/steps/abstract.tcl,$(FLOW_OUT)/abstract_fast)
+	$(call flow_run,env VIEW_CORNER=typ_1p20V_25C $(OPENROAD) flow/steps/abstract.tcl,$(FLOW_OUT)/abstract_typ)
+	$(call flow_run,env VIEW_CORNER=slow_1p08V_125C $(OPENROAD) flow/steps/abstract.tcl,$(FLOW_OUT)/abstract_slow)
+
+abstract: $(FLOW_OUT)/$(FLOW_TOP).lef
+
+# CI: the partition through global placement, with its constraints read strictly
+ci-flow:
+	$(MAKE) LEVEL=swa_stream FLOW_OUT=build/swa_stream grid
+	@mkdir -p build/flow/ci
+	@rm -f build/flow/ci/ci_flow.txt
+	$(call flow_run,env FLOW_OUT=build/swa_stream CI_OUT=build/flow/ci CI_MODE=shift $(OPENROAD) flow/steps/ci.tcl,build/flow/ci/ci_shift)
+	$(call flow_run,env FLOW_OUT=build/swa_stream CI_OUT=build/flow/ci CI_MODE=func $(OPENROAD) flow/steps/ci.tcl,build/flow/ci/ci_func)
+	@cat build/flow/ci/ci_flow.txt | head -1
+	$(MAKE) LEVEL=swa_stream FLOW_OUT=build/swa_stream CHECK_DB=build/flow/ci/ci_place.odb floorplan-check
+
+# the strict reading seen to fail on a constraint that matches nothing
+ci-flow-fails:
+	@mkdir -p build/flow/ci
+	@if env FLOW_OUT=build/swa_stream CI_OUT=build/flow/ci CI_MODE=shift CI_SDC=tests/cases/swa_stream_unmatched.sdc \
+	  $(OPENROAD) flow/steps/ci.tcl > build/flow/ci/ci_fails.log 2>&1; then \
+	  echo "ci-flow passed a constraint that matches nothing"; exit 1; else grep FAIL build/flow/ci/ci_fails.log; fi
+
+# the placed level held to the floorplan and scan targets, and the check seen to fail on a bad floorplan
+CHECK_DB ?= $(FLOW_OUT)/5_place.odb
+
+floorplan-check: $(CHECK_DB)
+	CHECK_DB=$(CHECK_DB) $(OPENROAD) tests/floorplan_check.tcl
+
+floorplan-check-fails:
+	@if LEVEL=swa_stream CHECK_DEF=tests/cases/swa_stream_bad_floorplan.def $(OPENROAD) tests/floorplan_check.tcl; then \
+	  echo "floorplan check passed a bad floorplan"; exit 1; else echo "floorplan check failed the bad floorplan, as it must"; fi

@@ -1,0 +1,32 @@
+source flow/$::env(LEVEL)/setup.tcl
+foreach file [glob flow/lib/*.tcl] {
+  source $file
+}
+set_thread_count $::env(NUM_THREADS)
+set out $::env(FLOW_OUT)
+
+read_db $out/4_grid.odb
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+read_constraints constraints/$::env(LEVEL)/func.sdc
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# global placement
+global_placement {*}$place_options -density $place_density -pad_left 1 -pad_right 1
+estimate_parasitics -placement
+
+# port buffers and electrical repair
+buffer_ports -inputs -outputs
+repair_design
+detailed_placement
+estimate_parasitics -placement
+
+# setup repair with ideal clocks
+repair_timing -setup -setup_margin 0.0 -repair_tns 100
+detailed_placement
+check_placement -verbose
+optimize_mirroring
+estimate_parasitics -placement
+
+report_stage 5_place $out/5_place.txt
+write_db $out/5_place.odb

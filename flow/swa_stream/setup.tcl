@@ -1,0 +1,38 @@
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+set design swa_stream
+set macro_masters {RM_IHPSG13_1P_1024x64_c2_bm_bist}
+
+# physical views
+set lef_files [list $platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef]
+foreach master $macro_masters {
+  lappend lef_files $platform/lef/$master.lef
+}
+
+# Setup is timed at the slow corner and hold at both. A block's timing view is written in a session of
+# its own corner (VIEW_CORNER), because with both loaded the fast view gets the slow clock-to-output.
+# The macros' Liberty is read from the PDK, since the platform's copy gives A_DOUT a load limit of
+# 6.4e-14 pF. Their fast view exists at -55 C only.
+set corners {slow_1p08V_125C fast_1p32V_m40C}
+if {[info exists ::env(VIEW_CORNER)] && $::env(VIEW_CORNER) ne ""} {
+  set corners [list $::env(VIEW_CORNER)]
+}
+set macro_corner {slow_1p08V_125C slow_1p08V_125C fast_1p32V_m40C fast_1p32V_m55C typ_1p20V_25C typ_1p20V_25C}
+define_corners {*}$corners
+foreach corner $corners {
+  read_liberty -corner $corner $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
+  foreach master $macro_masters {
+    read_liberty -corner $corner $kit/sg13g2_sram/lib/${master}_[dict get $macro_corner $corner].lib
+  }
+}
+
+# layers
+set signal_layers Metal2-Metal5
+set clock_layers Metal2-Metal5
+set pin_layer Metal4
+
+# placement
+set place_density 0.62
+set place_options {-timing_driven -routability_driven}
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}

@@ -1,0 +1,30 @@
+# supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Standard cells: rails on Metal1 joined by via stacks to upright TopMetal1 straps, crossed by level
+# TopMetal2 straps, which are the top's supply pins.
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 50.4 -offset 12.6
+add_pdn_stripe -grid core -layer TopMetal2 -width 4.0 -pitch 50.4 -offset 25.2
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# The partitions bring their supply pins up on TopMetal1, which the top's TopMetal2 straps join.
+define_pdn_grid -name partitions -macro -cells swa_stream -voltage_domains CORE
+add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
+
+# The macros' supply pins run upright on Metal4 (VDD! only in the bottom 38 um). Metal5 straps at a
+# 16.8 um pitch cross every one of them.
+define_pdn_grid -name macros -macro -cells {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} -voltage_domains CORE
+add_pdn_stripe -grid macros -layer Metal5 -width 1.6 -pitch 16.8 -offset 4.2
+add_pdn_connect -grid macros -layers {Metal4 Metal5}
+add_pdn_connect -grid macros -layers {Metal5 TopMetal1}
+
+pdngen
