@@ -366,8 +366,9 @@ segment tracker, CRC unit and control are counted.
 
 ``RETBUF_DEPTH`` moves the size most. Each entry adds 128 flops and a 128-bit input to the read mux, about 300
 cells, so one step changes the total by about 1,200 cells and the allowed range of 6 to 12 spans about 7,000.
-The depth is set after the first synthesis, within that range, to bring the placed total nearest 77,000. The
-scan plan bounds it as well, because the core domain of a partition must fit five chains of 512 flops
+The depth is set after the first synthesis, within that range, to bring the placed total nearest 77,000. At
+depth 8 the placed total was 75,999 cells (4 x 14,603 + 17,587), and one step adds about 1,400 placed cells, so
+the depth is 9. The core domain of a partition must also fit its scan chains of 512 flops
 (:doc:`clocking`, section Scan).
 
 Known risks
@@ -392,5 +393,6 @@ Known risks
    * - a read burst can overfill the FIFO (see Sharing the block buffer)
      - Open. The write-first mark must count the words waiting in the packer as well, or a burst must wait
        until the FIFO and the packer have room for 24 words.
-   * - the partition's flops may outgrow its eight scan chains
-     - flop count measured at the first synthesis, ``RETBUF_DEPTH`` chosen within the chain capacity
+   * - the partition's flops may outgrow its scan chains
+     - flop count measured at the first synthesis; at depth 9 the core domain needed a sixth chain, so the
+       partition has ten scan ports

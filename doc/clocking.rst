@@ -219,14 +219,14 @@ directly.
 
    * - top ``scan_in`` and ``scan_out`` bits
      - chains
-   * - 8n to 8n+7
-     - u_stream n, on its ``scan_in[7:0]`` and ``scan_out[7:0]``
-   * - 32 to 39
+   * - 10n to 10n+9
+     - u_stream n, on its ``scan_in[9:0]`` and ``scan_out[9:0]``
+   * - 40 to 47
      - flops of the top outside the partitions
 
 A partition has about 1,170 flops in the capture domain (the FIFO storage, the capture registers, the pointers and
-their synchronizers), which take three chains. The remaining five chains hold at most 2,560 core flops, and this
-bounds ``RETBUF_DEPTH``. The top's flops outside the partitions, about 3,000, are all in the core domain and fill
+their synchronizers), which take three chains. The remaining seven chains hold at most 3,584 core flops. Eight chains would
+have bounded ``RETBUF_DEPTH`` at 8 (2,560 core flops), so the partition has ten. The top's flops outside the partitions, about 3,000, are all in the core domain and fill
 its eight chains to about 375 each. This holds only while the capture buses cross the top without a register,
 because a register in each camera domain would need four more chains. The capture path needs no register there,
 since the top's share of the camera period leaves about 4 ns for the wire from the west pins to the farthest

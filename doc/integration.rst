@@ -47,7 +47,7 @@ Instantiation
    * - ``fetch_*``, ``cpl_*``, ``db_*``
      - PCIe controller, memory reads, memory writes and doorbell writes toward the SSD
      - east
-   * - ``scan_en``, ``test_mode``, ``scan_in[39:0]``, ``scan_out[39:0]``
+   * - ``scan_en``, ``test_mode``, ``scan_in[47:0]``, ``scan_out[47:0]``
      - test controller
      - south
 
@@ -80,8 +80,8 @@ Test
 
 In functional mode ``test_mode`` and ``scan_en`` must be held low. For a scan test ``test_mode`` is held high,
 which bypasses the reset synchronizers and opens the clock gates, and ``scan_en`` is high while shifting.
-Bits 8n to 8n+7 of ``scan_in`` and ``scan_out`` carry the chains of partition n, and bits 32 to 39 those of the
-top outside the partitions. No chain is longer than 512 flops, and shifting runs at 25 MHz on all clock ports.
+Bits 10n to 10n+9 of ``scan_in`` and ``scan_out`` carry the chains of partition n, and bits 40 to 47 those of
+the top outside the partitions. No chain is longer than 512 flops, and shifting runs at 25 MHz on all clock ports.
 
 Port timing
 -----------

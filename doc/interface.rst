@@ -533,7 +533,7 @@ sends and receives as well, except the capture buses, which cross the top as wir
      - in
      - 
      - the partition's gated core clock and the internal core reset
-   * - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+   * - ``scan_en``, ``test_mode``, ``scan_in[9:0]``, ``scan_out[9:0]``
      - 
      - 
      - scan; chains are stitched in the layout

@@ -1,5 +1,5 @@
 module swa_stream #(
-  parameter int RETBUF_DEPTH = 8
+  parameter int RETBUF_DEPTH = 9
 ) (
   // capture
   input  logic [31:0]  cam_data,
@@ -24,8 +24,8 @@ module swa_stream #(
   input  logic         rst_core_n,
   input  logic         scan_en,
   input  logic         test_mode,
-  input  logic [7:0]   scan_in,
-  output logic [7:0]   scan_out,
+  input  logic [9:0]   scan_in,
+  output logic [9:0]   scan_out,
 
   // block interface to u_cmd
   output logic         blk_valid,

@@ -65,8 +65,8 @@ module swa_top (
   // scan
   input  logic         scan_en,
   input  logic         test_mode,
-  input  logic [39:0]  scan_in,
-  output logic [39:0]  scan_out
+  input  logic [47:0]  scan_in,
+  output logic [47:0]  scan_out
 );
 
 endmodule
