@@ -9,6 +9,11 @@ module swa_tb;
   localparam int MinBlank = 2050;
   localparam int LeadIn = 300;
 
+  // flush offsets of the wrap run, in cycles after cpl_ takes the completion, and its blank between frames
+  localparam int FlushFirst = 1;
+  localparam int FlushLast = 12;
+  localparam int WrapBlank = 450;
+
   // clocks
   real core_period = 9.7;
   logic clk_core = 0;
@@ -109,7 +114,7 @@ module swa_tb;
   logic         db_cq;
   logic [15:0]  db_value;
 
-  logic [39:0]  scan_out;
+  logic [47:0]  scan_out;
 
   // one slave on the bus
   assign ahb_hready = ahb_hreadyout;
@@ -170,7 +175,7 @@ module swa_tb;
     .db_value        (db_value),
     .scan_en         (1'b0),
     .test_mode       (1'b0),
-    .scan_in         (40'h0),
+    .scan_in         (48'h0),
     .scan_out        (scan_out)
   );
 
@@ -650,32 +655,32 @@ module swa_tb;
     // idle: free slots read as zero
     for (int n = 0; n < 4; n++)
       for (int s = 0; s < 2; s++) begin
-        u_ssd.probe(slot_address(n, s), 32, ProbeZero);
-        u_ssd.probe(slot_address(n, s) + 18'h0FF0, 1, ProbeZero);
-        u_ssd.probe(slot_address(n, s) + 18'h1800, 8, ProbeZero);
-        u_ssd.probe(slot_address(n, s) + 18'h1FF0, 1, ProbeZero);
+        void'(u_ssd.probe(slot_address(n, s), 32, ProbeZero));
+        void'(u_ssd.probe(slot_address(n, s) + 18'h0FF0, 1, ProbeZero));
+        void'(u_ssd.probe(slot_address(n, s) + 18'h1800, 8, ProbeZero));
+        void'(u_ssd.probe(slot_address(n, s) + 18'h1FF0, 1, ProbeZero));
       end
     u_ssd.probe_as_zero(slot_address(2, 1) + 18'h1000, ProbeZero);
-    u_ssd.probe(SqRegion, 4, ProbeAny);
-    u_ssd.probe(SqRegion + 18'h0FC0, 4, ProbeAny);
-    u_ssd.probe(IndexRegion, 8, ProbeAny);
-    u_ssd.probe(IndexRegion + 18'h0800, 32, ProbeAny);
+    void'(u_ssd.probe(SqRegion, 4, ProbeAny));
+    void'(u_ssd.probe(SqRegion + 18'h0FC0, 4, ProbeAny));
+    void'(u_ssd.probe(IndexRegion, 8, ProbeAny));
+    void'(u_ssd.probe(IndexRegion + 18'h0800, 32, ProbeAny));
 
     // outside a readable region
-    u_ssd.probe(CqRegion, 4, ProbeError);
-    u_ssd.probe(CqRegion + 18'h07F0, 1, ProbeError);
-    u_ssd.probe(UnmappedRegion, 8, ProbeError);
-    u_ssd.probe(18'h13000, 32, ProbeError);
-    u_ssd.probe(18'h20000, 32, ProbeError);
+    void'(u_ssd.probe(CqRegion, 4, ProbeError));
+    void'(u_ssd.probe(CqRegion + 18'h07F0, 1, ProbeError));
+    void'(u_ssd.probe(UnmappedRegion, 8, ProbeError));
+    void'(u_ssd.probe(18'h13000, 32, ProbeError));
+    void'(u_ssd.probe(18'h20000, 32, ProbeError));
     u_ssd.probe_as_zero(18'h3F000, ProbeError);
-    u_ssd.probe(18'h3FFF0, 1, ProbeError);
+    void'(u_ssd.probe(18'h3FFF0, 1, ProbeError));
     wait_probes(100_000);
 
     // after a long idle the branches may be gated
     cycles(300);
     for (int n = 0; n < 4; n++) begin
-      u_ssd.probe(slot_address(n, 1) + 18'h0400, 2, ProbeZero);
-      u_ssd.probe(SqRegion + 18'h0200, 2, ProbeAny);
+      void'(u_ssd.probe(slot_address(n, 1) + 18'h0400, 2, ProbeZero));
+      void'(u_ssd.probe(SqRegion + 18'h0200, 2, ProbeAny));
     end
     u_ssd.request_gap = 60;
     wait_probes(150_000);
@@ -693,11 +698,11 @@ module swa_tb;
     // back to back across sources: responses stay in request order
     u_ssd.request_gap = 0;
     for (int k = 0; k < 3; k++) begin
-      u_ssd.probe(slot_address(k, 0), 32, ProbeZero);
-      u_ssd.probe(SqRegion + 18'(64 * k), 4, ProbeAny);
-      u_ssd.probe(18'h30000 + 18'(16 * k), 3, ProbeError);
-      u_ssd.probe(slot_address(3 - k, 1) + 18'h0100, 8, ProbeZero);
-      u_ssd.probe(IndexRegion + 18'h0400, 5, ProbeAny);
+      void'(u_ssd.probe(slot_address(k, 0), 32, ProbeZero));
+      void'(u_ssd.probe(SqRegion + 18'(64 * k), 4, ProbeAny));
+      void'(u_ssd.probe(18'h30000 + 18'(16 * k), 3, ProbeError));
+      void'(u_ssd.probe(slot_address(3 - k, 1) + 18'h0100, 8, ProbeZero));
+      void'(u_ssd.probe(IndexRegion + 18'h0400, 5, ProbeAny));
     end
     wait_probes(280_000);
     final_checks(lines);
@@ -794,22 +799,29 @@ module swa_tb;
   task automatic test_core_reset();
     int lines[4] = '{4, 4, 4, 4};
     int guard = 0;
+    logic [15:0] stale_cid;
 
-    watchdog_ns = 500_000;
+    watchdog_ns = 400_000;
     configure();
     u_ssd.mixed_reads = 1;
     u_ssd.hold_completions = 4;
     u_ssd.completion_wait = 300;
     enable_streams(4'hF);
-    plan_frames(7, BlockWords, 512, 0, 29);
-    while (guard < 40000 && !(u_ssd.completions_posted >= 6 && u_ssd.bursting(0) && streams[0].blocks >= 3)) begin
+    plan_frames(6, BlockWords, 512, 0, 29);
+    while (guard < 30000 && !(u_ssd.completions_posted >= 6 && streams[0].blocks >= 3)) begin
+      cycles(1);
+      guard++;
+    end
+    guard = 0;
+    while (guard < 3000 && !u_ssd.bursting(0)) begin
       cycles(1);
       guard++;
     end
     note($sformatf("core_reset: rst_core_n asserted after %0d completions, %s", u_ssd.completions_posted,
                    u_ssd.bursting(0) ? "during a read burst of stream 0" : "with no burst of stream 0"));
 
-    // asserted between edges
+    // a command in flight, whose completion for CQ entry 0 with phase 1 stays on cpl_ through the reset
+    stale_cid = u_ssd.live.size() > 0 ? u_ssd.live[0].cid : 16'h0;
     #(core_period * 0.3);
     rst_core_n = 1'b0;
     u_ssd.abort();
@@ -817,23 +829,37 @@ module swa_tb;
     for (int n = 0; n < 4; n++)
       streams[n].core_reset();
     index.core_reset();
+    u_ssd.post_dropped(14'(CqRegion >> 4), stale_cid, 1'b1);
 
-    // held through the reset: neither may be taken before the logic behind it leaves reset
-    u_ssd.probe(slot_address(0, 0), 8, ProbeZero);
-    u_ssd.post_outside(14'h1280);
+    // held through the reset, and taken only once the logic behind it has left reset
+    void'(u_ssd.probe(slot_address(0, 0), 8, ProbeZero));
     cycles(20);
 
     nsid_value = 32'h0000_0007;
     release_core(nsid_value);
     wait_ready();
+
+    // until CTRL.run every entry is taken and dropped: no CQ write, doorbell or count
+    u_ssd.post_dropped(14'((CqRegion >> 4) + 1), 16'h0021, 1'b1);
+    u_ssd.post_dropped(14'h1280, 16'hFFFF, 1'b1);
+    u_ssd.post_dropped(14'((CqRegion >> 4) + 0), 16'(stale_cid ^ 16'h1), 1'b1);
+    guard = 0;
+    while (u_ssd.dropped_taken < 4 && guard < 400) begin
+      cycles(1);
+      guard++;
+    end
+    check(u_ssd.dropped_taken == 4, $sformatf("core_reset: %0d of 4 entries sent before CTRL.run were taken",
+                                              u_ssd.dropped_taken));
     u_ahb.expect_read(RegCtrl, 32'h0, 32'hFFFF_FFFF);
     u_ahb.expect_read(RegWindowLow, 32'h0, 32'hFFFF_FFFF);
     u_ahb.expect_read(RegLbaBlocks, 32'h1, 32'h00FF_FFFF);
     u_ahb.expect_read(RegIndexBlocks, 32'h1, 32'h00FF_FFFF);
     u_ahb.expect_read(RegRetired, 32'h0, 32'hFFFF_FFFF);
     u_ahb.expect_read(RegStream, 32'h0, 32'hFFFF_FFFF);
-    u_ahb.expect_read(RegErrors, 32'h0, 32'h0000_FFFF);
+    u_ahb.expect_read(RegErrors, 32'h0, 32'hFFFF_FFFF);
+    u_ahb.expect_read(RegStatus, 32'h1, 32'h001F_0001);
 
+    // software creates the queues again, then sets CTRL.run
     configure();
     enable_streams(4'hF);
     drain(150);
@@ -843,27 +869,245 @@ module swa_tb;
                                               streams[n].blocks));
   endtask
 
-  // CQ phase, SQ tail, LBA rings and the index ring all wrap
+  // blocks retired under control of the run, one at a time
+  int retired_seen[4];
+  int turn = 0;
+  int flush_lag = 0;
+
+  task automatic read_retired();
+    logic [31:0] value;
+    for (int n = 0; n < 4; n++) begin
+      u_ahb.read(RegRetired + 16'(4 * n), value);
+      retired_seen[n] = int'(value);
+    end
+  endtask
+
+  // a stream whose oldest block that has not retired has been read by the SSD
+  task automatic next_finished(output ssd_command command);
+    int guard = 0;
+    command = null;
+    while (command == null && guard < 20000) begin
+      for (int k = 0; k < 4 && command == null; k++) begin
+        int n = (turn + k) % 4;
+        ssd_command found = u_ssd.finished_block(n);
+        if (found != null && found.block.order == retired_seen[n]) begin
+          command = found;
+          turn = n + 1;
+        end
+      end
+      if (command == null) begin
+        cycles(4);
+        guard += 4;
+      end
+    end
+    if (command == null)
+      fail("wrap: no finished block to complete");
+  endtask
+
+  // completes the block and, when flush_after is not negative, writes CTRL.flush that many cycles after
+  // cpl_ took the entry
+  task automatic complete_one(input int flush_after, output swa_block block);
+    ssd_command command;
+    int guard = 0;
+    next_finished(command);
+    if (command == null) begin
+      block = null;
+      return;
+    end
+    block = command.block;
+    u_ssd.complete(command);
+    while (!command.posted && guard < 2000) begin
+      cycles(1);
+      guard++;
+    end
+    if (flush_after >= 0) begin
+      int lag = int'(u_ssd.cycle - u_ssd.cpl_accept_cycle);
+      if (flush_after > lag)
+        cycles(flush_after - lag);
+      flush_lag = int'(u_ssd.cycle - u_ssd.cpl_accept_cycle);
+      u_ahb.write(RegCtrl, ctrl | CtrlFlush);
+    end
+  endtask
+
+  task automatic wait_retired(swa_block block);
+    logic [31:0] value;
+    int guard = 0;
+    int n;
+    if (block == null)
+      return;
+    n = block.stream;
+    do begin
+      u_ahb.read(RegRetired + 16'(4 * n), value);
+      guard++;
+    end while (int'(value) == retired_seen[n] && guard < 400);
+    check(int'(value) == retired_seen[n] + 1, $sformatf("wrap: RETIRED %0d reads %0d after the completion of %s", n,
+                                                        value, block.describe()));
+    retired_seen[n] = int'(value);
+    u_ssd.record_order.push_back(block);
+  endtask
+
+  task automatic retire_one(output swa_block block);
+    complete_one(-1, block);
+    wait_retired(block);
+  endtask
+
+  // the SSD reads the older held index half and completes its command, which opens that half again
+  task automatic finish_index_command();
+    ssd_command command;
+    int guard = 0;
+    while (u_ssd.held.size() == 0 && guard < 2000) begin
+      cycles(2);
+      guard += 2;
+    end
+    u_ssd.release_index_reads();
+    guard = 0;
+    command = u_ssd.finished_index();
+    while (command == null && guard < 3000) begin
+      cycles(2);
+      guard += 2;
+      command = u_ssd.finished_index();
+    end
+    if (command == null) begin
+      fail("wrap: the index command in flight was never read");
+      return;
+    end
+    u_ssd.complete(command);
+    guard = 0;
+    while (!command.posted && guard < 2000) begin
+      cycles(1);
+      guard++;
+    end
+    cycles(16);
+  endtask
+
+  // whether the first record of a half is this block's
+  task automatic first_record(input int half, input swa_block block, output bit found);
+    ssd_read probe;
+    int guard = 0;
+    found = 0;
+    if (block == null)
+      return;
+    probe = u_ssd.probe_next(half_address(half), 1);
+    while (probe.received == 0 && guard < 2000) begin
+      cycles(2);
+      guard += 2;
+    end
+    check(probe.received == 1, "wrap: a read of the first index record never returned");
+    found = probe.received == 1 && probe.data[0] == block.record();
+  endtask
+
+  // index halves closed around held commands and retirements, then CQ phase, SQ tail, LBA rings and the
+  // index ring all wrap
   task automatic test_wrap();
     int lines[4] = '{2, 2, 2, 2};
     logic [31:0] value;
     int retired = 0;
     int seen = 0;
+    int frames;
+    int waiting;
+    swa_block block;
+    bit found;
+    int open_half;
+    int trials;
 
-    watchdog_ns = 600_000;
+    watchdog_ns = 500_000;
     lba_base = '{48'h0000_0000_1000, 48'h0012_0000_0000, 48'h0001_FFFF_FFE0, 48'hFFFF_FFFF_FF00};
-    lba_blocks = '{3, 4, 5, 7};
+    lba_blocks = '{2, 3, 4, 5};
     index_base = 48'h0000_FFFF_FFF8;
     index_blocks = 3;
     configure();
     u_ssd.mixed_reads = 1;
-    u_ssd.junk_per_completion = 2;
     u_ssd.entry_batch = 2;
     enable_streams(4'hF);
-    plan_frames(10, BlockWords, 1024, 0, 17);
 
-    // an index command after every retirement
-    while (!(camera_idle(0) && camera_idle(1) && camera_idle(2) && camera_idle(3)) && $realtime < 500_000) begin
+    // every retirement up to the wrap traffic is made by the run, one at a time, so the index ring must
+    // hold the records in that order
+    u_ssd.stall = 1;
+    u_ssd.hold_index_reads = 1;
+    u_ssd.strict_order = 1;
+    read_retired();
+    camera_frame(0, LeadIn, LeadIn, 0);
+    for (int f = 0; f < 3; f++)
+      camera_frame(0, BlockWords, 1024, 0);
+    for (int n = 1; n < 4; n++) begin
+      camera_frame(n, LeadIn + BlockWords + 600 + 97 * n, LeadIn, 0);
+      camera_frame(n, BlockWords, 1024, 0);
+      camera_frame(n, BlockWords, 1024, 0);
+    end
+
+    // both halves close while SQ reads hold u_cmd mid-command, with blocks of three streams waiting; each
+    // half must be the next command, and half 0 must go first
+    while (u_ssd.finished_blocks() < 1 && $realtime < 100_000)
+      cycles(16);
+    retire_one(block);
+    while (!(streams[0].blocks >= 2 && streams[0].announced.size() == 0) && $realtime < 100_000)
+      cycles(4);
+    u_ssd.sq_flood = 1;
+    while (!(streams[1].blocks >= 1 && streams[2].blocks >= 1 && streams[3].blocks >= 1) && $realtime < 120_000)
+      cycles(4);
+    cycles(60);
+    waiting = streams[1].announced.size() + streams[2].announced.size() + streams[3].announced.size();
+    u_ahb.write(RegCtrl, ctrl | CtrlFlush);
+    u_ssd.expect_closure();
+    retire_one(block);
+    cycles(20);
+    u_ahb.write(RegCtrl, ctrl | CtrlFlush);
+    u_ssd.expect_closure();
+    cycles(40);
+    u_ssd.sq_flood = 0;
+    note($sformatf("wrap: both index halves closed with %0d blocks waiting for the SQ", waiting));
+
+    // CTRL.flush at later and later cycles after a completion, with the other half in its command, until
+    // the flush comes after the retirement, so the cycle of the retirement itself is among them
+    finish_index_command();
+    retire_one(block);
+    cycles(20);
+    found = 1;
+    trials = 0;
+    for (int offset = FlushFirst; offset <= FlushLast && found; offset++) begin
+      open_half = u_ssd.held.size() > 0 ? u_ssd.held[0].command.half : index.next_half();
+      complete_one(offset, block);
+      cycles(30);
+      finish_index_command();
+      wait_retired(block);
+      first_record(open_half, block, found);
+      note($sformatf("wrap: flush %0d cycles after cpl_ took the entry, the record went to the %s half", flush_lag,
+                     found ? "next" : "closing"));
+      trials++;
+    end
+    check(trials > 1, "wrap: the first flush already came after the retirement");
+    check(!found, $sformatf("wrap: no flush up to %0d cycles after a completion came after its retirement", FlushLast));
+
+    while (!(camera_idle(0) && camera_idle(1) && camera_idle(2) && camera_idle(3)) || !all_commanded() ||
+           u_ssd.data_in_flight() > 0)
+      if (u_ssd.finished_blocks() > 0)
+        retire_one(block);
+      else
+        cycles(16);
+    flush_index();
+    u_ssd.hold_index_reads = 0;
+    while (u_ssd.held.size() > 0)
+      u_ssd.release_index_reads();
+    u_ssd.stall = 0;
+    drain(100);
+    check(u_ssd.closures.size() == 0, $sformatf("wrap: %0d closed index halves never reached the SQ", u_ssd.closures.size()));
+    check(u_ssd.record_order.size() == 0, $sformatf("wrap: %0d retired records never read", u_ssd.record_order.size()));
+    u_ssd.strict_order = 0;
+
+    // traffic until every ring has wrapped, an index command after every retirement
+    u_ssd.junk_per_completion = 2;
+    frames = (SqEntries + 4 - u_ssd.commands_seen + 7) / 8;
+    for (int n = 0; n < 4; n++)
+      if (frames <= lba_blocks[n] - streams[n].blocks)
+        frames = lba_blocks[n] - streams[n].blocks + 1;
+    for (int n = 0; n < 4; n++)
+      for (int f = 0; f < frames; f++)
+        camera_frame(n, BlockWords, 1024, WrapBlank + 31 * n);
+    read_retired();
+    seen = 0;
+    for (int n = 0; n < 4; n++)
+      seen += retired_seen[n];
+    while (!(camera_idle(0) && camera_idle(1) && camera_idle(2) && camera_idle(3)) && $realtime < 450_000) begin
       cycles(16);
       retired = 0;
       for (int n = 0; n < 4; n++) begin

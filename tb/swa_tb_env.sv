@@ -96,16 +96,31 @@ package swa_tb_env;
     logic [17:4] address;
     logic [15:0] cid;
     logic [14:0] status;
+    bit phase;
     bit unknown_tag;
     bit address_error;
+    bit dropped;
 
     function new();
       at_tail = 1;
       address = '0;
       cid = 0;
       status = 0;
+      phase = 1;
       unknown_tag = 0;
       address_error = 0;
+      dropped = 0;
+    endfunction
+  endclass
+
+  // a closed index half that must be the next command but one in the SQ
+  class ssd_closure;
+    int doorbells;
+    int data_after;
+
+    function new(int doorbells);
+      this.doorbells = doorbells;
+      this.data_after = 0;
     endfunction
   endclass
 

@@ -46,6 +46,9 @@ module swa_tb_ssd (
   bit younger_first = 0;
   int younger_wait = 5000;
   bit stall = 0;
+  bit hold_index_reads = 0;
+  bit sq_flood = 0;
+  bit strict_order = 0;
 
   // queue state as created by software
   bit queues_valid = 0;
@@ -55,6 +58,8 @@ module swa_tb_ssd (
   int cq_tail = 0;
   int cq_head = 0;
   bit cq_phase = 1;
+  int sq_doorbells = 0;
+  int fetched = 0;
 
   // requests and commands
   ssd_read pending[$];
@@ -62,6 +67,10 @@ module swa_tb_ssd (
   ssd_command live[$];
   ssd_command pool[$];
   ssd_raw raw[$];
+  ssd_command forced[$];
+  ssd_read held[$];
+  ssd_closure closures[$];
+  swa_block record_order[$];
   ssd_command posting;
   ssd_raw posting_raw;
   logic [7:0] next_tag = 0;
@@ -87,6 +96,7 @@ module swa_tb_ssd (
   int expect_cpl_address = 0;
   int cq_wraps = 0;
   int sq_wraps = 0;
+  int dropped_taken = 0;
 
   function automatic void create_queues();
     queues_valid = 1;
@@ -96,6 +106,8 @@ module swa_tb_ssd (
     cq_tail = 0;
     cq_head = 0;
     cq_phase = 1;
+    sq_doorbells = 0;
+    fetched = 0;
   endfunction
 
   // the queues are gone with a core reset, and so is everything in flight
@@ -106,6 +118,10 @@ module swa_tb_ssd (
     live.delete();
     pool.delete();
     raw.delete();
+    forced.delete();
+    held.delete();
+    closures.delete();
+    record_order.delete();
     posting = null;
     posting_raw = null;
     cq_tail = 0;
@@ -133,15 +149,25 @@ module swa_tb_ssd (
 
   function automatic bit idle();
     return pending.size() == 0 && outstanding.size() == 0 && live.size() == 0 && pool.size() == 0 &&
-           raw.size() == 0 && posting == null && posting_raw == null && sq_fetch == sq_tail;
+           raw.size() == 0 && forced.size() == 0 && held.size() == 0 && posting == null && posting_raw == null &&
+           sq_fetch == sq_tail;
   endfunction
 
   // reads that the bench asks for directly
-  function automatic void probe(logic [17:0] address, int beats, probe_t kind);
+  function automatic ssd_read probe(logic [17:0] address, int beats, probe_t kind);
     ssd_read request = new(address, beats, ReadProbe);
     request.probe = kind;
     pending.push_back(request);
     probes_queued++;
+    return request;
+  endfunction
+
+  // ahead of every request that is not yet on the port
+  function automatic ssd_read probe_next(logic [17:0] address, int beats);
+    ssd_read request = new(address, beats, ReadProbe);
+    pending.insert(fetch_req_valid && pending.size() > 0 ? 1 : 0, request);
+    probes_queued++;
+    return request;
   endfunction
 
   // a count of 32 sent as 0
@@ -169,6 +195,17 @@ module swa_tb_ssd (
     raw.push_back(entry);
   endfunction
 
+  // an entry that u_cpl must take and drop: a completion of the old queues, or anything before CTRL.run
+  function automatic void post_dropped(logic [17:4] address, logic [15:0] cid, bit phase);
+    ssd_raw entry = new();
+    entry.at_tail = 0;
+    entry.address = address;
+    entry.cid = cid;
+    entry.phase = phase;
+    entry.dropped = 1;
+    raw.push_back(entry);
+  endfunction
+
   function automatic void post_outside(logic [17:4] address);
     ssd_raw entry = new();
     entry.at_tail = 0;
@@ -176,6 +213,69 @@ module swa_tb_ssd (
     entry.cid = 16'hFFFF;
     entry.address_error = 1;
     raw.push_back(entry);
+  endfunction
+
+  // finished data command of the stream with the oldest block, or null
+  function automatic ssd_command finished_block(int stream);
+    ssd_command found = null;
+    foreach (pool[i])
+      if (pool[i].block != null && pool[i].block.stream == stream)
+        if (found == null || pool[i].block.order < found.block.order)
+          found = pool[i];
+    return found;
+  endfunction
+
+  function automatic ssd_command finished_index();
+    foreach (pool[i])
+      if (pool[i].is_index)
+        return pool[i];
+    return null;
+  endfunction
+
+  function automatic int finished_blocks();
+    int count = 0;
+    foreach (pool[i])
+      if (pool[i].block != null)
+        count++;
+    return count;
+  endfunction
+
+  // posted next, ahead of the random choice and through a stall
+  function automatic void complete(ssd_command command);
+    foreach (pool[i])
+      if (pool[i] == command) begin
+        pool.delete(i);
+        forced.push_back(command);
+        return;
+      end
+    fail($sformatf("ssd: %s is not finished and cannot complete", command.describe()));
+  endfunction
+
+  // the reads of the oldest index command held back
+  function automatic void release_index_reads();
+    ssd_command command;
+    int place;
+    if (held.size() == 0)
+      return;
+    command = held[0].command;
+    place = fetch_req_valid && pending.size() > 0 ? 1 : 0;
+    while (held.size() > 0 && held[0].command == command) begin
+      pending.insert(place, held.pop_front());
+      place++;
+    end
+  endfunction
+
+  function automatic int data_in_flight();
+    int count = 0;
+    foreach (live[i])
+      if (live[i].block != null)
+        count++;
+    return count;
+  endfunction
+
+  function automatic void expect_closure();
+    ssd_closure closure = new(sq_doorbells);
+    closures.push_back(closure);
   endfunction
 
   function automatic int chunk_bytes();
@@ -207,7 +307,10 @@ module swa_tb_ssd (
       end
       request = new(offset[17:0], size / 16, purpose);
       request.command = command;
-      pending.push_back(request);
+      if (purpose == ReadIndex && hold_index_reads)
+        held.push_back(request);
+      else
+        pending.push_back(request);
       command.reads_left++;
       done += size;
     end
@@ -220,6 +323,7 @@ module swa_tb_ssd (
     logic [511:0] expected;
 
     commands_seen++;
+    fetched++;
     if (entry[7:0] != 8'h01)
       fail($sformatf("ssd: SQ entry %0d has opcode 0x%02h, expected a Write (0x01)", sq_index, entry[7:0]));
     if (command.cid >= Tags)
@@ -245,6 +349,9 @@ module swa_tb_ssd (
         return;
       end
       data_commands++;
+      foreach (closures[i])
+        if (fetched > closures[i].doorbells)
+          closures[i].data_after++;
       if (error_every > 0 && data_commands % error_every == 0)
         command.status = 15'h0002;
       live.push_back(command);
@@ -261,6 +368,12 @@ module swa_tb_ssd (
         return;
       end
       index.commands++;
+      if (closures.size() > 0) begin
+        ssd_closure closure = closures.pop_front();
+        if (closure.data_after > 1)
+          fail($sformatf("ssd: index command %0d follows %0d data commands that were not in progress when its half closed",
+                         index.commands, closure.data_after - 1));
+      end
       live.push_back(command);
       queue_reads(command, ReadIndex);
     end else begin
@@ -293,6 +406,12 @@ module swa_tb_ssd (
       return;
     end
     block = streams[stream].retiring.pop_front();
+    if (strict_order) begin
+      if (record_order.size() == 0)
+        fail($sformatf("ssd: index record for %s, which was not seen to retire", block.describe()));
+      else if (record_order.pop_front() != block)
+        fail($sformatf("ssd: index record for %s is out of retirement order", block.describe()));
+    end
     if (!block.completed)
       fail($sformatf("ssd: index record for %s, whose completion was never posted", block.describe()));
     if (record != block.record())
@@ -415,6 +534,7 @@ module swa_tb_ssd (
       if (db_value == 0)
         sq_wraps++;
       sq_tail = int'(db_value) % SqEntries;
+      sq_doorbells++;
     end else begin
       if (cq_tail == cq_head)
         fail($sformatf("doorbell: CQ head %0d passes the last entry posted (tail %0d): a stale or absent completion was taken",
@@ -430,6 +550,7 @@ module swa_tb_ssd (
   function automatic void fetch_entries();
     int waiting = (sq_tail - sq_fetch + SqEntries) % SqEntries;
     int count;
+    int place;
     ssd_read request;
     if (waiting == 0) begin
       entries_wait = 0;
@@ -446,10 +567,12 @@ module swa_tb_ssd (
     request = new(18'(SqRegion + 18'(64 * sq_fetch)), 4 * count, ReadEntries);
     request.first_entry = sq_fetch;
     request.entries = count;
-    if (fetch_req_valid && pending.size() > 0)
-      pending.insert(1, request);
-    else
-      pending.push_front(request);
+
+    // behind the request on the port and behind earlier entry fetches, so entries arrive in SQ order
+    place = fetch_req_valid && pending.size() > 0 ? 1 : 0;
+    while (place < pending.size() && pending[place].purpose == ReadEntries)
+      place++;
+    pending.insert(place, request);
     sq_fetch = (sq_fetch + count) % SqEntries;
     entries_wait = 0;
   endfunction
@@ -473,6 +596,10 @@ module swa_tb_ssd (
       posting_raw = raw.pop_front();
       return 1;
     end
+    if (queues_valid && forced.size() > 0) begin
+      posting = forced.pop_front();
+      return 1;
+    end
     if (!queues_valid || pool.size() == 0 || stall)
       return 0;
     hold = pool.size() < hold_completions && cycle - pool[0].done_cycle < completion_wait;
@@ -491,6 +618,11 @@ module swa_tb_ssd (
 
   function automatic void completion_taken();
     if (posting_raw != null) begin
+      if (posting_raw.dropped) begin
+        dropped_taken++;
+        posting_raw = null;
+        return;
+      end
       if (posting_raw.at_tail)
         advance_cq();
       if (posting_raw.unknown_tag)
@@ -580,6 +712,10 @@ module swa_tb_ssd (
     if (queues_valid)
       fetch_entries();
 
+    // SQ reads back to back, which hold off u_cmd's row writes
+    if (sq_flood && pending.size() < 2)
+      void'(probe(SqRegion + 18'(512 * $urandom_range(0, 7)), 32, ProbeAny));
+
     // next request, held until taken
     if (pending.size() > 0 && (fetch_req_valid && !fetch_req_ready ||
         request_gap == 0 || outstanding.size() == 0 && cycle - last_beat_cycle > request_gap)) begin
@@ -608,6 +744,9 @@ module swa_tb_ssd (
       if (posting_raw.at_tail) begin
         cpl_addr <= 14'((CqRegion >> 4) + 18'(cq_tail));
         cpl_data <= completion_entry(posting_raw.cid, cq_phase, posting_raw.status, 16'(sq_fetch));
+      end else if (posting_raw.dropped) begin
+        cpl_addr <= posting_raw.address;
+        cpl_data <= completion_entry(posting_raw.cid, posting_raw.phase, 15'h0, 16'(sq_fetch));
       end else begin
         cpl_addr <= posting_raw.address;
         cpl_data <= completion_entry(posting_raw.cid, cq_phase, 15'h0, 16'(sq_fetch));

@@ -62,17 +62,28 @@ period=$(jq -r '.clocks[0].period_ns' "$design")
 
 mkdir -p "$build"
 
-# the kit cell models get their timing-check delayed nets tied to the pins, because verilator ignores
-# the specify blocks that drive those nets and would leave every flip-flop clock and reset at zero
-cells_source=$FLOW_HOME/platforms/ihp-sg13g2/verilog/sg13g2_stdcell.v
-[ -f "$cells_source" ] || die "$cells_source not found"
-cells=$build/sg13g2_stdcell_sim.v
-perl -pe 'if (/^\s*wire\s+(delayed_\w+(\s*,\s*delayed_\w+)*)\s*;/) {
-            my @n = split(/\s*,\s*/, $1);
-            $_ = join("", map { my $p = $_; $p =~ s/^delayed_//; "\twire $_ = $p;\n" } @n);
-          }' "$cells_source" > "$cells" || die "cannot prepare the cell models"
+# the kit's verilog models of the cells that the wrappers use are built from UDPs, which verilator runs
+# without the edge semantics, so a two-flop synchronizer passes its input in one cycle; these models stand in
+cells=$build/sg13g2_cells_sim.sv
+cat > "$cells" <<'MODELS' || die "cannot write the cell models"
+module sg13g2_dfrbpq_1 (output logic Q, input logic D, input logic RESET_B, input logic CLK);
+  always @(posedge CLK or negedge RESET_B)
+    if (!RESET_B)
+      Q <= 1'b0;
+    else
+      Q <= D;
+endmodule
 
-# macro models
+module sg13g2_slgcp_1 (output logic GCLK, input logic GATE, input logic SCE, input logic CLK);
+  logic enable;
+  always @(CLK or GATE or SCE)
+    if (!CLK)
+      enable <= GATE | SCE;
+  assign GCLK = CLK & enable;
+endmodule
+MODELS
+
+# cell and macro models
 models=("$cells" "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v")
 for size in 1024x64 512x64 256x64; do
   models+=("$FLOW_HOME/platforms/ihp-sg13g2/verilog/RM_IHPSG13_1P_${size}_c2_bm_bist.v")
@@ -86,6 +97,9 @@ for file in "${rtl[@]}" "${bench[@]}"; do
   esac
   [ -f "$path" ] || die "source $path not found"
   sources+=("$path")
+done
+for cell in $(grep -ho '\bsg13g2_[a-z0-9_]*' "${sources[@]}" | sort -u); do
+  grep -q "^module $cell " "$cells" || die "no simulation model for the kit cell $cell"
 done
 for path in "${models[@]}"; do
   [ -f "$path" ] || die "model $path not found"

@@ -1,0 +1,249 @@
+module swa_ahb (
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                core_rst_n,
+
+  // AHB-Lite slave
+  input  logic                hsel,
+  input  logic [15:0]         haddr,
+  input  logic [1:0]          htrans,
+  input  logic                hwrite,
+  input  logic [2:0]          hsize,
+  input  logic [31:0]         hwdata,
+  input  logic                hready,
+  output logic                hreadyout,
+  output logic [31:0]         hrdata,
+  output logic                hresp,
+
+  // configuration
+  output logic [3:0]          cfg_enable,
+  output logic                cfg_run,
+  output logic [63:18]        cfg_window,
+  output logic [31:0]         cfg_nsid,
+  output logic [3:0][47:0]    cfg_lba_base,
+  output logic [3:0][23:0]    cfg_lba_blocks,
+  output logic [47:0]         cfg_idx_base,
+  output logic [23:0]         cfg_idx_blocks,
+  output logic                flush_toggle,
+  output logic [3:0]          cfg_wake,
+
+  // status
+  input  logic                cq_ready,
+  input  logic [3:0]          overflow,
+  input  logic [3:0]          active,
+  input  logic [4:0]          tags_in_flight,
+  input  logic [3:0]          stream_holds,
+  input  logic [3:0][15:0]    lost_frames,
+  input  logic [3:0][15:0]    lines,
+  input  logic [3:0][31:0]    retired,
+  input  logic [7:0]          errors_status,
+  input  logic [7:0]          errors_unknown_tag,
+  input  logic [7:0]          errors_cpl_addr
+);
+
+  localparam logic [5:0] REG_ID         = 6'd0;
+  localparam logic [5:0] REG_CTRL       = 6'd1;
+  localparam logic [5:0] REG_STATUS     = 6'd2;
+  localparam logic [5:0] REG_WINDOW_LO  = 6'd4;
+  localparam logic [5:0] REG_WINDOW_HI  = 6'd5;
+  localparam logic [5:0] REG_NSID       = 6'd6;
+  localparam logic [5:0] REG_IDX_LO     = 6'd24;
+  localparam logic [5:0] REG_IDX_HI     = 6'd25;
+  localparam logic [5:0] REG_IDX_BLOCKS = 6'd26;
+  localparam logic [5:0] REG_ERRORS     = 6'd32;
+
+  // mapped and writable words
+  localparam logic [63:0] MAPPED   = 64'h0000_0001_F7FF_FF77;
+  localparam logic [63:0] WRITABLE = 64'h0000_0000_0777_7772;
+
+  // data phase state
+  logic        data_write;
+  logic        data_ok;
+  logic [5:0]  data_index;
+  logic        data_wait;
+  logic        data_error;
+  logic        commit;
+  logic [63:0] read_select;
+
+  logic [3:0]       overflow_sticky;
+  logic [3:0][15:0] stream_lost;
+  logic [3:0][15:0] stream_lines;
+
+  // control as it stands after a write completing now
+  logic       ctrl_commit;
+  logic [3:0] enable_next;
+  logic       run_next;
+
+  assign ctrl_commit = commit & (data_index == REG_CTRL);
+  assign enable_next = ctrl_commit ? hwdata[3:0] : cfg_enable;
+  assign run_next    = ctrl_commit ? hwdata[8] : cfg_run;
+
+  // address decode
+  // While the core is in reset, the data phase is held, and the transfer is decoded again from the stored
+  // address when the reset ends.
+  logic       start;
+  logic       resume;
+  logic [5:0] index;
+  logic       index_ok;
+  logic       index_write;
+  logic       index_config;
+  logic       index_stream;
+  logic [1:0] index_n;
+  logic       refused;
+  logic       early;
+  logic       bad;
+
+  assign start        = hsel & htrans[1] & hready;
+  assign resume       = data_wait & core_rst_n;
+  assign index        = resume ? data_index : haddr[7:2];
+  assign index_ok     = resume ? data_ok : (haddr[15:8] == 8'd0) && (haddr[1:0] == 2'd0) && (hsize == 3'd2);
+  assign index_write  = resume ? data_write : hwrite;
+  assign index_config = (index[5:2] == 4'd1) | (index[5:2] == 4'd6);
+  assign index_stream = (index[5:3] == 3'd1) | (index[5:3] == 3'd2);
+  assign index_n      = index[3:2] ^ 2'b10;
+  assign refused      = (index_config & run_next) | (index_stream & (enable_next[index_n] | stream_holds[index_n]));
+  assign early        = (index == REG_ID) || (index == REG_STATUS);
+  assign bad          = ~index_ok | ~MAPPED[index] | (index_write & (~WRITABLE[index] | refused));
+
+  // read data
+  // The address phase only registers a one-hot word select, and the data phase reads the register file
+  // through it. This keeps the wide mux off the haddr input path, and a write completing in the cycle
+  // before is already in its register.
+  logic [63:0][31:0] file_view;
+
+  always_comb begin
+    file_view                 = '0;
+    file_view[REG_ID]         = 32'h5357_4131;
+    file_view[REG_CTRL]       = {23'd0, cfg_run, 4'd0, cfg_enable};
+    file_view[REG_STATUS]     = {11'd0, tags_in_flight, 4'd0, active, overflow_sticky, 3'd0, cq_ready};
+    file_view[REG_WINDOW_LO]  = {cfg_window[31:18], 18'd0};
+    file_view[REG_WINDOW_HI]  = cfg_window[63:32];
+    file_view[REG_NSID]       = cfg_nsid;
+    file_view[REG_IDX_LO]     = cfg_idx_base[31:0];
+    file_view[REG_IDX_HI]     = {16'd0, cfg_idx_base[47:32]};
+    file_view[REG_IDX_BLOCKS] = {8'd0, cfg_idx_blocks};
+    file_view[REG_ERRORS]     = {8'd0, errors_cpl_addr, errors_unknown_tag, errors_status};
+    for (int n = 0; n < 4; n++) begin
+      file_view[8 + 4 * n]  = cfg_lba_base[n][31:0];
+      file_view[9 + 4 * n]  = {16'd0, cfg_lba_base[n][47:32]};
+      file_view[10 + 4 * n] = {8'd0, cfg_lba_blocks[n]};
+      file_view[11 + 4 * n] = {stream_lines[n], stream_lost[n]};
+      file_view[28 + n]     = retired[n];
+    end
+  end
+
+  always_comb begin
+    hrdata = '0;
+    for (int w = 0; w < 64; w++) begin
+      hrdata = hrdata | ({32{read_select[w]}} & file_view[w]);
+    end
+  end
+
+  // front end, on the fabric reset
+  logic decide;
+  logic hold;
+
+  assign hold   = start & ~core_rst_n & ~early;
+  assign decide = (start & ~hold) | resume;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hreadyout   <= 1'b1;
+      hresp       <= 1'b0;
+      read_select <= '0;
+      data_write  <= 1'b0;
+      data_ok     <= 1'b0;
+      data_index  <= '0;
+      data_wait   <= 1'b0;
+      data_error  <= 1'b0;
+      commit      <= 1'b0;
+    end else begin
+      commit <= decide & ~bad & index_write;
+      for (int w = 0; w < 64; w++) begin
+        read_select[w] <= decide & ~bad & ~index_write & (index == 6'(w));
+      end
+      if (start) begin
+        data_write <= hwrite;
+        data_ok    <= (haddr[15:8] == 8'd0) && (haddr[1:0] == 2'd0) && (hsize == 3'd2);
+        data_index <= haddr[7:2];
+      end
+      if (data_error) begin
+        data_error <= 1'b0;
+        hreadyout  <= 1'b1;
+      end else if (hold) begin
+        data_wait <= 1'b1;
+        hreadyout <= 1'b0;
+        hresp     <= 1'b0;
+      end else if (decide && bad) begin
+        data_wait  <= 1'b0;
+        data_error <= 1'b1;
+        hreadyout  <= 1'b0;
+        hresp      <= 1'b1;
+      end else if (decide) begin
+        data_wait <= 1'b0;
+        hreadyout <= 1'b1;
+        hresp     <= 1'b0;
+      end else if (hreadyout) begin
+        hresp <= 1'b0;
+      end
+    end
+  end
+
+  // register file, on the internal core reset
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      cfg_enable      <= '0;
+      cfg_run         <= 1'b0;
+      cfg_window      <= '0;
+      cfg_nsid        <= 32'd1;
+      cfg_idx_base    <= '0;
+      cfg_idx_blocks  <= 24'd1;
+      flush_toggle    <= 1'b0;
+      cfg_wake        <= '0;
+      overflow_sticky <= '0;
+      stream_lost     <= '0;
+      stream_lines    <= '0;
+      for (int n = 0; n < 4; n++) begin
+        cfg_lba_base[n]   <= '0;
+        cfg_lba_blocks[n] <= 24'd1;
+      end
+    end else begin
+      overflow_sticky <= overflow_sticky | overflow;
+      stream_lost     <= lost_frames;
+      stream_lines    <= lines;
+      cfg_wake        <= '0;
+      if (commit) begin
+        case (data_index)
+          REG_CTRL: begin
+            cfg_enable <= hwdata[3:0];
+            cfg_run    <= hwdata[8];
+            cfg_wake   <= 4'hf;
+            if (hwdata[16]) begin
+              flush_toggle <= ~flush_toggle;
+            end
+          end
+          REG_WINDOW_LO: cfg_window[31:18] <= hwdata[31:18];
+          REG_WINDOW_HI: cfg_window[63:32] <= hwdata;
+          REG_NSID: cfg_nsid <= hwdata;
+          REG_IDX_LO: cfg_idx_base[31:0] <= hwdata;
+          REG_IDX_HI: cfg_idx_base[47:32] <= hwdata[15:0];
+          REG_IDX_BLOCKS: cfg_idx_blocks <= hwdata[23:0];
+          default: begin
+            for (int n = 0; n < 4; n++) begin
+              if (data_index[5:2] == 4'(n + 2)) begin
+                cfg_wake[n] <= 1'b1;
+                case (data_index[1:0])
+                  2'd0: cfg_lba_base[n][31:0] <= hwdata;
+                  2'd1: cfg_lba_base[n][47:32] <= hwdata[15:0];
+                  2'd2: cfg_lba_blocks[n] <= hwdata[23:0];
+                  default: ;
+                endcase
+              end
+            end
+          end
+        endcase
+      end
+    end
+  end
+
+endmodule
