@@ -21,6 +21,13 @@ sdc = ["constraints/swa_stream/shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 
+# The partition is tested where it stands, in the top's bench, whose RTL holds the top's macros too.
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
 # Port budgets: 20% of the period inside the partition between pin and register, 70% for the top and
 # 10% for skew between the levels. The core reset is not registered and gets half the period.
 [[timing.port]]
@@ -97,8 +104,20 @@ to = ["u_cam_reset_sync.u_stage1", "u_cam_reset_sync.u_stage2"]
 modes = ["func"]
 reason = "core reset into the capture domain, released through swa_sync so that the FIFO leaves reset on both sides together"
 
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "the last flop of each capture-domain chain drives its scan output, which is timed against clk_core and observed only in shift, where every chain stays in its own clock domain"
+
 [[inserted]]
-hold = { scan_en = 0, "scan_clock_gate_test_or/X" = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops, the chains and the test pins of the clock gates that synthesis inferred are added after synthesis"
+reason = "scan flops, the chains and the test pins of the clock gates that synthesis inferred are added after synthesis; with test_mode and scan_en low the gates' test pins are low as synthesis left them"
+
+[[allow]]
+what = "constant_output"
+names = ["blk_bytes[0]", "blk_bytes[1]"]
+reason = "byte counts are whole 32-bit words, so the two low bits are tied low in the RTL"

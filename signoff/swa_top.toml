@@ -75,7 +75,7 @@ modes = ["func"]
 reason = "chain data of the capture-domain chains, which is observed only in shift, where every chain stays in its own clock domain"
 
 [[inserted]]
-hold = { scan_en = 0, "scan_clock_gate_test_or/X" = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops, the chains and the test pins of the clock gates that synthesis inferred are added after synthesis"
+reason = "scan flops, the chains and the test pins of the clock gates that synthesis inferred are added after synthesis; with test_mode and scan_en low the gates' test pins are low as synthesis left them"
