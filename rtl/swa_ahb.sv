@@ -110,32 +110,50 @@ module swa_ahb (
   // through it. This keeps the wide mux off the haddr input path, and a write completing in the cycle
   // before is already in its register.
   logic [63:0][31:0] file_view;
+  logic [63:0][31:0] file_term;
 
-  always_comb begin
-    file_view                 = '0;
-    file_view[REG_ID]         = 32'h5357_4131;
-    file_view[REG_CTRL]       = {23'd0, cfg_run, 4'd0, cfg_enable};
-    file_view[REG_STATUS]     = {11'd0, tags_in_flight, 4'd0, active, overflow_sticky, 3'd0, cq_ready};
-    file_view[REG_WINDOW_LO]  = {cfg_window[31:18], 18'd0};
-    file_view[REG_WINDOW_HI]  = cfg_window[63:32];
-    file_view[REG_NSID]       = cfg_nsid;
-    file_view[REG_IDX_LO]     = cfg_idx_base[31:0];
-    file_view[REG_IDX_HI]     = {16'd0, cfg_idx_base[47:32]};
-    file_view[REG_IDX_BLOCKS] = {8'd0, cfg_idx_blocks};
-    file_view[REG_ERRORS]     = {8'd0, errors_cpl_addr, errors_unknown_tag, errors_status};
-    for (int n = 0; n < 4; n++) begin
-      file_view[8 + 4 * n]  = cfg_lba_base[n][31:0];
-      file_view[9 + 4 * n]  = {16'd0, cfg_lba_base[n][47:32]};
-      file_view[10 + 4 * n] = {8'd0, cfg_lba_blocks[n]};
-      file_view[11 + 4 * n] = {stream_lines[n], stream_lost[n]};
-      file_view[28 + n]     = retired[n];
+  for (genvar w = 0; w < 64; w++) begin : g_word
+    if (w == REG_ID) begin : g_id
+      assign file_view[w] = 32'h5357_4131;
+    end else if (w == REG_CTRL) begin : g_ctrl
+      assign file_view[w] = {23'd0, cfg_run, 4'd0, cfg_enable};
+    end else if (w == REG_STATUS) begin : g_status
+      assign file_view[w] = {11'd0, tags_in_flight, 4'd0, active, overflow_sticky, 3'd0, cq_ready};
+    end else if (w == REG_WINDOW_LO) begin : g_window_lo
+      assign file_view[w] = {cfg_window[31:18], 18'd0};
+    end else if (w == REG_WINDOW_HI) begin : g_window_hi
+      assign file_view[w] = cfg_window[63:32];
+    end else if (w == REG_NSID) begin : g_nsid
+      assign file_view[w] = cfg_nsid;
+    end else if (w >= 8 && w < 24 && w % 4 == 0) begin : g_base_lo
+      assign file_view[w] = cfg_lba_base[(w - 8) / 4][31:0];
+    end else if (w >= 8 && w < 24 && w % 4 == 1) begin : g_base_hi
+      assign file_view[w] = {16'd0, cfg_lba_base[(w - 8) / 4][47:32]};
+    end else if (w >= 8 && w < 24 && w % 4 == 2) begin : g_blocks
+      assign file_view[w] = {8'd0, cfg_lba_blocks[(w - 8) / 4]};
+    end else if (w >= 8 && w < 24) begin : g_counts
+      assign file_view[w] = {stream_lines[(w - 8) / 4], stream_lost[(w - 8) / 4]};
+    end else if (w == REG_IDX_LO) begin : g_idx_lo
+      assign file_view[w] = cfg_idx_base[31:0];
+    end else if (w == REG_IDX_HI) begin : g_idx_hi
+      assign file_view[w] = {16'd0, cfg_idx_base[47:32]};
+    end else if (w == REG_IDX_BLOCKS) begin : g_idx_blocks
+      assign file_view[w] = {8'd0, cfg_idx_blocks};
+    end else if (w >= 28 && w < 32) begin : g_retired
+      assign file_view[w] = retired[w - 28];
+    end else if (w == REG_ERRORS) begin : g_errors
+      assign file_view[w] = {8'd0, errors_cpl_addr, errors_unknown_tag, errors_status};
+    end else begin : g_unmapped
+      assign file_view[w] = '0;
     end
+
+    assign file_term[w] = {32{read_select[w]}} & file_view[w];
   end
 
   always_comb begin
     hrdata = '0;
     for (int w = 0; w < 64; w++) begin
-      hrdata = hrdata | ({32{read_select[w]}} & file_view[w]);
+      hrdata = hrdata | file_term[w];
     end
   end
 
@@ -199,25 +217,18 @@ module swa_ahb (
       cfg_idx_base    <= '0;
       cfg_idx_blocks  <= 24'd1;
       flush_toggle    <= 1'b0;
-      cfg_wake        <= '0;
       overflow_sticky <= '0;
       stream_lost     <= '0;
       stream_lines    <= '0;
-      for (int n = 0; n < 4; n++) begin
-        cfg_lba_base[n]   <= '0;
-        cfg_lba_blocks[n] <= 24'd1;
-      end
     end else begin
       overflow_sticky <= overflow_sticky | overflow;
       stream_lost     <= lost_frames;
       stream_lines    <= lines;
-      cfg_wake        <= '0;
       if (commit) begin
         case (data_index)
           REG_CTRL: begin
             cfg_enable <= hwdata[3:0];
             cfg_run    <= hwdata[8];
-            cfg_wake   <= 4'hf;
             if (hwdata[16]) begin
               flush_toggle <= ~flush_toggle;
             end
@@ -228,22 +239,43 @@ module swa_ahb (
           REG_IDX_LO: cfg_idx_base[31:0] <= hwdata;
           REG_IDX_HI: cfg_idx_base[47:32] <= hwdata[15:0];
           REG_IDX_BLOCKS: cfg_idx_blocks <= hwdata[23:0];
-          default: begin
-            for (int n = 0; n < 4; n++) begin
-              if (data_index[5:2] == 4'(n + 2)) begin
-                cfg_wake[n] <= 1'b1;
-                case (data_index[1:0])
-                  2'd0: cfg_lba_base[n][31:0] <= hwdata;
-                  2'd1: cfg_lba_base[n][47:32] <= hwdata[15:0];
-                  2'd2: cfg_lba_blocks[n] <= hwdata[23:0];
-                  default: ;
-                endcase
-              end
-            end
-          end
+          default: ;
         endcase
       end
     end
+  end
+
+  // stream rings
+  for (genvar n = 0; n < 4; n++) begin : g_stream
+    logic [47:0] lba_base;
+    logic [23:0] lba_blocks;
+    logic        wake;
+    logic        hit;
+
+    assign hit = commit & (data_index[5:2] == 4'(n + 2));
+
+    always_ff @(posedge clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        lba_base   <= '0;
+        lba_blocks <= 24'd1;
+        wake       <= 1'b0;
+      end else begin
+        wake <= hit | ctrl_commit;
+        if (hit && data_index[1:0] == 2'd0) begin
+          lba_base[31:0] <= hwdata;
+        end
+        if (hit && data_index[1:0] == 2'd1) begin
+          lba_base[47:32] <= hwdata[15:0];
+        end
+        if (hit && data_index[1:0] == 2'd2) begin
+          lba_blocks <= hwdata[23:0];
+        end
+      end
+    end
+
+    assign cfg_lba_base[n]   = lba_base;
+    assign cfg_lba_blocks[n] = lba_blocks;
+    assign cfg_wake[n]       = wake;
   end
 
 endmodule

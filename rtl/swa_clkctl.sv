@@ -80,41 +80,40 @@ module swa_clkctl (
   // idle counters and enables
   // The enable register only copies en_next, which is decided a cycle earlier, so the register can sit
   // beside its gate on the balanced tree with only a short wire between them.
-  logic [4:0][4:0] idle_count;
-  logic [4:0]      en_next;
-  logic [4:0]      en;
-  logic [4:0]      on;
+  logic [4:0] en;
+  logic [4:0] on;
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      idle_count <= '0;
-      en_next    <= '1;
-    end else begin
-      for (int b = 0; b < 5; b++) begin
+  for (genvar b = 0; b < 5; b++) begin : g_branch
+    logic [4:0] idle_count;
+    logic       en_next;
+    logic       en_q;
+
+    always_ff @(posedge clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        idle_count <= '0;
+        en_next    <= 1'b1;
+      end else begin
         if (branch_busy[b]) begin
-          idle_count[b] <= '0;
-        end else if (!idle_count[b][4]) begin
-          idle_count[b] <= idle_count[b] + 5'd1;
+          idle_count <= '0;
+        end else if (!idle_count[4]) begin
+          idle_count <= idle_count + 5'd1;
         end
-        en_next[b] <= ~idle_count[b][4];
+        en_next <= ~idle_count[4];
       end
     end
-  end
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      en <= '1;
-    end else begin
-      en <= en_next;
+    always_ff @(posedge clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        en_q <= 1'b1;
+      end else begin
+        en_q <= en_next;
+      end
     end
-  end
 
-  // A branch counts as on while it will keep its clock for at least ten more edges with no further
-  // activity, which covers a completion entry's two row writes.
-  always_comb begin
-    for (int b = 0; b < 5; b++) begin
-      on[b] = en_next[b] & ~idle_count[b][4] & ~idle_count[b][3];
-    end
+    // A branch counts as on while it will keep its clock for at least ten more edges with no further
+    // activity, which covers a completion entry's two row writes.
+    assign en[b] = en_q;
+    assign on[b] = en_next & ~idle_count[4] & ~idle_count[3];
   end
 
   assign stream_on = on[3:0];

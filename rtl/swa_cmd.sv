@@ -57,64 +57,79 @@ module swa_cmd (
 );
 
   // announcement registers
-  // The partition sees blk_ready a cycle late and drops blk_valid a cycle after that, so its valid is
-  // ignored for three cycles after each take.
-  logic [3:0]      seen_valid;
-  logic [3:0]      seen_slot;
-  logic [3:0][1:0] blank;
-  logic [3:0]      take;
+  // Both ends register the handshake, so blk_valid still shows a taken block for a few cycles. A stream is
+  // taken again only after its blk_valid has been seen low.
+  logic [3:0]  seen_valid;
+  logic [3:0]  seen_slot;
+  logic [3:0]  take;
+  logic [47:0] lba_in [4];
+  logic [31:0] frame_in [4];
+  logic [13:0] bytes_in [4];
+  logic [31:0] crc_in [4];
 
   // blocks held for their commands and for retirement, by stream and slot
-  logic [3:0][1:0]       pending;
-  logic [3:0]            next_slot;
-  logic [3:0][1:0][47:0] table_lba;
-  logic [3:0][1:0][31:0] table_frame;
-  logic [3:0][1:0]       table_last;
-  logic [3:0][1:0][13:0] table_bytes;
-  logic [3:0][1:0][31:0] table_crc;
+  logic [7:0]  pending;
+  logic [3:0]  next_slot;
+  logic [47:0] table_lba [8];
+  logic [31:0] table_frame [8];
+  logic [7:0]  table_last;
+  logic [13:0] table_bytes [8];
+  logic [31:0] table_crc [8];
 
-  always_comb begin
-    for (int n = 0; n < 4; n++) begin
-      take[n] = seen_valid[n] & (blank[n] == 2'd0) & ~blk_ready[n] & ~pending[n][seen_slot[n]];
+  for (genvar n = 0; n < 4; n++) begin : g_intake
+    logic wait_low;
+
+    assign take[n]     = seen_valid[n] & ~wait_low & ~pending[{2'(n), seen_slot[n]}];
+    assign lba_in[n]   = blk_lba[n];
+    assign frame_in[n] = blk_frame[n];
+    assign bytes_in[n] = blk_bytes[n];
+    assign crc_in[n]   = blk_crc[n];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        wait_low <= 1'b0;
+      end else if (take[n]) begin
+        wait_low <= 1'b1;
+      end else if (!seen_valid[n]) begin
+        wait_low <= 1'b0;
+      end
     end
   end
 
   // the fields are stable at the pins while the registered valid is high and not yet taken
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      seen_valid  <= '0;
-      seen_slot   <= '0;
-      blank       <= '0;
-      blk_ready   <= '0;
-      table_lba   <= '0;
-      table_frame <= '0;
-      table_last  <= '0;
-      table_bytes <= '0;
-      table_crc   <= '0;
+      seen_valid <= '0;
+      seen_slot  <= '0;
+      blk_ready  <= '0;
+      table_last <= '0;
+      for (int e = 0; e < 8; e++) begin
+        table_lba[e]   <= '0;
+        table_frame[e] <= '0;
+        table_bytes[e] <= '0;
+        table_crc[e]   <= '0;
+      end
     end else begin
       seen_valid <= blk_valid;
       seen_slot  <= blk_slot;
       blk_ready  <= take;
       for (int n = 0; n < 4; n++) begin
         if (take[n]) begin
-          blank[n]                        <= 2'd3;
-          table_lba[n][seen_slot[n]]      <= blk_lba[n];
-          table_frame[n][seen_slot[n]]    <= blk_frame[n];
-          table_last[n][seen_slot[n]]     <= blk_last[n];
-          table_bytes[n][seen_slot[n]]    <= blk_bytes[n];
-          table_crc[n][seen_slot[n]]      <= blk_crc[n];
-        end else if (blank[n] != 2'd0) begin
-          blank[n] <= blank[n] - 2'd1;
+          table_lba[{2'(n), seen_slot[n]}]   <= lba_in[n];
+          table_frame[{2'(n), seen_slot[n]}] <= frame_in[n];
+          table_last[{2'(n), seen_slot[n]}]  <= blk_last[n];
+          table_bytes[{2'(n), seen_slot[n]}] <= bytes_in[n];
+          table_crc[{2'(n), seen_slot[n]}]   <= crc_in[n];
         end
       end
     end
   end
 
-  assign info_lba   = table_lba[info_stream][info_slot];
-  assign info_frame = table_frame[info_stream][info_slot];
-  assign info_last  = table_last[info_stream][info_slot];
-  assign info_bytes = table_bytes[info_stream][info_slot];
-  assign info_crc   = table_crc[info_stream][info_slot];
+  assign info_lba   = table_lba[{info_stream, info_slot}];
+  assign info_frame = table_frame[{info_stream, info_slot}];
+  assign info_last  = table_last[{info_stream, info_slot}];
+  assign info_bytes = table_bytes[{info_stream, info_slot}];
+  assign info_crc   = table_crc[{info_stream, info_slot}];
 
   // next command: an index half first, then the streams in round-robin order
   logic       writing;
@@ -139,7 +154,7 @@ module swa_cmd (
 
   always_comb begin
     for (int n = 0; n < 4; n++) begin
-      stream_ready[n] = pending[n][next_slot[n]];
+      stream_ready[n] = pending[{2'(n), next_slot[n]}];
     end
     found        = 1'b0;
     start_stream = turn;
@@ -174,7 +189,7 @@ module swa_cmd (
   logic [13:0] start_bytes;
   logic [13:0] start_bytes_m1;
 
-  assign start_bytes    = table_bytes[start_stream][next_slot[start_stream]];
+  assign start_bytes    = table_bytes[{start_stream, next_slot[start_stream]}];
   assign start_bytes_m1 = start_bytes - 14'd1;
 
   // SQ macro port, reads first
@@ -208,7 +223,7 @@ module swa_cmd (
     end else begin
       for (int n = 0; n < 4; n++) begin
         if (take[n]) begin
-          pending[n][seen_slot[n]] <= 1'b1;
+          pending[{2'(n), seen_slot[n]}] <= 1'b1;
         end
       end
       db_valid <= 1'b0;
@@ -222,13 +237,13 @@ module swa_cmd (
           cmd_nlb    <= 4'd3;
           cmd_slba   <= idx_cmd_lba;
         end else begin
-          pending[start_stream][next_slot[start_stream]] <= 1'b0;
-          next_slot[start_stream]                         <= ~next_slot[start_stream];
-          turn                                            <= start_stream + 2'd1;
+          pending[{start_stream, next_slot[start_stream]}] <= 1'b0;
+          next_slot[start_stream]                           <= ~next_slot[start_stream];
+          turn                                              <= start_stream + 2'd1;
           cmd_offset <= {2'b00, start_stream, next_slot[start_stream], 13'd0};
           cmd_long   <= (start_bytes > 14'd4096);
           cmd_nlb    <= start_bytes_m1[12:9];
-          cmd_slba   <= table_lba[start_stream][next_slot[start_stream]];
+          cmd_slba   <= table_lba[{start_stream, next_slot[start_stream]}];
         end
       end else if (row_write) begin
         cmd_row <= cmd_row + 3'd1;
@@ -344,7 +359,7 @@ module swa_cmd (
 
   always_comb begin
     for (int n = 0; n < 4; n++) begin
-      stream_pending[n] = |pending[n];
+      stream_pending[n] = pending[2 * n] | pending[2 * n + 1];
     end
   end
 

@@ -170,13 +170,14 @@ module swa_cpl (
   logic [15:0]      tag_busy;
   logic [15:0]      tag_done;
   logic [15:0]      tag_index;
-  logic [15:0][1:0] tag_stream;
+  logic [1:0]       tag_stream [16];
   logic [15:0]      tag_slot;
-  logic [3:0][1:0]      slot_held;
-  logic [3:0][1:0]      slot_done;
-  logic [3:0][1:0]      slot_failed;
-  logic [3:0][1:0][3:0] slot_tag;
-  logic [3:0]           retire_slot;
+  logic [7:0]       slot_held;
+  logic [7:0]       slot_done;
+  logic [7:0]       slot_failed;
+  logic [3:0]       slot_tag [8];
+  logic [3:0]       retire_slot;
+  logic [31:0]      retired_count [4];
 
   logic [3:0] cid_tag;
   logic       cid_known;
@@ -215,7 +216,7 @@ module swa_cpl (
 
   always_comb begin
     for (int n = 0; n < 4; n++) begin
-      ready_stream[n] = slot_held[n][retire_slot[n]] & slot_done[n][retire_slot[n]];
+      ready_stream[n] = slot_held[{2'(n), retire_slot[n]}] & slot_done[{2'(n), retire_slot[n]}];
     end
     choose        = 1'b0;
     choose_stream = turn;
@@ -238,12 +239,10 @@ module swa_cpl (
       tag_busy           <= '0;
       tag_done           <= '0;
       tag_index          <= '0;
-      tag_stream         <= '0;
       tag_slot           <= '0;
       slot_held          <= '0;
       slot_done          <= '0;
       slot_failed        <= '0;
-      slot_tag           <= '0;
       retire_slot        <= '0;
       turn               <= '0;
       retire             <= 1'b0;
@@ -255,9 +254,17 @@ module swa_cpl (
       rel_slot           <= '0;
       idx_done_valid     <= 1'b0;
       idx_done_half      <= 1'b0;
-      retired            <= '0;
       errors_status      <= '0;
       errors_unknown_tag <= '0;
+      for (int t = 0; t < 16; t++) begin
+        tag_stream[t] <= '0;
+      end
+      for (int e = 0; e < 8; e++) begin
+        slot_tag[e] <= '0;
+      end
+      for (int n = 0; n < 4; n++) begin
+        retired_count[n] <= '0;
+      end
     end else begin
       // issue
       if (tag_issue) begin
@@ -266,8 +273,8 @@ module swa_cpl (
         tag_stream[tag_issue_tag] <= tag_issue_stream;
         tag_slot[tag_issue_tag]   <= tag_issue_slot;
         if (!tag_issue_index) begin
-          slot_held[tag_issue_stream][tag_issue_slot] <= 1'b1;
-          slot_tag[tag_issue_stream][tag_issue_slot]  <= tag_issue_tag;
+          slot_held[{tag_issue_stream, tag_issue_slot}] <= 1'b1;
+          slot_tag[{tag_issue_stream, tag_issue_slot}]  <= tag_issue_tag;
         end
       end
 
@@ -285,9 +292,9 @@ module swa_cpl (
           idx_done_valid    <= 1'b1;
           idx_done_half     <= tag_slot[cid_tag];
         end else begin
-          tag_done[cid_tag]                                  <= 1'b1;
-          slot_done[tag_stream[cid_tag]][tag_slot[cid_tag]]   <= 1'b1;
-          slot_failed[tag_stream[cid_tag]][tag_slot[cid_tag]] <= taken_failed;
+          tag_done[cid_tag]                                   <= 1'b1;
+          slot_done[{tag_stream[cid_tag], tag_slot[cid_tag]}]   <= 1'b1;
+          slot_failed[{tag_stream[cid_tag], tag_slot[cid_tag]}] <= taken_failed;
         end
       end
 
@@ -300,26 +307,25 @@ module swa_cpl (
         turn          <= choose_stream + 2'd1;
       end
       if (retire) begin
-        rec_valid                                  <= 1'b1;
-        rec_data                                   <= {slot_failed[retire_stream][retire_at], info_last, info_frame[29:0], info_crc, retire_stream, info_bytes, info_lba};
-        tag_busy[slot_tag[retire_stream][retire_at]] <= 1'b0;
-        tag_done[slot_tag[retire_stream][retire_at]] <= 1'b0;
-        slot_held[retire_stream][retire_at]        <= 1'b0;
-        slot_done[retire_stream][retire_at]        <= 1'b0;
-        retire_slot[retire_stream]                 <= ~retire_at;
-        rel_valid[retire_stream]                   <= 1'b1;
-        rel_slot[retire_stream]                    <= retire_at;
-        retired[retire_stream]                     <= retired[retire_stream] + 32'd1;
+        rec_valid                                     <= 1'b1;
+        rec_data                                      <= {slot_failed[{retire_stream, retire_at}], info_last, info_frame[29:0], info_crc, retire_stream, info_bytes, info_lba};
+        tag_busy[slot_tag[{retire_stream, retire_at}]] <= 1'b0;
+        tag_done[slot_tag[{retire_stream, retire_at}]] <= 1'b0;
+        slot_held[{retire_stream, retire_at}]         <= 1'b0;
+        slot_done[{retire_stream, retire_at}]         <= 1'b0;
+        retire_slot[retire_stream]                    <= ~retire_at;
+        rel_valid[retire_stream]                      <= 1'b1;
+        rel_slot[retire_stream]                       <= retire_at;
+        retired_count[retire_stream]                  <= retired_count[retire_stream] + 32'd1;
       end else if (rec_ready) begin
         rec_valid <= 1'b0;
       end
     end
   end
 
-  always_comb begin
-    for (int n = 0; n < 4; n++) begin
-      stream_blocks[n] = |slot_held[n];
-    end
+  for (genvar n = 0; n < 4; n++) begin : g_stream
+    assign stream_blocks[n] = slot_held[2 * n] | slot_held[2 * n + 1];
+    assign retired[n]       = retired_count[n];
   end
 
   // polls alone do not hold the clock, so an idle branch can stop between them

@@ -38,8 +38,8 @@ module swa_index (
   logic       current;
   logic [1:0] closed;
   logic [1:0] waiting;
-  logic [1:0][7:0]  records;
-  logic [1:0][47:0] half_lba;
+  logic [7:0]  records [2];
+  logic [47:0] half_lba [2];
 
   // index ring
   logic [23:0] ring_count;
@@ -187,8 +187,10 @@ module swa_index (
       current     <= 1'b0;
       closed      <= '0;
       waiting     <= '0;
-      records     <= '0;
-      half_lba    <= '0;
+      records[0]  <= '0;
+      records[1]  <= '0;
+      half_lba[0] <= '0;
+      half_lba[1] <= '0;
       ring_count  <= '0;
       ring_offset <= '0;
     end else begin

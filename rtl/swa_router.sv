@@ -119,11 +119,11 @@ module swa_router (
 
   // request queue, in return order
   logic [3:0]       q_valid;
-  logic [3:0][2:0]  q_src;
+  logic [2:0]       q_src [4];
   logic [3:0]       q_slot;
-  logic [3:0][8:0]  q_beat;
-  logic [3:0][4:0]  q_count;
-  logic [3:0][7:0]  q_tag;
+  logic [8:0]       q_beat [4];
+  logic [4:0]       q_count [4];
+  logic [7:0]       q_tag [4];
   logic [3:0]       q_issued;
   logic [3:0]       q_granted;
   logic [1:0]       q_head;
@@ -139,7 +139,7 @@ module swa_router (
   end
 
   // partition credits and ready
-  logic [3:0][1:0] credit;
+  logic [1:0]      credit [4];
   logic [3:0]      req_ready_q;
   logic [3:0]      may_issue;
 
@@ -298,16 +298,18 @@ module swa_router (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       q_valid   <= '0;
-      q_src     <= '0;
       q_slot    <= '0;
-      q_beat    <= '0;
-      q_count   <= '0;
-      q_tag     <= '0;
       q_issued  <= '0;
       q_granted <= '0;
       q_head    <= '0;
       q_tail    <= '0;
       q_grant   <= '0;
+      for (int i = 0; i < 4; i++) begin
+        q_src[i]   <= '0;
+        q_beat[i]  <= '0;
+        q_count[i] <= '0;
+        q_tag[i]   <= '0;
+      end
     end else begin
       if (req_valid) begin
         q_valid[q_tail]   <= 1'b1;
@@ -349,7 +351,9 @@ module swa_router (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      credit <= '0;
+      for (int p = 0; p < 4; p++) begin
+        credit[p] <= '0;
+      end
     end else begin
       for (int p = 0; p < 4; p++) begin
         if (credit_up[p] && !credit_down[p]) begin

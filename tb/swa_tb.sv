@@ -377,16 +377,26 @@ module swa_tb;
   endtask
 
   // release rst_core_n on an edge and make an access in the cycle that follows
-  task automatic release_core(input logic [31:0] nsid_first);
+  // ID and STATUS answer at once inside the internal core reset, every other register holds the transfer
+  task automatic release_core(input logic [31:0] nsid_first, input bit status_first = 0);
     logic [31:0] rdata;
     bit error;
     int waits;
     @(posedge clk_core);
     #1.0;
     core_release = 1;
-    u_ahb.transfer(1, RegNsid, nsid_first, 3'd2, rdata, error, waits);
-    check(!error, "ahb: write in the first cycle after rst_core_n rose got ERROR");
-    check(waits >= 1, "ahb: write in the first cycle after rst_core_n rose completed inside the internal core reset");
+    if (status_first) begin
+      u_ahb.transfer(0, RegStatus, 32'h0, 3'd2, rdata, error, waits);
+      check(!error && waits == 0, $sformatf("ahb: STATUS read in the first cycle after rst_core_n rose took %0d wait states%s",
+                                            waits, error ? " and got ERROR" : ""));
+      check(rdata[0] == 1'b0, "STATUS.ready set in the first cycle after rst_core_n rose");
+      u_ahb.transfer(1, RegNsid, nsid_first, 3'd2, rdata, error, waits);
+      check(!error, "ahb: write in the second cycle after rst_core_n rose got ERROR");
+    end else begin
+      u_ahb.transfer(1, RegNsid, nsid_first, 3'd2, rdata, error, waits);
+      check(!error, "ahb: write in the first cycle after rst_core_n rose got ERROR");
+      check(waits >= 1, "ahb: write in the first cycle after rst_core_n rose completed inside the internal core reset");
+    end
     nsid = nsid_first;
     u_ahb.expect_read(RegNsid, nsid_first, 32'hFFFF_FFFF);
   endtask
@@ -836,7 +846,7 @@ module swa_tb;
     cycles(20);
 
     nsid_value = 32'h0000_0007;
-    release_core(nsid_value);
+    release_core(nsid_value, 1);
     wait_ready();
 
     // until CTRL.run every entry is taken and dropped: no CQ write, doorbell or count
@@ -1009,6 +1019,7 @@ module swa_tb;
     bit found;
     int open_half;
     int trials;
+    string outcome;
 
     watchdog_ns = 500_000;
     lba_base = '{48'h0000_0000_1000, 48'h0012_0000_0000, 48'h0001_FFFF_FFE0, 48'hFFFF_FFFF_FF00};
@@ -1071,8 +1082,9 @@ module swa_tb;
       finish_index_command();
       wait_retired(block);
       first_record(open_half, block, found);
+      outcome = found ? "next" : "closing";
       note($sformatf("wrap: flush %0d cycles after cpl_ took the entry, the record went to the %s half", flush_lag,
-                     found ? "next" : "closing"));
+                     outcome));
       trials++;
     end
     check(trials > 1, "wrap: the first flush already came after the retirement");
@@ -1257,7 +1269,8 @@ module swa_tb;
       default: fail($sformatf("unknown run %s", test_name));
     endcase
 
-    if (u_ssd.uncontended_requests > 0)
+    // every run holds uncontended requests to the bound; the figure is the fetch run's, which covers every source
+    if (test_name == "fetch" && u_ssd.uncontended_requests > 0)
       $display("FIGURE fetch_latency_cycles %0d", u_ssd.max_latency);
     $display("run %s: %0d commands, %0d index commands, %0d completions, %0d reads, %0d CQ wraps, %0d SQ wraps",
              test_name, u_ssd.commands_seen, u_ssd.index_commands_seen, u_ssd.completions_posted, u_ssd.reads_done,
