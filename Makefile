@@ -25,6 +25,6 @@ ci-function:
 	signoff run signoff/swa_top.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI_OUT)/top_function
 
 ci-early:
-	$(MAKE) LEVEL=swa_top OUT=build/swa_top synth
+	$(MAKE) LEVEL=swa_top FLOW_OUT=build/swa_top synth
 	signoff run signoff/swa_stream.toml --early build/flow/ci/ci_place.odb -j $(SIGNOFF_JOBS) --out $(CI_OUT)/stream_early
 	signoff run signoff/swa_top.toml --early build/swa_top/1_synth.v -j $(SIGNOFF_JOBS) --out $(CI_OUT)/top_early

@@ -33,7 +33,8 @@ called the internal core reset below. While it is asserted:
 
 * ``fetch_req_ready`` and ``cpl_ready`` are low, and ``fetch_rsp_valid`` and ``db_valid`` are low;
 * an AHB-Lite transfer to any register other than ``ID`` and ``STATUS`` is held in its data phase with
-  ``ahb_hreadyout`` low until the internal core reset ends, and then completes normally;
+  ``ahb_hreadyout`` low until the internal core reset ends, and then completes normally (an unmapped or
+  wrongly sized transfer is held the same way and then answered with ERROR);
 * every stream's FIFO is held empty from both sides, and each capture side discards words until the end of
   the frame that follows (see Capture reset).
 
@@ -325,7 +326,7 @@ CQ likewise holds at most 16 unconsumed entries of 128.
 Blocks retire in announcement order within each stream, although completions arrive in any order: a
 complete block retires only when the stream's older blocks have retired. Retiring a block writes its index
 record, releases its slot to the stream and frees its tag. A block whose status is not zero retires the same
-way, is marked in its index record and counts in ``ERRORS.status``. An index command retires on completion and
+way, is marked in its index record and counts in ``ERRORS.status`` when its completion is consumed. An index command retires on completion and
 frees its half; a non-zero status on it also counts in ``ERRORS.status``, and its records are not written again.
 
 A closed index half takes the next free tag before any block does, and halves are issued in the order in
@@ -435,7 +436,7 @@ has no effect. Other transfers complete with no wait state, except as stated und
      - WINDOW
      - RW
      - 0
-     - host address of the fetch window, bits 31:0 and 63:32; bits 17:0 must be zero
+     - host address of the fetch window, bits 31:0 and 63:32; bits 17:0 are not stored and read as zero
    * - 0x018
      - NSID
      - RW
@@ -455,7 +456,7 @@ has no effect. Other transfers complete with no wait state, except as stated und
      - LBA_BLOCKS n
      - RW
      - 1
-     - ring length in blocks, bits 23:0, 1 or more
+     - ring length in blocks, bits 23:0; must not be written as 0, which has no defined ring
    * - 0x02C + 0x10 n
      - STREAM n
      - RO
@@ -470,7 +471,7 @@ has no effect. Other transfers complete with no wait state, except as stated und
      - IDX_BLOCKS
      - RW
      - 1
-     - index ring length in halves, bits 23:0
+     - index ring length in halves, bits 23:0; must not be written as 0
    * - 0x070 + 4 n
      - RETIRED n
      - RO
@@ -583,13 +584,14 @@ therefore wait longer than the uncontended latency.
 ``rd_ready`` is a one-cycle grant for the partition's oldest ungranted request. The router grants a request
 when it is next in return order. After its grant, the partition sends the request's beats on
 ``rd_valid``/``rd_data`` in consecutive cycles, ``rd_last`` with the last one, and it starts the burst only
-when it can send every beat without a gap. The first beat can leave the partition's output register three
+when it can send every beat without a gap. The first beat can leave the partition's output register two
 cycles after the grant leaves the router's register (the grant is registered at the partition's pin, and the
 beat at its output). The router's return mux register is the top's register for ``rd_data``, so a beat that a
 grant at edge t can release is in that register at edge t + 3 at the earliest. So that bursts follow each
 other without an idle cycle, the router grants the next request, in whatever source, as soon as the next burst
 can no longer overlap the current one: when the first beat of an N-beat burst is in its return mux register at
-edge T, it may grant the next request at edge T + N - 3 (at once when N is 3 or less).
+edge T, it may grant the next request at edge T + S - 3, where S is the burst's span in cycles (N for a
+partition and for an error response, 2N - 1 for the SQ and the index buffer), or at once when S is 3 or less.
 
 Uncontended timing, counted from the router's fetch request register (edge 0): decode and the request to the
 source at edge 1 (request and grant together), the partition's input registers at edge 2, the macros sample
@@ -605,6 +607,9 @@ The router's port registers, u_ahb, u_clkctl and the wake synchronizers run on t
 register is reset to 1 and is cleared only after its branch has been idle for 16 cycles: for a partition, no
 ``sts_busy``, no synchronized ``sts_active``, no request queued for it in the router and no block of it in
 flight; for the command branch, no tag in flight, no block announced, no index record pending, the CQ clear
-done, and no ``cpl_valid``. Any of these sets the enable again. The router holds a request or a completion
+done, no ``cpl_valid``, no flush pending and no ``CTRL.run`` waiting for its first command. A write to ``CTRL``
+or to a stream's ring registers also keeps that partition awake for 16 cycles, so that the configuration
+reaches it. Any of these sets the enable again. ``cpl_ready`` stays low for 2 to 3 cycles while the command
+branch wakes. The router holds a request or a completion
 for a gated branch until its enable register is set, so gating never loses a transfer; it can add up to three
 cycles to the latency of a request that finds its source gated. A gated branch keeps all its state.
