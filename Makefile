@@ -21,8 +21,8 @@ ci-checks:
 	$(MAKE) floorplan-check-fails
 
 ci-function:
-	signoff run signoff/swa_stream.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI_OUT)/stream_function
-	signoff run signoff/swa_top.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI_OUT)/top_function
+	signoff run signoff/swa_stream.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/stream_function
+	signoff run signoff/swa_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/top_function
 
 ci-early:
 	$(MAKE) LEVEL=swa_top FLOW_OUT=build/swa_top synth

@@ -44,7 +44,8 @@ define flow_run
 @timeout $(STAGE_TIMEOUT) $(1) > $(2).log 2>&1 || { tail -40 $(2).log; echo "$(LEVEL): $(notdir $(2)) failed, see $(2).log"; exit 1; }
 endef
 
-.PHONY: synth scan floorplan grid place report picture abstract ci-flow ci-flow-fails floorplan-check floorplan-check-fails FORCE
+.PHONY: synth scan floorplan grid place stitch cts route gds final-report report picture layout-picture abstract signoff \
+  ci-flow ci-flow-fails floorplan-check floorplan-check-fails FORCE
 .DELETE_ON_ERROR:
 
 synth: $(FLOW_OUT)/1_synth.v
@@ -52,6 +53,11 @@ scan: $(FLOW_OUT)/2_scan.odb
 floorplan: $(FLOW_OUT)/3_floorplan.odb
 grid: $(FLOW_OUT)/4_grid.odb
 place: $(FLOW_OUT)/5_place.odb
+stitch: $(FLOW_OUT)/6_stitch.odb
+cts: $(FLOW_OUT)/7_cts.odb
+route: $(FLOW_OUT)/final.odb
+gds: $(FLOW_OUT)/final.gds
+final-report: $(FLOW_OUT)/final_report.txt
 
 # synthesis
 $(FLOW_OUT)/1_synth.sha: $(RTL_FILES) $(DESIGN_JSON) flow/synth.tcl FORCE
@@ -94,6 +100,61 @@ $(FLOW_OUT)/5_place.sha: $(FLOW_OUT)/4_grid.odb flow/steps/place.tcl constraints
 $(FLOW_OUT)/5_place.odb: $(FLOW_OUT)/5_place.sha
 	$(call flow_run,$(OPENROAD) flow/steps/place.tcl,$(FLOW_OUT)/5_place)
 
+# scan chains stitched by location
+$(FLOW_OUT)/6_stitch.sha: $(FLOW_OUT)/5_place.odb flow/steps/stitch.tcl $(SETUP) FORCE
+	$(call flow_stamp,$(FLOW_TOP))
+
+$(FLOW_OUT)/6_stitch.odb: $(FLOW_OUT)/6_stitch.sha
+	$(call flow_run,$(OPENROAD) flow/steps/stitch.tcl,$(FLOW_OUT)/6_stitch)
+
+# clock trees, then setup and hold repair at both corners
+$(FLOW_OUT)/7_cts.sha: $(FLOW_OUT)/6_stitch.odb flow/steps/cts.tcl flow/$(LEVEL)/clock.tcl constraints/$(LEVEL)/func.sdc $(SETUP) FORCE
+	$(call flow_stamp,$(FLOW_TOP))
+
+$(FLOW_OUT)/7_cts.odb: $(FLOW_OUT)/7_cts.sha
+	$(call flow_run,$(OPENROAD) flow/steps/cts.tcl,$(FLOW_OUT)/7_cts)
+	@head -1 $(FLOW_OUT)/7_cts.txt
+
+# global route, antennas, fill, detailed route
+$(FLOW_OUT)/8_route.sha: $(FLOW_OUT)/7_cts.odb flow/steps/route.tcl constraints/$(LEVEL)/func.sdc $(SETUP) FORCE
+	$(call flow_stamp,$(FLOW_TOP))
+
+$(FLOW_OUT)/final.odb $(FLOW_OUT)/final.def $(FLOW_OUT)/final.v &: $(FLOW_OUT)/8_route.sha
+	$(call flow_run,$(OPENROAD) flow/steps/route.tcl,$(FLOW_OUT)/8_route)
+	@head -1 $(FLOW_OUT)/8_route.txt
+
+# GDS from the routed DEF, with the kit's cells and macros and, at the top, the partition's GDS
+GDS_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  $(foreach m,$(KIT_MACROS),$(FLOW_HOME)/platforms/ihp-sg13g2/lef/$(m).lef)
+GDS_FILES := $(FLOW_KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach m,$(KIT_MACROS),$(FLOW_KIT)/sg13g2_sram/gds/$(m).gds)
+ifeq ($(LEVEL),swa_top)
+GDS_LEFS += build/swa_stream/swa_stream.lef
+GDS_FILES += build/swa_stream/final.gds
+endif
+
+$(FLOW_OUT)/final.gds.sha: $(FLOW_OUT)/final.def flow/steps/gds.py $(GDS_FILES) FORCE
+	$(call flow_stamp,$(FLOW_TOP) $(GDS_LEFS))
+
+$(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.gds.sha
+	$(call flow_run,klayout -b -r flow/steps/gds.py -rd design=$(FLOW_TOP) -rd def_file=$(FLOW_OUT)/final.def \
+	  -rd lef_files="$(GDS_LEFS)" -rd gds_files="$(GDS_FILES)" -rd out_file=$(FLOW_OUT)/final.gds,$(FLOW_OUT)/9_gds)
+	@grep "^gds:" $(FLOW_OUT)/9_gds.log
+
+# slack of the routed level with extracted parasitics, one session for each corner and mode
+FINAL_REPORTS := $(foreach c,slow_1p08V_125C fast_1p32V_m40C,$(foreach m,func shift,$(FLOW_OUT)/final_$(m)_$(c).txt))
+
+$(FINAL_REPORTS): $(FLOW_OUT)/final_%.txt: $(FLOW_OUT)/final.odb flow/steps/final_report.tcl $(wildcard constraints/$(LEVEL)/*.sdc)
+	$(call flow_run,env REPORT_MODE=$(firstword $(subst _, ,$*)) VIEW_CORNER=$(subst $(firstword $(subst _, ,$*))_,,$*) \
+	  $(OPENROAD) flow/steps/final_report.tcl,$(FLOW_OUT)/final_$*)
+
+$(FLOW_OUT)/final_report.txt: $(FINAL_REPORTS)
+	@grep -h "^final" $^ > $@
+	@cat $@
+
+# picture of the routed level
+layout-picture: $(FLOW_OUT)/final.gds
+	$(PYTHON_EXE) flow/steps/layout_picture.py $(FLOW_OUT)/final.gds runs/$(LEVEL)_route.png
+
 report: $(FLOW_OUT)/5_place.odb
 	$(call flow_run,$(OPENROAD) flow/steps/report.tcl,$(FLOW_OUT)/5_report)
 	@head -1 $(FLOW_OUT)/5_report.txt
@@ -105,7 +166,7 @@ picture: $(FLOW_OUT)/5_place.odb
 
 # views of the placed partition for the top, one session for each corner
 
-$(FLOW_OUT)/abstract.sha: $(FLOW_OUT)/5_place.odb flow/steps/abstract.tcl constraints/$(LEVEL)/func.sdc $(SETUP) FORCE
+$(FLOW_OUT)/abstract.sha: $(FLOW_OUT)/final.odb flow/steps/abstract.tcl constraints/$(LEVEL)/func.sdc $(SETUP) FORCE
 	$(call flow_stamp,$(FLOW_TOP))
 
 $(FLOW_OUT)/$(FLOW_TOP).lef: $(FLOW_OUT)/abstract.sha
@@ -114,6 +175,18 @@ $(FLOW_OUT)/$(FLOW_TOP).lef: $(FLOW_OUT)/abstract.sha
 	$(call flow_run,env VIEW_CORNER=slow_1p08V_125C $(OPENROAD) flow/steps/abstract.tcl,$(FLOW_OUT)/abstract_slow)
 
 abstract: $(FLOW_OUT)/$(FLOW_TOP).lef
+
+# Sign-off of both levels, the partition first, since the top reads its views and its run. Both run
+# whatever the partition's verdict, and the target fails if either does.
+SIGNOFF_JOBS ?= 8
+
+signoff:
+	$(MAKE) LEVEL=swa_stream FLOW_OUT=build/swa_stream gds final-report abstract
+	$(MAKE) LEVEL=swa_top FLOW_OUT=build/swa_top gds final-report
+	@status=0; \
+	signoff run signoff/swa_stream.toml -j $(SIGNOFF_JOBS) --out build/signoff/swa_stream || status=1; \
+	signoff run signoff/swa_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/swa_top || status=1; \
+	exit $$status
 
 # CI: the partition through global placement, with its constraints read strictly
 ci-flow:

@@ -1,9 +1,12 @@
 Runs
 ====
 
-Setup is at the slow corner (slow_1p08V_125C) after placement, with ideal clocks, 0.3 ns uncertainty and 5%
-derates. Hold is at both corners with ideal clocks. Overflow is that of global placement at its end. No run
-has been routed yet, so no DRC count exists. Area is the design area (cells, macros and partitions).
+Setup is at the slow corner (slow_1p08V_125C), with 0.3 ns uncertainty and 5% derates, and hold is the worse
+of both corners. Up to placement the clocks are ideal and overflow is that of global placement. From the clock
+tree on the clocks are propagated, overflow is that of global routing, and the figures of routed runs come
+from extracted parasitics (``make final-report``, or the sign-off command where it ran). DRC counts the
+detailed router's violations, and the sign-off deck's where it ran. Area is the design area (cells, macros and
+partitions).
 
 .. list-table::
    :header-rows: 1
@@ -80,3 +83,43 @@ has been routed yet, so no DRC count exists. Area is the design area (cells, mac
      - 0.0987
      - not routed
      - 7,407,925
+   * - swa_stream, routed, hold margin 0.05 ns (:doc:`stream_route`)
+     - GDS
+     - +0.030
+     - 0.000
+     - -0.032
+     - 0
+     - 0
+     - 933,737
+   * - swa_stream, hold margin 0.1 ns (:doc:`stream_route`)
+     - sign-off, failed
+     - +0.029
+     - 0.000
+     - +0.043
+     - 0
+     - 0, deck clean
+     -
+   * - swa_stream, chains end clear of crossings (:doc:`stream_route`)
+     - sign-off, failed (mutants, gatesim)
+     - +0.096
+     - 0.000
+     - +0.042
+     - 0
+     - 0, deck clean
+     - 938,850
+   * - swa_top, root gates at the centre (:doc:`top_clock_tree`)
+     - global route, failed (GRT-0228)
+     - -1.479
+     - -37.85
+     - +0.048
+     - 0
+     - not routed
+     -
+   * - swa_top, root gates at the partition pins (:doc:`top_clock_tree`)
+     - detailed route, stopped
+     - -0.517
+     - -11.87
+     - -0.238
+     - 0
+     - 2,123 after 6 passes
+     -

@@ -74,6 +74,13 @@ to = ["scan_out"]
 modes = ["func"]
 reason = "chain data of the capture-domain chains, which is observed only in shift, where every chain stays in its own clock domain"
 
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_stream*.scan_in"]
+modes = ["func"]
+reason = "scan inputs of the partitions' capture-domain chains, which carry chain data only in shift, where every chain stays in its own clock domain"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

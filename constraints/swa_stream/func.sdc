@@ -56,6 +56,10 @@ set_input_delay {*}$core -max 7.76 [get_ports scan_in*]
 set_input_delay {*}$core -min 0.0 [get_ports scan_in*]
 set_output_delay {*}$core -max 7.76 [get_ports scan_out*]
 set_output_delay {*}$core -min 0.0 [get_ports scan_out*]
+# The capture-domain chains start on scan inputs that are timed against clk_core. Their input delay counts
+# the core clock's latency, so the bound into clk_cam counts clock latency as well, in place of the bound
+# on the crossing below that ignores it.
+set_max_delay 9.7 -from [get_ports scan_in*] -to [get_clocks clk_cam]
 
 # rst_cam_n is asserted asynchronously and released through a synchronizer in the capture domain, so
 # only a bound on its assertion is kept

@@ -38,3 +38,41 @@ proc report_stage {stage file} {
   report_checks -path_delay min -group_path_count 3 -digits 3 >> $file
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
 }
+
+# Clock arrival at each register and macro clock pin, midway between early and late, for every clock and
+# corner. The spread over registers is the skew that the specification limits.
+proc report_clock_arrival {stage file} {
+  set block [ord::get_db_block]
+  set channel [open $file a]
+  dict for {clock pins} [::clock_arrival::latencies {}] {
+    set times {}
+    dict for {pin corners} $pins {
+      set inst [$block findInst [sta::get_full_name [$pin instance]]]
+      set kind [expr {$inst ne "NULL" && [[$inst getMaster] isBlock] ? "macros" : "registers"}]
+      dict for {corner time} $corners {
+        dict lappend times $corner $kind [expr {$time * 1e9}]
+      }
+    }
+    dict for {corner kinds} $times {
+      set line "$stage $clock $corner:"
+      foreach kind {registers macros} {
+        set values {}
+        foreach {k v} $kinds {
+          if {$k eq $kind} {
+            lappend values $v
+          }
+        }
+        set values [lsort -real $values]
+        if {![llength $values]} {
+          continue
+        }
+        set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        append line [format " %s %d, %.3f to %.3f ns (mean %.3f, spread %.3f)" $kind [llength $values] \
+          [lindex $values 0] [lindex $values end] $mean [expr {[lindex $values end] - [lindex $values 0]}]]
+      }
+      puts $line
+      puts $channel $line
+    }
+  }
+  close $channel
+}

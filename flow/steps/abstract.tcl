@@ -6,13 +6,21 @@ set_thread_count $::env(NUM_THREADS)
 set out $::env(FLOW_OUT)
 set corner $::env(VIEW_CORNER)
 
-read_db $out/5_place.odb
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+# Only this corner is loaded, so the view gets its own corner's clock-to-output, and the parasitics are
+# extracted from the routed wires.
+read_db $out/final.odb
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 
-# The view is written without input drivers, which the top counts again from its own cells.
+# The extraction reaches the timer only through a SPEF.
+write_spef $out/final_$corner.spef
+read_spef $out/final_$corner.spef
+
+# The view is written without input drivers, which the top counts again from its own cells, and with
+# the built tree, whose latency the top's tree is balanced against.
 set ::timing_views 1
+set ::clock_tree_built 1
 read_constraints constraints/$::env(LEVEL)/func.sdc
-estimate_parasitics -placement
 write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib
 
 if {$corner eq "slow_1p08V_125C"} {

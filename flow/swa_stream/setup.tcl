@@ -36,3 +36,12 @@ set pin_layer Metal4
 set place_density 0.62
 set place_options {-timing_driven -routability_driven}
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# repair after the clock tree
+set setup_margin 0.05
+set hold_margin 0.1
+
+# routing
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set diode_cell sg13g2_antennanp
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

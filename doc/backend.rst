@@ -1,0 +1,169 @@
+Back end
+========
+
+Both levels are taken from the placed database to GDS by the same stages, each a Tcl file in ``flow/steps/``
+with the level's own settings in ``flow/swa_stream/`` and ``flow/swa_top/``. Every stage writes
+``build/LEVEL/N_stage.odb`` and is redone by make only when the content of one of its inputs changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - make target
+     - stage
+     - result
+   * - ``stitch``
+     - scan chains stitched by location
+     - ``6_stitch.odb``, ``scan_chains.tsv``
+   * - ``cts``
+     - clock trees, then setup and hold repair at both corners
+     - ``7_cts.odb``
+   * - ``route``
+     - global route, repair, antennas, fill, detailed route
+     - ``final.odb``, ``final.def``, ``final.v``
+   * - ``gds``
+     - stream-out with the kit's cells and macros, and at the top the partition's GDS
+     - ``final.gds``
+   * - ``final-report``
+     - slack at slow and fast in func and shift, with extracted parasitics
+     - ``final_report.txt``
+   * - ``abstract``
+     - views of the routed partition for the top
+     - ``swa_stream.lef``, ``swa_stream_CORNER.lib``
+   * - ``signoff``
+     - both levels built, then the sign-off command on the partition and the top
+     - ``build/signoff/LEVEL/``
+
+Scan chains
+-----------
+
+The scan stage swaps every flop for its scan twin and writes a plan of chains, one clock domain and at most
+512 flops each, on the scan ports that the RTL leaves free (``2_scan.chains.tsv``). After placement the flops of
+each domain are cut into as many strips, west to east, as the domain has chains. A chain runs north through the
+west half of its strip and back south through the east half, row band by row band, so that it starts and ends
+near the scan pins on the port edge. A chain never ends on the first stage of a synchronizer (``u_stage1`` of
+swa_sync), whose output would then reach a scan port, so such a flop is moved from the end of the order.
+Each scan input gets a port buffer at its pin, and each scan output is driven by the last flop of its chain.
+``scan_chains.tsv`` lists every chain in shift order (chain, order, instance) for the scan shift simulation.
+
+At the top, ``scan_in`` and ``scan_out`` bits 0 to 39 are wired to the partitions by the RTL, ten chains
+each, and the top's own flops take bits 40 to 47.
+
+Clock tree
+----------
+
+The tree is built with leaves clustered by 8 and buffers every 100 um, because Liberty limits every net of
+the kit to a fanout of 8, clock nets too. The tree builder still leaves a few branch buffers with 16 loads. Each
+of these gets a twin of the same cell beside it that takes the half of the loads farther along the longer side
+of their box, which keeps the branch's depth and cell. Synthesis leaves one tie cell for each module, and the
+macros' BIST and mask inputs load it more than a hundred times, so every tie load gets a tie cell of its own
+before the tree is built.
+
+After the tree the SDC is read again with ``::clock_tree_built`` set, since the port budgets count from the
+mean clock arrival of the built tree. ``scan_en`` is then released from case analysis for the repair, so that
+the stitched chains, which only mode shift times, get hold repair and the enable gets a buffer tree. Setup
+is repaired with a margin of 0.05 ns and hold at both corners with a margin of 0.1 ns at the partition and
+0.05 ns at the top.
+
+At the top each partition's root gate stands in the middle region 45 um in front of the partition's
+``clk_core`` pin, and the command gate at the centre of the registers that it clocks. The tree builder leaves
+a net with a single sink unbuffered, so a gate at the centre of the middle region drove up to 1.5 mm of wire to
+its partition. Each gate's enable register and its inverter are placed beside the gate before the tree is
+built. The register only copies a value that u_clkctl decided a cycle earlier, so it may stand away from the
+rest of u_clkctl, and it is a sink of the balanced tree like every other core register. The top's buffers
+stand 300 um apart, against 100 um in the partition, because the top's trunk runs for millimetres.
+
+Routing
+-------
+
+Signals route on Metal2 to Metal5 in the partition and up to TopMetal1 at the top. Global routing keeps 65% of
+Metal2, 50% of Metal3 and 15% of the layers above free for the detailed router, because Metal2 and Metal3
+carry the pin access. Setup, hold and electrical repair run again on the global routes, and the design is then
+routed globally afresh, because the incremental update stopped inside ``repair_timing`` at the top on a corrupt
+edge count (GRT-0228). The variable ``DETAILED_ROUTE_END_ITER`` stops the detailed router after that many
+passes, for a first look at a level that converges slowly. Antenna
+violations are repaired with sg13g2_antennanp diodes after global routing and again after detailed routing,
+when the fill is removed for the diodes and put back.
+
+The partition's abstract carries no antenna values, so at the top a diode is placed beside each input pin of
+each partition and beside each gate that a partition drives, before global routing.
+
+Fill cells (sg13g2_fill_1 to sg13g2_fill_8) are placed before detailed routing, so that the router sees them.
+The kit's decap cells are not used, because they break the Metal1 spacing rule.
+
+GDS and netlist
+---------------
+
+``final.v`` is written from the routed database without the fill cells. ``flow/steps/gds.py`` reads
+``final.def`` with the platform's KLayout technology and layer map, replaces every cell by its GDS from the PDK
+(and, at the top, ``swa_stream`` by the partition's ``final.gds``), and writes ``final.gds``. The LEF files are
+named by absolute path, because the technology file's own list counts from the DEF's folder and a wrong count
+drops every via with only a warning. The script fails if a placed cell has no layout or if the GDS holds fewer
+than 95% of the via references in the DEF.
+
+Timing views of the partition
+-----------------------------
+
+Each Liberty view is written in an OpenROAD session that loads only its own corner, from parasitics that
+OpenRCX extracts from the routed partition. With several corners loaded, the fast view takes the slow corner's
+clock to output, which hides hold misses at the top. The SDC is read with ``::timing_views`` set, which drops
+``set_driving_cell``, since the top counts its own drivers, and with ``::clock_tree_built`` set, so that the
+view carries the partition's clock latency (``max_clock_tree_path``) that the top's tree balances against. The
+LEF is written with ``write_abstract_lef -bloat_occupied_layers`` in the slow session.
+
+The views are written from the functional SDC, so the top times the partition's scan ports in mode shift by the
+functional arcs.
+
+Final timing
+------------
+
+``flow/steps/final_report.tcl`` reads ``final.odb`` in one session for each corner and mode, extracts the
+parasitics with the platform's ``rcx_patterns.rules``, writes them to ``final_CORNER.spef`` and reads them
+back, because the extraction reaches the timer only through a SPEF. The rules file is nominal, so both corners
+use the nominal RC here. The sign-off command scales it by 1.12 at slow and 0.88 at fast.
+
+Figures
+-------
+
+The runs are recorded in ``runs/``. These are the figures from ``make final-report`` with nominal RC. Arrival is
+the clock latency at a register's clock pin, midway between early and late, as the port budgets count it. The
+top's figures are those of a database whose detailed routing was stopped with violations left over the top
+macros (see the run records).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - swa_stream, slow
+     - swa_stream, fast
+     - swa_top, slow
+     - swa_top, fast
+   * - worst setup slack, func
+     - +0.068 ns
+     -
+     - -0.287 ns
+     -
+   * - worst hold slack, func and shift
+     - +0.145 ns
+     - +0.039 ns
+     - -0.544 ns
+     - -0.318 ns
+   * - ``clk_core`` arrival at the level's registers
+     - 1.521 to 1.741 ns
+     - 0.673 to 0.776 ns
+     - 3.334 to 4.128 ns
+     - 1.581 to 1.988 ns
+   * - ``clk_core`` arrival at macros and partition pins
+     - 1.629 ns
+     - 0.731 ns
+     - 1.723 to 4.145 ns
+     - 0.876 to 2.050 ns
+   * - ``clk_cam`` arrival at registers or partition pins
+     - 1.137 to 1.287 ns
+     - 0.500 to 0.567 ns
+     - 0.075 to 0.290 ns
+     - 0.035 to 0.214 ns
+
+The partition's clock tree meets its own share of the specification (2.6 ns inside, skew 0.22 ns over its core
+registers). The top does not yet: its registers are reached at up to 4.13 ns and some partition pins after
+2.5 ns, so the partitions' registers come up to about 1.6 ns after the top's at the slow corner, against a skew
+limit of 0.7 ns over both levels.

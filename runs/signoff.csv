@@ -1,0 +1,16 @@
+name,figure,value
+swa_stream,bench_fetch_latency_cycles,9
+swa_stream,bench_sustained_mbps,1188
+swa_stream,cell_area_um2,413876
+swa_stream,core_area_um2,1.64428e+06
+swa_stream,die_area_um2,1.68585e+06
+swa_stream,excepted_endpoints,2553
+swa_stream,exceptions,17
+swa_stream,hold_slack_ns,0.042215
+swa_stream,max_delays_ns,49.7
+swa_stream,period_ns,9.7
+swa_stream,power_mw,14.2834
+swa_stream,setup_slack_ns,0.096256
+swa_stream,synth_cells,12415
+swa_stream,timed_endpoints,23483
+swa_stream,wire_length_um,1.2608e+06
