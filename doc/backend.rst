@@ -40,8 +40,10 @@ The scan stage swaps every flop for its scan twin and writes a plan of chains, o
 512 flops each, on the scan ports that the RTL leaves free (``2_scan.chains.tsv``). After placement the flops of
 each domain are cut into as many strips, west to east, as the domain has chains. A chain runs north through the
 west half of its strip and back south through the east half, row band by row band, so that it starts and ends
-near the scan pins on the port edge. A chain never ends on the first stage of a synchronizer (``u_stage1`` of
-swa_sync), whose output would then reach a scan port, so such a flop is moved from the end of the order.
+near the scan pins on the port edge. A chain ends only on a flop whose output, followed through buffers,
+reaches neither a port nor a synchronizer's first stage, and is itself no first stage (``u_stage1`` of
+swa_sync). Otherwise a crossing's source would gain a second load at a scan port. A flop that breaks the rule is
+moved from the end of the order.
 Each scan input gets a port buffer at its pin, and each scan output is driven by the last flop of its chain.
 ``scan_chains.tsv`` lists every chain in shift order (chain, order, instance) for the scan shift simulation.
 
@@ -61,8 +63,8 @@ before the tree is built.
 After the tree the SDC is read again with ``::clock_tree_built`` set, since the port budgets count from the
 mean clock arrival of the built tree. ``scan_en`` is then released from case analysis for the repair, so that
 the stitched chains, which only mode shift times, get hold repair and the enable gets a buffer tree. Setup
-is repaired with a margin of 0.05 ns and hold at both corners with a margin of 0.1 ns at the partition and
-0.05 ns at the top.
+is repaired with a margin of 0.05 ns and hold at both corners with a margin of 0.1 ns, because the macros'
+hold time grows with the sharp slews of the extracted wires.
 
 At the top each partition's root gate stands in the middle region 45 um in front of the partition's
 ``clk_core`` pin, and the command gate at the centre of the registers that it clocks. The tree builder leaves
@@ -164,6 +166,6 @@ macros (see the run records).
      - 0.035 to 0.214 ns
 
 The partition's clock tree meets its own share of the specification (2.6 ns inside, skew 0.22 ns over its core
-registers). The top does not yet: its registers are reached at up to 4.13 ns and some partition pins after
-2.5 ns, so the partitions' registers come up to about 1.6 ns after the top's at the slow corner, against a skew
-limit of 0.7 ns over both levels.
+registers). The top does not yet. Its registers are reached at 3.3 to 4.1 ns and the partition pins and macros
+at 1.7 to 4.1 ns, and with the partition's 1.5 to 1.7 ns inside, the spread over both levels is well over the
+0.7 ns that the specification allows. This was not measured flat.

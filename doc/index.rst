@@ -14,6 +14,7 @@ the top ``swa_top``, and the same RTL gives a sky130 reference netlist.
    clocking
    floorplan
    protocol_model
+   backend
    verification
    integration
    design_review

@@ -123,3 +123,11 @@ partitions).
      - 0
      - 2,123 after 6 passes
      -
+   * - swa_top, router held to 8 passes (:doc:`top_route`)
+     - sign-off, failed
+     - -0.322
+     - -0.409
+     - -0.483
+     - 0
+     - 2,976
+     - 7,619,330

@@ -51,4 +51,17 @@ Timing of this database with extracted parasitics (nominal RC):
 
 The setup miss is the AHB-Lite read data, which u_ahb selects behind a register and drives to the north pins
 without a register at the port. The hold misses are the CQ macro's inputs, whose hold time grows with sharp
-slews, as in the partition, where a hold margin of 0.1 ns cleared them. The top still repairs with 0.05 ns.
+slews, as in the partition, where a hold margin of 0.1 ns cleared them. The top's margin is now 0.1 ns as well,
+which has not been run yet.
+
+The sign-off run of this database passed lock, size, design, equivalence, placement, grid, parasitics, corners,
+power, static IR drop, constrained, exceptions, sdc and macros. It failed slack (the two misses above, -0.322
+ns and -0.483 ns with its own extraction), clocks (27 clock pins over 150 ps of slew at typical, the enable
+registers beside the root gates among them), electrical (slew and capacitance on u_router nets after the last
+global route), routing and antenna (the unfinished route), crossings (the scan inputs of the capture-domain
+chains, since listed), structure (tied and unread ports in the RTL), rtl, because the top had been
+synthesized before the top RTL was mended, and LVS (3 shorts from the unfinished route, VDD to VSS through
+signal wires among them). The bench's fetch run failed on the RTL too, which stopped bench,
+coverage, mutants and gate-level simulation.
+
+The DRC deck had not finished when this record was written.

@@ -43,7 +43,7 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # repair after the clock tree
 set setup_margin 0.05
-set hold_margin 0.05
+set hold_margin 0.1
 
 # routing
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
