@@ -14,8 +14,9 @@ The specification is in `doc/` (start at `doc/index.rst`; ports and registers in
 ## Status
 
 Not signed off. The partition `swa_stream` is routed to GDS and passes every check of the sign-off command
-except mutants and gate simulation. The top `swa_top` reached detailed routing but does not route clean and has
-no sign-off run yet. Every miss stands in `signoff/pending`.
+except mutants and gate simulation. The top `swa_top` was routed with the router stopped after 16 passes and
+streamed to GDS; its first sign-off run leaves slack, clocks, electrical, routing, antenna, LVS, structure and
+rtl open, and its DRC deck had not finished. Every miss stands in `signoff/pending`.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -32,7 +33,7 @@ no sign-off run yet. Every miss stands in `signoff/pending`.
 | swa_stream utilization | 52% at placement | 53.1% placed, 57.3% routed | `build/swa_stream/5_place.txt`, sign-off run |
 | placed cells, all levels | about 77,000 | about 77,900 (4 x 15,077 + 17,613) | placement reports of commit c1e59c1's flow |
 | swa_top placed setup slack | no worse than -0.49 ns | -1.214 ns (`ahb_hrdata` outputs) | `build/swa_top/5_place.txt`, RTL of 5795354 |
-| swa_top routed | clean | 2,976 router violations over the top macros | `runs/top_route.rst` |
+| swa_top routed | clean | 2,976 router violations over the top macros; setup -0.322 ns, hold -0.483 ns | `runs/top_route.rst` |
 | idle power, trace comparison, flat timing, scan shift | see the specification | not yet measured on final data | `signoff/pending` |
 
 The sign-off run of swa_stream (`signoff run signoff/swa_stream.toml`, both modes, all corners) was made on the
