@@ -587,7 +587,9 @@ Block announcement
 Both ends register these signals, so the handshake is a pulse: u_cmd takes the block with a one-cycle
 ``blk_ready`` pulse and raises ``blk_ready`` again only after it has seen ``blk_valid`` low. ``blk_valid`` stays
 high for one cycle after the partition registers the pulse, showing the same block, and is then low for at
-least one cycle. A stream announces its blocks in order, and has at most two announced and unreleased
+least one cycle. After ``blk_valid`` falls, ``blk_slot``, ``blk_lba``, ``blk_frame``, ``blk_last``,
+``blk_bytes`` and ``blk_crc`` keep the taken block's values until the next block is announced or the internal
+core reset clears them. A stream announces its blocks in order, and has at most two announced and unreleased
 blocks.
 
 Read requests and grants

@@ -128,7 +128,14 @@ the following:
 * reads three blocks back while the next one is captured (a whole-block frame, then a frame of a full and a
   short block on an LBA ring of two), and checks each announcement, its handshake timing, each beat, and zero
   beats past the byte count and in free slots;
+* checks in every cycle with ``blk_valid`` low that the block fields still show the last block taken;
+* pulses ``rst_cam_n`` low for two camera cycles while the camera is between frames, then sends a frame of 8
+  words and right after it one of 300 words. The first is lost because its start was not seen, the second
+  must be announced whole, and ``LOST`` must stay 0 because the reset found no frame in progress;
 * ends with a core reset, in which ``rd_req_ready``, ``rd_valid`` and ``blk_valid`` must stay low.
+
+u_cmd reads the block fields only while ``blk_valid`` is high, and the top's bench does not look inside the
+design, so the fields between announcements are checked only here.
 
 It stands in the partition's sign-off configuration as an extra bench, so it counts for mutants and coverage
 but not at a release. ``tests/run_bench.sh --extra signoff/swa_stream.toml`` runs it after the top's bench. With
@@ -150,15 +157,15 @@ lines and branches.
      - control
      - bar
    * - ``swa_stream``, both benches
-     - 25 of 30
-     - 19 of 20
+     - 27 of 30
+     - 18 of 20
      - 26 of 30, 14 of 20
    * - ``swa_stream``, the top's bench alone
-     - 24 of 30
-     - 19 of 20
+     - 23 of 30
+     - 18 of 20
      -
    * - ``swa_top``
-     - 29 of 30
+     - 30 of 30
      - 19 of 20
      - 26 of 30, 14 of 20
 
@@ -169,9 +176,6 @@ The partition's remaining survivors cannot be caught by a check that follows fro
 
    * - mutant
      - why no test catches it
-   * - ``blk_lba`` bit 42 set, ``blk_crc`` bit 17 inverted, when a block is taken
-     - the values change only while ``blk_valid`` is low, and the specification does not state what the block
-       fields hold then
    * - ``frame`` bit 22 held at zero
      - the frame number must first pass 2^22 frames
    * - the packer's pop with ``word_valid`` held high while it discards
@@ -180,12 +184,20 @@ The partition's remaining survivors cannot be caught by a check that follows fro
    * - ``A_REN`` of a block macro held high during writes
      - it changes only the macro's output after a write, which the read register never passes on
 
+Two control mutants survive as well, within the control bar. One lets a release clear a slot that is not held,
+which differs only when a slot without an announced block is released, and u_cpl never does that. The other
+writes the capture side's abort marker only while the FIFO is full. In every overflow that the runs reach, the
+FIFO is still full in the camera cycle after the overflow, so the marker is written at once and the partial
+block is discarded as before. If the FIFO has room in that cycle, the marker is never written and the stream
+stores no further frame. A test needs a slot release timed to about one camera cycle before the overflow, and
+no run has one yet.
+
 Gate-level simulation and equivalence
 -------------------------------------
 
 ``signoff`` repeats each run on the synthesized and the final netlist of each level, from random and all-ones
 starts, with ``scan_en`` and ``test_mode`` held low. It proves the final netlist equal to the synthesized one and
-matches it to the RTL. None of these has been run, because no final netlist exists yet.
+matches it to the RTL. Both checks run in every full sign-off run of each level, on its ECO netlist.
 
 Trace comparison
 ----------------

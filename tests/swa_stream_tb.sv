@@ -234,6 +234,7 @@ module swa_stream_tb;
   int blk_delay = 0;
   longint pulse_cycle = 0;
   swa_block shown;
+  swa_block last_taken;
   swa_block taken[$];
   int blocks_seen = 0;
 
@@ -291,6 +292,9 @@ module swa_stream_tb;
     else if (since_release < 1000)
       since_release++;
 
+    if (!rst_core_n)
+      last_taken = null;
+
     // in reset
     if (judged && !rst_core_n) begin
       check(!rd_req_ready, "rd_req_ready high while rst_core_n is low");
@@ -342,9 +346,14 @@ module swa_stream_tb;
           check(!blk_valid, "blk_valid still high two cycles after blk_ready is registered");
           if (shown != null)
             taken.push_back(shown);
+          last_taken = shown;
           blk_state = BlockWait;
         end
       endcase
+
+      // a taken block's fields stay on the pins until the next announcement
+      if (!blk_valid && last_taken != null)
+        check_block_fields(last_taken, "after blk_valid fell");
 
       // read beats
       if (rd_valid) begin
@@ -576,6 +585,43 @@ module swa_stream_tb;
     check(int'(sts_lines) == model.lines, $sformatf("sts_lines reads %0d, expected %0d", sts_lines, model.lines));
   endtask
 
+  // A two-cycle capture reset between frames finds nothing to drop. The 8-word frame after it is lost
+  // because its start was not seen, and the frame right behind it must be stored.
+  task automatic test_capture_reset();
+    int guard = 0;
+    int expected = blocks_seen + 1;
+
+    while (in_frame || blank_left > 0 || plan.size() > 0)
+      cycles(1);
+    cycles(40);
+
+    @(posedge clk_cam);
+    #1.0;
+    rst_cam_n = 1'b0;
+    repeat (2) @(posedge clk_cam);
+    #1.0;
+    rst_cam_n = 1'b1;
+    add_frame(8, 8, 0, 0);
+    add_frame(300, 64, 0, 1);
+
+    while (taken.size() == 0 && guard < 4000) begin
+      cycles(1);
+      guard++;
+    end
+    check(blocks_seen == expected, $sformatf("capture reset: %0d blocks announced after it, expected 1",
+                                             blocks_seen - expected + 1));
+    if (taken.size() > 0) begin
+      swa_block block = taken.pop_front();
+      read_block(block, (block.bytes() + 15) / 16);
+      release_pending = 1;
+      release_slot = block.slot;
+    end
+    cycles(40);
+    check(sts_lost_frames == 16'd0, $sformatf("sts_lost_frames reads %0d after a capture reset between frames",
+                                              sts_lost_frames));
+    check(int'(sts_lines) == model.lines, $sformatf("sts_lines reads %0d, expected %0d", sts_lines, model.lines));
+  endtask
+
   // the core reset holds every port that takes a transfer
   task automatic test_reset();
     void'(queue_read(1'b0, 64, 16, null));
@@ -617,6 +663,7 @@ module swa_stream_tb;
       "read_port": begin
         test_queue();
         test_blocks();
+        test_capture_reset();
         test_reset();
       end
       default: fail($sformatf("unknown run %s", test_name));
