@@ -1,6 +1,7 @@
 # slew and load margins, which a level's own settings can raise
 set slew_margin 0
 set cap_margin 0
+set repair_on_routes 0
 
 source flow/$::env(LEVEL)/setup.tcl
 foreach file [glob flow/lib/*.tcl] {
@@ -13,6 +14,7 @@ set out $::env(FLOW_OUT)
 # The routed level with the parasitics of its final report, one SPEF for each corner.
 read_db $out/final.odb
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 foreach corner $corners {
   read_spef -corner $corner $out/final_$corner.spef
@@ -38,10 +40,324 @@ foreach name [regexp -all -inline {net:\S+} [read $report]] {
 close $report
 puts "eco: [dict size $touched] nets with routing violations"
 
-# cells as routed
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+proc eco_cells {} {
+  set cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $cells
+}
+
+proc eco_net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+proc eco_nets {} {
+  set nets [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "SIGNAL" || [$net getSigType] eq "CLOCK"} {
+      dict set nets [$net getName] [eco_net_pins $net]
+    }
+  }
+  return $nets
+}
+
+# cells and nets as routed
+set before [eco_cells]
+set routed_nets [eco_nets]
+
+# Sign-off scales the capacitance of its extraction by 1.12 at the slow corner and by 0.88 at the fast one,
+# and the ECO reads its parasitics the same way. Only nets whose pins are still those they had when routed
+# take the routed parasitics. A net that repair split keeps its name on the driver's side, and the whole
+# routed wire read back onto it hid a hold miss of 0.3 ns on a scan hop, so such a net keeps the estimate
+# of its new global route instead.
+set cap_scale {slow_1p08V_125C 1.12 fast_1p32V_m40C 0.88 typ_1p20V_25C 1.0}
+
+proc eco_read_parasitics {spef} {
+  global block corners out routed_nets cap_scale
+  set kept {}
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[dict exists $routed_nets $name] && [dict get $routed_nets $name] eq [eco_net_pins $net]} {
+      dict set kept $name 1
+    }
+  }
+  foreach corner $corners {
+    set source [open [string map [list CORNER $corner] $spef]]
+    set target [open $out/9_eco_$corner.spef w]
+    set names {}
+    set skip 0
+    while {[gets $source line] >= 0} {
+      if {[regexp {^(\*[0-9]+) (\S+)$} $line -> index name]} {
+        dict set names $index [string map {\\ {}} $name]
+      } elseif {[regexp {^\*D_NET (\S+)} $line -> index]} {
+        set skip [expr {![dict exists $kept [dict get $names $index]]}]
+      } elseif {[regexp {^\*C_UNIT 1 PF$} $line]} {
+        set line "*C_UNIT [dict get $cap_scale $corner] PF"
+      }
+      if {!$skip} {
+        puts $target $line
+      }
+      if {$skip && $line eq "*END"} {
+        set skip 0
+      }
+    }
+    close $source
+    close $target
+    read_spef -corner $corner $out/9_eco_$corner.spef
+  }
+  puts "eco: routed parasitics read for [dict size $kept] of [dict size $routed_nets] nets"
+}
+
+# repair_design and repair_timing stop with RSZ-0074 on a net whose restored global route misses one of
+# its pins. Such a net is kept as it is and the repair run again.
+proc eco_repair {args} {
+  set block [ord::get_db_block]
+  set kept {}
+  while {[catch {
+    utl::teeStringBegin
+    {*}$args
+  } message]} {
+    set log [utl::teeStringEnd]
+    if {![regexp {RSZ-0074\][^\n]* net '([^']+)'} $log -> name] || [llength $kept] >= 20} {
+      error $message
+    }
+    set net [$block findNet $name]
+    $net setDoNotTouch 1
+    lappend kept $net
+  }
+  utl::teeStringEnd
+  foreach net $kept {
+    $net setDoNotTouch 0
+  }
+  puts "eco: [llength $kept] nets kept out of [lindex $args 0]"
+}
+
+# the next size of a cell's own family, or NULL
+proc eco_larger {inst} {
+  global dont_use_cells
+  if {![regexp {^(sg13g2_.*_)([0-9]+)$} [[$inst getMaster] getName] -> family size]} {
+    return NULL
+  }
+  set master [[ord::get_db] findMaster $family[expr {2 * $size}]]
+  if {$master ne "NULL" && [$master getName] in $dont_use_cells} {
+    return NULL
+  }
+  return $master
+}
+
+# Design repair left drivers over their load limit on the extracted wires (buf_2 on a pair of partition
+# inputs at 0.69 pF, buf_1 in a chain to the CQ macro at 0.32 pF at sign-off), so every driver over the load
+# margin takes the next size of its own family. The kit's limit is 0.3 pF for each unit of drive.
+proc eco_size_loaded_drivers {} {
+  global cap_margin
+  set scene [sta::cmd_scene]
+  set resized 0
+  foreach net [get_nets -hierarchical *] {
+    set db_net [sta::sta_to_db_net $net]
+    set driver [$db_net getFirstOutput]
+    if {[$db_net getSigType] ne "SIGNAL" || $driver eq "NULL"
+        || ![regexp {_([0-9]+)$} [[[$driver getInst] getMaster] getName] -> size]} {
+      continue
+    }
+    if {[$net capacitance $scene max] <= 0.3e-12 * $size * (1.0 - $cap_margin / 100.0)} {
+      continue
+    }
+    set master [eco_larger [$driver getInst]]
+    if {$master ne "NULL"} {
+      replace_cell [[$driver getInst] getName] [$master getName]
+      incr resized
+    }
+  }
+  puts "eco: $resized drivers sized up for their load"
+}
+
+# Timing repair left an a221oi_1, which has no larger size in the kit, driving 0.1 pF of routed wire at
+# 1.9 ns of slew on the path that still missed. Every cell on a path under the setup margin whose output
+# slew is over slow_driver_slew takes the next size of its own family, or else a buf_4 beside it that
+# drives its loads.
+proc eco_size_slow_drivers {margin} {
+  global slow_driver_slew dbu
+  foreach pass {1 2 3} {
+    set sized {}
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 \
+                        -slack_max $margin] {
+      foreach pin [[$path_end path] pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || ![$iterm isOutputSignal] || [[$iterm getNet] getSigType] ne "SIGNAL"
+            || max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) <= $slow_driver_slew} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[dict exists $sized [$inst getName]] || ![regexp {^sg13g2_} [[$inst getMaster] getName]]} {
+          continue
+        }
+        set master [eco_larger $inst]
+        if {$master ne "NULL"} {
+          replace_cell [$inst getName] [$master getName]
+        } else {
+          set loads {}
+          foreach load [[$iterm getNet] getITerms] {
+            if {[$load isInputSignal]} {
+              lappend loads [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+            }
+          }
+          lassign [$iterm getAvgXY] found x y
+          insert_buffer -load_pins $loads -buffer_cell sg13g2_buf_4 \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name slowdriver
+        }
+        dict set sized [$inst getName] 1
+      }
+    }
+    puts "eco: pass $pass, [dict size $sized] slow drivers sized up or buffered"
+    if {[dict size $sized] == 0} {
+      break
+    }
+  }
+}
+
+# A scan hop from one register's Q straight to the next one's SCD missed hold by 0.023 ns at sign-off,
+# because the two registers sat on branches 0.3 ns apart. A hop carries no functional path and shifts at
+# 40 ns, so every hop under scan_hold_margin gets a delay cell beside its SCD pin.
+proc eco_delay_scan_hops {} {
+  global scan_hold_margin dbu
+  set hops 0
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
+                      -slack_max $scan_hold_margin] {
+    set pin [$path_end pin]
+    if {[get_property $pin lib_pin_name] ne "SCD"} {
+      continue
+    }
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    insert_buffer -load_pins $pin -buffer_cell sg13g2_dlygate4sd1_1 \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name scanhold
+    incr hops
+  }
+  puts "eco: $hops scan hops under $scan_hold_margin ns of hold slack delayed"
+}
+
+# Each driver of an SRAM input over macro_input_slew takes the next size of its own family, and no buffer
+# is added.
+proc eco_size_macro_drivers {} {
+  global macro_input_slew
+  set macro_pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        lappend macro_pins $iterm
+      }
+    }
+  }
+
+  while 1 {
+    set over 0
+    set sized 0
+    foreach iterm $macro_pins {
+      set pin [get_pins [$iterm getName]]
+      if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) <= $macro_input_slew} {
+        continue
+      }
+      incr over
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set master [eco_larger [$driver getInst]]
+      if {$master ne "NULL"} {
+        puts "eco: [[$driver getInst] getName] now [$master getName]"
+        replace_cell [[$driver getInst] getName] [$master getName]
+        incr sized
+      }
+    }
+    puts "eco: $over macro input pins over $macro_input_slew ns, $sized drivers sized up"
+    if {$sized == 0} {
+      break
+    }
+  }
+}
+
+# Legalise new and resized cells only, route every net of a changed cell and every net in touched again,
+# then add diodes for any antenna that remains, as in the route stage. A round of diodes and routing can
+# leave a net over the ratio, as one reset net at the top was, so up to five rounds are run.
+proc eco_route {} {
+  global before touched fill_cells diode_cell out
+  set block [ord::get_db_block]
+  set held {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} {
+      continue
+    }
+    if {[lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: $changed cells new, resized or moved, [dict size $touched] nets routed again"
+  global_route -end_incremental
+
+  filler_placement $fill_cells
+  global_connect
+  detailed_route -output_drc $out/9_eco.drc.rpt -verbose 1
+  set round 0
+  while {[check_antennas -report_file $out/9_eco.antenna.rpt] && $round < 5} {
+    remove_fillers
+    repair_antennas $diode_cell -iterations 1 -ratio_margin 20
+    filler_placement $fill_cells
+    global_connect
+    detailed_route -output_drc $out/9_eco.drc.rpt -verbose 1
+    incr round
+  }
+  puts "eco: [detailed_route_num_drvs] routing violations"
+}
+
+# The extraction of the ECO's own routes, as the final report makes it.
+proc eco_extract {} {
+  global out routed_nets
+  if {![info exists ::eco_extract_corner]} {
+    define_process_corner -ext_model_index 0 X
+    set ::eco_extract_corner X
+  }
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+  write_spef $out/9_eco_routed.spef
+  set routed_nets [eco_nets]
+  eco_read_parasitics $out/9_eco_routed.spef
 }
 
 # Nets that the ECO routes again keep off Metal5 over the macros. A net led there by the global router
@@ -51,7 +367,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set box [$inst getBBox]
-  set region [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / [$block getDbUnitsPerMicron]}}]
+  set region [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}]
   set_global_routing_region_adjustment $region -layer Metal5 -adjustment 1.0
 }
 
@@ -68,177 +384,75 @@ dict for {name net} $touched {
   }
 }
 
-# A level that sets macro_input_slew repairs only the nets into its SRAM macros' inputs, so that the timing
-# of its ports stays as routed. Each driver over that slew on the extracted wires takes the next size of its
-# own family, and no buffer is added.
-if {[info exists macro_input_slew]} {
-  set macro_pins {}
-  foreach inst [$block getInsts] {
-    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-        lappend macro_pins $iterm
-      }
-    }
-  }
-
-  set resized {}
-  while 1 {
-    set over {}
-    set sized 0
-    foreach iterm $macro_pins {
-      set pin [get_pins [$iterm getName]]
-      if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) <= $macro_input_slew} {
-        continue
-      }
-      lappend over [$iterm getName]
-      set driver [[$iterm getNet] getFirstOutput]
-      if {$driver eq "NULL" || ![regexp {^(.*_)([0-9]+)$} [[[$driver getInst] getMaster] getName] -> family size]} {
-        continue
-      }
-      set master [[ord::get_db] findMaster $family[expr {2 * $size}]]
-      if {$master ne "NULL" && [$master getName] ni $dont_use_cells} {
-        replace_cell [[$driver getInst] getName] [$master getName]
-        dict set resized [[$driver getInst] getName] [$master getName]
-        incr sized
-      }
-    }
-    puts "eco: [llength $over] macro input pins over $macro_input_slew ns, $sized drivers sized up"
-    if {$sized == 0} {
-      break
-    }
-  }
-  dict for {name master} $resized {
-    puts "eco: $name now $master"
-  }
+# A level that sets repair_on_routes repairs slew, load and timing on the routed wires in two rounds, the
+# second on the extraction of the first one's routes. Without it, only the drivers of the SRAM macros'
+# inputs are sized, so that the timing of the level's ports stays as routed.
+if {!$repair_on_routes} {
+  eco_size_macro_drivers
+  eco_route
 } else {
-  # Slew and load repair on the routed wires. The stored guides follow the detailed routes round the macros,
-  # so their estimate gives the router a tree for each new buffer. The extracted parasitics are then read
-  # again for every net that repair leaves unchanged.
+  # The stored guides follow the detailed routes round the macros, so their estimate gives the router a tree
+  # for each new buffer, and the routed parasitics then replace it on every net that repair leaves as it
+  # was.
   estimate_parasitics -global_routing
-  foreach corner $corners {
-    read_spef -corner $corner $out/final_$corner.spef
-  }
+  eco_read_parasitics $out/final_CORNER.spef
 
   # Design repair skips constant nets, so test_mode, which the functional constraints hold low, is released
   # while its long net is repaired.
   unset_case_analysis [get_ports test_mode]
-
-  # repair_design stops with RSZ-0074 on a net whose restored global route misses one of its pins. Such a
-  # net is kept as it is and the repair run again.
-  set kept {}
-  while {[catch {
-    utl::teeStringBegin
-    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-  } message]} {
-    set log [utl::teeStringEnd]
-    if {![regexp {RSZ-0074\][^\n]* net '([^']+)'} $log -> name] || [llength $kept] >= 20} {
-      error $message
-    }
-    set net [$block findNet $name]
-    $net setDoNotTouch 1
-    lappend kept $net
-  }
-  utl::teeStringEnd
-  foreach net $kept {
-    $net setDoNotTouch 0
-  }
-  puts "eco: [llength $kept] nets kept out of design repair"
+  eco_repair repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
   set_case_analysis 0 [get_ports test_mode]
-
-  # Design repair left a few buffers over their load limit on the extracted wires (buf_2 on a pair of
-  # partition inputs at 0.69 pF), so such a driver takes the next size of its own family.
-  report_check_types -max_capacitance -violators > $out/9_eco.capacitance.rpt
-  set report [open $out/9_eco.capacitance.rpt]
-  set resized {}
-  foreach {line name} [regexp -all -inline -line {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+-[0-9.e]+ \(VIOLATED\)} [read $report]] {
-    set inst [$block findInst [file dirname $name]]
-    if {$inst eq "NULL" || [dict exists $resized [$inst getName]]
-        || ![regexp {^(.*_)([0-9]+)$} [[$inst getMaster] getName] -> family size]} {
-      continue
-    }
-    set master [[ord::get_db] findMaster $family[expr {2 * $size}]]
-    if {$master ne "NULL" && [$master getName] ni $dont_use_cells} {
-      replace_cell [$inst getName] [$master getName]
-      dict set resized [$inst getName] [$master getName]
-    }
-  }
-  close $report
-  puts "eco: [dict size $resized] drivers sized up for their load"
+  eco_size_loaded_drivers
 
   # a level's own clock balance on the extracted wires
   if {[file exists flow/$::env(LEVEL)/eco_clock.tcl]} {
     source flow/$::env(LEVEL)/eco_clock.tcl
   }
 
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-  repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0
-}
+  # The nets that repair and the clock balance made have no wire yet, and without one timing repair saw the
+  # delayed partition clock pins 0.1 ns early. They are routed globally here.
+  global_route -end_incremental
+  global_route -start_incremental -allow_congestion
+  estimate_parasitics -global_routing
+  eco_read_parasitics $out/final_CORNER.spef
 
-# Only new and resized cells move in legalisation.
-set held {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} {
-    continue
-  }
-  if {[lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-}
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
+  # Timing repair only sizes cells here. Buffer removal undid a buffer on the router's fetch_req_ready path
+  # and left it 0.17 ns worse than it found it, and new buffers need a tree from the restored global routes,
+  # which one u_router net lacks (RSZ-0074), so that the repair stopped on it.
+  eco_repair repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -skip_buffer_removal \
+    -skip_gate_cloning
+  eco_size_slow_drivers $setup_margin
+  eco_repair repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0
+  eco_delay_scan_hops
+  eco_size_macro_drivers
+  eco_route
 
-# Every net of a new, resized or moved cell is routed again.
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: $changed cells new, resized or moved, [dict size $touched] nets routed again"
-global_route -end_incremental
-
-# route, then diodes for any antenna that remains, as in the route stage
-filler_placement $fill_cells
-global_connect
-detailed_route -output_drc $out/9_eco.drc.rpt -verbose 1
-# A round of diodes and routing can leave a net over the ratio, as one reset net at the top was, so up to
-# three rounds are run.
-set round 0
-while {[check_antennas -report_file $out/9_eco.antenna.rpt] && $round < 3} {
+  # The second round sees the first one's detailed routes, which differ from their global routes most where
+  # they detour round the macros (an index macro data pin at 0.72 ns after the first round). It only sizes
+  # cells and delays hops, so few nets are routed again.
+  eco_extract
+  set before [eco_cells]
+  set touched {}
   remove_fillers
-  repair_antennas $diode_cell -iterations 1 -ratio_margin 20
-  filler_placement $fill_cells
-  global_connect
-  detailed_route -output_drc $out/9_eco.drc.rpt -verbose 1
-  incr round
+  global_route -start_incremental -allow_congestion
+  eco_size_loaded_drivers
+  eco_repair repair_timing -setup -setup_margin $final_setup_margin -skip_buffering -skip_buffer_removal \
+    -skip_gate_cloning
+  eco_size_slow_drivers $final_setup_margin
+  eco_repair repair_timing -hold -hold_margin $final_hold_margin -setup_margin 0.0
+  eco_delay_scan_hops
+  eco_size_macro_drivers
+  eco_route
 }
 puts "9_eco: [detailed_route_num_drvs] routing violations"
 
 write_db $out/eco.odb
 write_def $out/eco.def
 write_verilog -remove_cells $fill_cells $out/eco.v
-estimate_parasitics -global_routing
+if {$repair_on_routes} {
+  eco_extract
+} else {
+  estimate_parasitics -global_routing
+}
 set_case_analysis 0 [get_ports scan_en]
 report_stage 9_eco $out/9_eco.txt

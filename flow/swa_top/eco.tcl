@@ -1,11 +1,27 @@
-# repair margins of the ECO rounds on the routed top
+# repair margins of the first ECO round on the routed top, and of the second on its extraction
 set setup_margin 0.2
-set hold_margin 0.05
-set eco_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd3_1}
+set hold_margin 0.1
+set final_setup_margin 0.05
+set final_hold_margin 0.03
+set repair_on_routes 1
 
-# Sign-off times the slow corner with 1.12 times the nominal RC, so slew and load get a margin above that.
-set slew_margin 20
-set cap_margin 20
+# The ECO reads its parasitics scaled as sign-off does, so the slew and load margins only cover the change
+# from global to detailed routes.
+set slew_margin 10
+set cap_margin 10
+
+# Two scan_in nets of 4.7 mm from the south scan ports met the slew limit at their driver only, and their
+# far pins missed it at sign-off, so no routed wire is left longer than this (um).
+set max_wire_length 1500
+
+# The SRAM inputs allow 0.5952 ns, and the drivers in front of them are sized as in the partition.
+set macro_input_slew 0.4
 
 # Window below the latest register that the routed tree is balanced to, 0.1 ns inside the 0.7 ns limit.
 set clock_balance_window 0.6
+
+# Cells on a path under the setup margin that drive their wire slower than this are sized up (ns).
+set slow_driver_slew 1.0
+
+# Hold margin of the scan hops (Q to SCD), which is free to take (ns).
+set scan_hold_margin 0.15
