@@ -219,3 +219,56 @@ partitions).
      - 0
      - 0
      - 7,659,970
+   * - swa_top, ECO trial 1: clock-balance nets routed before repair, wires to 1,500 um (:doc:`top_eco_rounds`)
+     - sign-off ``--only``, failed (antenna)
+     - -0.052
+     - -0.052
+     - -0.023
+     - 0
+     - 0
+     -
+   * - swa_top, ECO trial 3: drivers sized for load, scan hops delayed (:doc:`top_eco_rounds`)
+     - sign-off ``--only``, open
+     - -0.044
+     - -0.044
+     - -0.017
+     - 0
+     - 0
+     -
+   * - swa_top, ECO trial 4: buf_4 behind slow gates (:doc:`top_eco_rounds`)
+     - sign-off ``--only``, open
+     - +0.049
+     - 0.000
+     - -0.023
+     - 0
+     - 0
+     -
+   * - swa_top, ECO trial 5: routed parasitics on unchanged nets only (:doc:`top_eco_rounds`)
+     - sign-off ``--only``, open
+     - -0.088
+     - -0.121
+     - +0.006
+     - 0
+     - 0
+     -
+   * - swa_top, ECO with sign-off's scale and a second round, commit 6758210 (:doc:`top_eco_rounds`)
+     - sign-off, open (DRC deck still running)
+     - -0.075
+     - -0.075
+     - -0.039
+     - 0
+     - 2 router markers on Metal5; sign-off routing and LVS clean
+     - 7,686,007
+   * - swa_stream, ECO of commit 6758210 with the new partition bench checks
+     - sign-off, SIGNOFF PASS
+     - +0.072
+     - 0.000
+     - +0.034
+     - 0
+     - 0; deck clean
+     - 943,892
+
+``signoff.csv`` holds the figures of the last full sign-off run of each level. Those of swa_stream come from the
+run of commit 6758210. For swa_top, setup and hold come from the run of commit 6758210, whose report was not
+written yet when this was committed, since its DRC deck was still running, and the rest from the run of
+commit dccde52.
