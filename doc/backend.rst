@@ -122,18 +122,25 @@ ECO
 the parasitics of the final report, one SPEF for each corner, and legalises with every unchanged cell locked.
 The nets of new, resized or moved cells and the nets with a router violation lose their wires and are routed
 again, with Metal5 over the macros taken out of the global router's capacity. A net with a violation is also
-reconnected, because the incremental global router otherwise keeps its stored guide. Up to three rounds of
+reconnected, because the incremental global router otherwise keeps its stored guide. Up to five rounds of
 diodes follow. The stage writes ``eco.odb``, ``eco.def`` and ``eco.v``, which each level's GDS, sign-off
 configuration and own scripts read.
 
-At the top the ECO repairs slew and load on the routed wires, with the stored guides' estimate for new nets
-and the extracted values for the rest, and sizes up any driver still over its load limit. ``test_mode`` is
-released from case analysis for this, since its port has no buffer and drives eleven loads over 5.5 mm. The
-routed tree is then balanced once more (``flow/swa_top/eco_clock.tcl``): on the extracted wires, each group
-of registers on one clock net that arrives more than 0.6 ns before the latest register of both levels, and
-each partition clock pin whose registers inside do, gets delay cells at the net's driver. Setup and hold are
-repaired last with margins of 0.2 ns and 0.05 ns, because the sign-off extraction has 1.12 times the nominal
-capacitance at slow.
+At the top the ECO reads each SPEF with the capacitance scale that sign-off applies to its extraction (1.12 at
+slow, 0.88 at fast), and only onto nets whose pins are those they had when routed. A net that repair has split
+keeps the estimate of its new global route, because its routed wire would be read back onto the driver's side
+alone. The first round repairs slew and load on the routed wires with 10% margins and no wire over 1,500 um,
+and sizes up every driver over 90% of its load limit (0.3 pF for each unit of drive). ``test_mode`` is released
+from case analysis for this, since its port has no buffer and drives eleven loads over 5.5 mm. The routed tree
+is then balanced once more (``flow/swa_top/eco_clock.tcl``): each group of registers on one clock net that
+arrives more than 0.6 ns before the latest register of both levels, and each partition clock pin whose
+registers inside do, gets delay cells at the net's driver. The new nets are routed globally before setup is
+repaired by sizing with 0.2 ns of margin. A cell on a path under that margin whose output slew exceeds 1.0 ns
+takes the next size, or a buf_4 beside it where the kit has no larger size. Hold is repaired with 0.1 ns of
+margin, every scan hop (Q to SCD) under 0.15 ns of hold slack gets a delay cell beside its SCD pin, and the
+drivers of SRAM inputs are sized as in the partition. The second round extracts the first round's routes and
+repeats the sizing, hold and scan-hop steps with margins of 0.05 ns for setup and 0.03 ns for hold, so that few
+nets are routed again.
 
 In the partition the ECO only sizes up the drivers of SRAM input pins whose extracted slew exceeds 0.4 ns,
 two thirds of the macros' limit of 0.5952 ns. Sign-off read 0.634 ns on one address pin, driven by a buf_1

@@ -13,7 +13,7 @@ The specification is in `doc/` (start at `doc/index.rst`; ports and registers in
 
 ## Status
 
-Not signed off. RTL was frozen at commit 50eb35e. Commit 190beb6 changed the capture side after two cases of a
+The design is not signed off, although its partition is. RTL was frozen at commit 50eb35e. Commit 190beb6 changed the capture side after two cases of a
 second plan review failed their directed tests (a frame overflowing the FIFO was stored with words missing,
 and a stream enabled in mid-frame had no rule): a frame is now stored whole or not at all
 (the interface specification, section Capture port, and the design review, section Second review). Coverage runs in CI.
@@ -24,8 +24,9 @@ levels were run again at commit 6758210, on the same routed databases, and signe
 The partition `swa_stream` gives SIGNOFF PASS. The top `swa_top` passes function, equivalence, rtl, crossings,
 structure, antenna, grid, IR drop, power, macros, routing, clocks, mutants and coverage, and misses setup by
 0.075 ns on 1 endpoint, hold by 0.039 ns on 2 endpoints at the fast corner and the slew limit on one SRAM
-data pin (0.717 ns against 0.5952 ns). Its LVS and DRC results are in the table. Every miss stands in
-`signoff/pending` with its figure and cause.
+data pin (0.717 ns against 0.5952 ns). Its LVS and DRC results are in the table. Of the project's own scripts,
+trace, scan shift and four-state pass, and clock skew, flat hold, idle power and the final cell count miss.
+Every miss stands in `signoff/pending` with its figure and cause.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -76,7 +77,7 @@ platforms under `$FLOW_HOME`. `rumur` (Debian) is needed for `make model` only.
 | `make ci` | the test command: wrapper check, swa_stream through global placement with the floorplan and scan check, lock, design, bench, coverage and mutants of both levels, early sign-off of both levels |
 | `tests/run_bench.sh` | builds the testbench once with Verilator and runs its nine runs; with `--extra signoff/swa_stream.toml` it also builds and runs the partition bench |
 | `make LEVEL=swa_stream gds` | one level from RTL through synthesis, scan, floorplan, grid, placement, scan stitching, clock tree and routing to GDS (`LEVEL=swa_top` for the top) |
-| `make LEVEL=swa_top eco` | the ECO stage on a routed level: at the top slew, load, clock balance and timing repair on the extracted parasitics, in the partition the drivers into its macros; reroute of what changed |
+| `make LEVEL=swa_top eco` | the ECO stage on a routed level: at the top slew, load, clock balance and timing repair on the extracted parasitics, then a sizing round on its own routes; in the partition the drivers into its macros; reroute of what changed |
 | `make LEVEL=swa_stream abstract` | LEF and Liberty views of the partition for the top, one session per corner |
 | `make model` | the Murphi models of the command and completion protocol (about 7 minutes) |
 | `make ref` | the sky130 reference netlist from the same RTL |
