@@ -131,3 +131,30 @@ pass. The DRC deck on this GDS had not finished when this record was written.
 The three readings of the hold path disagree: +0.022 ns in the ECO's second round, -0.103 ns in the flow's
 final report of the ECO database (extraction unscaled) and -0.039 ns at sign-off. Not run: a third round, or a
 comparison of the flow's extraction with sign-off's on these nets.
+
+The project's own scripts on the new ECO databases (``make -k scripts``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - commit dccde52
+     - commit 6758210
+   * - clock skew, slow (limit 0.7 ns)
+     - 0.655 ns
+     - 0.828 ns
+   * - flat timing, hold at fast
+     - +0.038 ns
+     - -0.103 ns
+   * - idle power (limit 15%)
+     - 16.9%
+     - 16.3%
+   * - final cells, all levels
+     - 101,936
+     - 103,731
+
+The clock balance of the ECO read the latest register at 4.291 ns instead of 4.337 ns and delayed 142 clock
+nets instead of 350, and the partitions' clock pins now reach 2.177 ns against 2.389 ns before. The skew script
+reads the flow's nominal extraction, where the earliest register sits 0.828 ns below the latest. Why the
+balance on the scaled parasitics delays so many fewer nets was not looked into. The hold miss at u_index is on
+the same branches, so both probably have one cause.
