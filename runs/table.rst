@@ -252,7 +252,7 @@ partitions).
      - 0
      -
    * - swa_top, ECO with sign-off's scale and a second round, commit 6758210 (:doc:`top_eco_rounds`)
-     - sign-off, open (DRC deck still running)
+     - sign-off, open (setup, hold, one slew pin); DRC deck clean
      - -0.075
      - -0.075
      - -0.039
@@ -269,6 +269,5 @@ partitions).
      - 943,892
 
 ``signoff.csv`` holds the figures of the last full sign-off run of each level. Those of swa_stream come from the
-run of commit 6758210. For swa_top, setup and hold come from the run of commit 6758210, whose report was not
-written yet when this was committed, since its DRC deck was still running, and the rest from the run of
-commit dccde52.
+run of commit 6758210. So do those of swa_top, whose record check failed once against the figures of
+commit dccde52 (cell area 538,583 against 512,546 um2) before this file was brought up to date.
