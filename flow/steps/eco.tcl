@@ -82,11 +82,15 @@ set cap_scale {slow_1p08V_125C 1.12 fast_1p32V_m40C 0.88 typ_1p20V_25C 1.0}
 
 proc eco_read_parasitics {spef} {
   global block corners out routed_nets cap_scale
+  # The database escapes a bracket inside a name (u_clkctl/g_branch\[0\].idle_count\[3\]) and the SPEF
+  # escapes dots as well, so both sides are compared without their backslashes. Compared as written, such
+  # nets lost their routed parasitics (6,357 of 27,435 on the last extraction of a trial ECO), and the ECO
+  # read a register in u_clkctl driving 18 fF where sign-off read 202 fF.
   set kept {}
   foreach net [$block getNets] {
     set name [$net getName]
     if {[dict exists $routed_nets $name] && [dict get $routed_nets $name] eq [eco_net_pins $net]} {
-      dict set kept $name 1
+      dict set kept [string map {\\ {}} $name] 1
     }
   }
   foreach corner $corners {
@@ -94,11 +98,15 @@ proc eco_read_parasitics {spef} {
     set target [open $out/9_eco_$corner.spef w]
     set names {}
     set skip 0
+    set nets 0
+    set written 0
     while {[gets $source line] >= 0} {
       if {[regexp {^(\*[0-9]+) (\S+)$} $line -> index name]} {
         dict set names $index [string map {\\ {}} $name]
       } elseif {[regexp {^\*D_NET (\S+)} $line -> index]} {
         set skip [expr {![dict exists $kept [dict get $names $index]]}]
+        incr nets
+        incr written [expr {!$skip}]
       } elseif {[regexp {^\*C_UNIT 1 PF$} $line]} {
         set line "*C_UNIT [dict get $cap_scale $corner] PF"
       }
@@ -113,7 +121,7 @@ proc eco_read_parasitics {spef} {
     close $target
     read_spef -corner $corner $out/9_eco_$corner.spef
   }
-  puts "eco: routed parasitics read for [dict size $kept] of [dict size $routed_nets] nets"
+  puts "eco: routed parasitics read for [dict size $kept] of [dict size $routed_nets] nets, $written of $nets in the SPEF"
 }
 
 # repair_design and repair_timing stop with RSZ-0074 on a net whose restored global route misses one of
@@ -347,6 +355,42 @@ proc eco_route {} {
   puts "eco: [detailed_route_num_drvs] routing violations"
 }
 
+# What a round leaves on its extraction: setup or hold misses and SRAM inputs over macro_input_slew, or none.
+proc eco_misses {} {
+  global macro_input_slew
+  set found {}
+  set setup [worst_slack -max]
+  if {$setup < 0.0} {
+    lappend found [format "setup %.3f ns" $setup]
+  }
+  set hold [worst_slack -min]
+  if {$hold < 0.0} {
+    lappend found [format "hold %.3f ns" $hold]
+  }
+  set over 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        set pin [get_pins [$iterm getName]]
+        if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > $macro_input_slew} {
+          incr over
+        }
+      }
+    }
+  }
+  if {$over} {
+    lappend found "$over SRAM input pins over $macro_input_slew ns"
+  }
+  if {![llength $found]} {
+    return none
+  }
+  return [join $found ", "]
+}
+
 # The extraction of the ECO's own routes, as the final report makes it.
 proc eco_extract {} {
   global out routed_nets
@@ -429,20 +473,34 @@ if {!$repair_on_routes} {
 
   # The second round sees the first one's detailed routes, which differ from their global routes most where
   # they detour round the macros (an index macro data pin at 0.72 ns after the first round). It only sizes
-  # cells and delays hops, so few nets are routed again.
-  eco_extract
-  set before [eco_cells]
-  set touched {}
-  remove_fillers
-  global_route -start_incremental -allow_congestion
-  eco_size_loaded_drivers
-  eco_repair repair_timing -setup -setup_margin $final_setup_margin -skip_buffering -skip_buffer_removal \
-    -skip_gate_cloning
-  eco_size_slow_drivers $final_setup_margin
-  eco_repair repair_timing -hold -hold_margin $final_hold_margin -setup_margin 0.0
-  eco_delay_scan_hops
-  eco_size_macro_drivers
-  eco_route
+  # cells and delays hops, so few nets are routed again. A third round runs only where the second one's
+  # routes leave a setup or hold miss or an SRAM input over macro_input_slew on its own extraction: the
+  # second round of commit 6758210 rerouted that data pin round the macro after sizing its driver, and
+  # sign-off read 0.717 ns on it.
+  foreach round {2 3} {
+    eco_extract
+    if {$round == 3} {
+      set misses [eco_misses]
+      puts "eco: after round 2, $misses"
+      if {$misses eq "none"} {
+        break
+      }
+    }
+    set before [eco_cells]
+    set touched {}
+    remove_fillers
+    global_route -start_incremental -allow_congestion
+    eco_size_loaded_drivers
+    eco_repair repair_timing -setup -setup_margin $final_setup_margin -skip_buffering -skip_buffer_removal \
+      -skip_gate_cloning
+    # Sign-off read a register, a nor3_1 and a nand3_1 at 1.1 to 1.2 ns of slew 0.12 ns worse than this
+    # round did, so slow drivers are sized up to the first round's margin.
+    eco_size_slow_drivers $setup_margin
+    eco_repair repair_timing -hold -hold_margin $final_hold_margin -setup_margin 0.0
+    eco_delay_scan_hops
+    eco_size_macro_drivers
+    eco_route
+  }
 }
 puts "9_eco: [detailed_route_num_drvs] routing violations"
 

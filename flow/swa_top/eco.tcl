@@ -1,8 +1,10 @@
-# repair margins of the first ECO round on the routed top, and of the second on its extraction
+# Repair margins of the first ECO round on the routed top, and of the later rounds on its extraction. A
+# u_index hold path read +0.022 ns in the second round of commit 6758210 and -0.039 ns at sign-off, so the
+# later rounds keep 0.08 ns of hold.
 set setup_margin 0.2
 set hold_margin 0.1
 set final_setup_margin 0.05
-set final_hold_margin 0.03
+set final_hold_margin 0.08
 set repair_on_routes 1
 
 # The ECO reads its parasitics scaled as sign-off does, so the slew and load margins only cover the change

@@ -65,6 +65,79 @@ proc eco_register {inst} {
   return [regexp {^sg13g2_s?dfrbp} [[$inst getMaster] getName]]
 }
 
+# The latest register of both levels, or a partition clock pin with the latest register inside counted,
+# as {iterm arrival}.
+proc eco_latest {} {
+  global block partition inner_high
+  set latest {"" -1e9}
+  foreach inst [$block getInsts] {
+    if {[eco_register $inst]} {
+      set pin [$inst findITerm CLK]
+      set time [eco_arrival $pin]
+    } elseif {[[$inst getMaster] getName] eq $partition} {
+      set pin [$inst findITerm clk_core]
+      set time [expr {[eco_arrival $pin] + $inner_high}]
+    } else {
+      continue
+    }
+    if {$time > [lindex $latest 1]} {
+      set latest [list $pin $time]
+    }
+  }
+  return $latest
+}
+
+# The tree stage delayed branches that ended early on placement estimates, and on the routed wires some of
+# them end the latest of all: six command registers of u_cmd 0.2 ns behind any other register, and the
+# gated branch of u_index, which captured a hold path 0.3 ns after its launch. Before any delay is added,
+# the tree stage's delay buffers (buf_1 and buf_2 named clkdelay) on the clock path of the latest register
+# take a buf_8, the slowest first, as long as each swap makes the latest arrival earlier.
+set tried {}
+set swapped 0
+for {set round 0} {$round < 20} {incr round} {
+  lassign [eco_latest] iterm time
+  set best ""
+  set best_delay 0.0
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm CLK]
+    }
+    if {$input eq "NULL"} {
+      break
+    }
+    if {[string match clkdelay* [$inst getName]] && [[$inst getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2}
+        && ![dict exists $tried [$inst getName]]} {
+      set delay [expr {[eco_arrival $driver] - [eco_arrival $input]}]
+      if {$delay > $best_delay} {
+        set best $inst
+        set best_delay $delay
+      }
+    }
+    set net [$input getNet]
+  }
+  if {$best eq ""} {
+    break
+  }
+  dict set tried [$best getName] 1
+  set master [[$best getMaster] getName]
+  replace_cell [$best getName] sg13g2_buf_8
+  set now [lindex [eco_latest] 1]
+  if {$now < $time - 0.005} {
+    puts [format "eco: %s %s to buf_8, latest %.3f to %.3f ns" [$best getName] $master $time $now]
+    incr swapped
+  } else {
+    replace_cell [$best getName] $master
+  }
+}
+puts "eco: $swapped delay buffers on the latest clock paths sized to buf_8"
+
 # Arrivals include the derates of the constraints, so the window is about 5% wider than the skew script
 # reads without them.
 foreach pass {1 2} {
