@@ -129,18 +129,23 @@ configuration and own scripts read.
 At the top the ECO reads each SPEF with the capacitance scale that sign-off applies to its extraction (1.12 at
 slow, 0.88 at fast), and only onto nets whose pins are those they had when routed. A net that repair has split
 keeps the estimate of its new global route, because its routed wire would be read back onto the driver's side
-alone. The first round repairs slew and load on the routed wires with 10% margins and no wire over 1,500 um,
+alone. Net names are compared without their escapes, since the database escapes a bracket inside a name and
+the SPEF a dot as well. The first round repairs slew and load on the routed wires with 10% margins and no wire over 1,500 um,
 and sizes up every driver over 90% of its load limit (0.3 pF for each unit of drive). ``test_mode`` is released
 from case analysis for this, since its port has no buffer and drives eleven loads over 5.5 mm. The routed tree
-is then balanced once more (``flow/swa_top/eco_clock.tcl``): each group of registers on one clock net that
+is then balanced once more (``flow/swa_top/eco_clock.tcl``). First, while the latest register of both levels
+has a delay buffer of the tree stage (a buf_1 or buf_2 named ``clkdelay``) on its clock path, the slowest of
+them takes a buf_8, as long as that makes the latest arrival earlier. Then each group of registers on one clock net that
 arrives more than 0.6 ns before the latest register of both levels, and each partition clock pin whose
 registers inside do, gets delay cells at the net's driver. The new nets are routed globally before setup is
 repaired by sizing with 0.2 ns of margin. A cell on a path under that margin whose output slew exceeds 1.0 ns
 takes the next size, or a buf_4 beside it where the kit has no larger size. Hold is repaired with 0.1 ns of
 margin, every scan hop (Q to SCD) under 0.15 ns of hold slack gets a delay cell beside its SCD pin, and the
 drivers of SRAM inputs are sized as in the partition. The second round extracts the first round's routes and
-repeats the sizing, hold and scan-hop steps with margins of 0.05 ns for setup and 0.03 ns for hold, so that few
-nets are routed again.
+repeats the sizing, hold and scan-hop steps with margins of 0.05 ns for setup and 0.08 ns for hold, and sizes
+slow drivers on paths under the first round's 0.2 ns, so that few nets are routed again. A third round, the
+same as the second, runs only where the second round's extraction still shows a setup or hold miss or an SRAM
+input over 0.4 ns.
 
 In the partition the ECO only sizes up the drivers of SRAM input pins whose extracted slew exceeds 0.4 ns,
 two thirds of the macros' limit of 0.5952 ns. Sign-off read 0.634 ns on one address pin, driven by a buf_1

@@ -158,3 +158,50 @@ nets instead of 350, and the partitions' clock pins now reach 2.177 ns against 2
 reads the flow's nominal extraction, where the earliest register sits 0.828 ns below the latest. Why the
 balance on the scaled parasitics delays so many fewer nets was not looked into. The hold miss at u_index is on
 the same branches, so both probably have one cause.
+
+Escaped names and late clock branches (commit 5e2f259)
+------------------------------------------------------
+
+The setup path that sign-off failed runs from ``u_clkctl/g_branch[0].idle_count[3]``, whose Q sign-off read
+driving 202 fF at 1.04 ns of slew. On the ECO database, OpenSTA with the ECO's own SPEF read 18 fF on the same
+net and 2.087 ns of slack on the path. The ECO's SPEF filter kept a net's routed parasitics only where its
+database name equalled its SPEF name with the escapes removed, but the database escapes a bracket inside a name
+(``u_clkctl/g_branch\[0\].idle_count\[3\]``). On the last extraction of a trial ECO it dropped 6,357 of 27,435
+nets, clock nets such as ``clknet_1_1__leaf_u_ahb\/_1101_`` among them, so the ECO timed them on global-route
+estimates or on pin loads alone. Both sides are now compared without escapes; the ECO of commit 5e2f259 reads
+27,212 of 27,212 nets of its last extraction.
+
+The skew script's tables showed six registers of ``u_cmd`` 0.2 ns after any other register of both levels and
+the gated branch of ``u_index`` next to them, each behind one or two buf_2 or buf_1 delay buffers that the tree
+stage had put in on placement estimates. Before it adds delay, the ECO now sizes such buffers on the latest
+register's clock path to buf_8 while that makes the latest arrival earlier (three buffers, latest arrival
+4.543 to 4.394 ns with derates at slow). A third round runs where the second round's extraction still shows a
+miss or an SRAM input over 0.4 ns, and the later rounds keep 0.08 ns of hold margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``signoff run signoff/swa_top.toml --only slack,electrical,antenna,routing,clocks``
+     - ECO of commit 6758210
+     - trial: new clock step and rounds, old SPEF filter
+     - ECO of commit 5e2f259
+   * - setup, slow
+     - -0.075 ns, 1 endpoint
+     - -0.038 ns, 1 endpoint (the same path)
+     - +0.219 ns
+   * - hold, fast
+     - -0.039 ns, 2 endpoints
+     - +0.003 ns
+     - +0.114 ns
+   * - slew and load
+     - 1 SRAM data pin at 0.717 ns
+     - passes
+     - passes
+   * - antenna, routing, clocks
+     - pass
+     - pass
+     - pass
+
+The trial ran ``flow/steps/eco.tcl`` on the same routed database in a scratch folder; the last column is
+``make LEVEL=swa_top eco`` at commit 5e2f259, whose worst hold in the flow's final report is +0.169 ns at slow
+and +0.101 ns at fast, against -0.103 ns at fast before.
