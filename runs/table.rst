@@ -267,7 +267,31 @@ partitions).
      - 0
      - 0; deck clean
      - 943,892
+   * - swa_top, ECO trial: late clock branches sped up, third round, old SPEF filter (:doc:`top_eco_rounds`)
+     - sign-off ``--only``, open (setup)
+     - -0.038
+     - -0.038
+     - +0.003
+     - 0
+     - 2 router markers
+     -
+   * - swa_top, ECO with escaped names kept, commit 5e2f259 (:doc:`top_eco_rounds`)
+     - sign-off, DRC deck not finished at landing; LVS passes run alone
+     - +0.219
+     - 0.000
+     - +0.114
+     - 0
+     - 0 router violations; finished deck parts clean
+     - 7,680,121
+   * - swa_stream, ECO of commit 5e2f259 (same database as before)
+     - sign-off, SIGNOFF PASS
+     - +0.072
+     - 0.000
+     - +0.034
+     - 0
+     - 0; deck clean
+     - 943,892
 
-``signoff.csv`` holds the figures of the last full sign-off run of each level. Those of swa_stream come from the
-run of commit 6758210. So do those of swa_top, whose record check failed once against the figures of
-commit dccde52 (cell area 538,583 against 512,546 um2) before this file was brought up to date.
+``signoff.csv`` holds the figures of the last full sign-off run of each level: for swa_stream the run with
+``--record`` on the ECO database of commit 5e2f259 (its figures equal those of commit 6758210), for swa_top the
+run of commit 6758210, since the top's run with ``--record`` on commit 5e2f259 had not ended.
