@@ -27,22 +27,21 @@ OPENROAD := openroad -exit -no_init -no_splash -threads $(NUM_THREADS)
 LIB_TCL := $(wildcard flow/lib/*.tcl)
 SETUP := flow/$(LEVEL)/setup.tcl $(LIB_TCL)
 
-# The top reads the partition's abstract and timing views, written from its routed database.
+# The top reads the partition's abstract and timing views, written from its routed database, its final
+# report, whose latency the top's clock step balances against, and its GDS. One make of the partition
+# builds all of them, since two at once under -j race on its stage stamps.
 ifeq ($(LEVEL),swa_top)
 PARTITION_VIEWS := build/swa_stream/swa_stream.lef \
   build/swa_stream/swa_stream_slow_1p08V_125C.lib \
   build/swa_stream/swa_stream_typ_1p20V_25C.lib \
   build/swa_stream/swa_stream_fast_1p32V_m40C.lib
-$(PARTITION_VIEWS) &: FORCE
-	$(MAKE) LEVEL=swa_stream FLOW_OUT=build/swa_stream abstract
+PARTITION_REPORT := build/swa_stream/final_func_slow_1p08V_125C.txt
+PARTITION_GDS := build/swa_stream/final.gds
+$(PARTITION_VIEWS) $(PARTITION_REPORT) $(PARTITION_GDS) &: FORCE
+	$(MAKE) LEVEL=swa_stream FLOW_OUT=build/swa_stream abstract final-report gds
 
 # Every stage of the top reads the partition's views, so they count among its settings.
 SETUP += $(PARTITION_VIEWS)
-
-# The top's clock step balances against the routed partition's own latency, read from its final report.
-PARTITION_REPORT := build/swa_stream/final_func_slow_1p08V_125C.txt
-$(PARTITION_REPORT): FORCE
-	$(MAKE) LEVEL=swa_stream FLOW_OUT=build/swa_stream final-report
 endif
 
 # A stage is redone when the content of its inputs or settings changes, never for a date alone.
@@ -143,7 +142,7 @@ GDS_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/p
 GDS_FILES := $(FLOW_KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach m,$(KIT_MACROS),$(FLOW_KIT)/sg13g2_sram/gds/$(m).gds)
 ifeq ($(LEVEL),swa_top)
 GDS_LEFS += build/swa_stream/swa_stream.lef
-GDS_FILES += build/swa_stream/final.gds
+GDS_FILES += $(PARTITION_GDS)
 endif
 
 $(FLOW_OUT)/final.gds.sha: $(FLOW_OUT)/$(RELEASE_DB).def flow/steps/gds.py $(GDS_FILES) FORCE
@@ -166,7 +165,7 @@ $(FLOW_OUT)/final_report.txt: $(FINAL_REPORTS)
 	@cat $@
 
 # ECO on the routed level: repair from the final report's parasitics, then route only what changed
-$(FLOW_OUT)/9_eco.sha: $(FLOW_OUT)/final.odb $(FINAL_REPORTS) flow/steps/eco.tcl flow/$(LEVEL)/eco.tcl $(wildcard flow/$(LEVEL)/eco_clock.tcl) \
+$(FLOW_OUT)/9_eco.sha: $(FLOW_OUT)/final.odb $(FINAL_REPORTS) flow/steps/eco.tcl flow/$(LEVEL)/eco.tcl $(wildcard flow/$(LEVEL)/eco_*.tcl) \
   constraints/$(LEVEL)/func.sdc $(SETUP) $(PARTITION_REPORT) FORCE
 	$(call flow_stamp,$(FLOW_TOP))
 

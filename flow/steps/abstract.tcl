@@ -12,9 +12,12 @@ read_db $out/final.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 
-# The extraction reaches the timer only through a SPEF.
-write_spef $out/final_$corner.spef
-read_spef $out/final_$corner.spef
+# The extraction reaches the timer only through a SPEF. The final report writes the same file and can run
+# at once, so the view's own copy is moved into place whole.
+set spef $out/abstract_$corner.spef
+write_spef $spef
+read_spef $spef
+file rename -force $spef $out/final_$corner.spef
 
 # The view is written without input drivers, which the top counts again from its own cells, and with
 # the built tree, whose latency the top's tree is balanced against.

@@ -16,9 +16,13 @@ read_db $out/$db.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 
-# The extraction reaches the timer only through a SPEF.
-write_spef $out/${db}_$corner.spef
-read_spef $out/${db}_$corner.spef
+# The extraction reaches the timer only through a SPEF. Both modes of a corner extract the same one and can
+# run at once, and one session read the other's half-written file, so each writes its own and moves it
+# into place whole.
+set spef $out/${db}_${mode}_$corner.spef
+write_spef $spef
+read_spef $spef
+file rename -force $spef $out/${db}_$corner.spef
 set ::clock_tree_built 1
 read_constraints constraints/$::env(LEVEL)/$mode.sdc
 
