@@ -460,6 +460,11 @@ if {!$repair_on_routes} {
   estimate_parasitics -global_routing
   eco_read_parasitics $out/final_CORNER.spef
 
+  # a level's own port budgets for timing repair
+  if {[file exists flow/$::env(LEVEL)/eco_ports.tcl]} {
+    source flow/$::env(LEVEL)/eco_ports.tcl
+  }
+
   # Timing repair only sizes cells here. Buffer removal undid a buffer on the router's fetch_req_ready path
   # and left it 0.17 ns worse than it found it, and new buffers need a tree from the restored global routes,
   # which one u_router net lacks (RSZ-0074), so that the repair stopped on it.
@@ -507,6 +512,9 @@ puts "9_eco: [detailed_route_num_drvs] routing violations"
 write_db $out/eco.odb
 write_def $out/eco.def
 write_verilog -remove_cells $fill_cells $out/eco.v
+if {[info exists eco_constraints_shifted]} {
+  read_constraints constraints/$::env(LEVEL)/func.sdc
+}
 if {$repair_on_routes} {
   eco_extract
 } else {
