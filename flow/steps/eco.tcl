@@ -28,11 +28,16 @@ dict for {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# nets that the router left with a violation
+# Nets that the router left with a violation. The report gives the database's names with their escapes
+# (u_index/mem_wdata\[13\]), and the name without them is tried as well.
 set touched {}
 set report [open $out/8_route.drc.rpt]
 foreach name [regexp -all -inline {net:\S+} [read $report]] {
-  set net [$block findNet [string map {\\ {}} [string range $name 4 end]]]
+  set name [string range $name 4 end]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {\\ {}} $name]]
+  }
   if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
     dict set touched [$net getName] $net
   }
