@@ -138,7 +138,12 @@ has a delay buffer of the tree stage (a buf_1 or buf_2 named ``clkdelay``) on it
 them takes a buf_8, as long as that makes the latest arrival earlier. Then each group of registers on one clock net that
 arrives more than 0.6 ns before the latest register of both levels, and each partition clock pin whose
 registers inside do, gets delay cells at the net's driver. The new nets are routed globally before setup is
-repaired by sizing with 0.2 ns of margin. A cell on a path under that margin whose output slew exceeds 1.0 ns
+repaired by sizing with 0.2 ns of margin. For this repair the inputs timed against ``clk_core`` count from the
+mean clock arrival over the registers of both levels, with each partition's registers at its pin's arrival
+plus the mean latency of its final report, where that mean is later than the top's own (0.150 ns later in
+the build of commit 303402f).
+Flat timing across the levels counts the input budgets from that mean, and three AHB input paths that passed
+the top's sign-off had missed it by 0.032 ns. The level's own constraints are read again for its report. A cell on a path under that margin whose output slew exceeds 1.0 ns
 takes the next size, or a buf_4 beside it where the kit has no larger size. Hold is repaired with 0.1 ns of
 margin, every scan hop (Q to SCD) under 0.15 ns of hold slack gets a delay cell beside its SCD pin, and the
 drivers of SRAM inputs are sized as in the partition. The second round extracts the first round's routes and
@@ -181,14 +186,15 @@ Final timing
 
 ``flow/steps/final_report.tcl`` reads ``final.odb`` in one session for each corner and mode, extracts the
 parasitics with the platform's ``rcx_patterns.rules``, writes them to ``final_CORNER.spef`` and reads them
-back, because the extraction reaches the timer only through a SPEF. The rules file is nominal, so both corners
+back, because the extraction reaches the timer only through a SPEF. The two modes of a corner write the same
+file and may run at once, so each session writes its own copy and renames it into place. The rules file is nominal, so both corners
 use the nominal RC here. The sign-off command scales it by 1.12 at slow and 0.88 at fast.
 
 Figures
 -------
 
 The runs are recorded in ``runs/``. These are the figures from ``make eco-report`` at both levels, with nominal
-RC, for the build of commit dccde52. Arrival is the clock latency at a register's clock pin, midway
+RC, for the build of commit 303402f. Arrival is the clock latency at a register's clock pin, midway
 between early and late, as the port budgets count it.
 
 .. list-table::
@@ -207,25 +213,25 @@ between early and late, as the port budgets count it.
    * - worst hold slack, func and shift
      - +0.150 ns
      - +0.038 ns
-     - +0.076 ns
-     - +0.050 ns
+     - +0.181 ns
+     - +0.086 ns
    * - ``clk_core`` arrival at the level's registers
      - 1.301 to 1.708 ns
      - 0.576 to 0.759 ns
-     - 3.411 to 4.061 ns
-     - 1.573 to 2.063 ns
+     - 3.357 to 4.106 ns
+     - 1.548 to 2.148 ns
    * - ``clk_core`` arrival at macros and partition pins
      - 1.480 ns
      - 0.670 ns
-     - 2.242 to 2.986 ns
-     - 1.097 to 1.397 ns
+     - 2.168 to 2.890 ns
+     - 1.055 to 1.358 ns
    * - ``clk_cam`` arrival at registers or partition pins
      - 1.101 to 1.256 ns
      - 0.486 to 0.560 ns
      - 0.074 to 0.286 ns
-     - 0.034 to 0.210 ns
+     - 0.034 to 0.211 ns
 
 The partition's registers are reached 1.30 to 1.71 ns after its pin, within its 2.6 ns. The top reaches the
-partition pins at 2.26 to 2.39 ns, within its 2.5 ns, and over all core registers of both levels the skew
-script reads 0.655 ns at slow and 0.486 ns at fast, against 0.7 ns, with an insertion delay of 4.12 ns. The
+partition pins at 2.19 to 2.30 ns, within its 2.5 ns, and over all core registers of both levels the skew
+script reads 0.751 ns at slow and 0.596 ns at fast, against 0.7 ns, with an insertion delay of 4.14 ns. The
 sign-off command, with its own extraction, reads the slow corner with 1.12 times this capacitance.
