@@ -292,6 +292,31 @@ partitions).
      - 0; deck clean
      - 943,892
 
+   * - swa_stream, rebuilt from an empty build folder at commit f2493c1 (:doc:`top_rebuild`)
+     - sign-off, SIGNOFF PASS
+     - +0.072
+     - 0.000
+     - +0.034
+     - 0
+     - 0; deck clean
+     - 943,892
+   * - swa_top, rebuilt from an empty build folder, ECO with inputs against both levels' mean, commit 303402f (:doc:`top_rebuild`)
+     - sign-off, DRC deck not finished at landing
+     - +0.390
+     - 0.000
+     - +0.114
+     - 0
+     - 0 router violations; 1 M3.d fault in the finished deck parts, inside u_stream0
+     - 7,680,306
+   * - swa_top, trial: free-branch clock buffers sized down (:doc:`top_rebuild`)
+     - ECO, stopped in its second round
+     - -0.453 (route stage's own report, before the ECO)
+     - -5.016
+     - -0.058
+     - not read
+     - 1 to 6 shorts to VSS on Metal5 at the index macro
+     -
+
 ``signoff.csv`` holds the figures of the last full sign-off run of each level: for swa_stream the run with
-``--record`` on the ECO database of commit 5e2f259 (its figures equal those of commit 6758210), for swa_top the
-run of commit 6758210, since the top's run with ``--record`` on commit 5e2f259 had not ended.
+``--record`` on the build of commit 303402f (its figures equal the earlier ones), for swa_top the run of
+commit 6758210, since the top's run with ``--record`` on commit 303402f had not ended.

@@ -18,17 +18,18 @@ second plan review failed their directed tests (a frame overflowing the FIFO was
 and a stream enabled in mid-frame had no rule): a frame is now stored whole or not at all
 (the interface specification, section Capture port, and the design review, section Second review). Coverage runs in CI.
 
-Both levels were built from synthesis at commit dccde52 (`opt -keepdc` in synthesis). The ECO stages of both
-levels were run again at commit 5e2f259, on the same routed databases, and run through the sign-off command in
-both modes.
+Both levels were built again from an empty build folder at commit 303402f, which adds to the flow of the
+earlier builds only a change to the top's ECO (its inputs are repaired against the mean clock arrival over both
+levels) and two fixes for `make -j`. The partition came out as before.
 
-The partition `swa_stream` gives SIGNOFF PASS. The top `swa_top`, in its full sign-off run on the ECO of commit 5e2f259, passes
-every check that had finished by this commit, setup (+0.219 ns), hold (+0.114 ns), slew and load among them,
-except LVS, whose item for the partition erred because the partition's own sign-off ran at the same time and
-had emptied the folder that the item reads; LVS run alone afterwards (`--only lvs`) passes. Its DRC deck was
-still running at this commit, with every part finished so far clean, so the top is not signed off. Of the project's own scripts,
-trace, scan shift, four-state and clock skew pass, and flat setup at the AHB input ports, idle power and the
-final cell count miss. Every miss stands in `signoff/pending` with its figure and cause.
+The partition `swa_stream` gives SIGNOFF PASS. The top `swa_top`, in its full sign-off run on this build, passes
+every check that had finished by this commit, setup (+0.390 ns), hold (+0.114 ns), slew, load, routing and LVS
+among them, but DRC. One part of the DRC deck was still running at this commit, and another reported one
+Metal3 minimum-area fault (M3.d) inside u_stream0 beside its `cam_data[5]` pin, which the partition's own DRC
+does not report, so the top is not signed off.
+Of the project's own scripts, trace, scan shift, four-state and flat timing pass, and clock skew (0.751 ns),
+idle power (16.7%) and the final cell count miss. Every miss stands in `signoff/pending` with its figure and
+cause.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -43,32 +44,29 @@ final cell count miss. Every miss stands in `signoff/pending` with its figure an
 | swa_stream DRC and LVS | clean | clean | sign-off run of swa_stream |
 | swa_stream static IR drop | at most 2.0% | 0.04% (estimate, grid fed at every top strap) | same |
 | swa_stream utilization | 52% | 53.2% placed, 57.3% routed | `5_place.txt`, `make count-cells` |
-| swa_top routing, LVS | clean | routing clean; LVS clean (run alone) | sign-off runs of swa_top |
-| swa_top DRC | clean | not finished on the GDS of 5e2f259 (finished parts clean); clean on the GDS of 6758210 | sign-off runs of swa_top |
-| swa_top setup and hold slack | at least 0 | +0.219 ns (slow), +0.114 ns (fast) | sign-off run of swa_top |
+| swa_top routing, LVS | clean | clean | sign-off run of swa_top |
+| swa_top DRC | clean | 1 fault (M3.d, inside u_stream0 at its `cam_data[5]` pin) in the parts finished at this commit | sign-off run of swa_top |
+| swa_top setup and hold slack | at least 0 | +0.390 ns (slow), +0.114 ns (fast) | sign-off run of swa_top |
 | swa_top slew and capacitance | Liberty limits | pass | same |
 | swa_top clock-pin slew at typical | at most 150 ps | passes | same |
 | swa_top static IR drop | at most 1.0% | passes (estimate, grid fed at every top strap) | same |
-| swa_top utilization | 50% at placement | 50.3% placed, 51.3% after the ECO | `5_place.txt`, `make count-cells` |
-| core clock skew over both levels | at most 0.7 ns | 0.634 ns at slow, 0.478 ns at fast | `make skew`, nominal RC |
-| insertion delay, to a partition pin, inside a partition | 5.1, 2.5 and 2.6 ns | 4.03, 2.30 and 1.73 ns | same |
-| flat timing across the levels, both modes | at least 0 | setup -0.032 ns (slow, 3 endpoints from AHB inputs), hold +0.025 ns (fast) | `make flat-timing`, nominal RC |
+| swa_top utilization | 50% at placement | 50.3% placed, 51.4% after the ECO | `5_place.txt`, `make count-cells` |
+| core clock skew over both levels | at most 0.7 ns | 0.751 ns at slow, 0.596 ns at fast | `make skew`, nominal RC |
+| insertion delay, to a partition pin, inside a partition | 5.1, 2.5 and 2.6 ns | 4.14, 2.30 and 1.73 ns | same |
+| flat timing across the levels, both modes | at least 0 | setup +0.077 ns (slow), hold +0.029 ns (fast) | `make flat-timing`, nominal RC |
 | idle standard-cell power | at most 15% of the sustained workload's | 16.7% (11.9 mW against 71.3 mW, typical corner) | `make idle-power` |
 | trace against the sky130 reference netlist | every port equal every cycle | 15,338 cycles, all equal | `make trace` |
 | scan shift through every chain | all chains | 10 chains in swa_stream, 48 at the top, all pass | `make scan-shift` |
 | no control output unknown after reset | none | none, on RTL and on both ECO netlists | `make four-state four-state-netlist` |
-| placed cells, final databases | about 77,000 | 103,246 (4 x 18,835 + 27,906) | `make count-cells` |
+| placed cells, final databases | about 77,000 | 103,262 (4 x 18,835 + 27,922) | `make count-cells` |
 
-The figures come from the build of commit dccde52 (`make LEVEL=swa_stream gds final-report eco-report
-abstract`, then the same for `swa_top`), with the ECO, GDS and reports of both levels made again at commit
-5e2f259 (`make LEVEL=LEVEL eco gds eco-report`). Their ECO databases are what the sign-off command (`signoff run
-signoff/LEVEL.toml`, both modes, all corners) and the own scripts (`make -k scripts`) read. The flat timing
-and skew scripts read the flow's nominal-RC SPEF, whereas the sign-off command scales its extraction by 1.12
-at slow and 0.88 at fast. Flat timing also references the top's input delays to the register nearest the mean
-clock arrival of both levels (3.978 ns at slow), where the top's own sign-off takes its own registers' (3.59 ns),
-so its AHB input paths read 0.39 ns worse there. SRAM timing is the kit's
-Liberty, and the IR figures rest on grids fed at every top strap, so they are estimates. `runs/` holds the run
-records and the layout pictures.
+The figures come from the build of commit 303402f from an empty build folder (`make LEVEL=swa_stream gds
+final-report eco-report abstract`, then `make LEVEL=swa_top gds final-report eco-report`). Its ECO databases
+are what the sign-off command (`signoff run signoff/LEVEL.toml`, both modes, all corners) and the own scripts
+(`make -k scripts`) read. The flat timing and skew scripts read the flow's nominal-RC SPEF, whereas the
+sign-off command scales its extraction by 1.12 at slow and 0.88 at fast. SRAM timing is the kit's Liberty, and
+the IR figures rest on grids fed at every top strap, so they are estimates. `runs/` holds the run records and
+the layout pictures.
 
 ## Building
 
@@ -92,24 +90,28 @@ Generated files go to `build/`. Nothing in it is committed.
 
 ## Open
 
-- swa_top: the full sign-off run of the ECO of commit 5e2f259 had not finished its DRC deck at this commit, and
-  its LVS item for the partition must be judged again in a run that does not overlap the partition's run.
-  `runs/signoff.csv` still holds the top's figures of commit 6758210, so the next full run of the top needs
-  `--record`.
+- swa_top DRC: the full run on the build of commit 303402f reported one M3.d fault (a Metal3 polygon of
+  0.57 x 0.2 um at 54.63, 2435.48 um) inside u_stream0, just above its `cam_data[5]` pin, in the deck part
+  that had finished; the part extra4 was still running at this commit. The partition's own run is clean, and
+  no top wire lies there, so the partition's pin shapes, which the flow's GDS writes on the pin datatype only,
+  are the first suspect. Not looked into further. `runs/signoff.csv` still holds the top's figures of commit
+  6758210, since this run had not ended.
+- Clock skew over both levels: 0.751 ns at slow against 0.7 in this build (0.634 ns in the earlier build of
+  commit 5e2f259). The ECO balances the tree to 0.6 ns below the latest register on its derated extraction,
+  scaled as sign-off scales it, and the skew script, on the nominal extraction without derates, reads the
+  u_router registers 0.15 ns earlier than that window allows.
+- Idle power: 16.7% of the sustained workload's, against 15%. 5.0 mW of the idle 11.9 mW is in the 202 buf_16
+  that the tree builder put on the top's free branches, 2.1 mW in the partitions' camera trees, and 3.5 mW in
+  registers on running clocks. Sizing those buffers down to buf_4 at the clock step would save about 2.6 mW
+  (an estimate from the kit's Liberty), but the trial's ECO left a short to VSS at the index macro and the change
+  was not kept (`runs/top_rebuild.rst`).
 - swa_stream mutants: 27 of 30 are caught with the partition bench, but 23 of 30 by the top's bench alone, which
   is what a release counts. The block fields between announcements and the first frame after a capture reset
   are checked only in the partition bench.
-- Flat timing: setup misses by 0.032 ns at slow on 3 endpoints, all from AHB input ports into u_ahb. The top's
-  constraints reference its input delays to a register picked near the mean clock arrival; over the flat design's
-  registers that register's clock arrives at 3.978 ns, while the top's own registers average 3.59 ns, where
-  sign-off passes the same paths. The ECO's clock balance delayed 269 clock nets and moved that reference later.
-- Idle power: 16.7% of the sustained workload's, against 15%. 8.4 mW of the idle 11.9 mW is clock power, most of
-  it on the top's free trunk into the clock gates of u_ahb and u_router, the top's register tree and the
-  partitions' camera trees, and 3.5 mW is the internal power of registers on running clocks.
-- Final cell count: 103,246, 34% over 77,000, because the clock trees, repair, hold, scan-hop delay and antenna
+- Final cell count: 103,262, 34% over 77,000, because the clock trees, repair, hold, scan-hop delay and antenna
   cells add about 24,700 to the placed 78,527.
 - CI's early run of swa_stream reads a database from before scan stitching, so one scan exception matches no
   path there; it stands in `signoff/pending` and passes in the full run.
-- `make signoff` has not been run end to end from a clean checkout; the build above ran its steps one level at
-  a time in a kept build folder. `make scripts-fails` last ran on the build of dccde52, where every script failed
-  its bad input, and no script has changed since.
+- `make signoff` has not been run as one command; the build above ran the same steps level by level from an
+  empty build folder, then the sign-off command on each level, `make -k scripts` and `make scripts-fails`, in
+  which every script failed its bad input.
