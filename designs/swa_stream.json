@@ -51,7 +51,8 @@
       "+test=wrap",
       "+test=errors",
       "+test=contention",
-      "+test=overflow"
+      "+test=overflow",
+      "+test=pause"
     ]
   },
   "spec": "doc/interface.rst",

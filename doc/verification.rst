@@ -95,6 +95,12 @@ edges. Each run checks itself, has a watchdog and ends with ``BENCH PASS`` or ``
        ``STATUS.overflow`` are set, and the next frame is stored from its first word with the following frame
        number
      - S3
+   * - pause
+     - ``CTRL.run`` cleared after it has been set, with streams 0 and 1 enabled. A short block of stream 0 and
+       a full and a short block of stream 1 are announced and wait 600 cycles with no SQ doorbell and no tag in
+       flight. The command gate must stay open for them, so once ``CTRL.run`` is set again their three commands
+       must be written within 400 cycles, and every block is then read, retired and indexed
+     -
 
 .. list-table:: Bench figures
    :header-rows: 1
@@ -166,7 +172,7 @@ lines and branches.
      -
    * - ``swa_top``
      - 30 of 30
-     - 19 of 20
+     - 20 of 20
      - 26 of 30, 14 of 20
 
 The partition's remaining survivors cannot be caught by a check that follows from :doc:`interface`:

@@ -34,6 +34,11 @@ module swa_tb;
   // camera words kept between an eof and a reset or enable change, three times the camera driver's window
   localparam int EofMargin = 48;
 
+  // core cycles that the pause run holds its blocks with CTRL.run clear, far beyond the 16 idle cycles after
+  // which a branch gate closes, and the cycles it then allows for their three commands
+  localparam int PauseCycles = 600;
+  localparam int ResumeCycles = 400;
+
   // core cycles to look for a place to enable a stream or to reset the core, a little more than one frame
   // of a block
   localparam int SearchCycles = 3000;
@@ -1258,6 +1263,60 @@ module swa_tb;
     end
   endtask
 
+  // CTRL.run cleared while two streams are enabled, so their blocks wait for commands with no tag in flight,
+  // and set again
+  task automatic test_pause();
+    int lines[4] = '{3, 2, 0, 0};
+    int doorbells;
+    int guard = 0;
+    logic [31:0] value;
+
+    watchdog_ns = 200_000;
+    configure();
+    enable_streams(4'b0011);
+
+    // run is cleared only after it has been set, because a run that waits for its first command keeps the
+    // command branch awake by itself
+    ctrl = ctrl & ~CtrlRun;
+    u_ahb.write(RegCtrl, ctrl);
+    u_ahb.expect_read(RegCtrl, 32'h0000_0003, 32'hFFFF_FFFF);
+    doorbells = u_ssd.sq_doorbells;
+
+    // a short block on stream 0, a full and a short one on stream 1
+    camera_frame(0, LeadIn, LeadIn, 0);
+    camera_frame(0, 300, 100, 0);
+    camera_frame(1, LeadIn + 80, LeadIn, 0);
+    camera_frame(1, BlockWords + 6, 1027, 0);
+    while (!(camera_idle(0) && camera_idle(1)))
+      cycles(16);
+
+    // the three blocks wait in u_cmd alone, so only they keep the command branch clocked through the pause
+    cycles(PauseCycles);
+    check(u_ssd.sq_doorbells == doorbells, $sformatf("pause: %0d SQ doorbells rung with CTRL.run clear",
+                                                     u_ssd.sq_doorbells - doorbells));
+    u_ahb.read(RegStatus, value);
+    check(value[20:16] == 0, $sformatf("pause: STATUS reports %0d tags in flight with CTRL.run clear", value[20:16]));
+    check(streams[0].blocks == 1 && streams[1].blocks == 2,
+          $sformatf("pause: the model closed %0d and %0d blocks on streams 0 and 1, the run planned 1 and 2",
+                    streams[0].blocks, streams[1].blocks));
+
+    // run again
+    ctrl = ctrl | CtrlRun;
+    u_ahb.write(RegCtrl, ctrl);
+    while (u_ssd.sq_doorbells < doorbells + 3 && guard < ResumeCycles) begin
+      cycles(1);
+      guard++;
+    end
+    if (u_ssd.sq_doorbells == doorbells + 3)
+      note($sformatf("pause: 3 commands written %0d cycles after CTRL.run was set again", guard));
+    else
+      fail($sformatf("pause: %0d of 3 commands written in the %0d cycles after CTRL.run was set again",
+                     u_ssd.sq_doorbells - doorbells, ResumeCycles));
+
+    drain(100);
+    final_checks(lines);
+  endtask
+
   // blocks retired under control of the run, one at a time
   int retired_seen[4];
   int turn = 0;
@@ -1666,6 +1725,7 @@ module swa_tb;
       "errors": test_errors();
       "contention": test_contention();
       "overflow": test_overflow();
+      "pause": test_pause();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
 
