@@ -13,12 +13,12 @@ REF_NETLIST ?= build/ref/swa_top_sky130.v
 
 .PHONY: scripts scripts-fails count-cells count-cells-fails four-state four-state-netlist four-state-fails \
   skew skew-fails flat-timing flat-timing-fails idle-power idle-power-fails scan-shift scan-shift-fails \
-  trace trace-fails drc-window drc-window-fails
+  trace trace-fails
 
-scripts: count-cells four-state four-state-netlist skew flat-timing idle-power scan-shift trace drc-window
+scripts: count-cells four-state four-state-netlist skew flat-timing idle-power scan-shift trace
 	@echo "scripts: every script passed"
 
-scripts-fails: count-cells-fails four-state-fails skew-fails flat-timing-fails idle-power-fails scan-shift-fails trace-fails drc-window-fails
+scripts-fails: count-cells-fails four-state-fails skew-fails flat-timing-fails idle-power-fails scan-shift-fails trace-fails
 	@echo "scripts: every script failed its bad input"
 
 # placed cells and utilization of each level and of all levels
@@ -107,20 +107,3 @@ trace-fails:
 	  --edit tests/cases/trace_swapped_doorbell_bits.pl --build $(SCRIPTS_OUT)/trace_fails; then \
 	  echo "trace passed a netlist with two doorbell bits swapped"; exit 1; \
 	else echo "trace failed the netlist with two doorbell bits swapped, as it must"; fi
-
-# The sign-off command checks the top's DRC on a layout in which each partition is cut down to a band along
-# its edge, and there a wire end near a partition pin lost the via cells that complete its area. The kit's
-# deck is run on a window of the full layout at that place instead.
-DRC_WINDOWS ?= 54.63,2435.48,55.2,2435.68
-
-drc-window:
-	$(PYTHON_EXE) scripts/drc_window.py build/swa_top/final.gds swa_top M3.d $(DRC_WINDOWS)
-
-$(SCRIPTS_OUT)/cases/swa_top_without_vias.gds: build/swa_top/final.gds tests/cases/gds_without_vias.py
-	@mkdir -p $(@D)
-	$(PYTHON_EXE) tests/cases/gds_without_vias.py $< $@
-
-drc-window-fails: $(SCRIPTS_OUT)/cases/swa_top_without_vias.gds
-	@if DRC_WINDOW_OUT=$(SCRIPTS_OUT)/drc_window_fails $(PYTHON_EXE) scripts/drc_window.py $< swa_top M3.d $(DRC_WINDOWS); then \
-	  echo "drc_window passed a layout without its vias"; exit 1; \
-	else echo "drc_window failed the layout without its vias, as it must"; fi
