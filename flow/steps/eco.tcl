@@ -360,6 +360,154 @@ proc eco_route {} {
   puts "eco: [detailed_route_num_drvs] routing violations"
 }
 
+# The router can leave a Metal5 wire over an SRAM across one of the macro grid's straps, from the pin edge into
+# the channel below the last strap, which no wire can leave upward. Such a channel is closed on Metal5 next
+# to the short, where no other wire runs, and the nets are routed again.
+proc eco_close_strap_channels {} {
+  global out
+  set block [ord::get_db_block]
+  set metal5 [[[ord::get_db] getTech] findLayer Metal5]
+  set channel [open $out/9_eco.drc.rpt]
+  set text [read $channel]
+  close $channel
+
+  set straps {}
+  foreach supply {VDD VSS} {
+    foreach swire [[$block findNet $supply] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box getTechLayer] eq $metal5 && ![$box isVia]} {
+          lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+
+  set nets {}
+  set boxes {}
+  set closed 0
+  set dbu [$block getDbUnitsPerMicron]
+  set pattern {violation type: Short\s+srcs: ([^\n]*)\s+bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer Metal5}
+  foreach {match sources x1 y1 x2 y2} [regexp -all -inline $pattern $text] {
+    set names [lmap source [regexp -all -inline {net:\S+} $sources] {string range $source 4 end}]
+    if {![llength [lsearch -all -inline -regexp $names {^(VDD|VSS)$}]]} {
+      continue
+    }
+    set x [expr {round(($x1 + $x2) / 2.0 * $dbu)}]
+    set y [expr {round(($y1 + $y2) / 2.0 * $dbu)}]
+
+    # the SRAM under the short, and the strap that the wire crosses
+    set macro ""
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if {[[$inst getMaster] getType] eq "BLOCK" && [string match RM_* [[$inst getMaster] getName]]
+          && [$box xMin] <= $x && $x <= [$box xMax] && [$box yMin] <= $y && $y <= [$box yMax]} {
+        set macro $inst
+      }
+    }
+    set crossed ""
+    foreach strap $straps {
+      lassign $strap sx1 sy1 sx2 sy2
+      if {$sx1 <= $x && $x <= $sx2 && $sy1 <= $y && $y <= $sy2} {
+        set crossed $strap
+      }
+    }
+    if {$macro eq "" || $crossed eq ""} {
+      continue
+    }
+
+    # channel between the crossed strap and the next one away from the pin edge
+    set box [$macro getBBox]
+    lassign $crossed sx1 sy1 sx2 sy2
+    if {[$macro getOrient] eq "MX"} {
+      set bottom [$box yMin]
+      foreach strap $straps {
+        lassign $strap ox1 oy1 ox2 oy2
+        if {$ox1 <= $x && $x <= $ox2 && $oy2 <= $sy1} {
+          set bottom [expr {max($bottom, $oy2)}]
+        }
+      }
+      set top $sy1
+    } else {
+      set bottom $sy2
+      set top [$box yMax]
+      foreach strap $straps {
+        lassign $strap ox1 oy1 ox2 oy2
+        if {$ox1 <= $x && $x <= $ox2 && $oy1 >= $sy2} {
+          set top [expr {min($top, $oy1)}]
+        }
+      }
+    }
+    set left [expr {max([$box xMin], $x - round(40.0 * $dbu))}]
+    set right [expr {min([$box xMax], $x + round(40.0 * $dbu))}]
+
+    # only where no other wire runs
+    set free 1
+    foreach net [$block getNets] {
+      set wire [$net getWire]
+      if {$wire eq "NULL" || [$net getName] in $names} {
+        continue
+      }
+      set shapes [odb::dbWirePathShape]
+      set path [odb::dbWirePath]
+      set walk [odb::dbWirePathItr]
+      $walk begin $wire
+      while {[$walk getNextPath $path]} {
+        while {[$walk getNextShape $shapes]} {
+          set shape [$shapes cget -shape]
+          if {[$shapes cget -layer] eq $metal5 && [$shape xMax] > $left && [$shape xMin] < $right
+              && [$shape yMax] > $bottom && [$shape yMin] < $top} {
+            set free 0
+          }
+        }
+      }
+    }
+    if {!$free} {
+      puts "eco: Metal5 channel at [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] um holds other wires, left open"
+      continue
+    }
+    if {![dict exists $boxes "$left $bottom $right $top"]} {
+      dict set boxes "$left $bottom $right $top" 1
+      odb::dbObstruction_create $block $metal5 $left $bottom $right $top
+      incr closed
+    }
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  if {!$closed} {
+    return 0
+  }
+
+  remove_fillers
+  global_route -start_incremental -allow_congestion
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    # a pin connected again marks the net for the incremental global route
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        $iterm disconnect
+        $iterm connect $net
+        break
+      }
+    }
+  }
+  global_route -end_incremental
+  filler_placement $::fill_cells
+  global_connect
+  detailed_route -output_drc $out/9_eco.drc.rpt -verbose 1
+  puts "eco: $closed Metal5 channels closed over SRAMs, [dict size $nets] nets routed again"
+  return $closed
+}
+
 # What a round leaves on its extraction: setup or hold misses and SRAM inputs over macro_input_slew, or none.
 proc eco_misses {} {
   global macro_input_slew
@@ -511,6 +659,9 @@ if {!$repair_on_routes} {
     eco_size_macro_drivers
     eco_route
   }
+}
+if {[detailed_route_num_drvs]} {
+  eco_close_strap_channels
 }
 puts "9_eco: [detailed_route_num_drvs] routing violations"
 
