@@ -226,58 +226,6 @@ foreach net [tree_nets $port_net] {
 puts "clock: $added buffers for registers far from their leaf"
 detailed_placement
 
-# The free branches run in idle, and their buf_16 took 15 uW each at typical, most of the idle clock power.
-# Each buffer above the root gates therefore takes the smallest size that keeps the slew at its loads
-# within 0.12 ns at the slow corner, leaves first, so that each size sees the loads below it as final.
-proc clock_load_slew {inst} {
-  set slew 0.0
-  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-    if {[$iterm getIoType] eq "INPUT"} {
-      set pin [sta_pin $iterm]
-      set slew [expr {max($slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-    }
-  }
-  return $slew
-}
-
-proc size_clock_driver {inst sizes} {
-  foreach master $sizes {
-    replace_cell [$inst getName] $master
-    if {[clock_load_slew $inst] <= 0.12} {
-      return $master
-    }
-  }
-  return $master
-}
-
-proc free_buffers {net depth} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] || [$iterm getIoType] ne "INPUT"} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] ne "A"} {
-      continue
-    }
-    set output [[$inst findITerm X] getNet]
-    if {$output ne "NULL"} {
-      lappend found [list $inst $depth]
-      lappend found {*}[free_buffers $output [expr {$depth + 1}]]
-    }
-  }
-  return $found
-}
-
-estimate_parasitics -placement
-set free [lsort -integer -decreasing -index 1 [free_buffers $port_net 0]]
-set sized {}
-foreach entry $free {
-  dict incr sized [size_clock_driver [lindex $entry 0] {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}]
-}
-puts "clock: [llength $free] buffers on the free branches sized to [join [lmap {master count} $sized {list $count $master}] {, }]"
-detailed_placement
-
 # balance
 proc view_latency {file} {
   set channel [open $file]
@@ -492,8 +440,9 @@ foreach pass {1 2} {
 }
 estimate_parasitics -placement
 
-# A leaf buffer that gives a clock pin more than 0.12 ns of slew at the slow corner takes the next size
-# that keeps it, since clock pins are held to 0.15 ns at typical on the routed wires.
+# A leaf buffer that gives a clock pin more than 0.12 ns of slew at the slow corner becomes a buf_16, since
+# clock pins are held to 0.15 ns at typical on the routed wires.
+set strong [[ord::get_db] findMaster sg13g2_buf_16]
 set resized 0
 foreach pin [all_registers -clock_pins] {
   if {[get_property $pin slew_max_rise] <= 0.12} {
@@ -502,12 +451,11 @@ foreach pin [all_registers -clock_pins] {
   set net [[sta::sta_to_db_pin $pin] getNet]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isOutputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]
-        && [[$inst getMaster] getName] ne "sg13g2_buf_16"} {
-      size_clock_driver $inst {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+    if {[$iterm isOutputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]] && [$inst getMaster] ne $strong} {
+      $inst swapMaster $strong
       incr resized
     }
   }
 }
-puts "clock: $resized leaf drivers sized up for their slew"
+puts "clock: $resized leaf drivers resized to sg13g2_buf_16"
 detailed_placement

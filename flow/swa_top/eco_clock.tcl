@@ -65,53 +65,39 @@ proc eco_register {inst} {
   return [regexp {^sg13g2_s?dfrbp} [[$inst getMaster] getName]]
 }
 
-# Latest and earliest arrival over the registers of both levels, as {iterm latest earliest}, the iterm being
-# the latest register's clock pin or the clock pin of the partition that holds it.
-proc eco_spread {} {
-  global block partition inner_low inner_high
+# The latest register of both levels, or a partition clock pin with the latest register inside counted,
+# as {iterm arrival}.
+proc eco_latest {} {
+  global block partition inner_high
   set latest {"" -1e9}
-  set earliest 1e9
   foreach inst [$block getInsts] {
     if {[eco_register $inst]} {
       set pin [$inst findITerm CLK]
       set time [eco_arrival $pin]
-      set early $time
     } elseif {[[$inst getMaster] getName] eq $partition} {
       set pin [$inst findITerm clk_core]
-      set arrival [eco_arrival $pin]
-      set time [expr {$arrival + $inner_high}]
-      set early [expr {$arrival + $inner_low}]
+      set time [expr {[eco_arrival $pin] + $inner_high}]
     } else {
       continue
     }
     if {$time > [lindex $latest 1]} {
       set latest [list $pin $time]
     }
-    set earliest [expr {min($earliest, $early)}]
   }
-  return [list {*}$latest $earliest]
-}
-
-# Loads of a cell's output moved to its input net, or back.
-proc eco_move_loads {loads net} {
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $net
-  }
+  return $latest
 }
 
 # The tree stage delayed branches that ended early on placement estimates, and on the routed wires some of
 # them end the latest of all: six command registers of u_cmd 0.2 ns behind any other register, and the
 # gated branch of u_index, which captured a hold path 0.3 ns after its launch. Before any delay is added,
-# the tree stage's delay cells (named clkdelay) on the clock path of the latest register are undone, the
-# slowest first: a buf_1 or buf_2 becomes a buf_8, and any other is taken out where its driver then keeps
-# a fanout of 8. A change is kept only where it narrows the spread of arrivals over both levels.
+# the tree stage's delay buffers (buf_1 and buf_2 named clkdelay) on the clock path of the latest register
+# take a buf_8, the slowest first, as long as each swap makes the latest arrival earlier.
 set tried {}
 set swapped 0
-set removed 0
 for {set round 0} {$round < 20} {incr round} {
-  lassign [eco_spread] iterm time early
-  set candidates {}
+  lassign [eco_latest] iterm time
+  set best ""
+  set best_delay 0.0
   set net [$iterm getNet]
   while {$net ne "NULL"} {
     set driver [$net getFirstOutput]
@@ -126,55 +112,31 @@ for {set round 0} {$round < 20} {incr round} {
     if {$input eq "NULL"} {
       break
     }
-    if {[string match clkdelay* [$inst getName]] && ![dict exists $tried [$inst getName]]} {
-      lappend candidates [list $inst [expr {[eco_arrival $driver] - [eco_arrival $input]}]]
+    if {[string match clkdelay* [$inst getName]] && [[$inst getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2}
+        && ![dict exists $tried [$inst getName]]} {
+      set delay [expr {[eco_arrival $driver] - [eco_arrival $input]}]
+      if {$delay > $best_delay} {
+        set best $inst
+        set best_delay $delay
+      }
     }
     set net [$input getNet]
   }
-  if {![llength $candidates]} {
+  if {$best eq ""} {
     break
   }
-  lassign [lindex [lsort -real -decreasing -index 1 $candidates] 0] best best_delay
-  set name [$best getName]
-  dict set tried $name 1
+  dict set tried [$best getName] 1
   set master [[$best getMaster] getName]
-  if {$master in {sg13g2_buf_1 sg13g2_buf_2}} {
-    replace_cell $name sg13g2_buf_8
-    lassign [eco_spread] now_pin now now_early
-    if {$now - $now_early < $time - $early - 0.005} {
-      puts [format "eco: %s %s to buf_8, latest %.3f to %.3f ns" $name $master $time $now]
-      incr swapped
-    } else {
-      replace_cell $name $master
-    }
-    continue
-  }
-
-  set input_net [[$best findITerm A] getNet]
-  set output_net [[$best findITerm X] getNet]
-  set loads {}
-  foreach load [$output_net getITerms] {
-    if {$load ne [$best findITerm X]} {
-      lappend loads $load
-    }
-  }
-  if {[llength [$input_net getITerms]] - 2 + [llength $loads] > 8} {
-    continue
-  }
-  eco_move_loads $loads $input_net
-  lassign [eco_spread] now_pin now now_early
-  if {$now - $now_early < $time - $early - 0.005} {
-    puts [format "eco: %s %s taken out, latest %.3f to %.3f ns, earliest %.3f to %.3f ns" $name $master $time $now \
-      $early $now_early]
-    odb::dbInst_destroy $best
-    odb::dbNet_destroy $output_net
-    dict set touched [$input_net getName] $input_net
-    incr removed
+  replace_cell [$best getName] sg13g2_buf_8
+  set now [lindex [eco_latest] 1]
+  if {$now < $time - 0.005} {
+    puts [format "eco: %s %s to buf_8, latest %.3f to %.3f ns" [$best getName] $master $time $now]
+    incr swapped
   } else {
-    eco_move_loads $loads $output_net
+    replace_cell [$best getName] $master
   }
 }
-puts "eco: $swapped delay buffers on the latest clock paths sized to buf_8, $removed taken out"
+puts "eco: $swapped delay buffers on the latest clock paths sized to buf_8"
 
 # Arrivals include the derates of the constraints, so the window is about 5% wider than the skew script
 # reads without them.
@@ -202,21 +164,13 @@ foreach pass {1 2} {
   }
   set target [expr {$latest - $clock_balance_window}]
 
-  # Partition clock pins must stay under 2.5 ns on the nominal extraction without derates, which read them
-  # about 9% earlier than this view does.
-  set pin_limit 2.65
-
   # Only the registers of a net are delayed, so that clock gates and buffers on the same net keep their
-  # arrival. The buf_8 in front of them adds 0.12 ns, so a net only just under the target gets that much.
-  # With a threshold of 0.1 ns on the shortfall instead, registers stayed up to 0.1 ns under the target,
-  # and the skew script read 0.751 ns on commit 303402f.
+  # arrival.
   set cells 0
   dict for {name group} $groups {
     set times [lmap entry $group {lindex $entry 1}]
-    set need [expr {$target - [tcl::mathfunc::min {*}$times]}]
-    set room [expr {$latest - [tcl::mathfunc::max {*}$times]}]
-    set amount [expr {min(max($need, 0.12), $room)}]
-    if {$need > 0.02 && $room >= 0.12} {
+    set amount [expr {min($target - [tcl::mathfunc::min {*}$times], $latest - [tcl::mathfunc::max {*}$times])}]
+    if {$amount >= 0.1} {
       set net [$block findNet $name]
       eco_delay_loads $net [lmap entry $group {lindex $entry 0}] $amount
       dict set touched $name $net
@@ -225,7 +179,7 @@ foreach pass {1 2} {
   }
   foreach entry $pins {
     lassign $entry pin time
-    set amount [expr {min($target - $time - $inner_low, $latest - $time - $inner_high, $pin_limit - $time)}]
+    set amount [expr {min($target - $time - $inner_low, $latest - $time - $inner_high)}]
     if {$amount >= 0.1} {
       set net [$pin getNet]
       eco_delay_loads $net [list $pin] $amount
