@@ -293,7 +293,7 @@ partitions).
      - 943,892
 
    * - swa_stream, rebuilt from an empty build folder at commit f2493c1 (:doc:`top_rebuild`)
-     - sign-off, SIGNOFF PASS
+     - sign-off, SIGNOFF PASS (repeated at commit ce7ed35 with the bench run ``pause``, same figures)
      - +0.072
      - 0.000
      - +0.034
@@ -301,12 +301,12 @@ partitions).
      - 0; deck clean
      - 943,892
    * - swa_top, rebuilt from an empty build folder, ECO with inputs against both levels' mean, commit 303402f (:doc:`top_rebuild`)
-     - sign-off, DRC deck not finished at landing
+     - sign-off, SIGNOFF PASS (run at commit b6605e5; the run before it failed only on a pending row left empty)
      - +0.390
      - 0.000
      - +0.114
      - 0
-     - 0 router violations; 1 M3.d fault in the finished deck parts, inside u_stream0
+     - 0 router violations; deck with the extra rules clean (one M3.d marker lies inside u_stream0, which passed its own run, and is not counted)
      - 7,680,306
    * - swa_top, trial: free-branch clock buffers sized down (:doc:`top_rebuild`)
      - ECO, stopped in its second round
@@ -316,7 +316,22 @@ partitions).
      - not read
      - 1 to 6 shorts to VSS on Metal5 at the index macro
      -
+   * - swa_top, commit fe16c0b with the partition pin limit at 2.55 ns, from the stitched database of 303402f (:doc:`top_free_branches`)
+     - ECO; not signed off
+     - 0.000 (ECO's own report)
+     - 0.000
+     - +0.077
+     - not read
+     - 8 shorts to VSS on Metal5 at the index macro; 0 after a trial reroute with the channel closed
+     -
+   * - swa_top, commit fe16c0b (:doc:`top_free_branches`)
+     - ECO; not signed off
+     - 0.000 (ECO's own report)
+     - 0.000
+     - +0.085
+     - not read
+     - 12 shorts to VSS on Metal5 at the index macro
+     -
 
-``signoff.csv`` holds the figures of the last full sign-off run of each level: for swa_stream the run with
-``--record`` on the build of commit 303402f (its figures equal the earlier ones), for swa_top the run of
-commit 6758210, since the top's run with ``--record`` on commit 303402f had not ended.
+``signoff.csv`` holds the figures of the last full sign-off run of each level with ``--record``: for swa_stream
+the run at commit ce7ed35 and for swa_top the run at commit b6605e5, both on the build of commit 303402f.

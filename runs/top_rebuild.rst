@@ -105,3 +105,27 @@ to Metal2 to Metal4 in the session. The trial was stopped there, and neither the
 was kept. The build that the sign-off command judged is the one of commit 303402f, with the builder's buf_16.
 The ECO's lookup of nets with router violations was found to drop every name with an escaped bracket
 (``findNet`` returns NULL for ``u_index/mem_wdata[13]``), and it now tries the name as written first.
+
+Sign-off of the top
+-------------------
+
+The full run with ``--record`` on this build ended after 112 minutes, most of them in the deck's latch-up part::
+
+   PASS  drc          3 of 4 items passed, 6480 s
+           fail pending/*: nothing fails under the pending row swa_top:drc: remove the row
+   SIGNOFF FAIL swa_top (not signed off): 29 passed; failed: drc; not applicable: frozen, rebuilt, faults, record
+
+The M3.d marker of the earlier partial run is still in the deck's report (a Metal3 wire end of u_stream0
+beside its ``cam_data[5]`` pin, whose via cells the command leaves out of its cut-down copy of the partition),
+but it lies inside the partition, which passed its own DRC, and the command counts 0 violations. The pending
+row was removed, and the run was repeated at commit b6605e5 with the bench's new run ``pause``::
+
+   PASS  slack        42 of 42 items passed, 393 s
+   PASS  mutants      2 of 2 items passed, 1036 s
+   PASS  lvs          12 of 12 items passed, 1094 s
+   PASS  drc          3 of 3 items passed, 6686 s
+   SIGNOFF PASS swa_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Setup is +0.390 ns at slow and hold +0.114 ns at fast, the worst static IR drop 0.058%, the standard-cell and
+macro power of the workload 79.7 mW. Mutants are caught 30 of 30 and 20 of 20 control, and coverage is 99.8% of
+lines and 98.9% of branches.

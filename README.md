@@ -13,31 +13,27 @@ The specification is in `doc/` (start at `doc/index.rst`; ports and registers in
 
 ## Status
 
-The design is not signed off, although its partition is. RTL was frozen at commit 50eb35e. Commit 190beb6 changed the capture side after two cases of a
-second plan review failed their directed tests (a frame overflowing the FIFO was stored with words missing,
-and a stream enabled in mid-frame had no rule): a frame is now stored whole or not at all
-(the interface specification, section Capture port, and the design review, section Second review). Coverage runs in CI.
+The design is not signed off, although both levels pass the sign-off command. RTL was frozen at commit 50eb35e.
+Commit 190beb6 changed the capture side after two cases of a second plan review failed their directed tests (a
+frame overflowing the FIFO was stored with words missing, and a stream enabled in mid-frame had no rule): a
+frame is now stored whole or not at all (the interface specification, section Capture port, and the design
+review, section Second review). Coverage runs in CI.
 
-Both levels were built again from an empty build folder at commit 303402f, which adds to the flow of the
-earlier builds only a change to the top's ECO (its inputs are repaired against the mean clock arrival over both
-levels) and two fixes for `make -j`. The partition came out as before.
-
-The partition `swa_stream` gives SIGNOFF PASS. The top `swa_top`, in its full sign-off run on this build, passes
-every check that had finished by this commit, setup (+0.390 ns), hold (+0.114 ns), slew, load, routing and LVS
-among them, but DRC. One part of the DRC deck was still running at this commit, and another reported one
-Metal3 minimum-area fault (M3.d) inside u_stream0 beside its `cam_data[5]` pin, which the partition's own DRC
-does not report, so the top is not signed off.
-Of the project's own scripts, trace, scan shift, four-state and flat timing pass, and clock skew (0.751 ns),
-idle power (16.7%) and the final cell count miss. Every miss stands in `signoff/pending` with its figure and
-cause.
+Both levels were built again from an empty build folder at commit 303402f, and the flow of the current commit
+is the same. The sign-off command gives SIGNOFF PASS on both levels of that build: `swa_stream` (run repeated at
+commit ce7ed35 with the bench's new run `pause`) and `swa_top` (run at commit b6605e5, 30 checks, DRC with the
+extra rules among them). The design as a whole is not signed off, because three of the project's own scripts
+miss: clock skew over both levels (0.751 ns against 0.7), idle power (16.7% against 15%) and the final cell
+count (103,262 against about 77,000). Trace, scan shift, four-state and flat timing pass. Every miss stands in
+`signoff/pending` with its figure and cause.
 
 | target | limit | measured | from |
 |---|---|---|---|
 | sustained capture rate (`bench_sustained_mbps`) | at least 1188 MB/s | 1188.0 | bench of the sign-off runs of both levels |
 | uncontended fetch latency | at most 10 cycles | 9 (7 with the source's clock running) | same |
-| bench runs on RTL and both netlists | all pass | 9 of 9 and the partition bench; gate simulation passes at both levels | same |
-| mutants caught | 85% of 30, 70% of 20 control | swa_top 100% and 95%; swa_stream 90% and 90% (76.7% and 90% without the partition bench, which a release does not count) | same |
-| coverage, lines and branches | 90% | swa_top passes (99.7% and 98.9% in the run of dccde52, with the same RTL and bench); swa_stream 99.5% and 97.9% | same |
+| bench runs on RTL and both netlists | all pass | 10 of 10 and the partition bench; gate simulation passes at both levels | same |
+| mutants caught | 85% of 30, 70% of 20 control | swa_top 100% and 100%; swa_stream 90% and 90% (76.7% and 90% without the partition bench, which a release does not count) | same |
+| coverage, lines and branches | 90% | swa_top 99.8% and 98.9%; swa_stream 99.5% and 97.9% | same |
 | placed cells, all levels | about 77,000 | 78,527 (4 x 15,145 + 17,947) | `5_place.txt` of both levels |
 | swa_stream setup and hold slack | at least 0 | +0.072 ns (slow), +0.034 ns (fast) | sign-off run of swa_stream |
 | swa_stream clock skew and insertion | 0.7 ns, 2.6 ns in the partition | 0.41 ns, 1.73 ns | `make eco-report` |
@@ -45,11 +41,11 @@ cause.
 | swa_stream static IR drop | at most 2.0% | 0.04% (estimate, grid fed at every top strap) | same |
 | swa_stream utilization | 52% | 53.2% placed, 57.3% routed | `5_place.txt`, `make count-cells` |
 | swa_top routing, LVS | clean | clean | sign-off run of swa_top |
-| swa_top DRC | clean | 1 fault (M3.d, inside u_stream0 at its `cam_data[5]` pin) in the parts finished at this commit | sign-off run of swa_top |
+| swa_top DRC, with the extra rules | clean | clean | sign-off run of swa_top |
 | swa_top setup and hold slack | at least 0 | +0.390 ns (slow), +0.114 ns (fast) | sign-off run of swa_top |
 | swa_top slew and capacitance | Liberty limits | pass | same |
 | swa_top clock-pin slew at typical | at most 150 ps | passes | same |
-| swa_top static IR drop | at most 1.0% | passes (estimate, grid fed at every top strap) | same |
+| swa_top static IR drop | at most 1.0% | 0.058% (estimate, grid fed at every top strap) | same |
 | swa_top utilization | 50% at placement | 50.3% placed, 51.4% after the ECO | `5_place.txt`, `make count-cells` |
 | core clock skew over both levels | at most 0.7 ns | 0.751 ns at slow, 0.596 ns at fast | `make skew`, nominal RC |
 | insertion delay, to a partition pin, inside a partition | 5.1, 2.5 and 2.6 ns | 4.14, 2.30 and 1.73 ns | same |
@@ -90,21 +86,17 @@ Generated files go to `build/`. Nothing in it is committed.
 
 ## Open
 
-- swa_top DRC: the full run on the build of commit 303402f reported one M3.d fault (a Metal3 polygon of
-  0.57 x 0.2 um at 54.63, 2435.48 um) inside u_stream0, just above its `cam_data[5]` pin, in the deck part
-  that had finished; the part extra4 was still running at this commit. The partition's own run is clean, and
-  no top wire lies there, so the partition's pin shapes, which the flow's GDS writes on the pin datatype only,
-  are the first suspect. Not looked into further. `runs/signoff.csv` still holds the top's figures of commit
-  6758210, since this run had not ended.
-- Clock skew over both levels: 0.751 ns at slow against 0.7 in this build (0.634 ns in the earlier build of
-  commit 5e2f259). The ECO balances the tree to 0.6 ns below the latest register on its derated extraction,
-  scaled as sign-off scales it, and the skew script, on the nominal extraction without derates, reads the
-  u_router registers 0.15 ns earlier than that window allows.
+- Clock skew over both levels: 0.751 ns at slow against 0.7 (0.634 ns in the earlier build of commit 5e2f259).
+  The ECO balances the tree to 0.6 ns below the latest register on its derated extraction, scaled as sign-off
+  scales it, but a register group is delayed only when it lies 0.1 ns or more under that target, and the latest
+  registers (u_cmd `tail`, 4.142 ns) sit 0.11 ns behind all others.
 - Idle power: 16.7% of the sustained workload's, against 15%. 5.0 mW of the idle 11.9 mW is in the 202 buf_16
-  that the tree builder put on the top's free branches, 2.1 mW in the partitions' camera trees, and 3.5 mW in
-  registers on running clocks. Sizing those buffers down to buf_4 at the clock step would save about 2.6 mW
-  (an estimate from the kit's Liberty), but the trial's ECO left a short to VSS at the index macro and the change
-  was not kept (`runs/top_rebuild.rst`).
+  that the tree builder put on the top's free branches. Commit fe16c0b sized them down (189 became buf_4) and
+  widened the ECO's balance. A first build of it measured 14.6% idle power and 0.799 ns of skew, the second
+  0.708 ns, but the ECO of both left shorts to VSS on Metal5 on one data net of u_index's macro (8 and 12), and
+  closing the channel beyond the macro grid's strap cured them in a trial on the first build's database but
+  not inside the second build's ECO. Commit ce7ed35 therefore goes back to the flow of 303402f
+  (`runs/top_free_branches.rst`).
 - swa_stream mutants: 27 of 30 are caught with the partition bench, but 23 of 30 by the top's bench alone, which
   is what a release counts. The block fields between announcements and the first frame after a capture reset
   are checked only in the partition bench.
@@ -114,4 +106,5 @@ Generated files go to `build/`. Nothing in it is committed.
   path there; it stands in `signoff/pending` and passes in the full run.
 - `make signoff` has not been run as one command; the build above ran the same steps level by level from an
   empty build folder, then the sign-off command on each level, `make -k scripts` and `make scripts-fails`, in
-  which every script failed its bad input.
+  which every script failed its bad input. At commit ce7ed35 only the bench lists of `designs/` differ from
+  303402f among the build's inputs, and synthesis of both levels gives the same netlists.
