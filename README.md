@@ -92,11 +92,11 @@ Generated files go to `build/`. Nothing in it is committed.
   registers (u_cmd `tail`, 4.142 ns) sit 0.11 ns behind all others.
 - Idle power: 16.7% of the sustained workload's, against 15%. 5.0 mW of the idle 11.9 mW is in the 202 buf_16
   that the tree builder put on the top's free branches. Commit fe16c0b sized them down (189 became buf_4) and
-  widened the ECO's balance. A first build of it measured 14.6% idle power and 0.799 ns of skew, the second
-  0.708 ns, but the ECO of both left shorts to VSS on Metal5 on one data net of u_index's macro (8 and 12), and
-  closing the channel beyond the macro grid's strap cured them in a trial on the first build's database but
-  not inside the second build's ECO. Commit ce7ed35 therefore goes back to the flow of 303402f
-  (`runs/top_free_branches.rst`).
+  widened the ECO's balance. Its build measured 14.6% idle power and 0.708 ns of skew (an earlier build with a
+  lower limit on the partition pins 14.6% and 0.799 ns), but the ECO of both left shorts to VSS on Metal5 on
+  one data net of u_index's macro (8 and 12). Closing the Metal5 channel beyond the macro grid's strap cured
+  them in a trial on the earlier build's database but not inside the later build's ECO, so commit ce7ed35 goes
+  back to the flow of 303402f (`runs/top_free_branches.rst`).
 - swa_stream mutants: 27 of 30 are caught with the partition bench, but 23 of 30 by the top's bench alone, which
   is what a release counts. The block fields between announcements and the first frame after a capture reset
   are checked only in the partition bench.
