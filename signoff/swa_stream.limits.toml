@@ -27,3 +27,10 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.3]
+
+# Outline at the specified utilization of 52% (standard cells at placement and macros over the core),
+# 2:1, with the core margins: measured placed area 876,100 um2 at RTL freeze gives a core of 1.685 mm2
+# and a die of 1.727 mm2.
+[[goal]]
+figure = "die_area_um2"
+max = 1730000

@@ -92,3 +92,10 @@ min = 1188.0
 [[goal]]
 figure = "bench_max_fetch_latency_cycles"
 max = 10
+
+# Outline at the specified utilization of 50% (the top's standard cells at placement, its macros and the
+# four partitions over the core), 4:3, with the core margins: measured design area 7.523 mm2 at RTL
+# freeze gives a core of 15.05 mm2 and a die of 15.17 mm2.
+[[goal]]
+figure = "die_area_um2"
+max = 15170000
