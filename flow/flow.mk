@@ -72,16 +72,18 @@ eco: $(FLOW_OUT)/eco.odb
 gds: $(FLOW_OUT)/final.gds
 final-report: $(FLOW_OUT)/final_report.txt
 
-# synthesis
-$(FLOW_OUT)/1_synth.sha: $(RTL_FILES) $(DESIGN_JSON) flow/synth.tcl FORCE
-	$(call flow_stamp,$(FLOW_TOP) $(CLOCK_PERIOD_NS) $(CLOCK_GATE_MIN_BITS) $(SYNTH_BLACKBOXES) $(KIT_MACROS))
+# Synthesis is stamped with what it reads, not with the whole design file, whose bench runs change often.
+SYNTH_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+
+$(FLOW_OUT)/1_synth.sha: $(RTL_FILES) flow/synth.tcl FORCE
+	$(call flow_stamp,$(FLOW_TOP) $(RTL_FILES) $(CLOCK_PERIOD_NS) $(CLOCK_GATE_MIN_BITS) $(SYNTH_BLACKBOXES) $(SYNTH_BLACKBOX_PARAMETERS) $(KIT_MACROS) $(SYNTH_DONT_USE))
 
 $(FLOW_OUT)/1_synth.v: $(FLOW_OUT)/1_synth.sha
 	$(call flow_run,env TOP=$(FLOW_TOP) RTL_FILES="$(RTL_FILES)" CLOCK_PERIOD_NS=$(CLOCK_PERIOD_NS) \
 	  SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES)" SYNTH_BLACKBOX_PARAMETERS="$(SYNTH_BLACKBOX_PARAMETERS)" \
 	  SYNTH_LIBERTY=$(FLOW_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	  MACRO_LIBERTY="$(foreach m,$(KIT_MACROS),$(FLOW_KIT)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)" \
-	  DONT_USE_CELLS="sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2" \
+	  DONT_USE_CELLS="$(SYNTH_DONT_USE)" \
 	  yosys -c flow/synth.tcl,$(FLOW_OUT)/1_synth)
 	@grep -A3 "Chip area" $(FLOW_OUT)/1_synth.stat.txt | tail -4 || true
 
