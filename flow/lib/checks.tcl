@@ -71,3 +71,52 @@ proc supply_faults {} {
   }
   return $faults
 }
+
+# Supply wires on Metal2 to Metal5 that reach into the pin-access band of a macro, the strip of the given
+# width along the edge that holds its signal pins. Returns the faults found.
+proc strap_band_faults {band} {
+  set block [ord::get_db_block]
+  set width [expr {round($band * [$block getDbUnitsPerMicron])}]
+  set bands {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    lassign [box_of $inst] x1 y1 x2 y2
+    set pins_low $y2
+    set pins_high $y1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ni {SIGNAL CLOCK}} {
+        continue
+      }
+      set pin_box [$iterm getBBox]
+      set pins_low [expr {min($pins_low, [$pin_box yMin])}]
+      set pins_high [expr {max($pins_high, [$pin_box yMax])}]
+    }
+    if {$pins_low == $y1} {
+      lappend bands [list [$inst getName] bottom $x1 $y1 $x2 [expr {$y1 + $width}]]
+    } elseif {$pins_high == $y2} {
+      lappend bands [list [$inst getName] top $x1 [expr {$y2 - $width}] $x2 $y2]
+    }
+  }
+  set faults {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia] || [[$wire getTechLayer] getName] ni {Metal2 Metal3 Metal4 Metal5}} {
+          continue
+        }
+        foreach entry $bands {
+          lassign $entry name edge bx1 by1 bx2 by2
+          if {[overlap [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax] $bx1 $by1 $bx2 $by2]} {
+            lappend faults "[$net getName] [[$wire getTechLayer] getName] wire reaches into the $edge pin band of $name"
+          }
+        }
+      }
+    }
+  }
+  return $faults
+}

@@ -11,4 +11,13 @@ source flow/$::env(LEVEL)/pdn.tcl
 foreach net {VDD VSS} {
   check_power_grid -net $net
 }
+
+# macro pin access clear of the grid
+set faults [strap_band_faults 2.0]
+foreach fault $faults {
+  puts "grid: $fault"
+}
+if {[llength $faults]} {
+  error "grid: [llength $faults] supply wires in macro pin-access bands"
+}
 write_db $out/4_grid.odb

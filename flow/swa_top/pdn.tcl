@@ -20,12 +20,29 @@ add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 define_pdn_grid -name partitions -macro -cells swa_stream -voltage_domains CORE
 add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
 
-# The macros' supply pins run upright on Metal4 (VDD! only in the bottom 38 um). Metal5 straps at a
-# 16.8 um pitch cross every one of them.
-define_pdn_grid -name macros -macro -cells {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} -voltage_domains CORE
-add_pdn_stripe -grid macros -layer Metal5 -width 1.6 -pitch 16.8 -offset 4.2
-add_pdn_connect -grid macros -layers {Metal4 Metal5}
-add_pdn_connect -grid macros -layers {Metal5 TopMetal1}
+# The macros' supply pins run upright on Metal4 (VDD! only in the 38 um next to the pin edge). Metal5 straps
+# at a 16.8 um pitch cross every one of them. pdngen counts the offset from the macro's lower edge whatever
+# its orientation, which put a strap of the mirrored index buffer 0.46 um into its pin-access band, and a data
+# net rerouted there shorted to VSS. Each mirrored macro gets its own grid, offset so that its straps keep the
+# upright macros' distance from the pin edge.
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set strap_pitch 16.8
+set strap_offset 4.2
+foreach master {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} {
+  set height [expr {[[[ord::get_db] findMaster $master] getHeight] / double($dbu)}]
+  set orientations [lsort -unique [lmap macro [instances_of $master] {$macro getOrient}]]
+  foreach orient $orientations {
+    set offset $strap_offset
+    if {$orient eq "MX"} {
+      set offset [format %.2f [expr {fmod($height - $strap_offset, $strap_pitch / 2)}]]
+    }
+    set grid macros_${master}_$orient
+    define_pdn_grid -name $grid -macro -cells $master -orient $orient -voltage_domains CORE
+    add_pdn_stripe -grid $grid -layer Metal5 -width 1.6 -pitch $strap_pitch -offset $offset
+    add_pdn_connect -grid $grid -layers {Metal4 Metal5}
+    add_pdn_connect -grid $grid -layers {Metal5 TopMetal1}
+  }
+}
 
 pdngen
 
@@ -33,7 +50,6 @@ pdngen
 # leave gaps on Metal2 to Metal4 between the macros' own supply pins, and TopMetal1 has too few tracks between
 # the straps and their vias, so the router left shorts on both. A band of 2 um along the pin edge stays open
 # for the pins' access. The obstructions go in after pdngen, so that they cannot bend the grid.
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set tech [[ord::get_db] getTech]
 set pin_band [expr {round(2.0 * $dbu)}]
 foreach master {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} {
