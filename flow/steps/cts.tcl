@@ -42,7 +42,17 @@ estimate_parasitics -placement
 
 # setup, then hold at both corners
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+# repair_timing takes one margin for every endpoint, so a level's larger margin at the SRAM inputs is set as
+# hold uncertainty at the macros' clock pins
+set macro_clock_pins {}
+if {[info exists macro_hold_uncertainty]} {
+  set macro_clock_pins [get_pins -of_objects [get_cells -hier -filter "ref_name =~ RM_IHPSG13*"] -filter "direction == input && is_clock"]
+  set_clock_uncertainty -hold $macro_hold_uncertainty $macro_clock_pins
+}
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0
+if {[llength $macro_clock_pins]} {
+  unset_clock_uncertainty -hold $macro_clock_pins
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -38,8 +38,12 @@ set place_options {-timing_driven -routability_driven}
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # repair after the clock tree
+# Only the SRAM inputs need 0.1 ns of hold margin: the macro's hold time falls from 1.05 ns at sharp slews to
+# 0.88 ns at 0.19 ns, and the extracted wires are sharper than the estimates that hold repair sees. Their
+# clock pins take 0.05 ns more hold uncertainty than the constraints give, during the repair only.
 set setup_margin 0.05
-set hold_margin 0.1
+set hold_margin 0.05
+set macro_hold_uncertainty 0.1
 
 # routing
 # Sign-off extracts about 12% more capacitance than the flow at slow, which put a macro address pin 2% over
