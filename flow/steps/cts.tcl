@@ -40,7 +40,9 @@ repair_design
 detailed_placement
 estimate_parasitics -placement
 
-# setup, then hold at both corners
+# setup, then hold at both corners, with the clock gates kept as the tree has them
+set clock_gates [get_cells -hier -filter "ref_name =~ sg13g2_*lgcp*"]
+set_dont_touch $clock_gates
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 # repair_timing takes one margin for every endpoint, so a level's larger margin at the SRAM inputs is set as
 # hold uncertainty at the macros' clock pins
@@ -53,6 +55,7 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0
 if {[llength $macro_clock_pins]} {
   unset_clock_uncertainty -hold $macro_clock_pins
 }
+unset_dont_touch $clock_gates
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
