@@ -107,3 +107,24 @@ trace-fails:
 	  --edit tests/cases/trace_swapped_doorbell_bits.pl --build $(SCRIPTS_OUT)/trace_fails; then \
 	  echo "trace passed a netlist with two doorbell bits swapped"; exit 1; \
 	else echo "trace failed the netlist with two doorbell bits swapped, as it must"; fi
+
+# pin table of the integration guide, from the routed top or from its LEF (PIN_SOURCE); PIN_COMMIT names
+# the commit whose build wrote that file
+PIN_SOURCE ?= build/swa_top/eco.def
+PIN_TABLE := doc/generated/swa_top_pins.rst
+
+.PHONY: pin-table pin-table-fails
+
+pin-table:
+	python3 scripts/pin_table.py --top swa_top --rtl rtl/swa_top.sv --commit "$(PIN_COMMIT)" $(PIN_SOURCE) $(PIN_TABLE)
+
+pin-table-fails:
+	@mkdir -p $(SCRIPTS_OUT)/pin_table_fails
+	awk -f tests/cases/pin_table_no_db_valid.awk $(PIN_SOURCE) > $(SCRIPTS_OUT)/pin_table_fails/$(notdir $(PIN_SOURCE))
+	@if python3 scripts/pin_table.py --top swa_top --rtl rtl/swa_top.sv --commit 0000000 \
+	  $(SCRIPTS_OUT)/pin_table_fails/$(notdir $(PIN_SOURCE)) $(SCRIPTS_OUT)/pin_table_fails/pins.rst \
+	  2> $(SCRIPTS_OUT)/pin_table_fails/pin_table.log; then \
+	  echo "pin_table passed a block without db_valid"; exit 1; \
+	elif ! grep -q "port db_valid of rtl/swa_top.sv has no pin" $(SCRIPTS_OUT)/pin_table_fails/pin_table.log; then \
+	  cat $(SCRIPTS_OUT)/pin_table_fails/pin_table.log; echo "pin_table failed the block without db_valid for another reason"; exit 1; \
+	else echo "pin_table failed the block without db_valid, as it must"; fi
