@@ -112,19 +112,20 @@ trace-fails:
 # the commit whose build wrote that file
 PIN_SOURCE ?= build/swa_top/eco.def
 PIN_TABLE := doc/generated/swa_top_pins.rst
+PIN_SCRIPT := python3 scripts/pin_table.py --top swa_top --rtl rtl/swa_top.sv
+PIN_FAILS := $(SCRIPTS_OUT)/pin_table_fails
 
 .PHONY: pin-table pin-table-fails
 
 pin-table:
-	python3 scripts/pin_table.py --top swa_top --rtl rtl/swa_top.sv --commit "$(PIN_COMMIT)" $(PIN_SOURCE) $(PIN_TABLE)
+	$(PIN_SCRIPT) --commit "$(PIN_COMMIT)" $(PIN_SOURCE) $(PIN_TABLE)
 
 pin-table-fails:
-	@mkdir -p $(SCRIPTS_OUT)/pin_table_fails
-	awk -f tests/cases/pin_table_no_db_valid.awk $(PIN_SOURCE) > $(SCRIPTS_OUT)/pin_table_fails/$(notdir $(PIN_SOURCE))
-	@if python3 scripts/pin_table.py --top swa_top --rtl rtl/swa_top.sv --commit 0000000 \
-	  $(SCRIPTS_OUT)/pin_table_fails/$(notdir $(PIN_SOURCE)) $(SCRIPTS_OUT)/pin_table_fails/pins.rst \
-	  2> $(SCRIPTS_OUT)/pin_table_fails/pin_table.log; then \
+	@mkdir -p $(PIN_FAILS)
+	awk -f tests/cases/pin_table_no_db_valid.awk $(PIN_SOURCE) > $(PIN_FAILS)/$(notdir $(PIN_SOURCE))
+	@if $(PIN_SCRIPT) --commit 0000000 $(PIN_FAILS)/$(notdir $(PIN_SOURCE)) $(PIN_FAILS)/pins.rst \
+	  2> $(PIN_FAILS)/pin_table.log; then \
 	  echo "pin_table passed a block without db_valid"; exit 1; \
-	elif ! grep -q "port db_valid of rtl/swa_top.sv has no pin" $(SCRIPTS_OUT)/pin_table_fails/pin_table.log; then \
-	  cat $(SCRIPTS_OUT)/pin_table_fails/pin_table.log; echo "pin_table failed the block without db_valid for another reason"; exit 1; \
+	elif ! grep -q "port db_valid of rtl/swa_top.sv has no pin" $(PIN_FAILS)/pin_table.log; then \
+	  cat $(PIN_FAILS)/pin_table.log; echo "pin_table failed the block without db_valid for another reason"; exit 1; \
 	else echo "pin_table failed the block without db_valid, as it must"; fi
