@@ -3,8 +3,8 @@ import argparse
 import os
 import re
 import statistics
-import textwrap
 import sys
+import textwrap
 
 EDGES = ("north", "east", "south", "west")
 SUPPLY_USES = ("POWER", "GROUND")
@@ -371,7 +371,7 @@ def main():
         ports = rtl_ports(arguments.rtl, arguments.top)
         if not os.path.isfile(arguments.source):
             raise PinError(f"{arguments.source} not found")
-        with open(arguments.source) as source:
+        with open(arguments.source, errors="replace") as source:
             head = source.read(4096)
         if re.search(r"^\s*DESIGN\s", head, re.M):
             width, height, pins = read_def(arguments.source, arguments.top)
