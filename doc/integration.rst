@@ -1,33 +1,46 @@
 Integration
 ===========
 
-``swa_top`` is delivered as a hard block with the four ``swa_stream`` partitions inside it. It has no parameters.
-The chip connects it to the AHB-Lite fabric, four camera receivers, the PCIe controller that serves the SSD, and
-the chip's test controller.
+``swa_top`` is delivered as a hard block of 4481.28 x 3364.20 um that contains the four ``swa_stream``
+partitions (u_stream0 to u_stream3) and the three top SRAM macros. It has no parameters. The chip connects it
+to the AHB-Lite fabric, four camera receivers, the PCIe controller that serves the SSD, and the chip's test
+controller. Unless a run is named, the figures below come from the build of commit 303402f, whose ECO
+databases both sign-off runs judged.
 
 Hand-off views
 --------------
-
-Each view is built by make from the checkout and lands in the level's folder under ``build/`` (``build/swa_top/``
-for the block). The flow currently ends at placement, so none of the routed views below has been built yet.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - use
+     - file
+     - made by
+     - state
    * - GDS
-     - layout of ``swa_top`` with the partitions and macros merged
-   * - LEF
-     - abstract for the chip floorplan, with pins, obstructions and supply pins
-   * - Liberty
-     - timing model at slow_1p08V_125C and fast_1p32V_m40C
+     - ``build/swa_top/final.gds``, the partitions' GDS merged in
+     - ``make LEVEL=swa_top gds``
+     - built, DRC and LVS clean at sign-off
    * - netlist
-     - final Verilog netlist, with scan chains, for chip simulation and equivalence
+     - ``build/swa_top/eco.v`` with ``swa_stream`` as a module, and ``build/swa_stream/eco.v``
+     - ``make LEVEL=swa_top eco``
+     - built, with the scan chains, equal to the synthesized netlist at sign-off
    * - SPEF
-     - parasitics of the final layout at each corner
+     - ``build/swa_top/eco_CORNER.spef``
+     - ``make LEVEL=swa_top eco-report``
+     - built, nominal RC
    * - SDC
-     - one file per mode (func and shift), from ``constraints/swa_top/``
+     - ``constraints/swa_top/func.sdc`` and ``shift.sdc``
+     - committed
+     - used by sign-off
+   * - LEF and Liberty
+     -
+     -
+     - not written for the top yet
+
+Both SDC files source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, so they read only where the sign-off
+command is installed. The SPEF files carry the flow's nominal extraction, which the sign-off command scales
+by 1.12 at slow and 0.88 at fast.
 
 Instantiation
 -------------
@@ -37,22 +50,37 @@ Instantiation
 
    * - ports
      - connect to
-     - edge
    * - ``clk_core``, ``rst_core_n``, ``ahb_*``
      - AHB-Lite fabric, as a slave with a 64 KB region (``ahb_haddr[15:0]``)
-     - north
    * - ``clk_camN``, ``rst_camN_n``, ``camN_*``
      - camera receiver N
-     - west, camera 0 northmost
    * - ``fetch_*``, ``cpl_*``, ``db_*``
-     - PCIe controller, memory reads, memory writes and doorbell writes toward the SSD
-     - east
+     - PCIe controller, for memory reads, memory writes and doorbell writes toward the SSD
    * - ``scan_en``, ``test_mode``, ``scan_in[47:0]``, ``scan_out[47:0]``
      - test controller
-     - south
 
-The controller maps the 256 KB fetch window at the host address that software writes to ``WINDOW``. It must
-take one response beat and one doorbell in each cycle, because neither output has a ready.
+The function of every port is specified in :doc:`interface`. The controller maps the 256 KB fetch window at the
+host address that software writes to ``WINDOW``. It must take one response beat and one doorbell in each
+cycle, because neither output has a ready. ``db_value[15:7]`` is tied low, because the doorbell values fit in
+seven bits.
+
+Pins
+----
+
+Every signal pin lies on an edge of the die, on Metal4 at the north and south edges and on Metal5 at the east
+and west edges. The table is written by ``scripts/pin_table.py`` from the routed top, or from the block's
+LEF once it exists::
+
+   make pin-table PIN_COMMIT=303402f
+   make pin-table PIN_COMMIT=<commit> PIN_SOURCE=build/swa_top/swa_top.lef
+
+``PIN_COMMIT`` names the commit whose build wrote the source file. The script fails, and leaves the table as
+it was, when a port of ``rtl/swa_top.sv`` has no pin or the wrong direction, when a pin is not a port, when
+``VDD`` or ``VSS`` is missing, when a signal pin does not lie on exactly one edge, or when it meets a
+statement that it cannot parse. ``make pin-table-fails`` removes ``db_valid`` from the source with
+``tests/cases/pin_table_no_db_valid.awk`` and shows the script failing on it.
+
+.. include:: generated/swa_top_pins.rst
 
 Clocks and resets
 -----------------
@@ -61,43 +89,196 @@ Clocks and resets
    :header-rows: 1
 
    * - port
-     - the system provides
+     - the chip provides
    * - ``clk_core``
-     - 103 MHz, the AHB-Lite fabric clock
-   * - ``rst_core_n``
-     - the fabric's reset, asserted at any time and released synchronously to ``clk_core``
+     - 9.7 ns (103 MHz), the AHB-Lite fabric clock
    * - ``clk_camN``
-     - 74.25 MHz from camera N, no phase relation to ``clk_core`` required
+     - 13.468 ns (74.25 MHz) from camera N, with no phase relation to ``clk_core`` or to the other cameras
+   * - ``rst_core_n``
+     - the fabric's reset, asserted at any time and released synchronously to ``clk_core`` within the AHB-Lite
+       input budget
    * - ``rst_camN_n``
      - asserted and released at any time
+   * - ``test_mode``, ``scan_en``
+     - held low in functional operation
 
-Either reset can be used alone. A core reset invalidates the SSD's I/O queues, and a capture reset drops the
-frame in progress on that stream only. Clock periods, budgets and the reset structure are given in
-:doc:`clocking`.
+The port budgets count from the mean clock arrival at the block's registers, so the chip must balance the
+block's ``clk_core`` pin as a sink that adds the block's own insertion delay. At the top's registers the mean
+arrival is 3.479 ns at slow, 2.311 ns at typical and 1.641 ns at fast (``make LEVEL=swa_top eco-report``,
+nominal RC). The arrivals of both clocks at each level are
+given in :doc:`backend`, section Figures.
 
-Test
-----
-
-In functional mode ``test_mode`` and ``scan_en`` must be held low. For a scan test ``test_mode`` is held high,
-which bypasses the reset synchronizers and opens the clock gates, and ``scan_en`` is high while shifting.
-Bits 10n to 10n+9 of ``scan_in`` and ``scan_out`` carry the chains of partition n, and bits 40 to 47 those of
-the top outside the partitions. No chain is longer than 512 flops, and shifting runs at 25 MHz on all clock ports.
+Both resets are asserted asynchronously and need no clock to take effect. Apart from u_ahb's front end, which
+uses ``rst_core_n`` directly, each reset is released through a two-stage synchronizer in every domain that it
+resets, so the clocks must run for a release to complete. The
+internal core reset ends two ``clk_core`` cycles after ``rst_core_n`` rises, and ``STATUS.ready`` follows the
+CQ clear 256 cycles later. A capture side leaves reset only once its camera clock runs. Either reset can be
+used alone at any time, and what each does is specified in :doc:`interface`, sections Core reset and Capture
+reset. The reset structure is given in :doc:`clocking`, section Resets and synchronizers.
 
 Port timing
 -----------
 
-The ports are timed with the budgets in :doc:`clocking`, section Port budgets at the top, counted from the mean
-clock arrival at the block's registers. The chip must meet the same budgets outside the block, with each input
-driven at least as strongly as sg13g2_buf_4 and each output loaded with no more than 10 fF.
+The block was closed to the specification's port budgets, which are given with their drivers and loads in
+:doc:`clocking`, section Port budgets at the top, and stand in the block's sign-off limits. The chip must meet
+the same budgets outside the block. Minimum input and output delays are 0 ns, so an input must be held until
+the mean clock arrival inside the block. The SDC adds the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - mode
+     - constraint
+   * - ``scan_in``, ``scan_out``
+     - func
+     - input and output delay of 2.425 ns, a quarter of the period, because they meet chain flops in every mode
+   * - ``rst_camN_n``
+     - func, shift
+     - assertion bounded at 9.7 ns (40 ns in shift) from the port, clock latency ignored, no hold check
+   * - ``test_mode``, ``scan_en``
+     - func, shift
+     - held by case analysis, so their transitions are not timed
+   * - every other port
+     - shift
+     - input and output delay of 10 ns at 40 ns
+
+.. list-table:: Timing at sign-off
+   :header-rows: 1
+
+   * - check
+     - result
+     - run
+   * - setup, both modes
+     - +0.390 ns at slow
+     - sign-off run of ``swa_top`` at commit b6605e5
+   * - hold, both modes
+     - +0.114 ns at fast
+     - same
+   * - slew, capacitance, clock-pin slew at typical
+     - pass
+     - same
+   * - setup and hold across both levels
+     - +0.077 ns at slow, +0.029 ns at fast
+     - ``make flat-timing``, nominal RC
 
 Supplies
 --------
 
-The block has one supply, ``VDD`` at 1.2 V, and ground, ``VSS``. The SRAM macros' ``VDD!``, ``VDDARRAY!`` and
-``VSS!`` pins are joined to them inside the block. The block's grid is on TopMetal1 and TopMetal2, and its supply
-pins are on TopMetal2, where the chip grid connects to them. Inside, the partitions have their grid on Metal5
-and TopMetal1 and are joined from TopMetal2. The block keeps its static IR drop within 3% from its supply pins,
-so the chip grid's drop comes on top of that.
+The block has one supply, ``VDD`` at 1.2 V (1.08 V at slow and 1.32 V at fast), and ground, ``VSS``. The SRAM
+macros' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins are joined to them inside the block. The supply pins are
+level TopMetal2 straps across the core, 4 um wide at a pitch of 50.4 um for each net, with each ``VSS`` strap
+25.2 um below a ``VDD`` strap (table Supply pins above). The grid under them is described in
+:doc:`floorplan`, sections Partition and Top.
+
+The sign-off command computed the static IR drop with each net fed over its block pins on their highest layer,
+which holds every TopMetal2 strap at the supply along its whole length. The chip must therefore feed every
+``VDD`` and ``VSS`` strap from a grid whose own drop stays outside the block's share. No layer lies above
+TopMetal2, so the straps can be joined only at their ends, and a strap fed at its ends alone adds the drop
+along its 4.47 mm, which no run has computed. The specification's 3% per rail is split into 2.0% for the
+partition and 1.0% for the top (:doc:`clocking`, section IR drop).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+   * - static IR drop, top
+     - 0.058%
+     - sign-off run of ``swa_top`` at commit b6605e5
+   * - static IR drop, partition
+     - 0.04%
+     - sign-off run of ``swa_stream`` at commit ce7ed35
+   * - power of the sustained workload, whole block
+     - 79.7 mW, about 66 mA
+     - sign-off run of ``swa_top`` at commit b6605e5, each partition at its own 14.3 mW
+
+All three are estimates, because they are computed at the typical corner only with the kit's SRAM Liberty, and
+the drops with every strap fed along its length.
+
+Test
+----
+
+Both levels use full scan, with 48 chains at the top's ports. Each chain stays within one clock domain, so no
+lockup latch is needed. Bits 10n to 10n+9 of ``scan_in`` and ``scan_out`` carry the chains of u_stream n in the
+order of its own ``scan_in[9:0]``, and bits 40 to 47 those of the top outside the partitions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - chains
+     - shift clock
+     - flops per chain
+   * - 10n to 10n+2
+     - u_stream n, capture domain
+     - ``clk_camN``
+     - 398, 399, 399
+   * - 10n+3 to 10n+9
+     - u_stream n, core domain
+     - ``clk_core``
+     - 369 or 370
+   * - 40 to 47
+     - top, core domain
+     - ``clk_core``
+     - 477 or 478
+
+The lengths are those of the stitch stage (``6_stitch.log`` and ``scan_chains.tsv`` of each level), 18,948
+flops in all. ``make scan-shift`` shifts a pattern through every chain of both ECO netlists and passes. A full
+load takes 478 shift cycles, 19.12 us at 40 ns.
+
+#. Hold ``rst_core_n`` and every ``rst_camN_n`` high. With ``test_mode`` high the reset synchronizers are
+   bypassed, so a reset port acts on its registers directly.
+#. Set ``test_mode`` high, which also makes every clock gate transparent, and ``scan_en`` high.
+#. Shift with every clock port at 40 ns. The five clock ports can share one test clock, as in the scan shift
+   simulation.
+#. For the capture cycle, take ``scan_en`` low with ``test_mode`` still high. Its paths are the functional
+   paths and it runs at the shift period (:doc:`clocking`, section Modes).
+
+Because no mode times ``test_mode`` or ``scan_en``, the test controller must change them at least one shift
+period before the next clock edge.
+
+Memories
+--------
+
+The block contains eleven macros: two RM_IHPSG13_1P_1024x64_c2_bm_bist in each partition, and one
+RM_IHPSG13_1P_512x64_c2_bm_bist for the SQ, one for the index buffer and one RM_IHPSG13_1P_256x64_c2_bm_bist
+for the CQ at the top. Every wrapper reads with a latency of one cycle and holds the word until the next read,
+as the sky130 wrappers do. Each macro output goes into a register at the macro pins, because the clock to
+output leaves too little of the period for logic. The BIST inputs of every macro are tied off inside its
+wrapper, so the chip has no access to a memory test. Sizes, contents and clock to output are given in
+:doc:`architecture`, sections Kit wrappers and Memories.
+
+sky130 reference netlist
+------------------------
+
+``make ref`` synthesizes the same RTL with the sky130 wrappers (``rtl/sky130/``) into
+``build/ref/swa_top_sky130.v``. It serves the trace comparison only, which runs the sustained workload on it
+and on the IHP ECO netlists and found every port equal in each of 15,338 cycles (``make trace``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - IHP SG13G2 block
+     - sky130 reference
+   * - views
+     - placed and routed, two levels
+     - synthesized only, flattened
+   * - cells
+     - sg13g2_stdcell
+     - sky130_fd_sc_hd at tt_025C_1v80, without the probe and lpflow cells
+   * - memories
+     - eleven macros
+     - 38 macros: 36 sky130_sram_2kbyte_1rw1r_32x512_8 and 2 sky130_sram_1kbyte_1rw1r_32x256_8, the 1024x64
+       wrapper built from four
+   * - scan
+     - 48 stitched chains
+     - none, ``scan_out`` tied low
+   * - timing
+     - signed off at both corners
+     - not timed
 
 Software start sequence
 -----------------------
@@ -105,8 +286,8 @@ Software start sequence
 The registers and queue formats are specified in :doc:`interface`.
 
 #. Release ``rst_core_n`` and the four ``rst_camN_n``.
-#. Read ``STATUS`` until ``ready`` is set. Transfers to other registers are held until the core's synchronized
-   reset ends, and ``ready`` follows the CQ clear, 256 cycles later.
+#. Read ``STATUS`` until ``ready`` is set. Transfers to other registers are held until the internal core
+   reset ends.
 #. On the SSD, delete any I/O queues left from before the reset. Then create one I/O completion queue of 128
    entries at host address ``WINDOW`` + 0x12000 and one I/O submission queue of 64 entries at ``WINDOW`` +
    0x10000. u_cpl polls the CQ, so it needs no interrupt.
@@ -119,15 +300,67 @@ To stop, clear the enable bits (a frame in progress is dropped and counted as lo
 no tag in flight, write ``CTRL.flush`` to send the partly filled index half, wait for the tags again and clear
 ``CTRL.run``.
 
+Open items
+----------
+
+The block passes the sign-off command at both levels, but the design is not signed off, because the items
+below miss their limits. Every row but the mutant count, which only a release judges, stands in
+``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 20 18 30
+
+   * - item
+     - limit
+     - figure
+     - run
+     - cause
+   * - core clock skew over both levels
+     - 0.7 ns
+     - 0.751 ns at slow, 0.596 ns at fast
+     - ``make skew``, build of 303402f, nominal RC
+     - The latest registers (u_cmd ``tail``, 4.142 ns) arrive 0.11 ns after all others, and the ECO delays
+       a register group only when it lies 0.1 ns or more under its target.
+   * - idle standard-cell power
+     - 15% of the sustained workload's
+     - 16.7%, 11.9 against 71.3 mW (estimate)
+     - ``make idle-power``, build of 303402f, typical
+     - 5.0 mW of idle power is in the 202 buf_16 that the tree builder put on the top's free branches.
+       Smaller buffers gave 14.6% in the builds of commit fe16c0b, whose ECO left Metal5 shorts at the index
+       macro.
+   * - placed cells, final databases
+     - about 77,000
+     - 103,262 (4 x 18,835 + 27,922)
+     - ``make count-cells``, build of 303402f
+     - Clock trees, repair, hold, scan-hop delay and antenna cells add 24,735 to the 78,527 placed cells.
+   * - ``swa_stream`` mutants caught by the top's bench alone
+     - 26 of 30
+     - 23 of 30
+     - sign-off run of ``swa_stream`` at commit ce7ed35
+     - The block fields between announcements are checked only in the partition bench, which a release does
+       not count.
+   * - scan exception in CI's early run of ``swa_stream``
+     - matches a path
+     - matches none
+     - CI
+     - CI's database stops before scan stitching. The full run passes.
+
 Known limitations
 -----------------
 
-* A frame that ends mid-block must be followed by at least one block time with ``camN_valid`` low.
-* The SSD namespace must use 512-byte LBAs.
-* A fetch request must stay within one 4 KB page.
+* A frame that ends mid-block must be followed by at least one block time with ``camN_valid`` low
+  (:doc:`interface`, section Capture port).
+* The SSD namespace must use 512-byte LBAs, and a fetch request must stay within one 4 KB page.
 * The sustained rate leaves the SSD about 4.8 us of each block period for its latency (:doc:`architecture`,
   section Sustained rate).
-* The ring and window registers are refused while streams or commands are running, and the static configuration
-  of a stream changes only while it is disabled and empty.
+* The ring and window registers are refused while streams or commands are running, and the static
+  configuration of a stream changes only while it is disabled and empty.
+* A read burst that starts while the FIFO and the packer cannot take 24 more words can overfill the FIFO. The
+  specification lists the risk as open (:doc:`architecture`, section Known risks). The sustained and contention
+  runs of the bench, with all four cameras at full rate, lose no word.
 * The capture cycle of a scan test is not a separate timing mode and is meant to run at the shift period.
-* The design has not been through sign-off yet (:doc:`verification`, section Sign-off).
+* The macros cannot be tested from the chip, because their BIST inputs are tied off.
+* SRAM timing is the kit's Liberty, and the kit's fast view is at -55 C, which is used at the fast corner.
+* The block's LEF and Liberty views have not been written, so the chip can time the block only flat, from its
+  netlists and SPEF.
