@@ -102,19 +102,18 @@ Clocks and resets
    * - ``test_mode``, ``scan_en``
      - held low in functional operation
 
-The port budgets count from the mean clock arrival at the block's registers, so the chip must balance the
-block's ``clk_core`` pin as a sink that adds the block's own insertion delay. At the top's registers the mean
-arrival is 3.479 ns at slow, 2.311 ns at typical and 1.641 ns at fast (``make LEVEL=swa_top eco-report``,
-nominal RC). The arrivals of both clocks at each level are
-given in :doc:`backend`, section Figures.
+The port budgets count from the mean clock arrival at the block's registers, so the chip must balance the block's
+``clk_core`` pin as a sink that adds the block's own insertion delay. At the top's registers the mean arrival is
+3.479 ns at slow, 2.311 ns at typical and 1.641 ns at fast (``make LEVEL=swa_top eco-report``, nominal RC). The
+arrivals of both clocks at each level are given in :doc:`backend`, section Figures.
 
-Both resets are asserted asynchronously and need no clock to take effect. Apart from u_ahb's front end, which
-uses ``rst_core_n`` directly, each reset is released through a two-stage synchronizer in every domain that it
-resets, so the clocks must run for a release to complete. The
-internal core reset ends two ``clk_core`` cycles after ``rst_core_n`` rises, and ``STATUS.ready`` follows the
-CQ clear 256 cycles later. A capture side leaves reset only once its camera clock runs. Either reset can be
-used alone at any time, and what each does is specified in :doc:`interface`, sections Core reset and Capture
-reset. The reset structure is given in :doc:`clocking`, section Resets and synchronizers.
+Both resets are asserted asynchronously and need no clock to take effect. Apart from u_ahb's front end, which uses
+``rst_core_n`` directly, each reset is released through a two-stage synchronizer in every domain that it resets, so
+the clocks must run for a release to complete. The internal core reset ends two ``clk_core`` cycles after
+``rst_core_n`` rises, and ``STATUS.ready`` follows the CQ clear 256 cycles later. A capture side leaves reset only
+once its camera clock runs. Either reset can be used alone at any time, and what each does is specified in
+:doc:`interface`, sections Core reset and Capture reset. The reset structure is given in :doc:`clocking`, section
+Resets and synchronizers.
 
 Port timing
 -----------
