@@ -69,6 +69,31 @@ foreach gate $gates {
   }
   puts "clock: [$gate getName] and [$inst getName] at [expr {$left / $dbu}] [expr {$y / $dbu}] um"
 }
+
+# A gate inside a unit stands at the centre of the registers that it clocks. Placement left u_cmd's gate of
+# its tail registers at one end of their 555 um column, and they became the latest registers of the design.
+set moved 0
+foreach inst [instances_of sg13g2_slgcp_1] {
+  if {[string match u_clkctl/* [$inst getName]] || [[$inst findITerm GCLK] getNet] eq "NULL"} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {![llength $xs]} {
+    continue
+  }
+  $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  $inst setPlacementStatus PLACED
+  incr moved
+}
+puts "clock: $moved unit gates moved to the centre of their registers"
 detailed_placement
 
 # Liberty limits every net to a fanout of 8, the clock tree too, so leaves are clustered by 8 at most.
@@ -224,6 +249,61 @@ foreach net [tree_nets $port_net] {
   incr added [repeat_far_sinks $net 120 60]
 }
 puts "clock: $added buffers for registers far from their leaf"
+detailed_placement
+
+# The tree builder puts buf_16 at every level, leaves included, and those on the free branches took most of
+# the idle clock power. Every buffer of the tree takes the smallest size that keeps the slew at its loads
+# within 0.12 ns at the slow corner, leaves first, so that each size sees the loads below it as final. Leaves
+# start from buf_4 and buffers that drive the tree from buf_8: with buf_2 allowed at every level the
+# registers came 1.3 ns later, beyond the insertion limit.
+proc clock_load_slew {inst} {
+  set slew 0.0
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      set pin [sta_pin $iterm]
+      set slew [expr {max($slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+  }
+  return $slew
+}
+
+proc size_clock_driver {inst sizes} {
+  foreach master $sizes {
+    replace_cell [$inst getName] $master
+    if {[clock_load_slew $inst] <= 0.12} {
+      return $master
+    }
+  }
+  return $master
+}
+
+estimate_parasitics -placement
+set buffers {}
+foreach net [tree_nets $port_net] {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      lappend buffers [$iterm getInst]
+    }
+  }
+}
+proc drives_tree {inst} {
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [branch_output $iterm] ne ""} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set sized {}
+foreach inst [lreverse $buffers] {
+  set sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  if {[drives_tree $inst]} {
+    set sizes {sg13g2_buf_8 sg13g2_buf_16}
+  }
+  dict incr sized [size_clock_driver $inst $sizes]
+}
+puts "clock: [llength $buffers] tree buffers sized to [join [lmap {master count} $sized {list $count $master}] {, }]"
 detailed_placement
 
 # balance
@@ -440,9 +520,8 @@ foreach pass {1 2} {
 }
 estimate_parasitics -placement
 
-# A leaf buffer that gives a clock pin more than 0.12 ns of slew at the slow corner becomes a buf_16, since
-# clock pins are held to 0.15 ns at typical on the routed wires.
-set strong [[ord::get_db] findMaster sg13g2_buf_16]
+# A leaf buffer that gives a clock pin more than 0.12 ns of slew at the slow corner after the balance takes the
+# next size that keeps it, since clock pins are held to 0.15 ns at typical on the routed wires.
 set resized 0
 foreach pin [all_registers -clock_pins] {
   if {[get_property $pin slew_max_rise] <= 0.12} {
@@ -451,11 +530,12 @@ foreach pin [all_registers -clock_pins] {
   set net [[sta::sta_to_db_pin $pin] getNet]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isOutputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]] && [$inst getMaster] ne $strong} {
-      $inst swapMaster $strong
+    if {[$iterm isOutputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]
+        && [[$inst getMaster] getName] ne "sg13g2_buf_16"} {
+      size_clock_driver $inst {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
       incr resized
     }
   }
 }
-puts "clock: $resized leaf drivers resized to sg13g2_buf_16"
+puts "clock: $resized leaf drivers sized up for their slew"
 detailed_placement
