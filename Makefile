@@ -1,5 +1,6 @@
 include flow/flow.mk
 include flow/ref/ref.mk
+include flow/handoff.mk
 include model/model.mk
 include scripts/scripts.mk
 
