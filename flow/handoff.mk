@@ -63,3 +63,29 @@ handoff-update:
 	done
 	@git status --short handoff
 
+# The committed views read back: pins against the netlists and the top's use of the partition, port arcs
+# against the final database's report, constraints against the ports, the reference against the top.
+handoff-check:
+	python3 flow/steps/handoff_check.py --views handoff --reports $(HANDOFF_OUT)/reports
+
+# each read-back check seen to fail on a hand-edited view: CASE=VIEW:CHECKS, with CHECKS joined by commas
+HANDOFF_FAILS := \
+  handoff_stream_reversed_bus.lib=swa_stream/swa_stream_slow_1p08V_125C.lib:liberty:swa_stream,partition_use \
+  handoff_stream_fast_as_slow.lib=swa_stream/swa_stream_slow_1p08V_125C.lib:timing:swa_stream \
+  handoff_stream_lvs_no_supply.v=swa_stream/swa_stream_lvs.v:netlists:swa_stream \
+  handoff_top_input_as_output.lef=swa_top/swa_top.lef:lef:swa_top \
+  handoff_top_func_renamed_port.sdc=swa_top/swa_top_func.sdc:sdc:swa_top \
+  handoff_ref_lost_port.v=ref/swa_top_sky130.v:reference
+
+handoff-check-fails:
+	@status=0; for entry in $(HANDOFF_FAILS); do \
+	  case=$${entry%%=*}; rest=$${entry#*=}; view=$${rest%%:*}; checks=$${rest#*:}; \
+	  log=$(HANDOFF_OUT)/fails_$${case%.*}.log; \
+	  if python3 flow/steps/handoff_check.py --views handoff --reports $(HANDOFF_OUT)/reports \
+	    --replace $$view=tests/cases/$$case > $$log 2>&1; then \
+	    echo "handoff-check passed tests/cases/$$case"; status=1; continue; fi; \
+	  for check in $$(echo $$checks | tr , ' '); do \
+	    if grep -q "^FAIL $$check:" $$log; then echo "handoff-check failed $$check on tests/cases/$$case, as it must"; \
+	    else echo "handoff-check did not fail $$check on tests/cases/$$case"; status=1; fi; \
+	  done; \
+	done; exit $$status
