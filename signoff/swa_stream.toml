@@ -129,3 +129,24 @@ reason = "scan flops, the chains and the test pins of the clock gates that synth
 what = "constant_output"
 names = ["blk_bytes[0]", "blk_bytes[1]"]
 reason = "byte counts are whole 32-bit words, so the two low bits are tied low in the RTL"
+
+# hand-off views, as make handoff writes them
+[[rebuilt]]
+committed = "handoff/swa_stream/*.lef"
+built = "build/handoff/swa_stream/*.lef"
+
+[[rebuilt]]
+committed = "handoff/swa_stream/*.lib"
+built = "build/handoff/swa_stream/*.lib"
+
+[[rebuilt]]
+committed = "handoff/swa_stream/*.v"
+built = "build/handoff/swa_stream/*.v"
+
+[[rebuilt]]
+committed = "handoff/swa_stream/*.sdc"
+built = "build/handoff/swa_stream/*.sdc"
+
+[[rebuilt]]
+committed = "handoff/swa_stream/manifest.txt"
+built = "build/handoff/swa_stream/manifest.txt"

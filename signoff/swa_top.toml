@@ -96,3 +96,32 @@ reason = "the SQ tail counts 64 entries and the CQ head 128, so doorbell values 
 what = "unread_input"
 names = ["ahb_htrans[0]", "fetch_req_beats[5]"]
 reason = "htrans[0] only tells SEQ from NONSEQ, which the slave treats alike; a burst of 1 to 32 beats is kept as beats minus one in five bits, so bit 5 adds nothing"
+
+# hand-off views, as make handoff writes them
+[[rebuilt]]
+committed = "handoff/swa_top/*.lef"
+built = "build/handoff/swa_top/*.lef"
+
+[[rebuilt]]
+committed = "handoff/swa_top/*.lib"
+built = "build/handoff/swa_top/*.lib"
+
+[[rebuilt]]
+committed = "handoff/swa_top/*.v"
+built = "build/handoff/swa_top/*.v"
+
+[[rebuilt]]
+committed = "handoff/swa_top/*.sdc"
+built = "build/handoff/swa_top/*.sdc"
+
+[[rebuilt]]
+committed = "handoff/swa_top/manifest.txt"
+built = "build/handoff/swa_top/manifest.txt"
+
+[[rebuilt]]
+committed = "handoff/ref/swa_top_sky130.v"
+built = "build/handoff/ref/swa_top_sky130.v"
+
+[[rebuilt]]
+committed = "handoff/ref/manifest.txt"
+built = "build/handoff/ref/manifest.txt"
