@@ -36,6 +36,9 @@ with the level's own settings in ``flow/swa_stream/`` and ``flow/swa_top/``. Eve
    * - ``abstract``
      - views of the routed partition for the top
      - ``swa_stream.lef``, ``swa_stream_CORNER.lib``
+   * - ``handoff``
+     - hand-off views of both levels and of the sky130 reference
+     - ``build/handoff/LEVEL/``
    * - ``signoff``
      - both levels built, then the sign-off command on the partition and the top
      - ``build/signoff/LEVEL/``
@@ -189,6 +192,97 @@ parasitics with the platform's ``rcx_patterns.rules``, writes them to ``final_CO
 back, because the extraction reaches the timer only through a SPEF. The two modes of a corner write the same
 file and may run at once, so each session writes its own copy and renames it into place. The rules file is nominal, so both corners
 use the nominal RC here. The sign-off command scales it by 1.12 at slow and 0.88 at fast.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of each level from its ECO database (``eco.odb``) and final GDS into
+``build/handoff/LEVEL/``. It reads the built databases and never builds them, so the levels must have been
+taken through ``eco`` and ``gds`` first. Each corner is written in an OpenROAD session of its own
+(``flow/steps/handoff.tcl``), with parasitics that OpenRCX extracts from the routed wires, for the same reason
+as the partition's timing views above. The corner-free views are written in the slow session.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+     - committed
+   * - ``LEVEL.gds``
+     - link to the level's ``final.gds``
+     - no
+   * - ``LEVEL.lef``
+     - abstract with signal pins on their layers, VDD and VSS, and obstructions on Metal1 to Metal5
+       (swa_stream) or Metal1 to TopMetal1 (swa_top)
+     - yes
+   * - ``LEVEL_CORNER.lib``
+     - timing view at slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C, from the functional SDC
+     - yes
+   * - ``LEVEL.v``, ``LEVEL_lvs.v``
+     - logical netlist, and the netlist for LVS with supply pins
+     - yes
+   * - ``LEVEL.def``
+     - placed and routed layout
+     - no
+   * - ``LEVEL_CORNER.spef``
+     - extracted parasitics of each corner
+     - no
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - copies of ``constraints/LEVEL/``, which source the sign-off command's ``sdc.tcl`` for the port budgets
+     - yes
+   * - ``manifest.txt``
+     - size and sha256 of every other file of the folder
+     - yes
+
+The three SPEF files are equal, because the platform's extraction rules are nominal. Fill cells hold no
+devices and are left out of both netlists. The LEF is written with ``write_abstract_lef
+-bloat_occupied_layers``, and the obstruction on TopMetal1 (TopMetal2 at the top) is then removed, since that
+layer holds only the supply straps, which are pins. Note that the Liberty views list VDD and VSS as inputs
+without arcs, as ``write_timing_model`` writes them. ``make handoff`` also copies the sky130 reference netlist
+of ``make ref`` into ``build/handoff/ref/``.
+
+Every file starts with a line that names its generator, in the comment syntax of its format. The SPEF's
+``*DATE`` line is written empty, so that two runs on the same database give the same checksums, which held
+for every file on the build of commit 303402f. The GDS is linked as the flow wrote it. KLayout stamps it with
+the time of writing, so its checksum changes whenever ``make gds`` runs again.
+
+``make handoff-update`` copies the committed views into ``handoff/LEVEL/`` and ``handoff/ref/``. The
+``[[rebuilt]]`` entries of both sign-off configurations then compare them with ``build/handoff/``, so a run of
+the sign-off command needs ``make handoff`` on its databases first.
+
+``make handoff-check`` reads the committed views back (``flow/steps/handoff_check.py``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - compares
+   * - ``netlists``
+     - the LVS netlist's ports with the logical netlist's, plus VDD and VSS
+   * - ``liberty``
+     - pins, directions and bus ranges of every corner's view with the level's netlist
+   * - ``lef``
+     - pins and directions with the netlist, one layer for each pin, the supply pins and the obstructed layers
+   * - ``partition_use``
+     - the partition's Liberty and LEF with the connections of u_stream0 to u_stream3 in the top's netlist,
+       including the order of numbered nets on each bus
+   * - ``timing``
+     - six port arcs of each view at each corner with the final database's own report of that corner
+   * - ``sdc``
+     - each mode's SDC with its source, and every ``get_ports`` pattern with the netlist's ports
+   * - ``reference``
+     - the reference's ports with the top's netlist, and its 36 and 2 sky130 memories
+
+For the timing check each session also writes ``build/handoff/reports/LEVEL_CORNER_arcs.tsv``. For each port
+named in ``flow/handoff.mk`` it holds the latest arrival at an output, or the largest setup margin of an input
+(data delay less capture latency plus the setup time, over the 20 worst endpoints), measured without the SDC's
+derates, which the view leaves out, and the port's slack with them. A setup arc must agree within 0.005 ns. An
+output arc is read from the view's table at the SDC's load of 0.01 pF and must agree within 0.1 ns, because
+the table runs along the driver's whole load rather than the pin's. On the build of commit 303402f the largest
+difference was 0.032 ns in swa_stream and 0.045 ns in swa_top, both on output arcs. A view of the wrong corner
+is off by 0.4 ns or more on the outputs of swa_stream. ``make handoff-check-fails`` runs the check with one
+view replaced by a hand-edited copy from ``tests/cases/`` (``handoff_*``) and requires the named check to
+fail.
 
 Figures
 -------

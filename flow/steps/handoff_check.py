@@ -396,7 +396,7 @@ class HandoffChecks(Checks):
                     steps = {(int(b.group(1)) - int(a.group(1))) for a, b in zip(numbers, numbers[1:])}
                     if steps != {-1 if msb > lsb else 1}:
                         problems.append(f"{instance}: {name}[{msb}:{lsb}] meets nets in another order ({nets[0]} first)")
-            for name in bits({k: v for k, v in liberty.items()}):
+            for name in bits(liberty):
                 if name not in pins:
                     problems.append(f"{instance}: pin {name} has no shape in the LEF")
         instances = re.findall(r"^\s*" + PARTITION + r"\s+(\S+)\s*\(", top, re.M)
