@@ -16,8 +16,8 @@ HANDOFF_COMMITTED := *.lef *.lib *.v *.sdc manifest.txt
 
 handoff: $(foreach l,$(HANDOFF_LEVELS),handoff-$(l)) handoff-ref
 
-# The hand-off reads the built databases and never builds them: make would otherwise check the whole flow's
-# stamps, and a changed setting anywhere would start the level again from synthesis.
+# The hand-off reads the built databases and never builds them, because make would otherwise check the
+# whole flow's stamps, and a changed setting anywhere would start the level again from synthesis.
 define handoff_level
 handoff-$(1):
 	@for file in build/$(1)/eco.odb build/$(1)/final.gds; do \
@@ -68,7 +68,7 @@ handoff-update:
 handoff-check:
 	python3 flow/steps/handoff_check.py --views handoff --reports $(HANDOFF_OUT)/reports
 
-# each read-back check seen to fail on a hand-edited view: CASE=VIEW:CHECKS, with CHECKS joined by commas
+# each read-back check seen to fail on a hand-edited view (CASE=VIEW:CHECKS, checks joined by commas)
 HANDOFF_FAILS := \
   handoff_stream_reversed_bus.lib=swa_stream/swa_stream_slow_1p08V_125C.lib:liberty:swa_stream,partition_use \
   handoff_stream_fast_as_slow.lib=swa_stream/swa_stream_slow_1p08V_125C.lib:timing:swa_stream \
