@@ -57,5 +57,8 @@ for fault in faults:
     print("gds: FAIL " + fault)
 if faults:
     sys.exit(1)
-result.write(out_file)
+# no time stamps, so that the same layout gives the same file and the hand-off checksum holds
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+result.write(out_file, options)
 print("gds: wrote " + out_file)
