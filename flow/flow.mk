@@ -214,12 +214,15 @@ $(FLOW_OUT)/$(FLOW_TOP).lef: $(FLOW_OUT)/abstract.sha
 abstract: $(FLOW_OUT)/$(FLOW_TOP).lef
 
 # Sign-off of both levels, the partition first, since the top reads its views and its run, then the
-# project's own scripts. All run whatever the verdicts before them, and the target fails if any does.
+# project's own scripts. The hand-off views are written first, since sign-off compares them with the
+# committed ones. All run whatever the verdicts before them, and the target fails if any does.
 SIGNOFF_JOBS ?= 8
 
 signoff:
 	$(MAKE) LEVEL=swa_stream FLOW_OUT=build/swa_stream gds final-report eco-report abstract
 	$(MAKE) LEVEL=swa_top FLOW_OUT=build/swa_top gds final-report eco-report
+	$(MAKE) ref
+	$(MAKE) handoff
 	@status=0; \
 	signoff run signoff/swa_stream.toml -j $(SIGNOFF_JOBS) --out build/signoff/swa_stream || status=1; \
 	signoff run signoff/swa_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/swa_top || status=1; \
