@@ -25,5 +25,6 @@ set clock_balance_window 0.6
 # Cells on a path under the setup margin that drive their wire slower than this are sized up (ns).
 set slow_driver_slew 1.0
 
-# Hold margin of the scan hops (Q to SCD), which is free to take (ns).
-set scan_hold_margin 0.15
+# Hold margin of the scan hops (Q to SCD), as on the functional paths of the later rounds. The ECO reads
+# its parasitics scaled as sign-off does, and 0.15 ns put a delay cell on 768 hops.
+set scan_hold_margin 0.08

@@ -41,9 +41,11 @@ set place_density 0.60
 set place_options {-timing_driven -routability_driven}
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
-# repair after the clock tree
+# Repair after the clock tree. As in the partition, only the SRAM inputs take 0.1 ns of hold margin, through
+# hold uncertainty at the macro clock pins; 0.1 ns at every endpoint put a delay cell on most scan hops.
 set setup_margin 0.05
-set hold_margin 0.1
+set hold_margin 0.05
+set macro_hold_uncertainty 0.1
 
 # routing
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
