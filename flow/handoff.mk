@@ -58,7 +58,7 @@ handoff-update:
 	@for level in $(HANDOFF_LEVELS) ref; do \
 	  mkdir -p handoff/$$level; \
 	  for pattern in $(HANDOFF_COMMITTED); do \
-	    for file in $(HANDOFF_OUT)/$$level/$$pattern; do test -f "$$file" && cp "$$file" handoff/$$level/; done; \
+	    for file in $(HANDOFF_OUT)/$$level/$$pattern; do if test -f "$$file"; then cp "$$file" handoff/$$level/; fi; done; \
 	  done; \
 	done
 	@git status --short handoff

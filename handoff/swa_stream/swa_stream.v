@@ -17590,35 +17590,35 @@ module swa_stream (blk_last,
  wire net7814;
  wire net7815;
  wire net7816;
- wire net7817;
+ wire \u_blkbuf/u_mem0/net7817 ;
  wire net7818;
- wire net7819;
- wire \u_blkbuf/u_mem0/net7820 ;
+ wire \u_blkbuf/u_mem0/net7819 ;
+ wire net7820;
  wire net7821;
- wire \u_blkbuf/u_mem0/net7822 ;
+ wire net7822;
  wire net7823;
- wire net7824;
- wire net7825;
+ wire \u_blkbuf/u_mem1/net7824 ;
+ wire \u_blkbuf/u_mem1/net7825 ;
  wire net7826;
  wire \u_blkbuf/u_mem1/net7827 ;
- wire \u_blkbuf/u_mem1/net7828 ;
- wire net7829;
- wire \u_blkbuf/u_mem1/net7830 ;
- wire net7831;
+ wire \u_blkbuf/u_mem0/net7828 ;
+ wire \u_blkbuf/u_mem1/net7829 ;
+ wire net7830;
+ wire \u_blkbuf/u_mem1/net7831 ;
  wire net7832;
  wire net7833;
  wire net7834;
- wire \u_blkbuf/u_mem0/net7835 ;
+ wire net7835;
  wire net7836;
- wire \u_blkbuf/u_mem1/net7837 ;
+ wire net7837;
  wire net7838;
- wire net7839;
- wire net7840;
+ wire \u_blkbuf/u_mem0/net7839 ;
+ wire \u_blkbuf/u_mem1/net7840 ;
  wire net7841;
- wire net7842;
- wire \u_blkbuf/u_mem1/net7843 ;
+ wire \u_blkbuf/u_mem1/net7842 ;
+ wire net7843;
  wire net7844;
- wire net7845;
+ wire \u_blkbuf/u_mem1/net7845 ;
  wire net7846;
  wire net7847;
  wire net7848;
@@ -17639,7 +17639,7 @@ module swa_stream (blk_last,
  wire net7863;
  wire net7864;
  wire net7865;
- wire net7866;
+ wire \u_blkbuf/net7866 ;
  wire net7867;
  wire net7868;
  wire net7869;
@@ -17663,7 +17663,7 @@ module swa_stream (blk_last,
  wire net7887;
  wire net7888;
  wire net7889;
- wire net7890;
+ wire \u_blkbuf/u_mem1/net7890 ;
  wire net7891;
  wire net7892;
  wire net7893;
@@ -17749,7 +17749,7 @@ module swa_stream (blk_last,
  wire net7973;
  wire net7974;
  wire net7975;
- wire \u_blkbuf/u_mem0/net7976 ;
+ wire net7976;
  wire net7977;
  wire net7978;
  wire net7979;
@@ -17759,8 +17759,8 @@ module swa_stream (blk_last,
  wire net7983;
  wire net7984;
  wire net7985;
- wire \u_blkbuf/u_mem1/net7986 ;
- wire net7987;
+ wire net7986;
+ wire \u_blkbuf/u_mem1/net7987 ;
  wire net7988;
  wire net7989;
  wire net7990;
@@ -17783,7 +17783,7 @@ module swa_stream (blk_last,
  wire net8007;
  wire net8008;
  wire net8009;
- wire \u_blkbuf/u_mem1/net8010 ;
+ wire net8010;
  wire net8011;
  wire net8012;
  wire net8013;
@@ -17804,7 +17804,7 @@ module swa_stream (blk_last,
  wire net8028;
  wire net8029;
  wire net8030;
- wire net8031;
+ wire \u_blkbuf/u_mem1/net8031 ;
  wire net8032;
  wire net8033;
  wire net8034;
@@ -17820,7 +17820,7 @@ module swa_stream (blk_last,
  wire net8044;
  wire net8045;
  wire net8046;
- wire \u_blkbuf/u_mem1/net8047 ;
+ wire \u_blkbuf/net8047 ;
  wire net8048;
  wire net8049;
  wire net8050;
@@ -17843,7 +17843,7 @@ module swa_stream (blk_last,
  wire net8067;
  wire net8068;
  wire net8069;
- wire net8070;
+ wire \u_blkbuf/net8070 ;
  wire net8071;
  wire net8072;
  wire net8073;
@@ -17855,7 +17855,7 @@ module swa_stream (blk_last,
  wire net8079;
  wire net8080;
  wire net8081;
- wire net8082;
+ wire \u_blkbuf/u_mem0/net8082 ;
  wire net8083;
  wire net8084;
  wire net8085;
@@ -17882,10 +17882,10 @@ module swa_stream (blk_last,
  wire net8106;
  wire net8107;
  wire net8108;
- wire \u_blkbuf/net8109 ;
+ wire net8109;
  wire net8110;
  wire net8111;
- wire net8112;
+ wire \u_blkbuf/u_mem0/net8112 ;
  wire net8113;
  wire net8114;
  wire net8115;
@@ -17899,20 +17899,20 @@ module swa_stream (blk_last,
  wire net8123;
  wire net8124;
  wire net8125;
- wire \u_blkbuf/u_mem1/net8126 ;
- wire net8127;
- wire net8128;
- wire net8129;
- wire net8130;
- wire net8131;
- wire net8132;
- wire net8133;
- wire net8134;
- wire net8135;
- wire net8136;
- wire net8137;
- wire net8138;
- wire net8139;
+ wire \u_blkbuf/u_mem0/net8126 ;
+ wire \u_blkbuf/u_mem0/net8127 ;
+ wire \u_blkbuf/u_mem0/net8128 ;
+ wire \u_blkbuf/u_mem0/net8129 ;
+ wire \u_blkbuf/u_mem0/net8130 ;
+ wire \u_blkbuf/u_mem0/net8131 ;
+ wire \u_blkbuf/u_mem0/net8132 ;
+ wire \u_blkbuf/u_mem0/net8133 ;
+ wire \u_blkbuf/u_mem0/net8134 ;
+ wire \u_blkbuf/u_mem0/net8135 ;
+ wire \u_blkbuf/u_mem0/net8136 ;
+ wire \u_blkbuf/u_mem1/net8137 ;
+ wire \u_blkbuf/u_mem0/net8138 ;
+ wire \u_blkbuf/u_mem0/net8139 ;
  wire net8140;
  wire net8141;
  wire net8142;
@@ -17925,617 +17925,29 @@ module swa_stream (blk_last,
  wire net8149;
  wire net8150;
  wire net8151;
- wire net8152;
- wire net8153;
- wire net8154;
- wire net8155;
- wire net8156;
- wire net8157;
- wire net8158;
- wire net8159;
- wire net8160;
- wire net8161;
- wire net8162;
- wire net8163;
- wire net8164;
- wire net8165;
- wire net8166;
- wire net8167;
- wire net8168;
- wire net8169;
- wire net8170;
- wire net8171;
- wire net8172;
- wire net8173;
- wire net8174;
- wire net8175;
- wire net8176;
- wire net8177;
- wire net8178;
- wire net8179;
- wire net8180;
- wire net8181;
- wire net8182;
- wire net8183;
- wire net8184;
- wire net8185;
- wire net8186;
- wire net8187;
- wire net8188;
- wire net8189;
- wire net8190;
- wire net8191;
- wire net8192;
- wire net8193;
- wire net8194;
- wire net8195;
- wire net8196;
- wire net8197;
- wire net8198;
- wire net8199;
- wire net8200;
- wire net8201;
- wire net8202;
- wire net8203;
- wire net8204;
- wire net8205;
- wire net8206;
- wire net8207;
- wire net8208;
- wire \u_blkbuf/u_mem1/net8209 ;
- wire net8210;
- wire net8211;
- wire net8212;
- wire net8213;
- wire net8214;
- wire net8215;
- wire net8216;
- wire net8217;
- wire net8218;
- wire net8219;
- wire net8220;
- wire net8221;
- wire net8222;
- wire net8223;
- wire net8224;
- wire net8225;
- wire net8226;
- wire net8227;
- wire net8228;
- wire net8229;
- wire net8230;
- wire net8231;
- wire net8232;
- wire net8233;
- wire net8234;
- wire net8235;
- wire net8236;
- wire net8237;
- wire net8238;
- wire net8239;
- wire net8240;
- wire net8241;
- wire net8242;
- wire net8243;
- wire net8244;
- wire net8245;
- wire net8246;
- wire net8247;
- wire net8248;
- wire net8249;
- wire net8250;
- wire net8251;
- wire net8252;
- wire net8253;
- wire net8254;
- wire net8255;
- wire net8256;
- wire net8257;
- wire net8258;
- wire net8259;
- wire net8260;
- wire \u_blkbuf/u_mem1/net8261 ;
- wire net8262;
- wire net8263;
- wire net8264;
- wire net8265;
- wire net8266;
- wire net8267;
- wire net8268;
- wire net8269;
- wire net8270;
- wire net8271;
- wire net8272;
- wire net8273;
- wire net8274;
- wire net8275;
- wire net8276;
- wire net8277;
- wire net8278;
- wire net8279;
- wire net8280;
- wire net8281;
- wire net8282;
- wire net8283;
- wire net8284;
- wire net8285;
- wire net8286;
- wire net8287;
- wire net8288;
- wire net8289;
- wire net8290;
- wire net8291;
- wire net8292;
- wire \u_blkbuf/net8293 ;
- wire net8294;
- wire net8295;
- wire net8296;
- wire net8297;
- wire net8298;
- wire net8299;
- wire net8300;
- wire net8301;
- wire net8302;
- wire net8303;
- wire net8304;
- wire net8305;
- wire net8306;
- wire net8307;
- wire net8308;
- wire net8309;
- wire net8310;
- wire net8311;
- wire net8312;
- wire net8313;
- wire net8314;
- wire net8315;
- wire net8316;
- wire net8317;
- wire net8318;
- wire net8319;
- wire net8320;
- wire net8321;
- wire net8322;
- wire net8323;
- wire net8324;
- wire net8325;
- wire net8326;
- wire net8327;
- wire net8328;
- wire net8329;
- wire net8330;
- wire net8331;
- wire net8332;
- wire \u_blkbuf/net8333 ;
- wire net8334;
- wire net8335;
- wire net8336;
- wire net8337;
- wire net8338;
- wire net8339;
- wire net8340;
- wire net8341;
- wire net8342;
- wire net8343;
- wire net8344;
- wire net8345;
- wire net8346;
- wire net8347;
- wire net8348;
- wire net8349;
- wire net8350;
- wire net8351;
- wire net8352;
- wire net8353;
- wire net8354;
- wire net8355;
- wire net8356;
- wire net8357;
- wire net8358;
- wire net8359;
- wire net8360;
- wire net8361;
- wire net8362;
- wire net8363;
- wire net8364;
- wire net8365;
- wire net8366;
- wire net8367;
- wire net8368;
- wire net8369;
- wire net8370;
- wire net8371;
- wire net8372;
- wire net8373;
- wire net8374;
- wire net8375;
- wire \u_blkbuf/u_mem0/net8376 ;
- wire net8377;
- wire net8378;
- wire net8379;
- wire net8380;
- wire net8381;
- wire net8382;
- wire net8383;
- wire net8384;
- wire net8385;
- wire net8386;
- wire net8387;
- wire net8388;
- wire net8389;
- wire net8390;
- wire net8391;
- wire net8392;
- wire net8393;
- wire net8394;
- wire net8395;
- wire net8396;
- wire net8397;
- wire net8398;
- wire net8399;
- wire net8400;
- wire net8401;
- wire net8402;
- wire net8403;
- wire net8404;
- wire net8405;
- wire net8406;
- wire net8407;
- wire net8408;
- wire net8409;
- wire net8410;
- wire net8411;
- wire net8412;
- wire net8413;
- wire net8414;
- wire net8415;
- wire net8416;
- wire net8417;
- wire net8418;
- wire net8419;
- wire net8420;
- wire net8421;
- wire net8422;
- wire net8423;
- wire net8424;
- wire net8425;
- wire net8426;
- wire net8427;
- wire net8428;
- wire net8429;
- wire net8430;
- wire net8431;
- wire \u_blkbuf/u_mem0/net8432 ;
- wire net8433;
- wire net8434;
- wire net8435;
- wire net8436;
- wire net8437;
- wire net8438;
- wire net8439;
- wire net8440;
- wire net8441;
- wire net8442;
- wire net8443;
- wire net8444;
- wire net8445;
- wire net8446;
- wire net8447;
- wire net8448;
- wire net8449;
- wire net8450;
- wire net8451;
- wire net8452;
- wire net8453;
- wire net8454;
- wire net8455;
- wire net8456;
- wire net8457;
- wire net8458;
- wire net8459;
- wire net8460;
- wire net8461;
- wire net8462;
- wire net8463;
- wire net8464;
- wire net8465;
- wire net8466;
- wire net8467;
- wire net8468;
- wire net8469;
- wire net8470;
- wire net8471;
- wire net8472;
- wire net8473;
- wire net8474;
- wire net8475;
- wire net8476;
- wire net8477;
- wire net8478;
- wire net8479;
- wire net8480;
- wire net8481;
- wire net8482;
- wire net8483;
- wire net8484;
- wire net8485;
- wire net8486;
- wire net8487;
- wire net8488;
- wire net8489;
- wire net8490;
- wire net8491;
- wire net8492;
- wire net8493;
- wire net8494;
- wire net8495;
- wire net8496;
- wire net8497;
- wire net8498;
- wire net8499;
- wire net8500;
- wire net8501;
- wire net8502;
- wire net8503;
- wire net8504;
- wire net8505;
- wire net8506;
- wire net8507;
- wire net8508;
- wire net8509;
- wire net8510;
- wire net8511;
- wire net8512;
- wire net8513;
- wire net8514;
- wire net8515;
- wire net8516;
- wire net8517;
- wire net8518;
- wire net8519;
- wire net8520;
- wire net8521;
- wire net8522;
- wire net8523;
- wire net8524;
- wire net8525;
- wire net8526;
- wire net8527;
- wire net8528;
- wire net8529;
- wire net8530;
- wire net8531;
- wire net8532;
- wire net8533;
- wire net8534;
- wire net8535;
- wire net8536;
- wire net8537;
- wire net8538;
- wire net8539;
- wire net8540;
- wire net8541;
- wire net8542;
- wire net8543;
- wire net8544;
- wire net8545;
- wire net8546;
- wire net8547;
- wire net8548;
- wire net8549;
- wire net8550;
- wire net8551;
- wire net8552;
- wire net8553;
- wire net8554;
- wire net8555;
- wire net8556;
- wire net8557;
- wire \u_blkbuf/u_mem0/net8558 ;
- wire \u_blkbuf/u_mem0/net8559 ;
- wire \u_blkbuf/u_mem0/net8560 ;
- wire \u_blkbuf/u_mem0/net8561 ;
- wire \u_blkbuf/u_mem0/net8562 ;
- wire \u_blkbuf/u_mem0/net8563 ;
- wire \u_blkbuf/u_mem0/net8564 ;
- wire \u_blkbuf/u_mem0/net8565 ;
- wire \u_blkbuf/u_mem0/net8566 ;
- wire \u_blkbuf/u_mem0/net8567 ;
- wire \u_blkbuf/u_mem0/net8568 ;
- wire net8569;
- wire net8570;
- wire net8571;
- wire net8572;
- wire net8573;
- wire net8574;
- wire net8575;
- wire net8576;
- wire net8577;
- wire \u_blkbuf/u_mem1/net8578 ;
- wire \u_blkbuf/u_mem0/net8579 ;
- wire \u_blkbuf/u_mem0/net8580 ;
- wire net8581;
- wire net8582;
- wire \u_blkbuf/u_mem0/net8583 ;
- wire net8584;
- wire net8585;
- wire net8586;
- wire \u_blkbuf/u_mem1/net8587 ;
- wire net8588;
- wire net8589;
- wire net8590;
- wire net8591;
- wire net8592;
- wire net8593;
- wire net8594;
- wire net8595;
- wire net8596;
- wire net8597;
- wire \u_blkbuf/u_mem0/net8598 ;
- wire \u_blkbuf/net8599 ;
- wire \u_segment/net8600 ;
- wire net8601;
- wire net8602;
- wire net8603;
- wire net8604;
- wire net8605;
- wire net8606;
- wire net8607;
- wire net8608;
- wire net8609;
- wire net8610;
- wire net8611;
- wire net8612;
- wire net8613;
- wire \u_blkbuf/u_mem1/net8615 ;
- wire net8616;
- wire net8617;
- wire net8618;
- wire net8619;
- wire net8620;
- wire net8621;
- wire net8622;
- wire net8623;
- wire net8624;
- wire net8625;
- wire net8626;
- wire net8627;
- wire net8628;
- wire net8629;
- wire net8630;
- wire net8631;
- wire net8632;
- wire net8633;
- wire net8634;
- wire net8635;
- wire net8636;
- wire net8637;
- wire net8638;
- wire net8639;
- wire net8640;
- wire net8641;
- wire net8642;
- wire \u_blkbuf/u_mem0/net8643 ;
- wire net8644;
- wire net8645;
- wire net8646;
- wire net8647;
- wire net8648;
- wire net8649;
- wire net8650;
- wire net8651;
- wire net8652;
- wire net8653;
- wire net8654;
- wire net8655;
- wire net8656;
- wire \u_segment/net8657 ;
- wire \u_blkbuf/u_mem0/net8658 ;
- wire net8659;
- wire net8660;
- wire net8661;
- wire net8662;
- wire net8663;
- wire net8664;
- wire net8665;
- wire net8666;
- wire net8667;
- wire net8668;
- wire net8669;
- wire net8670;
- wire net8671;
- wire net8672;
- wire net8673;
- wire net8674;
- wire net8675;
- wire net8676;
- wire net8677;
- wire net8678;
- wire net8679;
- wire net8680;
- wire net8681;
- wire net8682;
- wire net8683;
- wire net8684;
- wire net8685;
- wire net8686;
- wire net8687;
- wire net8688;
- wire net8689;
- wire net8690;
- wire net8691;
- wire net8692;
- wire net8693;
- wire net8694;
- wire net8695;
- wire net8696;
- wire net8697;
- wire net8698;
- wire net8699;
- wire net8700;
- wire net8701;
- wire net8702;
- wire net8703;
- wire net8704;
- wire net8705;
- wire net8706;
- wire net8707;
- wire net8708;
- wire net8709;
- wire net8710;
- wire net8711;
- wire net8712;
- wire net8713;
- wire net8714;
- wire net8715;
- wire net8716;
- wire net8717;
- wire \u_blkbuf/u_mem0/net8718 ;
- wire net8719;
- wire net8720;
- wire net8721;
- wire net8722;
- wire net8723;
- wire net8724;
 
  sg13g2_antennanp ANTENNA_1 (.A(write_grant));
- sg13g2_antennanp ANTENNA_10 (.A(\u_retbuf/out_beat[123] ));
- sg13g2_antennanp ANTENNA_11 (.A(\u_retbuf/out_beat[19] ));
- sg13g2_antennanp ANTENNA_12 (.A(\u_retbuf/out_beat[26] ));
- sg13g2_antennanp ANTENNA_13 (.A(\u_retbuf/out_beat[26] ));
- sg13g2_antennanp ANTENNA_14 (.A(\u_retbuf/out_beat[31] ));
- sg13g2_antennanp ANTENNA_15 (.A(\u_retbuf/out_beat[37] ));
- sg13g2_antennanp ANTENNA_16 (.A(\u_retbuf/out_beat[38] ));
- sg13g2_antennanp ANTENNA_17 (.A(\u_retbuf/out_beat[65] ));
- sg13g2_antennanp ANTENNA_18 (.A(\u_segment/ring_index[11] ));
- sg13g2_antennanp ANTENNA_19 (.A(\u_segment/ring_index[11] ));
- sg13g2_antennanp ANTENNA_2 (.A(\u_blkbuf/read_word[28] ));
- sg13g2_antennanp ANTENNA_20 (.A(\u_segment/ring_index[11] ));
- sg13g2_antennanp ANTENNA_21 (.A(\u_blkbuf/u_mem0/net5284 ));
- sg13g2_antennanp ANTENNA_22 (.A(net2588));
- sg13g2_antennanp ANTENNA_23 (.A(net2588));
- sg13g2_antennanp ANTENNA_24 (.A(net7470));
- sg13g2_antennanp ANTENNA_25 (.A(net7470));
- sg13g2_antennanp ANTENNA_26 (.A(net7470));
- sg13g2_antennanp ANTENNA_27 (.A(net7470));
- sg13g2_antennanp ANTENNA_28 (.A(net7470));
- sg13g2_antennanp ANTENNA_29 (.A(net7470));
- sg13g2_antennanp ANTENNA_3 (.A(\u_blkbuf/read_word[79] ));
- sg13g2_antennanp ANTENNA_30 (.A(net7470));
- sg13g2_antennanp ANTENNA_31 (.A(net7470));
- sg13g2_antennanp ANTENNA_32 (.A(net7470));
- sg13g2_antennanp ANTENNA_33 (.A(net7470));
- sg13g2_antennanp ANTENNA_34 (.A(net7590));
- sg13g2_antennanp ANTENNA_35 (.A(\u_retbuf/out_beat[112] ));
- sg13g2_antennanp ANTENNA_36 (.A(\u_blkbuf/u_mem0/net4453 ));
- sg13g2_antennanp ANTENNA_37 (.A(net5119));
- sg13g2_antennanp ANTENNA_38 (.A(net5292));
- sg13g2_antennanp ANTENNA_4 (.A(\u_fifo/g_entry[0].entry_write ));
- sg13g2_antennanp ANTENNA_5 (.A(\u_retbuf/g_entry[1].entry_write ));
- sg13g2_antennanp ANTENNA_6 (.A(\u_retbuf/out_beat[104] ));
- sg13g2_antennanp ANTENNA_7 (.A(\u_retbuf/out_beat[108] ));
- sg13g2_antennanp ANTENNA_8 (.A(\u_retbuf/out_beat[109] ));
- sg13g2_antennanp ANTENNA_9 (.A(\u_retbuf/out_beat[119] ));
+ sg13g2_antennanp ANTENNA_10 (.A(\u_retbuf/out_beat[37] ));
+ sg13g2_antennanp ANTENNA_11 (.A(\u_retbuf/out_beat[68] ));
+ sg13g2_antennanp ANTENNA_12 (.A(\u_segment/ring_index[11] ));
+ sg13g2_antennanp ANTENNA_13 (.A(\u_segment/ring_index[11] ));
+ sg13g2_antennanp ANTENNA_14 (.A(\u_segment/ring_index[11] ));
+ sg13g2_antennanp ANTENNA_15 (.A(\u_blkbuf/u_mem0/net5284 ));
+ sg13g2_antennanp ANTENNA_16 (.A(\u_blkbuf/net6224 ));
+ sg13g2_antennanp ANTENNA_17 (.A(net7470));
+ sg13g2_antennanp ANTENNA_18 (.A(net7470));
+ sg13g2_antennanp ANTENNA_19 (.A(\u_retbuf/out_beat[45] ));
+ sg13g2_antennanp ANTENNA_2 (.A(\u_fifo/g_entry[0].entry_write ));
+ sg13g2_antennanp ANTENNA_20 (.A(\u_blkbuf/u_mem0/net4453 ));
+ sg13g2_antennanp ANTENNA_21 (.A(net5119));
+ sg13g2_antennanp ANTENNA_22 (.A(net5292));
+ sg13g2_antennanp ANTENNA_3 (.A(\u_retbuf/out_beat[104] ));
+ sg13g2_antennanp ANTENNA_4 (.A(\u_retbuf/out_beat[106] ));
+ sg13g2_antennanp ANTENNA_5 (.A(\u_retbuf/out_beat[108] ));
+ sg13g2_antennanp ANTENNA_6 (.A(\u_retbuf/out_beat[119] ));
+ sg13g2_antennanp ANTENNA_7 (.A(\u_retbuf/out_beat[124] ));
+ sg13g2_antennanp ANTENNA_8 (.A(\u_retbuf/out_beat[31] ));
+ sg13g2_antennanp ANTENNA_9 (.A(\u_retbuf/out_beat[32] ));
  sg13g2_or2_1 _13_ (.X(_01_),
     .B(retbuf_busy),
     .A(segment_busy));
@@ -22429,7 +21841,7 @@ module swa_stream (blk_last,
     .X(net2588));
  sg13g2_buf_2 fanout2589 (.A(rst_core_n),
     .X(net2589));
- sg13g2_buf_1 fanout7069 (.A(net8142),
+ sg13g2_buf_1 fanout7069 (.A(net7923),
     .X(net7068));
  sg13g2_buf_1 fanout7070 (.A(\write_data[20] ),
     .X(net7069));
@@ -23825,7 +23237,7 @@ module swa_stream (blk_last,
     .X(net7789));
  sg13g2_dlygate4sd3_1 hold7792 (.A(\write_data[38] ),
     .X(net7791));
- sg13g2_dlygate4sd3_1 hold7793 (.A(net8719),
+ sg13g2_dlygate4sd3_1 hold7793 (.A(\write_data[69] ),
     .X(net7792));
  sg13g2_dlygate4sd3_1 hold7796 (.A(\write_data[36] ),
     .X(net7795));
@@ -23869,1999 +23281,875 @@ module swa_stream (blk_last,
     .X(net7815));
  sg13g2_dlygate4sd3_1 hold7817 (.A(\write_data[60] ),
     .X(net7816));
- sg13g2_dlygate4sd3_1 hold7818 (.A(\beat_data[32] ),
-    .X(net7817));
- sg13g2_dlygate4sd3_1 hold7819 (.A(\beat_data[68] ),
+ sg13g2_dlygate4sd3_1 hold7819 (.A(\write_data[76] ),
     .X(net7818));
- sg13g2_dlygate4sd3_1 hold7820 (.A(\beat_data[37] ),
-    .X(net7819));
- sg13g2_dlygate4sd3_1 hold7822 (.A(\write_data[76] ),
+ sg13g2_dlygate4sd3_1 hold7821 (.A(\write_data[40] ),
+    .X(net7820));
+ sg13g2_dlygate4sd3_1 hold7822 (.A(\write_data[83] ),
     .X(net7821));
- sg13g2_dlygate4sd3_1 hold7824 (.A(\write_data[40] ),
+ sg13g2_dlygate4sd3_1 hold7823 (.A(\write_data[73] ),
+    .X(net7822));
+ sg13g2_dlygate4sd3_1 hold7824 (.A(\write_data[34] ),
     .X(net7823));
- sg13g2_dlygate4sd3_1 hold7825 (.A(\write_data[83] ),
-    .X(net7824));
- sg13g2_dlygate4sd3_1 hold7826 (.A(\write_data[73] ),
-    .X(net7825));
- sg13g2_dlygate4sd3_1 hold7827 (.A(\write_data[34] ),
+ sg13g2_dlygate4sd3_1 hold7827 (.A(\write_data[93] ),
     .X(net7826));
- sg13g2_dlygate4sd3_1 hold7830 (.A(\write_data[93] ),
-    .X(net7829));
- sg13g2_dlygate4sd3_1 hold7832 (.A(cfg_lba_base[9]),
-    .X(net7831));
- sg13g2_dlygate4sd3_1 hold7833 (.A(cfg_lba_base[22]),
+ sg13g2_dlygate4sd3_1 hold7831 (.A(\write_data[98] ),
+    .X(net7830));
+ sg13g2_dlygate4sd3_1 hold7833 (.A(\beat_data[32] ),
     .X(net7832));
- sg13g2_dlygate4sd3_1 hold7834 (.A(cfg_lba_base[25]),
+ sg13g2_dlygate4sd3_1 hold7834 (.A(\beat_data[68] ),
     .X(net7833));
- sg13g2_dlygate4sd3_1 hold7835 (.A(cfg_lba_base[14]),
+ sg13g2_dlygate4sd3_1 hold7835 (.A(\write_data[75] ),
     .X(net7834));
- sg13g2_dlygate4sd3_1 hold7837 (.A(cfg_lba_base[13]),
+ sg13g2_dlygate4sd3_1 hold7836 (.A(\beat_data[37] ),
+    .X(net7835));
+ sg13g2_dlygate4sd3_1 hold7837 (.A(\write_data[90] ),
     .X(net7836));
- sg13g2_dlygate4sd3_1 hold7839 (.A(cfg_lba_base[6]),
+ sg13g2_dlygate4sd3_1 hold7838 (.A(\write_data[88] ),
+    .X(net7837));
+ sg13g2_dlygate4sd3_1 hold7839 (.A(\write_data[105] ),
     .X(net7838));
- sg13g2_dlygate4sd3_1 hold7840 (.A(\beat_data[5] ),
-    .X(net7839));
- sg13g2_dlygate4sd3_1 hold7841 (.A(cfg_lba_base[7]),
-    .X(net7840));
- sg13g2_dlygate4sd3_1 hold7842 (.A(cfg_lba_base[30]),
+ sg13g2_dlygate4sd3_1 hold7842 (.A(\write_data[102] ),
     .X(net7841));
- sg13g2_dlygate4sd3_1 hold7843 (.A(\write_data[98] ),
-    .X(net7842));
- sg13g2_dlygate4sd3_1 hold7845 (.A(cfg_lba_base[34]),
+ sg13g2_dlygate4sd3_1 hold7844 (.A(\write_data[108] ),
+    .X(net7843));
+ sg13g2_dlygate4sd3_1 hold7845 (.A(\write_data[104] ),
     .X(net7844));
- sg13g2_dlygate4sd3_1 hold7846 (.A(cfg_lba_base[28]),
-    .X(net7845));
- sg13g2_dlygate4sd3_1 hold7847 (.A(cfg_lba_base[12]),
+ sg13g2_dlygate4sd3_1 hold7847 (.A(cfg_lba_base[9]),
     .X(net7846));
- sg13g2_dlygate4sd3_1 hold7848 (.A(\beat_data[126] ),
+ sg13g2_dlygate4sd3_1 hold7848 (.A(cfg_lba_base[22]),
     .X(net7847));
- sg13g2_dlygate4sd3_1 hold7849 (.A(cfg_lba_base[29]),
+ sg13g2_dlygate4sd3_1 hold7849 (.A(cfg_lba_base[25]),
     .X(net7848));
- sg13g2_dlygate4sd3_1 hold7850 (.A(cfg_lba_base[33]),
+ sg13g2_dlygate4sd3_1 hold7850 (.A(cfg_lba_base[14]),
     .X(net7849));
- sg13g2_dlygate4sd3_1 hold7851 (.A(cfg_lba_blocks[2]),
+ sg13g2_dlygate4sd3_1 hold7851 (.A(\write_data[103] ),
     .X(net7850));
- sg13g2_dlygate4sd3_1 hold7852 (.A(cfg_lba_base[40]),
+ sg13g2_dlygate4sd3_1 hold7852 (.A(cfg_lba_base[13]),
     .X(net7851));
- sg13g2_dlygate4sd3_1 hold7853 (.A(cfg_lba_base[39]),
+ sg13g2_dlygate4sd3_1 hold7853 (.A(cfg_lba_base[6]),
     .X(net7852));
- sg13g2_dlygate4sd3_1 hold7854 (.A(\beat_data[17] ),
+ sg13g2_dlygate4sd3_1 hold7854 (.A(\beat_data[5] ),
     .X(net7853));
- sg13g2_dlygate4sd3_1 hold7855 (.A(\beat_data[26] ),
+ sg13g2_dlygate4sd3_1 hold7855 (.A(cfg_lba_base[7]),
     .X(net7854));
- sg13g2_dlygate4sd3_1 hold7856 (.A(cfg_lba_base[42]),
+ sg13g2_dlygate4sd3_1 hold7856 (.A(cfg_lba_base[30]),
     .X(net7855));
- sg13g2_dlygate4sd3_1 hold7857 (.A(cfg_lba_base[46]),
+ sg13g2_dlygate4sd3_1 hold7857 (.A(cfg_lba_base[34]),
     .X(net7856));
- sg13g2_dlygate4sd3_1 hold7858 (.A(cfg_lba_base[45]),
+ sg13g2_dlygate4sd3_1 hold7858 (.A(cfg_lba_base[28]),
     .X(net7857));
- sg13g2_dlygate4sd3_1 hold7859 (.A(cfg_lba_base[41]),
+ sg13g2_dlygate4sd3_1 hold7859 (.A(cfg_lba_base[12]),
     .X(net7858));
- sg13g2_dlygate4sd3_1 hold7860 (.A(cfg_lba_base[38]),
+ sg13g2_dlygate4sd3_1 hold7860 (.A(\beat_data[126] ),
     .X(net7859));
- sg13g2_dlygate4sd3_1 hold7861 (.A(cfg_lba_base[43]),
+ sg13g2_dlygate4sd3_1 hold7861 (.A(cfg_lba_base[29]),
     .X(net7860));
- sg13g2_dlygate4sd3_1 hold7862 (.A(cfg_lba_base[44]),
+ sg13g2_dlygate4sd3_1 hold7862 (.A(\write_data[110] ),
     .X(net7861));
- sg13g2_dlygate4sd3_1 hold7863 (.A(cfg_lba_blocks[1]),
+ sg13g2_dlygate4sd3_1 hold7863 (.A(\write_data[94] ),
     .X(net7862));
- sg13g2_dlygate4sd3_1 hold7864 (.A(\beat_data[9] ),
+ sg13g2_dlygate4sd3_1 hold7864 (.A(cfg_lba_base[33]),
     .X(net7863));
- sg13g2_dlygate4sd3_1 hold7865 (.A(\beat_data[28] ),
+ sg13g2_dlygate4sd3_1 hold7865 (.A(cfg_lba_blocks[2]),
     .X(net7864));
- sg13g2_dlygate4sd3_1 hold7866 (.A(\beat_data[6] ),
+ sg13g2_dlygate4sd3_1 hold7866 (.A(cfg_lba_base[40]),
     .X(net7865));
- sg13g2_dlygate4sd3_1 hold7867 (.A(cfg_lba_base[10]),
-    .X(net7866));
- sg13g2_dlygate4sd3_1 hold7868 (.A(\write_data[75] ),
+ sg13g2_dlygate4sd3_1 hold7868 (.A(cfg_lba_base[39]),
     .X(net7867));
- sg13g2_dlygate4sd3_1 hold7869 (.A(cfg_lba_base[3]),
+ sg13g2_dlygate4sd3_1 hold7869 (.A(\beat_data[17] ),
     .X(net7868));
- sg13g2_dlygate4sd3_1 hold7870 (.A(\write_data[90] ),
+ sg13g2_dlygate4sd3_1 hold7870 (.A(\beat_data[26] ),
     .X(net7869));
- sg13g2_dlygate4sd3_1 hold7871 (.A(cfg_lba_base[15]),
+ sg13g2_dlygate4sd3_1 hold7871 (.A(cfg_lba_base[42]),
     .X(net7870));
- sg13g2_dlygate4sd3_1 hold7872 (.A(cfg_lba_base[26]),
+ sg13g2_dlygate4sd3_1 hold7872 (.A(cfg_lba_base[46]),
     .X(net7871));
- sg13g2_dlygate4sd3_1 hold7873 (.A(cfg_lba_base[1]),
+ sg13g2_dlygate4sd3_1 hold7873 (.A(cfg_lba_base[45]),
     .X(net7872));
- sg13g2_dlygate4sd3_1 hold7874 (.A(cfg_lba_base[11]),
+ sg13g2_dlygate4sd3_1 hold7874 (.A(cfg_lba_base[41]),
     .X(net7873));
- sg13g2_dlygate4sd3_1 hold7875 (.A(\beat_data[24] ),
+ sg13g2_dlygate4sd3_1 hold7875 (.A(cfg_lba_base[38]),
     .X(net7874));
- sg13g2_dlygate4sd3_1 hold7876 (.A(\beat_data[36] ),
+ sg13g2_dlygate4sd3_1 hold7876 (.A(cfg_lba_base[43]),
     .X(net7875));
- sg13g2_dlygate4sd3_1 hold7877 (.A(\beat_data[39] ),
+ sg13g2_dlygate4sd3_1 hold7877 (.A(cfg_lba_base[44]),
     .X(net7876));
- sg13g2_dlygate4sd3_1 hold7878 (.A(cfg_lba_base[2]),
+ sg13g2_dlygate4sd3_1 hold7878 (.A(cfg_lba_blocks[1]),
     .X(net7877));
- sg13g2_dlygate4sd3_1 hold7879 (.A(cfg_lba_base[16]),
+ sg13g2_dlygate4sd3_1 hold7879 (.A(\beat_data[9] ),
     .X(net7878));
- sg13g2_dlygate4sd3_1 hold7880 (.A(\beat_data[35] ),
+ sg13g2_dlygate4sd3_1 hold7880 (.A(\beat_data[28] ),
     .X(net7879));
- sg13g2_dlygate4sd3_1 hold7881 (.A(\beat_data[29] ),
+ sg13g2_dlygate4sd3_1 hold7881 (.A(\beat_data[6] ),
     .X(net7880));
- sg13g2_dlygate4sd3_1 hold7882 (.A(cfg_lba_base[32]),
+ sg13g2_dlygate4sd3_1 hold7882 (.A(cfg_lba_base[10]),
     .X(net7881));
- sg13g2_dlygate4sd3_1 hold7883 (.A(cfg_lba_base[17]),
+ sg13g2_dlygate4sd3_1 hold7883 (.A(cfg_lba_base[3]),
     .X(net7882));
- sg13g2_dlygate4sd3_1 hold7884 (.A(\beat_data[114] ),
+ sg13g2_dlygate4sd3_1 hold7884 (.A(cfg_lba_base[15]),
     .X(net7883));
- sg13g2_dlygate4sd3_1 hold7885 (.A(cfg_lba_base[5]),
+ sg13g2_dlygate4sd3_1 hold7885 (.A(cfg_lba_base[26]),
     .X(net7884));
- sg13g2_dlygate4sd3_1 hold7886 (.A(\beat_data[44] ),
+ sg13g2_dlygate4sd3_1 hold7886 (.A(cfg_lba_base[1]),
     .X(net7885));
- sg13g2_dlygate4sd3_1 hold7887 (.A(cfg_lba_base[19]),
+ sg13g2_dlygate4sd3_1 hold7887 (.A(cfg_lba_base[11]),
     .X(net7886));
- sg13g2_dlygate4sd3_1 hold7888 (.A(cfg_lba_base[31]),
+ sg13g2_dlygate4sd3_1 hold7888 (.A(\beat_data[24] ),
     .X(net7887));
- sg13g2_dlygate4sd3_1 hold7889 (.A(cfg_lba_base[21]),
+ sg13g2_dlygate4sd3_1 hold7889 (.A(\beat_data[36] ),
     .X(net7888));
- sg13g2_dlygate4sd3_1 hold7890 (.A(\write_data[88] ),
+ sg13g2_dlygate4sd3_1 hold7890 (.A(\write_data[106] ),
     .X(net7889));
- sg13g2_dlygate4sd3_1 hold7891 (.A(cfg_lba_base[36]),
-    .X(net7890));
- sg13g2_dlygate4sd3_1 hold7892 (.A(\beat_data[66] ),
+ sg13g2_dlygate4sd3_1 hold7892 (.A(\beat_data[39] ),
     .X(net7891));
- sg13g2_dlygate4sd3_1 hold7893 (.A(cfg_lba_base[0]),
+ sg13g2_dlygate4sd3_1 hold7893 (.A(cfg_lba_base[2]),
     .X(net7892));
- sg13g2_dlygate4sd3_1 hold7894 (.A(cfg_lba_base[23]),
+ sg13g2_dlygate4sd3_1 hold7894 (.A(cfg_lba_base[16]),
     .X(net7893));
- sg13g2_dlygate4sd3_1 hold7895 (.A(cfg_enable),
+ sg13g2_dlygate4sd3_1 hold7895 (.A(\beat_data[35] ),
     .X(net7894));
- sg13g2_dlygate4sd3_1 hold7896 (.A(cfg_lba_base[8]),
+ sg13g2_dlygate4sd3_1 hold7896 (.A(\beat_data[29] ),
     .X(net7895));
- sg13g2_dlygate4sd3_1 hold7897 (.A(cfg_lba_base[35]),
+ sg13g2_dlygate4sd3_1 hold7897 (.A(cfg_lba_base[32]),
     .X(net7896));
- sg13g2_dlygate4sd3_1 hold7898 (.A(cfg_lba_base[27]),
+ sg13g2_dlygate4sd3_1 hold7898 (.A(cfg_lba_base[17]),
     .X(net7897));
- sg13g2_dlygate4sd3_1 hold7899 (.A(cfg_lba_base[18]),
+ sg13g2_dlygate4sd3_1 hold7899 (.A(\beat_data[114] ),
     .X(net7898));
- sg13g2_dlygate4sd3_1 hold7900 (.A(\beat_data[61] ),
+ sg13g2_dlygate4sd3_1 hold7900 (.A(cfg_lba_base[5]),
     .X(net7899));
- sg13g2_dlygate4sd3_1 hold7901 (.A(cfg_lba_blocks[14]),
+ sg13g2_dlygate4sd3_1 hold7901 (.A(\beat_data[44] ),
     .X(net7900));
- sg13g2_dlygate4sd3_1 hold7902 (.A(cfg_lba_blocks[23]),
+ sg13g2_dlygate4sd3_1 hold7902 (.A(cfg_lba_base[19]),
     .X(net7901));
- sg13g2_dlygate4sd3_1 hold7903 (.A(cfg_lba_blocks[21]),
+ sg13g2_dlygate4sd3_1 hold7903 (.A(cfg_lba_base[31]),
     .X(net7902));
- sg13g2_dlygate4sd3_1 hold7904 (.A(cfg_lba_base[37]),
+ sg13g2_dlygate4sd3_1 hold7904 (.A(cfg_lba_base[21]),
     .X(net7903));
- sg13g2_dlygate4sd3_1 hold7905 (.A(cfg_lba_blocks[0]),
+ sg13g2_dlygate4sd3_1 hold7905 (.A(cfg_lba_base[36]),
     .X(net7904));
- sg13g2_dlygate4sd3_1 hold7906 (.A(cfg_lba_base[20]),
+ sg13g2_dlygate4sd3_1 hold7906 (.A(\beat_data[66] ),
     .X(net7905));
- sg13g2_dlygate4sd3_1 hold7907 (.A(cfg_lba_blocks[13]),
+ sg13g2_dlygate4sd3_1 hold7907 (.A(cfg_lba_base[0]),
     .X(net7906));
- sg13g2_dlygate4sd3_1 hold7908 (.A(cfg_lba_base[47]),
+ sg13g2_dlygate4sd3_1 hold7908 (.A(cfg_lba_base[23]),
     .X(net7907));
- sg13g2_dlygate4sd3_1 hold7909 (.A(\beat_data[78] ),
+ sg13g2_dlygate4sd3_1 hold7909 (.A(cfg_enable),
     .X(net7908));
- sg13g2_dlygate4sd3_1 hold7910 (.A(\beat_data[8] ),
+ sg13g2_dlygate4sd3_1 hold7910 (.A(cfg_lba_base[8]),
     .X(net7909));
- sg13g2_dlygate4sd3_1 hold7911 (.A(cfg_lba_base[4]),
+ sg13g2_dlygate4sd3_1 hold7911 (.A(cfg_lba_base[35]),
     .X(net7910));
- sg13g2_dlygate4sd3_1 hold7912 (.A(cfg_lba_blocks[17]),
+ sg13g2_dlygate4sd3_1 hold7912 (.A(cfg_lba_base[27]),
     .X(net7911));
- sg13g2_dlygate4sd3_1 hold7913 (.A(cfg_lba_blocks[19]),
+ sg13g2_dlygate4sd3_1 hold7913 (.A(cfg_lba_base[18]),
     .X(net7912));
- sg13g2_dlygate4sd3_1 hold7914 (.A(cfg_lba_base[24]),
+ sg13g2_dlygate4sd3_1 hold7914 (.A(\beat_data[61] ),
     .X(net7913));
- sg13g2_dlygate4sd3_1 hold7915 (.A(cfg_lba_blocks[3]),
+ sg13g2_dlygate4sd3_1 hold7915 (.A(cfg_lba_blocks[14]),
     .X(net7914));
- sg13g2_dlygate4sd3_1 hold7916 (.A(\beat_data[27] ),
+ sg13g2_dlygate4sd3_1 hold7916 (.A(cfg_lba_blocks[23]),
     .X(net7915));
- sg13g2_dlygate4sd3_1 hold7917 (.A(\beat_data[101] ),
+ sg13g2_dlygate4sd3_1 hold7917 (.A(cfg_lba_blocks[21]),
     .X(net7916));
- sg13g2_dlygate4sd3_1 hold7918 (.A(cfg_lba_blocks[7]),
+ sg13g2_dlygate4sd3_1 hold7918 (.A(cfg_lba_base[37]),
     .X(net7917));
- sg13g2_dlygate4sd3_1 hold7919 (.A(cfg_lba_blocks[4]),
+ sg13g2_dlygate4sd3_1 hold7919 (.A(cfg_lba_blocks[0]),
     .X(net7918));
- sg13g2_dlygate4sd3_1 hold7920 (.A(\beat_data[76] ),
+ sg13g2_dlygate4sd3_1 hold7920 (.A(cfg_lba_base[20]),
     .X(net7919));
- sg13g2_dlygate4sd3_1 hold7921 (.A(\beat_data[2] ),
+ sg13g2_dlygate4sd3_1 hold7921 (.A(cfg_lba_blocks[13]),
     .X(net7920));
- sg13g2_dlygate4sd3_1 hold7922 (.A(\beat_data[120] ),
+ sg13g2_dlygate4sd3_1 hold7922 (.A(cfg_lba_base[47]),
     .X(net7921));
- sg13g2_dlygate4sd3_1 hold7923 (.A(cfg_lba_blocks[22]),
+ sg13g2_dlygate4sd3_1 hold7923 (.A(\beat_data[78] ),
     .X(net7922));
- sg13g2_dlygate4sd3_1 hold7924 (.A(cfg_lba_blocks[18]),
+ sg13g2_dlygate4sd3_1 hold7924 (.A(\write_data[62] ),
     .X(net7923));
- sg13g2_dlygate4sd3_1 hold7925 (.A(\beat_data[25] ),
+ sg13g2_dlygate4sd3_1 hold7925 (.A(\beat_data[8] ),
     .X(net7924));
- sg13g2_dlygate4sd3_1 hold7926 (.A(cfg_lba_blocks[6]),
+ sg13g2_dlygate4sd3_1 hold7926 (.A(cfg_lba_base[4]),
     .X(net7925));
- sg13g2_dlygate4sd3_1 hold7927 (.A(cam_eol),
+ sg13g2_dlygate4sd3_1 hold7927 (.A(cfg_lba_blocks[17]),
     .X(net7926));
- sg13g2_dlygate4sd3_1 hold7928 (.A(\beat_data[34] ),
+ sg13g2_dlygate4sd3_1 hold7928 (.A(cfg_lba_blocks[19]),
     .X(net7927));
- sg13g2_dlygate4sd3_1 hold7929 (.A(\beat_data[19] ),
+ sg13g2_dlygate4sd3_1 hold7929 (.A(cfg_lba_base[24]),
     .X(net7928));
- sg13g2_dlygate4sd3_1 hold7930 (.A(rd_req_beats[4]),
+ sg13g2_dlygate4sd3_1 hold7930 (.A(cfg_lba_blocks[3]),
     .X(net7929));
- sg13g2_dlygate4sd3_1 hold7931 (.A(cfg_lba_blocks[11]),
+ sg13g2_dlygate4sd3_1 hold7931 (.A(\beat_data[27] ),
     .X(net7930));
- sg13g2_dlygate4sd3_1 hold7932 (.A(cfg_lba_blocks[20]),
+ sg13g2_dlygate4sd3_1 hold7932 (.A(\beat_data[101] ),
     .X(net7931));
- sg13g2_dlygate4sd3_1 hold7933 (.A(\beat_data[41] ),
+ sg13g2_dlygate4sd3_1 hold7933 (.A(cfg_lba_blocks[7]),
     .X(net7932));
- sg13g2_dlygate4sd3_1 hold7934 (.A(rd_req_beats[2]),
+ sg13g2_dlygate4sd3_1 hold7934 (.A(\write_data[109] ),
     .X(net7933));
- sg13g2_dlygate4sd3_1 hold7935 (.A(rd_req_beats[1]),
+ sg13g2_dlygate4sd3_1 hold7935 (.A(cfg_lba_blocks[4]),
     .X(net7934));
- sg13g2_dlygate4sd3_1 hold7936 (.A(\write_data[105] ),
+ sg13g2_dlygate4sd3_1 hold7936 (.A(\beat_data[76] ),
     .X(net7935));
- sg13g2_dlygate4sd3_1 hold7937 (.A(cfg_lba_blocks[12]),
+ sg13g2_dlygate4sd3_1 hold7937 (.A(\beat_data[2] ),
     .X(net7936));
- sg13g2_dlygate4sd3_1 hold7938 (.A(cfg_lba_blocks[9]),
+ sg13g2_dlygate4sd3_1 hold7938 (.A(\beat_data[120] ),
     .X(net7937));
- sg13g2_dlygate4sd3_1 hold7939 (.A(\beat_data[3] ),
+ sg13g2_dlygate4sd3_1 hold7939 (.A(cfg_lba_blocks[22]),
     .X(net7938));
- sg13g2_dlygate4sd3_1 hold7940 (.A(\beat_data[67] ),
+ sg13g2_dlygate4sd3_1 hold7940 (.A(cfg_lba_blocks[18]),
     .X(net7939));
- sg13g2_dlygate4sd3_1 hold7941 (.A(\beat_data[99] ),
+ sg13g2_dlygate4sd3_1 hold7941 (.A(\beat_data[25] ),
     .X(net7940));
- sg13g2_dlygate4sd3_1 hold7942 (.A(\beat_data[108] ),
+ sg13g2_dlygate4sd3_1 hold7942 (.A(cfg_lba_blocks[6]),
     .X(net7941));
- sg13g2_dlygate4sd3_1 hold7943 (.A(\beat_data[20] ),
+ sg13g2_dlygate4sd3_1 hold7943 (.A(cam_eol),
     .X(net7942));
- sg13g2_dlygate4sd3_1 hold7944 (.A(\beat_data[42] ),
+ sg13g2_dlygate4sd3_1 hold7944 (.A(\beat_data[34] ),
     .X(net7943));
- sg13g2_dlygate4sd3_1 hold7945 (.A(rd_req_beat[0]),
+ sg13g2_dlygate4sd3_1 hold7945 (.A(\beat_data[19] ),
     .X(net7944));
- sg13g2_dlygate4sd3_1 hold7946 (.A(\beat_data[57] ),
+ sg13g2_dlygate4sd3_1 hold7946 (.A(rd_req_beats[4]),
     .X(net7945));
- sg13g2_dlygate4sd3_1 hold7947 (.A(\beat_data[50] ),
+ sg13g2_dlygate4sd3_1 hold7947 (.A(cfg_lba_blocks[11]),
     .X(net7946));
- sg13g2_dlygate4sd3_1 hold7948 (.A(cfg_lba_blocks[15]),
+ sg13g2_dlygate4sd3_1 hold7948 (.A(cfg_lba_blocks[20]),
     .X(net7947));
- sg13g2_dlygate4sd3_1 hold7949 (.A(rd_req_valid),
+ sg13g2_dlygate4sd3_1 hold7949 (.A(\beat_data[41] ),
     .X(net7948));
- sg13g2_dlygate4sd3_1 hold7950 (.A(rd_req_beat[3]),
+ sg13g2_dlygate4sd3_1 hold7950 (.A(rd_req_beats[2]),
     .X(net7949));
- sg13g2_dlygate4sd3_1 hold7951 (.A(rd_req_beat[5]),
+ sg13g2_dlygate4sd3_1 hold7951 (.A(rd_req_beats[1]),
     .X(net7950));
- sg13g2_dlygate4sd3_1 hold7952 (.A(\beat_data[110] ),
+ sg13g2_dlygate4sd3_1 hold7952 (.A(cfg_lba_blocks[12]),
     .X(net7951));
- sg13g2_dlygate4sd3_1 hold7953 (.A(cfg_lba_blocks[8]),
+ sg13g2_dlygate4sd3_1 hold7953 (.A(cfg_lba_blocks[9]),
     .X(net7952));
- sg13g2_dlygate4sd3_1 hold7954 (.A(cfg_lba_blocks[5]),
+ sg13g2_dlygate4sd3_1 hold7954 (.A(\beat_data[3] ),
     .X(net7953));
- sg13g2_dlygate4sd3_1 hold7955 (.A(cam_eof),
+ sg13g2_dlygate4sd3_1 hold7955 (.A(\beat_data[67] ),
     .X(net7954));
- sg13g2_dlygate4sd3_1 hold7956 (.A(\beat_data[125] ),
+ sg13g2_dlygate4sd3_1 hold7956 (.A(\beat_data[99] ),
     .X(net7955));
- sg13g2_dlygate4sd3_1 hold7957 (.A(rel_valid),
+ sg13g2_dlygate4sd3_1 hold7957 (.A(\beat_data[108] ),
     .X(net7956));
- sg13g2_dlygate4sd3_1 hold7958 (.A(\beat_data[38] ),
+ sg13g2_dlygate4sd3_1 hold7958 (.A(\beat_data[20] ),
     .X(net7957));
- sg13g2_dlygate4sd3_1 hold7959 (.A(\beat_data[4] ),
+ sg13g2_dlygate4sd3_1 hold7959 (.A(\beat_data[42] ),
     .X(net7958));
- sg13g2_dlygate4sd3_1 hold7960 (.A(\beat_data[112] ),
+ sg13g2_dlygate4sd3_1 hold7960 (.A(rd_req_beat[0]),
     .X(net7959));
- sg13g2_dlygate4sd3_1 hold7961 (.A(rd_req_beat[7]),
+ sg13g2_dlygate4sd3_1 hold7961 (.A(\beat_data[57] ),
     .X(net7960));
- sg13g2_dlygate4sd3_1 hold7962 (.A(\beat_data[22] ),
+ sg13g2_dlygate4sd3_1 hold7962 (.A(\beat_data[50] ),
     .X(net7961));
- sg13g2_dlygate4sd3_1 hold7963 (.A(cfg_lba_blocks[10]),
+ sg13g2_dlygate4sd3_1 hold7963 (.A(cfg_lba_blocks[15]),
     .X(net7962));
- sg13g2_dlygate4sd3_1 hold7964 (.A(rel_slot),
+ sg13g2_dlygate4sd3_1 hold7964 (.A(rd_req_valid),
     .X(net7963));
- sg13g2_dlygate4sd3_1 hold7965 (.A(rd_req_beats[3]),
+ sg13g2_dlygate4sd3_1 hold7965 (.A(rd_req_beat[3]),
     .X(net7964));
- sg13g2_dlygate4sd3_1 hold7966 (.A(rd_req_beat[6]),
+ sg13g2_dlygate4sd3_1 hold7966 (.A(rd_req_beat[5]),
     .X(net7965));
- sg13g2_dlygate4sd3_1 hold7967 (.A(cfg_lba_blocks[16]),
+ sg13g2_dlygate4sd3_1 hold7967 (.A(\beat_data[110] ),
     .X(net7966));
- sg13g2_dlygate4sd3_1 hold7968 (.A(\beat_data[1] ),
+ sg13g2_dlygate4sd3_1 hold7968 (.A(cfg_lba_blocks[8]),
     .X(net7967));
- sg13g2_dlygate4sd3_1 hold7969 (.A(\beat_data[15] ),
+ sg13g2_dlygate4sd3_1 hold7969 (.A(cfg_lba_blocks[5]),
     .X(net7968));
- sg13g2_dlygate4sd3_1 hold7970 (.A(\beat_data[11] ),
+ sg13g2_dlygate4sd3_1 hold7970 (.A(cam_eof),
     .X(net7969));
- sg13g2_dlygate4sd3_1 hold7971 (.A(\beat_data[18] ),
+ sg13g2_dlygate4sd3_1 hold7971 (.A(\beat_data[125] ),
     .X(net7970));
- sg13g2_dlygate4sd3_1 hold7972 (.A(\beat_data[82] ),
+ sg13g2_dlygate4sd3_1 hold7972 (.A(rel_valid),
     .X(net7971));
- sg13g2_dlygate4sd3_1 hold7973 (.A(\beat_data[115] ),
+ sg13g2_dlygate4sd3_1 hold7973 (.A(\beat_data[38] ),
     .X(net7972));
- sg13g2_dlygate4sd3_1 hold7974 (.A(\beat_data[121] ),
+ sg13g2_dlygate4sd3_1 hold7974 (.A(\beat_data[4] ),
     .X(net7973));
- sg13g2_dlygate4sd3_1 hold7975 (.A(\beat_data[46] ),
+ sg13g2_dlygate4sd3_1 hold7975 (.A(\beat_data[112] ),
     .X(net7974));
- sg13g2_dlygate4sd3_1 hold7976 (.A(rd_req_slot),
+ sg13g2_dlygate4sd3_1 hold7976 (.A(rd_req_beat[7]),
     .X(net7975));
- sg13g2_dlygate4sd3_1 hold7978 (.A(\beat_data[117] ),
+ sg13g2_dlygate4sd3_1 hold7977 (.A(\beat_data[22] ),
+    .X(net7976));
+ sg13g2_dlygate4sd3_1 hold7978 (.A(cfg_lba_blocks[10]),
     .X(net7977));
- sg13g2_dlygate4sd3_1 hold7979 (.A(\beat_data[23] ),
+ sg13g2_dlygate4sd3_1 hold7979 (.A(rel_slot),
     .X(net7978));
- sg13g2_dlygate4sd3_1 hold7980 (.A(\beat_data[107] ),
+ sg13g2_dlygate4sd3_1 hold7980 (.A(rd_req_beats[3]),
     .X(net7979));
- sg13g2_dlygate4sd3_1 hold7981 (.A(rd_req_beat[2]),
+ sg13g2_dlygate4sd3_1 hold7981 (.A(rd_req_beat[6]),
     .X(net7980));
- sg13g2_dlygate4sd3_1 hold7982 (.A(rd_req_beats[5]),
+ sg13g2_dlygate4sd3_1 hold7982 (.A(cfg_lba_blocks[16]),
     .X(net7981));
- sg13g2_dlygate4sd3_1 hold7983 (.A(\beat_data[122] ),
+ sg13g2_dlygate4sd3_1 hold7983 (.A(\beat_data[1] ),
     .X(net7982));
- sg13g2_dlygate4sd3_1 hold7984 (.A(\beat_data[30] ),
+ sg13g2_dlygate4sd3_1 hold7984 (.A(\beat_data[15] ),
     .X(net7983));
- sg13g2_dlygate4sd3_1 hold7985 (.A(\beat_data[103] ),
+ sg13g2_dlygate4sd3_1 hold7985 (.A(\beat_data[11] ),
     .X(net7984));
- sg13g2_dlygate4sd3_1 hold7986 (.A(\beat_data[106] ),
+ sg13g2_dlygate4sd3_1 hold7986 (.A(\beat_data[18] ),
     .X(net7985));
- sg13g2_dlygate4sd3_1 hold7988 (.A(\beat_data[43] ),
-    .X(net7987));
- sg13g2_dlygate4sd3_1 hold7989 (.A(\beat_data[118] ),
+ sg13g2_dlygate4sd3_1 hold7987 (.A(\beat_data[82] ),
+    .X(net7986));
+ sg13g2_dlygate4sd3_1 hold7989 (.A(\beat_data[115] ),
     .X(net7988));
- sg13g2_dlygate4sd3_1 hold7990 (.A(\beat_data[12] ),
+ sg13g2_dlygate4sd3_1 hold7990 (.A(\beat_data[121] ),
     .X(net7989));
- sg13g2_dlygate4sd3_1 hold7991 (.A(rd_req_beat[4]),
+ sg13g2_dlygate4sd3_1 hold7991 (.A(\beat_data[46] ),
     .X(net7990));
- sg13g2_dlygate4sd3_1 hold7992 (.A(\beat_data[0] ),
+ sg13g2_dlygate4sd3_1 hold7992 (.A(rd_req_slot),
     .X(net7991));
- sg13g2_dlygate4sd3_1 hold7993 (.A(\beat_data[109] ),
+ sg13g2_dlygate4sd3_1 hold7993 (.A(\beat_data[117] ),
     .X(net7992));
- sg13g2_dlygate4sd3_1 hold7994 (.A(\beat_data[33] ),
+ sg13g2_dlygate4sd3_1 hold7994 (.A(\beat_data[23] ),
     .X(net7993));
- sg13g2_dlygate4sd3_1 hold7995 (.A(\beat_data[102] ),
+ sg13g2_dlygate4sd3_1 hold7995 (.A(\beat_data[107] ),
     .X(net7994));
- sg13g2_dlygate4sd3_1 hold7996 (.A(\beat_data[105] ),
+ sg13g2_dlygate4sd3_1 hold7996 (.A(rd_req_beat[2]),
     .X(net7995));
- sg13g2_dlygate4sd3_1 hold7997 (.A(\beat_data[111] ),
+ sg13g2_dlygate4sd3_1 hold7997 (.A(rd_req_beats[5]),
     .X(net7996));
- sg13g2_dlygate4sd3_1 hold7998 (.A(\beat_data[10] ),
+ sg13g2_dlygate4sd3_1 hold7998 (.A(\beat_data[122] ),
     .X(net7997));
- sg13g2_dlygate4sd3_1 hold7999 (.A(\beat_data[98] ),
+ sg13g2_dlygate4sd3_1 hold7999 (.A(\beat_data[30] ),
     .X(net7998));
- sg13g2_dlygate4sd3_1 hold8000 (.A(\beat_data[7] ),
+ sg13g2_dlygate4sd3_1 hold8000 (.A(\beat_data[103] ),
     .X(net7999));
- sg13g2_dlygate4sd3_1 hold8001 (.A(rd_req_beat[1]),
+ sg13g2_dlygate4sd3_1 hold8001 (.A(\beat_data[106] ),
     .X(net8000));
- sg13g2_dlygate4sd3_1 hold8002 (.A(\beat_data[63] ),
+ sg13g2_dlygate4sd3_1 hold8002 (.A(\write_data[91] ),
     .X(net8001));
- sg13g2_dlygate4sd3_1 hold8003 (.A(\beat_data[91] ),
+ sg13g2_dlygate4sd3_1 hold8003 (.A(\beat_data[43] ),
     .X(net8002));
- sg13g2_dlygate4sd3_1 hold8004 (.A(scan_in[4]),
+ sg13g2_dlygate4sd3_1 hold8004 (.A(\beat_data[118] ),
     .X(net8003));
- sg13g2_dlygate4sd3_1 hold8005 (.A(\write_data[102] ),
+ sg13g2_dlygate4sd3_1 hold8005 (.A(\beat_data[12] ),
     .X(net8004));
- sg13g2_dlygate4sd3_1 hold8006 (.A(rd_req_beats[0]),
+ sg13g2_dlygate4sd3_1 hold8006 (.A(rd_req_beat[4]),
     .X(net8005));
- sg13g2_dlygate4sd3_1 hold8007 (.A(rd_req_beat[8]),
+ sg13g2_dlygate4sd3_1 hold8007 (.A(\beat_data[0] ),
     .X(net8006));
- sg13g2_dlygate4sd3_1 hold8008 (.A(\beat_data[87] ),
+ sg13g2_dlygate4sd3_1 hold8008 (.A(\beat_data[109] ),
     .X(net8007));
- sg13g2_dlygate4sd3_1 hold8009 (.A(cam_data[31]),
+ sg13g2_dlygate4sd3_1 hold8009 (.A(\beat_data[33] ),
     .X(net8008));
- sg13g2_dlygate4sd3_1 hold8010 (.A(\beat_data[69] ),
+ sg13g2_dlygate4sd3_1 hold8010 (.A(\beat_data[102] ),
     .X(net8009));
- sg13g2_dlygate4sd3_1 hold8012 (.A(\beat_data[100] ),
+ sg13g2_dlygate4sd3_1 hold8011 (.A(\beat_data[105] ),
+    .X(net8010));
+ sg13g2_dlygate4sd3_1 hold8012 (.A(\beat_data[111] ),
     .X(net8011));
- sg13g2_dlygate4sd3_1 hold8013 (.A(\beat_data[119] ),
+ sg13g2_dlygate4sd3_1 hold8013 (.A(\beat_data[10] ),
     .X(net8012));
- sg13g2_dlygate4sd3_1 hold8014 (.A(beat_eof),
+ sg13g2_dlygate4sd3_1 hold8014 (.A(\beat_data[98] ),
     .X(net8013));
- sg13g2_dlygate4sd3_1 hold8015 (.A(\beat_data[60] ),
+ sg13g2_dlygate4sd3_1 hold8015 (.A(\beat_data[7] ),
     .X(net8014));
- sg13g2_dlygate4sd3_1 hold8016 (.A(\beat_data[14] ),
+ sg13g2_dlygate4sd3_1 hold8016 (.A(rd_req_beat[1]),
     .X(net8015));
- sg13g2_dlygate4sd3_1 hold8017 (.A(\beat_data[53] ),
+ sg13g2_dlygate4sd3_1 hold8017 (.A(\beat_data[63] ),
     .X(net8016));
- sg13g2_dlygate4sd3_1 hold8018 (.A(\beat_data[73] ),
+ sg13g2_dlygate4sd3_1 hold8018 (.A(\write_data[107] ),
     .X(net8017));
- sg13g2_dlygate4sd3_1 hold8019 (.A(\beat_data[13] ),
+ sg13g2_dlygate4sd3_1 hold8019 (.A(\beat_data[91] ),
     .X(net8018));
- sg13g2_dlygate4sd3_1 hold8020 (.A(\beat_data[113] ),
+ sg13g2_dlygate4sd3_1 hold8020 (.A(scan_in[4]),
     .X(net8019));
- sg13g2_dlygate4sd3_1 hold8021 (.A(\beat_data[83] ),
+ sg13g2_dlygate4sd3_1 hold8021 (.A(rd_req_beats[0]),
     .X(net8020));
- sg13g2_dlygate4sd3_1 hold8022 (.A(rd_ready),
+ sg13g2_dlygate4sd3_1 hold8022 (.A(rd_req_beat[8]),
     .X(net8021));
- sg13g2_dlygate4sd3_1 hold8023 (.A(\beat_data[16] ),
+ sg13g2_dlygate4sd3_1 hold8023 (.A(\beat_data[87] ),
     .X(net8022));
- sg13g2_dlygate4sd3_1 hold8024 (.A(\beat_data[85] ),
+ sg13g2_dlygate4sd3_1 hold8024 (.A(cam_data[31]),
     .X(net8023));
- sg13g2_dlygate4sd3_1 hold8025 (.A(\beat_data[59] ),
+ sg13g2_dlygate4sd3_1 hold8025 (.A(\beat_data[69] ),
     .X(net8024));
- sg13g2_dlygate4sd3_1 hold8026 (.A(\beat_data[48] ),
+ sg13g2_dlygate4sd3_1 hold8026 (.A(\beat_data[100] ),
     .X(net8025));
- sg13g2_dlygate4sd3_1 hold8027 (.A(\beat_data[70] ),
+ sg13g2_dlygate4sd3_1 hold8027 (.A(\beat_data[119] ),
     .X(net8026));
- sg13g2_dlygate4sd3_1 hold8028 (.A(\beat_data[58] ),
+ sg13g2_dlygate4sd3_1 hold8028 (.A(beat_eof),
     .X(net8027));
- sg13g2_dlygate4sd3_1 hold8029 (.A(\beat_data[45] ),
+ sg13g2_dlygate4sd3_1 hold8029 (.A(\beat_data[60] ),
     .X(net8028));
- sg13g2_dlygate4sd3_1 hold8030 (.A(\write_data[108] ),
+ sg13g2_dlygate4sd3_1 hold8030 (.A(\beat_data[14] ),
     .X(net8029));
- sg13g2_dlygate4sd3_1 hold8031 (.A(net6530),
+ sg13g2_dlygate4sd3_1 hold8031 (.A(\beat_data[53] ),
     .X(net8030));
- sg13g2_dlygate4sd3_1 hold8032 (.A(\beat_data[95] ),
-    .X(net8031));
- sg13g2_dlygate4sd3_1 hold8033 (.A(\beat_data[74] ),
+ sg13g2_dlygate4sd3_1 hold8033 (.A(\beat_data[73] ),
     .X(net8032));
- sg13g2_dlygate4sd3_1 hold8034 (.A(\beat_data[55] ),
+ sg13g2_dlygate4sd3_1 hold8034 (.A(\beat_data[13] ),
     .X(net8033));
- sg13g2_dlygate4sd3_1 hold8035 (.A(\beat_data[86] ),
+ sg13g2_dlygate4sd3_1 hold8035 (.A(\beat_data[113] ),
     .X(net8034));
- sg13g2_dlygate4sd3_1 hold8036 (.A(net6554),
+ sg13g2_dlygate4sd3_1 hold8036 (.A(\beat_data[83] ),
     .X(net8035));
- sg13g2_dlygate4sd3_1 hold8037 (.A(\beat_data[127] ),
+ sg13g2_dlygate4sd3_1 hold8037 (.A(rd_ready),
     .X(net8036));
- sg13g2_dlygate4sd3_1 hold8038 (.A(\beat_data[92] ),
+ sg13g2_dlygate4sd3_1 hold8038 (.A(\beat_data[16] ),
     .X(net8037));
- sg13g2_dlygate4sd3_1 hold8039 (.A(\write_data[104] ),
+ sg13g2_dlygate4sd3_1 hold8039 (.A(\beat_data[85] ),
     .X(net8038));
- sg13g2_dlygate4sd3_1 hold8040 (.A(cam_data[0]),
+ sg13g2_dlygate4sd3_1 hold8040 (.A(\beat_data[59] ),
     .X(net8039));
- sg13g2_dlygate4sd3_1 hold8041 (.A(\beat_data[62] ),
+ sg13g2_dlygate4sd3_1 hold8041 (.A(\beat_data[48] ),
     .X(net8040));
- sg13g2_dlygate4sd3_1 hold8042 (.A(cam_data[1]),
+ sg13g2_dlygate4sd3_1 hold8042 (.A(\beat_data[70] ),
     .X(net8041));
- sg13g2_dlygate4sd3_1 hold8043 (.A(\beat_data[96] ),
+ sg13g2_dlygate4sd3_1 hold8043 (.A(\beat_data[58] ),
     .X(net8042));
- sg13g2_dlygate4sd3_1 hold8044 (.A(cam_data[15]),
+ sg13g2_dlygate4sd3_1 hold8044 (.A(\beat_data[45] ),
     .X(net8043));
- sg13g2_dlygate4sd3_1 hold8045 (.A(\beat_data[123] ),
+ sg13g2_dlygate4sd3_1 hold8045 (.A(net6530),
     .X(net8044));
- sg13g2_dlygate4sd3_1 hold8046 (.A(\beat_data[21] ),
+ sg13g2_dlygate4sd3_1 hold8046 (.A(\beat_data[95] ),
     .X(net8045));
- sg13g2_dlygate4sd3_1 hold8047 (.A(\beat_data[49] ),
+ sg13g2_dlygate4sd3_1 hold8047 (.A(\beat_data[74] ),
     .X(net8046));
- sg13g2_dlygate4sd3_1 hold8049 (.A(net6609),
+ sg13g2_dlygate4sd3_1 hold8049 (.A(\beat_data[55] ),
     .X(net8048));
- sg13g2_dlygate4sd3_1 hold8050 (.A(cam_data[6]),
+ sg13g2_dlygate4sd3_1 hold8050 (.A(\beat_data[86] ),
     .X(net8049));
- sg13g2_dlygate4sd3_1 hold8051 (.A(\beat_data[80] ),
+ sg13g2_dlygate4sd3_1 hold8051 (.A(net6554),
     .X(net8050));
- sg13g2_dlygate4sd3_1 hold8052 (.A(\beat_data[31] ),
+ sg13g2_dlygate4sd3_1 hold8052 (.A(\beat_data[127] ),
     .X(net8051));
- sg13g2_dlygate4sd3_1 hold8053 (.A(cam_data[7]),
+ sg13g2_dlygate4sd3_1 hold8053 (.A(\beat_data[92] ),
     .X(net8052));
- sg13g2_dlygate4sd3_1 hold8054 (.A(\beat_data[77] ),
+ sg13g2_dlygate4sd3_1 hold8054 (.A(cam_data[0]),
     .X(net8053));
- sg13g2_dlygate4sd3_1 hold8055 (.A(\beat_data[51] ),
+ sg13g2_dlygate4sd3_1 hold8055 (.A(\beat_data[62] ),
     .X(net8054));
- sg13g2_dlygate4sd3_1 hold8056 (.A(\beat_data[97] ),
+ sg13g2_dlygate4sd3_1 hold8056 (.A(cam_data[1]),
     .X(net8055));
- sg13g2_dlygate4sd3_1 hold8057 (.A(cam_data[17]),
+ sg13g2_dlygate4sd3_1 hold8057 (.A(\beat_data[96] ),
     .X(net8056));
- sg13g2_dlygate4sd3_1 hold8058 (.A(\beat_data[75] ),
+ sg13g2_dlygate4sd3_1 hold8058 (.A(cam_data[15]),
     .X(net8057));
- sg13g2_dlygate4sd3_1 hold8059 (.A(cam_data[4]),
+ sg13g2_dlygate4sd3_1 hold8059 (.A(\beat_data[123] ),
     .X(net8058));
- sg13g2_dlygate4sd3_1 hold8060 (.A(blk_ready),
+ sg13g2_dlygate4sd3_1 hold8060 (.A(\beat_data[21] ),
     .X(net8059));
- sg13g2_dlygate4sd3_1 hold8061 (.A(crc_start),
+ sg13g2_dlygate4sd3_1 hold8061 (.A(\beat_data[49] ),
     .X(net8060));
- sg13g2_dlygate4sd3_1 hold8062 (.A(cam_data[14]),
+ sg13g2_dlygate4sd3_1 hold8062 (.A(net6609),
     .X(net8061));
- sg13g2_dlygate4sd3_1 hold8063 (.A(cam_data[10]),
+ sg13g2_dlygate4sd3_1 hold8063 (.A(cam_data[6]),
     .X(net8062));
- sg13g2_dlygate4sd3_1 hold8064 (.A(\beat_data[90] ),
+ sg13g2_dlygate4sd3_1 hold8064 (.A(\beat_data[80] ),
     .X(net8063));
- sg13g2_dlygate4sd3_1 hold8065 (.A(cam_data[18]),
+ sg13g2_dlygate4sd3_1 hold8065 (.A(\beat_data[31] ),
     .X(net8064));
- sg13g2_dlygate4sd3_1 hold8066 (.A(\write_data[103] ),
+ sg13g2_dlygate4sd3_1 hold8066 (.A(cam_data[7]),
     .X(net8065));
- sg13g2_dlygate4sd3_1 hold8067 (.A(\beat_data[84] ),
+ sg13g2_dlygate4sd3_1 hold8067 (.A(\beat_data[77] ),
     .X(net8066));
- sg13g2_dlygate4sd3_1 hold8068 (.A(cam_data[20]),
+ sg13g2_dlygate4sd3_1 hold8068 (.A(\beat_data[51] ),
     .X(net8067));
- sg13g2_dlygate4sd3_1 hold8069 (.A(cam_data[2]),
+ sg13g2_dlygate4sd3_1 hold8069 (.A(\beat_data[97] ),
     .X(net8068));
- sg13g2_dlygate4sd3_1 hold8070 (.A(cam_data[12]),
+ sg13g2_dlygate4sd3_1 hold8070 (.A(cam_data[17]),
     .X(net8069));
- sg13g2_dlygate4sd3_1 hold8071 (.A(\beat_data[71] ),
-    .X(net8070));
- sg13g2_dlygate4sd3_1 hold8072 (.A(net6461),
+ sg13g2_dlygate4sd3_1 hold8072 (.A(\beat_data[75] ),
     .X(net8071));
- sg13g2_dlygate4sd3_1 hold8073 (.A(cam_data[16]),
+ sg13g2_dlygate4sd3_1 hold8073 (.A(cam_data[4]),
     .X(net8072));
- sg13g2_dlygate4sd3_1 hold8074 (.A(\beat_data[94] ),
+ sg13g2_dlygate4sd3_1 hold8074 (.A(blk_ready),
     .X(net8073));
- sg13g2_dlygate4sd3_1 hold8075 (.A(cam_data[24]),
+ sg13g2_dlygate4sd3_1 hold8075 (.A(crc_start),
     .X(net8074));
- sg13g2_dlygate4sd3_1 hold8076 (.A(cam_data[5]),
+ sg13g2_dlygate4sd3_1 hold8076 (.A(cam_data[14]),
     .X(net8075));
- sg13g2_dlygate4sd3_1 hold8077 (.A(cam_data[19]),
+ sg13g2_dlygate4sd3_1 hold8077 (.A(cam_data[10]),
     .X(net8076));
- sg13g2_dlygate4sd3_1 hold8078 (.A(cam_data[9]),
+ sg13g2_dlygate4sd3_1 hold8078 (.A(\beat_data[90] ),
     .X(net8077));
- sg13g2_dlygate4sd3_1 hold8079 (.A(cam_data[13]),
+ sg13g2_dlygate4sd3_1 hold8079 (.A(cam_data[18]),
     .X(net8078));
- sg13g2_dlygate4sd3_1 hold8080 (.A(cam_valid),
+ sg13g2_dlygate4sd3_1 hold8080 (.A(\beat_data[84] ),
     .X(net8079));
- sg13g2_dlygate4sd3_1 hold8081 (.A(net6410),
+ sg13g2_dlygate4sd3_1 hold8081 (.A(cam_data[20]),
     .X(net8080));
- sg13g2_dlygate4sd3_1 hold8082 (.A(\beat_data[116] ),
+ sg13g2_dlygate4sd3_1 hold8082 (.A(cam_data[2]),
     .X(net8081));
- sg13g2_dlygate4sd3_1 hold8083 (.A(cam_data[3]),
-    .X(net8082));
- sg13g2_dlygate4sd3_1 hold8084 (.A(cam_data[28]),
+ sg13g2_dlygate4sd3_1 hold8084 (.A(cam_data[12]),
     .X(net8083));
- sg13g2_dlygate4sd3_1 hold8085 (.A(cam_data[11]),
+ sg13g2_dlygate4sd3_1 hold8085 (.A(\beat_data[71] ),
     .X(net8084));
- sg13g2_dlygate4sd3_1 hold8086 (.A(cam_data[27]),
+ sg13g2_dlygate4sd3_1 hold8086 (.A(net6461),
     .X(net8085));
- sg13g2_dlygate4sd3_1 hold8087 (.A(cam_data[30]),
+ sg13g2_dlygate4sd3_1 hold8087 (.A(cam_data[16]),
     .X(net8086));
- sg13g2_dlygate4sd3_1 hold8088 (.A(cam_data[21]),
+ sg13g2_dlygate4sd3_1 hold8088 (.A(\beat_data[94] ),
     .X(net8087));
- sg13g2_dlygate4sd3_1 hold8089 (.A(\beat_data[52] ),
+ sg13g2_dlygate4sd3_1 hold8089 (.A(cam_data[24]),
     .X(net8088));
- sg13g2_dlygate4sd3_1 hold8090 (.A(net6390),
+ sg13g2_dlygate4sd3_1 hold8090 (.A(cam_data[5]),
     .X(net8089));
- sg13g2_dlygate4sd3_1 hold8091 (.A(cam_data[29]),
+ sg13g2_dlygate4sd3_1 hold8091 (.A(cam_data[19]),
     .X(net8090));
- sg13g2_dlygate4sd3_1 hold8092 (.A(cam_data[22]),
+ sg13g2_dlygate4sd3_1 hold8092 (.A(cam_data[9]),
     .X(net8091));
- sg13g2_dlygate4sd3_1 hold8093 (.A(\fifo_out_word[0] ),
+ sg13g2_dlygate4sd3_1 hold8093 (.A(cam_data[13]),
     .X(net8092));
- sg13g2_dlygate4sd3_1 hold8094 (.A(net6426),
+ sg13g2_dlygate4sd3_1 hold8094 (.A(cam_valid),
     .X(net8093));
- sg13g2_dlygate4sd3_1 hold8095 (.A(cam_data[8]),
+ sg13g2_dlygate4sd3_1 hold8095 (.A(net6410),
     .X(net8094));
- sg13g2_dlygate4sd3_1 hold8096 (.A(\beat_data[79] ),
+ sg13g2_dlygate4sd3_1 hold8096 (.A(\beat_data[116] ),
     .X(net8095));
- sg13g2_dlygate4sd3_1 hold8097 (.A(net6456),
+ sg13g2_dlygate4sd3_1 hold8097 (.A(cam_data[3]),
     .X(net8096));
- sg13g2_dlygate4sd3_1 hold8098 (.A(\beat_data[72] ),
+ sg13g2_dlygate4sd3_1 hold8098 (.A(cam_data[28]),
     .X(net8097));
- sg13g2_dlygate4sd3_1 hold8099 (.A(cam_data[26]),
+ sg13g2_dlygate4sd3_1 hold8099 (.A(cam_data[11]),
     .X(net8098));
- sg13g2_dlygate4sd3_1 hold8100 (.A(cam_data[23]),
+ sg13g2_dlygate4sd3_1 hold8100 (.A(cam_data[27]),
     .X(net8099));
- sg13g2_dlygate4sd3_1 hold8101 (.A(\beat_data[65] ),
+ sg13g2_dlygate4sd3_1 hold8101 (.A(cam_data[30]),
     .X(net8100));
- sg13g2_dlygate4sd3_1 hold8102 (.A(\beat_data[124] ),
+ sg13g2_dlygate4sd3_1 hold8102 (.A(cam_data[21]),
     .X(net8101));
- sg13g2_dlygate4sd3_1 hold8103 (.A(\beat_data[89] ),
+ sg13g2_dlygate4sd3_1 hold8103 (.A(\beat_data[52] ),
     .X(net8102));
- sg13g2_dlygate4sd3_1 hold8104 (.A(\fifo_out_word[34] ),
+ sg13g2_dlygate4sd3_1 hold8104 (.A(net6390),
     .X(net8103));
- sg13g2_dlygate4sd3_1 hold8105 (.A(\write_data[110] ),
+ sg13g2_dlygate4sd3_1 hold8105 (.A(cam_data[29]),
     .X(net8104));
- sg13g2_dlygate4sd3_1 hold8106 (.A(net6449),
+ sg13g2_dlygate4sd3_1 hold8106 (.A(cam_data[22]),
     .X(net8105));
- sg13g2_dlygate4sd3_1 hold8107 (.A(\write_data[94] ),
+ sg13g2_dlygate4sd3_1 hold8107 (.A(\fifo_out_word[0] ),
     .X(net8106));
- sg13g2_dlygate4sd3_1 hold8108 (.A(\u_fifo/read_gray[3] ),
+ sg13g2_dlygate4sd3_1 hold8108 (.A(net6426),
     .X(net8107));
- sg13g2_dlygate4sd3_1 hold8109 (.A(cam_data[25]),
+ sg13g2_dlygate4sd3_1 hold8109 (.A(cam_data[8]),
     .X(net8108));
- sg13g2_dlygate4sd3_1 hold8111 (.A(\u_fifo/read_gray[5] ),
+ sg13g2_dlygate4sd3_1 hold8110 (.A(\beat_data[79] ),
+    .X(net8109));
+ sg13g2_dlygate4sd3_1 hold8111 (.A(net6456),
     .X(net8110));
- sg13g2_dlygate4sd3_1 hold8112 (.A(\beat_data[88] ),
+ sg13g2_dlygate4sd3_1 hold8112 (.A(\beat_data[72] ),
     .X(net8111));
- sg13g2_dlygate4sd3_1 hold8113 (.A(\beat_data[93] ),
-    .X(net8112));
- sg13g2_dlygate4sd3_1 hold8114 (.A(scan_in[5]),
+ sg13g2_dlygate4sd3_1 hold8114 (.A(cam_data[26]),
     .X(net8113));
- sg13g2_dlygate4sd3_1 hold8115 (.A(net6377),
+ sg13g2_dlygate4sd3_1 hold8115 (.A(cam_data[23]),
     .X(net8114));
- sg13g2_dlygate4sd3_1 hold8116 (.A(\beat_data[104] ),
+ sg13g2_dlygate4sd3_1 hold8116 (.A(\beat_data[65] ),
     .X(net8115));
- sg13g2_dlygate4sd3_1 hold8117 (.A(\beat_data[81] ),
+ sg13g2_dlygate4sd3_1 hold8117 (.A(\beat_data[124] ),
     .X(net8116));
- sg13g2_dlygate4sd3_1 hold8118 (.A(net6519),
+ sg13g2_dlygate4sd3_1 hold8118 (.A(\beat_data[89] ),
     .X(net8117));
- sg13g2_dlygate4sd3_1 hold8119 (.A(net6382),
+ sg13g2_dlygate4sd3_1 hold8119 (.A(\fifo_out_word[34] ),
     .X(net8118));
- sg13g2_dlygate4sd3_1 hold8120 (.A(\u_fifo/read_gray[4] ),
+ sg13g2_dlygate4sd3_1 hold8120 (.A(net6449),
     .X(net8119));
- sg13g2_dlygate4sd3_1 hold8121 (.A(\fifo_out_word[15] ),
+ sg13g2_dlygate4sd3_1 hold8121 (.A(\u_fifo/read_gray[3] ),
     .X(net8120));
- sg13g2_dlygate4sd3_1 hold8122 (.A(\beat_data[40] ),
+ sg13g2_dlygate4sd3_1 hold8122 (.A(cam_data[25]),
     .X(net8121));
- sg13g2_dlygate4sd3_1 hold8123 (.A(\fifo_out_word[14] ),
+ sg13g2_dlygate4sd3_1 hold8123 (.A(\u_fifo/read_gray[5] ),
     .X(net8122));
- sg13g2_dlygate4sd3_1 hold8124 (.A(\write_data[106] ),
+ sg13g2_dlygate4sd3_1 hold8124 (.A(\beat_data[88] ),
     .X(net8123));
- sg13g2_dlygate4sd3_1 hold8125 (.A(\fifo_out_word[2] ),
+ sg13g2_dlygate4sd3_1 hold8125 (.A(\beat_data[93] ),
     .X(net8124));
- sg13g2_dlygate4sd3_1 hold8126 (.A(\beat_data[64] ),
+ sg13g2_dlygate4sd3_1 hold8126 (.A(scan_in[5]),
     .X(net8125));
- sg13g2_dlygate4sd3_1 hold8128 (.A(\u_retbuf/entry_beat[773] ),
-    .X(net8127));
- sg13g2_dlygate4sd3_1 hold8129 (.A(\fifo_out_word[5] ),
-    .X(net8128));
- sg13g2_dlygate4sd3_1 hold8130 (.A(\u_retbuf/entry_beat[817] ),
-    .X(net8129));
- sg13g2_dlygate4sd3_1 hold8131 (.A(\u_retbuf/entry_beat[785] ),
-    .X(net8130));
- sg13g2_dlygate4sd3_1 hold8132 (.A(\u_retbuf/entry_beat[930] ),
-    .X(net8131));
- sg13g2_dlygate4sd3_1 hold8133 (.A(\u_retbuf/entry_beat[948] ),
-    .X(net8132));
- sg13g2_dlygate4sd3_1 hold8134 (.A(\beat_data[54] ),
-    .X(net8133));
- sg13g2_dlygate4sd3_1 hold8135 (.A(\u_retbuf/entry_beat[803] ),
-    .X(net8134));
- sg13g2_dlygate4sd3_1 hold8136 (.A(\u_retbuf/entry_beat[871] ),
-    .X(net8135));
- sg13g2_dlygate4sd3_1 hold8137 (.A(\u_retbuf/entry_beat[822] ),
-    .X(net8136));
- sg13g2_dlygate4sd3_1 hold8138 (.A(\u_retbuf/entry_beat[789] ),
-    .X(net8137));
- sg13g2_dlygate4sd3_1 hold8139 (.A(\u_retbuf/entry_beat[806] ),
-    .X(net8138));
- sg13g2_dlygate4sd3_1 hold8140 (.A(\u_retbuf/entry_beat[820] ),
-    .X(net8139));
- sg13g2_dlygate4sd3_1 hold8141 (.A(\fifo_out_word[9] ),
+ sg13g2_dlygate4sd3_1 hold8141 (.A(scan_in[7]),
     .X(net8140));
- sg13g2_dlygate4sd3_1 hold8142 (.A(\u_retbuf/entry_beat[1012] ),
+ sg13g2_dlygate4sd3_1 hold8142 (.A(\beat_lines[2] ),
     .X(net8141));
- sg13g2_dlygate4sd3_1 hold8143 (.A(\write_data[62] ),
+ sg13g2_dlygate4sd3_1 hold8143 (.A(\u_fifo/read_gray[4] ),
     .X(net8142));
- sg13g2_dlygate4sd3_1 hold8144 (.A(\u_retbuf/entry_beat[811] ),
+ sg13g2_dlygate4sd3_1 hold8144 (.A(scan_in[3]),
     .X(net8143));
- sg13g2_dlygate4sd3_1 hold8145 (.A(\u_retbuf/entry_beat[913] ),
+ sg13g2_dlygate4sd3_1 hold8145 (.A(scan_in[6]),
     .X(net8144));
- sg13g2_dlygate4sd3_1 hold8146 (.A(\u_retbuf/entry_beat[807] ),
+ sg13g2_dlygate4sd3_1 hold8146 (.A(scan_in[8]),
     .X(net8145));
- sg13g2_dlygate4sd3_1 hold8147 (.A(\fifo_out_word[6] ),
+ sg13g2_dlygate4sd3_1 hold8147 (.A(fifo_reset_sync_n),
     .X(net8146));
- sg13g2_dlygate4sd3_1 hold8148 (.A(\u_retbuf/entry_beat[1006] ),
+ sg13g2_dlygate4sd3_1 hold8148 (.A(\beat_data[64] ),
     .X(net8147));
- sg13g2_dlygate4sd3_1 hold8149 (.A(\fifo_out_word[8] ),
+ sg13g2_dlygate4sd3_1 hold8149 (.A(\beat_data[95] ),
     .X(net8148));
- sg13g2_dlygate4sd3_1 hold8150 (.A(\u_retbuf/entry_beat[924] ),
+ sg13g2_dlygate4sd3_1 hold8150 (.A(\u_retbuf/req_beats_q[5] ),
     .X(net8149));
- sg13g2_dlygate4sd3_1 hold8151 (.A(\beat_lines[2] ),
+ sg13g2_dlygate4sd3_1 hold8151 (.A(\beat_data[40] ),
     .X(net8150));
- sg13g2_dlygate4sd3_1 hold8152 (.A(net6391),
+ sg13g2_dlygate4sd3_1 hold8152 (.A(\beat_data[81] ),
     .X(net8151));
- sg13g2_dlygate4sd3_1 hold8153 (.A(\u_retbuf/entry_beat[1004] ),
-    .X(net8152));
- sg13g2_dlygate4sd3_1 hold8154 (.A(net6621),
-    .X(net8153));
- sg13g2_dlygate4sd3_1 hold8155 (.A(\write_data[109] ),
-    .X(net8154));
- sg13g2_dlygate4sd3_1 hold8156 (.A(\beat_data[56] ),
-    .X(net8155));
- sg13g2_dlygate4sd3_1 hold8157 (.A(\u_retbuf/entry_beat[909] ),
-    .X(net8156));
- sg13g2_dlygate4sd3_1 hold8158 (.A(\u_retbuf/entry_beat[886] ),
-    .X(net8157));
- sg13g2_dlygate4sd3_1 hold8159 (.A(\u_retbuf/entry_beat[971] ),
-    .X(net8158));
- sg13g2_dlygate4sd3_1 hold8160 (.A(\u_retbuf/entry_beat[869] ),
-    .X(net8159));
- sg13g2_dlygate4sd3_1 hold8161 (.A(\u_retbuf/entry_beat[1002] ),
-    .X(net8160));
- sg13g2_dlygate4sd3_1 hold8162 (.A(\u_retbuf/entry_beat[860] ),
-    .X(net8161));
- sg13g2_dlygate4sd3_1 hold8163 (.A(\u_retbuf/entry_beat[881] ),
-    .X(net8162));
- sg13g2_dlygate4sd3_1 hold8164 (.A(\u_retbuf/entry_beat[985] ),
-    .X(net8163));
- sg13g2_dlygate4sd3_1 hold8165 (.A(\u_retbuf/entry_beat[889] ),
-    .X(net8164));
- sg13g2_dlygate4sd3_1 hold8166 (.A(\u_retbuf/entry_beat[960] ),
-    .X(net8165));
- sg13g2_dlygate4sd3_1 hold8167 (.A(\u_retbuf/entry_beat[778] ),
-    .X(net8166));
- sg13g2_dlygate4sd3_1 hold8168 (.A(\u_retbuf/entry_beat[836] ),
-    .X(net8167));
- sg13g2_dlygate4sd3_1 hold8169 (.A(\u_retbuf/entry_beat[840] ),
-    .X(net8168));
- sg13g2_dlygate4sd3_1 hold8170 (.A(\fifo_out_word[13] ),
-    .X(net8169));
- sg13g2_dlygate4sd3_1 hold8171 (.A(\u_retbuf/entry_beat[908] ),
-    .X(net8170));
- sg13g2_dlygate4sd3_1 hold8172 (.A(\u_retbuf/entry_beat[823] ),
-    .X(net8171));
- sg13g2_dlygate4sd3_1 hold8173 (.A(\u_retbuf/entry_beat[832] ),
-    .X(net8172));
- sg13g2_dlygate4sd3_1 hold8174 (.A(\fifo_out_word[16] ),
-    .X(net8173));
- sg13g2_dlygate4sd3_1 hold8175 (.A(\u_retbuf/entry_beat[967] ),
-    .X(net8174));
- sg13g2_dlygate4sd3_1 hold8176 (.A(\u_retbuf/entry_beat[927] ),
-    .X(net8175));
- sg13g2_dlygate4sd3_1 hold8177 (.A(\u_retbuf/entry_beat[857] ),
-    .X(net8176));
- sg13g2_dlygate4sd3_1 hold8178 (.A(\u_retbuf/entry_beat[1011] ),
-    .X(net8177));
- sg13g2_dlygate4sd3_1 hold8179 (.A(\u_retbuf/entry_beat[894] ),
-    .X(net8178));
- sg13g2_dlygate4sd3_1 hold8180 (.A(\u_retbuf/entry_beat[774] ),
-    .X(net8179));
- sg13g2_dlygate4sd3_1 hold8181 (.A(\u_retbuf/entry_beat[1020] ),
-    .X(net8180));
- sg13g2_dlygate4sd3_1 hold8182 (.A(\u_retbuf/entry_beat[825] ),
-    .X(net8181));
- sg13g2_dlygate4sd3_1 hold8183 (.A(\u_retbuf/entry_beat[946] ),
-    .X(net8182));
- sg13g2_dlygate4sd3_1 hold8184 (.A(\fifo_out_word[22] ),
-    .X(net8183));
- sg13g2_dlygate4sd3_1 hold8185 (.A(\u_retbuf/entry_beat[947] ),
-    .X(net8184));
- sg13g2_dlygate4sd3_1 hold8186 (.A(\u_retbuf/entry_beat[880] ),
-    .X(net8185));
- sg13g2_dlygate4sd3_1 hold8187 (.A(\fifo_out_word[10] ),
-    .X(net8186));
- sg13g2_dlygate4sd3_1 hold8188 (.A(\u_retbuf/entry_beat[920] ),
-    .X(net8187));
- sg13g2_dlygate4sd3_1 hold8189 (.A(\u_retbuf/entry_beat[801] ),
-    .X(net8188));
- sg13g2_dlygate4sd3_1 hold8190 (.A(\u_retbuf/entry_beat[903] ),
-    .X(net8189));
- sg13g2_dlygate4sd3_1 hold8191 (.A(\fifo_out_word[18] ),
-    .X(net8190));
- sg13g2_dlygate4sd3_1 hold8192 (.A(\u_retbuf/entry_beat[770] ),
-    .X(net8191));
- sg13g2_dlygate4sd3_1 hold8193 (.A(net6619),
-    .X(net8192));
- sg13g2_dlygate4sd3_1 hold8194 (.A(\u_retbuf/entry_beat[896] ),
-    .X(net8193));
- sg13g2_dlygate4sd3_1 hold8195 (.A(\u_retbuf/entry_beat[787] ),
-    .X(net8194));
- sg13g2_dlygate4sd3_1 hold8196 (.A(\u_retbuf/entry_beat[1001] ),
-    .X(net8195));
- sg13g2_dlygate4sd3_1 hold8197 (.A(\u_retbuf/entry_beat[1015] ),
-    .X(net8196));
- sg13g2_dlygate4sd3_1 hold8198 (.A(\u_retbuf/entry_beat[378] ),
-    .X(net8197));
- sg13g2_dlygate4sd3_1 hold8199 (.A(\u_retbuf/entry_beat[997] ),
-    .X(net8198));
- sg13g2_dlygate4sd3_1 hold8200 (.A(\u_retbuf/entry_beat[771] ),
-    .X(net8199));
- sg13g2_dlygate4sd3_1 hold8201 (.A(\u_retbuf/entry_beat[843] ),
-    .X(net8200));
- sg13g2_dlygate4sd3_1 hold8202 (.A(net6617),
-    .X(net8201));
- sg13g2_dlygate4sd3_1 hold8203 (.A(\u_retbuf/entry_beat[994] ),
-    .X(net8202));
- sg13g2_dlygate4sd3_1 hold8204 (.A(\u_retbuf/entry_beat[882] ),
-    .X(net8203));
- sg13g2_dlygate4sd3_1 hold8205 (.A(\u_retbuf/entry_beat[856] ),
-    .X(net8204));
- sg13g2_dlygate4sd3_1 hold8206 (.A(\u_retbuf/entry_beat[862] ),
-    .X(net8205));
- sg13g2_dlygate4sd3_1 hold8207 (.A(\u_retbuf/entry_beat[940] ),
-    .X(net8206));
- sg13g2_dlygate4sd3_1 hold8208 (.A(\u_retbuf/burst_left[4] ),
-    .X(net8207));
- sg13g2_dlygate4sd3_1 hold8209 (.A(\u_retbuf/entry_beat[867] ),
-    .X(net8208));
- sg13g2_dlygate4sd3_1 hold8211 (.A(\u_retbuf/entry_beat[991] ),
-    .X(net8210));
- sg13g2_dlygate4sd3_1 hold8212 (.A(net6444),
-    .X(net8211));
- sg13g2_dlygate4sd3_1 hold8213 (.A(\u_retbuf/entry_beat[921] ),
-    .X(net8212));
- sg13g2_dlygate4sd3_1 hold8214 (.A(\fifo_out_word[11] ),
-    .X(net8213));
- sg13g2_dlygate4sd3_1 hold8215 (.A(\u_fifo/entry_word[1074] ),
-    .X(net8214));
- sg13g2_dlygate4sd3_1 hold8216 (.A(\u_retbuf/entry_beat[1054] ),
-    .X(net8215));
- sg13g2_dlygate4sd3_1 hold8217 (.A(\u_retbuf/entry_beat[1128] ),
-    .X(net8216));
- sg13g2_dlygate4sd3_1 hold8218 (.A(\u_retbuf/entry_beat[772] ),
-    .X(net8217));
- sg13g2_dlygate4sd3_1 hold8219 (.A(\u_retbuf/entry_beat[936] ),
-    .X(net8218));
- sg13g2_dlygate4sd3_1 hold8220 (.A(\fifo_out_word[12] ),
-    .X(net8219));
- sg13g2_dlygate4sd3_1 hold8221 (.A(\u_retbuf/entry_beat[1023] ),
-    .X(net8220));
- sg13g2_dlygate4sd3_1 hold8222 (.A(\fifo_out_word[21] ),
-    .X(net8221));
- sg13g2_dlygate4sd3_1 hold8223 (.A(\u_retbuf/entry_beat[984] ),
-    .X(net8222));
- sg13g2_dlygate4sd3_1 hold8224 (.A(\u_retbuf/entry_beat[980] ),
-    .X(net8223));
- sg13g2_dlygate4sd3_1 hold8225 (.A(\write_data[91] ),
-    .X(net8224));
- sg13g2_dlygate4sd3_1 hold8226 (.A(\u_retbuf/entry_beat[1075] ),
-    .X(net8225));
- sg13g2_dlygate4sd3_1 hold8227 (.A(\u_retbuf/entry_beat[907] ),
-    .X(net8226));
- sg13g2_dlygate4sd3_1 hold8228 (.A(\u_retbuf/entry_beat[1080] ),
-    .X(net8227));
- sg13g2_dlygate4sd3_1 hold8229 (.A(\u_retbuf/entry_beat[874] ),
-    .X(net8228));
- sg13g2_dlygate4sd3_1 hold8230 (.A(\u_retbuf/entry_beat[1051] ),
-    .X(net8229));
- sg13g2_dlygate4sd3_1 hold8231 (.A(\fifo_out_word[29] ),
-    .X(net8230));
- sg13g2_dlygate4sd3_1 hold8232 (.A(\u_retbuf/entry_beat[833] ),
-    .X(net8231));
- sg13g2_dlygate4sd3_1 hold8233 (.A(\fifo_out_word[4] ),
-    .X(net8232));
- sg13g2_dlygate4sd3_1 hold8234 (.A(\u_retbuf/entry_beat[1141] ),
-    .X(net8233));
- sg13g2_dlygate4sd3_1 hold8235 (.A(\u_retbuf/entry_beat[929] ),
-    .X(net8234));
- sg13g2_dlygate4sd3_1 hold8236 (.A(\u_retbuf/entry_beat[1053] ),
-    .X(net8235));
- sg13g2_dlygate4sd3_1 hold8237 (.A(\u_retbuf/entry_beat[870] ),
-    .X(net8236));
- sg13g2_dlygate4sd3_1 hold8238 (.A(\u_retbuf/entry_beat[938] ),
-    .X(net8237));
- sg13g2_dlygate4sd3_1 hold8239 (.A(\write_data[107] ),
-    .X(net8238));
- sg13g2_dlygate4sd3_1 hold8240 (.A(\u_crc/rest[76] ),
-    .X(net8239));
- sg13g2_dlygate4sd3_1 hold8241 (.A(\u_retbuf/entry_beat[1008] ),
-    .X(net8240));
- sg13g2_dlygate4sd3_1 hold8242 (.A(\fifo_out_word[26] ),
-    .X(net8241));
- sg13g2_dlygate4sd3_1 hold8243 (.A(\u_retbuf/entry_beat[799] ),
-    .X(net8242));
- sg13g2_dlygate4sd3_1 hold8244 (.A(\u_retbuf/entry_beat[934] ),
-    .X(net8243));
- sg13g2_dlygate4sd3_1 hold8245 (.A(\fifo_out_word[25] ),
-    .X(net8244));
- sg13g2_dlygate4sd3_1 hold8246 (.A(\u_retbuf/entry_beat[829] ),
-    .X(net8245));
- sg13g2_dlygate4sd3_1 hold8247 (.A(\u_retbuf/entry_beat[917] ),
-    .X(net8246));
- sg13g2_dlygate4sd3_1 hold8248 (.A(\u_retbuf/entry_beat[1050] ),
-    .X(net8247));
- sg13g2_dlygate4sd3_1 hold8249 (.A(\u_retbuf/entry_beat[904] ),
-    .X(net8248));
- sg13g2_dlygate4sd3_1 hold8250 (.A(\fifo_out_word[31] ),
-    .X(net8249));
- sg13g2_dlygate4sd3_1 hold8251 (.A(\u_retbuf/entry_beat[868] ),
-    .X(net8250));
- sg13g2_dlygate4sd3_1 hold8252 (.A(\fifo_out_word[23] ),
-    .X(net8251));
- sg13g2_dlygate4sd3_1 hold8253 (.A(\u_retbuf/entry_beat[1066] ),
-    .X(net8252));
- sg13g2_dlygate4sd3_1 hold8254 (.A(\u_retbuf/entry_beat[1059] ),
-    .X(net8253));
- sg13g2_dlygate4sd3_1 hold8255 (.A(\u_retbuf/entry_beat[782] ),
-    .X(net8254));
- sg13g2_dlygate4sd3_1 hold8256 (.A(\fifo_out_word[20] ),
-    .X(net8255));
- sg13g2_dlygate4sd3_1 hold8257 (.A(net6625),
-    .X(net8256));
- sg13g2_dlygate4sd3_1 hold8258 (.A(\u_retbuf/entry_beat[1010] ),
-    .X(net8257));
- sg13g2_dlygate4sd3_1 hold8259 (.A(\u_retbuf/entry_beat[1067] ),
-    .X(net8258));
- sg13g2_dlygate4sd3_1 hold8260 (.A(\u_retbuf/entry_beat[911] ),
-    .X(net8259));
- sg13g2_dlygate4sd3_1 hold8261 (.A(\u_retbuf/entry_beat[859] ),
-    .X(net8260));
- sg13g2_dlygate4sd3_1 hold8263 (.A(\fifo_out_word[3] ),
-    .X(net8262));
- sg13g2_dlygate4sd3_1 hold8264 (.A(\beat_data[47] ),
-    .X(net8263));
- sg13g2_dlygate4sd3_1 hold8265 (.A(\u_retbuf/entry_beat[1150] ),
-    .X(net8264));
- sg13g2_dlygate4sd3_1 hold8266 (.A(\u_retbuf/entry_beat[1116] ),
-    .X(net8265));
- sg13g2_dlygate4sd3_1 hold8267 (.A(\u_retbuf/entry_beat[842] ),
-    .X(net8266));
- sg13g2_dlygate4sd3_1 hold8268 (.A(\fifo_out_word[30] ),
-    .X(net8267));
- sg13g2_dlygate4sd3_1 hold8269 (.A(\u_retbuf/entry_beat[1009] ),
-    .X(net8268));
- sg13g2_dlygate4sd3_1 hold8270 (.A(\u_retbuf/entry_beat[1096] ),
-    .X(net8269));
- sg13g2_dlygate4sd3_1 hold8271 (.A(\u_retbuf/entry_beat[1029] ),
-    .X(net8270));
- sg13g2_dlygate4sd3_1 hold8272 (.A(\u_retbuf/entry_beat[830] ),
-    .X(net8271));
- sg13g2_dlygate4sd3_1 hold8273 (.A(\u_retbuf/entry_beat[1060] ),
-    .X(net8272));
- sg13g2_dlygate4sd3_1 hold8274 (.A(\u_retbuf/entry_beat[993] ),
-    .X(net8273));
- sg13g2_dlygate4sd3_1 hold8275 (.A(\u_retbuf/entry_beat[854] ),
-    .X(net8274));
- sg13g2_dlygate4sd3_1 hold8276 (.A(\u_retbuf/entry_beat[838] ),
-    .X(net8275));
- sg13g2_dlygate4sd3_1 hold8277 (.A(\u_crc/rest[37] ),
-    .X(net8276));
- sg13g2_dlygate4sd3_1 hold8278 (.A(\fifo_out_word[28] ),
-    .X(net8277));
- sg13g2_dlygate4sd3_1 hold8279 (.A(\u_retbuf/entry_beat[1084] ),
-    .X(net8278));
- sg13g2_dlygate4sd3_1 hold8280 (.A(\u_retbuf/entry_beat[978] ),
-    .X(net8279));
- sg13g2_dlygate4sd3_1 hold8281 (.A(\u_retbuf/entry_beat[943] ),
-    .X(net8280));
- sg13g2_dlygate4sd3_1 hold8282 (.A(\u_retbuf/entry_beat[1101] ),
-    .X(net8281));
- sg13g2_dlygate4sd3_1 hold8283 (.A(\u_retbuf/entry_beat[986] ),
-    .X(net8282));
- sg13g2_dlygate4sd3_1 hold8284 (.A(\u_retbuf/entry_beat[1042] ),
-    .X(net8283));
- sg13g2_dlygate4sd3_1 hold8285 (.A(\u_retbuf/entry_beat[898] ),
-    .X(net8284));
- sg13g2_dlygate4sd3_1 hold8286 (.A(\u_retbuf/entry_issued[1] ),
-    .X(net8285));
- sg13g2_dlygate4sd3_1 hold8287 (.A(\u_retbuf/entry_beat[1139] ),
-    .X(net8286));
- sg13g2_dlygate4sd3_1 hold8288 (.A(\u_retbuf/entry_beat[1134] ),
-    .X(net8287));
- sg13g2_dlygate4sd3_1 hold8289 (.A(\fifo_out_word[17] ),
-    .X(net8288));
- sg13g2_dlygate4sd3_1 hold8290 (.A(net6622),
-    .X(net8289));
- sg13g2_dlygate4sd3_1 hold8291 (.A(\u_retbuf/entry_beat[1074] ),
-    .X(net8290));
- sg13g2_dlygate4sd3_1 hold8292 (.A(\fifo_out_word[19] ),
-    .X(net8291));
- sg13g2_dlygate4sd3_1 hold8293 (.A(net6436),
-    .X(net8292));
- sg13g2_dlygate4sd3_1 hold8295 (.A(net6447),
-    .X(net8294));
- sg13g2_dlygate4sd3_1 hold8296 (.A(\u_retbuf/entry_beat[1124] ),
-    .X(net8295));
- sg13g2_dlygate4sd3_1 hold8297 (.A(\u_fifo/entry_word[937] ),
-    .X(net8296));
- sg13g2_dlygate4sd3_1 hold8298 (.A(\u_retbuf/entry_beat[1111] ),
-    .X(net8297));
- sg13g2_dlygate4sd3_1 hold8299 (.A(\u_blkbuf/issue_zero ),
-    .X(net8298));
- sg13g2_dlygate4sd3_1 hold8300 (.A(net6432),
-    .X(net8299));
- sg13g2_dlygate4sd3_1 hold8301 (.A(\u_crc/rest[33] ),
-    .X(net8300));
- sg13g2_dlygate4sd3_1 hold8302 (.A(\u_retbuf/entry_beat[1017] ),
-    .X(net8301));
- sg13g2_dlygate4sd3_1 hold8303 (.A(\u_retbuf/entry_beat[1007] ),
-    .X(net8302));
- sg13g2_dlygate4sd3_1 hold8304 (.A(\u_retbuf/entry_beat[1078] ),
-    .X(net8303));
- sg13g2_dlygate4sd3_1 hold8305 (.A(net6482),
-    .X(net8304));
- sg13g2_dlygate4sd3_1 hold8306 (.A(\u_retbuf/entry_beat[814] ),
-    .X(net8305));
- sg13g2_dlygate4sd3_1 hold8307 (.A(net6521),
-    .X(net8306));
- sg13g2_dlygate4sd3_1 hold8308 (.A(\u_retbuf/entry_beat[1117] ),
-    .X(net8307));
- sg13g2_dlygate4sd3_1 hold8309 (.A(\u_retbuf/entry_beat[1063] ),
-    .X(net8308));
- sg13g2_dlygate4sd3_1 hold8310 (.A(\u_segment/line_count[15] ),
-    .X(net8309));
- sg13g2_dlygate4sd3_1 hold8311 (.A(\u_fifo/entry_word[915] ),
-    .X(net8310));
- sg13g2_dlygate4sd3_1 hold8312 (.A(\u_retbuf/entry_beat[1129] ),
-    .X(net8311));
- sg13g2_dlygate4sd3_1 hold8313 (.A(scan_in[3]),
-    .X(net8312));
- sg13g2_dlygate4sd3_1 hold8314 (.A(\u_retbuf/entry_beat[1143] ),
-    .X(net8313));
- sg13g2_dlygate4sd3_1 hold8315 (.A(\u_crc/rest[68] ),
-    .X(net8314));
- sg13g2_dlygate4sd3_1 hold8316 (.A(\u_retbuf/entry_beat[780] ),
-    .X(net8315));
- sg13g2_dlygate4sd3_1 hold8317 (.A(\u_retbuf/entry_beat[992] ),
-    .X(net8316));
- sg13g2_dlygate4sd3_1 hold8318 (.A(\u_retbuf/entry_beat[1122] ),
-    .X(net8317));
- sg13g2_dlygate4sd3_1 hold8319 (.A(\u_retbuf/entry_beat[1057] ),
-    .X(net8318));
- sg13g2_dlygate4sd3_1 hold8320 (.A(\u_retbuf/entry_beat[1033] ),
-    .X(net8319));
- sg13g2_dlygate4sd3_1 hold8321 (.A(\u_retbuf/entry_beat[1045] ),
-    .X(net8320));
- sg13g2_dlygate4sd3_1 hold8322 (.A(net6629),
-    .X(net8321));
- sg13g2_dlygate4sd3_1 hold8323 (.A(\u_retbuf/entry_beat[937] ),
-    .X(net8322));
- sg13g2_dlygate4sd3_1 hold8324 (.A(\u_retbuf/entry_beat[861] ),
-    .X(net8323));
- sg13g2_dlygate4sd3_1 hold8325 (.A(\u_retbuf/entry_beat[1121] ),
-    .X(net8324));
- sg13g2_dlygate4sd3_1 hold8326 (.A(\u_retbuf/entry_beat[1056] ),
-    .X(net8325));
- sg13g2_dlygate4sd3_1 hold8327 (.A(\u_retbuf/entry_beat[1113] ),
-    .X(net8326));
- sg13g2_dlygate4sd3_1 hold8328 (.A(\u_fifo/entry_word[1032] ),
-    .X(net8327));
- sg13g2_dlygate4sd3_1 hold8329 (.A(\u_retbuf/entry_beat[1090] ),
-    .X(net8328));
- sg13g2_dlygate4sd3_1 hold8330 (.A(\u_retbuf/entry_beat[1138] ),
-    .X(net8329));
- sg13g2_dlygate4sd3_1 hold8331 (.A(\u_retbuf/entry_beat[1107] ),
-    .X(net8330));
- sg13g2_dlygate4sd3_1 hold8332 (.A(\u_retbuf/entry_beat[900] ),
-    .X(net8331));
- sg13g2_dlygate4sd3_1 hold8333 (.A(net6433),
-    .X(net8332));
- sg13g2_dlygate4sd3_1 hold8335 (.A(\u_retbuf/entry_beat[897] ),
-    .X(net8334));
- sg13g2_dlygate4sd3_1 hold8336 (.A(\u_fifo/entry_word[1037] ),
-    .X(net8335));
- sg13g2_dlygate4sd3_1 hold8337 (.A(\u_retbuf/entry_beat[866] ),
-    .X(net8336));
- sg13g2_dlygate4sd3_1 hold8338 (.A(\u_retbuf/entry_beat[923] ),
-    .X(net8337));
- sg13g2_dlygate4sd3_1 hold8339 (.A(fifo_reset_sync_n),
-    .X(net8338));
- sg13g2_dlygate4sd3_1 hold8340 (.A(\u_retbuf/entry_beat[1149] ),
-    .X(net8339));
- sg13g2_dlygate4sd3_1 hold8341 (.A(\u_retbuf/entry_beat[824] ),
-    .X(net8340));
- sg13g2_dlygate4sd3_1 hold8342 (.A(\u_fifo/entry_word[1077] ),
-    .X(net8341));
- sg13g2_dlygate4sd3_1 hold8343 (.A(\u_fifo/entry_word[1024] ),
-    .X(net8342));
- sg13g2_dlygate4sd3_1 hold8344 (.A(\u_segment/line_count[14] ),
-    .X(net8343));
- sg13g2_dlygate4sd3_1 hold8345 (.A(\u_retbuf/entry_beat[1145] ),
-    .X(net8344));
- sg13g2_dlygate4sd3_1 hold8346 (.A(\u_retbuf/entry_beat[925] ),
-    .X(net8345));
- sg13g2_dlygate4sd3_1 hold8347 (.A(\u_retbuf/entry_beat[873] ),
-    .X(net8346));
- sg13g2_dlygate4sd3_1 hold8348 (.A(\u_retbuf/entry_beat[899] ),
-    .X(net8347));
- sg13g2_dlygate4sd3_1 hold8349 (.A(net6584),
-    .X(net8348));
- sg13g2_dlygate4sd3_1 hold8350 (.A(\u_fifo/entry_word[1066] ),
-    .X(net8349));
- sg13g2_dlygate4sd3_1 hold8351 (.A(net6488),
-    .X(net8350));
- sg13g2_dlygate4sd3_1 hold8352 (.A(\u_fifo/entry_word[1061] ),
-    .X(net8351));
- sg13g2_dlygate4sd3_1 hold8353 (.A(\u_fifo/entry_word[1057] ),
-    .X(net8352));
- sg13g2_dlygate4sd3_1 hold8354 (.A(\u_retbuf/entry_beat[777] ),
-    .X(net8353));
- sg13g2_dlygate4sd3_1 hold8355 (.A(\u_fifo/entry_word[1062] ),
-    .X(net8354));
- sg13g2_dlygate4sd3_1 hold8356 (.A(net6580),
-    .X(net8355));
- sg13g2_dlygate4sd3_1 hold8357 (.A(\u_fifo/entry_word[1069] ),
-    .X(net8356));
- sg13g2_dlygate4sd3_1 hold8358 (.A(\u_retbuf/entry_beat[1147] ),
-    .X(net8357));
- sg13g2_dlygate4sd3_1 hold8359 (.A(\u_fifo/entry_word[1050] ),
-    .X(net8358));
- sg13g2_dlygate4sd3_1 hold8360 (.A(\u_retbuf/entry_beat[841] ),
-    .X(net8359));
- sg13g2_dlygate4sd3_1 hold8361 (.A(\u_fifo/entry_word[1065] ),
-    .X(net8360));
- sg13g2_dlygate4sd3_1 hold8362 (.A(\u_retbuf/entry_beat[1105] ),
-    .X(net8361));
- sg13g2_dlygate4sd3_1 hold8363 (.A(\u_retbuf/entry_beat[1087] ),
-    .X(net8362));
- sg13g2_dlygate4sd3_1 hold8364 (.A(net6608),
-    .X(net8363));
- sg13g2_dlygate4sd3_1 hold8365 (.A(\u_retbuf/entry_beat[965] ),
-    .X(net8364));
- sg13g2_dlygate4sd3_1 hold8366 (.A(\u_fifo/entry_word[1084] ),
-    .X(net8365));
- sg13g2_dlygate4sd3_1 hold8367 (.A(\u_fifo/entry_word[1054] ),
-    .X(net8366));
- sg13g2_dlygate4sd3_1 hold8368 (.A(\u_fifo/entry_word[1060] ),
-    .X(net8367));
- sg13g2_dlygate4sd3_1 hold8369 (.A(net6592),
-    .X(net8368));
- sg13g2_dlygate4sd3_1 hold8370 (.A(\u_retbuf/write_index[1] ),
-    .X(net8369));
- sg13g2_dlygate4sd3_1 hold8371 (.A(\u_retbuf/entry_beat[1014] ),
-    .X(net8370));
- sg13g2_dlygate4sd3_1 hold8372 (.A(\u_fifo/entry_word[1058] ),
-    .X(net8371));
- sg13g2_dlygate4sd3_1 hold8373 (.A(net6561),
-    .X(net8372));
- sg13g2_dlygate4sd3_1 hold8374 (.A(\u_retbuf/entry_beat[1088] ),
-    .X(net8373));
- sg13g2_dlygate4sd3_1 hold8375 (.A(\u_retbuf/entry_beat[1098] ),
-    .X(net8374));
- sg13g2_dlygate4sd3_1 hold8376 (.A(\u_retbuf/entry_beat[1016] ),
-    .X(net8375));
- sg13g2_dlygate4sd3_1 hold8378 (.A(\fifo_out_word[7] ),
-    .X(net8377));
- sg13g2_dlygate4sd3_1 hold8379 (.A(\u_retbuf/entry_beat[1125] ),
-    .X(net8378));
- sg13g2_dlygate4sd3_1 hold8380 (.A(net6465),
-    .X(net8379));
- sg13g2_dlygate4sd3_1 hold8381 (.A(net6568),
-    .X(net8380));
- sg13g2_dlygate4sd3_1 hold8382 (.A(\u_retbuf/entry_beat[887] ),
-    .X(net8381));
- sg13g2_dlygate4sd3_1 hold8383 (.A(\u_retbuf/entry_beat[834] ),
-    .X(net8382));
- sg13g2_dlygate4sd3_1 hold8384 (.A(\u_retbuf/entry_beat[794] ),
-    .X(net8383));
- sg13g2_dlygate4sd3_1 hold8385 (.A(net6505),
-    .X(net8384));
- sg13g2_dlygate4sd3_1 hold8386 (.A(\u_retbuf/entry_beat[813] ),
-    .X(net8385));
- sg13g2_dlygate4sd3_1 hold8387 (.A(\u_fifo/entry_word[910] ),
-    .X(net8386));
- sg13g2_dlygate4sd3_1 hold8388 (.A(\u_crc/rest[35] ),
-    .X(net8387));
- sg13g2_dlygate4sd3_1 hold8389 (.A(net6586),
-    .X(net8388));
- sg13g2_dlygate4sd3_1 hold8390 (.A(\u_retbuf/entry_beat[939] ),
-    .X(net8389));
- sg13g2_dlygate4sd3_1 hold8391 (.A(\u_fifo/entry_word[1071] ),
-    .X(net8390));
- sg13g2_dlygate4sd3_1 hold8392 (.A(\u_fifo/entry_word[1080] ),
-    .X(net8391));
- sg13g2_dlygate4sd3_1 hold8393 (.A(net6549),
-    .X(net8392));
- sg13g2_dlygate4sd3_1 hold8394 (.A(\u_segment/frame_next[19] ),
-    .X(net8393));
- sg13g2_dlygate4sd3_1 hold8395 (.A(\fifo_out_word[27] ),
-    .X(net8394));
- sg13g2_dlygate4sd3_1 hold8396 (.A(\u_fifo/entry_word[1053] ),
-    .X(net8395));
- sg13g2_dlygate4sd3_1 hold8397 (.A(\u_fifo/entry_word[1026] ),
-    .X(net8396));
- sg13g2_dlygate4sd3_1 hold8398 (.A(\u_retbuf/entry_beat[1034] ),
-    .X(net8397));
- sg13g2_dlygate4sd3_1 hold8399 (.A(net6363),
-    .X(net8398));
- sg13g2_dlygate4sd3_1 hold8400 (.A(net6501),
-    .X(net8399));
- sg13g2_dlygate4sd3_1 hold8401 (.A(\u_retbuf/entry_beat[892] ),
-    .X(net8400));
- sg13g2_dlygate4sd3_1 hold8402 (.A(net6603),
-    .X(net8401));
- sg13g2_dlygate4sd3_1 hold8403 (.A(\u_retbuf/entry_beat[890] ),
-    .X(net8402));
- sg13g2_dlygate4sd3_1 hold8404 (.A(\u_fifo/entry_word[1044] ),
-    .X(net8403));
- sg13g2_dlygate4sd3_1 hold8405 (.A(\u_retbuf/entry_beat[685] ),
-    .X(net8404));
- sg13g2_dlygate4sd3_1 hold8406 (.A(\u_retbuf/entry_beat[932] ),
-    .X(net8405));
- sg13g2_dlygate4sd3_1 hold8407 (.A(\u_retbuf/entry_beat[1019] ),
-    .X(net8406));
- sg13g2_dlygate4sd3_1 hold8408 (.A(net6487),
-    .X(net8407));
- sg13g2_dlygate4sd3_1 hold8409 (.A(net6446),
-    .X(net8408));
- sg13g2_dlygate4sd3_1 hold8410 (.A(\u_retbuf/entry_beat[949] ),
-    .X(net8409));
- sg13g2_dlygate4sd3_1 hold8411 (.A(net6553),
-    .X(net8410));
- sg13g2_dlygate4sd3_1 hold8412 (.A(\u_segment/frame_next[17] ),
-    .X(net8411));
- sg13g2_dlygate4sd3_1 hold8413 (.A(net6423),
-    .X(net8412));
- sg13g2_dlygate4sd3_1 hold8414 (.A(\fifo_out_word[24] ),
-    .X(net8413));
- sg13g2_dlygate4sd3_1 hold8415 (.A(net6402),
-    .X(net8414));
- sg13g2_dlygate4sd3_1 hold8416 (.A(\u_retbuf/entry_beat[1065] ),
-    .X(net8415));
- sg13g2_dlygate4sd3_1 hold8417 (.A(\u_retbuf/entry_beat[1031] ),
-    .X(net8416));
- sg13g2_dlygate4sd3_1 hold8418 (.A(\u_retbuf/entry_beat[659] ),
-    .X(net8417));
- sg13g2_dlygate4sd3_1 hold8419 (.A(\u_retbuf/entry_beat[694] ),
-    .X(net8418));
- sg13g2_dlygate4sd3_1 hold8420 (.A(net6468),
-    .X(net8419));
- sg13g2_dlygate4sd3_1 hold8421 (.A(net6396),
-    .X(net8420));
- sg13g2_dlygate4sd3_1 hold8422 (.A(net6418),
-    .X(net8421));
- sg13g2_dlygate4sd3_1 hold8423 (.A(net6498),
-    .X(net8422));
- sg13g2_dlygate4sd3_1 hold8424 (.A(net6406),
-    .X(net8423));
- sg13g2_dlygate4sd3_1 hold8425 (.A(net6356),
-    .X(net8424));
- sg13g2_dlygate4sd3_1 hold8426 (.A(net6388),
-    .X(net8425));
- sg13g2_dlygate4sd3_1 hold8427 (.A(\u_retbuf/entry_beat[662] ),
-    .X(net8426));
- sg13g2_dlygate4sd3_1 hold8428 (.A(net6567),
-    .X(net8427));
- sg13g2_dlygate4sd3_1 hold8429 (.A(\u_segment/frame_next[11] ),
-    .X(net8428));
- sg13g2_dlygate4sd3_1 hold8430 (.A(\u_blkbuf/limit[6] ),
-    .X(net8429));
- sg13g2_dlygate4sd3_1 hold8431 (.A(net6607),
-    .X(net8430));
- sg13g2_dlygate4sd3_1 hold8432 (.A(\u_retbuf/entry_beat[664] ),
-    .X(net8431));
- sg13g2_dlygate4sd3_1 hold8434 (.A(\u_retbuf/entry_beat[709] ),
-    .X(net8433));
- sg13g2_dlygate4sd3_1 hold8435 (.A(\u_fifo/entry_word[923] ),
-    .X(net8434));
- sg13g2_dlygate4sd3_1 hold8436 (.A(net6574),
-    .X(net8435));
- sg13g2_dlygate4sd3_1 hold8437 (.A(\u_retbuf/entry_beat[649] ),
-    .X(net8436));
- sg13g2_dlygate4sd3_1 hold8438 (.A(\u_retbuf/entry_beat[721] ),
-    .X(net8437));
- sg13g2_dlygate4sd3_1 hold8439 (.A(\u_retbuf/entry_beat[648] ),
-    .X(net8438));
- sg13g2_dlygate4sd3_1 hold8440 (.A(\u_retbuf/entry_beat[735] ),
-    .X(net8439));
- sg13g2_dlygate4sd3_1 hold8441 (.A(\u_retbuf/entry_beat[687] ),
-    .X(net8440));
- sg13g2_dlygate4sd3_1 hold8442 (.A(\u_retbuf/entry_beat[720] ),
-    .X(net8441));
- sg13g2_dlygate4sd3_1 hold8443 (.A(\u_retbuf/entry_beat[656] ),
-    .X(net8442));
- sg13g2_dlygate4sd3_1 hold8444 (.A(\u_retbuf/entry_beat[644] ),
-    .X(net8443));
- sg13g2_dlygate4sd3_1 hold8445 (.A(net6602),
-    .X(net8444));
- sg13g2_dlygate4sd3_1 hold8446 (.A(net6560),
-    .X(net8445));
- sg13g2_dlygate4sd3_1 hold8447 (.A(\u_retbuf/entry_beat[723] ),
-    .X(net8446));
- sg13g2_dlygate4sd3_1 hold8448 (.A(\u_retbuf/entry_beat[652] ),
-    .X(net8447));
- sg13g2_dlygate4sd3_1 hold8449 (.A(\u_retbuf/entry_beat[698] ),
-    .X(net8448));
- sg13g2_dlygate4sd3_1 hold8450 (.A(\u_segment/frame[5] ),
-    .X(net8449));
- sg13g2_dlygate4sd3_1 hold8451 (.A(\u_retbuf/entry_beat[733] ),
-    .X(net8450));
- sg13g2_dlygate4sd3_1 hold8452 (.A(\u_retbuf/entry_beat[667] ),
-    .X(net8451));
- sg13g2_dlygate4sd3_1 hold8453 (.A(\u_retbuf/entry_beat[727] ),
-    .X(net8452));
- sg13g2_dlygate4sd3_1 hold8454 (.A(\u_retbuf/entry_beat[1086] ),
-    .X(net8453));
- sg13g2_dlygate4sd3_1 hold8455 (.A(net6585),
-    .X(net8454));
- sg13g2_dlygate4sd3_1 hold8456 (.A(\u_retbuf/entry_beat[642] ),
-    .X(net8455));
- sg13g2_dlygate4sd3_1 hold8457 (.A(\u_retbuf/entry_beat[695] ),
-    .X(net8456));
- sg13g2_dlygate4sd3_1 hold8458 (.A(\u_fifo/entry_word[1017] ),
-    .X(net8457));
- sg13g2_dlygate4sd3_1 hold8459 (.A(net6412),
-    .X(net8458));
- sg13g2_dlygate4sd3_1 hold8460 (.A(\u_segment/frame_next[27] ),
-    .X(net8459));
- sg13g2_dlygate4sd3_1 hold8461 (.A(\u_retbuf/entry_beat[675] ),
-    .X(net8460));
- sg13g2_dlygate4sd3_1 hold8462 (.A(net6591),
-    .X(net8461));
- sg13g2_dlygate4sd3_1 hold8463 (.A(\u_segment/lost_pending ),
-    .X(net8462));
- sg13g2_dlygate4sd3_1 hold8464 (.A(\u_retbuf/entry_beat[742] ),
-    .X(net8463));
- sg13g2_dlygate4sd3_1 hold8465 (.A(\u_retbuf/entry_beat[1135] ),
-    .X(net8464));
- sg13g2_dlygate4sd3_1 hold8466 (.A(\u_retbuf/entry_beat[712] ),
-    .X(net8465));
- sg13g2_dlygate4sd3_1 hold8467 (.A(\u_fifo/entry_word[914] ),
-    .X(net8466));
- sg13g2_dlygate4sd3_1 hold8468 (.A(net6558),
-    .X(net8467));
- sg13g2_dlygate4sd3_1 hold8469 (.A(net6581),
-    .X(net8468));
- sg13g2_dlygate4sd3_1 hold8470 (.A(\u_fifo/entry_word[1031] ),
-    .X(net8469));
- sg13g2_dlygate4sd3_1 hold8471 (.A(\u_retbuf/entry_beat[673] ),
-    .X(net8470));
- sg13g2_dlygate4sd3_1 hold8472 (.A(\u_fifo/entry_word[1038] ),
-    .X(net8471));
- sg13g2_dlygate4sd3_1 hold8473 (.A(\u_fifo/entry_word[1033] ),
-    .X(net8472));
- sg13g2_dlygate4sd3_1 hold8474 (.A(\u_fifo/entry_word[917] ),
-    .X(net8473));
- sg13g2_dlygate4sd3_1 hold8475 (.A(net6419),
-    .X(net8474));
- sg13g2_dlygate4sd3_1 hold8476 (.A(net6540),
-    .X(net8475));
- sg13g2_dlygate4sd3_1 hold8477 (.A(\u_retbuf/entry_beat[763] ),
-    .X(net8476));
- sg13g2_dlygate4sd3_1 hold8478 (.A(net6430),
-    .X(net8477));
- sg13g2_dlygate4sd3_1 hold8479 (.A(net6545),
-    .X(net8478));
- sg13g2_dlygate4sd3_1 hold8480 (.A(net6413),
-    .X(net8479));
- sg13g2_dlygate4sd3_1 hold8481 (.A(\u_retbuf/entry_beat[666] ),
-    .X(net8480));
- sg13g2_dlygate4sd3_1 hold8482 (.A(\u_retbuf/entry_beat[658] ),
-    .X(net8481));
- sg13g2_dlygate4sd3_1 hold8483 (.A(\u_retbuf/entry_beat[737] ),
-    .X(net8482));
- sg13g2_dlygate4sd3_1 hold8484 (.A(net6509),
-    .X(net8483));
- sg13g2_dlygate4sd3_1 hold8485 (.A(\u_fifo/entry_word[1075] ),
-    .X(net8484));
- sg13g2_dlygate4sd3_1 hold8486 (.A(net6466),
-    .X(net8485));
- sg13g2_dlygate4sd3_1 hold8487 (.A(\u_segment/frame_next[31] ),
-    .X(net8486));
- sg13g2_dlygate4sd3_1 hold8488 (.A(net6515),
-    .X(net8487));
- sg13g2_dlygate4sd3_1 hold8489 (.A(\u_segment/frame_next[18] ),
-    .X(net8488));
- sg13g2_dlygate4sd3_1 hold8490 (.A(net6362),
-    .X(net8489));
- sg13g2_dlygate4sd3_1 hold8491 (.A(net6417),
-    .X(net8490));
- sg13g2_dlygate4sd3_1 hold8492 (.A(\u_retbuf/entry_beat[891] ),
-    .X(net8491));
- sg13g2_dlygate4sd3_1 hold8493 (.A(\u_retbuf/entry_beat[758] ),
-    .X(net8492));
- sg13g2_dlygate4sd3_1 hold8494 (.A(net6399),
-    .X(net8493));
- sg13g2_dlygate4sd3_1 hold8495 (.A(\u_retbuf/entry_beat[781] ),
-    .X(net8494));
- sg13g2_dlygate4sd3_1 hold8496 (.A(\u_fifo/entry_word[1063] ),
-    .X(net8495));
- sg13g2_dlygate4sd3_1 hold8497 (.A(\u_fifo/entry_word[925] ),
-    .X(net8496));
- sg13g2_dlygate4sd3_1 hold8498 (.A(net6401),
-    .X(net8497));
- sg13g2_dlygate4sd3_1 hold8499 (.A(net6405),
-    .X(net8498));
- sg13g2_dlygate4sd3_1 hold8500 (.A(net6424),
-    .X(net8499));
- sg13g2_dlygate4sd3_1 hold8501 (.A(net6604),
-    .X(net8500));
- sg13g2_dlygate4sd3_1 hold8502 (.A(\u_retbuf/entry_beat[672] ),
-    .X(net8501));
- sg13g2_dlygate4sd3_1 hold8503 (.A(\u_retbuf/entry_beat[726] ),
-    .X(net8502));
- sg13g2_dlygate4sd3_1 hold8504 (.A(\u_retbuf/entry_beat[677] ),
-    .X(net8503));
- sg13g2_dlygate4sd3_1 hold8505 (.A(net6355),
-    .X(net8504));
- sg13g2_dlygate4sd3_1 hold8506 (.A(\u_retbuf/entry_beat[853] ),
-    .X(net8505));
- sg13g2_dlygate4sd3_1 hold8507 (.A(\u_retbuf/entry_beat[681] ),
-    .X(net8506));
- sg13g2_dlygate4sd3_1 hold8508 (.A(net6459),
-    .X(net8507));
- sg13g2_dlygate4sd3_1 hold8509 (.A(net6597),
-    .X(net8508));
- sg13g2_dlygate4sd3_1 hold8510 (.A(\u_retbuf/read_index[0] ),
-    .X(net8509));
- sg13g2_dlygate4sd3_1 hold8511 (.A(\u_retbuf/entry_beat[809] ),
-    .X(net8510));
- sg13g2_dlygate4sd3_1 hold8512 (.A(net6484),
-    .X(net8511));
- sg13g2_dlygate4sd3_1 hold8513 (.A(\u_fifo/entry_word[928] ),
-    .X(net8512));
- sg13g2_dlygate4sd3_1 hold8514 (.A(\u_retbuf/entry_beat[864] ),
-    .X(net8513));
- sg13g2_dlygate4sd3_1 hold8515 (.A(\u_segment/frame_next[21] ),
-    .X(net8514));
- sg13g2_dlygate4sd3_1 hold8516 (.A(net6358),
-    .X(net8515));
- sg13g2_dlygate4sd3_1 hold8517 (.A(net6384),
-    .X(net8516));
- sg13g2_dlygate4sd3_1 hold8518 (.A(net6454),
-    .X(net8517));
- sg13g2_dlygate4sd3_1 hold8519 (.A(net6373),
-    .X(net8518));
- sg13g2_dlygate4sd3_1 hold8520 (.A(\u_fifo/entry_word[926] ),
-    .X(net8519));
- sg13g2_dlygate4sd3_1 hold8521 (.A(\u_retbuf/entry_beat[732] ),
-    .X(net8520));
- sg13g2_dlygate4sd3_1 hold8522 (.A(\u_fifo/entry_word[1064] ),
-    .X(net8521));
- sg13g2_dlygate4sd3_1 hold8523 (.A(\u_cap/abort_hold ),
-    .X(net8522));
- sg13g2_dlygate4sd3_1 hold8524 (.A(net6605),
-    .X(net8523));
- sg13g2_dlygate4sd3_1 hold8525 (.A(\u_fifo/entry_word[934] ),
-    .X(net8524));
- sg13g2_dlygate4sd3_1 hold8526 (.A(net6471),
-    .X(net8525));
- sg13g2_dlygate4sd3_1 hold8527 (.A(\u_retbuf/entry_beat[185] ),
-    .X(net8526));
- sg13g2_dlygate4sd3_1 hold8528 (.A(net6409),
-    .X(net8527));
- sg13g2_dlygate4sd3_1 hold8529 (.A(net6480),
-    .X(net8528));
- sg13g2_dlygate4sd3_1 hold8530 (.A(net6596),
-    .X(net8529));
- sg13g2_dlygate4sd3_1 hold8531 (.A(\u_retbuf/entry_beat[928] ),
-    .X(net8530));
- sg13g2_dlygate4sd3_1 hold8532 (.A(\u_retbuf/entry_beat[671] ),
-    .X(net8531));
- sg13g2_dlygate4sd3_1 hold8533 (.A(\u_segment/closing ),
-    .X(net8532));
- sg13g2_dlygate4sd3_1 hold8534 (.A(\u_segment/frame[2] ),
-    .X(net8533));
- sg13g2_dlygate4sd3_1 hold8535 (.A(net6582),
-    .X(net8534));
- sg13g2_dlygate4sd3_1 hold8536 (.A(\u_segment/frame_next[23] ),
-    .X(net8535));
- sg13g2_dlygate4sd3_1 hold8537 (.A(net6563),
-    .X(net8536));
- sg13g2_dlygate4sd3_1 hold8538 (.A(\u_retbuf/entry_beat[762] ),
-    .X(net8537));
- sg13g2_dlygate4sd3_1 hold8539 (.A(net6490),
-    .X(net8538));
- sg13g2_dlygate4sd3_1 hold8540 (.A(\u_fifo/entry_word[1042] ),
-    .X(net8539));
- sg13g2_dlygate4sd3_1 hold8541 (.A(\u_fifo/entry_word[1025] ),
-    .X(net8540));
- sg13g2_dlygate4sd3_1 hold8542 (.A(\u_fifo/entry_word[1043] ),
-    .X(net8541));
- sg13g2_dlygate4sd3_1 hold8543 (.A(\u_retbuf/entry_beat[797] ),
-    .X(net8542));
- sg13g2_dlygate4sd3_1 hold8544 (.A(\u_fifo/entry_word[1082] ),
-    .X(net8543));
- sg13g2_dlygate4sd3_1 hold8545 (.A(net6590),
-    .X(net8544));
- sg13g2_dlygate4sd3_1 hold8546 (.A(net6421),
-    .X(net8545));
- sg13g2_dlygate4sd3_1 hold8547 (.A(net6387),
-    .X(net8546));
- sg13g2_dlygate4sd3_1 hold8548 (.A(net6570),
-    .X(net8547));
- sg13g2_dlygate4sd3_1 hold8549 (.A(\u_retbuf/entry_beat[676] ),
-    .X(net8548));
- sg13g2_dlygate4sd3_1 hold8550 (.A(\u_fifo/entry_word[927] ),
-    .X(net8549));
- sg13g2_dlygate4sd3_1 hold8551 (.A(\u_cap/abort_due ),
-    .X(net8550));
- sg13g2_dlygate4sd3_1 hold8552 (.A(\u_retbuf/entry_beat[699] ),
-    .X(net8551));
- sg13g2_dlygate4sd3_1 hold8553 (.A(net6365),
-    .X(net8552));
- sg13g2_dlygate4sd3_1 hold8554 (.A(net6395),
-    .X(net8553));
- sg13g2_dlygate4sd3_1 hold8555 (.A(\u_segment/frame_next[14] ),
-    .X(net8554));
- sg13g2_dlygate4sd3_1 hold8556 (.A(\u_segment/frame_next[26] ),
-    .X(net8555));
- sg13g2_dlygate4sd3_1 hold8557 (.A(\u_retbuf/entry_beat[754] ),
-    .X(net8556));
- sg13g2_dlygate4sd3_1 hold8558 (.A(net6422),
-    .X(net8557));
- sg13g2_dlygate4sd3_1 hold8570 (.A(net6419),
-    .X(net8569));
- sg13g2_dlygate4sd3_1 hold8571 (.A(net6390),
-    .X(net8570));
- sg13g2_dlygate4sd3_1 hold8572 (.A(\u_segment/frame_next[23] ),
-    .X(net8571));
- sg13g2_dlygate4sd3_1 hold8573 (.A(net6456),
-    .X(net8572));
- sg13g2_dlygate4sd3_1 hold8574 (.A(net6410),
-    .X(net8573));
- sg13g2_dlygate4sd3_1 hold8575 (.A(\u_segment/frame_next[26] ),
-    .X(net8574));
- sg13g2_dlygate4sd3_1 hold8576 (.A(net6530),
-    .X(net8575));
- sg13g2_dlygate4sd3_1 hold8577 (.A(net6432),
-    .X(net8576));
- sg13g2_dlygate4sd3_1 hold8578 (.A(\u_segment/frame_next[14] ),
-    .X(net8577));
- sg13g2_dlygate4sd3_1 hold8582 (.A(scan_in[7]),
-    .X(net8581));
- sg13g2_dlygate4sd3_1 hold8583 (.A(scan_in[6]),
-    .X(net8582));
- sg13g2_dlygate4sd3_1 hold8585 (.A(scan_in[8]),
-    .X(net8584));
- sg13g2_dlygate4sd3_1 hold8586 (.A(\write_data[111] ),
-    .X(net8585));
- sg13g2_dlygate4sd3_1 hold8587 (.A(\u_retbuf/req_beats_q[5] ),
-    .X(net8586));
- sg13g2_dlygate4sd3_1 hold8589 (.A(\u_segment/frame_next[6] ),
-    .X(net8588));
- sg13g2_dlygate4sd3_1 hold8590 (.A(\u_segment/frame_next[9] ),
-    .X(net8589));
- sg13g2_dlygate4sd3_1 hold8591 (.A(\u_segment/frame_next[3] ),
-    .X(net8590));
- sg13g2_dlygate4sd3_1 hold8592 (.A(\u_segment/frame_next[12] ),
-    .X(net8591));
- sg13g2_dlygate4sd3_1 hold8593 (.A(\u_segment/frame_next[2] ),
-    .X(net8592));
- sg13g2_dlygate4sd3_1 hold8594 (.A(\u_segment/frame_next[10] ),
-    .X(net8593));
- sg13g2_dlygate4sd3_1 hold8595 (.A(\u_segment/frame_next[8] ),
-    .X(net8594));
- sg13g2_dlygate4sd3_1 hold8596 (.A(\u_segment/frame_next[5] ),
-    .X(net8595));
- sg13g2_dlygate4sd3_1 hold8597 (.A(scan_in[9]),
-    .X(net8596));
- sg13g2_dlygate4sd3_1 hold8598 (.A(\u_segment/frame_next[1] ),
-    .X(net8597));
- sg13g2_dlygate4sd3_1 hold8602 (.A(\u_segment/ring_lba[21] ),
-    .X(net8601));
- sg13g2_dlygate4sd3_1 hold8603 (.A(\u_retbuf/entry_beat[761] ),
-    .X(net8602));
- sg13g2_dlygate4sd3_1 hold8604 (.A(\u_segment/ring_lba[9] ),
-    .X(net8603));
- sg13g2_dlygate4sd3_1 hold8605 (.A(\u_blkbuf/read_word[123] ),
-    .X(net8604));
- sg13g2_dlygate4sd3_1 hold8606 (.A(\u_segment/ring_lba[12] ),
-    .X(net8605));
- sg13g2_dlygate4sd3_1 hold8607 (.A(\u_fifo/entry_word[414] ),
-    .X(net8606));
- sg13g2_dlygate4sd3_1 hold8608 (.A(\u_segment/ring_lba[13] ),
-    .X(net8607));
- sg13g2_dlygate4sd3_1 hold8609 (.A(\u_segment/ring_lba[25] ),
-    .X(net8608));
- sg13g2_dlygate4sd3_1 hold8610 (.A(\u_segment/frame_next[20] ),
-    .X(net8609));
- sg13g2_dlygate4sd3_1 hold8611 (.A(\u_segment/frame_next[24] ),
-    .X(net8610));
- sg13g2_dlygate4sd3_1 hold8612 (.A(\u_segment/frame_next[16] ),
-    .X(net8611));
- sg13g2_dlygate4sd3_1 hold8613 (.A(\u_segment/frame_next[30] ),
-    .X(net8612));
- sg13g2_dlygate4sd3_1 hold8614 (.A(\u_fifo/entry_word[396] ),
-    .X(net8613));
- sg13g2_dlygate4sd3_1 hold8617 (.A(\u_retbuf/entry_beat[745] ),
-    .X(net8616));
- sg13g2_dlygate4sd3_1 hold8618 (.A(\u_segment/ring_lba[7] ),
-    .X(net8617));
- sg13g2_dlygate4sd3_1 hold8619 (.A(\u_segment/frame_next[22] ),
-    .X(net8618));
- sg13g2_dlygate4sd3_1 hold8620 (.A(\beat_words[0] ),
-    .X(net8619));
- sg13g2_dlygate4sd3_1 hold8621 (.A(\u_segment/frame_next[4] ),
-    .X(net8620));
- sg13g2_dlygate4sd3_1 hold8622 (.A(\u_fifo/entry_word[122] ),
-    .X(net8621));
- sg13g2_dlygate4sd3_1 hold8623 (.A(\u_segment/frame_next[25] ),
-    .X(net8622));
- sg13g2_dlygate4sd3_1 hold8624 (.A(\u_fifo/entry_word[401] ),
-    .X(net8623));
- sg13g2_dlygate4sd3_1 hold8625 (.A(\u_fifo/entry_word[410] ),
-    .X(net8624));
- sg13g2_dlygate4sd3_1 hold8626 (.A(\u_retbuf/entry_beat[7] ),
-    .X(net8625));
- sg13g2_dlygate4sd3_1 hold8627 (.A(\crc_words[0] ),
-    .X(net8626));
- sg13g2_dlygate4sd3_1 hold8628 (.A(\u_segment/ring_lba[8] ),
-    .X(net8627));
- sg13g2_dlygate4sd3_1 hold8629 (.A(\u_segment/frame_next[29] ),
-    .X(net8628));
- sg13g2_dlygate4sd3_1 hold8630 (.A(\u_fifo/entry_word[413] ),
-    .X(net8629));
- sg13g2_dlygate4sd3_1 hold8631 (.A(\u_retbuf/entry_beat[690] ),
-    .X(net8630));
- sg13g2_dlygate4sd3_1 hold8632 (.A(\u_fifo/entry_word[397] ),
-    .X(net8631));
- sg13g2_dlygate4sd3_1 hold8633 (.A(\u_retbuf/entry_beat[743] ),
-    .X(net8632));
- sg13g2_dlygate4sd3_1 hold8634 (.A(\u_segment/line_count[2] ),
-    .X(net8633));
- sg13g2_dlygate4sd3_1 hold8635 (.A(\u_fifo/entry_word[1067] ),
-    .X(net8634));
- sg13g2_dlygate4sd3_1 hold8636 (.A(\u_retbuf/entry_beat[77] ),
-    .X(net8635));
- sg13g2_dlygate4sd3_1 hold8637 (.A(\u_segment/ring_lba[15] ),
-    .X(net8636));
- sg13g2_dlygate4sd3_1 hold8638 (.A(\u_fifo/entry_word[932] ),
-    .X(net8637));
- sg13g2_dlygate4sd3_1 hold8639 (.A(\u_fifo/entry_word[386] ),
-    .X(net8638));
- sg13g2_dlygate4sd3_1 hold8640 (.A(\u_fifo/entry_word[1048] ),
-    .X(net8639));
- sg13g2_dlygate4sd3_1 hold8641 (.A(\u_fifo/entry_word[117] ),
-    .X(net8640));
- sg13g2_dlygate4sd3_1 hold8642 (.A(\u_retbuf/entry_beat[739] ),
-    .X(net8641));
- sg13g2_dlygate4sd3_1 hold8643 (.A(\u_retbuf/entry_beat[711] ),
-    .X(net8642));
- sg13g2_dlygate4sd3_1 hold8645 (.A(\u_fifo/entry_word[402] ),
-    .X(net8644));
- sg13g2_dlygate4sd3_1 hold8646 (.A(\u_segment/ring_lba[14] ),
-    .X(net8645));
- sg13g2_dlygate4sd3_1 hold8647 (.A(\u_retbuf/entry_beat[725] ),
-    .X(net8646));
- sg13g2_dlygate4sd3_1 hold8648 (.A(\write_data[27] ),
-    .X(net8647));
- sg13g2_dlygate4sd3_1 hold8649 (.A(\u_retbuf/entry_beat[756] ),
-    .X(net8648));
- sg13g2_dlygate4sd3_1 hold8650 (.A(\u_retbuf/entry_beat[533] ),
-    .X(net8649));
- sg13g2_dlygate4sd3_1 hold8651 (.A(\u_fifo/entry_word[922] ),
-    .X(net8650));
- sg13g2_dlygate4sd3_1 hold8652 (.A(\u_retbuf/entry_beat[670] ),
-    .X(net8651));
- sg13g2_dlygate4sd3_1 hold8653 (.A(\u_retbuf/entry_beat[30] ),
-    .X(net8652));
- sg13g2_dlygate4sd3_1 hold8654 (.A(\u_retbuf/entry_beat[710] ),
-    .X(net8653));
- sg13g2_dlygate4sd3_1 hold8655 (.A(\u_fifo/entry_word[1041] ),
-    .X(net8654));
- sg13g2_dlygate4sd3_1 hold8656 (.A(\beat_words[1] ),
-    .X(net8655));
- sg13g2_dlygate4sd3_1 hold8657 (.A(\u_segment/frame_next[15] ),
-    .X(net8656));
- sg13g2_dlygate4sd3_1 hold8660 (.A(\u_retbuf/entry_beat[265] ),
-    .X(net8659));
- sg13g2_dlygate4sd3_1 hold8661 (.A(\u_retbuf/entry_beat[48] ),
-    .X(net8660));
- sg13g2_dlygate4sd3_1 hold8662 (.A(\u_retbuf/entry_beat[757] ),
-    .X(net8661));
- sg13g2_dlygate4sd3_1 hold8663 (.A(\u_fifo/entry_word[110] ),
-    .X(net8662));
- sg13g2_dlygate4sd3_1 hold8664 (.A(\u_fifo/entry_word[1039] ),
-    .X(net8663));
- sg13g2_dlygate4sd3_1 hold8665 (.A(\u_segment/ring_lba[24] ),
-    .X(net8664));
- sg13g2_dlygate4sd3_1 hold8666 (.A(\u_fifo/entry_word[1020] ),
-    .X(net8665));
- sg13g2_dlygate4sd3_1 hold8667 (.A(\u_fifo/entry_word[407] ),
-    .X(net8666));
- sg13g2_dlygate4sd3_1 hold8668 (.A(\u_retbuf/entry_beat[703] ),
-    .X(net8667));
- sg13g2_dlygate4sd3_1 hold8669 (.A(\u_blkbuf/read_word[55] ),
-    .X(net8668));
- sg13g2_dlygate4sd3_1 hold8670 (.A(\u_fifo/entry_word[1073] ),
-    .X(net8669));
- sg13g2_dlygate4sd3_1 hold8671 (.A(\u_fifo/entry_word[911] ),
-    .X(net8670));
- sg13g2_dlygate4sd3_1 hold8672 (.A(\u_retbuf/entry_beat[383] ),
-    .X(net8671));
- sg13g2_dlygate4sd3_1 hold8673 (.A(\u_segment/ring_lba[5] ),
-    .X(net8672));
- sg13g2_dlygate4sd3_1 hold8674 (.A(\u_fifo/entry_word[124] ),
-    .X(net8673));
- sg13g2_dlygate4sd3_1 hold8675 (.A(\u_segment/blocks_q[16] ),
-    .X(net8674));
- sg13g2_dlygate4sd3_1 hold8676 (.A(\u_segment/ring_lba[17] ),
-    .X(net8675));
- sg13g2_dlygate4sd3_1 hold8677 (.A(\u_retbuf/entry_beat[724] ),
-    .X(net8676));
- sg13g2_dlygate4sd3_1 hold8678 (.A(\u_retbuf/entry_beat[115] ),
-    .X(net8677));
- sg13g2_dlygate4sd3_1 hold8679 (.A(\u_retbuf/entry_beat[396] ),
-    .X(net8678));
- sg13g2_dlygate4sd3_1 hold8680 (.A(\u_segment/ring_lba[10] ),
-    .X(net8679));
- sg13g2_dlygate4sd3_1 hold8681 (.A(\u_fifo/entry_word[411] ),
-    .X(net8680));
- sg13g2_dlygate4sd3_1 hold8682 (.A(\u_retbuf/entry_beat[46] ),
-    .X(net8681));
- sg13g2_dlygate4sd3_1 hold8683 (.A(\u_segment/ring_lba[46] ),
-    .X(net8682));
- sg13g2_dlygate4sd3_1 hold8684 (.A(\u_retbuf/entry_beat[389] ),
-    .X(net8683));
- sg13g2_dlygate4sd3_1 hold8685 (.A(\u_retbuf/entry_beat[19] ),
-    .X(net8684));
- sg13g2_dlygate4sd3_1 hold8686 (.A(\u_segment/ring_lba[6] ),
-    .X(net8685));
- sg13g2_dlygate4sd3_1 hold8687 (.A(\u_retbuf/entry_beat[550] ),
-    .X(net8686));
- sg13g2_dlygate4sd3_1 hold8688 (.A(\u_fifo/entry_word[1047] ),
-    .X(net8687));
- sg13g2_dlygate4sd3_1 hold8689 (.A(\u_fifo/entry_word[920] ),
-    .X(net8688));
- sg13g2_dlygate4sd3_1 hold8690 (.A(\u_fifo/entry_word[938] ),
-    .X(net8689));
- sg13g2_dlygate4sd3_1 hold8691 (.A(\u_fifo/entry_word[109] ),
-    .X(net8690));
- sg13g2_dlygate4sd3_1 hold8692 (.A(\u_fifo/entry_word[415] ),
-    .X(net8691));
- sg13g2_dlygate4sd3_1 hold8693 (.A(\write_data[37] ),
-    .X(net8692));
- sg13g2_dlygate4sd3_1 hold8694 (.A(\u_retbuf/entry_beat[747] ),
-    .X(net8693));
- sg13g2_dlygate4sd3_1 hold8695 (.A(\u_fifo/entry_word[636] ),
-    .X(net8694));
- sg13g2_dlygate4sd3_1 hold8696 (.A(\u_fifo/entry_word[1072] ),
-    .X(net8695));
- sg13g2_dlygate4sd3_1 hold8697 (.A(\u_segment/frame_next[7] ),
-    .X(net8696));
- sg13g2_dlygate4sd3_1 hold8698 (.A(\u_retbuf/entry_beat[827] ),
-    .X(net8697));
- sg13g2_dlygate4sd3_1 hold8699 (.A(\u_fifo/entry_word[105] ),
-    .X(net8698));
- sg13g2_dlygate4sd3_1 hold8700 (.A(\u_retbuf/entry_beat[722] ),
-    .X(net8699));
- sg13g2_dlygate4sd3_1 hold8701 (.A(net6359),
-    .X(net8700));
- sg13g2_dlygate4sd3_1 hold8702 (.A(\u_retbuf/entry_beat[713] ),
-    .X(net8701));
- sg13g2_dlygate4sd3_1 hold8703 (.A(\u_retbuf/entry_beat[749] ),
-    .X(net8702));
- sg13g2_dlygate4sd3_1 hold8704 (.A(\u_retbuf/entry_beat[407] ),
-    .X(net8703));
- sg13g2_dlygate4sd3_1 hold8705 (.A(\u_retbuf/entry_beat[23] ),
-    .X(net8704));
- sg13g2_dlygate4sd3_1 hold8706 (.A(\u_fifo/entry_word[939] ),
-    .X(net8705));
- sg13g2_dlygate4sd3_1 hold8707 (.A(\u_segment/frame[14] ),
-    .X(net8706));
- sg13g2_dlygate4sd3_1 hold8708 (.A(\u_segment/frame[18] ),
-    .X(net8707));
- sg13g2_dlygate4sd3_1 hold8709 (.A(\u_fifo/entry_word[1046] ),
-    .X(net8708));
- sg13g2_dlygate4sd3_1 hold8710 (.A(\u_retbuf/entry_beat[660] ),
-    .X(net8709));
- sg13g2_dlygate4sd3_1 hold8711 (.A(\u_retbuf/entry_beat[44] ),
-    .X(net8710));
- sg13g2_dlygate4sd3_1 hold8712 (.A(\u_segment/frame[13] ),
-    .X(net8711));
- sg13g2_dlygate4sd3_1 hold8713 (.A(\u_retbuf/entry_beat[24] ),
-    .X(net8712));
- sg13g2_dlygate4sd3_1 hold8714 (.A(\u_fifo/entry_word[1018] ),
-    .X(net8713));
- sg13g2_dlygate4sd3_1 hold8715 (.A(\u_fifo/entry_word[1036] ),
-    .X(net8714));
- sg13g2_dlygate4sd3_1 hold8716 (.A(\u_retbuf/entry_beat[524] ),
-    .X(net8715));
- sg13g2_dlygate4sd3_1 hold8717 (.A(\u_retbuf/entry_beat[700] ),
-    .X(net8716));
- sg13g2_dlygate4sd3_1 hold8718 (.A(\u_retbuf/entry_beat[715] ),
-    .X(net8717));
- sg13g2_dlygate4sd3_1 hold8720 (.A(\write_data[69] ),
-    .X(net8719));
- sg13g2_dlygate4sd3_1 hold8721 (.A(\u_retbuf/entry_beat[746] ),
-    .X(net8720));
- sg13g2_dlygate4sd3_1 hold8722 (.A(\u_retbuf/entry_beat[764] ),
-    .X(net8721));
- sg13g2_dlygate4sd3_1 hold8723 (.A(\u_retbuf/entry_beat[728] ),
-    .X(net8722));
- sg13g2_dlygate4sd3_1 hold8724 (.A(\u_fifo/entry_word[88] ),
-    .X(net8723));
- sg13g2_dlygate4sd3_1 hold8725 (.A(\write_beat[2] ),
-    .X(net8724));
- sg13g2_buf_1 input6225 (.A(net8059),
+ sg13g2_buf_1 input6225 (.A(net8073),
     .X(net6225));
- sg13g2_buf_1 input6226 (.A(net8039),
+ sg13g2_buf_1 input6226 (.A(net8053),
     .X(net6226));
- sg13g2_buf_1 input6227 (.A(net8062),
+ sg13g2_buf_1 input6227 (.A(net8076),
     .X(net6227));
- sg13g2_buf_1 input6228 (.A(net8084),
+ sg13g2_buf_1 input6228 (.A(net8098),
     .X(net6228));
- sg13g2_buf_1 input6229 (.A(net8069),
+ sg13g2_buf_1 input6229 (.A(net8083),
     .X(net6229));
- sg13g2_buf_1 input6230 (.A(net8078),
+ sg13g2_buf_1 input6230 (.A(net8092),
     .X(net6230));
- sg13g2_buf_1 input6231 (.A(net8061),
+ sg13g2_buf_1 input6231 (.A(net8075),
     .X(net6231));
- sg13g2_buf_1 input6232 (.A(net8043),
+ sg13g2_buf_1 input6232 (.A(net8057),
     .X(net6232));
- sg13g2_buf_1 input6233 (.A(net8072),
+ sg13g2_buf_1 input6233 (.A(net8086),
     .X(net6233));
- sg13g2_buf_1 input6234 (.A(net8056),
+ sg13g2_buf_1 input6234 (.A(net8069),
     .X(net6234));
- sg13g2_buf_1 input6235 (.A(net8064),
+ sg13g2_buf_1 input6235 (.A(net8078),
     .X(net6235));
- sg13g2_buf_1 input6236 (.A(net8076),
+ sg13g2_buf_1 input6236 (.A(net8090),
     .X(net6236));
- sg13g2_buf_1 input6237 (.A(net8041),
+ sg13g2_buf_1 input6237 (.A(net8055),
     .X(net6237));
- sg13g2_buf_1 input6238 (.A(net8067),
+ sg13g2_buf_1 input6238 (.A(net8080),
     .X(net6238));
- sg13g2_buf_1 input6239 (.A(net8087),
+ sg13g2_buf_1 input6239 (.A(net8101),
     .X(net6239));
- sg13g2_buf_1 input6240 (.A(net8091),
+ sg13g2_buf_1 input6240 (.A(net8105),
     .X(net6240));
- sg13g2_buf_1 input6241 (.A(net8099),
+ sg13g2_buf_1 input6241 (.A(net8114),
     .X(net6241));
- sg13g2_buf_1 input6242 (.A(net8074),
+ sg13g2_buf_1 input6242 (.A(net8088),
     .X(net6242));
- sg13g2_buf_1 input6243 (.A(net8108),
+ sg13g2_buf_1 input6243 (.A(net8121),
     .X(net6243));
- sg13g2_buf_1 input6244 (.A(net8098),
+ sg13g2_buf_1 input6244 (.A(net8113),
     .X(net6244));
- sg13g2_buf_1 input6245 (.A(net8085),
+ sg13g2_buf_1 input6245 (.A(net8099),
     .X(net6245));
- sg13g2_buf_1 input6246 (.A(net8083),
+ sg13g2_buf_1 input6246 (.A(net8097),
     .X(net6246));
- sg13g2_buf_1 input6247 (.A(net8090),
+ sg13g2_buf_1 input6247 (.A(net8104),
     .X(net6247));
- sg13g2_buf_1 input6248 (.A(net8068),
+ sg13g2_buf_1 input6248 (.A(net8081),
     .X(net6248));
- sg13g2_buf_1 input6249 (.A(net8086),
+ sg13g2_buf_1 input6249 (.A(net8100),
     .X(net6249));
- sg13g2_buf_1 input6250 (.A(net8008),
+ sg13g2_buf_1 input6250 (.A(net8023),
     .X(net6250));
- sg13g2_buf_1 input6251 (.A(net8082),
+ sg13g2_buf_1 input6251 (.A(net8096),
     .X(net6251));
- sg13g2_buf_1 input6252 (.A(net8058),
+ sg13g2_buf_1 input6252 (.A(net8072),
     .X(net6252));
- sg13g2_buf_1 input6253 (.A(net8075),
+ sg13g2_buf_1 input6253 (.A(net8089),
     .X(net6253));
- sg13g2_buf_1 input6254 (.A(net8049),
+ sg13g2_buf_1 input6254 (.A(net8062),
     .X(net6254));
- sg13g2_buf_1 input6255 (.A(net8052),
+ sg13g2_buf_1 input6255 (.A(net8065),
     .X(net6255));
- sg13g2_buf_1 input6256 (.A(net8094),
+ sg13g2_buf_1 input6256 (.A(net8108),
     .X(net6256));
- sg13g2_buf_1 input6257 (.A(net8077),
+ sg13g2_buf_1 input6257 (.A(net8091),
     .X(net6257));
- sg13g2_buf_1 input6258 (.A(net7954),
+ sg13g2_buf_1 input6258 (.A(net7969),
     .X(net6258));
- sg13g2_buf_1 input6259 (.A(net7926),
+ sg13g2_buf_1 input6259 (.A(net7942),
     .X(net6259));
- sg13g2_buf_1 input6260 (.A(net8079),
+ sg13g2_buf_1 input6260 (.A(net8093),
     .X(net6260));
- sg13g2_buf_1 input6261 (.A(net7894),
+ sg13g2_buf_1 input6261 (.A(net7908),
     .X(net6261));
- sg13g2_buf_1 input6262 (.A(net7892),
+ sg13g2_buf_1 input6262 (.A(net7906),
     .X(net6262));
- sg13g2_buf_1 input6263 (.A(net7866),
+ sg13g2_buf_1 input6263 (.A(net7881),
     .X(net6263));
- sg13g2_buf_1 input6264 (.A(net7873),
+ sg13g2_buf_1 input6264 (.A(net7886),
     .X(net6264));
- sg13g2_buf_1 input6265 (.A(net7846),
+ sg13g2_buf_1 input6265 (.A(net7858),
     .X(net6265));
- sg13g2_buf_1 input6266 (.A(net7836),
+ sg13g2_buf_1 input6266 (.A(net7851),
     .X(net6266));
- sg13g2_buf_1 input6267 (.A(net7834),
+ sg13g2_buf_1 input6267 (.A(net7849),
     .X(net6267));
- sg13g2_buf_1 input6268 (.A(net7870),
+ sg13g2_buf_1 input6268 (.A(net7883),
     .X(net6268));
- sg13g2_buf_1 input6269 (.A(net7878),
+ sg13g2_buf_1 input6269 (.A(net7893),
     .X(net6269));
- sg13g2_buf_1 input6270 (.A(net7882),
+ sg13g2_buf_1 input6270 (.A(net7897),
     .X(net6270));
- sg13g2_buf_1 input6271 (.A(net7898),
+ sg13g2_buf_1 input6271 (.A(net7912),
     .X(net6271));
- sg13g2_buf_1 input6272 (.A(net7886),
+ sg13g2_buf_1 input6272 (.A(net7901),
     .X(net6272));
- sg13g2_buf_1 input6273 (.A(net7872),
+ sg13g2_buf_1 input6273 (.A(net7885),
     .X(net6273));
- sg13g2_buf_1 input6274 (.A(net7905),
+ sg13g2_buf_1 input6274 (.A(net7919),
     .X(net6274));
- sg13g2_buf_1 input6275 (.A(net7888),
+ sg13g2_buf_1 input6275 (.A(net7903),
     .X(net6275));
- sg13g2_buf_1 input6276 (.A(net7832),
+ sg13g2_buf_1 input6276 (.A(net7847),
     .X(net6276));
- sg13g2_buf_1 input6277 (.A(net7893),
+ sg13g2_buf_1 input6277 (.A(net7907),
     .X(net6277));
- sg13g2_buf_1 input6278 (.A(net7913),
+ sg13g2_buf_1 input6278 (.A(net7928),
     .X(net6278));
- sg13g2_buf_1 input6279 (.A(net7833),
+ sg13g2_buf_1 input6279 (.A(net7848),
     .X(net6279));
- sg13g2_buf_1 input6280 (.A(net7871),
+ sg13g2_buf_1 input6280 (.A(net7884),
     .X(net6280));
- sg13g2_buf_1 input6281 (.A(net7897),
+ sg13g2_buf_1 input6281 (.A(net7911),
     .X(net6281));
- sg13g2_buf_1 input6282 (.A(net7845),
+ sg13g2_buf_1 input6282 (.A(net7857),
     .X(net6282));
- sg13g2_buf_1 input6283 (.A(net7848),
+ sg13g2_buf_1 input6283 (.A(net7860),
     .X(net6283));
- sg13g2_buf_1 input6284 (.A(net7877),
+ sg13g2_buf_1 input6284 (.A(net7892),
     .X(net6284));
- sg13g2_buf_1 input6285 (.A(net7841),
+ sg13g2_buf_1 input6285 (.A(net7855),
     .X(net6285));
- sg13g2_buf_1 input6286 (.A(net7887),
+ sg13g2_buf_1 input6286 (.A(net7902),
     .X(net6286));
- sg13g2_buf_1 input6287 (.A(net7881),
+ sg13g2_buf_1 input6287 (.A(net7896),
     .X(net6287));
- sg13g2_buf_1 input6288 (.A(net7849),
+ sg13g2_buf_1 input6288 (.A(net7863),
     .X(net6288));
- sg13g2_buf_1 input6289 (.A(net7844),
+ sg13g2_buf_1 input6289 (.A(net7856),
     .X(net6289));
- sg13g2_buf_1 input6290 (.A(net7896),
+ sg13g2_buf_1 input6290 (.A(net7910),
     .X(net6290));
- sg13g2_buf_1 input6291 (.A(net7890),
+ sg13g2_buf_1 input6291 (.A(net7904),
     .X(net6291));
- sg13g2_buf_1 input6292 (.A(net7903),
+ sg13g2_buf_1 input6292 (.A(net7917),
     .X(net6292));
- sg13g2_buf_1 input6293 (.A(net7859),
+ sg13g2_buf_1 input6293 (.A(net7874),
     .X(net6293));
- sg13g2_buf_1 input6294 (.A(net7852),
+ sg13g2_buf_1 input6294 (.A(net7867),
     .X(net6294));
- sg13g2_buf_1 input6295 (.A(net7868),
+ sg13g2_buf_1 input6295 (.A(net7882),
     .X(net6295));
- sg13g2_buf_1 input6296 (.A(net7851),
+ sg13g2_buf_1 input6296 (.A(net7865),
     .X(net6296));
- sg13g2_buf_1 input6297 (.A(net7858),
+ sg13g2_buf_1 input6297 (.A(net7873),
     .X(net6297));
- sg13g2_buf_1 input6298 (.A(net7855),
+ sg13g2_buf_1 input6298 (.A(net7870),
     .X(net6298));
- sg13g2_buf_1 input6299 (.A(net7860),
+ sg13g2_buf_1 input6299 (.A(net7875),
     .X(net6299));
- sg13g2_buf_1 input6300 (.A(net7861),
+ sg13g2_buf_1 input6300 (.A(net7876),
     .X(net6300));
- sg13g2_buf_1 input6301 (.A(net7857),
+ sg13g2_buf_1 input6301 (.A(net7872),
     .X(net6301));
- sg13g2_buf_1 input6302 (.A(net7856),
+ sg13g2_buf_1 input6302 (.A(net7871),
     .X(net6302));
- sg13g2_buf_1 input6303 (.A(net7907),
+ sg13g2_buf_1 input6303 (.A(net7921),
     .X(net6303));
- sg13g2_buf_1 input6304 (.A(net7910),
+ sg13g2_buf_1 input6304 (.A(net7925),
     .X(net6304));
- sg13g2_buf_1 input6305 (.A(net7884),
+ sg13g2_buf_1 input6305 (.A(net7899),
     .X(net6305));
- sg13g2_buf_1 input6306 (.A(net7838),
+ sg13g2_buf_1 input6306 (.A(net7852),
     .X(net6306));
- sg13g2_buf_1 input6307 (.A(net7840),
+ sg13g2_buf_1 input6307 (.A(net7854),
     .X(net6307));
- sg13g2_buf_1 input6308 (.A(net7895),
+ sg13g2_buf_1 input6308 (.A(net7909),
     .X(net6308));
- sg13g2_buf_1 input6309 (.A(net7831),
+ sg13g2_buf_1 input6309 (.A(net7846),
     .X(net6309));
- sg13g2_buf_1 input6310 (.A(net7904),
+ sg13g2_buf_1 input6310 (.A(net7918),
     .X(net6310));
- sg13g2_buf_1 input6311 (.A(net7962),
+ sg13g2_buf_1 input6311 (.A(net7977),
     .X(net6311));
- sg13g2_buf_1 input6312 (.A(net7930),
+ sg13g2_buf_1 input6312 (.A(net7946),
     .X(net6312));
- sg13g2_buf_1 input6313 (.A(net7936),
+ sg13g2_buf_1 input6313 (.A(net7951),
     .X(net6313));
- sg13g2_buf_1 input6314 (.A(net7906),
+ sg13g2_buf_1 input6314 (.A(net7920),
     .X(net6314));
- sg13g2_buf_1 input6315 (.A(net7900),
+ sg13g2_buf_1 input6315 (.A(net7914),
     .X(net6315));
- sg13g2_buf_1 input6316 (.A(net7947),
+ sg13g2_buf_1 input6316 (.A(net7962),
     .X(net6316));
- sg13g2_buf_1 input6317 (.A(net7966),
+ sg13g2_buf_1 input6317 (.A(net7981),
     .X(net6317));
- sg13g2_buf_1 input6318 (.A(net7911),
+ sg13g2_buf_1 input6318 (.A(net7926),
     .X(net6318));
- sg13g2_buf_1 input6319 (.A(net7923),
+ sg13g2_buf_1 input6319 (.A(net7939),
     .X(net6319));
- sg13g2_buf_1 input6320 (.A(net7912),
+ sg13g2_buf_1 input6320 (.A(net7927),
     .X(net6320));
- sg13g2_buf_1 input6321 (.A(net7862),
+ sg13g2_buf_1 input6321 (.A(net7877),
     .X(net6321));
- sg13g2_buf_1 input6322 (.A(net7931),
+ sg13g2_buf_1 input6322 (.A(net7947),
     .X(net6322));
- sg13g2_buf_1 input6323 (.A(net7902),
+ sg13g2_buf_1 input6323 (.A(net7916),
     .X(net6323));
- sg13g2_buf_1 input6324 (.A(net7922),
+ sg13g2_buf_1 input6324 (.A(net7938),
     .X(net6324));
- sg13g2_buf_1 input6325 (.A(net7901),
+ sg13g2_buf_1 input6325 (.A(net7915),
     .X(net6325));
- sg13g2_buf_1 input6326 (.A(net7850),
+ sg13g2_buf_1 input6326 (.A(net7864),
     .X(net6326));
- sg13g2_buf_1 input6327 (.A(net7914),
+ sg13g2_buf_1 input6327 (.A(net7929),
     .X(net6327));
- sg13g2_buf_1 input6328 (.A(net7918),
+ sg13g2_buf_1 input6328 (.A(net7934),
     .X(net6328));
- sg13g2_buf_1 input6329 (.A(net7953),
+ sg13g2_buf_1 input6329 (.A(net7968),
     .X(net6329));
- sg13g2_buf_1 input6330 (.A(net7925),
+ sg13g2_buf_1 input6330 (.A(net7941),
     .X(net6330));
- sg13g2_buf_1 input6331 (.A(net7917),
+ sg13g2_buf_1 input6331 (.A(net7932),
     .X(net6331));
- sg13g2_buf_1 input6332 (.A(net7952),
+ sg13g2_buf_1 input6332 (.A(net7967),
     .X(net6332));
- sg13g2_buf_1 input6333 (.A(net7937),
+ sg13g2_buf_1 input6333 (.A(net7952),
     .X(net6333));
- sg13g2_buf_1 input6334 (.A(net8021),
+ sg13g2_buf_1 input6334 (.A(net8036),
     .X(net6334));
- sg13g2_buf_1 input6335 (.A(net7944),
+ sg13g2_buf_1 input6335 (.A(net7959),
     .X(net6335));
- sg13g2_buf_1 input6336 (.A(net8000),
+ sg13g2_buf_1 input6336 (.A(net8015),
     .X(net6336));
- sg13g2_buf_1 input6337 (.A(net7980),
+ sg13g2_buf_1 input6337 (.A(net7995),
     .X(net6337));
- sg13g2_buf_1 input6338 (.A(net7949),
+ sg13g2_buf_1 input6338 (.A(net7964),
     .X(net6338));
- sg13g2_buf_1 input6339 (.A(net7990),
+ sg13g2_buf_1 input6339 (.A(net8005),
     .X(net6339));
- sg13g2_buf_1 input6340 (.A(net7950),
+ sg13g2_buf_1 input6340 (.A(net7965),
     .X(net6340));
- sg13g2_buf_1 input6341 (.A(net7965),
+ sg13g2_buf_1 input6341 (.A(net7980),
     .X(net6341));
- sg13g2_buf_1 input6342 (.A(net7960),
+ sg13g2_buf_1 input6342 (.A(net7975),
     .X(net6342));
- sg13g2_buf_1 input6343 (.A(net8006),
+ sg13g2_buf_1 input6343 (.A(net8021),
     .X(net6343));
- sg13g2_buf_1 input6344 (.A(net8005),
+ sg13g2_buf_1 input6344 (.A(net8020),
     .X(net6344));
- sg13g2_buf_1 input6345 (.A(net7934),
+ sg13g2_buf_1 input6345 (.A(net7950),
     .X(net6345));
- sg13g2_buf_1 input6346 (.A(net7933),
+ sg13g2_buf_1 input6346 (.A(net7949),
     .X(net6346));
- sg13g2_buf_1 input6347 (.A(net7964),
+ sg13g2_buf_1 input6347 (.A(net7979),
     .X(net6347));
- sg13g2_buf_1 input6348 (.A(net7929),
+ sg13g2_buf_1 input6348 (.A(net7945),
     .X(net6348));
- sg13g2_buf_1 input6349 (.A(net7981),
+ sg13g2_buf_1 input6349 (.A(net7996),
     .X(net6349));
- sg13g2_buf_1 input6350 (.A(net7975),
+ sg13g2_buf_1 input6350 (.A(net7991),
     .X(net6350));
- sg13g2_buf_1 input6351 (.A(net7948),
+ sg13g2_buf_1 input6351 (.A(net7963),
     .X(net6351));
- sg13g2_buf_1 input6352 (.A(net7963),
+ sg13g2_buf_1 input6352 (.A(net7978),
     .X(net6352));
- sg13g2_buf_1 input6353 (.A(net7956),
+ sg13g2_buf_1 input6353 (.A(net7971),
     .X(net6353));
  sg13g2_buf_1 input6354 (.A(rst_cam_n),
     .X(net6354));
- sg13g2_buf_1 output6355 (.A(net8504),
+ sg13g2_buf_1 output6355 (.A(net6355),
     .X(blk_bytes[10]));
- sg13g2_buf_1 output6356 (.A(net8424),
+ sg13g2_buf_1 output6356 (.A(net6356),
     .X(blk_bytes[11]));
  sg13g2_buf_1 output6357 (.A(net6357),
     .X(blk_bytes[12]));
- sg13g2_buf_1 output6358 (.A(net8515),
+ sg13g2_buf_1 output6358 (.A(net6358),
     .X(blk_bytes[13]));
  sg13g2_buf_1 output6359 (.A(net6359),
     .X(blk_bytes[2]));
@@ -25869,13 +24157,13 @@ module swa_stream (blk_last,
     .X(blk_bytes[3]));
  sg13g2_buf_1 output6361 (.A(net6361),
     .X(blk_bytes[4]));
- sg13g2_buf_1 output6362 (.A(net8489),
+ sg13g2_buf_1 output6362 (.A(net6362),
     .X(blk_bytes[5]));
- sg13g2_buf_1 output6363 (.A(net8398),
+ sg13g2_buf_1 output6363 (.A(net6363),
     .X(blk_bytes[6]));
  sg13g2_buf_1 output6364 (.A(net6364),
     .X(blk_bytes[7]));
- sg13g2_buf_1 output6365 (.A(net8552),
+ sg13g2_buf_1 output6365 (.A(net6365),
     .X(blk_bytes[8]));
  sg13g2_buf_1 output6366 (.A(net6366),
     .X(blk_bytes[9]));
@@ -25891,7 +24179,7 @@ module swa_stream (blk_last,
     .X(blk_crc[13]));
  sg13g2_buf_1 output6372 (.A(net6372),
     .X(blk_crc[14]));
- sg13g2_buf_1 output6373 (.A(net8518),
+ sg13g2_buf_1 output6373 (.A(net6373),
     .X(blk_crc[15]));
  sg13g2_buf_1 output6374 (.A(net6374),
     .X(blk_crc[16]));
@@ -25913,21 +24201,21 @@ module swa_stream (blk_last,
     .X(blk_crc[23]));
  sg13g2_buf_1 output6383 (.A(net6383),
     .X(blk_crc[24]));
- sg13g2_buf_1 output6384 (.A(net8516),
+ sg13g2_buf_1 output6384 (.A(net6384),
     .X(blk_crc[25]));
  sg13g2_buf_1 output6385 (.A(net6385),
     .X(blk_crc[26]));
  sg13g2_buf_1 output6386 (.A(net6386),
     .X(blk_crc[27]));
- sg13g2_buf_1 output6387 (.A(net8546),
+ sg13g2_buf_1 output6387 (.A(net6387),
     .X(blk_crc[28]));
- sg13g2_buf_1 output6388 (.A(net8425),
+ sg13g2_buf_1 output6388 (.A(net6388),
     .X(blk_crc[29]));
  sg13g2_buf_1 output6389 (.A(net6389),
     .X(blk_crc[2]));
- sg13g2_buf_1 output6390 (.A(net8570),
+ sg13g2_buf_1 output6390 (.A(net6390),
     .X(blk_crc[30]));
- sg13g2_buf_1 output6391 (.A(net8151),
+ sg13g2_buf_1 output6391 (.A(net6391),
     .X(blk_crc[31]));
  sg13g2_buf_1 output6392 (.A(net6392),
     .X(blk_crc[3]));
@@ -25935,9 +24223,9 @@ module swa_stream (blk_last,
     .X(blk_crc[4]));
  sg13g2_buf_1 output6394 (.A(net6394),
     .X(blk_crc[5]));
- sg13g2_buf_1 output6395 (.A(net8553),
+ sg13g2_buf_1 output6395 (.A(net6395),
     .X(blk_crc[6]));
- sg13g2_buf_1 output6396 (.A(net8420),
+ sg13g2_buf_1 output6396 (.A(net6396),
     .X(blk_crc[7]));
  sg13g2_buf_1 output6397 (.A(net6397),
     .X(blk_crc[8]));
@@ -25947,31 +24235,31 @@ module swa_stream (blk_last,
     .X(blk_frame[0]));
  sg13g2_buf_1 output6400 (.A(net6400),
     .X(blk_frame[10]));
- sg13g2_buf_1 output6401 (.A(net8497),
+ sg13g2_buf_1 output6401 (.A(net6401),
     .X(blk_frame[11]));
- sg13g2_buf_1 output6402 (.A(net8414),
+ sg13g2_buf_1 output6402 (.A(net6402),
     .X(blk_frame[12]));
  sg13g2_buf_1 output6403 (.A(net6403),
     .X(blk_frame[13]));
  sg13g2_buf_1 output6404 (.A(net6404),
     .X(blk_frame[14]));
- sg13g2_buf_1 output6405 (.A(net8498),
+ sg13g2_buf_1 output6405 (.A(net6405),
     .X(blk_frame[15]));
- sg13g2_buf_1 output6406 (.A(net8423),
+ sg13g2_buf_1 output6406 (.A(net6406),
     .X(blk_frame[16]));
  sg13g2_buf_1 output6407 (.A(net6407),
     .X(blk_frame[17]));
  sg13g2_buf_1 output6408 (.A(net6408),
     .X(blk_frame[18]));
- sg13g2_buf_1 output6409 (.A(net8527),
+ sg13g2_buf_1 output6409 (.A(net6409),
     .X(blk_frame[19]));
- sg13g2_buf_1 output6410 (.A(net8573),
+ sg13g2_buf_1 output6410 (.A(net6410),
     .X(blk_frame[1]));
  sg13g2_buf_1 output6411 (.A(net6411),
     .X(blk_frame[20]));
- sg13g2_buf_1 output6412 (.A(net8458),
+ sg13g2_buf_1 output6412 (.A(net6412),
     .X(blk_frame[21]));
- sg13g2_buf_1 output6413 (.A(net8479),
+ sg13g2_buf_1 output6413 (.A(net6413),
     .X(blk_frame[22]));
  sg13g2_buf_1 output6414 (.A(net6414),
     .X(blk_frame[23]));
@@ -25979,21 +24267,21 @@ module swa_stream (blk_last,
     .X(blk_frame[24]));
  sg13g2_buf_1 output6416 (.A(net6416),
     .X(blk_frame[25]));
- sg13g2_buf_1 output6417 (.A(net8490),
+ sg13g2_buf_1 output6417 (.A(net6417),
     .X(blk_frame[26]));
- sg13g2_buf_1 output6418 (.A(net8421),
+ sg13g2_buf_1 output6418 (.A(net6418),
     .X(blk_frame[27]));
- sg13g2_buf_1 output6419 (.A(net8569),
+ sg13g2_buf_1 output6419 (.A(net6419),
     .X(blk_frame[28]));
  sg13g2_buf_1 output6420 (.A(net6420),
     .X(blk_frame[29]));
- sg13g2_buf_1 output6421 (.A(net8545),
+ sg13g2_buf_1 output6421 (.A(net6421),
     .X(blk_frame[2]));
- sg13g2_buf_1 output6422 (.A(net8557),
+ sg13g2_buf_1 output6422 (.A(net6422),
     .X(blk_frame[30]));
- sg13g2_buf_1 output6423 (.A(net8412),
+ sg13g2_buf_1 output6423 (.A(net6423),
     .X(blk_frame[31]));
- sg13g2_buf_1 output6424 (.A(net8499),
+ sg13g2_buf_1 output6424 (.A(net6424),
     .X(blk_frame[3]));
  sg13g2_buf_1 output6425 (.A(net6425),
     .X(blk_frame[4]));
@@ -26005,11 +24293,11 @@ module swa_stream (blk_last,
     .X(blk_frame[7]));
  sg13g2_buf_1 output6429 (.A(net6429),
     .X(blk_frame[8]));
- sg13g2_buf_1 output6430 (.A(net8477),
+ sg13g2_buf_1 output6430 (.A(net6430),
     .X(blk_frame[9]));
  sg13g2_buf_1 output6431 (.A(net6431),
     .X(blk_last));
- sg13g2_buf_1 output6432 (.A(net8576),
+ sg13g2_buf_1 output6432 (.A(net6432),
     .X(blk_lba[0]));
  sg13g2_buf_1 output6433 (.A(net6433),
     .X(blk_lba[10]));
@@ -26033,7 +24321,7 @@ module swa_stream (blk_last,
     .X(blk_lba[19]));
  sg13g2_buf_1 output6443 (.A(net6443),
     .X(blk_lba[1]));
- sg13g2_buf_1 output6444 (.A(net8211),
+ sg13g2_buf_1 output6444 (.A(net6444),
     .X(blk_lba[20]));
  sg13g2_buf_1 output6445 (.A(net6445),
     .X(blk_lba[21]));
@@ -26053,21 +24341,21 @@ module swa_stream (blk_last,
     .X(blk_lba[28]));
  sg13g2_buf_1 output6453 (.A(net6453),
     .X(blk_lba[29]));
- sg13g2_buf_1 output6454 (.A(net8517),
+ sg13g2_buf_1 output6454 (.A(net6454),
     .X(blk_lba[2]));
  sg13g2_buf_1 output6455 (.A(net6455),
     .X(blk_lba[30]));
- sg13g2_buf_1 output6456 (.A(net8572),
+ sg13g2_buf_1 output6456 (.A(net6456),
     .X(blk_lba[31]));
  sg13g2_buf_1 output6457 (.A(net6457),
     .X(blk_lba[32]));
  sg13g2_buf_1 output6458 (.A(net6458),
     .X(blk_lba[33]));
- sg13g2_buf_1 output6459 (.A(net8507),
+ sg13g2_buf_1 output6459 (.A(net6459),
     .X(blk_lba[34]));
  sg13g2_buf_1 output6460 (.A(net6460),
     .X(blk_lba[35]));
- sg13g2_buf_1 output6461 (.A(net8071),
+ sg13g2_buf_1 output6461 (.A(net6461),
     .X(blk_lba[36]));
  sg13g2_buf_1 output6462 (.A(net6462),
     .X(blk_lba[37]));
@@ -26077,17 +24365,17 @@ module swa_stream (blk_last,
     .X(blk_lba[39]));
  sg13g2_buf_1 output6465 (.A(net6465),
     .X(blk_lba[3]));
- sg13g2_buf_1 output6466 (.A(net8485),
+ sg13g2_buf_1 output6466 (.A(net6466),
     .X(blk_lba[40]));
  sg13g2_buf_1 output6467 (.A(net6467),
     .X(blk_lba[41]));
- sg13g2_buf_1 output6468 (.A(net8419),
+ sg13g2_buf_1 output6468 (.A(net6468),
     .X(blk_lba[42]));
  sg13g2_buf_1 output6469 (.A(net6469),
     .X(blk_lba[43]));
  sg13g2_buf_1 output6470 (.A(net6470),
     .X(blk_lba[44]));
- sg13g2_buf_1 output6471 (.A(net8525),
+ sg13g2_buf_1 output6471 (.A(net6471),
     .X(blk_lba[45]));
  sg13g2_buf_1 output6472 (.A(net6472),
     .X(blk_lba[46]));
@@ -26113,19 +24401,19 @@ module swa_stream (blk_last,
     .X(rd_data[0]));
  sg13g2_buf_1 output6483 (.A(net6483),
     .X(rd_data[100]));
- sg13g2_buf_1 output6484 (.A(net8511),
+ sg13g2_buf_1 output6484 (.A(net6484),
     .X(rd_data[101]));
  sg13g2_buf_1 output6485 (.A(net6485),
     .X(rd_data[102]));
  sg13g2_buf_1 output6486 (.A(net6486),
     .X(rd_data[103]));
- sg13g2_buf_1 output6487 (.A(net8407),
+ sg13g2_buf_1 output6487 (.A(net6487),
     .X(rd_data[104]));
- sg13g2_buf_1 output6488 (.A(net8350),
+ sg13g2_buf_1 output6488 (.A(net6488),
     .X(rd_data[105]));
  sg13g2_buf_1 output6489 (.A(net6489),
     .X(rd_data[106]));
- sg13g2_buf_1 output6490 (.A(net8538),
+ sg13g2_buf_1 output6490 (.A(net6490),
     .X(rd_data[107]));
  sg13g2_buf_1 output6491 (.A(net6491),
     .X(rd_data[108]));
@@ -26141,13 +24429,13 @@ module swa_stream (blk_last,
     .X(rd_data[112]));
  sg13g2_buf_1 output6497 (.A(net6497),
     .X(rd_data[113]));
- sg13g2_buf_1 output6498 (.A(net8422),
+ sg13g2_buf_1 output6498 (.A(net6498),
     .X(rd_data[114]));
  sg13g2_buf_1 output6499 (.A(net6499),
     .X(rd_data[115]));
  sg13g2_buf_1 output6500 (.A(net6500),
     .X(rd_data[116]));
- sg13g2_buf_1 output6501 (.A(net8399),
+ sg13g2_buf_1 output6501 (.A(net6501),
     .X(rd_data[117]));
  sg13g2_buf_1 output6502 (.A(net6502),
     .X(rd_data[118]));
@@ -26155,7 +24443,7 @@ module swa_stream (blk_last,
     .X(rd_data[119]));
  sg13g2_buf_1 output6504 (.A(net6504),
     .X(rd_data[11]));
- sg13g2_buf_1 output6505 (.A(net8384),
+ sg13g2_buf_1 output6505 (.A(net6505),
     .X(rd_data[120]));
  sg13g2_buf_1 output6506 (.A(net6506),
     .X(rd_data[121]));
@@ -26163,7 +24451,7 @@ module swa_stream (blk_last,
     .X(rd_data[122]));
  sg13g2_buf_1 output6508 (.A(net6508),
     .X(rd_data[123]));
- sg13g2_buf_1 output6509 (.A(net8483),
+ sg13g2_buf_1 output6509 (.A(net6509),
     .X(rd_data[124]));
  sg13g2_buf_1 output6510 (.A(net6510),
     .X(rd_data[125]));
@@ -26175,7 +24463,7 @@ module swa_stream (blk_last,
     .X(rd_data[12]));
  sg13g2_buf_1 output6514 (.A(net6514),
     .X(rd_data[13]));
- sg13g2_buf_1 output6515 (.A(net8487),
+ sg13g2_buf_1 output6515 (.A(net6515),
     .X(rd_data[14]));
  sg13g2_buf_1 output6516 (.A(net6516),
     .X(rd_data[15]));
@@ -26205,7 +24493,7 @@ module swa_stream (blk_last,
     .X(rd_data[26]));
  sg13g2_buf_1 output6529 (.A(net6529),
     .X(rd_data[27]));
- sg13g2_buf_1 output6530 (.A(net8575),
+ sg13g2_buf_1 output6530 (.A(net6530),
     .X(rd_data[28]));
  sg13g2_buf_1 output6531 (.A(net6531),
     .X(rd_data[29]));
@@ -26225,7 +24513,7 @@ module swa_stream (blk_last,
     .X(rd_data[35]));
  sg13g2_buf_1 output6539 (.A(net6539),
     .X(rd_data[36]));
- sg13g2_buf_1 output6540 (.A(net8475),
+ sg13g2_buf_1 output6540 (.A(net6540),
     .X(rd_data[37]));
  sg13g2_buf_1 output6541 (.A(net6541),
     .X(rd_data[38]));
@@ -26235,7 +24523,7 @@ module swa_stream (blk_last,
     .X(rd_data[3]));
  sg13g2_buf_1 output6544 (.A(net6544),
     .X(rd_data[40]));
- sg13g2_buf_1 output6545 (.A(net8478),
+ sg13g2_buf_1 output6545 (.A(net6545),
     .X(rd_data[41]));
  sg13g2_buf_1 output6546 (.A(net6546),
     .X(rd_data[42]));
@@ -26243,7 +24531,7 @@ module swa_stream (blk_last,
     .X(rd_data[43]));
  sg13g2_buf_1 output6548 (.A(net6548),
     .X(rd_data[44]));
- sg13g2_buf_1 output6549 (.A(net8392),
+ sg13g2_buf_1 output6549 (.A(net6549),
     .X(rd_data[45]));
  sg13g2_buf_1 output6550 (.A(net6550),
     .X(rd_data[46]));
@@ -26251,7 +24539,7 @@ module swa_stream (blk_last,
     .X(rd_data[47]));
  sg13g2_buf_1 output6552 (.A(net6552),
     .X(rd_data[48]));
- sg13g2_buf_1 output6553 (.A(net8410),
+ sg13g2_buf_1 output6553 (.A(net6553),
     .X(rd_data[49]));
  sg13g2_buf_1 output6554 (.A(net6554),
     .X(rd_data[4]));
@@ -26261,17 +24549,17 @@ module swa_stream (blk_last,
     .X(rd_data[51]));
  sg13g2_buf_1 output6557 (.A(net6557),
     .X(rd_data[52]));
- sg13g2_buf_1 output6558 (.A(net8467),
+ sg13g2_buf_1 output6558 (.A(net6558),
     .X(rd_data[53]));
  sg13g2_buf_1 output6559 (.A(net6559),
     .X(rd_data[54]));
- sg13g2_buf_1 output6560 (.A(net8445),
+ sg13g2_buf_1 output6560 (.A(net6560),
     .X(rd_data[55]));
- sg13g2_buf_1 output6561 (.A(net8372),
+ sg13g2_buf_1 output6561 (.A(net6561),
     .X(rd_data[56]));
  sg13g2_buf_1 output6562 (.A(net6562),
     .X(rd_data[57]));
- sg13g2_buf_1 output6563 (.A(net8536),
+ sg13g2_buf_1 output6563 (.A(net6563),
     .X(rd_data[58]));
  sg13g2_buf_1 output6564 (.A(net6564),
     .X(rd_data[59]));
@@ -26279,13 +24567,13 @@ module swa_stream (blk_last,
     .X(rd_data[5]));
  sg13g2_buf_1 output6566 (.A(net6566),
     .X(rd_data[60]));
- sg13g2_buf_1 output6567 (.A(net8427),
+ sg13g2_buf_1 output6567 (.A(net6567),
     .X(rd_data[61]));
- sg13g2_buf_1 output6568 (.A(net8380),
+ sg13g2_buf_1 output6568 (.A(net6568),
     .X(rd_data[62]));
  sg13g2_buf_1 output6569 (.A(net6569),
     .X(rd_data[63]));
- sg13g2_buf_1 output6570 (.A(net8547),
+ sg13g2_buf_1 output6570 (.A(net6570),
     .X(rd_data[64]));
  sg13g2_buf_1 output6571 (.A(net6571),
     .X(rd_data[65]));
@@ -26293,7 +24581,7 @@ module swa_stream (blk_last,
     .X(rd_data[66]));
  sg13g2_buf_1 output6573 (.A(net6573),
     .X(rd_data[67]));
- sg13g2_buf_1 output6574 (.A(net8435),
+ sg13g2_buf_1 output6574 (.A(net6574),
     .X(rd_data[68]));
  sg13g2_buf_1 output6575 (.A(net6575),
     .X(rd_data[69]));
@@ -26305,19 +24593,19 @@ module swa_stream (blk_last,
     .X(rd_data[71]));
  sg13g2_buf_1 output6579 (.A(net6579),
     .X(rd_data[72]));
- sg13g2_buf_1 output6580 (.A(net8355),
+ sg13g2_buf_1 output6580 (.A(net6580),
     .X(rd_data[73]));
- sg13g2_buf_1 output6581 (.A(net8468),
+ sg13g2_buf_1 output6581 (.A(net6581),
     .X(rd_data[74]));
- sg13g2_buf_1 output6582 (.A(net8534),
+ sg13g2_buf_1 output6582 (.A(net6582),
     .X(rd_data[75]));
  sg13g2_buf_1 output6583 (.A(net6583),
     .X(rd_data[76]));
  sg13g2_buf_1 output6584 (.A(net6584),
     .X(rd_data[77]));
- sg13g2_buf_1 output6585 (.A(net8454),
+ sg13g2_buf_1 output6585 (.A(net6585),
     .X(rd_data[78]));
- sg13g2_buf_1 output6586 (.A(net8388),
+ sg13g2_buf_1 output6586 (.A(net6586),
     .X(rd_data[79]));
  sg13g2_buf_1 output6587 (.A(net6587),
     .X(rd_data[7]));
@@ -26325,11 +24613,11 @@ module swa_stream (blk_last,
     .X(rd_data[80]));
  sg13g2_buf_1 output6589 (.A(net6589),
     .X(rd_data[81]));
- sg13g2_buf_1 output6590 (.A(net8544),
+ sg13g2_buf_1 output6590 (.A(net6590),
     .X(rd_data[82]));
- sg13g2_buf_1 output6591 (.A(net8461),
+ sg13g2_buf_1 output6591 (.A(net6591),
     .X(rd_data[83]));
- sg13g2_buf_1 output6592 (.A(net8368),
+ sg13g2_buf_1 output6592 (.A(net6592),
     .X(rd_data[84]));
  sg13g2_buf_1 output6593 (.A(net6593),
     .X(rd_data[85]));
@@ -26337,9 +24625,9 @@ module swa_stream (blk_last,
     .X(rd_data[86]));
  sg13g2_buf_1 output6595 (.A(net6595),
     .X(rd_data[87]));
- sg13g2_buf_1 output6596 (.A(net8529),
+ sg13g2_buf_1 output6596 (.A(net6596),
     .X(rd_data[88]));
- sg13g2_buf_1 output6597 (.A(net8508),
+ sg13g2_buf_1 output6597 (.A(net6597),
     .X(rd_data[89]));
  sg13g2_buf_1 output6598 (.A(net6598),
     .X(rd_data[8]));
@@ -26349,19 +24637,19 @@ module swa_stream (blk_last,
     .X(rd_data[91]));
  sg13g2_buf_1 output6601 (.A(net6601),
     .X(rd_data[92]));
- sg13g2_buf_1 output6602 (.A(net8444),
+ sg13g2_buf_1 output6602 (.A(net6602),
     .X(rd_data[93]));
- sg13g2_buf_1 output6603 (.A(net8401),
+ sg13g2_buf_1 output6603 (.A(net6603),
     .X(rd_data[94]));
- sg13g2_buf_1 output6604 (.A(net8500),
+ sg13g2_buf_1 output6604 (.A(net6604),
     .X(rd_data[95]));
- sg13g2_buf_1 output6605 (.A(net8523),
+ sg13g2_buf_1 output6605 (.A(net6605),
     .X(rd_data[96]));
  sg13g2_buf_1 output6606 (.A(net6606),
     .X(rd_data[97]));
- sg13g2_buf_1 output6607 (.A(net8430),
+ sg13g2_buf_1 output6607 (.A(net6607),
     .X(rd_data[98]));
- sg13g2_buf_1 output6608 (.A(net8363),
+ sg13g2_buf_1 output6608 (.A(net6608),
     .X(rd_data[99]));
  sg13g2_buf_1 output6609 (.A(net6609),
     .X(rd_data[9]));
@@ -26872,22 +25160,22 @@ module swa_stream (blk_last,
  sg13g2_buf_1 place5115 (.A(frame_reset_n),
     .X(net5115));
  sg13g2_buf_4 place5119 (.X(net5119),
-    .A(net7842));
- sg13g2_buf_2 place5123 (.A(net8106),
+    .A(net7830));
+ sg13g2_buf_2 place5123 (.A(net7862),
     .X(net5123));
- sg13g2_buf_2 place5124 (.A(net7829),
+ sg13g2_buf_2 place5124 (.A(net7826),
     .X(net5124));
  sg13g2_buf_4 place5125 (.X(net5125),
     .A(net7802));
  sg13g2_buf_4 place5126 (.X(net5126),
-    .A(net8224));
- sg13g2_buf_2 place5127 (.A(net7869),
+    .A(net8001));
+ sg13g2_buf_2 place5127 (.A(net7836),
     .X(net5127));
  sg13g2_buf_2 place5130 (.A(net7812),
     .X(net5130));
- sg13g2_buf_2 place5131 (.A(net7889),
+ sg13g2_buf_2 place5131 (.A(net7837),
     .X(net5131));
- sg13g2_buf_2 place5137 (.A(net7824),
+ sg13g2_buf_2 place5137 (.A(net7821),
     .X(net5137));
  sg13g2_buf_2 place5139 (.A(net7803),
     .X(net5139));
@@ -26897,17 +25185,17 @@ module swa_stream (blk_last,
     .X(net5144));
  sg13g2_buf_1 place5145 (.A(net7808),
     .X(net5145));
- sg13g2_buf_1 place5146 (.A(net7821),
+ sg13g2_buf_1 place5146 (.A(net7818),
     .X(net5146));
- sg13g2_buf_1 place5147 (.A(net7867),
+ sg13g2_buf_1 place5147 (.A(net7834),
     .X(net5147));
  sg13g2_buf_4 place5148 (.X(net5148),
     .A(net7781));
- sg13g2_buf_1 place5149 (.A(net7825),
+ sg13g2_buf_1 place5149 (.A(net7822),
     .X(net5149));
  sg13g2_buf_1 place5150 (.A(net7805),
     .X(net5150));
- sg13g2_buf_1 place5151 (.A(net7811),
+ sg13g2_buf_2 place5151 (.A(net7811),
     .X(net5151));
  sg13g2_buf_1 place5152 (.A(net7804),
     .X(net5152));
@@ -26953,7 +25241,7 @@ module swa_stream (blk_last,
     .A(net7774));
  sg13g2_buf_4 place5188 (.X(net5188),
     .A(net7763));
- sg13g2_buf_1 place5190 (.A(net7823),
+ sg13g2_buf_1 place5190 (.A(net7820),
     .X(net5190));
  sg13g2_buf_2 place5194 (.A(net7791),
     .X(net5194));
@@ -26961,13 +25249,13 @@ module swa_stream (blk_last,
     .X(net5195));
  sg13g2_buf_2 place5196 (.A(net7795),
     .X(net5196));
- sg13g2_buf_1 place5199 (.A(net7826),
+ sg13g2_buf_1 place5199 (.A(net7823),
     .X(net5199));
  sg13g2_buf_1 place5204 (.A(\write_data[31] ),
     .X(net5204));
  sg13g2_buf_4 place5210 (.X(net5210),
     .A(net7780));
- sg13g2_buf_1 place5214 (.A(net8647),
+ sg13g2_buf_1 place5214 (.A(\write_data[27] ),
     .X(net5214));
  sg13g2_buf_1 place5248 (.A(\write_data[127] ),
     .X(net5248));
@@ -26998,25 +25286,25 @@ module swa_stream (blk_last,
  sg13g2_buf_1 place5281 (.A(\write_data[112] ),
     .X(net5281));
  sg13g2_buf_4 place5282 (.X(net5282),
-    .A(net8585));
+    .A(\write_data[111] ));
  sg13g2_buf_4 place5283 (.X(net5283),
-    .A(net8104));
+    .A(net7861));
  sg13g2_buf_4 place5286 (.X(net5286),
-    .A(net8154));
+    .A(net7933));
  sg13g2_buf_4 place5287 (.X(net5287),
-    .A(net8029));
+    .A(net7843));
  sg13g2_buf_4 place5288 (.X(net5288),
-    .A(net8238));
+    .A(net8017));
  sg13g2_buf_4 place5289 (.X(net5289),
-    .A(net8123));
+    .A(net7889));
  sg13g2_buf_4 place5290 (.X(net5290),
-    .A(net7935));
+    .A(net7838));
  sg13g2_buf_4 place5291 (.X(net5291),
-    .A(net8038));
+    .A(net7844));
  sg13g2_buf_4 place5292 (.X(net5292),
-    .A(net8065));
+    .A(net7850));
  sg13g2_buf_4 place5293 (.X(net5293),
-    .A(net8004));
+    .A(net7841));
  sg13g2_buf_1 place5298 (.A(net934),
     .X(net5298));
  sg13g2_buf_1 place5521 (.A(\read_beat_data[127] ),
@@ -28189,23 +26477,23 @@ module swa_stream (blk_last,
  sg13g2_buf_4 scan_in_2_buffer (.X(scan_in_2_buffered),
     .A(scan_in[2]));
  sg13g2_buf_4 scan_in_3_buffer (.X(scan_in_3_buffered),
-    .A(net8312));
+    .A(net8143));
  sg13g2_buf_4 scan_in_4_buffer (.X(scan_in_4_buffered),
-    .A(net8003));
+    .A(net8019));
  sg13g2_buf_4 scan_in_5_buffer (.X(scan_in_5_buffered),
-    .A(net8113));
+    .A(net8125));
  sg13g2_buf_4 scan_in_6_buffer (.X(scan_in_6_buffered),
-    .A(net8582));
+    .A(net8144));
  sg13g2_buf_4 scan_in_7_buffer (.X(scan_in_7_buffered),
-    .A(net8581));
+    .A(net8140));
  sg13g2_buf_4 scan_in_8_buffer (.X(scan_in_8_buffered),
-    .A(net8584));
+    .A(net8145));
  sg13g2_buf_4 scan_in_9_buffer (.X(scan_in_9_buffered),
-    .A(net8596));
+    .A(scan_in[9]));
  sg13g2_sdfrbpq_1 \sts_busy$_DFF_PN0_  (.Q(net6614),
     .CLK(clknet_leaf_49_clk_core_regs),
     .RESET_B(net2186),
-    .SCD(net8211),
+    .SCD(net6444),
     .D(_01_),
     .SCE(net7323));
  sg13g2_inv_1 \u_blkbuf/_125_  (.Y(\u_blkbuf/_022_ ),
@@ -28731,19 +27019,19 @@ module swa_stream (blk_last,
     .A1(\u_blkbuf/_044_ ),
     .A2(\u_blkbuf/net4490 ));
  sg13g2_mux2_2 \u_blkbuf/_300_  (.A0(\read_beat[3] ),
-    .A1(\u_blkbuf/net8333 ),
+    .A1(\u_blkbuf/net8070 ),
     .S(\u_blkbuf/net4490 ),
     .X(\u_blkbuf/mem_addr[3] ));
  sg13g2_mux2_2 \u_blkbuf/_301_  (.A0(\read_beat[2] ),
-    .A1(\u_blkbuf/net8599 ),
+    .A1(\write_beat[2] ),
     .S(\u_blkbuf/net4490 ),
     .X(\u_blkbuf/mem_addr[2] ));
  sg13g2_mux2_2 \u_blkbuf/_302_  (.A0(\read_beat[1] ),
-    .A1(\u_blkbuf/net8109 ),
+    .A1(\u_blkbuf/net7866 ),
     .S(\u_blkbuf/net4491 ),
     .X(\u_blkbuf/mem_addr[1] ));
  sg13g2_mux2_2 \u_blkbuf/_303_  (.A0(\read_beat[0] ),
-    .A1(\u_blkbuf/net8293 ),
+    .A1(\u_blkbuf/net8047 ),
     .S(\u_blkbuf/net4491 ),
     .X(\u_blkbuf/mem_addr[0] ));
  sg13g2_nor2_1 \u_blkbuf/_304_  (.A(\limit_free[1] ),
@@ -29048,14 +27336,12 @@ module swa_stream (blk_last,
     .A(\u_blkbuf/delaynet_14_clk_core ));
  sg13g2_buf_16 \u_blkbuf/delaybuf_16_clk_core  (.X(\u_blkbuf/delaynet_16_clk_core ),
     .A(\u_blkbuf/delaynet_15_clk_core ));
- sg13g2_dlygate4sd3_1 \u_blkbuf/hold8110  (.A(\write_beat[1] ),
-    .X(\u_blkbuf/net8109 ));
- sg13g2_dlygate4sd3_1 \u_blkbuf/hold8294  (.A(\write_beat[0] ),
-    .X(\u_blkbuf/net8293 ));
- sg13g2_dlygate4sd3_1 \u_blkbuf/hold8334  (.A(\write_beat[3] ),
-    .X(\u_blkbuf/net8333 ));
- sg13g2_dlygate4sd3_1 \u_blkbuf/hold8600  (.A(\write_beat[2] ),
-    .X(\u_blkbuf/net8599 ));
+ sg13g2_dlygate4sd3_1 \u_blkbuf/hold7867  (.A(\write_beat[1] ),
+    .X(\u_blkbuf/net7866 ));
+ sg13g2_dlygate4sd3_1 \u_blkbuf/hold8048  (.A(\write_beat[0] ),
+    .X(\u_blkbuf/net8047 ));
+ sg13g2_dlygate4sd3_1 \u_blkbuf/hold8071  (.A(\write_beat[3] ),
+    .X(\u_blkbuf/net8070 ));
  sg13g2_sdfrbpq_1 \u_blkbuf/issue_valid$_DFF_PN0_  (.Q(\u_blkbuf/issue_valid ),
     .CLK(clknet_leaf_22_clk_core_regs),
     .RESET_B(net2331),
@@ -29431,7 +27717,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_blkbuf/read_word[121]$_DFF_PN0_  (.Q(\u_blkbuf/read_word[121] ),
     .CLK(clknet_leaf_17_clk_core_regs),
     .RESET_B(net2586),
-    .SCD(net8197),
+    .SCD(\u_retbuf/entry_beat[378] ),
     .D(\u_blkbuf/mem_rdata[121] ),
     .SCE(net7752));
  sg13g2_sdfrbpq_1 \u_blkbuf/read_word[122]$_DFF_PN0_  (.Q(\u_blkbuf/read_word[122] ),
@@ -29677,7 +27963,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_blkbuf/read_word[43]$_DFF_PN0_  (.Q(\u_blkbuf/read_word[43] ),
     .CLK(clknet_leaf_6_clk_core_regs),
     .RESET_B(net2250),
-    .SCD(net7817),
+    .SCD(net7832),
     .D(\u_blkbuf/mem_rdata[43] ),
     .SCE(net7404));
  sg13g2_sdfrbpq_1 \u_blkbuf/read_word[44]$_DFF_PN0_  (.Q(\u_blkbuf/read_word[44] ),
@@ -29689,7 +27975,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_blkbuf/read_word[45]$_DFF_PN0_  (.Q(\u_blkbuf/read_word[45] ),
     .CLK(clknet_leaf_6_clk_core_regs),
     .RESET_B(net2250),
-    .SCD(net7819),
+    .SCD(net7835),
     .D(\u_blkbuf/mem_rdata[45] ),
     .SCE(net7404));
  sg13g2_sdfrbpq_1 \u_blkbuf/read_word[46]$_DFF_PN0_  (.Q(\u_blkbuf/read_word[46] ),
@@ -29701,7 +27987,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_blkbuf/read_word[47]$_DFF_PN0_  (.Q(\u_blkbuf/read_word[47] ),
     .CLK(clknet_leaf_7_clk_core_regs),
     .RESET_B(net2253),
-    .SCD(net8692),
+    .SCD(\write_data[37] ),
     .D(\u_blkbuf/mem_rdata[47] ),
     .SCE(net7452));
  sg13g2_sdfrbpq_1 \u_blkbuf/read_word[48]$_DFF_PN0_  (.Q(\u_blkbuf/read_word[48] ),
@@ -29713,7 +27999,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_blkbuf/read_word[49]$_DFF_PN0_  (.Q(\u_blkbuf/read_word[49] ),
     .CLK(clknet_leaf_7_clk_core_regs),
     .RESET_B(net2253),
-    .SCD(net7818),
+    .SCD(net7833),
     .D(\u_blkbuf/mem_rdata[49] ),
     .SCE(net7453));
  sg13g2_sdfrbpq_1 \u_blkbuf/read_word[4]$_DFF_PN0_  (.Q(\u_blkbuf/read_word[4] ),
@@ -29749,7 +28035,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_blkbuf/read_word[54]$_DFF_PN0_  (.Q(\u_blkbuf/read_word[54] ),
     .CLK(clknet_leaf_7_clk_core_regs),
     .RESET_B(net2274),
-    .SCD(net8276),
+    .SCD(\u_crc/rest[37] ),
     .D(\u_blkbuf/mem_rdata[54] ),
     .SCE(net7456));
  sg13g2_sdfrbpq_1 \u_blkbuf/read_word[55]$_DFF_PN0_  (.Q(\u_blkbuf/read_word[55] ),
@@ -29767,19 +28053,19 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_blkbuf/read_word[57]$_DFF_PN0_  (.Q(\u_blkbuf/read_word[57] ),
     .CLK(clknet_leaf_7_clk_core_regs),
     .RESET_B(net2400),
-    .SCD(net8239),
+    .SCD(\u_crc/rest[76] ),
     .D(net2107),
     .SCE(net7464));
  sg13g2_sdfrbpq_1 \u_blkbuf/read_word[58]$_DFF_PN0_  (.Q(\u_blkbuf/read_word[58] ),
     .CLK(clknet_leaf_8_clk_core_regs),
     .RESET_B(net2400),
-    .SCD(net8387),
+    .SCD(\u_crc/rest[35] ),
     .D(net2106),
     .SCE(net7464));
  sg13g2_sdfrbpq_1 \u_blkbuf/read_word[59]$_DFF_PN0_  (.Q(\u_blkbuf/read_word[59] ),
     .CLK(clknet_leaf_8_clk_core_regs),
     .RESET_B(net2400),
-    .SCD(net8314),
+    .SCD(\u_crc/rest[68] ),
     .D(net2105),
     .SCE(net7464));
  sg13g2_sdfrbpq_1 \u_blkbuf/read_word[5]$_DFF_PN0_  (.Q(\u_blkbuf/read_word[5] ),
@@ -29809,7 +28095,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_blkbuf/read_word[63]$_DFF_PN0_  (.Q(\u_blkbuf/read_word[63] ),
     .CLK(clknet_leaf_8_clk_core_regs),
     .RESET_B(net2401),
-    .SCD(net8300),
+    .SCD(\u_crc/rest[33] ),
     .D(net2101),
     .SCE(net7467));
  sg13g2_sdfrbpq_1 \u_blkbuf/read_word[64]$_DFF_PN0_  (.Q(\u_blkbuf/read_word[64] ),
@@ -30060,93 +28346,83 @@ module swa_stream (blk_last,
     .SCE(net7529));
  sg13g2_inv_2 \u_blkbuf/u_mem0/_3_  (.Y(\u_blkbuf/u_mem0/_0_ ),
     .A(\u_blkbuf/u_mem0/net4447 ));
- sg13g2_dlygate4sd3_1 \u_blkbuf/u_mem0/hold7763  (.A(\u_blkbuf/u_mem0/net8558 ),
+ sg13g2_dlygate4sd3_1 \u_blkbuf/u_mem0/hold7763  (.A(\u_blkbuf/u_mem0/net8126 ),
     .X(\u_blkbuf/u_mem0/net7762 ));
  sg13g2_dlygate4sd3_1 \u_blkbuf/u_mem0/hold7765  (.A(net5188),
     .X(\u_blkbuf/u_mem0/net7764 ));
- sg13g2_dlygate4sd3_1 \u_blkbuf/u_mem0/hold7766  (.A(\u_blkbuf/u_mem0/net8559 ),
+ sg13g2_dlygate4sd3_1 \u_blkbuf/u_mem0/hold7766  (.A(\u_blkbuf/u_mem0/net8127 ),
     .X(\u_blkbuf/u_mem0/net7765 ));
  sg13g2_dlygate4sd3_1 \u_blkbuf/u_mem0/hold7768  (.A(net5183),
     .X(\u_blkbuf/u_mem0/net7767 ));
  sg13g2_dlygate4sd3_1 \u_blkbuf/u_mem0/hold7770  (.A(net5168),
     .X(\u_blkbuf/u_mem0/net7769 ));
- sg13g2_dlygate4sd3_1 \u_blkbuf/u_mem0/hold7771  (.A(\u_blkbuf/u_mem0/net8562 ),
+ sg13g2_dlygate4sd3_1 \u_blkbuf/u_mem0/hold7771  (.A(\u_blkbuf/u_mem0/net8130 ),
     .X(\u_blkbuf/u_mem0/net7770 ));
- sg13g2_dlygate4sd3_1 \u_blkbuf/u_mem0/hold7772  (.A(\u_blkbuf/u_mem0/net8561 ),
+ sg13g2_dlygate4sd3_1 \u_blkbuf/u_mem0/hold7772  (.A(\u_blkbuf/u_mem0/net8129 ),
     .X(\u_blkbuf/u_mem0/net7771 ));
  sg13g2_dlygate4sd3_1 \u_blkbuf/u_mem0/hold7774  (.A(net5184),
     .X(\u_blkbuf/u_mem0/net7773 ));
  sg13g2_dlygate4sd3_1 \u_blkbuf/u_mem0/hold7776  (.A(net5185),
     .X(\u_blkbuf/u_mem0/net7775 ));
- sg13g2_dlygate4sd3_1 \u_blkbuf/u_mem0/hold7777  (.A(\u_blkbuf/u_mem0/net8560 ),
+ sg13g2_dlygate4sd3_1 \u_blkbuf/u_mem0/hold7777  (.A(\u_blkbuf/u_mem0/net8128 ),
     .X(\u_blkbuf/u_mem0/net7776 ));
  sg13g2_dlygate4sd3_1 \u_blkbuf/u_mem0/hold7778  (.A(\write_data[28] ),
     .X(\u_blkbuf/u_mem0/net7777 ));
  sg13g2_dlygate4sd3_1 \u_blkbuf/u_mem0/hold7779  (.A(\u_blkbuf/u_mem0/net5211 ),
     .X(\u_blkbuf/u_mem0/net7778 ));
- sg13g2_dlygate4sd3_1 \u_blkbuf/u_mem0/hold7780  (.A(\u_blkbuf/u_mem0/net8563 ),
+ sg13g2_dlygate4sd3_1 \u_blkbuf/u_mem0/hold7780  (.A(\u_blkbuf/u_mem0/net8131 ),
     .X(\u_blkbuf/u_mem0/net7779 ));
  sg13g2_dlygate4sd3_1 \u_blkbuf/u_mem0/hold7784  (.A(net5195),
     .X(\u_blkbuf/u_mem0/net7783 ));
- sg13g2_dlygate4sd3_1 \u_blkbuf/u_mem0/hold7785  (.A(\u_blkbuf/u_mem0/net8564 ),
+ sg13g2_dlygate4sd3_1 \u_blkbuf/u_mem0/hold7785  (.A(\u_blkbuf/u_mem0/net8132 ),
     .X(\u_blkbuf/u_mem0/net7784 ));
  sg13g2_dlygate4sd3_1 \u_blkbuf/u_mem0/hold7787  (.A(net5175),
     .X(\u_blkbuf/u_mem0/net7786 ));
- sg13g2_dlygate4sd3_1 \u_blkbuf/u_mem0/hold7789  (.A(\u_blkbuf/u_mem0/net8567 ),
+ sg13g2_dlygate4sd3_1 \u_blkbuf/u_mem0/hold7789  (.A(\u_blkbuf/u_mem0/net8135 ),
     .X(\u_blkbuf/u_mem0/net7788 ));
- sg13g2_dlygate4sd3_1 \u_blkbuf/u_mem0/hold7791  (.A(\u_blkbuf/u_mem0/net8565 ),
+ sg13g2_dlygate4sd3_1 \u_blkbuf/u_mem0/hold7791  (.A(\u_blkbuf/u_mem0/net8133 ),
     .X(\u_blkbuf/u_mem0/net7790 ));
- sg13g2_dlygate4sd3_1 \u_blkbuf/u_mem0/hold7794  (.A(\u_blkbuf/u_mem0/net8568 ),
+ sg13g2_dlygate4sd3_1 \u_blkbuf/u_mem0/hold7794  (.A(\u_blkbuf/u_mem0/net8136 ),
     .X(\u_blkbuf/u_mem0/net7793 ));
- sg13g2_dlygate4sd3_1 \u_blkbuf/u_mem0/hold7795  (.A(\u_blkbuf/u_mem0/net8566 ),
+ sg13g2_dlygate4sd3_1 \u_blkbuf/u_mem0/hold7795  (.A(\u_blkbuf/u_mem0/net8134 ),
     .X(\u_blkbuf/u_mem0/net7794 ));
  sg13g2_dlygate4sd3_1 \u_blkbuf/u_mem0/hold7811  (.A(\write_data[35] ),
     .X(\u_blkbuf/u_mem0/net7810 ));
- sg13g2_dlygate4sd3_1 \u_blkbuf/u_mem0/hold7821  (.A(\write_data[14] ),
-    .X(\u_blkbuf/u_mem0/net7820 ));
- sg13g2_dlygate4sd3_1 \u_blkbuf/u_mem0/hold7823  (.A(\write_data[6] ),
-    .X(\u_blkbuf/u_mem0/net7822 ));
- sg13g2_dlygate4sd3_1 \u_blkbuf/u_mem0/hold7836  (.A(\write_data[21] ),
-    .X(\u_blkbuf/u_mem0/net7835 ));
- sg13g2_dlygate4sd3_1 \u_blkbuf/u_mem0/hold7977  (.A(\write_data[8] ),
-    .X(\u_blkbuf/u_mem0/net7976 ));
- sg13g2_dlygate4sd3_1 \u_blkbuf/u_mem0/hold8377  (.A(\write_data[23] ),
-    .X(\u_blkbuf/u_mem0/net8376 ));
- sg13g2_dlygate4sd3_1 \u_blkbuf/u_mem0/hold8433  (.A(\write_data[22] ),
-    .X(\u_blkbuf/u_mem0/net8432 ));
- sg13g2_dlygate4sd3_1 \u_blkbuf/u_mem0/hold8559  (.A(\write_data[48] ),
-    .X(\u_blkbuf/u_mem0/net8558 ));
- sg13g2_dlygate4sd3_1 \u_blkbuf/u_mem0/hold8560  (.A(\write_data[42] ),
-    .X(\u_blkbuf/u_mem0/net8559 ));
- sg13g2_dlygate4sd3_1 \u_blkbuf/u_mem0/hold8561  (.A(\write_data[50] ),
-    .X(\u_blkbuf/u_mem0/net8560 ));
- sg13g2_dlygate4sd3_1 \u_blkbuf/u_mem0/hold8562  (.A(\write_data[43] ),
-    .X(\u_blkbuf/u_mem0/net8561 ));
- sg13g2_dlygate4sd3_1 \u_blkbuf/u_mem0/hold8563  (.A(\write_data[57] ),
-    .X(\u_blkbuf/u_mem0/net8562 ));
- sg13g2_dlygate4sd3_1 \u_blkbuf/u_mem0/hold8564  (.A(\write_data[32] ),
-    .X(\u_blkbuf/u_mem0/net8563 ));
- sg13g2_dlygate4sd3_1 \u_blkbuf/u_mem0/hold8565  (.A(\write_data[33] ),
-    .X(\u_blkbuf/u_mem0/net8564 ));
- sg13g2_dlygate4sd3_1 \u_blkbuf/u_mem0/hold8566  (.A(\write_data[39] ),
-    .X(\u_blkbuf/u_mem0/net8565 ));
- sg13g2_dlygate4sd3_1 \u_blkbuf/u_mem0/hold8567  (.A(\write_data[53] ),
-    .X(\u_blkbuf/u_mem0/net8566 ));
- sg13g2_dlygate4sd3_1 \u_blkbuf/u_mem0/hold8568  (.A(\write_data[55] ),
-    .X(\u_blkbuf/u_mem0/net8567 ));
- sg13g2_dlygate4sd3_1 \u_blkbuf/u_mem0/hold8569  (.A(\write_data[52] ),
-    .X(\u_blkbuf/u_mem0/net8568 ));
- sg13g2_dlygate4sd3_1 \u_blkbuf/u_mem0/hold8584  (.A(\write_data[4] ),
-    .X(\u_blkbuf/u_mem0/net8583 ));
- sg13g2_dlygate4sd3_1 \u_blkbuf/u_mem0/hold8599  (.A(\write_data[7] ),
-    .X(\u_blkbuf/u_mem0/net8598 ));
- sg13g2_dlygate4sd3_1 \u_blkbuf/u_mem0/hold8644  (.A(\write_data[13] ),
-    .X(\u_blkbuf/u_mem0/net8643 ));
- sg13g2_dlygate4sd3_1 \u_blkbuf/u_mem0/hold8659  (.A(\write_data[30] ),
-    .X(\u_blkbuf/u_mem0/net8658 ));
- sg13g2_dlygate4sd3_1 \u_blkbuf/u_mem0/hold8719  (.A(\write_data[24] ),
-    .X(\u_blkbuf/u_mem0/net8718 ));
- sg13g2_buf_4 \u_blkbuf/u_mem0/load_slew8581  (.X(\u_blkbuf/u_mem0/net8580 ),
+ sg13g2_dlygate4sd3_1 \u_blkbuf/u_mem0/hold7818  (.A(\write_data[14] ),
+    .X(\u_blkbuf/u_mem0/net7817 ));
+ sg13g2_dlygate4sd3_1 \u_blkbuf/u_mem0/hold7820  (.A(\write_data[6] ),
+    .X(\u_blkbuf/u_mem0/net7819 ));
+ sg13g2_dlygate4sd3_1 \u_blkbuf/u_mem0/hold7829  (.A(\write_data[21] ),
+    .X(\u_blkbuf/u_mem0/net7828 ));
+ sg13g2_dlygate4sd3_1 \u_blkbuf/u_mem0/hold7840  (.A(\write_data[8] ),
+    .X(\u_blkbuf/u_mem0/net7839 ));
+ sg13g2_dlygate4sd3_1 \u_blkbuf/u_mem0/hold8083  (.A(\write_data[23] ),
+    .X(\u_blkbuf/u_mem0/net8082 ));
+ sg13g2_dlygate4sd3_1 \u_blkbuf/u_mem0/hold8113  (.A(\write_data[22] ),
+    .X(\u_blkbuf/u_mem0/net8112 ));
+ sg13g2_dlygate4sd3_1 \u_blkbuf/u_mem0/hold8127  (.A(\write_data[48] ),
+    .X(\u_blkbuf/u_mem0/net8126 ));
+ sg13g2_dlygate4sd3_1 \u_blkbuf/u_mem0/hold8128  (.A(\write_data[42] ),
+    .X(\u_blkbuf/u_mem0/net8127 ));
+ sg13g2_dlygate4sd3_1 \u_blkbuf/u_mem0/hold8129  (.A(\write_data[50] ),
+    .X(\u_blkbuf/u_mem0/net8128 ));
+ sg13g2_dlygate4sd3_1 \u_blkbuf/u_mem0/hold8130  (.A(\write_data[43] ),
+    .X(\u_blkbuf/u_mem0/net8129 ));
+ sg13g2_dlygate4sd3_1 \u_blkbuf/u_mem0/hold8131  (.A(\write_data[57] ),
+    .X(\u_blkbuf/u_mem0/net8130 ));
+ sg13g2_dlygate4sd3_1 \u_blkbuf/u_mem0/hold8132  (.A(\write_data[32] ),
+    .X(\u_blkbuf/u_mem0/net8131 ));
+ sg13g2_dlygate4sd3_1 \u_blkbuf/u_mem0/hold8133  (.A(\write_data[33] ),
+    .X(\u_blkbuf/u_mem0/net8132 ));
+ sg13g2_dlygate4sd3_1 \u_blkbuf/u_mem0/hold8134  (.A(\write_data[39] ),
+    .X(\u_blkbuf/u_mem0/net8133 ));
+ sg13g2_dlygate4sd3_1 \u_blkbuf/u_mem0/hold8135  (.A(\write_data[53] ),
+    .X(\u_blkbuf/u_mem0/net8134 ));
+ sg13g2_dlygate4sd3_1 \u_blkbuf/u_mem0/hold8136  (.A(\write_data[55] ),
+    .X(\u_blkbuf/u_mem0/net8135 ));
+ sg13g2_dlygate4sd3_1 \u_blkbuf/u_mem0/hold8137  (.A(\write_data[52] ),
+    .X(\u_blkbuf/u_mem0/net8136 ));
+ sg13g2_buf_4 \u_blkbuf/u_mem0/load_slew8140  (.X(\u_blkbuf/u_mem0/net8139 ),
     .A(net5190));
  sg13g2_buf_1 \u_blkbuf/u_mem0/place4446  (.A(\u_blkbuf/u_mem0/net4447 ),
     .X(\u_blkbuf/u_mem0/net4446 ));
@@ -30178,13 +28454,13 @@ module swa_stream (blk_last,
     .X(\u_blkbuf/u_mem0/net5116 ));
  sg13g2_buf_1 \u_blkbuf/u_mem0/place5117  (.A(\write_data[9] ),
     .X(\u_blkbuf/u_mem0/net5117 ));
- sg13g2_buf_1 \u_blkbuf/u_mem0/place5128  (.A(\u_blkbuf/u_mem0/net7976 ),
+ sg13g2_buf_1 \u_blkbuf/u_mem0/place5128  (.A(\u_blkbuf/u_mem0/net7839 ),
     .X(\u_blkbuf/u_mem0/net5128 ));
  sg13g2_buf_1 \u_blkbuf/u_mem0/place5141  (.A(\u_blkbuf/u_mem0/net5142 ),
     .X(\u_blkbuf/u_mem0/net5141 ));
- sg13g2_buf_1 \u_blkbuf/u_mem0/place5142  (.A(\u_blkbuf/u_mem0/net8598 ),
+ sg13g2_buf_1 \u_blkbuf/u_mem0/place5142  (.A(\write_data[7] ),
     .X(\u_blkbuf/u_mem0/net5142 ));
- sg13g2_buf_1 \u_blkbuf/u_mem0/place5153  (.A(\u_blkbuf/u_mem0/net7822 ),
+ sg13g2_buf_1 \u_blkbuf/u_mem0/place5153  (.A(\u_blkbuf/u_mem0/net7819 ),
     .X(\u_blkbuf/u_mem0/net5153 ));
  sg13g2_buf_1 \u_blkbuf/u_mem0/place5165  (.A(\u_blkbuf/u_mem0/net5166 ),
     .X(\u_blkbuf/u_mem0/net5165 ));
@@ -30192,7 +28468,7 @@ module swa_stream (blk_last,
     .X(\u_blkbuf/u_mem0/net5166 ));
  sg13g2_buf_1 \u_blkbuf/u_mem0/place5177  (.A(\u_blkbuf/u_mem0/net5178 ),
     .X(\u_blkbuf/u_mem0/net5177 ));
- sg13g2_buf_1 \u_blkbuf/u_mem0/place5178  (.A(\u_blkbuf/u_mem0/net8583 ),
+ sg13g2_buf_1 \u_blkbuf/u_mem0/place5178  (.A(\write_data[4] ),
     .X(\u_blkbuf/u_mem0/net5178 ));
  sg13g2_buf_1 \u_blkbuf/u_mem0/place5191  (.A(\u_blkbuf/u_mem0/net5192 ),
     .X(\u_blkbuf/u_mem0/net5191 ));
@@ -30206,7 +28482,7 @@ module swa_stream (blk_last,
     .X(\u_blkbuf/u_mem0/net5203 ));
  sg13g2_buf_1 \u_blkbuf/u_mem0/place5205  (.A(\u_blkbuf/u_mem0/net5206 ),
     .X(\u_blkbuf/u_mem0/net5205 ));
- sg13g2_buf_1 \u_blkbuf/u_mem0/place5206  (.A(\u_blkbuf/u_mem0/net8658 ),
+ sg13g2_buf_1 \u_blkbuf/u_mem0/place5206  (.A(\write_data[30] ),
     .X(\u_blkbuf/u_mem0/net5206 ));
  sg13g2_buf_1 \u_blkbuf/u_mem0/place5207  (.A(\u_blkbuf/u_mem0/net5208 ),
     .X(\u_blkbuf/u_mem0/net5207 ));
@@ -30226,17 +28502,17 @@ module swa_stream (blk_last,
     .X(\u_blkbuf/u_mem0/net5218 ));
  sg13g2_buf_1 \u_blkbuf/u_mem0/place5219  (.A(\u_blkbuf/u_mem0/net5220 ),
     .X(\u_blkbuf/u_mem0/net5219 ));
- sg13g2_buf_1 \u_blkbuf/u_mem0/place5220  (.A(\u_blkbuf/u_mem0/net8718 ),
+ sg13g2_buf_1 \u_blkbuf/u_mem0/place5220  (.A(\write_data[24] ),
     .X(\u_blkbuf/u_mem0/net5220 ));
  sg13g2_buf_1 \u_blkbuf/u_mem0/place5221  (.A(\u_blkbuf/u_mem0/net5222 ),
     .X(\u_blkbuf/u_mem0/net5221 ));
- sg13g2_buf_1 \u_blkbuf/u_mem0/place5222  (.A(\u_blkbuf/u_mem0/net8376 ),
+ sg13g2_buf_1 \u_blkbuf/u_mem0/place5222  (.A(\u_blkbuf/u_mem0/net8082 ),
     .X(\u_blkbuf/u_mem0/net5222 ));
  sg13g2_buf_1 \u_blkbuf/u_mem0/place5223  (.A(\u_blkbuf/u_mem0/net5224 ),
     .X(\u_blkbuf/u_mem0/net5223 ));
- sg13g2_buf_1 \u_blkbuf/u_mem0/place5224  (.A(\u_blkbuf/u_mem0/net8432 ),
+ sg13g2_buf_1 \u_blkbuf/u_mem0/place5224  (.A(\u_blkbuf/u_mem0/net8112 ),
     .X(\u_blkbuf/u_mem0/net5224 ));
- sg13g2_buf_1 \u_blkbuf/u_mem0/place5225  (.A(\u_blkbuf/u_mem0/net7835 ),
+ sg13g2_buf_1 \u_blkbuf/u_mem0/place5225  (.A(\u_blkbuf/u_mem0/net7828 ),
     .X(\u_blkbuf/u_mem0/net5225 ));
  sg13g2_buf_1 \u_blkbuf/u_mem0/place5227  (.A(\u_blkbuf/u_mem0/net5228 ),
     .X(\u_blkbuf/u_mem0/net5227 ));
@@ -30266,11 +28542,11 @@ module swa_stream (blk_last,
     .X(\u_blkbuf/u_mem0/net5239 ));
  sg13g2_buf_1 \u_blkbuf/u_mem0/place5240  (.A(net7072),
     .X(\u_blkbuf/u_mem0/net5240 ));
- sg13g2_buf_1 \u_blkbuf/u_mem0/place5241  (.A(\u_blkbuf/u_mem0/net7820 ),
+ sg13g2_buf_1 \u_blkbuf/u_mem0/place5241  (.A(\u_blkbuf/u_mem0/net7817 ),
     .X(\u_blkbuf/u_mem0/net5241 ));
  sg13g2_buf_1 \u_blkbuf/u_mem0/place5243  (.A(\u_blkbuf/u_mem0/net5244 ),
     .X(\u_blkbuf/u_mem0/net5243 ));
- sg13g2_buf_1 \u_blkbuf/u_mem0/place5244  (.A(\u_blkbuf/u_mem0/net8643 ),
+ sg13g2_buf_1 \u_blkbuf/u_mem0/place5244  (.A(\write_data[13] ),
     .X(\u_blkbuf/u_mem0/net5244 ));
  sg13g2_buf_1 \u_blkbuf/u_mem0/place5245  (.A(\u_blkbuf/u_mem0/net5246 ),
     .X(\u_blkbuf/u_mem0/net5245 ));
@@ -30533,13 +28809,13 @@ module swa_stream (blk_last,
     \u_blkbuf/u_mem0/net7771 ,
     \u_blkbuf/u_mem0/net7765 ,
     \u_blkbuf/u_mem0/net7764 ,
-    \u_blkbuf/u_mem0/net8580 ,
+    \u_blkbuf/u_mem0/net8139 ,
     \u_blkbuf/u_mem0/net7790 ,
     net5194,
     \u_blkbuf/u_mem0/net7783 ,
     net5196,
     \u_blkbuf/u_mem0/net5197 ,
-    \u_blkbuf/u_mem0/net8579 ,
+    \u_blkbuf/u_mem0/net8138 ,
     \u_blkbuf/u_mem0/net7784 ,
     \u_blkbuf/u_mem0/net7779 ,
     \u_blkbuf/u_mem0/net5202 ,
@@ -30846,36 +29122,32 @@ module swa_stream (blk_last,
  sg13g2_tiehi \u_blkbuf/u_mem0/u_macro_7001  (.L_HI(net7000));
  sg13g2_tiehi \u_blkbuf/u_mem0/u_macro_7002  (.L_HI(net7001));
  sg13g2_tiehi \u_blkbuf/u_mem0/u_macro_7003  (.L_HI(net7002));
- sg13g2_buf_4 \u_blkbuf/u_mem0/wire8580  (.X(\u_blkbuf/u_mem0/net8579 ),
+ sg13g2_buf_4 \u_blkbuf/u_mem0/wire8139  (.X(\u_blkbuf/u_mem0/net8138 ),
     .A(net5199));
  sg13g2_inv_2 \u_blkbuf/u_mem1/_3_  (.Y(\u_blkbuf/u_mem1/_0_ ),
     .A(write_grant));
- sg13g2_dlygate4sd3_1 \u_blkbuf/u_mem1/hold7828  (.A(\write_data[80] ),
+ sg13g2_dlygate4sd3_1 \u_blkbuf/u_mem1/hold7825  (.A(\write_data[80] ),
+    .X(\u_blkbuf/u_mem1/net7824 ));
+ sg13g2_dlygate4sd3_1 \u_blkbuf/u_mem1/hold7826  (.A(\write_data[86] ),
+    .X(\u_blkbuf/u_mem1/net7825 ));
+ sg13g2_dlygate4sd3_1 \u_blkbuf/u_mem1/hold7828  (.A(\write_data[85] ),
     .X(\u_blkbuf/u_mem1/net7827 ));
- sg13g2_dlygate4sd3_1 \u_blkbuf/u_mem1/hold7829  (.A(\write_data[86] ),
-    .X(\u_blkbuf/u_mem1/net7828 ));
- sg13g2_dlygate4sd3_1 \u_blkbuf/u_mem1/hold7831  (.A(\write_data[85] ),
-    .X(\u_blkbuf/u_mem1/net7830 ));
- sg13g2_dlygate4sd3_1 \u_blkbuf/u_mem1/hold7838  (.A(\write_data[84] ),
-    .X(\u_blkbuf/u_mem1/net7837 ));
- sg13g2_dlygate4sd3_1 \u_blkbuf/u_mem1/hold7844  (.A(\write_data[82] ),
-    .X(\u_blkbuf/u_mem1/net7843 ));
- sg13g2_dlygate4sd3_1 \u_blkbuf/u_mem1/hold7987  (.A(\write_data[87] ),
-    .X(\u_blkbuf/u_mem1/net7986 ));
- sg13g2_dlygate4sd3_1 \u_blkbuf/u_mem1/hold8011  (.A(\write_data[97] ),
-    .X(\u_blkbuf/u_mem1/net8010 ));
- sg13g2_dlygate4sd3_1 \u_blkbuf/u_mem1/hold8048  (.A(\write_data[95] ),
-    .X(\u_blkbuf/u_mem1/net8047 ));
- sg13g2_dlygate4sd3_1 \u_blkbuf/u_mem1/hold8127  (.A(\write_data[99] ),
-    .X(\u_blkbuf/u_mem1/net8126 ));
- sg13g2_dlygate4sd3_1 \u_blkbuf/u_mem1/hold8210  (.A(\write_data[96] ),
-    .X(\u_blkbuf/u_mem1/net8209 ));
- sg13g2_dlygate4sd3_1 \u_blkbuf/u_mem1/hold8262  (.A(\write_data[100] ),
-    .X(\u_blkbuf/u_mem1/net8261 ));
- sg13g2_dlygate4sd3_1 \u_blkbuf/u_mem1/hold8588  (.A(\write_data[116] ),
-    .X(\u_blkbuf/u_mem1/net8587 ));
- sg13g2_dlygate4sd3_1 \u_blkbuf/u_mem1/hold8616  (.A(net5266),
-    .X(\u_blkbuf/u_mem1/net8615 ));
+ sg13g2_dlygate4sd3_1 \u_blkbuf/u_mem1/hold7830  (.A(\write_data[84] ),
+    .X(\u_blkbuf/u_mem1/net7829 ));
+ sg13g2_dlygate4sd3_1 \u_blkbuf/u_mem1/hold7832  (.A(\write_data[82] ),
+    .X(\u_blkbuf/u_mem1/net7831 ));
+ sg13g2_dlygate4sd3_1 \u_blkbuf/u_mem1/hold7841  (.A(\write_data[87] ),
+    .X(\u_blkbuf/u_mem1/net7840 ));
+ sg13g2_dlygate4sd3_1 \u_blkbuf/u_mem1/hold7843  (.A(\write_data[97] ),
+    .X(\u_blkbuf/u_mem1/net7842 ));
+ sg13g2_dlygate4sd3_1 \u_blkbuf/u_mem1/hold7846  (.A(\write_data[95] ),
+    .X(\u_blkbuf/u_mem1/net7845 ));
+ sg13g2_dlygate4sd3_1 \u_blkbuf/u_mem1/hold7891  (.A(\write_data[99] ),
+    .X(\u_blkbuf/u_mem1/net7890 ));
+ sg13g2_dlygate4sd3_1 \u_blkbuf/u_mem1/hold7988  (.A(\write_data[96] ),
+    .X(\u_blkbuf/u_mem1/net7987 ));
+ sg13g2_dlygate4sd3_1 \u_blkbuf/u_mem1/hold8032  (.A(\write_data[100] ),
+    .X(\u_blkbuf/u_mem1/net8031 ));
  sg13g2_buf_1 \u_blkbuf/u_mem1/place4448  (.A(write_grant),
     .X(\u_blkbuf/u_mem1/net4448 ));
  sg13g2_buf_1 \u_blkbuf/u_mem1/place4450  (.A(\u_blkbuf/mem_addr[9] ),
@@ -30901,24 +29173,24 @@ module swa_stream (blk_last,
  sg13g2_buf_2 \u_blkbuf/u_mem1/place4476  (.A(\u_blkbuf/mem_addr[3] ),
     .X(\u_blkbuf/u_mem1/net4476 ));
  sg13g2_buf_4 \u_blkbuf/u_mem1/place5118  (.X(\u_blkbuf/u_mem1/net5118 ),
-    .A(\u_blkbuf/u_mem1/net8126 ));
- sg13g2_buf_2 \u_blkbuf/u_mem1/place5120  (.A(\u_blkbuf/u_mem1/net8010 ),
+    .A(\u_blkbuf/u_mem1/net7890 ));
+ sg13g2_buf_2 \u_blkbuf/u_mem1/place5120  (.A(\u_blkbuf/u_mem1/net7842 ),
     .X(\u_blkbuf/u_mem1/net5120 ));
- sg13g2_buf_2 \u_blkbuf/u_mem1/place5121  (.A(\u_blkbuf/u_mem1/net8209 ),
+ sg13g2_buf_2 \u_blkbuf/u_mem1/place5121  (.A(\u_blkbuf/u_mem1/net7987 ),
     .X(\u_blkbuf/u_mem1/net5121 ));
- sg13g2_buf_2 \u_blkbuf/u_mem1/place5122  (.A(\u_blkbuf/u_mem1/net8047 ),
+ sg13g2_buf_2 \u_blkbuf/u_mem1/place5122  (.A(\u_blkbuf/u_mem1/net7845 ),
     .X(\u_blkbuf/u_mem1/net5122 ));
- sg13g2_buf_1 \u_blkbuf/u_mem1/place5132  (.A(\u_blkbuf/u_mem1/net7986 ),
+ sg13g2_buf_1 \u_blkbuf/u_mem1/place5132  (.A(\u_blkbuf/u_mem1/net7840 ),
     .X(\u_blkbuf/u_mem1/net5132 ));
- sg13g2_buf_1 \u_blkbuf/u_mem1/place5133  (.A(\u_blkbuf/u_mem1/net7828 ),
+ sg13g2_buf_1 \u_blkbuf/u_mem1/place5133  (.A(\u_blkbuf/u_mem1/net7825 ),
     .X(\u_blkbuf/u_mem1/net5133 ));
- sg13g2_buf_1 \u_blkbuf/u_mem1/place5134  (.A(\u_blkbuf/u_mem1/net7830 ),
+ sg13g2_buf_1 \u_blkbuf/u_mem1/place5134  (.A(\u_blkbuf/u_mem1/net7827 ),
     .X(\u_blkbuf/u_mem1/net5134 ));
- sg13g2_buf_1 \u_blkbuf/u_mem1/place5135  (.A(\u_blkbuf/u_mem1/net7837 ),
+ sg13g2_buf_1 \u_blkbuf/u_mem1/place5135  (.A(\u_blkbuf/u_mem1/net7829 ),
     .X(\u_blkbuf/u_mem1/net5135 ));
- sg13g2_buf_1 \u_blkbuf/u_mem1/place5138  (.A(\u_blkbuf/u_mem1/net7843 ),
+ sg13g2_buf_1 \u_blkbuf/u_mem1/place5138  (.A(\u_blkbuf/u_mem1/net7831 ),
     .X(\u_blkbuf/u_mem1/net5138 ));
- sg13g2_buf_1 \u_blkbuf/u_mem1/place5140  (.A(\u_blkbuf/u_mem1/net7827 ),
+ sg13g2_buf_1 \u_blkbuf/u_mem1/place5140  (.A(\u_blkbuf/u_mem1/net7824 ),
     .X(\u_blkbuf/u_mem1/net5140 ));
  sg13g2_buf_1 \u_blkbuf/u_mem1/place5247  (.A(net5248),
     .X(\u_blkbuf/u_mem1/net5247 ));
@@ -30938,7 +29210,7 @@ module swa_stream (blk_last,
     .X(\u_blkbuf/u_mem1/net5259 ));
  sg13g2_buf_1 \u_blkbuf/u_mem1/place5261  (.A(net5262),
     .X(\u_blkbuf/u_mem1/net5261 ));
- sg13g2_buf_1 \u_blkbuf/u_mem1/place5265  (.A(\u_blkbuf/u_mem1/net8615 ),
+ sg13g2_buf_1 \u_blkbuf/u_mem1/place5265  (.A(net5266),
     .X(\u_blkbuf/u_mem1/net5265 ));
  sg13g2_buf_1 \u_blkbuf/u_mem1/place5267  (.A(net5268),
     .X(\u_blkbuf/u_mem1/net5267 ));
@@ -30946,7 +29218,7 @@ module swa_stream (blk_last,
     .X(\u_blkbuf/u_mem1/net5269 ));
  sg13g2_buf_1 \u_blkbuf/u_mem1/place5271  (.A(\u_blkbuf/u_mem1/net5272 ),
     .X(\u_blkbuf/u_mem1/net5271 ));
- sg13g2_buf_1 \u_blkbuf/u_mem1/place5272  (.A(\u_blkbuf/u_mem1/net8587 ),
+ sg13g2_buf_1 \u_blkbuf/u_mem1/place5272  (.A(\write_data[116] ),
     .X(\u_blkbuf/u_mem1/net5272 ));
  sg13g2_buf_1 \u_blkbuf/u_mem1/place5273  (.A(\u_blkbuf/u_mem1/net5274 ),
     .X(\u_blkbuf/u_mem1/net5273 ));
@@ -30960,7 +29232,7 @@ module swa_stream (blk_last,
     .X(\u_blkbuf/u_mem1/net5280 ));
  sg13g2_buf_2 \u_blkbuf/u_mem1/place5294  (.A(net7074),
     .X(\u_blkbuf/u_mem1/net5294 ));
- sg13g2_buf_2 \u_blkbuf/u_mem1/place5295  (.A(\u_blkbuf/u_mem1/net8261 ),
+ sg13g2_buf_2 \u_blkbuf/u_mem1/place5295  (.A(\u_blkbuf/u_mem1/net8031 ),
     .X(\u_blkbuf/u_mem1/net5295 ));
  RM_IHPSG13_1P_1024x64_c2_bm_bist \u_blkbuf/u_mem1/u_macro  (.A_CLK(\u_blkbuf/delaynet_16_clk_core ),
     .A_REN(\u_blkbuf/u_mem1/_0_ ),
@@ -30972,7 +29244,7 @@ module swa_stream (blk_last,
     .A_BIST_REN(net6931),
     .A_BIST_WEN(net6932),
     .A_BIST_MEN(net6930),
-    .A_ADDR({\u_blkbuf/u_mem1/net8578 ,
+    .A_ADDR({\u_blkbuf/u_mem1/net8137 ,
     \u_blkbuf/u_mem1/net4460 ,
     \u_blkbuf/u_mem1/net4458 ,
     \u_blkbuf/u_mem1/net4456 ,
@@ -31520,7 +29792,7 @@ module swa_stream (blk_last,
  sg13g2_tiehi \u_blkbuf/u_mem1/u_macro_7066  (.L_HI(net7065));
  sg13g2_tiehi \u_blkbuf/u_mem1/u_macro_7067  (.L_HI(net7066));
  sg13g2_tiehi \u_blkbuf/u_mem1/u_macro_7068  (.L_HI(net7067));
- sg13g2_buf_4 \u_blkbuf/u_mem1/wire8579  (.X(\u_blkbuf/u_mem1/net8578 ),
+ sg13g2_buf_4 \u_blkbuf/u_mem1/wire8138  (.X(\u_blkbuf/u_mem1/net8137 ),
     .A(\u_blkbuf/u_mem1/net4450 ));
  sg13g2_sdfrbpq_1 \u_cam_live_sync/u_stage1  (.Q(\u_cam_live_sync/meta ),
     .CLK(clknet_leaf_42_clk_core_regs),
@@ -41189,7 +39461,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_crc/rest[24]$_DFF_PN0_  (.Q(\u_crc/rest[24] ),
     .CLK(\clknet_4_5__leaf_u_crc/_2965_ ),
     .RESET_B(net2275),
-    .SCD(net7847),
+    .SCD(net7859),
     .D(\u_crc/_2884_ ),
     .SCE(net7344));
  sg13g2_sdfrbpq_1 \u_crc/rest[25]$_DFF_PN0_  (.Q(\u_crc/rest[25] ),
@@ -41327,7 +39599,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_crc/rest[45]$_DFF_PN0_  (.Q(\u_crc/rest[45] ),
     .CLK(\clknet_4_8__leaf_u_crc/_2965_ ),
     .RESET_B(net2281),
-    .SCD(net8668),
+    .SCD(\u_blkbuf/read_word[55] ),
     .D(\u_crc/_2907_ ),
     .SCE(net7460));
  sg13g2_sdfrbpq_1 \u_crc/rest[46]$_DFF_PN0_  (.Q(\u_crc/rest[46] ),
@@ -41669,7 +39941,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_crc/rest_count[0]$_DFF_PN0_  (.Q(\u_crc/rest_count[0] ),
     .CLK(\clknet_4_5__leaf_u_crc/_2965_ ),
     .RESET_B(net2297),
-    .SCD(net8626),
+    .SCD(\crc_words[0] ),
     .D(\u_crc/_0000_ ),
     .SCE(net7344));
  sg13g2_sdfrbpq_1 \u_crc/rest_count[1]$_DFF_PN0_  (.Q(\u_crc/rest_count[1] ),
@@ -48546,7 +46818,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[1001]$_DFF_PN0_  (.Q(\u_fifo/entry_word[1001] ),
     .CLK(\clknet_3_7_0_u_fifo/g_entry[28].entry_clk ),
     .RESET_B(net5072),
-    .SCD(net8714),
+    .SCD(\u_fifo/entry_word[1036] ),
     .D(net6037),
     .SCE(net7384));
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[1002]$_DFF_PN0_  (.Q(\u_fifo/entry_word[1002] ),
@@ -48582,7 +46854,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[1007]$_DFF_PN0_  (.Q(\u_fifo/entry_word[1007] ),
     .CLK(\clknet_3_1_0_u_fifo/g_entry[28].entry_clk ),
     .RESET_B(net5026),
-    .SCD(net8539),
+    .SCD(\u_fifo/entry_word[1042] ),
     .D(net5982),
     .SCE(net7155));
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[1008]$_DFF_PN0_  (.Q(\u_fifo/entry_word[1008] ),
@@ -48600,7 +46872,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[100]$_DFF_PN0_  (.Q(\u_fifo/entry_word[100] ),
     .CLK(\clknet_3_4_0_u_fifo/g_entry[2].entry_clk ),
     .RESET_B(net5003),
-    .SCD(net8691),
+    .SCD(\u_fifo/entry_word[415] ),
     .D(net5945),
     .SCE(net7158));
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[1010]$_DFF_PN0_  (.Q(\u_fifo/entry_word[1010] ),
@@ -48612,13 +46884,13 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[1011]$_DFF_PN0_  (.Q(\u_fifo/entry_word[1011] ),
     .CLK(\clknet_3_5_0_u_fifo/g_entry[28].entry_clk ),
     .RESET_B(net5014),
-    .SCD(net8708),
+    .SCD(\u_fifo/entry_word[1046] ),
     .D(net5936),
     .SCE(net7298));
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[1012]$_DFF_PN0_  (.Q(\u_fifo/entry_word[1012] ),
     .CLK(\clknet_3_4_0_u_fifo/g_entry[28].entry_clk ),
     .RESET_B(net5021),
-    .SCD(net8543),
+    .SCD(\u_fifo/entry_word[1082] ),
     .D(net6171),
     .SCE(net7292));
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[1013]$_DFF_PN0_  (.Q(\u_fifo/entry_word[1013] ),
@@ -48666,7 +46938,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[101]$_DFF_PN0_  (.Q(\u_fifo/entry_word[101] ),
     .CLK(\clknet_3_5_0_u_fifo/g_entry[2].entry_clk ),
     .RESET_B(net5010),
-    .SCD(net8687),
+    .SCD(\u_fifo/entry_word[1047] ),
     .D(net5940),
     .SCE(net7289));
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[1020]$_DFF_PN0_  (.Q(\u_fifo/entry_word[1020] ),
@@ -49098,7 +47370,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[1085]$_DFF_PN0_  (.Q(\u_fifo/entry_word[1085] ),
     .CLK(\clknet_3_2_0_u_fifo/g_entry[31].entry_clk ),
     .RESET_B(net4987),
-    .SCD(net8358),
+    .SCD(\u_fifo/entry_word[1050] ),
     .D(net6164),
     .SCE(net7207));
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[1086]$_DFF_PN0_  (.Q(\u_fifo/entry_word[1086] ),
@@ -49116,13 +47388,13 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[1088]$_DFF_PN0_  (.Q(\u_fifo/entry_word[1088] ),
     .CLK(\clknet_3_2_0_u_fifo/g_entry[31].entry_clk ),
     .RESET_B(net4928),
-    .SCD(net8395),
+    .SCD(\u_fifo/entry_word[1053] ),
     .D(net5933),
     .SCE(net7205));
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[1089]$_DFF_PN0_  (.Q(\u_fifo/entry_word[1089] ),
     .CLK(\clknet_3_3_0_u_fifo/g_entry[31].entry_clk ),
     .RESET_B(net4992),
-    .SCD(net8366),
+    .SCD(\u_fifo/entry_word[1054] ),
     .D(net5919),
     .SCE(net7238));
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[108]$_DFF_PN0_  (.Q(\u_fifo/entry_word[108] ),
@@ -49146,13 +47418,13 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[1092]$_DFF_PN0_  (.Q(\u_fifo/entry_word[1092] ),
     .CLK(\clknet_3_2_0_u_fifo/g_entry[31].entry_clk ),
     .RESET_B(net4929),
-    .SCD(net8352),
+    .SCD(\u_fifo/entry_word[1057] ),
     .D(net5893),
     .SCE(net7197));
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[1093]$_DFF_PN0_  (.Q(\u_fifo/entry_word[1093] ),
     .CLK(\clknet_3_0_0_u_fifo/g_entry[31].entry_clk ),
     .RESET_B(net4930),
-    .SCD(net8371),
+    .SCD(\u_fifo/entry_word[1058] ),
     .D(net5885),
     .SCE(net7195));
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[1094]$_DFF_PN0_  (.Q(\u_fifo/entry_word[1094] ),
@@ -49164,19 +47436,19 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[1095]$_DFF_PN0_  (.Q(\u_fifo/entry_word[1095] ),
     .CLK(\clknet_3_0_0_u_fifo/g_entry[31].entry_clk ),
     .RESET_B(net4951),
-    .SCD(net8367),
+    .SCD(\u_fifo/entry_word[1060] ),
     .D(net6154),
     .SCE(net7137));
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[1096]$_DFF_PN0_  (.Q(\u_fifo/entry_word[1096] ),
     .CLK(\clknet_3_1_0_u_fifo/g_entry[31].entry_clk ),
     .RESET_B(net4974),
-    .SCD(net8351),
+    .SCD(\u_fifo/entry_word[1061] ),
     .D(net6144),
     .SCE(net7148));
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[1097]$_DFF_PN0_  (.Q(\u_fifo/entry_word[1097] ),
     .CLK(\clknet_3_3_0_u_fifo/g_entry[31].entry_clk ),
     .RESET_B(net5048),
-    .SCD(net8354),
+    .SCD(\u_fifo/entry_word[1062] ),
     .D(net6130),
     .SCE(net7245));
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[1098]$_DFF_PN0_  (.Q(\u_fifo/entry_word[1098] ),
@@ -49206,13 +47478,13 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[1100]$_DFF_PN0_  (.Q(\u_fifo/entry_word[1100] ),
     .CLK(\clknet_3_0_0_u_fifo/g_entry[31].entry_clk ),
     .RESET_B(net4981),
-    .SCD(net8360),
+    .SCD(\u_fifo/entry_word[1065] ),
     .D(net6105),
     .SCE(net7149));
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[1101]$_DFF_PN0_  (.Q(\u_fifo/entry_word[1101] ),
     .CLK(\clknet_3_1_0_u_fifo/g_entry[31].entry_clk ),
     .RESET_B(net4976),
-    .SCD(net8349),
+    .SCD(\u_fifo/entry_word[1066] ),
     .D(net6095),
     .SCE(net7202));
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[1102]$_DFF_PN0_  (.Q(\u_fifo/entry_word[1102] ),
@@ -49224,13 +47496,13 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[1103]$_DFF_PN0_  (.Q(\u_fifo/entry_word[1103] ),
     .CLK(\clknet_3_0_0_u_fifo/g_entry[31].entry_clk ),
     .RESET_B(net4921),
-    .SCD(net8512),
+    .SCD(\u_fifo/entry_word[928] ),
     .D(net6079),
     .SCE(net7135));
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[1104]$_DFF_PN0_  (.Q(\u_fifo/entry_word[1104] ),
     .CLK(\clknet_3_6_0_u_fifo/g_entry[31].entry_clk ),
     .RESET_B(net5042),
-    .SCD(net8356),
+    .SCD(\u_fifo/entry_word[1069] ),
     .D(net6069),
     .SCE(net7219));
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[1105]$_DFF_PN0_  (.Q(\u_fifo/entry_word[1105] ),
@@ -49242,7 +47514,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[1106]$_DFF_PN0_  (.Q(\u_fifo/entry_word[1106] ),
     .CLK(\clknet_3_6_0_u_fifo/g_entry[31].entry_clk ),
     .RESET_B(net5072),
-    .SCD(net8390),
+    .SCD(\u_fifo/entry_word[1071] ),
     .D(net6041),
     .SCE(net7383));
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[1107]$_DFF_PN0_  (.Q(\u_fifo/entry_word[1107] ),
@@ -49260,7 +47532,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[1109]$_DFF_PN0_  (.Q(\u_fifo/entry_word[1109] ),
     .CLK(\clknet_3_1_0_u_fifo/g_entry[31].entry_clk ),
     .RESET_B(net4968),
-    .SCD(net8524),
+    .SCD(\u_fifo/entry_word[934] ),
     .D(net6014),
     .SCE(net7140));
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[110]$_DFF_PN0_  (.Q(\u_fifo/entry_word[110] ),
@@ -49278,7 +47550,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[1111]$_DFF_PN0_  (.Q(\u_fifo/entry_word[1111] ),
     .CLK(\clknet_3_4_0_u_fifo/g_entry[31].entry_clk ),
     .RESET_B(net5056),
-    .SCD(net8654),
+    .SCD(\u_fifo/entry_word[1041] ),
     .D(net5992),
     .SCE(net7299));
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[1112]$_DFF_PN0_  (.Q(\u_fifo/entry_word[1112] ),
@@ -49296,7 +47568,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[1114]$_DFF_PN0_  (.Q(\u_fifo/entry_word[1114] ),
     .CLK(\clknet_3_7_0_u_fifo/g_entry[31].entry_clk ),
     .RESET_B(net5078),
-    .SCD(net8403),
+    .SCD(\u_fifo/entry_word[1044] ),
     .D(net5970),
     .SCE(net7364));
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[1115]$_DFF_PN0_  (.Q(\u_fifo/entry_word[1115] ),
@@ -49326,7 +47598,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[1119]$_DFF_PN0_  (.Q(\u_fifo/entry_word[1119] ),
     .CLK(\clknet_3_5_0_u_fifo/g_entry[31].entry_clk ),
     .RESET_B(net5060),
-    .SCD(net8365),
+    .SCD(\u_fifo/entry_word[1084] ),
     .D(net4503),
     .SCE(net7311));
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[111]$_DFF_PN0_  (.Q(\u_fifo/entry_word[111] ),
@@ -49434,7 +47706,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[127]$_DFF_PN0_  (.Q(\u_fifo/entry_word[127] ),
     .CLK(\clknet_3_4_0_u_fifo/g_entry[3].entry_clk ),
     .RESET_B(net5026),
-    .SCD(net8341),
+    .SCD(\u_fifo/entry_word[1077] ),
     .D(net6029),
     .SCE(net7163));
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[128]$_DFF_PN0_  (.Q(\u_fifo/entry_word[128] ),
@@ -49452,7 +47724,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[12]$_DFF_PN0_  (.Q(\u_fifo/entry_word[12] ),
     .CLK(\clknet_3_6__leaf_u_fifo/g_entry[0].entry_clk ),
     .RESET_B(net5038),
-    .SCD(net8640),
+    .SCD(\u_fifo/entry_word[117] ),
     .D(net6131),
     .SCE(net7245));
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[130]$_DFF_PN0_  (.Q(\u_fifo/entry_word[130] ),
@@ -49698,7 +47970,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[167]$_DFF_PN0_  (.Q(\u_fifo/entry_word[167] ),
     .CLK(\clknet_3_4__leaf_u_fifo/g_entry[4].entry_clk ),
     .RESET_B(net5000),
-    .SCD(net8214),
+    .SCD(\u_fifo/entry_word[1074] ),
     .D(\fifo_word[27] ),
     .SCE(net7153));
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[168]$_DFF_PN0_  (.Q(\u_fifo/entry_word[168] ),
@@ -49722,7 +47994,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[170]$_DFF_PN0_  (.Q(\u_fifo/entry_word[170] ),
     .CLK(\clknet_3_4__leaf_u_fifo/g_entry[4].entry_clk ),
     .RESET_B(net5002),
-    .SCD(net8296),
+    .SCD(\u_fifo/entry_word[937] ),
     .D(net5948),
     .SCE(net7160));
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[171]$_DFF_PN0_  (.Q(\u_fifo/entry_word[171] ),
@@ -49782,7 +48054,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[17]$_DFF_PN0_  (.Q(\u_fifo/entry_word[17] ),
     .CLK(\clknet_3_1__leaf_u_fifo/g_entry[0].entry_clk ),
     .RESET_B(net4974),
-    .SCD(net8621),
+    .SCD(\u_fifo/entry_word[122] ),
     .D(net6082),
     .SCE(net7149));
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[180]$_DFF_PN0_  (.Q(\u_fifo/entry_word[180] ),
@@ -49836,7 +48108,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[188]$_DFF_PN0_  (.Q(\u_fifo/entry_word[188] ),
     .CLK(\clknet_3_3__leaf_u_fifo/g_entry[5].entry_clk ),
     .RESET_B(net4987),
-    .SCD(net8386),
+    .SCD(\u_fifo/entry_word[910] ),
     .D(net6122),
     .SCE(net7207));
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[189]$_DFF_PN0_  (.Q(\u_fifo/entry_word[189] ),
@@ -49848,7 +48120,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[18]$_DFF_PN0_  (.Q(\u_fifo/entry_word[18] ),
     .CLK(\clknet_3_1__leaf_u_fifo/g_entry[0].entry_clk ),
     .RESET_B(net4942),
-    .SCD(net8723),
+    .SCD(\u_fifo/entry_word[88] ),
     .D(net6073),
     .SCE(net7119));
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[190]$_DFF_PN0_  (.Q(\u_fifo/entry_word[190] ),
@@ -49902,7 +48174,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[198]$_DFF_PN0_  (.Q(\u_fifo/entry_word[198] ),
     .CLK(\clknet_3_6__leaf_u_fifo/g_entry[5].entry_clk ),
     .RESET_B(net5074),
-    .SCD(net8471),
+    .SCD(\u_fifo/entry_word[1038] ),
     .D(net6018),
     .SCE(net7354));
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[199]$_DFF_PN0_  (.Q(\u_fifo/entry_word[199] ),
@@ -49914,7 +48186,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[19]$_DFF_PN0_  (.Q(\u_fifo/entry_word[19] ),
     .CLK(\clknet_3_3__leaf_u_fifo/g_entry[0].entry_clk ),
     .RESET_B(net5041),
-    .SCD(net8673),
+    .SCD(\u_fifo/entry_word[124] ),
     .D(\fifo_word[19] ),
     .SCE(net7215));
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[1]$_DFF_PN0_  (.Q(\u_fifo/entry_word[1] ),
@@ -50322,7 +48594,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[260]$_DFF_PN0_  (.Q(\u_fifo/entry_word[260] ),
     .CLK(\clknet_3_2__leaf_u_fifo/g_entry[7].entry_clk ),
     .RESET_B(net4926),
-    .SCD(net8473),
+    .SCD(\u_fifo/entry_word[917] ),
     .D(net6101),
     .SCE(net7196));
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[261]$_DFF_PN0_  (.Q(\u_fifo/entry_word[261] ),
@@ -50364,7 +48636,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[267]$_DFF_PN0_  (.Q(\u_fifo/entry_word[267] ),
     .CLK(\clknet_3_4__leaf_u_fifo/g_entry[7].entry_clk ),
     .RESET_B(net5033),
-    .SCD(net8666),
+    .SCD(\u_fifo/entry_word[407] ),
     .D(net6027),
     .SCE(net7164));
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[268]$_DFF_PN0_  (.Q(\u_fifo/entry_word[268] ),
@@ -50550,7 +48822,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[295]$_DFF_PN0_  (.Q(\u_fifo/entry_word[295] ),
     .CLK(\clknet_3_1__leaf_u_fifo/g_entry[8].entry_clk ),
     .RESET_B(net4979),
-    .SCD(net8496),
+    .SCD(\u_fifo/entry_word[925] ),
     .D(net6109),
     .SCE(net7146));
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[296]$_DFF_PN0_  (.Q(\u_fifo/entry_word[296] ),
@@ -50784,7 +49056,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[32]$_DFF_PN0_  (.Q(\u_fifo/entry_word[32] ),
     .CLK(\clknet_3_5__leaf_u_fifo/g_entry[0].entry_clk ),
     .RESET_B(net5022),
-    .SCD(net8522),
+    .SCD(\u_cap/abort_hold ),
     .D(net6170),
     .SCE(net7269));
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[330]$_DFF_PN0_  (.Q(\u_fifo/entry_word[330] ),
@@ -50826,7 +49098,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[336]$_DFF_PN0_  (.Q(\u_fifo/entry_word[336] ),
     .CLK(\clknet_3_7__leaf_u_fifo/g_entry[9].entry_clk ),
     .RESET_B(net5064),
-    .SCD(net8342),
+    .SCD(\u_fifo/entry_word[1024] ),
     .D(net6036),
     .SCE(net7383));
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[337]$_DFF_PN0_  (.Q(\u_fifo/entry_word[337] ),
@@ -50892,7 +49164,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[346]$_DFF_PN0_  (.Q(\u_fifo/entry_word[346] ),
     .CLK(\clknet_3_5__leaf_u_fifo/g_entry[9].entry_clk ),
     .RESET_B(net5007),
-    .SCD(net8391),
+    .SCD(\u_fifo/entry_word[1080] ),
     .D(net5942),
     .SCE(net7289));
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[347]$_DFF_PN0_  (.Q(\u_fifo/entry_word[347] ),
@@ -50922,13 +49194,13 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[350]$_DFF_PN0_  (.Q(\u_fifo/entry_word[350] ),
     .CLK(\clknet_3_2__leaf_u_fifo/g_entry[10].entry_clk ),
     .RESET_B(net4962),
-    .SCD(net8698),
+    .SCD(\u_fifo/entry_word[105] ),
     .D(net6157),
     .SCE(net7181));
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[351]$_DFF_PN0_  (.Q(\u_fifo/entry_word[351] ),
     .CLK(\clknet_3_0__leaf_u_fifo/g_entry[10].entry_clk ),
     .RESET_B(net4947),
-    .SCD(net8638),
+    .SCD(\u_fifo/entry_word[386] ),
     .D(net6060),
     .SCE(net7102));
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[352]$_DFF_PN0_  (.Q(\u_fifo/entry_word[352] ),
@@ -50952,7 +49224,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[355]$_DFF_PN0_  (.Q(\u_fifo/entry_word[355] ),
     .CLK(\clknet_3_6__leaf_u_fifo/g_entry[10].entry_clk ),
     .RESET_B(net5035),
-    .SCD(net8662),
+    .SCD(\u_fifo/entry_word[110] ),
     .D(net5908),
     .SCE(net7246));
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[356]$_DFF_PN0_  (.Q(\u_fifo/entry_word[356] ),
@@ -50994,13 +49266,13 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[361]$_DFF_PN0_  (.Q(\u_fifo/entry_word[361] ),
     .CLK(\clknet_3_1__leaf_u_fifo/g_entry[10].entry_clk ),
     .RESET_B(net4924),
-    .SCD(net8613),
+    .SCD(\u_fifo/entry_word[396] ),
     .D(net6142),
     .SCE(net7136));
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[362]$_DFF_PN0_  (.Q(\u_fifo/entry_word[362] ),
     .CLK(\clknet_3_3__leaf_u_fifo/g_entry[10].entry_clk ),
     .RESET_B(net5034),
-    .SCD(net8631),
+    .SCD(\u_fifo/entry_word[397] ),
     .D(net6137),
     .SCE(net7237));
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[363]$_DFF_PN0_  (.Q(\u_fifo/entry_word[363] ),
@@ -51012,7 +49284,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[364]$_DFF_PN0_  (.Q(\u_fifo/entry_word[364] ),
     .CLK(\clknet_3_6__leaf_u_fifo/g_entry[10].entry_clk ),
     .RESET_B(net5050),
-    .SCD(net8310),
+    .SCD(\u_fifo/entry_word[915] ),
     .D(net6117),
     .SCE(net7248));
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[365]$_DFF_PN0_  (.Q(\u_fifo/entry_word[365] ),
@@ -51024,13 +49296,13 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[366]$_DFF_PN0_  (.Q(\u_fifo/entry_word[366] ),
     .CLK(\clknet_3_3__leaf_u_fifo/g_entry[10].entry_clk ),
     .RESET_B(net4925),
-    .SCD(net8623),
+    .SCD(\u_fifo/entry_word[401] ),
     .D(net6092),
     .SCE(net7198));
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[367]$_DFF_PN0_  (.Q(\u_fifo/entry_word[367] ),
     .CLK(\clknet_3_3__leaf_u_fifo/g_entry[10].entry_clk ),
     .RESET_B(net4978),
-    .SCD(net8644),
+    .SCD(\u_fifo/entry_word[402] ),
     .D(net6083),
     .SCE(net7200));
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[368]$_DFF_PN0_  (.Q(\u_fifo/entry_word[368] ),
@@ -51084,7 +49356,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[375]$_DFF_PN0_  (.Q(\u_fifo/entry_word[375] ),
     .CLK(\clknet_3_7__leaf_u_fifo/g_entry[10].entry_clk ),
     .RESET_B(net5093),
-    .SCD(net8624),
+    .SCD(\u_fifo/entry_word[410] ),
     .D(net6000),
     .SCE(net7358));
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[376]$_DFF_PN0_  (.Q(\u_fifo/entry_word[376] ),
@@ -51102,13 +49374,13 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[378]$_DFF_PN0_  (.Q(\u_fifo/entry_word[378] ),
     .CLK(\clknet_3_7__leaf_u_fifo/g_entry[10].entry_clk ),
     .RESET_B(net5092),
-    .SCD(net8629),
+    .SCD(\u_fifo/entry_word[413] ),
     .D(net5973),
     .SCE(net7389));
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[379]$_DFF_PN0_  (.Q(\u_fifo/entry_word[379] ),
     .CLK(\clknet_3_5__leaf_u_fifo/g_entry[10].entry_clk ),
     .RESET_B(net5077),
-    .SCD(net8606),
+    .SCD(\u_fifo/entry_word[414] ),
     .D(net5965),
     .SCE(net7350));
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[37]$_DFF_PN0_  (.Q(\u_fifo/entry_word[37] ),
@@ -51186,7 +49458,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[390]$_DFF_PN0_  (.Q(\u_fifo/entry_word[390] ),
     .CLK(\clknet_3_3__leaf_u_fifo/g_entry[11].entry_clk ),
     .RESET_B(net5035),
-    .SCD(net8466),
+    .SCD(\u_fifo/entry_word[914] ),
     .D(net5907),
     .SCE(net7240));
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[391]$_DFF_PN0_  (.Q(\u_fifo/entry_word[391] ),
@@ -51918,7 +50190,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[4]$_DFF_PN0_  (.Q(\u_fifo/entry_word[4] ),
     .CLK(\clknet_3_2__leaf_u_fifo/g_entry[0].entry_clk ),
     .RESET_B(net4934),
-    .SCD(net8690),
+    .SCD(\u_fifo/entry_word[109] ),
     .D(net5925),
     .SCE(net7192));
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[500]$_DFF_PN0_  (.Q(\u_fifo/entry_word[500] ),
@@ -52158,7 +50430,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[536]$_DFF_PN0_  (.Q(\u_fifo/entry_word[536] ),
     .CLK(\clknet_3_1__leaf_u_fifo/g_entry[15].entry_clk ),
     .RESET_B(net4924),
-    .SCD(net8670),
+    .SCD(\u_fifo/entry_word[911] ),
     .D(net6139),
     .SCE(net7138));
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[537]$_DFF_PN0_  (.Q(\u_fifo/entry_word[537] ),
@@ -52248,7 +50520,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[54]$_DFF_PN0_  (.Q(\u_fifo/entry_word[54] ),
     .CLK(\clknet_3_3__leaf_u_fifo/g_entry[1].entry_clk ),
     .RESET_B(net5041),
-    .SCD(net8327),
+    .SCD(\u_fifo/entry_word[1032] ),
     .D(net6065),
     .SCE(net7215));
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[550]$_DFF_PN0_  (.Q(\u_fifo/entry_word[550] ),
@@ -52260,7 +50532,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[551]$_DFF_PN0_  (.Q(\u_fifo/entry_word[551] ),
     .CLK(\clknet_3_4__leaf_u_fifo/g_entry[15].entry_clk ),
     .RESET_B(net5096),
-    .SCD(net8637),
+    .SCD(\u_fifo/entry_word[932] ),
     .D(net5996),
     .SCE(net7169));
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[552]$_DFF_PN0_  (.Q(\u_fifo/entry_word[552] ),
@@ -52716,7 +50988,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[61]$_DFF_PN0_  (.Q(\u_fifo/entry_word[61] ),
     .CLK(\clknet_3_4__leaf_u_fifo/g_entry[1].entry_clk ),
     .RESET_B(net5062),
-    .SCD(net8335),
+    .SCD(\u_fifo/entry_word[1037] ),
     .D(net5994),
     .SCE(net7296));
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[620]$_DFF_PN0_  (.Q(\u_fifo/entry_word[620] ),
@@ -52938,7 +51210,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[653]$_DFF_PN0_  (.Q(\u_fifo/entry_word[653] ),
     .CLK(\clknet_3_7_0_u_fifo/g_entry[18].entry_clk ),
     .RESET_B(net5088),
-    .SCD(net8669),
+    .SCD(\u_fifo/entry_word[1073] ),
     .D(net6022),
     .SCE(net7359));
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[654]$_DFF_PN0_  (.Q(\u_fifo/entry_word[654] ),
@@ -53292,7 +51564,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[706]$_DFF_PN0_  (.Q(\u_fifo/entry_word[706] ),
     .CLK(\clknet_3_2_0_u_fifo/g_entry[20].entry_clk ),
     .RESET_B(net4938),
-    .SCD(net8694),
+    .SCD(\u_fifo/entry_word[636] ),
     .D(net5901),
     .SCE(net7233));
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[707]$_DFF_PN0_  (.Q(\u_fifo/entry_word[707] ),
@@ -53820,7 +52092,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[786]$_DFF_PN0_  (.Q(\u_fifo/entry_word[786] ),
     .CLK(\clknet_3_3_0_u_fifo/g_entry[22].entry_clk ),
     .RESET_B(net4976),
-    .SCD(net8469),
+    .SCD(\u_fifo/entry_word[1031] ),
     .D(net6095),
     .SCE(net7202));
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[787]$_DFF_PN0_  (.Q(\u_fifo/entry_word[787] ),
@@ -53862,7 +52134,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[792]$_DFF_PN0_  (.Q(\u_fifo/entry_word[792] ),
     .CLK(\clknet_3_4_0_u_fifo/g_entry[22].entry_clk ),
     .RESET_B(net5053),
-    .SCD(net8680),
+    .SCD(\u_fifo/entry_word[411] ),
     .D(net6035),
     .SCE(net7168));
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[793]$_DFF_PN0_  (.Q(\u_fifo/entry_word[793] ),
@@ -53892,7 +52164,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[797]$_DFF_PN0_  (.Q(\u_fifo/entry_word[797] ),
     .CLK(\clknet_3_1_0_u_fifo/g_entry[22].entry_clk ),
     .RESET_B(net5025),
-    .SCD(net8396),
+    .SCD(\u_fifo/entry_word[1026] ),
     .D(net5983),
     .SCE(net7163));
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[798]$_DFF_PN0_  (.Q(\u_fifo/entry_word[798] ),
@@ -54216,7 +52488,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[845]$_DFF_PN0_  (.Q(\u_fifo/entry_word[845] ),
     .CLK(\clknet_3_3_0_u_fifo/g_entry[24].entry_clk ),
     .RESET_B(net5047),
-    .SCD(net8665),
+    .SCD(\u_fifo/entry_word[1020] ),
     .D(net5911),
     .SCE(net7249));
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[846]$_DFF_PN0_  (.Q(\u_fifo/entry_word[846] ),
@@ -54252,7 +52524,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[850]$_DFF_PN0_  (.Q(\u_fifo/entry_word[850] ),
     .CLK(\clknet_3_0_0_u_fifo/g_entry[24].entry_clk ),
     .RESET_B(net4967),
-    .SCD(net8688),
+    .SCD(\u_fifo/entry_word[920] ),
     .D(net6152),
     .SCE(net7134));
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[851]$_DFF_PN0_  (.Q(\u_fifo/entry_word[851] ),
@@ -54264,7 +52536,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[852]$_DFF_PN0_  (.Q(\u_fifo/entry_word[852] ),
     .CLK(\clknet_3_3_0_u_fifo/g_entry[24].entry_clk ),
     .RESET_B(net5048),
-    .SCD(net8650),
+    .SCD(\u_fifo/entry_word[922] ),
     .D(net6129),
     .SCE(net7225));
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[853]$_DFF_PN0_  (.Q(\u_fifo/entry_word[853] ),
@@ -54330,7 +52602,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[862]$_DFF_PN0_  (.Q(\u_fifo/entry_word[862] ),
     .CLK(\clknet_3_4_0_u_fifo/g_entry[24].entry_clk ),
     .RESET_B(net5029),
-    .SCD(net8695),
+    .SCD(\u_fifo/entry_word[1072] ),
     .D(net6032),
     .SCE(net7167));
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[863]$_DFF_PN0_  (.Q(\u_fifo/entry_word[863] ),
@@ -54342,7 +52614,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[864]$_DFF_PN0_  (.Q(\u_fifo/entry_word[864] ),
     .CLK(\clknet_3_1_0_u_fifo/g_entry[24].entry_clk ),
     .RESET_B(net4968),
-    .SCD(net8663),
+    .SCD(\u_fifo/entry_word[1039] ),
     .D(net6015),
     .SCE(net7122));
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[865]$_DFF_PN0_  (.Q(\u_fifo/entry_word[865] ),
@@ -54402,7 +52674,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[873]$_DFF_PN0_  (.Q(\u_fifo/entry_word[873] ),
     .CLK(\clknet_3_5_0_u_fifo/g_entry[24].entry_clk ),
     .RESET_B(net5013),
-    .SCD(net8639),
+    .SCD(\u_fifo/entry_word[1048] ),
     .D(net6179),
     .SCE(net7309));
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[874]$_DFF_PN0_  (.Q(\u_fifo/entry_word[874] ),
@@ -54426,13 +52698,13 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[877]$_DFF_PN0_  (.Q(\u_fifo/entry_word[877] ),
     .CLK(\clknet_3_2_0_u_fifo/g_entry[25].entry_clk ),
     .RESET_B(net4988),
-    .SCD(net8457),
+    .SCD(\u_fifo/entry_word[1017] ),
     .D(net5961),
     .SCE(net7234));
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[878]$_DFF_PN0_  (.Q(\u_fifo/entry_word[878] ),
     .CLK(\clknet_3_2_0_u_fifo/g_entry[25].entry_clk ),
     .RESET_B(net4928),
-    .SCD(net8713),
+    .SCD(\u_fifo/entry_word[1018] ),
     .D(net5932),
     .SCE(net7206));
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[879]$_DFF_PN0_  (.Q(\u_fifo/entry_word[879] ),
@@ -54474,7 +52746,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[884]$_DFF_PN0_  (.Q(\u_fifo/entry_word[884] ),
     .CLK(\clknet_3_6_0_u_fifo/g_entry[25].entry_clk ),
     .RESET_B(net5064),
-    .SCD(net8521),
+    .SCD(\u_fifo/entry_word[1064] ),
     .D(net5873),
     .SCE(net7382));
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[885]$_DFF_PN0_  (.Q(\u_fifo/entry_word[885] ),
@@ -54498,7 +52770,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[888]$_DFF_PN0_  (.Q(\u_fifo/entry_word[888] ),
     .CLK(\clknet_3_3_0_u_fifo/g_entry[25].entry_clk ),
     .RESET_B(net4994),
-    .SCD(net8434),
+    .SCD(\u_fifo/entry_word[923] ),
     .D(net6123),
     .SCE(net7237));
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[889]$_DFF_PN0_  (.Q(\u_fifo/entry_word[889] ),
@@ -54534,7 +52806,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[893]$_DFF_PN0_  (.Q(\u_fifo/entry_word[893] ),
     .CLK(\clknet_3_0_0_u_fifo/g_entry[25].entry_clk ),
     .RESET_B(net4921),
-    .SCD(net8472),
+    .SCD(\u_fifo/entry_word[1033] ),
     .D(net6078),
     .SCE(net7119));
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[894]$_DFF_PN0_  (.Q(\u_fifo/entry_word[894] ),
@@ -54606,13 +52878,13 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[903]$_DFF_PN0_  (.Q(\u_fifo/entry_word[903] ),
     .CLK(\clknet_3_7_0_u_fifo/g_entry[25].entry_clk ),
     .RESET_B(net5083),
-    .SCD(net8541),
+    .SCD(\u_fifo/entry_word[1043] ),
     .D(net5979),
     .SCE(net7374));
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[904]$_DFF_PN0_  (.Q(\u_fifo/entry_word[904] ),
     .CLK(\clknet_3_5_0_u_fifo/g_entry[25].entry_clk ),
     .RESET_B(net5078),
-    .SCD(net8705),
+    .SCD(\u_fifo/entry_word[939] ),
     .D(net5969),
     .SCE(net7364));
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[905]$_DFF_PN0_  (.Q(\u_fifo/entry_word[905] ),
@@ -54648,7 +52920,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[90]$_DFF_PN0_  (.Q(\u_fifo/entry_word[90] ),
     .CLK(\clknet_3_4_0_u_fifo/g_entry[2].entry_clk ),
     .RESET_B(net5027),
-    .SCD(net8549),
+    .SCD(\u_fifo/entry_word[927] ),
     .D(net6045),
     .SCE(net7218));
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[910]$_DFF_PN0_  (.Q(\u_fifo/entry_word[910] ),
@@ -54966,7 +53238,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[958]$_DFF_PN0_  (.Q(\u_fifo/entry_word[958] ),
     .CLK(\clknet_3_3_0_u_fifo/g_entry[27].entry_clk ),
     .RESET_B(net4991),
-    .SCD(net8495),
+    .SCD(\u_fifo/entry_word[1063] ),
     .D(net6124),
     .SCE(net7211));
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[959]$_DFF_PN0_  (.Q(\u_fifo/entry_word[959] ),
@@ -54990,7 +53262,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[961]$_DFF_PN0_  (.Q(\u_fifo/entry_word[961] ),
     .CLK(\clknet_3_0_0_u_fifo/g_entry[27].entry_clk ),
     .RESET_B(net4977),
-    .SCD(net8519),
+    .SCD(\u_fifo/entry_word[926] ),
     .D(net6094),
     .SCE(net7202));
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[962]$_DFF_PN0_  (.Q(\u_fifo/entry_word[962] ),
@@ -55050,7 +53322,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[970]$_DFF_PN0_  (.Q(\u_fifo/entry_word[970] ),
     .CLK(\clknet_3_7_0_u_fifo/g_entry[27].entry_clk ),
     .RESET_B(net5079),
-    .SCD(net8484),
+    .SCD(\u_fifo/entry_word[1075] ),
     .D(net6003),
     .SCE(net7374));
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[971]$_DFF_PN0_  (.Q(\u_fifo/entry_word[971] ),
@@ -55068,7 +53340,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[973]$_DFF_PN0_  (.Q(\u_fifo/entry_word[973] ),
     .CLK(\clknet_3_7_0_u_fifo/g_entry[27].entry_clk ),
     .RESET_B(net5083),
-    .SCD(net8689),
+    .SCD(\u_fifo/entry_word[938] ),
     .D(net5978),
     .SCE(net7393));
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[974]$_DFF_PN0_  (.Q(\u_fifo/entry_word[974] ),
@@ -55182,7 +53454,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[990]$_DFF_PN0_  (.Q(\u_fifo/entry_word[990] ),
     .CLK(\clknet_3_0_0_u_fifo/g_entry[28].entry_clk ),
     .RESET_B(net4951),
-    .SCD(net8540),
+    .SCD(\u_fifo/entry_word[1025] ),
     .D(net6154),
     .SCE(net7137));
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[991]$_DFF_PN0_  (.Q(\u_fifo/entry_word[991] ),
@@ -55224,7 +53496,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[997]$_DFF_PN0_  (.Q(\u_fifo/entry_word[997] ),
     .CLK(\clknet_3_3_0_u_fifo/g_entry[28].entry_clk ),
     .RESET_B(net5031),
-    .SCD(net8634),
+    .SCD(\u_fifo/entry_word[1067] ),
     .D(net6087),
     .SCE(net7216));
  sg13g2_sdfrbpq_1 \u_fifo/entry_word[998]$_DFF_PN0_  (.Q(\u_fifo/entry_word[998] ),
@@ -55408,13 +53680,13 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_fifo/g_sync[0].u_write_sync/u_stage1  (.Q(\u_fifo/g_sync[0].u_write_sync/meta ),
     .CLK(clknet_leaf_41_clk_core_regs),
     .RESET_B(net5102),
-    .SCD(net8107),
+    .SCD(net8120),
     .D(\u_fifo/write_gray[0] ),
     .SCE(net7302));
  sg13g2_sdfrbpq_1 \u_fifo/g_sync[0].u_write_sync/u_stage2  (.Q(\u_fifo/write_gray_core[0] ),
     .CLK(clknet_leaf_40_clk_core_regs),
     .RESET_B(net5102),
-    .SCD(net8110),
+    .SCD(net8122),
     .D(\u_fifo/g_sync[0].u_write_sync/meta ),
     .SCE(net7302));
  sg13g2_sdfrbpq_1 \u_fifo/g_sync[1].u_read_sync/u_stage1  (.Q(\u_fifo/g_sync[1].u_read_sync/meta ),
@@ -55528,7 +53800,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_fifo/g_sync[5].u_write_sync/u_stage1  (.Q(\u_fifo/g_sync[5].u_write_sync/meta ),
     .CLK(clknet_leaf_41_clk_core_regs),
     .RESET_B(net5110),
-    .SCD(net8119),
+    .SCD(net8142),
     .D(\u_fifo/write_gray[5] ),
     .SCE(net7284));
  sg13g2_sdfrbpq_1 \u_fifo/g_sync[5].u_write_sync/u_stage2  (.Q(\u_fifo/write_bin_core[5] ),
@@ -55540,13 +53812,13 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_fifo/level[0]$_DFF_PN0_  (.Q(\fifo_level[0] ),
     .CLK(clknet_leaf_0_clk_core_regs),
     .RESET_B(net5104),
-    .SCD(net8413),
+    .SCD(\fifo_out_word[24] ),
     .D(\u_fifo/_0046_ ),
     .SCE(net7306));
  sg13g2_sdfrbpq_1 \u_fifo/level[1]$_DFF_PN0_  (.Q(\fifo_level[1] ),
     .CLK(clknet_leaf_40_clk_core_regs),
     .RESET_B(net5100),
-    .SCD(net8103),
+    .SCD(net8118),
     .D(\u_fifo/_0047_ ),
     .SCE(net7307));
  sg13g2_sdfrbpq_1 \u_fifo/level[2]$_DFF_PN0_  (.Q(\fifo_level[2] ),
@@ -56506,7 +54778,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_fifo/write_bin[3]$_DFF_PN0_  (.Q(\u_fifo/write_bin[3] ),
     .CLK(\clknet_1_0__leaf_u_fifo/_1683_ ),
     .RESET_B(net5020),
-    .SCD(net8550),
+    .SCD(\u_cap/abort_due ),
     .D(\u_fifo/write_next[3] ),
     .SCE(net7280));
  sg13g2_sdfrbpq_1 \u_fifo/write_bin[4]$_DFF_PN0_  (.Q(\u_fifo/write_bin[4] ),
@@ -58409,158 +56681,158 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_packer/part[0]$_DFF_PN0_  (.Q(\u_packer/part[0] ),
     .CLK(\clknet_3_7__leaf_u_packer/_173_ ),
     .RESET_B(net2224),
-    .SCD(net8092),
-    .D(net8092),
+    .SCD(net8106),
+    .D(net8106),
     .SCE(net7397));
  sg13g2_sdfrbpq_1 \u_packer/part[10]$_DFF_PN0_  (.Q(\u_packer/part[10] ),
     .CLK(\clknet_3_6__leaf_u_packer/_173_ ),
     .RESET_B(net2214),
-    .SCD(net8173),
-    .D(net8186),
+    .SCD(\fifo_out_word[16] ),
+    .D(\fifo_out_word[10] ),
     .SCE(net7375));
  sg13g2_sdfrbpq_1 \u_packer/part[11]$_DFF_PN0_  (.Q(\u_packer/part[11] ),
     .CLK(\clknet_3_0__leaf_u_packer/_173_ ),
     .RESET_B(net2215),
     .SCD(\u_packer/part[43] ),
-    .D(net8213),
+    .D(\fifo_out_word[11] ),
     .SCE(net7369));
  sg13g2_sdfrbpq_1 \u_packer/part[12]$_DFF_PN0_  (.Q(\u_packer/part[12] ),
     .CLK(\clknet_3_4__leaf_u_packer/_173_ ),
     .RESET_B(net2226),
     .SCD(\u_packer/part[44] ),
-    .D(net8219),
+    .D(\fifo_out_word[12] ),
     .SCE(net7400));
  sg13g2_sdfrbpq_1 \u_packer/part[13]$_DFF_PN0_  (.Q(\u_packer/part[13] ),
     .CLK(\clknet_3_7__leaf_u_packer/_173_ ),
     .RESET_B(net2225),
-    .SCD(net8140),
-    .D(net8169),
+    .SCD(\fifo_out_word[9] ),
+    .D(\fifo_out_word[13] ),
     .SCE(net7377));
  sg13g2_sdfrbpq_1 \u_packer/part[14]$_DFF_PN0_  (.Q(\u_packer/part[14] ),
     .CLK(\clknet_3_4__leaf_u_packer/_173_ ),
     .RESET_B(net2226),
     .SCD(\u_packer/part[32] ),
-    .D(net8122),
+    .D(\fifo_out_word[14] ),
     .SCE(net7400));
  sg13g2_sdfrbpq_1 \u_packer/part[15]$_DFF_PN0_  (.Q(\u_packer/part[15] ),
     .CLK(\clknet_3_1__leaf_u_packer/_173_ ),
     .RESET_B(net2214),
     .SCD(\u_packer/part[19] ),
-    .D(net8120),
+    .D(\fifo_out_word[15] ),
     .SCE(net7369));
  sg13g2_sdfrbpq_1 \u_packer/part[16]$_DFF_PN0_  (.Q(\u_packer/part[16] ),
     .CLK(\clknet_3_6__leaf_u_packer/_173_ ),
     .RESET_B(net2225),
     .SCD(\u_packer/part[48] ),
-    .D(net8173),
+    .D(\fifo_out_word[16] ),
     .SCE(net7375));
  sg13g2_sdfrbpq_1 \u_packer/part[17]$_DFF_PN0_  (.Q(\u_packer/part[17] ),
     .CLK(\clknet_3_1__leaf_u_packer/_173_ ),
     .RESET_B(net2214),
     .SCD(\u_packer/part[15] ),
-    .D(net8288),
+    .D(\fifo_out_word[17] ),
     .SCE(net7369));
  sg13g2_sdfrbpq_1 \u_packer/part[18]$_DFF_PN0_  (.Q(\u_packer/part[18] ),
     .CLK(\clknet_3_0__leaf_u_packer/_173_ ),
     .RESET_B(net2215),
     .SCD(\u_packer/part[33] ),
-    .D(net8190),
+    .D(\fifo_out_word[18] ),
     .SCE(net7367));
  sg13g2_sdfrbpq_1 \u_packer/part[19]$_DFF_PN0_  (.Q(\u_packer/part[19] ),
     .CLK(\clknet_3_1__leaf_u_packer/_173_ ),
     .RESET_B(net2214),
-    .SCD(net8186),
-    .D(net8291),
+    .SCD(\fifo_out_word[10] ),
+    .D(\fifo_out_word[19] ),
     .SCE(net7369));
  sg13g2_sdfrbpq_1 \u_packer/part[1]$_DFF_PN0_  (.Q(\u_packer/part[1] ),
     .CLK(\clknet_3_0__leaf_u_packer/_173_ ),
     .RESET_B(net2222),
-    .SCD(net8183),
+    .SCD(\fifo_out_word[22] ),
     .D(\fifo_out_word[1] ),
     .SCE(net7368));
  sg13g2_sdfrbpq_1 \u_packer/part[20]$_DFF_PN0_  (.Q(\u_packer/part[20] ),
     .CLK(\clknet_3_0__leaf_u_packer/_173_ ),
     .RESET_B(net2218),
     .SCD(\u_packer/part[83] ),
-    .D(net8255),
+    .D(\fifo_out_word[20] ),
     .SCE(net7370));
  sg13g2_sdfrbpq_1 \u_packer/part[21]$_DFF_PN0_  (.Q(\u_packer/part[21] ),
     .CLK(\clknet_3_6__leaf_u_packer/_173_ ),
     .RESET_B(net2225),
     .SCD(\u_packer/part[45] ),
-    .D(net8221),
+    .D(\fifo_out_word[21] ),
     .SCE(net7377));
  sg13g2_sdfrbpq_1 \u_packer/part[22]$_DFF_PN0_  (.Q(\u_packer/part[22] ),
     .CLK(\clknet_3_3__leaf_u_packer/_173_ ),
     .RESET_B(net2216),
     .SCD(\u_packer/part[54] ),
-    .D(net8183),
+    .D(\fifo_out_word[22] ),
     .SCE(net7408));
  sg13g2_sdfrbpq_1 \u_packer/part[23]$_DFF_PN0_  (.Q(\u_packer/part[23] ),
     .CLK(\clknet_3_6__leaf_u_packer/_173_ ),
     .RESET_B(net2230),
     .SCD(\u_packer/part[55] ),
-    .D(net8251),
+    .D(\fifo_out_word[23] ),
     .SCE(net7420));
  sg13g2_sdfrbpq_1 \u_packer/part[24]$_DFF_PN0_  (.Q(\u_packer/part[24] ),
     .CLK(\clknet_3_2__leaf_u_packer/_173_ ),
     .RESET_B(net2221),
     .SCD(\u_packer/part[56] ),
-    .D(net8413),
+    .D(\fifo_out_word[24] ),
     .SCE(net7340));
  sg13g2_sdfrbpq_1 \u_packer/part[25]$_DFF_PN0_  (.Q(\u_packer/part[25] ),
     .CLK(\clknet_3_3__leaf_u_packer/_173_ ),
     .RESET_B(net2230),
     .SCD(net7072),
-    .D(net8244),
+    .D(\fifo_out_word[25] ),
     .SCE(net7418));
  sg13g2_sdfrbpq_1 \u_packer/part[26]$_DFF_PN0_  (.Q(\u_packer/part[26] ),
     .CLK(\clknet_3_2__leaf_u_packer/_173_ ),
     .RESET_B(net2216),
     .SCD(\u_packer/part[63] ),
-    .D(net8241),
+    .D(\fifo_out_word[26] ),
     .SCE(net7408));
  sg13g2_sdfrbpq_1 \u_packer/part[27]$_DFF_PN0_  (.Q(\u_packer/part[27] ),
     .CLK(\clknet_3_2__leaf_u_packer/_173_ ),
     .RESET_B(net2216),
     .SCD(\u_packer/part[30] ),
-    .D(net8394),
+    .D(\fifo_out_word[27] ),
     .SCE(net7340));
  sg13g2_sdfrbpq_1 \u_packer/part[28]$_DFF_PN0_  (.Q(\u_packer/part[28] ),
     .CLK(\clknet_3_7__leaf_u_packer/_173_ ),
     .RESET_B(net2231),
     .SCD(\write_data[43] ),
-    .D(net8277),
+    .D(\fifo_out_word[28] ),
     .SCE(net7439));
  sg13g2_sdfrbpq_1 \u_packer/part[29]$_DFF_PN0_  (.Q(\u_packer/part[29] ),
     .CLK(\clknet_3_3__leaf_u_packer/_173_ ),
     .RESET_B(net2218),
     .SCD(\u_packer/part[61] ),
-    .D(net8230),
+    .D(\fifo_out_word[29] ),
     .SCE(net7368));
  sg13g2_sdfrbpq_1 \u_packer/part[2]$_DFF_PN0_  (.Q(\u_packer/part[2] ),
     .CLK(\clknet_3_5__leaf_u_packer/_173_ ),
     .RESET_B(net2223),
     .SCD(\u_packer/part[37] ),
-    .D(net8124),
+    .D(\fifo_out_word[2] ),
     .SCE(net7402));
  sg13g2_sdfrbpq_1 \u_packer/part[30]$_DFF_PN0_  (.Q(\u_packer/part[30] ),
     .CLK(\clknet_3_2__leaf_u_packer/_173_ ),
     .RESET_B(net2221),
     .SCD(\u_packer/part[62] ),
-    .D(net8267),
+    .D(\fifo_out_word[30] ),
     .SCE(net7340));
  sg13g2_sdfrbpq_1 \u_packer/part[31]$_DFF_PN0_  (.Q(\u_packer/part[31] ),
     .CLK(\clknet_3_3__leaf_u_packer/_173_ ),
     .RESET_B(net2216),
     .SCD(\u_packer/part[26] ),
-    .D(net8249),
+    .D(\fifo_out_word[31] ),
     .SCE(net7408));
  sg13g2_sdfrbpq_1 \u_packer/part[32]$_DFF_PN0_  (.Q(\u_packer/part[32] ),
     .CLK(\clknet_3_7__leaf_u_packer/_172_ ),
     .RESET_B(net2224),
     .SCD(\u_packer/part[71] ),
-    .D(net8092),
+    .D(net8106),
     .SCE(net7397));
  sg13g2_sdfrbpq_1 \u_packer/part[33]$_DFF_PN0_  (.Q(\u_packer/part[33] ),
     .CLK(\clknet_3_0__leaf_u_packer/_172_ ),
@@ -58572,415 +56844,415 @@ module swa_stream (blk_last,
     .CLK(\clknet_3_4__leaf_u_packer/_172_ ),
     .RESET_B(net2223),
     .SCD(\u_blkbuf/read_word[34] ),
-    .D(net8124),
+    .D(\fifo_out_word[2] ),
     .SCE(net7402));
  sg13g2_sdfrbpq_1 \u_packer/part[35]$_DFF_PN0_  (.Q(\u_packer/part[35] ),
     .CLK(\clknet_3_5__leaf_u_packer/_172_ ),
     .RESET_B(net2223),
     .SCD(\u_packer/part[34] ),
-    .D(net8262),
+    .D(\fifo_out_word[3] ),
     .SCE(net7404));
  sg13g2_sdfrbpq_1 \u_packer/part[36]$_DFF_PN0_  (.Q(\u_packer/part[36] ),
     .CLK(\clknet_3_5__leaf_u_packer/_172_ ),
     .RESET_B(net2223),
     .SCD(\u_packer/part[35] ),
-    .D(net8232),
+    .D(\fifo_out_word[4] ),
     .SCE(net7404));
  sg13g2_sdfrbpq_1 \u_packer/part[37]$_DFF_PN0_  (.Q(\u_packer/part[37] ),
     .CLK(\clknet_3_5__leaf_u_packer/_172_ ),
     .RESET_B(net2223),
     .SCD(\u_packer/part[3] ),
-    .D(net8128),
+    .D(\fifo_out_word[5] ),
     .SCE(net7402));
  sg13g2_sdfrbpq_1 \u_packer/part[38]$_DFF_PN0_  (.Q(\u_packer/part[38] ),
     .CLK(\clknet_3_5__leaf_u_packer/_172_ ),
     .RESET_B(net2223),
     .SCD(\u_packer/part[5] ),
-    .D(net8146),
+    .D(\fifo_out_word[6] ),
     .SCE(net7402));
  sg13g2_sdfrbpq_1 \u_packer/part[39]$_DFF_PN0_  (.Q(\u_packer/part[39] ),
     .CLK(\clknet_3_4__leaf_u_packer/_172_ ),
     .RESET_B(net2224),
     .SCD(\u_packer/part[14] ),
-    .D(net8377),
+    .D(\fifo_out_word[7] ),
     .SCE(net7397));
  sg13g2_sdfrbpq_1 \u_packer/part[3]$_DFF_PN0_  (.Q(\u_packer/part[3] ),
     .CLK(\clknet_3_4__leaf_u_packer/_173_ ),
     .RESET_B(net2223),
-    .SCD(net7876),
-    .D(net8262),
+    .SCD(net7891),
+    .D(\fifo_out_word[3] ),
     .SCE(net7402));
  sg13g2_sdfrbpq_1 \u_packer/part[40]$_DFF_PN0_  (.Q(\u_packer/part[40] ),
     .CLK(\clknet_3_1__leaf_u_packer/_172_ ),
     .RESET_B(net2214),
     .SCD(\u_packer/part[47] ),
-    .D(net8148),
+    .D(\fifo_out_word[8] ),
     .SCE(net7375));
  sg13g2_sdfrbpq_1 \u_packer/part[41]$_DFF_PN0_  (.Q(\u_packer/part[41] ),
     .CLK(\clknet_3_6__leaf_u_packer/_172_ ),
     .RESET_B(net2225),
     .SCD(\u_packer/part[65] ),
-    .D(net8140),
+    .D(\fifo_out_word[9] ),
     .SCE(net7377));
  sg13g2_sdfrbpq_1 \u_packer/part[42]$_DFF_PN0_  (.Q(\u_packer/part[42] ),
     .CLK(\clknet_3_7__leaf_u_packer/_172_ ),
     .RESET_B(net2214),
     .SCD(\u_packer/part[10] ),
-    .D(net8186),
+    .D(\fifo_out_word[10] ),
     .SCE(net7375));
  sg13g2_sdfrbpq_1 \u_packer/part[43]$_DFF_PN0_  (.Q(\u_packer/part[43] ),
     .CLK(\clknet_3_0__leaf_u_packer/_172_ ),
     .RESET_B(net2215),
     .SCD(\u_packer/part[72] ),
-    .D(net8213),
+    .D(\fifo_out_word[11] ),
     .SCE(net7370));
  sg13g2_sdfrbpq_1 \u_packer/part[44]$_DFF_PN0_  (.Q(\u_packer/part[44] ),
     .CLK(\clknet_3_4__leaf_u_packer/_172_ ),
     .RESET_B(net2226),
-    .SCD(net8122),
-    .D(net8219),
+    .SCD(\fifo_out_word[14] ),
+    .D(\fifo_out_word[12] ),
     .SCE(net7400));
  sg13g2_sdfrbpq_1 \u_packer/part[45]$_DFF_PN0_  (.Q(\u_packer/part[45] ),
     .CLK(\clknet_3_7__leaf_u_packer/_172_ ),
     .RESET_B(net2225),
     .SCD(\u_packer/part[13] ),
-    .D(net8169),
+    .D(\fifo_out_word[13] ),
     .SCE(net7378));
  sg13g2_sdfrbpq_1 \u_packer/part[46]$_DFF_PN0_  (.Q(\u_packer/part[46] ),
     .CLK(\clknet_3_4__leaf_u_packer/_172_ ),
     .RESET_B(net2226),
     .SCD(\u_packer/part[12] ),
-    .D(net8122),
+    .D(\fifo_out_word[14] ),
     .SCE(net7400));
  sg13g2_sdfrbpq_1 \u_packer/part[47]$_DFF_PN0_  (.Q(\u_packer/part[47] ),
     .CLK(\clknet_3_1__leaf_u_packer/_172_ ),
     .RESET_B(net2214),
-    .SCD(net7969),
-    .D(net8120),
+    .SCD(net7984),
+    .D(\fifo_out_word[15] ),
     .SCE(net7370));
  sg13g2_sdfrbpq_1 \u_packer/part[48]$_DFF_PN0_  (.Q(\u_packer/part[48] ),
     .CLK(\clknet_3_7__leaf_u_packer/_172_ ),
     .RESET_B(net2225),
-    .SCD(net7909),
-    .D(net8173),
+    .SCD(net7924),
+    .D(\fifo_out_word[16] ),
     .SCE(net7377));
  sg13g2_sdfrbpq_1 \u_packer/part[49]$_DFF_PN0_  (.Q(\u_packer/part[49] ),
     .CLK(\clknet_3_3__leaf_u_packer/_172_ ),
     .RESET_B(net2218),
-    .SCD(net7946),
-    .D(net8288),
+    .SCD(net7961),
+    .D(\fifo_out_word[17] ),
     .SCE(net7410));
  sg13g2_sdfrbpq_1 \u_packer/part[4]$_DFF_PN0_  (.Q(\u_packer/part[4] ),
     .CLK(\clknet_3_5__leaf_u_packer/_173_ ),
     .RESET_B(net2224),
     .SCD(\u_packer/part[66] ),
-    .D(net8232),
+    .D(\fifo_out_word[4] ),
     .SCE(net7400));
  sg13g2_sdfrbpq_1 \u_packer/part[50]$_DFF_PN0_  (.Q(\u_packer/part[50] ),
     .CLK(\clknet_3_0__leaf_u_packer/_172_ ),
     .RESET_B(net2216),
     .SCD(\u_packer/part[75] ),
-    .D(net8190),
+    .D(\fifo_out_word[18] ),
     .SCE(net7368));
  sg13g2_sdfrbpq_1 \u_packer/part[51]$_DFF_PN0_  (.Q(\u_packer/part[51] ),
     .CLK(\clknet_3_3__leaf_u_packer/_172_ ),
     .RESET_B(net2218),
     .SCD(net7071),
-    .D(net8291),
+    .D(\fifo_out_word[19] ),
     .SCE(net7410));
  sg13g2_sdfrbpq_1 \u_packer/part[52]$_DFF_PN0_  (.Q(\u_packer/part[52] ),
     .CLK(\clknet_3_1__leaf_u_packer/_172_ ),
     .RESET_B(net2218),
     .SCD(\u_packer/part[51] ),
-    .D(net8255),
+    .D(\fifo_out_word[20] ),
     .SCE(net7410));
  sg13g2_sdfrbpq_1 \u_packer/part[53]$_DFF_PN0_  (.Q(\u_packer/part[53] ),
     .CLK(\clknet_3_6__leaf_u_packer/_172_ ),
     .RESET_B(net2230),
     .SCD(\u_packer/part[77] ),
-    .D(net8221),
+    .D(\fifo_out_word[21] ),
     .SCE(net7420));
  sg13g2_sdfrbpq_1 \u_packer/part[54]$_DFF_PN0_  (.Q(\u_packer/part[54] ),
     .CLK(\clknet_3_0__leaf_u_packer/_172_ ),
     .RESET_B(net2216),
     .SCD(\u_packer/part[50] ),
-    .D(net8183),
+    .D(\fifo_out_word[22] ),
     .SCE(net7368));
  sg13g2_sdfrbpq_1 \u_packer/part[55]$_DFF_PN0_  (.Q(\u_packer/part[55] ),
     .CLK(\clknet_3_6__leaf_u_packer/_172_ ),
     .RESET_B(net2230),
     .SCD(\u_packer/part[80] ),
-    .D(net8251),
+    .D(\fifo_out_word[23] ),
     .SCE(net7420));
  sg13g2_sdfrbpq_1 \u_packer/part[56]$_DFF_PN0_  (.Q(\u_packer/part[56] ),
     .CLK(\clknet_3_2__leaf_u_packer/_172_ ),
     .RESET_B(net2216),
     .SCD(\u_packer/part[27] ),
-    .D(net8413),
+    .D(\fifo_out_word[24] ),
     .SCE(net7340));
  sg13g2_sdfrbpq_1 \u_packer/part[57]$_DFF_PN0_  (.Q(\u_packer/part[57] ),
     .CLK(\clknet_3_3__leaf_u_packer/_172_ ),
     .RESET_B(net2230),
     .SCD(\u_packer/part[25] ),
-    .D(net8244),
+    .D(\fifo_out_word[25] ),
     .SCE(net7418));
  sg13g2_sdfrbpq_1 \u_packer/part[58]$_DFF_PN0_  (.Q(\u_packer/part[58] ),
     .CLK(\clknet_3_2__leaf_u_packer/_172_ ),
     .RESET_B(net2217),
     .SCD(\u_packer/part[59] ),
-    .D(net8241),
+    .D(\fifo_out_word[26] ),
     .SCE(net7408));
  sg13g2_sdfrbpq_1 \u_packer/part[59]$_DFF_PN0_  (.Q(\u_packer/part[59] ),
     .CLK(\clknet_3_2__leaf_u_packer/_172_ ),
     .RESET_B(net2217),
-    .SCD(net7854),
-    .D(net8394),
+    .SCD(net7869),
+    .D(\fifo_out_word[27] ),
     .SCE(net7408));
  sg13g2_sdfrbpq_1 \u_packer/part[5]$_DFF_PN0_  (.Q(\u_packer/part[5] ),
     .CLK(\clknet_3_5__leaf_u_packer/_173_ ),
     .RESET_B(net2223),
     .SCD(\u_packer/part[6] ),
-    .D(net8128),
+    .D(\fifo_out_word[5] ),
     .SCE(net7402));
  sg13g2_sdfrbpq_1 \u_packer/part[60]$_DFF_PN0_  (.Q(\u_packer/part[60] ),
     .CLK(\clknet_3_6__leaf_u_packer/_172_ ),
     .RESET_B(net2231),
     .SCD(\u_packer/part[85] ),
-    .D(net8277),
+    .D(\fifo_out_word[28] ),
     .SCE(net7439));
  sg13g2_sdfrbpq_1 \u_packer/part[61]$_DFF_PN0_  (.Q(\u_packer/part[61] ),
     .CLK(\clknet_3_1__leaf_u_packer/_172_ ),
     .RESET_B(net2218),
     .SCD(\u_packer/part[20] ),
-    .D(net8230),
+    .D(\fifo_out_word[29] ),
     .SCE(net7370));
  sg13g2_sdfrbpq_1 \u_packer/part[62]$_DFF_PN0_  (.Q(\u_packer/part[62] ),
     .CLK(\clknet_3_2__leaf_u_packer/_172_ ),
     .RESET_B(net2221),
     .SCD(\u_packer/part[94] ),
-    .D(net8267),
+    .D(\fifo_out_word[30] ),
     .SCE(net7340));
  sg13g2_sdfrbpq_1 \u_packer/part[63]$_DFF_PN0_  (.Q(\u_packer/part[63] ),
     .CLK(\clknet_3_3__leaf_u_packer/_172_ ),
     .RESET_B(net2217),
     .SCD(\u_packer/part[58] ),
-    .D(net8249),
+    .D(\fifo_out_word[31] ),
     .SCE(net7408));
  sg13g2_sdfrbpq_1 \u_packer/part[64]$_DFF_PN0_  (.Q(\u_packer/part[64] ),
     .CLK(\clknet_3_4__leaf_u_packer/_171_ ),
     .RESET_B(net2225),
     .SCD(\u_packer/part[7] ),
-    .D(net8092),
+    .D(net8106),
     .SCE(net7397));
  sg13g2_sdfrbpq_1 \u_packer/part[65]$_DFF_PN0_  (.Q(\u_packer/part[65] ),
     .CLK(\clknet_3_4__leaf_u_packer/_171_ ),
     .RESET_B(net2227),
-    .SCD(net7863),
+    .SCD(net7878),
     .D(\fifo_out_word[1] ),
     .SCE(net7398));
  sg13g2_sdfrbpq_1 \u_packer/part[66]$_DFF_PN0_  (.Q(\u_packer/part[66] ),
     .CLK(\clknet_3_5__leaf_u_packer/_171_ ),
     .RESET_B(net2226),
     .SCD(\u_packer/part[69] ),
-    .D(net8124),
+    .D(\fifo_out_word[2] ),
     .SCE(net7400));
  sg13g2_sdfrbpq_1 \u_packer/part[67]$_DFF_PN0_  (.Q(\u_packer/part[67] ),
     .CLK(\clknet_3_5__leaf_u_packer/_171_ ),
     .RESET_B(net2226),
     .SCD(\u_packer/part[68] ),
-    .D(net8262),
+    .D(\fifo_out_word[3] ),
     .SCE(net7399));
  sg13g2_sdfrbpq_1 \u_packer/part[68]$_DFF_PN0_  (.Q(\u_packer/part[68] ),
     .CLK(\clknet_3_4__leaf_u_packer/_171_ ),
     .RESET_B(net2226),
-    .SCD(net7839),
-    .D(net8232),
+    .SCD(net7853),
+    .D(\fifo_out_word[4] ),
     .SCE(net7399));
  sg13g2_sdfrbpq_1 \u_packer/part[69]$_DFF_PN0_  (.Q(\u_packer/part[69] ),
     .CLK(\clknet_3_5__leaf_u_packer/_171_ ),
     .RESET_B(net2226),
     .SCD(\u_packer/part[67] ),
-    .D(net8128),
+    .D(\fifo_out_word[5] ),
     .SCE(net7400));
  sg13g2_sdfrbpq_1 \u_packer/part[6]$_DFF_PN0_  (.Q(\u_packer/part[6] ),
     .CLK(\clknet_3_5__leaf_u_packer/_173_ ),
     .RESET_B(net2224),
     .SCD(\u_packer/part[2] ),
-    .D(net8146),
+    .D(\fifo_out_word[6] ),
     .SCE(net7402));
  sg13g2_sdfrbpq_1 \u_packer/part[70]$_DFF_PN0_  (.Q(\u_packer/part[70] ),
     .CLK(\clknet_3_4__leaf_u_packer/_171_ ),
     .RESET_B(net2227),
     .SCD(\u_packer/part[46] ),
-    .D(net8146),
+    .D(\fifo_out_word[6] ),
     .SCE(net7399));
  sg13g2_sdfrbpq_1 \u_packer/part[71]$_DFF_PN0_  (.Q(\u_packer/part[71] ),
     .CLK(\clknet_3_5__leaf_u_packer/_171_ ),
     .RESET_B(net2227),
     .SCD(\u_packer/part[70] ),
-    .D(net8377),
+    .D(\fifo_out_word[7] ),
     .SCE(net7398));
  sg13g2_sdfrbpq_1 \u_packer/part[72]$_DFF_PN0_  (.Q(\u_packer/part[72] ),
     .CLK(\clknet_3_1__leaf_u_packer/_171_ ),
     .RESET_B(net2215),
     .SCD(\u_packer/part[17] ),
-    .D(net8148),
+    .D(\fifo_out_word[8] ),
     .SCE(net7370));
  sg13g2_sdfrbpq_1 \u_packer/part[73]$_DFF_PN0_  (.Q(\u_packer/part[73] ),
     .CLK(\clknet_3_7__leaf_u_packer/_171_ ),
     .RESET_B(net2230),
     .SCD(\u_packer/part[53] ),
-    .D(net8140),
+    .D(\fifo_out_word[9] ),
     .SCE(net7420));
  sg13g2_sdfrbpq_1 \u_packer/part[74]$_DFF_PN0_  (.Q(\u_packer/part[74] ),
     .CLK(\clknet_3_1__leaf_u_packer/_171_ ),
     .RESET_B(net2218),
-    .SCD(net7853),
-    .D(net8186),
+    .SCD(net7868),
+    .D(\fifo_out_word[10] ),
     .SCE(net7370));
  sg13g2_sdfrbpq_1 \u_packer/part[75]$_DFF_PN0_  (.Q(\u_packer/part[75] ),
     .CLK(\clknet_3_0__leaf_u_packer/_171_ ),
     .RESET_B(net2216),
     .SCD(\u_packer/part[31] ),
-    .D(net8213),
+    .D(\fifo_out_word[11] ),
     .SCE(net7368));
  sg13g2_sdfrbpq_1 \u_packer/part[76]$_DFF_PN0_  (.Q(\u_packer/part[76] ),
     .CLK(\clknet_3_7__leaf_u_packer/_171_ ),
     .RESET_B(net2231),
-    .SCD(net7864),
-    .D(net8219),
+    .SCD(net7879),
+    .D(\fifo_out_word[12] ),
     .SCE(net7439));
  sg13g2_sdfrbpq_1 \u_packer/part[77]$_DFF_PN0_  (.Q(\u_packer/part[77] ),
     .CLK(\clknet_3_6__leaf_u_packer/_171_ ),
     .RESET_B(net2230),
-    .SCD(net8025),
-    .D(net8169),
+    .SCD(net8040),
+    .D(\fifo_out_word[13] ),
     .SCE(net7420));
  sg13g2_sdfrbpq_1 \u_packer/part[78]$_DFF_PN0_  (.Q(\u_packer/part[78] ),
     .CLK(\clknet_3_7__leaf_u_packer/_171_ ),
     .RESET_B(net2233),
     .SCD(\write_data[45] ),
-    .D(net8122),
+    .D(\fifo_out_word[14] ),
     .SCE(net7441));
  sg13g2_sdfrbpq_1 \u_packer/part[79]$_DFF_PN0_  (.Q(\u_packer/part[79] ),
     .CLK(\clknet_3_1__leaf_u_packer/_171_ ),
     .RESET_B(net2218),
     .SCD(\u_packer/part[29] ),
-    .D(net8120),
+    .D(\fifo_out_word[15] ),
     .SCE(net7371));
  sg13g2_sdfrbpq_1 \u_packer/part[7]$_DFF_PN0_  (.Q(\u_packer/part[7] ),
     .CLK(\clknet_3_4__leaf_u_packer/_173_ ),
     .RESET_B(net2224),
     .SCD(\u_packer/part[0] ),
-    .D(net8377),
+    .D(\fifo_out_word[7] ),
     .SCE(net7397));
  sg13g2_sdfrbpq_1 \u_packer/part[80]$_DFF_PN0_  (.Q(\u_packer/part[80] ),
     .CLK(\clknet_3_6__leaf_u_packer/_171_ ),
     .RESET_B(net2230),
     .SCD(\u_packer/part[87] ),
-    .D(net8173),
+    .D(\fifo_out_word[16] ),
     .SCE(net7418));
  sg13g2_sdfrbpq_1 \u_packer/part[81]$_DFF_PN0_  (.Q(\u_packer/part[81] ),
     .CLK(\clknet_3_1__leaf_u_packer/_171_ ),
     .RESET_B(net2219),
-    .SCD(net7880),
-    .D(net8288),
+    .SCD(net7895),
+    .D(\fifo_out_word[17] ),
     .SCE(net7410));
  sg13g2_sdfrbpq_1 \u_packer/part[82]$_DFF_PN0_  (.Q(\u_packer/part[82] ),
     .CLK(\clknet_3_0__leaf_u_packer/_171_ ),
     .RESET_B(net2217),
     .SCD(\u_packer/part[22] ),
-    .D(net8190),
+    .D(\fifo_out_word[18] ),
     .SCE(net7408));
  sg13g2_sdfrbpq_1 \u_packer/part[83]$_DFF_PN0_  (.Q(\u_packer/part[83] ),
     .CLK(\clknet_3_0__leaf_u_packer/_171_ ),
     .RESET_B(net2219),
     .SCD(\u_packer/part[81] ),
-    .D(net8291),
+    .D(\fifo_out_word[19] ),
     .SCE(net7410));
  sg13g2_sdfrbpq_1 \u_packer/part[84]$_DFF_PN0_  (.Q(\u_packer/part[84] ),
     .CLK(\clknet_3_3__leaf_u_packer/_171_ ),
     .RESET_B(net2220),
     .SCD(\write_data[22] ),
-    .D(net8255),
+    .D(\fifo_out_word[20] ),
     .SCE(net7409));
  sg13g2_sdfrbpq_1 \u_packer/part[85]$_DFF_PN0_  (.Q(\u_packer/part[85] ),
     .CLK(\clknet_3_6__leaf_u_packer/_171_ ),
     .RESET_B(net2231),
     .SCD(\u_packer/part[73] ),
-    .D(net8221),
+    .D(\fifo_out_word[21] ),
     .SCE(net7420));
  sg13g2_sdfrbpq_1 \u_packer/part[86]$_DFF_PN0_  (.Q(\u_packer/part[86] ),
     .CLK(\clknet_3_2__leaf_u_packer/_171_ ),
     .RESET_B(net2220),
-    .SCD(net8031),
-    .D(net8183),
+    .SCD(net8045),
+    .D(\fifo_out_word[22] ),
     .SCE(net7414));
  sg13g2_sdfrbpq_1 \u_packer/part[87]$_DFF_PN0_  (.Q(\u_packer/part[87] ),
     .CLK(\clknet_3_6__leaf_u_packer/_171_ ),
     .RESET_B(net2232),
     .SCD(\u_packer/part[89] ),
-    .D(net8251),
+    .D(\fifo_out_word[23] ),
     .SCE(net7421));
  sg13g2_sdfrbpq_1 \u_packer/part[88]$_DFF_PN0_  (.Q(\u_packer/part[88] ),
     .CLK(\clknet_3_2__leaf_u_packer/_171_ ),
     .RESET_B(net2220),
     .SCD(\write_data[24] ),
-    .D(net8413),
+    .D(\fifo_out_word[24] ),
     .SCE(net7342));
  sg13g2_sdfrbpq_1 \u_packer/part[89]$_DFF_PN0_  (.Q(\u_packer/part[89] ),
     .CLK(\clknet_3_3__leaf_u_packer/_171_ ),
     .RESET_B(net2232),
     .SCD(\u_packer/part[57] ),
-    .D(net8244),
+    .D(\fifo_out_word[25] ),
     .SCE(net7419));
  sg13g2_sdfrbpq_1 \u_packer/part[8]$_DFF_PN0_  (.Q(\u_packer/part[8] ),
     .CLK(\clknet_3_1__leaf_u_packer/_173_ ),
     .RESET_B(net2214),
     .SCD(\u_packer/part[40] ),
-    .D(net8148),
+    .D(\fifo_out_word[8] ),
     .SCE(net7375));
  sg13g2_sdfrbpq_1 \u_packer/part[90]$_DFF_PN0_  (.Q(\u_packer/part[90] ),
     .CLK(\clknet_3_2__leaf_u_packer/_171_ ),
     .RESET_B(net2220),
     .SCD(\write_data[26] ),
-    .D(net8241),
+    .D(\fifo_out_word[26] ),
     .SCE(net7414));
  sg13g2_sdfrbpq_1 \u_packer/part[91]$_DFF_PN0_  (.Q(\u_packer/part[91] ),
     .CLK(\clknet_3_2__leaf_u_packer/_171_ ),
     .RESET_B(net2220),
     .SCD(\u_packer/part[88] ),
-    .D(net8394),
+    .D(\fifo_out_word[27] ),
     .SCE(net7342));
  sg13g2_sdfrbpq_1 \u_packer/part[92]$_DFF_PN0_  (.Q(\u_packer/part[92] ),
     .CLK(\clknet_3_7__leaf_u_packer/_171_ ),
     .RESET_B(net2233),
     .SCD(\u_packer/part[28] ),
-    .D(net8277),
+    .D(\fifo_out_word[28] ),
     .SCE(net7439));
  sg13g2_sdfrbpq_1 \u_packer/part[93]$_DFF_PN0_  (.Q(\u_packer/part[93] ),
     .CLK(\clknet_3_3__leaf_u_packer/_171_ ),
     .RESET_B(net2220),
     .SCD(net7069),
-    .D(net8230),
+    .D(\fifo_out_word[29] ),
     .SCE(net7415));
  sg13g2_sdfrbpq_1 \u_packer/part[94]$_DFF_PN0_  (.Q(\u_packer/part[94] ),
     .CLK(\clknet_3_0__leaf_u_packer/_171_ ),
     .RESET_B(net2221),
-    .SCD(net7874),
-    .D(net8267),
+    .SCD(net7887),
+    .D(\fifo_out_word[30] ),
     .SCE(net7340));
  sg13g2_sdfrbpq_1 \u_packer/part[95]$_DFF_PN0_  (.Q(\u_packer/part[95] ),
     .CLK(\clknet_3_3__leaf_u_packer/_171_ ),
     .RESET_B(net2220),
     .SCD(\u_packer/part[86] ),
-    .D(net8249),
+    .D(\fifo_out_word[31] ),
     .SCE(net7414));
  sg13g2_sdfrbpq_1 \u_packer/part[9]$_DFF_PN0_  (.Q(\u_packer/part[9] ),
     .CLK(\clknet_3_7__leaf_u_packer/_173_ ),
     .RESET_B(net2225),
     .SCD(\u_packer/part[41] ),
-    .D(net8140),
+    .D(\fifo_out_word[9] ),
     .SCE(net7378));
  sg13g2_sdfrbpq_1 \u_packer/part_lines[0]$_DFFE_PN0P_  (.Q(\u_packer/part_lines[0] ),
     .CLK(clknet_leaf_42_clk_core_regs),
@@ -67567,7 +65839,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[102]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[102] ),
     .CLK(\clknet_5_25_0_u_retbuf/g_entry[0].entry_clk ),
     .RESET_B(net2537),
-    .SCD(net8381),
+    .SCD(\u_retbuf/entry_beat[887] ),
     .D(net5736),
     .SCE(net7725));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[1030]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[1030] ),
@@ -67615,7 +65887,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[1037]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[1037] ),
     .CLK(\clknet_5_1__leaf_u_retbuf/g_entry[8].entry_clk ),
     .RESET_B(net2344),
-    .SCD(net8494),
+    .SCD(\u_retbuf/entry_beat[781] ),
     .D(net5551),
     .SCE(net7542));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[1038]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[1038] ),
@@ -67633,7 +65905,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[103]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[103] ),
     .CLK(\clknet_5_25_0_u_retbuf/g_entry[0].entry_clk ),
     .RESET_B(net2538),
-    .SCD(net8135),
+    .SCD(\u_retbuf/entry_beat[871] ),
     .D(net5738),
     .SCE(net7695));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[1040]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[1040] ),
@@ -67717,7 +65989,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[1052]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[1052] ),
     .CLK(\clknet_5_14__leaf_u_retbuf/g_entry[8].entry_clk ),
     .RESET_B(net2440),
-    .SCD(net8542),
+    .SCD(\u_retbuf/entry_beat[797] ),
     .D(net5581),
     .SCE(net7700));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[1053]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[1053] ),
@@ -67741,7 +66013,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[1056]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[1056] ),
     .CLK(\clknet_5_9__leaf_u_retbuf/g_entry[8].entry_clk ),
     .RESET_B(net2369),
-    .SCD(net8530),
+    .SCD(\u_retbuf/entry_beat[928] ),
     .D(net5589),
     .SCE(net7565));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[1057]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[1057] ),
@@ -67801,7 +66073,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[1065]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[1065] ),
     .CLK(\clknet_5_11__leaf_u_retbuf/g_entry[8].entry_clk ),
     .RESET_B(net2377),
-    .SCD(net8510),
+    .SCD(\u_retbuf/entry_beat[809] ),
     .D(net5609),
     .SCE(net7575));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[1066]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[1066] ),
@@ -67897,7 +66169,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[107]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[107] ),
     .CLK(\clknet_5_30_0_u_retbuf/g_entry[0].entry_clk ),
     .RESET_B(net2570),
-    .SCD(net8160),
+    .SCD(\u_retbuf/entry_beat[1002] ),
     .D(net5747),
     .SCE(net7745));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[1080]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[1080] ),
@@ -67909,7 +66181,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[1081]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[1081] ),
     .CLK(\clknet_5_24__leaf_u_retbuf/g_entry[8].entry_clk ),
     .RESET_B(net2472),
-    .SCD(net8697),
+    .SCD(\u_retbuf/entry_beat[827] ),
     .D(net5642),
     .SCE(net7685));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[1082]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[1082] ),
@@ -68095,7 +66367,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[1109]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[1109] ),
     .CLK(\clknet_5_19__leaf_u_retbuf/g_entry[8].entry_clk ),
     .RESET_B(net2501),
-    .SCD(net8505),
+    .SCD(\u_retbuf/entry_beat[853] ),
     .D(net5702),
     .SCE(net7633));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[110]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[110] ),
@@ -68173,7 +66445,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[1120]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[1120] ),
     .CLK(\clknet_5_23__leaf_u_retbuf/g_entry[8].entry_clk ),
     .RESET_B(net2525),
-    .SCD(net8513),
+    .SCD(\u_retbuf/entry_beat[864] ),
     .D(\read_beat_data[96] ),
     .SCE(net7716));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[1121]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[1121] ),
@@ -68353,7 +66625,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[1148]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[1148] ),
     .CLK(\clknet_5_30__leaf_u_retbuf/g_entry[8].entry_clk ),
     .RESET_B(net2587),
-    .SCD(net8491),
+    .SCD(\u_retbuf/entry_beat[891] ),
     .D(net5781),
     .SCE(net7755));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[1149]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[1149] ),
@@ -68365,7 +66637,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[114]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[114] ),
     .CLK(\clknet_5_23_0_u_retbuf/g_entry[0].entry_clk ),
     .RESET_B(net2529),
-    .SCD(net8329),
+    .SCD(\u_retbuf/entry_beat[1138] ),
     .D(net5760),
     .SCE(net7663));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[1150]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[1150] ),
@@ -68383,25 +66655,25 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[115]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[115] ),
     .CLK(\clknet_5_23_0_u_retbuf/g_entry[0].entry_clk ),
     .RESET_B(net2544),
-    .SCD(net8286),
+    .SCD(\u_retbuf/entry_beat[1139] ),
     .D(net5762),
     .SCE(net7663));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[116]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[116] ),
     .CLK(\clknet_5_29_0_u_retbuf/g_entry[0].entry_clk ),
     .RESET_B(net2543),
-    .SCD(net8648),
+    .SCD(\u_retbuf/entry_beat[756] ),
     .D(\read_beat_data[116] ),
     .SCE(net7734));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[117]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[117] ),
     .CLK(\clknet_5_29_0_u_retbuf/g_entry[0].entry_clk ),
     .RESET_B(net2548),
-    .SCD(net8661),
+    .SCD(\u_retbuf/entry_beat[757] ),
     .D(net5766),
     .SCE(net7734));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[118]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[118] ),
     .CLK(\clknet_5_28_0_u_retbuf/g_entry[0].entry_clk ),
     .RESET_B(net2549),
-    .SCD(net8157),
+    .SCD(\u_retbuf/entry_beat[886] ),
     .D(net5769),
     .SCE(net7738));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[119]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[119] ),
@@ -68419,13 +66691,13 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[120]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[120] ),
     .CLK(\clknet_5_30_0_u_retbuf/g_entry[0].entry_clk ),
     .RESET_B(net2573),
-    .SCD(net8357),
+    .SCD(\u_retbuf/entry_beat[1147] ),
     .D(net5772),
     .SCE(net7747));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[121]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[121] ),
     .CLK(\clknet_5_30_0_u_retbuf/g_entry[0].entry_clk ),
     .RESET_B(net2574),
-    .SCD(net8164),
+    .SCD(\u_retbuf/entry_beat[889] ),
     .D(net5775),
     .SCE(net7747));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[122]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[122] ),
@@ -68437,7 +66709,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[123]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[123] ),
     .CLK(\clknet_5_31_0_u_retbuf/g_entry[0].entry_clk ),
     .RESET_B(net2580),
-    .SCD(net8604),
+    .SCD(\u_blkbuf/read_word[123] ),
     .D(net5779),
     .SCE(net7752));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[124]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[124] ),
@@ -68485,7 +66757,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[130]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[130] ),
     .CLK(\clknet_5_0_0_u_retbuf/g_entry[1].entry_clk ),
     .RESET_B(net2346),
-    .SCD(net8284),
+    .SCD(\u_retbuf/entry_beat[898] ),
     .D(\read_beat_data[2] ),
     .SCE(net7536));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[131]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[131] ),
@@ -68503,7 +66775,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[133]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[133] ),
     .CLK(\clknet_5_2_0_u_retbuf/g_entry[1].entry_clk ),
     .RESET_B(net2356),
-    .SCD(net8683),
+    .SCD(\u_retbuf/entry_beat[389] ),
     .D(net5533),
     .SCE(net7531));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[134]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[134] ),
@@ -68515,7 +66787,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[135]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[135] ),
     .CLK(\clknet_5_3_0_u_retbuf/g_entry[1].entry_clk ),
     .RESET_B(net2403),
-    .SCD(net8625),
+    .SCD(\u_retbuf/entry_beat[7] ),
     .D(net5538),
     .SCE(net7534));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[136]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[136] ),
@@ -68527,7 +66799,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[137]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[137] ),
     .CLK(\clknet_5_8_0_u_retbuf/g_entry[1].entry_clk ),
     .RESET_B(net2415),
-    .SCD(net8659),
+    .SCD(\u_retbuf/entry_beat[265] ),
     .D(net5541),
     .SCE(net7560));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[138]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[138] ),
@@ -68539,19 +66811,19 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[139]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[139] ),
     .CLK(\clknet_5_3_0_u_retbuf/g_entry[1].entry_clk ),
     .RESET_B(net2354),
-    .SCD(net8315),
+    .SCD(\u_retbuf/entry_beat[780] ),
     .D(net5545),
     .SCE(net7527));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[13]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[13] ),
     .CLK(\clknet_5_1_0_u_retbuf/g_entry[0].entry_clk ),
     .RESET_B(net2362),
-    .SCD(net8156),
+    .SCD(\u_retbuf/entry_beat[909] ),
     .D(net5550),
     .SCE(net7538));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[140]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[140] ),
     .CLK(\clknet_5_0_0_u_retbuf/g_entry[1].entry_clk ),
     .RESET_B(net2352),
-    .SCD(net8715),
+    .SCD(\u_retbuf/entry_beat[524] ),
     .D(net5549),
     .SCE(net7537));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[141]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[141] ),
@@ -68563,13 +66835,13 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[142]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[142] ),
     .CLK(\clknet_5_1_0_u_retbuf/g_entry[1].entry_clk ),
     .RESET_B(net2344),
-    .SCD(net8254),
+    .SCD(\u_retbuf/entry_beat[782] ),
     .D(net5553),
     .SCE(net7542));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[143]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[143] ),
     .CLK(\clknet_5_4_0_u_retbuf/g_entry[1].entry_clk ),
     .RESET_B(net2339),
-    .SCD(net8259),
+    .SCD(\u_retbuf/entry_beat[911] ),
     .D(net5555),
     .SCE(net7540));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[144]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[144] ),
@@ -68581,19 +66853,19 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[145]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[145] ),
     .CLK(\clknet_5_4_0_u_retbuf/g_entry[1].entry_clk ),
     .RESET_B(net2341),
-    .SCD(net8359),
+    .SCD(\u_retbuf/entry_beat[841] ),
     .D(net5559),
     .SCE(net7612));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[146]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[146] ),
     .CLK(\clknet_5_1_0_u_retbuf/g_entry[1].entry_clk ),
     .RESET_B(net2363),
-    .SCD(net8678),
+    .SCD(\u_retbuf/entry_beat[396] ),
     .D(net5560),
     .SCE(net7544));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[147]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[147] ),
     .CLK(\clknet_5_3_0_u_retbuf/g_entry[1].entry_clk ),
     .RESET_B(net2359),
-    .SCD(net8684),
+    .SCD(\u_retbuf/entry_beat[19] ),
     .D(net5563),
     .SCE(net7545));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[148]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[148] ),
@@ -68605,7 +66877,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[149]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[149] ),
     .CLK(\clknet_5_8_0_u_retbuf/g_entry[1].entry_clk ),
     .RESET_B(net2409),
-    .SCD(net8649),
+    .SCD(\u_retbuf/entry_beat[533] ),
     .D(net5568),
     .SCE(net7558));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[14]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[14] ),
@@ -68623,19 +66895,19 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[151]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[151] ),
     .CLK(\clknet_5_10_0_u_retbuf/g_entry[1].entry_clk ),
     .RESET_B(net2412),
-    .SCD(net8704),
+    .SCD(\u_retbuf/entry_beat[23] ),
     .D(net5572),
     .SCE(net7563));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[152]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[152] ),
     .CLK(\clknet_5_10_0_u_retbuf/g_entry[1].entry_clk ),
     .RESET_B(net2413),
-    .SCD(net8703),
+    .SCD(\u_retbuf/entry_beat[407] ),
     .D(\read_beat_data[24] ),
     .SCE(net7583));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[153]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[153] ),
     .CLK(\clknet_5_11_0_u_retbuf/g_entry[1].entry_clk ),
     .RESET_B(net2424),
-    .SCD(net8712),
+    .SCD(\u_retbuf/entry_beat[24] ),
     .D(net5576),
     .SCE(net7573));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[154]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[154] ),
@@ -68647,7 +66919,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[155]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[155] ),
     .CLK(\clknet_5_14_0_u_retbuf/g_entry[1].entry_clk ),
     .RESET_B(net2426),
-    .SCD(net8337),
+    .SCD(\u_retbuf/entry_beat[923] ),
     .D(\read_beat_data[27] ),
     .SCE(net7587));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[156]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[156] ),
@@ -68665,7 +66937,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[158]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[158] ),
     .CLK(\clknet_5_14_0_u_retbuf/g_entry[1].entry_clk ),
     .RESET_B(net2421),
-    .SCD(net8652),
+    .SCD(\u_retbuf/entry_beat[30] ),
     .D(net5586),
     .SCE(net7577));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[159]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[159] ),
@@ -68695,7 +66967,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[162]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[162] ),
     .CLK(\clknet_5_3_0_u_retbuf/g_entry[1].entry_clk ),
     .RESET_B(net2364),
-    .SCD(net8194),
+    .SCD(\u_retbuf/entry_beat[787] ),
     .D(net5593),
     .SCE(net7545));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[163]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[163] ),
@@ -68719,7 +66991,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[166]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[166] ),
     .CLK(\clknet_5_9_0_u_retbuf/g_entry[1].entry_clk ),
     .RESET_B(net2376),
-    .SCD(net8686),
+    .SCD(\u_retbuf/entry_beat[550] ),
     .D(net5601),
     .SCE(net7569));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[167]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[167] ),
@@ -68737,7 +67009,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[169]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[169] ),
     .CLK(\clknet_5_11_0_u_retbuf/g_entry[1].entry_clk ),
     .RESET_B(net2418),
-    .SCD(net8322),
+    .SCD(\u_retbuf/entry_beat[937] ),
     .D(net5608),
     .SCE(net7571));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[16]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[16] ),
@@ -68761,7 +67033,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[172]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[172] ),
     .CLK(\clknet_5_14_0_u_retbuf/g_entry[1].entry_clk ),
     .RESET_B(net2436),
-    .SCD(net8710),
+    .SCD(\u_retbuf/entry_beat[44] ),
     .D(net5615),
     .SCE(net7699));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[173]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[173] ),
@@ -68773,19 +67045,19 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[174]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[174] ),
     .CLK(\clknet_5_13_0_u_retbuf/g_entry[1].entry_clk ),
     .RESET_B(net2431),
-    .SCD(net8681),
+    .SCD(\u_retbuf/entry_beat[46] ),
     .D(net5620),
     .SCE(net7675));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[175]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[175] ),
     .CLK(\clknet_5_15_0_u_retbuf/g_entry[1].entry_clk ),
     .RESET_B(net2431),
-    .SCD(net8280),
+    .SCD(\u_retbuf/entry_beat[943] ),
     .D(net5622),
     .SCE(net7703));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[176]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[176] ),
     .CLK(\clknet_5_15_0_u_retbuf/g_entry[1].entry_clk ),
     .RESET_B(net2433),
-    .SCD(net8660),
+    .SCD(\u_retbuf/entry_beat[48] ),
     .D(net5624),
     .SCE(net7704));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[177]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[177] ),
@@ -68863,7 +67135,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[188]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[188] ),
     .CLK(\clknet_5_27_0_u_retbuf/g_entry[1].entry_clk ),
     .RESET_B(net2443),
-    .SCD(net8716),
+    .SCD(\u_retbuf/entry_beat[700] ),
     .D(net5649),
     .SCE(net7691));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[189]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[189] ),
@@ -68887,7 +67159,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[191]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[191] ),
     .CLK(\clknet_5_18_0_u_retbuf/g_entry[1].entry_clk ),
     .RESET_B(net2555),
-    .SCD(net8362),
+    .SCD(\u_retbuf/entry_beat[1087] ),
     .D(net5654),
     .SCE(net7684));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[192]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[192] ),
@@ -68917,7 +67189,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[196]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[196] ),
     .CLK(\clknet_5_7_0_u_retbuf/g_entry[1].entry_clk ),
     .RESET_B(net2474),
-    .SCD(net8364),
+    .SCD(\u_retbuf/entry_beat[965] ),
     .D(net5665),
     .SCE(net7623));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[197]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[197] ),
@@ -68929,7 +67201,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[198]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[198] ),
     .CLK(\clknet_5_7_0_u_retbuf/g_entry[1].entry_clk ),
     .RESET_B(net2474),
-    .SCD(net8275),
+    .SCD(\u_retbuf/entry_beat[838] ),
     .D(\read_beat_data[70] ),
     .SCE(net7622));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[199]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[199] ),
@@ -68947,7 +67219,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[1]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[1] ),
     .CLK(\clknet_5_4_0_u_retbuf/g_entry[0].entry_clk ),
     .RESET_B(net2347),
-    .SCD(net8207),
+    .SCD(\u_retbuf/burst_left[4] ),
     .D(net5525),
     .SCE(net7521));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[200]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[200] ),
@@ -68965,7 +67237,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[202]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[202] ),
     .CLK(\clknet_5_5_0_u_retbuf/g_entry[1].entry_clk ),
     .RESET_B(net2478),
-    .SCD(net8266),
+    .SCD(\u_retbuf/entry_beat[842] ),
     .D(net5678),
     .SCE(net7616));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[203]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[203] ),
@@ -68983,13 +67255,13 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[205]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[205] ),
     .CLK(\clknet_5_5_0_u_retbuf/g_entry[1].entry_clk ),
     .RESET_B(net2484),
-    .SCD(net8281),
+    .SCD(\u_retbuf/entry_beat[1101] ),
     .D(net5683),
     .SCE(net7597));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[206]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[206] ),
     .CLK(\clknet_5_5_0_u_retbuf/g_entry[1].entry_clk ),
     .RESET_B(net2485),
-    .SCD(net8635),
+    .SCD(\u_retbuf/entry_beat[77] ),
     .D(net5685),
     .SCE(net7605));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[207]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[207] ),
@@ -69019,7 +67291,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[210]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[210] ),
     .CLK(\clknet_5_17_0_u_retbuf/g_entry[1].entry_clk ),
     .RESET_B(net2490),
-    .SCD(net8279),
+    .SCD(\u_retbuf/entry_beat[978] ),
     .D(net5695),
     .SCE(net7609));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[211]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[211] ),
@@ -69037,13 +67309,13 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[213]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[213] ),
     .CLK(\clknet_5_19_0_u_retbuf/g_entry[1].entry_clk ),
     .RESET_B(net2504),
-    .SCD(net8676),
+    .SCD(\u_retbuf/entry_beat[724] ),
     .D(net5702),
     .SCE(net7631));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[214]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[214] ),
     .CLK(\clknet_5_19_0_u_retbuf/g_entry[1].entry_clk ),
     .RESET_B(net2503),
-    .SCD(net8274),
+    .SCD(\u_retbuf/entry_beat[854] ),
     .D(net5704),
     .SCE(net7639));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[215]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[215] ),
@@ -69061,19 +67333,19 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[217]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[217] ),
     .CLK(\clknet_5_21_0_u_retbuf/g_entry[1].entry_clk ),
     .RESET_B(net2499),
-    .SCD(net8348),
+    .SCD(net6584),
     .D(net5709),
     .SCE(net7654));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[218]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[218] ),
     .CLK(\clknet_5_17_0_u_retbuf/g_entry[1].entry_clk ),
     .RESET_B(net2500),
-    .SCD(net8282),
+    .SCD(\u_retbuf/entry_beat[986] ),
     .D(net5712),
     .SCE(net7653));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[219]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[219] ),
     .CLK(\clknet_5_20_0_u_retbuf/g_entry[1].entry_clk ),
     .RESET_B(net2508),
-    .SCD(net8297),
+    .SCD(\u_retbuf/entry_beat[1111] ),
     .D(net5715),
     .SCE(net7656));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[21]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[21] ),
@@ -69085,7 +67357,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[220]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[220] ),
     .CLK(\clknet_5_20_0_u_retbuf/g_entry[1].entry_clk ),
     .RESET_B(net2510),
-    .SCD(net8271),
+    .SCD(\u_retbuf/entry_beat[830] ),
     .D(net5717),
     .SCE(net7641));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[221]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[221] ),
@@ -69097,7 +67369,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[222]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[222] ),
     .CLK(\clknet_5_25_0_u_retbuf/g_entry[1].entry_clk ),
     .RESET_B(net2560),
-    .SCD(net8245),
+    .SCD(\u_retbuf/entry_beat[829] ),
     .D(\read_beat_data[94] ),
     .SCE(net7695));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[223]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[223] ),
@@ -69109,7 +67381,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[224]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[224] ),
     .CLK(\clknet_5_22_0_u_retbuf/g_entry[1].entry_clk ),
     .RESET_B(net2515),
-    .SCD(net8316),
+    .SCD(\u_retbuf/entry_beat[992] ),
     .D(net5725),
     .SCE(net7715));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[225]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[225] ),
@@ -69139,19 +67411,19 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[229]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[229] ),
     .CLK(\clknet_5_22_0_u_retbuf/g_entry[1].entry_clk ),
     .RESET_B(net2535),
-    .SCD(net8378),
+    .SCD(\u_retbuf/entry_beat[1125] ),
     .D(net5735),
     .SCE(net7724));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[22]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[22] ),
     .CLK(\clknet_5_8_0_u_retbuf/g_entry[0].entry_clk ),
     .RESET_B(net2409),
-    .SCD(net8246),
+    .SCD(\u_retbuf/entry_beat[917] ),
     .D(net5569),
     .SCE(net7561));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[230]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[230] ),
     .CLK(\clknet_5_25_0_u_retbuf/g_entry[1].entry_clk ),
     .RESET_B(net2537),
-    .SCD(net8236),
+    .SCD(\u_retbuf/entry_beat[870] ),
     .D(net5737),
     .SCE(net7725));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[231]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[231] ),
@@ -69169,7 +67441,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[233]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[233] ),
     .CLK(\clknet_5_27_0_u_retbuf/g_entry[1].entry_clk ),
     .RESET_B(net2568),
-    .SCD(net8311),
+    .SCD(\u_retbuf/entry_beat[1129] ),
     .D(net5743),
     .SCE(net7743));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[234]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[234] ),
@@ -69181,7 +67453,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[235]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[235] ),
     .CLK(\clknet_5_30_0_u_retbuf/g_entry[1].entry_clk ),
     .RESET_B(net2570),
-    .SCD(net8693),
+    .SCD(\u_retbuf/entry_beat[747] ),
     .D(\read_beat_data[107] ),
     .SCE(net7745));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[236]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[236] ),
@@ -69193,7 +67465,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[237]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[237] ),
     .CLK(\clknet_5_28_0_u_retbuf/g_entry[1].entry_clk ),
     .RESET_B(net2546),
-    .SCD(net8313),
+    .SCD(\u_retbuf/entry_beat[1143] ),
     .D(net5751),
     .SCE(net7728));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[238]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[238] ),
@@ -69205,7 +67477,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[239]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[239] ),
     .CLK(\clknet_5_22_0_u_retbuf/g_entry[1].entry_clk ),
     .RESET_B(net2540),
-    .SCD(net8302),
+    .SCD(\u_retbuf/entry_beat[1007] ),
     .D(net5754),
     .SCE(net7720));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[23]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[23] ),
@@ -69217,7 +67489,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[240]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[240] ),
     .CLK(\clknet_5_21_0_u_retbuf/g_entry[1].entry_clk ),
     .RESET_B(net2527),
-    .SCD(net8240),
+    .SCD(\u_retbuf/entry_beat[1008] ),
     .D(\read_beat_data[112] ),
     .SCE(net7661));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[241]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[241] ),
@@ -69229,13 +67501,13 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[242]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[242] ),
     .CLK(\clknet_5_21_0_u_retbuf/g_entry[1].entry_clk ),
     .RESET_B(net2529),
-    .SCD(net8257),
+    .SCD(\u_retbuf/entry_beat[1010] ),
     .D(net5760),
     .SCE(net7663));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[243]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[243] ),
     .CLK(\clknet_5_23_0_u_retbuf/g_entry[1].entry_clk ),
     .RESET_B(net2544),
-    .SCD(net8677),
+    .SCD(\u_retbuf/entry_beat[115] ),
     .D(net5762),
     .SCE(net7664));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[244]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[244] ),
@@ -69247,7 +67519,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[245]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[245] ),
     .CLK(\clknet_5_29_0_u_retbuf/g_entry[1].entry_clk ),
     .RESET_B(net2548),
-    .SCD(net8233),
+    .SCD(\u_retbuf/entry_beat[1141] ),
     .D(net5766),
     .SCE(net7735));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[246]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[246] ),
@@ -69271,13 +67543,13 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[249]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[249] ),
     .CLK(\clknet_5_30_0_u_retbuf/g_entry[1].entry_clk ),
     .RESET_B(net2574),
-    .SCD(net8301),
+    .SCD(\u_retbuf/entry_beat[1017] ),
     .D(net5775),
     .SCE(net7747));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[24]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[24] ),
     .CLK(\clknet_5_10_0_u_retbuf/g_entry[0].entry_clk ),
     .RESET_B(net2413),
-    .SCD(net8431),
+    .SCD(\u_retbuf/entry_beat[664] ),
     .D(net5573),
     .SCE(net7583));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[250]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[250] ),
@@ -69289,7 +67561,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[251]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[251] ),
     .CLK(\clknet_5_31_0_u_retbuf/g_entry[1].entry_clk ),
     .RESET_B(net2580),
-    .SCD(net8721),
+    .SCD(\u_retbuf/entry_beat[764] ),
     .D(net5779),
     .SCE(net7748));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[252]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[252] ),
@@ -69307,13 +67579,13 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[254]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[254] ),
     .CLK(\clknet_5_31_0_u_retbuf/g_entry[1].entry_clk ),
     .RESET_B(net2577),
-    .SCD(net8671),
+    .SCD(\u_retbuf/entry_beat[383] ),
     .D(net5785),
     .SCE(net7756));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[255]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[255] ),
     .CLK(\clknet_5_29_0_u_retbuf/g_entry[1].entry_clk ),
     .RESET_B(net2575),
-    .SCD(net8264),
+    .SCD(\u_retbuf/entry_beat[1150] ),
     .D(net5521),
     .SCE(net7739));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[256]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[256] ),
@@ -69325,19 +67597,19 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[257]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[257] ),
     .CLK(\clknet_5_1_0_u_retbuf/g_entry[2].entry_clk ),
     .RESET_B(net2349),
-    .SCD(net8191),
+    .SCD(\u_retbuf/entry_beat[770] ),
     .D(\read_beat_data[1] ),
     .SCE(net7519));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[258]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[258] ),
     .CLK(\clknet_5_1_0_u_retbuf/g_entry[2].entry_clk ),
     .RESET_B(net2349),
-    .SCD(net8285),
+    .SCD(\u_retbuf/entry_issued[1] ),
     .D(net5528),
     .SCE(net7519));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[259]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[259] ),
     .CLK(\clknet_5_1_0_u_retbuf/g_entry[2].entry_clk ),
     .RESET_B(net2350),
-    .SCD(net8369),
+    .SCD(\u_retbuf/write_index[1] ),
     .D(net5530),
     .SCE(net7525));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[25]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[25] ),
@@ -69391,13 +67663,13 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[267]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[267] ),
     .CLK(\clknet_5_0_0_u_retbuf/g_entry[2].entry_clk ),
     .RESET_B(net2358),
-    .SCD(net8127),
+    .SCD(\u_retbuf/entry_beat[773] ),
     .D(net5547),
     .SCE(net7532));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[268]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[268] ),
     .CLK(\clknet_5_0_0_u_retbuf/g_entry[2].entry_clk ),
     .RESET_B(net2352),
-    .SCD(net8170),
+    .SCD(\u_retbuf/entry_beat[908] ),
     .D(net5548),
     .SCE(net7537));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[269]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[269] ),
@@ -69415,7 +67687,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[270]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[270] ),
     .CLK(\clknet_5_6_0_u_retbuf/g_entry[2].entry_clk ),
     .RESET_B(net2365),
-    .SCD(net8283),
+    .SCD(\u_retbuf/entry_beat[1042] ),
     .D(\read_beat_data[14] ),
     .SCE(net7547));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[271]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[271] ),
@@ -69433,7 +67705,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[273]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[273] ),
     .CLK(\clknet_5_7_0_u_retbuf/g_entry[2].entry_clk ),
     .RESET_B(net2341),
-    .SCD(net8144),
+    .SCD(\u_retbuf/entry_beat[913] ),
     .D(\read_beat_data[17] ),
     .SCE(net7613));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[274]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[274] ),
@@ -69445,7 +67717,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[275]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[275] ),
     .CLK(\clknet_5_3_0_u_retbuf/g_entry[2].entry_clk ),
     .RESET_B(net2359),
-    .SCD(net8319),
+    .SCD(\u_retbuf/entry_beat[1033] ),
     .D(\read_beat_data[19] ),
     .SCE(net7533));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[276]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[276] ),
@@ -69475,7 +67747,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[27]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[27] ),
     .CLK(\clknet_5_10_0_u_retbuf/g_entry[0].entry_clk ),
     .RESET_B(net2426),
-    .SCD(net8451),
+    .SCD(\u_retbuf/entry_beat[667] ),
     .D(net5579),
     .SCE(net7587));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[280]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[280] ),
@@ -69517,13 +67789,13 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[286]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[286] ),
     .CLK(\clknet_5_11_0_u_retbuf/g_entry[2].entry_clk ),
     .RESET_B(net2426),
-    .SCD(net8480),
+    .SCD(\u_retbuf/entry_beat[666] ),
     .D(\read_beat_data[30] ),
     .SCE(net7585));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[287]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[287] ),
     .CLK(\clknet_5_10_0_u_retbuf/g_entry[2].entry_clk ),
     .RESET_B(net2421),
-    .SCD(net8531),
+    .SCD(\u_retbuf/entry_beat[671] ),
     .D(net5588),
     .SCE(net7577));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[288]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[288] ),
@@ -69553,7 +67825,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[291]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[291] ),
     .CLK(\clknet_5_7_0_u_retbuf/g_entry[2].entry_clk ),
     .RESET_B(net2366),
-    .SCD(net8131),
+    .SCD(\u_retbuf/entry_beat[930] ),
     .D(net5596),
     .SCE(net7549));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[292]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[292] ),
@@ -69565,7 +67837,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[293]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[293] ),
     .CLK(\clknet_5_7_0_u_retbuf/g_entry[2].entry_clk ),
     .RESET_B(net2373),
-    .SCD(net8503),
+    .SCD(\u_retbuf/entry_beat[677] ),
     .D(\read_beat_data[37] ),
     .SCE(net7566));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[294]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[294] ),
@@ -69595,7 +67867,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[298]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[298] ),
     .CLK(\clknet_5_11_0_u_retbuf/g_entry[2].entry_clk ),
     .RESET_B(net2439),
-    .SCD(net8258),
+    .SCD(\u_retbuf/entry_beat[1067] ),
     .D(net5610),
     .SCE(net7674));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[299]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[299] ),
@@ -69679,7 +67951,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[30]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[30] ),
     .CLK(\clknet_5_11_0_u_retbuf/g_entry[0].entry_clk ),
     .RESET_B(net2421),
-    .SCD(net8247),
+    .SCD(\u_retbuf/entry_beat[1050] ),
     .D(net5586),
     .SCE(net7577));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[310]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[310] ),
@@ -69739,19 +68011,19 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[319]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[319] ),
     .CLK(\clknet_5_19_0_u_retbuf/g_entry[2].entry_clk ),
     .RESET_B(net2556),
-    .SCD(net8278),
+    .SCD(\u_retbuf/entry_beat[1084] ),
     .D(\read_beat_data[63] ),
     .SCE(net7684));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[31]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[31] ),
     .CLK(\clknet_5_11_0_u_retbuf/g_entry[0].entry_clk ),
     .RESET_B(net2422),
-    .SCD(net8175),
+    .SCD(\u_retbuf/entry_beat[927] ),
     .D(net5587),
     .SCE(net7572));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[320]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[320] ),
     .CLK(\clknet_5_12_0_u_retbuf/g_entry[2].entry_clk ),
     .RESET_B(net2381),
-    .SCD(net8165),
+    .SCD(\u_retbuf/entry_beat[960] ),
     .D(net5658),
     .SCE(net7670));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[321]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[321] ),
@@ -69763,7 +68035,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[322]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[322] ),
     .CLK(\clknet_5_13_0_u_retbuf/g_entry[2].entry_clk ),
     .RESET_B(net2389),
-    .SCD(net8227),
+    .SCD(\u_retbuf/entry_beat[1080] ),
     .D(\read_beat_data[66] ),
     .SCE(net7672));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[323]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[323] ),
@@ -69775,7 +68047,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[324]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[324] ),
     .CLK(\clknet_5_19_0_u_retbuf/g_entry[2].entry_clk ),
     .RESET_B(net2555),
-    .SCD(net8433),
+    .SCD(\u_retbuf/entry_beat[709] ),
     .D(net5666),
     .SCE(net7636));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[325]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[325] ),
@@ -69811,19 +68083,19 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[32]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[32] ),
     .CLK(\clknet_5_9_0_u_retbuf/g_entry[0].entry_clk ),
     .RESET_B(net2417),
-    .SCD(net8137),
+    .SCD(\u_retbuf/entry_beat[789] ),
     .D(\read_beat_data[32] ),
     .SCE(net7565));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[330]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[330] ),
     .CLK(\clknet_5_5_0_u_retbuf/g_entry[2].entry_clk ),
     .RESET_B(net2557),
-    .SCD(net8701),
+    .SCD(\u_retbuf/entry_beat[713] ),
     .D(\read_beat_data[74] ),
     .SCE(net7621));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[331]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[331] ),
     .CLK(\clknet_5_4_0_u_retbuf/g_entry[2].entry_clk ),
     .RESET_B(net2557),
-    .SCD(net8158),
+    .SCD(\u_retbuf/entry_beat[971] ),
     .D(net5679),
     .SCE(net7614));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[332]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[332] ),
@@ -69841,13 +68113,13 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[334]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[334] ),
     .CLK(\clknet_5_16_0_u_retbuf/g_entry[2].entry_clk ),
     .RESET_B(net2559),
-    .SCD(net8269),
+    .SCD(\u_retbuf/entry_beat[1096] ),
     .D(\read_beat_data[78] ),
     .SCE(net7625));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[335]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[335] ),
     .CLK(\clknet_5_16_0_u_retbuf/g_entry[2].entry_clk ),
     .RESET_B(net2559),
-    .SCD(net8168),
+    .SCD(\u_retbuf/entry_beat[840] ),
     .D(\read_beat_data[79] ),
     .SCE(net7625));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[336]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[336] ),
@@ -69859,7 +68131,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[337]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[337] ),
     .CLK(\clknet_5_17_0_u_retbuf/g_entry[2].entry_clk ),
     .RESET_B(net2491),
-    .SCD(net8699),
+    .SCD(\u_retbuf/entry_beat[722] ),
     .D(net5693),
     .SCE(net7629));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[338]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[338] ),
@@ -69919,7 +68191,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[346]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[346] ),
     .CLK(\clknet_5_21_0_u_retbuf/g_entry[2].entry_clk ),
     .RESET_B(net2508),
-    .SCD(net8722),
+    .SCD(\u_retbuf/entry_beat[728] ),
     .D(\read_beat_data[90] ),
     .SCE(net7656));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[347]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[347] ),
@@ -69967,13 +68239,13 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[353]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[353] ),
     .CLK(\clknet_5_22_0_u_retbuf/g_entry[2].entry_clk ),
     .RESET_B(net2513),
-    .SCD(net8324),
+    .SCD(\u_retbuf/entry_beat[1121] ),
     .D(\read_beat_data[97] ),
     .SCE(net7715));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[354]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[354] ),
     .CLK(\clknet_5_23_0_u_retbuf/g_entry[2].entry_clk ),
     .RESET_B(net2512),
-    .SCD(net8317),
+    .SCD(\u_retbuf/entry_beat[1122] ),
     .D(\read_beat_data[98] ),
     .SCE(net7658));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[355]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[355] ),
@@ -69985,19 +68257,19 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[356]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[356] ),
     .CLK(\clknet_5_25_0_u_retbuf/g_entry[2].entry_clk ),
     .RESET_B(net2534),
-    .SCD(net8295),
+    .SCD(\u_retbuf/entry_beat[1124] ),
     .D(\read_beat_data[100] ),
     .SCE(net7718));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[357]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[357] ),
     .CLK(\clknet_5_25_0_u_retbuf/g_entry[2].entry_clk ),
     .RESET_B(net2535),
-    .SCD(net8198),
+    .SCD(\u_retbuf/entry_beat[997] ),
     .D(\read_beat_data[101] ),
     .SCE(net7724));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[358]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[358] ),
     .CLK(\clknet_5_24_0_u_retbuf/g_entry[2].entry_clk ),
     .RESET_B(net2537),
-    .SCD(net8216),
+    .SCD(\u_retbuf/entry_beat[1128] ),
     .D(\read_beat_data[102] ),
     .SCE(net7725));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[359]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[359] ),
@@ -70009,7 +68281,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[35]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[35] ),
     .CLK(\clknet_5_3_0_u_retbuf/g_entry[0].entry_clk ),
     .RESET_B(net2365),
-    .SCD(net8134),
+    .SCD(\u_retbuf/entry_beat[803] ),
     .D(net5595),
     .SCE(net7547));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[360]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[360] ),
@@ -70033,7 +68305,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[363]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[363] ),
     .CLK(\clknet_5_30_0_u_retbuf/g_entry[2].entry_clk ),
     .RESET_B(net2571),
-    .SCD(net8720),
+    .SCD(\u_retbuf/entry_beat[746] ),
     .D(net5746),
     .SCE(net7751));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[364]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[364] ),
@@ -70075,19 +68347,19 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[36]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[36] ),
     .CLK(\clknet_5_6_0_u_retbuf/g_entry[0].entry_clk ),
     .RESET_B(net2374),
-    .SCD(net8548),
+    .SCD(\u_retbuf/entry_beat[676] ),
     .D(net5598),
     .SCE(net7620));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[370]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[370] ),
     .CLK(\clknet_5_21_0_u_retbuf/g_entry[2].entry_clk ),
     .RESET_B(net2530),
-    .SCD(net8556),
+    .SCD(\u_retbuf/entry_beat[754] ),
     .D(net5761),
     .SCE(net7664));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[371]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[371] ),
     .CLK(\clknet_5_23_0_u_retbuf/g_entry[2].entry_clk ),
     .RESET_B(net2544),
-    .SCD(net8141),
+    .SCD(\u_retbuf/entry_beat[1012] ),
     .D(net5763),
     .SCE(net7732));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[372]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[372] ),
@@ -70111,7 +68383,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[375]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[375] ),
     .CLK(\clknet_5_29_0_u_retbuf/g_entry[2].entry_clk ),
     .RESET_B(net2575),
-    .SCD(net8196),
+    .SCD(\u_retbuf/entry_beat[1015] ),
     .D(net5771),
     .SCE(net7740));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[376]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[376] ),
@@ -70171,7 +68443,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[384]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[384] ),
     .CLK(\clknet_5_1_0_u_retbuf/g_entry[3].entry_clk ),
     .RESET_B(net2349),
-    .SCD(net8193),
+    .SCD(\u_retbuf/entry_beat[896] ),
     .D(net5523),
     .SCE(net7536));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[385]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[385] ),
@@ -70195,7 +68467,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[388]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[388] ),
     .CLK(\clknet_5_0_0_u_retbuf/g_entry[3].entry_clk ),
     .RESET_B(net2355),
-    .SCD(net8226),
+    .SCD(\u_retbuf/entry_beat[907] ),
     .D(\read_beat_data[4] ),
     .SCE(net7526));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[389]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[389] ),
@@ -70207,7 +68479,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[38]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[38] ),
     .CLK(\clknet_5_12_0_u_retbuf/g_entry[0].entry_clk ),
     .RESET_B(net2376),
-    .SCD(net8138),
+    .SCD(\u_retbuf/entry_beat[806] ),
     .D(net5602),
     .SCE(net7569));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[390]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[390] ),
@@ -70243,13 +68515,13 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[395]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[395] ),
     .CLK(\clknet_5_1_0_u_retbuf/g_entry[3].entry_clk ),
     .RESET_B(net2354),
-    .SCD(net8416),
+    .SCD(\u_retbuf/entry_beat[1031] ),
     .D(net5547),
     .SCE(net7532));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[396]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[396] ),
     .CLK(\clknet_5_1_0_u_retbuf/g_entry[3].entry_clk ),
     .RESET_B(net2352),
-    .SCD(net8270),
+    .SCD(\u_retbuf/entry_beat[1029] ),
     .D(net5548),
     .SCE(net7544));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[397]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[397] ),
@@ -70273,13 +68545,13 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[39]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[39] ),
     .CLK(\clknet_5_3_0_u_retbuf/g_entry[0].entry_clk ),
     .RESET_B(net2369),
-    .SCD(net8188),
+    .SCD(\u_retbuf/entry_beat[801] ),
     .D(net5604),
     .SCE(net7567));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[3]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[3] ),
     .CLK(\clknet_5_0_0_u_retbuf/g_entry[0].entry_clk ),
     .RESET_B(net2350),
-    .SCD(net8199),
+    .SCD(\u_retbuf/entry_beat[771] ),
     .D(net5529),
     .SCE(net7525));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[400]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[400] ),
@@ -70303,13 +68575,13 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[403]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[403] ),
     .CLK(\clknet_5_2_0_u_retbuf/g_entry[3].entry_clk ),
     .RESET_B(net2359),
-    .SCD(net8234),
+    .SCD(\u_retbuf/entry_beat[929] ),
     .D(\read_beat_data[19] ),
     .SCE(net7545));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[404]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[404] ),
     .CLK(\clknet_5_8_0_u_retbuf/g_entry[3].entry_clk ),
     .RESET_B(net2409),
-    .SCD(net8709),
+    .SCD(\u_retbuf/entry_beat[660] ),
     .D(\read_beat_data[20] ),
     .SCE(net7559));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[405]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[405] ),
@@ -70345,7 +68617,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[40]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[40] ),
     .CLK(\clknet_5_9_0_u_retbuf/g_entry[0].entry_clk ),
     .RESET_B(net2419),
-    .SCD(net8218),
+    .SCD(\u_retbuf/entry_beat[936] ),
     .D(net5606),
     .SCE(net7568));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[410]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[410] ),
@@ -70375,7 +68647,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[414]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[414] ),
     .CLK(\clknet_5_11_0_u_retbuf/g_entry[3].entry_clk ),
     .RESET_B(net2421),
-    .SCD(net8651),
+    .SCD(\u_retbuf/entry_beat[670] ),
     .D(\read_beat_data[30] ),
     .SCE(net7585));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[415]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[415] ),
@@ -70417,7 +68689,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[420]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[420] ),
     .CLK(\clknet_5_6_0_u_retbuf/g_entry[3].entry_clk ),
     .RESET_B(net2374),
-    .SCD(net8253),
+    .SCD(\u_retbuf/entry_beat[1059] ),
     .D(net5597),
     .SCE(net7619));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[421]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[421] ),
@@ -70435,7 +68707,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[423]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[423] ),
     .CLK(\clknet_5_3_0_u_retbuf/g_entry[3].entry_clk ),
     .RESET_B(net2369),
-    .SCD(net8308),
+    .SCD(\u_retbuf/entry_beat[1063] ),
     .D(net5603),
     .SCE(net7567));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[424]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[424] ),
@@ -70447,13 +68719,13 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[425]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[425] ),
     .CLK(\clknet_5_9_0_u_retbuf/g_entry[3].entry_clk ),
     .RESET_B(net2418),
-    .SCD(net8242),
+    .SCD(\u_retbuf/entry_beat[799] ),
     .D(\read_beat_data[41] ),
     .SCE(net7571));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[426]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[426] ),
     .CLK(\clknet_5_11_0_u_retbuf/g_entry[3].entry_clk ),
     .RESET_B(net2438),
-    .SCD(net8237),
+    .SCD(\u_retbuf/entry_beat[938] ),
     .D(net5610),
     .SCE(net7674));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[427]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[427] ),
@@ -70483,7 +68755,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[430]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[430] ),
     .CLK(\clknet_5_15_0_u_retbuf/g_entry[3].entry_clk ),
     .RESET_B(net2433),
-    .SCD(net8206),
+    .SCD(\u_retbuf/entry_beat[940] ),
     .D(\read_beat_data[46] ),
     .SCE(net7699));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[431]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[431] ),
@@ -70513,13 +68785,13 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[435]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[435] ),
     .CLK(\clknet_5_26_0_u_retbuf/g_entry[3].entry_clk ),
     .RESET_B(net2448),
-    .SCD(net8182),
+    .SCD(\u_retbuf/entry_beat[946] ),
     .D(net5630),
     .SCE(net7710));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[436]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[436] ),
     .CLK(\clknet_5_13_0_u_retbuf/g_entry[3].entry_clk ),
     .RESET_B(net2446),
-    .SCD(net8290),
+    .SCD(\u_retbuf/entry_beat[1074] ),
     .D(net5631),
     .SCE(net7680));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[437]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[437] ),
@@ -70543,7 +68815,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[43]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[43] ),
     .CLK(\clknet_5_14_0_u_retbuf/g_entry[0].entry_clk ),
     .RESET_B(net2437),
-    .SCD(net8229),
+    .SCD(\u_retbuf/entry_beat[1051] ),
     .D(net5613),
     .SCE(net7586));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[440]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[440] ),
@@ -70597,13 +68869,13 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[448]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[448] ),
     .CLK(\clknet_5_12_0_u_retbuf/g_entry[3].entry_clk ),
     .RESET_B(net2378),
-    .SCD(net8373),
+    .SCD(\u_retbuf/entry_beat[1088] ),
     .D(net5657),
     .SCE(net7671));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[449]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[449] ),
     .CLK(\clknet_5_12_0_u_retbuf/g_entry[3].entry_clk ),
     .RESET_B(net2381),
-    .SCD(net8136),
+    .SCD(\u_retbuf/entry_beat[822] ),
     .D(\read_beat_data[65] ),
     .SCE(net7670));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[44]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[44] ),
@@ -70639,7 +68911,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[454]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[454] ),
     .CLK(\clknet_5_18_0_u_retbuf/g_entry[3].entry_clk ),
     .RESET_B(net2557),
-    .SCD(net8653),
+    .SCD(\u_retbuf/entry_beat[710] ),
     .D(net5670),
     .SCE(net7635));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[455]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[455] ),
@@ -70669,13 +68941,13 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[459]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[459] ),
     .CLK(\clknet_5_5_0_u_retbuf/g_entry[3].entry_clk ),
     .RESET_B(net2487),
-    .SCD(net8717),
+    .SCD(\u_retbuf/entry_beat[715] ),
     .D(\read_beat_data[75] ),
     .SCE(net7614));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[45]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[45] ),
     .CLK(\clknet_5_12_0_u_retbuf/g_entry[0].entry_clk ),
     .RESET_B(net2429),
-    .SCD(net8215),
+    .SCD(\u_retbuf/entry_beat[1054] ),
     .D(\read_beat_data[45] ),
     .SCE(net7675));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[460]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[460] ),
@@ -70735,7 +69007,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[469]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[469] ),
     .CLK(\clknet_5_16_0_u_retbuf/g_entry[3].entry_clk ),
     .RESET_B(net2505),
-    .SCD(net8646),
+    .SCD(\u_retbuf/entry_beat[725] ),
     .D(net5701),
     .SCE(net7631));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[46]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[46] ),
@@ -70765,19 +69037,19 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[473]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[473] ),
     .CLK(\clknet_5_20_0_u_retbuf/g_entry[3].entry_clk ),
     .RESET_B(net2499),
-    .SCD(net8326),
+    .SCD(\u_retbuf/entry_beat[1113] ),
     .D(net5710),
     .SCE(net7653));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[474]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[474] ),
     .CLK(\clknet_5_20_0_u_retbuf/g_entry[3].entry_clk ),
     .RESET_B(net2508),
-    .SCD(net8204),
+    .SCD(\u_retbuf/entry_beat[856] ),
     .D(\read_beat_data[90] ),
     .SCE(net7656));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[475]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[475] ),
     .CLK(\clknet_5_20_0_u_retbuf/g_entry[3].entry_clk ),
     .RESET_B(net2510),
-    .SCD(net8260),
+    .SCD(\u_retbuf/entry_beat[859] ),
     .D(net5715),
     .SCE(net7656));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[476]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[476] ),
@@ -70795,7 +69067,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[478]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[478] ),
     .CLK(\clknet_5_22_0_u_retbuf/g_entry[3].entry_clk ),
     .RESET_B(net2562),
-    .SCD(net8205),
+    .SCD(\u_retbuf/entry_beat[862] ),
     .D(net5720),
     .SCE(net7687));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[479]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[479] ),
@@ -70813,7 +69085,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[480]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[480] ),
     .CLK(\clknet_5_25_0_u_retbuf/g_entry[3].entry_clk ),
     .RESET_B(net2515),
-    .SCD(net8250),
+    .SCD(\u_retbuf/entry_beat[868] ),
     .D(net5724),
     .SCE(net7718));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[481]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[481] ),
@@ -70825,7 +69097,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[482]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[482] ),
     .CLK(\clknet_5_21_0_u_retbuf/g_entry[3].entry_clk ),
     .RESET_B(net2497),
-    .SCD(net8202),
+    .SCD(\u_retbuf/entry_beat[994] ),
     .D(net5729),
     .SCE(net7661));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[483]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[483] ),
@@ -70861,19 +69133,19 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[488]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[488] ),
     .CLK(\clknet_5_26_0_u_retbuf/g_entry[3].entry_clk ),
     .RESET_B(net2567),
-    .SCD(net8195),
+    .SCD(\u_retbuf/entry_beat[1001] ),
     .D(\read_beat_data[104] ),
     .SCE(net7743));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[489]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[489] ),
     .CLK(\clknet_5_27_0_u_retbuf/g_entry[3].entry_clk ),
     .RESET_B(net2569),
-    .SCD(net8228),
+    .SCD(\u_retbuf/entry_beat[874] ),
     .D(net5742),
     .SCE(net7743));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[48]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[48] ),
     .CLK(\clknet_5_15_0_u_retbuf/g_entry[0].entry_clk ),
     .RESET_B(net2433),
-    .SCD(net8235),
+    .SCD(\u_retbuf/entry_beat[1053] ),
     .D(\read_beat_data[48] ),
     .SCE(net7704));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[490]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[490] ),
@@ -70915,13 +69187,13 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[496]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[496] ),
     .CLK(\clknet_5_21_0_u_retbuf/g_entry[3].entry_clk ),
     .RESET_B(net2528),
-    .SCD(net8185),
+    .SCD(\u_retbuf/entry_beat[880] ),
     .D(net5757),
     .SCE(net7660));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[497]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[497] ),
     .CLK(\clknet_5_23_0_u_retbuf/g_entry[3].entry_clk ),
     .RESET_B(net2529),
-    .SCD(net8287),
+    .SCD(\u_retbuf/entry_beat[1134] ),
     .D(net5758),
     .SCE(net7733));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[498]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[498] ),
@@ -70945,7 +69217,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[4]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[4] ),
     .CLK(\clknet_5_0_0_u_retbuf/g_entry[0].entry_clk ),
     .RESET_B(net2355),
-    .SCD(net8443),
+    .SCD(\u_retbuf/entry_beat[644] ),
     .D(net5531),
     .SCE(net7526));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[500]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[500] ),
@@ -70981,7 +69253,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[505]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[505] ),
     .CLK(\clknet_5_30_0_u_retbuf/g_entry[3].entry_clk ),
     .RESET_B(net2574),
-    .SCD(net8344),
+    .SCD(\u_retbuf/entry_beat[1145] ),
     .D(net5774),
     .SCE(net7750));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[506]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[506] ),
@@ -71005,13 +69277,13 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[509]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[509] ),
     .CLK(\clknet_5_31_0_u_retbuf/g_entry[3].entry_clk ),
     .RESET_B(net2582),
-    .SCD(net8180),
+    .SCD(\u_retbuf/entry_beat[1020] ),
     .D(net5783),
     .SCE(net7756));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[50]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[50] ),
     .CLK(\clknet_5_26_0_u_retbuf/g_entry[0].entry_clk ),
     .RESET_B(net2449),
-    .SCD(net8225),
+    .SCD(\u_retbuf/entry_beat[1075] ),
     .D(net5628),
     .SCE(net7709));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[510]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[510] ),
@@ -71023,7 +69295,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[511]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[511] ),
     .CLK(\clknet_5_29_0_u_retbuf/g_entry[3].entry_clk ),
     .RESET_B(net2576),
-    .SCD(net8220),
+    .SCD(\u_retbuf/entry_beat[1023] ),
     .D(net5522),
     .SCE(net7741));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[512]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[512] ),
@@ -71041,7 +69313,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[514]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[514] ),
     .CLK(\clknet_5_1_0_u_retbuf/g_entry[4].entry_clk ),
     .RESET_B(net2347),
-    .SCD(net8455),
+    .SCD(\u_retbuf/entry_beat[642] ),
     .D(net5528),
     .SCE(net7519));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[515]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[515] ),
@@ -71053,25 +69325,25 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[516]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[516] ),
     .CLK(\clknet_5_0_0_u_retbuf/g_entry[4].entry_clk ),
     .RESET_B(net2355),
-    .SCD(net8217),
+    .SCD(\u_retbuf/entry_beat[772] ),
     .D(net5532),
     .SCE(net7526));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[517]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[517] ),
     .CLK(\clknet_5_2_0_u_retbuf/g_entry[4].entry_clk ),
     .RESET_B(net2358),
-    .SCD(net8179),
+    .SCD(\u_retbuf/entry_beat[774] ),
     .D(net5534),
     .SCE(net7531));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[518]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[518] ),
     .CLK(\clknet_5_2_0_u_retbuf/g_entry[4].entry_clk ),
     .RESET_B(net2358),
-    .SCD(net8189),
+    .SCD(\u_retbuf/entry_beat[903] ),
     .D(net5536),
     .SCE(net7533));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[519]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[519] ),
     .CLK(\clknet_5_2_0_u_retbuf/g_entry[4].entry_clk ),
     .RESET_B(net2403),
-    .SCD(net8248),
+    .SCD(\u_retbuf/entry_beat[904] ),
     .D(net5537),
     .SCE(net7534));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[51]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[51] ),
@@ -71083,19 +69355,19 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[520]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[520] ),
     .CLK(\clknet_5_2_0_u_retbuf/g_entry[4].entry_clk ),
     .RESET_B(net2405),
-    .SCD(net8438),
+    .SCD(\u_retbuf/entry_beat[648] ),
     .D(net5540),
     .SCE(net7556));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[521]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[521] ),
     .CLK(\clknet_5_8_0_u_retbuf/g_entry[4].entry_clk ),
     .RESET_B(net2415),
-    .SCD(net8436),
+    .SCD(\u_retbuf/entry_beat[649] ),
     .D(net5542),
     .SCE(net7558));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[522]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[522] ),
     .CLK(\clknet_5_8_0_u_retbuf/g_entry[4].entry_clk ),
     .RESET_B(net2406),
-    .SCD(net8166),
+    .SCD(\u_retbuf/entry_beat[778] ),
     .D(net5544),
     .SCE(net7556));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[523]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[523] ),
@@ -71107,7 +69379,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[524]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[524] ),
     .CLK(\clknet_5_1_0_u_retbuf/g_entry[4].entry_clk ),
     .RESET_B(net2352),
-    .SCD(net8447),
+    .SCD(\u_retbuf/entry_beat[652] ),
     .D(net5548),
     .SCE(net7537));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[525]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[525] ),
@@ -71131,37 +69403,37 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[528]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[528] ),
     .CLK(\clknet_5_4_0_u_retbuf/g_entry[4].entry_clk ),
     .RESET_B(net2339),
-    .SCD(net8442),
+    .SCD(\u_retbuf/entry_beat[656] ),
     .D(net5556),
     .SCE(net7521));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[529]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[529] ),
     .CLK(\clknet_5_6_0_u_retbuf/g_entry[4].entry_clk ),
     .RESET_B(net2342),
-    .SCD(net8130),
+    .SCD(\u_retbuf/entry_beat[785] ),
     .D(net5558),
     .SCE(net7613));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[52]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[52] ),
     .CLK(\clknet_5_24_0_u_retbuf/g_entry[0].entry_clk ),
     .RESET_B(net2441),
-    .SCD(net8132),
+    .SCD(\u_retbuf/entry_beat[948] ),
     .D(net5631),
     .SCE(net7680));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[530]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[530] ),
     .CLK(\clknet_5_3_0_u_retbuf/g_entry[4].entry_clk ),
     .RESET_B(net2364),
-    .SCD(net8481),
+    .SCD(\u_retbuf/entry_beat[658] ),
     .D(net5561),
     .SCE(net7546));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[531]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[531] ),
     .CLK(\clknet_5_3_0_u_retbuf/g_entry[4].entry_clk ),
     .RESET_B(net2359),
-    .SCD(net8417),
+    .SCD(\u_retbuf/entry_beat[659] ),
     .D(net5564),
     .SCE(net7545));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[532]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[532] ),
     .CLK(\clknet_5_8_0_u_retbuf/g_entry[4].entry_clk ),
     .RESET_B(net2408),
-    .SCD(net8320),
+    .SCD(\u_retbuf/entry_beat[1045] ),
     .D(\read_beat_data[20] ),
     .SCE(net7559));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[533]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[533] ),
@@ -71179,19 +69451,19 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[535]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[535] ),
     .CLK(\clknet_5_10_0_u_retbuf/g_entry[4].entry_clk ),
     .RESET_B(net2412),
-    .SCD(net8426),
+    .SCD(\u_retbuf/entry_beat[662] ),
     .D(net5572),
     .SCE(net7563));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[536]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[536] ),
     .CLK(\clknet_5_10_0_u_retbuf/g_entry[4].entry_clk ),
     .RESET_B(net2413),
-    .SCD(net8187),
+    .SCD(\u_retbuf/entry_beat[920] ),
     .D(\read_beat_data[24] ),
     .SCE(net7573));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[537]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[537] ),
     .CLK(\clknet_5_11_0_u_retbuf/g_entry[4].entry_clk ),
     .RESET_B(net2424),
-    .SCD(net8212),
+    .SCD(\u_retbuf/entry_beat[921] ),
     .D(net5576),
     .SCE(net7574));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[538]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[538] ),
@@ -71215,7 +69487,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[540]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[540] ),
     .CLK(\clknet_5_15_0_u_retbuf/g_entry[4].entry_clk ),
     .RESET_B(net2452),
-    .SCD(net8149),
+    .SCD(\u_retbuf/entry_beat[924] ),
     .D(net5582),
     .SCE(net7700));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[541]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[541] ),
@@ -71239,37 +69511,37 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[544]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[544] ),
     .CLK(\clknet_5_11_0_u_retbuf/g_entry[4].entry_clk ),
     .RESET_B(net2420),
-    .SCD(net8501),
+    .SCD(\u_retbuf/entry_beat[672] ),
     .D(net5590),
     .SCE(net7571));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[545]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[545] ),
     .CLK(\clknet_5_8_0_u_retbuf/g_entry[4].entry_clk ),
     .RESET_B(net2367),
-    .SCD(net8470),
+    .SCD(\u_retbuf/entry_beat[673] ),
     .D(net5591),
     .SCE(net7564));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[546]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[546] ),
     .CLK(\clknet_5_3_0_u_retbuf/g_entry[4].entry_clk ),
     .RESET_B(net2368),
-    .SCD(net8318),
+    .SCD(\u_retbuf/entry_beat[1057] ),
     .D(net5594),
     .SCE(net7549));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[547]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[547] ),
     .CLK(\clknet_5_6_0_u_retbuf/g_entry[4].entry_clk ),
     .RESET_B(net2365),
-    .SCD(net8460),
+    .SCD(\u_retbuf/entry_beat[675] ),
     .D(net5596),
     .SCE(net7548));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[548]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[548] ),
     .CLK(\clknet_5_6_0_u_retbuf/g_entry[4].entry_clk ),
     .RESET_B(net2374),
-    .SCD(net8272),
+    .SCD(\u_retbuf/entry_beat[1060] ),
     .D(net5597),
     .SCE(net7620));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[549]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[549] ),
     .CLK(\clknet_5_9_0_u_retbuf/g_entry[4].entry_clk ),
     .RESET_B(net2375),
-    .SCD(net8145),
+    .SCD(\u_retbuf/entry_beat[807] ),
     .D(net5599),
     .SCE(net7566));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[54]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[54] ),
@@ -71281,7 +69553,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[550]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[550] ),
     .CLK(\clknet_5_9_0_u_retbuf/g_entry[4].entry_clk ),
     .RESET_B(net2376),
-    .SCD(net8243),
+    .SCD(\u_retbuf/entry_beat[934] ),
     .D(net5601),
     .SCE(net7569));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[551]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[551] ),
@@ -71299,19 +69571,19 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[553]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[553] ),
     .CLK(\clknet_5_11_0_u_retbuf/g_entry[4].entry_clk ),
     .RESET_B(net2418),
-    .SCD(net8506),
+    .SCD(\u_retbuf/entry_beat[681] ),
     .D(net5609),
     .SCE(net7575));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[554]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[554] ),
     .CLK(\clknet_5_12_0_u_retbuf/g_entry[4].entry_clk ),
     .RESET_B(net2438),
-    .SCD(net8252),
+    .SCD(\u_retbuf/entry_beat[1066] ),
     .D(net5611),
     .SCE(net7576));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[555]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[555] ),
     .CLK(\clknet_5_14_0_u_retbuf/g_entry[4].entry_clk ),
     .RESET_B(net2437),
-    .SCD(net8143),
+    .SCD(\u_retbuf/entry_beat[811] ),
     .D(net5612),
     .SCE(net7586));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[556]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[556] ),
@@ -71323,7 +69595,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[557]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[557] ),
     .CLK(\clknet_5_12_0_u_retbuf/g_entry[4].entry_clk ),
     .RESET_B(net2429),
-    .SCD(net8404),
+    .SCD(\u_retbuf/entry_beat[685] ),
     .D(net5616),
     .SCE(net7676));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[558]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[558] ),
@@ -71335,19 +69607,19 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[559]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[559] ),
     .CLK(\clknet_5_13_0_u_retbuf/g_entry[4].entry_clk ),
     .RESET_B(net2430),
-    .SCD(net8440),
+    .SCD(\u_retbuf/entry_beat[687] ),
     .D(net5621),
     .SCE(net7679));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[55]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[55] ),
     .CLK(\clknet_5_13_0_u_retbuf/g_entry[0].entry_clk ),
     .RESET_B(net2385),
-    .SCD(net8171),
+    .SCD(\u_retbuf/entry_beat[823] ),
     .D(net5637),
     .SCE(net7677));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[560]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[560] ),
     .CLK(\clknet_5_15_0_u_retbuf/g_entry[4].entry_clk ),
     .RESET_B(net2434),
-    .SCD(net8129),
+    .SCD(\u_retbuf/entry_beat[817] ),
     .D(net5624),
     .SCE(net7703));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[561]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[561] ),
@@ -71359,13 +69631,13 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[562]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[562] ),
     .CLK(\clknet_5_26_0_u_retbuf/g_entry[4].entry_clk ),
     .RESET_B(net2448),
-    .SCD(net8630),
+    .SCD(\u_retbuf/entry_beat[690] ),
     .D(net5628),
     .SCE(net7709));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[563]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[563] ),
     .CLK(\clknet_5_26_0_u_retbuf/g_entry[4].entry_clk ),
     .RESET_B(net2447),
-    .SCD(net8184),
+    .SCD(\u_retbuf/entry_beat[947] ),
     .D(net5629),
     .SCE(net7710));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[564]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[564] ),
@@ -71383,31 +69655,31 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[566]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[566] ),
     .CLK(\clknet_5_13_0_u_retbuf/g_entry[4].entry_clk ),
     .RESET_B(net2383),
-    .SCD(net8418),
+    .SCD(\u_retbuf/entry_beat[694] ),
     .D(net5635),
     .SCE(net7667));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[567]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[567] ),
     .CLK(\clknet_5_13_0_u_retbuf/g_entry[4].entry_clk ),
     .RESET_B(net2384),
-    .SCD(net8456),
+    .SCD(\u_retbuf/entry_beat[695] ),
     .D(net5639),
     .SCE(net7668));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[568]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[568] ),
     .CLK(\clknet_5_19_0_u_retbuf/g_entry[4].entry_clk ),
     .RESET_B(net2386),
-    .SCD(net8181),
+    .SCD(\u_retbuf/entry_beat[825] ),
     .D(net5640),
     .SCE(net7672));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[569]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[569] ),
     .CLK(\clknet_5_19_0_u_retbuf/g_entry[4].entry_clk ),
     .RESET_B(net2386),
-    .SCD(net8526),
+    .SCD(\u_retbuf/entry_beat[185] ),
     .D(net5642),
     .SCE(net7685));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[56]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[56] ),
     .CLK(\clknet_5_13_0_u_retbuf/g_entry[0].entry_clk ),
     .RESET_B(net2387),
-    .SCD(net8139),
+    .SCD(\u_retbuf/entry_beat[820] ),
     .D(net5641),
     .SCE(net7678));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[570]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[570] ),
@@ -71437,7 +69709,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[574]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[574] ),
     .CLK(\clknet_5_18_0_u_retbuf/g_entry[4].entry_clk ),
     .RESET_B(net2558),
-    .SCD(net8453),
+    .SCD(\u_retbuf/entry_beat[1086] ),
     .D(net5652),
     .SCE(net7638));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[575]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[575] ),
@@ -71455,7 +69727,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[577]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[577] ),
     .CLK(\clknet_5_7_0_u_retbuf/g_entry[4].entry_clk ),
     .RESET_B(net2378),
-    .SCD(net8172),
+    .SCD(\u_retbuf/entry_beat[832] ),
     .D(net5660),
     .SCE(net7667));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[578]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[578] ),
@@ -71473,25 +69745,25 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[57]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[57] ),
     .CLK(\clknet_5_24_0_u_retbuf/g_entry[0].entry_clk ),
     .RESET_B(net2389),
-    .SCD(net8551),
+    .SCD(\u_retbuf/entry_beat[699] ),
     .D(net5643),
     .SCE(net7681));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[580]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[580] ),
     .CLK(\clknet_5_18_0_u_retbuf/g_entry[4].entry_clk ),
     .RESET_B(net2475),
-    .SCD(net8328),
+    .SCD(\u_retbuf/entry_beat[1090] ),
     .D(\read_beat_data[68] ),
     .SCE(net7623));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[581]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[581] ),
     .CLK(\clknet_5_18_0_u_retbuf/g_entry[4].entry_clk ),
     .RESET_B(net2475),
-    .SCD(net8167),
+    .SCD(\u_retbuf/entry_beat[836] ),
     .D(\read_beat_data[69] ),
     .SCE(net7636));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[582]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[582] ),
     .CLK(\clknet_5_7_0_u_retbuf/g_entry[4].entry_clk ),
     .RESET_B(net2481),
-    .SCD(net8174),
+    .SCD(\u_retbuf/entry_beat[967] ),
     .D(net5669),
     .SCE(net7617));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[583]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[583] ),
@@ -71503,7 +69775,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[584]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[584] ),
     .CLK(\clknet_5_5_0_u_retbuf/g_entry[4].entry_clk ),
     .RESET_B(net2480),
-    .SCD(net8465),
+    .SCD(\u_retbuf/entry_beat[712] ),
     .D(\read_beat_data[72] ),
     .SCE(net7617));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[585]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[585] ),
@@ -71527,7 +69799,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[588]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[588] ),
     .CLK(\clknet_5_4_0_u_retbuf/g_entry[4].entry_clk ),
     .RESET_B(net2487),
-    .SCD(net8200),
+    .SCD(\u_retbuf/entry_beat[843] ),
     .D(\read_beat_data[76] ),
     .SCE(net7596));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[589]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[589] ),
@@ -71539,7 +69811,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[58]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[58] ),
     .CLK(\clknet_5_24_0_u_retbuf/g_entry[0].entry_clk ),
     .RESET_B(net2442),
-    .SCD(net8448),
+    .SCD(\u_retbuf/entry_beat[698] ),
     .D(net5645),
     .SCE(net7692));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[590]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[590] ),
@@ -71557,13 +69829,13 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[592]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[592] ),
     .CLK(\clknet_5_16_0_u_retbuf/g_entry[4].entry_clk ),
     .RESET_B(net2491),
-    .SCD(net8441),
+    .SCD(\u_retbuf/entry_beat[720] ),
     .D(net5689),
     .SCE(net7606));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[593]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[593] ),
     .CLK(\clknet_5_17_0_u_retbuf/g_entry[4].entry_clk ),
     .RESET_B(net2491),
-    .SCD(net8437),
+    .SCD(\u_retbuf/entry_beat[721] ),
     .D(net5691),
     .SCE(net7608));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[594]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[594] ),
@@ -71575,7 +69847,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[595]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[595] ),
     .CLK(\clknet_5_17_0_u_retbuf/g_entry[4].entry_clk ),
     .RESET_B(net2492),
-    .SCD(net8446),
+    .SCD(\u_retbuf/entry_beat[723] ),
     .D(net5696),
     .SCE(net7629));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[596]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[596] ),
@@ -71593,13 +69865,13 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[598]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[598] ),
     .CLK(\clknet_5_20_0_u_retbuf/g_entry[4].entry_clk ),
     .RESET_B(net2506),
-    .SCD(net8502),
+    .SCD(\u_retbuf/entry_beat[726] ),
     .D(net5703),
     .SCE(net7640));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[599]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[599] ),
     .CLK(\clknet_5_20_0_u_retbuf/g_entry[4].entry_clk ),
     .RESET_B(net2503),
-    .SCD(net8452),
+    .SCD(\u_retbuf/entry_beat[727] ),
     .D(net5706),
     .SCE(net7639));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[59]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[59] ),
@@ -71623,13 +69895,13 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[601]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[601] ),
     .CLK(\clknet_5_21_0_u_retbuf/g_entry[4].entry_clk ),
     .RESET_B(net2499),
-    .SCD(net8163),
+    .SCD(\u_retbuf/entry_beat[985] ),
     .D(net5709),
     .SCE(net7654));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[602]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[602] ),
     .CLK(\clknet_5_20_0_u_retbuf/g_entry[4].entry_clk ),
     .RESET_B(net2500),
-    .SCD(net8222),
+    .SCD(\u_retbuf/entry_beat[984] ),
     .D(net5713),
     .SCE(net7653));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[603]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[603] ),
@@ -71641,13 +69913,13 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[604]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[604] ),
     .CLK(\clknet_5_22_0_u_retbuf/g_entry[4].entry_clk ),
     .RESET_B(net2564),
-    .SCD(net8520),
+    .SCD(\u_retbuf/entry_beat[732] ),
     .D(net5716),
     .SCE(net7641));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[605]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[605] ),
     .CLK(\clknet_5_22_0_u_retbuf/g_entry[4].entry_clk ),
     .RESET_B(net2563),
-    .SCD(net8450),
+    .SCD(\u_retbuf/entry_beat[733] ),
     .D(net5718),
     .SCE(net7687));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[606]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[606] ),
@@ -71659,7 +69931,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[607]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[607] ),
     .CLK(\clknet_5_24_0_u_retbuf/g_entry[4].entry_clk ),
     .RESET_B(net2561),
-    .SCD(net8439),
+    .SCD(\u_retbuf/entry_beat[735] ),
     .D(net5723),
     .SCE(net7695));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[608]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[608] ),
@@ -71671,7 +69943,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[609]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[609] ),
     .CLK(\clknet_5_23_0_u_retbuf/g_entry[4].entry_clk ),
     .RESET_B(net2512),
-    .SCD(net8482),
+    .SCD(\u_retbuf/entry_beat[737] ),
     .D(net5727),
     .SCE(net7658));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[60]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[60] ),
@@ -71689,31 +69961,31 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[611]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[611] ),
     .CLK(\clknet_5_23_0_u_retbuf/g_entry[4].entry_clk ),
     .RESET_B(net2525),
-    .SCD(net8268),
+    .SCD(\u_retbuf/entry_beat[1009] ),
     .D(net5731),
     .SCE(net7719));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[612]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[612] ),
     .CLK(\clknet_5_25_0_u_retbuf/g_entry[4].entry_clk ),
     .RESET_B(net2534),
-    .SCD(net8208),
+    .SCD(\u_retbuf/entry_beat[867] ),
     .D(net5733),
     .SCE(net7721));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[613]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[613] ),
     .CLK(\clknet_5_25_0_u_retbuf/g_entry[4].entry_clk ),
     .RESET_B(net2535),
-    .SCD(net8159),
+    .SCD(\u_retbuf/entry_beat[869] ),
     .D(net5734),
     .SCE(net7717));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[614]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[614] ),
     .CLK(\clknet_5_25_0_u_retbuf/g_entry[4].entry_clk ),
     .RESET_B(net2537),
-    .SCD(net8463),
+    .SCD(\u_retbuf/entry_beat[742] ),
     .D(net5736),
     .SCE(net7724));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[615]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[615] ),
     .CLK(\clknet_5_27_0_u_retbuf/g_entry[4].entry_clk ),
     .RESET_B(net2538),
-    .SCD(net8632),
+    .SCD(\u_retbuf/entry_beat[743] ),
     .D(net5739),
     .SCE(net7696));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[616]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[616] ),
@@ -71725,7 +69997,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[617]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[617] ),
     .CLK(\clknet_5_27_0_u_retbuf/g_entry[4].entry_clk ),
     .RESET_B(net2568),
-    .SCD(net8616),
+    .SCD(\u_retbuf/entry_beat[745] ),
     .D(net5742),
     .SCE(net7743));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[618]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[618] ),
@@ -71749,7 +70021,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[620]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[620] ),
     .CLK(\clknet_5_28_0_u_retbuf/g_entry[4].entry_clk ),
     .RESET_B(net2539),
-    .SCD(net8152),
+    .SCD(\u_retbuf/entry_beat[1004] ),
     .D(net5748),
     .SCE(net7727));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[621]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[621] ),
@@ -71761,7 +70033,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[622]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[622] ),
     .CLK(\clknet_5_28_0_u_retbuf/g_entry[4].entry_clk ),
     .RESET_B(net2541),
-    .SCD(net8147),
+    .SCD(\u_retbuf/entry_beat[1006] ),
     .D(net5753),
     .SCE(net7734));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[623]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[623] ),
@@ -71773,13 +70045,13 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[624]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[624] ),
     .CLK(\clknet_5_21_0_u_retbuf/g_entry[4].entry_clk ),
     .RESET_B(net2528),
-    .SCD(net8203),
+    .SCD(\u_retbuf/entry_beat[882] ),
     .D(net5756),
     .SCE(net7662));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[625]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[625] ),
     .CLK(\clknet_5_23_0_u_retbuf/g_entry[4].entry_clk ),
     .RESET_B(net2527),
-    .SCD(net8162),
+    .SCD(\u_retbuf/entry_beat[881] ),
     .D(net5759),
     .SCE(net7662));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[626]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[626] ),
@@ -71791,7 +70063,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[627]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[627] ),
     .CLK(\clknet_5_23_0_u_retbuf/g_entry[4].entry_clk ),
     .RESET_B(net2544),
-    .SCD(net8177),
+    .SCD(\u_retbuf/entry_beat[1011] ),
     .D(net5762),
     .SCE(net7732));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[628]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[628] ),
@@ -71815,7 +70087,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[630]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[630] ),
     .CLK(\clknet_5_29_0_u_retbuf/g_entry[4].entry_clk ),
     .RESET_B(net2550),
-    .SCD(net8492),
+    .SCD(\u_retbuf/entry_beat[758] ),
     .D(net5768),
     .SCE(net7737));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[631]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[631] ),
@@ -71827,25 +70099,25 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[632]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[632] ),
     .CLK(\clknet_5_30_0_u_retbuf/g_entry[4].entry_clk ),
     .RESET_B(net2573),
-    .SCD(net8702),
+    .SCD(\u_retbuf/entry_beat[749] ),
     .D(net5772),
     .SCE(net7747));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[633]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[633] ),
     .CLK(\clknet_5_30_0_u_retbuf/g_entry[4].entry_clk ),
     .RESET_B(net2574),
-    .SCD(net8602),
+    .SCD(\u_retbuf/entry_beat[761] ),
     .D(\read_beat_data[121] ),
     .SCE(net7747));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[634]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[634] ),
     .CLK(\clknet_5_30_0_u_retbuf/g_entry[4].entry_clk ),
     .RESET_B(net2579),
-    .SCD(net8537),
+    .SCD(\u_retbuf/entry_beat[762] ),
     .D(net5778),
     .SCE(net7749));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[635]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[635] ),
     .CLK(\clknet_5_31_0_u_retbuf/g_entry[4].entry_clk ),
     .RESET_B(net2583),
-    .SCD(net8476),
+    .SCD(\u_retbuf/entry_beat[763] ),
     .D(net5780),
     .SCE(net7748));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[636]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[636] ),
@@ -71863,7 +70135,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[638]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[638] ),
     .CLK(\clknet_5_31_0_u_retbuf/g_entry[4].entry_clk ),
     .RESET_B(net2577),
-    .SCD(net8178),
+    .SCD(\u_retbuf/entry_beat[894] ),
     .D(net5785),
     .SCE(net7756));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[639]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[639] ),
@@ -71875,7 +70147,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[63]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[63] ),
     .CLK(\clknet_5_18_0_u_retbuf/g_entry[0].entry_clk ),
     .RESET_B(net2556),
-    .SCD(net8667),
+    .SCD(\u_retbuf/entry_beat[703] ),
     .D(net5655),
     .SCE(net7637));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[640]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[640] ),
@@ -71887,7 +70159,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[641]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[641] ),
     .CLK(\clknet_5_1_0_u_retbuf/g_entry[5].entry_clk ),
     .RESET_B(net2348),
-    .SCD(net8334),
+    .SCD(\u_retbuf/entry_beat[897] ),
     .D(net5526),
     .SCE(net7540));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[642]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[642] ),
@@ -71953,13 +70225,13 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[651]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[651] ),
     .CLK(\clknet_5_0_0_u_retbuf/g_entry[5].entry_clk ),
     .RESET_B(net2354),
-    .SCD(net8331),
+    .SCD(\u_retbuf/entry_beat[900] ),
     .D(net5545),
     .SCE(net7527));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[652]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[652] ),
     .CLK(\clknet_5_1_0_u_retbuf/g_entry[5].entry_clk ),
     .RESET_B(net2352),
-    .SCD(net8347),
+    .SCD(\u_retbuf/entry_beat[899] ),
     .D(net5548),
     .SCE(net7537));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[653]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[653] ),
@@ -72007,13 +70279,13 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[65]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[65] ),
     .CLK(\clknet_5_7_0_u_retbuf/g_entry[0].entry_clk ),
     .RESET_B(net2379),
-    .SCD(net8509),
+    .SCD(\u_retbuf/read_index[0] ),
     .D(net5660),
     .SCE(net7619));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[660]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[660] ),
     .CLK(\clknet_5_8_0_u_retbuf/g_entry[5].entry_clk ),
     .RESET_B(net2408),
-    .SCD(net8353),
+    .SCD(\u_retbuf/entry_beat[777] ),
     .D(net5566),
     .SCE(net7559));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[661]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[661] ),
@@ -72049,7 +70321,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[666]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[666] ),
     .CLK(\clknet_5_11_0_u_retbuf/g_entry[5].entry_clk ),
     .RESET_B(net2425),
-    .SCD(net8383),
+    .SCD(\u_retbuf/entry_beat[794] ),
     .D(net5578),
     .SCE(net7585));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[667]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[667] ),
@@ -72067,7 +70339,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[669]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[669] ),
     .CLK(\clknet_5_15_0_u_retbuf/g_entry[5].entry_clk ),
     .RESET_B(net2451),
-    .SCD(net8345),
+    .SCD(\u_retbuf/entry_beat[925] ),
     .D(net5584),
     .SCE(net7701));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[66]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[66] ),
@@ -72097,7 +70369,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[673]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[673] ),
     .CLK(\clknet_5_3_0_u_retbuf/g_entry[5].entry_clk ),
     .RESET_B(net2367),
-    .SCD(net8397),
+    .SCD(\u_retbuf/entry_beat[1034] ),
     .D(net5591),
     .SCE(net7564));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[674]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[674] ),
@@ -72115,7 +70387,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[676]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[676] ),
     .CLK(\clknet_5_6_0_u_retbuf/g_entry[5].entry_clk ),
     .RESET_B(net2374),
-    .SCD(net8405),
+    .SCD(\u_retbuf/entry_beat[932] ),
     .D(net5597),
     .SCE(net7619));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[677]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[677] ),
@@ -72127,13 +70399,13 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[678]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[678] ),
     .CLK(\clknet_5_12_0_u_retbuf/g_entry[5].entry_clk ),
     .RESET_B(net2376),
-    .SCD(net8415),
+    .SCD(\u_retbuf/entry_beat[1065] ),
     .D(net5601),
     .SCE(net7569));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[679]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[679] ),
     .CLK(\clknet_5_9_0_u_retbuf/g_entry[5].entry_clk ),
     .RESET_B(net2369),
-    .SCD(net8325),
+    .SCD(\u_retbuf/entry_beat[1056] ),
     .D(\read_beat_data[39] ),
     .SCE(net7565));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[67]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[67] ),
@@ -72163,7 +70435,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[683]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[683] ),
     .CLK(\clknet_5_14_0_u_retbuf/g_entry[5].entry_clk ),
     .RESET_B(net2437),
-    .SCD(net8389),
+    .SCD(\u_retbuf/entry_beat[939] ),
     .D(net5612),
     .SCE(net7586));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[684]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[684] ),
@@ -72175,7 +70447,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[685]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[685] ),
     .CLK(\clknet_5_13_0_u_retbuf/g_entry[5].entry_clk ),
     .RESET_B(net2429),
-    .SCD(net8385),
+    .SCD(\u_retbuf/entry_beat[813] ),
     .D(net5616),
     .SCE(net7676));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[686]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[686] ),
@@ -72187,7 +70459,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[687]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[687] ),
     .CLK(\clknet_5_13_0_u_retbuf/g_entry[5].entry_clk ),
     .RESET_B(net2430),
-    .SCD(net8305),
+    .SCD(\u_retbuf/entry_beat[814] ),
     .D(net5621),
     .SCE(net7679));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[688]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[688] ),
@@ -72229,7 +70501,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[693]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[693] ),
     .CLK(\clknet_5_12_0_u_retbuf/g_entry[5].entry_clk ),
     .RESET_B(net2377),
-    .SCD(net8409),
+    .SCD(\u_retbuf/entry_beat[949] ),
     .D(net5634),
     .SCE(net7668));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[694]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[694] ),
@@ -72247,7 +70519,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[696]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[696] ),
     .CLK(\clknet_5_19_0_u_retbuf/g_entry[5].entry_clk ),
     .RESET_B(net2386),
-    .SCD(net8340),
+    .SCD(\u_retbuf/entry_beat[824] ),
     .D(net5641),
     .SCE(net7672));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[697]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[697] ),
@@ -72319,7 +70591,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[706]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[706] ),
     .CLK(\clknet_5_19_0_u_retbuf/g_entry[5].entry_clk ),
     .RESET_B(net2471),
-    .SCD(net8382),
+    .SCD(\u_retbuf/entry_beat[834] ),
     .D(net5662),
     .SCE(net7683));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[707]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[707] ),
@@ -72361,7 +70633,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[712]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[712] ),
     .CLK(\clknet_5_5_0_u_retbuf/g_entry[5].entry_clk ),
     .RESET_B(net2480),
-    .SCD(net8374),
+    .SCD(\u_retbuf/entry_beat[1098] ),
     .D(\read_beat_data[72] ),
     .SCE(net7617));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[713]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[713] ),
@@ -72409,7 +70681,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[71]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[71] ),
     .CLK(\clknet_5_16_0_u_retbuf/g_entry[0].entry_clk ),
     .RESET_B(net2480),
-    .SCD(net8642),
+    .SCD(\u_retbuf/entry_beat[711] ),
     .D(net5672),
     .SCE(net7627));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[720]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[720] ),
@@ -72499,7 +70771,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[733]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[733] ),
     .CLK(\clknet_5_22_0_u_retbuf/g_entry[5].entry_clk ),
     .RESET_B(net2563),
-    .SCD(net8323),
+    .SCD(\u_retbuf/entry_beat[861] ),
     .D(net5718),
     .SCE(net7688));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[734]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[734] ),
@@ -72529,7 +70801,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[738]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[738] ),
     .CLK(\clknet_5_21_0_u_retbuf/g_entry[5].entry_clk ),
     .RESET_B(net2497),
-    .SCD(net8336),
+    .SCD(\u_retbuf/entry_beat[866] ),
     .D(net5728),
     .SCE(net7660));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[739]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[739] ),
@@ -72577,7 +70849,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[745]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[745] ),
     .CLK(\clknet_5_27_0_u_retbuf/g_entry[5].entry_clk ),
     .RESET_B(net2568),
-    .SCD(net8346),
+    .SCD(\u_retbuf/entry_beat[873] ),
     .D(net5742),
     .SCE(net7744));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[746]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[746] ),
@@ -72601,7 +70873,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[749]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[749] ),
     .CLK(\clknet_5_27_0_u_retbuf/g_entry[5].entry_clk ),
     .RESET_B(net2546),
-    .SCD(net8375),
+    .SCD(\u_retbuf/entry_beat[1016] ),
     .D(net5750),
     .SCE(net7729));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[74]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[74] ),
@@ -72631,7 +70903,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[753]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[753] ),
     .CLK(\clknet_5_23_0_u_retbuf/g_entry[5].entry_clk ),
     .RESET_B(net2527),
-    .SCD(net8464),
+    .SCD(\u_retbuf/entry_beat[1135] ),
     .D(net5759),
     .SCE(net7662));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[754]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[754] ),
@@ -72661,7 +70933,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[758]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[758] ),
     .CLK(\clknet_5_29_0_u_retbuf/g_entry[5].entry_clk ),
     .RESET_B(net2550),
-    .SCD(net8370),
+    .SCD(\u_retbuf/entry_beat[1014] ),
     .D(net5768),
     .SCE(net7738));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[759]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[759] ),
@@ -72691,19 +70963,19 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[762]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[762] ),
     .CLK(\clknet_5_30_0_u_retbuf/g_entry[5].entry_clk ),
     .RESET_B(net2580),
-    .SCD(net8402),
+    .SCD(\u_retbuf/entry_beat[890] ),
     .D(net5778),
     .SCE(net7748));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[763]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[763] ),
     .CLK(\clknet_5_31_0_u_retbuf/g_entry[5].entry_clk ),
     .RESET_B(net2583),
-    .SCD(net8406),
+    .SCD(\u_retbuf/entry_beat[1019] ),
     .D(net5780),
     .SCE(net7748));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[764]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[764] ),
     .CLK(\clknet_5_31_0_u_retbuf/g_entry[5].entry_clk ),
     .RESET_B(net2583),
-    .SCD(net8400),
+    .SCD(\u_retbuf/entry_beat[892] ),
     .D(net5781),
     .SCE(net7755));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[765]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[765] ),
@@ -72715,7 +70987,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[766]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[766] ),
     .CLK(\clknet_5_31_0_u_retbuf/g_entry[5].entry_clk ),
     .RESET_B(net2578),
-    .SCD(net8339),
+    .SCD(\u_retbuf/entry_beat[1149] ),
     .D(\read_beat_data[126] ),
     .SCE(net7754));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[767]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[767] ),
@@ -73075,7 +71347,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[81]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[81] ),
     .CLK(\clknet_5_17_0_u_retbuf/g_entry[0].entry_clk ),
     .RESET_B(net2489),
-    .SCD(net8361),
+    .SCD(\u_retbuf/entry_beat[1105] ),
     .D(net5693),
     .SCE(net7608));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[820]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[820] ),
@@ -73141,7 +71413,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[82]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[82] ),
     .CLK(\clknet_5_17_0_u_retbuf/g_entry[0].entry_clk ),
     .RESET_B(net2490),
-    .SCD(net8330),
+    .SCD(\u_retbuf/entry_beat[1107] ),
     .D(net5695),
     .SCE(net7609));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[830]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[830] ),
@@ -73273,7 +71545,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[84]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[84] ),
     .CLK(\clknet_5_17_0_u_retbuf/g_entry[0].entry_clk ),
     .RESET_B(net2504),
-    .SCD(net8223),
+    .SCD(\u_retbuf/entry_beat[980] ),
     .D(net5700),
     .SCE(net7631));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[850]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[850] ),
@@ -73675,7 +71947,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[90]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[90] ),
     .CLK(\clknet_5_21_0_u_retbuf/g_entry[0].entry_clk ),
     .RESET_B(net2501),
-    .SCD(net8176),
+    .SCD(\u_retbuf/entry_beat[857] ),
     .D(net5712),
     .SCE(net7654));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[910]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[910] ),
@@ -73741,7 +72013,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[91]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[91] ),
     .CLK(\clknet_5_20_0_u_retbuf/g_entry[0].entry_clk ),
     .RESET_B(net2509),
-    .SCD(net8161),
+    .SCD(\u_retbuf/entry_beat[860] ),
     .D(net5714),
     .SCE(net7657));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[920]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[920] ),
@@ -73873,7 +72145,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[93]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[93] ),
     .CLK(\clknet_5_19_0_u_retbuf/g_entry[0].entry_clk ),
     .RESET_B(net2563),
-    .SCD(net8307),
+    .SCD(\u_retbuf/entry_beat[1117] ),
     .D(net5719),
     .SCE(net7688));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[940]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[940] ),
@@ -74005,7 +72277,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[95]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[95] ),
     .CLK(\clknet_5_19_0_u_retbuf/g_entry[0].entry_clk ),
     .RESET_B(net2561),
-    .SCD(net8210),
+    .SCD(\u_retbuf/entry_beat[991] ),
     .D(net5722),
     .SCE(net7690));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[960]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[960] ),
@@ -74071,7 +72343,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[96]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[96] ),
     .CLK(\clknet_5_20_0_u_retbuf/g_entry[0].entry_clk ),
     .RESET_B(net2516),
-    .SCD(net8265),
+    .SCD(\u_retbuf/entry_beat[1116] ),
     .D(net5725),
     .SCE(net7715));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[970]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[970] ),
@@ -74137,7 +72409,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[97]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[97] ),
     .CLK(\clknet_5_22_0_u_retbuf/g_entry[0].entry_clk ),
     .RESET_B(net2512),
-    .SCD(net8273),
+    .SCD(\u_retbuf/entry_beat[993] ),
     .D(net5727),
     .SCE(net7657));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[980]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[980] ),
@@ -74269,7 +72541,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[99]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[99] ),
     .CLK(\clknet_5_22_0_u_retbuf/g_entry[0].entry_clk ),
     .RESET_B(net2526),
-    .SCD(net8641),
+    .SCD(\u_retbuf/entry_beat[739] ),
     .D(\read_beat_data[99] ),
     .SCE(net7719));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_beat[9]$_DFF_PN0_  (.Q(\u_retbuf/entry_beat[9] ),
@@ -74299,7 +72571,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_count[1]$_DFF_PN0_  (.Q(\u_retbuf/entry_count[1] ),
     .CLK(clknet_leaf_24_clk_core_regs),
     .RESET_B(net2327),
-    .SCD(net8306),
+    .SCD(net6521),
     .D(\u_retbuf/new_count[1] ),
     .SCE(net7517));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_count[2]$_DFF_PN0_  (.Q(\u_retbuf/entry_count[2] ),
@@ -74443,7 +72715,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/entry_next[10]$_DFF_PN0_  (.Q(\u_retbuf/entry_next[10] ),
     .CLK(clknet_leaf_28_clk_core_regs),
     .RESET_B(net2311),
-    .SCD(net8114),
+    .SCD(net6377),
     .D(\u_retbuf/new_next[10] ),
     .SCE(net7503));
  sg13g2_sdfrbpq_1 \u_retbuf/entry_next[11]$_DFF_PN0_  (.Q(\u_retbuf/entry_next[11] ),
@@ -74631,7 +72903,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/outstanding[3]$_DFF_PN0_  (.Q(\u_retbuf/outstanding[3] ),
     .CLK(clknet_leaf_28_clk_core_regs),
     .RESET_B(net2312),
-    .SCD(net8089),
+    .SCD(net8103),
     .D(\u_retbuf/_0009_ ),
     .SCE(net7504));
  sg13g2_sdfrbpq_1 \u_retbuf/outstanding[4]$_DFF_PN0_  (.Q(\u_retbuf/outstanding[4] ),
@@ -75311,7 +73583,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/rd_data[0]$_DFF_PN0_  (.Q(net6482),
     .CLK(\clknet_5_14_0_u_retbuf/_2046_ ),
     .RESET_B(net2333),
-    .SCD(net8586),
+    .SCD(net8149),
     .D(\u_retbuf/out_beat[0] ),
     .SCE(net7512));
  sg13g2_sdfrbpq_1 \u_retbuf/rd_data[100]$_DFF_PN0_  (.Q(net6483),
@@ -76079,19 +74351,19 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/rd_last$_DFF_PN0_  (.Q(net6610),
     .CLK(clknet_leaf_20_clk_core_regs),
     .RESET_B(net2338),
-    .SCD(net8030),
+    .SCD(net8044),
     .D(net2627),
     .SCE(net7592));
  sg13g2_sdfrbpq_1 \u_retbuf/rd_req_ready$_DFF_PN0_  (.Q(net6611),
     .CLK(clknet_leaf_28_clk_core_regs),
     .RESET_B(net2323),
-    .SCD(net8118),
+    .SCD(net6382),
     .D(\u_retbuf/_0000_ ),
     .SCE(net7504));
  sg13g2_sdfrbpq_1 \u_retbuf/rd_valid$_DFF_PN0_  (.Q(net6612),
     .CLK(clknet_leaf_25_clk_core_regs),
     .RESET_B(net2333),
-    .SCD(net8304),
+    .SCD(net6482),
     .D(net4493),
     .SCE(net7512));
  sg13g2_sdfrbpq_1 \u_retbuf/read_index[0]$_DFFE_PN0P_  (.Q(\u_retbuf/read_index[0] ),
@@ -76103,13 +74375,13 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/read_index[1]$_DFFE_PN0P_  (.Q(\u_retbuf/read_index[1] ),
     .CLK(clknet_leaf_19_clk_core_regs),
     .RESET_B(net2372),
-    .SCD(net8231),
+    .SCD(\u_retbuf/entry_beat[833] ),
     .D(\u_retbuf/_0021_ ),
     .SCE(net7620));
  sg13g2_sdfrbpq_1 \u_retbuf/read_index[2]$_DFFE_PN0P_  (.Q(\u_retbuf/read_index[2] ),
     .CLK(clknet_leaf_19_clk_core_regs),
     .RESET_B(net2391),
-    .SCD(net8303),
+    .SCD(\u_retbuf/entry_beat[1078] ),
     .D(\u_retbuf/_0020_ ),
     .SCE(net7667));
  sg13g2_sdfrbpq_1 \u_retbuf/read_index[3]$_DFFE_PN0P_  (.Q(\u_retbuf/read_index[3] ),
@@ -76229,13 +74501,13 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/stored[0]$_DFF_PN0_  (.Q(\u_retbuf/stored[0] ),
     .CLK(clknet_leaf_20_clk_core_regs),
     .RESET_B(net2335),
-    .SCD(net8035),
+    .SCD(net8050),
     .D(\u_retbuf/_0001_ ),
     .SCE(net7516));
  sg13g2_sdfrbpq_1 \u_retbuf/stored[1]$_DFF_PN0_  (.Q(\u_retbuf/stored[1] ),
     .CLK(clknet_leaf_20_clk_core_regs),
     .RESET_B(net2335),
-    .SCD(net8048),
+    .SCD(net8061),
     .D(\u_retbuf/_0002_ ),
     .SCE(net7517));
  sg13g2_sdfrbpq_1 \u_retbuf/stored[2]$_DFF_PN0_  (.Q(\u_retbuf/stored[2] ),
@@ -76247,7 +74519,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/stored[3]$_DFF_PN0_  (.Q(\u_retbuf/stored[3] ),
     .CLK(clknet_leaf_20_clk_core_regs),
     .RESET_B(net2336),
-    .SCD(net8117),
+    .SCD(net6519),
     .D(\u_retbuf/_0004_ ),
     .SCE(net7595));
  sg13g2_sdfrbpq_1 \u_retbuf/stored[4]$_DFF_PN0_  (.Q(\u_retbuf/stored[4] ),
@@ -76261,7 +74533,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_retbuf/write_index[0]$_DFFE_PN0P_  (.Q(\u_retbuf/write_index[0] ),
     .CLK(clknet_leaf_37_clk_core_regs),
     .RESET_B(net2319),
-    .SCD(net8724),
+    .SCD(\write_beat[2] ),
     .D(\u_retbuf/_0014_ ),
     .SCE(net7529));
  sg13g2_sdfrbpq_1 \u_retbuf/write_index[1]$_DFFE_PN0P_  (.Q(\u_retbuf/write_index[1] ),
@@ -78208,7 +76480,7 @@ module swa_stream (blk_last,
     .B(\u_segment/_0227_ ),
     .C(\u_segment/net4463 ),
     .Y(\u_segment/_1015_ ));
- sg13g2_nor2_1 \u_segment/_1658_  (.A(\u_segment/net8600 ),
+ sg13g2_nor2_1 \u_segment/_1658_  (.A(beat_eof),
     .B(net4508),
     .Y(net103));
  sg13g2_and2_1 \u_segment/_1659_  (.A(\u_segment/_0031_ ),
@@ -78275,7 +76547,7 @@ module swa_stream (blk_last,
     .B(\u_segment/_0638_ ),
     .Y(\u_segment/_0035_ ));
  sg13g2_inv_1 \u_segment/_1679_  (.Y(\u_segment/frame_next[0] ),
-    .A(\u_segment/net8657 ));
+    .A(\u_segment/_0134_ ));
  sg13g2_inv_1 \u_segment/_1680_  (.Y(\u_segment/_0231_ ),
     .A(\u_segment/ring_index[22] ));
  sg13g2_nand2_2 \u_segment/_1681_  (.Y(\u_segment/_0232_ ),
@@ -80337,37 +78609,37 @@ module swa_stream (blk_last,
     .CLK(\clknet_5_10_0_u_segment/_1029_ ),
     .RESET_B(net2177),
     .SCD(\u_segment/ring_lba[31] ),
-    .D(net8679),
+    .D(\u_segment/ring_lba[10] ),
     .SCE(net7320));
  sg13g2_sdfrbpq_1 \u_segment/blk_lba[11]$_DFF_PN0_  (.Q(net6434),
     .CLK(\clknet_5_3_0_u_segment/_1029_ ),
     .RESET_B(net2177),
-    .SCD(net8682),
+    .SCD(\u_segment/ring_lba[46] ),
     .D(\u_segment/ring_lba[11] ),
     .SCE(net7317));
  sg13g2_sdfrbpq_1 \u_segment/blk_lba[12]$_DFF_PN0_  (.Q(net6435),
     .CLK(\clknet_5_3_0_u_segment/_1029_ ),
     .RESET_B(net2177),
     .SCD(net6434),
-    .D(net8605),
+    .D(\u_segment/ring_lba[12] ),
     .SCE(net7317));
  sg13g2_sdfrbpq_1 \u_segment/blk_lba[13]$_DFF_PN0_  (.Q(net6436),
     .CLK(\clknet_5_9_0_u_segment/_1029_ ),
     .RESET_B(net2182),
     .SCD(net6437),
-    .D(net8607),
+    .D(\u_segment/ring_lba[13] ),
     .SCE(net7322));
  sg13g2_sdfrbpq_1 \u_segment/blk_lba[14]$_DFF_PN0_  (.Q(net6437),
     .CLK(\clknet_5_10_0_u_segment/_1029_ ),
     .RESET_B(net2182),
     .SCD(net6438),
-    .D(net8645),
+    .D(\u_segment/ring_lba[14] ),
     .SCE(net7322));
  sg13g2_sdfrbpq_1 \u_segment/blk_lba[15]$_DFF_PN0_  (.Q(net6438),
     .CLK(\clknet_5_9_0_u_segment/_1029_ ),
     .RESET_B(net2182),
     .SCD(net6439),
-    .D(net8636),
+    .D(\u_segment/ring_lba[15] ),
     .SCE(net7322));
  sg13g2_sdfrbpq_1 \u_segment/blk_lba[16]$_DFF_PN0_  (.Q(net6439),
     .CLK(\clknet_5_0_0_u_segment/_1029_ ),
@@ -80379,7 +78651,7 @@ module swa_stream (blk_last,
     .CLK(\clknet_5_10_0_u_segment/_1029_ ),
     .RESET_B(net2181),
     .SCD(\u_segment/ring_lba[35] ),
-    .D(net8675),
+    .D(\u_segment/ring_lba[17] ),
     .SCE(net7322));
  sg13g2_sdfrbpq_1 \u_segment/blk_lba[18]$_DFF_PN0_  (.Q(net6441),
     .CLK(\clknet_5_9_0_u_segment/_1029_ ),
@@ -80396,7 +78668,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_segment/blk_lba[1]$_DFF_PN0_  (.Q(net6443),
     .CLK(\clknet_5_3_0_u_segment/_1029_ ),
     .RESET_B(net2171),
-    .SCD(net8605),
+    .SCD(\u_segment/ring_lba[12] ),
     .D(\u_segment/ring_lba[1] ),
     .SCE(net7316));
  sg13g2_sdfrbpq_1 \u_segment/blk_lba[20]$_DFF_PN0_  (.Q(net6444),
@@ -80409,7 +78681,7 @@ module swa_stream (blk_last,
     .CLK(\clknet_5_11_0_u_segment/_1029_ ),
     .RESET_B(net2183),
     .SCD(net6440),
-    .D(net8601),
+    .D(\u_segment/ring_lba[21] ),
     .SCE(net7323));
  sg13g2_sdfrbpq_1 \u_segment/blk_lba[22]$_DFF_PN0_  (.Q(net6446),
     .CLK(\clknet_5_11_0_u_segment/_1029_ ),
@@ -80427,13 +78699,13 @@ module swa_stream (blk_last,
     .CLK(\clknet_5_11_0_u_segment/_1029_ ),
     .RESET_B(net2184),
     .SCD(net6445),
-    .D(net8664),
+    .D(\u_segment/ring_lba[24] ),
     .SCE(net7324));
  sg13g2_sdfrbpq_1 \u_segment/blk_lba[25]$_DFF_PN0_  (.Q(net6449),
     .CLK(\clknet_5_11_0_u_segment/_1029_ ),
     .RESET_B(net2184),
     .SCD(\u_segment/ring_lba[44] ),
-    .D(net8608),
+    .D(\u_segment/ring_lba[25] ),
     .SCE(net7325));
  sg13g2_sdfrbpq_1 \u_segment/blk_lba[26]$_DFF_PN0_  (.Q(net6450),
     .CLK(\clknet_5_0_0_u_segment/_1029_ ),
@@ -80589,42 +78861,42 @@ module swa_stream (blk_last,
     .CLK(\clknet_5_8_0_u_segment/_1029_ ),
     .RESET_B(net2175),
     .SCD(net6478),
-    .D(net8672),
+    .D(\u_segment/ring_lba[5] ),
     .SCE(net7316));
  sg13g2_sdfrbpq_1 \u_segment/blk_lba[6]$_DFF_PN0_  (.Q(net6476),
     .CLK(\clknet_5_3_0_u_segment/_1029_ ),
     .RESET_B(net2177),
     .SCD(net6454),
-    .D(net8685),
+    .D(\u_segment/ring_lba[6] ),
     .SCE(net7317));
  sg13g2_sdfrbpq_1 \u_segment/blk_lba[7]$_DFF_PN0_  (.Q(net6477),
     .CLK(\clknet_5_2_0_u_segment/_1029_ ),
     .RESET_B(net2177),
     .SCD(net6476),
-    .D(net8617),
+    .D(\u_segment/ring_lba[7] ),
     .SCE(net7317));
  sg13g2_sdfrbpq_1 \u_segment/blk_lba[8]$_DFF_PN0_  (.Q(net6478),
     .CLK(\clknet_5_2_0_u_segment/_1029_ ),
     .RESET_B(net2177),
     .SCD(net6479),
-    .D(net8627),
+    .D(\u_segment/ring_lba[8] ),
     .SCE(net7317));
  sg13g2_sdfrbpq_1 \u_segment/blk_lba[9]$_DFF_PN0_  (.Q(net6479),
     .CLK(\clknet_5_8_0_u_segment/_1029_ ),
     .RESET_B(net2177),
     .SCD(net6477),
-    .D(net8603),
+    .D(\u_segment/ring_lba[9] ),
     .SCE(net7317));
  sg13g2_sdfrbpq_1 \u_segment/blk_ready_q$_DFF_PN0_  (.Q(\u_segment/blk_ready_q ),
     .CLK(clknet_leaf_53_clk_core_regs),
     .RESET_B(net2185),
-    .SCD(net8528),
+    .SCD(net6480),
     .D(net6225),
     .SCE(net7317));
  sg13g2_sdfrbpq_1 \u_segment/blk_slot$_DFF_PN0_  (.Q(net6480),
     .CLK(\clknet_5_8_0_u_segment/_1029_ ),
     .RESET_B(net2188),
-    .SCD(net8601),
+    .SCD(\u_segment/ring_lba[21] ),
     .D(net934),
     .SCE(net7318));
  sg13g2_sdfrbpq_1 \u_segment/blk_valid$_DFFE_PN0P_  (.Q(net6481),
@@ -80786,7 +79058,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_segment/cam_live_d$_DFF_PN0_  (.Q(\u_segment/cam_live_d ),
     .CLK(clknet_leaf_42_clk_core_regs),
     .RESET_B(net2190),
-    .SCD(net8013),
+    .SCD(net8027),
     .D(cam_live),
     .SCE(net7327));
  sg13g2_sdfrbpq_1 \u_segment/close_last$_DFFE_PN0P_  (.Q(\u_segment/close_last ),
@@ -80848,20 +79120,20 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_segment/frame[10]$_DFF_PN0_  (.Q(\u_segment/frame[10] ),
     .CLK(\clknet_3_3__leaf_u_segment/_1031_ ),
     .RESET_B(net2200),
-    .SCD(net8656),
-    .D(net8593),
+    .SCD(\u_segment/frame_next[15] ),
+    .D(\u_segment/frame_next[10] ),
     .SCE(net7480));
  sg13g2_sdfrbpq_1 \u_segment/frame[11]$_DFF_PN0_  (.Q(\u_segment/frame[11] ),
     .CLK(\clknet_3_3__leaf_u_segment/_1031_ ),
     .RESET_B(net2200),
     .SCD(\u_segment/frame[10] ),
-    .D(net8428),
+    .D(\u_segment/frame_next[11] ),
     .SCE(net7480));
  sg13g2_sdfrbpq_1 \u_segment/frame[12]$_DFF_PN0_  (.Q(\u_segment/frame[12] ),
     .CLK(\clknet_3_3__leaf_u_segment/_1031_ ),
     .RESET_B(net2200),
-    .SCD(net8591),
-    .D(net8591),
+    .SCD(\u_segment/frame_next[12] ),
+    .D(\u_segment/frame_next[12] ),
     .SCE(net7471));
  sg13g2_sdfrbpq_1 \u_segment/frame[13]$_DFF_PN0_  (.Q(\u_segment/frame[13] ),
     .CLK(\clknet_3_1__leaf_u_segment/_1031_ ),
@@ -80872,92 +79144,92 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_segment/frame[14]$_DFF_PN0_  (.Q(\u_segment/frame[14] ),
     .CLK(\clknet_3_1__leaf_u_segment/_1031_ ),
     .RESET_B(net2203),
-    .SCD(net8554),
-    .D(net8577),
+    .SCD(\u_segment/frame_next[14] ),
+    .D(\u_segment/frame_next[14] ),
     .SCE(net7473));
  sg13g2_sdfrbpq_1 \u_segment/frame[15]$_DFF_PN0_  (.Q(\u_segment/frame[15] ),
     .CLK(\clknet_3_3__leaf_u_segment/_1031_ ),
     .RESET_B(net2205),
-    .SCD(net8618),
-    .D(net8656),
+    .SCD(\u_segment/frame_next[22] ),
+    .D(\u_segment/frame_next[15] ),
     .SCE(net7480));
  sg13g2_sdfrbpq_1 \u_segment/frame[16]$_DFF_PN0_  (.Q(\u_segment/frame[16] ),
     .CLK(\clknet_3_4__leaf_u_segment/_1031_ ),
     .RESET_B(net2203),
     .SCD(\u_segment/frame[17] ),
-    .D(net8611),
+    .D(\u_segment/frame_next[16] ),
     .SCE(net7474));
  sg13g2_sdfrbpq_1 \u_segment/frame[17]$_DFF_PN0_  (.Q(\u_segment/frame[17] ),
     .CLK(\clknet_3_4__leaf_u_segment/_1031_ ),
     .RESET_B(net2203),
-    .SCD(net8411),
-    .D(net8411),
+    .SCD(\u_segment/frame_next[17] ),
+    .D(\u_segment/frame_next[17] ),
     .SCE(net7472));
  sg13g2_sdfrbpq_1 \u_segment/frame[18]$_DFF_PN0_  (.Q(\u_segment/frame[18] ),
     .CLK(\clknet_3_6__leaf_u_segment/_1031_ ),
     .RESET_B(net2204),
-    .SCD(net8488),
-    .D(net8488),
+    .SCD(\u_segment/frame_next[18] ),
+    .D(\u_segment/frame_next[18] ),
     .SCE(net7479));
  sg13g2_sdfrbpq_1 \u_segment/frame[19]$_DFF_PN0_  (.Q(\u_segment/frame[19] ),
     .CLK(\clknet_3_6__leaf_u_segment/_1031_ ),
     .RESET_B(net2205),
-    .SCD(net8393),
-    .D(net8393),
+    .SCD(\u_segment/frame_next[19] ),
+    .D(\u_segment/frame_next[19] ),
     .SCE(net7480));
  sg13g2_sdfrbpq_1 \u_segment/frame[1]$_DFF_PN0_  (.Q(\u_segment/frame[1] ),
     .CLK(\clknet_3_0__leaf_u_segment/_1031_ ),
     .RESET_B(net2195),
-    .SCD(net8595),
-    .D(net8597),
+    .SCD(\u_segment/frame_next[5] ),
+    .D(\u_segment/frame_next[1] ),
     .SCE(net7337));
  sg13g2_sdfrbpq_1 \u_segment/frame[20]$_DFF_PN0_  (.Q(\u_segment/frame[20] ),
     .CLK(\clknet_3_6__leaf_u_segment/_1031_ ),
     .RESET_B(net2206),
     .SCD(\u_segment/frame[22] ),
-    .D(net8609),
+    .D(\u_segment/frame_next[20] ),
     .SCE(net7481));
  sg13g2_sdfrbpq_1 \u_segment/frame[21]$_DFF_PN0_  (.Q(\u_segment/frame[21] ),
     .CLK(\clknet_3_4__leaf_u_segment/_1031_ ),
     .RESET_B(net2206),
     .SCD(net6411),
-    .D(net8514),
+    .D(\u_segment/frame_next[21] ),
     .SCE(net7475));
  sg13g2_sdfrbpq_1 \u_segment/frame[22]$_DFF_PN0_  (.Q(\u_segment/frame[22] ),
     .CLK(\clknet_3_6__leaf_u_segment/_1031_ ),
     .RESET_B(net2206),
     .SCD(\u_segment/frame[24] ),
-    .D(net8618),
+    .D(\u_segment/frame_next[22] ),
     .SCE(net7481));
  sg13g2_sdfrbpq_1 \u_segment/frame[23]$_DFF_PN0_  (.Q(\u_segment/frame[23] ),
     .CLK(\clknet_3_7__leaf_u_segment/_1031_ ),
     .RESET_B(net2209),
-    .SCD(net8555),
-    .D(net8571),
+    .SCD(\u_segment/frame_next[26] ),
+    .D(\u_segment/frame_next[23] ),
     .SCE(net7478));
  sg13g2_sdfrbpq_1 \u_segment/frame[24]$_DFF_PN0_  (.Q(\u_segment/frame[24] ),
     .CLK(\clknet_3_7__leaf_u_segment/_1031_ ),
     .RESET_B(net2206),
-    .SCD(net8535),
-    .D(net8610),
+    .SCD(\u_segment/frame_next[23] ),
+    .D(\u_segment/frame_next[24] ),
     .SCE(net7481));
  sg13g2_sdfrbpq_1 \u_segment/frame[25]$_DFF_PN0_  (.Q(\u_segment/frame[25] ),
     .CLK(\clknet_3_4__leaf_u_segment/_1031_ ),
     .RESET_B(net2207),
-    .SCD(net8474),
-    .D(net8622),
+    .SCD(net6419),
+    .D(\u_segment/frame_next[25] ),
     .SCE(net7476));
  sg13g2_sdfrbpq_1 \u_segment/frame[26]$_DFF_PN0_  (.Q(\u_segment/frame[26] ),
     .CLK(\clknet_3_7__leaf_u_segment/_1031_ ),
     .RESET_B(net2207),
-    .SCD(net8459),
-    .D(net8574),
+    .SCD(\u_segment/frame_next[27] ),
+    .D(\u_segment/frame_next[26] ),
     .SCE(net7478));
  sg13g2_sdfrbpq_1 \u_segment/frame[27]$_DFF_PN0_  (.Q(\u_segment/frame[27] ),
     .CLK(\clknet_3_7__leaf_u_segment/_1031_ ),
     .RESET_B(net2207),
     .SCD(\u_segment/frame[30] ),
-    .D(net8459),
+    .D(\u_segment/frame_next[27] ),
     .SCE(net7479));
  sg13g2_sdfrbpq_1 \u_segment/frame[28]$_DFF_PN0_  (.Q(\u_segment/frame[28] ),
     .CLK(\clknet_3_5__leaf_u_segment/_1031_ ),
@@ -80968,68 +79240,68 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_segment/frame[29]$_DFF_PN0_  (.Q(\u_segment/frame[29] ),
     .CLK(\clknet_3_5__leaf_u_segment/_1031_ ),
     .RESET_B(net2300),
-    .SCD(net8486),
-    .D(net8628),
+    .SCD(\u_segment/frame_next[31] ),
+    .D(\u_segment/frame_next[29] ),
     .SCE(net7476));
  sg13g2_sdfrbpq_1 \u_segment/frame[2]$_DFF_PN0_  (.Q(\u_segment/frame[2] ),
     .CLK(\clknet_3_0__leaf_u_segment/_1031_ ),
     .RESET_B(net2195),
-    .SCD(net8592),
-    .D(net8592),
+    .SCD(\u_segment/frame_next[2] ),
+    .D(\u_segment/frame_next[2] ),
     .SCE(net7335));
  sg13g2_sdfrbpq_1 \u_segment/frame[30]$_DFF_PN0_  (.Q(\u_segment/frame[30] ),
     .CLK(\clknet_3_5__leaf_u_segment/_1031_ ),
     .RESET_B(net2208),
     .SCD(\u_segment/frame[28] ),
-    .D(net8612),
+    .D(\u_segment/frame_next[30] ),
     .SCE(net7478));
  sg13g2_sdfrbpq_1 \u_segment/frame[31]$_DFF_PN0_  (.Q(\u_segment/frame[31] ),
     .CLK(\clknet_3_5__leaf_u_segment/_1031_ ),
     .RESET_B(net2300),
-    .SCD(net8700),
-    .D(net8486),
+    .SCD(net6359),
+    .D(\u_segment/frame_next[31] ),
     .SCE(net7476));
  sg13g2_sdfrbpq_1 \u_segment/frame[3]$_DFF_PN0_  (.Q(\u_segment/frame[3] ),
     .CLK(\clknet_3_1__leaf_u_segment/_1031_ ),
     .RESET_B(net2197),
-    .SCD(net8493),
-    .D(net8590),
+    .SCD(net6399),
+    .D(\u_segment/frame_next[3] ),
     .SCE(net7334));
  sg13g2_sdfrbpq_1 \u_segment/frame[4]$_DFF_PN0_  (.Q(\u_segment/frame[4] ),
     .CLK(\clknet_3_1__leaf_u_segment/_1031_ ),
     .RESET_B(net2197),
-    .SCD(net8589),
-    .D(net8620),
+    .SCD(\u_segment/frame_next[9] ),
+    .D(\u_segment/frame_next[4] ),
     .SCE(net7334));
  sg13g2_sdfrbpq_1 \u_segment/frame[5]$_DFF_PN0_  (.Q(\u_segment/frame[5] ),
     .CLK(\clknet_3_0__leaf_u_segment/_1031_ ),
     .RESET_B(net2198),
     .SCD(\u_segment/frame[3] ),
-    .D(net8595),
+    .D(\u_segment/frame_next[5] ),
     .SCE(net7336));
  sg13g2_sdfrbpq_1 \u_segment/frame[6]$_DFF_PN0_  (.Q(\u_segment/frame[6] ),
     .CLK(\clknet_3_2__leaf_u_segment/_1031_ ),
     .RESET_B(net2199),
-    .SCD(net8594),
-    .D(net8588),
+    .SCD(\u_segment/frame_next[8] ),
+    .D(\u_segment/frame_next[6] ),
     .SCE(net7336));
  sg13g2_sdfrbpq_1 \u_segment/frame[7]$_DFF_PN0_  (.Q(\u_segment/frame[7] ),
     .CLK(\clknet_3_2__leaf_u_segment/_1031_ ),
     .RESET_B(net2199),
     .SCD(\u_segment/frame[6] ),
-    .D(net8696),
+    .D(\u_segment/frame_next[7] ),
     .SCE(net7336));
  sg13g2_sdfrbpq_1 \u_segment/frame[8]$_DFF_PN0_  (.Q(\u_segment/frame[8] ),
     .CLK(\clknet_3_2__leaf_u_segment/_1031_ ),
     .RESET_B(net2199),
-    .SCD(net8428),
-    .D(net8594),
+    .SCD(\u_segment/frame_next[11] ),
+    .D(\u_segment/frame_next[8] ),
     .SCE(net7338));
  sg13g2_sdfrbpq_1 \u_segment/frame[9]$_DFF_PN0_  (.Q(\u_segment/frame[9] ),
     .CLK(\clknet_3_2__leaf_u_segment/_1031_ ),
     .RESET_B(net2199),
     .SCD(\u_segment/frame_next[28] ),
-    .D(net8589),
+    .D(\u_segment/frame_next[9] ),
     .SCE(net7336));
  sg13g2_sdfrbpq_1 \u_segment/frame_next[0]$_DFF_PN1_  (.Q(\u_segment/_0134_ ),
     .CLK(clknet_leaf_46_clk_core_regs),
@@ -81052,7 +79324,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_segment/frame_next[12]$_DFF_PN0_  (.Q(\u_segment/frame_next[12] ),
     .CLK(clknet_leaf_48_clk_core_regs),
     .RESET_B(net2199),
-    .SCD(net8093),
+    .SCD(net8107),
     .D(\u_segment/_0044_ ),
     .SCE(net7334));
  sg13g2_sdfrbpq_1 \u_segment/frame_next[13]$_DFF_PN0_  (.Q(\u_segment/frame_next[13] ),
@@ -81064,7 +79336,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_segment/frame_next[14]$_DFF_PN0_  (.Q(\u_segment/frame_next[14] ),
     .CLK(clknet_leaf_30_clk_core_regs),
     .RESET_B(net2203),
-    .SCD(net8711),
+    .SCD(\u_segment/frame[13] ),
     .D(\u_segment/_0046_ ),
     .SCE(net7474));
  sg13g2_sdfrbpq_1 \u_segment/frame_next[15]$_DFF_PN0_  (.Q(\u_segment/frame_next[15] ),
@@ -81082,7 +79354,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_segment/frame_next[17]$_DFF_PN0_  (.Q(\u_segment/frame_next[17] ),
     .CLK(clknet_leaf_30_clk_core_regs),
     .RESET_B(net2203),
-    .SCD(net8706),
+    .SCD(\u_segment/frame[14] ),
     .D(\u_segment/_0049_ ),
     .SCE(net7473));
  sg13g2_sdfrbpq_1 \u_segment/frame_next[18]$_DFF_PN0_  (.Q(\u_segment/frame_next[18] ),
@@ -81142,7 +79414,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_segment/frame_next[26]$_DFF_PN0_  (.Q(\u_segment/frame_next[26] ),
     .CLK(clknet_leaf_31_clk_core_regs),
     .RESET_B(net2209),
-    .SCD(net8707),
+    .SCD(\u_segment/frame[18] ),
     .D(\u_segment/_0059_ ),
     .SCE(net7479));
  sg13g2_sdfrbpq_1 \u_segment/frame_next[27]$_DFF_PN0_  (.Q(\u_segment/frame_next[27] ),
@@ -81166,7 +79438,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_segment/frame_next[2]$_DFF_PN0_  (.Q(\u_segment/frame_next[2] ),
     .CLK(clknet_leaf_48_clk_core_regs),
     .RESET_B(net2195),
-    .SCD(net8071),
+    .SCD(net8085),
     .D(\u_segment/_0063_ ),
     .SCE(net7332));
  sg13g2_sdfrbpq_1 \u_segment/frame_next[30]$_DFF_PN0_  (.Q(\u_segment/frame_next[30] ),
@@ -81184,19 +79456,19 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_segment/frame_next[3]$_DFF_PN0_  (.Q(\u_segment/frame_next[3] ),
     .CLK(clknet_leaf_48_clk_core_regs),
     .RESET_B(net2195),
-    .SCD(net8533),
+    .SCD(\u_segment/frame[2] ),
     .D(\u_segment/_0066_ ),
     .SCE(net7335));
  sg13g2_sdfrbpq_1 \u_segment/frame_next[4]$_DFF_PN0_  (.Q(\u_segment/frame_next[4] ),
     .CLK(clknet_leaf_48_clk_core_regs),
     .RESET_B(net2197),
-    .SCD(net8080),
+    .SCD(net8094),
     .D(\u_segment/_0067_ ),
     .SCE(net7335));
  sg13g2_sdfrbpq_1 \u_segment/frame_next[5]$_DFF_PN0_  (.Q(\u_segment/frame_next[5] ),
     .CLK(clknet_leaf_47_clk_core_regs),
     .RESET_B(net2197),
-    .SCD(net8449),
+    .SCD(\u_segment/frame[5] ),
     .D(\u_segment/_0068_ ),
     .SCE(net7336));
  sg13g2_sdfrbpq_1 \u_segment/frame_next[6]$_DFF_PN0_  (.Q(\u_segment/frame_next[6] ),
@@ -81226,13 +79498,9 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_segment/frame_open$_DFF_PN0_  (.Q(\u_segment/frame_open ),
     .CLK(\clknet_2_3__leaf_u_segment/_1032_ ),
     .RESET_B(net2180),
-    .SCD(net8462),
+    .SCD(\u_segment/lost_pending ),
     .D(net103),
     .SCE(net7327));
- sg13g2_dlygate4sd3_1 \u_segment/hold8601  (.A(beat_eof),
-    .X(\u_segment/net8600 ));
- sg13g2_dlygate4sd3_1 \u_segment/hold8658  (.A(\u_segment/_0134_ ),
-    .X(\u_segment/net8657 ));
  sg13g2_sdfrbpq_1 \u_segment/limit_beats[0]$_DFF_PN0_  (.Q(\limit_beats[0] ),
     .CLK(\clknet_2_3__leaf_u_segment/_1033_ ),
     .RESET_B(net2313),
@@ -81284,7 +79552,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_segment/limit_beats[8]$_DFF_PN0_  (.Q(\limit_beats[8] ),
     .CLK(\clknet_2_2__leaf_u_segment/_1033_ ),
     .RESET_B(net2313),
-    .SCD(net8060),
+    .SCD(net8074),
     .D(\u_segment/_0169_ ),
     .SCE(net7494));
  sg13g2_sdfrbpq_1 \u_segment/limit_beats[9]$_DFF_PN0_  (.Q(\limit_beats[9] ),
@@ -81344,7 +79612,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_segment/line_count[2]$_DFF_PN0_  (.Q(\u_segment/line_count[2] ),
     .CLK(\clknet_2_3__leaf_u_segment/_1032_ ),
     .RESET_B(net2180),
-    .SCD(net8150),
+    .SCD(net8141),
     .D(\u_segment/_0180_ ),
     .SCE(net7283));
  sg13g2_sdfrbpq_1 \u_segment/line_count[3]$_DFF_PN0_  (.Q(\u_segment/line_count[3] ),
@@ -81442,7 +79710,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_segment/rel_slot_q$_DFF_PN0_  (.Q(\u_segment/rel_slot_q ),
     .CLK(clknet_leaf_27_clk_core_regs),
     .RESET_B(net2312),
-    .SCD(net8151),
+    .SCD(net6391),
     .D(net6352),
     .SCE(net7505));
  sg13g2_sdfrbpq_1 \u_segment/rel_valid_q$_DFF_PN0_  (.Q(\u_segment/rel_valid_q ),
@@ -81472,7 +79740,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_segment/ring_high[12]$_DFF_PN0_  (.Q(\u_segment/ring_high[12] ),
     .CLK(clknet_leaf_56_clk_core_regs),
     .RESET_B(net2152),
-    .SCD(net8192),
+    .SCD(net6619),
     .D(\u_segment/base_q[40] ),
     .SCE(net7272));
  sg13g2_sdfrbpq_1 \u_segment/ring_high[13]$_DFF_PN0_  (.Q(\u_segment/ring_high[13] ),
@@ -81484,7 +79752,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_segment/ring_high[14]$_DFF_PN0_  (.Q(\u_segment/ring_high[14] ),
     .CLK(clknet_leaf_55_clk_core_regs),
     .RESET_B(net2153),
-    .SCD(net8153),
+    .SCD(net6621),
     .D(\u_segment/base_q[42] ),
     .SCE(net7271));
  sg13g2_sdfrbpq_1 \u_segment/ring_high[15]$_DFF_PN0_  (.Q(\u_segment/ring_high[15] ),
@@ -81670,7 +79938,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_segment/ring_index[2]$_DFF_PN0_  (.Q(\u_segment/ring_index[2] ),
     .CLK(\clknet_2_0__leaf_u_segment/_1030_ ),
     .RESET_B(net2137),
-    .SCD(net8338),
+    .SCD(net8146),
     .D(\u_segment/_0017_ ),
     .SCE(net7118));
  sg13g2_sdfrbpq_1 \u_segment/ring_index[3]$_DFF_PN0_  (.Q(\u_segment/ring_index[3] ),
@@ -81742,7 +80010,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_segment/ring_lba[13]$_DFF_PN0_  (.Q(\u_segment/ring_lba[13] ),
     .CLK(clknet_leaf_53_clk_core_regs),
     .RESET_B(net2171),
-    .SCD(net8379),
+    .SCD(net6465),
     .D(\u_segment/ring_low[13] ),
     .SCE(net7316));
  sg13g2_sdfrbpq_1 \u_segment/ring_lba[14]$_DFF_PN0_  (.Q(\u_segment/ring_lba[14] ),
@@ -81754,7 +80022,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_segment/ring_lba[15]$_DFF_PN0_  (.Q(\u_segment/ring_lba[15] ),
     .CLK(clknet_leaf_53_clk_core_regs),
     .RESET_B(net2171),
-    .SCD(net8299),
+    .SCD(net6432),
     .D(\u_segment/ring_low[15] ),
     .SCE(net7316));
  sg13g2_sdfrbpq_1 \u_segment/ring_lba[16]$_DFF_PN0_  (.Q(\u_segment/ring_lba[16] ),
@@ -81820,7 +80088,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_segment/ring_lba[25]$_DFF_PN0_  (.Q(\u_segment/ring_lba[25] ),
     .CLK(clknet_leaf_50_clk_core_regs),
     .RESET_B(net2176),
-    .SCD(net8408),
+    .SCD(net6446),
     .D(\u_segment/ring_low[25] ),
     .SCE(net7325));
  sg13g2_sdfrbpq_1 \u_segment/ring_lba[26]$_DFF_PN0_  (.Q(\u_segment/ring_lba[26] ),
@@ -81892,7 +80160,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_segment/ring_lba[36]$_DFF_PN0_  (.Q(\u_segment/ring_lba[36] ),
     .CLK(clknet_leaf_49_clk_core_regs),
     .RESET_B(net2182),
-    .SCD(net8332),
+    .SCD(net6433),
     .D(\u_segment/_0091_ ),
     .SCE(net7318));
  sg13g2_sdfrbpq_1 \u_segment/ring_lba[37]$_DFF_PN0_  (.Q(\u_segment/ring_lba[37] ),
@@ -81928,7 +80196,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_segment/ring_lba[41]$_DFF_PN0_  (.Q(\u_segment/ring_lba[41] ),
     .CLK(clknet_leaf_48_clk_core_regs),
     .RESET_B(net2183),
-    .SCD(net8105),
+    .SCD(net8119),
     .D(\u_segment/_0077_ ),
     .SCE(net7331));
  sg13g2_sdfrbpq_1 \u_segment/ring_lba[42]$_DFF_PN0_  (.Q(\u_segment/ring_lba[42] ),
@@ -81940,7 +80208,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_segment/ring_lba[43]$_DFF_PN0_  (.Q(\u_segment/ring_lba[43] ),
     .CLK(clknet_leaf_49_clk_core_regs),
     .RESET_B(net2181),
-    .SCD(net8294),
+    .SCD(net6447),
     .D(\u_segment/_0079_ ),
     .SCE(net7323));
  sg13g2_sdfrbpq_1 \u_segment/ring_lba[44]$_DFF_PN0_  (.Q(\u_segment/ring_lba[44] ),
@@ -81952,13 +80220,13 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_segment/ring_lba[45]$_DFF_PN0_  (.Q(\u_segment/ring_lba[45] ),
     .CLK(clknet_leaf_48_clk_core_regs),
     .RESET_B(net2183),
-    .SCD(net8096),
+    .SCD(net8110),
     .D(\u_segment/_0081_ ),
     .SCE(net7330));
  sg13g2_sdfrbpq_1 \u_segment/ring_lba[46]$_DFF_PN0_  (.Q(\u_segment/ring_lba[46] ),
     .CLK(clknet_leaf_49_clk_core_regs),
     .RESET_B(net2182),
-    .SCD(net8292),
+    .SCD(net6436),
     .D(\u_segment/_0082_ ),
     .SCE(net7317));
  sg13g2_sdfrbpq_1 \u_segment/ring_lba[47]$_DFF_PN0_  (.Q(\u_segment/ring_lba[47] ),
@@ -82012,13 +80280,13 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_segment/ring_low[10]$_DFF_PN0_  (.Q(\u_segment/ring_low[10] ),
     .CLK(clknet_leaf_57_clk_core_regs),
     .RESET_B(net2155),
-    .SCD(net8309),
+    .SCD(\u_segment/line_count[15] ),
     .D(\u_segment/_0114_ ),
     .SCE(net7274));
  sg13g2_sdfrbpq_1 \u_segment/ring_low[11]$_DFF_PN0_  (.Q(\u_segment/ring_low[11] ),
     .CLK(clknet_leaf_56_clk_core_regs),
     .RESET_B(net2157),
-    .SCD(net8201),
+    .SCD(net6617),
     .D(\u_segment/_0115_ ),
     .SCE(net7261));
  sg13g2_sdfrbpq_1 \u_segment/ring_low[12]$_DFF_PN0_  (.Q(\u_segment/ring_low[12] ),
@@ -82042,7 +80310,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_segment/ring_low[15]$_DFF_PN0_  (.Q(\u_segment/ring_low[15] ),
     .CLK(clknet_leaf_57_clk_core_regs),
     .RESET_B(net2158),
-    .SCD(net8256),
+    .SCD(net6625),
     .D(\u_segment/_0096_ ),
     .SCE(net7262));
  sg13g2_sdfrbpq_1 \u_segment/ring_low[16]$_DFF_PN0_  (.Q(\u_segment/ring_low[16] ),
@@ -82054,13 +80322,13 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_segment/ring_low[17]$_DFF_PN0_  (.Q(\u_segment/ring_low[17] ),
     .CLK(clknet_leaf_57_clk_core_regs),
     .RESET_B(net2158),
-    .SCD(net8289),
+    .SCD(net6622),
     .D(\u_segment/_0098_ ),
     .SCE(net7262));
  sg13g2_sdfrbpq_1 \u_segment/ring_low[18]$_DFF_PN0_  (.Q(\u_segment/ring_low[18] ),
     .CLK(clknet_leaf_57_clk_core_regs),
     .RESET_B(net2158),
-    .SCD(net8321),
+    .SCD(net6629),
     .D(\u_segment/_0099_ ),
     .SCE(net7262));
  sg13g2_sdfrbpq_1 \u_segment/ring_low[19]$_DFF_PN0_  (.Q(\u_segment/ring_low[19] ),
@@ -82114,13 +80382,13 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_segment/ring_low[26]$_DFF_PN0_  (.Q(\u_segment/ring_low[26] ),
     .CLK(clknet_leaf_59_clk_core_regs),
     .RESET_B(net2161),
-    .SCD(net8633),
+    .SCD(\u_segment/line_count[2] ),
     .D(\u_segment/_0108_ ),
     .SCE(net7279));
  sg13g2_sdfrbpq_1 \u_segment/ring_low[27]$_DFF_PN0_  (.Q(\u_segment/ring_low[27] ),
     .CLK(clknet_leaf_58_clk_core_regs),
     .RESET_B(net2161),
-    .SCD(net8343),
+    .SCD(\u_segment/line_count[14] ),
     .D(\u_segment/_0109_ ),
     .SCE(net7275));
  sg13g2_sdfrbpq_1 \u_segment/ring_low[28]$_DFF_PN0_  (.Q(\u_segment/ring_low[28] ),
@@ -82180,7 +80448,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_segment/slot$_DFF_PN0_  (.Q(net934),
     .CLK(\clknet_2_1__leaf_u_segment/_1030_ ),
     .RESET_B(net2196),
-    .SCD(net8532),
+    .SCD(\u_segment/closing ),
     .D(\u_segment/_0000_ ),
     .SCE(net7338));
  sg13g2_sdfrbpq_1 \u_segment/slot_held[0]$_DFF_PN0_  (.Q(\u_segment/slot_held[0] ),
@@ -82204,13 +80472,13 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_segment/stop_timer[1]$_DFFE_PN0P_  (.Q(\u_segment/stop_timer[1] ),
     .CLK(clknet_leaf_39_clk_core_regs),
     .RESET_B(net2190),
-    .SCD(net8619),
+    .SCD(\beat_words[0] ),
     .D(\u_segment/_0141_ ),
     .SCE(net7343));
  sg13g2_sdfrbpq_1 \u_segment/stop_timer[2]$_DFFE_PN0P_  (.Q(\u_segment/stop_timer[2] ),
     .CLK(clknet_leaf_43_clk_core_regs),
     .RESET_B(net2190),
-    .SCD(net8655),
+    .SCD(\beat_words[1] ),
     .D(\u_segment/_0140_ ),
     .SCE(net7329));
  sg13g2_sdfrbpq_1 \u_segment/stop_timer[3]$_DFFE_PN0P_  (.Q(\u_segment/stop_timer[3] ),
@@ -82360,7 +80628,7 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_segment/sts_lost_frames[1]$_DFF_PN0_  (.Q(net6638),
     .CLK(\clknet_2_1__leaf_u_segment/_1036_ ),
     .RESET_B(net2151),
-    .SCD(net8674),
+    .SCD(\u_segment/blocks_q[16] ),
     .D(\u_segment/_0125_ ),
     .SCE(net7129));
  sg13g2_sdfrbpq_1 \u_segment/sts_lost_frames[2]$_DFF_PN0_  (.Q(net6639),
@@ -82528,13 +80796,13 @@ module swa_stream (blk_last,
  sg13g2_sdfrbpq_1 \u_segment/write_beat[5]$_DFF_PN0_  (.Q(\write_beat[5] ),
     .CLK(\clknet_5_20__leaf_u_segment/_1035_ ),
     .RESET_B(net2317),
-    .SCD(net8298),
+    .SCD(\u_blkbuf/issue_zero ),
     .D(\limit_beats[5] ),
     .SCE(net7493));
  sg13g2_sdfrbpq_1 \u_segment/write_beat[6]$_DFF_PN0_  (.Q(\write_beat[6] ),
     .CLK(\clknet_5_21__leaf_u_segment/_1035_ ),
     .RESET_B(net2317),
-    .SCD(net8429),
+    .SCD(\u_blkbuf/limit[6] ),
     .D(\limit_beats[6] ),
     .SCE(net7493));
  sg13g2_sdfrbpq_1 \u_segment/write_beat[7]$_DFF_PN0_  (.Q(\write_beat[7] ),
@@ -82553,769 +80821,769 @@ module swa_stream (blk_last,
     .CLK(\clknet_5_8__leaf_u_segment/_1035_ ),
     .RESET_B(net2236),
     .SCD(\write_data[14] ),
-    .D(net7991),
+    .D(net8006),
     .SCE(net7398));
  sg13g2_sdfrbpq_1 \u_segment/write_data[100]$_DFF_PN0_  (.Q(\write_data[100] ),
     .CLK(\clknet_5_4__leaf_u_segment/_1035_ ),
     .RESET_B(net2272),
     .SCD(\write_data[98] ),
-    .D(net8011),
+    .D(net8025),
     .SCE(net7454));
  sg13g2_sdfrbpq_1 \u_segment/write_data[101]$_DFF_PN0_  (.Q(\write_data[101] ),
     .CLK(\clknet_5_6__leaf_u_segment/_1035_ ),
     .RESET_B(net2270),
     .SCD(\write_data[69] ),
-    .D(net7916),
+    .D(net7931),
     .SCE(net7454));
  sg13g2_sdfrbpq_1 \u_segment/write_data[102]$_DFF_PN0_  (.Q(\write_data[102] ),
     .CLK(\clknet_5_1__leaf_u_segment/_1035_ ),
     .RESET_B(net2282),
     .SCD(\write_data[105] ),
-    .D(net7994),
+    .D(net8009),
     .SCE(net7446));
  sg13g2_sdfrbpq_1 \u_segment/write_data[103]$_DFF_PN0_  (.Q(\write_data[103] ),
     .CLK(\clknet_5_31__leaf_u_segment/_1035_ ),
     .RESET_B(net2281),
     .SCD(\write_data[109] ),
-    .D(net7984),
+    .D(net7999),
     .SCE(net7444));
  sg13g2_sdfrbpq_1 \u_segment/write_data[104]$_DFF_PN0_  (.Q(\write_data[104] ),
     .CLK(\clknet_5_19__leaf_u_segment/_1035_ ),
     .RESET_B(net2276),
     .SCD(\u_crc/rest[89] ),
-    .D(net8115),
+    .D(\beat_data[104] ),
     .SCE(net7433));
  sg13g2_sdfrbpq_1 \u_segment/write_data[105]$_DFF_PN0_  (.Q(\write_data[105] ),
     .CLK(\clknet_5_0__leaf_u_segment/_1035_ ),
     .RESET_B(net2282),
-    .SCD(net7908),
-    .D(net7995),
+    .SCD(net7922),
+    .D(net8010),
     .SCE(net7446));
  sg13g2_sdfrbpq_1 \u_segment/write_data[106]$_DFF_PN0_  (.Q(\write_data[106] ),
     .CLK(\clknet_5_31__leaf_u_segment/_1035_ ),
     .RESET_B(net2281),
-    .SCD(net8053),
-    .D(net7985),
+    .SCD(net8066),
+    .D(net8000),
     .SCE(net7425));
  sg13g2_sdfrbpq_1 \u_segment/write_data[107]$_DFF_PN0_  (.Q(\write_data[107] ),
     .CLK(\clknet_5_28__leaf_u_segment/_1035_ ),
     .RESET_B(net2278),
     .SCD(\write_data[111] ),
-    .D(net7979),
+    .D(net7994),
     .SCE(net7422));
  sg13g2_sdfrbpq_1 \u_segment/write_data[108]$_DFF_PN0_  (.Q(\write_data[108] ),
     .CLK(\clknet_5_1__leaf_u_segment/_1035_ ),
     .RESET_B(net2282),
     .SCD(\write_data[102] ),
-    .D(net7941),
+    .D(net7956),
     .SCE(net7446));
  sg13g2_sdfrbpq_1 \u_segment/write_data[109]$_DFF_PN0_  (.Q(\write_data[109] ),
     .CLK(\clknet_5_30__leaf_u_segment/_1035_ ),
     .RESET_B(net2281),
     .SCD(\write_data[80] ),
-    .D(net7992),
+    .D(net8007),
     .SCE(net7444));
  sg13g2_sdfrbpq_1 \u_segment/write_data[10]$_DFF_PN0_  (.Q(\write_data[10] ),
     .CLK(\clknet_5_26__leaf_u_segment/_1035_ ),
     .RESET_B(net2238),
-    .SCD(net7968),
-    .D(net7997),
+    .SCD(net7983),
+    .D(net8012),
     .SCE(net7419));
  sg13g2_sdfrbpq_1 \u_segment/write_data[110]$_DFF_PN0_  (.Q(\write_data[110] ),
     .CLK(\clknet_5_1__leaf_u_segment/_1035_ ),
     .RESET_B(net2282),
     .SCD(\write_data[89] ),
-    .D(net7951),
+    .D(net7966),
     .SCE(net7445));
  sg13g2_sdfrbpq_1 \u_segment/write_data[111]$_DFF_PN0_  (.Q(\write_data[111] ),
     .CLK(\clknet_5_28__leaf_u_segment/_1035_ ),
     .RESET_B(net2277),
     .SCD(\write_data[90] ),
-    .D(net7996),
+    .D(net8011),
     .SCE(net7422));
  sg13g2_sdfrbpq_1 \u_segment/write_data[112]$_DFF_PN0_  (.Q(\write_data[112] ),
     .CLK(\clknet_5_29__leaf_u_segment/_1035_ ),
     .RESET_B(net2278),
     .SCD(\write_data[117] ),
-    .D(net7959),
+    .D(net7974),
     .SCE(net7425));
  sg13g2_sdfrbpq_1 \u_segment/write_data[113]$_DFF_PN0_  (.Q(\write_data[113] ),
     .CLK(\clknet_5_29__leaf_u_segment/_1035_ ),
     .RESET_B(net2278),
     .SCD(\u_crc/rest[90] ),
-    .D(net8019),
+    .D(net8034),
     .SCE(net7434));
  sg13g2_sdfrbpq_1 \u_segment/write_data[114]$_DFF_PN0_  (.Q(\write_data[114] ),
     .CLK(\clknet_5_22__leaf_u_segment/_1035_ ),
     .RESET_B(net2275),
     .SCD(\write_data[122] ),
-    .D(net7883),
+    .D(net7898),
     .SCE(net7428));
  sg13g2_sdfrbpq_1 \u_segment/write_data[115]$_DFF_PN0_  (.Q(\write_data[115] ),
     .CLK(\clknet_5_17__leaf_u_segment/_1035_ ),
     .RESET_B(net2279),
     .SCD(\write_data[125] ),
-    .D(net7972),
+    .D(net7988),
     .SCE(net7430));
  sg13g2_sdfrbpq_1 \u_segment/write_data[116]$_DFF_PN0_  (.Q(\write_data[116] ),
     .CLK(\clknet_5_31__leaf_u_segment/_1035_ ),
     .RESET_B(net2283),
     .SCD(\write_data[119] ),
-    .D(net8081),
+    .D(net8095),
     .SCE(net7435));
  sg13g2_sdfrbpq_1 \u_segment/write_data[117]$_DFF_PN0_  (.Q(\write_data[117] ),
     .CLK(\clknet_5_29__leaf_u_segment/_1035_ ),
     .RESET_B(net2278),
     .SCD(\write_data[113] ),
-    .D(net7977),
+    .D(net7992),
     .SCE(net7423));
  sg13g2_sdfrbpq_1 \u_segment/write_data[118]$_DFF_PN0_  (.Q(\write_data[118] ),
     .CLK(\clknet_5_18__leaf_u_segment/_1035_ ),
     .RESET_B(net2279),
     .SCD(\u_crc/rest[13] ),
-    .D(net7988),
+    .D(net8003),
     .SCE(net7430));
  sg13g2_sdfrbpq_1 \u_segment/write_data[119]$_DFF_PN0_  (.Q(\write_data[119] ),
     .CLK(\clknet_5_29__leaf_u_segment/_1035_ ),
     .RESET_B(net2283),
     .SCD(\write_data[112] ),
-    .D(net8012),
+    .D(net8026),
     .SCE(net7435));
  sg13g2_sdfrbpq_1 \u_segment/write_data[11]$_DFF_PN0_  (.Q(\write_data[11] ),
     .CLK(\clknet_5_26__leaf_u_segment/_1035_ ),
     .RESET_B(net2238),
     .SCD(\write_data[10] ),
-    .D(net7969),
+    .D(net7984),
     .SCE(net7419));
  sg13g2_sdfrbpq_1 \u_segment/write_data[120]$_DFF_PN0_  (.Q(\write_data[120] ),
     .CLK(\clknet_5_23__leaf_u_segment/_1035_ ),
     .RESET_B(net2280),
     .SCD(\write_data[91] ),
-    .D(net7921),
+    .D(net7937),
     .SCE(net7428));
  sg13g2_sdfrbpq_1 \u_segment/write_data[121]$_DFF_PN0_  (.Q(\write_data[121] ),
     .CLK(\clknet_5_18__leaf_u_segment/_1035_ ),
     .RESET_B(net2280),
     .SCD(\write_data[127] ),
-    .D(net7973),
+    .D(net7989),
     .SCE(net7434));
  sg13g2_sdfrbpq_1 \u_segment/write_data[122]$_DFF_PN0_  (.Q(\write_data[122] ),
     .CLK(\clknet_5_16__leaf_u_segment/_1035_ ),
     .RESET_B(net2280),
-    .SCD(net7883),
-    .D(net7982),
+    .SCD(net7898),
+    .D(net7997),
     .SCE(net7428));
  sg13g2_sdfrbpq_1 \u_segment/write_data[123]$_DFF_PN0_  (.Q(\write_data[123] ),
     .CLK(\clknet_5_22__leaf_u_segment/_1035_ ),
     .RESET_B(net2280),
     .SCD(\write_data[126] ),
-    .D(net8044),
+    .D(net8058),
     .SCE(net7428));
  sg13g2_sdfrbpq_1 \u_segment/write_data[124]$_DFF_PN0_  (.Q(\write_data[124] ),
     .CLK(\clknet_5_5__leaf_u_segment/_1035_ ),
     .RESET_B(net2284),
     .SCD(\write_data[96] ),
-    .D(net8101),
+    .D(net8116),
     .SCE(net7461));
  sg13g2_sdfrbpq_1 \u_segment/write_data[125]$_DFF_PN0_  (.Q(\write_data[125] ),
     .CLK(\clknet_5_17__leaf_u_segment/_1035_ ),
     .RESET_B(net2279),
     .SCD(\write_data[118] ),
-    .D(net7955),
+    .D(net7970),
     .SCE(net7428));
  sg13g2_sdfrbpq_1 \u_segment/write_data[126]$_DFF_PN0_  (.Q(\write_data[126] ),
     .CLK(\clknet_5_23__leaf_u_segment/_1035_ ),
     .RESET_B(net2280),
     .SCD(net7073),
-    .D(net7847),
+    .D(net7859),
     .SCE(net7428));
  sg13g2_sdfrbpq_1 \u_segment/write_data[127]$_DFF_PN0_  (.Q(\write_data[127] ),
     .CLK(\clknet_5_28__leaf_u_segment/_1035_ ),
     .RESET_B(net2295),
     .SCD(\write_data[107] ),
-    .D(net8036),
+    .D(net8051),
     .SCE(net7434));
  sg13g2_sdfrbpq_1 \u_segment/write_data[12]$_DFF_PN0_  (.Q(\write_data[12] ),
     .CLK(\clknet_5_10__leaf_u_segment/_1035_ ),
     .RESET_B(net2249),
     .SCD(\write_data[42] ),
-    .D(net7989),
+    .D(net8004),
     .SCE(net7441));
  sg13g2_sdfrbpq_1 \u_segment/write_data[13]$_DFF_PN0_  (.Q(\write_data[13] ),
     .CLK(\clknet_5_8__leaf_u_segment/_1035_ ),
     .RESET_B(net2238),
     .SCD(net7070),
-    .D(net8018),
+    .D(net8033),
     .SCE(net7421));
  sg13g2_sdfrbpq_1 \u_segment/write_data[14]$_DFF_PN0_  (.Q(\write_data[14] ),
     .CLK(\clknet_5_10__leaf_u_segment/_1035_ ),
     .RESET_B(net2239),
     .SCD(\u_packer/part[76] ),
-    .D(net8015),
+    .D(net8029),
     .SCE(net7440));
  sg13g2_sdfrbpq_1 \u_segment/write_data[15]$_DFF_PN0_  (.Q(\write_data[15] ),
     .CLK(\clknet_5_26__leaf_u_segment/_1035_ ),
     .RESET_B(net2238),
     .SCD(\write_data[11] ),
-    .D(net7968),
+    .D(net7983),
     .SCE(net7418));
  sg13g2_sdfrbpq_1 \u_segment/write_data[16]$_DFF_PN0_  (.Q(\write_data[16] ),
     .CLK(\clknet_5_9__leaf_u_segment/_1035_ ),
     .RESET_B(net2239),
     .SCD(\u_packer/part[60] ),
-    .D(net8022),
+    .D(net8037),
     .SCE(net7421));
  sg13g2_sdfrbpq_1 \u_segment/write_data[17]$_DFF_PN0_  (.Q(\write_data[17] ),
     .CLK(\clknet_5_24__leaf_u_segment/_1035_ ),
     .RESET_B(net2243),
     .SCD(\u_packer/part[49] ),
-    .D(net7853),
+    .D(net7868),
     .SCE(net7418));
  sg13g2_sdfrbpq_1 \u_segment/write_data[18]$_DFF_PN0_  (.Q(\write_data[18] ),
     .CLK(\clknet_5_24__leaf_u_segment/_1035_ ),
     .RESET_B(net2243),
-    .SCD(net7942),
-    .D(net7970),
+    .SCD(net7957),
+    .D(net7985),
     .SCE(net7411));
  sg13g2_sdfrbpq_1 \u_segment/write_data[19]$_DFF_PN0_  (.Q(\write_data[19] ),
     .CLK(\clknet_5_24__leaf_u_segment/_1035_ ),
     .RESET_B(net2243),
-    .SCD(net7928),
-    .D(net7928),
+    .SCD(net7944),
+    .D(net7944),
     .SCE(net7410));
  sg13g2_sdfrbpq_1 \u_segment/write_data[1]$_DFF_PN0_  (.Q(\write_data[1] ),
     .CLK(\clknet_5_8__leaf_u_segment/_1035_ ),
     .RESET_B(net2234),
-    .SCD(net8121),
-    .D(net7967),
+    .SCD(net8150),
+    .D(net7982),
     .SCE(net7379));
  sg13g2_sdfrbpq_1 \u_segment/write_data[20]$_DFF_PN0_  (.Q(\write_data[20] ),
     .CLK(\clknet_5_25__leaf_u_segment/_1035_ ),
     .RESET_B(net2244),
     .SCD(\u_packer/part[84] ),
-    .D(net7942),
+    .D(net7957),
     .SCE(net7415));
  sg13g2_sdfrbpq_1 \u_segment/write_data[21]$_DFF_PN0_  (.Q(\write_data[21] ),
     .CLK(\clknet_5_26__leaf_u_segment/_1035_ ),
     .RESET_B(net2245),
     .SCD(\write_data[50] ),
-    .D(net8045),
+    .D(net8059),
     .SCE(net7427));
  sg13g2_sdfrbpq_1 \u_segment/write_data[22]$_DFF_PN0_  (.Q(\write_data[22] ),
     .CLK(\clknet_5_24__leaf_u_segment/_1035_ ),
     .RESET_B(net2245),
     .SCD(\write_data[29] ),
-    .D(net7961),
+    .D(net7976),
     .SCE(net7411));
  sg13g2_sdfrbpq_1 \u_segment/write_data[23]$_DFF_PN0_  (.Q(\write_data[23] ),
     .CLK(\clknet_5_11__leaf_u_segment/_1035_ ),
     .RESET_B(net2251),
     .SCD(\u_packer/part[92] ),
-    .D(net7978),
+    .D(net7993),
     .SCE(net7440));
  sg13g2_sdfrbpq_1 \u_segment/write_data[24]$_DFF_PN0_  (.Q(\write_data[24] ),
     .CLK(\clknet_5_16__leaf_u_segment/_1035_ ),
     .RESET_B(net2241),
     .SCD(\write_data[30] ),
-    .D(net7874),
+    .D(net7887),
     .SCE(net7341));
  sg13g2_sdfrbpq_1 \u_segment/write_data[25]$_DFF_PN0_  (.Q(\write_data[25] ),
     .CLK(\clknet_5_24__leaf_u_segment/_1035_ ),
     .RESET_B(net2244),
-    .SCD(net7924),
-    .D(net7924),
+    .SCD(net7940),
+    .D(net7940),
     .SCE(net7415));
  sg13g2_sdfrbpq_1 \u_segment/write_data[26]$_DFF_PN0_  (.Q(\write_data[26] ),
     .CLK(\clknet_5_16__leaf_u_segment/_1035_ ),
     .RESET_B(net2242),
-    .SCD(net7915),
-    .D(net7854),
+    .SCD(net7930),
+    .D(net7869),
     .SCE(net7409));
  sg13g2_sdfrbpq_1 \u_segment/write_data[27]$_DFF_PN0_  (.Q(\write_data[27] ),
     .CLK(\clknet_5_16__leaf_u_segment/_1035_ ),
     .RESET_B(net2242),
-    .SCD(net8040),
-    .D(net7915),
+    .SCD(net8054),
+    .D(net7930),
     .SCE(net7342));
  sg13g2_sdfrbpq_1 \u_segment/write_data[28]$_DFF_PN0_  (.Q(\write_data[28] ),
     .CLK(\clknet_5_11__leaf_u_segment/_1035_ ),
     .RESET_B(net2251),
     .SCD(\write_data[23] ),
-    .D(net7864),
+    .D(net7879),
     .SCE(net7440));
  sg13g2_sdfrbpq_1 \u_segment/write_data[29]$_DFF_PN0_  (.Q(\write_data[29] ),
     .CLK(\clknet_5_25__leaf_u_segment/_1035_ ),
     .RESET_B(net2244),
     .SCD(\write_data[31] ),
-    .D(net7880),
+    .D(net7895),
     .SCE(net7416));
  sg13g2_sdfrbpq_1 \u_segment/write_data[2]$_DFF_PN0_  (.Q(\write_data[2] ),
     .CLK(\clknet_5_2__leaf_u_segment/_1035_ ),
     .RESET_B(net2248),
     .SCD(\write_data[38] ),
-    .D(net7920),
+    .D(net7936),
     .SCE(net7451));
  sg13g2_sdfrbpq_1 \u_segment/write_data[30]$_DFF_PN0_  (.Q(\write_data[30] ),
     .CLK(\clknet_5_16__leaf_u_segment/_1035_ ),
     .RESET_B(net2242),
     .SCD(\write_data[27] ),
-    .D(net7983),
+    .D(net7998),
     .SCE(net7341));
  sg13g2_sdfrbpq_1 \u_segment/write_data[31]$_DFF_PN0_  (.Q(\write_data[31] ),
     .CLK(\clknet_5_25__leaf_u_segment/_1035_ ),
     .RESET_B(net2244),
-    .SCD(net8066),
-    .D(net8051),
+    .SCD(net8079),
+    .D(net8064),
     .SCE(net7415));
  sg13g2_sdfrbpq_1 \u_segment/write_data[32]$_DFF_PN0_  (.Q(\write_data[32] ),
     .CLK(\clknet_5_2__leaf_u_segment/_1035_ ),
     .RESET_B(net2247),
     .SCD(\write_data[33] ),
-    .D(net7817),
+    .D(net7832),
     .SCE(net7405));
  sg13g2_sdfrbpq_1 \u_segment/write_data[33]$_DFF_PN0_  (.Q(\write_data[33] ),
     .CLK(\clknet_5_3__leaf_u_segment/_1035_ ),
     .RESET_B(net2247),
     .SCD(\u_blkbuf/read_word[46] ),
-    .D(net7993),
+    .D(net8008),
     .SCE(net7452));
  sg13g2_sdfrbpq_1 \u_segment/write_data[34]$_DFF_PN0_  (.Q(\write_data[34] ),
     .CLK(\clknet_5_12__leaf_u_segment/_1035_ ),
     .RESET_B(net2248),
     .SCD(\write_data[35] ),
-    .D(net7927),
+    .D(net7943),
     .SCE(net7451));
  sg13g2_sdfrbpq_1 \u_segment/write_data[35]$_DFF_PN0_  (.Q(\write_data[35] ),
     .CLK(\clknet_5_2__leaf_u_segment/_1035_ ),
     .RESET_B(net2248),
-    .SCD(net7875),
-    .D(net7879),
+    .SCD(net7888),
+    .D(net7894),
     .SCE(net7452));
  sg13g2_sdfrbpq_1 \u_segment/write_data[36]$_DFF_PN0_  (.Q(\write_data[36] ),
     .CLK(\clknet_5_11__leaf_u_segment/_1035_ ),
     .RESET_B(net2250),
     .SCD(\write_data[34] ),
-    .D(net7875),
+    .D(net7888),
     .SCE(net7452));
  sg13g2_sdfrbpq_1 \u_segment/write_data[37]$_DFF_PN0_  (.Q(\write_data[37] ),
     .CLK(\clknet_5_14__leaf_u_segment/_1035_ ),
     .RESET_B(net2250),
     .SCD(\u_blkbuf/read_word[48] ),
-    .D(net7819),
+    .D(net7835),
     .SCE(net7452));
  sg13g2_sdfrbpq_1 \u_segment/write_data[38]$_DFF_PN0_  (.Q(\write_data[38] ),
     .CLK(\clknet_5_2__leaf_u_segment/_1035_ ),
     .RESET_B(net2254),
-    .SCD(net8009),
-    .D(net7957),
+    .SCD(net8024),
+    .D(net7972),
     .SCE(net7450));
  sg13g2_sdfrbpq_1 \u_segment/write_data[39]$_DFF_PN0_  (.Q(\write_data[39] ),
     .CLK(\clknet_5_14__leaf_u_segment/_1035_ ),
     .RESET_B(net2247),
-    .SCD(net7879),
-    .D(net7876),
+    .SCD(net7894),
+    .D(net7891),
     .SCE(net7452));
  sg13g2_sdfrbpq_1 \u_segment/write_data[3]$_DFF_PN0_  (.Q(\write_data[3] ),
     .CLK(\clknet_5_14__leaf_u_segment/_1035_ ),
     .RESET_B(net2247),
-    .SCD(net7920),
-    .D(net7938),
+    .SCD(net7936),
+    .D(net7953),
     .SCE(net7450));
  sg13g2_sdfrbpq_1 \u_segment/write_data[40]$_DFF_PN0_  (.Q(\write_data[40] ),
     .CLK(\clknet_5_15__leaf_u_segment/_1035_ ),
     .RESET_B(net2248),
     .SCD(\write_data[4] ),
-    .D(net8121),
+    .D(net8150),
     .SCE(net7450));
  sg13g2_sdfrbpq_1 \u_segment/write_data[41]$_DFF_PN0_  (.Q(\write_data[41] ),
     .CLK(\clknet_5_10__leaf_u_segment/_1035_ ),
     .RESET_B(net2249),
-    .SCD(net7974),
-    .D(net7932),
+    .SCD(net7990),
+    .D(net7948),
     .SCE(net7441));
  sg13g2_sdfrbpq_1 \u_segment/write_data[42]$_DFF_PN0_  (.Q(\write_data[42] ),
     .CLK(\clknet_5_11__leaf_u_segment/_1035_ ),
     .RESET_B(net2249),
     .SCD(\write_data[44] ),
-    .D(net7943),
+    .D(net7958),
     .SCE(net7441));
  sg13g2_sdfrbpq_1 \u_segment/write_data[43]$_DFF_PN0_  (.Q(\write_data[43] ),
     .CLK(\clknet_5_9__leaf_u_segment/_1035_ ),
     .RESET_B(net2239),
-    .SCD(net8028),
-    .D(net7987),
+    .SCD(net8043),
+    .D(net8002),
     .SCE(net7439));
  sg13g2_sdfrbpq_1 \u_segment/write_data[44]$_DFF_PN0_  (.Q(\write_data[44] ),
     .CLK(\clknet_5_12__leaf_u_segment/_1035_ ),
     .RESET_B(net2249),
     .SCD(\write_data[48] ),
-    .D(net7885),
+    .D(net7900),
     .SCE(net7441));
  sg13g2_sdfrbpq_1 \u_segment/write_data[45]$_DFF_PN0_  (.Q(\write_data[45] ),
     .CLK(\clknet_5_12__leaf_u_segment/_1035_ ),
     .RESET_B(net2249),
     .SCD(\write_data[41] ),
-    .D(net8028),
+    .D(net8043),
     .SCE(net7441));
  sg13g2_sdfrbpq_1 \u_segment/write_data[46]$_DFF_PN0_  (.Q(\write_data[46] ),
     .CLK(\clknet_5_12__leaf_u_segment/_1035_ ),
     .RESET_B(net2253),
     .SCD(\u_packer/part[78] ),
-    .D(net7974),
+    .D(net7990),
     .SCE(net7441));
  sg13g2_sdfrbpq_1 \u_segment/write_data[47]$_DFF_PN0_  (.Q(\write_data[47] ),
     .CLK(\clknet_5_12__leaf_u_segment/_1035_ ),
     .RESET_B(net2251),
     .SCD(\write_data[46] ),
-    .D(net8263),
+    .D(\beat_data[47] ),
     .SCE(net7442));
  sg13g2_sdfrbpq_1 \u_segment/write_data[48]$_DFF_PN0_  (.Q(\write_data[48] ),
     .CLK(\clknet_5_13__leaf_u_segment/_1035_ ),
     .RESET_B(net2251),
     .SCD(\write_data[47] ),
-    .D(net8025),
+    .D(net8040),
     .SCE(net7442));
  sg13g2_sdfrbpq_1 \u_segment/write_data[49]$_DFF_PN0_  (.Q(\write_data[49] ),
     .CLK(\clknet_5_27__leaf_u_segment/_1035_ ),
     .RESET_B(net2252),
     .SCD(\write_data[61] ),
-    .D(net8046),
+    .D(net8060),
     .SCE(net7424));
  sg13g2_sdfrbpq_1 \u_segment/write_data[4]$_DFF_PN0_  (.Q(\write_data[4] ),
     .CLK(\clknet_5_10__leaf_u_segment/_1035_ ),
     .RESET_B(net2248),
     .SCD(\write_data[6] ),
-    .D(net7958),
+    .D(net7973),
     .SCE(net7450));
  sg13g2_sdfrbpq_1 \u_segment/write_data[50]$_DFF_PN0_  (.Q(\write_data[50] ),
     .CLK(\clknet_5_27__leaf_u_segment/_1035_ ),
     .RESET_B(net2252),
-    .SCD(net8016),
-    .D(net7946),
+    .SCD(net8030),
+    .D(net7961),
     .SCE(net7421));
  sg13g2_sdfrbpq_1 \u_segment/write_data[51]$_DFF_PN0_  (.Q(\write_data[51] ),
     .CLK(\clknet_5_27__leaf_u_segment/_1035_ ),
     .RESET_B(net2252),
     .SCD(\write_data[49] ),
-    .D(net8054),
+    .D(net8067),
     .SCE(net7424));
  sg13g2_sdfrbpq_1 \u_segment/write_data[52]$_DFF_PN0_  (.Q(\write_data[52] ),
     .CLK(\clknet_5_13__leaf_u_segment/_1035_ ),
     .RESET_B(net2246),
-    .SCD(net7899),
-    .D(net8088),
+    .SCD(net7913),
+    .D(net8102),
     .SCE(net7425));
  sg13g2_sdfrbpq_1 \u_segment/write_data[53]$_DFF_PN0_  (.Q(\write_data[53] ),
     .CLK(\clknet_5_27__leaf_u_segment/_1035_ ),
     .RESET_B(net2252),
     .SCD(\write_data[52] ),
-    .D(net8016),
+    .D(net8030),
     .SCE(net7443));
  sg13g2_sdfrbpq_1 \u_segment/write_data[54]$_DFF_PN0_  (.Q(\write_data[54] ),
     .CLK(\clknet_5_28__leaf_u_segment/_1035_ ),
     .RESET_B(net2256),
     .SCD(\write_data[87] ),
-    .D(net8133),
+    .D(\beat_data[54] ),
     .SCE(net7425));
  sg13g2_sdfrbpq_1 \u_segment/write_data[55]$_DFF_PN0_  (.Q(\write_data[55] ),
     .CLK(\clknet_5_9__leaf_u_segment/_1035_ ),
     .RESET_B(net2266),
-    .SCD(net8055),
-    .D(net8033),
+    .SCD(net8068),
+    .D(net8048),
     .SCE(net7443));
  sg13g2_sdfrbpq_1 \u_segment/write_data[56]$_DFF_PN0_  (.Q(\write_data[56] ),
     .CLK(\clknet_5_30__leaf_u_segment/_1035_ ),
     .RESET_B(net2256),
     .SCD(\write_data[54] ),
-    .D(net8155),
+    .D(\beat_data[56] ),
     .SCE(net7426));
  sg13g2_sdfrbpq_1 \u_segment/write_data[57]$_DFF_PN0_  (.Q(\write_data[57] ),
     .CLK(\clknet_5_13__leaf_u_segment/_1035_ ),
     .RESET_B(net2266),
-    .SCD(net8032),
-    .D(net7945),
+    .SCD(net8046),
+    .D(net7960),
     .SCE(net7445));
  sg13g2_sdfrbpq_1 \u_segment/write_data[58]$_DFF_PN0_  (.Q(\write_data[58] ),
     .CLK(\clknet_5_28__leaf_u_segment/_1035_ ),
     .RESET_B(net2256),
-    .SCD(net7972),
-    .D(net8027),
+    .SCD(net7988),
+    .D(net8042),
     .SCE(net7416));
  sg13g2_sdfrbpq_1 \u_segment/write_data[59]$_DFF_PN0_  (.Q(\write_data[59] ),
     .CLK(\clknet_5_25__leaf_u_segment/_1035_ ),
     .RESET_B(net2255),
-    .SCD(net7971),
-    .D(net8024),
+    .SCD(net7986),
+    .D(net8039),
     .SCE(net7415));
  sg13g2_sdfrbpq_1 \u_segment/write_data[5]$_DFF_PN0_  (.Q(\write_data[5] ),
     .CLK(\clknet_5_14__leaf_u_segment/_1035_ ),
     .RESET_B(net2236),
-    .SCD(net7885),
-    .D(net7839),
+    .SCD(net7900),
+    .D(net7853),
     .SCE(net7401));
  sg13g2_sdfrbpq_1 \u_segment/write_data[60]$_DFF_PN0_  (.Q(\write_data[60] ),
     .CLK(\clknet_5_15__leaf_u_segment/_1035_ ),
     .RESET_B(net2266),
-    .SCD(net7945),
-    .D(net8014),
+    .SCD(net7960),
+    .D(net8028),
     .SCE(net7443));
  sg13g2_sdfrbpq_1 \u_segment/write_data[61]$_DFF_PN0_  (.Q(\write_data[61] ),
     .CLK(\clknet_5_30__leaf_u_segment/_1035_ ),
     .RESET_B(net2258),
-    .SCD(net7985),
-    .D(net7899),
+    .SCD(net8000),
+    .D(net7913),
     .SCE(net7425));
  sg13g2_sdfrbpq_1 \u_segment/write_data[62]$_DFF_PN0_  (.Q(\write_data[62] ),
     .CLK(\clknet_5_18__leaf_u_segment/_1035_ ),
     .RESET_B(net2255),
-    .SCD(net8020),
-    .D(net8040),
+    .SCD(net8035),
+    .D(net8054),
     .SCE(net7416));
  sg13g2_sdfrbpq_1 \u_segment/write_data[63]$_DFF_PN0_  (.Q(\write_data[63] ),
     .CLK(\clknet_5_13__leaf_u_segment/_1035_ ),
     .RESET_B(net2267),
     .SCD(\write_data[57] ),
-    .D(net8001),
+    .D(net8016),
     .SCE(net7445));
  sg13g2_sdfrbpq_1 \u_segment/write_data[64]$_DFF_PN0_  (.Q(\write_data[64] ),
     .CLK(\clknet_5_3__leaf_u_segment/_1035_ ),
     .RESET_B(net2269),
     .SCD(\write_data[65] ),
-    .D(net8125),
+    .D(net8147),
     .SCE(net7456));
  sg13g2_sdfrbpq_1 \u_segment/write_data[65]$_DFF_PN0_  (.Q(\write_data[65] ),
     .CLK(\clknet_5_3__leaf_u_segment/_1035_ ),
     .RESET_B(net2269),
     .SCD(\write_data[70] ),
-    .D(net8100),
+    .D(net8115),
     .SCE(net7456));
  sg13g2_sdfrbpq_1 \u_segment/write_data[66]$_DFF_PN0_  (.Q(\write_data[66] ),
     .CLK(\clknet_5_15__leaf_u_segment/_1035_ ),
     .RESET_B(net2269),
     .SCD(\write_data[64] ),
-    .D(net7891),
+    .D(net7905),
     .SCE(net7455));
  sg13g2_sdfrbpq_1 \u_segment/write_data[67]$_DFF_PN0_  (.Q(\write_data[67] ),
     .CLK(\clknet_5_15__leaf_u_segment/_1035_ ),
     .RESET_B(net2269),
     .SCD(\u_blkbuf/read_word[50] ),
-    .D(net7939),
+    .D(net7954),
     .SCE(net7456));
  sg13g2_sdfrbpq_1 \u_segment/write_data[68]$_DFF_PN0_  (.Q(\write_data[68] ),
     .CLK(\clknet_5_3__leaf_u_segment/_1035_ ),
     .RESET_B(net2269),
     .SCD(\write_data[66] ),
-    .D(net7818),
+    .D(net7833),
     .SCE(net7456));
  sg13g2_sdfrbpq_1 \u_segment/write_data[69]$_DFF_PN0_  (.Q(\write_data[69] ),
     .CLK(\clknet_5_6__leaf_u_segment/_1035_ ),
     .RESET_B(net2273),
     .SCD(\write_data[99] ),
-    .D(net8009),
+    .D(net8024),
     .SCE(net7454));
  sg13g2_sdfrbpq_1 \u_segment/write_data[6]$_DFF_PN0_  (.Q(\write_data[6] ),
     .CLK(\clknet_5_2__leaf_u_segment/_1035_ ),
     .RESET_B(net2248),
-    .SCD(net7865),
-    .D(net7865),
+    .SCD(net7880),
+    .D(net7880),
     .SCE(net7450));
  sg13g2_sdfrbpq_1 \u_segment/write_data[70]$_DFF_PN0_  (.Q(\write_data[70] ),
     .CLK(\clknet_5_6__leaf_u_segment/_1035_ ),
     .RESET_B(net2274),
     .SCD(\write_data[71] ),
-    .D(net8026),
+    .D(net8041),
     .SCE(net7457));
  sg13g2_sdfrbpq_1 \u_segment/write_data[71]$_DFF_PN0_  (.Q(\write_data[71] ),
     .CLK(\clknet_5_7__leaf_u_segment/_1035_ ),
     .RESET_B(net2269),
     .SCD(\u_crc/rest[5] ),
-    .D(net8070),
+    .D(net8084),
     .SCE(net7454));
  sg13g2_sdfrbpq_1 \u_segment/write_data[72]$_DFF_PN0_  (.Q(\write_data[72] ),
     .CLK(\clknet_5_7__leaf_u_segment/_1035_ ),
     .RESET_B(net2270),
     .SCD(\u_crc/rest[7] ),
-    .D(net8097),
+    .D(net8111),
     .SCE(net7463));
  sg13g2_sdfrbpq_1 \u_segment/write_data[73]$_DFF_PN0_  (.Q(\write_data[73] ),
     .CLK(\clknet_5_4__leaf_u_segment/_1035_ ),
     .RESET_B(net2270),
     .SCD(\write_data[74] ),
-    .D(net8017),
+    .D(net8032),
     .SCE(net7454));
  sg13g2_sdfrbpq_1 \u_segment/write_data[74]$_DFF_PN0_  (.Q(\write_data[74] ),
     .CLK(\clknet_5_5__leaf_u_segment/_1035_ ),
     .RESET_B(net2270),
     .SCD(\write_data[77] ),
-    .D(net8032),
+    .D(net8046),
     .SCE(net7454));
  sg13g2_sdfrbpq_1 \u_segment/write_data[75]$_DFF_PN0_  (.Q(\write_data[75] ),
     .CLK(\clknet_5_19__leaf_u_segment/_1035_ ),
     .RESET_B(net2263),
     .SCD(\u_crc/rest[6] ),
-    .D(net8057),
+    .D(net8071),
     .SCE(net7431));
  sg13g2_sdfrbpq_1 \u_segment/write_data[76]$_DFF_PN0_  (.Q(\write_data[76] ),
     .CLK(\clknet_5_1__leaf_u_segment/_1035_ ),
     .RESET_B(net2273),
     .SCD(\write_data[97] ),
-    .D(net7919),
+    .D(net7935),
     .SCE(net7455));
  sg13g2_sdfrbpq_1 \u_segment/write_data[77]$_DFF_PN0_  (.Q(\write_data[77] ),
     .CLK(\clknet_5_4__leaf_u_segment/_1035_ ),
     .RESET_B(net2272),
     .SCD(\u_crc/rest[2] ),
-    .D(net8053),
+    .D(net8066),
     .SCE(net7447));
  sg13g2_sdfrbpq_1 \u_segment/write_data[78]$_DFF_PN0_  (.Q(\write_data[78] ),
     .CLK(\clknet_5_0__leaf_u_segment/_1035_ ),
     .RESET_B(net2272),
     .SCD(\write_data[92] ),
-    .D(net7908),
+    .D(net7922),
     .SCE(net7447));
  sg13g2_sdfrbpq_1 \u_segment/write_data[79]$_DFF_PN0_  (.Q(\write_data[79] ),
     .CLK(\clknet_5_5__leaf_u_segment/_1035_ ),
     .RESET_B(net2270),
     .SCD(\write_data[73] ),
-    .D(net8095),
+    .D(net8109),
     .SCE(net7454));
  sg13g2_sdfrbpq_1 \u_segment/write_data[7]$_DFF_PN0_  (.Q(\write_data[7] ),
     .CLK(\clknet_5_8__leaf_u_segment/_1035_ ),
     .RESET_B(net2239),
     .SCD(\write_data[8] ),
-    .D(net7999),
+    .D(net8014),
     .SCE(net7440));
  sg13g2_sdfrbpq_1 \u_segment/write_data[80]$_DFF_PN0_  (.Q(\write_data[80] ),
     .CLK(\clknet_5_4__leaf_u_segment/_1035_ ),
     .RESET_B(net2271),
     .SCD(\write_data[93] ),
-    .D(net8050),
+    .D(net8063),
     .SCE(net7444));
  sg13g2_sdfrbpq_1 \u_segment/write_data[81]$_DFF_PN0_  (.Q(\write_data[81] ),
     .CLK(\clknet_5_4__leaf_u_segment/_1035_ ),
     .RESET_B(net2271),
     .SCD(\write_data[78] ),
-    .D(net8116),
+    .D(net8151),
     .SCE(net7447));
  sg13g2_sdfrbpq_1 \u_segment/write_data[82]$_DFF_PN0_  (.Q(\write_data[82] ),
     .CLK(\clknet_5_18__leaf_u_segment/_1035_ ),
     .RESET_B(net2277),
     .SCD(\write_data[88] ),
-    .D(net7971),
+    .D(net7986),
     .SCE(net7416));
  sg13g2_sdfrbpq_1 \u_segment/write_data[83]$_DFF_PN0_  (.Q(\write_data[83] ),
     .CLK(\clknet_5_22__leaf_u_segment/_1035_ ),
     .RESET_B(net2263),
     .SCD(\write_data[94] ),
-    .D(net8020),
+    .D(net8035),
     .SCE(net7428));
  sg13g2_sdfrbpq_1 \u_segment/write_data[84]$_DFF_PN0_  (.Q(\write_data[84] ),
     .CLK(\clknet_5_18__leaf_u_segment/_1035_ ),
     .RESET_B(net2277),
     .SCD(\write_data[82] ),
-    .D(net8066),
+    .D(net8079),
     .SCE(net7430));
  sg13g2_sdfrbpq_1 \u_segment/write_data[85]$_DFF_PN0_  (.Q(\write_data[85] ),
     .CLK(\clknet_5_0__leaf_u_segment/_1035_ ),
     .RESET_B(net2271),
     .SCD(\write_data[81] ),
-    .D(net8023),
+    .D(net8038),
     .SCE(net7447));
  sg13g2_sdfrbpq_1 \u_segment/write_data[86]$_DFF_PN0_  (.Q(\write_data[86] ),
     .CLK(\clknet_5_19__leaf_u_segment/_1035_ ),
     .RESET_B(net2276),
     .SCD(\u_crc/rest[19] ),
-    .D(net8034),
+    .D(net8049),
     .SCE(net7433));
  sg13g2_sdfrbpq_1 \u_segment/write_data[87]$_DFF_PN0_  (.Q(\write_data[87] ),
     .CLK(\clknet_5_31__leaf_u_segment/_1035_ ),
     .RESET_B(net2281),
     .SCD(\write_data[106] ),
-    .D(net8007),
+    .D(net8022),
     .SCE(net7426));
  sg13g2_sdfrbpq_1 \u_segment/write_data[88]$_DFF_PN0_  (.Q(\write_data[88] ),
     .CLK(\clknet_5_17__leaf_u_segment/_1035_ ),
     .RESET_B(net2277),
     .SCD(\write_data[115] ),
-    .D(net8111),
+    .D(net8123),
     .SCE(net7417));
  sg13g2_sdfrbpq_1 \u_segment/write_data[89]$_DFF_PN0_  (.Q(\write_data[89] ),
     .CLK(\clknet_5_0__leaf_u_segment/_1035_ ),
     .RESET_B(net2282),
     .SCD(\write_data[85] ),
-    .D(net8102),
+    .D(net8117),
     .SCE(net7447));
  sg13g2_sdfrbpq_1 \u_segment/write_data[8]$_DFF_PN0_  (.Q(\write_data[8] ),
     .CLK(\clknet_5_8__leaf_u_segment/_1035_ ),
     .RESET_B(net2237),
     .SCD(\write_data[9] ),
-    .D(net7909),
+    .D(net7924),
     .SCE(net7379));
  sg13g2_sdfrbpq_1 \u_segment/write_data[90]$_DFF_PN0_  (.Q(\write_data[90] ),
     .CLK(\clknet_5_17__leaf_u_segment/_1035_ ),
     .RESET_B(net2277),
     .SCD(\u_crc/rest[3] ),
-    .D(net8063),
+    .D(net8077),
     .SCE(net7422));
  sg13g2_sdfrbpq_1 \u_segment/write_data[91]$_DFF_PN0_  (.Q(\write_data[91] ),
     .CLK(\clknet_5_23__leaf_u_segment/_1035_ ),
     .RESET_B(net2275),
     .SCD(\u_crc/rest[8] ),
-    .D(net8002),
+    .D(net8018),
     .SCE(net7428));
  sg13g2_sdfrbpq_1 \u_segment/write_data[92]$_DFF_PN0_  (.Q(\write_data[92] ),
     .CLK(\clknet_5_0__leaf_u_segment/_1035_ ),
     .RESET_B(net2272),
     .SCD(\write_data[108] ),
-    .D(net8037),
+    .D(net8052),
     .SCE(net7448));
  sg13g2_sdfrbpq_1 \u_segment/write_data[93]$_DFF_PN0_  (.Q(\write_data[93] ),
     .CLK(\clknet_5_30__leaf_u_segment/_1035_ ),
     .RESET_B(net2271),
-    .SCD(net8017),
-    .D(net8112),
+    .SCD(net8032),
+    .D(net8124),
     .SCE(net7444));
  sg13g2_sdfrbpq_1 \u_segment/write_data[94]$_DFF_PN0_  (.Q(\write_data[94] ),
     .CLK(\clknet_5_22__leaf_u_segment/_1035_ ),
     .RESET_B(net2263),
     .SCD(\write_data[114] ),
-    .D(net8073),
+    .D(net8087),
     .SCE(net7429));
  sg13g2_sdfrbpq_1 \u_segment/write_data[95]$_DFF_PN0_  (.Q(\write_data[95] ),
     .CLK(\clknet_5_19__leaf_u_segment/_1035_ ),
     .RESET_B(net2276),
     .SCD(\write_data[86] ),
-    .D(net8031),
+    .D(net8148),
     .SCE(net7433));
  sg13g2_sdfrbpq_1 \u_segment/write_data[96]$_DFF_PN0_  (.Q(\write_data[96] ),
     .CLK(\clknet_5_5__leaf_u_segment/_1035_ ),
     .RESET_B(net2272),
     .SCD(\u_crc/rest[9] ),
-    .D(net8042),
+    .D(net8056),
     .SCE(net7447));
  sg13g2_sdfrbpq_1 \u_segment/write_data[97]$_DFF_PN0_  (.Q(\write_data[97] ),
     .CLK(\clknet_5_6__leaf_u_segment/_1035_ ),
     .RESET_B(net2273),
     .SCD(\write_data[100] ),
-    .D(net8055),
+    .D(net8068),
     .SCE(net7454));
  sg13g2_sdfrbpq_1 \u_segment/write_data[98]$_DFF_PN0_  (.Q(\write_data[98] ),
     .CLK(\clknet_5_7__leaf_u_segment/_1035_ ),
     .RESET_B(net2270),
     .SCD(net7074),
-    .D(net7998),
+    .D(net8013),
     .SCE(net7458));
  sg13g2_sdfrbpq_1 \u_segment/write_data[99]$_DFF_PN0_  (.Q(\write_data[99] ),
     .CLK(\clknet_5_7__leaf_u_segment/_1035_ ),
     .RESET_B(net2273),
-    .SCD(net7916),
-    .D(net7940),
+    .SCD(net7931),
+    .D(net7955),
     .SCE(net7455));
  sg13g2_sdfrbpq_1 \u_segment/write_data[9]$_DFF_PN0_  (.Q(\write_data[9] ),
     .CLK(\clknet_5_9__leaf_u_segment/_1035_ ),
     .RESET_B(net2239),
     .SCD(\write_data[16] ),
-    .D(net7863),
+    .D(net7878),
     .SCE(net7421));
  sg13g2_sdfrbpq_1 \u_segment/write_slot$_DFF_PN0_  (.Q(write_slot),
     .CLK(\clknet_5_23__leaf_u_segment/_1035_ ),
