@@ -2,6 +2,8 @@ module swa_ahb (
   input  logic                clk,
   input  logic                rst_n,
   input  logic                core_rst_n,
+  input  logic                test_mode,
+  input  logic                scan_en,
 
   // AHB-Lite slave
   input  logic                hsel,
@@ -222,32 +224,35 @@ module swa_ahb (
     end
   end
 
+  // register file gate
+  // The counter copies are read only through read_word, so they are refreshed only in the cycles that can
+  // decide a read, which are an address phase and a held data phase.
+  logic test_en;
+  logic file_on;
+  logic file_clk;
+
+  assign test_en = test_mode | scan_en;
+  assign file_on = start | data_wait | commit | (|cfg_wake);
+
+  swa_clkgate u_file_gate (
+    .clk     (clk),
+    .en      (file_on),
+    .test_en (test_en),
+    .gclk    (file_clk)
+  );
+
   // register file, on the internal core reset
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      cfg_enable      <= '0;
-      cfg_run         <= 1'b0;
       cfg_window      <= '0;
       cfg_nsid        <= 32'd1;
       cfg_idx_base    <= '0;
       cfg_idx_blocks  <= 24'd1;
-      flush_toggle    <= 1'b0;
       overflow_sticky <= '0;
-      stream_lost     <= '0;
-      stream_lines    <= '0;
     end else begin
       overflow_sticky <= overflow_sticky | overflow;
-      stream_lost     <= lost_frames;
-      stream_lines    <= lines;
       if (commit) begin
         case (data_index)
-          REG_CTRL: begin
-            cfg_enable <= hwdata[3:0];
-            cfg_run    <= hwdata[8];
-            if (hwdata[16]) begin
-              flush_toggle <= ~flush_toggle;
-            end
-          end
           REG_WINDOW_LO: cfg_window[31:18] <= hwdata[31:18];
           REG_WINDOW_HI: cfg_window[63:32] <= hwdata;
           REG_NSID: cfg_nsid <= hwdata;
@@ -256,6 +261,26 @@ module swa_ahb (
           REG_IDX_BLOCKS: cfg_idx_blocks <= hwdata[23:0];
           default: ;
         endcase
+      end
+    end
+  end
+
+  always_ff @(posedge file_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      cfg_enable   <= '0;
+      cfg_run      <= 1'b0;
+      flush_toggle <= 1'b0;
+      stream_lost  <= '0;
+      stream_lines <= '0;
+    end else begin
+      stream_lost  <= lost_frames;
+      stream_lines <= lines;
+      if (ctrl_commit) begin
+        cfg_enable <= hwdata[3:0];
+        cfg_run    <= hwdata[8];
+        if (hwdata[16]) begin
+          flush_toggle <= ~flush_toggle;
+        end
       end
     end
   end
@@ -269,13 +294,19 @@ module swa_ahb (
 
     assign hit = commit & (data_index[5:2] == 4'(n + 2));
 
+    always_ff @(posedge file_clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        wake <= 1'b0;
+      end else begin
+        wake <= hit | ctrl_commit;
+      end
+    end
+
     always_ff @(posedge clk or negedge core_rst_n) begin
       if (!core_rst_n) begin
         lba_base   <= '0;
         lba_blocks <= 24'd1;
-        wake       <= 1'b0;
       end else begin
-        wake <= hit | ctrl_commit;
         if (hit && data_index[1:0] == 2'd0) begin
           lba_base[31:0] <= hwdata;
         end

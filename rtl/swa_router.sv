@@ -1,6 +1,8 @@
 module swa_router (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                test_mode,
+  input  logic                scan_en,
 
   // fetch port
   input  logic                fetch_req_valid,
@@ -137,6 +139,35 @@ module swa_router (
       q_used = q_used + {2'b00, q_valid[i]};
     end
   end
+
+  // clock gates
+  // The fetch gate opens while a request is held or queued and for one cycle after the last beat, which
+  // clears the response registers. The doorbell gate opens while a doorbell is requested, waits or is driven.
+  logic test_en;
+  logic fetch_on;
+  logic fetch_clk;
+  logic db_on;
+  logic db_clk;
+  logic sq_db_wait;
+  logic cq_db_wait;
+
+  assign test_en  = test_mode | scan_en;
+  assign fetch_on = req_valid | (|q_valid) | fetch_rsp_valid;
+  assign db_on    = sq_db_valid | cq_db_valid | sq_db_wait | cq_db_wait | db_valid;
+
+  swa_clkgate u_fetch_gate (
+    .clk     (clk),
+    .en      (fetch_on),
+    .test_en (test_en),
+    .gclk    (fetch_clk)
+  );
+
+  swa_clkgate u_db_gate (
+    .clk     (clk),
+    .en      (db_on),
+    .test_en (test_en),
+    .gclk    (db_clk)
+  );
 
   // partition credits and ready
   logic [1:0]      credit [4];
@@ -276,15 +307,21 @@ module swa_router (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      wait_first  <= 1'b0;
-      wait_count  <= '0;
       gap_short_q <= 1'b0;
       gap_q       <= '0;
+    end else if (grant) begin
+      gap_short_q <= grant_short;
+      gap_q       <= grant_gap;
+    end
+  end
+
+  always_ff @(posedge fetch_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wait_first <= 1'b0;
+      wait_count <= '0;
     end else begin
       if (grant) begin
-        wait_first  <= 1'b1;
-        gap_short_q <= grant_short;
-        gap_q       <= grant_gap;
+        wait_first <= 1'b1;
       end else if (wait_first && stage_first) begin
         wait_first <= 1'b0;
         wait_count <= gap_q;
@@ -297,13 +334,9 @@ module swa_router (
   // queue update
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      q_valid   <= '0;
-      q_slot    <= '0;
-      q_issued  <= '0;
-      q_granted <= '0;
-      q_head    <= '0;
-      q_tail    <= '0;
-      q_grant   <= '0;
+      q_valid <= '0;
+      q_slot  <= '0;
+      q_grant <= '0;
       for (int i = 0; i < 4; i++) begin
         q_src[i]   <= '0;
         q_beat[i]  <= '0;
@@ -312,12 +345,30 @@ module swa_router (
       end
     end else begin
       if (req_valid) begin
-        q_valid[q_tail]   <= 1'b1;
-        q_src[q_tail]     <= req_src;
-        q_slot[q_tail]    <= req_addr[13];
-        q_beat[q_tail]    <= req_addr[12:4];
-        q_count[q_tail]   <= req_count;
-        q_tag[q_tail]     <= req_tag;
+        q_valid[q_tail] <= 1'b1;
+        q_src[q_tail]   <= req_src;
+        q_slot[q_tail]  <= req_addr[13];
+        q_beat[q_tail]  <= req_addr[12:4];
+        q_count[q_tail] <= req_count;
+        q_tag[q_tail]   <= req_tag;
+      end
+      if (grant) begin
+        q_grant <= q_grant + 2'd1;
+      end
+      if (pop) begin
+        q_valid[q_head] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge fetch_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      q_issued  <= '0;
+      q_granted <= '0;
+      q_head    <= '0;
+      q_tail    <= '0;
+    end else begin
+      if (req_valid) begin
         q_issued[q_tail]  <= issue_new;
         q_granted[q_tail] <= grant && grant_new;
         q_tail            <= q_tail + 2'd1;
@@ -328,12 +379,8 @@ module swa_router (
       if (grant && !grant_new) begin
         q_granted[q_grant] <= 1'b1;
       end
-      if (grant) begin
-        q_grant <= q_grant + 2'd1;
-      end
       if (pop) begin
-        q_valid[q_head] <= 1'b0;
-        q_head          <= q_head + 2'd1;
+        q_head <= q_head + 2'd1;
       end
     end
   end
@@ -349,7 +396,7 @@ module swa_router (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge fetch_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int p = 0; p < 4; p++) begin
         credit[p] <= '0;
@@ -379,40 +426,48 @@ module swa_router (
   end
 
   // requests and grants to the partitions
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge fetch_clk or negedge rst_n) begin
     if (!rst_n) begin
       rd_req_valid <= '0;
-      rd_req_slot  <= 1'b0;
-      rd_req_beat  <= '0;
-      rd_req_beats <= '0;
       rd_ready     <= '0;
     end else begin
       for (int p = 0; p < 4; p++) begin
         rd_req_valid[p] <= issue && (issue_part == 2'(p));
         rd_ready[p]     <= grant && (grant_src == 3'(p));
       end
-      if (issue) begin
-        rd_req_slot  <= issue_slot;
-        rd_req_beat  <= issue_beat;
-        rd_req_beats <= {1'b0, issue_count} + 6'd1;
-      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_req_slot  <= 1'b0;
+      rd_req_beat  <= '0;
+      rd_req_beats <= '0;
+    end else if (issue) begin
+      rd_req_slot  <= issue_slot;
+      rd_req_beat  <= issue_beat;
+      rd_req_beats <= {1'b0, issue_count} + 6'd1;
     end
   end
 
   // reads of the SQ and the index buffer
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge fetch_clk or negedge rst_n) begin
     if (!rst_n) begin
       sq_rd_valid  <= 1'b0;
       idx_rd_valid <= 1'b0;
-      int_rd_beat  <= '0;
-      int_rd_count <= '0;
     end else begin
       sq_rd_valid  <= grant && (grant_src == SRC_SQ);
       idx_rd_valid <= grant && (grant_src == SRC_INDEX);
-      if (grant) begin
-        int_rd_beat  <= grant_beat;
-        int_rd_count <= grant_count;
-      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      int_rd_beat  <= '0;
+      int_rd_count <= '0;
+    end else if (grant) begin
+      int_rd_beat  <= grant_beat;
+      int_rd_count <= grant_count;
     end
   end
 
@@ -425,16 +480,20 @@ module swa_router (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      err_delay <= '0;
       err_count <= '0;
+    end else if (grant) begin
+      err_count <= grant_count;
+    end
+  end
+
+  always_ff @(posedge fetch_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      err_delay <= '0;
       err_left  <= '0;
       err_valid <= 1'b0;
       err_last  <= 1'b0;
     end else begin
       err_delay <= {err_delay[2:0], grant && (grant_src == SRC_ERROR)};
-      if (grant) begin
-        err_count <= grant_count;
-      end
       if (err_delay[3]) begin
         err_valid <= 1'b1;
         err_left  <= err_count;
@@ -466,7 +525,7 @@ module swa_router (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge fetch_clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_valid <= 1'b0;
       stage_data  <= '0;
@@ -488,12 +547,18 @@ module swa_router (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_rsp_valid <= 1'b0;
+    end else begin
+      fetch_rsp_valid <= stage_valid;
+    end
+  end
+
+  always_ff @(posedge fetch_clk or negedge rst_n) begin
+    if (!rst_n) begin
       fetch_rsp_data  <= '0;
       fetch_rsp_tag   <= '0;
       fetch_rsp_last  <= 1'b0;
       fetch_rsp_error <= 1'b0;
     end else begin
-      fetch_rsp_valid <= stage_valid;
       fetch_rsp_data  <= stage_data;
       fetch_rsp_tag   <= stage_valid ? q_tag[q_head] : 8'd0;
       fetch_rsp_last  <= pop;
@@ -546,12 +611,10 @@ module swa_router (
   assign cq_wr_data  = cpl_row1 ? cpl_data_q[127:64] : cpl_data_q[63:0];
 
   // doorbells, SQ first when both wait
-  logic       sq_db_wait;
   logic [5:0] sq_db_value;
-  logic       cq_db_wait;
   logic [6:0] cq_db_value;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge db_clk or negedge rst_n) begin
     if (!rst_n) begin
       sq_db_wait  <= 1'b0;
       sq_db_value <= '0;

@@ -386,6 +386,8 @@ module swa_top (
     .clk                (clk_core),
     .rst_n              (rst_core_n),
     .core_rst_n         (core_rst_n),
+    .test_mode          (test_mode),
+    .scan_en            (scan_en),
     .hsel               (ahb_hsel),
     .haddr              (ahb_haddr),
     .htrans             (ahb_htrans),
@@ -423,6 +425,8 @@ module swa_top (
   swa_router u_router (
     .clk             (clk_core),
     .rst_n           (core_rst_n),
+    .test_mode       (test_mode),
+    .scan_en         (scan_en),
     .fetch_req_valid (fetch_req_valid),
     .fetch_req_ready (fetch_req_ready),
     .fetch_req_addr  (fetch_req_addr),
