@@ -155,7 +155,8 @@ command gate at the centre of the registers that it clocks. A gate at the centre
    * - command gate
      - u_cmd, u_cpl and u_index with the SQ, CQ and index macros
    * - free branch
-     - router port registers, u_ahb, u_clkctl and the wake synchronizers
+     - u_clkctl, the wake synchronizers, the router's port registers, u_ahb's front end and register file, and
+       the local gates of u_router and u_ahb (see Idle power and wake)
 
 Each gate's enable register is clocked from the balanced tree like the other core registers and is placed beside
 its gate, with only a short wire between them. The gate sits at the root, where the clock arrives about 3 ns
@@ -198,16 +199,68 @@ Idle is the core and camera clocks running, with all ``camN_valid`` inputs low, 
 traffic. In idle the standard-cell power must be at most 15% of the sustained workload's, measured by the same
 method at the same corner.
 
-The limit is met by stopping whole branches at the root. A partition's gate closes after the partition has been
-idle for 16 cycles, and the command gate closes when no tag is in flight and no block, record or completion is
-pending. The conditions are listed in :doc:`interface`, section Clock gating and wake. In idle only the trunk,
-the free branch and the capture side of each stream are clocked. The FIFO storage is clocked at 74.25 MHz
+The limit is met mainly by stopping whole branches at the root. A partition's gate closes after the partition has
+been idle for 16 cycles, and the command gate closes when no tag is in flight and no block, record or completion
+is pending. The conditions are listed in :doc:`interface`, section Clock gating and wake. In idle only the
+trunk, the free branch and the capture side of each stream are clocked. The FIFO storage is clocked at 74.25 MHz
 whether or not a word arrives, so its entries are written through clock gates to avoid clocking 1,088 flops per
 stream for nothing.
 
 A partition wakes when its ``sts_active`` rises. The wake path is a register in the capture domain, a
 two-stage synchronizer, the enable logic and the enable register, about five core cycles. The 32-entry FIFO
 holds 44 core cycles of camera words, so no word is lost while the partition wakes.
+
+Local gates in u_router and u_ahb
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the idle-power run on the ECO netlists of the build of commit 303402f (typical corner), registers on running
+clocks drew 3.45 mW of the 11.92 mW idle total, 1.59 mW of it in u_router and 0.79 mW in u_ahb (run record of
+the rebuild of both levels, section Where the idle power goes). Synthesis already gates each group of at least
+eight registers that share a load enable, so this power was drawn by registers loaded in every cycle, mostly
+the 256 flops of the router's return stage and response. Three local gates on the free branch stop them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - registers
+     - enabled by
+   * - u_router/u_fetch_gate
+     - return stage (``stage_*``, ``in_burst``), ``fetch_rsp_data``, ``fetch_rsp_tag``, ``fetch_rsp_last`` and
+       ``fetch_rsp_error``, the request and grant pulses (``rd_req_valid``, ``rd_ready``, ``sq_rd_valid``,
+       ``idx_rd_valid``), the credits, the grant window (``wait_first``, ``wait_count``), the queue's flags and
+       pointers (``q_issued``, ``q_granted``, ``q_head``, ``q_tail``) and the error beats (``err_delay``,
+       ``err_left``, ``err_valid``, ``err_last``)
+     - ``req_valid``, any ``q_valid``, ``fetch_rsp_valid``
+   * - u_router/u_db_gate
+     - doorbell waits, values and outputs (``sq_db_*``, ``cq_db_*``, ``db_valid``, ``db_cq``, ``db_value``)
+     - ``sq_db_valid``, ``cq_db_valid``, either wait bit, ``db_valid``
+   * - u_ahb/u_file_gate
+     - ``cfg_enable``, ``cfg_run``, ``flush_toggle``, the wake pulses and the copies of ``LOST`` and ``LINES``
+     - the address phase (``ahb_hsel``, ``ahb_htrans[1]``, ``ahb_hready``), ``data_wait``, ``commit``, any
+       wake pulse
+
+Every enable is a register or the AHB-Lite address phase, so each gate opens in time for the first cycle of new
+activity, and no port differs in any cycle from the design without these gates. The registers behind the fetch gate
+change only while a request is held or queued, except the response registers, which take the zero after the last
+beat one cycle after the queue has emptied. ``fetch_rsp_valid`` keeps the gate open for that cycle. The copies of
+``LOST`` and ``LINES`` are read only through ``read_word`` in the wait state of a read, so a copy taken in the
+address phase or in a held data phase reads the same as one taken in every cycle. The address phase is the only
+enable from ports. It passes an AND and an OR after the 5.3 ns input budget, which leaves about 4 ns, less the
+gate's lead on its registers, for the gating check.
+
+The registers left on the free clock must sample every cycle or open a gate: ``req_valid``, ``q_valid``,
+``fetch_req_ready``, ``req_ready_q``, ``fetch_rsp_valid``, ``cpl_seen`` and ``cpl_ready`` in u_router, and
+u_ahb's front end (``hreadyout``, ``hresp``, ``read_select``, ``read_wait``, ``commit``, ``data_wait``,
+``data_error``) with ``overflow_sticky``, which must see every cycle of ``overflow``. ``cpl_row0`` and
+``cpl_row1`` also stay there, because a gate for two flops would save little.
+
+In the synthesized netlist of commit b807a08 (``make LEVEL=swa_top synth``), the flops of u_router on the free
+clock fell from 357 of 682 to 15, and those of u_ahb from 178 of 656 to 40, against the netlist of commit
+303402f. Both units drew about 4.45 uW for each flop on the free clock, so their idle register power falls by
+about 2.1 mW, which would put idle at about 13.7% of the sustained workload's standard-cell power (9.79 mW
+against 71.34 mW). This is an estimate, because it rests on flop counts and on the layout of commit 303402f, and
+the rebuilt top's clock tree will differ.
 
 Scan
 ----
