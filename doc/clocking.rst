@@ -246,8 +246,10 @@ change only while a request is held or queued, except the response registers, wh
 beat one cycle after the queue has emptied. ``fetch_rsp_valid`` keeps the gate open for that cycle. The copies of
 ``LOST`` and ``LINES`` are read only through ``read_word`` in the wait state of a read, so a copy taken in the
 address phase or in a held data phase reads the same as one taken in every cycle. The address phase is the only
-enable from ports. It passes an AND and an OR after the 5.3 ns input budget, which leaves about 4 ns, less the
-gate's lead on its registers, for the gating check.
+enable from ports. In the synthesized netlist of commit b807a08, timed with ideal clocks and no wires at the slow
+corner, its gating check has 3.49 ns of slack after the 5.3 ns input budget, and the two router gates have 8.42 ns
+and 8.33 ns. These are estimates, since the gate's clock arrives ahead of its registers' by the delay of the branch
+that it drives, which the layout sets.
 
 The registers left on the free clock must sample every cycle or open a gate: ``req_valid``, ``q_valid``,
 ``fetch_req_ready``, ``req_ready_q``, ``fetch_rsp_valid``, ``cpl_seen`` and ``cpl_ready`` in u_router, and
