@@ -258,11 +258,13 @@ u_ahb's front end (``hreadyout``, ``hresp``, ``read_select``, ``read_wait``, ``c
 ``cpl_row1`` also stay there, because a gate for two flops would save little.
 
 In the synthesized netlist of commit b807a08 (``make LEVEL=swa_top synth``), the flops of u_router on the free
-clock fell from 357 of 682 to 15, and those of u_ahb from 178 of 656 to 40, against the netlist of commit
-303402f. Both units drew about 4.45 uW for each flop on the free clock, so their idle register power falls by
-about 2.1 mW, which would put idle at about 13.7% of the sustained workload's standard-cell power (9.79 mW
-against 71.34 mW). This is an estimate, because it rests on flop counts and on the layout of commit 303402f, and
-the rebuilt top's clock tree will differ.
+clock fell from 357 of 682 to 15, and those of u_ahb from 178 of 656 to 40, against the netlist of commit 303402f.
+Both units drew about 4.45 uW for each flop on the free clock, so their idle register power falls by about 2.1 mW
+and the idle total to about 9.79 mW. In the sustained workload's power window of the bench of commit b807a08 (40 to
+115 us), the fetch gate was open in 7,059 of 7,732 cycles, the doorbell gate in 57 and the register file gate in
+none, which takes about 0.8 mW off the sustained workload's 71.34 mW. Idle would then be about 13.9% of the
+sustained workload's standard-cell power. This is an estimate, because it rests on flop counts and on the layout of
+commit 303402f, and the rebuilt top's clock tree will differ.
 
 Scan
 ----
