@@ -629,7 +629,9 @@ Clock gating and wake
 ---------------------
 
 u_clkctl holds five root clock gates, one for each partition and one for u_cmd, u_cpl and u_index together.
-The router's port registers, u_ahb, u_clkctl and the wake synchronizers run on the free clock. A gate's enable
+The router's port registers, u_ahb's front end, u_clkctl and the wake synchronizers run on the free clock, and
+local gates in u_router and u_ahb stop the registers behind them while no transfer is in flight
+(:doc:`clocking`). A root gate's enable
 register is reset to 1 and is cleared only after its branch has been idle for 16 cycles: for a partition, no
 ``sts_busy``, no synchronized ``sts_active``, no request queued for it in the router and no block of it in
 flight; for the command branch, no tag in flight, no block announced, no index record pending, the CQ clear
