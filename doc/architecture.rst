@@ -332,31 +332,36 @@ Sizes
    :header-rows: 1
 
    * - level
-     - cells
+     - placed cells
+     - final cells, after clock tree, repair and routing
      - flops
      - cell area after scan
      - macros
      - macro area
    * - ``swa_stream``, each
      - 15,000
+     - 18,835
      - 2,700
      - 300,000 um2
      - two 1024x64
      - 527,900 um2
    * - ``swa_top``, without partitions
      - 17,000
+     - 27,922
      - 3,000
      - 330,000 um2
      - two 512x64, one 256x64
      - 393,400 um2
    * - all levels
      - 77,000
+     - 103,262
      - 13,800
      - 1,530,000 um2
      - eleven
      - 2,505,000 um2
 
-All figures are estimates. At the specification's utilization of 52% (cells and macros over core area) a
+The final counts are, for now, the counts measured on the ECO databases of the build of commit 303402f. All
+other figures are estimates. At the specification's utilization of 52% (cells and macros over core area) a
 partition core needs about 1.59 mm2. The top then holds 6.37 mm2 of partitions and 0.72 mm2 of its cells
 and macros, which at 50% gives about 14.2 mm2. The outlines are fixed from measured areas at RTL freeze.
 
