@@ -15,11 +15,12 @@ set out [setting FLAT_OUT build/scripts/flat_timing]
 set levels {swa_stream swa_top}
 set modes [setting FLAT_MODES "func shift"]
 set corners [setting FLAT_CORNERS "slow_1p08V_125C fast_1p32V_m40C"]
+set threads [setting NUM_THREADS 2]
 set netlists [dict create \
-  swa_stream [setting FLAT_STREAM_V build/swa_stream/final.v] \
+  swa_stream [setting FLAT_STREAM_V build/swa_stream/eco.v] \
   swa_top [setting FLAT_TOP_V build/swa_top/eco.v]]
 set parasitics [dict create \
-  swa_stream [setting FLAT_STREAM_SPEF build/swa_stream/final_CORNER.spef] \
+  swa_stream [setting FLAT_STREAM_SPEF build/swa_stream/eco_CORNER.spef] \
   swa_top [setting FLAT_TOP_SPEF build/swa_top/eco_CORNER.spef]]
 set databases [dict create \
   swa_stream [setting FLAT_STREAM_DB ""] \
@@ -32,6 +33,81 @@ foreach level $levels {
 }
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set partitions {u_stream0 u_stream1 u_stream2 u_stream3}
+
+# Sign-off extracts with the flow's rules and via resistances, then scales the capacitance (C_UNIT) by
+# 1.12 at slow and 0.88 at fast and keeps the resistance. The flow's SPEF is that extraction unscaled, so
+# each corner reads a copy with sign-off's scale.
+set cap_scale {slow_1p08V_125C 1.12 typ_1p20V_25C 1.0 fast_1p32V_m40C 0.88}
+
+proc scaled_spef {source target corner} {
+  if {![dict exists $::cap_scale $corner]} {
+    fail "no capacitance scale for corner $corner"
+  }
+  set input [open $source]
+  set output [open $target w]
+  set found 0
+  while {[gets $input line] >= 0} {
+    if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)\s*$} $line -> value unit]} {
+      if {$value ne "1" || $unit ne "PF"} {
+        close $input
+        close $output
+        fail "$source has C_UNIT $value $unit, expected the unscaled 1 PF"
+      }
+      puts $output "*C_UNIT [dict get $::cap_scale $corner] PF"
+      set found 1
+      break
+    }
+    if {[string match {\*D_NET*} $line]} {
+      break
+    }
+    puts $output $line
+  }
+  if {!$found} {
+    close $input
+    close $output
+    fail "$source has no C_UNIT in its header"
+  }
+  fcopy $input $output
+  close $input
+  close $output
+}
+
+# loaded nets whose driver the SPEF leaves out in part or whole
+proc unannotated_nets {} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set text [sta::redirect_string_end]
+  if {![regexp {Found \d+ unannotated drivers} $text]
+      || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
+    error "cannot read the parasitic annotation report"
+  }
+  set bare {}
+  foreach line [split $text \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} {
+      set net [get_nets -quiet -of_objects $pin]
+    } elseif {[get_ports -quiet $name] ne ""} {
+      # a port's net carries the port's name
+      set net [get_nets -quiet $name]
+      if {$net eq ""} {
+        error "no net of port $name"
+      }
+    } else {
+      error "no driver $name"
+    }
+    if {$net ni {"" NULL} && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+      lappend bare [get_full_name $net]
+    }
+  }
+  if {$partial} {
+    lappend bare "$partial partly annotated"
+  }
+  return $bare
+}
 
 # Before routing there is no SPEF: a level's database then gives its netlist and parasitics
 # estimated from placement, and every result says so.
@@ -68,9 +144,13 @@ if {[info exists ::env(FLAT_MODE)]} {
   set ::clock_tree_built 1
   read_sdc constraints/swa_top/$mode.sdc
   set_propagated_clock [all_clocks]
-  read_spef [string map [list CORNER $corner] [dict get $parasitics swa_top]]
+  read_spef $out/spef/swa_top_$corner.spef
   foreach partition $partitions {
-    read_spef -path $partition [string map [list CORNER $corner] [dict get $parasitics swa_stream]]
+    read_spef -path $partition $out/spef/swa_stream_$corner.spef
+  }
+  set bare [unannotated_nets]
+  if {[llength $bare]} {
+    error "[llength $bare] loaded nets without parasitics, [join [lrange $bare 0 4] {, }]"
   }
 
   set setup [worst_slack -max]
@@ -97,13 +177,13 @@ proc session {name log variables} {
   foreach {key value} $variables {
     set ::env($key) $value
   }
-  set program [expr {[dict exists $variables FLAT_ESTIMATE] ? "openroad -exit -no_init -no_splash -threads 4" : "sta -no_init -no_splash -exit -threads 4"}]
+  set program [expr {[dict exists $variables FLAT_ESTIMATE] ? "openroad -exit -no_init -no_splash -threads $::threads" : "sta -no_init -no_splash -exit -threads $::threads"}]
   set failed [catch {exec timeout 3600 {*}$program [info script] > $log 2>@1}]
   foreach {key value} $variables {
     unset ::env($key)
   }
   if {$failed} {
-    puts [exec tail -15 $log]
+    puts [exec tail -n 15 $log]
     fail "$name failed, see $log"
   }
 }
@@ -132,10 +212,17 @@ foreach level $levels {
   }
 }
 
-foreach mode $modes {
-  foreach corner $corners {
+file mkdir $out/spef
+foreach corner $corners {
+  foreach level $levels {
+    scaled_spef [string map [list CORNER $corner] [dict get $parasitics $level]] $out/spef/${level}_$corner.spef $corner
+  }
+  foreach mode $modes {
     session "$mode at $corner" $out/$mode.$corner.log [list FLAT_MODE $mode FLAT_CORNER $corner]
-    puts [exec tail -1 $out/$mode.$corner.log]
+    puts [exec tail -n 1 $out/$mode.$corner.log]
+  }
+  foreach level $levels {
+    file delete $out/spef/${level}_$corner.spef
   }
 }
 
@@ -177,11 +264,12 @@ foreach mode $modes {
   }
 }
 
+set scales [join [lmap corner $corners {format "x%.2f at %s" [dict get $cap_scale $corner] $corner}] ", "]
 foreach level $levels {
   if {[dict get $databases $level] ne ""} {
-    puts "$level: netlist and parasitics estimated from placement of [dict get $databases $level], no extracted SPEF"
+    puts "$level: estimate, netlist and parasitics from placement of [dict get $databases $level], capacitance $scales"
   } else {
-    puts "$level: [dict get $netlists $level] with [dict get $parasitics $level]"
+    puts "$level: [dict get $netlists $level] with [dict get $parasitics $level], capacitance $scales"
   }
 }
 if {[llength $failures]} {

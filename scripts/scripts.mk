@@ -11,6 +11,18 @@ STREAM_SPEF ?= build/swa_stream/eco_CORNER.spef
 TOP_SPEF ?= build/swa_top/eco_CORNER.spef
 REF_NETLIST ?= build/ref/swa_top_sky130.v
 
+# Each bad input must fail for its own reason, which the log has to show.
+comma := ,
+define expect_failure
+	@if $(2) > $(3) 2>&1; then \
+	  tail -n 20 $(3); echo "$(1) passed $(strip $(4))"; exit 1; \
+	elif grep -q -e '$(5)' $(3); then \
+	  grep -e '$(5)' $(3) | head -n 3; echo "$(1) failed $(strip $(4)), as it must"; \
+	else \
+	  tail -n 20 $(3); echo "$(1) failed $(strip $(4)), but not for its reason ($(5))"; exit 1; \
+	fi
+endef
+
 .PHONY: scripts scripts-fails count-cells count-cells-fails four-state four-state-netlist four-state-fails \
   skew skew-fails flat-timing flat-timing-fails idle-power idle-power-fails scan-shift scan-shift-fails \
   trace trace-fails
@@ -21,19 +33,30 @@ scripts: count-cells four-state four-state-netlist skew flat-timing idle-power s
 scripts-fails: count-cells-fails four-state-fails skew-fails flat-timing-fails idle-power-fails scan-shift-fails trace-fails
 	@echo "scripts: every script failed its bad input"
 
-# placed cells and utilization of each level and of all levels
+# cells at placement and in the final databases of each level by kind, and of all levels
+COUNT_INPUTS := STREAM_PLACED_DB=build/swa_stream/5_place.odb TOP_PLACED_DB=build/swa_top/5_place.odb
+
 count-cells:
-	STREAM_DB=build/swa_stream/$(STREAM_STAGE).odb TOP_DB=build/swa_top/$(TOP_STAGE).odb \
+	$(COUNT_INPUTS) STREAM_DB=build/swa_stream/$(STREAM_STAGE).odb TOP_DB=build/swa_top/$(TOP_STAGE).odb \
 	  $(OPENROAD_SCRIPT) scripts/count_cells.tcl
 
-$(SCRIPTS_OUT)/cases/swa_top_lost_partition.odb: build/swa_top/$(TOP_STAGE).odb tests/cases/swa_top_lost_partition.tcl
+# The cases name no database as a prerequisite, because the flow's rules would build it again.
+$(SCRIPTS_OUT)/cases/swa_top_lost_partition.odb: tests/cases/swa_top_lost_partition.tcl
 	@mkdir -p $(@D)
-	IN_DB=$< OUT_DB=$@ $(OPENROAD_SCRIPT) tests/cases/swa_top_lost_partition.tcl > $@.log 2>&1
+	IN_DB=build/swa_top/$(TOP_STAGE).odb OUT_DB=$@ $(OPENROAD_SCRIPT) $< > $@.log 2>&1
 
-count-cells-fails: $(SCRIPTS_OUT)/cases/swa_top_lost_partition.odb
-	@if STREAM_DB=build/swa_stream/$(STREAM_STAGE).odb TOP_DB=$< $(OPENROAD_SCRIPT) scripts/count_cells.tcl; then \
-	  echo "count_cells passed a top with three partitions"; exit 1; \
-	else echo "count_cells failed the top with three partitions, as it must"; fi
+$(SCRIPTS_OUT)/cases/swa_stream_unnamed_buffer.odb: tests/cases/swa_stream_unnamed_buffer.tcl
+	@mkdir -p $(@D)
+	IN_DB=build/swa_stream/eco.odb OUT_DB=$@ $(OPENROAD_SCRIPT) $< > $@.log 2>&1
+
+count-cells-fails: $(SCRIPTS_OUT)/cases/swa_top_lost_partition.odb $(SCRIPTS_OUT)/cases/swa_stream_unnamed_buffer.odb
+	@mkdir -p $(SCRIPTS_OUT)/count_cells_fails
+	$(call expect_failure,count_cells,$(COUNT_INPUTS) STREAM_DB=build/swa_stream/$(STREAM_STAGE).odb TOP_DB=$< \
+	  $(OPENROAD_SCRIPT) scripts/count_cells.tcl,$(SCRIPTS_OUT)/count_cells_fails/lost_partition.log,\
+	  a top with three partitions,places 3 copies of swa_stream$(comma) expected 4)
+	$(call expect_failure,count_cells,$(COUNT_INPUTS) STREAM_DB=$(word 2,$^) TOP_DB=build/swa_top/eco.odb \
+	  $(OPENROAD_SCRIPT) scripts/count_cells.tcl,$(SCRIPTS_OUT)/count_cells_fails/unnamed_buffer.log,\
+	  a partition with a buffer that no stage names,1 cells of swa_stream named by no stage of the flow)
 
 # no control output unknown after reset, on the RTL and on the final netlists
 four-state:
@@ -47,16 +70,40 @@ four-state-fails:
 	  echo "four_state passed an output without reset"; exit 1; \
 	else echo "four_state failed the output without reset, as it must"; fi
 
-# core clock skew and insertion delay over both levels
-skew:
-	SKEW_STREAM_DB=build/swa_stream/$(STREAM_STAGE).odb SKEW_TOP_DB=build/swa_top/$(TOP_STAGE).odb \
-	  SKEW_STREAM_SPEF=$(STREAM_SPEF) SKEW_TOP_SPEF=$(TOP_SPEF) $(OPENROAD_SCRIPT) scripts/skew.tcl
+# core clock skew and insertion delay over both levels, at slow with 1.12 and at fast with 0.88 times the
+# extracted capacitance, or on placement estimates before routing
+SKEW_INPUTS := SKEW_STREAM_DB=build/swa_stream/$(STREAM_STAGE).odb SKEW_TOP_DB=build/swa_top/$(TOP_STAGE).odb
+ifeq ($(SCRIPTS_STAGE),final)
+SKEW_INPUTS += SKEW_STREAM_SPEF=$(STREAM_SPEF) SKEW_TOP_SPEF=$(TOP_SPEF)
+else
+SKEW_INPUTS += SKEW_ESTIMATE=1
+endif
 
-skew-fails: $(SCRIPTS_OUT)/cases/swa_top_lost_partition.odb
-	@if SKEW_STREAM_DB=build/swa_stream/$(STREAM_STAGE).odb SKEW_TOP_DB=$< SKEW_OUT=$(SCRIPTS_OUT)/skew_fails \
-	  $(OPENROAD_SCRIPT) scripts/skew.tcl; then \
-	  echo "skew passed a top with three partitions"; exit 1; \
-	else echo "skew failed the top with three partitions, as it must"; fi
+skew:
+	$(SKEW_INPUTS) $(OPENROAD_SCRIPT) scripts/skew.tcl
+
+
+$(SCRIPTS_OUT)/cases/spef_without_fast: tests/cases/spef_without_corner.sh
+	tests/cases/spef_without_corner.sh $@ fast_1p32V_m40C $(subst CORNER,*,$(STREAM_SPEF)) $(subst CORNER,*,$(TOP_SPEF))
+
+SPEF_WITHOUT_FAST := $(SCRIPTS_OUT)/cases/spef_without_fast
+CASE_STREAM_SPEF := $(SPEF_WITHOUT_FAST)/swa_stream/$(notdir $(STREAM_SPEF))
+CASE_TOP_SPEF := $(SPEF_WITHOUT_FAST)/swa_top/$(notdir $(TOP_SPEF))
+
+SKEW_FINAL := SKEW_STREAM_DB=build/swa_stream/eco.odb SKEW_TOP_DB=build/swa_top/eco.odb
+SKEW_FAILS := $(SCRIPTS_OUT)/skew_fails
+
+skew-fails: $(SCRIPTS_OUT)/cases/swa_top_lost_partition.odb $(SPEF_WITHOUT_FAST)
+	@mkdir -p $(SKEW_FAILS)
+	$(call expect_failure,skew,SKEW_STREAM_DB=build/swa_stream/eco.odb SKEW_TOP_DB=$< SKEW_STREAM_SPEF=$(STREAM_SPEF) SKEW_TOP_SPEF=$(TOP_SPEF) \
+	  SKEW_OUT=$(SKEW_FAILS)/lost_partition $(OPENROAD_SCRIPT) scripts/skew.tcl,$(SKEW_FAILS)/lost_partition.log,\
+	  a top with three partitions,3 partition clock pins$(comma) expected 4)
+	$(call expect_failure,skew,$(SKEW_FINAL) SKEW_STREAM_SPEF=$(CASE_STREAM_SPEF) SKEW_TOP_SPEF=$(CASE_TOP_SPEF) \
+	  SKEW_OUT=$(SKEW_FAILS)/without_fast $(OPENROAD_SCRIPT) scripts/skew.tcl,$(SKEW_FAILS)/without_fast.log,\
+	  parasitics without the fast corner,fast_1p32V_m40C.spef not found)
+	$(call expect_failure,skew,$(SKEW_FINAL) SKEW_STREAM_SPEF=tests/cases/spef_scaled_CORNER.spef \
+	  SKEW_TOP_SPEF=tests/cases/spef_scaled_CORNER.spef SKEW_CORNERS=slow_1p08V_125C SKEW_OUT=$(SKEW_FAILS)/scaled \
+	  $(OPENROAD_SCRIPT) scripts/skew.tcl,$(SKEW_FAILS)/scaled.log,a SPEF already scaled for its corner,C_UNIT 1.12 PF)
 
 # Flat timing reads the final netlists and parasitics. With FLAT_ESTIMATE=1 it reads the databases of
 # SCRIPTS_STAGE instead and estimates parasitics from their placement.
@@ -69,11 +116,21 @@ endif
 flat-timing:
 	$(FLAT_INPUTS) $(STA_SCRIPT) scripts/flat_timing.tcl
 
-flat-timing-fails: $(SCRIPTS_OUT)/cases/swa_top_lost_partition.odb
-	@if FLAT_STREAM_DB=build/swa_stream/$(STREAM_STAGE).odb FLAT_TOP_DB=$< FLAT_OUT=$(SCRIPTS_OUT)/flat_timing_fails \
-	  FLAT_MODES=func FLAT_CORNERS=slow_1p08V_125C $(STA_SCRIPT) scripts/flat_timing.tcl; then \
-	  echo "flat_timing passed a top with three partitions"; exit 1; \
-	else echo "flat_timing failed the top with three partitions, as it must"; fi
+FLAT_FAILS := $(SCRIPTS_OUT)/flat_timing_fails
+FLAT_FINAL_V := FLAT_STREAM_V=build/swa_stream/eco.v FLAT_TOP_V=build/swa_top/eco.v
+
+flat-timing-fails: $(SCRIPTS_OUT)/cases/swa_top_lost_partition.odb $(SPEF_WITHOUT_FAST)
+	@mkdir -p $(FLAT_FAILS)
+	$(call expect_failure,flat_timing,FLAT_STREAM_DB=build/swa_stream/eco.odb FLAT_TOP_DB=$< \
+	  FLAT_OUT=$(FLAT_FAILS)/lost_partition FLAT_MODES=func FLAT_CORNERS=slow_1p08V_125C \
+	  $(STA_SCRIPT) scripts/flat_timing.tcl,$(FLAT_FAILS)/lost_partition.log,a top with three partitions,\
+	  the top holds partitions u_stream0$(comma) u_stream1$(comma) u_stream2$(comma) expected)
+	$(call expect_failure,flat_timing,$(FLAT_FINAL_V) FLAT_STREAM_SPEF=$(CASE_STREAM_SPEF) FLAT_TOP_SPEF=$(CASE_TOP_SPEF) \
+	  FLAT_OUT=$(FLAT_FAILS)/without_fast $(STA_SCRIPT) scripts/flat_timing.tcl,$(FLAT_FAILS)/without_fast.log,\
+	  parasitics without the fast corner,fast_1p32V_m40C.spef not found)
+	$(call expect_failure,flat_timing,$(FLAT_FINAL_V) FLAT_STREAM_SPEF=tests/cases/spef_scaled_CORNER.spef \
+	  FLAT_TOP_SPEF=tests/cases/spef_scaled_CORNER.spef FLAT_CORNERS=slow_1p08V_125C FLAT_OUT=$(FLAT_FAILS)/scaled \
+	  $(STA_SCRIPT) scripts/flat_timing.tcl,$(FLAT_FAILS)/scaled.log,a SPEF already scaled for its corner,C_UNIT 1.12 PF)
 
 # idle against sustained standard-cell power, on the final netlists
 idle-power:
