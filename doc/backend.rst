@@ -325,7 +325,9 @@ between early and late, as the port budgets count it.
      - 0.074 to 0.286 ns
      - 0.034 to 0.211 ns
 
-The partition's registers are reached 1.30 to 1.71 ns after its pin, within its 2.6 ns. The top reaches the
-partition pins at 2.19 to 2.30 ns, within its 2.5 ns, and over all core registers of both levels the skew
-script reads 0.751 ns at slow and 0.596 ns at fast, against 0.7 ns, with an insertion delay of 4.14 ns. The
-sign-off command, with its own extraction, reads the slow corner with 1.12 times this capacitance.
+The partition's registers are reached 1.30 to 1.71 ns after its pin, within its 2.6 ns, and the top reaches
+the partition pins at 2.19 to 2.30 ns, within its 2.5 ns. The skew script reads the same databases with the
+capacitance that the sign-off command times, 1.12 times this at slow and 0.88 times at fast. At slow the
+partition's registers are then reached 1.35 to 1.78 ns after the pin and the pins at 2.27 to 2.39 ns, and the
+latest core register at 4.35 ns. Over all core registers of both levels the skew is 0.861 ns at slow and
+0.527 ns at fast, against 0.7 ns (scripts of commit deb28d3 on the build of commit 303402f).

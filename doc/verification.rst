@@ -231,17 +231,22 @@ Project scripts
      - :doc:`floorplan`
      - run in CI on the partition
    * - cell count (``make count-cells``)
-     - placed cells of each level and of all levels
-     - reported against 77,000
-     - 100,427 on the final databases, 78,317 at placement
+     - cells of each level at global placement and in the final database, and the cells added after
+       placement by kind
+     - placed total within 10% of the size table's (:doc:`architecture`, section Sizes), final total reported
+       against its planned final count
+     - passes, 78,527 placed (+2.0% against 77,000), 103,262 final
    * - flat timing (``make flat-timing``)
-     - setup and hold across both levels in one session, from each level's final netlist and parasitics
+     - setup at slow, hold at slow and fast, across both levels in one session in both modes, from each
+       level's final netlist and parasitics
      - no negative slack
-     - passes with the flow's nominal-RC parasitics
+     - fails, setup -0.060 ns in func at slow (``ahb_haddr[4]`` to ``u_ahb/read_select[24]``), hold
+       +0.009 ns at fast
    * - skew and insertion (``make skew``)
-     - insertion delay at the partition pins and at each core register, skew over both levels
-     - 2.5 ns, 5.1 ns, 0.7 ns
-     - skew 0.972 ns at slow, insertion within its limits
+     - insertion delay from ``clk_core`` to the top's registers and to each partition pin, from the pin to the
+       partition's registers, and skew over all core registers of both levels, at slow and fast
+     - 5.1 ns, 2.5 ns, 2.6 ns, 0.7 ns (:doc:`clocking`)
+     - fails, skew 0.861 ns at slow and 0.527 ns at fast; insertion 4.35, 2.39 and 1.78 ns at slow
    * - idle power (``make idle-power``)
      - standard-cell power in idle against the sustained workload, same method and corner
      - 15%
@@ -258,6 +263,27 @@ Project scripts
      - the sustained workload on the IHP final netlists and the sky130 reference netlist, both without delays
      - every port equal in every cycle
      - passes, 15,308 cycles
+
+The figures of the cell count, flat timing and skew scripts come from the scripts of commit deb28d3 on
+the databases of the build of commit 303402f. The cell count takes each level's ``5_place.odb`` for the cells
+at global placement and names every later cell by the instance name or cell that its stage gives it, such as
+``clkbuf_`` and ``clkload`` from the clock tree builder, ``clkdelay`` and ``clkbalance`` for balance delay,
+``hold`` and ``scanhold`` for hold repair and ``ANTENNA_`` for diodes. A cell that no stage names fails the
+count.
+
+The flow's SPEF and the sign-off command's extraction use the same rules and via resistances. The sign-off
+command then scales the capacitance by 1.12 at the slow corner and by 0.88 at the fast one and keeps the
+resistance, so the flat timing and skew scripts read a copy of each level's SPEF with its capacitance unit
+scaled the same way. A corner whose SPEF is missing or
+already scaled fails the script, and so does a loaded net without parasitics. Parasitics are estimated from
+placement only when ``SCRIPTS_STAGE`` names a stage before routing (``FLAT_ESTIMATE=1`` for flat timing), and
+the result is then marked as an estimate.
+
+The clock tree builder names a gate's clone after a name of the hierarchy (``clone_1_u_ahb/_2256_``), which
+puts a slash into a name of the top module. Read from the database, the SPEF reader takes that slash for a
+divider and leaves the clone and its clock net without parasitics, so the skew script escapes such names in
+the database and in the SPEF alike. The flat timing script reads the netlists, in which the name is one
+escaped identifier.
 
 Each script must fail when it cannot run, and must be seen to fail once on a bad input kept in
 ``tests/cases/``. ``make scripts`` runs them all, and ``make scripts-fails`` runs each on its bad input.
