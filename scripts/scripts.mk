@@ -104,6 +104,9 @@ skew-fails: $(SCRIPTS_OUT)/cases/swa_top_lost_partition.odb $(SPEF_WITHOUT_FAST)
 	$(call expect_failure,skew,$(SKEW_FINAL) SKEW_STREAM_SPEF=tests/cases/spef_scaled_CORNER.spef \
 	  SKEW_TOP_SPEF=tests/cases/spef_scaled_CORNER.spef SKEW_CORNERS=slow_1p08V_125C SKEW_OUT=$(SKEW_FAILS)/scaled \
 	  $(OPENROAD_SCRIPT) scripts/skew.tcl,$(SKEW_FAILS)/scaled.log,a SPEF already scaled for its corner,C_UNIT 1.12 PF)
+	$(call expect_failure,skew,$(SKEW_FINAL) SKEW_STREAM_SPEF=$(STREAM_SPEF) SKEW_TOP_SPEF=$(STREAM_SPEF) \
+	  SKEW_CORNERS=slow_1p08V_125C SKEW_OUT=$(SKEW_FAILS)/foreign_spef $(OPENROAD_SCRIPT) scripts/skew.tcl,\
+	  $(SKEW_FAILS)/foreign_spef.log,a top read with the partition's SPEF,loaded nets without parasitics)
 
 # Flat timing reads the final netlists and parasitics. With FLAT_ESTIMATE=1 it reads the databases of
 # SCRIPTS_STAGE instead and estimates parasitics from their placement.
@@ -131,6 +134,10 @@ flat-timing-fails: $(SCRIPTS_OUT)/cases/swa_top_lost_partition.odb $(SPEF_WITHOU
 	$(call expect_failure,flat_timing,$(FLAT_FINAL_V) FLAT_STREAM_SPEF=tests/cases/spef_scaled_CORNER.spef \
 	  FLAT_TOP_SPEF=tests/cases/spef_scaled_CORNER.spef FLAT_CORNERS=slow_1p08V_125C FLAT_OUT=$(FLAT_FAILS)/scaled \
 	  $(STA_SCRIPT) scripts/flat_timing.tcl,$(FLAT_FAILS)/scaled.log,a SPEF already scaled for its corner,C_UNIT 1.12 PF)
+	$(call expect_failure,flat_timing,$(FLAT_FINAL_V) FLAT_STREAM_SPEF=$(STREAM_SPEF) FLAT_TOP_SPEF=$(STREAM_SPEF) \
+	  FLAT_MODES=func FLAT_CORNERS=slow_1p08V_125C FLAT_OUT=$(FLAT_FAILS)/foreign_spef \
+	  $(STA_SCRIPT) scripts/flat_timing.tcl,$(FLAT_FAILS)/foreign_spef.log,a top read with the partition's SPEF,\
+	  loaded nets without parasitics)
 
 # idle against sustained standard-cell power, on the final netlists
 idle-power:
