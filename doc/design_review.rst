@@ -165,3 +165,76 @@ state.
        changes, and stores a frame only from its first word. Only a capture reset makes it wait for an
        ``eof``.
      - bench runs core_reset (enable in mid-frame, enable between frames) and cam_reset
+
+Closure review
+--------------
+
+Both levels had passed the sign-off command when the design was read again against the targets that the
+command does not measure. Eight faults were found, each with a case that fails on the design as it stood.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 29 23
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - Flat timing and skew read the flow's nominal-RC SPEF, while sign-off times setup at slow with maximum RC
+       and hold at fast with minimum RC (capacitance scaled 1.12 and 0.88). Skew read 0.751 ns at nominal RC
+       and 0.861 ns at sign-off's.
+     - serious
+     - Both scripts read each SPEF with sign-off's capacitance scale, fail on a missing corner or an already
+       scaled SPEF, and skew judges insertion by segment (5.1 ns in all, 2.5 ns to a partition pin, 2.6 ns
+       inside).
+     - ``make flat-timing``, ``make skew`` and their ``-fails`` targets
+   * - C2
+     - At a release only the design's own bench counts for mutants. The top's bench alone caught 23 of 30 of
+       the partition's draw (bar 85%).
+     - serious
+     - Top-bench tests through ``dut.u_stream0``: block fields while ``blk_valid`` is low, a capture reset
+       right after a frame, a slot release across an overflow.
+     - mutant check of ``swa_stream`` with ``--release``
+   * - C3
+     - The ECO rerouted a data net near the index buffer and left Metal5 shorts to VSS (8 and 12 in two
+       builds). The mirrored macro's last grid strap lay 0.46 um inside its 2 um pin-access band.
+     - serious
+     - Each mirrored macro master gets its own grid, offset from its pin edge. The grid stage fails on any
+       supply wire in a macro's pin band, at both levels.
+     - grid stage check, run record ``runs/top_macro_straps.rst``, sign-off DRC
+   * - C4
+     - The top's tree was the builder's, with buf_16 at every level of the free branches (202 of them, 5.0 mW of
+       the 11.9 mW idle), and the latest register (u_cmd ``tail`` at 4.142 ns) sat behind a unit gate placed at
+       one end of its 555 um column.
+     - serious
+     - Unit gates stand at the centre of their registers, every tree buffer takes the smallest size that holds
+       0.12 ns of slew, and the balance works to the partition pins' target and the top registers' window.
+     - ``make skew``, ``make idle-power``
+   * - C5
+     - Idle drew 16.7% of the sustained workload's standard-cell power, 3.45 mW of it in registers on running
+       clocks, 1.59 mW in u_router and 0.79 mW in u_ahb.
+     - serious
+     - Local swa_clkgate gates in u_router (fetch path, doorbells) and u_ahb (register file copies), enabled by
+       each unit's own activity.
+     - ``make idle-power``, bench, coverage and mutants of ``swa_top``, ``make trace``
+   * - C6
+     - 24,735 cells were added after placement. The partition's hold margin of 0.1 ns at every endpoint (only
+       the SRAM inputs needed it) took 635 hold buffers where 282 sufficed, and the top's margins put a delay
+       cell on most scan hops.
+     - moderate
+     - Hold margin 0.05 ns at every endpoint, 0.1 ns at the SRAM inputs through hold uncertainty at the macro
+       clock pins, 0.08 ns on scan hops. Chain order by branch was measured and not taken.
+     - ``make count-cells``, run record ``runs/scan_chain_order.rst``
+   * - C7
+     - Synthesis was stamped with the whole design file, so a bench-only change synthesized both levels again.
+     - minor
+     - Synthesis is stamped with the files, settings and cells it reads.
+     - stage stamps of ``flow/flow.mk``
+   * - C8
+     - Setup repair cloned a clock gate of u_ahb as ``clone_1_u_ahb/_2256_``. The SPEF reader takes the slash for
+       a path (STA-1648), so the clone's pins and its clock net of 30 registers were timed without parasitics.
+     - serious
+     - Clock gates are kept from setup and hold repair at placement and after the tree.
+     - no ``clone_`` cell and no STA-1648 warning in the top's ECO log
