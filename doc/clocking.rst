@@ -237,19 +237,17 @@ the 256 flops of the router's return stage and response. Three local gates on th
      - ``sq_db_valid``, ``cq_db_valid``, either wait bit, ``db_valid``
    * - u_ahb/u_file_gate
      - ``cfg_enable``, ``cfg_run``, ``flush_toggle``, the wake pulses and the copies of ``LOST`` and ``LINES``
-     - the address phase (``ahb_hsel``, ``ahb_htrans[1]``, ``ahb_hready``), ``data_wait``, ``commit``, any
-       wake pulse
+     - ``commit``, any wake pulse, and a copy that differs from its source (``lost_frames``, ``lines``)
 
-Every enable is a register or the AHB-Lite address phase, so each gate opens in time for the first cycle of new
-activity, and no port differs in any cycle from the design without these gates. The registers behind the fetch gate
+Every enable comes from registers, so each gate opens in time for the first cycle of new activity, and no port
+differs in any cycle from the design without these gates. The registers behind the fetch gate
 change only while a request is held or queued, except the response registers, which take the zero after the last
 beat one cycle after the queue has emptied. ``fetch_rsp_valid`` keeps the gate open for that cycle. The copies of
-``LOST`` and ``LINES`` are read only through ``read_word`` in the wait state of a read, so a copy taken in the
-address phase or in a held data phase reads the same as one taken in every cycle. The address phase is the only
-enable from ports. In the synthesized netlist of commit b807a08, timed with ideal clocks and no wires at the slow
-corner, its gating check has 3.49 ns of slack after the 5.3 ns input budget, and the two router gates have 8.42 ns
-and 8.33 ns. These are estimates, since the gate's clock arrives ahead of its registers' by the delay of the branch
-that it drives, which the layout sets.
+``LOST`` and ``LINES`` take their source in every cycle in which it differs from them, which leaves them
+equal to copies taken in every cycle. The first version opened the AHB gate in the address phase straight from
+``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready``. With the 5.3 ns input budget counted from the clock tree,
+that enable reached the gate 1.2 ns after the gate's clock at the tree stage of commit dadff91, and setup repair
+buffered the decode net into a 1.5 ns miss on ``hreadyout``.
 
 The registers left on the free clock must sample every cycle or open a gate: ``req_valid``, ``q_valid``,
 ``fetch_req_ready``, ``req_ready_q``, ``fetch_rsp_valid``, ``cpl_seen`` and ``cpl_ready`` in u_router, and

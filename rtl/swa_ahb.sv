@@ -225,14 +225,17 @@ module swa_ahb (
   end
 
   // register file gate
-  // The counter copies are read only through read_word, so they are refreshed only in the cycles that can
-  // decide a read, which are an address phase and a held data phase.
+  // The counter copies take their source in every cycle in which it differs, which gives the same copy as a
+  // free-running register. The gate's enable comes only from registers, since the address phase from the
+  // AHB inputs arrived 1.2 ns after the gate's clock.
   logic test_en;
+  logic copy_changed;
   logic file_on;
   logic file_clk;
 
-  assign test_en = test_mode | scan_en;
-  assign file_on = start | data_wait | commit | (|cfg_wake);
+  assign test_en      = test_mode | scan_en;
+  assign copy_changed = (lost_frames != stream_lost) | (lines != stream_lines);
+  assign file_on      = commit | (|cfg_wake) | copy_changed;
 
   swa_clkgate u_file_gate (
     .clk     (clk),
