@@ -59,6 +59,10 @@ its frame, so it discards words up to and including the next word with ``eof`` h
 on a frame boundary. A camera that starts sending only after the capture reset has ended therefore loses its
 first frame.
 
+While the partition's core clock runs, the capture side is ready again soon after a short capture reset. After
+a reset of one camera cycle, an eof that comes 8 or more camera cycles after ``rst_camN_n`` rises is seen, and
+the frame after it is stored if it starts 12 or more camera cycles after the rise and the stream is enabled.
+
 Each FIFO is reset from both sides. The capture reset is synchronized into the core domain and the internal
 core reset into the capture domain, each by a synchronizer whose flops are cleared asynchronously, so that
 both pointers are cleared at once, and each side leaves reset only when both resets have ended in its own

@@ -34,6 +34,14 @@ module swa_tb;
   // camera words kept between an eof and a reset or enable change, three times the camera driver's window
   localparam int EofMargin = 48;
 
+  // A one-cycle capture reset in a blank, with its stream awake: the first word of the frame after the next
+  // eof comes ResetReady camera cycles after the release and must be stored. The eof ends a frame of
+  // ResetLostWords, which starts after the release, so the camera driver's settle is shortened to ResetSettle.
+  localparam int ResetReady = 12;
+  localparam int ResetLostWords = 8;
+  localparam int ResetSettle = 8;
+  localparam int ResetBlank = 80;
+
   // core cycles that the pause run holds its blocks with CTRL.run clear, far beyond the 16 idle cycles after
   // which a branch gate closes, and the cycles it then allows for their three commands
   localparam int PauseCycles = 600;
@@ -279,6 +287,7 @@ module swa_tb;
     .eof   (cam3_eof)
   );
 
+
   // core-side checks after each release of rst_core_n
   int high_edges = 0;
 
@@ -414,6 +423,24 @@ module swa_tb;
   task automatic cycles(int count);
     repeat (count) @(posedge clk_core);
   endtask
+
+  task automatic camera_negedge(int n);
+    case (n)
+      0: @(negedge clk_cam0);
+      1: @(negedge clk_cam1);
+      2: @(negedge clk_cam2);
+      default: @(negedge clk_cam3);
+    endcase
+  endtask
+
+  function automatic void camera_reset_settle(int n, int settle);
+    case (n)
+      0: u_cam0.reset_settle = settle;
+      1: u_cam1.reset_settle = settle;
+      2: u_cam2.reset_settle = settle;
+      default: u_cam3.reset_settle = settle;
+    endcase
+  endfunction
 
   // returns on the camera edge where the reset is released
   task automatic camera_reset_pulse(int n, int length);
@@ -918,9 +945,36 @@ module swa_tb;
                     streams[1].blocks, streams[2].blocks, streams[3].blocks));
   endtask
 
+  // the block of a whole-block frame is still in flight in the blank after it, which keeps the partition's
+  // clock running through the reset
+  task automatic reset_before_frame(int n);
+    int guard = 0;
+    while (!camera_idle(n) && guard < 20000) begin
+      cycles(1);
+      guard++;
+    end
+    camera_frame(n, BlockWords, 256, ResetBlank);
+    camera_frame(n, ResetLostWords, ResetLostWords, 0);
+    camera_frame(n, 300, 100, MinBlank);
+    camera_reset_settle(n, ResetSettle);
+
+    // the lost frame's first word leaves the camera ResetReady - ResetLostWords cycles after the release
+    guard = 0;
+    while (!(camera_between(n) && camera_to_start(n) == ResetReady - ResetLostWords + 1) && guard < 4000) begin
+      camera_negedge(n);
+      guard++;
+    end
+    if (guard == 4000) begin
+      fail($sformatf("cam_reset: camera %0d never reached the blank before the short reset", n));
+      return;
+    end
+    camera_reset_pulse(n, 1);
+    note($sformatf("cam_reset: rst_cam%0d_n low for one cycle, next frame %0d cycles after the release", n, ResetReady));
+  endtask
+
   // each capture reset alone, in mid-traffic, while the SSD reads that stream
   task automatic test_cam_reset();
-    int lines[4] = '{8, 8, 8, 8};
+    int lines[4] = '{3, 3, 3, 3};
     logic [31:0] value;
 
     watchdog_ns = 450_000;
@@ -975,6 +1029,14 @@ module swa_tb;
     enable_streams(4'b0100);
     camera_frame(2, LeadIn, LeadIn, MinBlank);
     camera_frame(2, BlockWords, 256, 0);
+
+    // capture ready again soon after a short reset, on every stream at its own camera phase
+    fork
+      reset_before_frame(0);
+      reset_before_frame(1);
+      reset_before_frame(2);
+      reset_before_frame(3);
+    join
 
     drain(150);
     final_checks(lines);

@@ -17,6 +17,9 @@ module swa_tb_camera #(
   // an eof this close to a reset or enable change could go either way
   localparam int Settle = 16;
 
+  // cycles kept clear after a capture reset, which a run may shorten to test how soon capture is ready again
+  int reset_settle = Settle;
+
   typedef struct {
     int words;
     int line;
@@ -137,7 +140,7 @@ module swa_tb_camera #(
     armed = 0;
     known = 0;
     at_start = 0;
-    settle = Settle;
+    settle = reset_settle;
     if (streams[Id] != null) begin
       streams[Id].capture_reset();
       if (enabled && streams[Id].drop_frame())
@@ -156,8 +159,8 @@ module swa_tb_camera #(
     if (valid && !in_reset) begin
       if (!armed && enabled && at_start) begin
         if (settle > 0)
-          fail($sformatf("camera %0d: bench scenario starts a frame within %0d cycles of an enable change", Id,
-                         Settle));
+          fail($sformatf("camera %0d: bench scenario starts a frame %0d cycles too soon after an enable change or reset",
+                         Id, settle));
         armed = 1;
       end
       if (armed) begin
@@ -171,8 +174,8 @@ module swa_tb_camera #(
       end else begin
         words_dropped++;
         if (eof && settle > 0)
-          fail($sformatf("camera %0d: bench scenario puts an eof within %0d cycles of a reset or enable change",
-                         Id, Settle));
+          fail($sformatf("camera %0d: bench scenario puts an eof %0d cycles too soon after a reset or enable change",
+                         Id, settle));
       end
       known = known || eof;
       at_start = known && eof;
