@@ -52,7 +52,8 @@
       "+test=errors",
       "+test=contention",
       "+test=overflow",
-      "+test=pause"
+      "+test=pause",
+      "+test=release"
     ]
   },
   "spec": "doc/interface.rst",

@@ -59,7 +59,8 @@
       "+test=errors",
       "+test=contention",
       "+test=overflow",
-      "+test=pause"
+      "+test=pause",
+      "+test=release"
     ]
   },
   "spec": "doc/interface.rst",

@@ -310,6 +310,17 @@ package swa_model;
       return 1;
     endfunction
 
+    // a release in the uncertain window, settled by STATUS.overflow as read in the frame that it held up
+    function void resolve_overflow(bit seen);
+      if (ambiguous > 0)
+        ambiguous--;
+      if (seen && in_frame && !dropping) begin
+        overflowed = 1;
+        void'(drop_frame());
+        dropping = 1;
+      end
+    endfunction
+
     // a capture reset clears the sticky overflow and ends any drop, since the position is lost anyway
     function void capture_reset();
       overflowed = 0;

@@ -42,6 +42,16 @@ module swa_tb;
   localparam int ResetSettle = 8;
   localparam int ResetBlank = 80;
 
+  // The release run posts the completion that frees a held slot later by one core cycle in each trial,
+  // from ReleaseFirst to ReleaseLast core cycles after the first word of a frame that waits for that slot.
+  // Each such frame starts on a camera edge less than PhaseWindow after a core edge. The window is narrower
+  // than the 3.768 ns by which the periods differ, so from one trial to the next the slot frees at most one
+  // camera cycle later, and the first trial that overflows frees it in the camera cycle after the overflow.
+  localparam int ReleaseFirst = 36;
+  localparam int ReleaseLast = 50;
+  localparam int ReleaseWords = 300;
+  localparam real PhaseWindow = 2.0;
+
   // core cycles that the pause run holds its blocks with CTRL.run clear, far beyond the 16 idle cycles after
   // which a branch gate closes, and the cycles it then allows for their three commands
   localparam int PauseCycles = 600;
@@ -1379,6 +1389,76 @@ module swa_tb;
     final_checks(lines);
   endtask
 
+  // a slot release moved across the overflow of the frame that waits for it, until one overflows
+  task automatic test_release();
+    int lines[4] = '{3, 0, 0, 0};
+    int guard = 0;
+    int offset;
+    int trials = 0;
+    bit overflowed = 0;
+    realtime first_edge;
+    real phase;
+    ssd_command command;
+    logic [31:0] value;
+
+    watchdog_ns = 400_000;
+    configure();
+    u_ssd.read_bytes = 512;
+    u_ssd.stall = 1;
+    enable_streams(4'b0001);
+    streams[0].watch_slots = 1;
+    camera_frame(0, LeadIn, LeadIn, 0);
+    camera_frame(0, 2 * BlockWords, 1024, 0);
+
+    for (offset = ReleaseFirst; offset <= ReleaseLast && !overflowed; offset++) begin
+      guard = 0;
+      command = u_ssd.finished_block(0);
+      while (!(camera_idle(0) && command != null) && guard < 20000) begin
+        cycles(4);
+        guard += 4;
+        command = u_ssd.finished_block(0);
+      end
+      if (command == null) begin
+        fail("release: no block of stream 0 read by the SSD to release");
+        return;
+      end
+
+      // the frame's first word leaves the camera on the next rising edge
+      do begin
+        camera_negedge(0);
+        first_edge = $realtime + CameraPeriod / 2.0;
+        phase = first_edge - core_period / 2.0 - core_period * $floor((first_edge - core_period / 2.0) / core_period);
+      end while (phase >= PhaseWindow);
+      camera_frame(0, ReleaseWords, 100, MinBlank);
+      @(posedge clk_cam0);
+      cycles(offset);
+      #1.0;
+      u_ssd.complete(command);
+
+      // an overflow comes within DropWords words of the frame's start
+      while (!camera_in_part(0, 50, 100))
+        cycles(4);
+      u_ahb.read(RegStatus, value);
+      overflowed = value[4];
+      streams[0].resolve_overflow(overflowed);
+      note($sformatf("release: slot freed by a completion %0d core cycles into the frame, %s", offset,
+                     overflowed ? "overflow" : "no overflow"));
+      trials++;
+    end
+    check(overflowed && trials > 1, $sformatf("release: %0d trials from %0d to %0d core cycles, %s", trials,
+                                              ReleaseFirst, ReleaseLast,
+                                              overflowed ? "the first one already overflowed" : "none overflowed"));
+
+    // the stream stores again after the drop
+    while (!camera_idle(0))
+      cycles(16);
+    camera_frame(0, ReleaseWords, 100, MinBlank);
+    u_ssd.stall = 0;
+    drain(100);
+    final_checks(lines);
+    check(streams[0].lost == 1, $sformatf("release: model lost %0d frames of stream 0, the run planned one", streams[0].lost));
+  endtask
+
   // blocks retired under control of the run, one at a time
   int retired_seen[4];
   int turn = 0;
@@ -1788,6 +1868,7 @@ module swa_tb;
       "contention": test_contention();
       "overflow": test_overflow();
       "pause": test_pause();
+      "release": test_release();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
 
