@@ -623,6 +623,9 @@ can no longer overlap the current one: when the first beat of an N-beat burst is
 edge T, it may grant the next request at edge T + S - 3, where S is the burst's span in cycles (N for a
 partition and for an error response, 2N - 1 for the SQ and the index buffer), or at once when S is 3 or less.
 
+Between bursts ``rd_valid`` and ``rd_last`` are low, and ``rd_data`` keeps the last beat sent until the next
+burst starts or the internal core reset clears it.
+
 Uncontended timing, counted from the router's fetch request register (edge 0): decode and the request to the
 source at edge 1 (request and grant together), the partition's input registers at edge 2, the macros sample
 the address at edge 3, the read registers at the macro pins at edge 4, the partition's ``rd_data`` register at

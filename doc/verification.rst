@@ -21,7 +21,9 @@ review, R11).
 In the runs that let a stream's slots fill, the model also tracks slot releases from the completions that the
 SSD model posts. A block that still has no free slot 64 words after its first word is taken to have overflowed
 the FIFO, and its frame is predicted dropped whole. A release between 16 and 64 words after the first word
-could go either way, so the testbench reports it as a scenario error rather than judge the design.
+could go either way, so the testbench reports it as a scenario error rather than judge the design. The
+release run is the exception: it reads ``STATUS.overflow`` while the frame is still on the port and tells the
+model which way it went.
 
 Protocol models
 ---------------
@@ -63,7 +65,10 @@ edges. Each run checks itself, has a watchdog and ends with ``BENCH PASS`` or ``
    * - cam_reset
      - each capture reset alone in mid-traffic with the FIFO pointers apart, camera words in the first cycle
        after the reset, other streams unaffected, lost-frame count; after each reset the capture side discards
-       through the next eof, and a stream enabled while its camera is between frames stores the next frame
+       through the next eof, and a stream enabled while its camera is between frames stores the next frame.
+       Last, each stream gets a capture reset of one camera cycle in a blank while its last block is in flight,
+       so its core clock runs. A frame of 8 words starts 4 cycles after the release and is lost, and the frame
+       after it, which starts 12 cycles after the release, must be stored
      - R1, R11, S5
    * - core_reset
      - the core reset alone in mid-traffic with commands in flight and the SSD's next CQ entry at 20 (phase 1),
@@ -101,6 +106,14 @@ edges. Each run checks itself, has a watchdog and ends with ``BENCH PASS`` or ``
        flight. The command gate must stay open for them, so once ``CTRL.run`` is set again their three commands
        must be written within 400 cycles, and every block is then read, retired and indexed
      -
+   * - release
+     - stream 0 alone, its two slots held. In each trial a frame starts while both slots are held, on a camera
+       edge less than 2 ns after a core edge, and the completion that frees the older slot is posted one core
+       cycle later than in the trial before, from 36 cycles after the frame's first word on. The periods differ
+       by 3.768 ns, so the slot frees at most one camera cycle later from trial to trial, and the first trial
+       that overflows frees it in the camera cycle after the overflow. The run stops there, and must have had
+       a trial without an overflow before it. The dropped frame counts in ``LOST`` and the next frame is stored
+     - S3
 
 .. list-table:: Bench figures
    :header-rows: 1
@@ -115,6 +128,12 @@ edges. Each run checks itself, has a watchdog and ends with ``BENCH PASS`` or ``
    * - ``fetch_latency_cycles``
      - longest latency of an uncontended request, from the cycle in which it is accepted to its first beat
      - at most 10
+
+Two runs are seen to fail on hand-made faults kept in ``tests/cases/`` and given to ``tests/run_bench.sh`` with
+``--swap``. With ``swa_segment_late_flush.patch`` applied to ``rtl/swa_segment.sv`` the flush after a capture
+reset waits out the 16-cycle stop timer, and cam_reset fails because the frame 12 cycles after the short reset
+is not stored. With ``swa_cap_marker_when_full.patch`` applied to ``rtl/swa_cap.sv`` the abort marker is written
+only into a full FIFO, and release hangs after its overflow because the stream stores no further frame.
 
 The sustained run also gives the switching activity for the power checks. ``signoff`` runs the bench itself,
 at most twelve runs, with the runs above as its list.
@@ -140,8 +159,11 @@ the following:
   must be announced whole, and ``LOST`` must stay 0 because the reset found no frame in progress;
 * ends with a core reset, in which ``rd_req_ready``, ``rd_valid`` and ``blk_valid`` must stay low.
 
-u_cmd reads the block fields only while ``blk_valid`` is high, and the top's bench does not look inside the
-design, so the fields between announcements are checked only here.
+u_cmd reads the block fields only while ``blk_valid`` is high, and the router's own credits keep it from
+depending on ``rd_req_ready``. The top's bench cannot look at the partition's pins instead, because the sign-off command's
+design check fails a bench that reaches inside the design (item ``bench/inside``). So the block fields between
+announcements and ``rd_req_ready`` are checked only here, and the read port between bursts is checked by
+neither bench.
 
 It stands in the partition's sign-off configuration as an extra bench, so it counts for mutants and coverage
 but not at a release. ``tests/run_bench.sh --extra signoff/swa_stream.toml`` runs it after the top's bench. With
@@ -164,24 +186,32 @@ lines and branches.
      - bar
    * - ``swa_stream``, both benches
      - 27 of 30
-     - 18 of 20
+     - 19 of 20
      - 26 of 30, 14 of 20
    * - ``swa_stream``, the top's bench alone
-     - 23 of 30
-     - 18 of 20
-     -
+     - 24 of 30
+     - 19 of 20
+     - 26 of 30, 14 of 20 at a release
    * - ``swa_top``
      - 30 of 30
      - 20 of 20
      - 26 of 30, 14 of 20
 
-The partition's remaining survivors cannot be caught by a check that follows from :doc:`interface`:
+The figures come from ``signoff run --only lock,design,bench,coverage,mutants`` on commit a5224c6. A release run
+cannot be limited to one check, so the figures of the top's bench alone are the notes that the mutant check
+gives for a release. The partition's survivors of the top's bench alone are these:
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
-     - why no test catches it
+     - why the top's bench does not catch it
+   * - ``blk_lba`` bit 42 held at one, and ``blk_crc`` bit 17 inverted, when a block is taken
+     - both change the block fields only while ``blk_valid`` is low, which u_cmd never reads. The partition
+       bench catches both.
+   * - ``rd_req_ready`` held high
+     - the router's two credits never let a third request reach the partition, so the pin changes nothing at
+       the top's ports. The partition bench catches it.
    * - ``frame`` bit 22 held at zero
      - the frame number must first pass 2^22 frames
    * - the packer's pop with ``word_valid`` held high while it discards
@@ -190,13 +220,11 @@ The partition's remaining survivors cannot be caught by a check that follows fro
    * - ``A_REN`` of a block macro held high during writes
      - it changes only the macro's output after a write, which the read register never passes on
 
-Two control mutants survive as well, within the control bar. One lets a release clear a slot that is not held,
-which differs only when a slot without an announced block is released, and u_cpl never does that. The other
-writes the capture side's abort marker only while the FIFO is full. In every overflow that the runs reach, the
-FIFO is still full in the camera cycle after the overflow, so the marker is written at once and the partial
-block is discarded as before. If the FIFO has room in that cycle, the marker is never written and the stream
-stores no further frame. A test needs a slot release timed to about one camera cycle before the overflow, and
-no run has one yet.
+The mutants of the first two rows can be caught only at the partition's pins, which the top's bench may not reach (see Partition
+bench). A release counts the top's bench alone, so the partition stays below the release bar with 24 of 30.
+
+One control mutant survives both benches, within the control bar. It lets a release clear a slot that is not
+held, which differs only when a slot without an announced block is released, and u_cpl never does that.
 
 Gate-level simulation and equivalence
 -------------------------------------
