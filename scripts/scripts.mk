@@ -25,12 +25,12 @@ endef
 
 .PHONY: scripts scripts-fails count-cells count-cells-fails four-state four-state-netlist four-state-fails \
   skew skew-fails flat-timing flat-timing-fails idle-power idle-power-fails scan-shift scan-shift-fails \
-  trace trace-fails
+  trace trace-fails trace-fails-gate
 
 scripts: count-cells four-state four-state-netlist skew flat-timing idle-power scan-shift trace
 	@echo "scripts: every script passed"
 
-scripts-fails: count-cells-fails four-state-fails skew-fails flat-timing-fails idle-power-fails scan-shift-fails trace-fails
+scripts-fails: count-cells-fails four-state-fails skew-fails flat-timing-fails idle-power-fails scan-shift-fails trace-fails trace-fails-gate
 	@echo "scripts: every script failed its bad input"
 
 # cells at placement and in the final databases of each level by kind, and of all levels
@@ -171,6 +171,12 @@ trace-fails:
 	  --edit tests/cases/trace_swapped_doorbell_bits.pl --build $(SCRIPTS_OUT)/trace_fails; then \
 	  echo "trace passed a netlist with two doorbell bits swapped"; exit 1; \
 	else echo "trace failed the netlist with two doorbell bits swapped, as it must"; fi
+
+trace-fails-gate:
+	@if scripts/trace.sh --ihp $(TOP_NETLIST) --ihp $(STREAM_NETLIST) --ref $(REF_NETLIST) \
+	  --edit tests/cases/trace_slba_and_to_or.pl --build $(SCRIPTS_OUT)/trace_fails_gate; then \
+	  echo "trace passed a netlist with one AND2 turned into an OR2"; exit 1; \
+	else echo "trace failed the netlist with one AND2 turned into an OR2, as it must"; fi
 
 # pin table of the integration guide, from the routed top or from its LEF (PIN_SOURCE); PIN_COMMIT names
 # the commit whose build wrote that file
