@@ -16,5 +16,6 @@ the top ``swa_top``, and the same RTL gives a sky130 reference netlist.
    protocol_model
    backend
    verification
+   trace
    integration
    design_review

@@ -236,12 +236,9 @@ matches it to the RTL. Both checks run in every full sign-off run of each level,
 Trace comparison
 ----------------
 
-The sky130 reference netlist is synthesized from the same RTL with the sky130 wrappers (``make ref``). The trace
-comparison runs the sustained workload on the IHP final netlists and on the reference netlist and compares
-all ports in each cycle. Both netlists run without delays, and each camera clock is offset from the core clock
-so that no camera edge meets a core edge. A coincident edge would let the two netlists sample a Gray pointer a
-cycle apart and the traces would differ with both designs correct (R10). The comparison is planned as
-``make trace`` and has not been written.
+The sustained run is compared port by port in every core cycle between the IHP final netlists and a sky130
+reference netlist synthesized from the same RTL (``make trace``). The workload, clocks, ports, bad inputs and
+last result are given in :doc:`trace`.
 
 Project scripts
 ---------------
