@@ -152,19 +152,27 @@ committed = "handoff/swa_stream/manifest.txt"
 built = "build/handoff/swa_stream/manifest.txt"
 
 # own faults
+# The bench misses this one so far. The core side reads an entry too many only when writes pause with the
+# write pointer at 2 modulo 4 until the FIFO drains, and no run does that.
 [[fault]]
 patch = "tests/faults/fifo_pointer_binary_bit.patch"
 fails = "bench"
 
-# The crossings are searched in the scan stage's netlist, copied where the layout would be, since this
-# fault needs no layout. That netlist has no chains yet, so only the synchronizer item is named.
+# The crossings are searched in the scan stage's netlist, copied where the layout would be, since these
+# faults need no layout. That netlist has no chains yet, so an item is named.
+[[fault]]
+name = "fifo_pointer_binary_bit_crossing"
+patch = "tests/faults/fifo_pointer_binary_bit.patch"
+build = "make LEVEL=swa_stream NUM_THREADS=2 scan && cp build/swa_stream/2_scan.odb build/swa_stream/eco.odb"
+fails = "crossings:unlisted/func"
+
 [[fault]]
 patch = "tests/faults/sync_first_stage_output.patch"
 build = "make LEVEL=swa_stream NUM_THREADS=2 scan && cp build/swa_stream/2_scan.odb build/swa_stream/eco.odb"
 fails = "crossings:synchroniser/u_fifo.write_gray"
 
 [[fault]]
-patch = "tests/faults/clock_gate_without_test_pin.patch"
+patch = "tests/faults/clock_gate_test_pin_on_enable.patch"
 build = "make LEVEL=swa_stream NUM_THREADS=2 route"
 command = "scripts/scan_shift.sh --level swa_stream --netlist build/swa_stream/final.v"
 says = "scan_shift swa_stream FAIL"
