@@ -171,9 +171,12 @@ patch = "tests/faults/sync_first_stage_output.patch"
 build = "make LEVEL=swa_stream NUM_THREADS=2 scan && cp build/swa_stream/2_scan.odb build/swa_stream/eco.odb"
 fails = "crossings:synchroniser/u_fifo.write_gray"
 
+# Scan shift reads the stitched netlist of the patched partition, written over final.v, because routing
+# it takes longer than a fault's build may. Shifting needs no clock tree, and the stitched netlist of the
+# unpatched partition passes.
 [[fault]]
 patch = "tests/faults/clock_gate_test_pin_on_enable.patch"
-build = "make LEVEL=swa_stream NUM_THREADS=2 route"
+build = "make LEVEL=swa_stream NUM_THREADS=2 stitch && STITCH_DB=build/swa_stream/6_stitch.odb STITCH_V=build/swa_stream/final.v openroad -exit -no_init -no_splash -threads 2 tests/faults/stitched_netlist.tcl"
 command = "scripts/scan_shift.sh --level swa_stream --netlist build/swa_stream/final.v"
 says = "scan_shift swa_stream FAIL"
 release = true
