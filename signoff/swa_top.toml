@@ -125,3 +125,11 @@ built = "build/handoff/ref/swa_top_sky130.v"
 [[rebuilt]]
 committed = "handoff/ref/manifest.txt"
 built = "build/handoff/ref/manifest.txt"
+
+# own faults
+[[fault]]
+patch = "tests/faults/trace_reference_three_stages.patch"
+build = "make ref"
+command = "make trace"
+says = "trace FAIL"
+release = true
