@@ -128,7 +128,7 @@ The comparison must fail on a netlist that differs from the reference. Each bad 
      - result
    * - ``make trace-fails``
      - ``trace_swapped_doorbell_bits.pl`` swaps the drivers of ``db_value[0]`` and ``db_value[1]``
-     - fails (not run again at commit bef748e)
+     - fails at commit 732d591, first at cycle 3,668 on ``db_value``, 11,658 of 15,338 cycles differ
    * - ``make trace-fails-gate``
      - ``trace_slba_and_to_or.pl`` turns the AND2 ``u_cmd/_5314_``, which loads bit 4 of the command's
        starting LBA, into an OR2 and changes no other gate
@@ -147,3 +147,10 @@ that the SSD model fetches for block 1 of stream 0. It reads 0 from the IHP netl
 
 The bench fails on the edited netlist as well (``SQ entry 4 is wrong for stream 0 block 1``), and passes on
 the reference.
+
+A changed reference must fail too. The top's sign-off configuration holds this as a fault that is planted only
+in release runs. ``tests/faults/trace_reference_three_stages.patch`` gives the sky130 synchronizer a third
+stage, ``make ref`` rebuilds the reference and ``make trace`` runs on it. Planted by the sign-off command's
+fault check on the tree of commit 732d591, the trace first differs at cycle 23, where the reference leaves
+reset a cycle later (``ahb_hreadyout`` and ``fetch_req_ready``). 15,091 of 15,323 cycles differ, and the bench
+passes on both netlists. The same check's run without the fault gives 15,338 cycles, all equal.
