@@ -178,9 +178,25 @@ microns of wire. The logic that computes the enable works a whole cycle ahead of
    * - skew over all core registers of both levels
      - 0.7 ns
 
-The top's registers are balanced with the partitions' registers, which are reached 1.3 to 1.7 ns after their
-pin, so the top's own registers are reached about 3.4 to 4.1 ns after the port. The tree builder's result is
-balanced by script at the tree stage and again on the extracted wires in the ECO (see Back end).
+The top's tree is built to these targets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - point
+     - target latency at slow
+   * - each partition's ``clk_core`` pin
+     - at most 2.3 ns in the tree stage's estimate, which leaves 0.2 ns of the 2.5 ns limit for routing
+   * - the top's own registers
+     - within the partitions' register window, pin latency plus 1.3 to 1.75 ns, about 3.6 to 4.0 ns
+
+The tree builder clusters the registers by eight within 60 um and places the buffers between them and the
+gates. Each gate inside a unit stands at the centre of the registers that it clocks, so that no branch starts
+at one end of a long column. Every buffer of the tree then takes the smallest size that keeps 0.12 ns of slew at
+its loads at the slow corner, a leaf from buf_4 and a buffer that drives the tree from buf_8, since buf_2 at
+every level made the registers 1.3 ns later. A script then delays the early branches with delay cells at
+their roots until each ends with the latest, partition pins up to their target, and the ECO balances the
+routed tree once more on the extracted wires (see Back end).
 
 The macro clock pins are taken from an earlier branch point than the registers because of the 1024x64 read.
 Its clock to output is up to 7.47 ns at the slow corner with a 0.19 ns clock slew, or 7.84 ns after the 5% late
