@@ -236,6 +236,30 @@ proc eco_size_slow_drivers {margin} {
   }
 }
 
+# Timing repair leaves the clock gates' enable checks alone, and u_ahb's register-file gate, whose enable
+# compares partition status outputs with their copies, missed by 0.07 ns at sign-off's capacitance. Every
+# cell on a gating path under the margin takes the next size of its own family.
+proc eco_size_gating_paths {margin} {
+  set gates [get_pins -quiet -of_objects [get_cells -hier -filter "ref_name =~ sg13g2_*lgcp*"] -filter "name == GATE"]
+  set sized {}
+  foreach path_end [find_timing_paths -path_delay max -to $gates -group_path_count 50 -endpoint_path_count 1 \
+                      -slack_max $margin] {
+    foreach pin [[$path_end path] pins] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || ![$iterm isOutputSignal] || [dict exists $sized [[$iterm getInst] getName]]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [eco_larger $inst]
+      if {$master ne "NULL" && [regexp {^sg13g2_} [[$inst getMaster] getName]]} {
+        replace_cell [$inst getName] [$master getName]
+        dict set sized [$inst getName] 1
+      }
+    }
+  }
+  puts "eco: [dict size $sized] cells on gating paths under $margin ns sized up"
+}
+
 # A scan hop from one register's Q straight to the next one's SCD missed hold by 0.023 ns at sign-off,
 # because the two registers sat on branches 0.3 ns apart. A hop carries no functional path and shifts at
 # 40 ns, so every hop under scan_hold_margin gets a delay cell beside its SCD pin.
@@ -476,6 +500,7 @@ if {!$repair_on_routes} {
   eco_repair repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -skip_buffer_removal \
     -skip_gate_cloning
   eco_size_slow_drivers $setup_margin
+  eco_size_gating_paths $setup_margin
   eco_repair repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0
   eco_delay_scan_hops
   eco_size_macro_drivers
@@ -506,6 +531,7 @@ if {!$repair_on_routes} {
     # Sign-off read a register, a nor3_1 and a nand3_1 at 1.1 to 1.2 ns of slew 0.12 ns worse than this
     # round did, so slow drivers are sized up to the first round's margin.
     eco_size_slow_drivers $setup_margin
+    eco_size_gating_paths $setup_margin
     eco_repair repair_timing -hold -hold_margin $final_hold_margin -setup_margin 0.0
     eco_delay_scan_hops
     eco_size_macro_drivers

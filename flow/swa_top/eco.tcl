@@ -22,6 +22,10 @@ set macro_input_slew 0.4
 # Window below the latest register that the routed tree is balanced to, 0.1 ns inside the 0.7 ns limit.
 set clock_balance_window 0.6
 
+# Latest arrival at a partition's clock pin that the balance may delay it to, in its derated view, which
+# reads about 5% later than the skew script. Without it a pin reached 2.509 ns against the limit of 2.5.
+set partition_pin_limit 2.5
+
 # Cells on a path under the setup margin that drive their wire slower than this are sized up (ns).
 set slow_driver_slew 1.0
 

@@ -179,7 +179,7 @@ foreach pass {1 2} {
   }
   foreach entry $pins {
     lassign $entry pin time
-    set amount [expr {min($target - $time - $inner_low, $latest - $time - $inner_high)}]
+    set amount [expr {min($target - $time - $inner_low, $latest - $time - $inner_high, $partition_pin_limit - $time)}]
     if {$amount >= 0.1} {
       set net [$pin getNet]
       eco_delay_loads $net [list $pin] $amount
