@@ -213,20 +213,33 @@ $(FLOW_OUT)/$(FLOW_TOP).lef: $(FLOW_OUT)/abstract.sha
 
 abstract: $(FLOW_OUT)/$(FLOW_TOP).lef
 
-# Sign-off of both levels, the partition first, since the top reads its views and its run, then the
-# project's own scripts. The hand-off views are written first, since sign-off compares them with the
-# committed ones. All run whatever the verdicts before them, and the target fails if any does.
+# Sign-off of both levels, the partition first, since the top reads its views and its run. The project's
+# own scripts read only the build, so they run beside the sign-off runs. The hand-off views are written
+# first, since sign-off compares them with the committed ones. All run whatever the verdicts before them,
+# and the target fails if any does. Each step prints its start, so that the log gives its wall time.
+# SIGNOFF_ARGS passes --record or --release to both sign-off runs.
 SIGNOFF_JOBS ?= 8
+SIGNOFF_ARGS ?=
+stamp_step = @date -u +"make signoff: $(1) %Y-%m-%dT%H:%M:%SZ"
 
 signoff:
+	$(call stamp_step,partition build start)
 	$(MAKE) LEVEL=swa_stream FLOW_OUT=build/swa_stream gds final-report eco-report abstract
+	$(call stamp_step,top build start)
 	$(MAKE) LEVEL=swa_top FLOW_OUT=build/swa_top gds final-report eco-report
+	$(call stamp_step,reference and hand-off start)
 	$(MAKE) ref
 	$(MAKE) handoff
-	@status=0; \
-	signoff run signoff/swa_stream.toml -j $(SIGNOFF_JOBS) --out build/signoff/swa_stream || status=1; \
-	signoff run signoff/swa_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/swa_top || status=1; \
-	$(MAKE) -k scripts || status=1; \
+	$(call stamp_step,sign-off start)
+	@status=0; mkdir -p build/signoff; \
+	( $(MAKE) -k scripts > build/signoff/scripts.log 2>&1; \
+	  date -u +"make signoff: scripts end %Y-%m-%dT%H:%M:%SZ" >> build/signoff/scripts.log ) & scripts=$$!; \
+	signoff run signoff/swa_stream.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/swa_stream || status=1; \
+	date -u +"make signoff: partition sign-off end %Y-%m-%dT%H:%M:%SZ"; \
+	signoff run signoff/swa_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/swa_top || status=1; \
+	date -u +"make signoff: top sign-off end %Y-%m-%dT%H:%M:%SZ"; \
+	wait $$scripts || status=1; \
+	cat build/signoff/scripts.log; \
 	exit $$status
 
 # CI: the partition through global placement, with its constraints read strictly
