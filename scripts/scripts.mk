@@ -66,9 +66,9 @@ four-state-netlist:
 	scripts/four_state.sh --netlist $(TOP_NETLIST) --netlist $(STREAM_NETLIST) --build $(SCRIPTS_OUT)/four_state_netlist
 
 four-state-fails:
-	@if scripts/four_state.sh --netlist tests/cases/four_state_unreset_output.v --build $(SCRIPTS_OUT)/four_state_fails; then \
-	  echo "four_state passed an output without reset"; exit 1; \
-	else echo "four_state failed the output without reset, as it must"; fi
+	@mkdir -p $(SCRIPTS_OUT)
+	$(call expect_failure,four_state,scripts/four_state.sh --netlist tests/cases/four_state_unreset_output.v \
+	  --build $(SCRIPTS_OUT)/four_state_fails,$(SCRIPTS_OUT)/four_state_fails.log,an output without reset,ERROR .* is unknown)
 
 # core clock skew and insertion delay over both levels, at slow with 1.12 and at fast with 0.88 times the
 # extracted capacitance, or on placement estimates before routing
@@ -145,11 +145,11 @@ idle-power:
 	  $(STA_SCRIPT) scripts/idle_power.tcl
 
 idle-power-fails:
-	@if POWER_STREAM_V=$(STREAM_NETLIST) POWER_TOP_V=$(TOP_NETLIST) POWER_STREAM_SPEF=$(STREAM_SPEF) POWER_TOP_SPEF=$(TOP_SPEF) \
-	  POWER_IDLE_SAIF=tests/cases/idle_power_foreign.saif POWER_OUT=$(SCRIPTS_OUT)/idle_power_fails \
-	  $(STA_SCRIPT) scripts/idle_power.tcl; then \
-	  echo "idle_power passed an idle activity of another design"; exit 1; \
-	else echo "idle_power failed the idle activity of another design, as it must"; fi
+	@mkdir -p $(SCRIPTS_OUT)
+	$(call expect_failure,idle_power,POWER_STREAM_V=$(STREAM_NETLIST) POWER_TOP_V=$(TOP_NETLIST) \
+	  POWER_STREAM_SPEF=$(STREAM_SPEF) POWER_TOP_SPEF=$(TOP_SPEF) POWER_IDLE_SAIF=tests/cases/idle_power_foreign.saif \
+	  POWER_OUT=$(SCRIPTS_OUT)/idle_power_fails $(STA_SCRIPT) scripts/idle_power.tcl,$(SCRIPTS_OUT)/idle_power_fails.log,\
+	  the idle activity of another design,no cell pin under)
 
 # every scan chain of both levels shifted through
 scan-shift:
@@ -157,26 +157,26 @@ scan-shift:
 	scripts/scan_shift.sh --level swa_top --netlist $(TOP_NETLIST) --netlist $(STREAM_NETLIST)
 
 scan-shift-fails:
-	@if scripts/scan_shift.sh --level swa_stream --netlist tests/cases/scan_shift_gate_test_low.v --chains none \
-	  --build $(SCRIPTS_OUT)/scan_shift_fails; then \
-	  echo "scan_shift passed a chain behind a gate with its test pin tied low"; exit 1; \
-	else echo "scan_shift failed the chain behind a gate with its test pin tied low, as it must"; fi
+	@mkdir -p $(SCRIPTS_OUT)
+	$(call expect_failure,scan_shift,scripts/scan_shift.sh --level swa_stream --netlist tests/cases/scan_shift_gate_test_low.v \
+	  --chains none --build $(SCRIPTS_OUT)/scan_shift_fails,$(SCRIPTS_OUT)/scan_shift_fails.log,\
+	  a chain behind a gate with its test pin tied low,a chain lost or changed bits)
 
 # the sustained workload's port trace, IHP against the sky130 reference
 trace:
 	scripts/trace.sh --ihp $(TOP_NETLIST) --ihp $(STREAM_NETLIST) --ref $(REF_NETLIST)
 
 trace-fails:
-	@if scripts/trace.sh --ihp $(TOP_NETLIST) --ihp $(STREAM_NETLIST) --ref $(REF_NETLIST) \
-	  --edit tests/cases/trace_swapped_doorbell_bits.pl --build $(SCRIPTS_OUT)/trace_fails; then \
-	  echo "trace passed a netlist with two doorbell bits swapped"; exit 1; \
-	else echo "trace failed the netlist with two doorbell bits swapped, as it must"; fi
+	@mkdir -p $(SCRIPTS_OUT)
+	$(call expect_failure,trace,scripts/trace.sh --ihp $(TOP_NETLIST) --ihp $(STREAM_NETLIST) --ref $(REF_NETLIST) \
+	  --edit tests/cases/trace_swapped_doorbell_bits.pl --build $(SCRIPTS_OUT)/trace_fails,$(SCRIPTS_OUT)/trace_fails.log,\
+	  a netlist with two doorbell bits swapped,cycles differ)
 
 trace-fails-gate:
-	@if scripts/trace.sh --ihp $(TOP_NETLIST) --ihp $(STREAM_NETLIST) --ref $(REF_NETLIST) \
-	  --edit tests/cases/trace_slba_and_to_or.pl --build $(SCRIPTS_OUT)/trace_fails_gate; then \
-	  echo "trace passed a netlist with one AND2 turned into an OR2"; exit 1; \
-	else echo "trace failed the netlist with one AND2 turned into an OR2, as it must"; fi
+	@mkdir -p $(SCRIPTS_OUT)
+	$(call expect_failure,trace,scripts/trace.sh --ihp $(TOP_NETLIST) --ihp $(STREAM_NETLIST) --ref $(REF_NETLIST) \
+	  --edit tests/cases/trace_slba_and_to_or.pl --build $(SCRIPTS_OUT)/trace_fails_gate,$(SCRIPTS_OUT)/trace_fails_gate.log,\
+	  a netlist with one AND2 turned into an OR2,cycles differ)
 
 # pin table of the integration guide, from the routed top or from its LEF (PIN_SOURCE); PIN_COMMIT names
 # the commit whose build wrote that file
