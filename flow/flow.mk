@@ -213,33 +213,38 @@ $(FLOW_OUT)/$(FLOW_TOP).lef: $(FLOW_OUT)/abstract.sha
 
 abstract: $(FLOW_OUT)/$(FLOW_TOP).lef
 
-# Sign-off of both levels, the partition first, since the top reads its views and its run. The project's
-# own scripts read only the build, so they run beside the sign-off runs. The hand-off views are written
-# first, since sign-off compares them with the committed ones. All run whatever the verdicts before them,
+# Sign-off of both levels. The partition's run starts once its views are written and goes on while the top
+# is built, and the top's run waits for it, since the top reads its views and its run. The project's own
+# scripts read only the build, so they run beside the top's sign-off. The hand-off views are written before
+# each level's run, which compares them with the committed ones. All run whatever the verdicts before them,
 # and the target fails if any does. Each step prints its start, so that the log gives its wall time.
 # SIGNOFF_ARGS passes --record or --release to both sign-off runs.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
-stamp_step = @date -u +"make signoff: $(1) %Y-%m-%dT%H:%M:%SZ"
+stamp_step = date -u +"make signoff: $(1) %Y-%m-%dT%H:%M:%SZ"
 
 signoff:
-	$(call stamp_step,partition build start)
+	@$(call stamp_step,partition build start)
 	$(MAKE) LEVEL=swa_stream FLOW_OUT=build/swa_stream gds final-report eco-report abstract
-	$(call stamp_step,top build start)
-	$(MAKE) LEVEL=swa_top FLOW_OUT=build/swa_top gds final-report eco-report
-	$(call stamp_step,reference and hand-off start)
-	$(MAKE) ref
-	$(MAKE) handoff
-	$(call stamp_step,sign-off start)
-	@status=0; mkdir -p build/signoff; \
-	( $(MAKE) -k scripts > build/signoff/scripts.log 2>&1; \
-	  date -u +"make signoff: scripts end %Y-%m-%dT%H:%M:%SZ" >> build/signoff/scripts.log ) & scripts=$$!; \
-	signoff run signoff/swa_stream.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/swa_stream || status=1; \
-	date -u +"make signoff: partition sign-off end %Y-%m-%dT%H:%M:%SZ"; \
-	signoff run signoff/swa_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/swa_top || status=1; \
-	date -u +"make signoff: top sign-off end %Y-%m-%dT%H:%M:%SZ"; \
-	wait $$scripts || status=1; \
-	cat build/signoff/scripts.log; \
+	$(MAKE) handoff-swa_stream
+	@status=0; built=1; mkdir -p build/signoff; \
+	$(call stamp_step,partition sign-off and top build start); \
+	( signoff run signoff/swa_stream.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/swa_stream \
+	    > build/signoff/swa_stream.log 2>&1; echo $$? > build/signoff/swa_stream.status; \
+	  $(call stamp_step,partition sign-off end) >> build/signoff/swa_stream.log ) & partition=$$!; \
+	$(MAKE) LEVEL=swa_top FLOW_OUT=build/swa_top gds final-report eco-report && $(MAKE) ref handoff-swa_top handoff-ref \
+	  || { status=1; built=0; }; \
+	$(call stamp_step,top build end); \
+	wait $$partition; cat build/signoff/swa_stream.log; \
+	test "$$(cat build/signoff/swa_stream.status)" = 0 || status=1; \
+	if [ $$built = 1 ]; then \
+	  ( $(MAKE) -k scripts > build/signoff/scripts.log 2>&1 || echo "make scripts failed" >> build/signoff/scripts.log; \
+	    $(call stamp_step,scripts end) >> build/signoff/scripts.log ) & scripts=$$!; \
+	  signoff run signoff/swa_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/swa_top || status=1; \
+	  $(call stamp_step,top sign-off end); \
+	  wait $$scripts; cat build/signoff/scripts.log; \
+	  grep -q "^make scripts failed" build/signoff/scripts.log && status=1; \
+	fi; \
 	exit $$status
 
 # CI: the partition through global placement, with its constraints read strictly

@@ -39,14 +39,12 @@ unset_case_analysis [get_ports scan_en]
 
 # Repair on the routed wires, then route again. Incremental global routing stopped inside repair_timing at
 # the top on a corrupt edge count (GRT-0228), so the whole design is routed afresh.
-# Clock gates are kept from repair here too: setup repair on these routes cloned a gate of u_ahb, as in
-# placement before.
-set clock_gates [get_cells -hier -filter "ref_name =~ sg13g2_*lgcp*"]
-set_dont_touch $clock_gates
+# Setup repair here cloned a clock gate of u_ahb, whose clone's clock net then had no parasitics in the
+# SPEF, so it clones no gate. A dont_touch on the clock gates stopped design repair, which could not buffer
+# a net into one of them (RSZ-3006).
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_gate_cloning
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0
-unset_dont_touch $clock_gates
 detailed_placement
 global_route -congestion_iterations 100 -congestion_report_file $out/8_route.congestion.rpt -verbose
 estimate_parasitics -global_routing
