@@ -218,8 +218,10 @@ abstract: $(FLOW_OUT)/$(FLOW_TOP).lef
 # scripts read only the build, so they run beside the top's sign-off. The hand-off views are written before
 # each level's run, which compares them with the committed ones. All run whatever the verdicts before them,
 # and the target fails if any does. Each step prints its start, so that the log gives its wall time.
-# SIGNOFF_ARGS passes --record or --release to both sign-off runs.
+# SIGNOFF_ARGS passes --record or --release to both sign-off runs. SIGNOFF_JOBS_STREAM sets the cores of the
+# partition's run, which shares the machine with the top's build.
 SIGNOFF_JOBS ?= 8
+SIGNOFF_JOBS_STREAM ?= $(SIGNOFF_JOBS)
 SIGNOFF_ARGS ?=
 stamp_step = date -u +"make signoff: $(1) %Y-%m-%dT%H:%M:%SZ"
 
@@ -229,7 +231,7 @@ signoff:
 	$(MAKE) handoff-swa_stream
 	@status=0; built=1; mkdir -p build/signoff; \
 	$(call stamp_step,partition sign-off and top build start); \
-	( signoff run signoff/swa_stream.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/swa_stream \
+	( signoff run signoff/swa_stream.toml -j $(SIGNOFF_JOBS_STREAM) $(SIGNOFF_ARGS) --out build/signoff/swa_stream \
 	    > build/signoff/swa_stream.log 2>&1; echo $$? > build/signoff/swa_stream.status; \
 	  $(call stamp_step,partition sign-off end) >> build/signoff/swa_stream.log ) & partition=$$!; \
 	$(MAKE) LEVEL=swa_top FLOW_OUT=build/swa_top gds final-report eco-report && $(MAKE) ref handoff-swa_top handoff-ref \
