@@ -236,5 +236,7 @@ command does not measure. Eight faults were found, each with a case that fails o
      - Setup repair cloned a clock gate of u_ahb as ``clone_1_u_ahb/_2256_``. The SPEF reader takes the slash for
        a path (STA-1648), so the clone's pins and its clock net of 30 registers were timed without parasitics.
      - serious
-     - Clock gates are kept from setup and hold repair at placement and after the tree.
+     - Clock gates are kept from setup and hold repair at placement and after the tree, and setup repair on
+       the global routes clones no gate. A dont_touch there stopped design repair on a net into a gate
+       (RSZ-3006).
      - no ``clone_`` cell and no STA-1648 warning in the top's ECO log

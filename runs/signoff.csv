@@ -1,19 +1,19 @@
 name,figure,value
 swa_stream,bench_fetch_latency_cycles,9
 swa_stream,bench_sustained_mbps,1188
-swa_stream,cell_area_um2,416000
+swa_stream,cell_area_um2,406574
 swa_stream,core_area_um2,1.64689e+06
 swa_stream,die_area_um2,1.68851e+06
 swa_stream,excepted_endpoints,2637
 swa_stream,exceptions,17
-swa_stream,hold_slack_ns,0.034336
+swa_stream,hold_slack_ns,0.035346
 swa_stream,max_delays_ns,49.7
 swa_stream,period_ns,9.7
-swa_stream,power_mw,14.2538
-swa_stream,setup_slack_ns,0.072091
+swa_stream,power_mw,14.2133
+swa_stream,setup_slack_ns,0.182056
 swa_stream,synth_cells,12473
 swa_stream,timed_endpoints,23721
-swa_stream,wire_length_um,1.18731e+06
+swa_stream,wire_length_um,1.17786e+06
 swa_top,bench_fetch_latency_cycles,9
 swa_top,bench_sustained_mbps,1188
 swa_top,cell_area_um2,532882
