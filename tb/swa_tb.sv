@@ -19,6 +19,15 @@ module swa_tb;
   // completions held while the FIFO overflows, in ns
   localparam real OverflowHold = 100_000.0;
 
+  // The last frame of the short_frames run has line blanking: GapLines lines of an odd number of words, each but
+  // the last followed by 1, 2, ..., GapMax cycles with camN_valid low in turn. An odd line moves the count of
+  // words stored since the capture reset by an odd step, so its GapLines - 1 gaps fall at every value of that
+  // count modulo 64, the span of the FIFO's pointers (a 32-word FIFO), and every value modulo 8 gets gaps of
+  // each length.
+  localparam int GapLines = 65;
+  localparam int GapMax = 8;
+  localparam int GapLineWords[4] = '{5, 7, 9, 11};
+
   // camera words into a block before its first beats are surely in the macros
   localparam int FillingWords = 40;
 
@@ -331,12 +340,12 @@ module swa_tb;
   bit quiet = 0;
 
   // helpers over the four cameras
-  function automatic void camera_frame(int n, int words, int line, int blank, bit measure = 0);
+  function automatic void camera_frame(int n, int words, int line, int blank, bit measure = 0, int gap = 0);
     case (n)
-      0: u_cam0.add_frame(words, line, blank, measure);
-      1: u_cam1.add_frame(words, line, blank, measure);
-      2: u_cam2.add_frame(words, line, blank, measure);
-      default: u_cam3.add_frame(words, line, blank, measure);
+      0: u_cam0.add_frame(words, line, blank, measure, gap);
+      1: u_cam1.add_frame(words, line, blank, measure, gap);
+      2: u_cam2.add_frame(words, line, blank, measure, gap);
+      default: u_cam3.add_frame(words, line, blank, measure, gap);
     endcase
   endfunction
 
@@ -936,22 +945,25 @@ module swa_tb;
     camera_frame(0, BlockWords + 517, 128, MinBlank);
     camera_frame(0, 2, 1, MinBlank);
     camera_frame(0, BlockWords, 256, 0);
-    camera_frame(0, 703, 100, 0);
+    camera_frame(0, 703, 100, MinBlank);
     camera_frame(1, 3, 3, MinBlank);
     camera_frame(1, 2 * BlockWords + 1, 512, MinBlank);
-    camera_frame(1, 514, 64, 0);
+    camera_frame(1, 514, 64, MinBlank);
     camera_frame(2, BlockWords - 1, 89, MinBlank);
     camera_frame(2, BlockWords + 1, BlockWords + 1, MinBlank);
-    camera_frame(2, 6, 2, 0);
+    camera_frame(2, 6, 2, MinBlank);
     camera_frame(3, 128, 16, MinBlank);
     camera_frame(3, 2 * BlockWords, 1024, 0);
     camera_frame(3, 3, 1, MinBlank);
-    camera_frame(3, 1502, 500, 0);
-    lines = '{8, 9, 3, 4};
+    camera_frame(3, 1502, 500, MinBlank);
+    // then one frame with line blanking on every stream, whose LINES is its line count
+    for (int n = 0; n < 4; n++)
+      camera_frame(n, GapLines * GapLineWords[n], GapLineWords[n], 0, 0, GapMax);
+    lines = '{GapLines, GapLines, GapLines, GapLines};
     drain(150);
     final_checks(lines);
-    check(streams[0].blocks == 5 && streams[1].blocks == 5 && streams[2].blocks == 4 && streams[3].blocks == 5,
-          $sformatf("short_frames: blocks per stream %0d %0d %0d %0d, expected 5 5 4 5", streams[0].blocks,
+    check(streams[0].blocks == 6 && streams[1].blocks == 6 && streams[2].blocks == 5 && streams[3].blocks == 6,
+          $sformatf("short_frames: blocks per stream %0d %0d %0d %0d, expected 6 6 5 6", streams[0].blocks,
                     streams[1].blocks, streams[2].blocks, streams[3].blocks));
   endtask
 

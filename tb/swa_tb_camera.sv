@@ -20,17 +20,22 @@ module swa_tb_camera #(
   // cycles kept clear after a capture reset, which a run may shorten to test how soon capture is ready again
   int reset_settle = Settle;
 
+  // gap > 0 gives the frame line blanking: after each line but the last, camN_valid stays low for 1, 2, ...,
+  // gap cycles in turn, then 1 again
   typedef struct {
     int words;
     int line;
     int blank;
     bit measure;
+    int gap;
   } frame_t;
 
   frame_t plan[$];
   bit in_frame = 0;
   int position = 0;
   int blank_left = 0;
+  int gap_left = 0;
+  int gaps = 0;
   frame_t frame;
   logic [31:0] seed = 0;
   longint serial = 0;
@@ -57,12 +62,13 @@ module swa_tb_camera #(
   int window_cycles = 0;
   int window_words = 0;
 
-  function automatic void add_frame(int words, int line, int blank, bit measure);
+  function automatic void add_frame(int words, int line, int blank, bit measure, int gap = 0);
     frame_t entry;
     entry.words = words;
     entry.line = line;
     entry.blank = blank;
     entry.measure = measure;
+    entry.gap = gap;
     plan.push_back(entry);
   endfunction
 
@@ -97,19 +103,31 @@ module swa_tb_camera #(
     return !in_frame && blank_left == 0 && plan.size() == 0;
   endfunction
 
+  // camera cycles of the line gaps of a frame from word from on, given the gaps already made
+  function automatic int gap_cycles(frame_t entry, int from, int made);
+    int total = 0;
+    if (entry.gap <= 0 || entry.line <= 0)
+      return 0;
+    for (int end_word = (from / entry.line + 1) * entry.line; end_word < entry.words; end_word += entry.line) begin
+      total += 1 + made % entry.gap;
+      made++;
+    end
+    return total;
+  endfunction
+
   // camera cycles until the next eof leaves the port
   function automatic int cycles_to_eof();
     if (in_frame)
-      return frame.words - position;
+      return frame.words - position + gap_left + gap_cycles(frame, position, gaps);
     if (plan.size() > 0)
-      return blank_left + plan[0].words;
+      return blank_left + plan[0].words + gap_cycles(plan[0], 0, 0);
     return 1 << 30;
   endfunction
 
   // camera cycles until the first word of the next frame
   function automatic int cycles_to_start();
     if (in_frame && plan.size() > 0)
-      return frame.words - position + frame.blank;
+      return frame.words - position + gap_left + gap_cycles(frame, position, gaps) + frame.blank;
     if (!in_frame && plan.size() > 0)
       return blank_left;
     return 1 << 30;
@@ -198,8 +216,17 @@ module swa_tb_camera #(
       frame = plan.pop_front();
       in_frame = 1;
       position = 0;
+      gap_left = 0;
+      gaps = 0;
     end
-    if (in_frame) begin
+    if (in_frame && gap_left > 0) begin
+      // line blanking inside the frame
+      data <= $urandom();
+      valid <= 1'b0;
+      eol <= 1'($urandom_range(0, 1));
+      eof <= 1'($urandom_range(0, 1));
+      gap_left--;
+    end else if (in_frame) begin
       data <= camera_word(seed, Id, serial);
       valid <= 1'b1;
       eol <= (position + 1) % frame.line == 0 || position + 1 == frame.words;
@@ -211,6 +238,9 @@ module swa_tb_camera #(
       if (position == frame.words) begin
         in_frame = 0;
         blank_left = frame.blank;
+      end else if (frame.gap > 0 && position % frame.line == 0) begin
+        gap_left = 1 + gaps % frame.gap;
+        gaps++;
       end
     end else begin
       // junk on the data lines while valid is low
