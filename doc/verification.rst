@@ -60,7 +60,10 @@ edges. Each run checks itself, has a watchdog and ends with ``BENCH PASS`` or ``
      - R11
    * - short_frames
      - frames that end mid-block, each followed by the minimum blank, zero beats past the byte count, CRC over
-       the valid bytes
+       the valid bytes. Last, every stream sends a frame with line blanking: 65 lines of 5, 7, 9 or 11 words,
+       each line but the last followed by 1, 2, ..., 8 cycles with ``camN_valid`` low in turn, and ``LINES``
+       must read 65. An odd line moves the count of stored words by an odd step, so the port pauses at every
+       position of the FIFO's pointers
      - R6, R11
    * - cam_reset
      - each capture reset alone in mid-traffic with the FIFO pointers apart, camera words in the first cycle
@@ -135,6 +138,40 @@ reset waits out the 16-cycle stop timer, and cam_reset fails because the frame 1
 is not stored. With ``swa_cap_marker_when_full.patch`` applied to ``rtl/swa_cap.sv`` the abort marker is written
 only into a full FIFO, and release hangs after its overflow because the stream stores no further frame.
 
+The partition's sign-off configuration plants ``tests/faults/fifo_pointer_binary_bit.patch`` as a fault that the
+bench must catch. It sends bit 0 of the FIFO write pointer's binary count across the clock crossing in place of
+the Gray bit, so the core side sees the write pointer ``w`` as ``w`` with its bit 0 inverted whenever ``w`` is
+2 or 3 modulo 4. Simulated on a patched copy with a monitor of the FIFO's pointers, that gives three
+conditions:
+
+* a pause of the camera's writes with ``w`` at 2 modulo 4, once the core side has caught up, makes it read
+  the stale entry ``w``, which then stands as an extra word ahead of the next word written. The bench sees it
+  only if a word follows the pause;
+* a stop with ``w`` at 3 modulo 4 holds the last word in the FIFO until the next write. Between frames this
+  only closes the block late, which nothing bounds, but if no word follows, the frame's last block is never
+  announced;
+* while writes go on, a core side that has caught up can see ``w`` at 2 modulo 4 long enough to read entry
+  ``w``. When ``w`` moves on to 3 modulo 4, the pointer that it sees steps back by one, its read pointer stands
+  one past it, and it reads on through stale entries. This depends on the phase of the two clocks: a frame of
+  7 words after the lead-in did it at its second step to 3 modulo 4, a frame of 3 words did not.
+
+Before commit f2d7d2b every bench run paused at 2 modulo 4 only after its last frame and stopped at 3 modulo 4
+only between frames, so the bench passed with the fault, and it stood in ``signoff/pending``. On stream 0 alone,
+a frame of 2, 6, 10 or 66 words followed by the minimum blank and a frame of 300 words failed, and so did
+frames of 3, 11 or 67 words, since the frame of 300 words after them then stopped at 3 modulo 4. Frames of 1,
+4, 5 or 8 words passed. A frame of 65 lines of 5 words failed by its gaps alone, with gaps of 1 cycle, of 2
+cycles or of 1 to 8 cycles, while one of 81 lines of 4 words, whose gaps all fall at 0 modulo 4, passed. The
+short_frames run now pauses at 2 modulo 4 after a frame and before another on streams 0, 1 and 2, pauses at
+every pointer value in the gaps of its last frame on all four streams, and stops at 3 modulo 4 on streams 0
+and 2. With the patch it fails in the SSD model's checks of the commands and beats and in the drain, and
+every other run passes. Line blanking is legal on the capture port, where ``camN_valid`` qualifies each word
+and a frame is the words up to its ``eof``.
+
+``signoff run signoff/swa_stream.toml --only faults`` on commit f2d7d2b reports the fault caught by the bench run
+short_frames, whose first error is the SSD model finding a command of stream 1 for which no block waits. The
+patched bench otherwise passes 14 of its 15 items. Its crossings faults were not judged in that run, because
+the build folder held no layout of the partition for their run without the fault.
+
 The sustained run also gives the switching activity for the power checks. ``signoff`` runs the bench itself,
 at most twelve runs, with the runs above as its list.
 
@@ -197,7 +234,10 @@ lines and branches.
      - 20 of 20
      - 26 of 30, 14 of 20
 
-The figures come from ``signoff run --only lock,design,bench,coverage,mutants`` on commit a5224c6. A release run
+The figures come from ``signoff run --only lock,design,bench,coverage,mutants`` on commit a5224c6, and
+``signoff run --only bench,coverage,mutants`` on commit f2d7d2b, with the line blanking in short_frames, gives
+the same at both levels, with coverage of 99.5% of lines and 97.9% of branches in the partition and 99.8% and
+99.0% at the top. A release run
 cannot be limited to one check, so the figures of the top's bench alone are the notes that the mutant check
 gives for a release. The partition's survivors of the top's bench alone are these:
 

@@ -152,8 +152,10 @@ committed = "handoff/swa_stream/manifest.txt"
 built = "build/handoff/swa_stream/manifest.txt"
 
 # own faults
-# The bench misses this one so far. The core side reads an entry too many only when writes pause with the
-# write pointer at 2 modulo 4 until the FIFO drains, and no run does that.
+# The core side sees the write pointer one word ahead at 2 modulo 4 and one behind at 3 modulo 4. The bench
+# run short_frames catches it: three streams pause at 2 modulo 4 between frames, so an extra stale word is read,
+# the line gaps of its last frame pause at every pointer value, and two streams stop at 3 modulo 4, so their
+# last word stays in the FIFO (doc/verification.rst).
 [[fault]]
 patch = "tests/faults/fifo_pointer_binary_bit.patch"
 fails = "bench"
