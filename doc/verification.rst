@@ -169,7 +169,7 @@ and a frame is the words up to its ``eof``.
 
 ``signoff run signoff/swa_stream.toml --only faults`` on commit f2d7d2b reports the fault caught by the bench run
 short_frames, whose first error is the SSD model finding a command of stream 1 for which no block waits. The
-patched bench otherwise passes 14 of its 15 items. Its crossings faults were not judged in that run, because
+patched bench passes its other 14 items. The crossings faults were not judged in that run, because
 the build folder held no layout of the partition for their run without the fault.
 
 The sustained run also gives the switching activity for the power checks. ``signoff`` runs the bench itself,
