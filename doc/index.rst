@@ -19,3 +19,4 @@ the top ``swa_top``, and the same RTL gives a sky130 reference netlist.
    trace
    integration
    design_review
+   release_notes

@@ -1,0 +1,55 @@
+Release notes
+=============
+
+Release 1.0 is built by ``make signoff`` from a clean checkout with an empty build folder. Its figures and
+verdicts stand in the README, section Status, with the commit and run that made each of them.
+
+Changes since the first full pass
+---------------------------------
+
+Both levels first gave SIGNOFF PASS on the build of commit 303402f, while the project's own skew, idle-power
+and cell-count scripts still missed. The changes since then are listed by area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - area
+     - change
+   * - RTL
+     - u_router and u_ahb have local clock gates in front of the registers that were loaded every cycle. The
+       register-file gate of u_ahb opens only from registers (commit, wake, or a LOST or LINES copy that
+       differs from its source), because the address phase from the ports reached the gate 1.2 ns after its
+       clock.
+   * - top clock tree
+     - Unit gates stand at the centre of their registers, and every tree buffer takes the smallest size that
+       holds 0.12 ns of slew (leaves from buf_4, inner buffers from buf_8), in place of buf_16 at every level
+       of the free branches. The ECO's balance delays a partition clock pin no later than 2.5 ns.
+   * - grid
+     - Mirrored SRAM macros get their own Metal5 grid, offset from the pin edge, and the grid stage fails on any
+       supply wire in a macro's pin-access band. The index buffer's VSS strap had reached 0.46 um into it,
+       which gave Metal5 shorts whenever the ECO rerouted a data net there.
+   * - repair
+     - Hold margin 0.05 ns at every endpoint and 0.1 ns at the SRAM inputs only, 0.08 ns on scan hops. Clock
+       gates are kept from timing repair, and setup repair on the routes clones no gate, because a cloned gate
+       of u_ahb lost its clock net's parasitics in the SPEF. The ECO sizes up every cell on a clock-gate
+       enable path under the setup margin, which timing repair leaves alone.
+   * - flow
+     - Synthesis is stamped with the files, settings and cells it reads. GDS is written without time stamps.
+       ``make signoff`` builds the reference netlist and the hand-off views, runs the partition's sign-off
+       while the top is built and the own scripts beside the top's sign-off, and prints each step's start.
+   * - scripts
+     - Skew and flat timing read the SPEF at sign-off's corners and capacitance scale, and skew judges
+       insertion by segment. The cell count judges the placed total and breaks the final count down by kind.
+       Each script's bad input passes only when the script fails for that input's own reason.
+   * - bench
+     - Runs ``release`` and ``pause`` are new, ``cam_reset`` ends with a short capture reset and a frame soon
+       after it, and ``short_frames`` adds line blanking that pauses the camera at every FIFO pointer value.
+   * - hand-off
+     - ``make handoff`` writes GDS, LEF, Liberty at three corners, netlists, DEF, SPEF, SDC and a manifest for
+       each level and the sky130 reference. The committed views are proved current by the sign-off
+       configuration and read back by ``make handoff-check``.
+   * - faults
+     - Four project faults are planted by the sign-off configuration: a Gray pointer bit sent in binary
+       (bench and crossings), a chain ending on a synchronizer's first stage (crossings), a clock gate whose
+       test pin ignores scan_en (scan shift) and a changed sky130 reference (``make trace``).
