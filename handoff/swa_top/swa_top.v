@@ -25024,11 +25024,11 @@ module swa_top (ahb_hready,
  wire net16803;
  wire net16804;
  wire net16805;
- wire net16806;
  wire net16807;
  wire net16809;
- wire net16811;
+ wire net16810;
  wire net16812;
+ wire net16813;
  wire net16814;
  wire net16815;
  wire net16816;
@@ -25050,8 +25050,8 @@ module swa_top (ahb_hready,
  wire net16832;
  wire net16833;
  wire net16834;
- wire net16835;
  wire net16836;
+ wire net16837;
  wire net16838;
  wire net16839;
  wire net16840;
@@ -25067,8 +25067,8 @@ module swa_top (ahb_hready,
  wire net16850;
  wire net16851;
  wire net16852;
- wire net16853;
  wire net16854;
+ wire net16855;
  wire net16856;
  wire net16857;
  wire net16858;
@@ -25115,14 +25115,14 @@ module swa_top (ahb_hready,
  wire net16899;
  wire net16900;
  wire net16901;
- wire net16902;
- wire net16903;
- wire \u_index/net16904 ;
- wire net16906;
+ wire \u_index/net16902 ;
+ wire net16904;
+ wire net16905;
+ wire \u_index/net16906 ;
  wire net16907;
- wire \u_index/net16908 ;
- wire net16909;
+ wire net16908;
  wire net16910;
+ wire net16911;
  wire net16912;
  wire net16913;
  wire net16914;
@@ -25147,36 +25147,36 @@ module swa_top (ahb_hready,
  wire net16933;
  wire net16934;
  wire net16935;
- wire net16936;
- wire net16937;
- wire \u_cmd/net16938 ;
+ wire \u_cmd/net16936 ;
+ wire net16938;
+ wire net16939;
  wire net16940;
  wire net16941;
  wire net16942;
  wire net16943;
  wire net16944;
  wire net16945;
- wire net16946;
+ wire \u_index/net16946 ;
  wire net16947;
- wire \u_index/net16948 ;
+ wire net16948;
  wire net16949;
  wire net16950;
  wire net16951;
  wire net16952;
  wire net16953;
  wire net16954;
- wire net16955;
- wire net16956;
- wire \u_index/net16958 ;
+ wire \u_index/net16956 ;
+ wire net16957;
  wire net16959;
+ wire net16960;
  wire net16961;
  wire net16962;
  wire net16963;
  wire net16964;
  wire net16965;
- wire net16966;
+ wire \u_cmd/net16966 ;
  wire net16967;
- wire \u_cmd/net16968 ;
+ wire net16968;
  wire net16969;
  wire net16970;
  wire net16971;
@@ -25187,42 +25187,42 @@ module swa_top (ahb_hready,
  wire net16976;
  wire net16977;
  wire net16978;
- wire net16979;
+ wire \u_cmd/net16979 ;
  wire net16980;
- wire \u_cmd/net16981 ;
+ wire net16981;
  wire net16982;
  wire net16983;
- wire net16984;
+ wire \u_index/net16984 ;
  wire net16985;
- wire \u_index/net16986 ;
- wire net16987;
+ wire net16986;
+ wire \u_index/net16987 ;
  wire net16988;
- wire \u_index/net16989 ;
- wire net16990;
+ wire net16989;
+ wire \u_cmd/net16990 ;
  wire net16991;
- wire \u_cmd/net16992 ;
+ wire net16992;
  wire net16993;
  wire net16994;
  wire net16995;
- wire net16996;
+ wire \u_index/net16996 ;
  wire net16997;
- wire \u_index/net16998 ;
+ wire net16998;
  wire net16999;
- wire net17000;
- wire net17001;
- wire \u_index/net17002 ;
- wire \u_cmd/net17003 ;
+ wire \u_index/net17000 ;
+ wire \u_cmd/net17001 ;
+ wire net17002;
+ wire net17003;
  wire net17004;
  wire net17005;
  wire net17006;
- wire net17007;
+ wire \u_cmd/net17007 ;
  wire net17008;
- wire \u_cmd/net17009 ;
+ wire net17009;
  wire net17010;
  wire net17011;
- wire net17012;
+ wire \u_cmd/net17012 ;
  wire net17013;
- wire \u_cmd/net17014 ;
+ wire net17014;
  wire net17015;
  wire net17016;
  wire net17017;
@@ -25231,48 +25231,48 @@ module swa_top (ahb_hready,
  wire net17020;
  wire net17021;
  wire net17022;
- wire net17023;
+ wire \u_index/net17023 ;
  wire net17024;
- wire \u_index/net17025 ;
+ wire net17025;
  wire net17026;
- wire net17027;
+ wire \u_cmd/net17027 ;
  wire net17028;
- wire \u_cmd/net17029 ;
+ wire \u_index/net17029 ;
  wire net17030;
- wire \u_index/net17031 ;
+ wire net17031;
  wire net17032;
  wire net17033;
  wire net17034;
  wire net17035;
  wire net17036;
  wire net17037;
- wire net17038;
+ wire \u_cmd/net17038 ;
  wire net17039;
- wire \u_cmd/net17040 ;
- wire net17041;
+ wire net17040;
  wire net17042;
- wire net17044;
- wire net17045;
- wire \u_index/net17046 ;
+ wire net17043;
+ wire \u_index/net17044 ;
+ wire net17046;
+ wire net17047;
  wire net17048;
  wire net17049;
  wire net17050;
  wire net17051;
  wire net17052;
- wire net17053;
+ wire \u_cmd/net17053 ;
  wire net17054;
- wire \u_cmd/net17055 ;
+ wire net17055;
  wire net17056;
  wire net17057;
  wire net17058;
- wire net17059;
+ wire \u_index/net17059 ;
  wire net17060;
- wire \u_index/net17061 ;
+ wire net17061;
  wire net17062;
  wire net17063;
- wire net17064;
+ wire \u_index/net17064 ;
  wire net17065;
- wire \u_index/net17066 ;
+ wire net17066;
  wire net17067;
  wire net17068;
  wire net17069;
@@ -25280,12 +25280,12 @@ module swa_top (ahb_hready,
  wire net17071;
  wire net17072;
  wire net17073;
- wire net17074;
+ wire \u_index/net17074 ;
  wire net17075;
- wire \u_index/net17076 ;
- wire net17077;
+ wire net17076;
+ wire \u_index/net17077 ;
  wire net17078;
- wire \u_index/net17079 ;
+ wire net17079;
  wire net17080;
  wire net17081;
  wire net17082;
@@ -25298,28 +25298,28 @@ module swa_top (ahb_hready,
  wire net17089;
  wire net17090;
  wire net17091;
- wire net17092;
- wire net17093;
- wire \u_index/net17094 ;
- wire \u_cmd/net17095 ;
- wire net17096;
+ wire \u_index/net17092 ;
+ wire \u_cmd/net17093 ;
+ wire net17094;
+ wire net17095;
  wire net17097;
+ wire net17098;
  wire net17099;
  wire net17100;
  wire net17101;
  wire net17102;
  wire net17103;
  wire net17104;
- wire net17105;
  wire net17106;
+ wire net17107;
  wire net17108;
  wire net17109;
  wire net17110;
  wire net17111;
  wire net17112;
- wire net17113;
+ wire \u_index/net17113 ;
  wire net17114;
- wire \u_index/net17115 ;
+ wire net17115;
  wire net17116;
  wire net17117;
  wire net17118;
@@ -25330,9 +25330,9 @@ module swa_top (ahb_hready,
  wire net17123;
  wire net17124;
  wire net17125;
- wire net17126;
+ wire \u_index/net17126 ;
  wire net17127;
- wire \u_index/net17128 ;
+ wire net17128;
  wire net17129;
  wire net17130;
  wire net17131;
@@ -25341,8 +25341,8 @@ module swa_top (ahb_hready,
  wire net17134;
  wire net17135;
  wire net17136;
- wire net17137;
  wire net17138;
+ wire net17139;
  wire net17140;
  wire net17141;
  wire net17142;
@@ -25354,29 +25354,29 @@ module swa_top (ahb_hready,
  wire net17148;
  wire net17149;
  wire net17150;
- wire net17151;
+ wire \u_cmd/net17151 ;
  wire net17152;
- wire \u_cmd/net17153 ;
+ wire net17153;
  wire net17154;
- wire net17155;
+ wire \u_cmd/net17155 ;
  wire net17156;
- wire \u_cmd/net17157 ;
+ wire \u_index/net17157 ;
  wire net17158;
- wire \u_index/net17159 ;
+ wire net17159;
  wire net17160;
- wire net17161;
- wire net17162;
+ wire \u_cmd/net17161 ;
+ wire \u_cmd/net17162 ;
  wire \u_cmd/net17163 ;
- wire \u_cmd/net17164 ;
- wire \u_cmd/net17165 ;
+ wire net17164;
+ wire net17165;
  wire net17166;
  wire net17167;
  wire net17168;
  wire net17169;
  wire net17170;
- wire net17171;
+ wire \u_index/net17171 ;
  wire net17172;
- wire \u_index/net17173 ;
+ wire net17173;
  wire net17174;
  wire net17175;
  wire net17176;
@@ -25423,22 +25423,22 @@ module swa_top (ahb_hready,
  wire net17217;
  wire net17218;
  wire net17219;
- wire net17220;
+ wire \u_router/net17220 ;
  wire net17221;
- wire \u_router/net17222 ;
- wire net17223;
+ wire net17222;
+ wire \u_cmd/net17223 ;
  wire net17224;
- wire \u_cmd/net17225 ;
- wire net17226;
+ wire net17225;
+ wire \u_router/net17226 ;
  wire net17227;
- wire \u_router/net17228 ;
+ wire net17228;
  wire net17229;
  wire net17230;
  wire net17231;
  wire net17232;
- wire net17233;
+ wire \u_router/net17233 ;
  wire net17234;
- wire \u_router/net17235 ;
+ wire net17235;
  wire net17236;
  wire net17237;
  wire net17238;
@@ -25473,20 +25473,16 @@ module swa_top (ahb_hready,
  wire net17267;
  wire net17268;
  wire net17269;
- wire net17270;
+ wire \u_router/net17270 ;
  wire net17271;
- wire \u_router/net17272 ;
+ wire net17272;
  wire net17273;
- wire net17274;
  wire net17275;
+ wire net17276;
  wire net17277;
- wire net17278;
- wire net17279;
- wire \u_router/net17281 ;
- wire net17282;
- wire net17283;
- wire net17284;
- wire net17285;
+ wire \u_router/net17279 ;
+ wire net17280;
+ wire net17281;
 
  sg13g2_antennanp ANTENNA_1 (.A(ahb_haddr[3]));
  sg13g2_antennanp ANTENNA_10 (.A(cam1_data[14]));
@@ -25572,60 +25568,60 @@ module swa_top (ahb_hready,
  sg13g2_antennanp ANTENNA_172 (.A(net8726));
  sg13g2_antennanp ANTENNA_173 (.A(\u_router/net9191 ));
  sg13g2_antennanp ANTENNA_174 (.A(\u_router/net9191 ));
- sg13g2_antennanp ANTENNA_175 (.A(cpl_valid));
+ sg13g2_antennanp ANTENNA_175 (.A(\u_router/net9191 ));
  sg13g2_antennanp ANTENNA_176 (.A(cpl_valid));
  sg13g2_antennanp ANTENNA_177 (.A(cpl_valid));
- sg13g2_antennanp ANTENNA_178 (.A(fetch_req_addr[11]));
+ sg13g2_antennanp ANTENNA_178 (.A(cpl_valid));
  sg13g2_antennanp ANTENNA_179 (.A(fetch_req_addr[11]));
  sg13g2_antennanp ANTENNA_18 (.A(cam1_data[21]));
  sg13g2_antennanp ANTENNA_180 (.A(fetch_req_addr[11]));
  sg13g2_antennanp ANTENNA_181 (.A(fetch_req_addr[11]));
- sg13g2_antennanp ANTENNA_182 (.A(fetch_req_addr[14]));
+ sg13g2_antennanp ANTENNA_182 (.A(fetch_req_addr[11]));
  sg13g2_antennanp ANTENNA_183 (.A(fetch_req_addr[14]));
  sg13g2_antennanp ANTENNA_184 (.A(fetch_req_addr[14]));
  sg13g2_antennanp ANTENNA_185 (.A(fetch_req_addr[14]));
- sg13g2_antennanp ANTENNA_186 (.A(fetch_req_addr[15]));
+ sg13g2_antennanp ANTENNA_186 (.A(fetch_req_addr[14]));
  sg13g2_antennanp ANTENNA_187 (.A(fetch_req_addr[15]));
  sg13g2_antennanp ANTENNA_188 (.A(fetch_req_addr[15]));
  sg13g2_antennanp ANTENNA_189 (.A(fetch_req_addr[15]));
  sg13g2_antennanp ANTENNA_19 (.A(cam1_data[22]));
- sg13g2_antennanp ANTENNA_190 (.A(fetch_req_addr[16]));
+ sg13g2_antennanp ANTENNA_190 (.A(fetch_req_addr[15]));
  sg13g2_antennanp ANTENNA_191 (.A(fetch_req_addr[16]));
  sg13g2_antennanp ANTENNA_192 (.A(fetch_req_addr[16]));
- sg13g2_antennanp ANTENNA_193 (.A(fetch_req_addr[17]));
+ sg13g2_antennanp ANTENNA_193 (.A(fetch_req_addr[16]));
  sg13g2_antennanp ANTENNA_194 (.A(fetch_req_addr[17]));
  sg13g2_antennanp ANTENNA_195 (.A(fetch_req_addr[17]));
  sg13g2_antennanp ANTENNA_196 (.A(fetch_req_addr[17]));
- sg13g2_antennanp ANTENNA_197 (.A(fetch_req_addr[4]));
+ sg13g2_antennanp ANTENNA_197 (.A(fetch_req_addr[17]));
  sg13g2_antennanp ANTENNA_198 (.A(fetch_req_addr[4]));
  sg13g2_antennanp ANTENNA_199 (.A(fetch_req_addr[4]));
  sg13g2_antennanp ANTENNA_2 (.A(\blk_crc[33] ));
  sg13g2_antennanp ANTENNA_20 (.A(cam1_data[23]));
  sg13g2_antennanp ANTENNA_200 (.A(fetch_req_addr[4]));
- sg13g2_antennanp ANTENNA_201 (.A(fetch_req_addr[7]));
+ sg13g2_antennanp ANTENNA_201 (.A(fetch_req_addr[4]));
  sg13g2_antennanp ANTENNA_202 (.A(fetch_req_addr[7]));
  sg13g2_antennanp ANTENNA_203 (.A(fetch_req_addr[7]));
  sg13g2_antennanp ANTENNA_204 (.A(fetch_req_addr[7]));
- sg13g2_antennanp ANTENNA_205 (.A(fetch_req_addr[8]));
+ sg13g2_antennanp ANTENNA_205 (.A(fetch_req_addr[7]));
  sg13g2_antennanp ANTENNA_206 (.A(fetch_req_addr[8]));
  sg13g2_antennanp ANTENNA_207 (.A(fetch_req_addr[8]));
  sg13g2_antennanp ANTENNA_208 (.A(fetch_req_addr[8]));
- sg13g2_antennanp ANTENNA_209 (.A(fetch_req_addr[9]));
+ sg13g2_antennanp ANTENNA_209 (.A(fetch_req_addr[8]));
  sg13g2_antennanp ANTENNA_21 (.A(cam1_data[24]));
  sg13g2_antennanp ANTENNA_210 (.A(fetch_req_addr[9]));
  sg13g2_antennanp ANTENNA_211 (.A(fetch_req_addr[9]));
- sg13g2_antennanp ANTENNA_212 (.A(net12317));
- sg13g2_antennanp ANTENNA_213 (.A(\rd_req_beat[0] ));
- sg13g2_antennanp ANTENNA_214 (.A(scan_in[5]));
- sg13g2_antennanp ANTENNA_215 (.A(scan_in[7]));
- sg13g2_antennanp ANTENNA_216 (.A(scan_in[9]));
- sg13g2_antennanp ANTENNA_217 (.A(test_mode));
- sg13g2_antennanp ANTENNA_218 (.A(\cfg_lba_blocks[20] ));
- sg13g2_antennanp ANTENNA_219 (.A(\u_cmd/read_q[0] ));
+ sg13g2_antennanp ANTENNA_212 (.A(fetch_req_addr[9]));
+ sg13g2_antennanp ANTENNA_213 (.A(net12317));
+ sg13g2_antennanp ANTENNA_214 (.A(\rd_req_beat[0] ));
+ sg13g2_antennanp ANTENNA_215 (.A(scan_in[5]));
+ sg13g2_antennanp ANTENNA_216 (.A(scan_in[7]));
+ sg13g2_antennanp ANTENNA_217 (.A(scan_in[9]));
+ sg13g2_antennanp ANTENNA_218 (.A(test_mode));
+ sg13g2_antennanp ANTENNA_219 (.A(\cfg_lba_blocks[20] ));
  sg13g2_antennanp ANTENNA_22 (.A(cam1_data[25]));
- sg13g2_antennanp ANTENNA_220 (.A(\u_index/read_q[23] ));
+ sg13g2_antennanp ANTENNA_220 (.A(\u_cmd/read_q[0] ));
  sg13g2_antennanp ANTENNA_221 (.A(\u_index/read_q[23] ));
- sg13g2_antennanp ANTENNA_222 (.A(\u_index/read_q[24] ));
+ sg13g2_antennanp ANTENNA_222 (.A(\u_index/read_q[23] ));
  sg13g2_antennanp ANTENNA_223 (.A(\u_index/read_q[24] ));
  sg13g2_antennanp ANTENNA_224 (.A(\u_index/read_q[24] ));
  sg13g2_antennanp ANTENNA_225 (.A(\u_index/read_q[24] ));
@@ -25634,184 +25630,197 @@ module swa_top (ahb_hready,
  sg13g2_antennanp ANTENNA_228 (.A(\u_index/read_q[24] ));
  sg13g2_antennanp ANTENNA_229 (.A(\u_index/read_q[24] ));
  sg13g2_antennanp ANTENNA_23 (.A(cam1_data[26]));
- sg13g2_antennanp ANTENNA_230 (.A(\u_router/_1418_ ));
- sg13g2_antennanp ANTENNA_231 (.A(\u_router/net9194 ));
- sg13g2_antennanp ANTENNA_232 (.A(net11504));
- sg13g2_antennanp ANTENNA_233 (.A(net10552));
- sg13g2_antennanp ANTENNA_234 (.A(net10021));
- sg13g2_antennanp ANTENNA_235 (.A(\u_index/u_mem/net8406 ));
- sg13g2_antennanp ANTENNA_236 (.A(net8126));
- sg13g2_antennanp ANTENNA_237 (.A(clknet_1_0_1_clk_core));
+ sg13g2_antennanp ANTENNA_230 (.A(\u_index/read_q[24] ));
+ sg13g2_antennanp ANTENNA_231 (.A(\u_router/_1418_ ));
+ sg13g2_antennanp ANTENNA_232 (.A(\u_router/net9194 ));
+ sg13g2_antennanp ANTENNA_233 (.A(net10021));
+ sg13g2_antennanp ANTENNA_234 (.A(\u_index/u_mem/net8406 ));
+ sg13g2_antennanp ANTENNA_235 (.A(net8126));
+ sg13g2_antennanp ANTENNA_236 (.A(clknet_1_0_1_clk_core));
+ sg13g2_antennanp ANTENNA_237 (.A(net14198));
  sg13g2_antennanp ANTENNA_238 (.A(net14198));
  sg13g2_antennanp ANTENNA_239 (.A(net14198));
  sg13g2_antennanp ANTENNA_24 (.A(cam1_data[27]));
- sg13g2_antennanp ANTENNA_240 (.A(net14198));
- sg13g2_antennanp ANTENNA_241 (.A(net16287));
- sg13g2_antennanp ANTENNA_242 (.A(net16288));
+ sg13g2_antennanp ANTENNA_240 (.A(net16287));
+ sg13g2_antennanp ANTENNA_241 (.A(net16288));
+ sg13g2_antennanp ANTENNA_242 (.A(net16292));
  sg13g2_antennanp ANTENNA_243 (.A(net16292));
  sg13g2_antennanp ANTENNA_244 (.A(net16292));
- sg13g2_antennanp ANTENNA_245 (.A(net16292));
- sg13g2_antennanp ANTENNA_246 (.A(net16293));
- sg13g2_antennanp ANTENNA_247 (.A(\u_router/net16294 ));
- sg13g2_antennanp ANTENNA_248 (.A(\u_router/net16295 ));
- sg13g2_antennanp ANTENNA_249 (.A(\u_router/net16296 ));
+ sg13g2_antennanp ANTENNA_245 (.A(net16293));
+ sg13g2_antennanp ANTENNA_246 (.A(\u_router/net16294 ));
+ sg13g2_antennanp ANTENNA_247 (.A(\u_router/net16295 ));
+ sg13g2_antennanp ANTENNA_248 (.A(\u_router/net16296 ));
+ sg13g2_antennanp ANTENNA_249 (.A(\u_router/net16297 ));
  sg13g2_antennanp ANTENNA_25 (.A(cam1_data[28]));
- sg13g2_antennanp ANTENNA_250 (.A(\u_router/net16297 ));
+ sg13g2_antennanp ANTENNA_250 (.A(\u_router/net16298 ));
  sg13g2_antennanp ANTENNA_251 (.A(\u_router/net16298 ));
- sg13g2_antennanp ANTENNA_252 (.A(\u_router/net16298 ));
+ sg13g2_antennanp ANTENNA_252 (.A(\u_router/net16299 ));
  sg13g2_antennanp ANTENNA_253 (.A(\u_router/net16299 ));
- sg13g2_antennanp ANTENNA_254 (.A(\u_router/net16299 ));
+ sg13g2_antennanp ANTENNA_254 (.A(\u_router/net16300 ));
  sg13g2_antennanp ANTENNA_255 (.A(\u_router/net16300 ));
- sg13g2_antennanp ANTENNA_256 (.A(\u_router/net16300 ));
+ sg13g2_antennanp ANTENNA_256 (.A(net16302));
  sg13g2_antennanp ANTENNA_257 (.A(net16302));
- sg13g2_antennanp ANTENNA_258 (.A(net16302));
- sg13g2_antennanp ANTENNA_259 (.A(net16306));
+ sg13g2_antennanp ANTENNA_258 (.A(net16306));
+ sg13g2_antennanp ANTENNA_259 (.A(net16307));
  sg13g2_antennanp ANTENNA_26 (.A(cam1_data[29]));
- sg13g2_antennanp ANTENNA_260 (.A(net16307));
+ sg13g2_antennanp ANTENNA_260 (.A(net16308));
  sg13g2_antennanp ANTENNA_261 (.A(net16308));
- sg13g2_antennanp ANTENNA_262 (.A(net16308));
- sg13g2_antennanp ANTENNA_263 (.A(net16312));
- sg13g2_antennanp ANTENNA_264 (.A(net16315));
- sg13g2_antennanp ANTENNA_265 (.A(\u_router/net16316 ));
- sg13g2_antennanp ANTENNA_266 (.A(\u_router/net16316 ));
- sg13g2_antennanp ANTENNA_267 (.A(\u_router/net16316 ));
- sg13g2_antennanp ANTENNA_268 (.A(\u_router/net16317 ));
- sg13g2_antennanp ANTENNA_269 (.A(\u_router/net16318 ));
+ sg13g2_antennanp ANTENNA_262 (.A(net16312));
+ sg13g2_antennanp ANTENNA_263 (.A(net16315));
+ sg13g2_antennanp ANTENNA_264 (.A(\u_router/net16317 ));
+ sg13g2_antennanp ANTENNA_265 (.A(\u_router/net16318 ));
+ sg13g2_antennanp ANTENNA_266 (.A(\u_router/net16322 ));
+ sg13g2_antennanp ANTENNA_267 (.A(\u_router/net16322 ));
+ sg13g2_antennanp ANTENNA_268 (.A(\u_router/net16324 ));
+ sg13g2_antennanp ANTENNA_269 (.A(\u_router/net16325 ));
  sg13g2_antennanp ANTENNA_27 (.A(cam1_data[2]));
- sg13g2_antennanp ANTENNA_270 (.A(\u_router/net16322 ));
- sg13g2_antennanp ANTENNA_271 (.A(\u_router/net16322 ));
- sg13g2_antennanp ANTENNA_272 (.A(\u_router/net16324 ));
- sg13g2_antennanp ANTENNA_273 (.A(\u_router/net16324 ));
- sg13g2_antennanp ANTENNA_274 (.A(\u_router/net16325 ));
- sg13g2_antennanp ANTENNA_275 (.A(\u_router/net16326 ));
- sg13g2_antennanp ANTENNA_276 (.A(\u_router/net16326 ));
- sg13g2_antennanp ANTENNA_277 (.A(\u_router/net16327 ));
- sg13g2_antennanp ANTENNA_278 (.A(\u_router/net16327 ));
- sg13g2_antennanp ANTENNA_279 (.A(\u_router/net16328 ));
+ sg13g2_antennanp ANTENNA_270 (.A(\u_router/net16325 ));
+ sg13g2_antennanp ANTENNA_271 (.A(\u_router/net16326 ));
+ sg13g2_antennanp ANTENNA_272 (.A(\u_router/net16327 ));
+ sg13g2_antennanp ANTENNA_273 (.A(\u_router/net16327 ));
+ sg13g2_antennanp ANTENNA_274 (.A(\u_router/net16328 ));
+ sg13g2_antennanp ANTENNA_275 (.A(\u_router/net16328 ));
+ sg13g2_antennanp ANTENNA_276 (.A(\u_router/net16330 ));
+ sg13g2_antennanp ANTENNA_277 (.A(\u_router/net16330 ));
+ sg13g2_antennanp ANTENNA_278 (.A(\u_router/net16332 ));
+ sg13g2_antennanp ANTENNA_279 (.A(\u_router/net16333 ));
  sg13g2_antennanp ANTENNA_28 (.A(cam1_data[30]));
- sg13g2_antennanp ANTENNA_280 (.A(\u_router/net16328 ));
- sg13g2_antennanp ANTENNA_281 (.A(\u_router/net16330 ));
- sg13g2_antennanp ANTENNA_282 (.A(\u_router/net16330 ));
- sg13g2_antennanp ANTENNA_283 (.A(\u_router/net16332 ));
- sg13g2_antennanp ANTENNA_284 (.A(\u_router/net16333 ));
- sg13g2_antennanp ANTENNA_285 (.A(\u_router/net16333 ));
- sg13g2_antennanp ANTENNA_286 (.A(\u_router/net16335 ));
- sg13g2_antennanp ANTENNA_287 (.A(net16337));
- sg13g2_antennanp ANTENNA_288 (.A(net16338));
- sg13g2_antennanp ANTENNA_289 (.A(net16340));
+ sg13g2_antennanp ANTENNA_280 (.A(\u_router/net16333 ));
+ sg13g2_antennanp ANTENNA_281 (.A(\u_router/net16335 ));
+ sg13g2_antennanp ANTENNA_282 (.A(\u_router/net16336 ));
+ sg13g2_antennanp ANTENNA_283 (.A(net16337));
+ sg13g2_antennanp ANTENNA_284 (.A(net16338));
+ sg13g2_antennanp ANTENNA_285 (.A(net16340));
+ sg13g2_antennanp ANTENNA_286 (.A(net16340));
+ sg13g2_antennanp ANTENNA_287 (.A(\u_router/net16346 ));
+ sg13g2_antennanp ANTENNA_288 (.A(\u_router/net16346 ));
+ sg13g2_antennanp ANTENNA_289 (.A(\u_router/net16350 ));
  sg13g2_antennanp ANTENNA_29 (.A(cam1_data[31]));
- sg13g2_antennanp ANTENNA_290 (.A(net16340));
- sg13g2_antennanp ANTENNA_291 (.A(\u_router/net16346 ));
- sg13g2_antennanp ANTENNA_292 (.A(\u_router/net16346 ));
- sg13g2_antennanp ANTENNA_293 (.A(\u_router/net16350 ));
- sg13g2_antennanp ANTENNA_294 (.A(\u_router/net16352 ));
- sg13g2_antennanp ANTENNA_295 (.A(\u_router/net16353 ));
- sg13g2_antennanp ANTENNA_296 (.A(\u_router/net16353 ));
- sg13g2_antennanp ANTENNA_297 (.A(\u_router/net16354 ));
- sg13g2_antennanp ANTENNA_298 (.A(\u_router/net16354 ));
- sg13g2_antennanp ANTENNA_299 (.A(\u_router/net16355 ));
+ sg13g2_antennanp ANTENNA_290 (.A(\u_router/net16352 ));
+ sg13g2_antennanp ANTENNA_291 (.A(\u_router/net16352 ));
+ sg13g2_antennanp ANTENNA_292 (.A(\u_router/net16353 ));
+ sg13g2_antennanp ANTENNA_293 (.A(\u_router/net16353 ));
+ sg13g2_antennanp ANTENNA_294 (.A(\u_router/net16354 ));
+ sg13g2_antennanp ANTENNA_295 (.A(\u_router/net16354 ));
+ sg13g2_antennanp ANTENNA_296 (.A(\u_router/net16355 ));
+ sg13g2_antennanp ANTENNA_297 (.A(\u_router/net16355 ));
+ sg13g2_antennanp ANTENNA_298 (.A(\u_router/net16355 ));
+ sg13g2_antennanp ANTENNA_299 (.A(\u_router/net16356 ));
  sg13g2_antennanp ANTENNA_3 (.A(\blk_crc[44] ));
  sg13g2_antennanp ANTENNA_30 (.A(cam1_data[3]));
- sg13g2_antennanp ANTENNA_300 (.A(\u_router/net16355 ));
- sg13g2_antennanp ANTENNA_301 (.A(\u_router/net16355 ));
- sg13g2_antennanp ANTENNA_302 (.A(\u_router/net16356 ));
- sg13g2_antennanp ANTENNA_303 (.A(\u_router/net16356 ));
- sg13g2_antennanp ANTENNA_304 (.A(\u_router/net16357 ));
- sg13g2_antennanp ANTENNA_305 (.A(net16358));
- sg13g2_antennanp ANTENNA_306 (.A(net16359));
- sg13g2_antennanp ANTENNA_307 (.A(net16359));
- sg13g2_antennanp ANTENNA_308 (.A(net16361));
- sg13g2_antennanp ANTENNA_309 (.A(\u_router/net16369 ));
+ sg13g2_antennanp ANTENNA_300 (.A(\u_router/net16357 ));
+ sg13g2_antennanp ANTENNA_301 (.A(net16358));
+ sg13g2_antennanp ANTENNA_302 (.A(net16359));
+ sg13g2_antennanp ANTENNA_303 (.A(net16359));
+ sg13g2_antennanp ANTENNA_304 (.A(net16361));
+ sg13g2_antennanp ANTENNA_305 (.A(\u_router/net16369 ));
+ sg13g2_antennanp ANTENNA_306 (.A(\u_router/net16369 ));
+ sg13g2_antennanp ANTENNA_307 (.A(\u_router/net16370 ));
+ sg13g2_antennanp ANTENNA_308 (.A(\u_router/net16370 ));
+ sg13g2_antennanp ANTENNA_309 (.A(\u_router/net16371 ));
  sg13g2_antennanp ANTENNA_31 (.A(cam1_data[4]));
- sg13g2_antennanp ANTENNA_310 (.A(\u_router/net16369 ));
- sg13g2_antennanp ANTENNA_311 (.A(\u_router/net16370 ));
- sg13g2_antennanp ANTENNA_312 (.A(\u_router/net16370 ));
- sg13g2_antennanp ANTENNA_313 (.A(\u_router/net16371 ));
- sg13g2_antennanp ANTENNA_314 (.A(\u_router/net16372 ));
- sg13g2_antennanp ANTENNA_315 (.A(\u_router/net16375 ));
- sg13g2_antennanp ANTENNA_316 (.A(\u_router/net16376 ));
- sg13g2_antennanp ANTENNA_317 (.A(\u_router/net16376 ));
- sg13g2_antennanp ANTENNA_318 (.A(\u_router/net16377 ));
- sg13g2_antennanp ANTENNA_319 (.A(\u_router/net16377 ));
+ sg13g2_antennanp ANTENNA_310 (.A(\u_router/net16372 ));
+ sg13g2_antennanp ANTENNA_311 (.A(\u_router/net16375 ));
+ sg13g2_antennanp ANTENNA_312 (.A(\u_router/net16376 ));
+ sg13g2_antennanp ANTENNA_313 (.A(\u_router/net16376 ));
+ sg13g2_antennanp ANTENNA_314 (.A(\u_router/net16377 ));
+ sg13g2_antennanp ANTENNA_315 (.A(\u_router/net16377 ));
+ sg13g2_antennanp ANTENNA_316 (.A(\u_router/net16379 ));
+ sg13g2_antennanp ANTENNA_317 (.A(net16383));
+ sg13g2_antennanp ANTENNA_318 (.A(net16389));
+ sg13g2_antennanp ANTENNA_319 (.A(\u_router/net16390 ));
  sg13g2_antennanp ANTENNA_32 (.A(cam1_data[5]));
- sg13g2_antennanp ANTENNA_320 (.A(\u_router/net16379 ));
- sg13g2_antennanp ANTENNA_321 (.A(net16389));
- sg13g2_antennanp ANTENNA_322 (.A(\u_router/net16390 ));
- sg13g2_antennanp ANTENNA_323 (.A(\u_router/net16390 ));
- sg13g2_antennanp ANTENNA_324 (.A(\u_router/net16392 ));
- sg13g2_antennanp ANTENNA_325 (.A(\u_router/net16393 ));
- sg13g2_antennanp ANTENNA_326 (.A(\u_router/net16393 ));
- sg13g2_antennanp ANTENNA_327 (.A(\u_router/net16398 ));
- sg13g2_antennanp ANTENNA_328 (.A(\u_router/net16399 ));
- sg13g2_antennanp ANTENNA_329 (.A(\u_router/net16400 ));
+ sg13g2_antennanp ANTENNA_320 (.A(\u_router/net16390 ));
+ sg13g2_antennanp ANTENNA_321 (.A(\u_router/net16392 ));
+ sg13g2_antennanp ANTENNA_322 (.A(\u_router/net16393 ));
+ sg13g2_antennanp ANTENNA_323 (.A(\u_router/net16393 ));
+ sg13g2_antennanp ANTENNA_324 (.A(\u_router/net16398 ));
+ sg13g2_antennanp ANTENNA_325 (.A(\u_router/net16399 ));
+ sg13g2_antennanp ANTENNA_326 (.A(\u_cpl/u_mem/net16401 ));
+ sg13g2_antennanp ANTENNA_327 (.A(\u_router/net16403 ));
+ sg13g2_antennanp ANTENNA_328 (.A(net16414));
+ sg13g2_antennanp ANTENNA_329 (.A(net16444));
  sg13g2_antennanp ANTENNA_33 (.A(cam1_data[6]));
- sg13g2_antennanp ANTENNA_330 (.A(\u_cpl/u_mem/net16401 ));
- sg13g2_antennanp ANTENNA_331 (.A(\u_router/net16403 ));
- sg13g2_antennanp ANTENNA_332 (.A(net16414));
- sg13g2_antennanp ANTENNA_333 (.A(net16444));
- sg13g2_antennanp ANTENNA_334 (.A(net16518));
- sg13g2_antennanp ANTENNA_335 (.A(net16521));
- sg13g2_antennanp ANTENNA_336 (.A(net16524));
- sg13g2_antennanp ANTENNA_337 (.A(net16530));
- sg13g2_antennanp ANTENNA_338 (.A(net16533));
- sg13g2_antennanp ANTENNA_339 (.A(net16536));
+ sg13g2_antennanp ANTENNA_330 (.A(net16454));
+ sg13g2_antennanp ANTENNA_331 (.A(net16518));
+ sg13g2_antennanp ANTENNA_332 (.A(net16521));
+ sg13g2_antennanp ANTENNA_333 (.A(net16524));
+ sg13g2_antennanp ANTENNA_334 (.A(net16530));
+ sg13g2_antennanp ANTENNA_335 (.A(net16533));
+ sg13g2_antennanp ANTENNA_336 (.A(net16536));
+ sg13g2_antennanp ANTENNA_337 (.A(net16542));
+ sg13g2_antennanp ANTENNA_338 (.A(\u_clkctl/net16554 ));
+ sg13g2_antennanp ANTENNA_339 (.A(\u_clkctl/net16554 ));
  sg13g2_antennanp ANTENNA_34 (.A(cam1_data[7]));
- sg13g2_antennanp ANTENNA_340 (.A(net16542));
+ sg13g2_antennanp ANTENNA_340 (.A(\u_clkctl/net16554 ));
  sg13g2_antennanp ANTENNA_341 (.A(\u_clkctl/net16554 ));
- sg13g2_antennanp ANTENNA_342 (.A(\u_clkctl/net16554 ));
- sg13g2_antennanp ANTENNA_343 (.A(\u_clkctl/net16554 ));
- sg13g2_antennanp ANTENNA_344 (.A(\u_clkctl/net16554 ));
- sg13g2_antennanp ANTENNA_345 (.A(net16555));
- sg13g2_antennanp ANTENNA_346 (.A(\u_clkctl/net16558 ));
- sg13g2_antennanp ANTENNA_347 (.A(net16574));
- sg13g2_antennanp ANTENNA_348 (.A(net16588));
- sg13g2_antennanp ANTENNA_349 (.A(net16588));
+ sg13g2_antennanp ANTENNA_342 (.A(net16555));
+ sg13g2_antennanp ANTENNA_343 (.A(\u_clkctl/net16558 ));
+ sg13g2_antennanp ANTENNA_344 (.A(net16574));
+ sg13g2_antennanp ANTENNA_345 (.A(net16588));
+ sg13g2_antennanp ANTENNA_346 (.A(net16588));
+ sg13g2_antennanp ANTENNA_347 (.A(net16588));
+ sg13g2_antennanp ANTENNA_348 (.A(net16589));
+ sg13g2_antennanp ANTENNA_349 (.A(net16589));
  sg13g2_antennanp ANTENNA_35 (.A(cam1_data[8]));
- sg13g2_antennanp ANTENNA_350 (.A(net16588));
+ sg13g2_antennanp ANTENNA_350 (.A(net16589));
  sg13g2_antennanp ANTENNA_351 (.A(net16589));
  sg13g2_antennanp ANTENNA_352 (.A(net16589));
  sg13g2_antennanp ANTENNA_353 (.A(net16589));
  sg13g2_antennanp ANTENNA_354 (.A(net16589));
  sg13g2_antennanp ANTENNA_355 (.A(net16589));
  sg13g2_antennanp ANTENNA_356 (.A(net16589));
- sg13g2_antennanp ANTENNA_357 (.A(net16589));
- sg13g2_antennanp ANTENNA_358 (.A(net16589));
- sg13g2_antennanp ANTENNA_359 (.A(net16589));
+ sg13g2_antennanp ANTENNA_357 (.A(net16600));
+ sg13g2_antennanp ANTENNA_358 (.A(net16672));
+ sg13g2_antennanp ANTENNA_359 (.A(net16686));
  sg13g2_antennanp ANTENNA_36 (.A(cam1_data[9]));
- sg13g2_antennanp ANTENNA_360 (.A(net16600));
- sg13g2_antennanp ANTENNA_361 (.A(net16672));
- sg13g2_antennanp ANTENNA_362 (.A(net16686));
- sg13g2_antennanp ANTENNA_363 (.A(net16694));
+ sg13g2_antennanp ANTENNA_360 (.A(net16694));
+ sg13g2_antennanp ANTENNA_361 (.A(net16703));
+ sg13g2_antennanp ANTENNA_362 (.A(net16703));
+ sg13g2_antennanp ANTENNA_363 (.A(net16703));
  sg13g2_antennanp ANTENNA_364 (.A(net16703));
- sg13g2_antennanp ANTENNA_365 (.A(net16703));
- sg13g2_antennanp ANTENNA_366 (.A(net16703));
- sg13g2_antennanp ANTENNA_367 (.A(net16703));
- sg13g2_antennanp ANTENNA_368 (.A(net17259));
- sg13g2_antennanp ANTENNA_369 (.A(net17259));
+ sg13g2_antennanp ANTENNA_365 (.A(net17257));
+ sg13g2_antennanp ANTENNA_366 (.A(net17257));
+ sg13g2_antennanp ANTENNA_367 (.A(\u_router/net9896 ));
+ sg13g2_antennanp ANTENNA_368 (.A(\u_router/net9896 ));
+ sg13g2_antennanp ANTENNA_369 (.A(\u_router/net9212 ));
  sg13g2_antennanp ANTENNA_37 (.A(cam1_eof));
- sg13g2_antennanp ANTENNA_370 (.A(\u_router/net9896 ));
- sg13g2_antennanp ANTENNA_371 (.A(\u_router/net9896 ));
- sg13g2_antennanp ANTENNA_372 (.A(\u_router/net9212 ));
- sg13g2_antennanp ANTENNA_373 (.A(\u_index/u_mem/net9238 ));
- sg13g2_antennanp ANTENNA_374 (.A(\u_router/net16289 ));
- sg13g2_antennanp ANTENNA_375 (.A(\u_router/net16336 ));
- sg13g2_antennanp ANTENNA_376 (.A(\u_router/net16336 ));
- sg13g2_antennanp ANTENNA_377 (.A(net16361));
- sg13g2_antennanp ANTENNA_378 (.A(net16444));
- sg13g2_antennanp ANTENNA_379 (.A(\u_index/read_q[20] ));
+ sg13g2_antennanp ANTENNA_370 (.A(net10551));
+ sg13g2_antennanp ANTENNA_371 (.A(net10551));
+ sg13g2_antennanp ANTENNA_372 (.A(\u_router/net12541 ));
+ sg13g2_antennanp ANTENNA_373 (.A(\u_router/net12541 ));
+ sg13g2_antennanp ANTENNA_374 (.A(net16306));
+ sg13g2_antennanp ANTENNA_375 (.A(\u_router/net16379 ));
+ sg13g2_antennanp ANTENNA_376 (.A(\u_router/net16393 ));
+ sg13g2_antennanp ANTENNA_377 (.A(net16444));
+ sg13g2_antennanp ANTENNA_378 (.A(net16651));
+ sg13g2_antennanp ANTENNA_379 (.A(\u_router/net12541 ));
  sg13g2_antennanp ANTENNA_38 (.A(cam1_eol));
- sg13g2_antennanp ANTENNA_380 (.A(\u_index/read_q[20] ));
- sg13g2_antennanp ANTENNA_381 (.A(\u_index/read_q[22] ));
- sg13g2_antennanp ANTENNA_382 (.A(\u_index/read_q[22] ));
- sg13g2_antennanp ANTENNA_383 (.A(\u_router/_0562_ ));
- sg13g2_antennanp ANTENNA_384 (.A(net3210));
- sg13g2_antennanp ANTENNA_385 (.A(\u_router/net12504 ));
- sg13g2_antennanp ANTENNA_386 (.A(net17282));
- sg13g2_antennanp ANTENNA_387 (.A(\u_router/_0418_ ));
- sg13g2_antennanp ANTENNA_388 (.A(\u_router/cpl_keep ));
+ sg13g2_antennanp ANTENNA_380 (.A(\u_router/net12541 ));
+ sg13g2_antennanp ANTENNA_381 (.A(net16361));
+ sg13g2_antennanp ANTENNA_382 (.A(\u_router/net16393 ));
+ sg13g2_antennanp ANTENNA_383 (.A(\u_router/net16393 ));
+ sg13g2_antennanp ANTENNA_384 (.A(\u_router/net10295 ));
+ sg13g2_antennanp ANTENNA_385 (.A(\u_router/net10295 ));
+ sg13g2_antennanp ANTENNA_386 (.A(\cfg_lba_base[5] ));
+ sg13g2_antennanp ANTENNA_387 (.A(\u_index/read_q[20] ));
+ sg13g2_antennanp ANTENNA_388 (.A(\u_index/read_q[20] ));
+ sg13g2_antennanp ANTENNA_389 (.A(\u_index/read_q[22] ));
  sg13g2_antennanp ANTENNA_39 (.A(cam1_valid));
+ sg13g2_antennanp ANTENNA_390 (.A(\u_index/read_q[22] ));
+ sg13g2_antennanp ANTENNA_391 (.A(net3210));
+ sg13g2_antennanp ANTENNA_392 (.A(\u_index/read_q[15] ));
+ sg13g2_antennanp ANTENNA_393 (.A(\u_index/read_q[15] ));
+ sg13g2_antennanp ANTENNA_394 (.A(\u_index/read_q[15] ));
+ sg13g2_antennanp ANTENNA_395 (.A(\u_index/read_q[15] ));
+ sg13g2_antennanp ANTENNA_396 (.A(\u_index/read_q[17] ));
+ sg13g2_antennanp ANTENNA_397 (.A(\u_index/read_q[17] ));
+ sg13g2_antennanp ANTENNA_398 (.A(\u_index/read_q[17] ));
+ sg13g2_antennanp ANTENNA_399 (.A(\u_index/read_q[17] ));
  sg13g2_antennanp ANTENNA_4 (.A(\blk_crc[44] ));
  sg13g2_antennanp ANTENNA_40 (.A(cam3_data[0]));
+ sg13g2_antennanp ANTENNA_400 (.A(\u_router/cpl_keep ));
+ sg13g2_antennanp ANTENNA_401 (.A(net16643));
  sg13g2_antennanp ANTENNA_41 (.A(cam3_data[10]));
  sg13g2_antennanp ANTENNA_42 (.A(cam3_data[10]));
  sg13g2_antennanp ANTENNA_43 (.A(cam3_data[11]));
@@ -26096,38 +26105,34 @@ module swa_top (ahb_hready,
     .X(net16789));
  sg13g2_buf_8 clkbalance16792 (.A(net16791),
     .X(net16790));
- sg13g2_dlygate4sd2_1 clkbalance16793 (.A(net13233),
+ sg13g2_dlygate4sd1_1 clkbalance16793 (.A(net13233),
     .X(net16791));
- sg13g2_buf_8 clkbalance16794 (.A(net16793),
+ sg13g2_buf_8 clkbalance16794 (.A(net13234),
     .X(net16792));
- sg13g2_buf_1 clkbalance16795 (.A(net13234),
+ sg13g2_buf_8 clkbalance16795 (.A(net16794),
     .X(net16793));
- sg13g2_buf_8 clkbalance16796 (.A(net16796),
+ sg13g2_dlygate4sd2_1 clkbalance16796 (.A(net13235),
     .X(net16794));
- sg13g2_dlygate4sd2_1 clkbalance16797 (.A(net13235),
+ sg13g2_buf_8 clkbalance16797 (.A(net16796),
     .X(net16795));
- sg13g2_buf_2 clkbalance16798 (.A(net16795),
+ sg13g2_dlygate4sd1_1 clkbalance16798 (.A(net13236),
     .X(net16796));
- sg13g2_buf_8 clkbalance16799 (.A(net16798),
+ sg13g2_buf_8 clkbalance16799 (.A(net16746),
     .X(net16797));
- sg13g2_dlygate4sd2_1 clkbalance16800 (.A(net13236),
+ sg13g2_buf_8 clkbalance16800 (.A(net16747),
     .X(net16798));
- sg13g2_buf_8 clkbalance16801 (.A(net16746),
+ sg13g2_buf_8 clkbalance16801 (.A(net16748),
     .X(net16799));
- sg13g2_buf_8 clkbalance16802 (.A(net16747),
+ sg13g2_buf_8 clkbalance16802 (.A(net16754),
     .X(net16800));
- sg13g2_buf_8 clkbalance16803 (.A(net16748),
+ sg13g2_buf_8 clkbalance16803 (.A(net16762),
     .X(net16801));
- sg13g2_buf_8 clkbalance16804 (.A(net16754),
+ sg13g2_buf_8 clkbalance16804 (.A(net16763),
     .X(net16802));
- sg13g2_buf_8 clkbalance16805 (.A(net16762),
+ sg13g2_buf_8 clkbalance16805 (.A(net16771),
     .X(net16803));
- sg13g2_buf_8 clkbalance16806 (.A(net16763),
+ sg13g2_buf_8 clkbalance16806 (.A(net16778),
     .X(net16804));
- sg13g2_buf_8 clkbalance16807 (.A(net16771),
-    .X(net16805));
- sg13g2_buf_8 clkbalance16808 (.A(net16778),
-    .X(net16806));
  sg13g2_buf_8 clkbuf_0_clk_core (.A(clk_core),
     .X(clknet_0_clk_core));
  sg13g2_buf_8 clkbuf_0_clk_core_regs (.A(clk_core_regs),
@@ -34185,838 +34190,838 @@ module swa_top (ahb_hready,
     .X(net16260));
  sg13g2_dlygate4sd3_1 hold16263 (.A(\u_index/word0_q[27] ),
     .X(net16261));
- sg13g2_dlygate4sd3_1 hold16809 (.A(scan_in[46]),
+ sg13g2_dlygate4sd3_1 hold16807 (.A(scan_in[46]),
+    .X(net16805));
+ sg13g2_dlygate4sd3_1 hold16809 (.A(net8117),
     .X(net16807));
- sg13g2_dlygate4sd3_1 hold16811 (.A(net8117),
+ sg13g2_dlygate4sd3_1 hold16811 (.A(net8126),
     .X(net16809));
- sg13g2_dlygate4sd3_1 hold16813 (.A(net8126),
-    .X(net16811));
- sg13g2_dlygate4sd3_1 hold16814 (.A(fetch_req_addr[7]),
+ sg13g2_dlygate4sd3_1 hold16812 (.A(fetch_req_addr[7]),
+    .X(net16810));
+ sg13g2_dlygate4sd3_1 hold16814 (.A(net8124),
     .X(net16812));
- sg13g2_dlygate4sd3_1 hold16816 (.A(net8124),
+ sg13g2_dlygate4sd3_1 hold16815 (.A(net3497),
+    .X(net16813));
+ sg13g2_dlygate4sd3_1 hold16816 (.A(fetch_req_addr[8]),
     .X(net16814));
- sg13g2_dlygate4sd3_1 hold16817 (.A(net3497),
+ sg13g2_dlygate4sd3_1 hold16817 (.A(scan_in[45]),
     .X(net16815));
- sg13g2_dlygate4sd3_1 hold16818 (.A(fetch_req_addr[8]),
+ sg13g2_dlygate4sd3_1 hold16818 (.A(\cfg_lba_blocks[56] ),
     .X(net16816));
- sg13g2_dlygate4sd3_1 hold16819 (.A(scan_in[45]),
+ sg13g2_dlygate4sd3_1 hold16819 (.A(fetch_req_addr[9]),
     .X(net16817));
- sg13g2_dlygate4sd3_1 hold16820 (.A(\cfg_lba_blocks[56] ),
+ sg13g2_dlygate4sd3_1 hold16820 (.A(\u_router/req_tag[2] ),
     .X(net16818));
- sg13g2_dlygate4sd3_1 hold16821 (.A(fetch_req_addr[9]),
+ sg13g2_dlygate4sd3_1 hold16821 (.A(\sq_beat_data[85] ),
     .X(net16819));
- sg13g2_dlygate4sd3_1 hold16822 (.A(\u_router/req_tag[2] ),
+ sg13g2_dlygate4sd3_1 hold16822 (.A(scan_in[47]),
     .X(net16820));
- sg13g2_dlygate4sd3_1 hold16823 (.A(\sq_beat_data[85] ),
+ sg13g2_dlygate4sd3_1 hold16823 (.A(\u_router/req_tag[6] ),
     .X(net16821));
- sg13g2_dlygate4sd3_1 hold16824 (.A(scan_in[47]),
+ sg13g2_dlygate4sd3_1 hold16824 (.A(\u_router/req_tag[1] ),
     .X(net16822));
- sg13g2_dlygate4sd3_1 hold16825 (.A(\u_router/req_tag[6] ),
+ sg13g2_dlygate4sd3_1 hold16825 (.A(\cfg_window[23] ),
     .X(net16823));
- sg13g2_dlygate4sd3_1 hold16826 (.A(\u_router/req_tag[1] ),
+ sg13g2_dlygate4sd3_1 hold16826 (.A(\sq_beat_data[25] ),
     .X(net16824));
- sg13g2_dlygate4sd3_1 hold16827 (.A(\cfg_window[23] ),
+ sg13g2_dlygate4sd3_1 hold16827 (.A(fetch_req_addr[11]),
     .X(net16825));
- sg13g2_dlygate4sd3_1 hold16828 (.A(\sq_beat_data[25] ),
+ sg13g2_dlygate4sd3_1 hold16828 (.A(fetch_req_addr[4]),
     .X(net16826));
- sg13g2_dlygate4sd3_1 hold16829 (.A(fetch_req_addr[11]),
+ sg13g2_dlygate4sd3_1 hold16829 (.A(\cfg_lba_base[181] ),
     .X(net16827));
- sg13g2_dlygate4sd3_1 hold16830 (.A(fetch_req_addr[4]),
+ sg13g2_dlygate4sd3_1 hold16830 (.A(\cfg_window[37] ),
     .X(net16828));
- sg13g2_dlygate4sd3_1 hold16831 (.A(\cfg_lba_base[181] ),
+ sg13g2_dlygate4sd3_1 hold16831 (.A(\cfg_lba_base[180] ),
     .X(net16829));
- sg13g2_dlygate4sd3_1 hold16832 (.A(\cfg_window[37] ),
+ sg13g2_dlygate4sd3_1 hold16832 (.A(\cfg_lba_base[187] ),
     .X(net16830));
- sg13g2_dlygate4sd3_1 hold16833 (.A(\cfg_lba_base[180] ),
+ sg13g2_dlygate4sd3_1 hold16833 (.A(\cfg_lba_base[96] ),
     .X(net16831));
- sg13g2_dlygate4sd3_1 hold16834 (.A(\cfg_lba_base[187] ),
+ sg13g2_dlygate4sd3_1 hold16834 (.A(\cfg_window[39] ),
     .X(net16832));
- sg13g2_dlygate4sd3_1 hold16835 (.A(\cfg_lba_base[96] ),
+ sg13g2_dlygate4sd3_1 hold16835 (.A(\cfg_idx_blocks[11] ),
     .X(net16833));
- sg13g2_dlygate4sd3_1 hold16836 (.A(\cfg_window[39] ),
+ sg13g2_dlygate4sd3_1 hold16836 (.A(\cfg_window[21] ),
     .X(net16834));
- sg13g2_dlygate4sd3_1 hold16837 (.A(\cfg_idx_blocks[11] ),
-    .X(net16835));
- sg13g2_dlygate4sd3_1 hold16838 (.A(\cfg_window[21] ),
+ sg13g2_dlygate4sd3_1 hold16838 (.A(fetch_req_addr[17]),
     .X(net16836));
- sg13g2_dlygate4sd3_1 hold16840 (.A(fetch_req_addr[17]),
+ sg13g2_dlygate4sd3_1 hold16839 (.A(\u_router/stage_data[84] ),
+    .X(net16837));
+ sg13g2_dlygate4sd3_1 hold16840 (.A(\u_router/wait_count[4] ),
     .X(net16838));
- sg13g2_dlygate4sd3_1 hold16841 (.A(\u_router/stage_data[84] ),
+ sg13g2_dlygate4sd3_1 hold16841 (.A(\u_ahb/file_view[750] ),
     .X(net16839));
- sg13g2_dlygate4sd3_1 hold16842 (.A(\u_router/wait_count[4] ),
+ sg13g2_dlygate4sd3_1 hold16842 (.A(fetch_req_addr[14]),
     .X(net16840));
- sg13g2_dlygate4sd3_1 hold16843 (.A(\u_ahb/file_view[750] ),
+ sg13g2_dlygate4sd3_1 hold16843 (.A(\u_ahb/_0055_ ),
     .X(net16841));
- sg13g2_dlygate4sd3_1 hold16844 (.A(fetch_req_addr[14]),
+ sg13g2_dlygate4sd3_1 hold16844 (.A(\cfg_lba_base[127] ),
     .X(net16842));
- sg13g2_dlygate4sd3_1 hold16845 (.A(\u_ahb/_0055_ ),
+ sg13g2_dlygate4sd3_1 hold16845 (.A(\u_router/err_delay[2] ),
     .X(net16843));
- sg13g2_dlygate4sd3_1 hold16846 (.A(\cfg_lba_base[127] ),
+ sg13g2_dlygate4sd3_1 hold16846 (.A(\cfg_window[36] ),
     .X(net16844));
- sg13g2_dlygate4sd3_1 hold16847 (.A(\u_router/err_delay[2] ),
+ sg13g2_dlygate4sd3_1 hold16847 (.A(fetch_req_addr[15]),
     .X(net16845));
- sg13g2_dlygate4sd3_1 hold16848 (.A(\cfg_window[36] ),
+ sg13g2_dlygate4sd3_1 hold16848 (.A(\cfg_lba_base[191] ),
     .X(net16846));
- sg13g2_dlygate4sd3_1 hold16849 (.A(fetch_req_addr[15]),
+ sg13g2_dlygate4sd3_1 hold16849 (.A(scan_in[42]),
     .X(net16847));
- sg13g2_dlygate4sd3_1 hold16850 (.A(\cfg_lba_base[191] ),
+ sg13g2_dlygate4sd3_1 hold16850 (.A(\rd_req_valid[0] ),
     .X(net16848));
- sg13g2_dlygate4sd3_1 hold16851 (.A(scan_in[42]),
+ sg13g2_dlygate4sd3_1 hold16851 (.A(\u_router/credit[7] ),
     .X(net16849));
- sg13g2_dlygate4sd3_1 hold16852 (.A(\rd_req_valid[0] ),
+ sg13g2_dlygate4sd3_1 hold16852 (.A(\u_ahb/file_view[480] ),
     .X(net16850));
- sg13g2_dlygate4sd3_1 hold16853 (.A(\u_router/credit[7] ),
+ sg13g2_dlygate4sd3_1 hold16853 (.A(\u_router/req_tag[3] ),
     .X(net16851));
- sg13g2_dlygate4sd3_1 hold16854 (.A(\u_ahb/file_view[480] ),
+ sg13g2_dlygate4sd3_1 hold16854 (.A(\u_router/wait_count[5] ),
     .X(net16852));
- sg13g2_dlygate4sd3_1 hold16855 (.A(\u_router/req_tag[3] ),
-    .X(net16853));
- sg13g2_dlygate4sd3_1 hold16856 (.A(\u_router/wait_count[5] ),
+ sg13g2_dlygate4sd3_1 hold16856 (.A(\cfg_lba_base[121] ),
     .X(net16854));
- sg13g2_dlygate4sd3_1 hold16858 (.A(\cfg_lba_base[121] ),
+ sg13g2_dlygate4sd3_1 hold16857 (.A(\rd_ready[0] ),
+    .X(net16855));
+ sg13g2_dlygate4sd3_1 hold16858 (.A(scan_in[40]),
     .X(net16856));
- sg13g2_dlygate4sd3_1 hold16859 (.A(\rd_ready[0] ),
+ sg13g2_dlygate4sd3_1 hold16859 (.A(\u_router/req_tag[4] ),
     .X(net16857));
- sg13g2_dlygate4sd3_1 hold16860 (.A(scan_in[40]),
+ sg13g2_dlygate4sd3_1 hold16860 (.A(\u_ahb/file_view[489] ),
     .X(net16858));
- sg13g2_dlygate4sd3_1 hold16861 (.A(\u_router/req_tag[4] ),
+ sg13g2_dlygate4sd3_1 hold16861 (.A(fetch_req_addr[16]),
     .X(net16859));
- sg13g2_dlygate4sd3_1 hold16862 (.A(\u_ahb/file_view[489] ),
+ sg13g2_dlygate4sd3_1 hold16862 (.A(\u_ahb/file_view[627] ),
     .X(net16860));
- sg13g2_dlygate4sd3_1 hold16863 (.A(fetch_req_addr[16]),
+ sg13g2_dlygate4sd3_1 hold16863 (.A(\cfg_lba_base[97] ),
     .X(net16861));
- sg13g2_dlygate4sd3_1 hold16864 (.A(\u_ahb/file_view[627] ),
+ sg13g2_dlygate4sd3_1 hold16864 (.A(\u_router/q_issued[0] ),
     .X(net16862));
- sg13g2_dlygate4sd3_1 hold16865 (.A(\cfg_lba_base[97] ),
+ sg13g2_dlygate4sd3_1 hold16865 (.A(\u_router/q_count[10] ),
     .X(net16863));
- sg13g2_dlygate4sd3_1 hold16866 (.A(\u_router/q_issued[0] ),
+ sg13g2_dlygate4sd3_1 hold16866 (.A(\u_router/q_count[11] ),
     .X(net16864));
- sg13g2_dlygate4sd3_1 hold16867 (.A(\u_router/q_count[10] ),
+ sg13g2_dlygate4sd3_1 hold16867 (.A(\u_router/req_tag[0] ),
     .X(net16865));
- sg13g2_dlygate4sd3_1 hold16868 (.A(\u_router/q_count[11] ),
+ sg13g2_dlygate4sd3_1 hold16868 (.A(\u_router/q_granted[1] ),
     .X(net16866));
- sg13g2_dlygate4sd3_1 hold16869 (.A(\u_router/req_tag[0] ),
+ sg13g2_dlygate4sd3_1 hold16869 (.A(\u_cmd/table_bytes[49] ),
     .X(net16867));
- sg13g2_dlygate4sd3_1 hold16870 (.A(\u_router/q_granted[1] ),
+ sg13g2_dlygate4sd3_1 hold16870 (.A(\cfg_lba_base[112] ),
     .X(net16868));
- sg13g2_dlygate4sd3_1 hold16871 (.A(\u_cmd/table_bytes[49] ),
+ sg13g2_dlygate4sd3_1 hold16871 (.A(\u_ahb/file_view[744] ),
     .X(net16869));
- sg13g2_dlygate4sd3_1 hold16872 (.A(\cfg_lba_base[112] ),
+ sg13g2_dlygate4sd3_1 hold16872 (.A(\u_cpl/taken_cid[7] ),
     .X(net16870));
- sg13g2_dlygate4sd3_1 hold16873 (.A(\u_ahb/file_view[744] ),
+ sg13g2_dlygate4sd3_1 hold16873 (.A(\u_ahb/file_view[507] ),
     .X(net16871));
- sg13g2_dlygate4sd3_1 hold16874 (.A(\u_cpl/taken_cid[7] ),
+ sg13g2_dlygate4sd3_1 hold16874 (.A(fetch_req_tag[5]),
     .X(net16872));
- sg13g2_dlygate4sd3_1 hold16875 (.A(\u_ahb/file_view[507] ),
+ sg13g2_dlygate4sd3_1 hold16875 (.A(\cfg_lba_base[177] ),
     .X(net16873));
- sg13g2_dlygate4sd3_1 hold16876 (.A(fetch_req_tag[5]),
+ sg13g2_dlygate4sd3_1 hold16876 (.A(\u_cmd/table_lba[170] ),
     .X(net16874));
- sg13g2_dlygate4sd3_1 hold16877 (.A(\cfg_lba_base[177] ),
+ sg13g2_dlygate4sd3_1 hold16877 (.A(\u_router/req_tag[0] ),
     .X(net16875));
- sg13g2_dlygate4sd3_1 hold16878 (.A(\u_cmd/table_lba[170] ),
+ sg13g2_dlygate4sd3_1 hold16878 (.A(\u_router/req_tag[4] ),
     .X(net16876));
- sg13g2_dlygate4sd3_1 hold16879 (.A(\u_router/req_tag[0] ),
+ sg13g2_dlygate4sd3_1 hold16879 (.A(\u_cpl/taken_cid[4] ),
     .X(net16877));
- sg13g2_dlygate4sd3_1 hold16880 (.A(\u_router/req_tag[4] ),
+ sg13g2_dlygate4sd3_1 hold16880 (.A(scan_in[41]),
     .X(net16878));
- sg13g2_dlygate4sd3_1 hold16881 (.A(\u_cpl/taken_cid[4] ),
+ sg13g2_dlygate4sd3_1 hold16881 (.A(\u_ahb/file_view[745] ),
     .X(net16879));
- sg13g2_dlygate4sd3_1 hold16882 (.A(scan_in[41]),
+ sg13g2_dlygate4sd3_1 hold16882 (.A(\u_router/q_count[14] ),
     .X(net16880));
- sg13g2_dlygate4sd3_1 hold16883 (.A(\u_ahb/file_view[745] ),
+ sg13g2_dlygate4sd3_1 hold16883 (.A(\u_cmd/table_lba[36] ),
     .X(net16881));
- sg13g2_dlygate4sd3_1 hold16884 (.A(\u_router/q_count[14] ),
+ sg13g2_dlygate4sd3_1 hold16884 (.A(\u_router/q_tag[26] ),
     .X(net16882));
- sg13g2_dlygate4sd3_1 hold16885 (.A(\u_cmd/table_lba[36] ),
+ sg13g2_dlygate4sd3_1 hold16885 (.A(\cfg_lba_blocks[25] ),
     .X(net16883));
- sg13g2_dlygate4sd3_1 hold16886 (.A(\u_router/q_tag[26] ),
+ sg13g2_dlygate4sd3_1 hold16886 (.A(\u_cmd/table_lba[158] ),
     .X(net16884));
- sg13g2_dlygate4sd3_1 hold16887 (.A(\cfg_lba_blocks[25] ),
+ sg13g2_dlygate4sd3_1 hold16887 (.A(\cfg_lba_base[123] ),
     .X(net16885));
- sg13g2_dlygate4sd3_1 hold16888 (.A(\u_cmd/table_lba[158] ),
+ sg13g2_dlygate4sd3_1 hold16888 (.A(\u_router/stage_data[100] ),
     .X(net16886));
- sg13g2_dlygate4sd3_1 hold16889 (.A(\cfg_lba_base[123] ),
+ sg13g2_dlygate4sd3_1 hold16889 (.A(\u_router/err_count[1] ),
     .X(net16887));
- sg13g2_dlygate4sd3_1 hold16890 (.A(\u_router/stage_data[100] ),
+ sg13g2_dlygate4sd3_1 hold16890 (.A(\u_router/credit[6] ),
     .X(net16888));
- sg13g2_dlygate4sd3_1 hold16891 (.A(\u_router/err_count[1] ),
+ sg13g2_dlygate4sd3_1 hold16891 (.A(\u_router/q_count[12] ),
     .X(net16889));
- sg13g2_dlygate4sd3_1 hold16892 (.A(\u_router/credit[6] ),
+ sg13g2_dlygate4sd3_1 hold16892 (.A(\u_router/q_tag[15] ),
     .X(net16890));
- sg13g2_dlygate4sd3_1 hold16893 (.A(\u_router/q_count[12] ),
+ sg13g2_dlygate4sd3_1 hold16893 (.A(\u_router/q_tag[22] ),
     .X(net16891));
- sg13g2_dlygate4sd3_1 hold16894 (.A(\u_router/q_tag[15] ),
+ sg13g2_dlygate4sd3_1 hold16894 (.A(\u_router/q_tag[19] ),
     .X(net16892));
- sg13g2_dlygate4sd3_1 hold16895 (.A(\u_router/q_tag[22] ),
+ sg13g2_dlygate4sd3_1 hold16895 (.A(\u_cmd/table_lba[9] ),
     .X(net16893));
- sg13g2_dlygate4sd3_1 hold16896 (.A(\u_router/q_tag[19] ),
+ sg13g2_dlygate4sd3_1 hold16896 (.A(\sq_beat_data[34] ),
     .X(net16894));
- sg13g2_dlygate4sd3_1 hold16897 (.A(\u_cmd/table_lba[9] ),
+ sg13g2_dlygate4sd3_1 hold16897 (.A(\u_router/stage_data[109] ),
     .X(net16895));
- sg13g2_dlygate4sd3_1 hold16898 (.A(\sq_beat_data[34] ),
+ sg13g2_dlygate4sd3_1 hold16898 (.A(\cfg_wake[3] ),
     .X(net16896));
- sg13g2_dlygate4sd3_1 hold16899 (.A(\u_router/stage_data[109] ),
+ sg13g2_dlygate4sd3_1 hold16899 (.A(\cfg_lba_blocks[64] ),
     .X(net16897));
- sg13g2_dlygate4sd3_1 hold16900 (.A(\cfg_wake[3] ),
+ sg13g2_dlygate4sd3_1 hold16900 (.A(\retired[50] ),
     .X(net16898));
- sg13g2_dlygate4sd3_1 hold16901 (.A(\cfg_lba_blocks[64] ),
+ sg13g2_dlygate4sd3_1 hold16901 (.A(\cfg_idx_blocks[20] ),
     .X(net16899));
- sg13g2_dlygate4sd3_1 hold16902 (.A(\retired[50] ),
+ sg13g2_dlygate4sd3_1 hold16902 (.A(\cfg_idx_blocks[23] ),
     .X(net16900));
- sg13g2_dlygate4sd3_1 hold16903 (.A(\cfg_idx_blocks[20] ),
+ sg13g2_dlygate4sd3_1 hold16903 (.A(\cfg_lba_blocks[37] ),
     .X(net16901));
- sg13g2_dlygate4sd3_1 hold16904 (.A(\cfg_idx_blocks[23] ),
-    .X(net16902));
- sg13g2_dlygate4sd3_1 hold16905 (.A(\cfg_lba_blocks[37] ),
-    .X(net16903));
- sg13g2_dlygate4sd3_1 hold16908 (.A(\u_index/_0115_ ),
-    .X(net16906));
- sg13g2_dlygate4sd3_1 hold16909 (.A(\u_cmd/table_bytes[26] ),
+ sg13g2_dlygate4sd3_1 hold16906 (.A(\u_index/_0115_ ),
+    .X(net16904));
+ sg13g2_dlygate4sd3_1 hold16907 (.A(\u_cmd/table_bytes[26] ),
+    .X(net16905));
+ sg13g2_dlygate4sd3_1 hold16909 (.A(\cfg_lba_base[117] ),
     .X(net16907));
- sg13g2_dlygate4sd3_1 hold16911 (.A(\cfg_lba_base[117] ),
-    .X(net16909));
- sg13g2_dlygate4sd3_1 hold16912 (.A(\u_router/q_count[13] ),
+ sg13g2_dlygate4sd3_1 hold16910 (.A(\u_router/q_count[13] ),
+    .X(net16908));
+ sg13g2_dlygate4sd3_1 hold16912 (.A(\idx_beat_data[89] ),
     .X(net16910));
- sg13g2_dlygate4sd3_1 hold16914 (.A(\idx_beat_data[89] ),
+ sg13g2_dlygate4sd3_1 hold16913 (.A(\u_cmd/table_lba[43] ),
+    .X(net16911));
+ sg13g2_dlygate4sd3_1 hold16914 (.A(\idx_beat_data[29] ),
     .X(net16912));
- sg13g2_dlygate4sd3_1 hold16915 (.A(\u_cmd/table_lba[43] ),
+ sg13g2_dlygate4sd3_1 hold16915 (.A(\u_router/wait_count[2] ),
     .X(net16913));
- sg13g2_dlygate4sd3_1 hold16916 (.A(\idx_beat_data[29] ),
+ sg13g2_dlygate4sd3_1 hold16916 (.A(\idx_beat_data[65] ),
     .X(net16914));
- sg13g2_dlygate4sd3_1 hold16917 (.A(\u_router/wait_count[2] ),
+ sg13g2_dlygate4sd3_1 hold16917 (.A(\u_cmd/table_crc[253] ),
     .X(net16915));
- sg13g2_dlygate4sd3_1 hold16918 (.A(\idx_beat_data[65] ),
+ sg13g2_dlygate4sd3_1 hold16918 (.A(\cfg_idx_blocks[4] ),
     .X(net16916));
- sg13g2_dlygate4sd3_1 hold16919 (.A(\u_cmd/table_crc[253] ),
+ sg13g2_dlygate4sd3_1 hold16919 (.A(\u_cmd/table_lba[63] ),
     .X(net16917));
- sg13g2_dlygate4sd3_1 hold16920 (.A(\cfg_idx_blocks[4] ),
+ sg13g2_dlygate4sd3_1 hold16920 (.A(\u_router/q_tag[17] ),
     .X(net16918));
- sg13g2_dlygate4sd3_1 hold16921 (.A(\u_cmd/table_lba[63] ),
+ sg13g2_dlygate4sd3_1 hold16921 (.A(scan_in[44]),
     .X(net16919));
- sg13g2_dlygate4sd3_1 hold16922 (.A(\u_router/q_tag[17] ),
+ sg13g2_dlygate4sd3_1 hold16922 (.A(\u_ahb/file_view[354] ),
     .X(net16920));
- sg13g2_dlygate4sd3_1 hold16923 (.A(scan_in[44]),
+ sg13g2_dlygate4sd3_1 hold16923 (.A(\retired[92] ),
     .X(net16921));
- sg13g2_dlygate4sd3_1 hold16924 (.A(\u_ahb/file_view[354] ),
+ sg13g2_dlygate4sd3_1 hold16924 (.A(\u_cmd/table_lba[25] ),
     .X(net16922));
- sg13g2_dlygate4sd3_1 hold16925 (.A(\retired[92] ),
+ sg13g2_dlygate4sd3_1 hold16925 (.A(\u_router/credit[1] ),
     .X(net16923));
- sg13g2_dlygate4sd3_1 hold16926 (.A(\u_cmd/table_lba[25] ),
+ sg13g2_dlygate4sd3_1 hold16926 (.A(\u_cmd/table_bytes[42] ),
     .X(net16924));
- sg13g2_dlygate4sd3_1 hold16927 (.A(\u_router/credit[1] ),
+ sg13g2_dlygate4sd3_1 hold16927 (.A(\u_cmd/read_q[1] ),
     .X(net16925));
- sg13g2_dlygate4sd3_1 hold16928 (.A(\u_cmd/table_bytes[42] ),
+ sg13g2_dlygate4sd3_1 hold16928 (.A(\u_cmd/table_bytes[54] ),
     .X(net16926));
- sg13g2_dlygate4sd3_1 hold16929 (.A(\u_cmd/read_q[1] ),
+ sg13g2_dlygate4sd3_1 hold16929 (.A(\u_router/q_beat[25] ),
     .X(net16927));
- sg13g2_dlygate4sd3_1 hold16930 (.A(\u_cmd/table_bytes[54] ),
+ sg13g2_dlygate4sd3_1 hold16930 (.A(\u_index/rows_left[0] ),
     .X(net16928));
- sg13g2_dlygate4sd3_1 hold16931 (.A(\u_router/q_beat[25] ),
+ sg13g2_dlygate4sd3_1 hold16931 (.A(\u_index/half_lba[84] ),
     .X(net16929));
- sg13g2_dlygate4sd3_1 hold16932 (.A(\u_index/rows_left[0] ),
+ sg13g2_dlygate4sd3_1 hold16932 (.A(\u_router/q_slot[0] ),
     .X(net16930));
- sg13g2_dlygate4sd3_1 hold16933 (.A(\u_index/half_lba[84] ),
+ sg13g2_dlygate4sd3_1 hold16933 (.A(\u_cmd/table_last[1] ),
     .X(net16931));
- sg13g2_dlygate4sd3_1 hold16934 (.A(\u_router/q_slot[0] ),
+ sg13g2_dlygate4sd3_1 hold16934 (.A(\u_cmd/table_crc[247] ),
     .X(net16932));
- sg13g2_dlygate4sd3_1 hold16935 (.A(\u_cmd/table_last[1] ),
+ sg13g2_dlygate4sd3_1 hold16935 (.A(\u_router/q_beat[32] ),
     .X(net16933));
- sg13g2_dlygate4sd3_1 hold16936 (.A(\u_cmd/table_crc[247] ),
+ sg13g2_dlygate4sd3_1 hold16936 (.A(\cfg_lba_base[73] ),
     .X(net16934));
- sg13g2_dlygate4sd3_1 hold16937 (.A(\u_router/q_beat[32] ),
+ sg13g2_dlygate4sd3_1 hold16937 (.A(\rec_data[79] ),
     .X(net16935));
- sg13g2_dlygate4sd3_1 hold16938 (.A(\cfg_lba_base[73] ),
-    .X(net16936));
- sg13g2_dlygate4sd3_1 hold16939 (.A(\rec_data[79] ),
-    .X(net16937));
- sg13g2_dlygate4sd3_1 hold16942 (.A(\u_ahb/file_view[357] ),
+ sg13g2_dlygate4sd3_1 hold16940 (.A(\u_ahb/file_view[357] ),
+    .X(net16938));
+ sg13g2_dlygate4sd3_1 hold16941 (.A(\idx_beat_data[23] ),
+    .X(net16939));
+ sg13g2_dlygate4sd3_1 hold16942 (.A(\u_router/q_beat[22] ),
     .X(net16940));
- sg13g2_dlygate4sd3_1 hold16943 (.A(\idx_beat_data[23] ),
+ sg13g2_dlygate4sd3_1 hold16943 (.A(\retired[4] ),
     .X(net16941));
- sg13g2_dlygate4sd3_1 hold16944 (.A(\u_router/q_beat[22] ),
+ sg13g2_dlygate4sd3_1 hold16944 (.A(\retired[27] ),
     .X(net16942));
- sg13g2_dlygate4sd3_1 hold16945 (.A(\retired[4] ),
+ sg13g2_dlygate4sd3_1 hold16945 (.A(\u_ahb/file_view[487] ),
     .X(net16943));
- sg13g2_dlygate4sd3_1 hold16946 (.A(\retired[27] ),
+ sg13g2_dlygate4sd3_1 hold16946 (.A(\u_router/q_beat[20] ),
     .X(net16944));
- sg13g2_dlygate4sd3_1 hold16947 (.A(\u_ahb/file_view[487] ),
+ sg13g2_dlygate4sd3_1 hold16947 (.A(\u_router/req_addr[14] ),
     .X(net16945));
- sg13g2_dlygate4sd3_1 hold16948 (.A(\u_router/q_beat[20] ),
-    .X(net16946));
- sg13g2_dlygate4sd3_1 hold16949 (.A(\u_router/req_addr[14] ),
+ sg13g2_dlygate4sd3_1 hold16949 (.A(\u_cmd/table_lba[172] ),
     .X(net16947));
- sg13g2_dlygate4sd3_1 hold16951 (.A(\u_cmd/table_lba[172] ),
+ sg13g2_dlygate4sd3_1 hold16950 (.A(\u_cmd/table_lba[129] ),
+    .X(net16948));
+ sg13g2_dlygate4sd3_1 hold16951 (.A(\u_cmd/cmd_slba[45] ),
     .X(net16949));
- sg13g2_dlygate4sd3_1 hold16952 (.A(\u_cmd/table_lba[129] ),
+ sg13g2_dlygate4sd3_1 hold16952 (.A(\u_index/word0_q[28] ),
     .X(net16950));
- sg13g2_dlygate4sd3_1 hold16953 (.A(\u_cmd/cmd_slba[45] ),
+ sg13g2_dlygate4sd3_1 hold16953 (.A(\u_router/req_tag[7] ),
     .X(net16951));
- sg13g2_dlygate4sd3_1 hold16954 (.A(\u_index/word0_q[28] ),
+ sg13g2_dlygate4sd3_1 hold16954 (.A(fetch_req_beats[3]),
     .X(net16952));
- sg13g2_dlygate4sd3_1 hold16955 (.A(\u_router/req_tag[7] ),
+ sg13g2_dlygate4sd3_1 hold16955 (.A(\retired[90] ),
     .X(net16953));
- sg13g2_dlygate4sd3_1 hold16956 (.A(fetch_req_beats[3]),
+ sg13g2_dlygate4sd3_1 hold16956 (.A(\sq_beat_data[124] ),
     .X(net16954));
- sg13g2_dlygate4sd3_1 hold16957 (.A(\retired[90] ),
-    .X(net16955));
- sg13g2_dlygate4sd3_1 hold16958 (.A(\sq_beat_data[124] ),
-    .X(net16956));
- sg13g2_dlygate4sd3_1 hold16961 (.A(fetch_req_beats[4]),
+ sg13g2_dlygate4sd3_1 hold16959 (.A(fetch_req_beats[4]),
+    .X(net16957));
+ sg13g2_dlygate4sd3_1 hold16961 (.A(\u_cmd/table_lba[173] ),
     .X(net16959));
- sg13g2_dlygate4sd3_1 hold16963 (.A(\u_cmd/table_lba[173] ),
+ sg13g2_dlygate4sd3_1 hold16962 (.A(\u_index/ring_offset[28] ),
+    .X(net16960));
+ sg13g2_dlygate4sd3_1 hold16963 (.A(\u_cmd/table_lba[82] ),
     .X(net16961));
- sg13g2_dlygate4sd3_1 hold16964 (.A(\u_index/ring_offset[28] ),
+ sg13g2_dlygate4sd3_1 hold16964 (.A(\u_cmd/table_last[0] ),
     .X(net16962));
- sg13g2_dlygate4sd3_1 hold16965 (.A(\u_cmd/table_lba[82] ),
+ sg13g2_dlygate4sd3_1 hold16965 (.A(\u_ahb/file_view[510] ),
     .X(net16963));
- sg13g2_dlygate4sd3_1 hold16966 (.A(\u_cmd/table_last[0] ),
+ sg13g2_dlygate4sd3_1 hold16966 (.A(\u_cmd/table_crc[242] ),
     .X(net16964));
- sg13g2_dlygate4sd3_1 hold16967 (.A(\u_ahb/file_view[510] ),
+ sg13g2_dlygate4sd3_1 hold16967 (.A(\u_router/err_valid ),
     .X(net16965));
- sg13g2_dlygate4sd3_1 hold16968 (.A(\u_cmd/table_crc[242] ),
-    .X(net16966));
- sg13g2_dlygate4sd3_1 hold16969 (.A(\u_router/err_valid ),
+ sg13g2_dlygate4sd3_1 hold16969 (.A(\u_router/q_slot[3] ),
     .X(net16967));
- sg13g2_dlygate4sd3_1 hold16971 (.A(\u_router/q_slot[3] ),
+ sg13g2_dlygate4sd3_1 hold16970 (.A(\cfg_enable[0] ),
+    .X(net16968));
+ sg13g2_dlygate4sd3_1 hold16971 (.A(\cfg_lba_base[77] ),
     .X(net16969));
- sg13g2_dlygate4sd3_1 hold16972 (.A(\cfg_enable[0] ),
+ sg13g2_dlygate4sd3_1 hold16972 (.A(fetch_req_beats[1]),
     .X(net16970));
- sg13g2_dlygate4sd3_1 hold16973 (.A(\cfg_lba_base[77] ),
+ sg13g2_dlygate4sd3_1 hold16973 (.A(\u_cmd/table_lba[15] ),
     .X(net16971));
- sg13g2_dlygate4sd3_1 hold16974 (.A(fetch_req_beats[1]),
+ sg13g2_dlygate4sd3_1 hold16974 (.A(\cfg_window[32] ),
     .X(net16972));
- sg13g2_dlygate4sd3_1 hold16975 (.A(\u_cmd/table_lba[15] ),
+ sg13g2_dlygate4sd3_1 hold16975 (.A(\u_router/q_src[5] ),
     .X(net16973));
- sg13g2_dlygate4sd3_1 hold16976 (.A(\cfg_window[32] ),
+ sg13g2_dlygate4sd3_1 hold16976 (.A(\u_cmd/cmd_slba[9] ),
     .X(net16974));
- sg13g2_dlygate4sd3_1 hold16977 (.A(\u_router/q_src[5] ),
+ sg13g2_dlygate4sd3_1 hold16977 (.A(\u_cmd/table_crc[234] ),
     .X(net16975));
- sg13g2_dlygate4sd3_1 hold16978 (.A(\u_cmd/cmd_slba[9] ),
+ sg13g2_dlygate4sd3_1 hold16978 (.A(\u_router/q_beat[29] ),
     .X(net16976));
- sg13g2_dlygate4sd3_1 hold16979 (.A(\u_cmd/table_crc[234] ),
+ sg13g2_dlygate4sd3_1 hold16979 (.A(\u_cmd/word0_q[16] ),
     .X(net16977));
- sg13g2_dlygate4sd3_1 hold16980 (.A(\u_router/q_beat[29] ),
+ sg13g2_dlygate4sd3_1 hold16980 (.A(\sq_beat_data[76] ),
     .X(net16978));
- sg13g2_dlygate4sd3_1 hold16981 (.A(\u_cmd/word0_q[16] ),
-    .X(net16979));
- sg13g2_dlygate4sd3_1 hold16982 (.A(\sq_beat_data[76] ),
+ sg13g2_dlygate4sd3_1 hold16982 (.A(\rec_data[38] ),
     .X(net16980));
- sg13g2_dlygate4sd3_1 hold16984 (.A(\rec_data[38] ),
+ sg13g2_dlygate4sd3_1 hold16983 (.A(cpl_valid),
+    .X(net16981));
+ sg13g2_dlygate4sd3_1 hold16984 (.A(\u_ahb/file_view[492] ),
     .X(net16982));
- sg13g2_dlygate4sd3_1 hold16985 (.A(cpl_valid),
+ sg13g2_dlygate4sd3_1 hold16985 (.A(\rec_data[46] ),
     .X(net16983));
- sg13g2_dlygate4sd3_1 hold16986 (.A(\u_ahb/file_view[492] ),
-    .X(net16984));
- sg13g2_dlygate4sd3_1 hold16987 (.A(\rec_data[46] ),
+ sg13g2_dlygate4sd3_1 hold16987 (.A(net12395),
     .X(net16985));
- sg13g2_dlygate4sd3_1 hold16989 (.A(net12395),
-    .X(net16987));
- sg13g2_dlygate4sd3_1 hold16990 (.A(\u_ahb/file_view[481] ),
+ sg13g2_dlygate4sd3_1 hold16988 (.A(\u_ahb/file_view[481] ),
+    .X(net16986));
+ sg13g2_dlygate4sd3_1 hold16990 (.A(\u_ahb/file_view[504] ),
     .X(net16988));
- sg13g2_dlygate4sd3_1 hold16992 (.A(\u_ahb/file_view[504] ),
-    .X(net16990));
- sg13g2_dlygate4sd3_1 hold16993 (.A(\retired[10] ),
+ sg13g2_dlygate4sd3_1 hold16991 (.A(\retired[10] ),
+    .X(net16989));
+ sg13g2_dlygate4sd3_1 hold16993 (.A(\u_index/half_lba[10] ),
     .X(net16991));
- sg13g2_dlygate4sd3_1 hold16995 (.A(\u_index/half_lba[10] ),
+ sg13g2_dlygate4sd3_1 hold16994 (.A(\rec_data[43] ),
+    .X(net16992));
+ sg13g2_dlygate4sd3_1 hold16995 (.A(fetch_req_beats[0]),
     .X(net16993));
- sg13g2_dlygate4sd3_1 hold16996 (.A(\rec_data[43] ),
+ sg13g2_dlygate4sd3_1 hold16996 (.A(\retired[52] ),
     .X(net16994));
- sg13g2_dlygate4sd3_1 hold16997 (.A(fetch_req_beats[0]),
+ sg13g2_dlygate4sd3_1 hold16997 (.A(\u_ahb/file_view[495] ),
     .X(net16995));
- sg13g2_dlygate4sd3_1 hold16998 (.A(\retired[52] ),
-    .X(net16996));
- sg13g2_dlygate4sd3_1 hold16999 (.A(\u_ahb/file_view[495] ),
+ sg13g2_dlygate4sd3_1 hold16999 (.A(\u_cmd/word0_q[19] ),
     .X(net16997));
- sg13g2_dlygate4sd3_1 hold17001 (.A(\u_cmd/word0_q[19] ),
+ sg13g2_dlygate4sd3_1 hold17000 (.A(\u_index/read_q[56] ),
+    .X(net16998));
+ sg13g2_dlygate4sd3_1 hold17001 (.A(\retired[69] ),
     .X(net16999));
- sg13g2_dlygate4sd3_1 hold17002 (.A(\u_index/read_q[56] ),
-    .X(net17000));
- sg13g2_dlygate4sd3_1 hold17003 (.A(\retired[69] ),
-    .X(net17001));
- sg13g2_dlygate4sd3_1 hold17006 (.A(\u_cmd/table_crc[207] ),
+ sg13g2_dlygate4sd3_1 hold17004 (.A(\u_cmd/table_crc[207] ),
+    .X(net17002));
+ sg13g2_dlygate4sd3_1 hold17005 (.A(\u_router/req_addr[15] ),
+    .X(net17003));
+ sg13g2_dlygate4sd3_1 hold17006 (.A(\cfg_idx_blocks[13] ),
     .X(net17004));
- sg13g2_dlygate4sd3_1 hold17007 (.A(\u_router/req_addr[15] ),
+ sg13g2_dlygate4sd3_1 hold17007 (.A(\cfg_window[58] ),
     .X(net17005));
- sg13g2_dlygate4sd3_1 hold17008 (.A(\cfg_idx_blocks[13] ),
+ sg13g2_dlygate4sd3_1 hold17008 (.A(\u_cmd/read_q[62] ),
     .X(net17006));
- sg13g2_dlygate4sd3_1 hold17009 (.A(\cfg_window[58] ),
-    .X(net17007));
- sg13g2_dlygate4sd3_1 hold17010 (.A(\u_cmd/read_q[62] ),
+ sg13g2_dlygate4sd3_1 hold17010 (.A(\tags_in_flight[1] ),
     .X(net17008));
- sg13g2_dlygate4sd3_1 hold17012 (.A(\tags_in_flight[1] ),
+ sg13g2_dlygate4sd3_1 hold17011 (.A(\u_index/ring_count[1] ),
+    .X(net17009));
+ sg13g2_dlygate4sd3_1 hold17012 (.A(fetch_req_tag[1]),
     .X(net17010));
- sg13g2_dlygate4sd3_1 hold17013 (.A(\u_index/ring_count[1] ),
+ sg13g2_dlygate4sd3_1 hold17013 (.A(\cfg_lba_base[62] ),
     .X(net17011));
- sg13g2_dlygate4sd3_1 hold17014 (.A(fetch_req_tag[1]),
-    .X(net17012));
- sg13g2_dlygate4sd3_1 hold17015 (.A(\cfg_lba_base[62] ),
+ sg13g2_dlygate4sd3_1 hold17015 (.A(\u_router/q_beat[0] ),
     .X(net17013));
- sg13g2_dlygate4sd3_1 hold17017 (.A(\u_router/q_beat[0] ),
+ sg13g2_dlygate4sd3_1 hold17016 (.A(\sq_beat_data[125] ),
+    .X(net17014));
+ sg13g2_dlygate4sd3_1 hold17017 (.A(\u_router/stage_data[76] ),
     .X(net17015));
- sg13g2_dlygate4sd3_1 hold17018 (.A(\sq_beat_data[125] ),
+ sg13g2_dlygate4sd3_1 hold17018 (.A(\u_cmd/table_bytes[32] ),
     .X(net17016));
- sg13g2_dlygate4sd3_1 hold17019 (.A(\u_router/stage_data[76] ),
+ sg13g2_dlygate4sd3_1 hold17019 (.A(\u_cmd/table_bytes[36] ),
     .X(net17017));
- sg13g2_dlygate4sd3_1 hold17020 (.A(\u_cmd/table_bytes[32] ),
+ sg13g2_dlygate4sd3_1 hold17020 (.A(\u_router/err_left[0] ),
     .X(net17018));
- sg13g2_dlygate4sd3_1 hold17021 (.A(\u_cmd/table_bytes[36] ),
+ sg13g2_dlygate4sd3_1 hold17021 (.A(\u_index/ring_count[22] ),
     .X(net17019));
- sg13g2_dlygate4sd3_1 hold17022 (.A(\u_router/err_left[0] ),
+ sg13g2_dlygate4sd3_1 hold17022 (.A(\u_router/q_beat[35] ),
     .X(net17020));
- sg13g2_dlygate4sd3_1 hold17023 (.A(\u_index/ring_count[22] ),
+ sg13g2_dlygate4sd3_1 hold17023 (.A(\u_cmd/table_frame[106] ),
     .X(net17021));
- sg13g2_dlygate4sd3_1 hold17024 (.A(\u_router/q_beat[35] ),
+ sg13g2_dlygate4sd3_1 hold17024 (.A(\u_index/read_q[57] ),
     .X(net17022));
- sg13g2_dlygate4sd3_1 hold17025 (.A(\u_cmd/table_frame[106] ),
-    .X(net17023));
- sg13g2_dlygate4sd3_1 hold17026 (.A(\u_index/read_q[57] ),
+ sg13g2_dlygate4sd3_1 hold17026 (.A(\u_router/q_count[0] ),
     .X(net17024));
- sg13g2_dlygate4sd3_1 hold17028 (.A(\u_router/q_count[0] ),
+ sg13g2_dlygate4sd3_1 hold17027 (.A(\u_ahb/file_view[373] ),
+    .X(net17025));
+ sg13g2_dlygate4sd3_1 hold17028 (.A(\cfg_window[24] ),
     .X(net17026));
- sg13g2_dlygate4sd3_1 hold17029 (.A(\u_ahb/file_view[373] ),
-    .X(net17027));
- sg13g2_dlygate4sd3_1 hold17030 (.A(\cfg_window[24] ),
+ sg13g2_dlygate4sd3_1 hold17030 (.A(\u_index/read_row[5] ),
     .X(net17028));
- sg13g2_dlygate4sd3_1 hold17032 (.A(\u_index/read_row[5] ),
+ sg13g2_dlygate4sd3_1 hold17032 (.A(\u_cmd/word0_q[62] ),
     .X(net17030));
- sg13g2_dlygate4sd3_1 hold17034 (.A(\u_cmd/word0_q[62] ),
+ sg13g2_dlygate4sd3_1 hold17033 (.A(\u_router/q_tag[30] ),
+    .X(net17031));
+ sg13g2_dlygate4sd3_1 hold17034 (.A(\u_router/q_src[8] ),
     .X(net17032));
- sg13g2_dlygate4sd3_1 hold17035 (.A(\u_router/q_tag[30] ),
+ sg13g2_dlygate4sd3_1 hold17035 (.A(\u_router/q_src[7] ),
     .X(net17033));
- sg13g2_dlygate4sd3_1 hold17036 (.A(\u_router/q_src[8] ),
+ sg13g2_dlygate4sd3_1 hold17036 (.A(\u_cmd/table_crc[240] ),
     .X(net17034));
- sg13g2_dlygate4sd3_1 hold17037 (.A(\u_router/q_src[7] ),
+ sg13g2_dlygate4sd3_1 hold17037 (.A(ahb_hwdata[12]),
     .X(net17035));
- sg13g2_dlygate4sd3_1 hold17038 (.A(\u_cmd/table_crc[240] ),
+ sg13g2_dlygate4sd3_1 hold17038 (.A(\u_router/q_tag[1] ),
     .X(net17036));
- sg13g2_dlygate4sd3_1 hold17039 (.A(ahb_hwdata[12]),
+ sg13g2_dlygate4sd3_1 hold17039 (.A(\u_cmd/cmd_nlb[2] ),
     .X(net17037));
- sg13g2_dlygate4sd3_1 hold17040 (.A(\u_router/q_tag[1] ),
-    .X(net17038));
- sg13g2_dlygate4sd3_1 hold17041 (.A(\u_cmd/cmd_nlb[2] ),
+ sg13g2_dlygate4sd3_1 hold17041 (.A(\rec_data[58] ),
     .X(net17039));
- sg13g2_dlygate4sd3_1 hold17043 (.A(\rec_data[58] ),
-    .X(net17041));
- sg13g2_dlygate4sd3_1 hold17044 (.A(\u_router/q_count[4] ),
+ sg13g2_dlygate4sd3_1 hold17042 (.A(\u_router/q_count[4] ),
+    .X(net17040));
+ sg13g2_dlygate4sd3_1 hold17044 (.A(\u_router/err_delay[3] ),
     .X(net17042));
- sg13g2_dlygate4sd3_1 hold17046 (.A(\u_router/err_delay[3] ),
-    .X(net17044));
- sg13g2_dlygate4sd3_1 hold17047 (.A(\u_ahb/file_view[365] ),
-    .X(net17045));
- sg13g2_dlygate4sd3_1 hold17050 (.A(\u_index/records[7] ),
+ sg13g2_dlygate4sd3_1 hold17045 (.A(\u_ahb/file_view[365] ),
+    .X(net17043));
+ sg13g2_dlygate4sd3_1 hold17048 (.A(\u_index/records[7] ),
+    .X(net17046));
+ sg13g2_dlygate4sd3_1 hold17049 (.A(\retired[91] ),
+    .X(net17047));
+ sg13g2_dlygate4sd3_1 hold17050 (.A(\u_index/sample_zero ),
     .X(net17048));
- sg13g2_dlygate4sd3_1 hold17051 (.A(\retired[91] ),
+ sg13g2_dlygate4sd3_1 hold17051 (.A(\cfg_lba_base[52] ),
     .X(net17049));
- sg13g2_dlygate4sd3_1 hold17052 (.A(\u_index/sample_zero ),
+ sg13g2_dlygate4sd3_1 hold17052 (.A(\u_cmd/table_frame[161] ),
     .X(net17050));
- sg13g2_dlygate4sd3_1 hold17053 (.A(\cfg_lba_base[52] ),
+ sg13g2_dlygate4sd3_1 hold17053 (.A(flush_toggle),
     .X(net17051));
- sg13g2_dlygate4sd3_1 hold17054 (.A(\u_cmd/table_frame[161] ),
+ sg13g2_dlygate4sd3_1 hold17054 (.A(\u_cmd/table_bytes[50] ),
     .X(net17052));
- sg13g2_dlygate4sd3_1 hold17055 (.A(flush_toggle),
-    .X(net17053));
- sg13g2_dlygate4sd3_1 hold17056 (.A(\u_cmd/table_bytes[50] ),
+ sg13g2_dlygate4sd3_1 hold17056 (.A(\u_cmd/table_frame[192] ),
     .X(net17054));
- sg13g2_dlygate4sd3_1 hold17058 (.A(\u_cmd/table_frame[192] ),
+ sg13g2_dlygate4sd3_1 hold17057 (.A(\u_ahb/file_view[367] ),
+    .X(net17055));
+ sg13g2_dlygate4sd3_1 hold17058 (.A(\u_cmd/table_frame[215] ),
     .X(net17056));
- sg13g2_dlygate4sd3_1 hold17059 (.A(\u_ahb/file_view[367] ),
+ sg13g2_dlygate4sd3_1 hold17059 (.A(\u_cmd/word0_q[17] ),
     .X(net17057));
- sg13g2_dlygate4sd3_1 hold17060 (.A(\u_cmd/table_frame[215] ),
+ sg13g2_dlygate4sd3_1 hold17060 (.A(\u_cmd/table_lba[128] ),
     .X(net17058));
- sg13g2_dlygate4sd3_1 hold17061 (.A(\u_cmd/word0_q[17] ),
-    .X(net17059));
- sg13g2_dlygate4sd3_1 hold17062 (.A(\u_cmd/table_lba[128] ),
+ sg13g2_dlygate4sd3_1 hold17062 (.A(\u_ahb/_0057_ ),
     .X(net17060));
- sg13g2_dlygate4sd3_1 hold17064 (.A(\u_ahb/_0057_ ),
+ sg13g2_dlygate4sd3_1 hold17063 (.A(\u_cmd/table_crc[110] ),
+    .X(net17061));
+ sg13g2_dlygate4sd3_1 hold17064 (.A(\u_cmd/word0_q[61] ),
     .X(net17062));
- sg13g2_dlygate4sd3_1 hold17065 (.A(\u_cmd/table_crc[110] ),
+ sg13g2_dlygate4sd3_1 hold17065 (.A(\u_cmd/read_q[61] ),
     .X(net17063));
- sg13g2_dlygate4sd3_1 hold17066 (.A(\u_cmd/word0_q[61] ),
-    .X(net17064));
- sg13g2_dlygate4sd3_1 hold17067 (.A(\u_cmd/read_q[61] ),
+ sg13g2_dlygate4sd3_1 hold17067 (.A(\u_cmd/table_lba[175] ),
     .X(net17065));
- sg13g2_dlygate4sd3_1 hold17069 (.A(\u_cmd/table_lba[175] ),
+ sg13g2_dlygate4sd3_1 hold17068 (.A(\u_cmd/table_crc[124] ),
+    .X(net17066));
+ sg13g2_dlygate4sd3_1 hold17069 (.A(\cfg_window[34] ),
     .X(net17067));
- sg13g2_dlygate4sd3_1 hold17070 (.A(\u_cmd/table_crc[124] ),
+ sg13g2_dlygate4sd3_1 hold17070 (.A(\cfg_lba_base[83] ),
     .X(net17068));
- sg13g2_dlygate4sd3_1 hold17071 (.A(\cfg_window[34] ),
+ sg13g2_dlygate4sd3_1 hold17071 (.A(\u_ahb/file_view[356] ),
     .X(net17069));
- sg13g2_dlygate4sd3_1 hold17072 (.A(\cfg_lba_base[83] ),
+ sg13g2_dlygate4sd3_1 hold17072 (.A(\u_cmd/table_frame[109] ),
     .X(net17070));
- sg13g2_dlygate4sd3_1 hold17073 (.A(\u_ahb/file_view[356] ),
+ sg13g2_dlygate4sd3_1 hold17073 (.A(\u_index/word0_q[61] ),
     .X(net17071));
- sg13g2_dlygate4sd3_1 hold17074 (.A(\u_cmd/table_frame[109] ),
+ sg13g2_dlygate4sd3_1 hold17074 (.A(\u_router/q_tag[0] ),
     .X(net17072));
- sg13g2_dlygate4sd3_1 hold17075 (.A(\u_index/word0_q[61] ),
+ sg13g2_dlygate4sd3_1 hold17075 (.A(\cfg_window[33] ),
     .X(net17073));
- sg13g2_dlygate4sd3_1 hold17076 (.A(\u_router/q_tag[0] ),
-    .X(net17074));
- sg13g2_dlygate4sd3_1 hold17077 (.A(\cfg_window[33] ),
+ sg13g2_dlygate4sd3_1 hold17077 (.A(\cfg_window[45] ),
     .X(net17075));
- sg13g2_dlygate4sd3_1 hold17079 (.A(\cfg_window[45] ),
-    .X(net17077));
- sg13g2_dlygate4sd3_1 hold17080 (.A(\u_router/stage_data[77] ),
+ sg13g2_dlygate4sd3_1 hold17078 (.A(\u_router/stage_data[77] ),
+    .X(net17076));
+ sg13g2_dlygate4sd3_1 hold17080 (.A(\retired[21] ),
     .X(net17078));
- sg13g2_dlygate4sd3_1 hold17082 (.A(\retired[21] ),
+ sg13g2_dlygate4sd3_1 hold17081 (.A(fetch_req_addr[12]),
+    .X(net17079));
+ sg13g2_dlygate4sd3_1 hold17082 (.A(\u_cmd/table_crc[120] ),
     .X(net17080));
- sg13g2_dlygate4sd3_1 hold17083 (.A(fetch_req_addr[12]),
+ sg13g2_dlygate4sd3_1 hold17083 (.A(\u_cmd/table_crc[96] ),
     .X(net17081));
- sg13g2_dlygate4sd3_1 hold17084 (.A(\u_cmd/table_crc[120] ),
+ sg13g2_dlygate4sd3_1 hold17084 (.A(\retired[96] ),
     .X(net17082));
- sg13g2_dlygate4sd3_1 hold17085 (.A(\u_cmd/table_crc[96] ),
+ sg13g2_dlygate4sd3_1 hold17085 (.A(\u_cmd/table_crc[200] ),
     .X(net17083));
- sg13g2_dlygate4sd3_1 hold17086 (.A(\retired[96] ),
+ sg13g2_dlygate4sd3_1 hold17086 (.A(\retired[99] ),
     .X(net17084));
- sg13g2_dlygate4sd3_1 hold17087 (.A(\u_cmd/table_crc[200] ),
+ sg13g2_dlygate4sd3_1 hold17087 (.A(\retired[33] ),
     .X(net17085));
- sg13g2_dlygate4sd3_1 hold17088 (.A(\retired[99] ),
+ sg13g2_dlygate4sd3_1 hold17088 (.A(\u_cmd/read_q[49] ),
     .X(net17086));
- sg13g2_dlygate4sd3_1 hold17089 (.A(\retired[33] ),
+ sg13g2_dlygate4sd3_1 hold17089 (.A(\cfg_lba_base[69] ),
     .X(net17087));
- sg13g2_dlygate4sd3_1 hold17090 (.A(\u_cmd/read_q[49] ),
+ sg13g2_dlygate4sd3_1 hold17090 (.A(\u_router/q_tag[3] ),
     .X(net17088));
- sg13g2_dlygate4sd3_1 hold17091 (.A(\cfg_lba_base[69] ),
+ sg13g2_dlygate4sd3_1 hold17091 (.A(\u_cmd/cmd_long ),
     .X(net17089));
- sg13g2_dlygate4sd3_1 hold17092 (.A(\u_router/q_tag[3] ),
+ sg13g2_dlygate4sd3_1 hold17092 (.A(\u_cmd/read_q[3] ),
     .X(net17090));
- sg13g2_dlygate4sd3_1 hold17093 (.A(\u_cmd/cmd_long ),
+ sg13g2_dlygate4sd3_1 hold17093 (.A(\u_cmd/table_lba[211] ),
     .X(net17091));
- sg13g2_dlygate4sd3_1 hold17094 (.A(\u_cmd/read_q[3] ),
-    .X(net17092));
- sg13g2_dlygate4sd3_1 hold17095 (.A(\u_cmd/table_lba[211] ),
-    .X(net17093));
- sg13g2_dlygate4sd3_1 hold17098 (.A(\u_index/ring_offset[39] ),
-    .X(net17096));
- sg13g2_dlygate4sd3_1 hold17099 (.A(\u_cpl/retire_slot[0] ),
+ sg13g2_dlygate4sd3_1 hold17096 (.A(\u_index/ring_offset[39] ),
+    .X(net17094));
+ sg13g2_dlygate4sd3_1 hold17097 (.A(\u_cpl/retire_slot[0] ),
+    .X(net17095));
+ sg13g2_dlygate4sd3_1 hold17099 (.A(\u_cmd/_0103_ ),
     .X(net17097));
- sg13g2_dlygate4sd3_1 hold17101 (.A(\u_cmd/_0103_ ),
+ sg13g2_dlygate4sd3_1 hold17100 (.A(\u_cmd/table_frame[163] ),
+    .X(net17098));
+ sg13g2_dlygate4sd3_1 hold17101 (.A(\cfg_lba_base[87] ),
     .X(net17099));
- sg13g2_dlygate4sd3_1 hold17102 (.A(\u_cmd/table_frame[163] ),
+ sg13g2_dlygate4sd3_1 hold17102 (.A(\u_router/q_beat[7] ),
     .X(net17100));
- sg13g2_dlygate4sd3_1 hold17103 (.A(\cfg_lba_base[87] ),
+ sg13g2_dlygate4sd3_1 hold17103 (.A(\cfg_window[55] ),
     .X(net17101));
- sg13g2_dlygate4sd3_1 hold17104 (.A(\u_router/q_beat[7] ),
+ sg13g2_dlygate4sd3_1 hold17104 (.A(\u_cmd/table_frame[160] ),
     .X(net17102));
- sg13g2_dlygate4sd3_1 hold17105 (.A(\cfg_window[55] ),
+ sg13g2_dlygate4sd3_1 hold17105 (.A(ahb_hwdata[22]),
     .X(net17103));
- sg13g2_dlygate4sd3_1 hold17106 (.A(\u_cmd/table_frame[160] ),
+ sg13g2_dlygate4sd3_1 hold17106 (.A(\u_cmd/read_q[50] ),
     .X(net17104));
- sg13g2_dlygate4sd3_1 hold17107 (.A(ahb_hwdata[22]),
-    .X(net17105));
- sg13g2_dlygate4sd3_1 hold17108 (.A(\u_cmd/read_q[50] ),
+ sg13g2_dlygate4sd3_1 hold17108 (.A(\u_cmd/_0104_ ),
     .X(net17106));
- sg13g2_dlygate4sd3_1 hold17110 (.A(\u_cmd/_0104_ ),
+ sg13g2_dlygate4sd3_1 hold17109 (.A(\cfg_lba_blocks[36] ),
+    .X(net17107));
+ sg13g2_dlygate4sd3_1 hold17110 (.A(\retired[25] ),
     .X(net17108));
- sg13g2_dlygate4sd3_1 hold17111 (.A(\cfg_lba_blocks[36] ),
+ sg13g2_dlygate4sd3_1 hold17111 (.A(\u_cmd/table_lba[140] ),
     .X(net17109));
- sg13g2_dlygate4sd3_1 hold17112 (.A(\retired[25] ),
+ sg13g2_dlygate4sd3_1 hold17112 (.A(\cfg_lba_base[91] ),
     .X(net17110));
- sg13g2_dlygate4sd3_1 hold17113 (.A(\u_cmd/table_lba[140] ),
+ sg13g2_dlygate4sd3_1 hold17113 (.A(\rec_data[100] ),
     .X(net17111));
- sg13g2_dlygate4sd3_1 hold17114 (.A(\cfg_lba_base[91] ),
+ sg13g2_dlygate4sd3_1 hold17114 (.A(\retired[8] ),
     .X(net17112));
- sg13g2_dlygate4sd3_1 hold17115 (.A(\rec_data[100] ),
-    .X(net17113));
- sg13g2_dlygate4sd3_1 hold17116 (.A(\retired[8] ),
+ sg13g2_dlygate4sd3_1 hold17116 (.A(\retired[30] ),
     .X(net17114));
- sg13g2_dlygate4sd3_1 hold17118 (.A(\retired[30] ),
+ sg13g2_dlygate4sd3_1 hold17117 (.A(\u_cmd/table_bytes[68] ),
+    .X(net17115));
+ sg13g2_dlygate4sd3_1 hold17118 (.A(\u_ahb/file_view[499] ),
     .X(net17116));
- sg13g2_dlygate4sd3_1 hold17119 (.A(\u_cmd/table_bytes[68] ),
+ sg13g2_dlygate4sd3_1 hold17119 (.A(\rec_data[101] ),
     .X(net17117));
- sg13g2_dlygate4sd3_1 hold17120 (.A(\u_ahb/file_view[499] ),
+ sg13g2_dlygate4sd3_1 hold17120 (.A(\u_ahb/file_view[484] ),
     .X(net17118));
- sg13g2_dlygate4sd3_1 hold17121 (.A(\rec_data[101] ),
+ sg13g2_dlygate4sd3_1 hold17121 (.A(\u_router/cpl_data_q[25] ),
     .X(net17119));
- sg13g2_dlygate4sd3_1 hold17122 (.A(\u_ahb/file_view[484] ),
+ sg13g2_dlygate4sd3_1 hold17122 (.A(\retired[120] ),
     .X(net17120));
- sg13g2_dlygate4sd3_1 hold17123 (.A(\u_router/cpl_data_q[25] ),
+ sg13g2_dlygate4sd3_1 hold17123 (.A(\sq_beat_data[11] ),
     .X(net17121));
- sg13g2_dlygate4sd3_1 hold17124 (.A(\retired[120] ),
+ sg13g2_dlygate4sd3_1 hold17124 (.A(\u_cmd/table_lba[257] ),
     .X(net17122));
- sg13g2_dlygate4sd3_1 hold17125 (.A(\sq_beat_data[11] ),
+ sg13g2_dlygate4sd3_1 hold17125 (.A(\cfg_lba_base[122] ),
     .X(net17123));
- sg13g2_dlygate4sd3_1 hold17126 (.A(\u_cmd/table_lba[257] ),
+ sg13g2_dlygate4sd3_1 hold17126 (.A(\cfg_lba_base[84] ),
     .X(net17124));
- sg13g2_dlygate4sd3_1 hold17127 (.A(\cfg_lba_base[122] ),
+ sg13g2_dlygate4sd3_1 hold17127 (.A(\u_ahb/file_view[747] ),
     .X(net17125));
- sg13g2_dlygate4sd3_1 hold17128 (.A(\cfg_lba_base[84] ),
-    .X(net17126));
- sg13g2_dlygate4sd3_1 hold17129 (.A(\u_ahb/file_view[747] ),
+ sg13g2_dlygate4sd3_1 hold17129 (.A(\idx_beat_data[11] ),
     .X(net17127));
- sg13g2_dlygate4sd3_1 hold17131 (.A(\idx_beat_data[11] ),
+ sg13g2_dlygate4sd3_1 hold17130 (.A(net2910),
+    .X(net17128));
+ sg13g2_dlygate4sd3_1 hold17131 (.A(\u_cmd/table_lba[105] ),
     .X(net17129));
- sg13g2_dlygate4sd3_1 hold17132 (.A(net2910),
+ sg13g2_dlygate4sd3_1 hold17132 (.A(\u_cmd/table_crc[114] ),
     .X(net17130));
- sg13g2_dlygate4sd3_1 hold17133 (.A(\u_cmd/table_lba[105] ),
+ sg13g2_dlygate4sd3_1 hold17133 (.A(\u_cmd/table_crc[245] ),
     .X(net17131));
- sg13g2_dlygate4sd3_1 hold17134 (.A(\u_cmd/table_crc[114] ),
+ sg13g2_dlygate4sd3_1 hold17134 (.A(\u_ahb/file_view[613] ),
     .X(net17132));
- sg13g2_dlygate4sd3_1 hold17135 (.A(\u_cmd/table_crc[245] ),
+ sg13g2_dlygate4sd3_1 hold17135 (.A(\u_cmd/read_q[14] ),
     .X(net17133));
- sg13g2_dlygate4sd3_1 hold17136 (.A(\u_ahb/file_view[613] ),
+ sg13g2_dlygate4sd3_1 hold17136 (.A(\u_cmd/read_q[5] ),
     .X(net17134));
- sg13g2_dlygate4sd3_1 hold17137 (.A(\u_cmd/read_q[14] ),
+ sg13g2_dlygate4sd3_1 hold17137 (.A(\u_cmd/table_lba[208] ),
     .X(net17135));
- sg13g2_dlygate4sd3_1 hold17138 (.A(\u_cmd/read_q[5] ),
+ sg13g2_dlygate4sd3_1 hold17138 (.A(\u_ahb/file_view[509] ),
     .X(net17136));
- sg13g2_dlygate4sd3_1 hold17139 (.A(\u_cmd/table_lba[208] ),
-    .X(net17137));
- sg13g2_dlygate4sd3_1 hold17140 (.A(\u_ahb/file_view[509] ),
+ sg13g2_dlygate4sd3_1 hold17140 (.A(\u_ahb/file_view[506] ),
     .X(net17138));
- sg13g2_dlygate4sd3_1 hold17142 (.A(\u_ahb/file_view[506] ),
+ sg13g2_dlygate4sd3_1 hold17141 (.A(\sq_beat_data[52] ),
+    .X(net17139));
+ sg13g2_dlygate4sd3_1 hold17142 (.A(\u_cmd/table_lba[210] ),
     .X(net17140));
- sg13g2_dlygate4sd3_1 hold17143 (.A(\sq_beat_data[52] ),
+ sg13g2_dlygate4sd3_1 hold17143 (.A(\u_cmd/table_lba[203] ),
     .X(net17141));
- sg13g2_dlygate4sd3_1 hold17144 (.A(\u_cmd/table_lba[210] ),
+ sg13g2_dlygate4sd3_1 hold17144 (.A(\u_cmd/table_frame[172] ),
     .X(net17142));
- sg13g2_dlygate4sd3_1 hold17145 (.A(\u_cmd/table_lba[203] ),
+ sg13g2_dlygate4sd3_1 hold17145 (.A(\u_cmd/table_lba[106] ),
     .X(net17143));
- sg13g2_dlygate4sd3_1 hold17146 (.A(\u_cmd/table_frame[172] ),
+ sg13g2_dlygate4sd3_1 hold17146 (.A(\u_cmd/table_crc[127] ),
     .X(net17144));
- sg13g2_dlygate4sd3_1 hold17147 (.A(\u_cmd/table_lba[106] ),
+ sg13g2_dlygate4sd3_1 hold17147 (.A(\u_cmd/read_q[51] ),
     .X(net17145));
- sg13g2_dlygate4sd3_1 hold17148 (.A(\u_cmd/table_crc[127] ),
+ sg13g2_dlygate4sd3_1 hold17148 (.A(\u_cmd/table_frame[210] ),
     .X(net17146));
- sg13g2_dlygate4sd3_1 hold17149 (.A(\u_cmd/read_q[51] ),
+ sg13g2_dlygate4sd3_1 hold17149 (.A(\retired[16] ),
     .X(net17147));
- sg13g2_dlygate4sd3_1 hold17150 (.A(\u_cmd/table_frame[210] ),
+ sg13g2_dlygate4sd3_1 hold17150 (.A(\u_cmd/table_crc[136] ),
     .X(net17148));
- sg13g2_dlygate4sd3_1 hold17151 (.A(\retired[16] ),
+ sg13g2_dlygate4sd3_1 hold17151 (.A(\retired[78] ),
     .X(net17149));
- sg13g2_dlygate4sd3_1 hold17152 (.A(\u_cmd/table_crc[136] ),
+ sg13g2_dlygate4sd3_1 hold17152 (.A(\sq_beat_data[37] ),
     .X(net17150));
- sg13g2_dlygate4sd3_1 hold17153 (.A(\retired[78] ),
-    .X(net17151));
- sg13g2_dlygate4sd3_1 hold17154 (.A(\sq_beat_data[37] ),
+ sg13g2_dlygate4sd3_1 hold17154 (.A(\retired[89] ),
     .X(net17152));
- sg13g2_dlygate4sd3_1 hold17156 (.A(\retired[89] ),
+ sg13g2_dlygate4sd3_1 hold17155 (.A(\u_cmd/read_q[38] ),
+    .X(net17153));
+ sg13g2_dlygate4sd3_1 hold17156 (.A(\u_cmd/table_crc[252] ),
     .X(net17154));
- sg13g2_dlygate4sd3_1 hold17157 (.A(\u_cmd/read_q[38] ),
-    .X(net17155));
- sg13g2_dlygate4sd3_1 hold17158 (.A(\u_cmd/table_crc[252] ),
+ sg13g2_dlygate4sd3_1 hold17158 (.A(\u_cmd/table_bytes[23] ),
     .X(net17156));
- sg13g2_dlygate4sd3_1 hold17160 (.A(\u_cmd/table_bytes[23] ),
+ sg13g2_dlygate4sd3_1 hold17160 (.A(\u_index/word0_q[0] ),
     .X(net17158));
- sg13g2_dlygate4sd3_1 hold17162 (.A(\u_index/word0_q[0] ),
+ sg13g2_dlygate4sd3_1 hold17161 (.A(\u_cmd/table_frame[254] ),
+    .X(net17159));
+ sg13g2_dlygate4sd3_1 hold17162 (.A(\u_cmd/table_crc[254] ),
     .X(net17160));
- sg13g2_dlygate4sd3_1 hold17163 (.A(\u_cmd/table_frame[254] ),
-    .X(net17161));
- sg13g2_dlygate4sd3_1 hold17164 (.A(\u_cmd/table_crc[254] ),
-    .X(net17162));
- sg13g2_dlygate4sd3_1 hold17168 (.A(\cfg_lba_blocks[33] ),
+ sg13g2_dlygate4sd3_1 hold17166 (.A(\cfg_lba_blocks[33] ),
+    .X(net17164));
+ sg13g2_dlygate4sd3_1 hold17167 (.A(\u_cmd/table_crc[176] ),
+    .X(net17165));
+ sg13g2_dlygate4sd3_1 hold17168 (.A(\cfg_lba_base[76] ),
     .X(net17166));
- sg13g2_dlygate4sd3_1 hold17169 (.A(\u_cmd/table_crc[176] ),
+ sg13g2_dlygate4sd3_1 hold17169 (.A(\u_cmd/table_frame[95] ),
     .X(net17167));
- sg13g2_dlygate4sd3_1 hold17170 (.A(\cfg_lba_base[76] ),
+ sg13g2_dlygate4sd3_1 hold17170 (.A(\u_cmd/table_lba[274] ),
     .X(net17168));
- sg13g2_dlygate4sd3_1 hold17171 (.A(\u_cmd/table_frame[95] ),
+ sg13g2_dlygate4sd3_1 hold17171 (.A(\cfg_lba_base[49] ),
     .X(net17169));
- sg13g2_dlygate4sd3_1 hold17172 (.A(\u_cmd/table_lba[274] ),
+ sg13g2_dlygate4sd3_1 hold17172 (.A(\u_cmd/table_frame[234] ),
     .X(net17170));
- sg13g2_dlygate4sd3_1 hold17173 (.A(\cfg_lba_base[49] ),
-    .X(net17171));
- sg13g2_dlygate4sd3_1 hold17174 (.A(\u_cmd/table_frame[234] ),
+ sg13g2_dlygate4sd3_1 hold17174 (.A(\u_ahb/file_view[620] ),
     .X(net17172));
- sg13g2_dlygate4sd3_1 hold17176 (.A(\u_ahb/file_view[620] ),
+ sg13g2_dlygate4sd3_1 hold17175 (.A(\u_cmd/table_frame[70] ),
+    .X(net17173));
+ sg13g2_dlygate4sd3_1 hold17176 (.A(\cfg_lba_base[61] ),
     .X(net17174));
- sg13g2_dlygate4sd3_1 hold17177 (.A(\u_cmd/table_frame[70] ),
+ sg13g2_dlygate4sd3_1 hold17177 (.A(\u_cmd/read_q[56] ),
     .X(net17175));
- sg13g2_dlygate4sd3_1 hold17178 (.A(\cfg_lba_base[61] ),
+ sg13g2_dlygate4sd3_1 hold17178 (.A(\u_cmd/read_q[60] ),
     .X(net17176));
- sg13g2_dlygate4sd3_1 hold17179 (.A(\u_cmd/read_q[56] ),
+ sg13g2_dlygate4sd3_1 hold17179 (.A(\u_cmd/table_frame[209] ),
     .X(net17177));
- sg13g2_dlygate4sd3_1 hold17180 (.A(\u_cmd/read_q[60] ),
+ sg13g2_dlygate4sd3_1 hold17180 (.A(\u_cmd/table_frame[221] ),
     .X(net17178));
- sg13g2_dlygate4sd3_1 hold17181 (.A(\u_cmd/table_frame[209] ),
+ sg13g2_dlygate4sd3_1 hold17181 (.A(\u_cmd/table_crc[135] ),
     .X(net17179));
- sg13g2_dlygate4sd3_1 hold17182 (.A(\u_cmd/table_frame[221] ),
+ sg13g2_dlygate4sd3_1 hold17182 (.A(\cfg_lba_blocks[31] ),
     .X(net17180));
- sg13g2_dlygate4sd3_1 hold17183 (.A(\u_cmd/table_crc[135] ),
+ sg13g2_dlygate4sd3_1 hold17183 (.A(\u_cmd/table_frame[232] ),
     .X(net17181));
- sg13g2_dlygate4sd3_1 hold17184 (.A(\cfg_lba_blocks[31] ),
+ sg13g2_dlygate4sd3_1 hold17184 (.A(\u_cmd/table_frame[189] ),
     .X(net17182));
- sg13g2_dlygate4sd3_1 hold17185 (.A(\u_cmd/table_frame[232] ),
+ sg13g2_dlygate4sd3_1 hold17185 (.A(\u_cmd/table_crc[244] ),
     .X(net17183));
- sg13g2_dlygate4sd3_1 hold17186 (.A(\u_cmd/table_frame[189] ),
+ sg13g2_dlygate4sd3_1 hold17186 (.A(\cfg_lba_base[126] ),
     .X(net17184));
- sg13g2_dlygate4sd3_1 hold17187 (.A(\u_cmd/table_crc[244] ),
+ sg13g2_dlygate4sd3_1 hold17187 (.A(\u_cmd/table_frame[225] ),
     .X(net17185));
- sg13g2_dlygate4sd3_1 hold17188 (.A(\cfg_lba_base[126] ),
+ sg13g2_dlygate4sd3_1 hold17188 (.A(\cfg_lba_base[120] ),
     .X(net17186));
- sg13g2_dlygate4sd3_1 hold17189 (.A(\u_cmd/table_frame[225] ),
+ sg13g2_dlygate4sd3_1 hold17189 (.A(\u_cmd/table_lba[289] ),
     .X(net17187));
- sg13g2_dlygate4sd3_1 hold17190 (.A(\cfg_lba_base[120] ),
+ sg13g2_dlygate4sd3_1 hold17190 (.A(\rec_data[11] ),
     .X(net17188));
- sg13g2_dlygate4sd3_1 hold17191 (.A(\u_cmd/table_lba[289] ),
+ sg13g2_dlygate4sd3_1 hold17191 (.A(\u_cmd/table_frame[191] ),
     .X(net17189));
- sg13g2_dlygate4sd3_1 hold17192 (.A(\rec_data[11] ),
+ sg13g2_dlygate4sd3_1 hold17192 (.A(\u_cmd/read_q[9] ),
     .X(net17190));
- sg13g2_dlygate4sd3_1 hold17193 (.A(\u_cmd/table_frame[191] ),
+ sg13g2_dlygate4sd3_1 hold17193 (.A(\sq_beat_data[109] ),
     .X(net17191));
- sg13g2_dlygate4sd3_1 hold17194 (.A(\u_cmd/read_q[9] ),
+ sg13g2_dlygate4sd3_1 hold17194 (.A(ahb_hwdata[20]),
     .X(net17192));
- sg13g2_dlygate4sd3_1 hold17195 (.A(\sq_beat_data[109] ),
+ sg13g2_dlygate4sd3_1 hold17195 (.A(\u_cmd/table_crc[183] ),
     .X(net17193));
- sg13g2_dlygate4sd3_1 hold17196 (.A(ahb_hwdata[20]),
+ sg13g2_dlygate4sd3_1 hold17196 (.A(\u_cmd/word0_q[59] ),
     .X(net17194));
- sg13g2_dlygate4sd3_1 hold17197 (.A(\u_cmd/table_crc[183] ),
+ sg13g2_dlygate4sd3_1 hold17197 (.A(\u_cmd/table_frame[218] ),
     .X(net17195));
- sg13g2_dlygate4sd3_1 hold17198 (.A(\u_cmd/word0_q[59] ),
+ sg13g2_dlygate4sd3_1 hold17198 (.A(\u_cmd/table_crc[255] ),
     .X(net17196));
- sg13g2_dlygate4sd3_1 hold17199 (.A(\u_cmd/table_frame[218] ),
+ sg13g2_dlygate4sd3_1 hold17199 (.A(\u_cmd/table_frame[236] ),
     .X(net17197));
- sg13g2_dlygate4sd3_1 hold17200 (.A(\u_cmd/table_crc[255] ),
+ sg13g2_dlygate4sd3_1 hold17200 (.A(\u_cmd/table_crc[250] ),
     .X(net17198));
- sg13g2_dlygate4sd3_1 hold17201 (.A(\u_cmd/table_frame[236] ),
+ sg13g2_dlygate4sd3_1 hold17201 (.A(\u_cmd/table_frame[250] ),
     .X(net17199));
- sg13g2_dlygate4sd3_1 hold17202 (.A(\u_cmd/table_crc[250] ),
+ sg13g2_dlygate4sd3_1 hold17202 (.A(\u_cmd/table_crc[94] ),
     .X(net17200));
- sg13g2_dlygate4sd3_1 hold17203 (.A(\u_cmd/table_frame[250] ),
+ sg13g2_dlygate4sd3_1 hold17203 (.A(\u_cmd/cmd_slba[37] ),
     .X(net17201));
- sg13g2_dlygate4sd3_1 hold17204 (.A(\u_cmd/table_crc[94] ),
+ sg13g2_dlygate4sd3_1 hold17204 (.A(\u_cmd/table_frame[228] ),
     .X(net17202));
- sg13g2_dlygate4sd3_1 hold17205 (.A(\u_cmd/cmd_slba[37] ),
+ sg13g2_dlygate4sd3_1 hold17205 (.A(\u_cmd/table_crc[131] ),
     .X(net17203));
- sg13g2_dlygate4sd3_1 hold17206 (.A(\u_cmd/table_frame[228] ),
+ sg13g2_dlygate4sd3_1 hold17206 (.A(\cfg_lba_base[89] ),
     .X(net17204));
- sg13g2_dlygate4sd3_1 hold17207 (.A(\u_cmd/table_crc[131] ),
+ sg13g2_dlygate4sd3_1 hold17207 (.A(\cfg_lba_base[66] ),
     .X(net17205));
- sg13g2_dlygate4sd3_1 hold17208 (.A(\cfg_lba_base[89] ),
+ sg13g2_dlygate4sd3_1 hold17208 (.A(\cfg_lba_blocks[68] ),
     .X(net17206));
- sg13g2_dlygate4sd3_1 hold17209 (.A(\cfg_lba_base[66] ),
+ sg13g2_dlygate4sd3_1 hold17209 (.A(\cfg_enable[1] ),
     .X(net17207));
- sg13g2_dlygate4sd3_1 hold17210 (.A(\cfg_lba_blocks[68] ),
+ sg13g2_dlygate4sd3_1 hold17210 (.A(\u_cmd/table_lba[325] ),
     .X(net17208));
- sg13g2_dlygate4sd3_1 hold17211 (.A(\cfg_enable[1] ),
+ sg13g2_dlygate4sd3_1 hold17211 (.A(\u_router/q_count[2] ),
     .X(net17209));
- sg13g2_dlygate4sd3_1 hold17212 (.A(\u_cmd/table_lba[325] ),
+ sg13g2_dlygate4sd3_1 hold17212 (.A(\cfg_lba_blocks[32] ),
     .X(net17210));
- sg13g2_dlygate4sd3_1 hold17213 (.A(\u_router/q_count[2] ),
+ sg13g2_dlygate4sd3_1 hold17213 (.A(sq_rd_valid),
     .X(net17211));
- sg13g2_dlygate4sd3_1 hold17214 (.A(\cfg_lba_blocks[32] ),
+ sg13g2_dlygate4sd3_1 hold17214 (.A(\u_cmd/table_frame[226] ),
     .X(net17212));
- sg13g2_dlygate4sd3_1 hold17215 (.A(sq_rd_valid),
+ sg13g2_dlygate4sd3_1 hold17215 (.A(\u_cmd/table_bytes[73] ),
     .X(net17213));
- sg13g2_dlygate4sd3_1 hold17216 (.A(\u_cmd/table_frame[226] ),
+ sg13g2_dlygate4sd3_1 hold17216 (.A(\u_cmd/table_frame[164] ),
     .X(net17214));
- sg13g2_dlygate4sd3_1 hold17217 (.A(\u_cmd/table_bytes[73] ),
+ sg13g2_dlygate4sd3_1 hold17217 (.A(\u_cmd/table_bytes[51] ),
     .X(net17215));
- sg13g2_dlygate4sd3_1 hold17218 (.A(\u_cmd/table_frame[164] ),
+ sg13g2_dlygate4sd3_1 hold17218 (.A(\retired[77] ),
     .X(net17216));
- sg13g2_dlygate4sd3_1 hold17219 (.A(\u_cmd/table_bytes[51] ),
+ sg13g2_dlygate4sd3_1 hold17219 (.A(idx_rd_valid),
     .X(net17217));
- sg13g2_dlygate4sd3_1 hold17220 (.A(\retired[77] ),
+ sg13g2_dlygate4sd3_1 hold17220 (.A(\u_cmd/table_bytes[89] ),
     .X(net17218));
- sg13g2_dlygate4sd3_1 hold17221 (.A(idx_rd_valid),
+ sg13g2_dlygate4sd3_1 hold17221 (.A(\u_router/q_issued[2] ),
     .X(net17219));
- sg13g2_dlygate4sd3_1 hold17222 (.A(\u_cmd/table_bytes[89] ),
-    .X(net17220));
- sg13g2_dlygate4sd3_1 hold17223 (.A(\u_router/q_issued[2] ),
+ sg13g2_dlygate4sd3_1 hold17223 (.A(\u_router/cpl_data_q[103] ),
     .X(net17221));
- sg13g2_dlygate4sd3_1 hold17225 (.A(\u_router/cpl_data_q[103] ),
-    .X(net17223));
- sg13g2_dlygate4sd3_1 hold17226 (.A(\u_cmd/table_lba[160] ),
+ sg13g2_dlygate4sd3_1 hold17224 (.A(\u_cmd/table_lba[160] ),
+    .X(net17222));
+ sg13g2_dlygate4sd3_1 hold17226 (.A(\u_cmd/table_crc[113] ),
     .X(net17224));
- sg13g2_dlygate4sd3_1 hold17228 (.A(\u_cmd/table_crc[113] ),
-    .X(net17226));
- sg13g2_dlygate4sd3_1 hold17229 (.A(\u_cpl/slot_done[5] ),
+ sg13g2_dlygate4sd3_1 hold17227 (.A(\u_cpl/slot_done[5] ),
+    .X(net17225));
+ sg13g2_dlygate4sd3_1 hold17229 (.A(\u_cmd/table_frame[233] ),
     .X(net17227));
- sg13g2_dlygate4sd3_1 hold17231 (.A(\u_cmd/table_frame[233] ),
+ sg13g2_dlygate4sd3_1 hold17230 (.A(\u_index/read_q[63] ),
+    .X(net17228));
+ sg13g2_dlygate4sd3_1 hold17231 (.A(\u_cmd/table_lba[278] ),
     .X(net17229));
- sg13g2_dlygate4sd3_1 hold17232 (.A(\u_index/read_q[63] ),
+ sg13g2_dlygate4sd3_1 hold17232 (.A(\u_cmd/read_q[59] ),
     .X(net17230));
- sg13g2_dlygate4sd3_1 hold17233 (.A(\u_cmd/table_lba[278] ),
+ sg13g2_dlygate4sd3_1 hold17233 (.A(\u_cmd/table_frame[32] ),
     .X(net17231));
- sg13g2_dlygate4sd3_1 hold17234 (.A(\u_cmd/read_q[59] ),
+ sg13g2_dlygate4sd3_1 hold17234 (.A(\u_cmd/table_crc[102] ),
     .X(net17232));
- sg13g2_dlygate4sd3_1 hold17235 (.A(\u_cmd/table_frame[32] ),
-    .X(net17233));
- sg13g2_dlygate4sd3_1 hold17236 (.A(\u_cmd/table_crc[102] ),
+ sg13g2_dlygate4sd3_1 hold17236 (.A(\u_cmd/rows_left[3] ),
     .X(net17234));
- sg13g2_dlygate4sd3_1 hold17238 (.A(\u_cmd/rows_left[3] ),
+ sg13g2_dlygate4sd3_1 hold17237 (.A(\u_cmd/table_crc[105] ),
+    .X(net17235));
+ sg13g2_dlygate4sd3_1 hold17238 (.A(\u_cmd/table_frame[120] ),
     .X(net17236));
- sg13g2_dlygate4sd3_1 hold17239 (.A(\u_cmd/table_crc[105] ),
+ sg13g2_dlygate4sd3_1 hold17239 (.A(\retired[49] ),
     .X(net17237));
- sg13g2_dlygate4sd3_1 hold17240 (.A(\u_cmd/table_frame[120] ),
+ sg13g2_dlygate4sd3_1 hold17240 (.A(\u_cmd/table_crc[249] ),
     .X(net17238));
- sg13g2_dlygate4sd3_1 hold17241 (.A(\retired[49] ),
+ sg13g2_dlygate4sd3_1 hold17241 (.A(\u_cmd/table_lba[189] ),
     .X(net17239));
- sg13g2_dlygate4sd3_1 hold17242 (.A(\u_cmd/table_crc[249] ),
+ sg13g2_dlygate4sd3_1 hold17242 (.A(\u_cmd/table_crc[123] ),
     .X(net17240));
- sg13g2_dlygate4sd3_1 hold17243 (.A(\u_cmd/table_lba[189] ),
+ sg13g2_dlygate4sd3_1 hold17243 (.A(\u_ahb/file_view[767] ),
     .X(net17241));
- sg13g2_dlygate4sd3_1 hold17244 (.A(\u_cmd/table_crc[123] ),
+ sg13g2_dlygate4sd3_1 hold17244 (.A(\u_ahb/file_view[753] ),
     .X(net17242));
- sg13g2_dlygate4sd3_1 hold17245 (.A(\u_ahb/file_view[767] ),
+ sg13g2_dlygate4sd3_1 hold17245 (.A(\idx_beat_data[99] ),
     .X(net17243));
- sg13g2_dlygate4sd3_1 hold17246 (.A(\u_ahb/file_view[753] ),
+ sg13g2_dlygate4sd3_1 hold17246 (.A(\u_cmd/table_frame[253] ),
     .X(net17244));
- sg13g2_dlygate4sd3_1 hold17247 (.A(\idx_beat_data[99] ),
+ sg13g2_dlygate4sd3_1 hold17247 (.A(\u_cmd/table_crc[108] ),
     .X(net17245));
- sg13g2_dlygate4sd3_1 hold17248 (.A(\u_cmd/table_frame[253] ),
+ sg13g2_dlygate4sd3_1 hold17248 (.A(\sq_beat_data[44] ),
     .X(net17246));
- sg13g2_dlygate4sd3_1 hold17249 (.A(\u_cmd/table_crc[108] ),
+ sg13g2_dlygate4sd3_1 hold17249 (.A(\retired[75] ),
     .X(net17247));
- sg13g2_dlygate4sd3_1 hold17250 (.A(\sq_beat_data[44] ),
+ sg13g2_dlygate4sd3_1 hold17250 (.A(\u_index/read_q[54] ),
     .X(net17248));
- sg13g2_dlygate4sd3_1 hold17251 (.A(\retired[75] ),
+ sg13g2_dlygate4sd3_1 hold17251 (.A(\u_cmd/table_frame[241] ),
     .X(net17249));
- sg13g2_dlygate4sd3_1 hold17252 (.A(\u_index/read_q[54] ),
+ sg13g2_dlygate4sd3_1 hold17252 (.A(\retired[57] ),
     .X(net17250));
- sg13g2_dlygate4sd3_1 hold17253 (.A(\u_cmd/table_frame[241] ),
+ sg13g2_dlygate4sd3_1 hold17253 (.A(\u_index/read_q[60] ),
     .X(net17251));
- sg13g2_dlygate4sd3_1 hold17254 (.A(\retired[57] ),
+ sg13g2_dlygate4sd3_1 hold17254 (.A(\u_cmd/table_crc[177] ),
     .X(net17252));
- sg13g2_dlygate4sd3_1 hold17255 (.A(\u_index/read_q[60] ),
+ sg13g2_dlygate4sd3_1 hold17255 (.A(\cfg_lba_base[85] ),
     .X(net17253));
- sg13g2_dlygate4sd3_1 hold17256 (.A(\u_cmd/table_crc[177] ),
+ sg13g2_dlygate4sd3_1 hold17256 (.A(\u_cmd/table_frame[16] ),
     .X(net17254));
- sg13g2_dlygate4sd3_1 hold17257 (.A(\cfg_lba_base[85] ),
+ sg13g2_dlygate4sd3_1 hold17257 (.A(\u_cmd/table_crc[233] ),
     .X(net17255));
- sg13g2_dlygate4sd3_1 hold17258 (.A(\u_cmd/table_frame[16] ),
+ sg13g2_dlygate4sd3_1 hold17258 (.A(\u_cmd/rows_left[0] ),
     .X(net17256));
- sg13g2_dlygate4sd3_1 hold17259 (.A(\u_cmd/table_crc[233] ),
+ sg13g2_dlygate4sd3_1 hold17259 (.A(net11779),
     .X(net17257));
- sg13g2_dlygate4sd3_1 hold17260 (.A(\u_cmd/rows_left[0] ),
+ sg13g2_dlygate4sd3_1 hold17260 (.A(\u_cmd/table_frame[119] ),
     .X(net17258));
- sg13g2_dlygate4sd3_1 hold17261 (.A(net11779),
+ sg13g2_dlygate4sd3_1 hold17261 (.A(\u_cmd/table_crc[231] ),
     .X(net17259));
- sg13g2_dlygate4sd3_1 hold17262 (.A(\u_cmd/table_frame[119] ),
+ sg13g2_dlygate4sd3_1 hold17262 (.A(\u_cmd/table_crc[109] ),
     .X(net17260));
- sg13g2_dlygate4sd3_1 hold17263 (.A(\u_cmd/table_crc[231] ),
+ sg13g2_dlygate4sd3_1 hold17263 (.A(\u_cmd/table_bytes[44] ),
     .X(net17261));
- sg13g2_dlygate4sd3_1 hold17264 (.A(\u_cmd/table_crc[109] ),
+ sg13g2_dlygate4sd3_1 hold17264 (.A(\u_cmd/table_frame[246] ),
     .X(net17262));
- sg13g2_dlygate4sd3_1 hold17265 (.A(\u_cmd/table_bytes[44] ),
+ sg13g2_dlygate4sd3_1 hold17265 (.A(\u_cmd/table_frame[245] ),
     .X(net17263));
- sg13g2_dlygate4sd3_1 hold17266 (.A(\u_cmd/table_frame[246] ),
+ sg13g2_dlygate4sd3_1 hold17266 (.A(\u_cmd/table_frame[122] ),
     .X(net17264));
- sg13g2_dlygate4sd3_1 hold17267 (.A(\u_cmd/table_frame[245] ),
+ sg13g2_dlygate4sd3_1 hold17267 (.A(\u_cmd/table_crc[119] ),
     .X(net17265));
- sg13g2_dlygate4sd3_1 hold17268 (.A(\u_cmd/table_frame[122] ),
+ sg13g2_dlygate4sd3_1 hold17268 (.A(\u_router/q_beat[13] ),
     .X(net17266));
- sg13g2_dlygate4sd3_1 hold17269 (.A(\u_cmd/table_crc[119] ),
+ sg13g2_dlygate4sd3_1 hold17269 (.A(\u_cmd/table_lba[149] ),
     .X(net17267));
- sg13g2_dlygate4sd3_1 hold17270 (.A(\u_router/q_beat[13] ),
+ sg13g2_dlygate4sd3_1 hold17270 (.A(\idx_beat_data[117] ),
     .X(net17268));
- sg13g2_dlygate4sd3_1 hold17271 (.A(\u_cmd/table_lba[149] ),
+ sg13g2_dlygate4sd3_1 hold17271 (.A(\retired[64] ),
     .X(net17269));
- sg13g2_dlygate4sd3_1 hold17272 (.A(\idx_beat_data[117] ),
-    .X(net17270));
- sg13g2_dlygate4sd3_1 hold17273 (.A(\retired[64] ),
+ sg13g2_dlygate4sd3_1 hold17273 (.A(\u_router/cpl_data_q[101] ),
     .X(net17271));
- sg13g2_dlygate4sd3_1 hold17275 (.A(\u_router/cpl_data_q[101] ),
+ sg13g2_dlygate4sd3_1 hold17274 (.A(\u_cmd/table_crc[27] ),
+    .X(net17272));
+ sg13g2_dlygate4sd3_1 hold17275 (.A(\u_cmd/table_crc[53] ),
     .X(net17273));
- sg13g2_dlygate4sd3_1 hold17276 (.A(\u_cmd/table_crc[27] ),
-    .X(net17274));
- sg13g2_dlygate4sd3_1 hold17277 (.A(\u_cmd/table_crc[53] ),
+ sg13g2_dlygate4sd3_1 hold17277 (.A(\u_router/stage_data[91] ),
     .X(net17275));
- sg13g2_dlygate4sd3_1 hold17279 (.A(\u_router/stage_data[91] ),
+ sg13g2_dlygate4sd3_1 hold17278 (.A(\u_cmd/read_q[2] ),
+    .X(net17276));
+ sg13g2_dlygate4sd3_1 hold17279 (.A(\u_cmd/read_q[48] ),
     .X(net17277));
- sg13g2_dlygate4sd3_1 hold17280 (.A(\u_cmd/read_q[2] ),
-    .X(net17278));
- sg13g2_dlygate4sd3_1 hold17281 (.A(\u_cmd/read_q[48] ),
-    .X(net17279));
  sg13g2_buf_1 input11993 (.A(ahb_haddr[0]),
     .X(net11993));
  sg13g2_buf_1 input11994 (.A(ahb_haddr[10]),
@@ -35473,21 +35478,21 @@ module swa_top (ahb_hready,
     .X(net12219));
  sg13g2_buf_1 input12220 (.A(net15793),
     .X(net12220));
- sg13g2_buf_1 input12221 (.A(net17081),
+ sg13g2_buf_1 input12221 (.A(net17079),
     .X(net12221));
- sg13g2_buf_1 input12222 (.A(net16995),
+ sg13g2_buf_1 input12222 (.A(net16993),
     .X(net12222));
- sg13g2_buf_1 input12223 (.A(net16972),
+ sg13g2_buf_1 input12223 (.A(net16970),
     .X(net12223));
  sg13g2_buf_1 input12224 (.A(fetch_req_beats[2]),
     .X(net12224));
- sg13g2_buf_1 input12225 (.A(net16954),
+ sg13g2_buf_1 input12225 (.A(net16952),
     .X(net12225));
- sg13g2_buf_1 input12226 (.A(net16959),
+ sg13g2_buf_1 input12226 (.A(net16957),
     .X(net12226));
  sg13g2_buf_1 input12227 (.A(fetch_req_tag[0]),
     .X(net12227));
- sg13g2_buf_1 input12228 (.A(net17012),
+ sg13g2_buf_1 input12228 (.A(net17010),
     .X(net12228));
  sg13g2_buf_1 input12229 (.A(fetch_req_tag[2]),
     .X(net12229));
@@ -35495,7 +35500,7 @@ module swa_top (ahb_hready,
     .X(net12230));
  sg13g2_buf_1 input12231 (.A(fetch_req_tag[4]),
     .X(net12231));
- sg13g2_buf_1 input12232 (.A(net16874),
+ sg13g2_buf_1 input12232 (.A(net16872),
     .X(net12232));
  sg13g2_buf_1 input12233 (.A(fetch_req_tag[6]),
     .X(net12233));
@@ -41174,7 +41179,7 @@ module swa_top (ahb_hready,
     .X(net8381));
  sg13g2_buf_1 place8382 (.A(\tag_issue_tag[1] ),
     .X(net8382));
- sg13g2_buf_1 place8384 (.A(net17284),
+ sg13g2_buf_1 place8384 (.A(net17281),
     .X(net8384));
  sg13g2_buf_1 place8389 (.A(\tag_issue_stream[1] ),
     .X(net8389));
@@ -41860,29 +41865,25 @@ module swa_top (ahb_hready,
     .B(net14467),
     .A(net16697));
  sg13g2_buf_4 scan_in_40_buffer (.X(scan_in_40_buffered),
-    .A(net16858));
+    .A(net16856));
  sg13g2_buf_4 scan_in_41_buffer (.X(scan_in_41_buffered),
-    .A(net16880));
+    .A(net16878));
  sg13g2_buf_4 scan_in_42_buffer (.X(scan_in_42_buffered),
-    .A(net16849));
+    .A(net16847));
  sg13g2_buf_4 scan_in_43_buffer (.X(scan_in_43_buffered),
     .A(net16099));
  sg13g2_buf_4 scan_in_44_buffer (.X(scan_in_44_buffered),
-    .A(net16921));
+    .A(net16919));
  sg13g2_buf_4 scan_in_45_buffer (.X(scan_in_45_buffered),
-    .A(net16817));
+    .A(net16815));
  sg13g2_buf_4 scan_in_46_buffer (.X(scan_in_46_buffered),
-    .A(net16807));
+    .A(net16805));
  sg13g2_buf_4 scan_in_47_buffer (.X(scan_in_47_buffered),
-    .A(net16822));
- sg13g2_buf_4 slowdriver17284 (.X(net17282),
-    .A(\u_router/mux_data[94] ));
- sg13g2_buf_4 slowdriver17285 (.X(net17283),
+    .A(net16820));
+ sg13g2_buf_4 slowdriver17282 (.X(net17280),
     .A(\u_router/mux_data[85] ));
- sg13g2_buf_4 slowdriver17286 (.X(net17284),
+ sg13g2_buf_4 slowdriver17283 (.X(net17281),
     .A(net3694));
- sg13g2_buf_4 slowdriver17287 (.X(net17285),
-    .A(\u_router/mux_data[97] ));
  sg13g2_inv_1 \u_ahb/_1436_  (.Y(net3112),
     .A(net11784));
  sg13g2_inv_2 \u_ahb/_1437_  (.Y(net2932),
@@ -46619,9 +46620,9 @@ module swa_top (ahb_hready,
     .B2(\u_ahb/_1364_ ),
     .A2(\u_ahb/file_view[746] ),
     .A1(\u_ahb/_1363_ ));
- sg13g2_nand4_1 \u_ahb/_2795_  (.B(\u_ahb/_1358_ ),
+ sg13g2_nand4_1 \u_ahb/_2795_  (.B(\u_ahb/_1361_ ),
     .C(\u_ahb/_1362_ ),
-    .A(\u_ahb/_1361_ ),
+    .A(\u_ahb/_1358_ ),
     .Y(\u_ahb/_1366_ ),
     .D(\u_ahb/_1365_ ));
  sg13g2_inv_1 \u_ahb/_2796_  (.Y(\u_ahb/_1367_ ),
@@ -47080,7 +47081,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_ahb/cfg_idx_base[13]$_DFF_PN0_  (.Q(\cfg_idx_base[13] ),
     .CLK(\clknet_3_4__leaf_u_ahb/_1420_ ),
     .RESET_B(net10786),
-    .SCD(net17006),
+    .SCD(net17004),
     .D(net11800),
     .SCE(net14382));
  sg13g2_sdfrbpq_1 \u_ahb/cfg_idx_base[14]$_DFF_PN0_  (.Q(\cfg_idx_base[14] ),
@@ -47098,13 +47099,13 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_ahb/cfg_idx_base[16]$_DFF_PN0_  (.Q(\cfg_idx_base[16] ),
     .CLK(\clknet_3_6__leaf_u_ahb/_1420_ ),
     .RESET_B(net10847),
-    .SCD(net17203),
+    .SCD(net17201),
     .D(net11825),
     .SCE(net14427));
  sg13g2_sdfrbpq_1 \u_ahb/cfg_idx_base[17]$_DFF_PN0_  (.Q(\cfg_idx_base[17] ),
     .CLK(\clknet_3_6__leaf_u_ahb/_1420_ ),
     .RESET_B(net10847),
-    .SCD(net16931),
+    .SCD(net16929),
     .D(net11829),
     .SCE(net14423));
  sg13g2_sdfrbpq_1 \u_ahb/cfg_idx_base[18]$_DFF_PN0_  (.Q(\cfg_idx_base[18] ),
@@ -47116,7 +47117,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_ahb/cfg_idx_base[19]$_DFF_PN0_  (.Q(\cfg_idx_base[19] ),
     .CLK(\clknet_3_3__leaf_u_ahb/_1420_ ),
     .RESET_B(net10795),
-    .SCD(net16943),
+    .SCD(net16941),
     .D(net16587),
     .SCE(net14384));
  sg13g2_sdfrbpq_1 \u_ahb/cfg_idx_base[1]$_DFF_PN0_  (.Q(\cfg_idx_base[1] ),
@@ -47134,7 +47135,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_ahb/cfg_idx_base[21]$_DFF_PN0_  (.Q(\cfg_idx_base[21] ),
     .CLK(\clknet_3_7__leaf_u_ahb/_1420_ ),
     .RESET_B(net10845),
-    .SCD(net16836),
+    .SCD(net16834),
     .D(net11854),
     .SCE(net14436));
  sg13g2_sdfrbpq_1 \u_ahb/cfg_idx_base[22]$_DFF_PN0_  (.Q(\cfg_idx_base[22] ),
@@ -47146,7 +47147,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_ahb/cfg_idx_base[23]$_DFF_PN0_  (.Q(\cfg_idx_base[23] ),
     .CLK(\clknet_3_3__leaf_u_ahb/_1420_ ),
     .RESET_B(net10796),
-    .SCD(net16944),
+    .SCD(net16942),
     .D(net11866),
     .SCE(net14382));
  sg13g2_sdfrbpq_1 \u_ahb/cfg_idx_base[24]$_DFF_PN0_  (.Q(\cfg_idx_base[24] ),
@@ -47158,13 +47159,13 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_ahb/cfg_idx_base[25]$_DFF_PN0_  (.Q(\cfg_idx_base[25] ),
     .CLK(\clknet_3_5__leaf_u_ahb/_1420_ ),
     .RESET_B(net10794),
-    .SCD(net17087),
+    .SCD(net17085),
     .D(net11872),
     .SCE(net14388));
  sg13g2_sdfrbpq_1 \u_ahb/cfg_idx_base[26]$_DFF_PN0_  (.Q(\cfg_idx_base[26] ),
     .CLK(\clknet_3_5__leaf_u_ahb/_1420_ ),
     .RESET_B(net10876),
-    .SCD(net16856),
+    .SCD(net16854),
     .D(net11876),
     .SCE(net14387));
  sg13g2_sdfrbpq_1 \u_ahb/cfg_idx_base[27]$_DFF_PN0_  (.Q(\cfg_idx_base[27] ),
@@ -47194,7 +47195,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_ahb/cfg_idx_base[30]$_DFF_PN0_  (.Q(\cfg_idx_base[30] ),
     .CLK(\clknet_3_5__leaf_u_ahb/_1420_ ),
     .RESET_B(net10857),
-    .SCD(net17125),
+    .SCD(net17123),
     .D(net11900),
     .SCE(net14386));
  sg13g2_sdfrbpq_1 \u_ahb/cfg_idx_base[31]$_DFF_PN0_  (.Q(\cfg_idx_base[31] ),
@@ -47212,7 +47213,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_ahb/cfg_idx_base[33]$_DFF_PN0_  (.Q(\cfg_idx_base[33] ),
     .CLK(\clknet_2_3__leaf_u_ahb/_1421_ ),
     .RESET_B(net10781),
-    .SCD(net16852),
+    .SCD(net16850),
     .D(net11844),
     .SCE(net14425));
  sg13g2_sdfrbpq_1 \u_ahb/cfg_idx_base[34]$_DFF_PN0_  (.Q(\cfg_idx_base[34] ),
@@ -47224,7 +47225,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_ahb/cfg_idx_base[35]$_DFF_PN0_  (.Q(\cfg_idx_base[35] ),
     .CLK(\clknet_2_2__leaf_u_ahb/_1421_ ),
     .RESET_B(net10815),
-    .SCD(net16832),
+    .SCD(net16830),
     .D(net11909),
     .SCE(net14371));
  sg13g2_sdfrbpq_1 \u_ahb/cfg_idx_base[36]$_DFF_PN0_  (.Q(\cfg_idx_base[36] ),
@@ -47242,7 +47243,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_ahb/cfg_idx_base[38]$_DFF_PN0_  (.Q(\cfg_idx_base[38] ),
     .CLK(\clknet_2_1__leaf_u_ahb/_1421_ ),
     .RESET_B(net10775),
-    .SCD(net16996),
+    .SCD(net16994),
     .D(net11932),
     .SCE(net14379));
  sg13g2_sdfrbpq_1 \u_ahb/cfg_idx_base[39]$_DFF_PN0_  (.Q(\cfg_idx_base[39] ),
@@ -47260,7 +47261,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_ahb/cfg_idx_base[40]$_DFF_PN0_  (.Q(\cfg_idx_base[40] ),
     .CLK(\clknet_2_1__leaf_u_ahb/_1421_ ),
     .RESET_B(net10771),
-    .SCD(net16945),
+    .SCD(net16943),
     .D(net11942),
     .SCE(net14391));
  sg13g2_sdfrbpq_1 \u_ahb/cfg_idx_base[41]$_DFF_PN0_  (.Q(\cfg_idx_base[41] ),
@@ -47272,7 +47273,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_ahb/cfg_idx_base[42]$_DFF_PN0_  (.Q(\cfg_idx_base[42] ),
     .CLK(\clknet_2_1__leaf_u_ahb/_1421_ ),
     .RESET_B(net10816),
-    .SCD(net17049),
+    .SCD(net17047),
     .D(net11787),
     .SCE(net14390));
  sg13g2_sdfrbpq_1 \u_ahb/cfg_idx_base[43]$_DFF_PN0_  (.Q(\cfg_idx_base[43] ),
@@ -47296,7 +47297,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_ahb/cfg_idx_base[46]$_DFF_PN0_  (.Q(\cfg_idx_base[46] ),
     .CLK(\clknet_2_3__leaf_u_ahb/_1421_ ),
     .RESET_B(net10857),
-    .SCD(net16841),
+    .SCD(net16839),
     .D(net11809),
     .SCE(net14279));
  sg13g2_sdfrbpq_1 \u_ahb/cfg_idx_base[47]$_DFF_PN0_  (.Q(\cfg_idx_base[47] ),
@@ -47416,7 +47417,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_ahb/cfg_idx_blocks[20]$_DFF_PN0_  (.Q(\cfg_idx_blocks[20] ),
     .CLK(net16714),
     .RESET_B(net10845),
-    .SCD(net17103),
+    .SCD(net17101),
     .D(net16648),
     .SCE(net14436));
  sg13g2_sdfrbpq_1 \u_ahb/cfg_idx_blocks[21]$_DFF_PN0_  (.Q(\cfg_idx_blocks[21] ),
@@ -47434,7 +47435,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_ahb/cfg_idx_blocks[23]$_DFF_PN0_  (.Q(\cfg_idx_blocks[23] ),
     .CLK(net16714),
     .RESET_B(net10845),
-    .SCD(net17075),
+    .SCD(net17073),
     .D(net11863),
     .SCE(net14436));
  sg13g2_sdfrbpq_1 \u_ahb/cfg_idx_blocks[2]$_DFF_PN0_  (.Q(\cfg_idx_blocks[2] ),
@@ -47482,7 +47483,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_ahb/cfg_idx_blocks[9]$_DFF_PN0_  (.Q(\cfg_idx_blocks[9] ),
     .CLK(net16715),
     .RESET_B(net10800),
-    .SCD(net17127),
+    .SCD(net17125),
     .D(net11952),
     .SCE(net14368));
  sg13g2_sdfrbpq_1 \u_ahb/cfg_lba_base[0]$_DFF_PN0_  (.Q(\cfg_lba_base[0] ),
@@ -47524,7 +47525,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_ahb/cfg_lba_base[105]$_DFF_PN0_  (.Q(\cfg_lba_base[105] ),
     .CLK(net16718),
     .RESET_B(net10808),
-    .SCD(net17134),
+    .SCD(net17132),
     .D(net11951),
     .SCE(net14234));
  sg13g2_sdfrbpq_1 \u_ahb/cfg_lba_base[106]$_DFF_PN0_  (.Q(\cfg_lba_base[106] ),
@@ -47590,7 +47591,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_ahb/cfg_lba_base[115]$_DFF_PN0_  (.Q(\cfg_lba_base[115] ),
     .CLK(net16719),
     .RESET_B(net10809),
-    .SCD(net17174),
+    .SCD(net17172),
     .D(net11841),
     .SCE(net14240));
  sg13g2_sdfrbpq_1 \u_ahb/cfg_lba_base[116]$_DFF_PN0_  (.Q(\cfg_lba_base[116] ),
@@ -47794,7 +47795,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_ahb/cfg_lba_base[146]$_DFF_PN0_  (.Q(\cfg_lba_base[146] ),
     .CLK(\clknet_3_2__leaf_u_ahb/_1425_ ),
     .RESET_B(net10873),
-    .SCD(net16863),
+    .SCD(net16861),
     .D(net11893),
     .SCE(net14238));
  sg13g2_sdfrbpq_1 \u_ahb/cfg_lba_base[147]$_DFF_PN0_  (.Q(\cfg_lba_base[147] ),
@@ -47830,7 +47831,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_ahb/cfg_lba_base[151]$_DFF_PN0_  (.Q(\cfg_lba_base[151] ),
     .CLK(\clknet_3_2__leaf_u_ahb/_1425_ ),
     .RESET_B(net10870),
-    .SCD(net16818),
+    .SCD(net16816),
     .D(net11936),
     .SCE(net14259));
  sg13g2_sdfrbpq_1 \u_ahb/cfg_lba_base[152]$_DFF_PN0_  (.Q(\cfg_lba_base[152] ),
@@ -47842,7 +47843,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_ahb/cfg_lba_base[153]$_DFF_PN0_  (.Q(\cfg_lba_base[153] ),
     .CLK(\clknet_3_3__leaf_u_ahb/_1425_ ),
     .RESET_B(net10867),
-    .SCD(net16833),
+    .SCD(net16831),
     .D(net11951),
     .SCE(net14263));
  sg13g2_sdfrbpq_1 \u_ahb/cfg_lba_base[154]$_DFF_PN0_  (.Q(\cfg_lba_base[154] ),
@@ -47854,7 +47855,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_ahb/cfg_lba_base[155]$_DFF_PN0_  (.Q(\cfg_lba_base[155] ),
     .CLK(\clknet_3_3__leaf_u_ahb/_1425_ ),
     .RESET_B(net10790),
-    .SCD(net16862),
+    .SCD(net16860),
     .D(net11795),
     .SCE(net14266));
  sg13g2_sdfrbpq_1 \u_ahb/cfg_lba_base[156]$_DFF_PN0_  (.Q(\cfg_lba_base[156] ),
@@ -47866,13 +47867,13 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_ahb/cfg_lba_base[157]$_DFF_PN0_  (.Q(\cfg_lba_base[157] ),
     .CLK(\clknet_3_1__leaf_u_ahb/_1425_ ),
     .RESET_B(net10871),
-    .SCD(net16909),
+    .SCD(net16907),
     .D(net11801),
     .SCE(net14264));
  sg13g2_sdfrbpq_1 \u_ahb/cfg_lba_base[158]$_DFF_PN0_  (.Q(\cfg_lba_base[158] ),
     .CLK(\clknet_3_0__leaf_u_ahb/_1425_ ),
     .RESET_B(net10872),
-    .SCD(net16881),
+    .SCD(net16879),
     .D(net11812),
     .SCE(net14263));
  sg13g2_sdfrbpq_1 \u_ahb/cfg_lba_base[159]$_DFF_PN0_  (.Q(\cfg_lba_base[159] ),
@@ -47884,13 +47885,13 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_ahb/cfg_lba_base[15]$_DFF_PN0_  (.Q(\cfg_lba_base[15] ),
     .CLK(net16720),
     .RESET_B(net11350),
-    .SCD(net16922),
+    .SCD(net16920),
     .D(net11816),
     .SCE(net14361));
  sg13g2_sdfrbpq_1 \u_ahb/cfg_lba_base[160]$_DFF_PN0_  (.Q(\cfg_lba_base[160] ),
     .CLK(\clknet_3_7__leaf_u_ahb/_1425_ ),
     .RESET_B(net10791),
-    .SCD(net16870),
+    .SCD(net16868),
     .D(net11826),
     .SCE(net14267));
  sg13g2_sdfrbpq_1 \u_ahb/cfg_lba_base[161]$_DFF_PN0_  (.Q(\cfg_lba_base[161] ),
@@ -47902,13 +47903,13 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_ahb/cfg_lba_base[162]$_DFF_PN0_  (.Q(\cfg_lba_base[162] ),
     .CLK(\clknet_3_7__leaf_u_ahb/_1425_ ),
     .RESET_B(net10792),
-    .SCD(net17188),
+    .SCD(net17186),
     .D(net11836),
     .SCE(net14272));
  sg13g2_sdfrbpq_1 \u_ahb/cfg_lba_base[163]$_DFF_PN0_  (.Q(\cfg_lba_base[163] ),
     .CLK(\clknet_3_6__leaf_u_ahb/_1425_ ),
     .RESET_B(net10789),
-    .SCD(net16871),
+    .SCD(net16869),
     .D(net11841),
     .SCE(net14267));
  sg13g2_sdfrbpq_1 \u_ahb/cfg_lba_base[164]$_DFF_PN0_  (.Q(\cfg_lba_base[164] ),
@@ -47920,7 +47921,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_ahb/cfg_lba_base[165]$_DFF_PN0_  (.Q(\cfg_lba_base[165] ),
     .CLK(\clknet_3_1__leaf_u_ahb/_1425_ ),
     .RESET_B(net10873),
-    .SCD(net17096),
+    .SCD(net17094),
     .D(net11855),
     .SCE(net14264));
  sg13g2_sdfrbpq_1 \u_ahb/cfg_lba_base[166]$_DFF_PN0_  (.Q(\cfg_lba_base[166] ),
@@ -47980,13 +47981,13 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_ahb/cfg_lba_base[174]$_DFF_PN0_  (.Q(\cfg_lba_base[174] ),
     .CLK(\clknet_3_4__leaf_u_ahb/_1425_ ),
     .RESET_B(net10788),
-    .SCD(net16918),
+    .SCD(net16916),
     .D(net11900),
     .SCE(net14382));
  sg13g2_sdfrbpq_1 \u_ahb/cfg_lba_base[175]$_DFF_PN0_  (.Q(\cfg_lba_base[175] ),
     .CLK(net13752),
     .RESET_B(net10853),
-    .SCD(net16844),
+    .SCD(net16842),
     .D(net11903),
     .SCE(net14423));
  sg13g2_sdfrbpq_1 \u_ahb/cfg_lba_base[176]$_DFF_PN0_  (.Q(\cfg_lba_base[176] ),
@@ -48238,7 +48239,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_ahb/cfg_lba_base[3]$_DFF_PN0_  (.Q(\cfg_lba_base[3] ),
     .CLK(net16720),
     .RESET_B(net11351),
-    .SCD(net17071),
+    .SCD(net17069),
     .D(net11907),
     .SCE(net14360));
  sg13g2_sdfrbpq_1 \u_ahb/cfg_lba_base[40]$_DFF_PN0_  (.Q(\cfg_lba_base[40] ),
@@ -48250,7 +48251,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_ahb/cfg_lba_base[41]$_DFF_PN0_  (.Q(\cfg_lba_base[41] ),
     .CLK(net16731),
     .RESET_B(net11364),
-    .SCD(net17176),
+    .SCD(net17174),
     .D(net11948),
     .SCE(net14405));
  sg13g2_sdfrbpq_1 \u_ahb/cfg_lba_base[42]$_DFF_PN0_  (.Q(\cfg_lba_base[42] ),
@@ -48412,7 +48413,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_ahb/cfg_lba_base[66]$_DFF_PN0_  (.Q(\cfg_lba_base[66] ),
     .CLK(\clknet_3_4__leaf_u_ahb/_1431_ ),
     .RESET_B(net11359),
-    .SCD(net17101),
+    .SCD(net17099),
     .D(net11835),
     .SCE(net14420));
  sg13g2_sdfrbpq_1 \u_ahb/cfg_lba_base[67]$_DFF_PN0_  (.Q(\cfg_lba_base[67] ),
@@ -48454,7 +48455,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_ahb/cfg_lba_base[72]$_DFF_PN0_  (.Q(\cfg_lba_base[72] ),
     .CLK(\clknet_3_4__leaf_u_ahb/_1431_ ),
     .RESET_B(net11334),
-    .SCD(net17138),
+    .SCD(net17136),
     .D(net11869),
     .SCE(net14414));
  sg13g2_sdfrbpq_1 \u_ahb/cfg_lba_base[73]$_DFF_PN0_  (.Q(\cfg_lba_base[73] ),
@@ -48466,7 +48467,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_ahb/cfg_lba_base[74]$_DFF_PN0_  (.Q(\cfg_lba_base[74] ),
     .CLK(\clknet_3_5__leaf_u_ahb/_1431_ ),
     .RESET_B(net10767),
-    .SCD(net17007),
+    .SCD(net17005),
     .D(net11877),
     .SCE(net14459));
  sg13g2_sdfrbpq_1 \u_ahb/cfg_lba_base[75]$_DFF_PN0_  (.Q(\cfg_lba_base[75] ),
@@ -48508,7 +48509,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_ahb/cfg_lba_base[80]$_DFF_PN0_  (.Q(\cfg_lba_base[80] ),
     .CLK(\clknet_2_0__leaf_u_ahb/_1430_ ),
     .RESET_B(net11357),
-    .SCD(net17051),
+    .SCD(net17049),
     .D(net11781),
     .SCE(net14403));
  sg13g2_sdfrbpq_1 \u_ahb/cfg_lba_base[81]$_DFF_PN0_  (.Q(\cfg_lba_base[81] ),
@@ -48538,7 +48539,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_ahb/cfg_lba_base[85]$_DFF_PN0_  (.Q(\cfg_lba_base[85] ),
     .CLK(\clknet_2_2__leaf_u_ahb/_1430_ ),
     .RESET_B(net11359),
-    .SCD(net17207),
+    .SCD(net17205),
     .D(net11925),
     .SCE(net14420));
  sg13g2_sdfrbpq_1 \u_ahb/cfg_lba_base[86]$_DFF_PN0_  (.Q(\cfg_lba_base[86] ),
@@ -48550,7 +48551,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_ahb/cfg_lba_base[87]$_DFF_PN0_  (.Q(\cfg_lba_base[87] ),
     .CLK(net16737),
     .RESET_B(net11359),
-    .SCD(net17182),
+    .SCD(net17180),
     .D(net11939),
     .SCE(net14419));
  sg13g2_sdfrbpq_1 \u_ahb/cfg_lba_base[88]$_DFF_PN0_  (.Q(\cfg_lba_base[88] ),
@@ -48562,7 +48563,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_ahb/cfg_lba_base[89]$_DFF_PN0_  (.Q(\cfg_lba_base[89] ),
     .CLK(\clknet_2_2__leaf_u_ahb/_1430_ ),
     .RESET_B(net11359),
-    .SCD(net17212),
+    .SCD(net17210),
     .D(net11952),
     .SCE(net14412));
  sg13g2_sdfrbpq_1 \u_ahb/cfg_lba_base[8]$_DFF_PN0_  (.Q(\cfg_lba_base[8] ),
@@ -48592,7 +48593,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_ahb/cfg_lba_base[93]$_DFF_PN0_  (.Q(\cfg_lba_base[93] ),
     .CLK(\clknet_2_2__leaf_u_ahb/_1430_ ),
     .RESET_B(net11358),
-    .SCD(net17109),
+    .SCD(net17107),
     .D(net11804),
     .SCE(net14412));
  sg13g2_sdfrbpq_1 \u_ahb/cfg_lba_base[94]$_DFF_PN0_  (.Q(\cfg_lba_base[94] ),
@@ -48640,13 +48641,13 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_ahb/cfg_lba_blocks[0]$_DFF_PN1_  (.Q(\u_ahb/_0053_ ),
     .CLK(net16738),
     .RESET_B(net11355),
-    .SCD(net17027),
+    .SCD(net17025),
     .D(net11755),
     .SCE(net14401));
  sg13g2_sdfrbpq_1 \u_ahb/cfg_lba_blocks[10]$_DFF_PN0_  (.Q(\cfg_lba_blocks[10] ),
     .CLK(net16739),
     .RESET_B(net11351),
-    .SCD(net17045),
+    .SCD(net17043),
     .D(net11785),
     .SCE(net14360));
  sg13g2_sdfrbpq_1 \u_ahb/cfg_lba_blocks[11]$_DFF_PN0_  (.Q(\cfg_lba_blocks[11] ),
@@ -48694,7 +48695,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_ahb/cfg_lba_blocks[18]$_DFF_PN0_  (.Q(\cfg_lba_blocks[18] ),
     .CLK(net16740),
     .RESET_B(net11359),
-    .SCD(net17255),
+    .SCD(net17253),
     .D(net11835),
     .SCE(net14420));
  sg13g2_sdfrbpq_1 \u_ahb/cfg_lba_blocks[19]$_DFF_PN0_  (.Q(\cfg_lba_blocks[19] ),
@@ -48790,7 +48791,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_ahb/cfg_lba_blocks[32]$_DFF_PN0_  (.Q(\cfg_lba_blocks[32] ),
     .CLK(\clknet_2_1__leaf_u_ahb/_1429_ ),
     .RESET_B(net11370),
-    .SCD(net17070),
+    .SCD(net17068),
     .D(net11942),
     .SCE(net14411));
  sg13g2_sdfrbpq_1 \u_ahb/cfg_lba_blocks[33]$_DFF_PN0_  (.Q(\cfg_lba_blocks[33] ),
@@ -48802,31 +48803,31 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_ahb/cfg_lba_blocks[34]$_DFF_PN0_  (.Q(\cfg_lba_blocks[34] ),
     .CLK(\clknet_2_3__leaf_u_ahb/_1429_ ),
     .RESET_B(net11337),
-    .SCD(net17112),
+    .SCD(net17110),
     .D(net11786),
     .SCE(net14412));
  sg13g2_sdfrbpq_1 \u_ahb/cfg_lba_blocks[35]$_DFF_PN0_  (.Q(\cfg_lba_blocks[35] ),
     .CLK(\clknet_2_2__leaf_u_ahb/_1429_ ),
     .RESET_B(net11335),
-    .SCD(net17206),
+    .SCD(net17204),
     .D(net11793),
     .SCE(net14412));
  sg13g2_sdfrbpq_1 \u_ahb/cfg_lba_blocks[36]$_DFF_PN0_  (.Q(\cfg_lba_blocks[36] ),
     .CLK(\clknet_2_2__leaf_u_ahb/_1429_ ),
     .RESET_B(net11334),
-    .SCD(net16984),
+    .SCD(net16982),
     .D(net11759),
     .SCE(net14416));
  sg13g2_sdfrbpq_1 \u_ahb/cfg_lba_blocks[37]$_DFF_PN0_  (.Q(\cfg_lba_blocks[37] ),
     .CLK(\clknet_2_2__leaf_u_ahb/_1429_ ),
     .RESET_B(net10768),
-    .SCD(net16988),
+    .SCD(net16986),
     .D(net11804),
     .SCE(net14412));
  sg13g2_sdfrbpq_1 \u_ahb/cfg_lba_blocks[38]$_DFF_PN0_  (.Q(\cfg_lba_blocks[38] ),
     .CLK(\clknet_2_0__leaf_u_ahb/_1429_ ),
     .RESET_B(net11355),
-    .SCD(net17118),
+    .SCD(net17116),
     .D(net11808),
     .SCE(net14397));
  sg13g2_sdfrbpq_1 \u_ahb/cfg_lba_blocks[39]$_DFF_PN0_  (.Q(\cfg_lba_blocks[39] ),
@@ -48874,7 +48875,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_ahb/cfg_lba_blocks[45]$_DFF_PN0_  (.Q(\cfg_lba_blocks[45] ),
     .CLK(\clknet_2_0__leaf_u_ahb/_1429_ ),
     .RESET_B(net11349),
-    .SCD(net17120),
+    .SCD(net17118),
     .D(net11856),
     .SCE(net14401));
  sg13g2_sdfrbpq_1 \u_ahb/cfg_lba_blocks[46]$_DFF_PN0_  (.Q(\cfg_lba_blocks[46] ),
@@ -48886,7 +48887,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_ahb/cfg_lba_blocks[47]$_DFF_PN0_  (.Q(\cfg_lba_blocks[47] ),
     .CLK(\clknet_2_1__leaf_u_ahb/_1429_ ),
     .RESET_B(net11342),
-    .SCD(net17126),
+    .SCD(net17124),
     .D(net11865),
     .SCE(net14419));
  sg13g2_sdfrbpq_1 \u_ahb/cfg_lba_blocks[48]$_DFF_PN1_  (.Q(\u_ahb/_0055_ ),
@@ -49054,13 +49055,13 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_ahb/cfg_lba_blocks[72]$_DFF_PN1_  (.Q(\u_ahb/_0056_ ),
     .CLK(\clknet_2_1__leaf_u_ahb/_1423_ ),
     .RESET_B(net10793),
-    .SCD(net16843),
+    .SCD(net16841),
     .D(net11754),
     .SCE(net14272));
  sg13g2_sdfrbpq_1 \u_ahb/cfg_lba_blocks[73]$_DFF_PN0_  (.Q(\cfg_lba_blocks[73] ),
     .CLK(\clknet_2_0__leaf_u_ahb/_1423_ ),
     .RESET_B(net10789),
-    .SCD(net16875),
+    .SCD(net16873),
     .D(net11847),
     .SCE(net14270));
  sg13g2_sdfrbpq_1 \u_ahb/cfg_lba_blocks[74]$_DFF_PN0_  (.Q(\cfg_lba_blocks[74] ),
@@ -49078,7 +49079,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_ahb/cfg_lba_blocks[76]$_DFF_PN0_  (.Q(\cfg_lba_blocks[76] ),
     .CLK(\clknet_2_2__leaf_u_ahb/_1423_ ),
     .RESET_B(net10858),
-    .SCD(net16962),
+    .SCD(net16960),
     .D(net11916),
     .SCE(net14275));
  sg13g2_sdfrbpq_1 \u_ahb/cfg_lba_blocks[77]$_DFF_PN0_  (.Q(\cfg_lba_blocks[77] ),
@@ -49096,7 +49097,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_ahb/cfg_lba_blocks[79]$_DFF_PN0_  (.Q(\cfg_lba_blocks[79] ),
     .CLK(\clknet_2_0__leaf_u_ahb/_1423_ ),
     .RESET_B(net10859),
-    .SCD(net16831),
+    .SCD(net16829),
     .D(net11935),
     .SCE(net14269));
  sg13g2_sdfrbpq_1 \u_ahb/cfg_lba_blocks[7]$_DFF_PN0_  (.Q(\cfg_lba_blocks[7] ),
@@ -49120,13 +49121,13 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_ahb/cfg_lba_blocks[82]$_DFF_PN0_  (.Q(\cfg_lba_blocks[82] ),
     .CLK(\clknet_2_2__leaf_u_ahb/_1423_ ),
     .RESET_B(net10858),
-    .SCD(net16829),
+    .SCD(net16827),
     .D(net11789),
     .SCE(net14278));
  sg13g2_sdfrbpq_1 \u_ahb/cfg_lba_blocks[83]$_DFF_PN0_  (.Q(\cfg_lba_blocks[83] ),
     .CLK(\clknet_2_1__leaf_u_ahb/_1423_ ),
     .RESET_B(net10792),
-    .SCD(net16835),
+    .SCD(net16833),
     .D(net11794),
     .SCE(net14372));
  sg13g2_sdfrbpq_1 \u_ahb/cfg_lba_blocks[84]$_DFF_PN0_  (.Q(\cfg_lba_blocks[84] ),
@@ -49150,7 +49151,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_ahb/cfg_lba_blocks[87]$_DFF_PN0_  (.Q(\cfg_lba_blocks[87] ),
     .CLK(\clknet_2_1__leaf_u_ahb/_1423_ ),
     .RESET_B(net10793),
-    .SCD(net16848),
+    .SCD(net16846),
     .D(net11819),
     .SCE(net14371));
  sg13g2_sdfrbpq_1 \u_ahb/cfg_lba_blocks[88]$_DFF_PN0_  (.Q(\cfg_lba_blocks[88] ),
@@ -49162,7 +49163,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_ahb/cfg_lba_blocks[89]$_DFF_PN0_  (.Q(\cfg_lba_blocks[89] ),
     .CLK(\clknet_2_1__leaf_u_ahb/_1423_ ),
     .RESET_B(net10791),
-    .SCD(net16899),
+    .SCD(net16897),
     .D(net11830),
     .SCE(net14272));
  sg13g2_sdfrbpq_1 \u_ahb/cfg_lba_blocks[8]$_DFF_PN0_  (.Q(\cfg_lba_blocks[8] ),
@@ -49210,7 +49211,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_ahb/cfg_lba_blocks[9]$_DFF_PN0_  (.Q(\cfg_lba_blocks[9] ),
     .CLK(net16738),
     .RESET_B(net11364),
-    .SCD(net16940),
+    .SCD(net16938),
     .D(net11948),
     .SCE(net14398));
  sg13g2_sdfrbpq_1 \u_ahb/cfg_nsid[0]$_DFF_PN1_  (.Q(\u_ahb/_0058_ ),
@@ -49228,13 +49229,13 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_ahb/cfg_nsid[11]$_DFF_PN0_  (.Q(\cfg_nsid[11] ),
     .CLK(\clknet_3_2__leaf_u_ahb/_1419_ ),
     .RESET_B(net11335),
-    .SCD(net16903),
+    .SCD(net16901),
     .D(net11793),
     .SCE(net14410));
  sg13g2_sdfrbpq_1 \u_ahb/cfg_nsid[12]$_DFF_PN0_  (.Q(\cfg_nsid[12] ),
     .CLK(\clknet_3_6__leaf_u_ahb/_1419_ ),
     .RESET_B(net10766),
-    .SCD(net17010),
+    .SCD(net17008),
     .D(net16656),
     .SCE(net14438));
  sg13g2_sdfrbpq_1 \u_ahb/cfg_nsid[13]$_DFF_PN0_  (.Q(\cfg_nsid[13] ),
@@ -49282,13 +49283,13 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_ahb/cfg_nsid[1]$_DFF_PN0_  (.Q(\cfg_nsid[1] ),
     .CLK(net13768),
     .RESET_B(net10780),
-    .SCD(net16901),
+    .SCD(net16899),
     .D(net11844),
     .SCE(net14436));
  sg13g2_sdfrbpq_1 \u_ahb/cfg_nsid[20]$_DFF_PN0_  (.Q(\cfg_nsid[20] ),
     .CLK(\clknet_3_7__leaf_u_ahb/_1419_ ),
     .RESET_B(net10820),
-    .SCD(net16898),
+    .SCD(net16896),
     .D(net11850),
     .SCE(net14437));
  sg13g2_sdfrbpq_1 \u_ahb/cfg_nsid[21]$_DFF_PN0_  (.Q(\cfg_nsid[21] ),
@@ -49306,7 +49307,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_ahb/cfg_nsid[23]$_DFF_PN0_  (.Q(\cfg_nsid[23] ),
     .CLK(\clknet_3_7__leaf_u_ahb/_1419_ ),
     .RESET_B(net10877),
-    .SCD(net16902),
+    .SCD(net16900),
     .D(net11863),
     .SCE(net14437));
  sg13g2_sdfrbpq_1 \u_ahb/cfg_nsid[24]$_DFF_PN0_  (.Q(\cfg_nsid[24] ),
@@ -49330,7 +49331,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_ahb/cfg_nsid[27]$_DFF_PN0_  (.Q(\cfg_nsid[27] ),
     .CLK(\clknet_3_3__leaf_u_ahb/_1419_ ),
     .RESET_B(net10765),
-    .SCD(net16834),
+    .SCD(net16832),
     .D(net11880),
     .SCE(net14438));
  sg13g2_sdfrbpq_1 \u_ahb/cfg_nsid[28]$_DFF_PN0_  (.Q(\cfg_nsid[28] ),
@@ -49366,19 +49367,19 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_ahb/cfg_nsid[3]$_DFF_PN0_  (.Q(\cfg_nsid[3] ),
     .CLK(\clknet_3_2__leaf_u_ahb/_1419_ ),
     .RESET_B(net11335),
-    .SCD(net16860),
+    .SCD(net16858),
     .D(net11910),
     .SCE(net14410));
  sg13g2_sdfrbpq_1 \u_ahb/cfg_nsid[4]$_DFF_PN0_  (.Q(\cfg_nsid[4] ),
     .CLK(\clknet_3_6__leaf_u_ahb/_1419_ ),
     .RESET_B(net10765),
-    .SCD(net16846),
+    .SCD(net16844),
     .D(net11919),
     .SCE(net14439));
  sg13g2_sdfrbpq_1 \u_ahb/cfg_nsid[5]$_DFF_PN0_  (.Q(\cfg_nsid[5] ),
     .CLK(\clknet_3_5__leaf_u_ahb/_1419_ ),
     .RESET_B(net10846),
-    .SCD(net16830),
+    .SCD(net16828),
     .D(net11921),
     .SCE(net14427));
  sg13g2_sdfrbpq_1 \u_ahb/cfg_nsid[6]$_DFF_PN0_  (.Q(\cfg_nsid[6] ),
@@ -49396,7 +49397,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_ahb/cfg_nsid[8]$_DFF_PN0_  (.Q(\cfg_nsid[8] ),
     .CLK(\clknet_3_7__leaf_u_ahb/_1419_ ),
     .RESET_B(net10763),
-    .SCD(net16825),
+    .SCD(net16823),
     .D(net11945),
     .SCE(net14437));
  sg13g2_sdfrbpq_1 \u_ahb/cfg_nsid[9]$_DFF_PN0_  (.Q(\cfg_nsid[9] ),
@@ -49510,7 +49511,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_ahb/cfg_window[34]$_DFF_PN0_  (.Q(\cfg_window[34] ),
     .CLK(\clknet_3_2__leaf_u_ahb/_1417_ ),
     .RESET_B(net11337),
-    .SCD(net16997),
+    .SCD(net16995),
     .D(net11892),
     .SCE(net14410));
  sg13g2_sdfrbpq_1 \u_ahb/cfg_window[35]$_DFF_PN0_  (.Q(\cfg_window[35] ),
@@ -49528,7 +49529,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_ahb/cfg_window[37]$_DFF_PN0_  (.Q(\cfg_window[37] ),
     .CLK(\clknet_3_4__leaf_u_ahb/_1417_ ),
     .RESET_B(net10846),
-    .SCD(net16887),
+    .SCD(net16885),
     .D(net11921),
     .SCE(net14429));
  sg13g2_sdfrbpq_1 \u_ahb/cfg_window[38]$_DFF_PN0_  (.Q(\cfg_window[38] ),
@@ -49564,7 +49565,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_ahb/cfg_window[43]$_DFF_PN0_  (.Q(\cfg_window[43] ),
     .CLK(\clknet_3_2__leaf_u_ahb/_1417_ ),
     .RESET_B(net11335),
-    .SCD(net16965),
+    .SCD(net16963),
     .D(net11796),
     .SCE(net14410));
  sg13g2_sdfrbpq_1 \u_ahb/cfg_window[44]$_DFF_PN0_  (.Q(\cfg_window[44] ),
@@ -49688,13 +49689,13 @@ module swa_top (ahb_hready,
     .D(net11904),
     .SCE(net14460));
  sg13g2_sdfrbpq_1 \u_ahb/commit$_DFF_PN0_  (.Q(\u_ahb/commit ),
-    .CLK(net16799),
+    .CLK(net16797),
     .RESET_B(net11960),
     .SCD(net15297),
     .D(net8260),
     .SCE(net14469));
  sg13g2_sdfrbpq_1 \u_ahb/data_error$_DFF_PN0_  (.Q(\u_ahb/data_error ),
-    .CLK(net16800),
+    .CLK(net16798),
     .RESET_B(net11966),
     .SCD(\u_clkctl/g_sync[1].u_overflow_sync/meta ),
     .D(\u_ahb/_0071_ ),
@@ -49721,13 +49722,13 @@ module swa_top (ahb_hready,
     .CLK(\clknet_1_1__leaf_u_ahb/_1415_ ),
     .RESET_B(net11959),
     .SCD(net15363),
-    .D(net17259),
+    .D(net17257),
     .SCE(net14474));
  sg13g2_sdfrbpq_1 \u_ahb/data_index[4]$_DFF_PN0_  (.Q(\u_ahb/data_index[4] ),
     .CLK(\clknet_1_0__leaf_u_ahb/_1415_ ),
     .RESET_B(net11959),
     .SCD(\u_ahb/data_index[2] ),
-    .D(net16815),
+    .D(net16813),
     .SCE(net14474));
  sg13g2_sdfrbpq_1 \u_ahb/data_index[5]$_DFF_PN0_  (.Q(\u_ahb/data_index[5] ),
     .CLK(\clknet_1_1__leaf_u_ahb/_1415_ ),
@@ -49742,7 +49743,7 @@ module swa_top (ahb_hready,
     .D(net9571),
     .SCE(net14474));
  sg13g2_sdfrbpq_1 \u_ahb/data_wait$_DFFE_PN0P_  (.Q(\u_ahb/data_wait ),
-    .CLK(net16799),
+    .CLK(net16797),
     .RESET_B(net11960),
     .SCD(\u_clkctl/rst_sync_n ),
     .D(\u_ahb/_0062_ ),
@@ -49754,7 +49755,7 @@ module swa_top (ahb_hready,
     .D(net15831),
     .SCE(net14888));
  sg13g2_sdfrbpq_1 \u_ahb/file_term[0]$_DFF_PN0_  (.Q(\u_ahb/file_term[0] ),
-    .CLK(net16801),
+    .CLK(net16799),
     .RESET_B(net11960),
     .SCD(\u_ahb/read_select[32] ),
     .D(\u_ahb/_0003_ ),
@@ -49858,7 +49859,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_ahb/file_view[368]$_DFF_PN0_  (.Q(\u_ahb/file_view[368] ),
     .CLK(\clknet_5_26__leaf_u_ahb/file_clk ),
     .RESET_B(net11355),
-    .SCD(net16971),
+    .SCD(net16969),
     .D(net10202),
     .SCE(net14401));
  sg13g2_sdfrbpq_1 \u_ahb/file_view[369]$_DFF_PN0_  (.Q(\u_ahb/file_view[369] ),
@@ -49924,7 +49925,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_ahb/file_view[379]$_DFF_PN0_  (.Q(\u_ahb/file_view[379] ),
     .CLK(\clknet_5_15__leaf_u_ahb/file_clk ),
     .RESET_B(net11353),
-    .SCD(net17171),
+    .SCD(net17169),
     .D(net10200),
     .SCE(net14396));
  sg13g2_sdfrbpq_1 \u_ahb/file_view[380]$_DFF_PN0_  (.Q(\u_ahb/file_view[380] ),
@@ -49960,7 +49961,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_ahb/file_view[481]$_DFF_PN0_  (.Q(\u_ahb/file_view[481] ),
     .CLK(\clknet_5_27__leaf_u_ahb/file_clk ),
     .RESET_B(net11338),
-    .SCD(net17168),
+    .SCD(net17166),
     .D(\sts_lost_frames[17] ),
     .SCE(net14415));
  sg13g2_sdfrbpq_1 \u_ahb/file_view[482]$_DFF_PN0_  (.Q(\u_ahb/file_view[482] ),
@@ -49978,7 +49979,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_ahb/file_view[484]$_DFF_PN0_  (.Q(\u_ahb/file_view[484] ),
     .CLK(\clknet_5_26__leaf_u_ahb/file_clk ),
     .RESET_B(net11355),
-    .SCD(net17089),
+    .SCD(net17087),
     .D(\sts_lost_frames[20] ),
     .SCE(net14401));
  sg13g2_sdfrbpq_1 \u_ahb/file_view[485]$_DFF_PN0_  (.Q(\u_ahb/file_view[485] ),
@@ -50002,7 +50003,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_ahb/file_view[488]$_DFF_PN0_  (.Q(\u_ahb/file_view[488] ),
     .CLK(\clknet_5_19__leaf_u_ahb/file_clk ),
     .RESET_B(net10769),
-    .SCD(net17028),
+    .SCD(net17026),
     .D(\sts_lost_frames[24] ),
     .SCE(net14414));
  sg13g2_sdfrbpq_1 \u_ahb/file_view[489]$_DFF_PN0_  (.Q(\u_ahb/file_view[489] ),
@@ -50014,13 +50015,13 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_ahb/file_view[490]$_DFF_PN0_  (.Q(\u_ahb/file_view[490] ),
     .CLK(\clknet_5_24__leaf_u_ahb/file_clk ),
     .RESET_B(net11356),
-    .SCD(net17069),
+    .SCD(net17067),
     .D(\sts_lost_frames[26] ),
     .SCE(net14404));
  sg13g2_sdfrbpq_1 \u_ahb/file_view[491]$_DFF_PN0_  (.Q(\u_ahb/file_view[491] ),
     .CLK(\clknet_5_25__leaf_u_ahb/file_clk ),
     .RESET_B(net11354),
-    .SCD(net17062),
+    .SCD(net17060),
     .D(\sts_lost_frames[27] ),
     .SCE(net14377));
  sg13g2_sdfrbpq_1 \u_ahb/file_view[492]$_DFF_PN0_  (.Q(\u_ahb/file_view[492] ),
@@ -50032,7 +50033,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_ahb/file_view[493]$_DFF_PN0_  (.Q(\u_ahb/file_view[493] ),
     .CLK(\clknet_5_15__leaf_u_ahb/file_clk ),
     .RESET_B(net11354),
-    .SCD(net17013),
+    .SCD(net17011),
     .D(\sts_lost_frames[29] ),
     .SCE(net14397));
  sg13g2_sdfrbpq_1 \u_ahb/file_view[494]$_DFF_PN0_  (.Q(\u_ahb/file_view[494] ),
@@ -50080,7 +50081,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_ahb/file_view[501]$_DFF_PN0_  (.Q(\u_ahb/file_view[501] ),
     .CLK(\clknet_5_31__leaf_u_ahb/file_clk ),
     .RESET_B(net11336),
-    .SCD(net17166),
+    .SCD(net17164),
     .D(\sts_lines[21] ),
     .SCE(net14415));
  sg13g2_sdfrbpq_1 \u_ahb/file_view[502]$_DFF_PN0_  (.Q(\u_ahb/file_view[502] ),
@@ -50116,7 +50117,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_ahb/file_view[507]$_DFF_PN0_  (.Q(\u_ahb/file_view[507] ),
     .CLK(\clknet_5_29__leaf_u_ahb/file_clk ),
     .RESET_B(net11259),
-    .SCD(net17077),
+    .SCD(net17075),
     .D(\sts_lines[27] ),
     .SCE(net14468));
  sg13g2_sdfrbpq_1 \u_ahb/file_view[508]$_DFF_PN0_  (.Q(\u_ahb/file_view[508] ),
@@ -50242,7 +50243,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_ahb/file_view[624]$_DFF_PN0_  (.Q(\u_ahb/file_view[624] ),
     .CLK(net16749),
     .RESET_B(net10806),
-    .SCD(net17151),
+    .SCD(net17149),
     .D(net9770),
     .SCE(net14347));
  sg13g2_sdfrbpq_1 \u_ahb/file_view[625]$_DFF_PN0_  (.Q(\u_ahb/file_view[625] ),
@@ -50452,7 +50453,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_ahb/file_view[751]$_DFF_PN0_  (.Q(\u_ahb/file_view[751] ),
     .CLK(\clknet_5_18__leaf_u_ahb/file_clk ),
     .RESET_B(net10857),
-    .SCD(net17186),
+    .SCD(net17184),
     .D(net9590),
     .SCE(net14382));
  sg13g2_sdfrbpq_1 \u_ahb/file_view[752]$_DFF_PN0_  (.Q(\u_ahb/file_view[752] ),
@@ -50476,7 +50477,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_ahb/file_view[755]$_DFF_PN0_  (.Q(\u_ahb/file_view[755] ),
     .CLK(\clknet_5_5__leaf_u_ahb/file_clk ),
     .RESET_B(net10789),
-    .SCD(net17208),
+    .SCD(net17206),
     .D(net9603),
     .SCE(net14267));
  sg13g2_sdfrbpq_1 \u_ahb/file_view[756]$_DFF_PN0_  (.Q(\u_ahb/file_view[756] ),
@@ -50572,7 +50573,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_ahb/g_stream[2].wake$_DFF_PN0_  (.Q(\cfg_wake[2] ),
     .CLK(\clknet_5_23__leaf_u_ahb/file_clk ),
     .RESET_B(net10845),
-    .SCD(net16974),
+    .SCD(net16972),
     .D(\u_ahb/_0045_ ),
     .SCE(net14440));
  sg13g2_sdfrbpq_1 \u_ahb/g_stream[3].wake$_DFF_PN0_  (.Q(\cfg_wake[3] ),
@@ -50776,13 +50777,13 @@ module swa_top (ahb_hready,
     .D(net8414),
     .SCE(net14865));
  sg13g2_sdfrbpq_1 \u_ahb/hreadyout$_DFFE_PN1P_  (.Q(\u_ahb/_0059_ ),
-    .CLK(net16802),
+    .CLK(net16800),
     .RESET_B(net11966),
     .SCD(net15343),
     .D(\u_ahb/_0064_ ),
     .SCE(net14474));
  sg13g2_sdfrbpq_2 \u_ahb/hresp$_DFFE_PN0P_  (.Q(net3103),
-    .CLK(net16800),
+    .CLK(net16798),
     .RESET_B(net11959),
     .SCD(\u_ahb/data_error ),
     .D(net3552),
@@ -51160,25 +51161,25 @@ module swa_top (ahb_hready,
     .D(\u_ahb/_0004_ ),
     .SCE(net14462));
  sg13g2_sdfrbpq_1 \u_ahb/read_select[20]$_DFF_PN0_  (.Q(\u_ahb/read_select[20] ),
-    .CLK(net16803),
+    .CLK(net16801),
     .RESET_B(net11963),
-    .SCD(net16970),
+    .SCD(net16968),
     .D(\u_ahb/_0021_ ),
     .SCE(net14464));
  sg13g2_sdfrbpq_1 \u_ahb/read_select[21]$_DFF_PN0_  (.Q(\u_ahb/read_select[21] ),
-    .CLK(net16804),
+    .CLK(net16802),
     .RESET_B(net11965),
     .SCD(\u_ahb/read_select[23] ),
     .D(\u_ahb/_0022_ ),
     .SCE(net14465));
  sg13g2_sdfrbpq_1 \u_ahb/read_select[22]$_DFF_PN0_  (.Q(\u_ahb/read_select[22] ),
-    .CLK(net16804),
+    .CLK(net16802),
     .RESET_B(net11963),
     .SCD(\u_ahb/read_select[18] ),
     .D(\u_ahb/_0023_ ),
     .SCE(net14464));
  sg13g2_sdfrbpq_1 \u_ahb/read_select[23]$_DFF_PN0_  (.Q(\u_ahb/read_select[23] ),
-    .CLK(net16804),
+    .CLK(net16802),
     .RESET_B(net11963),
     .SCD(net15423),
     .D(\u_ahb/_0024_ ),
@@ -51232,7 +51233,7 @@ module swa_top (ahb_hready,
     .D(\u_ahb/_0031_ ),
     .SCE(net14460));
  sg13g2_sdfrbpq_1 \u_ahb/read_select[32]$_DFF_PN0_  (.Q(\u_ahb/read_select[32] ),
-    .CLK(net16801),
+    .CLK(net16799),
     .RESET_B(net11960),
     .SCD(\u_ahb/read_wait ),
     .D(\u_ahb/_0032_ ),
@@ -51258,7 +51259,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_ahb/read_select[8]$_DFF_PN0_  (.Q(\u_ahb/read_select[8] ),
     .CLK(net16750),
     .RESET_B(net11961),
-    .SCD(net16936),
+    .SCD(net16934),
     .D(\u_ahb/_0009_ ),
     .SCE(net14461));
  sg13g2_sdfrbpq_1 \u_ahb/read_select[9]$_DFF_PN0_  (.Q(\u_ahb/read_select[9] ),
@@ -51731,7 +51732,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_clkctl/blk_seen[0]$_DFF_PN0_  (.Q(\u_clkctl/blk_seen[0] ),
     .CLK(net13291),
     .RESET_B(net10880),
-    .SCD(net17243),
+    .SCD(net17241),
     .D(net10365),
     .SCE(net14450));
  sg13g2_sdfrbpq_1 \u_clkctl/blk_seen[1]$_DFF_PN0_  (.Q(\u_clkctl/blk_seen[1] ),
@@ -51755,11 +51756,11 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_clkctl/busy[0]$_DFF_PN0_  (.Q(\busy[0] ),
     .CLK(net16750),
     .RESET_B(net11336),
-    .SCD(net16885),
+    .SCD(net16883),
     .D(net10203),
     .SCE(net14416));
  sg13g2_sdfrbpq_1 \u_clkctl/busy[1]$_DFF_PN0_  (.Q(\busy[1] ),
-    .CLK(net16805),
+    .CLK(net16803),
     .RESET_B(net10878),
     .SCD(net15350),
     .D(\sts_busy[1] ),
@@ -51795,15 +51796,15 @@ module swa_top (ahb_hready,
     .D(\u_clkctl/_012_ ),
     .SCE(net14453));
  sg13g2_sdfrbpq_1 \u_clkctl/g_branch[0].idle_count[1]$_DFFE_PN0P_  (.Q(\u_clkctl/g_branch[0].idle_count[1] ),
-    .CLK(net16805),
+    .CLK(net16803),
     .RESET_B(net10879),
     .SCD(\u_clkctl/g_branch[0].idle_count[2] ),
     .D(\u_clkctl/_011_ ),
     .SCE(net14453));
  sg13g2_sdfrbpq_1 \u_clkctl/g_branch[0].idle_count[2]$_DFFE_PN0P_  (.Q(\u_clkctl/g_branch[0].idle_count[2] ),
-    .CLK(net16805),
+    .CLK(net16803),
     .RESET_B(net10896),
-    .SCD(net16873),
+    .SCD(net16871),
     .D(\u_clkctl/_010_ ),
     .SCE(net14457));
  sg13g2_sdfrbpq_1 \u_clkctl/g_branch[0].idle_count[3]$_DFFE_PN0P_  (.Q(\u_clkctl/g_branch[0].idle_count[3] ),
@@ -51825,7 +51826,7 @@ module swa_top (ahb_hready,
     .D(\u_clkctl/g_branch[1].idle_count[4] ),
     .SCE(net14451));
  sg13g2_sdfrbpq_1 \u_clkctl/g_branch[1].en_q$_DFF_PN1_  (.Q(\u_clkctl/_002_ ),
-    .CLK(net16802),
+    .CLK(net16800),
     .RESET_B(net10887),
     .SCD(\u_clkctl/g_branch[1].idle_count[4] ),
     .D(\u_clkctl/_005_ ),
@@ -51909,7 +51910,7 @@ module swa_top (ahb_hready,
     .D(\u_clkctl/g_branch[3].idle_count[4] ),
     .SCE(net14303));
  sg13g2_sdfrbpq_1 \u_clkctl/g_branch[3].en_q$_DFF_PN1_  (.Q(\u_clkctl/_009_ ),
-    .CLK(net16806),
+    .CLK(net16804),
     .RESET_B(net11198),
     .SCD(\rec_data[34] ),
     .D(\u_clkctl/_003_ ),
@@ -52011,7 +52012,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_clkctl/g_sync[0].u_active_sync/u_stage2  (.Q(\active[0] ),
     .CLK(net16782),
     .RESET_B(net11353),
-    .SCD(net17057),
+    .SCD(net17055),
     .D(\u_clkctl/g_sync[0].u_active_sync/meta ),
     .SCE(net14396));
  sg13g2_sdfrbpq_1 \u_clkctl/g_sync[0].u_overflow_sync/u_stage1  (.Q(\u_clkctl/g_sync[0].u_overflow_sync/meta ),
@@ -52115,14 +52116,14 @@ module swa_top (ahb_hready,
     .CLK(clknet_leaf_7_clk_core),
     .GCLK(cmd_clk));
  sg13g2_sdfrbpq_1 \u_clkctl/u_rst_sync/u_stage1  (.Q(\u_clkctl/u_rst_sync/meta ),
-    .CLK(net16801),
+    .CLK(net16799),
     .RESET_B(net11960),
     .SCD(\u_ahb/data_wait ),
     .D(net13016),
     .SCE(net14472));
  sg13g2_tiehi \u_clkctl/u_rst_sync/u_stage1_13018  (.L_HI(net13016));
  sg13g2_sdfrbpq_1 \u_clkctl/u_rst_sync/u_stage2  (.Q(\u_clkctl/rst_sync_n ),
-    .CLK(net16799),
+    .CLK(net16797),
     .RESET_B(net11960),
     .SCD(net15296),
     .D(\u_clkctl/u_rst_sync/meta ),
@@ -52592,37 +52593,37 @@ module swa_top (ahb_hready,
     .B_N(\u_cmd/word0_q[58] ),
     .Y(\u_cmd/_0119_ ));
  sg13g2_nor2b_1 \u_cmd/_3385_  (.A(\u_cmd/net9553 ),
-    .B_N(\u_cmd/net17040 ),
+    .B_N(\u_cmd/net17038 ),
     .Y(\u_cmd/_0117_ ));
  sg13g2_nor2b_1 \u_cmd/_3386_  (.A(\u_cmd/net9554 ),
     .B_N(\u_cmd/net16121 ),
     .Y(\u_cmd/_0115_ ));
  sg13g2_nor2b_1 \u_cmd/_3387_  (.A(\u_cmd/net9555 ),
-    .B_N(\u_cmd/net17095 ),
+    .B_N(\u_cmd/net17093 ),
     .Y(\u_cmd/_0113_ ));
  sg13g2_nor2b_1 \u_cmd/_3388_  (.A(\u_cmd/net9555 ),
     .B_N(\u_cmd/net16243 ),
     .Y(\u_cmd/_0111_ ));
  sg13g2_nor2b_1 \u_cmd/_3389_  (.A(\u_cmd/net9548 ),
-    .B_N(\u_cmd/net17003 ),
+    .B_N(\u_cmd/net17001 ),
     .Y(\u_cmd/_0108_ ));
  sg13g2_nor2b_1 \u_cmd/_3390_  (.A(\u_cmd/net9549 ),
-    .B_N(\u_cmd/net17157 ),
+    .B_N(\u_cmd/net17155 ),
     .Y(\u_cmd/_0106_ ));
  sg13g2_nor2b_1 \u_cmd/_3391_  (.A(\u_cmd/net9550 ),
     .B_N(\u_cmd/word0_q[44] ),
     .Y(\u_cmd/_0104_ ));
  sg13g2_nor2b_1 \u_cmd/_3392_  (.A(\u_cmd/net9551 ),
-    .B_N(\u_cmd/net17163 ),
+    .B_N(\u_cmd/net17161 ),
     .Y(\u_cmd/_0102_ ));
  sg13g2_nor2b_1 \u_cmd/_3393_  (.A(\u_cmd/net9556 ),
     .B_N(\u_cmd/net16252 ),
     .Y(\u_cmd/_0100_ ));
  sg13g2_nor2b_1 \u_cmd/_3394_  (.A(\u_cmd/net9547 ),
-    .B_N(\u_cmd/net16981 ),
+    .B_N(\u_cmd/net16979 ),
     .Y(\u_cmd/_0097_ ));
  sg13g2_nor2b_1 \u_cmd/_3395_  (.A(\u_cmd/net9547 ),
-    .B_N(\u_cmd/net16938 ),
+    .B_N(\u_cmd/net16936 ),
     .Y(\u_cmd/_0095_ ));
  sg13g2_nor2b_1 \u_cmd/_3396_  (.A(\u_cmd/net9545 ),
     .B_N(\u_cmd/word0_q[34] ),
@@ -52655,10 +52656,10 @@ module swa_top (ahb_hready,
     .B_N(\u_cmd/word0_q[16] ),
     .Y(\u_cmd/_0073_ ));
  sg13g2_nor2b_1 \u_cmd/_3406_  (.A(\u_cmd/net9538 ),
-    .B_N(\u_cmd/net17029 ),
+    .B_N(\u_cmd/net17027 ),
     .Y(\u_cmd/_0071_ ));
  sg13g2_nor2b_1 \u_cmd/_3407_  (.A(\u_cmd/net9539 ),
-    .B_N(\u_cmd/net17014 ),
+    .B_N(\u_cmd/net17012 ),
     .Y(\u_cmd/_0069_ ));
  sg13g2_nor2b_1 \u_cmd/_3408_  (.A(\u_cmd/net9539 ),
     .B_N(\u_cmd/word0_q[10] ),
@@ -57378,16 +57379,16 @@ module swa_top (ahb_hready,
     .B_N(\u_cmd/word0_q[57] ),
     .Y(\u_cmd/_0118_ ));
  sg13g2_nor2b_1 \u_cmd/_4823_  (.A(\u_cmd/net9554 ),
-    .B_N(\u_cmd/net17055 ),
+    .B_N(\u_cmd/net17053 ),
     .Y(\u_cmd/_0114_ ));
  sg13g2_nor2b_1 \u_cmd/_4824_  (.A(\u_cmd/net9555 ),
     .B_N(\u_cmd/net16246 ),
     .Y(\u_cmd/_0109_ ));
  sg13g2_nor2b_1 \u_cmd/_4825_  (.A(\u_cmd/net9550 ),
-    .B_N(\u_cmd/net17153 ),
+    .B_N(\u_cmd/net17151 ),
     .Y(\u_cmd/_0105_ ));
  sg13g2_nor2b_1 \u_cmd/_4826_  (.A(\u_cmd/net9551 ),
-    .B_N(\u_cmd/net17165 ),
+    .B_N(\u_cmd/net17163 ),
     .Y(\u_cmd/_0101_ ));
  sg13g2_nor2b_1 \u_cmd/_4827_  (.A(\u_cmd/net9547 ),
     .B_N(\u_cmd/word0_q[37] ),
@@ -57408,7 +57409,7 @@ module swa_top (ahb_hready,
     .B_N(\u_cmd/word0_q[17] ),
     .Y(\u_cmd/_0074_ ));
  sg13g2_nor2b_1 \u_cmd/_4833_  (.A(\u_cmd/net9538 ),
-    .B_N(\u_cmd/net16992 ),
+    .B_N(\u_cmd/net16990 ),
     .Y(\u_cmd/_0070_ ));
  sg13g2_nor2b_1 \u_cmd/_4834_  (.A(\u_cmd/net9540 ),
     .B_N(\u_cmd/word0_q[9] ),
@@ -58281,10 +58282,10 @@ module swa_top (ahb_hready,
     .B_N(\u_cmd/net16136 ),
     .Y(\u_cmd/_0116_ ));
  sg13g2_nor2b_1 \u_cmd/_5089_  (.A(\u_cmd/net9548 ),
-    .B_N(\u_cmd/net17164 ),
+    .B_N(\u_cmd/net17162 ),
     .Y(\u_cmd/_0107_ ));
  sg13g2_nor2b_1 \u_cmd/_5090_  (.A(\u_cmd/net9547 ),
-    .B_N(\u_cmd/net17225 ),
+    .B_N(\u_cmd/net17223 ),
     .Y(\u_cmd/_0098_ ));
  sg13g2_nor2b_1 \u_cmd/_5091_  (.A(\u_cmd/net9544 ),
     .B_N(net16032),
@@ -58293,7 +58294,7 @@ module swa_top (ahb_hready,
     .B_N(\u_cmd/word0_q[23] ),
     .Y(\u_cmd/_0081_ ));
  sg13g2_nor2b_1 \u_cmd/_5093_  (.A(\u_cmd/net9538 ),
-    .B_N(\u_cmd/net16968 ),
+    .B_N(\u_cmd/net16966 ),
     .Y(\u_cmd/_0072_ ));
  sg13g2_nor2b_1 \u_cmd/_5094_  (.A(\u_cmd/net9540 ),
     .B_N(\u_cmd/word0_q[7] ),
@@ -60961,7 +60962,7 @@ module swa_top (ahb_hready,
     .B_N(\u_cmd/read_q[19] ),
     .Y(\u_cmd/_0147_ ));
  sg13g2_nor2b_1 \u_cmd/_5835_  (.A(\u_cmd/net9555 ),
-    .B_N(\u_cmd/net17009 ),
+    .B_N(\u_cmd/net17007 ),
     .Y(\u_cmd/_0112_ ));
  sg13g2_nor2b_1 \u_cmd/_5836_  (.A(\u_cmd/net9543 ),
     .B_N(\u_cmd/word0_q[19] ),
@@ -64043,7 +64044,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/beat_data[110]$_DFF_PN0_  (.Q(\sq_beat_data[110] ),
     .CLK(clknet_leaf_95_cmd_clk_regs),
     .RESET_B(net11048),
-    .SCD(net17193),
+    .SCD(net17191),
     .D(\u_cmd/_0050_ ),
     .SCE(net14696));
  sg13g2_sdfrbpq_1 \u_cmd/beat_data[111]$_DFF_PN0_  (.Q(\sq_beat_data[111] ),
@@ -64079,7 +64080,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/beat_data[116]$_DFF_PN0_  (.Q(\sq_beat_data[116] ),
     .CLK(clknet_leaf_84_cmd_clk_regs),
     .RESET_B(net11052),
-    .SCD(net17141),
+    .SCD(net17139),
     .D(\u_cmd/_0056_ ),
     .SCE(net14700));
  sg13g2_sdfrbpq_1 \u_cmd/beat_data[117]$_DFF_PN0_  (.Q(\sq_beat_data[117] ),
@@ -64127,13 +64128,13 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/beat_data[123]$_DFF_PN0_  (.Q(\sq_beat_data[123] ),
     .CLK(clknet_leaf_76_cmd_clk_regs),
     .RESET_B(net11054),
-    .SCD(net17196),
+    .SCD(net17194),
     .D(\u_cmd/_0064_ ),
     .SCE(net14707));
  sg13g2_sdfrbpq_1 \u_cmd/beat_data[124]$_DFF_PN0_  (.Q(\sq_beat_data[124] ),
     .CLK(clknet_leaf_77_cmd_clk_regs),
     .RESET_B(net11088),
-    .SCD(net17064),
+    .SCD(net17062),
     .D(\u_cmd/_0065_ ),
     .SCE(net14711));
  sg13g2_sdfrbpq_1 \u_cmd/beat_data[125]$_DFF_PN0_  (.Q(\sq_beat_data[125] ),
@@ -64145,7 +64146,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/beat_data[126]$_DFF_PN0_  (.Q(\sq_beat_data[126] ),
     .CLK(clknet_leaf_76_cmd_clk_regs),
     .RESET_B(net11091),
-    .SCD(net17032),
+    .SCD(net17030),
     .D(\u_cmd/_0067_ ),
     .SCE(net14712));
  sg13g2_sdfrbpq_1 \u_cmd/beat_data[127]$_DFF_PN0_  (.Q(\sq_beat_data[127] ),
@@ -64157,7 +64158,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/beat_data[12]$_DFF_PN0_  (.Q(\sq_beat_data[12] ),
     .CLK(clknet_leaf_63_cmd_clk_regs),
     .RESET_B(net11309),
-    .SCD(net17123),
+    .SCD(net17121),
     .D(\u_cmd/_0069_ ),
     .SCE(net14833));
  sg13g2_sdfrbpq_1 \u_cmd/beat_data[13]$_DFF_PN0_  (.Q(\sq_beat_data[13] ),
@@ -64181,13 +64182,13 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/beat_data[16]$_DFF_PN0_  (.Q(\sq_beat_data[16] ),
     .CLK(clknet_leaf_65_cmd_clk_regs),
     .RESET_B(net11314),
-    .SCD(net17059),
+    .SCD(net17057),
     .D(\u_cmd/_0073_ ),
     .SCE(net14840));
  sg13g2_sdfrbpq_1 \u_cmd/beat_data[17]$_DFF_PN0_  (.Q(\sq_beat_data[17] ),
     .CLK(clknet_leaf_65_cmd_clk_regs),
     .RESET_B(net11317),
-    .SCD(net16999),
+    .SCD(net16997),
     .D(\u_cmd/_0074_ ),
     .SCE(net14840));
  sg13g2_sdfrbpq_1 \u_cmd/beat_data[18]$_DFF_PN0_  (.Q(\sq_beat_data[18] ),
@@ -64362,13 +64363,13 @@ module swa_top (ahb_hready,
     .CLK(clknet_leaf_97_cmd_clk_regs),
     .RESET_B(net11047),
     .SCD(\u_cmd/read_q[47] ),
-    .D(net17099),
+    .D(net17097),
     .SCE(net14698));
  sg13g2_sdfrbpq_1 \u_cmd/beat_data[44]$_DFF_PN0_  (.Q(\sq_beat_data[44] ),
     .CLK(clknet_leaf_93_cmd_clk_regs),
     .RESET_B(net11064),
     .SCD(net16124),
-    .D(net17108),
+    .D(net17106),
     .SCE(net14698));
  sg13g2_sdfrbpq_1 \u_cmd/beat_data[45]$_DFF_PN0_  (.Q(\sq_beat_data[45] ),
     .CLK(clknet_leaf_92_cmd_clk_regs),
@@ -64757,7 +64758,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/blk_ready[1]$_DFF_PN0_  (.Q(\blk_ready[1] ),
     .CLK(clknet_leaf_31_cmd_clk_regs),
     .RESET_B(net11160),
-    .SCD(net16963),
+    .SCD(net16961),
     .D(\u_cmd/take[1] ),
     .SCE(net14332));
  sg13g2_sdfrbpq_2 \u_cmd/blk_ready[2]$_DFF_PN0_  (.Q(\blk_ready[2] ),
@@ -64769,7 +64770,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/blk_ready[3]$_DFF_PN0_  (.Q(\blk_ready[3] ),
     .CLK(clknet_leaf_29_cmd_clk_regs),
     .RESET_B(net11187),
-    .SCD(net16982),
+    .SCD(net16980),
     .D(\u_cmd/take[3] ),
     .SCE(net14537));
  sg13g2_sdfrbpq_1 \u_cmd/cmd_long$_DFF_PN0_  (.Q(\u_cmd/cmd_long ),
@@ -64901,7 +64902,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/cmd_slba[16]$_DFF_PN0_  (.Q(\u_cmd/cmd_slba[16] ),
     .CLK(net13614),
     .RESET_B(net10902),
-    .SCD(net17060),
+    .SCD(net17058),
     .D(\u_cmd/_0178_ ),
     .SCE(net14564));
  sg13g2_sdfrbpq_1 \u_cmd/cmd_slba[17]$_DFF_PN0_  (.Q(\u_cmd/cmd_slba[17] ),
@@ -64913,13 +64914,13 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/cmd_slba[18]$_DFF_PN0_  (.Q(\u_cmd/cmd_slba[18] ),
     .CLK(\clknet_4_2__leaf_u_cmd/_3223_ ),
     .RESET_B(net11156),
-    .SCD(net16961),
+    .SCD(net16959),
     .D(\u_cmd/_0180_ ),
     .SCE(net14329));
  sg13g2_sdfrbpq_1 \u_cmd/cmd_slba[19]$_DFF_PN0_  (.Q(\u_cmd/cmd_slba[19] ),
     .CLK(\clknet_4_2__leaf_u_cmd/_3223_ ),
     .RESET_B(net11157),
-    .SCD(net16876),
+    .SCD(net16874),
     .D(\u_cmd/_0181_ ),
     .SCE(net14329));
  sg13g2_sdfrbpq_1 \u_cmd/cmd_slba[1]$_DFF_PN0_  (.Q(\u_cmd/cmd_slba[1] ),
@@ -64937,7 +64938,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/cmd_slba[21]$_DFF_PN0_  (.Q(\u_cmd/cmd_slba[21] ),
     .CLK(\clknet_4_3__leaf_u_cmd/_3223_ ),
     .RESET_B(net11214),
-    .SCD(net17053),
+    .SCD(net17051),
     .D(\u_cmd/_0184_ ),
     .SCE(net14337));
  sg13g2_sdfrbpq_1 \u_cmd/cmd_slba[22]$_DFF_PN0_  (.Q(\u_cmd/cmd_slba[22] ),
@@ -65003,7 +65004,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/cmd_slba[31]$_DFF_PN0_  (.Q(\u_cmd/cmd_slba[31] ),
     .CLK(\clknet_4_3__leaf_u_cmd/_3223_ ),
     .RESET_B(net11214),
-    .SCD(net16950),
+    .SCD(net16948),
     .D(\u_cmd/_0195_ ),
     .SCE(net14322));
  sg13g2_sdfrbpq_1 \u_cmd/cmd_slba[32]$_DFF_PN0_  (.Q(\u_cmd/cmd_slba[32] ),
@@ -65147,7 +65148,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/cmd_tag[0]$_DFF_PN0_  (.Q(\u_cmd/cmd_tag[0] ),
     .CLK(net13389),
     .RESET_B(net11156),
-    .SCD(net17111),
+    .SCD(net17109),
     .D(\tag_issue_tag[0] ),
     .SCE(net14333));
  sg13g2_sdfrbpq_1 \u_cmd/cmd_tag[1]$_DFF_PN0_  (.Q(\u_cmd/cmd_tag[1] ),
@@ -65165,13 +65166,13 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/cmd_tag[3]$_DFF_PN0_  (.Q(\u_cmd/cmd_tag[3] ),
     .CLK(\clknet_4_2__leaf_u_cmd/_3223_ ),
     .RESET_B(net11157),
-    .SCD(net16949),
+    .SCD(net16947),
     .D(\tag_issue_tag[3] ),
     .SCE(net14329));
  sg13g2_sdfrbpq_1 \u_cmd/data_last$_DFF_PN0_  (.Q(\u_cmd/data_last ),
     .CLK(clknet_leaf_101_cmd_clk_regs),
     .RESET_B(net11059),
-    .SCD(net16889),
+    .SCD(net16887),
     .D(\u_cmd/sample_last ),
     .SCE(net14659));
  sg13g2_sdfrbpq_1 \u_cmd/data_odd$_DFF_PN0_  (.Q(\u_cmd/data_odd ),
@@ -65183,7 +65184,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/data_valid$_DFF_PN0_  (.Q(\u_cmd/data_valid ),
     .CLK(clknet_leaf_53_cmd_clk_regs),
     .RESET_B(net10968),
-    .SCD(net16930),
+    .SCD(net16928),
     .D(\u_cmd/sample_valid ),
     .SCE(net14604));
  sg13g2_sdfrbpq_1 \u_cmd/db_tail[0]$_DFF_PN0_  (.Q(\sq_db_tail[0] ),
@@ -65195,7 +65196,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/db_tail[1]$_DFF_PN0_  (.Q(\sq_db_tail[1] ),
     .CLK(\clknet_1_0__leaf_u_cmd/_3224_ ),
     .RESET_B(net11073),
-    .SCD(net17024),
+    .SCD(net17022),
     .D(\u_cmd/_0006_ ),
     .SCE(net14691));
  sg13g2_sdfrbpq_1 \u_cmd/db_tail[2]$_DFF_PN0_  (.Q(\sq_db_tail[2] ),
@@ -65237,7 +65238,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/g_intake[1].wait_low$_DFFE_PN0P_  (.Q(\u_cmd/g_intake[1].wait_low ),
     .CLK(clknet_leaf_31_cmd_clk_regs),
     .RESET_B(net11158),
-    .SCD(net16883),
+    .SCD(net16881),
     .D(\u_cmd/_0021_ ),
     .SCE(net14326));
  sg13g2_sdfrbpq_1 \u_cmd/g_intake[2].wait_low$_DFFE_PN0P_  (.Q(\u_cmd/g_intake[2].wait_low ),
@@ -65249,7 +65250,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/g_intake[3].wait_low$_DFFE_PN0P_  (.Q(\u_cmd/g_intake[3].wait_low ),
     .CLK(clknet_leaf_30_cmd_clk_regs),
     .RESET_B(net11160),
-    .SCD(net16994),
+    .SCD(net16992),
     .D(\u_cmd/_0019_ ),
     .SCE(net14306));
  sg13g2_dlygate4sd3_1 \u_cmd/hold15948  (.A(\u_cmd/word0_q[27] ),
@@ -65268,40 +65269,40 @@ module swa_top (ahb_hready,
     .X(\u_cmd/net16246 ));
  sg13g2_dlygate4sd3_1 \u_cmd/hold16254  (.A(\u_cmd/word0_q[40] ),
     .X(\u_cmd/net16252 ));
- sg13g2_dlygate4sd3_1 \u_cmd/hold16940  (.A(\u_cmd/word0_q[36] ),
-    .X(\u_cmd/net16938 ));
- sg13g2_dlygate4sd3_1 \u_cmd/hold16970  (.A(\u_cmd/word0_q[15] ),
-    .X(\u_cmd/net16968 ));
- sg13g2_dlygate4sd3_1 \u_cmd/hold16983  (.A(\u_cmd/word0_q[38] ),
-    .X(\u_cmd/net16981 ));
- sg13g2_dlygate4sd3_1 \u_cmd/hold16994  (.A(\u_cmd/word0_q[13] ),
-    .X(\u_cmd/net16992 ));
- sg13g2_dlygate4sd3_1 \u_cmd/hold17005  (.A(\u_cmd/word0_q[48] ),
-    .X(\u_cmd/net17003 ));
- sg13g2_dlygate4sd3_1 \u_cmd/hold17011  (.A(\u_cmd/word0_q[51] ),
-    .X(\u_cmd/net17009 ));
- sg13g2_dlygate4sd3_1 \u_cmd/hold17016  (.A(\u_cmd/word0_q[12] ),
-    .X(\u_cmd/net17014 ));
- sg13g2_dlygate4sd3_1 \u_cmd/hold17031  (.A(\u_cmd/word0_q[14] ),
-    .X(\u_cmd/net17029 ));
- sg13g2_dlygate4sd3_1 \u_cmd/hold17042  (.A(\u_cmd/word0_q[56] ),
-    .X(\u_cmd/net17040 ));
- sg13g2_dlygate4sd3_1 \u_cmd/hold17057  (.A(\u_cmd/word0_q[53] ),
-    .X(\u_cmd/net17055 ));
- sg13g2_dlygate4sd3_1 \u_cmd/hold17097  (.A(\u_cmd/word0_q[52] ),
-    .X(\u_cmd/net17095 ));
- sg13g2_dlygate4sd3_1 \u_cmd/hold17155  (.A(\u_cmd/word0_q[45] ),
-    .X(\u_cmd/net17153 ));
- sg13g2_dlygate4sd3_1 \u_cmd/hold17159  (.A(\u_cmd/word0_q[46] ),
-    .X(\u_cmd/net17157 ));
- sg13g2_dlygate4sd3_1 \u_cmd/hold17165  (.A(\u_cmd/word0_q[42] ),
+ sg13g2_dlygate4sd3_1 \u_cmd/hold16938  (.A(\u_cmd/word0_q[36] ),
+    .X(\u_cmd/net16936 ));
+ sg13g2_dlygate4sd3_1 \u_cmd/hold16968  (.A(\u_cmd/word0_q[15] ),
+    .X(\u_cmd/net16966 ));
+ sg13g2_dlygate4sd3_1 \u_cmd/hold16981  (.A(\u_cmd/word0_q[38] ),
+    .X(\u_cmd/net16979 ));
+ sg13g2_dlygate4sd3_1 \u_cmd/hold16992  (.A(\u_cmd/word0_q[13] ),
+    .X(\u_cmd/net16990 ));
+ sg13g2_dlygate4sd3_1 \u_cmd/hold17003  (.A(\u_cmd/word0_q[48] ),
+    .X(\u_cmd/net17001 ));
+ sg13g2_dlygate4sd3_1 \u_cmd/hold17009  (.A(\u_cmd/word0_q[51] ),
+    .X(\u_cmd/net17007 ));
+ sg13g2_dlygate4sd3_1 \u_cmd/hold17014  (.A(\u_cmd/word0_q[12] ),
+    .X(\u_cmd/net17012 ));
+ sg13g2_dlygate4sd3_1 \u_cmd/hold17029  (.A(\u_cmd/word0_q[14] ),
+    .X(\u_cmd/net17027 ));
+ sg13g2_dlygate4sd3_1 \u_cmd/hold17040  (.A(\u_cmd/word0_q[56] ),
+    .X(\u_cmd/net17038 ));
+ sg13g2_dlygate4sd3_1 \u_cmd/hold17055  (.A(\u_cmd/word0_q[53] ),
+    .X(\u_cmd/net17053 ));
+ sg13g2_dlygate4sd3_1 \u_cmd/hold17095  (.A(\u_cmd/word0_q[52] ),
+    .X(\u_cmd/net17093 ));
+ sg13g2_dlygate4sd3_1 \u_cmd/hold17153  (.A(\u_cmd/word0_q[45] ),
+    .X(\u_cmd/net17151 ));
+ sg13g2_dlygate4sd3_1 \u_cmd/hold17157  (.A(\u_cmd/word0_q[46] ),
+    .X(\u_cmd/net17155 ));
+ sg13g2_dlygate4sd3_1 \u_cmd/hold17163  (.A(\u_cmd/word0_q[42] ),
+    .X(\u_cmd/net17161 ));
+ sg13g2_dlygate4sd3_1 \u_cmd/hold17164  (.A(\u_cmd/word0_q[47] ),
+    .X(\u_cmd/net17162 ));
+ sg13g2_dlygate4sd3_1 \u_cmd/hold17165  (.A(\u_cmd/word0_q[41] ),
     .X(\u_cmd/net17163 ));
- sg13g2_dlygate4sd3_1 \u_cmd/hold17166  (.A(\u_cmd/word0_q[47] ),
-    .X(\u_cmd/net17164 ));
- sg13g2_dlygate4sd3_1 \u_cmd/hold17167  (.A(\u_cmd/word0_q[41] ),
-    .X(\u_cmd/net17165 ));
- sg13g2_dlygate4sd3_1 \u_cmd/hold17227  (.A(\u_cmd/word0_q[39] ),
-    .X(\u_cmd/net17225 ));
+ sg13g2_dlygate4sd3_1 \u_cmd/hold17225  (.A(\u_cmd/word0_q[39] ),
+    .X(\u_cmd/net17223 ));
  sg13g2_sdfrbpq_1 \u_cmd/next_slot[0]$_DFFE_PN0P_  (.Q(\u_cmd/next_slot[0] ),
     .CLK(clknet_leaf_33_cmd_clk_regs),
     .RESET_B(net11212),
@@ -65341,7 +65342,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/pending[2]$_DFF_PN0_  (.Q(\u_cmd/pending[2] ),
     .CLK(clknet_leaf_32_cmd_clk_regs),
     .RESET_B(net11158),
-    .SCD(net16886),
+    .SCD(net16884),
     .D(\u_cmd/_2946_ ),
     .SCE(net14326));
  sg13g2_sdfrbpq_1 \u_cmd/pending[3]$_DFF_PN0_  (.Q(\u_cmd/pending[3] ),
@@ -66670,7 +66671,7 @@ module swa_top (ahb_hready,
     .SCD(\u_cmd/read_q[24] ),
     .D(\u_cmd/mem_rdata[25] ),
     .SCE(net14640));
- sg13g2_sdfrbpq_2 \u_cmd/read_q[26]$_DFF_PN0_  (.Q(\u_cmd/read_q[26] ),
+ sg13g2_sdfrbpq_1 \u_cmd/read_q[26]$_DFF_PN0_  (.Q(\u_cmd/read_q[26] ),
     .CLK(clknet_leaf_60_cmd_clk_regs),
     .RESET_B(net10996),
     .SCD(\u_cmd/read_q[25] ),
@@ -66709,7 +66710,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/read_q[31]$_DFF_PN0_  (.Q(\u_cmd/read_q[31] ),
     .CLK(clknet_leaf_100_cmd_clk_regs),
     .RESET_B(net10996),
-    .SCD(net17258),
+    .SCD(net17256),
     .D(\u_cmd/mem_rdata[31] ),
     .SCE(net14656));
  sg13g2_sdfrbpq_1 \u_cmd/read_q[32]$_DFF_PN0_  (.Q(\u_cmd/read_q[32] ),
@@ -66739,7 +66740,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/read_q[36]$_DFF_PN0_  (.Q(\u_cmd/read_q[36] ),
     .CLK(clknet_leaf_99_cmd_clk_regs),
     .RESET_B(net11044),
-    .SCD(net17020),
+    .SCD(net17018),
     .D(\u_cmd/mem_rdata[36] ),
     .SCE(net14664));
  sg13g2_sdfrbpq_1 \u_cmd/read_q[37]$_DFF_PN0_  (.Q(\u_cmd/read_q[37] ),
@@ -67003,7 +67004,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/reading$_DFF_PN0_  (.Q(\u_cmd/reading ),
     .CLK(clknet_leaf_100_cmd_clk_regs),
     .RESET_B(net11011),
-    .SCD(net17236),
+    .SCD(net17234),
     .D(\u_cmd/_2967_ ),
     .SCE(net14641));
  sg13g2_sdfrbpq_1 \u_cmd/rows_left[0]$_DFF_PN0_  (.Q(\u_cmd/rows_left[0] ),
@@ -67051,13 +67052,13 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/sample_odd$_DFF_PN0_  (.Q(\u_cmd/sample_odd ),
     .CLK(clknet_leaf_53_cmd_clk_regs),
     .RESET_B(net11153),
-    .SCD(net16851),
+    .SCD(net16849),
     .D(net9176),
     .SCE(net14604));
  sg13g2_sdfrbpq_1 \u_cmd/sample_valid$_DFF_PN0_  (.Q(\u_cmd/sample_valid ),
     .CLK(clknet_leaf_53_cmd_clk_regs),
     .RESET_B(net10971),
-    .SCD(net16850),
+    .SCD(net16848),
     .D(net4473),
     .SCE(net14604));
  sg13g2_sdfrbpq_1 \u_cmd/seen_slot[0]$_DFF_PN0_  (.Q(\u_cmd/seen_slot[0] ),
@@ -67069,7 +67070,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/seen_slot[1]$_DFF_PN0_  (.Q(\u_cmd/seen_slot[1] ),
     .CLK(net13442),
     .RESET_B(net11274),
-    .SCD(net17056),
+    .SCD(net17054),
     .D(net16101),
     .SCE(net14781));
  sg13g2_sdfrbpq_1 \u_cmd/seen_slot[2]$_DFF_PN0_  (.Q(\u_cmd/seen_slot[2] ),
@@ -67081,7 +67082,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/seen_slot[3]$_DFF_PN0_  (.Q(\u_cmd/seen_slot[3] ),
     .CLK(clknet_leaf_15_cmd_clk_regs),
     .RESET_B(net11164),
-    .SCD(net17113),
+    .SCD(net17111),
     .D(\blk_slot[3] ),
     .SCE(net14529));
  sg13g2_sdfrbpq_1 \u_cmd/seen_valid[0]$_DFF_PN0_  (.Q(\u_cmd/seen_valid[0] ),
@@ -67105,7 +67106,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/seen_valid[3]$_DFF_PN0_  (.Q(\u_cmd/seen_valid[3] ),
     .CLK(clknet_leaf_29_cmd_clk_regs),
     .RESET_B(net11159),
-    .SCD(net16985),
+    .SCD(net16983),
     .D(net9651),
     .SCE(net14305));
  sg13g2_sdfrbpq_1 \u_cmd/table_bytes[0]$_DFF_PN0_  (.Q(\u_cmd/table_bytes[0] ),
@@ -67201,7 +67202,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_bytes[12]$_DFF_PN0_  (.Q(\u_cmd/table_bytes[12] ),
     .CLK(\clknet_5_25__leaf_u_cmd/_3233_ ),
     .RESET_B(net10918),
-    .SCD(net17158),
+    .SCD(net17156),
     .D(\u_cmd/_3035_ ),
     .SCE(net14551));
  sg13g2_sdfrbpq_1 \u_cmd/table_bytes[13]$_DFF_PN0_  (.Q(\u_cmd/table_bytes[13] ),
@@ -67321,7 +67322,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_bytes[30]$_DFF_PN0_  (.Q(\u_cmd/table_bytes[30] ),
     .CLK(\clknet_5_26__leaf_u_cmd/_3231_ ),
     .RESET_B(net10917),
-    .SCD(net17263),
+    .SCD(net17261),
     .D(net10146),
     .SCE(net14532));
  sg13g2_sdfrbpq_1 \u_cmd/table_bytes[31]$_DFF_PN0_  (.Q(\u_cmd/table_bytes[31] ),
@@ -67357,13 +67358,13 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_bytes[36]$_DFF_PN0_  (.Q(\u_cmd/table_bytes[36] ),
     .CLK(\clknet_5_27__leaf_u_cmd/_3231_ ),
     .RESET_B(net10925),
-    .SCD(net17054),
+    .SCD(net17052),
     .D(net10134),
     .SCE(net14548));
  sg13g2_sdfrbpq_1 \u_cmd/table_bytes[37]$_DFF_PN0_  (.Q(\u_cmd/table_bytes[37] ),
     .CLK(\clknet_5_25__leaf_u_cmd/_3231_ ),
     .RESET_B(net10917),
-    .SCD(net17217),
+    .SCD(net17215),
     .D(net10132),
     .SCE(net14546));
  sg13g2_sdfrbpq_1 \u_cmd/table_bytes[38]$_DFF_PN0_  (.Q(\u_cmd/table_bytes[38] ),
@@ -67585,7 +67586,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_bytes[70]$_DFF_PN0_  (.Q(\u_cmd/table_bytes[70] ),
     .CLK(net13652),
     .RESET_B(net10952),
-    .SCD(net17039),
+    .SCD(net17037),
     .D(\blk_bytes[14] ),
     .SCE(net14599));
  sg13g2_sdfrbpq_1 \u_cmd/table_bytes[71]$_DFF_PN0_  (.Q(\u_cmd/table_bytes[71] ),
@@ -67639,7 +67640,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_bytes[79]$_DFF_PN0_  (.Q(\u_cmd/table_bytes[79] ),
     .CLK(net13654),
     .RESET_B(net10959),
-    .SCD(net17091),
+    .SCD(net17089),
     .D(\blk_bytes[23] ),
     .SCE(net14604));
  sg13g2_sdfrbpq_1 \u_cmd/table_bytes[7]$_DFF_PN0_  (.Q(\u_cmd/table_bytes[7] ),
@@ -67651,7 +67652,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_bytes[80]$_DFF_PN0_  (.Q(\u_cmd/table_bytes[80] ),
     .CLK(net13395),
     .RESET_B(net10991),
-    .SCD(net17048),
+    .SCD(net17046),
     .D(\blk_bytes[24] ),
     .SCE(net14603));
  sg13g2_sdfrbpq_1 \u_cmd/table_bytes[81]$_DFF_PN0_  (.Q(\u_cmd/table_bytes[81] ),
@@ -67663,13 +67664,13 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_bytes[82]$_DFF_PN0_  (.Q(\u_cmd/table_bytes[82] ),
     .CLK(net13654),
     .RESET_B(net10952),
-    .SCD(net17117),
+    .SCD(net17115),
     .D(\blk_bytes[26] ),
     .SCE(net14600));
  sg13g2_sdfrbpq_1 \u_cmd/table_bytes[83]$_DFF_PN0_  (.Q(\u_cmd/table_bytes[83] ),
     .CLK(net13652),
     .RESET_B(net10992),
-    .SCD(net16976),
+    .SCD(net16974),
     .D(\blk_bytes[27] ),
     .SCE(net14608));
  sg13g2_sdfrbpq_1 \u_cmd/table_bytes[84]$_DFF_PN0_  (.Q(\u_cmd/table_bytes[84] ),
@@ -67957,7 +67958,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_crc[126]$_DFF_PN0_  (.Q(\u_cmd/table_crc[126] ),
     .CLK(\clknet_5_6__leaf_u_cmd/_3230_ ),
     .RESET_B(net11219),
-    .SCD(net17202),
+    .SCD(net17200),
     .D(net10108),
     .SCE(net14213));
  sg13g2_sdfrbpq_1 \u_cmd/table_crc[127]$_DFF_PN0_  (.Q(\u_cmd/table_crc[127] ),
@@ -67987,7 +67988,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_crc[130]$_DFF_PN0_  (.Q(\u_cmd/table_crc[130] ),
     .CLK(net13682),
     .RESET_B(net11294),
-    .SCD(net17167),
+    .SCD(net17165),
     .D(net16037),
     .SCE(net14805));
  sg13g2_sdfrbpq_1 \u_cmd/table_crc[131]$_DFF_PN0_  (.Q(\u_cmd/table_crc[131] ),
@@ -68011,13 +68012,13 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_crc[134]$_DFF_PN0_  (.Q(\u_cmd/table_crc[134] ),
     .CLK(\clknet_5_29__leaf_u_cmd/_3229_ ),
     .RESET_B(net11293),
-    .SCD(net17085),
+    .SCD(net17083),
     .D(net16111),
     .SCE(net14805));
  sg13g2_sdfrbpq_1 \u_cmd/table_crc[135]$_DFF_PN0_  (.Q(\u_cmd/table_crc[135] ),
     .CLK(\clknet_5_26__leaf_u_cmd/_3229_ ),
     .RESET_B(net11292),
-    .SCD(net17261),
+    .SCD(net17259),
     .D(net16082),
     .SCE(net14812));
  sg13g2_sdfrbpq_1 \u_cmd/table_crc[136]$_DFF_PN0_  (.Q(\u_cmd/table_crc[136] ),
@@ -68083,7 +68084,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_crc[145]$_DFF_PN0_  (.Q(\u_cmd/table_crc[145] ),
     .CLK(net13401),
     .RESET_B(net11296),
-    .SCD(net17254),
+    .SCD(net17252),
     .D(net16104),
     .SCE(net14814));
  sg13g2_sdfrbpq_1 \u_cmd/table_crc[146]$_DFF_PN0_  (.Q(\u_cmd/table_crc[146] ),
@@ -68101,7 +68102,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_crc[148]$_DFF_PN0_  (.Q(\u_cmd/table_crc[148] ),
     .CLK(\clknet_5_16__leaf_u_cmd/_3229_ ),
     .RESET_B(net11280),
-    .SCD(net16964),
+    .SCD(net16962),
     .D(\blk_crc[52] ),
     .SCE(net14787));
  sg13g2_sdfrbpq_1 \u_cmd/table_crc[149]$_DFF_PN0_  (.Q(\u_cmd/table_crc[149] ),
@@ -68125,7 +68126,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_crc[151]$_DFF_PN0_  (.Q(\u_cmd/table_crc[151] ),
     .CLK(\clknet_5_19__leaf_u_cmd/_3229_ ),
     .RESET_B(net11282),
-    .SCD(net17191),
+    .SCD(net17189),
     .D(\blk_crc[55] ),
     .SCE(net14785));
  sg13g2_sdfrbpq_1 \u_cmd/table_crc[152]$_DFF_PN0_  (.Q(\u_cmd/table_crc[152] ),
@@ -68137,7 +68138,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_crc[153]$_DFF_PN0_  (.Q(\u_cmd/table_crc[153] ),
     .CLK(\clknet_5_16__leaf_u_cmd/_3229_ ),
     .RESET_B(net11264),
-    .SCD(net16933),
+    .SCD(net16931),
     .D(\blk_crc[57] ),
     .SCE(net14787));
  sg13g2_sdfrbpq_1 \u_cmd/table_crc[154]$_DFF_PN0_  (.Q(\u_cmd/table_crc[154] ),
@@ -68149,7 +68150,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_crc[155]$_DFF_PN0_  (.Q(\u_cmd/table_crc[155] ),
     .CLK(\clknet_5_19__leaf_u_cmd/_3229_ ),
     .RESET_B(net11282),
-    .SCD(net17195),
+    .SCD(net17193),
     .D(\blk_crc[59] ),
     .SCE(net14790));
  sg13g2_sdfrbpq_1 \u_cmd/table_crc[156]$_DFF_PN0_  (.Q(\u_cmd/table_crc[156] ),
@@ -68167,7 +68168,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_crc[158]$_DFF_PN0_  (.Q(\u_cmd/table_crc[158] ),
     .CLK(\clknet_5_17__leaf_u_cmd/_3229_ ),
     .RESET_B(net11265),
-    .SCD(net16977),
+    .SCD(net16975),
     .D(\blk_crc[62] ),
     .SCE(net14797));
  sg13g2_sdfrbpq_1 \u_cmd/table_crc[159]$_DFF_PN0_  (.Q(\u_cmd/table_crc[159] ),
@@ -68197,7 +68198,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_crc[162]$_DFF_PN0_  (.Q(\u_cmd/table_crc[162] ),
     .CLK(\clknet_5_18_0_u_cmd/_3228_ ),
     .RESET_B(net11294),
-    .SCD(net17180),
+    .SCD(net17178),
     .D(net16037),
     .SCE(net14806));
  sg13g2_sdfrbpq_1 \u_cmd/table_crc[163]$_DFF_PN0_  (.Q(\u_cmd/table_crc[163] ),
@@ -68227,19 +68228,19 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_crc[167]$_DFF_PN0_  (.Q(\u_cmd/table_crc[167] ),
     .CLK(\clknet_5_29_0_u_cmd/_3228_ ),
     .RESET_B(net11292),
-    .SCD(net17181),
+    .SCD(net17179),
     .D(net16082),
     .SCE(net14813));
  sg13g2_sdfrbpq_1 \u_cmd/table_crc[168]$_DFF_PN0_  (.Q(\u_cmd/table_crc[168] ),
     .CLK(\clknet_5_29_0_u_cmd/_3228_ ),
     .RESET_B(net11295),
-    .SCD(net17150),
+    .SCD(net17148),
     .D(net16131),
     .SCE(net14809));
  sg13g2_sdfrbpq_1 \u_cmd/table_crc[169]$_DFF_PN0_  (.Q(\u_cmd/table_crc[169] ),
     .CLK(\clknet_5_29_0_u_cmd/_3228_ ),
     .RESET_B(net11295),
-    .SCD(net17205),
+    .SCD(net17203),
     .D(net16094),
     .SCE(net14814));
  sg13g2_sdfrbpq_1 \u_cmd/table_crc[16]$_DFF_PN0_  (.Q(\u_cmd/table_crc[16] ),
@@ -68317,7 +68318,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_crc[180]$_DFF_PN0_  (.Q(\u_cmd/table_crc[180] ),
     .CLK(\clknet_5_19_0_u_cmd/_3228_ ),
     .RESET_B(net11300),
-    .SCD(net17004),
+    .SCD(net17002),
     .D(\blk_crc[52] ),
     .SCE(net14793));
  sg13g2_sdfrbpq_1 \u_cmd/table_crc[181]$_DFF_PN0_  (.Q(\u_cmd/table_crc[181] ),
@@ -68365,7 +68366,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_crc[188]$_DFF_PN0_  (.Q(\u_cmd/table_crc[188] ),
     .CLK(\clknet_5_19_0_u_cmd/_3228_ ),
     .RESET_B(net11282),
-    .SCD(net17179),
+    .SCD(net17177),
     .D(\blk_crc[60] ),
     .SCE(net14790));
  sg13g2_sdfrbpq_1 \u_cmd/table_crc[189]$_DFF_PN0_  (.Q(\u_cmd/table_crc[189] ),
@@ -68461,7 +68462,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_crc[201]$_DFF_PN0_  (.Q(\u_cmd/table_crc[201] ),
     .CLK(\clknet_5_30__leaf_u_cmd/_3227_ ),
     .RESET_B(net11268),
-    .SCD(net17257),
+    .SCD(net17255),
     .D(net10468),
     .SCE(net14812));
  sg13g2_sdfrbpq_1 \u_cmd/table_crc[202]$_DFF_PN0_  (.Q(\u_cmd/table_crc[202] ),
@@ -68539,7 +68540,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_crc[213]$_DFF_PN0_  (.Q(\u_cmd/table_crc[213] ),
     .CLK(\clknet_5_13__leaf_u_cmd/_3227_ ),
     .RESET_B(net11278),
-    .SCD(net17133),
+    .SCD(net17131),
     .D(net10486),
     .SCE(net14779));
  sg13g2_sdfrbpq_1 \u_cmd/table_crc[214]$_DFF_PN0_  (.Q(\u_cmd/table_crc[214] ),
@@ -68551,13 +68552,13 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_crc[215]$_DFF_PN0_  (.Q(\u_cmd/table_crc[215] ),
     .CLK(\clknet_5_13__leaf_u_cmd/_3227_ ),
     .RESET_B(net11278),
-    .SCD(net17156),
+    .SCD(net17154),
     .D(net10484),
     .SCE(net14779));
  sg13g2_sdfrbpq_1 \u_cmd/table_crc[216]$_DFF_PN0_  (.Q(\u_cmd/table_crc[216] ),
     .CLK(\clknet_5_12__leaf_u_cmd/_3227_ ),
     .RESET_B(net11278),
-    .SCD(net17185),
+    .SCD(net17183),
     .D(net10483),
     .SCE(net14778));
  sg13g2_sdfrbpq_1 \u_cmd/table_crc[217]$_DFF_PN0_  (.Q(\u_cmd/table_crc[217] ),
@@ -68569,7 +68570,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_crc[218]$_DFF_PN0_  (.Q(\u_cmd/table_crc[218] ),
     .CLK(\clknet_5_12__leaf_u_cmd/_3227_ ),
     .RESET_B(net11273),
-    .SCD(net17200),
+    .SCD(net17198),
     .D(net10481),
     .SCE(net14775));
  sg13g2_sdfrbpq_1 \u_cmd/table_crc[219]$_DFF_PN0_  (.Q(\u_cmd/table_crc[219] ),
@@ -68599,13 +68600,13 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_crc[222]$_DFF_PN0_  (.Q(\u_cmd/table_crc[222] ),
     .CLK(\clknet_5_15__leaf_u_cmd/_3227_ ),
     .RESET_B(net11273),
-    .SCD(net17240),
+    .SCD(net17238),
     .D(net10476),
     .SCE(net14775));
  sg13g2_sdfrbpq_1 \u_cmd/table_crc[223]$_DFF_PN0_  (.Q(\u_cmd/table_crc[223] ),
     .CLK(\clknet_5_15__leaf_u_cmd/_3227_ ),
     .RESET_B(net11275),
-    .SCD(net17198),
+    .SCD(net17196),
     .D(net10475),
     .SCE(net14776));
  sg13g2_sdfrbpq_1 \u_cmd/table_crc[224]$_DFF_PN0_  (.Q(\u_cmd/table_crc[224] ),
@@ -68647,7 +68648,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_crc[22]$_DFF_PN0_  (.Q(\u_cmd/table_crc[22] ),
     .CLK(\clknet_5_5__leaf_u_cmd/_3233_ ),
     .RESET_B(net11232),
-    .SCD(net17275),
+    .SCD(net17273),
     .D(\u_cmd/_2982_ ),
     .SCE(net14486));
  sg13g2_sdfrbpq_1 \u_cmd/table_crc[230]$_DFF_PN0_  (.Q(\u_cmd/table_crc[230] ),
@@ -68731,7 +68732,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_crc[242]$_DFF_PN0_  (.Q(\u_cmd/table_crc[242] ),
     .CLK(\clknet_5_30__leaf_u_cmd/_3226_ ),
     .RESET_B(net11279),
-    .SCD(net17144),
+    .SCD(net17142),
     .D(net10490),
     .SCE(net14785));
  sg13g2_sdfrbpq_1 \u_cmd/table_crc[243]$_DFF_PN0_  (.Q(\u_cmd/table_crc[243] ),
@@ -68809,7 +68810,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_crc[254]$_DFF_PN0_  (.Q(\u_cmd/table_crc[254] ),
     .CLK(\clknet_5_15__leaf_u_cmd/_3226_ ),
     .RESET_B(net11273),
-    .SCD(net17052),
+    .SCD(net17050),
     .D(net10476),
     .SCE(net14781));
  sg13g2_sdfrbpq_1 \u_cmd/table_crc[255]$_DFF_PN0_  (.Q(\u_cmd/table_crc[255] ),
@@ -69043,7 +69044,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_crc[59]$_DFF_PN0_  (.Q(\u_cmd/table_crc[59] ),
     .CLK(\clknet_5_6__leaf_u_cmd/_3232_ ),
     .RESET_B(net11256),
-    .SCD(net17274),
+    .SCD(net17272),
     .D(\u_cmd/_3022_ ),
     .SCE(net14487));
  sg13g2_sdfrbpq_1 \u_cmd/table_crc[5]$_DFF_PN0_  (.Q(\u_cmd/table_crc[5] ),
@@ -69079,7 +69080,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_crc[64]$_DFF_PN0_  (.Q(\u_cmd/table_crc[64] ),
     .CLK(\clknet_5_7__leaf_u_cmd/_3231_ ),
     .RESET_B(net11227),
-    .SCD(net17083),
+    .SCD(net17081),
     .D(net10131),
     .SCE(net14211));
  sg13g2_sdfrbpq_1 \u_cmd/table_crc[65]$_DFF_PN0_  (.Q(\u_cmd/table_crc[65] ),
@@ -69121,7 +69122,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_crc[70]$_DFF_PN0_  (.Q(\u_cmd/table_crc[70] ),
     .CLK(\clknet_5_12__leaf_u_cmd/_3231_ ),
     .RESET_B(net11221),
-    .SCD(net17234),
+    .SCD(net17232),
     .D(net10103),
     .SCE(net14211));
  sg13g2_sdfrbpq_1 \u_cmd/table_crc[71]$_DFF_PN0_  (.Q(\u_cmd/table_crc[71] ),
@@ -69139,7 +69140,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_crc[73]$_DFF_PN0_  (.Q(\u_cmd/table_crc[73] ),
     .CLK(\clknet_5_9__leaf_u_cmd/_3231_ ),
     .RESET_B(net11231),
-    .SCD(net17237),
+    .SCD(net17235),
     .D(net10100),
     .SCE(net14219));
  sg13g2_sdfrbpq_1 \u_cmd/table_crc[74]$_DFF_PN0_  (.Q(\u_cmd/table_crc[74] ),
@@ -69157,13 +69158,13 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_crc[76]$_DFF_PN0_  (.Q(\u_cmd/table_crc[76] ),
     .CLK(\clknet_5_10__leaf_u_cmd/_3231_ ),
     .RESET_B(net11242),
-    .SCD(net17247),
+    .SCD(net17245),
     .D(net10128),
     .SCE(net14224));
  sg13g2_sdfrbpq_1 \u_cmd/table_crc[77]$_DFF_PN0_  (.Q(\u_cmd/table_crc[77] ),
     .CLK(\clknet_5_12__leaf_u_cmd/_3231_ ),
     .RESET_B(net11216),
-    .SCD(net17262),
+    .SCD(net17260),
     .D(net10127),
     .SCE(net14212));
  sg13g2_sdfrbpq_1 \u_cmd/table_crc[78]$_DFF_PN0_  (.Q(\u_cmd/table_crc[78] ),
@@ -69187,13 +69188,13 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_crc[80]$_DFF_PN0_  (.Q(\u_cmd/table_crc[80] ),
     .CLK(net13579),
     .RESET_B(net11222),
-    .SCD(net17063),
+    .SCD(net17061),
     .D(net10124),
     .SCE(net14210));
  sg13g2_sdfrbpq_1 \u_cmd/table_crc[81]$_DFF_PN0_  (.Q(\u_cmd/table_crc[81] ),
     .CLK(\clknet_5_12__leaf_u_cmd/_3231_ ),
     .RESET_B(net11216),
-    .SCD(net17226),
+    .SCD(net17224),
     .D(net10123),
     .SCE(net14222));
  sg13g2_sdfrbpq_1 \u_cmd/table_crc[82]$_DFF_PN0_  (.Q(\u_cmd/table_crc[82] ),
@@ -69229,19 +69230,19 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_crc[87]$_DFF_PN0_  (.Q(\u_cmd/table_crc[87] ),
     .CLK(\clknet_5_13__leaf_u_cmd/_3231_ ),
     .RESET_B(net11215),
-    .SCD(net17132),
+    .SCD(net17130),
     .D(net10116),
     .SCE(net14214));
  sg13g2_sdfrbpq_1 \u_cmd/table_crc[88]$_DFF_PN0_  (.Q(\u_cmd/table_crc[88] ),
     .CLK(\clknet_5_3__leaf_u_cmd/_3231_ ),
     .RESET_B(net11222),
-    .SCD(net17082),
+    .SCD(net17080),
     .D(net10115),
     .SCE(net14213));
  sg13g2_sdfrbpq_1 \u_cmd/table_crc[89]$_DFF_PN0_  (.Q(\u_cmd/table_crc[89] ),
     .CLK(\clknet_5_1__leaf_u_cmd/_3231_ ),
     .RESET_B(net11220),
-    .SCD(net17242),
+    .SCD(net17240),
     .D(net10114),
     .SCE(net14213));
  sg13g2_sdfrbpq_1 \u_cmd/table_crc[8]$_DFF_PN0_  (.Q(\u_cmd/table_crc[8] ),
@@ -69259,7 +69260,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_crc[91]$_DFF_PN0_  (.Q(\u_cmd/table_crc[91] ),
     .CLK(net13579),
     .RESET_B(net11220),
-    .SCD(net17267),
+    .SCD(net17265),
     .D(net10112),
     .SCE(net14214));
  sg13g2_sdfrbpq_1 \u_cmd/table_crc[92]$_DFF_PN0_  (.Q(\u_cmd/table_crc[92] ),
@@ -69283,7 +69284,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_crc[95]$_DFF_PN0_  (.Q(\u_cmd/table_crc[95] ),
     .CLK(\clknet_5_1__leaf_u_cmd/_3231_ ),
     .RESET_B(net11219),
-    .SCD(net17146),
+    .SCD(net17144),
     .D(net10107),
     .SCE(net14207));
  sg13g2_sdfrbpq_1 \u_cmd/table_crc[96]$_DFF_PN0_  (.Q(\u_cmd/table_crc[96] ),
@@ -69319,7 +69320,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_frame[0]$_DFF_PN0_  (.Q(\u_cmd/table_frame[0] ),
     .CLK(\clknet_5_0__leaf_u_cmd/_3233_ ),
     .RESET_B(net11236),
-    .SCD(net17233),
+    .SCD(net17231),
     .D(\u_cmd/_3062_ ),
     .SCE(net14226));
  sg13g2_sdfrbpq_1 \u_cmd/table_frame[100]$_DFF_PN0_  (.Q(\u_cmd/table_frame[100] ),
@@ -69499,13 +69500,13 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_frame[127]$_DFF_PN0_  (.Q(\u_cmd/table_frame[127] ),
     .CLK(\clknet_5_6__leaf_u_cmd/_3230_ ),
     .RESET_B(net11217),
-    .SCD(net17169),
+    .SCD(net17167),
     .D(net10075),
     .SCE(net14207));
  sg13g2_sdfrbpq_1 \u_cmd/table_frame[128]$_DFF_PN0_  (.Q(\u_cmd/table_frame[128] ),
     .CLK(net13668),
     .RESET_B(net11261),
-    .SCD(net17104),
+    .SCD(net17102),
     .D(net16055),
     .SCE(net14782));
  sg13g2_sdfrbpq_1 \u_cmd/table_frame[129]$_DFF_PN0_  (.Q(\u_cmd/table_frame[129] ),
@@ -69529,7 +69530,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_frame[131]$_DFF_PN0_  (.Q(\u_cmd/table_frame[131] ),
     .CLK(net13668),
     .RESET_B(net11274),
-    .SCD(net16917),
+    .SCD(net16915),
     .D(net16019),
     .SCE(net14782));
  sg13g2_sdfrbpq_1 \u_cmd/table_frame[132]$_DFF_PN0_  (.Q(\u_cmd/table_frame[132] ),
@@ -69553,7 +69554,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_frame[135]$_DFF_PN0_  (.Q(\u_cmd/table_frame[135] ),
     .CLK(\clknet_5_20__leaf_u_cmd/_3229_ ),
     .RESET_B(net11270),
-    .SCD(net17100),
+    .SCD(net17098),
     .D(net16059),
     .SCE(net14783));
  sg13g2_sdfrbpq_1 \u_cmd/table_frame[136]$_DFF_PN0_  (.Q(\u_cmd/table_frame[136] ),
@@ -69577,7 +69578,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_frame[139]$_DFF_PN0_  (.Q(\u_cmd/table_frame[139] ),
     .CLK(\clknet_5_22__leaf_u_cmd/_3229_ ),
     .RESET_B(net11262),
-    .SCD(net17216),
+    .SCD(net17214),
     .D(net16010),
     .SCE(net14795));
  sg13g2_sdfrbpq_1 \u_cmd/table_frame[13]$_DFF_PN0_  (.Q(\u_cmd/table_frame[13] ),
@@ -69589,7 +69590,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_frame[140]$_DFF_PN0_  (.Q(\u_cmd/table_frame[140] ),
     .CLK(\clknet_5_20__leaf_u_cmd/_3229_ ),
     .RESET_B(net11290),
-    .SCD(net16934),
+    .SCD(net16932),
     .D(net15986),
     .SCE(net14778));
  sg13g2_sdfrbpq_1 \u_cmd/table_frame[141]$_DFF_PN0_  (.Q(\u_cmd/table_frame[141] ),
@@ -69607,7 +69608,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_frame[143]$_DFF_PN0_  (.Q(\u_cmd/table_frame[143] ),
     .CLK(net13402),
     .RESET_B(net11289),
-    .SCD(net16966),
+    .SCD(net16964),
     .D(net16014),
     .SCE(net14787));
  sg13g2_sdfrbpq_1 \u_cmd/table_frame[144]$_DFF_PN0_  (.Q(\u_cmd/table_frame[144] ),
@@ -69637,7 +69638,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_frame[148]$_DFF_PN0_  (.Q(\u_cmd/table_frame[148] ),
     .CLK(\clknet_5_24__leaf_u_cmd/_3229_ ),
     .RESET_B(net11286),
-    .SCD(net17197),
+    .SCD(net17195),
     .D(net16057),
     .SCE(net14801));
  sg13g2_sdfrbpq_1 \u_cmd/table_frame[149]$_DFF_PN0_  (.Q(\u_cmd/table_frame[149] ),
@@ -69697,7 +69698,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_frame[157]$_DFF_PN0_  (.Q(\u_cmd/table_frame[157] ),
     .CLK(\clknet_5_28__leaf_u_cmd/_3229_ ),
     .RESET_B(net11299),
-    .SCD(net17184),
+    .SCD(net17182),
     .D(net15996),
     .SCE(net14808));
  sg13g2_sdfrbpq_1 \u_cmd/table_frame[158]$_DFF_PN0_  (.Q(\u_cmd/table_frame[158] ),
@@ -69709,7 +69710,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_frame[159]$_DFF_PN0_  (.Q(\u_cmd/table_frame[159] ),
     .CLK(\clknet_5_16__leaf_u_cmd/_3229_ ),
     .RESET_B(net11279),
-    .SCD(net17036),
+    .SCD(net17034),
     .D(net16160),
     .SCE(net14788));
  sg13g2_sdfrbpq_1 \u_cmd/table_frame[15]$_DFF_PN0_  (.Q(\u_cmd/table_frame[15] ),
@@ -69721,7 +69722,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_frame[160]$_DFF_PN0_  (.Q(\u_cmd/table_frame[160] ),
     .CLK(\clknet_5_23_0_u_cmd/_3228_ ),
     .RESET_B(net11261),
-    .SCD(net17162),
+    .SCD(net17160),
     .D(\blk_frame[32] ),
     .SCE(net14782));
  sg13g2_sdfrbpq_1 \u_cmd/table_frame[161]$_DFF_PN0_  (.Q(\u_cmd/table_frame[161] ),
@@ -69829,7 +69830,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_frame[177]$_DFF_PN0_  (.Q(\u_cmd/table_frame[177] ),
     .CLK(\clknet_5_18_0_u_cmd/_3228_ ),
     .RESET_B(net11287),
-    .SCD(net17058),
+    .SCD(net17056),
     .D(net16016),
     .SCE(net14804));
  sg13g2_sdfrbpq_1 \u_cmd/table_frame[178]$_DFF_PN0_  (.Q(\u_cmd/table_frame[178] ),
@@ -69937,7 +69938,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_frame[193]$_DFF_PN0_  (.Q(\u_cmd/table_frame[193] ),
     .CLK(\clknet_5_10__leaf_u_cmd/_3227_ ),
     .RESET_B(net11271),
-    .SCD(net17229),
+    .SCD(net17227),
     .D(net10456),
     .SCE(net14473));
  sg13g2_sdfrbpq_1 \u_cmd/table_frame[194]$_DFF_PN0_  (.Q(\u_cmd/table_frame[194] ),
@@ -69949,13 +69950,13 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_frame[195]$_DFF_PN0_  (.Q(\u_cmd/table_frame[195] ),
     .CLK(\clknet_5_11__leaf_u_cmd/_3227_ ),
     .RESET_B(net11271),
-    .SCD(net17187),
+    .SCD(net17185),
     .D(net10442),
     .SCE(net14473));
  sg13g2_sdfrbpq_1 \u_cmd/table_frame[196]$_DFF_PN0_  (.Q(\u_cmd/table_frame[196] ),
     .CLK(\clknet_5_11__leaf_u_cmd/_3227_ ),
     .RESET_B(net11261),
-    .SCD(net17204),
+    .SCD(net17202),
     .D(net10441),
     .SCE(net14473));
  sg13g2_sdfrbpq_1 \u_cmd/table_frame[197]$_DFF_PN0_  (.Q(\u_cmd/table_frame[197] ),
@@ -69991,7 +69992,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_frame[200]$_DFF_PN0_  (.Q(\u_cmd/table_frame[200] ),
     .CLK(\clknet_5_11__leaf_u_cmd/_3227_ ),
     .RESET_B(net11275),
-    .SCD(net17183),
+    .SCD(net17181),
     .D(net10437),
     .SCE(net14776));
  sg13g2_sdfrbpq_1 \u_cmd/table_frame[201]$_DFF_PN0_  (.Q(\u_cmd/table_frame[201] ),
@@ -70003,19 +70004,19 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_frame[202]$_DFF_PN0_  (.Q(\u_cmd/table_frame[202] ),
     .CLK(\clknet_5_14__leaf_u_cmd/_3227_ ),
     .RESET_B(net11277),
-    .SCD(net17172),
+    .SCD(net17170),
     .D(net10466),
     .SCE(net14776));
  sg13g2_sdfrbpq_1 \u_cmd/table_frame[203]$_DFF_PN0_  (.Q(\u_cmd/table_frame[203] ),
     .CLK(\clknet_5_10__leaf_u_cmd/_3227_ ),
     .RESET_B(net11260),
-    .SCD(net17214),
+    .SCD(net17212),
     .D(net10465),
     .SCE(net14473));
  sg13g2_sdfrbpq_1 \u_cmd/table_frame[204]$_DFF_PN0_  (.Q(\u_cmd/table_frame[204] ),
     .CLK(\clknet_5_14__leaf_u_cmd/_3227_ ),
     .RESET_B(net11333),
-    .SCD(net17199),
+    .SCD(net17197),
     .D(net10464),
     .SCE(net14776));
  sg13g2_sdfrbpq_1 \u_cmd/table_frame[205]$_DFF_PN0_  (.Q(\u_cmd/table_frame[205] ),
@@ -70081,7 +70082,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_frame[214]$_DFF_PN0_  (.Q(\u_cmd/table_frame[214] ),
     .CLK(\clknet_5_24__leaf_u_cmd/_3227_ ),
     .RESET_B(net11284),
-    .SCD(net17265),
+    .SCD(net17263),
     .D(net10453),
     .SCE(net14773));
  sg13g2_sdfrbpq_1 \u_cmd/table_frame[215]$_DFF_PN0_  (.Q(\u_cmd/table_frame[215] ),
@@ -70093,7 +70094,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_frame[216]$_DFF_PN0_  (.Q(\u_cmd/table_frame[216] ),
     .CLK(\clknet_5_24__leaf_u_cmd/_3227_ ),
     .RESET_B(net11284),
-    .SCD(net17264),
+    .SCD(net17262),
     .D(net10451),
     .SCE(net14773));
  sg13g2_sdfrbpq_1 \u_cmd/table_frame[217]$_DFF_PN0_  (.Q(\u_cmd/table_frame[217] ),
@@ -70105,13 +70106,13 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_frame[218]$_DFF_PN0_  (.Q(\u_cmd/table_frame[218] ),
     .CLK(\clknet_5_25__leaf_u_cmd/_3227_ ),
     .RESET_B(net11284),
-    .SCD(net17201),
+    .SCD(net17199),
     .D(net10449),
     .SCE(net14801));
  sg13g2_sdfrbpq_1 \u_cmd/table_frame[219]$_DFF_PN0_  (.Q(\u_cmd/table_frame[219] ),
     .CLK(\clknet_5_31__leaf_u_cmd/_3227_ ),
     .RESET_B(net11281),
-    .SCD(net17251),
+    .SCD(net17249),
     .D(net10448),
     .SCE(net14791));
  sg13g2_sdfrbpq_1 \u_cmd/table_frame[21]$_DFF_PN0_  (.Q(\u_cmd/table_frame[21] ),
@@ -70129,19 +70130,19 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_frame[221]$_DFF_PN0_  (.Q(\u_cmd/table_frame[221] ),
     .CLK(\clknet_5_30__leaf_u_cmd/_3227_ ),
     .RESET_B(net11266),
-    .SCD(net17246),
+    .SCD(net17244),
     .D(net10446),
     .SCE(net14804));
  sg13g2_sdfrbpq_1 \u_cmd/table_frame[222]$_DFF_PN0_  (.Q(\u_cmd/table_frame[222] ),
     .CLK(\clknet_5_10__leaf_u_cmd/_3227_ ),
     .RESET_B(net11260),
-    .SCD(net17161),
+    .SCD(net17159),
     .D(net10444),
     .SCE(net14470));
  sg13g2_sdfrbpq_1 \u_cmd/table_frame[223]$_DFF_PN0_  (.Q(\u_cmd/table_frame[223] ),
     .CLK(\clknet_5_8__leaf_u_cmd/_3227_ ),
     .RESET_B(net11260),
-    .SCD(net17209),
+    .SCD(net17207),
     .D(net10443),
     .SCE(net14470));
  sg13g2_sdfrbpq_1 \u_cmd/table_frame[224]$_DFF_PN0_  (.Q(\u_cmd/table_frame[224] ),
@@ -70267,7 +70268,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_frame[242]$_DFF_PN0_  (.Q(\u_cmd/table_frame[242] ),
     .CLK(\clknet_5_31__leaf_u_cmd/_3226_ ),
     .RESET_B(net11288),
-    .SCD(net17148),
+    .SCD(net17146),
     .D(net10458),
     .SCE(net14790));
  sg13g2_sdfrbpq_1 \u_cmd/table_frame[243]$_DFF_PN0_  (.Q(\u_cmd/table_frame[243] ),
@@ -70507,7 +70508,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_frame[48]$_DFF_PN0_  (.Q(\u_cmd/table_frame[48] ),
     .CLK(\clknet_5_7__leaf_u_cmd/_3232_ ),
     .RESET_B(net11246),
-    .SCD(net17256),
+    .SCD(net17254),
     .D(\u_cmd/_3104_ ),
     .SCE(net14484));
  sg13g2_sdfrbpq_1 \u_cmd/table_frame[49]$_DFF_PN0_  (.Q(\u_cmd/table_frame[49] ),
@@ -70681,7 +70682,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_frame[74]$_DFF_PN0_  (.Q(\u_cmd/table_frame[74] ),
     .CLK(net13581),
     .RESET_B(net11224),
-    .SCD(net17023),
+    .SCD(net17021),
     .D(net10098),
     .SCE(net14207));
  sg13g2_sdfrbpq_1 \u_cmd/table_frame[75]$_DFF_PN0_  (.Q(\u_cmd/table_frame[75] ),
@@ -70699,7 +70700,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_frame[77]$_DFF_PN0_  (.Q(\u_cmd/table_frame[77] ),
     .CLK(\clknet_5_3__leaf_u_cmd/_3231_ ),
     .RESET_B(net11218),
-    .SCD(net17072),
+    .SCD(net17070),
     .D(net10095),
     .SCE(net14210));
  sg13g2_sdfrbpq_1 \u_cmd/table_frame[78]$_DFF_PN0_  (.Q(\u_cmd/table_frame[78] ),
@@ -70711,7 +70712,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_frame[79]$_DFF_PN0_  (.Q(\u_cmd/table_frame[79] ),
     .CLK(net13581),
     .RESET_B(net11217),
-    .SCD(net17068),
+    .SCD(net17066),
     .D(net10093),
     .SCE(net14209));
  sg13g2_sdfrbpq_1 \u_cmd/table_frame[7]$_DFF_PN0_  (.Q(\u_cmd/table_frame[7] ),
@@ -70771,7 +70772,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_frame[88]$_DFF_PN0_  (.Q(\u_cmd/table_frame[88] ),
     .CLK(net13376),
     .RESET_B(net11236),
-    .SCD(net17238),
+    .SCD(net17236),
     .D(net10083),
     .SCE(net14225));
  sg13g2_sdfrbpq_1 \u_cmd/table_frame[89]$_DFF_PN0_  (.Q(\u_cmd/table_frame[89] ),
@@ -70789,13 +70790,13 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_frame[90]$_DFF_PN0_  (.Q(\u_cmd/table_frame[90] ),
     .CLK(\clknet_5_11__leaf_u_cmd/_3231_ ),
     .RESET_B(net11242),
-    .SCD(net17266),
+    .SCD(net17264),
     .D(net10081),
     .SCE(net14225));
  sg13g2_sdfrbpq_1 \u_cmd/table_frame[91]$_DFF_PN0_  (.Q(\u_cmd/table_frame[91] ),
     .CLK(\clknet_5_10__leaf_u_cmd/_3231_ ),
     .RESET_B(net11235),
-    .SCD(net17260),
+    .SCD(net17258),
     .D(net10080),
     .SCE(net14225));
  sg13g2_sdfrbpq_1 \u_cmd/table_frame[92]$_DFF_PN0_  (.Q(\u_cmd/table_frame[92] ),
@@ -70831,7 +70832,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_frame[97]$_DFF_PN0_  (.Q(\u_cmd/table_frame[97] ),
     .CLK(\clknet_5_6__leaf_u_cmd/_3230_ ),
     .RESET_B(net11225),
-    .SCD(net17175),
+    .SCD(net17173),
     .D(net10088),
     .SCE(net14204));
  sg13g2_sdfrbpq_1 \u_cmd/table_frame[98]$_DFF_PN0_  (.Q(\u_cmd/table_frame[98] ),
@@ -70915,7 +70916,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_lba[101]$_DFF_PN0_  (.Q(\u_cmd/table_lba[101] ),
     .CLK(\clknet_5_28__leaf_u_cmd/_3231_ ),
     .RESET_B(net11179),
-    .SCD(net17269),
+    .SCD(net17267),
     .D(net9973),
     .SCE(net14565));
  sg13g2_sdfrbpq_1 \u_cmd/table_lba[102]$_DFF_PN0_  (.Q(\u_cmd/table_lba[102] ),
@@ -70987,7 +70988,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_lba[112]$_DFF_PN0_  (.Q(\u_cmd/table_lba[112] ),
     .CLK(\clknet_5_29__leaf_u_cmd/_3231_ ),
     .RESET_B(net10910),
-    .SCD(net17224),
+    .SCD(net17222),
     .D(net10047),
     .SCE(net14565));
  sg13g2_sdfrbpq_1 \u_cmd/table_lba[113]$_DFF_PN0_  (.Q(\u_cmd/table_lba[113] ),
@@ -71257,13 +71258,13 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_lba[153]$_DFF_PN0_  (.Q(\u_cmd/table_lba[153] ),
     .CLK(\clknet_5_31__leaf_u_cmd/_3230_ ),
     .RESET_B(net10909),
-    .SCD(net17131),
+    .SCD(net17129),
     .D(net9961),
     .SCE(net14573));
  sg13g2_sdfrbpq_1 \u_cmd/table_lba[154]$_DFF_PN0_  (.Q(\u_cmd/table_lba[154] ),
     .CLK(\clknet_5_31__leaf_u_cmd/_3230_ ),
     .RESET_B(net10909),
-    .SCD(net17145),
+    .SCD(net17143),
     .D(net10061),
     .SCE(net14572));
  sg13g2_sdfrbpq_1 \u_cmd/table_lba[155]$_DFF_PN0_  (.Q(\u_cmd/table_lba[155] ),
@@ -71581,7 +71582,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_lba[201]$_DFF_PN0_  (.Q(\u_cmd/table_lba[201] ),
     .CLK(net13677),
     .RESET_B(net10945),
-    .SCD(net17220),
+    .SCD(net17218),
     .D(\blk_lba[57] ),
     .SCE(net14770));
  sg13g2_sdfrbpq_1 \u_cmd/table_lba[202]$_DFF_PN0_  (.Q(\u_cmd/table_lba[202] ),
@@ -71845,7 +71846,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_lba[241]$_DFF_PN0_  (.Q(\u_cmd/table_lba[241] ),
     .CLK(\clknet_5_15_0_u_cmd/_3228_ ),
     .RESET_B(net10942),
-    .SCD(net17189),
+    .SCD(net17187),
     .D(\blk_lba[49] ),
     .SCE(net14768));
  sg13g2_sdfrbpq_1 \u_cmd/table_lba[242]$_DFF_PN0_  (.Q(\u_cmd/table_lba[242] ),
@@ -72115,7 +72116,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_lba[282]$_DFF_PN0_  (.Q(\u_cmd/table_lba[282] ),
     .CLK(\clknet_5_3_0_u_cmd/_3228_ ),
     .RESET_B(net10941),
-    .SCD(net17067),
+    .SCD(net17065),
     .D(\blk_lba[90] ),
     .SCE(net14757));
  sg13g2_sdfrbpq_1 \u_cmd/table_lba[283]$_DFF_PN0_  (.Q(\u_cmd/table_lba[283] ),
@@ -72193,7 +72194,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_lba[294]$_DFF_PN0_  (.Q(\u_cmd/table_lba[294] ),
     .CLK(\clknet_5_16__leaf_u_cmd/_3227_ ),
     .RESET_B(net10901),
-    .SCD(net17093),
+    .SCD(net17091),
     .D(net10373),
     .SCE(net14567));
  sg13g2_sdfrbpq_1 \u_cmd/table_lba[295]$_DFF_PN0_  (.Q(\u_cmd/table_lba[295] ),
@@ -72265,7 +72266,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_lba[304]$_DFF_PN0_  (.Q(\u_cmd/table_lba[304] ),
     .CLK(\clknet_5_17__leaf_u_cmd/_3227_ ),
     .RESET_B(net10908),
-    .SCD(net17124),
+    .SCD(net17122),
     .D(net10419),
     .SCE(net14576));
  sg13g2_sdfrbpq_1 \u_cmd/table_lba[305]$_DFF_PN0_  (.Q(\u_cmd/table_lba[305] ),
@@ -72307,7 +72308,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_lba[310]$_DFF_PN0_  (.Q(\u_cmd/table_lba[310] ),
     .CLK(\clknet_5_7__leaf_u_cmd/_3227_ ),
     .RESET_B(net10894),
-    .SCD(net17231),
+    .SCD(net17229),
     .D(net10408),
     .SCE(net14455));
  sg13g2_sdfrbpq_1 \u_cmd/table_lba[311]$_DFF_PN0_  (.Q(\u_cmd/table_lba[311] ),
@@ -72547,7 +72548,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_lba[347]$_DFF_PN0_  (.Q(\u_cmd/table_lba[347] ),
     .CLK(\clknet_5_16__leaf_u_cmd/_3226_ ),
     .RESET_B(net10913),
-    .SCD(net17143),
+    .SCD(net17141),
     .D(net10429),
     .SCE(net14574));
  sg13g2_sdfrbpq_1 \u_cmd/table_lba[348]$_DFF_PN0_  (.Q(\u_cmd/table_lba[348] ),
@@ -72589,7 +72590,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_lba[353]$_DFF_PN0_  (.Q(\u_cmd/table_lba[353] ),
     .CLK(net13630),
     .RESET_B(net10903),
-    .SCD(net17142),
+    .SCD(net17140),
     .D(net10417),
     .SCE(net14568));
  sg13g2_sdfrbpq_1 \u_cmd/table_lba[354]$_DFF_PN0_  (.Q(\u_cmd/table_lba[354] ),
@@ -72601,7 +72602,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_lba[355]$_DFF_PN0_  (.Q(\u_cmd/table_lba[355] ),
     .CLK(net13630),
     .RESET_B(net10903),
-    .SCD(net17137),
+    .SCD(net17135),
     .D(net10413),
     .SCE(net14569));
  sg13g2_sdfrbpq_1 \u_cmd/table_lba[356]$_DFF_PN0_  (.Q(\u_cmd/table_lba[356] ),
@@ -72643,7 +72644,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_lba[361]$_DFF_PN0_  (.Q(\u_cmd/table_lba[361] ),
     .CLK(\clknet_5_7__leaf_u_cmd/_3226_ ),
     .RESET_B(net10893),
-    .SCD(net17170),
+    .SCD(net17168),
     .D(net10405),
     .SCE(net14448));
  sg13g2_sdfrbpq_1 \u_cmd/table_lba[362]$_DFF_PN0_  (.Q(\u_cmd/table_lba[362] ),
@@ -73213,7 +73214,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/tail[1]$_DFF_PN0_  (.Q(\u_cmd/tail[1] ),
     .CLK(\clknet_1_0__leaf_u_cmd/_3224_ ),
     .RESET_B(net11073),
-    .SCD(net17000),
+    .SCD(net16998),
     .D(\u_cmd/_0006_ ),
     .SCE(net14691));
  sg13g2_sdfrbpq_1 \u_cmd/tail[2]$_DFF_PN0_  (.Q(\u_cmd/tail[2] ),
@@ -73249,7 +73250,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/turn[1]$_DFFE_PN0P_  (.Q(\u_cmd/turn[1] ),
     .CLK(clknet_leaf_31_cmd_clk_regs),
     .RESET_B(net11160),
-    .SCD(net16913),
+    .SCD(net16911),
     .D(\u_cmd/_0018_ ),
     .SCE(net14306));
  sg13g2_inv_2 \u_cmd/u_mem/_3_  (.Y(\u_cmd/u_mem/_0_ ),
@@ -74042,7 +74043,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/word0_q[12]$_DFF_PN0_  (.Q(\u_cmd/word0_q[12] ),
     .CLK(\clknet_4_6__leaf_u_cmd/_3225_ ),
     .RESET_B(net11332),
-    .SCD(net16980),
+    .SCD(net16978),
     .D(\u_cmd/read_q[12] ),
     .SCE(net14833));
  sg13g2_sdfrbpq_1 \u_cmd/word0_q[13]$_DFF_PN0_  (.Q(\u_cmd/word0_q[13] ),
@@ -74055,7 +74056,7 @@ module swa_top (ahb_hready,
     .CLK(\clknet_4_6__leaf_u_cmd/_3225_ ),
     .RESET_B(net11315),
     .SCD(\sq_beat_data[77] ),
-    .D(net17135),
+    .D(net17133),
     .SCE(net14834));
  sg13g2_sdfrbpq_1 \u_cmd/word0_q[15]$_DFF_PN0_  (.Q(\u_cmd/word0_q[15] ),
     .CLK(\clknet_4_6__leaf_u_cmd/_3225_ ),
@@ -74091,7 +74092,7 @@ module swa_top (ahb_hready,
     .CLK(net13435),
     .RESET_B(net11297),
     .SCD(net15972),
-    .D(net16927),
+    .D(net16925),
     .SCE(net14810));
  sg13g2_sdfrbpq_1 \u_cmd/word0_q[20]$_DFF_PN0_  (.Q(\u_cmd/word0_q[20] ),
     .CLK(\clknet_4_1__leaf_u_cmd/_3225_ ),
@@ -74120,13 +74121,13 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/word0_q[24]$_DFF_PN0_  (.Q(\u_cmd/word0_q[24] ),
     .CLK(net13437),
     .RESET_B(net11319),
-    .SCD(net16826),
+    .SCD(net16824),
     .D(\u_cmd/read_q[24] ),
     .SCE(net14847));
  sg13g2_sdfrbpq_1 \u_cmd/word0_q[25]$_DFF_PN0_  (.Q(\u_cmd/word0_q[25] ),
     .CLK(net13437),
     .RESET_B(net11322),
-    .SCD(net16821),
+    .SCD(net16819),
     .D(\u_cmd/read_q[25] ),
     .SCE(net14847));
  sg13g2_sdfrbpq_1 \u_cmd/word0_q[26]$_DFF_PN0_  (.Q(\u_cmd/word0_q[26] ),
@@ -74138,13 +74139,13 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/word0_q[27]$_DFF_PN0_  (.Q(\u_cmd/word0_q[27] ),
     .CLK(net13438),
     .RESET_B(net11325),
-    .SCD(net16952),
+    .SCD(net16950),
     .D(net15681),
     .SCE(net14845));
  sg13g2_sdfrbpq_1 \u_cmd/word0_q[28]$_DFF_PN0_  (.Q(\u_cmd/word0_q[28] ),
     .CLK(net13439),
     .RESET_B(net11324),
-    .SCD(net16914),
+    .SCD(net16912),
     .D(\u_cmd/read_q[28] ),
     .SCE(net14845));
  sg13g2_sdfrbpq_1 \u_cmd/word0_q[29]$_DFF_PN0_  (.Q(\u_cmd/word0_q[29] ),
@@ -74157,12 +74158,12 @@ module swa_top (ahb_hready,
     .CLK(net13433),
     .RESET_B(net11297),
     .SCD(net15397),
-    .D(net17278),
+    .D(net17276),
     .SCE(net14816));
  sg13g2_sdfrbpq_1 \u_cmd/word0_q[30]$_DFF_PN0_  (.Q(\u_cmd/word0_q[30] ),
     .CLK(net13440),
     .RESET_B(net11326),
-    .SCD(net16896),
+    .SCD(net16894),
     .D(\u_cmd/read_q[30] ),
     .SCE(net14851));
  sg13g2_sdfrbpq_1 \u_cmd/word0_q[31]$_DFF_PN0_  (.Q(\u_cmd/word0_q[31] ),
@@ -74174,7 +74175,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/word0_q[32]$_DFF_PN0_  (.Q(\u_cmd/word0_q[32] ),
     .CLK(net13440),
     .RESET_B(net11326),
-    .SCD(net16912),
+    .SCD(net16910),
     .D(\u_cmd/read_q[32] ),
     .SCE(net14852));
  sg13g2_sdfrbpq_1 \u_cmd/word0_q[33]$_DFF_PN0_  (.Q(\u_cmd/word0_q[33] ),
@@ -74186,7 +74187,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/word0_q[34]$_DFF_PN0_  (.Q(\u_cmd/word0_q[34] ),
     .CLK(net13706),
     .RESET_B(net11046),
-    .SCD(net17155),
+    .SCD(net17153),
     .D(\u_cmd/read_q[34] ),
     .SCE(net14664));
  sg13g2_sdfrbpq_1 \u_cmd/word0_q[35]$_DFF_PN0_  (.Q(\u_cmd/word0_q[35] ),
@@ -74210,20 +74211,20 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/word0_q[38]$_DFF_PN0_  (.Q(\u_cmd/word0_q[38] ),
     .CLK(\clknet_4_12__leaf_u_cmd/_3225_ ),
     .RESET_B(net11066),
-    .SCD(net17152),
+    .SCD(net17150),
     .D(\u_cmd/read_q[38] ),
     .SCE(net14662));
  sg13g2_sdfrbpq_1 \u_cmd/word0_q[39]$_DFF_PN0_  (.Q(\u_cmd/word0_q[39] ),
     .CLK(\clknet_4_12__leaf_u_cmd/_3225_ ),
     .RESET_B(net11046),
-    .SCD(net17245),
+    .SCD(net17243),
     .D(\u_cmd/read_q[39] ),
     .SCE(net14663));
  sg13g2_sdfrbpq_1 \u_cmd/word0_q[3]$_DFF_PN0_  (.Q(\u_cmd/word0_q[3] ),
     .CLK(net13433),
     .RESET_B(net11301),
     .SCD(net15978),
-    .D(net17092),
+    .D(net17090),
     .SCE(net14821));
  sg13g2_sdfrbpq_1 \u_cmd/word0_q[40]$_DFF_PN0_  (.Q(\u_cmd/word0_q[40] ),
     .CLK(net13705),
@@ -74270,20 +74271,20 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/word0_q[47]$_DFF_PN0_  (.Q(\u_cmd/word0_q[47] ),
     .CLK(\clknet_4_8__leaf_u_cmd/_3225_ ),
     .RESET_B(net11049),
-    .SCD(net17248),
+    .SCD(net17246),
     .D(\u_cmd/read_q[47] ),
     .SCE(net14698));
  sg13g2_sdfrbpq_1 \u_cmd/word0_q[48]$_DFF_PN0_  (.Q(\u_cmd/word0_q[48] ),
     .CLK(\clknet_4_11__leaf_u_cmd/_3225_ ),
     .RESET_B(net11049),
     .SCD(net15514),
-    .D(net17279),
+    .D(net17277),
     .SCE(net14698));
  sg13g2_sdfrbpq_1 \u_cmd/word0_q[49]$_DFF_PN0_  (.Q(\u_cmd/word0_q[49] ),
     .CLK(\clknet_4_11__leaf_u_cmd/_3225_ ),
     .RESET_B(net11049),
     .SCD(\sq_beat_data[111] ),
-    .D(net17088),
+    .D(net17086),
     .SCE(net14697));
  sg13g2_sdfrbpq_1 \u_cmd/word0_q[4]$_DFF_PN0_  (.Q(\u_cmd/word0_q[4] ),
     .CLK(net13434),
@@ -74295,13 +74296,13 @@ module swa_top (ahb_hready,
     .CLK(\clknet_4_11__leaf_u_cmd/_3225_ ),
     .RESET_B(net11056),
     .SCD(\sq_beat_data[112] ),
-    .D(net17106),
+    .D(net17104),
     .SCE(net14702));
  sg13g2_sdfrbpq_1 \u_cmd/word0_q[51]$_DFF_PN0_  (.Q(\u_cmd/word0_q[51] ),
     .CLK(\clknet_4_11__leaf_u_cmd/_3225_ ),
     .RESET_B(net11056),
     .SCD(\sq_beat_data[114] ),
-    .D(net17147),
+    .D(net17145),
     .SCE(net14702));
  sg13g2_sdfrbpq_1 \u_cmd/word0_q[52]$_DFF_PN0_  (.Q(\u_cmd/word0_q[52] ),
     .CLK(net13705),
@@ -74331,7 +74332,7 @@ module swa_top (ahb_hready,
     .CLK(net13708),
     .RESET_B(net11053),
     .SCD(\u_cmd/word0_q[53] ),
-    .D(net17177),
+    .D(net17175),
     .SCE(net14706));
  sg13g2_sdfrbpq_1 \u_cmd/word0_q[57]$_DFF_PN0_  (.Q(\u_cmd/word0_q[57] ),
     .CLK(net13428),
@@ -74349,31 +74350,31 @@ module swa_top (ahb_hready,
     .CLK(net13429),
     .RESET_B(net11054),
     .SCD(\u_cmd/word0_q[60] ),
-    .D(net17232),
+    .D(net17230),
     .SCE(net14711));
  sg13g2_sdfrbpq_1 \u_cmd/word0_q[5]$_DFF_PN0_  (.Q(\u_cmd/word0_q[5] ),
     .CLK(net13436),
     .RESET_B(net11302),
     .SCD(net15500),
-    .D(net17136),
+    .D(net17134),
     .SCE(net14823));
  sg13g2_sdfrbpq_1 \u_cmd/word0_q[60]$_DFF_PN0_  (.Q(\u_cmd/word0_q[60] ),
     .CLK(net13708),
     .RESET_B(net11054),
-    .SCD(net16956),
-    .D(net17178),
+    .SCD(net16954),
+    .D(net17176),
     .SCE(net14711));
  sg13g2_sdfrbpq_1 \u_cmd/word0_q[61]$_DFF_PN0_  (.Q(\u_cmd/word0_q[61] ),
     .CLK(net13430),
     .RESET_B(net11054),
-    .SCD(net17016),
-    .D(net17065),
+    .SCD(net17014),
+    .D(net17063),
     .SCE(net14711));
  sg13g2_sdfrbpq_1 \u_cmd/word0_q[62]$_DFF_PN0_  (.Q(\u_cmd/word0_q[62] ),
     .CLK(net13432),
     .RESET_B(net11054),
-    .SCD(net17008),
-    .D(net17008),
+    .SCD(net17006),
+    .D(net17006),
     .SCE(net14712));
  sg13g2_sdfrbpq_1 \u_cmd/word0_q[63]$_DFF_PN0_  (.Q(\u_cmd/word0_q[63] ),
     .CLK(net13429),
@@ -74403,7 +74404,7 @@ module swa_top (ahb_hready,
     .CLK(\clknet_4_7__leaf_u_cmd/_3225_ ),
     .RESET_B(net11310),
     .SCD(\u_cmd/word0_q[8] ),
-    .D(net17192),
+    .D(net17190),
     .SCE(net14831));
  sg13g2_sdfrbpq_1 \u_cmd/writing$_DFFE_PN0P_  (.Q(\u_cmd/writing ),
     .CLK(clknet_leaf_25_cmd_clk_regs),
@@ -78754,7 +78755,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cpl/clear_row[0]$_DFF_PN0_  (.Q(\u_cpl/clear_row[0] ),
     .CLK(\clknet_1_0__leaf_u_cpl/_1185_ ),
     .RESET_B(net11123),
-    .SCD(net16987),
+    .SCD(net16985),
     .D(\u_cpl/_0055_ ),
     .SCE(net14722));
  sg13g2_sdfrbpq_1 \u_cpl/clear_row[1]$_DFF_PN0_  (.Q(\u_cpl/clear_row[1] ),
@@ -78820,7 +78821,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cpl/data_entry[1]$_DFF_PN0_  (.Q(\u_cpl/data_entry[1] ),
     .CLK(clknet_leaf_79_cmd_clk_regs),
     .RESET_B(net11151),
-    .SCD(net16839),
+    .SCD(net16837),
     .D(\u_cpl/sample_entry[1] ),
     .SCE(net14721));
  sg13g2_sdfrbpq_1 \u_cpl/data_entry[2]$_DFF_PN0_  (.Q(\u_cpl/data_entry[2] ),
@@ -78844,7 +78845,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cpl/data_entry[5]$_DFF_PN0_  (.Q(\u_cpl/data_entry[5] ),
     .CLK(clknet_leaf_108_cmd_clk_regs),
     .RESET_B(net11108),
-    .SCD(net17277),
+    .SCD(net17275),
     .D(\u_cpl/sample_entry[5] ),
     .SCE(net14726));
  sg13g2_sdfrbpq_1 \u_cpl/data_entry[6]$_DFF_PN0_  (.Q(\u_cpl/data_entry[6] ),
@@ -78988,7 +78989,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cpl/errors_unknown_tag[5]$_DFF_PN0_  (.Q(\errors_unknown_tag[5] ),
     .CLK(\clknet_1_0__leaf_u_cpl/_1178_ ),
     .RESET_B(net10851),
-    .SCD(net17271),
+    .SCD(net17269),
     .D(\u_cpl/_0052_ ),
     .SCE(net14424));
  sg13g2_sdfrbpq_1 \u_cpl/errors_unknown_tag[6]$_DFF_PN0_  (.Q(\errors_unknown_tag[6] ),
@@ -79364,13 +79365,13 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cpl/read_q[37]$_DFF_PN0_  (.Q(\u_cpl/read_q[37] ),
     .CLK(clknet_leaf_112_cmd_clk_regs),
     .RESET_B(net11031),
-    .SCD(net16872),
+    .SCD(net16870),
     .D(\u_cpl/mem_rdata[37] ),
     .SCE(net14514));
  sg13g2_sdfrbpq_1 \u_cpl/read_q[38]$_DFF_PN0_  (.Q(\u_cpl/read_q[38] ),
     .CLK(clknet_leaf_112_cmd_clk_regs),
     .RESET_B(net11031),
-    .SCD(net16879),
+    .SCD(net16877),
     .D(\u_cpl/mem_rdata[38] ),
     .SCE(net14514));
  sg13g2_sdfrbpq_1 \u_cpl/read_q[39]$_DFF_PN0_  (.Q(\u_cpl/read_q[39] ),
@@ -79640,7 +79641,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cpl/rec_data[117]$_DFF_PN0_  (.Q(\rec_data[117] ),
     .CLK(\clknet_5_19__leaf_u_cpl/_1183_ ),
     .RESET_B(net10939),
-    .SCD(net16907),
+    .SCD(net16905),
     .D(\info_frame[21] ),
     .SCE(net14552));
  sg13g2_sdfrbpq_1 \u_cpl/rec_data[118]$_DFF_PN0_  (.Q(\rec_data[118] ),
@@ -79706,7 +79707,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cpl/rec_data[127]$_DFF_PN0_  (.Q(\rec_data[127] ),
     .CLK(\clknet_5_18__leaf_u_cpl/_1183_ ),
     .RESET_B(net10934),
-    .SCD(net16869),
+    .SCD(net16867),
     .D(\u_cpl/_0003_ ),
     .SCE(net14550));
  sg13g2_sdfrbpq_1 \u_cpl/rec_data[12]$_DFF_PN0_  (.Q(\rec_data[12] ),
@@ -79760,7 +79761,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cpl/rec_data[1]$_DFF_PN0_  (.Q(\rec_data[1] ),
     .CLK(\clknet_5_24__leaf_u_cpl/_1183_ ),
     .RESET_B(net10927),
-    .SCD(net16919),
+    .SCD(net16917),
     .D(\info_lba[1] ),
     .SCE(net14554));
  sg13g2_sdfrbpq_1 \u_cpl/rec_data[20]$_DFF_PN0_  (.Q(\rec_data[20] ),
@@ -79874,7 +79875,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cpl/rec_data[37]$_DFF_PN0_  (.Q(\rec_data[37] ),
     .CLK(\clknet_5_13__leaf_u_cpl/_1183_ ),
     .RESET_B(net11185),
-    .SCD(net16924),
+    .SCD(net16922),
     .D(\info_lba[37] ),
     .SCE(net14536));
  sg13g2_sdfrbpq_1 \u_cpl/rec_data[38]$_DFF_PN0_  (.Q(\rec_data[38] ),
@@ -80024,7 +80025,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cpl/rec_data[5]$_DFF_PN0_  (.Q(\rec_data[5] ),
     .CLK(\clknet_5_18__leaf_u_cpl/_1183_ ),
     .RESET_B(net10935),
-    .SCD(net16973),
+    .SCD(net16971),
     .D(\info_lba[5] ),
     .SCE(net14549));
  sg13g2_sdfrbpq_1 \u_cpl/rec_data[60]$_DFF_PN0_  (.Q(\rec_data[60] ),
@@ -80180,7 +80181,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cpl/rec_data[83]$_DFF_PN0_  (.Q(\rec_data[83] ),
     .CLK(\clknet_5_6__leaf_u_cpl/_1183_ ),
     .RESET_B(net10935),
-    .SCD(net17018),
+    .SCD(net17016),
     .D(\info_crc[19] ),
     .SCE(net14549));
  sg13g2_sdfrbpq_1 \u_cpl/rec_data[84]$_DFF_PN0_  (.Q(\rec_data[84] ),
@@ -80192,7 +80193,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cpl/rec_data[85]$_DFF_PN0_  (.Q(\rec_data[85] ),
     .CLK(\clknet_5_4__leaf_u_cpl/_1183_ ),
     .RESET_B(net10925),
-    .SCD(net16928),
+    .SCD(net16926),
     .D(\info_crc[21] ),
     .SCE(net14534));
  sg13g2_sdfrbpq_1 \u_cpl/rec_data[86]$_DFF_PN0_  (.Q(\rec_data[86] ),
@@ -80240,7 +80241,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cpl/rec_data[92]$_DFF_PN0_  (.Q(\rec_data[92] ),
     .CLK(\clknet_5_5__leaf_u_cpl/_1183_ ),
     .RESET_B(net10924),
-    .SCD(net17019),
+    .SCD(net17017),
     .D(\info_crc[28] ),
     .SCE(net14548));
  sg13g2_sdfrbpq_1 \u_cpl/rec_data[93]$_DFF_PN0_  (.Q(\rec_data[93] ),
@@ -80294,7 +80295,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cpl/rec_valid$_DFFE_PN0P_  (.Q(rec_valid),
     .CLK(clknet_leaf_28_cmd_clk_regs),
     .RESET_B(net10957),
-    .SCD(net17190),
+    .SCD(net17188),
     .D(\u_cpl/_0154_ ),
     .SCE(net14554));
  sg13g2_sdfrbpq_1 \u_cpl/rel_slot[0]$_DFF_PN0_  (.Q(\rel_slot[0] ),
@@ -80366,7 +80367,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cpl/retire_slot[2]$_DFF_PN0_  (.Q(\u_cpl/retire_slot[2] ),
     .CLK(net13361),
     .RESET_B(net10832),
-    .SCD(net17227),
+    .SCD(net17225),
     .D(net9374),
     .SCE(net14291));
  sg13g2_sdfrbpq_1 \u_cpl/retire_slot[3]$_DFF_PN0_  (.Q(\u_cpl/retire_slot[3] ),
@@ -80438,7 +80439,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cpl/retired[109]$_DFF_PN0_  (.Q(\retired[109] ),
     .CLK(\clknet_3_1_0_u_cpl/_1177_ ),
     .RESET_B(net10798),
-    .SCD(net17218),
+    .SCD(net17216),
     .D(\u_cpl/_0011_ ),
     .SCE(net14374));
  sg13g2_sdfrbpq_1 \u_cpl/retired[10]$_DFF_PN0_  (.Q(\retired[10] ),
@@ -80462,19 +80463,19 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cpl/retired[112]$_DFF_PN0_  (.Q(\retired[112] ),
     .CLK(\clknet_3_7_0_u_cpl/_1177_ ),
     .RESET_B(net10817),
-    .SCD(net17114),
+    .SCD(net17112),
     .D(\u_cpl/_0014_ ),
     .SCE(net14393));
  sg13g2_sdfrbpq_1 \u_cpl/retired[113]$_DFF_PN0_  (.Q(\retired[113] ),
     .CLK(net13370),
     .RESET_B(net10778),
-    .SCD(net17239),
+    .SCD(net17237),
     .D(\u_cpl/_0015_ ),
     .SCE(net14355));
  sg13g2_sdfrbpq_1 \u_cpl/retired[114]$_DFF_PN0_  (.Q(\retired[114] ),
     .CLK(\clknet_3_1_0_u_cpl/_1177_ ),
     .RESET_B(net10775),
-    .SCD(net16900),
+    .SCD(net16898),
     .D(\u_cpl/_0016_ ),
     .SCE(net14379));
  sg13g2_sdfrbpq_1 \u_cpl/retired[115]$_DFF_PN0_  (.Q(\retired[115] ),
@@ -80492,19 +80493,19 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cpl/retired[117]$_DFF_PN0_  (.Q(\retired[117] ),
     .CLK(\clknet_3_1_0_u_cpl/_1177_ ),
     .RESET_B(net10798),
-    .SCD(net17080),
+    .SCD(net17078),
     .D(\u_cpl/_0020_ ),
     .SCE(net14380));
  sg13g2_sdfrbpq_1 \u_cpl/retired[118]$_DFF_PN0_  (.Q(\retired[118] ),
     .CLK(net13363),
     .RESET_B(net10777),
-    .SCD(net17011),
+    .SCD(net17009),
     .D(\u_cpl/_0021_ ),
     .SCE(net14354));
  sg13g2_sdfrbpq_1 \u_cpl/retired[119]$_DFF_PN0_  (.Q(\retired[119] ),
     .CLK(\clknet_3_7_0_u_cpl/_1177_ ),
     .RESET_B(net10771),
-    .SCD(net17249),
+    .SCD(net17247),
     .D(\u_cpl/_0022_ ),
     .SCE(net14391));
  sg13g2_sdfrbpq_1 \u_cpl/retired[11]$_DFF_PN0_  (.Q(\retired[11] ),
@@ -80522,7 +80523,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cpl/retired[121]$_DFF_PN0_  (.Q(\retired[121] ),
     .CLK(\clknet_3_7_0_u_cpl/_1177_ ),
     .RESET_B(net10772),
-    .SCD(net17110),
+    .SCD(net17108),
     .D(\u_cpl/_0024_ ),
     .SCE(net14394));
  sg13g2_sdfrbpq_1 \u_cpl/retired[122]$_DFF_PN0_  (.Q(\retired[122] ),
@@ -80696,7 +80697,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cpl/retired[32]$_DFF_PN0_  (.Q(\retired[32] ),
     .CLK(net13353),
     .RESET_B(net10782),
-    .SCD(net17084),
+    .SCD(net17082),
     .D(\u_cpl/_0007_ ),
     .SCE(net14387));
  sg13g2_sdfrbpq_1 \u_cpl/retired[33]$_DFF_PN0_  (.Q(\retired[33] ),
@@ -80714,7 +80715,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cpl/retired[35]$_DFF_PN0_  (.Q(\retired[35] ),
     .CLK(net13355),
     .RESET_B(net10806),
-    .SCD(net17086),
+    .SCD(net17084),
     .D(\u_cpl/_0032_ ),
     .SCE(net14369));
  sg13g2_sdfrbpq_1 \u_cpl/retired[36]$_DFF_PN0_  (.Q(\retired[36] ),
@@ -80726,19 +80727,19 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cpl/retired[37]$_DFF_PN0_  (.Q(\retired[37] ),
     .CLK(net13353),
     .RESET_B(net10787),
-    .SCD(net17001),
+    .SCD(net16999),
     .D(\u_cpl/_0034_ ),
     .SCE(net14387));
  sg13g2_sdfrbpq_1 \u_cpl/retired[38]$_DFF_PN0_  (.Q(\retired[38] ),
     .CLK(net13534),
     .RESET_B(net10802),
-    .SCD(net17116),
+    .SCD(net17114),
     .D(\u_cpl/_0035_ ),
     .SCE(net14349));
  sg13g2_sdfrbpq_1 \u_cpl/retired[39]$_DFF_PN0_  (.Q(\retired[39] ),
     .CLK(net13531),
     .RESET_B(net10777),
-    .SCD(net16991),
+    .SCD(net16989),
     .D(\u_cpl/_0036_ ),
     .SCE(net14354));
  sg13g2_sdfrbpq_1 \u_cpl/retired[3]$_DFF_PN0_  (.Q(\retired[3] ),
@@ -80756,7 +80757,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cpl/retired[41]$_DFF_PN0_  (.Q(\retired[41] ),
     .CLK(net13534),
     .RESET_B(net10777),
-    .SCD(net17021),
+    .SCD(net17019),
     .D(\u_cpl/_0038_ ),
     .SCE(net14348));
  sg13g2_sdfrbpq_1 \u_cpl/retired[42]$_DFF_PN0_  (.Q(\retired[42] ),
@@ -80798,7 +80799,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cpl/retired[48]$_DFF_PN0_  (.Q(\retired[48] ),
     .CLK(\clknet_3_4__leaf_u_cpl/_1181_ ),
     .RESET_B(net10817),
-    .SCD(net17149),
+    .SCD(net17147),
     .D(\u_cpl/_0014_ ),
     .SCE(net14393));
  sg13g2_sdfrbpq_1 \u_cpl/retired[49]$_DFF_PN0_  (.Q(\retired[49] ),
@@ -80822,7 +80823,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cpl/retired[51]$_DFF_PN0_  (.Q(\retired[51] ),
     .CLK(\clknet_3_4__leaf_u_cpl/_1181_ ),
     .RESET_B(net10772),
-    .SCD(net17154),
+    .SCD(net17152),
     .D(\u_cpl/_0017_ ),
     .SCE(net14392));
  sg13g2_sdfrbpq_1 \u_cpl/retired[52]$_DFF_PN0_  (.Q(\retired[52] ),
@@ -80852,7 +80853,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cpl/retired[56]$_DFF_PN0_  (.Q(\retired[56] ),
     .CLK(net13352),
     .RESET_B(net10799),
-    .SCD(net17122),
+    .SCD(net17120),
     .D(\u_cpl/_0023_ ),
     .SCE(net14373));
  sg13g2_sdfrbpq_1 \u_cpl/retired[57]$_DFF_PN0_  (.Q(\retired[57] ),
@@ -80864,7 +80865,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cpl/retired[58]$_DFF_PN0_  (.Q(\retired[58] ),
     .CLK(net13350),
     .RESET_B(net10784),
-    .SCD(net16955),
+    .SCD(net16953),
     .D(\u_cpl/_0025_ ),
     .SCE(net14432));
  sg13g2_sdfrbpq_1 \u_cpl/retired[59]$_DFF_PN0_  (.Q(\retired[59] ),
@@ -80882,7 +80883,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cpl/retired[60]$_DFF_PN0_  (.Q(\retired[60] ),
     .CLK(net13534),
     .RESET_B(net10779),
-    .SCD(net16923),
+    .SCD(net16921),
     .D(\u_cpl/_0027_ ),
     .SCE(net14355));
  sg13g2_sdfrbpq_1 \u_cpl/retired[61]$_DFF_PN0_  (.Q(\retired[61] ),
@@ -81068,7 +81069,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cpl/retired[89]$_DFF_PN0_  (.Q(\retired[89] ),
     .CLK(net13548),
     .RESET_B(net10772),
-    .SCD(net17252),
+    .SCD(net17250),
     .D(\u_cpl/_0024_ ),
     .SCE(net14394));
  sg13g2_sdfrbpq_1 \u_cpl/retired[8]$_DFF_PN0_  (.Q(\retired[8] ),
@@ -81224,7 +81225,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cpl/slot_done[5]$_DFF_PN0_  (.Q(\u_cpl/slot_done[5] ),
     .CLK(clknet_leaf_35_cmd_clk_regs),
     .RESET_B(net10832),
-    .SCD(net17097),
+    .SCD(net17095),
     .D(\u_cpl/_1130_ ),
     .SCE(net14291));
  sg13g2_sdfrbpq_1 \u_cpl/slot_done[6]$_DFF_PN0_  (.Q(\u_cpl/slot_done[6] ),
@@ -81620,7 +81621,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cpl/tag_busy[9]$_DFF_PN0_  (.Q(\u_cpl/tag_busy[9] ),
     .CLK(clknet_leaf_15_cmd_clk_regs),
     .RESET_B(net11161),
-    .SCD(net17119),
+    .SCD(net17117),
     .D(\u_cpl/_1172_ ),
     .SCE(net14531));
  sg13g2_sdfrbpq_1 \u_cpl/tag_done[0]$_DFF_PN0_  (.Q(\u_cpl/tag_done[0] ),
@@ -81632,7 +81633,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cpl/tag_done[10]$_DFF_PN0_  (.Q(\u_cpl/tag_done[10] ),
     .CLK(clknet_leaf_16_cmd_clk_regs),
     .RESET_B(net11161),
-    .SCD(net16926),
+    .SCD(net16924),
     .D(\u_cpl/_1142_ ),
     .SCE(net14531));
  sg13g2_sdfrbpq_1 \u_cpl/tag_done[11]$_DFF_PN0_  (.Q(\u_cpl/tag_done[11] ),
@@ -82106,7 +82107,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cpl/tags_in_flight[0]$_DFF_PN0_  (.Q(\tags_in_flight[0] ),
     .CLK(clknet_leaf_38_cmd_clk_regs),
     .RESET_B(net10895),
-    .SCD(net16951),
+    .SCD(net16949),
     .D(\u_cpl/tags_busy_count[0] ),
     .SCE(net14445));
  sg13g2_sdfrbpq_1 \u_cpl/tags_in_flight[1]$_DFF_PN0_  (.Q(\tags_in_flight[1] ),
@@ -82124,7 +82125,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cpl/tags_in_flight[3]$_DFF_PN0_  (.Q(\tags_in_flight[3] ),
     .CLK(clknet_leaf_38_cmd_clk_regs),
     .RESET_B(net10887),
-    .SCD(net17210),
+    .SCD(net17208),
     .D(\u_cpl/tags_busy_count[3] ),
     .SCE(net14451));
  sg13g2_sdfrbpq_1 \u_cpl/tags_in_flight[4]$_DFF_PN0_  (.Q(\tags_in_flight[4] ),
@@ -82136,7 +82137,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cpl/taken$_DFF_PN0_  (.Q(\u_cpl/taken ),
     .CLK(clknet_leaf_24_cmd_clk_regs),
     .RESET_B(net10963),
-    .SCD(net16937),
+    .SCD(net16935),
     .D(net8410),
     .SCE(net14591));
  sg13g2_sdfrbpq_1 \u_cpl/taken_cid[10]$_DFF_PN0_  (.Q(\u_cpl/taken_cid[10] ),
@@ -82457,7 +82458,7 @@ module swa_top (ahb_hready,
     .A(\u_cpl/mem_wdata[27] ));
  sg13g2_buf_1 \u_cpl/u_mem/place8613  (.A(\u_cpl/u_mem/net8614 ),
     .X(\u_cpl/u_mem/net8613 ));
- sg13g2_buf_1 \u_cpl/u_mem/place8614  (.A(\u_cpl/u_mem/net8615 ),
+ sg13g2_buf_2 \u_cpl/u_mem/place8614  (.A(\u_cpl/u_mem/net8615 ),
     .X(\u_cpl/u_mem/net8614 ));
  sg13g2_buf_4 \u_cpl/u_mem/place8615  (.X(\u_cpl/u_mem/net8615 ),
     .A(\u_cpl/mem_wdata[28] ));
@@ -85892,22 +85893,22 @@ module swa_top (ahb_hready,
     .B_N(\u_index/word0_q[56] ),
     .Y(\u_index/_0139_ ));
  sg13g2_nor2b_1 \u_index/_2492_  (.A(\u_index/net9122 ),
-    .B_N(\u_index/net17002 ),
+    .B_N(\u_index/net17000 ),
     .Y(\u_index/_0138_ ));
  sg13g2_nor2b_1 \u_index/_2493_  (.A(\u_index/net9122 ),
-    .B_N(\u_index/net17061 ),
+    .B_N(\u_index/net17059 ),
     .Y(\u_index/_0137_ ));
  sg13g2_nor2b_1 \u_index/_2494_  (.A(\u_index/net9123 ),
-    .B_N(\u_index/net17079 ),
+    .B_N(\u_index/net17077 ),
     .Y(\u_index/_0136_ ));
  sg13g2_nor2b_1 \u_index/_2495_  (.A(\u_index/net9123 ),
-    .B_N(\u_index/net17173 ),
+    .B_N(\u_index/net17171 ),
     .Y(\u_index/_0135_ ));
  sg13g2_nor2b_1 \u_index/_2496_  (.A(\u_index/net9123 ),
-    .B_N(\u_index/net17094 ),
+    .B_N(\u_index/net17092 ),
     .Y(\u_index/_0134_ ));
  sg13g2_nor2b_1 \u_index/_2497_  (.A(\u_index/net9123 ),
-    .B_N(\u_index/net17128 ),
+    .B_N(\u_index/net17126 ),
     .Y(\u_index/_0133_ ));
  sg13g2_nor2b_1 \u_index/_2498_  (.A(\u_index/net9124 ),
     .B_N(\u_index/word0_q[49] ),
@@ -85916,7 +85917,7 @@ module swa_top (ahb_hready,
     .B_N(\u_index/word0_q[48] ),
     .Y(\u_index/_0130_ ));
  sg13g2_nor2b_1 \u_index/_2500_  (.A(\u_index/net9117 ),
-    .B_N(\u_index/net17159 ),
+    .B_N(\u_index/net17157 ),
     .Y(\u_index/_0129_ ));
  sg13g2_nor2b_1 \u_index/_2501_  (.A(\u_index/net9117 ),
     .B_N(\u_index/net16249 ),
@@ -85931,10 +85932,10 @@ module swa_top (ahb_hready,
     .B_N(\u_index/net16202 ),
     .Y(\u_index/_0125_ ));
  sg13g2_nor2b_1 \u_index/_2505_  (.A(\u_index/net9119 ),
-    .B_N(\u_index/net16948 ),
+    .B_N(\u_index/net16946 ),
     .Y(\u_index/_0124_ ));
  sg13g2_nor2b_1 \u_index/_2506_  (.A(\u_index/net9119 ),
-    .B_N(\u_index/net16908 ),
+    .B_N(\u_index/net16906 ),
     .Y(\u_index/_0123_ ));
  sg13g2_nor2b_1 \u_index/_2507_  (.A(\u_index/net9119 ),
     .B_N(\u_index/net16258 ),
@@ -85946,22 +85947,22 @@ module swa_top (ahb_hready,
     .B_N(\u_index/word0_q[38] ),
     .Y(\u_index/_0119_ ));
  sg13g2_nor2b_1 \u_index/_2510_  (.A(\u_index/net9116 ),
-    .B_N(\u_index/net17076 ),
+    .B_N(\u_index/net17074 ),
     .Y(\u_index/_0118_ ));
  sg13g2_nor2b_1 \u_index/_2511_  (.A(\u_index/net9116 ),
-    .B_N(\u_index/net17025 ),
+    .B_N(\u_index/net17023 ),
     .Y(\u_index/_0117_ ));
  sg13g2_nor2b_1 \u_index/_2512_  (.A(\u_index/net9116 ),
-    .B_N(\u_index/net16904 ),
+    .B_N(\u_index/net16902 ),
     .Y(\u_index/_0116_ ));
  sg13g2_nor2b_1 \u_index/_2513_  (.A(\u_index/net9116 ),
     .B_N(\u_index/word0_q[34] ),
     .Y(\u_index/_0115_ ));
  sg13g2_nor2b_1 \u_index/_2514_  (.A(\u_index/net9116 ),
-    .B_N(\u_index/net17066 ),
+    .B_N(\u_index/net17064 ),
     .Y(\u_index/_0114_ ));
  sg13g2_nor2b_1 \u_index/_2515_  (.A(\u_index/_0916_ ),
-    .B_N(\u_index/net16958 ),
+    .B_N(\u_index/net16956 ),
     .Y(\u_index/_0113_ ));
  sg13g2_nor2b_1 \u_index/_2516_  (.A(\u_index/net9131 ),
     .B_N(net15859),
@@ -86003,19 +86004,19 @@ module swa_top (ahb_hready,
     .B_N(\u_index/word0_q[19] ),
     .Y(\u_index/_0098_ ));
  sg13g2_nor2b_1 \u_index/_2529_  (.A(\u_index/net9135 ),
-    .B_N(\u_index/net17046 ),
+    .B_N(\u_index/net17044 ),
     .Y(\u_index/_0097_ ));
  sg13g2_nor2b_1 \u_index/_2530_  (.A(\u_index/net9130 ),
-    .B_N(\u_index/net16989 ),
+    .B_N(\u_index/net16987 ),
     .Y(\u_index/_0096_ ));
  sg13g2_nor2b_1 \u_index/_2531_  (.A(\u_index/net9126 ),
-    .B_N(\u_index/net16998 ),
+    .B_N(\u_index/net16996 ),
     .Y(\u_index/_0095_ ));
  sg13g2_nor2b_1 \u_index/_2532_  (.A(\u_index/net9126 ),
     .B_N(\u_index/net16253 ),
     .Y(\u_index/_0094_ ));
  sg13g2_nor2b_1 \u_index/_2533_  (.A(\u_index/net9126 ),
-    .B_N(\u_index/net16986 ),
+    .B_N(\u_index/net16984 ),
     .Y(\u_index/_0093_ ));
  sg13g2_nor2b_1 \u_index/_2534_  (.A(\u_index/net9126 ),
     .B_N(\u_index/net16250 ),
@@ -86024,7 +86025,7 @@ module swa_top (ahb_hready,
     .B_N(\u_index/word0_q[12] ),
     .Y(\u_index/_0091_ ));
  sg13g2_nor2b_1 \u_index/_2536_  (.A(\u_index/net9127 ),
-    .B_N(\u_index/net17115 ),
+    .B_N(\u_index/net17113 ),
     .Y(\u_index/_0082_ ));
  sg13g2_nor2b_1 \u_index/_2537_  (.A(\u_index/net9127 ),
     .B_N(\u_index/net16072 ),
@@ -86039,7 +86040,7 @@ module swa_top (ahb_hready,
     .B_N(\u_index/net16046 ),
     .Y(\u_index/_0165_ ));
  sg13g2_nor2b_1 \u_index/_2541_  (.A(\u_index/net9128 ),
-    .B_N(\u_index/net17031 ),
+    .B_N(\u_index/net17029 ),
     .Y(\u_index/_0154_ ));
  sg13g2_nor2b_1 \u_index/_2542_  (.A(\u_index/net9128 ),
     .B_N(\u_index/net16045 ),
@@ -88832,7 +88833,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_index/beat_data[126]$_DFF_PN0_  (.Q(\idx_beat_data[126] ),
     .CLK(clknet_leaf_83_cmd_clk_regs),
     .RESET_B(net11087),
-    .SCD(net17073),
+    .SCD(net17071),
     .D(\u_index/_0089_ ),
     .SCE(net14709));
  sg13g2_sdfrbpq_1 \u_index/beat_data[127]$_DFF_PN0_  (.Q(\idx_beat_data[127] ),
@@ -88989,7 +88990,7 @@ module swa_top (ahb_hready,
     .CLK(clknet_leaf_103_cmd_clk_regs),
     .RESET_B(net11063),
     .SCD(net15422),
-    .D(net16906),
+    .D(net16904),
     .SCE(net14648));
  sg13g2_sdfrbpq_1 \u_index/beat_data[35]$_DFF_PN0_  (.Q(\idx_beat_data[35] ),
     .CLK(clknet_leaf_103_cmd_clk_regs),
@@ -89174,7 +89175,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_index/beat_data[62]$_DFF_PN0_  (.Q(\idx_beat_data[62] ),
     .CLK(clknet_leaf_78_cmd_clk_regs),
     .RESET_B(net11152),
-    .SCD(net16888),
+    .SCD(net16886),
     .D(\u_index/_0146_ ),
     .SCE(net14710));
  sg13g2_sdfrbpq_1 \u_index/beat_data[63]$_DFF_PN0_  (.Q(\idx_beat_data[63] ),
@@ -89192,7 +89193,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_index/beat_data[65]$_DFF_PN0_  (.Q(\idx_beat_data[65] ),
     .CLK(clknet_leaf_45_cmd_clk_regs),
     .RESET_B(net11312),
-    .SCD(net17160),
+    .SCD(net17158),
     .D(\u_index/_0149_ ),
     .SCE(net14817));
  sg13g2_sdfrbpq_1 \u_index/beat_data[66]$_DFF_PN0_  (.Q(\idx_beat_data[66] ),
@@ -89264,7 +89265,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_index/beat_data[76]$_DFF_PN0_  (.Q(\idx_beat_data[76] ),
     .CLK(clknet_leaf_63_cmd_clk_regs),
     .RESET_B(net11315),
-    .SCD(net17129),
+    .SCD(net17127),
     .D(\u_index/_0161_ ),
     .SCE(net14828));
  sg13g2_sdfrbpq_1 \u_index/beat_data[77]$_DFF_PN0_  (.Q(\idx_beat_data[77] ),
@@ -89294,7 +89295,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_index/beat_data[80]$_DFF_PN0_  (.Q(\idx_beat_data[80] ),
     .CLK(clknet_leaf_64_cmd_clk_regs),
     .RESET_B(net11317),
-    .SCD(net16979),
+    .SCD(net16977),
     .D(\u_index/_0166_ ),
     .SCE(net14835));
  sg13g2_sdfrbpq_1 \u_index/beat_data[81]$_DFF_PN0_  (.Q(\idx_beat_data[81] ),
@@ -89480,7 +89481,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_index/flush_seen$_DFFE_PN0P_  (.Q(\u_index/flush_seen ),
     .CLK(clknet_leaf_26_cmd_clk_regs),
     .RESET_B(net10957),
-    .SCD(net17041),
+    .SCD(net17039),
     .D(\u_index/_0056_ ),
     .SCE(net14589));
  sg13g2_sdfrbpq_1 \u_index/half_lba[0]$_DFF_PN0_  (.Q(\u_index/half_lba[0] ),
@@ -89912,7 +89913,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_index/half_lba[74]$_DFF_PN0_  (.Q(\u_index/half_lba[74] ),
     .CLK(\clknet_3_3__leaf_u_index/_1597_ ),
     .RESET_B(net10822),
-    .SCD(net17241),
+    .SCD(net17239),
     .D(\u_index/_0024_ ),
     .SCE(net14314));
  sg13g2_sdfrbpq_1 \u_index/half_lba[75]$_DFF_PN0_  (.Q(\u_index/half_lba[75] ),
@@ -90038,7 +90039,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_index/half_lba[93]$_DFF_PN0_  (.Q(\u_index/half_lba[93] ),
     .CLK(\clknet_3_5__leaf_u_index/_1597_ ),
     .RESET_B(net10825),
-    .SCD(net16990),
+    .SCD(net16988),
     .D(\u_index/_0045_ ),
     .SCE(net14320));
  sg13g2_sdfrbpq_1 \u_index/half_lba[94]$_DFF_PN0_  (.Q(\u_index/half_lba[94] ),
@@ -90099,46 +90100,46 @@ module swa_top (ahb_hready,
     .X(\u_index/net16257 ));
  sg13g2_dlygate4sd3_1 \u_index/hold16260  (.A(\u_index/word0_q[40] ),
     .X(\u_index/net16258 ));
- sg13g2_dlygate4sd3_1 \u_index/hold16906  (.A(\u_index/word0_q[35] ),
-    .X(\u_index/net16904 ));
- sg13g2_dlygate4sd3_1 \u_index/hold16910  (.A(\u_index/word0_q[41] ),
-    .X(\u_index/net16908 ));
- sg13g2_dlygate4sd3_1 \u_index/hold16950  (.A(\u_index/word0_q[42] ),
-    .X(\u_index/net16948 ));
- sg13g2_dlygate4sd3_1 \u_index/hold16960  (.A(\u_index/word0_q[32] ),
-    .X(\u_index/net16958 ));
- sg13g2_dlygate4sd3_1 \u_index/hold16988  (.A(\u_index/word0_q[14] ),
-    .X(\u_index/net16986 ));
- sg13g2_dlygate4sd3_1 \u_index/hold16991  (.A(\u_index/word0_q[17] ),
-    .X(\u_index/net16989 ));
- sg13g2_dlygate4sd3_1 \u_index/hold17000  (.A(\u_index/word0_q[16] ),
-    .X(\u_index/net16998 ));
- sg13g2_dlygate4sd3_1 \u_index/hold17004  (.A(\u_index/word0_q[55] ),
-    .X(\u_index/net17002 ));
- sg13g2_dlygate4sd3_1 \u_index/hold17027  (.A(\u_index/word0_q[36] ),
-    .X(\u_index/net17025 ));
- sg13g2_dlygate4sd3_1 \u_index/hold17033  (.A(\u_index/word0_q[6] ),
-    .X(\u_index/net17031 ));
- sg13g2_dlygate4sd3_1 \u_index/hold17048  (.A(\u_index/word0_q[18] ),
-    .X(\u_index/net17046 ));
- sg13g2_dlygate4sd3_1 \u_index/hold17063  (.A(\u_index/word0_q[54] ),
-    .X(\u_index/net17061 ));
- sg13g2_dlygate4sd3_1 \u_index/hold17068  (.A(\u_index/word0_q[33] ),
-    .X(\u_index/net17066 ));
- sg13g2_dlygate4sd3_1 \u_index/hold17078  (.A(\u_index/word0_q[37] ),
-    .X(\u_index/net17076 ));
- sg13g2_dlygate4sd3_1 \u_index/hold17081  (.A(\u_index/word0_q[53] ),
-    .X(\u_index/net17079 ));
- sg13g2_dlygate4sd3_1 \u_index/hold17096  (.A(\u_index/word0_q[51] ),
-    .X(\u_index/net17094 ));
- sg13g2_dlygate4sd3_1 \u_index/hold17117  (.A(\u_index/word0_q[11] ),
-    .X(\u_index/net17115 ));
- sg13g2_dlygate4sd3_1 \u_index/hold17130  (.A(\u_index/word0_q[50] ),
-    .X(\u_index/net17128 ));
- sg13g2_dlygate4sd3_1 \u_index/hold17161  (.A(\u_index/word0_q[47] ),
-    .X(\u_index/net17159 ));
- sg13g2_dlygate4sd3_1 \u_index/hold17175  (.A(\u_index/word0_q[52] ),
-    .X(\u_index/net17173 ));
+ sg13g2_dlygate4sd3_1 \u_index/hold16904  (.A(\u_index/word0_q[35] ),
+    .X(\u_index/net16902 ));
+ sg13g2_dlygate4sd3_1 \u_index/hold16908  (.A(\u_index/word0_q[41] ),
+    .X(\u_index/net16906 ));
+ sg13g2_dlygate4sd3_1 \u_index/hold16948  (.A(\u_index/word0_q[42] ),
+    .X(\u_index/net16946 ));
+ sg13g2_dlygate4sd3_1 \u_index/hold16958  (.A(\u_index/word0_q[32] ),
+    .X(\u_index/net16956 ));
+ sg13g2_dlygate4sd3_1 \u_index/hold16986  (.A(\u_index/word0_q[14] ),
+    .X(\u_index/net16984 ));
+ sg13g2_dlygate4sd3_1 \u_index/hold16989  (.A(\u_index/word0_q[17] ),
+    .X(\u_index/net16987 ));
+ sg13g2_dlygate4sd3_1 \u_index/hold16998  (.A(\u_index/word0_q[16] ),
+    .X(\u_index/net16996 ));
+ sg13g2_dlygate4sd3_1 \u_index/hold17002  (.A(\u_index/word0_q[55] ),
+    .X(\u_index/net17000 ));
+ sg13g2_dlygate4sd3_1 \u_index/hold17025  (.A(\u_index/word0_q[36] ),
+    .X(\u_index/net17023 ));
+ sg13g2_dlygate4sd3_1 \u_index/hold17031  (.A(\u_index/word0_q[6] ),
+    .X(\u_index/net17029 ));
+ sg13g2_dlygate4sd3_1 \u_index/hold17046  (.A(\u_index/word0_q[18] ),
+    .X(\u_index/net17044 ));
+ sg13g2_dlygate4sd3_1 \u_index/hold17061  (.A(\u_index/word0_q[54] ),
+    .X(\u_index/net17059 ));
+ sg13g2_dlygate4sd3_1 \u_index/hold17066  (.A(\u_index/word0_q[33] ),
+    .X(\u_index/net17064 ));
+ sg13g2_dlygate4sd3_1 \u_index/hold17076  (.A(\u_index/word0_q[37] ),
+    .X(\u_index/net17074 ));
+ sg13g2_dlygate4sd3_1 \u_index/hold17079  (.A(\u_index/word0_q[53] ),
+    .X(\u_index/net17077 ));
+ sg13g2_dlygate4sd3_1 \u_index/hold17094  (.A(\u_index/word0_q[51] ),
+    .X(\u_index/net17092 ));
+ sg13g2_dlygate4sd3_1 \u_index/hold17115  (.A(\u_index/word0_q[11] ),
+    .X(\u_index/net17113 ));
+ sg13g2_dlygate4sd3_1 \u_index/hold17128  (.A(\u_index/word0_q[50] ),
+    .X(\u_index/net17126 ));
+ sg13g2_dlygate4sd3_1 \u_index/hold17159  (.A(\u_index/word0_q[47] ),
+    .X(\u_index/net17157 ));
+ sg13g2_dlygate4sd3_1 \u_index/hold17173  (.A(\u_index/word0_q[52] ),
+    .X(\u_index/net17171 ));
  sg13g2_buf_1 \u_index/place10572  (.A(idx_rd_valid),
     .X(\u_index/net10572 ));
  sg13g2_buf_1 \u_index/place10573  (.A(\u_index/net10574 ),
@@ -90414,7 +90415,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_index/read_q[30]$_DFF_PN0_  (.Q(\u_index/read_q[30] ),
     .CLK(clknet_leaf_105_cmd_clk_regs),
     .RESET_B(net11009),
-    .SCD(net16942),
+    .SCD(net16940),
     .D(\u_index/mem_rdata[30] ),
     .SCE(net14646));
  sg13g2_sdfrbpq_1 \u_index/read_q[31]$_DFF_PN0_  (.Q(\u_index/read_q[31] ),
@@ -90432,7 +90433,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_index/read_q[33]$_DFF_PN0_  (.Q(\u_index/read_q[33] ),
     .CLK(clknet_leaf_105_cmd_clk_regs),
     .RESET_B(net11009),
-    .SCD(net16840),
+    .SCD(net16838),
     .D(\u_index/mem_rdata[33] ),
     .SCE(net14646));
  sg13g2_sdfrbpq_1 \u_index/read_q[34]$_DFF_PN0_  (.Q(\u_index/read_q[34] ),
@@ -90456,13 +90457,13 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_index/read_q[37]$_DFF_PN0_  (.Q(\u_index/read_q[37] ),
     .CLK(clknet_leaf_104_cmd_clk_regs),
     .RESET_B(net11008),
-    .SCD(net16947),
+    .SCD(net16945),
     .D(\u_index/mem_rdata[37] ),
     .SCE(net14650));
  sg13g2_sdfrbpq_1 \u_index/read_q[38]$_DFF_PN0_  (.Q(\u_index/read_q[38] ),
     .CLK(clknet_leaf_104_cmd_clk_regs),
     .RESET_B(net11007),
-    .SCD(net17005),
+    .SCD(net17003),
     .D(\u_index/mem_rdata[38] ),
     .SCE(net14648));
  sg13g2_sdfrbpq_1 \u_index/read_q[39]$_DFF_PN0_  (.Q(\u_index/read_q[39] ),
@@ -90540,7 +90541,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_index/read_q[4]$_DFF_PN0_  (.Q(\u_index/read_q[4] ),
     .CLK(clknet_leaf_22_cmd_clk_regs),
     .RESET_B(net10972),
-    .SCD(net16925),
+    .SCD(net16923),
     .D(\u_index/mem_rdata[4] ),
     .SCE(net14596));
  sg13g2_sdfrbpq_1 \u_index/read_q[50]$_DFF_PN0_  (.Q(\u_index/read_q[50] ),
@@ -90756,7 +90757,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_index/records[15]$_DFF_PN0_  (.Q(\u_index/records[15] ),
     .CLK(clknet_leaf_25_cmd_clk_regs),
     .RESET_B(net10967),
-    .SCD(net17215),
+    .SCD(net17213),
     .D(\u_index/_1568_ ),
     .SCE(net14601));
  sg13g2_sdfrbpq_1 \u_index/records[1]$_DFF_PN0_  (.Q(\u_index/records[1] ),
@@ -90792,13 +90793,13 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_index/records[6]$_DFF_PN0_  (.Q(\u_index/records[6] ),
     .CLK(clknet_leaf_25_cmd_clk_regs),
     .RESET_B(net10967),
-    .SCD(net17030),
+    .SCD(net17028),
     .D(\u_index/_1574_ ),
     .SCE(net14602));
  sg13g2_sdfrbpq_1 \u_index/records[7]$_DFF_PN0_  (.Q(\u_index/records[7] ),
     .CLK(clknet_leaf_25_cmd_clk_regs),
     .RESET_B(net10967),
-    .SCD(net16857),
+    .SCD(net16855),
     .D(\u_index/_1575_ ),
     .SCE(net14602));
  sg13g2_sdfrbpq_1 \u_index/records[8]$_DFF_PN0_  (.Q(\u_index/records[8] ),
@@ -90960,7 +90961,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_index/ring_offset[0]$_DFFE_PN0P_  (.Q(\u_index/ring_offset[0] ),
     .CLK(net13725),
     .RESET_B(net10844),
-    .SCD(net16993),
+    .SCD(net16991),
     .D(\u_index/_0054_ ),
     .SCE(net14293));
  sg13g2_sdfrbpq_1 \u_index/ring_offset[10]$_DFF_PN0_  (.Q(\u_index/ring_offset[10] ),
@@ -91254,7 +91255,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_index/rows_left[1]$_DFF_PN0_  (.Q(\u_index/rows_left[1] ),
     .CLK(\clknet_2_2__leaf_u_index/_1599_ ),
     .RESET_B(net10968),
-    .SCD(net16890),
+    .SCD(net16888),
     .D(\u_index/_1579_ ),
     .SCE(net14613));
  sg13g2_sdfrbpq_1 \u_index/rows_left[2]$_DFF_PN0_  (.Q(\u_index/rows_left[2] ),
@@ -91266,7 +91267,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_index/rows_left[3]$_DFF_PN0_  (.Q(\u_index/rows_left[3] ),
     .CLK(\clknet_2_3__leaf_u_index/_1599_ ),
     .RESET_B(net10968),
-    .SCD(net17213),
+    .SCD(net17211),
     .D(\u_index/_1581_ ),
     .SCE(net14613));
  sg13g2_sdfrbpq_1 \u_index/rows_left[4]$_DFF_PN0_  (.Q(\u_index/rows_left[4] ),
@@ -91985,7 +91986,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_index/waiting[1]$_DFF_PN0_  (.Q(\u_index/waiting[1] ),
     .CLK(clknet_leaf_28_cmd_clk_regs),
     .RESET_B(net10957),
-    .SCD(net16895),
+    .SCD(net16893),
     .D(\u_index/_1595_ ),
     .SCE(net14561));
  sg13g2_sdfrbpq_1 \u_index/word0_q[0]$_DFF_PN0_  (.Q(\u_index/word0_q[0] ),
@@ -92057,7 +92058,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_index/word0_q[1]$_DFF_PN0_  (.Q(\u_index/word0_q[1] ),
     .CLK(net13419),
     .RESET_B(net11312),
-    .SCD(net16916),
+    .SCD(net16914),
     .D(\u_index/read_q[1] ),
     .SCE(net14817));
  sg13g2_sdfrbpq_1 \u_index/word0_q[20]$_DFF_PN0_  (.Q(\u_index/word0_q[20] ),
@@ -92087,7 +92088,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_index/word0_q[24]$_DFF_PN0_  (.Q(\u_index/word0_q[24] ),
     .CLK(net13423),
     .RESET_B(net11320),
-    .SCD(net16941),
+    .SCD(net16939),
     .D(\u_index/read_q[24] ),
     .SCE(net14843));
  sg13g2_sdfrbpq_1 \u_index/word0_q[25]$_DFF_PN0_  (.Q(\u_index/word0_q[25] ),
@@ -92153,7 +92154,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_index/word0_q[34]$_DFF_PN0_  (.Q(\u_index/word0_q[34] ),
     .CLK(\clknet_4_13__leaf_u_index/_1598_ ),
     .RESET_B(net11062),
-    .SCD(net16915),
+    .SCD(net16913),
     .D(\u_index/read_q[34] ),
     .SCE(net14648));
  sg13g2_sdfrbpq_1 \u_index/word0_q[35]$_DFF_PN0_  (.Q(\u_index/word0_q[35] ),
@@ -92273,13 +92274,13 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_index/word0_q[52]$_DFF_PN0_  (.Q(\u_index/word0_q[52] ),
     .CLK(net13700),
     .RESET_B(net11074),
-    .SCD(net17270),
+    .SCD(net17268),
     .D(\u_index/read_q[52] ),
     .SCE(net14687));
  sg13g2_sdfrbpq_1 \u_index/word0_q[53]$_DFF_PN0_  (.Q(\u_index/word0_q[53] ),
     .CLK(net13700),
     .RESET_B(net11074),
-    .SCD(net17250),
+    .SCD(net17248),
     .D(\u_index/read_q[53] ),
     .SCE(net14686));
  sg13g2_sdfrbpq_1 \u_index/word0_q[54]$_DFF_PN0_  (.Q(\u_index/word0_q[54] ),
@@ -92328,7 +92329,7 @@ module swa_top (ahb_hready,
     .CLK(net13413),
     .RESET_B(net11070),
     .SCD(\u_index/word0_q[62] ),
-    .D(net17253),
+    .D(net17251),
     .SCE(net14693));
  sg13g2_sdfrbpq_1 \u_index/word0_q[61]$_DFF_PN0_  (.Q(\u_index/word0_q[61] ),
     .CLK(net13414),
@@ -92339,14 +92340,14 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_index/word0_q[62]$_DFF_PN0_  (.Q(\u_index/word0_q[62] ),
     .CLK(net13414),
     .RESET_B(net11070),
-    .SCD(net16897),
+    .SCD(net16895),
     .D(\u_index/read_q[62] ),
     .SCE(net14693));
  sg13g2_sdfrbpq_1 \u_index/word0_q[63]$_DFF_PN0_  (.Q(\u_index/word0_q[63] ),
     .CLK(net13413),
     .RESET_B(net11070),
     .SCD(\sq_db_tail[5] ),
-    .D(net17230),
+    .D(net17228),
     .SCE(net14693));
  sg13g2_sdfrbpq_1 \u_index/word0_q[6]$_DFF_PN0_  (.Q(\u_index/word0_q[6] ),
     .CLK(net13416),
@@ -93271,7 +93272,7 @@ module swa_top (ahb_hready,
  sg13g2_a22oi_1 \u_router/_1841_  (.Y(\u_router/_0350_ ),
     .B1(\u_router/net16255 ),
     .B2(\u_router/net8243 ),
-    .A2(net16865),
+    .A2(net16863),
     .A1(\u_router/_0328_ ));
  sg13g2_a22oi_1 \u_router/_1842_  (.Y(\u_router/_0351_ ),
     .B1(\u_router/q_count[0] ),
@@ -94540,9 +94541,9 @@ module swa_top (ahb_hready,
  sg13g2_nand2_1 \u_router/_2184_  (.Y(\u_router/_0583_ ),
     .A(\u_router/net12461 ),
     .B(\u_router/net9821 ));
- sg13g2_nand3_1 \u_router/_2185_  (.B(\u_router/_0582_ ),
-    .C(\u_router/net9077 ),
-    .A(\u_router/_0583_ ),
+ sg13g2_nand3_1 \u_router/_2185_  (.B(\u_router/net9077 ),
+    .C(\u_router/_0583_ ),
+    .A(\u_router/_0582_ ),
     .Y(\u_router/mux_data[93] ));
  sg13g2_inv_1 \u_router/_2186_  (.Y(\u_router/_0584_ ),
     .A(\sq_beat_data[92] ));
@@ -94641,8 +94642,8 @@ module swa_top (ahb_hready,
     .A(\u_router/net12461 ),
     .B(\u_router/net9830 ));
  sg13g2_nand3_1 \u_router/_2213_  (.B(\u_router/_0606_ ),
-    .C(\u_router/net9073 ),
-    .A(\u_router/_0607_ ),
+    .C(\u_router/_0607_ ),
+    .A(\u_router/net9073 ),
     .Y(\u_router/mux_data[89] ));
  sg13g2_inv_1 \u_router/_2214_  (.Y(\u_router/_0608_ ),
     .A(\sq_beat_data[88] ));
@@ -94715,9 +94716,9 @@ module swa_top (ahb_hready,
  sg13g2_nand2_1 \u_router/_2233_  (.Y(\u_router/_0625_ ),
     .A(\u_router/net12463 ),
     .B(\u_router/net9836 ));
- sg13g2_nand3_1 \u_router/_2234_  (.B(\u_router/_0624_ ),
+ sg13g2_nand3_1 \u_router/_2234_  (.B(\u_router/net9070 ),
     .C(\u_router/_0625_ ),
-    .A(\u_router/net9070 ),
+    .A(\u_router/_0624_ ),
     .Y(\u_router/mux_data[86] ));
  sg13g2_inv_1 \u_router/_2235_  (.Y(\u_router/_0626_ ),
     .A(\sq_beat_data[85] ));
@@ -94741,8 +94742,8 @@ module swa_top (ahb_hready,
     .A(\u_router/net12461 ),
     .B(\u_router/net9838 ));
  sg13g2_nand3_1 \u_router/_2241_  (.B(\u_router/_0630_ ),
-    .C(\u_router/net9069 ),
-    .A(\u_router/_0631_ ),
+    .C(\u_router/_0631_ ),
+    .A(\u_router/net9069 ),
     .Y(\u_router/mux_data[85] ));
  sg13g2_inv_1 \u_router/_2242_  (.Y(\u_router/_0632_ ),
     .A(\sq_beat_data[84] ));
@@ -97476,7 +97477,7 @@ module swa_top (ahb_hready,
     .B1(\u_router/err_left[2] ),
     .B2(\u_router/_1283_ ),
     .A2(\u_router/err_delay[3] ),
-    .A1(\u_router/net17222 ));
+    .A1(\u_router/net17220 ));
  sg13g2_o21ai_1 \u_router/_3017_  (.B1(\u_router/_1293_ ),
     .Y(\u_router/_0047_ ),
     .A1(\u_router/_1290_ ),
@@ -97679,7 +97680,7 @@ module swa_top (ahb_hready,
  sg13g2_a22oi_1 \u_router/_3073_  (.Y(\u_router/_1330_ ),
     .B1(net16030),
     .B2(\u_router/net9221 ),
-    .A2(\u_router/net17228 ),
+    .A2(\u_router/net17226 ),
     .A1(\u_router/net9223 ));
  sg13g2_a21o_1 \u_router/_3074_  (.A2(\u_router/_1330_ ),
     .A1(\u_router/_1329_ ),
@@ -97786,7 +97787,7 @@ module swa_top (ahb_hready,
  sg13g2_a22oi_1 \u_router/_3101_  (.Y(\u_router/_1354_ ),
     .B1(\u_router/q_beat[12] ),
     .B2(\u_router/net9225 ),
-    .A2(\u_router/net17235 ),
+    .A2(\u_router/net17233 ),
     .A1(\u_router/net9223 ));
  sg13g2_a22oi_1 \u_router/_3102_  (.Y(\u_router/_1355_ ),
     .B1(\u_router/q_beat[3] ),
@@ -98036,13 +98037,13 @@ module swa_top (ahb_hready,
  sg13g2_nor2_1 \u_router/_3170_  (.A(\u_router/err_delay[3] ),
     .B(\u_router/err_valid ),
     .Y(\u_router/_1404_ ));
- sg13g2_nor2_1 \u_router/_3171_  (.A(\u_router/net17272 ),
+ sg13g2_nor2_1 \u_router/_3171_  (.A(\u_router/net17270 ),
     .B(\u_router/_1280_ ),
     .Y(\u_router/_1405_ ));
  sg13g2_nor4_1 \u_router/_3172_  (.A(\u_router/err_count[2] ),
     .B(\u_router/err_count[3] ),
     .C(\u_router/err_count[0] ),
-    .D(\u_router/net17281 ),
+    .D(\u_router/net17279 ),
     .Y(\u_router/_1406_ ));
  sg13g2_a22oi_1 \u_router/_3173_  (.Y(\u_router/_1407_ ),
     .B1(\u_router/_1405_ ),
@@ -98813,7 +98814,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_router/cpl_addr_errors[2]$_DFF_PN0_  (.Q(\errors_cpl_addr[2] ),
     .CLK(\clknet_1_0__leaf_u_router/_1555_ ),
     .RESET_B(net10770),
-    .SCD(net17140),
+    .SCD(net17138),
     .D(\u_router/_0022_ ),
     .SCE(net14394));
  sg13g2_sdfrbpq_1 \u_router/cpl_addr_errors[3]$_DFF_PN0_  (.Q(\errors_cpl_addr[3] ),
@@ -98837,7 +98838,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_router/cpl_addr_errors[6]$_DFF_PN0_  (.Q(\errors_cpl_addr[6] ),
     .CLK(\clknet_1_1__leaf_u_router/_1555_ ),
     .RESET_B(net10779),
-    .SCD(net17244),
+    .SCD(net17242),
     .D(\u_router/_0026_ ),
     .SCE(net14434));
  sg13g2_sdfrbpq_1 \u_router/cpl_addr_errors[7]$_DFF_PN0_  (.Q(\errors_cpl_addr[7] ),
@@ -98897,7 +98898,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_router/cpl_data_q[100]$_DFF_PN0_  (.Q(\u_router/cpl_data_q[100] ),
     .CLK(\clknet_5_10__leaf_u_router/_1554_ ),
     .RESET_B(net11139),
-    .SCD(net17273),
+    .SCD(net17271),
     .D(net12094),
     .SCE(net14870));
  sg13g2_sdfrbpq_1 \u_router/cpl_data_q[101]$_DFF_PN0_  (.Q(\u_router/cpl_data_q[101] ),
@@ -98927,7 +98928,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_router/cpl_data_q[105]$_DFF_PN0_  (.Q(\u_router/cpl_data_q[105] ),
     .CLK(\clknet_5_28__leaf_u_router/_1554_ ),
     .RESET_B(net11138),
-    .SCD(net17223),
+    .SCD(net17221),
     .D(net12099),
     .SCE(net14874));
  sg13g2_sdfrbpq_1 \u_router/cpl_data_q[106]$_DFF_PN0_  (.Q(\u_router/cpl_data_q[106] ),
@@ -99047,7 +99048,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_router/cpl_data_q[123]$_DFF_PN0_  (.Q(\u_router/cpl_data_q[123] ),
     .CLK(\clknet_5_30__leaf_u_router/_1554_ ),
     .RESET_B(net11147),
-    .SCD(net17130),
+    .SCD(net17128),
     .D(net12119),
     .SCE(net14883));
  sg13g2_sdfrbpq_1 \u_router/cpl_data_q[124]$_DFF_PN0_  (.Q(\u_router/cpl_data_q[124] ),
@@ -99443,7 +99444,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_router/cpl_data_q[68]$_DFF_PN0_  (.Q(\u_router/cpl_data_q[68] ),
     .CLK(\clknet_5_8__leaf_u_router/_1554_ ),
     .RESET_B(net11134),
-    .SCD(net17121),
+    .SCD(net17119),
     .D(net12185),
     .SCE(net14860));
  sg13g2_sdfrbpq_1 \u_router/cpl_data_q[69]$_DFF_PN0_  (.Q(\u_router/cpl_data_q[69] ),
@@ -99845,7 +99846,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_router/db_value[1]$_DFF_PN0_  (.Q(net1990),
     .CLK(\clknet_2_2__leaf_u_router/db_clk ),
     .RESET_B(net11111),
-    .SCD(net17017),
+    .SCD(net17015),
     .D(\u_router/_0081_ ),
     .SCE(net14729));
  sg13g2_sdfrbpq_1 \u_router/db_value[2]$_DFF_PN0_  (.Q(net1989),
@@ -99857,7 +99858,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_router/db_value[3]$_DFF_PN0_  (.Q(net1988),
     .CLK(\clknet_2_2__leaf_u_router/db_clk ),
     .RESET_B(net11113),
-    .SCD(net17078),
+    .SCD(net17076),
     .D(\u_router/_0083_ ),
     .SCE(net14727));
  sg13g2_sdfrbpq_1 \u_router/db_value[4]$_DFF_PN0_  (.Q(net1987),
@@ -99893,7 +99894,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_router/err_count[2]$_DFF_PN0_  (.Q(\u_router/err_count[2] ),
     .CLK(\clknet_2_3__leaf_u_router/_1561_ ),
     .RESET_B(net11059),
-    .SCD(net17044),
+    .SCD(net17042),
     .D(\u_router/grant_count[2] ),
     .SCE(net14658));
  sg13g2_sdfrbpq_1 \u_router/err_count[3]$_DFF_PN0_  (.Q(\u_router/err_count[3] ),
@@ -101064,16 +101065,16 @@ module swa_top (ahb_hready,
     .X(\u_router/net16255 ));
  sg13g2_dlygate4sd3_1 \u_router/hold16261  (.A(\u_router/q_beat[5] ),
     .X(\u_router/net16259 ));
- sg13g2_dlygate4sd3_1 \u_router/hold17224  (.A(\u_router/err_count[2] ),
-    .X(\u_router/net17222 ));
- sg13g2_dlygate4sd3_1 \u_router/hold17230  (.A(\u_router/q_beat[24] ),
-    .X(\u_router/net17228 ));
- sg13g2_dlygate4sd3_1 \u_router/hold17237  (.A(\u_router/q_beat[21] ),
-    .X(\u_router/net17235 ));
- sg13g2_dlygate4sd3_1 \u_router/hold17274  (.A(\u_router/err_count[4] ),
-    .X(\u_router/net17272 ));
- sg13g2_dlygate4sd3_1 \u_router/hold17283  (.A(\u_router/err_count[1] ),
-    .X(\u_router/net17281 ));
+ sg13g2_dlygate4sd3_1 \u_router/hold17222  (.A(\u_router/err_count[2] ),
+    .X(\u_router/net17220 ));
+ sg13g2_dlygate4sd3_1 \u_router/hold17228  (.A(\u_router/q_beat[24] ),
+    .X(\u_router/net17226 ));
+ sg13g2_dlygate4sd3_1 \u_router/hold17235  (.A(\u_router/q_beat[21] ),
+    .X(\u_router/net17233 ));
+ sg13g2_dlygate4sd3_1 \u_router/hold17272  (.A(\u_router/err_count[4] ),
+    .X(\u_router/net17270 ));
+ sg13g2_dlygate4sd3_1 \u_router/hold17281  (.A(\u_router/err_count[1] ),
+    .X(\u_router/net17279 ));
  sg13g2_sdfrbpq_1 \u_router/idx_rd_valid$_DFF_PN0_  (.Q(idx_rd_valid),
     .CLK(\clknet_leaf_52_u_router/fetch_clk ),
     .RESET_B(net10980),
@@ -101137,7 +101138,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_router/int_rd_count[0]$_DFF_PN0_  (.Q(\int_rd_count[0] ),
     .CLK(\clknet_2_2__leaf_u_router/_1561_ ),
     .RESET_B(net11078),
-    .SCD(net16967),
+    .SCD(net16965),
     .D(\u_router/grant_count[0] ),
     .SCE(net14659));
  sg13g2_sdfrbpq_1 \u_router/int_rd_count[1]$_DFF_PN0_  (.Q(\int_rd_count[1] ),
@@ -101746,7 +101747,7 @@ module swa_top (ahb_hready,
     .X(\u_router/net9072 ));
  sg13g2_buf_1 \u_router/place9073  (.A(\u_router/_0605_ ),
     .X(\u_router/net9073 ));
- sg13g2_buf_2 \u_router/place9074  (.A(\u_router/_0599_ ),
+ sg13g2_buf_1 \u_router/place9074  (.A(\u_router/_0599_ ),
     .X(\u_router/net9074 ));
  sg13g2_buf_1 \u_router/place9075  (.A(\u_router/_0593_ ),
     .X(\u_router/net9075 ));
@@ -101754,13 +101755,13 @@ module swa_top (ahb_hready,
     .X(\u_router/net9076 ));
  sg13g2_buf_1 \u_router/place9077  (.A(\u_router/_0581_ ),
     .X(\u_router/net9077 ));
- sg13g2_buf_2 \u_router/place9078  (.A(\u_router/_0575_ ),
+ sg13g2_buf_1 \u_router/place9078  (.A(\u_router/_0575_ ),
     .X(\u_router/net9078 ));
  sg13g2_buf_1 \u_router/place9079  (.A(\u_router/_0569_ ),
     .X(\u_router/net9079 ));
  sg13g2_buf_1 \u_router/place9080  (.A(\u_router/_0563_ ),
     .X(\u_router/net9080 ));
- sg13g2_buf_2 \u_router/place9081  (.A(\u_router/_0557_ ),
+ sg13g2_buf_1 \u_router/place9081  (.A(\u_router/_0557_ ),
     .X(\u_router/net9081 ));
  sg13g2_buf_1 \u_router/place9082  (.A(\u_router/_0551_ ),
     .X(\u_router/net9082 ));
@@ -102371,7 +102372,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_router/q_beat[11]$_DFF_PN0_  (.Q(\u_router/q_beat[11] ),
     .CLK(net13522),
     .RESET_B(net11003),
-    .SCD(net16946),
+    .SCD(net16944),
     .D(net10525),
     .SCE(net14639));
  sg13g2_sdfrbpq_1 \u_router/q_beat[12]$_DFF_PN0_  (.Q(\u_router/q_beat[12] ),
@@ -102407,7 +102408,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_router/q_beat[17]$_DFF_PN0_  (.Q(\u_router/q_beat[17] ),
     .CLK(net13523),
     .RESET_B(net10986),
-    .SCD(net17022),
+    .SCD(net17020),
     .D(net10529),
     .SCE(net14626));
  sg13g2_sdfrbpq_1 \u_router/q_beat[18]$_DFF_PN0_  (.Q(\u_router/q_beat[18] ),
@@ -102491,7 +102492,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_router/q_beat[2]$_DFF_PN0_  (.Q(\u_router/q_beat[2] ),
     .CLK(net13521),
     .RESET_B(net11003),
-    .SCD(net16978),
+    .SCD(net16976),
     .D(net10525),
     .SCE(net14638));
  sg13g2_sdfrbpq_1 \u_router/q_beat[30]$_DFF_PN0_  (.Q(\u_router/q_beat[30] ),
@@ -102503,7 +102504,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_router/q_beat[31]$_DFF_PN0_  (.Q(\u_router/q_beat[31] ),
     .CLK(net13337),
     .RESET_B(net11005),
-    .SCD(net16854),
+    .SCD(net16852),
     .D(net10523),
     .SCE(net14645));
  sg13g2_sdfrbpq_1 \u_router/q_beat[32]$_DFF_PN0_  (.Q(\u_router/q_beat[32] ),
@@ -102521,7 +102522,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_router/q_beat[34]$_DFF_PN0_  (.Q(\u_router/q_beat[34] ),
     .CLK(net13337),
     .RESET_B(net11005),
-    .SCD(net17102),
+    .SCD(net17100),
     .D(net10530),
     .SCE(net14644));
  sg13g2_sdfrbpq_1 \u_router/q_beat[35]$_DFF_PN0_  (.Q(\u_router/q_beat[35] ),
@@ -102539,13 +102540,13 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_router/q_beat[4]$_DFF_PN0_  (.Q(\u_router/q_beat[4] ),
     .CLK(net13316),
     .RESET_B(net11005),
-    .SCD(net17268),
+    .SCD(net17266),
     .D(net10523),
     .SCE(net14645));
  sg13g2_sdfrbpq_1 \u_router/q_beat[5]$_DFF_PN0_  (.Q(\u_router/q_beat[5] ),
     .CLK(net13316),
     .RESET_B(net11006),
-    .SCD(net16935),
+    .SCD(net16933),
     .D(net10522),
     .SCE(net14644));
  sg13g2_sdfrbpq_1 \u_router/q_beat[6]$_DFF_PN0_  (.Q(\u_router/q_beat[6] ),
@@ -102557,7 +102558,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_router/q_beat[7]$_DFF_PN0_  (.Q(\u_router/q_beat[7] ),
     .CLK(net13316),
     .RESET_B(net11058),
-    .SCD(net16929),
+    .SCD(net16927),
     .D(net10530),
     .SCE(net14644));
  sg13g2_sdfrbpq_1 \u_router/q_beat[8]$_DFF_PN0_  (.Q(\u_router/q_beat[8] ),
@@ -102569,19 +102570,19 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_router/q_beat[9]$_DFF_PN0_  (.Q(\u_router/q_beat[9] ),
     .CLK(net13333),
     .RESET_B(net10985),
-    .SCD(net17015),
+    .SCD(net17013),
     .D(net10527),
     .SCE(net14624));
  sg13g2_sdfrbpq_1 \u_router/q_count[0]$_DFF_PN0_  (.Q(\u_router/q_count[0] ),
     .CLK(net13321),
     .RESET_B(net10983),
-    .SCD(net16891),
+    .SCD(net16889),
     .D(net9357),
     .SCE(net14621));
  sg13g2_sdfrbpq_1 \u_router/q_count[10]$_DFF_PN0_  (.Q(\u_router/q_count[10] ),
     .CLK(net13463),
     .RESET_B(net10983),
-    .SCD(net17221),
+    .SCD(net17219),
     .D(net9357),
     .SCE(net14633));
  sg13g2_sdfrbpq_1 \u_router/q_count[11]$_DFF_PN0_  (.Q(\u_router/q_count[11] ),
@@ -102617,7 +102618,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_router/q_count[16]$_DFF_PN0_  (.Q(\u_router/q_count[16] ),
     .CLK(net13341),
     .RESET_B(net10998),
-    .SCD(net16866),
+    .SCD(net16864),
     .D(net9220),
     .SCE(net14634));
  sg13g2_sdfrbpq_1 \u_router/q_count[17]$_DFF_PN0_  (.Q(\u_router/q_count[17] ),
@@ -102641,31 +102642,31 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_router/q_count[1]$_DFF_PN0_  (.Q(\u_router/q_count[1] ),
     .CLK(net13320),
     .RESET_B(net10998),
-    .SCD(net16868),
+    .SCD(net16866),
     .D(net9220),
     .SCE(net14634));
  sg13g2_sdfrbpq_1 \u_router/q_count[2]$_DFF_PN0_  (.Q(\u_router/q_count[2] ),
     .CLK(net13320),
     .RESET_B(net10998),
-    .SCD(net16865),
+    .SCD(net16863),
     .D(net9112),
     .SCE(net14634));
  sg13g2_sdfrbpq_1 \u_router/q_count[3]$_DFF_PN0_  (.Q(\u_router/q_count[3] ),
     .CLK(net13320),
     .RESET_B(net11001),
-    .SCD(net17050),
+    .SCD(net17048),
     .D(net8509),
     .SCE(net14637));
  sg13g2_sdfrbpq_1 \u_router/q_count[4]$_DFF_PN0_  (.Q(\u_router/q_count[4] ),
     .CLK(net13321),
     .RESET_B(net10983),
-    .SCD(net16882),
+    .SCD(net16880),
     .D(net8751),
     .SCE(net14620));
  sg13g2_sdfrbpq_1 \u_router/q_count[5]$_DFF_PN0_  (.Q(\u_router/q_count[5] ),
     .CLK(net13332),
     .RESET_B(net10983),
-    .SCD(net17026),
+    .SCD(net17024),
     .D(net9357),
     .SCE(net14621));
  sg13g2_sdfrbpq_1 \u_router/q_count[6]$_DFF_PN0_  (.Q(\u_router/q_count[6] ),
@@ -102677,19 +102678,19 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_router/q_count[7]$_DFF_PN0_  (.Q(\u_router/q_count[7] ),
     .CLK(net13330),
     .RESET_B(net10998),
-    .SCD(net17211),
+    .SCD(net17209),
     .D(net9112),
     .SCE(net14634));
  sg13g2_sdfrbpq_1 \u_router/q_count[8]$_DFF_PN0_  (.Q(\u_router/q_count[8] ),
     .CLK(net13330),
     .RESET_B(net11000),
-    .SCD(net16910),
+    .SCD(net16908),
     .D(net8509),
     .SCE(net14637));
  sg13g2_sdfrbpq_1 \u_router/q_count[9]$_DFF_PN0_  (.Q(\u_router/q_count[9] ),
     .CLK(net13332),
     .RESET_B(net10983),
-    .SCD(net17042),
+    .SCD(net17040),
     .D(net8751),
     .SCE(net14620));
  sg13g2_sdfrbpq_1 \u_router/q_grant[0]$_DFF_PN0_  (.Q(\u_router/q_grant[0] ),
@@ -102779,13 +102780,13 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_router/q_slot[2]$_DFF_PN0_  (.Q(\u_router/q_slot[2] ),
     .CLK(net13333),
     .RESET_B(net10986),
-    .SCD(net16969),
+    .SCD(net16967),
     .D(net10528),
     .SCE(net14626));
  sg13g2_sdfrbpq_1 \u_router/q_slot[3]$_DFF_PN0_  (.Q(\u_router/q_slot[3] ),
     .CLK(net13322),
     .RESET_B(net10986),
-    .SCD(net16932),
+    .SCD(net16930),
     .D(net10528),
     .SCE(net14626));
  sg13g2_sdfrbpq_1 \u_router/q_src[0]$_DFF_PN0_  (.Q(\u_router/q_src[0] ),
@@ -102803,25 +102804,25 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_router/q_src[11]$_DFF_PN0_  (.Q(\u_router/q_src[11] ),
     .CLK(net13340),
     .RESET_B(net10982),
-    .SCD(net16975),
+    .SCD(net16973),
     .D(net9219),
     .SCE(net14629));
  sg13g2_sdfrbpq_1 \u_router/q_src[1]$_DFF_PN0_  (.Q(\u_router/q_src[1] ),
     .CLK(net13318),
     .RESET_B(net10981),
-    .SCD(net17035),
+    .SCD(net17033),
     .D(net8750),
     .SCE(net14614));
  sg13g2_sdfrbpq_1 \u_router/q_src[2]$_DFF_PN0_  (.Q(\u_router/q_src[2] ),
     .CLK(net13319),
     .RESET_B(net10982),
-    .SCD(net16864),
+    .SCD(net16862),
     .D(net9219),
     .SCE(net14629));
  sg13g2_sdfrbpq_1 \u_router/q_src[3]$_DFF_PN0_  (.Q(\u_router/q_src[3] ),
     .CLK(net13331),
     .RESET_B(net10981),
-    .SCD(net17219),
+    .SCD(net17217),
     .D(net8508),
     .SCE(net14595));
  sg13g2_sdfrbpq_1 \u_router/q_src[4]$_DFF_PN0_  (.Q(\u_router/q_src[4] ),
@@ -102833,7 +102834,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_router/q_src[5]$_DFF_PN0_  (.Q(\u_router/q_src[5] ),
     .CLK(net13329),
     .RESET_B(net10982),
-    .SCD(net17034),
+    .SCD(net17032),
     .D(net9219),
     .SCE(net14629));
  sg13g2_sdfrbpq_1 \u_router/q_src[6]$_DFF_PN0_  (.Q(\u_router/q_src[6] ),
@@ -102864,61 +102865,61 @@ module swa_top (ahb_hready,
     .CLK(net13314),
     .RESET_B(net11128),
     .SCD(\u_router/q_tag[2] ),
-    .D(net16867),
+    .D(net16865),
     .SCE(net14749));
  sg13g2_sdfrbpq_1 \u_router/q_tag[10]$_DFF_PN0_  (.Q(\u_router/q_tag[10] ),
     .CLK(net13327),
     .RESET_B(net11124),
-    .SCD(net17038),
-    .D(net16820),
+    .SCD(net17036),
+    .D(net16818),
     .SCE(net14748));
  sg13g2_sdfrbpq_1 \u_router/q_tag[11]$_DFF_PN0_  (.Q(\u_router/q_tag[11] ),
     .CLK(net13323),
     .RESET_B(net11126),
-    .SCD(net16894),
-    .D(net16853),
+    .SCD(net16892),
+    .D(net16851),
     .SCE(net14749));
  sg13g2_sdfrbpq_1 \u_router/q_tag[12]$_DFF_PN0_  (.Q(\u_router/q_tag[12] ),
     .CLK(net13323),
     .RESET_B(net11130),
-    .SCD(net16893),
-    .D(net16859),
+    .SCD(net16891),
+    .D(net16857),
     .SCE(net14752));
  sg13g2_sdfrbpq_1 \u_router/q_tag[13]$_DFF_PN0_  (.Q(\u_router/q_tag[13] ),
     .CLK(net13323),
     .RESET_B(net11126),
-    .SCD(net17090),
+    .SCD(net17088),
     .D(\u_router/req_tag[5] ),
     .SCE(net14750));
  sg13g2_sdfrbpq_1 \u_router/q_tag[14]$_DFF_PN0_  (.Q(\u_router/q_tag[14] ),
     .CLK(net13323),
     .RESET_B(net11125),
     .SCD(net12418),
-    .D(net16823),
+    .D(net16821),
     .SCE(net14754));
  sg13g2_sdfrbpq_1 \u_router/q_tag[15]$_DFF_PN0_  (.Q(\u_router/q_tag[15] ),
     .CLK(net13327),
     .RESET_B(net11125),
-    .SCD(net17033),
-    .D(net16953),
+    .SCD(net17031),
+    .D(net16951),
     .SCE(net14754));
  sg13g2_sdfrbpq_1 \u_router/q_tag[16]$_DFF_PN0_  (.Q(\u_router/q_tag[16] ),
     .CLK(net13457),
     .RESET_B(net11128),
     .SCD(net15334),
-    .D(net16877),
+    .D(net16875),
     .SCE(net14749));
  sg13g2_sdfrbpq_1 \u_router/q_tag[17]$_DFF_PN0_  (.Q(\u_router/q_tag[17] ),
     .CLK(net13457),
     .RESET_B(net11127),
     .SCD(net15461),
-    .D(net16824),
+    .D(net16822),
     .SCE(net14747));
  sg13g2_sdfrbpq_1 \u_router/q_tag[18]$_DFF_PN0_  (.Q(\u_router/q_tag[18] ),
     .CLK(net13460),
     .RESET_B(net11124),
-    .SCD(net16823),
-    .D(net16820),
+    .SCD(net16821),
+    .D(net16818),
     .SCE(net14750));
  sg13g2_sdfrbpq_1 \u_router/q_tag[19]$_DFF_PN0_  (.Q(\u_router/q_tag[19] ),
     .CLK(net13457),
@@ -102930,13 +102931,13 @@ module swa_top (ahb_hready,
     .CLK(net13314),
     .RESET_B(net11127),
     .SCD(net15506),
-    .D(net16824),
+    .D(net16822),
     .SCE(net14747));
  sg13g2_sdfrbpq_1 \u_router/q_tag[20]$_DFF_PN0_  (.Q(\u_router/q_tag[20] ),
     .CLK(net13456),
     .RESET_B(net11126),
     .SCD(net15451),
-    .D(net16878),
+    .D(net16876),
     .SCE(net14749));
  sg13g2_sdfrbpq_1 \u_router/q_tag[21]$_DFF_PN0_  (.Q(\u_router/q_tag[21] ),
     .CLK(net13456),
@@ -102948,7 +102949,7 @@ module swa_top (ahb_hready,
     .CLK(net13456),
     .RESET_B(net11125),
     .SCD(net15403),
-    .D(net16823),
+    .D(net16821),
     .SCE(net14750));
  sg13g2_sdfrbpq_1 \u_router/q_tag[23]$_DFF_PN0_  (.Q(\u_router/q_tag[23] ),
     .CLK(net13460),
@@ -102960,12 +102961,12 @@ module swa_top (ahb_hready,
     .CLK(net13335),
     .RESET_B(net11128),
     .SCD(net15426),
-    .D(net16867),
+    .D(net16865),
     .SCE(net14749));
  sg13g2_sdfrbpq_1 \u_router/q_tag[25]$_DFF_PN0_  (.Q(\u_router/q_tag[25] ),
     .CLK(net13335),
     .RESET_B(net11128),
-    .SCD(net16867),
+    .SCD(net16865),
     .D(net15456),
     .SCE(net14747));
  sg13g2_sdfrbpq_1 \u_router/q_tag[26]$_DFF_PN0_  (.Q(\u_router/q_tag[26] ),
@@ -102978,13 +102979,13 @@ module swa_top (ahb_hready,
     .CLK(net13335),
     .RESET_B(net11128),
     .SCD(\u_router/q_tag[29] ),
-    .D(net16853),
+    .D(net16851),
     .SCE(net14749));
  sg13g2_sdfrbpq_1 \u_router/q_tag[28]$_DFF_PN0_  (.Q(\u_router/q_tag[28] ),
     .CLK(net13334),
     .RESET_B(net11126),
     .SCD(net15481),
-    .D(net16859),
+    .D(net16857),
     .SCE(net14753));
  sg13g2_sdfrbpq_1 \u_router/q_tag[29]$_DFF_PN0_  (.Q(\u_router/q_tag[29] ),
     .CLK(net13334),
@@ -102995,8 +102996,8 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_router/q_tag[2]$_DFF_PN0_  (.Q(\u_router/q_tag[2] ),
     .CLK(net13317),
     .RESET_B(net11124),
-    .SCD(net16884),
-    .D(net16820),
+    .SCD(net16882),
+    .D(net16818),
     .SCE(net14750));
  sg13g2_sdfrbpq_1 \u_router/q_tag[30]$_DFF_PN0_  (.Q(\u_router/q_tag[30] ),
     .CLK(net13334),
@@ -103008,19 +103009,19 @@ module swa_top (ahb_hready,
     .CLK(net13338),
     .RESET_B(net11124),
     .SCD(net12404),
-    .D(net16953),
+    .D(net16951),
     .SCE(net14754));
  sg13g2_sdfrbpq_1 \u_router/q_tag[3]$_DFF_PN0_  (.Q(\u_router/q_tag[3] ),
     .CLK(net13313),
     .RESET_B(net11126),
     .SCD(net15498),
-    .D(net16853),
+    .D(net16851),
     .SCE(net14751));
  sg13g2_sdfrbpq_1 \u_router/q_tag[4]$_DFF_PN0_  (.Q(\u_router/q_tag[4] ),
     .CLK(net13313),
     .RESET_B(net11129),
     .SCD(\u_router/q_tag[5] ),
-    .D(net16859),
+    .D(net16857),
     .SCE(net14752));
  sg13g2_sdfrbpq_1 \u_router/q_tag[5]$_DFF_PN0_  (.Q(\u_router/q_tag[5] ),
     .CLK(net13313),
@@ -103032,25 +103033,25 @@ module swa_top (ahb_hready,
     .CLK(net13313),
     .RESET_B(net11125),
     .SCD(net15491),
-    .D(net16823),
+    .D(net16821),
     .SCE(net14750));
  sg13g2_sdfrbpq_1 \u_router/q_tag[7]$_DFF_PN0_  (.Q(\u_router/q_tag[7] ),
     .CLK(net13317),
     .RESET_B(net11125),
-    .SCD(net16892),
-    .D(net16953),
+    .SCD(net16890),
+    .D(net16951),
     .SCE(net14754));
  sg13g2_sdfrbpq_1 \u_router/q_tag[8]$_DFF_PN0_  (.Q(\u_router/q_tag[8] ),
     .CLK(net13324),
     .RESET_B(net11128),
-    .SCD(net17074),
-    .D(net16867),
+    .SCD(net17072),
+    .D(net16865),
     .SCE(net14749));
  sg13g2_sdfrbpq_1 \u_router/q_tag[9]$_DFF_PN0_  (.Q(\u_router/q_tag[9] ),
     .CLK(net13324),
     .RESET_B(net11127),
-    .SCD(net16920),
-    .D(net16824),
+    .SCD(net16918),
+    .D(net16822),
     .SCE(net14747));
  sg13g2_sdfrbpq_1 \u_router/q_tail[0]$_DFFE_PN0P_  (.Q(\u_router/q_tail[0] ),
     .CLK(\clknet_leaf_4_u_router/fetch_clk ),
@@ -103121,7 +103122,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_2 \u_router/rd_req_beat[1]$_DFF_PN0_  (.Q(\rd_req_beat[1] ),
     .CLK(\clknet_2_0__leaf_u_router/_1556_ ),
     .RESET_B(net10978),
-    .SCD(net16845),
+    .SCD(net16843),
     .D(\u_router/issue_beat[1] ),
     .SCE(net14618));
  sg13g2_sdfrbpq_2 \u_router/rd_req_beat[2]$_DFF_PN0_  (.Q(\rd_req_beat[2] ),
@@ -103236,7 +103237,7 @@ module swa_top (ahb_hready,
     .CLK(net13473),
     .RESET_B(net11033),
     .SCD(\u_router/stage_data[31] ),
-    .D(net16811),
+    .D(net16809),
     .SCE(net14507));
  sg13g2_sdfrbpq_1 \u_router/req_addr[11]$_DFF_PN0_  (.Q(net1902),
     .CLK(net13476),
@@ -103254,7 +103255,7 @@ module swa_top (ahb_hready,
     .CLK(net13473),
     .RESET_B(net11033),
     .SCD(net1903),
-    .D(net16814),
+    .D(net16812),
     .SCE(net14507));
  sg13g2_sdfrbpq_1 \u_router/req_addr[14]$_DFF_PN0_  (.Q(\u_router/req_addr[14] ),
     .CLK(net13468),
@@ -103296,7 +103297,7 @@ module swa_top (ahb_hready,
     .CLK(net13474),
     .RESET_B(net11029),
     .SCD(net1896),
-    .D(net16809),
+    .D(net16807),
     .SCE(net14511));
  sg13g2_sdfrbpq_1 \u_router/req_addr[7]$_DFF_PN0_  (.Q(net1896),
     .CLK(net13474),
@@ -104142,7 +104143,7 @@ module swa_top (ahb_hready,
     .CLK(\clknet_leaf_28_u_router/fetch_clk ),
     .RESET_B(net11113),
     .SCD(\u_router/stage_data[86] ),
-    .D(net17283),
+    .D(net17280),
     .SCE(net14731));
  sg13g2_sdfrbpq_1 \u_router/stage_data[86]$_DFF_PN0_  (.Q(\u_router/stage_data[86] ),
     .CLK(\clknet_leaf_28_u_router/fetch_clk ),
@@ -104202,7 +104203,7 @@ module swa_top (ahb_hready,
     .CLK(\clknet_leaf_24_u_router/fetch_clk ),
     .RESET_B(net11115),
     .SCD(\u_router/stage_data[114] ),
-    .D(net17282),
+    .D(\u_router/mux_data[94] ),
     .SCE(net14743));
  sg13g2_sdfrbpq_1 \u_router/stage_data[95]$_DFF_PN0_  (.Q(\u_router/stage_data[95] ),
     .CLK(\clknet_leaf_24_u_router/fetch_clk ),
@@ -104220,7 +104221,7 @@ module swa_top (ahb_hready,
     .CLK(\clknet_leaf_18_u_router/fetch_clk ),
     .RESET_B(net11106),
     .SCD(\u_router/stage_data[103] ),
-    .D(net17285),
+    .D(\u_router/mux_data[97] ),
     .SCE(net14737));
  sg13g2_sdfrbpq_1 \u_router/stage_data[98]$_DFF_PN0_  (.Q(\u_router/stage_data[98] ),
     .CLK(\clknet_leaf_18_u_router/fetch_clk ),
@@ -105515,7 +105516,7 @@ module swa_top (ahb_hready,
     .cam_valid(net15070),
     .cfg_enable(net16443),
     .clk_cam(clk_cam2),
-    .clk_core(net16794),
+    .clk_core(net16793),
     .rd_last(\rd_last[2] ),
     .rd_ready(net16451),
     .rd_req_ready(\rd_req_ready[2] ),
@@ -105965,7 +105966,7 @@ module swa_top (ahb_hready,
     .cam_valid(net14930),
     .cfg_enable(net11593),
     .clk_cam(clk_cam3),
-    .clk_core(net16797),
+    .clk_core(net16795),
     .rd_last(\rd_last[3] ),
     .rd_ready(net15687),
     .rd_req_ready(\rd_req_ready[3] ),
@@ -107510,11 +107511,11 @@ module swa_top (ahb_hready,
     .X(net3386));
  sg13g2_buf_8 wire3392 (.A(ahb_hwdata[23]),
     .X(net3392));
- sg13g2_buf_8 wire3399 (.A(net17105),
+ sg13g2_buf_8 wire3399 (.A(net17103),
     .X(net3399));
  sg13g2_buf_8 wire3405 (.A(ahb_hwdata[21]),
     .X(net3405));
- sg13g2_buf_8 wire3411 (.A(net17194),
+ sg13g2_buf_8 wire3411 (.A(net17192),
     .X(net3411));
  sg13g2_buf_8 wire3419 (.A(ahb_hwdata[1]),
     .X(net3419));
@@ -107664,33 +107665,33 @@ module swa_top (ahb_hready,
     .X(net8112));
  sg13g2_buf_8 wire8113 (.A(rst_cam3_n),
     .X(net8113));
- sg13g2_buf_8 wire8114 (.A(net16819),
+ sg13g2_buf_8 wire8114 (.A(net16817),
     .X(net8114));
- sg13g2_buf_8 wire8115 (.A(net16816),
+ sg13g2_buf_8 wire8115 (.A(net16814),
     .X(net8115));
- sg13g2_buf_8 wire8116 (.A(net16812),
+ sg13g2_buf_8 wire8116 (.A(net16810),
     .X(net8116));
  sg13g2_buf_8 wire8117 (.A(fetch_req_addr[6]),
     .X(net8117));
  sg13g2_buf_8 wire8118 (.A(net16206),
     .X(net8118));
- sg13g2_buf_8 wire8119 (.A(net16828),
+ sg13g2_buf_8 wire8119 (.A(net16826),
     .X(net8119));
- sg13g2_buf_8 wire8120 (.A(net16838),
+ sg13g2_buf_8 wire8120 (.A(net16836),
     .X(net8120));
- sg13g2_buf_8 wire8121 (.A(net16861),
+ sg13g2_buf_8 wire8121 (.A(net16859),
     .X(net8121));
- sg13g2_buf_8 wire8122 (.A(net16847),
+ sg13g2_buf_8 wire8122 (.A(net16845),
     .X(net8122));
- sg13g2_buf_8 wire8123 (.A(net16842),
+ sg13g2_buf_8 wire8123 (.A(net16840),
     .X(net8123));
  sg13g2_buf_8 wire8124 (.A(fetch_req_addr[13]),
     .X(net8124));
- sg13g2_buf_8 wire8125 (.A(net16827),
+ sg13g2_buf_8 wire8125 (.A(net16825),
     .X(net8125));
  sg13g2_buf_8 wire8126 (.A(fetch_req_addr[10]),
     .X(net8126));
- sg13g2_buf_8 wire8127 (.A(net16983),
+ sg13g2_buf_8 wire8127 (.A(net16981),
     .X(net8127));
  sg13g2_buf_8 wire8128 (.A(net14929),
     .X(net8128));
@@ -107824,6 +107825,6 @@ module swa_top (ahb_hready,
     .X(net8192));
  sg13g2_buf_8 wire8193 (.A(net14985),
     .X(net8193));
- sg13g2_buf_8 wire8195 (.A(net17037),
+ sg13g2_buf_8 wire8195 (.A(net17035),
     .X(net8195));
 endmodule
