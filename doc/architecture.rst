@@ -340,27 +340,27 @@ Sizes
      - macro area
    * - ``swa_stream``, each
      - 15,000
-     - 18,835
+     - 18,247
      - 2,700
      - 300,000 um2
      - two 1024x64
      - 527,900 um2
    * - ``swa_top``, without partitions
      - 17,000
-     - 27,922
+     - 26,795
      - 3,000
      - 330,000 um2
      - two 512x64, one 256x64
      - 393,400 um2
    * - all levels
      - 77,000
-     - 103,262
+     - 99,783
      - 13,800
      - 1,530,000 um2
      - eleven
      - 2,505,000 um2
 
-The final counts are, for now, the counts measured on the ECO databases of the build of commit 303402f. All
+The final counts are those measured on the ECO databases of the release build of commit 752aa63. All
 other figures are estimates. At the specification's utilization of 52% (cells and macros over core area) a
 partition core needs about 1.59 mm2. The top then holds 6.37 mm2 of partitions and 0.72 mm2 of its cells
 and macros, which at 50% gives about 14.2 mm2. The outlines are fixed from measured areas at RTL freeze.

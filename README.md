@@ -15,30 +15,42 @@ The specification is in `doc/` (start at `doc/index.rst`; ports and registers in
 
 The design is not signed off. The release build is `make signoff` from a clean checkout of commit 752aa63 with an
 empty build folder (`NUM_THREADS=8`, `SIGNOFF_JOBS=13`, `SIGNOFF_JOBS_STREAM=6`, `SIGNOFF_ARGS=--record`),
-started at 13:04 UTC on 2026-12-24. Later commits change only the bench, documents and records, and synthesis
-is stamped with what it reads, so they rebuild nothing.
+started at 13:04 UTC on 2026-12-24 (`runs/release_1_0.rst`). Later commits change only the bench, hand-off
+views, documents and records, and synthesis is stamped with what it reads, so they rebuild nothing.
 
-`swa_stream` gives SIGNOFF OPEN in that run: 30 checks pass and only the faults check is open, because the
-bench of commit 752aa63 missed the FIFO's Gray-bit fault. The bench's `short_frames` run now pauses the camera
-at every FIFO pointer value and catches it (`doc/verification.rst`). The partition's GDS and hand-off views of
-this build equal, by checksum, those of the build of commit ed1bc20.
-
-`swa_top` was still in that run when this README was written; its status is under Open.
+- `swa_stream` gives SIGNOFF PASS (31 checks) in a full sign-off run at commit 9fb8f40 on the release build's
+  partition. In the release run itself it gave SIGNOFF OPEN, because the bench of 752aa63 missed the FIFO's
+  Gray-bit fault; the bench's `short_frames` run now catches it (`doc/verification.rst`). The partition's GDS
+  and views are the same, by checksum, as in the build of commit ed1bc20.
+- `swa_top`'s sign-off run on the release build had not ended when this was written. Every check it had
+  judged passed (lock, size, design, structure, crossings, equivalence, placement, bench, RTL, slack, corners,
+  antenna, coverage, grid and gate simulation) except `rebuilt`, which compared the top's views of the build
+  before; those views are now committed (commit f507e6e). DRC, LVS, IR drop, electrical, mutants and faults
+  of the top were not yet reported.
+- Own scripts on the release build: cell count, four-state and skew pass; flat timing fails by 0.017 ns.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| sustained capture rate (`bench_sustained_mbps`) | at least 1188 MB/s | 1188 | partition sign-off, release build |
+| sustained capture rate (`bench_sustained_mbps`) | at least 1188 MB/s | 1188 | partition sign-off |
 | uncontended fetch latency | at most 10 cycles | 9 | same |
 | swa_stream setup and hold slack | at least 0 | +0.182 ns (slow, max RC), +0.035 ns (fast, min RC) | same |
 | swa_stream DRC, LVS, antennas, routing | clean | clean | same |
 | swa_stream static IR drop | at most 2.0% | passes (estimate, supplies ideal at the TopMetal1 pins) | same |
 | swa_stream die area goal | at most 1,730,000 um2 | 1,688,510 um2 | same |
-| swa_stream cell area | | 406,574 um2 | same |
 | swa_stream mutants, own and partition bench | 85% of 30, 70% of 20 control | 27 of 30, 19 of 20 | same |
 | swa_stream mutants, top bench alone (release) | 26 of 30 | 24 of 30, 19 of 20 | `signoff/pending` |
+| swa_top setup and hold slack, both modes | at least 0 | passes (42 of 42 items) | top sign-off, release run |
+| swa_top ECO | no routing violation | 0 violations, no setup, hold or SRAM-input miss after round 2 | `9_eco.log` |
+| core clock skew over both levels | at most 0.7 ns | 0.621 ns at slow (max RC), 0.304 ns at fast (min RC) | `make skew` |
+| insertion: all, to a partition pin, inside a partition | 5.1, 2.5, 2.6 ns | 4.314, 2.428, 1.817 ns at slow | same |
+| flat timing across both levels | at least 0 | setup -0.017 ns (func, slow), hold +0.188 ns | `make flat-timing` |
+| placed cells, all levels | 77,000 within 10% | 78,972 (4 x 15,145 + 18,392) | `make count-cells` |
+| final cells, all levels | reported | 99,783 (4 x 18,247 + 26,795) | same |
+| four-state, RTL and final netlists | no control output unknown | passes | `make four-state four-state-netlist` |
 
-SRAM timing is the kit's Liberty, and the IR figures rest on supplies held ideal at the pins, so they are
-estimates. `runs/` holds the run records, the layout pictures and `runs/signoff.csv`.
+The figures come from the release run unless a row says otherwise. SRAM timing is the kit's Liberty, and the
+IR figures rest on supplies held ideal at the pins, so they are estimates. `runs/` holds the run records, the
+layout pictures and `runs/signoff.csv`.
 
 ## Building
 
@@ -62,11 +74,15 @@ Generated files go to `build/`. Nothing in it is committed.
 
 ## Open
 
-- `swa_top`: full sign-off, own scripts (skew, idle power, flat timing, cell count, scan shift, trace,
-  four-state) and hand-off views of the release build are not yet read; the previous build's figures no longer
-  stand, because the top's clock tree, ECO and u_ahb changed since.
+- `swa_top` sign-off: the release run's verdict, DRC, LVS and the rest of its checks are still to be read.
+- Flat timing: setup -0.017 ns from the partition's `sts_lines[9]` to the enable of u_ahb's register-file
+  gate. The top's sign-off, which reads the partition's timing view, passes this path, and the ECO sizes gating
+  paths in that view only.
+- The register-file gate of u_ahb is still cloned in the tree stage, and the clone's net is read without
+  parasitics (`runs/release_1_0.rst`).
 - `swa_stream` mutants at a release: 24 of 30 by the top's bench alone (bar 26). Three survivors change only
   partition pins that the top's bench cannot observe, because the design check forbids a bench that reads
   `dut.u_stream0`, and three are unreachable (`doc/verification.rst`).
+- Idle power, scan shift and trace on the release build were still running.
 - CI's early run of swa_stream reads a database from before scan stitching, so one scan exception matches no
   path there; it stands in `signoff/pending` and passes in the full run.
