@@ -167,7 +167,7 @@ $(FLOW_OUT)/final_report.txt: $(FINAL_REPORTS)
 	@cat $@
 
 # ECO on the routed level: repair from the final report's parasitics, then route only what changed
-$(FLOW_OUT)/9_eco.sha: $(FLOW_OUT)/final.odb $(FINAL_REPORTS) flow/steps/eco.tcl flow/$(LEVEL)/eco.tcl $(wildcard flow/$(LEVEL)/eco_*.tcl) \
+$(FLOW_OUT)/9_eco.sha: $(FLOW_OUT)/final.odb $(FINAL_REPORTS) flow/steps/eco.tcl flow/steps/eco_extract.tcl flow/$(LEVEL)/eco.tcl $(wildcard flow/$(LEVEL)/eco_*.tcl) \
   constraints/$(LEVEL)/func.sdc $(SETUP) $(PARTITION_REPORT) FORCE
 	$(call flow_stamp,$(FLOW_TOP))
 

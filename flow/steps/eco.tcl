@@ -421,14 +421,16 @@ proc eco_misses {} {
 }
 
 # The extraction of the ECO's own routes, as the final report makes it.
+# extract_parasitics drops the detailed router's patches from the database it reads, and sign-off then
+# counted 9,854 Min_Area faults on Metal2 to Metal4 in the top of commit 752aa63. The routes are extracted
+# from a copy, in a session of their own.
 proc eco_extract {} {
   global out routed_nets
-  if {![info exists ::eco_extract_corner]} {
-    define_process_corner -ext_model_index 0 X
-    set ::eco_extract_corner X
-  }
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-  write_spef $out/9_eco_routed.spef
+  write_db $out/9_eco_extract.odb
+  exec env LEVEL=$::env(LEVEL) FLOW_OUT=$out EXTRACT_DB=$out/9_eco_extract.odb EXTRACT_SPEF=$out/9_eco_routed.spef \
+    openroad -exit -no_init -no_splash -threads $::env(NUM_THREADS) flow/steps/eco_extract.tcl \
+    > $out/9_eco_extract.log 2>@1
+  file delete $out/9_eco_extract.odb
   set routed_nets [eco_nets]
   eco_read_parasitics $out/9_eco_routed.spef
 }
