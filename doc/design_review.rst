@@ -239,4 +239,5 @@ command does not measure. Eight faults were found, each with a case that fails o
      - Clock gates are kept from setup and hold repair at placement and after the tree, and setup repair on
        the global routes clones no gate. A dont_touch there stopped design repair on a net into a gate
        (RSZ-3006).
-     - no ``clone_`` cell and no STA-1648 warning in the top's ECO log
+     - no ``clone_`` cell and no STA-1648 warning in the top's ECO log. Open: the release build of commit
+       752aa63 still has the clone, made in the tree stage before its repair.

@@ -25,15 +25,15 @@ Wall time
    * - swa_stream, RTL to GDS, reports and views
      - 13:04:48
      - 22 min
-   * - swa_top, RTL to GDS and reports, beside the partition's sign-off
+   * - swa_top, RTL to GDS, reports, reference netlist and views, beside the partition's sign-off
      - 13:27:18
-     - TOP_BUILD
+     - 144 min
    * - swa_stream sign-off run (6 cores)
      - 13:27:18
      - 31 min
    * - swa_top sign-off run (13 cores) and own scripts
-     - TOP_SIGNOFF_START
-     - TOP_SIGNOFF_TIME
+     - 15:51:26
+     - not ended when this record was written (16:08)
 
 The top's ECO took 80 minutes (14:20 to 15:40): its first round sized 1,027 cells and routed 1,921 nets again,
 its second 19 cells and 41 nets, after which no setup, hold or SRAM-input miss remained and 0 routing
@@ -69,4 +69,46 @@ not yet found; the next build must keep the gates from the tree stage's own step
 Top
 ---
 
-TOP_RESULTS
+The top's ECO ended with no setup, hold or SRAM-input miss on its own extraction and 0 routing violations.
+Its sign-off run, up to 16:08, passed lock, size, design, structure, crossings, equivalence, placement,
+bench, RTL, parasitics, electrical, slack (42 of 42), corners, antenna, coverage, grid, gate simulation,
+clocks, constrained, exceptions, SDC, power and macros. Two checks failed:
+
+- ``rebuilt``: the committed views of the top were those of the build of commit 766306d. The views of this
+  build are committed in f507e6e, and ``make handoff-check`` passes on them (port arcs within 0.043 ns of the
+  final database).
+- ``routing``: 7,933 Min_Area faults on Metal2, 1,317 on Metal3, 604 on Metal4 and one NS_Metal on Metal2
+  (net12907). The command notes that no wire has a patch. The ECO extracts its routes between rounds with
+  ``extract_parasitics``, which drops the detailed router's patches from the database, and the rounds after it
+  reroute only the nets they change. Commit 6c6cfad extracts from a copy in a session of its own; that ECO has
+  not been run yet, and the NS_Metal fault is not yet explained.
+
+Own scripts on this build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - result
+   * - ``make count-cells``
+     - passes, 78,972 placed (+2.6% against 77,000), 99,783 final (4 x 18,247 + 26,795)
+   * - ``make four-state four-state-netlist``
+     - passes
+   * - ``make skew``
+     - passes, 0.621 ns at slow with max RC, 0.304 ns at fast with min RC; insertion 4.314, 2.428 and
+       1.817 ns
+   * - ``make flat-timing``
+     - fails, setup -0.017 ns in func at slow, hold +0.188 ns
+
+The flat-timing miss::
+
+   Startpoint: u_stream2/u_segment/sts_lines[9]$_DFF_PN0_
+   Endpoint: u_ahb/u_file_gate/u_cell
+              10.551   data arrival time
+     -0.300   10.829   clock uncertainty
+      0.102   10.931   clock reconvergence pessimism
+     -0.397   10.534   library setup time
+              10.534   data required time
+
+The ECO's gating-path sizing found no path under its margin of 0.2 ns, because it times the partition through
+its Liberty view, and the top's sign-off passes the path in the same view. Only the flat netlists show it.

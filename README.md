@@ -22,11 +22,12 @@ views, documents and records, and synthesis is stamped with what it reads, so th
   partition. In the release run itself it gave SIGNOFF OPEN, because the bench of 752aa63 missed the FIFO's
   Gray-bit fault; the bench's `short_frames` run now catches it (`doc/verification.rst`). The partition's GDS
   and views are the same, by checksum, as in the build of commit ed1bc20.
-- `swa_top`'s sign-off run on the release build had not ended when this was written. Every check it had
-  judged passed (lock, size, design, structure, crossings, equivalence, placement, bench, RTL, slack, corners,
-  antenna, coverage, grid and gate simulation) except `rebuilt`, which compared the top's views of the build
-  before; those views are now committed (commit f507e6e). DRC, LVS, IR drop, electrical, mutants and faults
-  of the top were not yet reported.
+- `swa_top` fails sign-off on the release build. Its run had not ended when this was written, but two checks
+  had failed: `routing` (9,854 Min_Area faults on Metal2 to Metal4 and one NS_Metal on Metal2, because the
+  ECO's extraction between rounds dropped the router's patches) and `rebuilt` (the committed views were the
+  previous build's; this build's are committed in f507e6e). Every other check it had judged passed, slack
+  (42 of 42 items) and electrical among them. Commit 6c6cfad extracts from a copy, which keeps the patches; it
+  has not been built yet. DRC, LVS, mutants and faults of the top had not been reported.
 - Own scripts on the release build: cell count, four-state and skew pass; flat timing fails by 0.017 ns.
 
 | target | limit | measured | from |
@@ -40,6 +41,7 @@ views, documents and records, and synthesis is stamped with what it reads, so th
 | swa_stream mutants, own and partition bench | 85% of 30, 70% of 20 control | 27 of 30, 19 of 20 | same |
 | swa_stream mutants, top bench alone (release) | 26 of 30 | 24 of 30, 19 of 20 | `signoff/pending` |
 | swa_top setup and hold slack, both modes | at least 0 | passes (42 of 42 items) | top sign-off, release run |
+| swa_top routing | clean | fails: 9,854 Min_Area, 1 NS_Metal | same |
 | swa_top ECO | no routing violation | 0 violations, no setup, hold or SRAM-input miss after round 2 | `9_eco.log` |
 | core clock skew over both levels | at most 0.7 ns | 0.621 ns at slow (max RC), 0.304 ns at fast (min RC) | `make skew` |
 | insertion: all, to a partition pin, inside a partition | 5.1, 2.5, 2.6 ns | 4.314, 2.428, 1.817 ns at slow | same |
@@ -74,7 +76,8 @@ Generated files go to `build/`. Nothing in it is committed.
 
 ## Open
 
-- `swa_top` sign-off: the release run's verdict, DRC, LVS and the rest of its checks are still to be read.
+- `swa_top` routing: the ECO of commit 6c6cfad, which keeps the router's patches, must be built and signed
+  off, and the one NS_Metal fault explained (`runs/release_1_0.rst`).
 - Flat timing: setup -0.017 ns from the partition's `sts_lines[9]` to the enable of u_ahb's register-file
   gate. The top's sign-off, which reads the partition's timing view, passes this path, and the ECO sizes gating
   paths in that view only.
