@@ -70,9 +70,9 @@ Top
 ---
 
 The top's ECO ended with no setup, hold or SRAM-input miss on its own extraction and 0 routing violations.
-Its sign-off run, up to 16:08, passed lock, size, design, structure, crossings, equivalence, placement,
+Its sign-off run, up to 16:19, passed lock, size, design, structure, crossings, equivalence, placement,
 bench, RTL, parasitics, electrical, slack (42 of 42), corners, antenna, coverage, grid, gate simulation,
-clocks, constrained, exceptions, SDC, power and macros. Two checks failed:
+clocks, constrained, exceptions, SDC, power, macros, mutants and IR drop. Two checks failed:
 
 - ``rebuilt``: the committed views of the top were those of the build of commit 766306d. The views of this
   build are committed in f507e6e, and ``make handoff-check`` passes on them (port arcs within 0.043 ns of the
@@ -99,6 +99,8 @@ Own scripts on this build:
        1.817 ns
    * - ``make flat-timing``
      - fails, setup -0.017 ns in func at slow, hold +0.188 ns
+   * - ``make idle-power``, ``make scan-shift``, ``make trace``
+     - not ended at 16:19
 
 The flat-timing miss::
 

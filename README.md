@@ -25,9 +25,9 @@ views, documents and records, and synthesis is stamped with what it reads, so th
 - `swa_top` fails sign-off on the release build. Its run had not ended when this was written, but two checks
   had failed: `routing` (9,854 Min_Area faults on Metal2 to Metal4 and one NS_Metal on Metal2, because the
   ECO's extraction between rounds dropped the router's patches) and `rebuilt` (the committed views were the
-  previous build's; this build's are committed in f507e6e). Every other check it had judged passed, slack
-  (42 of 42 items) and electrical among them. Commit 6c6cfad extracts from a copy, which keeps the patches; it
-  has not been built yet. DRC, LVS, mutants and faults of the top had not been reported.
+  previous build's; this build's are committed in f507e6e). Every other check it had judged by 16:19 passed, slack
+  (42 of 42 items), electrical, IR drop and mutants among them. Commit 6c6cfad extracts from a copy, which keeps the patches; it
+  has not been built yet. DRC, LVS and faults of the top had not been reported.
 - Own scripts on the release build: cell count, four-state and skew pass; flat timing fails by 0.017 ns.
 
 | target | limit | measured | from |
