@@ -72,7 +72,7 @@ Top
 The top's ECO ended with no setup, hold or SRAM-input miss on its own extraction and 0 routing violations.
 Its sign-off run, up to 16:19, passed lock, size, design, structure, crossings, equivalence, placement,
 bench, RTL, parasitics, electrical, slack (42 of 42), corners, antenna, coverage, grid, gate simulation,
-clocks, constrained, exceptions, SDC, power, macros, mutants and IR drop. Two checks failed:
+clocks, constrained, exceptions, SDC, power, macros, mutants, IR drop and, at 16:25, LVS. Two checks failed:
 
 - ``rebuilt``: the committed views of the top were those of the build of commit 766306d. The views of this
   build are committed in f507e6e, and ``make handoff-check`` passes on them (port arcs within 0.043 ns of the

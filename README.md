@@ -27,7 +27,7 @@ views, documents and records, and synthesis is stamped with what it reads, so th
   ECO's extraction between rounds dropped the router's patches) and `rebuilt` (the committed views were the
   previous build's; this build's are committed in f507e6e). Every other check it had judged by 16:19 passed, slack
   (42 of 42 items), electrical, IR drop and mutants among them. Commit 6c6cfad extracts from a copy, which keeps the patches; it
-  has not been built yet. DRC, LVS and faults of the top had not been reported.
+  has not been built yet. LVS passed (12 of 12 items); DRC and faults of the top had not been reported.
 - Own scripts on the release build: cell count, four-state and skew pass; flat timing fails by 0.017 ns.
 
 | target | limit | measured | from |
