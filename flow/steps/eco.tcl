@@ -8,6 +8,10 @@ foreach file [glob flow/lib/*.tcl] {
   source $file
 }
 source flow/$::env(LEVEL)/eco.tcl
+# Setup margin of the paths into clock gates' enables, which a level can raise above its setup margin.
+if {![info exists gating_margin]} {
+  set gating_margin $setup_margin
+}
 set_thread_count $::env(NUM_THREADS)
 set out $::env(FLOW_OUT)
 
@@ -502,7 +506,7 @@ if {!$repair_on_routes} {
   eco_repair repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -skip_buffer_removal \
     -skip_gate_cloning
   eco_size_slow_drivers $setup_margin
-  eco_size_gating_paths $setup_margin
+  eco_size_gating_paths $gating_margin
   eco_repair repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0
   eco_delay_scan_hops
   eco_size_macro_drivers
@@ -533,7 +537,7 @@ if {!$repair_on_routes} {
     # Sign-off read a register, a nor3_1 and a nand3_1 at 1.1 to 1.2 ns of slew 0.12 ns worse than this
     # round did, so slow drivers are sized up to the first round's margin.
     eco_size_slow_drivers $setup_margin
-    eco_size_gating_paths $setup_margin
+    eco_size_gating_paths $gating_margin
     eco_repair repair_timing -hold -hold_margin $final_hold_margin -setup_margin 0.0
     eco_delay_scan_hops
     eco_size_macro_drivers

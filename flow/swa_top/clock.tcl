@@ -104,6 +104,33 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_8 sg13g2_buf_
   -distance_between_buffers 300 -apply_ndr none
 set_propagated_clock [all_clocks]
 
+# The tree builder gives a gate whose clock reaches both an SRAM and registers a clone for one of the two
+# (clone_1_u_ahb/_2891_ for u_ahb's register file in the release build of commit 752aa63). Its names put the
+# module path after the prefix, which a SPEF reader takes for a path to a module that does not exist, so the
+# clone and its clock net were timed without parasitics (STA-1650). They are renamed into their module.
+proc clone_name {name} {
+  if {[regexp {^(clone(?:net)?_[0-9]+_)(.*)/([^/]*)$} $name -> prefix path leaf]} {
+    return "$path/$prefix$leaf"
+  }
+  return ""
+}
+set renamed 0
+foreach inst [$block getInsts] {
+  set name [clone_name [$inst getName]]
+  if {$name ne ""} {
+    $inst rename $name
+    incr renamed
+  }
+}
+foreach net [$block getNets] {
+  set name [clone_name [$net getName]]
+  if {$name ne ""} {
+    $net rename $name
+    incr renamed
+  }
+}
+puts "clock: $renamed clone names moved into their module"
+
 proc sta_pin {iterm} {
   return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
