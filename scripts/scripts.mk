@@ -25,7 +25,7 @@ endef
 
 .PHONY: scripts scripts-fails count-cells count-cells-fails four-state four-state-netlist four-state-fails \
   skew skew-fails flat-timing flat-timing-fails idle-power idle-power-fails scan-shift scan-shift-fails \
-  trace trace-fails trace-fails-gate
+  trace trace-fails trace-fails-gate clock-figures
 
 scripts: count-cells four-state four-state-netlist skew flat-timing idle-power scan-shift trace
 	@echo "scripts: every script passed"
@@ -81,6 +81,13 @@ endif
 
 skew:
 	$(SKEW_INPUTS) $(OPENROAD_SCRIPT) scripts/skew.tcl
+
+# the clock tree figures of the final build from make skew's arrivals and the final netlists, written to
+# runs/ with CLOCK_FIGURES_LABEL naming the build
+CLOCK_FIGURES_LABEL ?= the build in build/
+clock-figures:
+	scripts/clock_figures.py --skew $(SCRIPTS_OUT)/skew --top $(TOP_NETLIST) --stream $(STREAM_NETLIST) \
+	  --label "$(CLOCK_FIGURES_LABEL)" --out runs/clock_tree_release.rst
 
 
 $(SCRIPTS_OUT)/cases/spef_without_fast: tests/cases/spef_without_corner.sh
