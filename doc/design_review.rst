@@ -237,7 +237,9 @@ command does not measure. Eight faults were found, each with a case that fails o
        a path (STA-1648), so the clone's pins and its clock net of 30 registers were timed without parasitics.
      - serious
      - Clock gates are kept from setup and hold repair at placement and after the tree, and setup repair on
-       the global routes clones no gate. A dont_touch there stopped design repair on a net into a gate
-       (RSZ-3006).
-     - no ``clone_`` cell and no STA-1648 warning in the top's ECO log. Open: the release build of commit
-       752aa63 still has the clone, made in the tree stage before its repair.
+       the global routes clones no gate. The clone of the release build of commit 752aa63
+       (``clone_1_u_ahb/_2891_``) came from the tree builder itself: a scratch run of the tree stage on that
+       build's stitched database has no clone before ``clock_tree_synthesis`` and one after it. The top's clock
+       script renames the builder's clones into their module (``u_ahb/clone_1__2891_``), so the SPEF reader
+       finds them.
+     - no STA-1648 or STA-1650 warning in the top's ECO and final-report logs (``grep STA-16 build/swa_top/*.log``)

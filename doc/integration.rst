@@ -10,37 +10,43 @@ databases both sign-off runs judged.
 Hand-off views
 --------------
 
+``make handoff`` writes the views of each level from its final (ECO) database, one OpenROAD session for each
+corner, so that each Liberty view holds its own corner's delays. The LEF, Liberty, netlists and SDC are
+committed under ``handoff/swa_top/`` and ``handoff/swa_stream/``, each with a header that names its generator,
+and the sign-off command's ``rebuilt`` check proves them equal to what the flow builds (Liberty within 1%). GDS,
+DEF and SPEF stay in the build folder; ``manifest.txt`` beside the views gives the size and SHA-256 of every
+file, those three included.
+
 .. list-table::
    :header-rows: 1
 
    * - view
      - file
-     - made by
-     - state
-   * - GDS
-     - ``build/swa_top/final.gds``, the partitions' GDS merged in
-     - ``make LEVEL=swa_top gds``
-     - built, DRC and LVS clean at sign-off
+     - content
+   * - LEF abstract
+     - ``swa_top.lef``
+     - die outline, signal pins on their layers, ``VDD`` and ``VSS`` pins on TopMetal2, obstructions over
+       Metal1 to TopMetal1
+   * - Liberty
+     - ``swa_top_slow_1p08V_125C.lib``, ``_typ_1p20V_25C.lib``, ``_fast_1p32V_m40C.lib``
+     - port timing of the routed block with its extracted parasitics, the clock tree built
    * - netlist
-     - ``build/swa_top/eco.v`` with ``swa_stream`` as a module, and ``build/swa_stream/eco.v``
-     - ``make LEVEL=swa_top eco``
-     - built, with the scan chains, equal to the synthesized netlist at sign-off
-   * - SPEF
-     - ``build/swa_top/eco_CORNER.spef``
-     - ``make LEVEL=swa_top eco-report``
-     - built, nominal RC
+     - ``swa_top.v`` (logical) and ``swa_top_lvs.v`` (with physical cells, for LVS)
+     - ``swa_stream`` as a module, whose own views are in ``handoff/swa_stream/``
    * - SDC
-     - ``constraints/swa_top/func.sdc`` and ``shift.sdc``
-     - committed
-     - used by sign-off
-   * - LEF and Liberty
-     -
-     -
-     - not written for the top yet
+     - ``swa_top_func.sdc``, ``swa_top_shift.sdc``
+     - the block's constraints by mode, as signed off
+   * - GDS, DEF, SPEF
+     - ``build/handoff/swa_top/``, checksums in ``manifest.txt``
+     - the partitions' GDS merged in; SPEF of the flow's extraction, the same file at each corner
+
+``make handoff-check`` reads the committed views back: pins and directions against the netlists and the top's
+use of the partition, bus order, the SDC against the ports, and each Liberty arc against the port paths of the
+final database within a stated tolerance.
 
 Both SDC files source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, so they read only where the sign-off
-command is installed. The SPEF files carry the flow's nominal extraction, which the sign-off command scales
-by 1.12 at slow and 0.88 at fast.
+command is installed. The SPEF files carry the flow's extraction, which the sign-off command scales by 1.12 at
+slow and 0.88 at fast; the Liberty views are written from the same extraction, unscaled.
 
 Instantiation
 -------------
@@ -68,11 +74,9 @@ Pins
 ----
 
 Every signal pin lies on an edge of the die, on Metal4 at the north and south edges and on Metal5 at the east
-and west edges. The table is written by ``scripts/pin_table.py`` from the routed top, or from the block's
-LEF once it exists::
+and west edges. The table is written by ``scripts/pin_table.py`` from the committed LEF::
 
-   make pin-table PIN_COMMIT=303402f
-   make pin-table PIN_COMMIT=<commit> PIN_SOURCE=build/swa_top/swa_top.lef
+   make pin-table PIN_COMMIT=<commit> PIN_SOURCE=handoff/swa_top/swa_top.lef
 
 ``PIN_COMMIT`` names the commit whose build wrote the source file. The script fails, and leaves the table as
 it was, when a port of ``rtl/swa_top.sv`` has no pin or the wrong direction, when a pin is not a port, when
@@ -253,8 +257,10 @@ sky130 reference netlist
 ------------------------
 
 ``make ref`` synthesizes the same RTL with the sky130 wrappers (``rtl/sky130/``) into
-``build/ref/swa_top_sky130.v``. It serves the trace comparison only, which runs the sustained workload on it
-and on the IHP ECO netlists and found every port equal in each of 15,338 cycles (``make trace``).
+``build/ref/swa_top_sky130.v``, which ``make handoff`` commits as ``handoff/ref/swa_top_sky130.v`` with the
+kit, library and wrappers it was built with (``handoff/ref/README.md``). It serves the trace comparison only,
+which runs the sustained workload on it and on the IHP ECO netlists and compares every output port in every
+cycle (:doc:`trace`).
 
 .. list-table::
    :header-rows: 1
@@ -361,5 +367,3 @@ Known limitations
 * The capture cycle of a scan test is not a separate timing mode and is meant to run at the shift period.
 * The macros cannot be tested from the chip, because their BIST inputs are tied off.
 * SRAM timing is the kit's Liberty, and the kit's fast view is at -55 C, which is used at the fast corner.
-* The block's LEF and Liberty views have not been written, so the chip can time the block only flat, from its
-  netlists and SPEF.
