@@ -175,9 +175,11 @@ fails = "crossings:synchroniser/u_fifo.write_gray"
 
 # Scan shift reads the stitched netlist of the patched partition, written over final.v, because routing
 # it takes longer than a fault's build may. Shifting needs no clock tree, and the stitched netlist of the
-# unpatched partition passes.
+# unpatched partition passes. The clean copy shifts the routed final.v, which a copy of a build over 3 GB
+# leaves out unless it is named.
 [[fault]]
 patch = "tests/faults/clock_gate_test_pin_on_enable.patch"
+needs = ["build/swa_stream/final.v"]
 build = "make LEVEL=swa_stream NUM_THREADS=2 stitch && STITCH_DB=build/swa_stream/6_stitch.odb STITCH_V=build/swa_stream/final.v openroad -exit -no_init -no_splash -threads 2 tests/faults/stitched_netlist.tcl"
 command = "scripts/scan_shift.sh --level swa_stream --netlist build/swa_stream/final.v"
 says = "scan_shift swa_stream FAIL"

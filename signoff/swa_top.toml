@@ -127,8 +127,11 @@ committed = "handoff/ref/manifest.txt"
 built = "build/handoff/ref/manifest.txt"
 
 # own faults
+# The trace compares the final netlists with the reference, which a copy of a build over 3 GB leaves out
+# unless they are named.
 [[fault]]
 patch = "tests/faults/trace_reference_three_stages.patch"
+needs = ["build/swa_top/eco.v", "build/swa_stream/eco.v", "build/ref/swa_top_sky130.v"]
 build = "make ref"
 command = "make trace"
 says = "trace FAIL"
