@@ -248,9 +248,22 @@ proc eco_size_gating_paths {margin} {
   set sized {}
   foreach path_end [find_timing_paths -path_delay max -to $gates -group_path_count 50 -endpoint_path_count 1 \
                       -slack_max $margin] {
+    # A path's pins run from its endpoint back to the clock source. Only the data path, up to the
+    # startpoint, is sized: the build of commit 7eb71a0, with a gating margin of 0.45 ns at the top, sized the
+    # launch and capture clock buffers of these paths too, which moved u_ahb's registers 0.13 ns earlier and
+    # the skew over both levels from 0.621 to 0.797 ns.
+    set start [get_full_name [get_property $path_end startpoint]]
+    set data 0
     foreach pin [[$path_end path] pins] {
+      if {[get_full_name $pin] eq $start} {
+        set data 1
+        break
+      }
       set iterm [sta::sta_to_db_pin $pin]
       if {$iterm eq "NULL" || ![$iterm isOutputSignal] || [dict exists $sized [[$iterm getInst] getName]]} {
+        continue
+      }
+      if {[[$iterm getNet] getSigType] eq "CLOCK"} {
         continue
       }
       set inst [$iterm getInst]
@@ -259,6 +272,9 @@ proc eco_size_gating_paths {margin} {
         replace_cell [$inst getName] [$master getName]
         dict set sized [$inst getName] 1
       }
+    }
+    if {!$data} {
+      error "eco: no startpoint on the path to [get_full_name [$path_end pin]]"
     }
   }
   puts "eco: [dict size $sized] cells on gating paths under $margin ns sized up"

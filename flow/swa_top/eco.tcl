@@ -26,13 +26,6 @@ set clock_balance_window 0.6
 # reads about 5% later than the skew script. Without it a pin reached 2.509 ns against the limit of 2.5.
 set partition_pin_limit 2.5
 
-# Paths from a partition's outputs into a clock gate's enable are sized up to this margin. The ECO times a
-# partition by its Liberty view, and in the release build of commit 752aa63 flat timing of both netlists read
-# u_stream2's sts_lines[9] into u_ahb's register-file gate at -0.017 ns, where the ECO read more than 0.2 ns
-# and the sign-off on the view +0.10 ns: the view's arc from the clock pin was 2.42 ns against 2.50 ns flat,
-# and the ECO's extraction is lighter than sign-off's. The gap of 0.22 ns is added to the setup margin of
-# 0.2 ns, rounded up.
-set gating_margin 0.45
 
 # Cells on a path under the setup margin that drive their wire slower than this are sized up (ns).
 set slow_driver_slew 1.0
