@@ -13735,7 +13735,7 @@ module swa_top (ahb_hready,
  wire \u_index/word0_q[9] ;
  wire \u_index/write_phase ;
  wire \u_index/u_mem/_0_ ;
- wire \clonenet_1_u_ahb/_1415_ ;
+ wire \u_ahb/clonenet_1__1415_ ;
  wire net13007;
  wire \u_router/_0000_ ;
  wire net3502;
@@ -25173,8 +25173,8 @@ module swa_top (ahb_hready,
  wire net16962;
  wire net16963;
  wire net16964;
- wire net16965;
- wire \u_cmd/net16966 ;
+ wire \u_cmd/net16965 ;
+ wire net16966;
  wire net16967;
  wire net16968;
  wire net16969;
@@ -25250,22 +25250,22 @@ module swa_top (ahb_hready,
  wire net17039;
  wire net17040;
  wire net17042;
- wire net17043;
- wire \u_index/net17044 ;
+ wire \u_index/net17043 ;
+ wire net17045;
  wire net17046;
  wire net17047;
  wire net17048;
  wire net17049;
  wire net17050;
  wire net17051;
- wire net17052;
- wire \u_cmd/net17053 ;
+ wire \u_cmd/net17052 ;
+ wire net17053;
  wire net17054;
  wire net17055;
  wire net17056;
  wire net17057;
- wire net17058;
- wire \u_index/net17059 ;
+ wire \u_index/net17058 ;
+ wire net17059;
  wire net17060;
  wire net17061;
  wire net17062;
@@ -25340,7 +25340,7 @@ module swa_top (ahb_hready,
  wire net17133;
  wire net17134;
  wire net17135;
- wire net17136;
+ wire net17137;
  wire net17138;
  wire net17139;
  wire net17140;
@@ -25423,22 +25423,22 @@ module swa_top (ahb_hready,
  wire net17217;
  wire net17218;
  wire net17219;
- wire \u_router/net17220 ;
+ wire net17220;
  wire net17221;
  wire net17222;
  wire \u_cmd/net17223 ;
  wire net17224;
  wire net17225;
- wire \u_router/net17226 ;
+ wire net17226;
  wire net17227;
  wire net17228;
  wire net17229;
  wire net17230;
  wire net17231;
  wire net17232;
- wire \u_router/net17233 ;
+ wire net17233;
  wire net17234;
- wire net17235;
+ wire \u_router/net17235 ;
  wire net17236;
  wire net17237;
  wire net17238;
@@ -25469,20 +25469,24 @@ module swa_top (ahb_hready,
  wire net17263;
  wire net17264;
  wire net17265;
- wire net17266;
+ wire \u_router/net17266 ;
  wire net17267;
  wire net17268;
  wire net17269;
- wire \u_router/net17270 ;
+ wire net17270;
  wire net17271;
  wire net17272;
- wire net17273;
+ wire net17274;
  wire net17275;
  wire net17276;
- wire net17277;
- wire \u_router/net17279 ;
+ wire \u_router/net17278 ;
+ wire net17279;
  wire net17280;
- wire net17281;
+ wire net17284;
+ wire \u_ahb/net17286 ;
+ wire \u_clkctl/net17290 ;
+ wire net17292;
+ wire net17293;
 
  sg13g2_antennanp ANTENNA_1 (.A(ahb_haddr[3]));
  sg13g2_antennanp ANTENNA_10 (.A(cam1_data[14]));
@@ -25635,24 +25639,24 @@ module swa_top (ahb_hready,
  sg13g2_antennanp ANTENNA_232 (.A(\u_router/net9194 ));
  sg13g2_antennanp ANTENNA_233 (.A(net10021));
  sg13g2_antennanp ANTENNA_234 (.A(\u_index/u_mem/net8406 ));
- sg13g2_antennanp ANTENNA_235 (.A(net8126));
- sg13g2_antennanp ANTENNA_236 (.A(clknet_1_0_1_clk_core));
- sg13g2_antennanp ANTENNA_237 (.A(net14198));
+ sg13g2_antennanp ANTENNA_235 (.A(net3210));
+ sg13g2_antennanp ANTENNA_236 (.A(net8126));
+ sg13g2_antennanp ANTENNA_237 (.A(clknet_1_0_1_clk_core));
  sg13g2_antennanp ANTENNA_238 (.A(net14198));
  sg13g2_antennanp ANTENNA_239 (.A(net14198));
  sg13g2_antennanp ANTENNA_24 (.A(cam1_data[27]));
- sg13g2_antennanp ANTENNA_240 (.A(net16287));
- sg13g2_antennanp ANTENNA_241 (.A(net16288));
- sg13g2_antennanp ANTENNA_242 (.A(net16292));
+ sg13g2_antennanp ANTENNA_240 (.A(net14198));
+ sg13g2_antennanp ANTENNA_241 (.A(net16287));
+ sg13g2_antennanp ANTENNA_242 (.A(net16288));
  sg13g2_antennanp ANTENNA_243 (.A(net16292));
  sg13g2_antennanp ANTENNA_244 (.A(net16292));
- sg13g2_antennanp ANTENNA_245 (.A(net16293));
- sg13g2_antennanp ANTENNA_246 (.A(\u_router/net16294 ));
- sg13g2_antennanp ANTENNA_247 (.A(\u_router/net16295 ));
- sg13g2_antennanp ANTENNA_248 (.A(\u_router/net16296 ));
- sg13g2_antennanp ANTENNA_249 (.A(\u_router/net16297 ));
+ sg13g2_antennanp ANTENNA_245 (.A(net16292));
+ sg13g2_antennanp ANTENNA_246 (.A(net16293));
+ sg13g2_antennanp ANTENNA_247 (.A(\u_router/net16294 ));
+ sg13g2_antennanp ANTENNA_248 (.A(\u_router/net16295 ));
+ sg13g2_antennanp ANTENNA_249 (.A(\u_router/net16296 ));
  sg13g2_antennanp ANTENNA_25 (.A(cam1_data[28]));
- sg13g2_antennanp ANTENNA_250 (.A(\u_router/net16298 ));
+ sg13g2_antennanp ANTENNA_250 (.A(\u_router/net16297 ));
  sg13g2_antennanp ANTENNA_251 (.A(\u_router/net16298 ));
  sg13g2_antennanp ANTENNA_252 (.A(\u_router/net16299 ));
  sg13g2_antennanp ANTENNA_253 (.A(\u_router/net16299 ));
@@ -25661,10 +25665,10 @@ module swa_top (ahb_hready,
  sg13g2_antennanp ANTENNA_256 (.A(net16302));
  sg13g2_antennanp ANTENNA_257 (.A(net16302));
  sg13g2_antennanp ANTENNA_258 (.A(net16306));
- sg13g2_antennanp ANTENNA_259 (.A(net16307));
+ sg13g2_antennanp ANTENNA_259 (.A(net16308));
  sg13g2_antennanp ANTENNA_26 (.A(cam1_data[29]));
  sg13g2_antennanp ANTENNA_260 (.A(net16308));
- sg13g2_antennanp ANTENNA_261 (.A(net16308));
+ sg13g2_antennanp ANTENNA_261 (.A(net16311));
  sg13g2_antennanp ANTENNA_262 (.A(net16312));
  sg13g2_antennanp ANTENNA_263 (.A(net16315));
  sg13g2_antennanp ANTENNA_264 (.A(\u_router/net16317 ));
@@ -25672,22 +25676,22 @@ module swa_top (ahb_hready,
  sg13g2_antennanp ANTENNA_266 (.A(\u_router/net16322 ));
  sg13g2_antennanp ANTENNA_267 (.A(\u_router/net16322 ));
  sg13g2_antennanp ANTENNA_268 (.A(\u_router/net16324 ));
- sg13g2_antennanp ANTENNA_269 (.A(\u_router/net16325 ));
+ sg13g2_antennanp ANTENNA_269 (.A(\u_router/net16324 ));
  sg13g2_antennanp ANTENNA_27 (.A(cam1_data[2]));
  sg13g2_antennanp ANTENNA_270 (.A(\u_router/net16325 ));
- sg13g2_antennanp ANTENNA_271 (.A(\u_router/net16326 ));
- sg13g2_antennanp ANTENNA_272 (.A(\u_router/net16327 ));
+ sg13g2_antennanp ANTENNA_271 (.A(\u_router/net16325 ));
+ sg13g2_antennanp ANTENNA_272 (.A(\u_router/net16326 ));
  sg13g2_antennanp ANTENNA_273 (.A(\u_router/net16327 ));
- sg13g2_antennanp ANTENNA_274 (.A(\u_router/net16328 ));
+ sg13g2_antennanp ANTENNA_274 (.A(\u_router/net16327 ));
  sg13g2_antennanp ANTENNA_275 (.A(\u_router/net16328 ));
- sg13g2_antennanp ANTENNA_276 (.A(\u_router/net16330 ));
+ sg13g2_antennanp ANTENNA_276 (.A(\u_router/net16328 ));
  sg13g2_antennanp ANTENNA_277 (.A(\u_router/net16330 ));
- sg13g2_antennanp ANTENNA_278 (.A(\u_router/net16332 ));
- sg13g2_antennanp ANTENNA_279 (.A(\u_router/net16333 ));
+ sg13g2_antennanp ANTENNA_278 (.A(\u_router/net16330 ));
+ sg13g2_antennanp ANTENNA_279 (.A(\u_router/net16332 ));
  sg13g2_antennanp ANTENNA_28 (.A(cam1_data[30]));
  sg13g2_antennanp ANTENNA_280 (.A(\u_router/net16333 ));
- sg13g2_antennanp ANTENNA_281 (.A(\u_router/net16335 ));
- sg13g2_antennanp ANTENNA_282 (.A(\u_router/net16336 ));
+ sg13g2_antennanp ANTENNA_281 (.A(\u_router/net16333 ));
+ sg13g2_antennanp ANTENNA_282 (.A(\u_router/net16335 ));
  sg13g2_antennanp ANTENNA_283 (.A(net16337));
  sg13g2_antennanp ANTENNA_284 (.A(net16338));
  sg13g2_antennanp ANTENNA_285 (.A(net16340));
@@ -25697,71 +25701,71 @@ module swa_top (ahb_hready,
  sg13g2_antennanp ANTENNA_289 (.A(\u_router/net16350 ));
  sg13g2_antennanp ANTENNA_29 (.A(cam1_data[31]));
  sg13g2_antennanp ANTENNA_290 (.A(\u_router/net16352 ));
- sg13g2_antennanp ANTENNA_291 (.A(\u_router/net16352 ));
+ sg13g2_antennanp ANTENNA_291 (.A(\u_router/net16353 ));
  sg13g2_antennanp ANTENNA_292 (.A(\u_router/net16353 ));
- sg13g2_antennanp ANTENNA_293 (.A(\u_router/net16353 ));
+ sg13g2_antennanp ANTENNA_293 (.A(\u_router/net16354 ));
  sg13g2_antennanp ANTENNA_294 (.A(\u_router/net16354 ));
- sg13g2_antennanp ANTENNA_295 (.A(\u_router/net16354 ));
+ sg13g2_antennanp ANTENNA_295 (.A(\u_router/net16355 ));
  sg13g2_antennanp ANTENNA_296 (.A(\u_router/net16355 ));
  sg13g2_antennanp ANTENNA_297 (.A(\u_router/net16355 ));
- sg13g2_antennanp ANTENNA_298 (.A(\u_router/net16355 ));
- sg13g2_antennanp ANTENNA_299 (.A(\u_router/net16356 ));
+ sg13g2_antennanp ANTENNA_298 (.A(\u_router/net16356 ));
+ sg13g2_antennanp ANTENNA_299 (.A(net16358));
  sg13g2_antennanp ANTENNA_3 (.A(\blk_crc[44] ));
  sg13g2_antennanp ANTENNA_30 (.A(cam1_data[3]));
- sg13g2_antennanp ANTENNA_300 (.A(\u_router/net16357 ));
- sg13g2_antennanp ANTENNA_301 (.A(net16358));
- sg13g2_antennanp ANTENNA_302 (.A(net16359));
- sg13g2_antennanp ANTENNA_303 (.A(net16359));
- sg13g2_antennanp ANTENNA_304 (.A(net16361));
- sg13g2_antennanp ANTENNA_305 (.A(\u_router/net16369 ));
- sg13g2_antennanp ANTENNA_306 (.A(\u_router/net16369 ));
- sg13g2_antennanp ANTENNA_307 (.A(\u_router/net16370 ));
- sg13g2_antennanp ANTENNA_308 (.A(\u_router/net16370 ));
- sg13g2_antennanp ANTENNA_309 (.A(\u_router/net16371 ));
+ sg13g2_antennanp ANTENNA_300 (.A(net16359));
+ sg13g2_antennanp ANTENNA_301 (.A(net16359));
+ sg13g2_antennanp ANTENNA_302 (.A(net16361));
+ sg13g2_antennanp ANTENNA_303 (.A(\u_router/net16369 ));
+ sg13g2_antennanp ANTENNA_304 (.A(\u_router/net16369 ));
+ sg13g2_antennanp ANTENNA_305 (.A(\u_router/net16370 ));
+ sg13g2_antennanp ANTENNA_306 (.A(\u_router/net16370 ));
+ sg13g2_antennanp ANTENNA_307 (.A(\u_router/net16371 ));
+ sg13g2_antennanp ANTENNA_308 (.A(\u_router/net16372 ));
+ sg13g2_antennanp ANTENNA_309 (.A(\u_router/net16375 ));
  sg13g2_antennanp ANTENNA_31 (.A(cam1_data[4]));
- sg13g2_antennanp ANTENNA_310 (.A(\u_router/net16372 ));
- sg13g2_antennanp ANTENNA_311 (.A(\u_router/net16375 ));
+ sg13g2_antennanp ANTENNA_310 (.A(\u_router/net16375 ));
+ sg13g2_antennanp ANTENNA_311 (.A(\u_router/net16376 ));
  sg13g2_antennanp ANTENNA_312 (.A(\u_router/net16376 ));
- sg13g2_antennanp ANTENNA_313 (.A(\u_router/net16376 ));
+ sg13g2_antennanp ANTENNA_313 (.A(\u_router/net16377 ));
  sg13g2_antennanp ANTENNA_314 (.A(\u_router/net16377 ));
- sg13g2_antennanp ANTENNA_315 (.A(\u_router/net16377 ));
- sg13g2_antennanp ANTENNA_316 (.A(\u_router/net16379 ));
- sg13g2_antennanp ANTENNA_317 (.A(net16383));
- sg13g2_antennanp ANTENNA_318 (.A(net16389));
- sg13g2_antennanp ANTENNA_319 (.A(\u_router/net16390 ));
+ sg13g2_antennanp ANTENNA_315 (.A(\u_router/net16379 ));
+ sg13g2_antennanp ANTENNA_316 (.A(net16389));
+ sg13g2_antennanp ANTENNA_317 (.A(\u_router/net16390 ));
+ sg13g2_antennanp ANTENNA_318 (.A(\u_router/net16390 ));
+ sg13g2_antennanp ANTENNA_319 (.A(\u_router/net16392 ));
  sg13g2_antennanp ANTENNA_32 (.A(cam1_data[5]));
- sg13g2_antennanp ANTENNA_320 (.A(\u_router/net16390 ));
- sg13g2_antennanp ANTENNA_321 (.A(\u_router/net16392 ));
- sg13g2_antennanp ANTENNA_322 (.A(\u_router/net16393 ));
- sg13g2_antennanp ANTENNA_323 (.A(\u_router/net16393 ));
- sg13g2_antennanp ANTENNA_324 (.A(\u_router/net16398 ));
- sg13g2_antennanp ANTENNA_325 (.A(\u_router/net16399 ));
- sg13g2_antennanp ANTENNA_326 (.A(\u_cpl/u_mem/net16401 ));
- sg13g2_antennanp ANTENNA_327 (.A(\u_router/net16403 ));
- sg13g2_antennanp ANTENNA_328 (.A(net16414));
- sg13g2_antennanp ANTENNA_329 (.A(net16444));
+ sg13g2_antennanp ANTENNA_320 (.A(\u_router/net16393 ));
+ sg13g2_antennanp ANTENNA_321 (.A(\u_router/net16393 ));
+ sg13g2_antennanp ANTENNA_322 (.A(\u_router/net16398 ));
+ sg13g2_antennanp ANTENNA_323 (.A(\u_router/net16399 ));
+ sg13g2_antennanp ANTENNA_324 (.A(\u_router/net16400 ));
+ sg13g2_antennanp ANTENNA_325 (.A(\u_cpl/u_mem/net16401 ));
+ sg13g2_antennanp ANTENNA_326 (.A(\u_router/net16403 ));
+ sg13g2_antennanp ANTENNA_327 (.A(net16414));
+ sg13g2_antennanp ANTENNA_328 (.A(net16444));
+ sg13g2_antennanp ANTENNA_329 (.A(net16454));
  sg13g2_antennanp ANTENNA_33 (.A(cam1_data[6]));
- sg13g2_antennanp ANTENNA_330 (.A(net16454));
- sg13g2_antennanp ANTENNA_331 (.A(net16518));
- sg13g2_antennanp ANTENNA_332 (.A(net16521));
- sg13g2_antennanp ANTENNA_333 (.A(net16524));
- sg13g2_antennanp ANTENNA_334 (.A(net16530));
- sg13g2_antennanp ANTENNA_335 (.A(net16533));
- sg13g2_antennanp ANTENNA_336 (.A(net16536));
- sg13g2_antennanp ANTENNA_337 (.A(net16542));
+ sg13g2_antennanp ANTENNA_330 (.A(net16518));
+ sg13g2_antennanp ANTENNA_331 (.A(net16521));
+ sg13g2_antennanp ANTENNA_332 (.A(net16524));
+ sg13g2_antennanp ANTENNA_333 (.A(net16530));
+ sg13g2_antennanp ANTENNA_334 (.A(net16533));
+ sg13g2_antennanp ANTENNA_335 (.A(net16536));
+ sg13g2_antennanp ANTENNA_336 (.A(net16542));
+ sg13g2_antennanp ANTENNA_337 (.A(\u_clkctl/net16554 ));
  sg13g2_antennanp ANTENNA_338 (.A(\u_clkctl/net16554 ));
  sg13g2_antennanp ANTENNA_339 (.A(\u_clkctl/net16554 ));
  sg13g2_antennanp ANTENNA_34 (.A(cam1_data[7]));
  sg13g2_antennanp ANTENNA_340 (.A(\u_clkctl/net16554 ));
- sg13g2_antennanp ANTENNA_341 (.A(\u_clkctl/net16554 ));
- sg13g2_antennanp ANTENNA_342 (.A(net16555));
- sg13g2_antennanp ANTENNA_343 (.A(\u_clkctl/net16558 ));
- sg13g2_antennanp ANTENNA_344 (.A(net16574));
+ sg13g2_antennanp ANTENNA_341 (.A(net16555));
+ sg13g2_antennanp ANTENNA_342 (.A(\u_clkctl/net16558 ));
+ sg13g2_antennanp ANTENNA_343 (.A(net16574));
+ sg13g2_antennanp ANTENNA_344 (.A(net16588));
  sg13g2_antennanp ANTENNA_345 (.A(net16588));
  sg13g2_antennanp ANTENNA_346 (.A(net16588));
  sg13g2_antennanp ANTENNA_347 (.A(net16588));
- sg13g2_antennanp ANTENNA_348 (.A(net16589));
- sg13g2_antennanp ANTENNA_349 (.A(net16589));
+ sg13g2_antennanp ANTENNA_348 (.A(net16588));
+ sg13g2_antennanp ANTENNA_349 (.A(net16588));
  sg13g2_antennanp ANTENNA_35 (.A(cam1_data[8]));
  sg13g2_antennanp ANTENNA_350 (.A(net16589));
  sg13g2_antennanp ANTENNA_351 (.A(net16589));
@@ -25770,57 +25774,54 @@ module swa_top (ahb_hready,
  sg13g2_antennanp ANTENNA_354 (.A(net16589));
  sg13g2_antennanp ANTENNA_355 (.A(net16589));
  sg13g2_antennanp ANTENNA_356 (.A(net16589));
- sg13g2_antennanp ANTENNA_357 (.A(net16600));
- sg13g2_antennanp ANTENNA_358 (.A(net16672));
- sg13g2_antennanp ANTENNA_359 (.A(net16686));
+ sg13g2_antennanp ANTENNA_357 (.A(net16589));
+ sg13g2_antennanp ANTENNA_358 (.A(net16589));
+ sg13g2_antennanp ANTENNA_359 (.A(net16600));
  sg13g2_antennanp ANTENNA_36 (.A(cam1_data[9]));
- sg13g2_antennanp ANTENNA_360 (.A(net16694));
- sg13g2_antennanp ANTENNA_361 (.A(net16703));
- sg13g2_antennanp ANTENNA_362 (.A(net16703));
+ sg13g2_antennanp ANTENNA_360 (.A(net16672));
+ sg13g2_antennanp ANTENNA_361 (.A(net16686));
+ sg13g2_antennanp ANTENNA_362 (.A(net16694));
  sg13g2_antennanp ANTENNA_363 (.A(net16703));
  sg13g2_antennanp ANTENNA_364 (.A(net16703));
- sg13g2_antennanp ANTENNA_365 (.A(net17257));
- sg13g2_antennanp ANTENNA_366 (.A(net17257));
- sg13g2_antennanp ANTENNA_367 (.A(\u_router/net9896 ));
- sg13g2_antennanp ANTENNA_368 (.A(\u_router/net9896 ));
- sg13g2_antennanp ANTENNA_369 (.A(\u_router/net9212 ));
+ sg13g2_antennanp ANTENNA_365 (.A(net16703));
+ sg13g2_antennanp ANTENNA_366 (.A(net16703));
+ sg13g2_antennanp ANTENNA_367 (.A(net17256));
+ sg13g2_antennanp ANTENNA_368 (.A(net17256));
+ sg13g2_antennanp ANTENNA_369 (.A(\cfg_lba_blocks[18] ));
  sg13g2_antennanp ANTENNA_37 (.A(cam1_eof));
- sg13g2_antennanp ANTENNA_370 (.A(net10551));
- sg13g2_antennanp ANTENNA_371 (.A(net10551));
- sg13g2_antennanp ANTENNA_372 (.A(\u_router/net12541 ));
- sg13g2_antennanp ANTENNA_373 (.A(\u_router/net12541 ));
- sg13g2_antennanp ANTENNA_374 (.A(net16306));
- sg13g2_antennanp ANTENNA_375 (.A(\u_router/net16379 ));
- sg13g2_antennanp ANTENNA_376 (.A(\u_router/net16393 ));
- sg13g2_antennanp ANTENNA_377 (.A(net16444));
- sg13g2_antennanp ANTENNA_378 (.A(net16651));
- sg13g2_antennanp ANTENNA_379 (.A(\u_router/net12541 ));
+ sg13g2_antennanp ANTENNA_370 (.A(\cfg_lba_blocks[18] ));
+ sg13g2_antennanp ANTENNA_371 (.A(\u_router/_0768_ ));
+ sg13g2_antennanp ANTENNA_372 (.A(\u_router/net9212 ));
+ sg13g2_antennanp ANTENNA_373 (.A(net11490));
+ sg13g2_antennanp ANTENNA_374 (.A(net11490));
+ sg13g2_antennanp ANTENNA_375 (.A(\u_router/net16336 ));
+ sg13g2_antennanp ANTENNA_376 (.A(\u_router/net16336 ));
+ sg13g2_antennanp ANTENNA_377 (.A(\u_router/net16357 ));
+ sg13g2_antennanp ANTENNA_378 (.A(net16361));
+ sg13g2_antennanp ANTENNA_379 (.A(net16444));
  sg13g2_antennanp ANTENNA_38 (.A(cam1_eol));
- sg13g2_antennanp ANTENNA_380 (.A(\u_router/net12541 ));
- sg13g2_antennanp ANTENNA_381 (.A(net16361));
- sg13g2_antennanp ANTENNA_382 (.A(\u_router/net16393 ));
- sg13g2_antennanp ANTENNA_383 (.A(\u_router/net16393 ));
- sg13g2_antennanp ANTENNA_384 (.A(\u_router/net10295 ));
- sg13g2_antennanp ANTENNA_385 (.A(\u_router/net10295 ));
- sg13g2_antennanp ANTENNA_386 (.A(\cfg_lba_base[5] ));
+ sg13g2_antennanp ANTENNA_380 (.A(net16651));
+ sg13g2_antennanp ANTENNA_381 (.A(net16383));
+ sg13g2_antennanp ANTENNA_382 (.A(clk_core));
+ sg13g2_antennanp ANTENNA_383 (.A(clk_core));
+ sg13g2_antennanp ANTENNA_384 (.A(clk_core));
+ sg13g2_antennanp ANTENNA_385 (.A(clk_core));
+ sg13g2_antennanp ANTENNA_386 (.A(\u_index/read_q[20] ));
  sg13g2_antennanp ANTENNA_387 (.A(\u_index/read_q[20] ));
- sg13g2_antennanp ANTENNA_388 (.A(\u_index/read_q[20] ));
+ sg13g2_antennanp ANTENNA_388 (.A(\u_index/read_q[22] ));
  sg13g2_antennanp ANTENNA_389 (.A(\u_index/read_q[22] ));
  sg13g2_antennanp ANTENNA_39 (.A(cam1_valid));
- sg13g2_antennanp ANTENNA_390 (.A(\u_index/read_q[22] ));
- sg13g2_antennanp ANTENNA_391 (.A(net3210));
- sg13g2_antennanp ANTENNA_392 (.A(\u_index/read_q[15] ));
- sg13g2_antennanp ANTENNA_393 (.A(\u_index/read_q[15] ));
- sg13g2_antennanp ANTENNA_394 (.A(\u_index/read_q[15] ));
- sg13g2_antennanp ANTENNA_395 (.A(\u_index/read_q[15] ));
+ sg13g2_antennanp ANTENNA_390 (.A(\u_router/_0562_ ));
+ sg13g2_antennanp ANTENNA_391 (.A(\u_cmd/read_q[19] ));
+ sg13g2_antennanp ANTENNA_392 (.A(\u_cmd/read_q[19] ));
+ sg13g2_antennanp ANTENNA_393 (.A(\u_cmd/read_q[19] ));
+ sg13g2_antennanp ANTENNA_394 (.A(\u_cmd/read_q[19] ));
+ sg13g2_antennanp ANTENNA_395 (.A(\u_index/read_q[17] ));
  sg13g2_antennanp ANTENNA_396 (.A(\u_index/read_q[17] ));
  sg13g2_antennanp ANTENNA_397 (.A(\u_index/read_q[17] ));
  sg13g2_antennanp ANTENNA_398 (.A(\u_index/read_q[17] ));
- sg13g2_antennanp ANTENNA_399 (.A(\u_index/read_q[17] ));
  sg13g2_antennanp ANTENNA_4 (.A(\blk_crc[44] ));
  sg13g2_antennanp ANTENNA_40 (.A(cam3_data[0]));
- sg13g2_antennanp ANTENNA_400 (.A(\u_router/cpl_keep ));
- sg13g2_antennanp ANTENNA_401 (.A(net16643));
  sg13g2_antennanp ANTENNA_41 (.A(cam3_data[10]));
  sg13g2_antennanp ANTENNA_42 (.A(cam3_data[10]));
  sg13g2_antennanp ANTENNA_43 (.A(cam3_data[11]));
@@ -26103,14 +26104,14 @@ module swa_top (ahb_hready,
     .X(net16788));
  sg13g2_buf_8 clkbalance16791 (.A(net13492),
     .X(net16789));
- sg13g2_buf_8 clkbalance16792 (.A(net16791),
-    .X(net16790));
+ sg13g2_buf_16 clkbalance16792 (.X(net16790),
+    .A(net16791));
  sg13g2_dlygate4sd1_1 clkbalance16793 (.A(net13233),
     .X(net16791));
  sg13g2_buf_8 clkbalance16794 (.A(net13234),
     .X(net16792));
- sg13g2_buf_8 clkbalance16795 (.A(net16794),
-    .X(net16793));
+ sg13g2_buf_16 clkbalance16795 (.X(net16793),
+    .A(net16794));
  sg13g2_dlygate4sd2_1 clkbalance16796 (.A(net13235),
     .X(net16794));
  sg13g2_buf_8 clkbalance16797 (.A(net16796),
@@ -26133,8 +26134,8 @@ module swa_top (ahb_hready,
     .X(net16803));
  sg13g2_buf_8 clkbalance16806 (.A(net16778),
     .X(net16804));
- sg13g2_buf_8 clkbuf_0_clk_core (.A(clk_core),
-    .X(clknet_0_clk_core));
+ sg13g2_buf_16 clkbuf_0_clk_core (.X(clknet_0_clk_core),
+    .A(clk_core));
  sg13g2_buf_8 clkbuf_0_clk_core_regs (.A(clk_core_regs),
     .X(clknet_0_clk_core_regs));
  sg13g2_buf_8 clkbuf_0_cmd_clk (.A(net13914),
@@ -26291,8 +26292,8 @@ module swa_top (ahb_hready,
     .X(\clknet_0_u_router/db_clk ));
  sg13g2_buf_8 \clkbuf_0_u_router/fetch_clk  (.A(net13275),
     .X(\clknet_0_u_router/fetch_clk ));
- sg13g2_buf_8 clkbuf_1_0_0_clk_core (.A(clknet_0_clk_core),
-    .X(clknet_1_0_0_clk_core));
+ sg13g2_buf_16 clkbuf_1_0_0_clk_core (.X(clknet_1_0_0_clk_core),
+    .A(clknet_0_clk_core));
  sg13g2_buf_8 clkbuf_1_0_0_clk_core_regs (.A(net13520),
     .X(clknet_1_0_0_clk_core_regs));
  sg13g2_buf_8 clkbuf_1_0_0_cmd_clk (.A(clknet_0_cmd_clk),
@@ -26311,8 +26312,8 @@ module swa_top (ahb_hready,
     .X(\clknet_1_0_0_u_router/_1562_ ));
  sg13g2_buf_8 \clkbuf_1_0_0_u_router/fetch_clk  (.A(\clknet_0_u_router/fetch_clk ),
     .X(\clknet_1_0_0_u_router/fetch_clk ));
- sg13g2_buf_8 clkbuf_1_0_1_clk_core (.A(clknet_1_0_0_clk_core),
-    .X(clknet_1_0_1_clk_core));
+ sg13g2_buf_16 clkbuf_1_0_1_clk_core (.X(clknet_1_0_1_clk_core),
+    .A(clknet_1_0_0_clk_core));
  sg13g2_buf_8 clkbuf_1_0_1_clk_core_regs (.A(clknet_1_0_0_clk_core_regs),
     .X(clknet_1_0_1_clk_core_regs));
  sg13g2_buf_4 \clkbuf_1_0__f_u_ahb/_1415_  (.X(\clknet_1_0__leaf_u_ahb/_1415_ ),
@@ -29233,7 +29234,7 @@ module swa_top (ahb_hready,
     .X(net13881));
  sg13g2_buf_1 clkdelay13884 (.A(net13984),
     .X(net13882));
- sg13g2_dlygate4sd1_1 clkdelay13885 (.A(\clonenet_1_u_ahb/_1415_ ),
+ sg13g2_dlygate4sd1_1 clkdelay13885 (.A(\u_ahb/clonenet_1__1415_ ),
     .X(net13883));
  sg13g2_buf_2 clkdelay13886 (.A(\clknet_4_12_0_u_router/_1554_ ),
     .X(net13884));
@@ -29353,8 +29354,8 @@ module swa_top (ahb_hready,
     .X(net13941));
  sg13g2_buf_1 clkdelay13944 (.A(\u_ahb/_1430_ ),
     .X(net13942));
- sg13g2_buf_2 clkdelay13945 (.A(clknet_1_0_1_clk_core),
-    .X(net13943));
+ sg13g2_buf_4 clkdelay13945 (.X(net13943),
+    .A(clknet_1_0_1_clk_core));
  sg13g2_buf_2 clkdelay13946 (.A(\clknet_4_9_0_u_ahb/file_clk ),
     .X(net13944));
  sg13g2_buf_2 clkdelay13947 (.A(\clknet_4_6_0_u_ahb/file_clk ),
@@ -30530,10 +30531,6 @@ module swa_top (ahb_hready,
  sg13g2_inv_4 clkload97 (.A(clknet_leaf_52_cmd_clk_regs));
  sg13g2_buf_8 clkload98 (.A(clknet_leaf_56_cmd_clk_regs));
  sg13g2_inv_1 clkload99 (.A(clknet_leaf_107_cmd_clk_regs));
- sg13g2_slgcp_1 \clone_1_u_ahb/_2891_  (.GATE(net14165),
-    .SCE(net16285),
-    .CLK(clknet_leaf_6_clk_core),
-    .GCLK(\clonenet_1_u_ahb/_1415_ ));
  sg13g2_buf_1 fanout14169 (.A(\u_router/q_src[9] ),
     .X(net14167));
  sg13g2_buf_1 fanout14170 (.A(\u_router/q_src[3] ),
@@ -34258,13 +34255,13 @@ module swa_top (ahb_hready,
     .X(net16841));
  sg13g2_dlygate4sd3_1 hold16844 (.A(\cfg_lba_base[127] ),
     .X(net16842));
- sg13g2_dlygate4sd3_1 hold16845 (.A(\u_router/err_delay[2] ),
+ sg13g2_dlygate4sd3_1 hold16845 (.A(\cfg_window[36] ),
     .X(net16843));
- sg13g2_dlygate4sd3_1 hold16846 (.A(\cfg_window[36] ),
+ sg13g2_dlygate4sd3_1 hold16846 (.A(fetch_req_addr[15]),
     .X(net16844));
- sg13g2_dlygate4sd3_1 hold16847 (.A(fetch_req_addr[15]),
+ sg13g2_dlygate4sd3_1 hold16847 (.A(\cfg_lba_base[191] ),
     .X(net16845));
- sg13g2_dlygate4sd3_1 hold16848 (.A(\cfg_lba_base[191] ),
+ sg13g2_dlygate4sd3_1 hold16848 (.A(\u_router/err_delay[2] ),
     .X(net16846));
  sg13g2_dlygate4sd3_1 hold16849 (.A(scan_in[42]),
     .X(net16847));
@@ -34344,13 +34341,13 @@ module swa_top (ahb_hready,
     .X(net16885));
  sg13g2_dlygate4sd3_1 hold16888 (.A(\u_router/stage_data[100] ),
     .X(net16886));
- sg13g2_dlygate4sd3_1 hold16889 (.A(\u_router/err_count[1] ),
+ sg13g2_dlygate4sd3_1 hold16889 (.A(\u_router/credit[6] ),
     .X(net16887));
- sg13g2_dlygate4sd3_1 hold16890 (.A(\u_router/credit[6] ),
+ sg13g2_dlygate4sd3_1 hold16890 (.A(\u_router/q_count[12] ),
     .X(net16888));
- sg13g2_dlygate4sd3_1 hold16891 (.A(\u_router/q_count[12] ),
+ sg13g2_dlygate4sd3_1 hold16891 (.A(\u_router/q_tag[15] ),
     .X(net16889));
- sg13g2_dlygate4sd3_1 hold16892 (.A(\u_router/q_tag[15] ),
+ sg13g2_dlygate4sd3_1 hold16892 (.A(\u_router/err_count[1] ),
     .X(net16890));
  sg13g2_dlygate4sd3_1 hold16893 (.A(\u_router/q_tag[22] ),
     .X(net16891));
@@ -34480,19 +34477,19 @@ module swa_top (ahb_hready,
     .X(net16963));
  sg13g2_dlygate4sd3_1 hold16966 (.A(\u_cmd/table_crc[242] ),
     .X(net16964));
- sg13g2_dlygate4sd3_1 hold16967 (.A(\u_router/err_valid ),
-    .X(net16965));
- sg13g2_dlygate4sd3_1 hold16969 (.A(\u_router/q_slot[3] ),
+ sg13g2_dlygate4sd3_1 hold16968 (.A(\u_router/q_slot[3] ),
+    .X(net16966));
+ sg13g2_dlygate4sd3_1 hold16969 (.A(\cfg_enable[0] ),
     .X(net16967));
- sg13g2_dlygate4sd3_1 hold16970 (.A(\cfg_enable[0] ),
+ sg13g2_dlygate4sd3_1 hold16970 (.A(\cfg_lba_base[77] ),
     .X(net16968));
- sg13g2_dlygate4sd3_1 hold16971 (.A(\cfg_lba_base[77] ),
+ sg13g2_dlygate4sd3_1 hold16971 (.A(fetch_req_beats[1]),
     .X(net16969));
- sg13g2_dlygate4sd3_1 hold16972 (.A(fetch_req_beats[1]),
+ sg13g2_dlygate4sd3_1 hold16972 (.A(\u_cmd/table_lba[15] ),
     .X(net16970));
- sg13g2_dlygate4sd3_1 hold16973 (.A(\u_cmd/table_lba[15] ),
+ sg13g2_dlygate4sd3_1 hold16973 (.A(\cfg_window[32] ),
     .X(net16971));
- sg13g2_dlygate4sd3_1 hold16974 (.A(\cfg_window[32] ),
+ sg13g2_dlygate4sd3_1 hold16974 (.A(\u_router/err_valid ),
     .X(net16972));
  sg13g2_dlygate4sd3_1 hold16975 (.A(\u_router/q_src[5] ),
     .X(net16973));
@@ -34604,37 +34601,37 @@ module swa_top (ahb_hready,
     .X(net17039));
  sg13g2_dlygate4sd3_1 hold17042 (.A(\u_router/q_count[4] ),
     .X(net17040));
- sg13g2_dlygate4sd3_1 hold17044 (.A(\u_router/err_delay[3] ),
+ sg13g2_dlygate4sd3_1 hold17044 (.A(\u_ahb/file_view[365] ),
     .X(net17042));
- sg13g2_dlygate4sd3_1 hold17045 (.A(\u_ahb/file_view[365] ),
-    .X(net17043));
- sg13g2_dlygate4sd3_1 hold17048 (.A(\u_index/records[7] ),
+ sg13g2_dlygate4sd3_1 hold17047 (.A(\u_index/records[7] ),
+    .X(net17045));
+ sg13g2_dlygate4sd3_1 hold17048 (.A(\retired[91] ),
     .X(net17046));
- sg13g2_dlygate4sd3_1 hold17049 (.A(\retired[91] ),
+ sg13g2_dlygate4sd3_1 hold17049 (.A(\u_index/sample_zero ),
     .X(net17047));
- sg13g2_dlygate4sd3_1 hold17050 (.A(\u_index/sample_zero ),
+ sg13g2_dlygate4sd3_1 hold17050 (.A(\cfg_lba_base[52] ),
     .X(net17048));
- sg13g2_dlygate4sd3_1 hold17051 (.A(\cfg_lba_base[52] ),
+ sg13g2_dlygate4sd3_1 hold17051 (.A(\u_cmd/table_frame[161] ),
     .X(net17049));
- sg13g2_dlygate4sd3_1 hold17052 (.A(\u_cmd/table_frame[161] ),
+ sg13g2_dlygate4sd3_1 hold17052 (.A(flush_toggle),
     .X(net17050));
- sg13g2_dlygate4sd3_1 hold17053 (.A(flush_toggle),
+ sg13g2_dlygate4sd3_1 hold17053 (.A(\u_cmd/table_bytes[50] ),
     .X(net17051));
- sg13g2_dlygate4sd3_1 hold17054 (.A(\u_cmd/table_bytes[50] ),
-    .X(net17052));
- sg13g2_dlygate4sd3_1 hold17056 (.A(\u_cmd/table_frame[192] ),
+ sg13g2_dlygate4sd3_1 hold17055 (.A(\u_cmd/table_frame[192] ),
+    .X(net17053));
+ sg13g2_dlygate4sd3_1 hold17056 (.A(\u_ahb/file_view[367] ),
     .X(net17054));
- sg13g2_dlygate4sd3_1 hold17057 (.A(\u_ahb/file_view[367] ),
+ sg13g2_dlygate4sd3_1 hold17057 (.A(\u_cmd/table_frame[215] ),
     .X(net17055));
- sg13g2_dlygate4sd3_1 hold17058 (.A(\u_cmd/table_frame[215] ),
+ sg13g2_dlygate4sd3_1 hold17058 (.A(\u_cmd/word0_q[17] ),
     .X(net17056));
- sg13g2_dlygate4sd3_1 hold17059 (.A(\u_cmd/word0_q[17] ),
+ sg13g2_dlygate4sd3_1 hold17059 (.A(\u_cmd/table_lba[128] ),
     .X(net17057));
- sg13g2_dlygate4sd3_1 hold17060 (.A(\u_cmd/table_lba[128] ),
-    .X(net17058));
- sg13g2_dlygate4sd3_1 hold17062 (.A(\u_ahb/_0057_ ),
+ sg13g2_dlygate4sd3_1 hold17061 (.A(\u_ahb/_0057_ ),
+    .X(net17059));
+ sg13g2_dlygate4sd3_1 hold17062 (.A(\u_cmd/table_crc[110] ),
     .X(net17060));
- sg13g2_dlygate4sd3_1 hold17063 (.A(\u_cmd/table_crc[110] ),
+ sg13g2_dlygate4sd3_1 hold17063 (.A(\u_router/err_delay[3] ),
     .X(net17061));
  sg13g2_dlygate4sd3_1 hold17064 (.A(\u_cmd/word0_q[61] ),
     .X(net17062));
@@ -34750,37 +34747,37 @@ module swa_top (ahb_hready,
     .X(net17125));
  sg13g2_dlygate4sd3_1 hold17129 (.A(\idx_beat_data[11] ),
     .X(net17127));
- sg13g2_dlygate4sd3_1 hold17130 (.A(net2910),
+ sg13g2_dlygate4sd3_1 hold17130 (.A(\u_cmd/table_lba[105] ),
     .X(net17128));
- sg13g2_dlygate4sd3_1 hold17131 (.A(\u_cmd/table_lba[105] ),
+ sg13g2_dlygate4sd3_1 hold17131 (.A(\u_cmd/table_crc[114] ),
     .X(net17129));
- sg13g2_dlygate4sd3_1 hold17132 (.A(\u_cmd/table_crc[114] ),
+ sg13g2_dlygate4sd3_1 hold17132 (.A(\u_cmd/table_crc[245] ),
     .X(net17130));
- sg13g2_dlygate4sd3_1 hold17133 (.A(\u_cmd/table_crc[245] ),
+ sg13g2_dlygate4sd3_1 hold17133 (.A(\u_ahb/file_view[613] ),
     .X(net17131));
- sg13g2_dlygate4sd3_1 hold17134 (.A(\u_ahb/file_view[613] ),
+ sg13g2_dlygate4sd3_1 hold17134 (.A(\u_cmd/read_q[14] ),
     .X(net17132));
- sg13g2_dlygate4sd3_1 hold17135 (.A(\u_cmd/read_q[14] ),
+ sg13g2_dlygate4sd3_1 hold17135 (.A(\u_cmd/read_q[5] ),
     .X(net17133));
- sg13g2_dlygate4sd3_1 hold17136 (.A(\u_cmd/read_q[5] ),
+ sg13g2_dlygate4sd3_1 hold17136 (.A(\u_cmd/table_lba[208] ),
     .X(net17134));
- sg13g2_dlygate4sd3_1 hold17137 (.A(\u_cmd/table_lba[208] ),
+ sg13g2_dlygate4sd3_1 hold17137 (.A(\u_ahb/file_view[509] ),
     .X(net17135));
- sg13g2_dlygate4sd3_1 hold17138 (.A(\u_ahb/file_view[509] ),
-    .X(net17136));
- sg13g2_dlygate4sd3_1 hold17140 (.A(\u_ahb/file_view[506] ),
+ sg13g2_dlygate4sd3_1 hold17139 (.A(\u_ahb/file_view[506] ),
+    .X(net17137));
+ sg13g2_dlygate4sd3_1 hold17140 (.A(\sq_beat_data[52] ),
     .X(net17138));
- sg13g2_dlygate4sd3_1 hold17141 (.A(\sq_beat_data[52] ),
+ sg13g2_dlygate4sd3_1 hold17141 (.A(\u_cmd/table_lba[210] ),
     .X(net17139));
- sg13g2_dlygate4sd3_1 hold17142 (.A(\u_cmd/table_lba[210] ),
+ sg13g2_dlygate4sd3_1 hold17142 (.A(\u_cmd/table_lba[203] ),
     .X(net17140));
- sg13g2_dlygate4sd3_1 hold17143 (.A(\u_cmd/table_lba[203] ),
+ sg13g2_dlygate4sd3_1 hold17143 (.A(\u_cmd/table_frame[172] ),
     .X(net17141));
- sg13g2_dlygate4sd3_1 hold17144 (.A(\u_cmd/table_frame[172] ),
+ sg13g2_dlygate4sd3_1 hold17144 (.A(\u_cmd/table_lba[106] ),
     .X(net17142));
- sg13g2_dlygate4sd3_1 hold17145 (.A(\u_cmd/table_lba[106] ),
+ sg13g2_dlygate4sd3_1 hold17145 (.A(\u_cmd/table_crc[127] ),
     .X(net17143));
- sg13g2_dlygate4sd3_1 hold17146 (.A(\u_cmd/table_crc[127] ),
+ sg13g2_dlygate4sd3_1 hold17146 (.A(net2910),
     .X(net17144));
  sg13g2_dlygate4sd3_1 hold17147 (.A(\u_cmd/read_q[51] ),
     .X(net17145));
@@ -34904,20 +34901,22 @@ module swa_top (ahb_hready,
     .X(net17211));
  sg13g2_dlygate4sd3_1 hold17214 (.A(\u_cmd/table_frame[226] ),
     .X(net17212));
- sg13g2_dlygate4sd3_1 hold17215 (.A(\u_cmd/table_bytes[73] ),
+ sg13g2_dlygate4sd3_1 hold17215 (.A(net3210),
     .X(net17213));
- sg13g2_dlygate4sd3_1 hold17216 (.A(\u_cmd/table_frame[164] ),
+ sg13g2_dlygate4sd3_1 hold17216 (.A(\u_cmd/table_bytes[73] ),
     .X(net17214));
- sg13g2_dlygate4sd3_1 hold17217 (.A(\u_cmd/table_bytes[51] ),
+ sg13g2_dlygate4sd3_1 hold17217 (.A(\u_cmd/table_frame[164] ),
     .X(net17215));
- sg13g2_dlygate4sd3_1 hold17218 (.A(\retired[77] ),
+ sg13g2_dlygate4sd3_1 hold17218 (.A(\u_cmd/table_bytes[51] ),
     .X(net17216));
- sg13g2_dlygate4sd3_1 hold17219 (.A(idx_rd_valid),
+ sg13g2_dlygate4sd3_1 hold17219 (.A(\retired[77] ),
     .X(net17217));
- sg13g2_dlygate4sd3_1 hold17220 (.A(\u_cmd/table_bytes[89] ),
+ sg13g2_dlygate4sd3_1 hold17220 (.A(idx_rd_valid),
     .X(net17218));
- sg13g2_dlygate4sd3_1 hold17221 (.A(\u_router/q_issued[2] ),
+ sg13g2_dlygate4sd3_1 hold17221 (.A(\u_cmd/table_bytes[89] ),
     .X(net17219));
+ sg13g2_dlygate4sd3_1 hold17222 (.A(\u_router/q_issued[2] ),
+    .X(net17220));
  sg13g2_dlygate4sd3_1 hold17223 (.A(\u_router/cpl_data_q[103] ),
     .X(net17221));
  sg13g2_dlygate4sd3_1 hold17224 (.A(\u_cmd/table_lba[160] ),
@@ -34926,102 +34925,108 @@ module swa_top (ahb_hready,
     .X(net17224));
  sg13g2_dlygate4sd3_1 hold17227 (.A(\u_cpl/slot_done[5] ),
     .X(net17225));
- sg13g2_dlygate4sd3_1 hold17229 (.A(\u_cmd/table_frame[233] ),
+ sg13g2_dlygate4sd3_1 hold17228 (.A(\u_cmd/table_frame[233] ),
+    .X(net17226));
+ sg13g2_dlygate4sd3_1 hold17229 (.A(\u_index/read_q[63] ),
     .X(net17227));
- sg13g2_dlygate4sd3_1 hold17230 (.A(\u_index/read_q[63] ),
+ sg13g2_dlygate4sd3_1 hold17230 (.A(\u_cmd/table_lba[278] ),
     .X(net17228));
- sg13g2_dlygate4sd3_1 hold17231 (.A(\u_cmd/table_lba[278] ),
+ sg13g2_dlygate4sd3_1 hold17231 (.A(\u_cmd/read_q[59] ),
     .X(net17229));
- sg13g2_dlygate4sd3_1 hold17232 (.A(\u_cmd/read_q[59] ),
+ sg13g2_dlygate4sd3_1 hold17232 (.A(\u_cmd/table_frame[32] ),
     .X(net17230));
- sg13g2_dlygate4sd3_1 hold17233 (.A(\u_cmd/table_frame[32] ),
+ sg13g2_dlygate4sd3_1 hold17233 (.A(\u_cmd/table_crc[102] ),
     .X(net17231));
- sg13g2_dlygate4sd3_1 hold17234 (.A(\u_cmd/table_crc[102] ),
+ sg13g2_dlygate4sd3_1 hold17234 (.A(\u_cmd/rows_left[3] ),
     .X(net17232));
- sg13g2_dlygate4sd3_1 hold17236 (.A(\u_cmd/rows_left[3] ),
+ sg13g2_dlygate4sd3_1 hold17235 (.A(\u_cmd/table_crc[105] ),
+    .X(net17233));
+ sg13g2_dlygate4sd3_1 hold17236 (.A(\u_cmd/table_frame[120] ),
     .X(net17234));
- sg13g2_dlygate4sd3_1 hold17237 (.A(\u_cmd/table_crc[105] ),
-    .X(net17235));
- sg13g2_dlygate4sd3_1 hold17238 (.A(\u_cmd/table_frame[120] ),
+ sg13g2_dlygate4sd3_1 hold17238 (.A(\retired[49] ),
     .X(net17236));
- sg13g2_dlygate4sd3_1 hold17239 (.A(\retired[49] ),
+ sg13g2_dlygate4sd3_1 hold17239 (.A(\u_cmd/table_crc[249] ),
     .X(net17237));
- sg13g2_dlygate4sd3_1 hold17240 (.A(\u_cmd/table_crc[249] ),
+ sg13g2_dlygate4sd3_1 hold17240 (.A(\u_cmd/table_lba[189] ),
     .X(net17238));
- sg13g2_dlygate4sd3_1 hold17241 (.A(\u_cmd/table_lba[189] ),
+ sg13g2_dlygate4sd3_1 hold17241 (.A(\u_cmd/table_crc[123] ),
     .X(net17239));
- sg13g2_dlygate4sd3_1 hold17242 (.A(\u_cmd/table_crc[123] ),
+ sg13g2_dlygate4sd3_1 hold17242 (.A(\u_ahb/file_view[767] ),
     .X(net17240));
- sg13g2_dlygate4sd3_1 hold17243 (.A(\u_ahb/file_view[767] ),
+ sg13g2_dlygate4sd3_1 hold17243 (.A(\u_ahb/file_view[753] ),
     .X(net17241));
- sg13g2_dlygate4sd3_1 hold17244 (.A(\u_ahb/file_view[753] ),
+ sg13g2_dlygate4sd3_1 hold17244 (.A(\idx_beat_data[99] ),
     .X(net17242));
- sg13g2_dlygate4sd3_1 hold17245 (.A(\idx_beat_data[99] ),
+ sg13g2_dlygate4sd3_1 hold17245 (.A(\u_cmd/table_frame[253] ),
     .X(net17243));
- sg13g2_dlygate4sd3_1 hold17246 (.A(\u_cmd/table_frame[253] ),
+ sg13g2_dlygate4sd3_1 hold17246 (.A(\u_cmd/table_crc[108] ),
     .X(net17244));
- sg13g2_dlygate4sd3_1 hold17247 (.A(\u_cmd/table_crc[108] ),
+ sg13g2_dlygate4sd3_1 hold17247 (.A(\sq_beat_data[44] ),
     .X(net17245));
- sg13g2_dlygate4sd3_1 hold17248 (.A(\sq_beat_data[44] ),
+ sg13g2_dlygate4sd3_1 hold17248 (.A(\retired[75] ),
     .X(net17246));
- sg13g2_dlygate4sd3_1 hold17249 (.A(\retired[75] ),
+ sg13g2_dlygate4sd3_1 hold17249 (.A(\u_index/read_q[54] ),
     .X(net17247));
- sg13g2_dlygate4sd3_1 hold17250 (.A(\u_index/read_q[54] ),
+ sg13g2_dlygate4sd3_1 hold17250 (.A(\u_cmd/table_frame[241] ),
     .X(net17248));
- sg13g2_dlygate4sd3_1 hold17251 (.A(\u_cmd/table_frame[241] ),
+ sg13g2_dlygate4sd3_1 hold17251 (.A(\retired[57] ),
     .X(net17249));
- sg13g2_dlygate4sd3_1 hold17252 (.A(\retired[57] ),
+ sg13g2_dlygate4sd3_1 hold17252 (.A(\u_index/read_q[60] ),
     .X(net17250));
- sg13g2_dlygate4sd3_1 hold17253 (.A(\u_index/read_q[60] ),
+ sg13g2_dlygate4sd3_1 hold17253 (.A(\u_cmd/table_crc[177] ),
     .X(net17251));
- sg13g2_dlygate4sd3_1 hold17254 (.A(\u_cmd/table_crc[177] ),
+ sg13g2_dlygate4sd3_1 hold17254 (.A(\cfg_lba_base[85] ),
     .X(net17252));
- sg13g2_dlygate4sd3_1 hold17255 (.A(\cfg_lba_base[85] ),
+ sg13g2_dlygate4sd3_1 hold17255 (.A(\u_cmd/table_frame[16] ),
     .X(net17253));
- sg13g2_dlygate4sd3_1 hold17256 (.A(\u_cmd/table_frame[16] ),
+ sg13g2_dlygate4sd3_1 hold17256 (.A(\u_cmd/table_crc[233] ),
     .X(net17254));
- sg13g2_dlygate4sd3_1 hold17257 (.A(\u_cmd/table_crc[233] ),
+ sg13g2_dlygate4sd3_1 hold17257 (.A(\u_cmd/rows_left[0] ),
     .X(net17255));
- sg13g2_dlygate4sd3_1 hold17258 (.A(\u_cmd/rows_left[0] ),
+ sg13g2_dlygate4sd3_1 hold17258 (.A(net11779),
     .X(net17256));
- sg13g2_dlygate4sd3_1 hold17259 (.A(net11779),
+ sg13g2_dlygate4sd3_1 hold17259 (.A(\u_cmd/table_frame[119] ),
     .X(net17257));
- sg13g2_dlygate4sd3_1 hold17260 (.A(\u_cmd/table_frame[119] ),
+ sg13g2_dlygate4sd3_1 hold17260 (.A(\u_cmd/table_crc[231] ),
     .X(net17258));
- sg13g2_dlygate4sd3_1 hold17261 (.A(\u_cmd/table_crc[231] ),
+ sg13g2_dlygate4sd3_1 hold17261 (.A(\u_cmd/table_crc[109] ),
     .X(net17259));
- sg13g2_dlygate4sd3_1 hold17262 (.A(\u_cmd/table_crc[109] ),
+ sg13g2_dlygate4sd3_1 hold17262 (.A(\u_cmd/table_bytes[44] ),
     .X(net17260));
- sg13g2_dlygate4sd3_1 hold17263 (.A(\u_cmd/table_bytes[44] ),
+ sg13g2_dlygate4sd3_1 hold17263 (.A(\u_cmd/table_frame[246] ),
     .X(net17261));
- sg13g2_dlygate4sd3_1 hold17264 (.A(\u_cmd/table_frame[246] ),
+ sg13g2_dlygate4sd3_1 hold17264 (.A(\u_cmd/table_frame[245] ),
     .X(net17262));
- sg13g2_dlygate4sd3_1 hold17265 (.A(\u_cmd/table_frame[245] ),
+ sg13g2_dlygate4sd3_1 hold17265 (.A(\u_cmd/table_frame[122] ),
     .X(net17263));
- sg13g2_dlygate4sd3_1 hold17266 (.A(\u_cmd/table_frame[122] ),
+ sg13g2_dlygate4sd3_1 hold17266 (.A(\u_cmd/table_crc[119] ),
     .X(net17264));
- sg13g2_dlygate4sd3_1 hold17267 (.A(\u_cmd/table_crc[119] ),
+ sg13g2_dlygate4sd3_1 hold17267 (.A(\u_router/q_beat[13] ),
     .X(net17265));
- sg13g2_dlygate4sd3_1 hold17268 (.A(\u_router/q_beat[13] ),
-    .X(net17266));
  sg13g2_dlygate4sd3_1 hold17269 (.A(\u_cmd/table_lba[149] ),
     .X(net17267));
  sg13g2_dlygate4sd3_1 hold17270 (.A(\idx_beat_data[117] ),
     .X(net17268));
  sg13g2_dlygate4sd3_1 hold17271 (.A(\retired[64] ),
     .X(net17269));
- sg13g2_dlygate4sd3_1 hold17273 (.A(\u_router/cpl_data_q[101] ),
+ sg13g2_dlygate4sd3_1 hold17272 (.A(\u_router/cpl_data_q[101] ),
+    .X(net17270));
+ sg13g2_dlygate4sd3_1 hold17273 (.A(\u_cmd/table_crc[27] ),
     .X(net17271));
- sg13g2_dlygate4sd3_1 hold17274 (.A(\u_cmd/table_crc[27] ),
+ sg13g2_dlygate4sd3_1 hold17274 (.A(\u_cmd/table_crc[53] ),
     .X(net17272));
- sg13g2_dlygate4sd3_1 hold17275 (.A(\u_cmd/table_crc[53] ),
-    .X(net17273));
- sg13g2_dlygate4sd3_1 hold17277 (.A(\u_router/stage_data[91] ),
+ sg13g2_dlygate4sd3_1 hold17276 (.A(\u_router/stage_data[91] ),
+    .X(net17274));
+ sg13g2_dlygate4sd3_1 hold17277 (.A(\u_cmd/read_q[2] ),
     .X(net17275));
- sg13g2_dlygate4sd3_1 hold17278 (.A(\u_cmd/read_q[2] ),
+ sg13g2_dlygate4sd3_1 hold17278 (.A(\u_cmd/read_q[48] ),
     .X(net17276));
- sg13g2_dlygate4sd3_1 hold17279 (.A(\u_cmd/read_q[48] ),
-    .X(net17277));
+ sg13g2_dlygate4sd3_1 hold17286 (.A(\cfg_lba_blocks[38] ),
+    .X(net17284));
+ sg13g2_dlygate4sd3_1 hold17294 (.A(\u_router/q_granted[3] ),
+    .X(net17292));
+ sg13g2_dlygate4sd3_1 hold17295 (.A(\u_ahb/file_view[615] ),
+    .X(net17293));
  sg13g2_buf_1 input11993 (.A(ahb_haddr[0]),
     .X(net11993));
  sg13g2_buf_1 input11994 (.A(ahb_haddr[10]),
@@ -35482,7 +35487,7 @@ module swa_top (ahb_hready,
     .X(net12221));
  sg13g2_buf_1 input12222 (.A(net16993),
     .X(net12222));
- sg13g2_buf_1 input12223 (.A(net16970),
+ sg13g2_buf_1 input12223 (.A(net16969),
     .X(net12223));
  sg13g2_buf_1 input12224 (.A(fetch_req_beats[2]),
     .X(net12224));
@@ -38385,8 +38390,8 @@ module swa_top (ahb_hready,
     .X(net10199));
  sg13g2_buf_2 place10200 (.A(\sts_lines[11] ),
     .X(net10200));
- sg13g2_buf_2 place10201 (.A(\sts_lines[10] ),
-    .X(net10201));
+ sg13g2_buf_4 place10201 (.X(net10201),
+    .A(\sts_lines[10] ));
  sg13g2_buf_2 place10202 (.A(\sts_lines[0] ),
     .X(net10202));
  sg13g2_buf_2 place10203 (.A(\sts_busy[0] ),
@@ -40287,7 +40292,7 @@ module swa_top (ahb_hready,
     .X(net11442));
  sg13g2_buf_1 place11443 (.A(\cfg_lba_blocks[15] ),
     .X(net11443));
- sg13g2_buf_2 place11444 (.A(\cfg_lba_blocks[14] ),
+ sg13g2_buf_1 place11444 (.A(\cfg_lba_blocks[14] ),
     .X(net11444));
  sg13g2_buf_1 place11445 (.A(\cfg_lba_blocks[13] ),
     .X(net11445));
@@ -40969,10 +40974,10 @@ module swa_top (ahb_hready,
     .X(net11895));
  sg13g2_buf_1 place11896 (.A(net16585),
     .X(net11896));
- sg13g2_buf_8 place11897 (.A(net11898),
-    .X(net11897));
- sg13g2_buf_8 place11898 (.A(net3362),
-    .X(net11898));
+ sg13g2_buf_16 place11897 (.X(net11897),
+    .A(net11898));
+ sg13g2_buf_16 place11898 (.X(net11898),
+    .A(net3362));
  sg13g2_buf_1 place11899 (.A(net11901),
     .X(net11899));
  sg13g2_buf_1 place11900 (.A(net11901),
@@ -41179,7 +41184,7 @@ module swa_top (ahb_hready,
     .X(net8381));
  sg13g2_buf_1 place8382 (.A(\tag_issue_tag[1] ),
     .X(net8382));
- sg13g2_buf_1 place8384 (.A(net17281),
+ sg13g2_buf_1 place8384 (.A(net17280),
     .X(net8384));
  sg13g2_buf_1 place8389 (.A(\tag_issue_stream[1] ),
     .X(net8389));
@@ -41607,10 +41612,10 @@ module swa_top (ahb_hready,
     .X(net9722));
  sg13g2_buf_2 place9723 (.A(\sts_lost_frames[34] ),
     .X(net9723));
- sg13g2_buf_2 place9724 (.A(net9725),
-    .X(net9724));
- sg13g2_buf_2 place9725 (.A(\sts_lost_frames[33] ),
-    .X(net9725));
+ sg13g2_buf_4 place9724 (.X(net9724),
+    .A(net9725));
+ sg13g2_buf_4 place9725 (.X(net9725),
+    .A(\sts_lost_frames[33] ));
  sg13g2_buf_2 place9726 (.A(net9727),
     .X(net9726));
  sg13g2_buf_2 place9727 (.A(\sts_lost_frames[47] ),
@@ -41859,7 +41864,7 @@ module swa_top (ahb_hready,
     .X(net14919));
  sg13g2_buf_16 rebuffer14922 (.X(net14920),
     .A(net16650));
- sg13g2_buf_1 rebuffer15750 (.A(\u_ahb/start ),
+ sg13g2_buf_8 rebuffer15750 (.A(\u_ahb/start ),
     .X(net15748));
  sg13g2_or2_1 scan_clock_gate_test_or (.X(scan_clock_gate_test),
     .B(net14467),
@@ -41880,9 +41885,9 @@ module swa_top (ahb_hready,
     .A(net16805));
  sg13g2_buf_4 scan_in_47_buffer (.X(scan_in_47_buffered),
     .A(net16820));
- sg13g2_buf_4 slowdriver17282 (.X(net17280),
+ sg13g2_buf_4 slowdriver17281 (.X(net17279),
     .A(\u_router/mux_data[85] ));
- sg13g2_buf_4 slowdriver17283 (.X(net17281),
+ sg13g2_buf_4 slowdriver17282 (.X(net17280),
     .A(net3694));
  sg13g2_inv_1 \u_ahb/_1436_  (.Y(net3112),
     .A(net11784));
@@ -41917,8 +41922,8 @@ module swa_top (ahb_hready,
  sg13g2_nand2_1 \u_ahb/_1448_  (.Y(\u_ahb/_0082_ ),
     .A(\u_ahb/net8968 ),
     .B(\u_ahb/_0081_ ));
- sg13g2_inv_1 \u_ahb/_1449_  (.Y(\u_ahb/_0083_ ),
-    .A(net16585));
+ sg13g2_inv_4 \u_ahb/_1449_  (.A(net16585),
+    .Y(\u_ahb/_0083_ ));
  sg13g2_nand3_1 \u_ahb/_1450_  (.B(\u_ahb/net9580 ),
     .C(\u_ahb/_0083_ ),
     .A(\u_ahb/_0077_ ),
@@ -42542,10 +42547,10 @@ module swa_top (ahb_hready,
  sg13g2_nand2_2 \u_ahb/_1633_  (.Y(\u_ahb/_0247_ ),
     .A(\u_ahb/_0235_ ),
     .B(\u_ahb/_0246_ ));
- sg13g2_a21oi_1 \u_ahb/_1634_  (.A1(\u_ahb/_0085_ ),
-    .A2(\u_ahb/_0245_ ),
+ sg13g2_a21oi_2 \u_ahb/_1634_  (.B1(\u_ahb/net8697 ),
     .Y(\u_ahb/_0248_ ),
-    .B1(\u_ahb/net8697 ));
+    .A2(\u_ahb/_0245_ ),
+    .A1(\u_ahb/_0085_ ));
  sg13g2_inv_1 \u_ahb/_1635_  (.Y(\u_ahb/_0249_ ),
     .A(_06_));
  sg13g2_inv_1 \u_ahb/_1636_  (.Y(\u_ahb/_0250_ ),
@@ -42626,7 +42631,7 @@ module swa_top (ahb_hready,
  sg13g2_nor2_1 \u_ahb/_1662_  (.A(\u_ahb/net9182 ),
     .B(\u_ahb/net8959 ),
     .Y(\u_ahb/_0276_ ));
- sg13g2_inv_1 \u_ahb/_1663_  (.Y(\u_ahb/_0277_ ),
+ sg13g2_inv_2 \u_ahb/_1663_  (.Y(\u_ahb/_0277_ ),
     .A(\u_ahb/net8697 ));
  sg13g2_nand2_1 \u_ahb/_1664_  (.Y(\u_ahb/_0278_ ),
     .A(\u_ahb/_0277_ ),
@@ -42744,9 +42749,9 @@ module swa_top (ahb_hready,
  sg13g2_nor2_1 \u_ahb/_1698_  (.A(\u_ahb/_0293_ ),
     .B(\u_ahb/start ),
     .Y(\u_ahb/_0309_ ));
- sg13g2_nand3_1 \u_ahb/_1699_  (.B(\u_ahb/_0277_ ),
+ sg13g2_nand3_1 \u_ahb/_1699_  (.B(\u_ahb/net8695 ),
     .C(\u_ahb/net8959 ),
-    .A(\u_ahb/net8695 ),
+    .A(\u_ahb/_0277_ ),
     .Y(\u_ahb/_0310_ ));
  sg13g2_nor2_1 \u_ahb/_1700_  (.A(net11371),
     .B(\u_ahb/net14899 ),
@@ -45546,8 +45551,8 @@ module swa_top (ahb_hready,
     .A1(\u_ahb/_0230_ ),
     .A2(\u_ahb/net8396 ));
  sg13g2_nand4_1 \u_ahb/_2474_  (.B(\u_ahb/_0306_ ),
-    .C(\u_ahb/_0292_ ),
-    .A(\u_ahb/_0314_ ),
+    .C(\u_ahb/_0314_ ),
+    .A(\u_ahb/_0292_ ),
     .Y(\u_ahb/_1058_ ),
     .D(\u_ahb/net9179 ));
  sg13g2_inv_8 \u_ahb/_2475_  (.Y(\u_ahb/_0002_ ),
@@ -46372,13 +46377,13 @@ module swa_top (ahb_hready,
     .Y(\u_ahb/_1292_ ));
  sg13g2_inv_1 \u_ahb/_2722_  (.Y(\u_ahb/_1293_ ),
     .A(\u_ahb/file_view[378] ));
- sg13g2_nor2_1 \u_ahb/_2723_  (.A(net10201),
+ sg13g2_nor2_2 \u_ahb/_2723_  (.A(net10201),
     .B(\u_ahb/_1293_ ),
     .Y(\u_ahb/_1294_ ));
  sg13g2_xor2_1 \u_ahb/_2724_  (.B(\u_ahb/file_view[481] ),
     .A(\sts_lost_frames[17] ),
     .X(\u_ahb/_1295_ ));
- sg13g2_nor3_1 \u_ahb/_2725_  (.A(\u_ahb/_1292_ ),
+ sg13g2_nor3_2 \u_ahb/_2725_  (.A(\u_ahb/_1292_ ),
     .B(\u_ahb/_1294_ ),
     .C(\u_ahb/_1295_ ),
     .Y(\u_ahb/_1296_ ));
@@ -46496,7 +46501,7 @@ module swa_top (ahb_hready,
     .A(\u_ahb/_1325_ ),
     .Y(\u_ahb/_1329_ ),
     .D(\u_ahb/_1328_ ));
- sg13g2_or4_1 \u_ahb/_2759_  (.A(\u_ahb/_1312_ ),
+ sg13g2_or4_2 \u_ahb/_2759_  (.A(\u_ahb/_1312_ ),
     .B(\u_ahb/_1317_ ),
     .C(\u_ahb/_1322_ ),
     .D(\u_ahb/_1329_ ),
@@ -46696,7 +46701,7 @@ module swa_top (ahb_hready,
     .D(\u_ahb/_1385_ ));
  sg13g2_nor4_1 \u_ahb/_2816_  (.A(\u_ahb/_1342_ ),
     .B(\u_ahb/_1353_ ),
-    .C(\u_ahb/_1366_ ),
+    .C(\u_ahb/net17286 ),
     .D(\u_ahb/_1386_ ),
     .Y(\u_ahb/_1387_ ));
  sg13g2_nand3_1 \u_ahb/_2817_  (.B(\u_ahb/_1331_ ),
@@ -46718,8 +46723,8 @@ module swa_top (ahb_hready,
     .A(\u_ahb/_1389_ ),
     .B(\u_ahb/_0080_ ));
  sg13g2_nor3_2 \u_ahb/_2822_  (.A(\u_ahb/net8506 ),
-    .B(\u_ahb/net14910 ),
-    .C(\u_ahb/_1064_ ),
+    .B(\u_ahb/_1064_ ),
+    .C(\u_ahb/net14910 ),
     .Y(\u_ahb/_0006_ ));
  sg13g2_nor2_1 \u_ahb/_2823_  (.A(\u_ahb/data_index[0] ),
     .B(\u_ahb/_0072_ ),
@@ -46904,8 +46909,8 @@ module swa_top (ahb_hready,
     .C(\u_ahb/net8285 ),
     .Y(\u_ahb/_0008_ ));
  sg13g2_nor3_2 \u_ahb/_2878_  (.A(\u_ahb/net9184 ),
-    .B(\u_ahb/net8423 ),
-    .C(\u_ahb/net8285 ),
+    .B(\u_ahb/net8285 ),
+    .C(\u_ahb/net8423 ),
     .Y(\u_ahb/_0032_ ));
  sg13g2_nand2_1 \u_ahb/_2879_  (.Y(\u_ahb/_1413_ ),
     .A(\u_ahb/net8504 ),
@@ -47273,7 +47278,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_ahb/cfg_idx_base[42]$_DFF_PN0_  (.Q(\cfg_idx_base[42] ),
     .CLK(\clknet_2_1__leaf_u_ahb/_1421_ ),
     .RESET_B(net10816),
-    .SCD(net17047),
+    .SCD(net17046),
     .D(net11787),
     .SCE(net14390));
  sg13g2_sdfrbpq_1 \u_ahb/cfg_idx_base[43]$_DFF_PN0_  (.Q(\cfg_idx_base[43] ),
@@ -47525,7 +47530,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_ahb/cfg_lba_base[105]$_DFF_PN0_  (.Q(\cfg_lba_base[105] ),
     .CLK(net16718),
     .RESET_B(net10808),
-    .SCD(net17132),
+    .SCD(net17131),
     .D(net11951),
     .SCE(net14234));
  sg13g2_sdfrbpq_1 \u_ahb/cfg_lba_base[106]$_DFF_PN0_  (.Q(\cfg_lba_base[106] ),
@@ -48455,7 +48460,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_ahb/cfg_lba_base[72]$_DFF_PN0_  (.Q(\cfg_lba_base[72] ),
     .CLK(\clknet_3_4__leaf_u_ahb/_1431_ ),
     .RESET_B(net11334),
-    .SCD(net17136),
+    .SCD(net17135),
     .D(net11869),
     .SCE(net14414));
  sg13g2_sdfrbpq_1 \u_ahb/cfg_lba_base[73]$_DFF_PN0_  (.Q(\cfg_lba_base[73] ),
@@ -48509,7 +48514,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_ahb/cfg_lba_base[80]$_DFF_PN0_  (.Q(\cfg_lba_base[80] ),
     .CLK(\clknet_2_0__leaf_u_ahb/_1430_ ),
     .RESET_B(net11357),
-    .SCD(net17049),
+    .SCD(net17048),
     .D(net11781),
     .SCE(net14403));
  sg13g2_sdfrbpq_1 \u_ahb/cfg_lba_base[81]$_DFF_PN0_  (.Q(\cfg_lba_base[81] ),
@@ -48647,7 +48652,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_ahb/cfg_lba_blocks[10]$_DFF_PN0_  (.Q(\cfg_lba_blocks[10] ),
     .CLK(net16739),
     .RESET_B(net11351),
-    .SCD(net17043),
+    .SCD(net17042),
     .D(net11785),
     .SCE(net14360));
  sg13g2_sdfrbpq_1 \u_ahb/cfg_lba_blocks[11]$_DFF_PN0_  (.Q(\cfg_lba_blocks[11] ),
@@ -48695,7 +48700,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_ahb/cfg_lba_blocks[18]$_DFF_PN0_  (.Q(\cfg_lba_blocks[18] ),
     .CLK(net16740),
     .RESET_B(net11359),
-    .SCD(net17253),
+    .SCD(net17252),
     .D(net11835),
     .SCE(net14420));
  sg13g2_sdfrbpq_1 \u_ahb/cfg_lba_blocks[19]$_DFF_PN0_  (.Q(\cfg_lba_blocks[19] ),
@@ -49151,7 +49156,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_ahb/cfg_lba_blocks[87]$_DFF_PN0_  (.Q(\cfg_lba_blocks[87] ),
     .CLK(\clknet_2_1__leaf_u_ahb/_1423_ ),
     .RESET_B(net10793),
-    .SCD(net16846),
+    .SCD(net16845),
     .D(net11819),
     .SCE(net14371));
  sg13g2_sdfrbpq_1 \u_ahb/cfg_lba_blocks[88]$_DFF_PN0_  (.Q(\cfg_lba_blocks[88] ),
@@ -49217,7 +49222,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_ahb/cfg_nsid[0]$_DFF_PN1_  (.Q(\u_ahb/_0058_ ),
     .CLK(\clknet_3_2__leaf_u_ahb/_1419_ ),
     .RESET_B(net11356),
-    .SCD(\cfg_lba_blocks[38] ),
+    .SCD(net17284),
     .D(net11754),
     .SCE(net14404));
  sg13g2_sdfrbpq_1 \u_ahb/cfg_nsid[10]$_DFF_PN0_  (.Q(\cfg_nsid[10] ),
@@ -49373,7 +49378,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_ahb/cfg_nsid[4]$_DFF_PN0_  (.Q(\cfg_nsid[4] ),
     .CLK(\clknet_3_6__leaf_u_ahb/_1419_ ),
     .RESET_B(net10765),
-    .SCD(net16844),
+    .SCD(net16843),
     .D(net11919),
     .SCE(net14439));
  sg13g2_sdfrbpq_1 \u_ahb/cfg_nsid[5]$_DFF_PN0_  (.Q(\cfg_nsid[5] ),
@@ -49688,6 +49693,10 @@ module swa_top (ahb_hready,
     .SCD(net15955),
     .D(net11904),
     .SCE(net14460));
+ sg13g2_slgcp_1 \u_ahb/clone_1__2891_  (.GATE(net14165),
+    .SCE(net16285),
+    .CLK(clknet_leaf_6_clk_core),
+    .GCLK(\u_ahb/clonenet_1__1415_ ));
  sg13g2_sdfrbpq_1 \u_ahb/commit$_DFF_PN0_  (.Q(\u_ahb/commit ),
     .CLK(net16797),
     .RESET_B(net11960),
@@ -49722,7 +49731,7 @@ module swa_top (ahb_hready,
     .CLK(\clknet_1_1__leaf_u_ahb/_1415_ ),
     .RESET_B(net11959),
     .SCD(net15363),
-    .D(net17257),
+    .D(net17256),
     .SCE(net14474));
  sg13g2_sdfrbpq_1 \u_ahb/data_index[4]$_DFF_PN0_  (.Q(\u_ahb/data_index[4] ),
     .CLK(\clknet_1_0__leaf_u_ahb/_1415_ ),
@@ -49750,7 +49759,7 @@ module swa_top (ahb_hready,
     .SCE(net14469));
  sg13g2_sdfrbpq_1 \u_ahb/data_write$_DFF_PN0_  (.Q(\u_ahb/data_write ),
     .CLK(net13264),
-    .RESET_B(net3210),
+    .RESET_B(net17213),
     .SCD(\u_router/cpl_keep ),
     .D(net15831),
     .SCE(net14888));
@@ -49859,7 +49868,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_ahb/file_view[368]$_DFF_PN0_  (.Q(\u_ahb/file_view[368] ),
     .CLK(\clknet_5_26__leaf_u_ahb/file_clk ),
     .RESET_B(net11355),
-    .SCD(net16969),
+    .SCD(net16968),
     .D(net10202),
     .SCE(net14401));
  sg13g2_sdfrbpq_1 \u_ahb/file_view[369]$_DFF_PN0_  (.Q(\u_ahb/file_view[369] ),
@@ -50021,7 +50030,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_ahb/file_view[491]$_DFF_PN0_  (.Q(\u_ahb/file_view[491] ),
     .CLK(\clknet_5_25__leaf_u_ahb/file_clk ),
     .RESET_B(net11354),
-    .SCD(net17060),
+    .SCD(net17059),
     .D(\sts_lost_frames[27] ),
     .SCE(net14377));
  sg13g2_sdfrbpq_1 \u_ahb/file_view[492]$_DFF_PN0_  (.Q(\u_ahb/file_view[492] ),
@@ -50573,7 +50582,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_ahb/g_stream[2].wake$_DFF_PN0_  (.Q(\cfg_wake[2] ),
     .CLK(\clknet_5_23__leaf_u_ahb/file_clk ),
     .RESET_B(net10845),
-    .SCD(net16972),
+    .SCD(net16971),
     .D(\u_ahb/_0045_ ),
     .SCE(net14440));
  sg13g2_sdfrbpq_1 \u_ahb/g_stream[3].wake$_DFF_PN0_  (.Q(\cfg_wake[3] ),
@@ -51163,7 +51172,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_ahb/read_select[20]$_DFF_PN0_  (.Q(\u_ahb/read_select[20] ),
     .CLK(net16801),
     .RESET_B(net11963),
-    .SCD(net16968),
+    .SCD(net16967),
     .D(\u_ahb/_0021_ ),
     .SCE(net14464));
  sg13g2_sdfrbpq_1 \u_ahb/read_select[21]$_DFF_PN0_  (.Q(\u_ahb/read_select[21] ),
@@ -51316,6 +51325,8 @@ module swa_top (ahb_hready,
     .X(\u_ahb/net15762 ));
  sg13g2_buf_8 \u_ahb/rebuffer15768  (.A(\u_ahb/net8290 ),
     .X(\u_ahb/net15766 ));
+ sg13g2_buf_4 \u_ahb/slowdriver17288  (.X(\u_ahb/net17286 ),
+    .A(\u_ahb/_1366_ ));
  sg13g2_slgcp_1 \u_ahb/u_file_gate/u_cell  (.GATE(\u_ahb/file_on ),
     .SCE(\u_ahb/test_en ),
     .CLK(clknet_leaf_2_clk_core),
@@ -51334,7 +51345,7 @@ module swa_top (ahb_hready,
     .B(\u_clkctl/_037_ ),
     .Y(\u_clkctl/_038_ ));
  sg13g2_or2_1 \u_clkctl/_140_  (.X(\u_clkctl/_039_ ),
-    .B(\cfg_wake[0] ),
+    .B(\u_clkctl/net17290 ),
     .A(_00_));
  sg13g2_nor2_1 \u_clkctl/_141_  (.A(\u_clkctl/net8388 ),
     .B(\busy[0] ),
@@ -51732,7 +51743,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_clkctl/blk_seen[0]$_DFF_PN0_  (.Q(\u_clkctl/blk_seen[0] ),
     .CLK(net13291),
     .RESET_B(net10880),
-    .SCD(net17241),
+    .SCD(net17240),
     .D(net10365),
     .SCE(net14450));
  sg13g2_sdfrbpq_1 \u_clkctl/blk_seen[1]$_DFF_PN0_  (.Q(\u_clkctl/blk_seen[1] ),
@@ -52012,7 +52023,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_clkctl/g_sync[0].u_active_sync/u_stage2  (.Q(\active[0] ),
     .CLK(net16782),
     .RESET_B(net11353),
-    .SCD(net17055),
+    .SCD(net17054),
     .D(\u_clkctl/g_sync[0].u_active_sync/meta ),
     .SCE(net14396));
  sg13g2_sdfrbpq_1 \u_clkctl/g_sync[0].u_overflow_sync/u_stage1  (.Q(\u_clkctl/g_sync[0].u_overflow_sync/meta ),
@@ -52072,7 +52083,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_clkctl/g_sync[2].u_overflow_sync/u_stage2  (.Q(\overflow[2] ),
     .CLK(net13305),
     .RESET_B(net10810),
-    .SCD(\u_ahb/file_view[615] ),
+    .SCD(net17293),
     .D(\u_clkctl/g_sync[2].u_overflow_sync/meta ),
     .SCE(net14237));
  sg13g2_sdfrbpq_2 \u_clkctl/g_sync[3].u_active_sync/u_stage1  (.Q(\u_clkctl/g_sync[3].u_active_sync/meta ),
@@ -52099,6 +52110,8 @@ module swa_top (ahb_hready,
     .SCD(\u_clkctl/g_sync[3].u_overflow_sync/meta ),
     .D(\u_clkctl/g_sync[3].u_overflow_sync/meta ),
     .SCE(net14293));
+ sg13g2_dlygate4sd3_1 \u_clkctl/hold17292  (.A(\cfg_wake[0] ),
+    .X(\u_clkctl/net17290 ));
  sg13g2_buf_8 \u_clkctl/max_cap14192  (.A(\u_clkctl/test_en ),
     .X(\u_clkctl/net14190 ));
  sg13g2_buf_8 \u_clkctl/max_cap14193  (.A(\u_clkctl/test_en ),
@@ -57379,7 +57392,7 @@ module swa_top (ahb_hready,
     .B_N(\u_cmd/word0_q[57] ),
     .Y(\u_cmd/_0118_ ));
  sg13g2_nor2b_1 \u_cmd/_4823_  (.A(\u_cmd/net9554 ),
-    .B_N(\u_cmd/net17053 ),
+    .B_N(\u_cmd/net17052 ),
     .Y(\u_cmd/_0114_ ));
  sg13g2_nor2b_1 \u_cmd/_4824_  (.A(\u_cmd/net9555 ),
     .B_N(\u_cmd/net16246 ),
@@ -58294,7 +58307,7 @@ module swa_top (ahb_hready,
     .B_N(\u_cmd/word0_q[23] ),
     .Y(\u_cmd/_0081_ ));
  sg13g2_nor2b_1 \u_cmd/_5093_  (.A(\u_cmd/net9538 ),
-    .B_N(\u_cmd/net16966 ),
+    .B_N(\u_cmd/net16965 ),
     .Y(\u_cmd/_0072_ ));
  sg13g2_nor2b_1 \u_cmd/_5094_  (.A(\u_cmd/net9540 ),
     .B_N(\u_cmd/word0_q[7] ),
@@ -64080,7 +64093,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/beat_data[116]$_DFF_PN0_  (.Q(\sq_beat_data[116] ),
     .CLK(clknet_leaf_84_cmd_clk_regs),
     .RESET_B(net11052),
-    .SCD(net17139),
+    .SCD(net17138),
     .D(\u_cmd/_0056_ ),
     .SCE(net14700));
  sg13g2_sdfrbpq_1 \u_cmd/beat_data[117]$_DFF_PN0_  (.Q(\sq_beat_data[117] ),
@@ -64182,7 +64195,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/beat_data[16]$_DFF_PN0_  (.Q(\sq_beat_data[16] ),
     .CLK(clknet_leaf_65_cmd_clk_regs),
     .RESET_B(net11314),
-    .SCD(net17057),
+    .SCD(net17056),
     .D(\u_cmd/_0073_ ),
     .SCE(net14840));
  sg13g2_sdfrbpq_1 \u_cmd/beat_data[17]$_DFF_PN0_  (.Q(\sq_beat_data[17] ),
@@ -64902,7 +64915,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/cmd_slba[16]$_DFF_PN0_  (.Q(\u_cmd/cmd_slba[16] ),
     .CLK(net13614),
     .RESET_B(net10902),
-    .SCD(net17058),
+    .SCD(net17057),
     .D(\u_cmd/_0178_ ),
     .SCE(net14564));
  sg13g2_sdfrbpq_1 \u_cmd/cmd_slba[17]$_DFF_PN0_  (.Q(\u_cmd/cmd_slba[17] ),
@@ -64938,7 +64951,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/cmd_slba[21]$_DFF_PN0_  (.Q(\u_cmd/cmd_slba[21] ),
     .CLK(\clknet_4_3__leaf_u_cmd/_3223_ ),
     .RESET_B(net11214),
-    .SCD(net17051),
+    .SCD(net17050),
     .D(\u_cmd/_0184_ ),
     .SCE(net14337));
  sg13g2_sdfrbpq_1 \u_cmd/cmd_slba[22]$_DFF_PN0_  (.Q(\u_cmd/cmd_slba[22] ),
@@ -65172,7 +65185,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/data_last$_DFF_PN0_  (.Q(\u_cmd/data_last ),
     .CLK(clknet_leaf_101_cmd_clk_regs),
     .RESET_B(net11059),
-    .SCD(net16887),
+    .SCD(net16890),
     .D(\u_cmd/sample_last ),
     .SCE(net14659));
  sg13g2_sdfrbpq_1 \u_cmd/data_odd$_DFF_PN0_  (.Q(\u_cmd/data_odd ),
@@ -65271,8 +65284,8 @@ module swa_top (ahb_hready,
     .X(\u_cmd/net16252 ));
  sg13g2_dlygate4sd3_1 \u_cmd/hold16938  (.A(\u_cmd/word0_q[36] ),
     .X(\u_cmd/net16936 ));
- sg13g2_dlygate4sd3_1 \u_cmd/hold16968  (.A(\u_cmd/word0_q[15] ),
-    .X(\u_cmd/net16966 ));
+ sg13g2_dlygate4sd3_1 \u_cmd/hold16967  (.A(\u_cmd/word0_q[15] ),
+    .X(\u_cmd/net16965 ));
  sg13g2_dlygate4sd3_1 \u_cmd/hold16981  (.A(\u_cmd/word0_q[38] ),
     .X(\u_cmd/net16979 ));
  sg13g2_dlygate4sd3_1 \u_cmd/hold16992  (.A(\u_cmd/word0_q[13] ),
@@ -65287,8 +65300,8 @@ module swa_top (ahb_hready,
     .X(\u_cmd/net17027 ));
  sg13g2_dlygate4sd3_1 \u_cmd/hold17040  (.A(\u_cmd/word0_q[56] ),
     .X(\u_cmd/net17038 ));
- sg13g2_dlygate4sd3_1 \u_cmd/hold17055  (.A(\u_cmd/word0_q[53] ),
-    .X(\u_cmd/net17053 ));
+ sg13g2_dlygate4sd3_1 \u_cmd/hold17054  (.A(\u_cmd/word0_q[53] ),
+    .X(\u_cmd/net17052 ));
  sg13g2_dlygate4sd3_1 \u_cmd/hold17095  (.A(\u_cmd/word0_q[52] ),
     .X(\u_cmd/net17093 ));
  sg13g2_dlygate4sd3_1 \u_cmd/hold17153  (.A(\u_cmd/word0_q[45] ),
@@ -66671,7 +66684,7 @@ module swa_top (ahb_hready,
     .SCD(\u_cmd/read_q[24] ),
     .D(\u_cmd/mem_rdata[25] ),
     .SCE(net14640));
- sg13g2_sdfrbpq_1 \u_cmd/read_q[26]$_DFF_PN0_  (.Q(\u_cmd/read_q[26] ),
+ sg13g2_sdfrbpq_2 \u_cmd/read_q[26]$_DFF_PN0_  (.Q(\u_cmd/read_q[26] ),
     .CLK(clknet_leaf_60_cmd_clk_regs),
     .RESET_B(net10996),
     .SCD(\u_cmd/read_q[25] ),
@@ -66710,7 +66723,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/read_q[31]$_DFF_PN0_  (.Q(\u_cmd/read_q[31] ),
     .CLK(clknet_leaf_100_cmd_clk_regs),
     .RESET_B(net10996),
-    .SCD(net17256),
+    .SCD(net17255),
     .D(\u_cmd/mem_rdata[31] ),
     .SCE(net14656));
  sg13g2_sdfrbpq_1 \u_cmd/read_q[32]$_DFF_PN0_  (.Q(\u_cmd/read_q[32] ),
@@ -67004,7 +67017,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/reading$_DFF_PN0_  (.Q(\u_cmd/reading ),
     .CLK(clknet_leaf_100_cmd_clk_regs),
     .RESET_B(net11011),
-    .SCD(net17234),
+    .SCD(net17232),
     .D(\u_cmd/_2967_ ),
     .SCE(net14641));
  sg13g2_sdfrbpq_1 \u_cmd/rows_left[0]$_DFF_PN0_  (.Q(\u_cmd/rows_left[0] ),
@@ -67070,7 +67083,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/seen_slot[1]$_DFF_PN0_  (.Q(\u_cmd/seen_slot[1] ),
     .CLK(net13442),
     .RESET_B(net11274),
-    .SCD(net17054),
+    .SCD(net17053),
     .D(net16101),
     .SCE(net14781));
  sg13g2_sdfrbpq_1 \u_cmd/seen_slot[2]$_DFF_PN0_  (.Q(\u_cmd/seen_slot[2] ),
@@ -67322,7 +67335,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_bytes[30]$_DFF_PN0_  (.Q(\u_cmd/table_bytes[30] ),
     .CLK(\clknet_5_26__leaf_u_cmd/_3231_ ),
     .RESET_B(net10917),
-    .SCD(net17261),
+    .SCD(net17260),
     .D(net10146),
     .SCE(net14532));
  sg13g2_sdfrbpq_1 \u_cmd/table_bytes[31]$_DFF_PN0_  (.Q(\u_cmd/table_bytes[31] ),
@@ -67358,13 +67371,13 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_bytes[36]$_DFF_PN0_  (.Q(\u_cmd/table_bytes[36] ),
     .CLK(\clknet_5_27__leaf_u_cmd/_3231_ ),
     .RESET_B(net10925),
-    .SCD(net17052),
+    .SCD(net17051),
     .D(net10134),
     .SCE(net14548));
  sg13g2_sdfrbpq_1 \u_cmd/table_bytes[37]$_DFF_PN0_  (.Q(\u_cmd/table_bytes[37] ),
     .CLK(\clknet_5_25__leaf_u_cmd/_3231_ ),
     .RESET_B(net10917),
-    .SCD(net17215),
+    .SCD(net17216),
     .D(net10132),
     .SCE(net14546));
  sg13g2_sdfrbpq_1 \u_cmd/table_bytes[38]$_DFF_PN0_  (.Q(\u_cmd/table_bytes[38] ),
@@ -67652,7 +67665,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_bytes[80]$_DFF_PN0_  (.Q(\u_cmd/table_bytes[80] ),
     .CLK(net13395),
     .RESET_B(net10991),
-    .SCD(net17046),
+    .SCD(net17045),
     .D(\blk_bytes[24] ),
     .SCE(net14603));
  sg13g2_sdfrbpq_1 \u_cmd/table_bytes[81]$_DFF_PN0_  (.Q(\u_cmd/table_bytes[81] ),
@@ -68018,7 +68031,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_crc[135]$_DFF_PN0_  (.Q(\u_cmd/table_crc[135] ),
     .CLK(\clknet_5_26__leaf_u_cmd/_3229_ ),
     .RESET_B(net11292),
-    .SCD(net17259),
+    .SCD(net17258),
     .D(net16082),
     .SCE(net14812));
  sg13g2_sdfrbpq_1 \u_cmd/table_crc[136]$_DFF_PN0_  (.Q(\u_cmd/table_crc[136] ),
@@ -68084,7 +68097,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_crc[145]$_DFF_PN0_  (.Q(\u_cmd/table_crc[145] ),
     .CLK(net13401),
     .RESET_B(net11296),
-    .SCD(net17252),
+    .SCD(net17251),
     .D(net16104),
     .SCE(net14814));
  sg13g2_sdfrbpq_1 \u_cmd/table_crc[146]$_DFF_PN0_  (.Q(\u_cmd/table_crc[146] ),
@@ -68462,7 +68475,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_crc[201]$_DFF_PN0_  (.Q(\u_cmd/table_crc[201] ),
     .CLK(\clknet_5_30__leaf_u_cmd/_3227_ ),
     .RESET_B(net11268),
-    .SCD(net17255),
+    .SCD(net17254),
     .D(net10468),
     .SCE(net14812));
  sg13g2_sdfrbpq_1 \u_cmd/table_crc[202]$_DFF_PN0_  (.Q(\u_cmd/table_crc[202] ),
@@ -68540,7 +68553,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_crc[213]$_DFF_PN0_  (.Q(\u_cmd/table_crc[213] ),
     .CLK(\clknet_5_13__leaf_u_cmd/_3227_ ),
     .RESET_B(net11278),
-    .SCD(net17131),
+    .SCD(net17130),
     .D(net10486),
     .SCE(net14779));
  sg13g2_sdfrbpq_1 \u_cmd/table_crc[214]$_DFF_PN0_  (.Q(\u_cmd/table_crc[214] ),
@@ -68600,7 +68613,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_crc[222]$_DFF_PN0_  (.Q(\u_cmd/table_crc[222] ),
     .CLK(\clknet_5_15__leaf_u_cmd/_3227_ ),
     .RESET_B(net11273),
-    .SCD(net17238),
+    .SCD(net17237),
     .D(net10476),
     .SCE(net14775));
  sg13g2_sdfrbpq_1 \u_cmd/table_crc[223]$_DFF_PN0_  (.Q(\u_cmd/table_crc[223] ),
@@ -68648,7 +68661,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_crc[22]$_DFF_PN0_  (.Q(\u_cmd/table_crc[22] ),
     .CLK(\clknet_5_5__leaf_u_cmd/_3233_ ),
     .RESET_B(net11232),
-    .SCD(net17273),
+    .SCD(net17272),
     .D(\u_cmd/_2982_ ),
     .SCE(net14486));
  sg13g2_sdfrbpq_1 \u_cmd/table_crc[230]$_DFF_PN0_  (.Q(\u_cmd/table_crc[230] ),
@@ -68732,7 +68745,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_crc[242]$_DFF_PN0_  (.Q(\u_cmd/table_crc[242] ),
     .CLK(\clknet_5_30__leaf_u_cmd/_3226_ ),
     .RESET_B(net11279),
-    .SCD(net17142),
+    .SCD(net17141),
     .D(net10490),
     .SCE(net14785));
  sg13g2_sdfrbpq_1 \u_cmd/table_crc[243]$_DFF_PN0_  (.Q(\u_cmd/table_crc[243] ),
@@ -68810,7 +68823,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_crc[254]$_DFF_PN0_  (.Q(\u_cmd/table_crc[254] ),
     .CLK(\clknet_5_15__leaf_u_cmd/_3226_ ),
     .RESET_B(net11273),
-    .SCD(net17050),
+    .SCD(net17049),
     .D(net10476),
     .SCE(net14781));
  sg13g2_sdfrbpq_1 \u_cmd/table_crc[255]$_DFF_PN0_  (.Q(\u_cmd/table_crc[255] ),
@@ -69044,7 +69057,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_crc[59]$_DFF_PN0_  (.Q(\u_cmd/table_crc[59] ),
     .CLK(\clknet_5_6__leaf_u_cmd/_3232_ ),
     .RESET_B(net11256),
-    .SCD(net17272),
+    .SCD(net17271),
     .D(\u_cmd/_3022_ ),
     .SCE(net14487));
  sg13g2_sdfrbpq_1 \u_cmd/table_crc[5]$_DFF_PN0_  (.Q(\u_cmd/table_crc[5] ),
@@ -69122,7 +69135,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_crc[70]$_DFF_PN0_  (.Q(\u_cmd/table_crc[70] ),
     .CLK(\clknet_5_12__leaf_u_cmd/_3231_ ),
     .RESET_B(net11221),
-    .SCD(net17232),
+    .SCD(net17231),
     .D(net10103),
     .SCE(net14211));
  sg13g2_sdfrbpq_1 \u_cmd/table_crc[71]$_DFF_PN0_  (.Q(\u_cmd/table_crc[71] ),
@@ -69140,7 +69153,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_crc[73]$_DFF_PN0_  (.Q(\u_cmd/table_crc[73] ),
     .CLK(\clknet_5_9__leaf_u_cmd/_3231_ ),
     .RESET_B(net11231),
-    .SCD(net17235),
+    .SCD(net17233),
     .D(net10100),
     .SCE(net14219));
  sg13g2_sdfrbpq_1 \u_cmd/table_crc[74]$_DFF_PN0_  (.Q(\u_cmd/table_crc[74] ),
@@ -69158,13 +69171,13 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_crc[76]$_DFF_PN0_  (.Q(\u_cmd/table_crc[76] ),
     .CLK(\clknet_5_10__leaf_u_cmd/_3231_ ),
     .RESET_B(net11242),
-    .SCD(net17245),
+    .SCD(net17244),
     .D(net10128),
     .SCE(net14224));
  sg13g2_sdfrbpq_1 \u_cmd/table_crc[77]$_DFF_PN0_  (.Q(\u_cmd/table_crc[77] ),
     .CLK(\clknet_5_12__leaf_u_cmd/_3231_ ),
     .RESET_B(net11216),
-    .SCD(net17260),
+    .SCD(net17259),
     .D(net10127),
     .SCE(net14212));
  sg13g2_sdfrbpq_1 \u_cmd/table_crc[78]$_DFF_PN0_  (.Q(\u_cmd/table_crc[78] ),
@@ -69188,7 +69201,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_crc[80]$_DFF_PN0_  (.Q(\u_cmd/table_crc[80] ),
     .CLK(net13579),
     .RESET_B(net11222),
-    .SCD(net17061),
+    .SCD(net17060),
     .D(net10124),
     .SCE(net14210));
  sg13g2_sdfrbpq_1 \u_cmd/table_crc[81]$_DFF_PN0_  (.Q(\u_cmd/table_crc[81] ),
@@ -69230,7 +69243,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_crc[87]$_DFF_PN0_  (.Q(\u_cmd/table_crc[87] ),
     .CLK(\clknet_5_13__leaf_u_cmd/_3231_ ),
     .RESET_B(net11215),
-    .SCD(net17130),
+    .SCD(net17129),
     .D(net10116),
     .SCE(net14214));
  sg13g2_sdfrbpq_1 \u_cmd/table_crc[88]$_DFF_PN0_  (.Q(\u_cmd/table_crc[88] ),
@@ -69242,7 +69255,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_crc[89]$_DFF_PN0_  (.Q(\u_cmd/table_crc[89] ),
     .CLK(\clknet_5_1__leaf_u_cmd/_3231_ ),
     .RESET_B(net11220),
-    .SCD(net17240),
+    .SCD(net17239),
     .D(net10114),
     .SCE(net14213));
  sg13g2_sdfrbpq_1 \u_cmd/table_crc[8]$_DFF_PN0_  (.Q(\u_cmd/table_crc[8] ),
@@ -69260,7 +69273,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_crc[91]$_DFF_PN0_  (.Q(\u_cmd/table_crc[91] ),
     .CLK(net13579),
     .RESET_B(net11220),
-    .SCD(net17265),
+    .SCD(net17264),
     .D(net10112),
     .SCE(net14214));
  sg13g2_sdfrbpq_1 \u_cmd/table_crc[92]$_DFF_PN0_  (.Q(\u_cmd/table_crc[92] ),
@@ -69284,7 +69297,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_crc[95]$_DFF_PN0_  (.Q(\u_cmd/table_crc[95] ),
     .CLK(\clknet_5_1__leaf_u_cmd/_3231_ ),
     .RESET_B(net11219),
-    .SCD(net17144),
+    .SCD(net17143),
     .D(net10107),
     .SCE(net14207));
  sg13g2_sdfrbpq_1 \u_cmd/table_crc[96]$_DFF_PN0_  (.Q(\u_cmd/table_crc[96] ),
@@ -69320,7 +69333,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_frame[0]$_DFF_PN0_  (.Q(\u_cmd/table_frame[0] ),
     .CLK(\clknet_5_0__leaf_u_cmd/_3233_ ),
     .RESET_B(net11236),
-    .SCD(net17231),
+    .SCD(net17230),
     .D(\u_cmd/_3062_ ),
     .SCE(net14226));
  sg13g2_sdfrbpq_1 \u_cmd/table_frame[100]$_DFF_PN0_  (.Q(\u_cmd/table_frame[100] ),
@@ -69578,7 +69591,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_frame[139]$_DFF_PN0_  (.Q(\u_cmd/table_frame[139] ),
     .CLK(\clknet_5_22__leaf_u_cmd/_3229_ ),
     .RESET_B(net11262),
-    .SCD(net17214),
+    .SCD(net17215),
     .D(net16010),
     .SCE(net14795));
  sg13g2_sdfrbpq_1 \u_cmd/table_frame[13]$_DFF_PN0_  (.Q(\u_cmd/table_frame[13] ),
@@ -69830,7 +69843,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_frame[177]$_DFF_PN0_  (.Q(\u_cmd/table_frame[177] ),
     .CLK(\clknet_5_18_0_u_cmd/_3228_ ),
     .RESET_B(net11287),
-    .SCD(net17056),
+    .SCD(net17055),
     .D(net16016),
     .SCE(net14804));
  sg13g2_sdfrbpq_1 \u_cmd/table_frame[178]$_DFF_PN0_  (.Q(\u_cmd/table_frame[178] ),
@@ -69938,7 +69951,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_frame[193]$_DFF_PN0_  (.Q(\u_cmd/table_frame[193] ),
     .CLK(\clknet_5_10__leaf_u_cmd/_3227_ ),
     .RESET_B(net11271),
-    .SCD(net17227),
+    .SCD(net17226),
     .D(net10456),
     .SCE(net14473));
  sg13g2_sdfrbpq_1 \u_cmd/table_frame[194]$_DFF_PN0_  (.Q(\u_cmd/table_frame[194] ),
@@ -70082,7 +70095,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_frame[214]$_DFF_PN0_  (.Q(\u_cmd/table_frame[214] ),
     .CLK(\clknet_5_24__leaf_u_cmd/_3227_ ),
     .RESET_B(net11284),
-    .SCD(net17263),
+    .SCD(net17262),
     .D(net10453),
     .SCE(net14773));
  sg13g2_sdfrbpq_1 \u_cmd/table_frame[215]$_DFF_PN0_  (.Q(\u_cmd/table_frame[215] ),
@@ -70094,7 +70107,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_frame[216]$_DFF_PN0_  (.Q(\u_cmd/table_frame[216] ),
     .CLK(\clknet_5_24__leaf_u_cmd/_3227_ ),
     .RESET_B(net11284),
-    .SCD(net17262),
+    .SCD(net17261),
     .D(net10451),
     .SCE(net14773));
  sg13g2_sdfrbpq_1 \u_cmd/table_frame[217]$_DFF_PN0_  (.Q(\u_cmd/table_frame[217] ),
@@ -70112,7 +70125,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_frame[219]$_DFF_PN0_  (.Q(\u_cmd/table_frame[219] ),
     .CLK(\clknet_5_31__leaf_u_cmd/_3227_ ),
     .RESET_B(net11281),
-    .SCD(net17249),
+    .SCD(net17248),
     .D(net10448),
     .SCE(net14791));
  sg13g2_sdfrbpq_1 \u_cmd/table_frame[21]$_DFF_PN0_  (.Q(\u_cmd/table_frame[21] ),
@@ -70130,7 +70143,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_frame[221]$_DFF_PN0_  (.Q(\u_cmd/table_frame[221] ),
     .CLK(\clknet_5_30__leaf_u_cmd/_3227_ ),
     .RESET_B(net11266),
-    .SCD(net17244),
+    .SCD(net17243),
     .D(net10446),
     .SCE(net14804));
  sg13g2_sdfrbpq_1 \u_cmd/table_frame[222]$_DFF_PN0_  (.Q(\u_cmd/table_frame[222] ),
@@ -70508,7 +70521,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_frame[48]$_DFF_PN0_  (.Q(\u_cmd/table_frame[48] ),
     .CLK(\clknet_5_7__leaf_u_cmd/_3232_ ),
     .RESET_B(net11246),
-    .SCD(net17254),
+    .SCD(net17253),
     .D(\u_cmd/_3104_ ),
     .SCE(net14484));
  sg13g2_sdfrbpq_1 \u_cmd/table_frame[49]$_DFF_PN0_  (.Q(\u_cmd/table_frame[49] ),
@@ -70772,7 +70785,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_frame[88]$_DFF_PN0_  (.Q(\u_cmd/table_frame[88] ),
     .CLK(net13376),
     .RESET_B(net11236),
-    .SCD(net17236),
+    .SCD(net17234),
     .D(net10083),
     .SCE(net14225));
  sg13g2_sdfrbpq_1 \u_cmd/table_frame[89]$_DFF_PN0_  (.Q(\u_cmd/table_frame[89] ),
@@ -70790,13 +70803,13 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_frame[90]$_DFF_PN0_  (.Q(\u_cmd/table_frame[90] ),
     .CLK(\clknet_5_11__leaf_u_cmd/_3231_ ),
     .RESET_B(net11242),
-    .SCD(net17264),
+    .SCD(net17263),
     .D(net10081),
     .SCE(net14225));
  sg13g2_sdfrbpq_1 \u_cmd/table_frame[91]$_DFF_PN0_  (.Q(\u_cmd/table_frame[91] ),
     .CLK(\clknet_5_10__leaf_u_cmd/_3231_ ),
     .RESET_B(net11235),
-    .SCD(net17258),
+    .SCD(net17257),
     .D(net10080),
     .SCE(net14225));
  sg13g2_sdfrbpq_1 \u_cmd/table_frame[92]$_DFF_PN0_  (.Q(\u_cmd/table_frame[92] ),
@@ -71258,13 +71271,13 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_lba[153]$_DFF_PN0_  (.Q(\u_cmd/table_lba[153] ),
     .CLK(\clknet_5_31__leaf_u_cmd/_3230_ ),
     .RESET_B(net10909),
-    .SCD(net17129),
+    .SCD(net17128),
     .D(net9961),
     .SCE(net14573));
  sg13g2_sdfrbpq_1 \u_cmd/table_lba[154]$_DFF_PN0_  (.Q(\u_cmd/table_lba[154] ),
     .CLK(\clknet_5_31__leaf_u_cmd/_3230_ ),
     .RESET_B(net10909),
-    .SCD(net17143),
+    .SCD(net17142),
     .D(net10061),
     .SCE(net14572));
  sg13g2_sdfrbpq_1 \u_cmd/table_lba[155]$_DFF_PN0_  (.Q(\u_cmd/table_lba[155] ),
@@ -71582,7 +71595,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_lba[201]$_DFF_PN0_  (.Q(\u_cmd/table_lba[201] ),
     .CLK(net13677),
     .RESET_B(net10945),
-    .SCD(net17218),
+    .SCD(net17219),
     .D(\blk_lba[57] ),
     .SCE(net14770));
  sg13g2_sdfrbpq_1 \u_cmd/table_lba[202]$_DFF_PN0_  (.Q(\u_cmd/table_lba[202] ),
@@ -72308,7 +72321,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_lba[310]$_DFF_PN0_  (.Q(\u_cmd/table_lba[310] ),
     .CLK(\clknet_5_7__leaf_u_cmd/_3227_ ),
     .RESET_B(net10894),
-    .SCD(net17229),
+    .SCD(net17228),
     .D(net10408),
     .SCE(net14455));
  sg13g2_sdfrbpq_1 \u_cmd/table_lba[311]$_DFF_PN0_  (.Q(\u_cmd/table_lba[311] ),
@@ -72548,7 +72561,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_lba[347]$_DFF_PN0_  (.Q(\u_cmd/table_lba[347] ),
     .CLK(\clknet_5_16__leaf_u_cmd/_3226_ ),
     .RESET_B(net10913),
-    .SCD(net17141),
+    .SCD(net17140),
     .D(net10429),
     .SCE(net14574));
  sg13g2_sdfrbpq_1 \u_cmd/table_lba[348]$_DFF_PN0_  (.Q(\u_cmd/table_lba[348] ),
@@ -72590,7 +72603,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_lba[353]$_DFF_PN0_  (.Q(\u_cmd/table_lba[353] ),
     .CLK(net13630),
     .RESET_B(net10903),
-    .SCD(net17140),
+    .SCD(net17139),
     .D(net10417),
     .SCE(net14568));
  sg13g2_sdfrbpq_1 \u_cmd/table_lba[354]$_DFF_PN0_  (.Q(\u_cmd/table_lba[354] ),
@@ -72602,7 +72615,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/table_lba[355]$_DFF_PN0_  (.Q(\u_cmd/table_lba[355] ),
     .CLK(net13630),
     .RESET_B(net10903),
-    .SCD(net17135),
+    .SCD(net17134),
     .D(net10413),
     .SCE(net14569));
  sg13g2_sdfrbpq_1 \u_cmd/table_lba[356]$_DFF_PN0_  (.Q(\u_cmd/table_lba[356] ),
@@ -74056,7 +74069,7 @@ module swa_top (ahb_hready,
     .CLK(\clknet_4_6__leaf_u_cmd/_3225_ ),
     .RESET_B(net11315),
     .SCD(\sq_beat_data[77] ),
-    .D(net17133),
+    .D(net17132),
     .SCE(net14834));
  sg13g2_sdfrbpq_1 \u_cmd/word0_q[15]$_DFF_PN0_  (.Q(\u_cmd/word0_q[15] ),
     .CLK(\clknet_4_6__leaf_u_cmd/_3225_ ),
@@ -74158,7 +74171,7 @@ module swa_top (ahb_hready,
     .CLK(net13433),
     .RESET_B(net11297),
     .SCD(net15397),
-    .D(net17276),
+    .D(net17275),
     .SCE(net14816));
  sg13g2_sdfrbpq_1 \u_cmd/word0_q[30]$_DFF_PN0_  (.Q(\u_cmd/word0_q[30] ),
     .CLK(net13440),
@@ -74217,7 +74230,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/word0_q[39]$_DFF_PN0_  (.Q(\u_cmd/word0_q[39] ),
     .CLK(\clknet_4_12__leaf_u_cmd/_3225_ ),
     .RESET_B(net11046),
-    .SCD(net17243),
+    .SCD(net17242),
     .D(\u_cmd/read_q[39] ),
     .SCE(net14663));
  sg13g2_sdfrbpq_1 \u_cmd/word0_q[3]$_DFF_PN0_  (.Q(\u_cmd/word0_q[3] ),
@@ -74271,14 +74284,14 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cmd/word0_q[47]$_DFF_PN0_  (.Q(\u_cmd/word0_q[47] ),
     .CLK(\clknet_4_8__leaf_u_cmd/_3225_ ),
     .RESET_B(net11049),
-    .SCD(net17246),
+    .SCD(net17245),
     .D(\u_cmd/read_q[47] ),
     .SCE(net14698));
  sg13g2_sdfrbpq_1 \u_cmd/word0_q[48]$_DFF_PN0_  (.Q(\u_cmd/word0_q[48] ),
     .CLK(\clknet_4_11__leaf_u_cmd/_3225_ ),
     .RESET_B(net11049),
     .SCD(net15514),
-    .D(net17277),
+    .D(net17276),
     .SCE(net14698));
  sg13g2_sdfrbpq_1 \u_cmd/word0_q[49]$_DFF_PN0_  (.Q(\u_cmd/word0_q[49] ),
     .CLK(\clknet_4_11__leaf_u_cmd/_3225_ ),
@@ -74350,13 +74363,13 @@ module swa_top (ahb_hready,
     .CLK(net13429),
     .RESET_B(net11054),
     .SCD(\u_cmd/word0_q[60] ),
-    .D(net17230),
+    .D(net17229),
     .SCE(net14711));
  sg13g2_sdfrbpq_1 \u_cmd/word0_q[5]$_DFF_PN0_  (.Q(\u_cmd/word0_q[5] ),
     .CLK(net13436),
     .RESET_B(net11302),
     .SCD(net15500),
-    .D(net17134),
+    .D(net17133),
     .SCE(net14823));
  sg13g2_sdfrbpq_1 \u_cmd/word0_q[60]$_DFF_PN0_  (.Q(\u_cmd/word0_q[60] ),
     .CLK(net13708),
@@ -78845,7 +78858,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cpl/data_entry[5]$_DFF_PN0_  (.Q(\u_cpl/data_entry[5] ),
     .CLK(clknet_leaf_108_cmd_clk_regs),
     .RESET_B(net11108),
-    .SCD(net17275),
+    .SCD(net17274),
     .D(\u_cpl/sample_entry[5] ),
     .SCE(net14726));
  sg13g2_sdfrbpq_1 \u_cpl/data_entry[6]$_DFF_PN0_  (.Q(\u_cpl/data_entry[6] ),
@@ -80025,7 +80038,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cpl/rec_data[5]$_DFF_PN0_  (.Q(\rec_data[5] ),
     .CLK(\clknet_5_18__leaf_u_cpl/_1183_ ),
     .RESET_B(net10935),
-    .SCD(net16971),
+    .SCD(net16970),
     .D(\info_lba[5] ),
     .SCE(net14549));
  sg13g2_sdfrbpq_1 \u_cpl/rec_data[60]$_DFF_PN0_  (.Q(\rec_data[60] ),
@@ -80439,7 +80452,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cpl/retired[109]$_DFF_PN0_  (.Q(\retired[109] ),
     .CLK(\clknet_3_1_0_u_cpl/_1177_ ),
     .RESET_B(net10798),
-    .SCD(net17216),
+    .SCD(net17217),
     .D(\u_cpl/_0011_ ),
     .SCE(net14374));
  sg13g2_sdfrbpq_1 \u_cpl/retired[10]$_DFF_PN0_  (.Q(\retired[10] ),
@@ -80469,7 +80482,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cpl/retired[113]$_DFF_PN0_  (.Q(\retired[113] ),
     .CLK(net13370),
     .RESET_B(net10778),
-    .SCD(net17237),
+    .SCD(net17236),
     .D(\u_cpl/_0015_ ),
     .SCE(net14355));
  sg13g2_sdfrbpq_1 \u_cpl/retired[114]$_DFF_PN0_  (.Q(\retired[114] ),
@@ -80505,7 +80518,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cpl/retired[119]$_DFF_PN0_  (.Q(\retired[119] ),
     .CLK(\clknet_3_7_0_u_cpl/_1177_ ),
     .RESET_B(net10771),
-    .SCD(net17247),
+    .SCD(net17246),
     .D(\u_cpl/_0022_ ),
     .SCE(net14391));
  sg13g2_sdfrbpq_1 \u_cpl/retired[11]$_DFF_PN0_  (.Q(\retired[11] ),
@@ -81069,7 +81082,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_cpl/retired[89]$_DFF_PN0_  (.Q(\retired[89] ),
     .CLK(net13548),
     .RESET_B(net10772),
-    .SCD(net17250),
+    .SCD(net17249),
     .D(\u_cpl/_0024_ ),
     .SCE(net14394));
  sg13g2_sdfrbpq_1 \u_cpl/retired[8]$_DFF_PN0_  (.Q(\retired[8] ),
@@ -85896,7 +85909,7 @@ module swa_top (ahb_hready,
     .B_N(\u_index/net17000 ),
     .Y(\u_index/_0138_ ));
  sg13g2_nor2b_1 \u_index/_2493_  (.A(\u_index/net9122 ),
-    .B_N(\u_index/net17059 ),
+    .B_N(\u_index/net17058 ),
     .Y(\u_index/_0137_ ));
  sg13g2_nor2b_1 \u_index/_2494_  (.A(\u_index/net9123 ),
     .B_N(\u_index/net17077 ),
@@ -86004,7 +86017,7 @@ module swa_top (ahb_hready,
     .B_N(\u_index/word0_q[19] ),
     .Y(\u_index/_0098_ ));
  sg13g2_nor2b_1 \u_index/_2529_  (.A(\u_index/net9135 ),
-    .B_N(\u_index/net17044 ),
+    .B_N(\u_index/net17043 ),
     .Y(\u_index/_0097_ ));
  sg13g2_nor2b_1 \u_index/_2530_  (.A(\u_index/net9130 ),
     .B_N(\u_index/net16987 ),
@@ -89913,7 +89926,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_index/half_lba[74]$_DFF_PN0_  (.Q(\u_index/half_lba[74] ),
     .CLK(\clknet_3_3__leaf_u_index/_1597_ ),
     .RESET_B(net10822),
-    .SCD(net17239),
+    .SCD(net17238),
     .D(\u_index/_0024_ ),
     .SCE(net14314));
  sg13g2_sdfrbpq_1 \u_index/half_lba[75]$_DFF_PN0_  (.Q(\u_index/half_lba[75] ),
@@ -90120,10 +90133,10 @@ module swa_top (ahb_hready,
     .X(\u_index/net17023 ));
  sg13g2_dlygate4sd3_1 \u_index/hold17031  (.A(\u_index/word0_q[6] ),
     .X(\u_index/net17029 ));
- sg13g2_dlygate4sd3_1 \u_index/hold17046  (.A(\u_index/word0_q[18] ),
-    .X(\u_index/net17044 ));
- sg13g2_dlygate4sd3_1 \u_index/hold17061  (.A(\u_index/word0_q[54] ),
-    .X(\u_index/net17059 ));
+ sg13g2_dlygate4sd3_1 \u_index/hold17045  (.A(\u_index/word0_q[18] ),
+    .X(\u_index/net17043 ));
+ sg13g2_dlygate4sd3_1 \u_index/hold17060  (.A(\u_index/word0_q[54] ),
+    .X(\u_index/net17058 ));
  sg13g2_dlygate4sd3_1 \u_index/hold17066  (.A(\u_index/word0_q[33] ),
     .X(\u_index/net17064 ));
  sg13g2_dlygate4sd3_1 \u_index/hold17076  (.A(\u_index/word0_q[37] ),
@@ -90757,7 +90770,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_index/records[15]$_DFF_PN0_  (.Q(\u_index/records[15] ),
     .CLK(clknet_leaf_25_cmd_clk_regs),
     .RESET_B(net10967),
-    .SCD(net17213),
+    .SCD(net17214),
     .D(\u_index/_1568_ ),
     .SCE(net14601));
  sg13g2_sdfrbpq_1 \u_index/records[1]$_DFF_PN0_  (.Q(\u_index/records[1] ),
@@ -91255,7 +91268,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_index/rows_left[1]$_DFF_PN0_  (.Q(\u_index/rows_left[1] ),
     .CLK(\clknet_2_2__leaf_u_index/_1599_ ),
     .RESET_B(net10968),
-    .SCD(net16888),
+    .SCD(net16887),
     .D(\u_index/_1579_ ),
     .SCE(net14613));
  sg13g2_sdfrbpq_1 \u_index/rows_left[2]$_DFF_PN0_  (.Q(\u_index/rows_left[2] ),
@@ -92280,7 +92293,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_index/word0_q[53]$_DFF_PN0_  (.Q(\u_index/word0_q[53] ),
     .CLK(net13700),
     .RESET_B(net11074),
-    .SCD(net17248),
+    .SCD(net17247),
     .D(\u_index/read_q[53] ),
     .SCE(net14686));
  sg13g2_sdfrbpq_1 \u_index/word0_q[54]$_DFF_PN0_  (.Q(\u_index/word0_q[54] ),
@@ -92329,7 +92342,7 @@ module swa_top (ahb_hready,
     .CLK(net13413),
     .RESET_B(net11070),
     .SCD(\u_index/word0_q[62] ),
-    .D(net17251),
+    .D(net17250),
     .SCE(net14693));
  sg13g2_sdfrbpq_1 \u_index/word0_q[61]$_DFF_PN0_  (.Q(\u_index/word0_q[61] ),
     .CLK(net13414),
@@ -92347,7 +92360,7 @@ module swa_top (ahb_hready,
     .CLK(net13413),
     .RESET_B(net11070),
     .SCD(\sq_db_tail[5] ),
-    .D(net17228),
+    .D(net17227),
     .SCE(net14693));
  sg13g2_sdfrbpq_1 \u_index/word0_q[6]$_DFF_PN0_  (.Q(\u_index/word0_q[6] ),
     .CLK(net13416),
@@ -93272,7 +93285,7 @@ module swa_top (ahb_hready,
  sg13g2_a22oi_1 \u_router/_1841_  (.Y(\u_router/_0350_ ),
     .B1(\u_router/net16255 ),
     .B2(\u_router/net8243 ),
-    .A2(net16863),
+    .A2(\u_router/q_count[10] ),
     .A1(\u_router/_0328_ ));
  sg13g2_a22oi_1 \u_router/_1842_  (.Y(\u_router/_0351_ ),
     .B1(\u_router/q_count[0] ),
@@ -94541,9 +94554,9 @@ module swa_top (ahb_hready,
  sg13g2_nand2_1 \u_router/_2184_  (.Y(\u_router/_0583_ ),
     .A(\u_router/net12461 ),
     .B(\u_router/net9821 ));
- sg13g2_nand3_1 \u_router/_2185_  (.B(\u_router/net9077 ),
-    .C(\u_router/_0583_ ),
-    .A(\u_router/_0582_ ),
+ sg13g2_nand3_1 \u_router/_2185_  (.B(\u_router/_0582_ ),
+    .C(\u_router/net9077 ),
+    .A(\u_router/_0583_ ),
     .Y(\u_router/mux_data[93] ));
  sg13g2_inv_1 \u_router/_2186_  (.Y(\u_router/_0584_ ),
     .A(\sq_beat_data[92] ));
@@ -97477,7 +97490,7 @@ module swa_top (ahb_hready,
     .B1(\u_router/err_left[2] ),
     .B2(\u_router/_1283_ ),
     .A2(\u_router/err_delay[3] ),
-    .A1(\u_router/net17220 ));
+    .A1(\u_router/net17235 ));
  sg13g2_o21ai_1 \u_router/_3017_  (.B1(\u_router/_1293_ ),
     .Y(\u_router/_0047_ ),
     .A1(\u_router/_1290_ ),
@@ -97680,7 +97693,7 @@ module swa_top (ahb_hready,
  sg13g2_a22oi_1 \u_router/_3073_  (.Y(\u_router/_1330_ ),
     .B1(net16030),
     .B2(\u_router/net9221 ),
-    .A2(\u_router/net17226 ),
+    .A2(\u_router/net17266 ),
     .A1(\u_router/net9223 ));
  sg13g2_a21o_1 \u_router/_3074_  (.A2(\u_router/_1330_ ),
     .A1(\u_router/_1329_ ),
@@ -97787,7 +97800,7 @@ module swa_top (ahb_hready,
  sg13g2_a22oi_1 \u_router/_3101_  (.Y(\u_router/_1354_ ),
     .B1(\u_router/q_beat[12] ),
     .B2(\u_router/net9225 ),
-    .A2(\u_router/net17233 ),
+    .A2(\u_router/q_beat[21] ),
     .A1(\u_router/net9223 ));
  sg13g2_a22oi_1 \u_router/_3102_  (.Y(\u_router/_1355_ ),
     .B1(\u_router/q_beat[3] ),
@@ -98037,13 +98050,13 @@ module swa_top (ahb_hready,
  sg13g2_nor2_1 \u_router/_3170_  (.A(\u_router/err_delay[3] ),
     .B(\u_router/err_valid ),
     .Y(\u_router/_1404_ ));
- sg13g2_nor2_1 \u_router/_3171_  (.A(\u_router/net17270 ),
+ sg13g2_nor2_1 \u_router/_3171_  (.A(\u_router/err_count[4] ),
     .B(\u_router/_1280_ ),
     .Y(\u_router/_1405_ ));
  sg13g2_nor4_1 \u_router/_3172_  (.A(\u_router/err_count[2] ),
     .B(\u_router/err_count[3] ),
     .C(\u_router/err_count[0] ),
-    .D(\u_router/net17279 ),
+    .D(\u_router/net17278 ),
     .Y(\u_router/_1406_ ));
  sg13g2_a22oi_1 \u_router/_3173_  (.Y(\u_router/_1407_ ),
     .B1(\u_router/_1405_ ),
@@ -98814,7 +98827,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_router/cpl_addr_errors[2]$_DFF_PN0_  (.Q(\errors_cpl_addr[2] ),
     .CLK(\clknet_1_0__leaf_u_router/_1555_ ),
     .RESET_B(net10770),
-    .SCD(net17138),
+    .SCD(net17137),
     .D(\u_router/_0022_ ),
     .SCE(net14394));
  sg13g2_sdfrbpq_1 \u_router/cpl_addr_errors[3]$_DFF_PN0_  (.Q(\errors_cpl_addr[3] ),
@@ -98838,7 +98851,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_router/cpl_addr_errors[6]$_DFF_PN0_  (.Q(\errors_cpl_addr[6] ),
     .CLK(\clknet_1_1__leaf_u_router/_1555_ ),
     .RESET_B(net10779),
-    .SCD(net17242),
+    .SCD(net17241),
     .D(\u_router/_0026_ ),
     .SCE(net14434));
  sg13g2_sdfrbpq_1 \u_router/cpl_addr_errors[7]$_DFF_PN0_  (.Q(\errors_cpl_addr[7] ),
@@ -98898,7 +98911,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_router/cpl_data_q[100]$_DFF_PN0_  (.Q(\u_router/cpl_data_q[100] ),
     .CLK(\clknet_5_10__leaf_u_router/_1554_ ),
     .RESET_B(net11139),
-    .SCD(net17271),
+    .SCD(net17270),
     .D(net12094),
     .SCE(net14870));
  sg13g2_sdfrbpq_1 \u_router/cpl_data_q[101]$_DFF_PN0_  (.Q(\u_router/cpl_data_q[101] ),
@@ -99048,7 +99061,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_router/cpl_data_q[123]$_DFF_PN0_  (.Q(\u_router/cpl_data_q[123] ),
     .CLK(\clknet_5_30__leaf_u_router/_1554_ ),
     .RESET_B(net11147),
-    .SCD(net17128),
+    .SCD(net17144),
     .D(net12119),
     .SCE(net14883));
  sg13g2_sdfrbpq_1 \u_router/cpl_data_q[124]$_DFF_PN0_  (.Q(\u_router/cpl_data_q[124] ),
@@ -99894,7 +99907,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_router/err_count[2]$_DFF_PN0_  (.Q(\u_router/err_count[2] ),
     .CLK(\clknet_2_3__leaf_u_router/_1561_ ),
     .RESET_B(net11059),
-    .SCD(net17042),
+    .SCD(net17061),
     .D(\u_router/grant_count[2] ),
     .SCE(net14658));
  sg13g2_sdfrbpq_1 \u_router/err_count[3]$_DFF_PN0_  (.Q(\u_router/err_count[3] ),
@@ -101065,16 +101078,12 @@ module swa_top (ahb_hready,
     .X(\u_router/net16255 ));
  sg13g2_dlygate4sd3_1 \u_router/hold16261  (.A(\u_router/q_beat[5] ),
     .X(\u_router/net16259 ));
- sg13g2_dlygate4sd3_1 \u_router/hold17222  (.A(\u_router/err_count[2] ),
-    .X(\u_router/net17220 ));
- sg13g2_dlygate4sd3_1 \u_router/hold17228  (.A(\u_router/q_beat[24] ),
-    .X(\u_router/net17226 ));
- sg13g2_dlygate4sd3_1 \u_router/hold17235  (.A(\u_router/q_beat[21] ),
-    .X(\u_router/net17233 ));
- sg13g2_dlygate4sd3_1 \u_router/hold17272  (.A(\u_router/err_count[4] ),
-    .X(\u_router/net17270 ));
- sg13g2_dlygate4sd3_1 \u_router/hold17281  (.A(\u_router/err_count[1] ),
-    .X(\u_router/net17279 ));
+ sg13g2_dlygate4sd3_1 \u_router/hold17237  (.A(\u_router/err_count[2] ),
+    .X(\u_router/net17235 ));
+ sg13g2_dlygate4sd3_1 \u_router/hold17268  (.A(\u_router/q_beat[24] ),
+    .X(\u_router/net17266 ));
+ sg13g2_dlygate4sd3_1 \u_router/hold17280  (.A(\u_router/err_count[1] ),
+    .X(\u_router/net17278 ));
  sg13g2_sdfrbpq_1 \u_router/idx_rd_valid$_DFF_PN0_  (.Q(idx_rd_valid),
     .CLK(\clknet_leaf_52_u_router/fetch_clk ),
     .RESET_B(net10980),
@@ -101138,7 +101147,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_router/int_rd_count[0]$_DFF_PN0_  (.Q(\int_rd_count[0] ),
     .CLK(\clknet_2_2__leaf_u_router/_1561_ ),
     .RESET_B(net11078),
-    .SCD(net16965),
+    .SCD(net16972),
     .D(\u_router/grant_count[0] ),
     .SCE(net14659));
  sg13g2_sdfrbpq_1 \u_router/int_rd_count[1]$_DFF_PN0_  (.Q(\int_rd_count[1] ),
@@ -102540,7 +102549,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_router/q_beat[4]$_DFF_PN0_  (.Q(\u_router/q_beat[4] ),
     .CLK(net13316),
     .RESET_B(net11005),
-    .SCD(net17266),
+    .SCD(net17265),
     .D(net10523),
     .SCE(net14645));
  sg13g2_sdfrbpq_1 \u_router/q_beat[5]$_DFF_PN0_  (.Q(\u_router/q_beat[5] ),
@@ -102576,13 +102585,13 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_router/q_count[0]$_DFF_PN0_  (.Q(\u_router/q_count[0] ),
     .CLK(net13321),
     .RESET_B(net10983),
-    .SCD(net16889),
+    .SCD(net16888),
     .D(net9357),
     .SCE(net14621));
  sg13g2_sdfrbpq_1 \u_router/q_count[10]$_DFF_PN0_  (.Q(\u_router/q_count[10] ),
     .CLK(net13463),
     .RESET_B(net10983),
-    .SCD(net17219),
+    .SCD(net17220),
     .D(net9357),
     .SCE(net14633));
  sg13g2_sdfrbpq_1 \u_router/q_count[11]$_DFF_PN0_  (.Q(\u_router/q_count[11] ),
@@ -102654,7 +102663,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_router/q_count[3]$_DFF_PN0_  (.Q(\u_router/q_count[3] ),
     .CLK(net13320),
     .RESET_B(net11001),
-    .SCD(net17048),
+    .SCD(net17047),
     .D(net8509),
     .SCE(net14637));
  sg13g2_sdfrbpq_1 \u_router/q_count[4]$_DFF_PN0_  (.Q(\u_router/q_count[4] ),
@@ -102780,7 +102789,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_router/q_slot[2]$_DFF_PN0_  (.Q(\u_router/q_slot[2] ),
     .CLK(net13333),
     .RESET_B(net10986),
-    .SCD(net16967),
+    .SCD(net16966),
     .D(net10528),
     .SCE(net14626));
  sg13g2_sdfrbpq_1 \u_router/q_slot[3]$_DFF_PN0_  (.Q(\u_router/q_slot[3] ),
@@ -102822,7 +102831,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_router/q_src[3]$_DFF_PN0_  (.Q(\u_router/q_src[3] ),
     .CLK(net13331),
     .RESET_B(net10981),
-    .SCD(net17217),
+    .SCD(net17218),
     .D(net8508),
     .SCE(net14595));
  sg13g2_sdfrbpq_1 \u_router/q_src[4]$_DFF_PN0_  (.Q(\u_router/q_src[4] ),
@@ -103038,7 +103047,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_router/q_tag[7]$_DFF_PN0_  (.Q(\u_router/q_tag[7] ),
     .CLK(net13317),
     .RESET_B(net11125),
-    .SCD(net16890),
+    .SCD(net16889),
     .D(net16951),
     .SCE(net14754));
  sg13g2_sdfrbpq_1 \u_router/q_tag[8]$_DFF_PN0_  (.Q(\u_router/q_tag[8] ),
@@ -103080,7 +103089,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_router/q_valid[2]$_DFF_PN0_  (.Q(\u_router/q_valid[2] ),
     .CLK(net16789),
     .RESET_B(net10999),
-    .SCD(\u_router/q_granted[3] ),
+    .SCD(net17292),
     .D(\u_router/_1552_ ),
     .SCE(net14632));
  sg13g2_sdfrbpq_1 \u_router/q_valid[3]$_DFF_PN0_  (.Q(\u_router/q_valid[3] ),
@@ -103122,7 +103131,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_2 \u_router/rd_req_beat[1]$_DFF_PN0_  (.Q(\rd_req_beat[1] ),
     .CLK(\clknet_2_0__leaf_u_router/_1556_ ),
     .RESET_B(net10978),
-    .SCD(net16843),
+    .SCD(net16846),
     .D(\u_router/issue_beat[1] ),
     .SCE(net14618));
  sg13g2_sdfrbpq_2 \u_router/rd_req_beat[2]$_DFF_PN0_  (.Q(\rd_req_beat[2] ),
@@ -104143,7 +104152,7 @@ module swa_top (ahb_hready,
     .CLK(\clknet_leaf_28_u_router/fetch_clk ),
     .RESET_B(net11113),
     .SCD(\u_router/stage_data[86] ),
-    .D(net17280),
+    .D(net17279),
     .SCE(net14731));
  sg13g2_sdfrbpq_1 \u_router/stage_data[86]$_DFF_PN0_  (.Q(\u_router/stage_data[86] ),
     .CLK(\clknet_leaf_28_u_router/fetch_clk ),
@@ -107091,8 +107100,8 @@ module swa_top (ahb_hready,
     .X(net16583));
  sg13g2_buf_8 wire16586 (.A(net11946),
     .X(net16584));
- sg13g2_buf_8 wire16587 (.A(net11897),
-    .X(net16585));
+ sg13g2_buf_16 wire16587 (.X(net16585),
+    .A(net11897));
  sg13g2_buf_8 wire16588 (.A(net11861),
     .X(net16586));
  sg13g2_buf_8 wire16589 (.A(net11842),
@@ -107495,8 +107504,8 @@ module swa_top (ahb_hready,
     .X(net3350));
  sg13g2_buf_8 wire3354 (.A(ahb_hwdata[30]),
     .X(net3354));
- sg13g2_buf_8 wire3362 (.A(ahb_hwdata[2]),
-    .X(net3362));
+ sg13g2_buf_16 wire3362 (.X(net3362),
+    .A(ahb_hwdata[2]));
  sg13g2_buf_8 wire3366 (.A(ahb_hwdata[29]),
     .X(net3366));
  sg13g2_buf_8 wire3370 (.A(ahb_hwdata[28]),
@@ -107681,7 +107690,7 @@ module swa_top (ahb_hready,
     .X(net8120));
  sg13g2_buf_8 wire8121 (.A(net16859),
     .X(net8121));
- sg13g2_buf_8 wire8122 (.A(net16845),
+ sg13g2_buf_8 wire8122 (.A(net16844),
     .X(net8122));
  sg13g2_buf_8 wire8123 (.A(net16840),
     .X(net8123));
