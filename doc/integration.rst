@@ -4,8 +4,8 @@ Integration
 ``swa_top`` is delivered as a hard block of 4481.28 x 3364.20 um that contains the four ``swa_stream``
 partitions (u_stream0 to u_stream3) and the three top SRAM macros. It has no parameters. The chip connects it
 to the AHB-Lite fabric, four camera receivers, the PCIe controller that serves the SSD, and the chip's test
-controller. Unless a run is named, the figures below come from the build of commit 303402f, whose ECO
-databases both sign-off runs judged.
+controller. Unless a run is named, the figures below come from build A of commit 7eb71a0, whose ECO
+databases both sign-off runs judged (``runs/rebuild_7eb71a0.rst``).
 
 Hand-off views
 --------------
@@ -108,7 +108,8 @@ Clocks and resets
 
 The port budgets count from the mean clock arrival at the block's registers, so the chip must balance the block's
 ``clk_core`` pin as a sink that adds the block's own insertion delay. At the top's registers the mean arrival is
-3.479 ns at slow, 2.311 ns at typical and 1.641 ns at fast (``make LEVEL=swa_top eco-report``, nominal RC). The
+3.817 ns at slow, 2.505 ns at typical and 1.754 ns at fast (``make LEVEL=swa_top eco-report`` of build A, the
+flow's extraction). The
 arrivals of both clocks at each level are given in :doc:`backend`, section Figures.
 
 Both resets are asserted asynchronously and need no clock to take effect. Apart from u_ahb's front end, which uses
@@ -153,17 +154,17 @@ the mean clock arrival inside the block. The SDC adds the following.
      - result
      - run
    * - setup, both modes
-     - +0.390 ns at slow
-     - sign-off run of ``swa_top`` at commit b6605e5
+     - +0.158 ns at slow (``ahb_hready`` to u_ahb's register-file gate)
+     - sign-off run of ``swa_top`` on build A, at commit f1e40a1
    * - hold, both modes
-     - +0.114 ns at fast
+     - +0.080 ns at fast
      - same
-   * - slew, capacitance, clock-pin slew at typical
-     - pass
+   * - slew, capacitance, clock-pin slew
+     - slew fails on two pins, 2.523 ns against 2.507 ns (u_router ``_2111_`` to ``_2112_``)
      - same
    * - setup and hold across both levels
-     - +0.077 ns at slow, +0.029 ns at fast
-     - ``make flat-timing``, nominal RC
+     - setup -0.168 ns at slow, hold +0.017 ns at fast
+     - ``make flat-timing`` on build A, sign-off's RC
 
 Supplies
 --------
@@ -188,11 +189,11 @@ partition and 1.0% for the top (:doc:`clocking`, section IR drop).
      - value
      - run
    * - static IR drop, top
-     - 0.058%
-     - sign-off run of ``swa_top`` at commit b6605e5
+     - 0.05%
+     - sign-off run of ``swa_top`` on build A
    * - static IR drop, partition
      - 0.04%
-     - sign-off run of ``swa_stream`` at commit ce7ed35
+     - sign-off run of ``swa_stream`` on build A
    * - power of the sustained workload, whole block
      - 79.7 mW, about 66 mA
      - sign-off run of ``swa_top`` at commit b6605e5, each partition at its own 14.3 mW
@@ -308,9 +309,8 @@ no tag in flight, write ``CTRL.flush`` to send the partly filled index half, wai
 Open items
 ----------
 
-The block passes the sign-off command at both levels, but the design is not signed off, because the items
-below miss their limits. Every row but the mutant count, which only a release judges, stands in
-``signoff/pending``.
+The design is not signed off. The items below miss their limits or have not been run; each miss stands in
+``signoff/pending`` as well.
 
 .. list-table::
    :header-rows: 1
@@ -321,30 +321,34 @@ below miss their limits. Every row but the mutant count, which only a release ju
      - figure
      - run
      - cause
+   * - setup across both levels
+     - at least 0
+     - -0.168 ns in build A; -0.017 ns in the release build of commit 752aa63
+     - ``make flat-timing``, sign-off's RC
+     - In build A the ECO sized clock buffers on gating paths, which moved u_ahb's registers 0.13 ns early
+       (fixed in build B, commit 305830a). In the release build, the path from a partition's ``sts_lines[9]``
+       to u_ahb's register-file gate read 0.12 ns worse flat than through the partition's Liberty view.
    * - core clock skew over both levels
      - 0.7 ns
-     - 0.751 ns at slow, 0.596 ns at fast
-     - ``make skew``, build of 303402f, nominal RC
-     - The latest registers (u_cmd ``tail``, 4.142 ns) arrive 0.11 ns after all others, and the ECO delays
-       a register group only when it lies 0.1 ns or more under its target.
-   * - idle standard-cell power
-     - 15% of the sustained workload's
-     - 16.7%, 11.9 against 71.3 mW (estimate)
-     - ``make idle-power``, build of 303402f, typical
-     - 5.0 mW of idle power is in the 202 buf_16 that the tree builder put on the top's free branches.
-       Smaller buffers gave 14.6% in the builds of commit fe16c0b, whose ECO left Metal5 shorts at the index
-       macro.
-   * - placed cells, final databases
-     - about 77,000
-     - 103,262 (4 x 18,835 + 27,922)
-     - ``make count-cells``, build of 303402f
-     - Clock trees, repair, hold, scan-hop delay and antenna cells add 24,735 to the 78,527 placed cells.
+     - 0.797 ns in build A, 0.621 ns in the release build
+     - ``make skew``, sign-off's RC
+     - the same clock-buffer sizing as above
+   * - slew at the top
+     - 2.507 ns
+     - 2.523 ns on one u_router net in build A
+     - sign-off run of ``swa_top`` on build A
+     - Later ECO rounds size cells but repair no slew off the critical paths.
    * - ``swa_stream`` mutants caught by the top's bench alone
      - 26 of 30
-     - 23 of 30
-     - sign-off run of ``swa_stream`` at commit ce7ed35
-     - The block fields between announcements are checked only in the partition bench, which a release does
-       not count.
+     - 24 of 30
+     - partition sign-off run with ``--release`` on build A
+     - Three survivors change only partition pins that the top's bench cannot observe, and three are
+       unreachable (:doc:`verification`).
+   * - sign-off of the final database
+     - SIGNOFF PASS, also with ``--release``
+     - not run on build B; the top not run with ``--release``
+     -
+     - Build B's ECO ended after the last sign-off run had started.
    * - scan exception in CI's early run of ``swa_stream``
      - matches a path
      - matches none

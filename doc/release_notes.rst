@@ -1,8 +1,8 @@
 Release notes
 =============
 
-Release 1.0 is built by ``make signoff`` from a clean checkout with an empty build folder. Its figures and
-verdicts stand in the README, section Status, with the commit and run that made each of them.
+Release 1.0 is to be built by ``make signoff`` from a clean checkout with an empty build folder. It is not yet
+made: the README, sections Status and Release 1.0, gives what stands, with the commit and run of each figure.
 
 Changes since the first full pass
 ---------------------------------
@@ -31,9 +31,13 @@ and cell-count scripts still missed. The changes since then are listed by area.
        which gave Metal5 shorts whenever the ECO rerouted a data net there.
    * - repair
      - Hold margin 0.05 ns at every endpoint and 0.1 ns at the SRAM inputs only, 0.08 ns on scan hops. Clock
-       gates are kept from timing repair, and setup repair on the routes clones no gate, because a cloned gate
-       of u_ahb lost its clock net's parasitics in the SPEF. The ECO sizes up every cell on a clock-gate
-       enable path under the setup margin, which timing repair leaves alone.
+       gates are kept from timing repair, and setup repair on the routes clones no gate. The tree builder's own
+       clone of u_ahb's register-file gate is renamed into its module, so that the SPEF reader finds its nets
+       (STA-1650 before). The ECO sizes up every cell on the data part of a clock-gate enable path under the
+       setup margin, which timing repair leaves alone, and no clock buffer on it.
+   * - ECO
+     - Extraction between rounds runs in a session of its own on a copy of the database, because
+       ``extract_parasitics`` dropped the router's patches and left 9,854 Min_Area faults in the release build.
    * - flow
      - Synthesis is stamped with the files, settings and cells it reads. GDS is written without time stamps.
        ``make signoff`` builds the reference netlist and the hand-off views, runs the partition's sign-off
@@ -41,7 +45,9 @@ and cell-count scripts still missed. The changes since then are listed by area.
    * - scripts
      - Skew and flat timing read the SPEF at sign-off's corners and capacitance scale, and skew judges
        insertion by segment. The cell count judges the placed total and breaks the final count down by kind.
-       Each script's bad input passes only when the script fails for that input's own reason.
+       Each script's bad input passes only when the script fails for that input's own reason. ``make
+       clock-figures`` writes the clock tree figures of a build, and ``scripts/path_excerpt.py`` the worst path
+       of a timing report.
    * - bench
      - Runs ``release`` and ``pause`` are new, ``cam_reset`` ends with a short capture reset and a frame soon
        after it, and ``short_frames`` adds line blanking that pauses the camera at every FIFO pointer value.
@@ -52,4 +58,5 @@ and cell-count scripts still missed. The changes since then are listed by area.
    * - faults
      - Four project faults are planted by the sign-off configuration: a Gray pointer bit sent in binary
        (bench and crossings), a chain ending on a synchronizer's first stage (crossings), a clock gate whose
-       test pin ignores scan_en (scan shift) and a changed sky130 reference (``make trace``).
+       test pin ignores scan_en (scan shift) and a changed sky130 reference (``make trace``). The release faults
+       name the built netlists they read, since a copy of a build over 3 GB leaves out files over 1 MB.
