@@ -163,8 +163,8 @@ the mean clock arrival inside the block. The SDC adds the following.
      - slew fails on two pins, 2.523 ns against 2.507 ns (u_router ``_2111_`` to ``_2112_``)
      - same
    * - setup and hold across both levels
-     - setup -0.168 ns at slow, hold +0.017 ns at fast
-     - ``make flat-timing`` on build A, sign-off's RC
+     - setup -0.030 ns at slow, hold +0.017 ns at fast
+     - ``make flat-timing`` on build B (commit 305830a), sign-off's RC
 
 Supplies
 --------
@@ -323,16 +323,12 @@ The design is not signed off. The items below miss their limits or have not been
      - cause
    * - setup across both levels
      - at least 0
-     - -0.168 ns in build A; -0.017 ns in the release build of commit 752aa63
+     - -0.030 ns in build B (commit 305830a); -0.168 ns in build A
      - ``make flat-timing``, sign-off's RC
-     - In build A the ECO sized clock buffers on gating paths, which moved u_ahb's registers 0.13 ns early
-       (fixed in build B, commit 305830a). In the release build, the path from a partition's ``sts_lines[9]``
-       to u_ahb's register-file gate read 0.12 ns worse flat than through the partition's Liberty view.
-   * - core clock skew over both levels
-     - 0.7 ns
-     - 0.797 ns in build A, 0.621 ns in the release build
-     - ``make skew``, sign-off's RC
-     - the same clock-buffer sizing as above
+     - The path from u_stream2's ``sts_lines[9]`` to u_ahb's register-file gate reads 0.12 ns worse flat than
+       through the partition's Liberty view, which the top's sign-off and ECO use. Build A's ECO had also sized
+       clock buffers on gating paths, which moved u_ahb's registers 0.13 ns early; build B sizes none. Build B
+       passes skew (0.618 ns at slow, 0.307 ns at fast).
    * - slew at the top
      - 2.507 ns
      - 2.523 ns on one u_router net in build A
