@@ -1,7 +1,7 @@
 Integration
 ===========
 
-``swa_top`` is delivered as a hard block of 4481.28 x 3364.20 um that contains the four ``swa_stream``
+``swa_top`` is delivered as a hard block of 4482.24 x 3364.20 um that contains the four ``swa_stream``
 partitions (u_stream0 to u_stream3) and the three top SRAM macros. It has no parameters. The chip connects it
 to the AHB-Lite fabric, four camera receivers, the PCIe controller that serves the SSD, and the chip's test
 controller. Unless a run is named, the figures below come from build A of commit 7eb71a0, whose ECO
