@@ -196,12 +196,31 @@ proc eco_size_loaded_drivers {} {
   puts "eco: $resized drivers sized up for their load"
 }
 
+# The next size of a driver's own family, or else a buf_4 beside it that drives its loads.
+proc eco_speed_up {iterm} {
+  global dbu
+  set inst [$iterm getInst]
+  set master [eco_larger $inst]
+  if {$master ne "NULL"} {
+    replace_cell [$inst getName] [$master getName]
+    return
+  }
+  set loads {}
+  foreach load [[$iterm getNet] getITerms] {
+    if {[$load isInputSignal]} {
+      lappend loads [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+    }
+  }
+  lassign [$iterm getAvgXY] found x y
+  insert_buffer -load_pins $loads -buffer_cell sg13g2_buf_4 \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name slowdriver
+}
+
 # Timing repair left an a221oi_1, which has no larger size in the kit, driving 0.1 pF of routed wire at
 # 1.9 ns of slew on the path that still missed. Every cell on a path under the setup margin whose output
-# slew is over slow_driver_slew takes the next size of its own family, or else a buf_4 beside it that
-# drives its loads.
+# slew is over slow_driver_slew is sped up.
 proc eco_size_slow_drivers {margin} {
-  global slow_driver_slew dbu
+  global slow_driver_slew
   foreach pass {1 2 3} {
     set sized {}
     foreach path_end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 \
@@ -216,20 +235,7 @@ proc eco_size_slow_drivers {margin} {
         if {[dict exists $sized [$inst getName]] || ![regexp {^sg13g2_} [[$inst getMaster] getName]]} {
           continue
         }
-        set master [eco_larger $inst]
-        if {$master ne "NULL"} {
-          replace_cell [$inst getName] [$master getName]
-        } else {
-          set loads {}
-          foreach load [[$iterm getNet] getITerms] {
-            if {[$load isInputSignal]} {
-              lappend loads [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
-            }
-          }
-          lassign [$iterm getAvgXY] found x y
-          insert_buffer -load_pins $loads -buffer_cell sg13g2_buf_4 \
-            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name slowdriver
-        }
+        eco_speed_up $iterm
         dict set sized [$inst getName] 1
       }
     }
@@ -240,10 +246,47 @@ proc eco_size_slow_drivers {margin} {
   }
 }
 
+# Drivers whose slew is within slew_margin of the limit. The later rounds repair no design rule, and a
+# u_router o21ai_1 that round 1 had left at 2.46 ns of slew read 2.523 ns at sign-off, over the limit of
+# 2.507 ns.
+proc eco_slewed_drivers {} {
+  global slew_margin
+  set limit [sta::max_slew_check_limit]
+  if {$limit < 0.01 || $limit > 100.0} {
+    error "eco: slew limit $limit is not in ns"
+  }
+  set limit [expr {$limit * (1.0 - $slew_margin / 100.0)}]
+  set found {}
+  foreach net [get_nets -hierarchical *] {
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver [$db_net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^sg13g2_} [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set pin [get_pins [$driver getName]]
+    if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > $limit} {
+      lappend found $driver
+    }
+  }
+  return $found
+}
+
+proc eco_repair_slew {} {
+  set drivers [eco_slewed_drivers]
+  foreach iterm $drivers {
+    eco_speed_up $iterm
+  }
+  puts "eco: [llength $drivers] drivers near the slew limit sized up or buffered"
+}
+
 # Timing repair leaves the clock gates' enable checks alone, and u_ahb's register-file gate, whose enable
 # compares partition status outputs with their copies, missed by 0.07 ns at sign-off's capacitance. Every
-# cell on a gating path under the margin takes the next size of its own family.
+# cell on a gating path under the margin is sped up.
 proc eco_size_gating_paths {margin} {
+  global slow_driver_slew
   set gates [get_pins -quiet -of_objects [get_cells -hier -filter "ref_name =~ sg13g2_*lgcp*"] -filter "name == GATE"]
   set sized {}
   foreach path_end [find_timing_paths -path_delay max -to $gates -group_path_count 50 -endpoint_path_count 1 \
@@ -267,9 +310,14 @@ proc eco_size_gating_paths {margin} {
         continue
       }
       set inst [$iterm getInst]
-      set master [eco_larger $inst]
-      if {$master ne "NULL" && [regexp {^sg13g2_} [[$inst getMaster] getName]]} {
-        replace_cell [$inst getName] [$master getName]
+      if {![regexp {^sg13g2_} [[$inst getMaster] getName]]} {
+        continue
+      }
+      # A cell with no larger size is buffered only where it drives its wire slowly, as the nand4_1 of
+      # u_ahb's register-file enable did (1.64 ns over 430 um in the build of commit 305830a).
+      if {[eco_larger $inst] ne "NULL"
+          || max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > $slow_driver_slew} {
+        eco_speed_up $iterm
         dict set sized [$inst getName] 1
       }
     }
@@ -404,7 +452,8 @@ proc eco_route {} {
   puts "eco: [detailed_route_num_drvs] routing violations"
 }
 
-# What a round leaves on its extraction: setup or hold misses and SRAM inputs over macro_input_slew, or none.
+# What a round leaves on its extraction: setup or hold misses, SRAM inputs over macro_input_slew and drivers
+# near the slew limit, or none.
 proc eco_misses {} {
   global macro_input_slew
   set found {}
@@ -433,6 +482,10 @@ proc eco_misses {} {
   }
   if {$over} {
     lappend found "$over SRAM input pins over $macro_input_slew ns"
+  }
+  set slewed [llength [eco_slewed_drivers]]
+  if {$slewed} {
+    lappend found "$slewed drivers near the slew limit"
   }
   if {![llength $found]} {
     return none
@@ -548,6 +601,7 @@ if {!$repair_on_routes} {
     remove_fillers
     global_route -start_incremental -allow_congestion
     eco_size_loaded_drivers
+    eco_repair_slew
     eco_repair repair_timing -setup -setup_margin $final_setup_margin -skip_buffering -skip_buffer_removal \
       -skip_gate_cloning
     # Sign-off read a register, a nor3_1 and a nand3_1 at 1.1 to 1.2 ns of slew 0.12 ns worse than this
