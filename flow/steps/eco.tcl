@@ -246,14 +246,16 @@ proc eco_size_slow_drivers {margin} {
   }
 }
 
-# Drivers whose slew is within slew_margin of the limit. The later rounds repair no design rule, and a
-# u_router o21ai_1 that round 1 had left at 2.46 ns of slew read 2.523 ns at sign-off, over the limit of
-# 2.507 ns.
+# Standard-cell drivers whose slew is within slew_margin of the library's limit. The later rounds repair no
+# design rule, and a u_router o21ai_1 that round 1 had left at 2.46 ns of slew read 2.523 ns at sign-off,
+# over the limit of 2.507 ns. The SRAM inputs have their own limit and are sized as macro drivers.
 proc eco_slewed_drivers {} {
-  global slew_margin
-  set limit [sta::max_slew_check_limit]
-  if {$limit < 0.01 || $limit > 100.0} {
-    error "eco: slew limit $limit is not in ns"
+  global slew_margin kit corners
+  set library [open $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[lindex $corners 0].lib]
+  set found [regexp {default_max_transition\s*:\s*([0-9.]+)} [read $library] -> limit]
+  close $library
+  if {!$found} {
+    error "eco: no default_max_transition in the standard-cell library"
   }
   set limit [expr {$limit * (1.0 - $slew_margin / 100.0)}]
   set found {}
