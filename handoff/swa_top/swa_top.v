@@ -25480,13 +25480,10 @@ module swa_top (ahb_hready,
  wire net17275;
  wire net17276;
  wire \u_router/net17278 ;
- wire net17279;
+ wire \u_router/net17279 ;
  wire net17280;
- wire net17284;
- wire \u_ahb/net17286 ;
- wire \u_clkctl/net17290 ;
- wire net17292;
- wire net17293;
+ wire net17281;
+ wire net17282;
 
  sg13g2_antennanp ANTENNA_1 (.A(ahb_haddr[3]));
  sg13g2_antennanp ANTENNA_10 (.A(cam1_data[14]));
@@ -25539,7 +25536,7 @@ module swa_top (ahb_hready,
  sg13g2_antennanp ANTENNA_142 (.A(\u_router/_0430_ ));
  sg13g2_antennanp ANTENNA_143 (.A(\u_router/_0829_ ));
  sg13g2_antennanp ANTENNA_144 (.A(\u_router/cpl_keep ));
- sg13g2_antennanp ANTENNA_145 (.A(\u_router/fetch_on ));
+ sg13g2_antennanp ANTENNA_145 (.A(net17280));
  sg13g2_antennanp ANTENNA_146 (.A(\u_router/mux_data[84] ));
  sg13g2_antennanp ANTENNA_147 (.A(\u_router/stage_data[56] ));
  sg13g2_antennanp ANTENNA_148 (.A(\u_cpl/u_mem/net8517 ));
@@ -25658,100 +25655,100 @@ module swa_top (ahb_hready,
  sg13g2_antennanp ANTENNA_25 (.A(cam1_data[28]));
  sg13g2_antennanp ANTENNA_250 (.A(\u_router/net16297 ));
  sg13g2_antennanp ANTENNA_251 (.A(\u_router/net16298 ));
- sg13g2_antennanp ANTENNA_252 (.A(\u_router/net16299 ));
+ sg13g2_antennanp ANTENNA_252 (.A(\u_router/net16298 ));
  sg13g2_antennanp ANTENNA_253 (.A(\u_router/net16299 ));
- sg13g2_antennanp ANTENNA_254 (.A(\u_router/net16300 ));
+ sg13g2_antennanp ANTENNA_254 (.A(\u_router/net16299 ));
  sg13g2_antennanp ANTENNA_255 (.A(\u_router/net16300 ));
- sg13g2_antennanp ANTENNA_256 (.A(net16302));
+ sg13g2_antennanp ANTENNA_256 (.A(\u_router/net16300 ));
  sg13g2_antennanp ANTENNA_257 (.A(net16302));
- sg13g2_antennanp ANTENNA_258 (.A(net16306));
- sg13g2_antennanp ANTENNA_259 (.A(net16308));
+ sg13g2_antennanp ANTENNA_258 (.A(net16302));
+ sg13g2_antennanp ANTENNA_259 (.A(net16306));
  sg13g2_antennanp ANTENNA_26 (.A(cam1_data[29]));
  sg13g2_antennanp ANTENNA_260 (.A(net16308));
- sg13g2_antennanp ANTENNA_261 (.A(net16311));
- sg13g2_antennanp ANTENNA_262 (.A(net16312));
- sg13g2_antennanp ANTENNA_263 (.A(net16315));
- sg13g2_antennanp ANTENNA_264 (.A(\u_router/net16317 ));
- sg13g2_antennanp ANTENNA_265 (.A(\u_router/net16318 ));
- sg13g2_antennanp ANTENNA_266 (.A(\u_router/net16322 ));
+ sg13g2_antennanp ANTENNA_261 (.A(net16308));
+ sg13g2_antennanp ANTENNA_262 (.A(net16311));
+ sg13g2_antennanp ANTENNA_263 (.A(net16312));
+ sg13g2_antennanp ANTENNA_264 (.A(net16315));
+ sg13g2_antennanp ANTENNA_265 (.A(\u_router/net16317 ));
+ sg13g2_antennanp ANTENNA_266 (.A(\u_router/net16318 ));
  sg13g2_antennanp ANTENNA_267 (.A(\u_router/net16322 ));
- sg13g2_antennanp ANTENNA_268 (.A(\u_router/net16324 ));
+ sg13g2_antennanp ANTENNA_268 (.A(\u_router/net16322 ));
  sg13g2_antennanp ANTENNA_269 (.A(\u_router/net16324 ));
  sg13g2_antennanp ANTENNA_27 (.A(cam1_data[2]));
- sg13g2_antennanp ANTENNA_270 (.A(\u_router/net16325 ));
+ sg13g2_antennanp ANTENNA_270 (.A(\u_router/net16324 ));
  sg13g2_antennanp ANTENNA_271 (.A(\u_router/net16325 ));
- sg13g2_antennanp ANTENNA_272 (.A(\u_router/net16326 ));
- sg13g2_antennanp ANTENNA_273 (.A(\u_router/net16327 ));
+ sg13g2_antennanp ANTENNA_272 (.A(\u_router/net16325 ));
+ sg13g2_antennanp ANTENNA_273 (.A(\u_router/net16326 ));
  sg13g2_antennanp ANTENNA_274 (.A(\u_router/net16327 ));
- sg13g2_antennanp ANTENNA_275 (.A(\u_router/net16328 ));
+ sg13g2_antennanp ANTENNA_275 (.A(\u_router/net16327 ));
  sg13g2_antennanp ANTENNA_276 (.A(\u_router/net16328 ));
- sg13g2_antennanp ANTENNA_277 (.A(\u_router/net16330 ));
+ sg13g2_antennanp ANTENNA_277 (.A(\u_router/net16328 ));
  sg13g2_antennanp ANTENNA_278 (.A(\u_router/net16330 ));
- sg13g2_antennanp ANTENNA_279 (.A(\u_router/net16332 ));
+ sg13g2_antennanp ANTENNA_279 (.A(\u_router/net16330 ));
  sg13g2_antennanp ANTENNA_28 (.A(cam1_data[30]));
- sg13g2_antennanp ANTENNA_280 (.A(\u_router/net16333 ));
+ sg13g2_antennanp ANTENNA_280 (.A(\u_router/net16332 ));
  sg13g2_antennanp ANTENNA_281 (.A(\u_router/net16333 ));
- sg13g2_antennanp ANTENNA_282 (.A(\u_router/net16335 ));
- sg13g2_antennanp ANTENNA_283 (.A(net16337));
- sg13g2_antennanp ANTENNA_284 (.A(net16338));
- sg13g2_antennanp ANTENNA_285 (.A(net16340));
+ sg13g2_antennanp ANTENNA_282 (.A(\u_router/net16333 ));
+ sg13g2_antennanp ANTENNA_283 (.A(\u_router/net16335 ));
+ sg13g2_antennanp ANTENNA_284 (.A(net16337));
+ sg13g2_antennanp ANTENNA_285 (.A(net16338));
  sg13g2_antennanp ANTENNA_286 (.A(net16340));
- sg13g2_antennanp ANTENNA_287 (.A(\u_router/net16346 ));
+ sg13g2_antennanp ANTENNA_287 (.A(net16340));
  sg13g2_antennanp ANTENNA_288 (.A(\u_router/net16346 ));
- sg13g2_antennanp ANTENNA_289 (.A(\u_router/net16350 ));
+ sg13g2_antennanp ANTENNA_289 (.A(\u_router/net16346 ));
  sg13g2_antennanp ANTENNA_29 (.A(cam1_data[31]));
- sg13g2_antennanp ANTENNA_290 (.A(\u_router/net16352 ));
- sg13g2_antennanp ANTENNA_291 (.A(\u_router/net16353 ));
- sg13g2_antennanp ANTENNA_292 (.A(\u_router/net16353 ));
- sg13g2_antennanp ANTENNA_293 (.A(\u_router/net16354 ));
- sg13g2_antennanp ANTENNA_294 (.A(\u_router/net16354 ));
- sg13g2_antennanp ANTENNA_295 (.A(\u_router/net16355 ));
- sg13g2_antennanp ANTENNA_296 (.A(\u_router/net16355 ));
+ sg13g2_antennanp ANTENNA_290 (.A(\u_router/net16350 ));
+ sg13g2_antennanp ANTENNA_291 (.A(\u_router/net16352 ));
+ sg13g2_antennanp ANTENNA_292 (.A(\u_router/net16352 ));
+ sg13g2_antennanp ANTENNA_293 (.A(\u_router/net16353 ));
+ sg13g2_antennanp ANTENNA_294 (.A(\u_router/net16353 ));
+ sg13g2_antennanp ANTENNA_295 (.A(\u_router/net16354 ));
+ sg13g2_antennanp ANTENNA_296 (.A(\u_router/net16354 ));
  sg13g2_antennanp ANTENNA_297 (.A(\u_router/net16355 ));
- sg13g2_antennanp ANTENNA_298 (.A(\u_router/net16356 ));
- sg13g2_antennanp ANTENNA_299 (.A(net16358));
+ sg13g2_antennanp ANTENNA_298 (.A(\u_router/net16355 ));
+ sg13g2_antennanp ANTENNA_299 (.A(\u_router/net16355 ));
  sg13g2_antennanp ANTENNA_3 (.A(\blk_crc[44] ));
  sg13g2_antennanp ANTENNA_30 (.A(cam1_data[3]));
- sg13g2_antennanp ANTENNA_300 (.A(net16359));
- sg13g2_antennanp ANTENNA_301 (.A(net16359));
- sg13g2_antennanp ANTENNA_302 (.A(net16361));
- sg13g2_antennanp ANTENNA_303 (.A(\u_router/net16369 ));
- sg13g2_antennanp ANTENNA_304 (.A(\u_router/net16369 ));
- sg13g2_antennanp ANTENNA_305 (.A(\u_router/net16370 ));
- sg13g2_antennanp ANTENNA_306 (.A(\u_router/net16370 ));
- sg13g2_antennanp ANTENNA_307 (.A(\u_router/net16371 ));
- sg13g2_antennanp ANTENNA_308 (.A(\u_router/net16372 ));
- sg13g2_antennanp ANTENNA_309 (.A(\u_router/net16375 ));
+ sg13g2_antennanp ANTENNA_300 (.A(\u_router/net16356 ));
+ sg13g2_antennanp ANTENNA_301 (.A(\u_router/net16356 ));
+ sg13g2_antennanp ANTENNA_302 (.A(net16358));
+ sg13g2_antennanp ANTENNA_303 (.A(net16359));
+ sg13g2_antennanp ANTENNA_304 (.A(net16359));
+ sg13g2_antennanp ANTENNA_305 (.A(net16361));
+ sg13g2_antennanp ANTENNA_306 (.A(\u_router/net16369 ));
+ sg13g2_antennanp ANTENNA_307 (.A(\u_router/net16369 ));
+ sg13g2_antennanp ANTENNA_308 (.A(\u_router/net16370 ));
+ sg13g2_antennanp ANTENNA_309 (.A(\u_router/net16370 ));
  sg13g2_antennanp ANTENNA_31 (.A(cam1_data[4]));
- sg13g2_antennanp ANTENNA_310 (.A(\u_router/net16375 ));
- sg13g2_antennanp ANTENNA_311 (.A(\u_router/net16376 ));
- sg13g2_antennanp ANTENNA_312 (.A(\u_router/net16376 ));
- sg13g2_antennanp ANTENNA_313 (.A(\u_router/net16377 ));
- sg13g2_antennanp ANTENNA_314 (.A(\u_router/net16377 ));
- sg13g2_antennanp ANTENNA_315 (.A(\u_router/net16379 ));
- sg13g2_antennanp ANTENNA_316 (.A(net16389));
- sg13g2_antennanp ANTENNA_317 (.A(\u_router/net16390 ));
- sg13g2_antennanp ANTENNA_318 (.A(\u_router/net16390 ));
- sg13g2_antennanp ANTENNA_319 (.A(\u_router/net16392 ));
+ sg13g2_antennanp ANTENNA_310 (.A(\u_router/net16371 ));
+ sg13g2_antennanp ANTENNA_311 (.A(\u_router/net16372 ));
+ sg13g2_antennanp ANTENNA_312 (.A(\u_router/net16375 ));
+ sg13g2_antennanp ANTENNA_313 (.A(\u_router/net16376 ));
+ sg13g2_antennanp ANTENNA_314 (.A(\u_router/net16376 ));
+ sg13g2_antennanp ANTENNA_315 (.A(\u_router/net16377 ));
+ sg13g2_antennanp ANTENNA_316 (.A(\u_router/net16377 ));
+ sg13g2_antennanp ANTENNA_317 (.A(\u_router/net16379 ));
+ sg13g2_antennanp ANTENNA_318 (.A(net16389));
+ sg13g2_antennanp ANTENNA_319 (.A(\u_router/net16390 ));
  sg13g2_antennanp ANTENNA_32 (.A(cam1_data[5]));
- sg13g2_antennanp ANTENNA_320 (.A(\u_router/net16393 ));
- sg13g2_antennanp ANTENNA_321 (.A(\u_router/net16393 ));
- sg13g2_antennanp ANTENNA_322 (.A(\u_router/net16398 ));
- sg13g2_antennanp ANTENNA_323 (.A(\u_router/net16399 ));
- sg13g2_antennanp ANTENNA_324 (.A(\u_router/net16400 ));
- sg13g2_antennanp ANTENNA_325 (.A(\u_cpl/u_mem/net16401 ));
- sg13g2_antennanp ANTENNA_326 (.A(\u_router/net16403 ));
- sg13g2_antennanp ANTENNA_327 (.A(net16414));
- sg13g2_antennanp ANTENNA_328 (.A(net16444));
- sg13g2_antennanp ANTENNA_329 (.A(net16454));
+ sg13g2_antennanp ANTENNA_320 (.A(\u_router/net16390 ));
+ sg13g2_antennanp ANTENNA_321 (.A(\u_router/net16392 ));
+ sg13g2_antennanp ANTENNA_322 (.A(\u_router/net16393 ));
+ sg13g2_antennanp ANTENNA_323 (.A(\u_router/net16393 ));
+ sg13g2_antennanp ANTENNA_324 (.A(\u_router/net16398 ));
+ sg13g2_antennanp ANTENNA_325 (.A(\u_router/net16399 ));
+ sg13g2_antennanp ANTENNA_326 (.A(\u_router/net16400 ));
+ sg13g2_antennanp ANTENNA_327 (.A(\u_cpl/u_mem/net16401 ));
+ sg13g2_antennanp ANTENNA_328 (.A(\u_router/net16403 ));
+ sg13g2_antennanp ANTENNA_329 (.A(net16414));
  sg13g2_antennanp ANTENNA_33 (.A(cam1_data[6]));
- sg13g2_antennanp ANTENNA_330 (.A(net16518));
- sg13g2_antennanp ANTENNA_331 (.A(net16521));
- sg13g2_antennanp ANTENNA_332 (.A(net16524));
- sg13g2_antennanp ANTENNA_333 (.A(net16530));
- sg13g2_antennanp ANTENNA_334 (.A(net16533));
- sg13g2_antennanp ANTENNA_335 (.A(net16536));
- sg13g2_antennanp ANTENNA_336 (.A(net16542));
+ sg13g2_antennanp ANTENNA_330 (.A(net16444));
+ sg13g2_antennanp ANTENNA_331 (.A(net16454));
+ sg13g2_antennanp ANTENNA_332 (.A(net16518));
+ sg13g2_antennanp ANTENNA_333 (.A(net16521));
+ sg13g2_antennanp ANTENNA_334 (.A(net16524));
+ sg13g2_antennanp ANTENNA_335 (.A(net16530));
+ sg13g2_antennanp ANTENNA_336 (.A(net16536));
  sg13g2_antennanp ANTENNA_337 (.A(\u_clkctl/net16554 ));
  sg13g2_antennanp ANTENNA_338 (.A(\u_clkctl/net16554 ));
  sg13g2_antennanp ANTENNA_339 (.A(\u_clkctl/net16554 ));
@@ -25763,9 +25760,9 @@ module swa_top (ahb_hready,
  sg13g2_antennanp ANTENNA_344 (.A(net16588));
  sg13g2_antennanp ANTENNA_345 (.A(net16588));
  sg13g2_antennanp ANTENNA_346 (.A(net16588));
- sg13g2_antennanp ANTENNA_347 (.A(net16588));
- sg13g2_antennanp ANTENNA_348 (.A(net16588));
- sg13g2_antennanp ANTENNA_349 (.A(net16588));
+ sg13g2_antennanp ANTENNA_347 (.A(net16589));
+ sg13g2_antennanp ANTENNA_348 (.A(net16589));
+ sg13g2_antennanp ANTENNA_349 (.A(net16589));
  sg13g2_antennanp ANTENNA_35 (.A(cam1_data[8]));
  sg13g2_antennanp ANTENNA_350 (.A(net16589));
  sg13g2_antennanp ANTENNA_351 (.A(net16589));
@@ -25773,53 +25770,46 @@ module swa_top (ahb_hready,
  sg13g2_antennanp ANTENNA_353 (.A(net16589));
  sg13g2_antennanp ANTENNA_354 (.A(net16589));
  sg13g2_antennanp ANTENNA_355 (.A(net16589));
- sg13g2_antennanp ANTENNA_356 (.A(net16589));
- sg13g2_antennanp ANTENNA_357 (.A(net16589));
- sg13g2_antennanp ANTENNA_358 (.A(net16589));
- sg13g2_antennanp ANTENNA_359 (.A(net16600));
+ sg13g2_antennanp ANTENNA_356 (.A(net16600));
+ sg13g2_antennanp ANTENNA_357 (.A(net16672));
+ sg13g2_antennanp ANTENNA_358 (.A(net16686));
+ sg13g2_antennanp ANTENNA_359 (.A(net16694));
  sg13g2_antennanp ANTENNA_36 (.A(cam1_data[9]));
- sg13g2_antennanp ANTENNA_360 (.A(net16672));
- sg13g2_antennanp ANTENNA_361 (.A(net16686));
- sg13g2_antennanp ANTENNA_362 (.A(net16694));
+ sg13g2_antennanp ANTENNA_360 (.A(net16703));
+ sg13g2_antennanp ANTENNA_361 (.A(net16703));
+ sg13g2_antennanp ANTENNA_362 (.A(net16703));
  sg13g2_antennanp ANTENNA_363 (.A(net16703));
- sg13g2_antennanp ANTENNA_364 (.A(net16703));
- sg13g2_antennanp ANTENNA_365 (.A(net16703));
- sg13g2_antennanp ANTENNA_366 (.A(net16703));
- sg13g2_antennanp ANTENNA_367 (.A(net17256));
- sg13g2_antennanp ANTENNA_368 (.A(net17256));
- sg13g2_antennanp ANTENNA_369 (.A(\cfg_lba_blocks[18] ));
+ sg13g2_antennanp ANTENNA_364 (.A(net17256));
+ sg13g2_antennanp ANTENNA_365 (.A(net17256));
+ sg13g2_antennanp ANTENNA_366 (.A(\u_router/_0768_ ));
+ sg13g2_antennanp ANTENNA_367 (.A(\u_router/net16336 ));
+ sg13g2_antennanp ANTENNA_368 (.A(\u_router/net16336 ));
+ sg13g2_antennanp ANTENNA_369 (.A(net16361));
  sg13g2_antennanp ANTENNA_37 (.A(cam1_eof));
- sg13g2_antennanp ANTENNA_370 (.A(\cfg_lba_blocks[18] ));
- sg13g2_antennanp ANTENNA_371 (.A(\u_router/_0768_ ));
- sg13g2_antennanp ANTENNA_372 (.A(\u_router/net9212 ));
- sg13g2_antennanp ANTENNA_373 (.A(net11490));
- sg13g2_antennanp ANTENNA_374 (.A(net11490));
- sg13g2_antennanp ANTENNA_375 (.A(\u_router/net16336 ));
- sg13g2_antennanp ANTENNA_376 (.A(\u_router/net16336 ));
- sg13g2_antennanp ANTENNA_377 (.A(\u_router/net16357 ));
- sg13g2_antennanp ANTENNA_378 (.A(net16361));
- sg13g2_antennanp ANTENNA_379 (.A(net16444));
+ sg13g2_antennanp ANTENNA_370 (.A(net16444));
+ sg13g2_antennanp ANTENNA_371 (.A(net16548));
+ sg13g2_antennanp ANTENNA_372 (.A(net16651));
+ sg13g2_antennanp ANTENNA_373 (.A(net16686));
+ sg13g2_antennanp ANTENNA_374 (.A(\u_index/read_q[20] ));
+ sg13g2_antennanp ANTENNA_375 (.A(\u_index/read_q[20] ));
+ sg13g2_antennanp ANTENNA_376 (.A(\u_index/read_q[22] ));
+ sg13g2_antennanp ANTENNA_377 (.A(\u_index/read_q[22] ));
+ sg13g2_antennanp ANTENNA_378 (.A(\u_router/net12504 ));
+ sg13g2_antennanp ANTENNA_379 (.A(net16586));
  sg13g2_antennanp ANTENNA_38 (.A(cam1_eol));
- sg13g2_antennanp ANTENNA_380 (.A(net16651));
- sg13g2_antennanp ANTENNA_381 (.A(net16383));
- sg13g2_antennanp ANTENNA_382 (.A(clk_core));
- sg13g2_antennanp ANTENNA_383 (.A(clk_core));
- sg13g2_antennanp ANTENNA_384 (.A(clk_core));
- sg13g2_antennanp ANTENNA_385 (.A(clk_core));
- sg13g2_antennanp ANTENNA_386 (.A(\u_index/read_q[20] ));
- sg13g2_antennanp ANTENNA_387 (.A(\u_index/read_q[20] ));
- sg13g2_antennanp ANTENNA_388 (.A(\u_index/read_q[22] ));
- sg13g2_antennanp ANTENNA_389 (.A(\u_index/read_q[22] ));
+ sg13g2_antennanp ANTENNA_380 (.A(net16586));
+ sg13g2_antennanp ANTENNA_381 (.A(net16586));
+ sg13g2_antennanp ANTENNA_382 (.A(net16586));
+ sg13g2_antennanp ANTENNA_383 (.A(net16586));
+ sg13g2_antennanp ANTENNA_384 (.A(net16586));
+ sg13g2_antennanp ANTENNA_385 (.A(net16586));
+ sg13g2_antennanp ANTENNA_386 (.A(net16586));
+ sg13g2_antennanp ANTENNA_387 (.A(net16586));
+ sg13g2_antennanp ANTENNA_388 (.A(net16586));
+ sg13g2_antennanp ANTENNA_389 (.A(\u_router/net9194 ));
  sg13g2_antennanp ANTENNA_39 (.A(cam1_valid));
- sg13g2_antennanp ANTENNA_390 (.A(\u_router/_0562_ ));
- sg13g2_antennanp ANTENNA_391 (.A(\u_cmd/read_q[19] ));
- sg13g2_antennanp ANTENNA_392 (.A(\u_cmd/read_q[19] ));
- sg13g2_antennanp ANTENNA_393 (.A(\u_cmd/read_q[19] ));
- sg13g2_antennanp ANTENNA_394 (.A(\u_cmd/read_q[19] ));
- sg13g2_antennanp ANTENNA_395 (.A(\u_index/read_q[17] ));
- sg13g2_antennanp ANTENNA_396 (.A(\u_index/read_q[17] ));
- sg13g2_antennanp ANTENNA_397 (.A(\u_index/read_q[17] ));
- sg13g2_antennanp ANTENNA_398 (.A(\u_index/read_q[17] ));
+ sg13g2_antennanp ANTENNA_390 (.A(\u_cmd/word0_q[34] ));
+ sg13g2_antennanp ANTENNA_391 (.A(\u_cmd/word0_q[34] ));
  sg13g2_antennanp ANTENNA_4 (.A(\blk_crc[44] ));
  sg13g2_antennanp ANTENNA_40 (.A(cam3_data[0]));
  sg13g2_antennanp ANTENNA_41 (.A(cam3_data[10]));
@@ -26104,14 +26094,14 @@ module swa_top (ahb_hready,
     .X(net16788));
  sg13g2_buf_8 clkbalance16791 (.A(net13492),
     .X(net16789));
- sg13g2_buf_16 clkbalance16792 (.X(net16790),
-    .A(net16791));
+ sg13g2_buf_8 clkbalance16792 (.A(net16791),
+    .X(net16790));
  sg13g2_dlygate4sd1_1 clkbalance16793 (.A(net13233),
     .X(net16791));
  sg13g2_buf_8 clkbalance16794 (.A(net13234),
     .X(net16792));
- sg13g2_buf_16 clkbalance16795 (.X(net16793),
-    .A(net16794));
+ sg13g2_buf_8 clkbalance16795 (.A(net16794),
+    .X(net16793));
  sg13g2_dlygate4sd2_1 clkbalance16796 (.A(net13235),
     .X(net16794));
  sg13g2_buf_8 clkbalance16797 (.A(net16796),
@@ -26134,8 +26124,8 @@ module swa_top (ahb_hready,
     .X(net16803));
  sg13g2_buf_8 clkbalance16806 (.A(net16778),
     .X(net16804));
- sg13g2_buf_16 clkbuf_0_clk_core (.X(clknet_0_clk_core),
-    .A(clk_core));
+ sg13g2_buf_8 clkbuf_0_clk_core (.A(clk_core),
+    .X(clknet_0_clk_core));
  sg13g2_buf_8 clkbuf_0_clk_core_regs (.A(clk_core_regs),
     .X(clknet_0_clk_core_regs));
  sg13g2_buf_8 clkbuf_0_cmd_clk (.A(net13914),
@@ -26292,8 +26282,8 @@ module swa_top (ahb_hready,
     .X(\clknet_0_u_router/db_clk ));
  sg13g2_buf_8 \clkbuf_0_u_router/fetch_clk  (.A(net13275),
     .X(\clknet_0_u_router/fetch_clk ));
- sg13g2_buf_16 clkbuf_1_0_0_clk_core (.X(clknet_1_0_0_clk_core),
-    .A(clknet_0_clk_core));
+ sg13g2_buf_8 clkbuf_1_0_0_clk_core (.A(clknet_0_clk_core),
+    .X(clknet_1_0_0_clk_core));
  sg13g2_buf_8 clkbuf_1_0_0_clk_core_regs (.A(net13520),
     .X(clknet_1_0_0_clk_core_regs));
  sg13g2_buf_8 clkbuf_1_0_0_cmd_clk (.A(clknet_0_cmd_clk),
@@ -26312,8 +26302,8 @@ module swa_top (ahb_hready,
     .X(\clknet_1_0_0_u_router/_1562_ ));
  sg13g2_buf_8 \clkbuf_1_0_0_u_router/fetch_clk  (.A(\clknet_0_u_router/fetch_clk ),
     .X(\clknet_1_0_0_u_router/fetch_clk ));
- sg13g2_buf_16 clkbuf_1_0_1_clk_core (.X(clknet_1_0_1_clk_core),
-    .A(clknet_1_0_0_clk_core));
+ sg13g2_buf_8 clkbuf_1_0_1_clk_core (.A(clknet_1_0_0_clk_core),
+    .X(clknet_1_0_1_clk_core));
  sg13g2_buf_8 clkbuf_1_0_1_clk_core_regs (.A(clknet_1_0_0_clk_core_regs),
     .X(clknet_1_0_1_clk_core_regs));
  sg13g2_buf_4 \clkbuf_1_0__f_u_ahb/_1415_  (.X(\clknet_1_0__leaf_u_ahb/_1415_ ),
@@ -29354,8 +29344,8 @@ module swa_top (ahb_hready,
     .X(net13941));
  sg13g2_buf_1 clkdelay13944 (.A(\u_ahb/_1430_ ),
     .X(net13942));
- sg13g2_buf_4 clkdelay13945 (.X(net13943),
-    .A(clknet_1_0_1_clk_core));
+ sg13g2_buf_2 clkdelay13945 (.A(clknet_1_0_1_clk_core),
+    .X(net13943));
  sg13g2_buf_2 clkdelay13946 (.A(\clknet_4_9_0_u_ahb/file_clk ),
     .X(net13944));
  sg13g2_buf_2 clkdelay13947 (.A(\clknet_4_6_0_u_ahb/file_clk ),
@@ -35021,12 +35011,6 @@ module swa_top (ahb_hready,
     .X(net17275));
  sg13g2_dlygate4sd3_1 hold17278 (.A(\u_cmd/read_q[48] ),
     .X(net17276));
- sg13g2_dlygate4sd3_1 hold17286 (.A(\cfg_lba_blocks[38] ),
-    .X(net17284));
- sg13g2_dlygate4sd3_1 hold17294 (.A(\u_router/q_granted[3] ),
-    .X(net17292));
- sg13g2_dlygate4sd3_1 hold17295 (.A(\u_ahb/file_view[615] ),
-    .X(net17293));
  sg13g2_buf_1 input11993 (.A(ahb_haddr[0]),
     .X(net11993));
  sg13g2_buf_1 input11994 (.A(ahb_haddr[10]),
@@ -40974,10 +40958,10 @@ module swa_top (ahb_hready,
     .X(net11895));
  sg13g2_buf_1 place11896 (.A(net16585),
     .X(net11896));
- sg13g2_buf_16 place11897 (.X(net11897),
-    .A(net11898));
- sg13g2_buf_16 place11898 (.X(net11898),
-    .A(net3362));
+ sg13g2_buf_8 place11897 (.A(net11898),
+    .X(net11897));
+ sg13g2_buf_8 place11898 (.A(net3362),
+    .X(net11898));
  sg13g2_buf_1 place11899 (.A(net11901),
     .X(net11899));
  sg13g2_buf_1 place11900 (.A(net11901),
@@ -41184,7 +41168,7 @@ module swa_top (ahb_hready,
     .X(net8381));
  sg13g2_buf_1 place8382 (.A(\tag_issue_tag[1] ),
     .X(net8382));
- sg13g2_buf_1 place8384 (.A(net17280),
+ sg13g2_buf_1 place8384 (.A(net17282),
     .X(net8384));
  sg13g2_buf_1 place8389 (.A(\tag_issue_stream[1] ),
     .X(net8389));
@@ -41612,10 +41596,10 @@ module swa_top (ahb_hready,
     .X(net9722));
  sg13g2_buf_2 place9723 (.A(\sts_lost_frames[34] ),
     .X(net9723));
- sg13g2_buf_4 place9724 (.X(net9724),
-    .A(net9725));
- sg13g2_buf_4 place9725 (.X(net9725),
-    .A(\sts_lost_frames[33] ));
+ sg13g2_buf_2 place9724 (.A(net9725),
+    .X(net9724));
+ sg13g2_buf_2 place9725 (.A(\sts_lost_frames[33] ),
+    .X(net9725));
  sg13g2_buf_2 place9726 (.A(net9727),
     .X(net9726));
  sg13g2_buf_2 place9727 (.A(\sts_lost_frames[47] ),
@@ -41864,7 +41848,7 @@ module swa_top (ahb_hready,
     .X(net14919));
  sg13g2_buf_16 rebuffer14922 (.X(net14920),
     .A(net16650));
- sg13g2_buf_8 rebuffer15750 (.A(\u_ahb/start ),
+ sg13g2_buf_2 rebuffer15750 (.A(\u_ahb/start ),
     .X(net15748));
  sg13g2_or2_1 scan_clock_gate_test_or (.X(scan_clock_gate_test),
     .B(net14467),
@@ -41885,9 +41869,11 @@ module swa_top (ahb_hready,
     .A(net16805));
  sg13g2_buf_4 scan_in_47_buffer (.X(scan_in_47_buffered),
     .A(net16820));
- sg13g2_buf_4 slowdriver17281 (.X(net17279),
-    .A(\u_router/mux_data[85] ));
  sg13g2_buf_4 slowdriver17282 (.X(net17280),
+    .A(\u_router/fetch_on ));
+ sg13g2_buf_4 slowdriver17283 (.X(net17281),
+    .A(\u_router/mux_data[85] ));
+ sg13g2_buf_4 slowdriver17284 (.X(net17282),
     .A(net3694));
  sg13g2_inv_1 \u_ahb/_1436_  (.Y(net3112),
     .A(net11784));
@@ -41922,8 +41908,8 @@ module swa_top (ahb_hready,
  sg13g2_nand2_1 \u_ahb/_1448_  (.Y(\u_ahb/_0082_ ),
     .A(\u_ahb/net8968 ),
     .B(\u_ahb/_0081_ ));
- sg13g2_inv_4 \u_ahb/_1449_  (.A(net16585),
-    .Y(\u_ahb/_0083_ ));
+ sg13g2_inv_1 \u_ahb/_1449_  (.Y(\u_ahb/_0083_ ),
+    .A(net16585));
  sg13g2_nand3_1 \u_ahb/_1450_  (.B(\u_ahb/net9580 ),
     .C(\u_ahb/_0083_ ),
     .A(\u_ahb/_0077_ ),
@@ -42547,10 +42533,10 @@ module swa_top (ahb_hready,
  sg13g2_nand2_2 \u_ahb/_1633_  (.Y(\u_ahb/_0247_ ),
     .A(\u_ahb/_0235_ ),
     .B(\u_ahb/_0246_ ));
- sg13g2_a21oi_2 \u_ahb/_1634_  (.B1(\u_ahb/net8697 ),
-    .Y(\u_ahb/_0248_ ),
+ sg13g2_a21oi_1 \u_ahb/_1634_  (.A1(\u_ahb/_0085_ ),
     .A2(\u_ahb/_0245_ ),
-    .A1(\u_ahb/_0085_ ));
+    .Y(\u_ahb/_0248_ ),
+    .B1(\u_ahb/net8697 ));
  sg13g2_inv_1 \u_ahb/_1635_  (.Y(\u_ahb/_0249_ ),
     .A(_06_));
  sg13g2_inv_1 \u_ahb/_1636_  (.Y(\u_ahb/_0250_ ),
@@ -42631,7 +42617,7 @@ module swa_top (ahb_hready,
  sg13g2_nor2_1 \u_ahb/_1662_  (.A(\u_ahb/net9182 ),
     .B(\u_ahb/net8959 ),
     .Y(\u_ahb/_0276_ ));
- sg13g2_inv_2 \u_ahb/_1663_  (.Y(\u_ahb/_0277_ ),
+ sg13g2_inv_1 \u_ahb/_1663_  (.Y(\u_ahb/_0277_ ),
     .A(\u_ahb/net8697 ));
  sg13g2_nand2_1 \u_ahb/_1664_  (.Y(\u_ahb/_0278_ ),
     .A(\u_ahb/_0277_ ),
@@ -42749,9 +42735,9 @@ module swa_top (ahb_hready,
  sg13g2_nor2_1 \u_ahb/_1698_  (.A(\u_ahb/_0293_ ),
     .B(\u_ahb/start ),
     .Y(\u_ahb/_0309_ ));
- sg13g2_nand3_1 \u_ahb/_1699_  (.B(\u_ahb/net8695 ),
+ sg13g2_nand3_1 \u_ahb/_1699_  (.B(\u_ahb/_0277_ ),
     .C(\u_ahb/net8959 ),
-    .A(\u_ahb/_0277_ ),
+    .A(\u_ahb/net8695 ),
     .Y(\u_ahb/_0310_ ));
  sg13g2_nor2_1 \u_ahb/_1700_  (.A(net11371),
     .B(\u_ahb/net14899 ),
@@ -45551,8 +45537,8 @@ module swa_top (ahb_hready,
     .A1(\u_ahb/_0230_ ),
     .A2(\u_ahb/net8396 ));
  sg13g2_nand4_1 \u_ahb/_2474_  (.B(\u_ahb/_0306_ ),
-    .C(\u_ahb/_0314_ ),
-    .A(\u_ahb/_0292_ ),
+    .C(\u_ahb/_0292_ ),
+    .A(\u_ahb/_0314_ ),
     .Y(\u_ahb/_1058_ ),
     .D(\u_ahb/net9179 ));
  sg13g2_inv_8 \u_ahb/_2475_  (.Y(\u_ahb/_0002_ ),
@@ -46501,7 +46487,7 @@ module swa_top (ahb_hready,
     .A(\u_ahb/_1325_ ),
     .Y(\u_ahb/_1329_ ),
     .D(\u_ahb/_1328_ ));
- sg13g2_or4_2 \u_ahb/_2759_  (.A(\u_ahb/_1312_ ),
+ sg13g2_or4_1 \u_ahb/_2759_  (.A(\u_ahb/_1312_ ),
     .B(\u_ahb/_1317_ ),
     .C(\u_ahb/_1322_ ),
     .D(\u_ahb/_1329_ ),
@@ -46701,7 +46687,7 @@ module swa_top (ahb_hready,
     .D(\u_ahb/_1385_ ));
  sg13g2_nor4_1 \u_ahb/_2816_  (.A(\u_ahb/_1342_ ),
     .B(\u_ahb/_1353_ ),
-    .C(\u_ahb/net17286 ),
+    .C(\u_ahb/_1366_ ),
     .D(\u_ahb/_1386_ ),
     .Y(\u_ahb/_1387_ ));
  sg13g2_nand3_1 \u_ahb/_2817_  (.B(\u_ahb/_1331_ ),
@@ -46723,8 +46709,8 @@ module swa_top (ahb_hready,
     .A(\u_ahb/_1389_ ),
     .B(\u_ahb/_0080_ ));
  sg13g2_nor3_2 \u_ahb/_2822_  (.A(\u_ahb/net8506 ),
-    .B(\u_ahb/_1064_ ),
-    .C(\u_ahb/net14910 ),
+    .B(\u_ahb/net14910 ),
+    .C(\u_ahb/_1064_ ),
     .Y(\u_ahb/_0006_ ));
  sg13g2_nor2_1 \u_ahb/_2823_  (.A(\u_ahb/data_index[0] ),
     .B(\u_ahb/_0072_ ),
@@ -46909,8 +46895,8 @@ module swa_top (ahb_hready,
     .C(\u_ahb/net8285 ),
     .Y(\u_ahb/_0008_ ));
  sg13g2_nor3_2 \u_ahb/_2878_  (.A(\u_ahb/net9184 ),
-    .B(\u_ahb/net8285 ),
-    .C(\u_ahb/net8423 ),
+    .B(\u_ahb/net8423 ),
+    .C(\u_ahb/net8285 ),
     .Y(\u_ahb/_0032_ ));
  sg13g2_nand2_1 \u_ahb/_2879_  (.Y(\u_ahb/_1413_ ),
     .A(\u_ahb/net8504 ),
@@ -49222,7 +49208,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_ahb/cfg_nsid[0]$_DFF_PN1_  (.Q(\u_ahb/_0058_ ),
     .CLK(\clknet_3_2__leaf_u_ahb/_1419_ ),
     .RESET_B(net11356),
-    .SCD(net17284),
+    .SCD(\cfg_lba_blocks[38] ),
     .D(net11754),
     .SCE(net14404));
  sg13g2_sdfrbpq_1 \u_ahb/cfg_nsid[10]$_DFF_PN0_  (.Q(\cfg_nsid[10] ),
@@ -51325,8 +51311,6 @@ module swa_top (ahb_hready,
     .X(\u_ahb/net15762 ));
  sg13g2_buf_8 \u_ahb/rebuffer15768  (.A(\u_ahb/net8290 ),
     .X(\u_ahb/net15766 ));
- sg13g2_buf_4 \u_ahb/slowdriver17288  (.X(\u_ahb/net17286 ),
-    .A(\u_ahb/_1366_ ));
  sg13g2_slgcp_1 \u_ahb/u_file_gate/u_cell  (.GATE(\u_ahb/file_on ),
     .SCE(\u_ahb/test_en ),
     .CLK(clknet_leaf_2_clk_core),
@@ -51345,7 +51329,7 @@ module swa_top (ahb_hready,
     .B(\u_clkctl/_037_ ),
     .Y(\u_clkctl/_038_ ));
  sg13g2_or2_1 \u_clkctl/_140_  (.X(\u_clkctl/_039_ ),
-    .B(\u_clkctl/net17290 ),
+    .B(\cfg_wake[0] ),
     .A(_00_));
  sg13g2_nor2_1 \u_clkctl/_141_  (.A(\u_clkctl/net8388 ),
     .B(\busy[0] ),
@@ -52083,7 +52067,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_clkctl/g_sync[2].u_overflow_sync/u_stage2  (.Q(\overflow[2] ),
     .CLK(net13305),
     .RESET_B(net10810),
-    .SCD(net17293),
+    .SCD(\u_ahb/file_view[615] ),
     .D(\u_clkctl/g_sync[2].u_overflow_sync/meta ),
     .SCE(net14237));
  sg13g2_sdfrbpq_2 \u_clkctl/g_sync[3].u_active_sync/u_stage1  (.Q(\u_clkctl/g_sync[3].u_active_sync/meta ),
@@ -52110,8 +52094,6 @@ module swa_top (ahb_hready,
     .SCD(\u_clkctl/g_sync[3].u_overflow_sync/meta ),
     .D(\u_clkctl/g_sync[3].u_overflow_sync/meta ),
     .SCE(net14293));
- sg13g2_dlygate4sd3_1 \u_clkctl/hold17292  (.A(\cfg_wake[0] ),
-    .X(\u_clkctl/net17290 ));
  sg13g2_buf_8 \u_clkctl/max_cap14192  (.A(\u_clkctl/test_en ),
     .X(\u_clkctl/net14190 ));
  sg13g2_buf_8 \u_clkctl/max_cap14193  (.A(\u_clkctl/test_en ),
@@ -66684,7 +66666,7 @@ module swa_top (ahb_hready,
     .SCD(\u_cmd/read_q[24] ),
     .D(\u_cmd/mem_rdata[25] ),
     .SCE(net14640));
- sg13g2_sdfrbpq_2 \u_cmd/read_q[26]$_DFF_PN0_  (.Q(\u_cmd/read_q[26] ),
+ sg13g2_sdfrbpq_1 \u_cmd/read_q[26]$_DFF_PN0_  (.Q(\u_cmd/read_q[26] ),
     .CLK(clknet_leaf_60_cmd_clk_regs),
     .RESET_B(net10996),
     .SCD(\u_cmd/read_q[25] ),
@@ -73292,7 +73274,7 @@ module swa_top (ahb_hready,
     .X(\u_cmd/u_mem/net8867 ));
  sg13g2_buf_1 \u_cmd/u_mem/place8868  (.A(\u_cmd/row_data[9] ),
     .X(\u_cmd/u_mem/net8868 ));
- sg13g2_buf_1 \u_cmd/u_mem/place8869  (.A(\u_cmd/row_data[10] ),
+ sg13g2_buf_2 \u_cmd/u_mem/place8869  (.A(\u_cmd/row_data[10] ),
     .X(\u_cmd/u_mem/net8869 ));
  sg13g2_buf_2 \u_cmd/u_mem/place8870  (.A(\u_cmd/row_data[11] ),
     .X(\u_cmd/u_mem/net8870 ));
@@ -92619,7 +92601,7 @@ module swa_top (ahb_hready,
  sg13g2_nand2_1 \u_router/_1634_  (.Y(\u_router/_0145_ ),
     .A(\u_router/net15886 ),
     .B(\u_router/q_tail[0] ));
- sg13g2_nor2_1 \u_router/_1635_  (.A(\u_router/q_tail[1] ),
+ sg13g2_nor2_2 \u_router/_1635_  (.A(\u_router/q_tail[1] ),
     .B(\u_router/_0145_ ),
     .Y(\u_router/_0077_ ));
  sg13g2_inv_1 \u_router/_1636_  (.Y(\u_router/_0146_ ),
@@ -94293,7 +94275,7 @@ module swa_top (ahb_hready,
     .A1(\u_router/net9342 ),
     .A2(\u_router/_0518_ ));
  sg13g2_a221oi_1 \u_router/_2112_  (.B2(\u_router/net10360 ),
-    .C1(\u_router/_0520_ ),
+    .C1(\u_router/net17279 ),
     .B1(\u_router/net12503 ),
     .A1(\u_router/net12540 ),
     .Y(\u_router/_0521_ ),
@@ -96060,7 +96042,7 @@ module swa_top (ahb_hready,
     .Y(\u_router/mux_data[33] ));
  sg13g2_inv_1 \u_router/_2606_  (.Y(\u_router/_0944_ ),
     .A(\sq_beat_data[32] ));
- sg13g2_nand2_1 \u_router/_2607_  (.Y(\u_router/_0945_ ),
+ sg13g2_nand2_2 \u_router/_2607_  (.Y(\u_router/_0945_ ),
     .A(\u_router/net10608 ),
     .B(\idx_beat_data[32] ));
  sg13g2_o21ai_1 \u_router/_2608_  (.B1(\u_router/_0945_ ),
@@ -101942,7 +101924,7 @@ module swa_top (ahb_hready,
     .X(\u_router/net9323 ));
  sg13g2_buf_2 \u_router/place9324  (.A(\u_router/_0505_ ),
     .X(\u_router/net9324 ));
- sg13g2_buf_2 \u_router/place9325  (.A(\u_router/_0499_ ),
+ sg13g2_buf_1 \u_router/place9325  (.A(\u_router/_0499_ ),
     .X(\u_router/net9325 ));
  sg13g2_buf_2 \u_router/place9326  (.A(\u_router/_0493_ ),
     .X(\u_router/net9326 ));
@@ -103089,7 +103071,7 @@ module swa_top (ahb_hready,
  sg13g2_sdfrbpq_1 \u_router/q_valid[2]$_DFF_PN0_  (.Q(\u_router/q_valid[2] ),
     .CLK(net16789),
     .RESET_B(net10999),
-    .SCD(net17292),
+    .SCD(\u_router/q_granted[3] ),
     .D(\u_router/_1552_ ),
     .SCE(net14632));
  sg13g2_sdfrbpq_1 \u_router/q_valid[3]$_DFF_PN0_  (.Q(\u_router/q_valid[3] ),
@@ -103434,6 +103416,8 @@ module swa_top (ahb_hready,
     .SCD(net15331),
     .D(net4485),
     .SCE(net14638));
+ sg13g2_buf_4 \u_router/slowdriver17281  (.X(\u_router/net17279 ),
+    .A(\u_router/_0520_ ));
  sg13g2_sdfrbpq_1 \u_router/sq_db_value[0]$_DFFE_PN0P_  (.Q(\u_router/sq_db_value[0] ),
     .CLK(\clknet_2_1__leaf_u_router/db_clk ),
     .RESET_B(net11096),
@@ -104152,7 +104136,7 @@ module swa_top (ahb_hready,
     .CLK(\clknet_leaf_28_u_router/fetch_clk ),
     .RESET_B(net11113),
     .SCD(\u_router/stage_data[86] ),
-    .D(net17279),
+    .D(net17281),
     .SCE(net14731));
  sg13g2_sdfrbpq_1 \u_router/stage_data[86]$_DFF_PN0_  (.Q(\u_router/stage_data[86] ),
     .CLK(\clknet_leaf_28_u_router/fetch_clk ),
@@ -104272,7 +104256,7 @@ module swa_top (ahb_hready,
     .SCE(\u_router/test_en ),
     .CLK(clknet_leaf_8_clk_core),
     .GCLK(\u_router/db_clk ));
- sg13g2_slgcp_1 \u_router/u_fetch_gate/u_cell  (.GATE(\u_router/fetch_on ),
+ sg13g2_slgcp_1 \u_router/u_fetch_gate/u_cell  (.GATE(net17280),
     .SCE(\u_router/test_en ),
     .CLK(clknet_leaf_8_clk_core),
     .GCLK(\u_router/fetch_clk ));
@@ -107100,8 +107084,8 @@ module swa_top (ahb_hready,
     .X(net16583));
  sg13g2_buf_8 wire16586 (.A(net11946),
     .X(net16584));
- sg13g2_buf_16 wire16587 (.X(net16585),
-    .A(net11897));
+ sg13g2_buf_8 wire16587 (.A(net11897),
+    .X(net16585));
  sg13g2_buf_8 wire16588 (.A(net11861),
     .X(net16586));
  sg13g2_buf_8 wire16589 (.A(net11842),
@@ -107504,8 +107488,8 @@ module swa_top (ahb_hready,
     .X(net3350));
  sg13g2_buf_8 wire3354 (.A(ahb_hwdata[30]),
     .X(net3354));
- sg13g2_buf_16 wire3362 (.X(net3362),
-    .A(ahb_hwdata[2]));
+ sg13g2_buf_8 wire3362 (.A(ahb_hwdata[2]),
+    .X(net3362));
  sg13g2_buf_8 wire3366 (.A(ahb_hwdata[29]),
     .X(net3366));
  sg13g2_buf_8 wire3370 (.A(ahb_hwdata[28]),
