@@ -4,8 +4,8 @@ Integration
 ``swa_top`` is delivered as a hard block of 4482.24 x 3364.20 um that contains the four ``swa_stream``
 partitions (u_stream0 to u_stream3) and the three top SRAM macros. It has no parameters. The chip connects it
 to the AHB-Lite fabric, four camera receivers, the PCIe controller that serves the SSD, and the chip's test
-controller. Unless a run is named, the figures below come from build A of commit 7eb71a0, whose ECO
-databases both sign-off runs judged (``runs/rebuild_7eb71a0.rst``).
+controller. Unless a run is named, the figures below come from build C of commit a1ef268, whose ECO
+databases both sign-off runs judged (``runs/rebuild_a1ef268.rst``).
 
 Hand-off views
 --------------
@@ -108,7 +108,7 @@ Clocks and resets
 
 The port budgets count from the mean clock arrival at the block's registers, so the chip must balance the block's
 ``clk_core`` pin as a sink that adds the block's own insertion delay. At the top's registers the mean arrival is
-3.817 ns at slow, 2.505 ns at typical and 1.754 ns at fast (``make LEVEL=swa_top eco-report`` of build A, the
+3.790 ns at slow, 2.470 ns at typical and 1.717 ns at fast (``make LEVEL=swa_top eco-report`` of build C, the
 flow's extraction). The
 arrivals of both clocks at each level are given in :doc:`backend`, section Figures.
 
@@ -154,17 +154,17 @@ the mean clock arrival inside the block. The SDC adds the following.
      - result
      - run
    * - setup, both modes
-     - +0.158 ns at slow (``ahb_hready`` to u_ahb's register-file gate)
-     - sign-off run of ``swa_top`` on build A, at commit f1e40a1
+     - +0.087 ns at slow (u_stream2's ``sts_lines[9]`` to u_ahb's register-file gate)
+     - sign-off run of ``swa_top`` on build C, at commit 475d4eb
    * - hold, both modes
-     - +0.080 ns at fast
+     - +0.081 ns at fast
      - same
    * - slew, capacitance, clock-pin slew
-     - slew fails on two pins, 2.523 ns against 2.507 ns (u_router ``_2111_`` to ``_2112_``)
+     - passes (20 of 20 items)
      - same
    * - setup and hold across both levels
      - setup -0.030 ns at slow, hold +0.017 ns at fast
-     - ``make flat-timing`` on build B (commit 305830a), sign-off's RC
+     - ``make flat-timing`` on build C, sign-off's RC
 
 Supplies
 --------
@@ -190,10 +190,10 @@ partition and 1.0% for the top (:doc:`clocking`, section IR drop).
      - run
    * - static IR drop, top
      - 0.05%
-     - sign-off run of ``swa_top`` on build A
+     - sign-off run of ``swa_top`` on build C
    * - static IR drop, partition
      - 0.04%
-     - sign-off run of ``swa_stream`` on build A
+     - sign-off run of ``swa_stream`` on build C
    * - power of the sustained workload, whole block
      - 79.7 mW, about 66 mA
      - sign-off run of ``swa_top`` at commit b6605e5, each partition at its own 14.3 mW
@@ -323,28 +323,28 @@ The design is not signed off. The items below miss their limits or have not been
      - cause
    * - setup across both levels
      - at least 0
-     - -0.030 ns in build B (commit 305830a); -0.168 ns in build A
+     - -0.030 ns in build C, as in build B; -0.168 ns in build A
      - ``make flat-timing``, sign-off's RC
-     - The path from u_stream2's ``sts_lines[9]`` to u_ahb's register-file gate reads 0.12 ns worse flat than
-       through the partition's Liberty view, which the top's sign-off and ECO use. Build A's ECO had also sized
-       clock buffers on gating paths, which moved u_ahb's registers 0.13 ns early; build B sizes none. Build B
-       passes skew (0.618 ns at slow, 0.307 ns at fast).
-   * - slew at the top
-     - 2.507 ns
-     - 2.523 ns on one u_router net in build A
-     - sign-off run of ``swa_top`` on build A
-     - Later ECO rounds size cells but repair no slew off the critical paths.
+     - The path from u_stream2's ``sts_lines[9]`` to u_ahb's register-file gate. Three ECO changes missed it
+       (``runs/rebuild_a1ef268.rst``). Inside an ECO round the path is timed on global-route estimates, where
+       it reads +0.42 ns, and the partition's Liberty views are written from the nominal extraction, which
+       reads it 0.045 ns better than sign-off's maximum RC.
    * - ``swa_stream`` mutants caught by the top's bench alone
      - 26 of 30
      - 24 of 30
-     - partition sign-off run with ``--release`` on build A
+     - partition sign-off run with ``--release`` on build A (same partition files as build C)
      - Three survivors change only partition pins that the top's bench cannot observe, and three are
        unreachable (:doc:`verification`).
-   * - sign-off of the final database
-     - SIGNOFF PASS, also with ``--release``
-     - not run on build B; the top not run with ``--release``
+   * - sign-off of the top with ``--release``
+     - SIGNOFF PASS
+     - not run
      -
-     - Build B's ECO ended after the last sign-off run had started.
+     - A release cannot pass while flat timing is open.
+   * - ``make signoff`` from an empty build folder
+     - reproduces the figures
+     - last run at commit 752aa63
+     -
+     - Build C began from the folders of earlier builds.
    * - scan exception in CI's early run of ``swa_stream``
      - matches a path
      - matches none

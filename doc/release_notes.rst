@@ -37,7 +37,9 @@ and cell-count scripts still missed. The changes since then are listed by area.
        setup margin, which timing repair leaves alone, and no clock buffer on it.
    * - ECO
      - Extraction between rounds runs in a session of its own on a copy of the database, because
-       ``extract_parasitics`` dropped the router's patches and left 9,854 Min_Area faults in the release build.
+       ``extract_parasitics`` dropped the router's patches and left 9,854 Min_Area faults in the release build. A cell on a gating path that has no larger size is buffered where it drives its wire slowly, and the
+       later rounds size up or buffer every driver within 10% of the library's slew limit, which cleared the
+       top's slew miss of build A (build C, ``runs/rebuild_a1ef268.rst``).
    * - flow
      - Synthesis is stamped with the files, settings and cells it reads. GDS is written without time stamps.
        ``make signoff`` builds the reference netlist and the hand-off views, runs the partition's sign-off

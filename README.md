@@ -9,59 +9,58 @@ runs at 103 MHz (9.7 ns) and is configured over AHB-Lite. This repository ports 
 
 ![swa_stream routed](runs/swa_stream_route.png)
 
-![swa_top routed, build B of commit 305830a](runs/swa_top_route.png)
+![swa_top routed, build C of commit a1ef268](runs/swa_top_route.png)
 
 The specification is in `doc/` (start at `doc/index.rst`; ports and registers in `doc/interface.rst`).
 
 ## Status
 
-The design is not signed off. Both levels pass the sign-off command on the build of commit 7eb71a0 (build A),
-but the top's run is not the final database's, and flat timing, skew and a release of the partition miss.
-Figures come from the runs named in each row; `runs/rebuild_7eb71a0.rst` records both builds that follow the
-release build of commit 752aa63 (`runs/release_1_0.rst`), which was `make signoff` from a clean checkout with an
-empty build folder.
+The design is not signed off. Flat timing across the two levels misses by 0.030 ns on one path, after three
+attempts, and a release of the partition misses its mutant bar; both stand in `signoff/pending`. Figures come
+from build C of commit a1ef268 (`runs/rebuild_a1ef268.rst`), whose databases, views and GDS the sign-off runs
+below judged. Build C began from the build folder of earlier builds, not from an empty one; the last
+`make signoff` from a clean checkout with an empty build folder was that of commit 752aa63
+(`runs/release_1_0.rst`).
 
-- `swa_stream` gives SIGNOFF PASS (31 checks) on build A, whose partition database, GDS and views are those of
-  the release build by checksum. With `--release` it fails on mutants alone: the top's bench catches 24 of
-  the partition's 30 (bar 26), listed in `signoff/pending`.
-- `swa_top`, sign-off run on build A at commit f1e40a1: every check that had reported by 22:06 UTC passes except electrical; DRC, faults and the verdict had not been reported when this was written. Routing now passes (6 of 6 items):
-  the ECO extracts between rounds in a session of its own, which keeps the router's patches (the release
-  build had 9,854 Min_Area faults). The gate clone of u_ahb is renamed into its module, and no log warns of a
-  net without parasitics (finding C8 of the design review). Electrical fails on one net of u_router, slew
-  2.523 ns against 2.507 ns, listed in `signoff/pending`.
-- Build B (commit 305830a) corrects the ECO's gating-path sizing, which in build A sized clock buffers and
-  raised skew to 0.797 ns. Its ECO, reports and views are built (`runs/rebuild_7eb71a0.rst`); its sign-off run
-  has not been made. On it skew passes (0.618 ns) and flat timing misses by 0.030 ns on the release build's
-  path from a partition's `sts_lines[9]` to u_ahb's register-file gate.
-- The own scripts' figures below name their build.
+- `swa_stream` gives SIGNOFF PASS (31 checks) on build C, at commit a1ef268. Its database, GDS and views are
+  those of the release build by checksum. With `--release` (build A of commit 7eb71a0, same partition files)
+  it fails on mutants alone: the top's bench catches 24 of the partition's 30 (bar 26).
+- `swa_top`: the sign-off run on build C at commit 475d4eb had passed, by 02:10 UTC, every check but DRC and
+  faults, which were still running: slack 42 of 42, electrical 20 of 20, routing 6 of 6, LVS 12 of 12, IR drop
+  and the rest. A first run at commit e43ae41 had failed electrical only because `signoff/pending` still held
+  the slew row of build A, which nothing failed under any more.
+- The ECO now buffers a gating-path cell that has no larger size where it drives its wire slowly, and its
+  later rounds repair drivers near the slew limit. The second change cleared the slew miss of build A. The
+  first did not reach the flat-timing path, because within an ECO round that path is timed on global-route
+  estimates, where it reads +0.42 ns (`runs/rebuild_a1ef268.rst`).
 
 | target | limit | measured | from |
 |---|---|---|---|
-| sustained capture rate (`bench_sustained_mbps`) | at least 1188 MB/s | 1188 | partition sign-off, build A |
+| sustained capture rate (`bench_sustained_mbps`) | at least 1188 MB/s | 1188 | partition sign-off, build C |
 | uncontended fetch latency | at most 10 cycles | 9 | same |
 | swa_stream setup and hold slack | at least 0 | +0.182 ns (slow, max RC), +0.035 ns (fast, min RC) | same |
 | swa_stream DRC, LVS, antennas, routing | clean | clean | same |
 | swa_stream static IR drop | at most 2.0% | passes (estimate, supplies ideal at the TopMetal1 pins) | same |
 | swa_stream die area goal | at most 1,730,000 um2 | 1,688,510 um2 | same |
 | swa_stream mutants, own and partition bench | 85% of 30, 70% of 20 control | 27 of 30, 19 of 20 | same |
-| swa_stream mutants, top bench alone (release) | 26 of 30 | 24 of 30, 19 of 20 | partition `--release`, build A |
-| swa_top setup and hold slack, both modes | at least 0 | +0.158 ns (slow, max RC), +0.080 ns (fast, min RC) | top sign-off, build A |
+| swa_stream mutants, top bench alone (release) | 26 of 30 | 24 of 30, 19 of 20 | partition `--release`, build A (same partition files) |
+| swa_top setup and hold slack, both modes | at least 0 | +0.087 ns (slow, max RC), +0.081 ns (fast, min RC) | top sign-off, build C |
+| swa_top slew, capacitance, fanout | at most the Liberty limits | passes (20 of 20 items) | same |
 | swa_top routing, LVS | clean | routing 6 of 6, LVS 12 of 12 items | same |
-| swa_top slew | at most the Liberty limit | fails: 2.523 ns against 2.507 ns on one u_router net | same |
 | swa_top static IR drop | at most 1.0% | 0.05% (estimate, supplies ideal at the TopMetal2 pins) | same |
-| core clock skew over both levels | at most 0.7 ns | 0.618 ns at slow (max RC), 0.307 ns at fast (min RC); build A 0.797 | `make skew`, build B |
+| core clock skew over both levels | at most 0.7 ns | 0.617 ns at slow (max RC), 0.307 ns at fast (min RC) | `make skew`, build C |
 | insertion: all, to a partition pin, inside a partition | 5.1, 2.5, 2.6 ns | 4.314, 2.442, 1.817 ns at slow | same |
-| flat timing across both levels | at least 0 | setup -0.030 ns (func, slow), hold +0.017 ns | `make flat-timing`, build B |
-| idle standard-cell power | at most 15% of sustained | 9.7% (6.388 against 65.773 mW, typical; estimate) | `make idle-power`, build A |
-| scan shift through every chain | every chain | 48 chains, 18,948 flops, longest 478 | `make scan-shift`, build A |
-| trace against the sky130 reference | every cycle equal | 15,338 cycles, every port equal | `make trace`, build A |
-| placed cells, all levels | 77,000 within 10% | 78,972 (4 x 15,145 + 18,392) | `make count-cells`, build A |
-| final cells, all levels | reported | 99,784 (4 x 18,247 + 26,796) | same |
-| four-state, RTL and final netlists | no control output unknown | passes | `make four-state four-state-netlist`, build A |
+| flat timing across both levels | at least 0 | setup -0.030 ns (func, slow), hold +0.017 ns (fast) | `make flat-timing`, build C |
+| idle standard-cell power | at most 15% of sustained | 9.7% (6.356 against 65.733 mW, typical; estimate) | `make idle-power`, build C |
+| scan shift through every chain | every chain | 48 chains, 18,948 flops, longest 478; partition alone 10 chains | `make scan-shift`, build C |
+| trace against the sky130 reference | every cycle equal | 15,338 cycles, every port equal | `make trace`, build C |
+| placed cells, all levels | 77,000 within 10% | 78,972 (4 x 15,145 + 18,392) | `make count-cells`, build C |
+| final cells, all levels | reported | 99,774 (4 x 18,247 + 26,786) | same |
+| four-state, RTL and final netlists | no control output unknown | passes | `make four-state four-state-netlist`, build C |
 
 SRAM timing is the kit's Liberty, and the IR and power figures rest on the typical corner and supplies held
 ideal at the pins, so they are estimates. `runs/` holds the run records, the layout pictures, the clock tree
-figures and `runs/signoff.csv`.
+figures (`runs/clock_tree_release.rst`, build C) and `runs/signoff.csv`.
 
 ## Building
 
@@ -87,18 +86,18 @@ Generated files go to `build/`. Nothing in it is committed.
 
 ## Open
 
-- Flat timing: setup -0.030 ns on build B from u_stream2's `sts_lines[9]` to the enable of u_ahb's
-  register-file gate. The top's sign-off and ECO time this path through the partition's Liberty view, which
-  reads it 0.12 ns better than the flat netlists, so no ECO setting tried has reached it (`signoff/pending`).
-- Top slew on build A: one u_router net at 2.523 ns against 2.507 ns; the ECO's later rounds repair no slew
-  off the critical paths.
-- Build B (commit 305830a), the flow's current result, has not been signed off; its own scripts other than skew
-  and flat timing were run on build A only.
+- Flat timing: setup -0.030 ns on build C, on the same path as in build B, from u_stream2's `sts_lines[9]` to
+  the enable of u_ahb's register-file gate (`signoff/pending`). Three attempts missed it: a gating margin of
+  0.45 ns (build A, which also sized clock buffers and broke skew), sizing the data path alone (build B), and
+  buffering cells that have no larger size (build C). What limits it: inside an ECO round the path is timed
+  on global-route estimates (+0.42 ns) and never under the margin, and the partition's Liberty views are
+  written from the nominal extraction, which reads this path 0.045 ns better than sign-off's RC does. The
+  fixes are known (`runs/rebuild_a1ef268.rst`); the second needs the top rebuilt from placement.
 - `swa_stream` mutants at a release: 24 of 30 by the top's bench alone (bar 26). Three survivors change only
-  partition pins that the top's bench cannot observe, because the design check forbids a bench that reads
-  `dut.u_stream0`, and three are unreachable (`doc/verification.rst`).
-- `--release` has not been run on the top, and `make signoff` from an empty build folder has not been run since
-  commit 752aa63.
+  partition pins that the top's bench cannot observe, since a bench may not reach inside `dut`, and three
+  are unreachable (`doc/verification.rst`).
+- `--release` has not been run on the top: with flat timing open, a release cannot pass.
+- `make signoff` from an empty build folder has not been run since commit 752aa63.
 - CI's early run of swa_stream reads a database from before scan stitching, so one scan exception matches no
   path there; it stands in `signoff/pending` and passes in the full run.
 
@@ -109,12 +108,12 @@ script passing, and `make signoff` from a clean checkout reproducing the figures
 
 - Delivered, under `handoff/`: the LEF, Liberty (slow, typical, fast), netlists (logical and for LVS) and SDC of
   `swa_top` and of `swa_stream`, and the sky130 reference netlist, each with a generator header and a manifest
-  that also gives the checksums of the GDS, DEF and SPEF left in `build/handoff/`. The sign-off command's
-  `rebuilt` check proves the committed views equal to the built ones. The top's views committed now are those
-  of build A; build B's differ and are committed only with its sign-off.
+  that also gives the checksums of the GDS, DEF and SPEF left in `build/handoff/`. They are build C's. The
+  sign-off command's `rebuilt` check proves the committed views equal to the built ones (11 of 11 at the top,
+  9 of 9 in the partition).
 - Rebuild: `make signoff NUM_THREADS=8 SIGNOFF_JOBS=13 SIGNOFF_JOBS_STREAM=6 SIGNOFF_ARGS=--record` from a clean
   checkout with `build/` empty. Wall times of the last run from an empty build folder (commit 752aa63,
   `runs/release_1_0.rst`): the partition 22 min, the top with its views 144 min, the partition's sign-off 31 min
-  beside the top's build; the top's sign-off run on 8 cores had run for more than 2 hours 16 minutes in build A, DRC still running.
+  beside the top's build. Build C's top ECO took 97 minutes with two rounds, and its sign-off run on 8 cores had run for 55 minutes, DRC still running, when this was written.
 - The integrator's guide is `doc/integration.rst`; `doc/release_notes.rst` lists the changes since the first
   full pass.
