@@ -93,6 +93,19 @@ are open: the ECO should time each sizing step on its own extraction and count g
 as a miss, and the partition's views should be written from the extraction scaled as sign-off scales it. The
 second changes the top's inputs and needs a rebuild of the top from placement.
 
+Commit 8fb6d7d makes the first change. A trial of its ECO on a copy of build C's routed top (``NUM_THREADS=4``,
+beside the sign-off run) logged each gating path that it sized::
+
+   eco: gating path to u_ahb/u_file_gate/u_cell/GATE from u_stream2/sts_lines[9], slack 0.013 ns
+   eco: after round 2, 2 gating paths under 0.2 ns
+   eco: gating path to u_ahb/_2891_/GATE from ahb_hready, slack 0.079 ns
+   eco: gating path to u_ahb/u_file_gate/u_cell/GATE from u_stream0/sts_lines[10], slack 0.084 ns
+
+Round 1 had not listed the path at all. The trial's third round sized 3 cells and then stopped in the
+router's pin access of its detailed routing, with no message in the log and a failing exit status, so its
+database and flat timing do not exist. The cause is not yet known. The ahb_hready path, whose cells are all at
+their largest size, also makes every build run a third round, which the next change must allow for.
+
 Own scripts
 -----------
 
