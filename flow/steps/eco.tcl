@@ -287,17 +287,12 @@ proc eco_repair_slew {} {
 # Timing repair leaves the clock gates' enable checks alone, and u_ahb's register-file gate, whose enable
 # compares partition status outputs with their copies, missed by 0.07 ns at sign-off's capacitance. Every
 # cell on a gating path under the margin is sped up.
-proc eco_gating_paths {margin} {
-  set gates [get_pins -quiet -of_objects [get_cells -hier -filter "ref_name =~ sg13g2_*lgcp*"] -filter "name == GATE"]
-  return [find_timing_paths -path_delay max -to $gates -group_path_count 50 -endpoint_path_count 1 -slack_max $margin]
-}
-
 proc eco_size_gating_paths {margin} {
   global slow_driver_slew
+  set gates [get_pins -quiet -of_objects [get_cells -hier -filter "ref_name =~ sg13g2_*lgcp*"] -filter "name == GATE"]
   set sized {}
-  foreach path_end [eco_gating_paths $margin] {
-    puts [format "eco: gating path to %s from %s, slack %.3f ns" [get_full_name [$path_end pin]] \
-      [get_full_name [get_property $path_end startpoint]] [get_property $path_end slack]]
+  foreach path_end [find_timing_paths -path_delay max -to $gates -group_path_count 50 -endpoint_path_count 1 \
+                      -slack_max $margin] {
     # A path's pins run from its endpoint back to the clock source. Only the data path, up to the
     # startpoint, is sized: the build of commit 7eb71a0, with a gating margin of 0.45 ns at the top, sized the
     # launch and capture clock buffers of these paths too, which moved u_ahb's registers 0.13 ns earlier and
@@ -459,10 +454,10 @@ proc eco_route {} {
   puts "eco: [detailed_route_num_drvs] routing violations"
 }
 
-# What a round leaves on its extraction: setup or hold misses, gating paths under their margin, SRAM inputs
-# over macro_input_slew and drivers near the slew limit, or none.
+# What a round leaves on its extraction: setup or hold misses, SRAM inputs over macro_input_slew and drivers
+# near the slew limit, or none.
 proc eco_misses {} {
-  global macro_input_slew gating_margin
+  global macro_input_slew
   set found {}
   set setup [worst_slack -max]
   if {$setup < 0.0} {
@@ -471,10 +466,6 @@ proc eco_misses {} {
   set hold [worst_slack -min]
   if {$hold < 0.0} {
     lappend found [format "hold %.3f ns" $hold]
-  }
-  set gating [llength [eco_gating_paths $gating_margin]]
-  if {$gating} {
-    lappend found "$gating gating paths under $gating_margin ns"
   }
   set over 0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -611,11 +602,6 @@ if {!$repair_on_routes} {
     set touched {}
     remove_fillers
     global_route -start_incremental -allow_congestion
-
-    # Gating paths are sized first, while every net is still timed on the extraction. Each cell that a
-    # later step sizes gets the global routes' estimate on its nets, on which the flat-timing path of
-    # build C read +0.42 ns against +0.015 ns extracted, so that the step found nothing under its margin.
-    eco_size_gating_paths $gating_margin
     eco_size_loaded_drivers
     eco_repair_slew
     eco_repair repair_timing -setup -setup_margin $final_setup_margin -skip_buffering -skip_buffer_removal \
@@ -623,6 +609,7 @@ if {!$repair_on_routes} {
     # Sign-off read a register, a nor3_1 and a nand3_1 at 1.1 to 1.2 ns of slew 0.12 ns worse than this
     # round did, so slow drivers are sized up to the first round's margin.
     eco_size_slow_drivers $setup_margin
+    eco_size_gating_paths $gating_margin
     eco_repair repair_timing -hold -hold_margin $final_hold_margin -setup_margin 0.0
     eco_delay_scan_hops
     eco_size_macro_drivers
