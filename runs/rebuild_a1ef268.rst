@@ -93,7 +93,7 @@ are open: the ECO should time each sizing step on its own extraction and count g
 as a miss, and the partition's views should be written from the extraction scaled as sign-off scales it. The
 second changes the top's inputs and needs a rebuild of the top from placement.
 
-Commit 8fb6d7d makes the first change. A trial of its ECO on a copy of build C's routed top (``NUM_THREADS=4``,
+Commit 8fb6d7d made the first change, and was reverted after this trial. A trial of its ECO on a copy of build C's routed top (``NUM_THREADS=4``,
 beside the sign-off run) logged each gating path that it sized::
 
    eco: gating path to u_ahb/u_file_gate/u_cell/GATE from u_stream2/sts_lines[9], slack 0.013 ns

@@ -33,12 +33,11 @@ below judged. Build C began from the build folder of earlier builds, not from an
   later rounds repair drivers near the slew limit. The second change cleared the slew miss of build A. The
   first did not reach the flat-timing path, because within an ECO round that path is timed on global-route
   estimates, where it reads +0.42 ns (`runs/rebuild_a1ef268.rst`).
-- Commit 8fb6d7d, after build C, changes the ECO again: rounds 2 and 3 size gating paths before any other
-  step, and a gating path under its margin counts as a miss. It has not been built in full or signed off. A
-  trial of its ECO on build C's routed top found the flat-timing path at +0.013 ns in round 2 and sized it;
-  after the round, the gate's worst enable path read +0.084 ns on the ECO's extraction. The trial's third round
-  then stopped in detailed routing without a message, so no flat timing exists for it. The flow at the
-  head of main differs from build C in the top's ECO only, and the committed views are build C's.
+- Commit 8fb6d7d tried a fourth change to the ECO: rounds 2 and 3 size gating paths before any other step,
+  and a gating path under its margin counts as a miss. A trial of it on build C's routed top found the
+  flat-timing path at +0.013 ns in round 2 and sized it, and after the round the gate's worst enable path read
+  +0.084 ns on the ECO's extraction. The trial's third round then stopped in detailed routing without a
+  message, so the change was reverted, and the flow at the head of main is build C's.
 
 | target | limit | measured | from |
 |---|---|---|---|
