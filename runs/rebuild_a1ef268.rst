@@ -143,8 +143,8 @@ row alone::
 
    fail pending/*: nothing fails under the pending row swa_top:electrical: remove the row
 
-Commit 475d4eb removes the row, and the run was started again. Up to 02:10 it passed every check but DRC and
-faults, which were still running: slack 42 of 42, electrical 20 of 20, routing 6 of 6, LVS 12 of 12 and IR
+Commit 475d4eb removes the row, and the run was started again. Up to 04:21 it passed every check but DRC and
+faults, which had not reported (one DRC deck had run for 2 hours 45 minutes, the other eight had ended): slack 42 of 42, electrical 20 of 20, routing 6 of 6, LVS 12 of 12 and IR
 drop 0.05% among them. Its worst setup path is the flat-timing path, read through the partition's view::
 
    Startpoint: u_stream2 (rising edge-triggered flip-flop clocked by clk_core)

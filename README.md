@@ -25,9 +25,10 @@ below judged. Build C began from the build folder of earlier builds, not from an
 - `swa_stream` gives SIGNOFF PASS (31 checks) on build C, at commit a1ef268. Its database, GDS and views are
   those of the release build by checksum. With `--release` (build A of commit 7eb71a0, same partition files)
   it fails on mutants alone: the top's bench catches 24 of the partition's 30 (bar 26).
-- `swa_top`: the sign-off run on build C at commit 475d4eb had passed, by 02:10 UTC, every check but DRC and
-  faults, which were still running: slack 42 of 42, electrical 20 of 20, routing 6 of 6, LVS 12 of 12, IR drop
-  and the rest. A first run at commit e43ae41 had failed electrical only because `signoff/pending` still held
+- `swa_top`: the sign-off run on build C at commit 475d4eb had passed, by 04:21 UTC, every check but DRC and
+  faults, which had not reported: slack 42 of 42, electrical 20 of 20, routing 6 of 6, LVS 12 of 12, IR drop
+  and the rest. One of the kit's DRC decks was still running after 2 hours 45 minutes, and eight had ended,
+  so the run's verdict is not known. A first run at commit e43ae41 had failed electrical only because `signoff/pending` still held
   the slew row of build A, which nothing failed under any more.
 - The ECO now buffers a gating-path cell that has no larger size where it drives its wire slowly, and its
   later rounds repair drivers near the slew limit. The second change cleared the slew miss of build A. The
@@ -102,6 +103,7 @@ Generated files go to `build/`. Nothing in it is committed.
   partition pins that the top's bench cannot observe, since a bench may not reach inside `dut`, and three
   are unreachable (`doc/verification.rst`).
 - `--release` has not been run on the top: with flat timing open, a release cannot pass.
+- The top's sign-off verdict on build C: DRC and faults had not reported when this was written.
 - `make signoff` from an empty build folder has not been run since commit 752aa63.
 - CI's early run of swa_stream reads a database from before scan stitching, so one scan exception matches no
   path there; it stands in `signoff/pending` and passes in the full run.
@@ -119,6 +121,6 @@ script passing, and `make signoff` from a clean checkout reproducing the figures
 - Rebuild: `make signoff NUM_THREADS=8 SIGNOFF_JOBS=13 SIGNOFF_JOBS_STREAM=6 SIGNOFF_ARGS=--record` from a clean
   checkout with `build/` empty. Wall times of the last run from an empty build folder (commit 752aa63,
   `runs/release_1_0.rst`): the partition 22 min, the top with its views 144 min, the partition's sign-off 31 min
-  beside the top's build. Build C's top ECO took 97 minutes with two rounds, and its sign-off run on 8 cores had run for 55 minutes, DRC still running, when this was written.
+  beside the top's build. Build C's top ECO took 97 minutes with two rounds, and its sign-off run on 8 cores had not ended after 3 hours 5 minutes, one DRC deck still running.
 - The integrator's guide is `doc/integration.rst`; `doc/release_notes.rst` lists the changes since the first
   full pass.
