@@ -7,7 +7,9 @@ set out $::env(FLOW_OUT)
 set corner $::env(VIEW_CORNER)
 
 # Only this corner is loaded, so the view gets its own corner's clock-to-output, and the parasitics are
-# extracted from the routed wires.
+# extracted from the routed wires and read at sign-off's scale for the corner. Written from the nominal
+# extraction at every corner, the slow view read the partition's outputs 0.045 ns earlier than flat timing
+# at sign-off's scale did (build C of commit a1ef268).
 read_db $out/final.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
@@ -16,7 +18,7 @@ extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_pa
 # at once, so the view's own copy is moved into place whole.
 set spef $out/abstract_$corner.spef
 write_spef $spef
-read_spef $spef
+read_scaled_spef $spef $corner
 file rename -force $spef $out/final_$corner.spef
 
 # The view is written without input drivers, which the top counts again from its own cells, and with

@@ -83,12 +83,10 @@ set before [eco_cells]
 set routed_nets [eco_nets]
 
 # Sign-off scales the capacitance of its extraction by 1.12 at the slow corner and by 0.88 at the fast one,
-# and the ECO reads its parasitics the same way. Only nets whose pins are still those they had when routed
-# take the routed parasitics. A net that repair split keeps its name on the driver's side, and the whole
-# routed wire read back onto it hid a hold miss of 0.3 ns on a scan hop, so such a net keeps the estimate
-# of its new global route instead.
-set cap_scale {slow_1p08V_125C 1.12 fast_1p32V_m40C 0.88 typ_1p20V_25C 1.0}
-
+# and the ECO reads its parasitics the same way (cap_scale of flow/lib/rc.tcl). Only nets whose pins are
+# still those they had when routed take the routed parasitics. A net that repair split keeps its name on the
+# driver's side, and the whole routed wire read back onto it hid a hold miss of 0.3 ns on a scan hop, so
+# such a net keeps the estimate of its new global route instead.
 proc eco_read_parasitics {spef} {
   global block corners out routed_nets cap_scale
   # The database escapes a bracket inside a name (u_clkctl/g_branch\[0\].idle_count\[3\]) and the SPEF
@@ -287,12 +285,17 @@ proc eco_repair_slew {} {
 # Timing repair leaves the clock gates' enable checks alone, and u_ahb's register-file gate, whose enable
 # compares partition status outputs with their copies, missed by 0.07 ns at sign-off's capacitance. Every
 # cell on a gating path under the margin is sped up.
+proc eco_gating_paths {margin} {
+  set gates [get_pins -quiet -of_objects [get_cells -hier -filter "ref_name =~ sg13g2_*lgcp*"] -filter "name == GATE"]
+  return [find_timing_paths -path_delay max -to $gates -group_path_count 50 -endpoint_path_count 1 -slack_max $margin]
+}
+
 proc eco_size_gating_paths {margin} {
   global slow_driver_slew
-  set gates [get_pins -quiet -of_objects [get_cells -hier -filter "ref_name =~ sg13g2_*lgcp*"] -filter "name == GATE"]
   set sized {}
-  foreach path_end [find_timing_paths -path_delay max -to $gates -group_path_count 50 -endpoint_path_count 1 \
-                      -slack_max $margin] {
+  foreach path_end [eco_gating_paths $margin] {
+    puts [format "eco: gating path to %s from %s, slack %.3f ns" [get_full_name [$path_end pin]] \
+      [get_full_name [get_property $path_end startpoint]] [get_property $path_end slack]]
     # A path's pins run from its endpoint back to the clock source. Only the data path, up to the
     # startpoint, is sized: the build of commit 7eb71a0, with a gating margin of 0.45 ns at the top, sized the
     # launch and capture clock buffers of these paths too, which moved u_ahb's registers 0.13 ns earlier and
@@ -454,8 +457,11 @@ proc eco_route {} {
   puts "eco: [detailed_route_num_drvs] routing violations"
 }
 
-# What a round leaves on its extraction: setup or hold misses, SRAM inputs over macro_input_slew and drivers
-# near the slew limit, or none.
+# What a round leaves on its extraction: setup or hold misses (a clock gate's enable check among them), SRAM
+# inputs over macro_input_slew and drivers near the slew limit, or none. A gating path between zero and its
+# margin is no miss: u_ahb's ahb_hready path reads about 0.08 ns with every cell at its largest size, and
+# counting it made every build run a third round, whose detailed route stopped without a message in a trial
+# on build C's routed top.
 proc eco_misses {} {
   global macro_input_slew
   set found {}
@@ -602,6 +608,11 @@ if {!$repair_on_routes} {
     set touched {}
     remove_fillers
     global_route -start_incremental -allow_congestion
+
+    # Gating paths are sized first, while every net is still timed on the extraction. Each cell that a
+    # later step sizes gets the global routes' estimate on its nets, on which the flat-timing path of
+    # build C read +0.42 ns against +0.015 ns extracted, so that the step found nothing under its margin.
+    eco_size_gating_paths $gating_margin
     eco_size_loaded_drivers
     eco_repair_slew
     eco_repair repair_timing -setup -setup_margin $final_setup_margin -skip_buffering -skip_buffer_removal \
@@ -609,7 +620,6 @@ if {!$repair_on_routes} {
     # Sign-off read a register, a nor3_1 and a nand3_1 at 1.1 to 1.2 ns of slew 0.12 ns worse than this
     # round did, so slow drivers are sized up to the first round's margin.
     eco_size_slow_drivers $setup_margin
-    eco_size_gating_paths $gating_margin
     eco_repair repair_timing -hold -hold_margin $final_hold_margin -setup_margin 0.0
     eco_delay_scan_hops
     eco_size_macro_drivers

@@ -11,7 +11,8 @@ if {[info exists ::env(REPORT_DB)]} {
   set db $::env(REPORT_DB)
 }
 
-# One corner a session, with the parasitics that OpenRCX extracts from the routed wires.
+# One corner a session, with the parasitics that OpenRCX extracts from the routed wires, read at sign-off's
+# scale for the corner. The SPEF left in the build folder is the nominal one, which the ECO scales itself.
 read_db $out/$db.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
@@ -21,7 +22,7 @@ extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_pa
 # into place whole.
 set spef $out/${db}_${mode}_$corner.spef
 write_spef $spef
-read_spef $spef
+read_scaled_spef $spef $corner
 file rename -force $spef $out/${db}_$corner.spef
 set ::clock_tree_built 1
 read_constraints constraints/$::env(LEVEL)/$mode.sdc

@@ -28,12 +28,16 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 
 # The date line of the SPEF is replaced, so that the file and its checksum stay the same from run to run.
+# Each corner's SPEF carries sign-off's capacitance scale for the corner (flow/lib/rc.tcl), and the views
+# below are timed on it.
 set spef $handoff/${design}_$corner.spef
 write_spef $spef.new
 set body [read_whole $spef.new]
 regsub {\*DATE "[^"\n]*"} $body {*DATE ""} body
-rewrite $spef $body
+rewrite $spef.nominal $body
 file delete $spef.new
+write_scaled_spef $spef.nominal $spef $corner
+file delete $spef.nominal
 read_spef $spef
 
 # timing view, written as the partition's abstract is
