@@ -38,15 +38,17 @@ file, those three included.
      - the block's constraints by mode, as signed off
    * - GDS, DEF, SPEF
      - ``build/handoff/swa_top/``, checksums in ``manifest.txt``
-     - the partitions' GDS merged in; SPEF of the flow's extraction, the same file at each corner
+     - the partitions' GDS merged in; SPEF of the flow's extraction for each corner
 
 ``make handoff-check`` reads the committed views back: pins and directions against the netlists and the top's
 use of the partition, bus order, the SDC against the ports, and each Liberty arc against the port paths of the
 final database within a stated tolerance.
 
 Both SDC files source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, so they read only where the sign-off
-command is installed. The SPEF files carry the flow's extraction, which the sign-off command scales by 1.12 at
-slow and 0.88 at fast; the Liberty views are written from the same extraction, unscaled.
+command is installed. Each corner's SPEF carries the flow's extraction with the sign-off command's
+capacitance scale for that corner (1.12 at slow, 1.0 at typical and 0.88 at fast, resistance unscaled), and
+each Liberty view is timed on its corner's SPEF. The partition's views that the top reads are written the same
+way.
 
 Instantiation
 -------------
