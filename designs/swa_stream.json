@@ -53,7 +53,8 @@
       "+test=contention",
       "+test=overflow",
       "+test=pause",
-      "+test=release"
+      "+test=release",
+      "+test=late_word"
     ]
   },
   "spec": "doc/interface.rst",

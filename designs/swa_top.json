@@ -60,7 +60,8 @@
       "+test=contention",
       "+test=overflow",
       "+test=pause",
-      "+test=release"
+      "+test=release",
+      "+test=late_word"
     ]
   },
   "spec": "doc/interface.rst",

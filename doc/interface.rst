@@ -20,7 +20,8 @@ Clocks and resets
    * - ``rst_core_n``
      - core reset, active low, asserted asynchronously and released synchronously to ``clk_core`` by the system
    * - ``clk_cam0`` .. ``clk_cam3``
-     - capture clocks, 13.468 ns, asynchronous to the core and to each other
+     - capture clocks, 13.468 ns, asynchronous to the core and to each other. A capture clock may stop between
+       two edges and resume.
    * - ``rst_cam0_n`` .. ``rst_cam3_n``
      - capture resets, active low, asserted asynchronously, released through a synchronizer in their own domain
 
@@ -118,6 +119,15 @@ that starts earlier is skipped as a frame in progress at enable is: it is not st
 is not counted in ``LOST``. Clearing ``CTRL.enable[N]`` while a frame is stored drops that frame in the same
 way. The disable drop also discards words that are still in the FIFO 16 cycles after ``enable`` falls, so while
 both slots are held it can take the end of the frame before as well, and ``LOST`` then counts one frame.
+
+The disable drop waits those 16 cycles and then flushes the FIFO. It counts one frame in ``LOST`` if a frame is in
+progress or words are in the FIFO or the packer when the wait ends, or if the flush then takes a word from the
+FIFO. The flush ends in the first cycle that finds the FIFO empty, and a word that reaches the core side after
+that is discarded with no count and no frame number. While the capture clock runs, every word that the capture
+side stores after ``enable`` falls reaches the core side within the wait. A capture clock that stops around the
+disable can hold such a word back until the flush has begun. A word that reaches the core side in the flush's
+first cycle is taken in the next cycle and counted. If a capture reset clears the FIFO in that next cycle, the
+word is lost with no count in ``LOST`` and no frame number, although the reset found it in the FIFO.
 
 A dropped frame is seen by software as a frame number whose announced blocks, if any, end without a block
 that has the last flag. Each of those blocks is complete and has the CRC of its own bytes. No block ever holds

@@ -117,6 +117,14 @@ edges. Each run checks itself, has a watchdog and ends with ``BENCH PASS`` or ``
        that overflows frees it in the camera cycle after the overflow. The run stops there, and must have had
        a trial without an overflow before it. The dropped frame counts in ``LOST`` and the next frame is stored
      - S3
+   * - late_word
+     - stream 0 alone. In each trial ``clk_cam0`` stops after the edge that registers the first word of a frame,
+       ``CTRL.enable[0]`` is cleared, and the clock resumes so that the word reaches the core side of the FIFO in
+       the last cycle of the disable drop's wait or in the first cycle of its flush, with ``rst_cam0_n`` falling
+       in the next cycle or not at all. ``LOST`` must count the word of the wait's last cycle although the reset
+       clears it, and the word of the flush's first cycle only without the reset. The frame stored after the
+       trials must take the frame number that follows the two counted words
+     -
 
 .. list-table:: Bench figures
    :header-rows: 1
@@ -132,11 +140,14 @@ edges. Each run checks itself, has a watchdog and ends with ``BENCH PASS`` or ``
      - longest latency of an uncontended request, from the cycle in which it is accepted to its first beat
      - at most 10
 
-Two runs are seen to fail on hand-made faults kept in ``tests/cases/`` and given to ``tests/run_bench.sh`` with
+Three runs are seen to fail on hand-made faults kept in ``tests/cases/`` and given to ``tests/run_bench.sh`` with
 ``--swap``. With ``swa_segment_late_flush.patch`` applied to ``rtl/swa_segment.sv`` the flush after a capture
 reset waits out the 16-cycle stop timer, and cam_reset fails because the frame 12 cycles after the short reset
 is not stored. With ``swa_cap_marker_when_full.patch`` applied to ``rtl/swa_cap.sv`` the abort marker is written
-only into a full FIFO, and release hangs after its overflow because the stream stores no further frame.
+only into a full FIFO, and release hangs after its overflow because the stream stores no further frame. With
+``swa_packer_pop_while_discarding.patch`` applied to ``rtl/swa_packer.sv`` the packer pops whenever it discards,
+with or without a word, and late_word fails because ``LOST`` counts the word that the capture reset cleared in the
+flush and the frame stored after the trials is numbered one too high.
 
 The partition's sign-off configuration plants ``tests/faults/fifo_pointer_binary_bit.patch`` as a fault that the
 bench must catch. It sends bit 0 of the FIFO write pointer's binary count across the clock crossing in place of

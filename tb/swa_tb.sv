@@ -70,6 +70,18 @@ module swa_tb;
   // of a block
   localparam int SearchCycles = 3000;
 
+  // The late_word run holds the first word of a frame at camera 0's pins, with clk_cam0 stopped, while
+  // CTRL.enable[0] is cleared. The disable drop's flush begins FlushStart core edges after the edge that
+  // samples the write's address phase: CTRL takes the write at the next edge, the segment's input register
+  // one edge later, and the 16 cycles of waiting start at the edge after that. The stream is enabled
+  // LateEnable words before the lead-in's eof, and LateBlank keeps the gap before the frame under the 32
+  // cycles of STATUS.active, so the partition's clock runs while clk_cam0 is stopped.
+  localparam int FlushStart = 19;
+  localparam int LateLeadIn = 100;
+  localparam int LateEnable = 60;
+  localparam int LateBlank = 20;
+  localparam int LateWords = 64;
+
   // clocks
   real core_period = 9.7;
   logic clk_core = 0;
@@ -86,9 +98,16 @@ module swa_tb;
     forever #(core_period / 2.0) clk_core = ~clk_core;
   end
 
+  // the late_word run stops clk_cam0 low, and it rises again half a period after cam0_stop clears
+  bit cam0_stop = 0;
+
   initial begin
     #1.001;
-    forever #(CameraPeriod / 2.0) clk_cam0 = ~clk_cam0;
+    forever begin
+      #(CameraPeriod / 2.0) clk_cam0 = ~clk_cam0;
+      if (!clk_cam0 && cam0_stop)
+        wait (!cam0_stop);
+    end
   end
 
   initial begin
@@ -1846,6 +1865,88 @@ module swa_tb;
     final_checks(lines);
   endtask
 
+  // one frame of camera 0 whose first word waits at the pins while CTRL.enable[0] is cleared; the word shows on
+  // the core side shown edges after the write's address phase, and with reset set rst_cam0_n falls in the
+  // cycle after that
+  task automatic late_trial(int shown, bit reset, bit counted);
+    logic [31:0] value;
+    int lost;
+    string place;
+
+    u_ahb.read(RegStream, value);
+    lost = int'(value[15:0]);
+    camera_frame(0, LateLeadIn, LateLeadIn, LateBlank);
+    camera_frame(0, LateWords, LateWords, 0);
+    while (!(u_cam0.frame_words() == LateLeadIn && camera_to_eof(0) <= LateEnable))
+      cycles(1);
+    ctrl[0] = 1'b1;
+    u_ahb.write(RegCtrl, ctrl);
+
+    // stop after the edge that registers the frame's first word
+    while (!(u_cam0.frame_words() == LateWords && u_cam0.frame_position() == 1))
+      @(negedge clk_cam0);
+    @(posedge clk_cam0);
+    cam0_stop = 1;
+
+    ctrl[0] = 1'b0;
+    fork
+      u_ahb.write(RegCtrl, ctrl);
+    join_none
+    @(posedge clk_core iff (ahb_hsel && ahb_htrans == 2'b10 && ahb_hwrite && ahb_haddr == RegCtrl));
+
+    // the camera edge that writes the word comes about 2 ns before a core edge, and the FIFO's pointer
+    // synchronizer shows it one edge after that one
+    cycles(shown - 2);
+    #1.001;
+    cam0_stop = 0;
+    cycles(3);
+    #1.0;
+    if (reset)
+      u_cam0.reset_now(2);
+
+    while (!camera_idle(0))
+      cycles(16);
+    cycles(40);
+    if (counted) begin
+      streams[0].lost++;
+      streams[0].frame++;
+    end
+
+    place = $sformatf("at edge %0d of the drop, whose flush begins at edge %0d", shown, FlushStart);
+    if (reset)
+      place = {place, " and cleared by a capture reset in the next cycle"};
+    u_ahb.read(RegStream, value);
+    check(int'(value[15:0]) == lost + int'(counted),
+          $sformatf("late_word: LOST moved from %0d to %0d for a word shown %s, expected %0d", lost, value[15:0],
+                    place, lost + int'(counted)));
+    note($sformatf("late_word: word shown %s, LOST %0d", place, value[15:0]));
+  endtask
+
+  // words that reach the FIFO after a disable drop's wait, held back by a stopped camera clock
+  task automatic test_late_word();
+    int lines[4] = '{3, 0, 0, 0};
+
+    watchdog_ns = 100_000;
+    configure();
+
+    // in the wait's last cycle the word counts, even when a capture reset clears it in the next
+    late_trial(FlushStart - 1, 1, 1);
+
+    // in the flush's first cycle it counts only if the flush takes it before a capture reset clears it
+    late_trial(FlushStart, 1, 0);
+    late_trial(FlushStart, 0, 1);
+
+    // the next frame stored takes the number after those of the two counted words
+    camera_frame(0, LeadIn, LeadIn, 0);
+    camera_frame(0, 300, 100, 0);
+    enable_streams(4'b0001);
+    drain(50);
+    final_checks(lines);
+    check(streams[0].blocks == 1 && streams[0].lost == 2,
+          $sformatf("late_word: model closed %0d blocks and lost %0d frames on stream 0, the run planned 1 and 2",
+                    streams[0].blocks, streams[0].lost));
+  endtask
+
   // watchdog
   initial begin
     forever begin
@@ -1881,6 +1982,7 @@ module swa_tb;
       "overflow": test_overflow();
       "pause": test_pause();
       "release": test_release();
+      "late_word": test_late_word();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
 

@@ -81,6 +81,13 @@ module swa_tb_camera #(
     reset_release = 1;
   endfunction
 
+  // asserted at once, between camera edges, and released after length edges
+  function automatic void reset_now(int length);
+    rst_n = 1'b0;
+    reset_hold = length;
+    reset_release = 1;
+  endfunction
+
   function automatic void set_enable(bit on);
     if (!on && enabled) begin
       void'(streams[Id].drop_frame());
