@@ -233,11 +233,11 @@ lines and branches.
      - control
      - bar
    * - ``swa_stream``, both benches
-     - 27 of 30
+     - 28 of 30
      - 19 of 20
      - 26 of 30, 14 of 20
    * - ``swa_stream``, the top's bench alone
-     - 24 of 30
+     - 25 of 30
      - 19 of 20
      - 26 of 30, 14 of 20 at a release
    * - ``swa_top``
@@ -245,12 +245,13 @@ lines and branches.
      - 20 of 20
      - 26 of 30, 14 of 20
 
-The figures come from ``signoff run --only lock,design,bench,coverage,mutants`` on commit a5224c6, and
-``signoff run --only bench,coverage,mutants`` on commit f2d7d2b, with the line blanking in short_frames, gives
-the same at both levels, with coverage of 99.5% of lines and 97.9% of branches in the partition and 99.8% and
-99.0% at the top. A release run
-cannot be limited to one check, so the figures of the top's bench alone are the notes that the mutant check
-gives for a release. The partition's survivors of the top's bench alone are these:
+The partition's figures come from ``signoff run --only lock,design,bench,mutants`` on commit 5336880, which
+added the late_word run. The top's figures come from ``signoff run --only lock,design,bench,coverage,mutants`` on
+commit a5224c6. ``signoff run --only bench,coverage,mutants`` on commit f2d7d2b, with the line blanking in
+short_frames, gave the same mutant figures at both levels, with coverage of 99.5% of lines and 97.9% of
+branches in the partition and 99.8% and 99.0% at the top. A release run cannot be limited to one check, so the
+figures of the top's bench alone are the notes that the mutant check gives for a release (83.3% of all and
+95.0% of control mutants on commit 5336880). The partition's survivors of the top's bench alone are these:
 
 .. list-table::
    :header-rows: 1
@@ -265,14 +266,11 @@ gives for a release. The partition's survivors of the top's bench alone are thes
        the top's ports. The partition bench catches it.
    * - ``frame`` bit 22 held at zero
      - the frame number must first pass 2^22 frames
-   * - the packer's pop with ``word_valid`` held high while it discards
-     - it differs only when a word reaches the FIFO after the stream's flush has begun and a capture reset
-       clears it in the next cycle, and the wait before the flush lets no word arrive that late
    * - ``A_REN`` of a block macro held high during writes
      - it changes only the macro's output after a write, which the read register never passes on
 
 The mutants of the first two rows can be caught only at the partition's pins, which the top's bench may not reach (see Partition
-bench). A release counts the top's bench alone, so the partition stays below the release bar with 24 of 30.
+bench). A release counts the top's bench alone, so the partition stays below the release bar with 25 of 30.
 
 One control mutant survives both benches, within the control bar. It lets a release clear a slot that is not
 held, which differs only when a slot without an announced block is released, and u_cpl never does that.

@@ -1912,9 +1912,9 @@ module swa_tb;
       streams[0].frame++;
     end
 
-    place = $sformatf("at edge %0d of the drop, whose flush begins at edge %0d", shown, FlushStart);
+    place = $sformatf("at edge %0d after the write (flush at edge %0d)", shown, FlushStart);
     if (reset)
-      place = {place, " and cleared by a capture reset in the next cycle"};
+      place = {place, ", cleared by a capture reset in the next cycle"};
     u_ahb.read(RegStream, value);
     check(int'(value[15:0]) == lost + int'(counted),
           $sformatf("late_word: LOST moved from %0d to %0d for a word shown %s, expected %0d", lost, value[15:0],
