@@ -245,13 +245,14 @@ lines and branches.
      - 20 of 20
      - 26 of 30, 14 of 20
 
-The partition's figures come from ``signoff run --only lock,design,bench,mutants`` on commit 5336880, which
-added the late_word run. The top's figures come from ``signoff run --only lock,design,bench,coverage,mutants`` on
+The partition's figures come from ``signoff run --only lock,design,bench,mutants`` on the change that added
+the late_word run (commit ddc73a5, measured on a commit with the same RTL, bench and sign-off files before it
+was applied to main). The top's figures come from ``signoff run --only lock,design,bench,coverage,mutants`` on
 commit a5224c6. ``signoff run --only bench,coverage,mutants`` on commit f2d7d2b, with the line blanking in
 short_frames, gave the same mutant figures at both levels, with coverage of 99.5% of lines and 97.9% of
 branches in the partition and 99.8% and 99.0% at the top. A release run cannot be limited to one check, so the
 figures of the top's bench alone are the notes that the mutant check gives for a release (83.3% of all and
-95.0% of control mutants on commit 5336880). The partition's survivors of the top's bench alone are these:
+95.0% of control mutants on commit ddc73a5). The partition's survivors of the top's bench alone are these:
 
 .. list-table::
    :header-rows: 1
@@ -271,6 +272,13 @@ figures of the top's bench alone are the notes that the mutant check gives for a
 
 The mutants of the first two rows can be caught only at the partition's pins, which the top's bench may not reach (see Partition
 bench). A release counts the top's bench alone, so the partition stays below the release bar with 25 of 30.
+
+A capture reset on an enabled stream whose clock runs does not count a frame whose first words are still in
+the FIFO when the reset arrives within three core cycles of the camera edge that wrote them. In a scratch
+simulation a reset 3 core edges after that camera edge left ``LOST`` unchanged and gave the frame no number,
+and one at 4 edges counted it, as the capture-reset rule in :doc:`interface` requires. No run of either bench
+reaches that window, because the bench keeps its resets 48 words from the start of a frame. It is an open
+finding, neither fixed in the RTL nor settled in the specification.
 
 One control mutant survives both benches, within the control bar. It lets a release clear a slot that is not
 held, which differs only when a slot without an announced block is released, and u_cpl never does that.
