@@ -12,6 +12,10 @@ source flow/$::env(LEVEL)/eco.tcl
 if {![info exists gating_margin]} {
   set gating_margin $setup_margin
 }
+# rounds on the routed level at most
+if {![info exists last_round]} {
+  set last_round 5
+}
 set_thread_count $::env(NUM_THREADS)
 set out $::env(FLOW_OUT)
 
@@ -591,15 +595,16 @@ if {!$repair_on_routes} {
 
   # The second round sees the first one's detailed routes, which differ from their global routes most where
   # they detour round the macros (an index macro data pin at 0.72 ns after the first round). It only sizes
-  # cells and delays hops, so few nets are routed again. A third round runs only where the second one's
-  # routes leave a setup or hold miss or an SRAM input over macro_input_slew on its own extraction: the
-  # second round of commit 6758210 rerouted that data pin round the macro after sizing its driver, and
-  # sign-off read 0.717 ns on it.
-  foreach round {2 3} {
+  # cells and delays hops, so few nets are routed again. Another round runs while the last one's routes leave
+  # a setup or hold miss, an SRAM input over macro_input_slew or a driver near the slew limit on its own
+  # extraction, up to last_round. The second round of commit 6758210 rerouted that data pin round the macro
+  # after sizing its driver, and sign-off read 0.717 ns on it. In build D of commit 53c0bd4 the third round
+  # left u_router's credit[3] at -0.180 ns, which had met timing before it, and no round followed.
+  for {set round 2} {$round <= $last_round} {incr round} {
     eco_extract
-    if {$round == 3} {
+    if {$round > 2} {
       set misses [eco_misses]
-      puts "eco: after round 2, $misses"
+      puts "eco: after round [expr {$round - 1}], $misses"
       if {$misses eq "none"} {
         break
       }
@@ -612,7 +617,9 @@ if {!$repair_on_routes} {
     # Gating paths are sized first, while every net is still timed on the extraction. Each cell that a
     # later step sizes gets the global routes' estimate on its nets, on which the flat-timing path of
     # build C read +0.42 ns against +0.015 ns extracted, so that the step found nothing under its margin.
-    eco_size_gating_paths $gating_margin
+    # On the extraction the final setup margin serves, as for timing repair. At the first round's 0.2 ns,
+    # build D's third round sized five u_router cells of a path at +0.199 ns.
+    eco_size_gating_paths $final_setup_margin
     eco_size_loaded_drivers
     eco_repair_slew
     eco_repair repair_timing -setup -setup_margin $final_setup_margin -skip_buffering -skip_buffer_removal \
@@ -636,6 +643,7 @@ if {[info exists eco_constraints_shifted]} {
 }
 if {$repair_on_routes} {
   eco_extract
+  puts "eco: after the last round, [eco_misses]"
 } else {
   estimate_parasitics -global_routing
 }
