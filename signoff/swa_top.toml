@@ -1,6 +1,10 @@
 include = "signoff/swa_top.limits.toml"
 design = "designs/swa_top.json"
 
+# The kit's latch-up deck had not finished on the flat top after the default 180 minutes in the run on
+# build C, so every time-out is tripled.
+patience = 3
+
 # the layout judged: the ECO of the routed top by default, or a stage's database for early drafts (-D stage=5_place)
 [vars]
 stage = "eco"
