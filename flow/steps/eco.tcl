@@ -622,8 +622,11 @@ if {!$repair_on_routes} {
     eco_size_gating_paths $final_setup_margin
     eco_size_loaded_drivers
     eco_repair_slew
+    # Pin swaps are left out here. In build E of commit 7992f15 each later round mended its worst path by
+    # pin swaps alone, and the round's own routes then left u_router's credit[3] or stage_data[75] at a
+    # similar miss (-0.137, -0.184 and -0.118 ns after rounds 2, 3 and 4).
     eco_repair repair_timing -setup -setup_margin $final_setup_margin -skip_buffering -skip_buffer_removal \
-      -skip_gate_cloning
+      -skip_gate_cloning -skip_pin_swap
     # Sign-off read a register, a nor3_1 and a nand3_1 at 1.1 to 1.2 ns of slew 0.12 ns worse than this
     # round did, so slow drivers are sized up to the first round's margin.
     eco_size_slow_drivers $setup_margin
