@@ -15,30 +15,25 @@ The specification is in `doc/` (start at `doc/index.rst`; ports and registers in
 
 ## Status
 
-The design is not signed off. Flat timing across the two levels misses by 0.030 ns on one path, after three
-attempts, and a release of the partition misses its mutant bar; both stand in `signoff/pending`. Figures come
-from build C of commit a1ef268 (`runs/rebuild_a1ef268.rst`), whose databases, views and GDS the sign-off runs
-below judged. Build C began from the build folder of earlier builds, not from an empty one; the last
-`make signoff` from a clean checkout with an empty build folder was that of commit 752aa63
-(`runs/release_1_0.rst`).
+The design is not signed off. The figures in the table come from build C of commit a1ef268
+(`runs/rebuild_a1ef268.rst`) where no later build is named. Builds D and E (`runs/rebuild_53c0bd4.rst`) are
+the runs of this flow's latest changes, and neither is signed off.
 
-- `swa_stream` gives SIGNOFF PASS (31 checks) on build C, at commit a1ef268. Its database, GDS and views are
-  those of the release build by checksum. With `--release` (build A of commit 7eb71a0, same partition files)
-  it fails on mutants alone: the top's bench catches 24 of the partition's 30 (bar 26).
-- `swa_top`: the sign-off run on build C at commit 475d4eb had passed, by 04:21 UTC, every check but DRC and
-  faults, which had not reported: slack 42 of 42, electrical 20 of 20, routing 6 of 6, LVS 12 of 12, IR drop
-  and the rest. One of the kit's DRC decks was still running after 2 hours 45 minutes, and eight had ended,
-  so the run's verdict is not known. A first run at commit e43ae41 had failed electrical only because `signoff/pending` still held
-  the slew row of build A, which nothing failed under any more.
-- The ECO now buffers a gating-path cell that has no larger size where it drives its wire slowly, and its
-  later rounds repair drivers near the slew limit. The second change cleared the slew miss of build A. The
-  first did not reach the flat-timing path, because within an ECO round that path is timed on global-route
-  estimates, where it reads +0.42 ns (`runs/rebuild_a1ef268.rst`).
-- Commit 8fb6d7d tried a fourth change to the ECO: rounds 2 and 3 size gating paths before any other step,
-  and a gating path under its margin counts as a miss. A trial of it on build C's routed top found the
-  flat-timing path at +0.013 ns in round 2 and sized it, and after the round the gate's worst enable path read
-  +0.084 ns on the ECO's extraction. The trial's third round then stopped in detailed routing without a
-  message, so the change was reverted, and the flow at the head of main is build C's.
+- `swa_stream` gives SIGNOFF PASS (31 checks) on build D, in the run of `make signoff` from a clean checkout
+  of commit 53c0bd4 with an empty build folder, and again at commit 7f155a3, which adds the bench run
+  late_word. Its layout is build C's by checksum. A release still misses the mutant bar: the top's bench
+  alone catches 25 of the partition's 30 mutants (bar 26).
+- `swa_top` on build C: the sign-off run at commit 475d4eb passed every check but DRC (slack 42 of 42,
+  electrical 20 of 20, routing 6 of 6, LVS 12 of 12, IR drop 0.05%). DRC failed because the kit's latch-up
+  deck had not finished within the command's 180 minutes. Commit c4a4311 sets `patience = 3` for the top, and
+  no run has used it yet.
+- The partition's views, the flow's reports and the hand-off SPEF and Liberty are now timed on the
+  extraction scaled as sign-off scales it (commit 4c9295e). On build D the ECO's report and flat timing then
+  read the same worst path at the same -0.180 ns, where build C's views had hidden 0.045 ns.
+- Build D's top ECO left `u_router/credit[3]` at -0.180 ns after its third round. Build E (commit 7992f15)
+  runs further rounds while a miss remains. Its rounds 3 to 5 each mended the worst path by pin swaps alone
+  and left the other of two u_router paths missing by a similar amount on their own routes. The head of
+  main leaves pin swaps out of the later rounds. That change has not been run yet.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -48,15 +43,15 @@ below judged. Build C began from the build folder of earlier builds, not from an
 | swa_stream DRC, LVS, antennas, routing | clean | clean | same |
 | swa_stream static IR drop | at most 2.0% | passes (estimate, supplies ideal at the TopMetal1 pins) | same |
 | swa_stream die area goal | at most 1,730,000 um2 | 1,688,510 um2 | same |
-| swa_stream mutants, own and partition bench | 85% of 30, 70% of 20 control | 27 of 30, 19 of 20 | same |
-| swa_stream mutants, top bench alone (release) | 26 of 30 | 24 of 30, 19 of 20 | partition `--release`, build A (same partition files) |
+| swa_stream mutants, own and partition bench | 85% of 30, 70% of 20 control | 28 of 30, 19 of 20 | partition sign-off at commit 7f155a3, build D |
+| swa_stream mutants, top bench alone (release) | 26 of 30 | 25 of 30, 19 of 20 | same (the check's release figure) |
 | swa_top setup and hold slack, both modes | at least 0 | +0.087 ns (slow, max RC), +0.081 ns (fast, min RC) | top sign-off, build C |
 | swa_top slew, capacitance, fanout | at most the Liberty limits | passes (20 of 20 items) | same |
 | swa_top routing, LVS | clean | routing 6 of 6, LVS 12 of 12 items | same |
 | swa_top static IR drop | at most 1.0% | 0.05% (estimate, supplies ideal at the TopMetal2 pins) | same |
 | core clock skew over both levels | at most 0.7 ns | 0.617 ns at slow (max RC), 0.307 ns at fast (min RC) | `make skew`, build C |
 | insertion: all, to a partition pin, inside a partition | 5.1, 2.5, 2.6 ns | 4.314, 2.442, 1.817 ns at slow | same |
-| flat timing across both levels | at least 0 | setup -0.030 ns (func, slow), hold +0.017 ns (fast) | `make flat-timing`, build C |
+| flat timing across both levels | at least 0 | setup -0.030 ns (func, slow), hold +0.017 ns (fast); build D -0.180 ns and +0.017 ns | `make flat-timing`, builds C and D |
 | idle standard-cell power | at most 15% of sustained | 9.7% (6.356 against 65.733 mW, typical; estimate) | `make idle-power`, build C |
 | scan shift through every chain | every chain | 48 chains, 18,948 flops, longest 478; partition alone 10 chains | `make scan-shift`, build C |
 | trace against the sky130 reference | every cycle equal | 15,338 cycles, every port equal | `make trace`, build C |
@@ -92,19 +87,26 @@ Generated files go to `build/`. Nothing in it is committed.
 
 ## Open
 
-- Flat timing: setup -0.030 ns on build C, on the same path as in build B, from u_stream2's `sts_lines[9]` to
-  the enable of u_ahb's register-file gate (`signoff/pending`). Three attempts missed it: a gating margin of
-  0.45 ns (build A, which also sized clock buffers and broke skew), sizing the data path alone (build B), and
-  buffering cells that have no larger size (build C). What limits it: inside an ECO round the path is timed
-  on global-route estimates (+0.42 ns) and never under the margin, and the partition's Liberty views are
-  written from the nominal extraction, which reads this path 0.045 ns better than sign-off's RC does. The
-  fixes are known (`runs/rebuild_a1ef268.rst`); the second needs the top rebuilt from placement.
-- `swa_stream` mutants at a release: 24 of 30 by the top's bench alone (bar 26). Three survivors change only
-  partition pins that the top's bench cannot observe, since a bench may not reach inside `dut`, and three
-  are unreachable (`doc/verification.rst`).
-- `--release` has not been run on the top: with flat timing open, a release cannot pass.
-- The top's sign-off verdict on build C: DRC and faults had not reported when this was written.
-- `make signoff` from an empty build folder has not been run since commit 752aa63.
+- Flat timing (`signoff/pending`): build C missed by 0.030 ns into u_ahb's register-file gate, and build D by
+  0.180 ns into `u_router/credit[3]`. Attempts so far: a gating margin of 0.45 ns (build A), sizing the data
+  path alone (build B), buffering cells without a larger size (build C), views and reports at sign-off's
+  RC with gating paths sized first in the later ECO rounds (build D), and further ECO rounds while a miss
+  remains (build E). The ECO's later rounds now oscillate between two u_router paths through pin swaps, and
+  the head's change (no pin swaps in the later rounds) has not been run.
+- The top's DRC verdict: the kit's latch-up deck runs longer than 180 minutes on the flat top, and the run
+  with `patience = 3` has not been made. A top sign-off run therefore takes more than 3.5 hours.
+- `swa_stream` mutants at a release: 25 of 30 by the top's bench alone (bar 26). Three survivors change only
+  partition pins that the top's bench cannot observe, since a bench may not reach inside `dut`, and two are
+  unreachable in a short run (`doc/verification.rst`).
+- A capture reset within three core cycles of a frame's first camera edge leaves that frame uncounted in
+  `LOST`, against the interface specification's capture-reset rule. It is neither fixed nor tested
+  (`doc/verification.rst`).
+- `--release` has not been run on the top, since flat timing is open.
+- `make signoff` from an empty build folder ran at commit 53c0bd4 (build D) through both builds, the
+  partition's sign-off and the own scripts; its top sign-off run was stopped, because the committed top views
+  were build C's. No run of it has ended with the top's verdict since commit 752aa63.
+- The committed top views under `handoff/swa_top/` are build C's, written before the views took sign-off's
+  RC scale, so they are not what the head of main builds. The partition's views are build D's.
 - CI's early run of swa_stream reads a database from before scan stitching, so one scan exception matches no
   path there; it stands in `signoff/pending` and passes in the full run.
 
@@ -115,12 +117,13 @@ script passing, and `make signoff` from a clean checkout reproducing the figures
 
 - Delivered, under `handoff/`: the LEF, Liberty (slow, typical, fast), netlists (logical and for LVS) and SDC of
   `swa_top` and of `swa_stream`, and the sky130 reference netlist, each with a generator header and a manifest
-  that also gives the checksums of the GDS, DEF and SPEF left in `build/handoff/`. They are build C's. The
-  sign-off command's `rebuilt` check proves the committed views equal to the built ones (11 of 11 at the top,
-  9 of 9 in the partition).
-- Rebuild: `make signoff NUM_THREADS=8 SIGNOFF_JOBS=13 SIGNOFF_JOBS_STREAM=6 SIGNOFF_ARGS=--record` from a clean
-  checkout with `build/` empty. Wall times of the last run from an empty build folder (commit 752aa63,
-  `runs/release_1_0.rst`): the partition 22 min, the top with its views 144 min, the partition's sign-off 31 min
-  beside the top's build. Build C's top ECO took 97 minutes with two rounds, and its sign-off run on 8 cores had not ended after 3 hours 5 minutes, one DRC deck still running.
+  that also gives the checksums of the GDS, DEF and SPEF left in `build/handoff/`. The partition's are build
+  D's (its sign-off `rebuilt` check passed 9 of 9 at commits 53c0bd4 and 7f155a3), the top's and the
+  reference's are build C's (11 of 11 in build C's run).
+- Rebuild: `make signoff NUM_THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_JOBS_STREAM=4 SIGNOFF_ARGS=--record` from a clean
+  checkout with `build/` empty. Wall times of build D (commit 53c0bd4, `runs/rebuild_53c0bd4.rst`): the
+  partition 36 min, its sign-off 44 min beside the top's build, the top with its views 129 min (52 to
+  detailed routing, 63 in a three-round ECO). The top's sign-off run took 3 hours 21 minutes on build C and
+  stopped on the DRC time-out, so a whole run takes more than six hours.
 - The integrator's guide is `doc/integration.rst`; `doc/release_notes.rst` lists the changes since the first
   full pass.
