@@ -165,8 +165,8 @@ the mean clock arrival inside the block. The SDC adds the following.
      - passes (20 of 20 items)
      - same
    * - setup and hold across both levels
-     - setup -0.030 ns at slow, hold +0.017 ns at fast
-     - ``make flat-timing`` on build C, sign-off's RC
+     - setup -0.030 ns at slow, hold +0.017 ns at fast (build D -0.180 ns and +0.017 ns)
+     - ``make flat-timing`` on builds C and D, sign-off's RC
 
 Supplies
 --------
@@ -325,18 +325,30 @@ The design is not signed off. The items below miss their limits or have not been
      - cause
    * - setup across both levels
      - at least 0
-     - -0.030 ns in build C, as in build B; -0.168 ns in build A
+     - -0.030 ns in build C, -0.180 ns in build D
      - ``make flat-timing``, sign-off's RC
-     - The path from u_stream2's ``sts_lines[9]`` to u_ahb's register-file gate. Three ECO changes missed it
-       (``runs/rebuild_a1ef268.rst``). Inside an ECO round the path is timed on global-route estimates, where
-       it reads +0.42 ns, and the partition's Liberty views are written from the nominal extraction, which
-       reads it 0.045 ns better than sign-off's maximum RC.
+     - In build C the path from u_stream2's ``sts_lines[9]`` to u_ahb's register-file gate, which the
+       partition's views, then written from the nominal extraction, read 0.045 ns better than flat timing.
+       With the views at sign-off's RC (build D) the worst path runs from ``u_clkctl/g_branch[2].en_next`` to
+       ``u_router/credit[3]``, and the ECO's later rounds traded it against ``u_router/stage_data[75]``
+       through pin swaps (build E, ``runs/rebuild_53c0bd4.rst``).
    * - ``swa_stream`` mutants caught by the top's bench alone
      - 26 of 30
-     - 24 of 30
-     - partition sign-off run with ``--release`` on build A (same partition files as build C)
-     - Three survivors change only partition pins that the top's bench cannot observe, and three are
-       unreachable (:doc:`verification`).
+     - 25 of 30
+     - partition sign-off run at commit 7f155a3 on build D
+     - Three survivors change only partition pins that the top's bench cannot observe, and two are
+       unreachable in a short run (:doc:`verification`).
+   * - DRC of the top
+     - clean
+     - not judged
+     - sign-off run of ``swa_top`` on build C
+     - The kit's latch-up deck had not finished within the command's 180 minutes. The top's configuration
+       now triples every time-out, and no run has used it yet.
+   * - frame count after a capture reset
+     - every frame that a reset drops is counted in ``LOST``
+     - a reset within three core cycles of a frame's first camera edge is not counted
+     - scratch simulation (:doc:`verification`)
+     - Neither fixed in the RTL nor settled in the specification.
    * - sign-off of the top with ``--release``
      - SIGNOFF PASS
      - not run
@@ -344,9 +356,9 @@ The design is not signed off. The items below miss their limits or have not been
      - A release cannot pass while flat timing is open.
    * - ``make signoff`` from an empty build folder
      - reproduces the figures
-     - last run at commit 752aa63
+     - build D, commit 53c0bd4, without the top's sign-off verdict
      -
-     - Build C began from the folders of earlier builds.
+     - The committed top views were build C's, so the top's run was stopped once ``rebuilt`` had failed.
    * - scan exception in CI's early run of ``swa_stream``
      - matches a path
      - matches none

@@ -39,9 +39,13 @@ and cell-count scripts still missed. The changes since then are listed by area.
      - Extraction between rounds runs in a session of its own on a copy of the database, because
        ``extract_parasitics`` dropped the router's patches and left 9,854 Min_Area faults in the release build. A cell on a gating path that has no larger size is buffered where it drives its wire slowly, and the
        later rounds size up or buffer every driver within 10% of the library's slew limit, which cleared the
-       top's slew miss of build A (build C, ``runs/rebuild_a1ef268.rst``).
+       top's slew miss of build A (build C, ``runs/rebuild_a1ef268.rst``). The later rounds size gating paths
+       first, at the final setup margin, go on while a round leaves a miss, up to five, and make no pin swaps
+       (builds D and E, ``runs/rebuild_53c0bd4.rst``; the last change not yet run).
    * - flow
      - Synthesis is stamped with the files, settings and cells it reads. GDS is written without time stamps.
+       The partition's views, the final and ECO reports and the hand-off SPEF and Liberty are timed on the
+       extraction scaled as sign-off scales it.
        ``make signoff`` builds the reference netlist and the hand-off views, runs the partition's sign-off
        while the top is built and the own scripts beside the top's sign-off, and prints each step's start.
    * - scripts
@@ -51,7 +55,7 @@ and cell-count scripts still missed. The changes since then are listed by area.
        clock-figures`` writes the clock tree figures of a build, and ``scripts/path_excerpt.py`` the worst path
        of a timing report.
    * - bench
-     - Runs ``release`` and ``pause`` are new, ``cam_reset`` ends with a short capture reset and a frame soon
+     - Runs ``release``, ``pause`` and ``late_word`` are new, ``cam_reset`` ends with a short capture reset and a frame soon
        after it, and ``short_frames`` adds line blanking that pauses the camera at every FIFO pointer value.
    * - hand-off
      - ``make handoff`` writes GDS, LEF, Liberty at three corners, netlists, DEF, SPEF, SDC and a manifest for
