@@ -117,8 +117,15 @@ alone, with no cell sized or moved, and its own routes then showed the other pat
    eco: after round 4, setup -0.118 ns                                    (stage_data[75])
    eco: after the last round, setup -0.184 ns
 
-The commit that follows 7992f15 leaves pin swaps out of the later rounds, so that timing repair has to size
-cells there. It has not been run. A scratch session that tried sizing alone on build D's extraction, without
+Commit df0e989 leaves pin swaps out of the later rounds, so that timing repair has to size cells there. A
+trial of its ECO (commit 18d7d25, run directly with ``NUM_THREADS=8`` on a copy of build D's routed top,
+09:42 to beyond 10:37) repeated round 1, sized 38 cells in round 2's timing repair (-0.470 to -0.024 ns on the
+global routes' estimate), routed 92 nets again, and then found no miss on its own extraction::
+
+   eco: 44 cells new, resized or moved, 92 nets routed again
+   eco: after round 2, none
+
+Its database, reports, flat timing and sign-off had not been reached at landing. A scratch session that tried sizing alone on build D's extraction, without
 the ECO's global routes, stopped with a segmentation fault in ``repair_timing`` and gave no figure. The
 ECO's count of changed cells leaves pin swaps out (rounds 4 and 5 report 0 cells and 0 nets), although the
 swapped nets were routed again by the incremental router, and no LVS has been run on build E.

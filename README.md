@@ -33,7 +33,9 @@ the runs of this flow's latest changes, and neither is signed off.
 - Build D's top ECO left `u_router/credit[3]` at -0.180 ns after its third round. Build E (commit 7992f15)
   runs further rounds while a miss remains. Its rounds 3 to 5 each mended the worst path by pin swaps alone
   and left the other of two u_router paths missing by a similar amount on their own routes. The head of
-  main leaves pin swaps out of the later rounds. That change has not been run yet.
+  main leaves pin swaps out of the later rounds. In a trial of that ECO on a copy of build D's routed top,
+  started at commit 18d7d25 outside make, round 2 left no miss on its own extraction (`eco: after round 2,
+  none`). The trial's database, flat timing and sign-off had not been reached at landing.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -91,8 +93,9 @@ Generated files go to `build/`. Nothing in it is committed.
   0.180 ns into `u_router/credit[3]`. Attempts so far: a gating margin of 0.45 ns (build A), sizing the data
   path alone (build B), buffering cells without a larger size (build C), views and reports at sign-off's
   RC with gating paths sized first in the later ECO rounds (build D), and further ECO rounds while a miss
-  remains (build E). The ECO's later rounds now oscillate between two u_router paths through pin swaps, and
-  the head's change (no pin swaps in the later rounds) has not been run.
+  remains (build E). Build E's later rounds oscillated between two u_router paths through pin swaps. With
+  the head's change (no pin swaps in the later rounds) a trial ECO's round 2 left no miss on its own
+  extraction, and its flat timing has not been run.
 - The top's DRC verdict: the kit's latch-up deck runs longer than 180 minutes on the flat top, and the run
   with `patience = 3` has not been made. A top sign-off run therefore takes more than 3.5 hours.
 - `swa_stream` mutants at a release: 25 of 30 by the top's bench alone (bar 26). Three survivors change only
