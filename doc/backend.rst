@@ -287,9 +287,10 @@ fail.
 Figures
 -------
 
-The runs are recorded in ``runs/``. These are the figures from ``make eco-report`` at both levels, with nominal
-RC, for the build of commit 303402f. Arrival is the clock latency at a register's clock pin, midway
-between early and late, as the port budgets count it.
+The runs are recorded in ``runs/``. These are the figures from ``make eco-report`` at both levels of build F
+(commit acba4f2), on the extraction scaled as the sign-off command scales it (capacitance 1.12 times at slow
+and 0.88 times at fast). Arrival is the clock latency at a register's clock pin, midway between early and
+late, as the port budgets count it.
 
 .. list-table::
    :header-rows: 1
@@ -305,29 +306,28 @@ between early and late, as the port budgets count it.
      - 0.000 ns (none negative)
      -
    * - worst hold slack, func and shift
-     - +0.150 ns
-     - +0.038 ns
-     - +0.181 ns
-     - +0.086 ns
+     - +0.188 ns
+     - +0.017 ns
+     - +0.210 ns
+     - +0.050 ns
    * - ``clk_core`` arrival at the level's registers
-     - 1.301 to 1.708 ns
-     - 0.576 to 0.759 ns
-     - 3.357 to 4.106 ns
-     - 1.548 to 2.148 ns
+     - 1.359 to 1.795 ns
+     - 0.574 to 0.755 ns
+     - 3.654 to 4.316 ns
+     - 1.519 to 1.799 ns
    * - ``clk_core`` arrival at macros and partition pins
-     - 1.480 ns
+     - 1.546 ns
      - 0.670 ns
-     - 2.168 to 2.890 ns
-     - 1.055 to 1.358 ns
+     - 2.277 to 2.904 ns
+     - 0.980 to 1.175 ns
    * - ``clk_cam`` arrival at registers or partition pins
-     - 1.101 to 1.256 ns
-     - 0.486 to 0.560 ns
-     - 0.074 to 0.286 ns
-     - 0.034 to 0.211 ns
+     - 1.125 to 1.270 ns
+     - 0.478 to 0.541 ns
+     - 0.078 to 0.428 ns
+     - 0.031 to 0.269 ns
 
-The partition's registers are reached 1.30 to 1.71 ns after its pin, within its 2.6 ns, and the top reaches
-the partition pins at 2.19 to 2.30 ns, within its 2.5 ns. The skew script reads the same databases with the
-capacitance that the sign-off command times, 1.12 times this at slow and 0.88 times at fast. At slow the
-partition's registers are then reached 1.35 to 1.78 ns after the pin and the pins at 2.27 to 2.39 ns, and the
-latest core register at 4.35 ns. Over all core registers of both levels the skew is 0.861 ns at slow and
-0.527 ns at fast, against 0.7 ns (scripts of commit deb28d3 on the build of commit 303402f).
+The partition's registers are reached 1.36 to 1.80 ns after its pin, within its 2.6 ns, and the top reaches
+the partition pins at 2.30 to 2.34 ns, within its 2.5 ns (``make skew``). Over all core registers of both
+levels the skew is 0.672 ns at slow and 0.300 ns at fast, against 0.7 ns, and the latest core register is
+reached at 4.354 ns (``make skew`` on build F). The partition's hold of +0.017 ns at fast is its own report's
+figure; the sign-off command reads +0.035 ns there.

@@ -4,8 +4,8 @@ Integration
 ``swa_top`` is delivered as a hard block of 4482.24 x 3364.20 um that contains the four ``swa_stream``
 partitions (u_stream0 to u_stream3) and the three top SRAM macros. It has no parameters. The chip connects it
 to the AHB-Lite fabric, four camera receivers, the PCIe controller that serves the SSD, and the chip's test
-controller. Unless a run is named, the figures below come from build C of commit a1ef268, whose ECO
-databases both sign-off runs judged (``runs/rebuild_a1ef268.rst``).
+controller. Unless a run is named, the figures below come from build F of commit acba4f2, whose ECO
+databases both sign-off runs judged (``runs/rebuild_acba4f2.rst``).
 
 Hand-off views
 --------------
@@ -110,7 +110,7 @@ Clocks and resets
 
 The port budgets count from the mean clock arrival at the block's registers, so the chip must balance the block's
 ``clk_core`` pin as a sink that adds the block's own insertion delay. At the top's registers the mean arrival is
-3.790 ns at slow, 2.470 ns at typical and 1.717 ns at fast (``make LEVEL=swa_top eco-report`` of build C, the
+3.904 ns at slow, 2.445 ns at typical and 1.622 ns at fast (``make LEVEL=swa_top eco-report`` of build F, the
 flow's extraction). The
 arrivals of both clocks at each level are given in :doc:`backend`, section Figures.
 
@@ -156,17 +156,17 @@ the mean clock arrival inside the block. The SDC adds the following.
      - result
      - run
    * - setup, both modes
-     - +0.087 ns at slow (u_stream2's ``sts_lines[9]`` to u_ahb's register-file gate)
-     - sign-off run of ``swa_top`` on build C, at commit 475d4eb
+     - +0.138 ns at slow (``ahb_haddr[6]`` to u_ahb's ``read_select[8]``)
+     - sign-off run of ``swa_top`` on build F, at commit acba4f2
    * - hold, both modes
-     - +0.081 ns at fast
+     - +0.084 ns at fast
      - same
    * - slew, capacitance, clock-pin slew
-     - passes (20 of 20 items)
+     - passes (19 of 19 items)
      - same
    * - setup and hold across both levels
-     - setup -0.030 ns at slow, hold +0.017 ns at fast (build D -0.180 ns and +0.017 ns)
-     - ``make flat-timing`` on builds C and D, sign-off's RC
+     - setup +0.026 ns at slow (the same AHB-Lite path), hold +0.017 ns at fast
+     - ``make flat-timing`` on build F, sign-off's RC
 
 Supplies
 --------

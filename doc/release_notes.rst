@@ -41,7 +41,8 @@ and cell-count scripts still missed. The changes since then are listed by area.
        later rounds size up or buffer every driver within 10% of the library's slew limit, which cleared the
        top's slew miss of build A (build C, ``runs/rebuild_a1ef268.rst``). The later rounds size gating paths
        first, at the final setup margin, go on while a round leaves a miss, up to five, and make no pin swaps
-       (builds D and E, ``runs/rebuild_53c0bd4.rst``; the last change not yet run).
+       (builds D and E, ``runs/rebuild_53c0bd4.rst``). Without pin swaps the top's second round left no miss,
+       and flat timing passed for the first time (build F, ``runs/rebuild_acba4f2.rst``).
    * - flow
      - Synthesis is stamped with the files, settings and cells it reads. GDS is written without time stamps.
        The partition's views, the final and ECO reports and the hand-off SPEF and Liberty are timed on the

@@ -252,7 +252,7 @@ commit a5224c6. ``signoff run --only bench,coverage,mutants`` on commit f2d7d2b,
 short_frames, gave the same mutant figures at both levels, with coverage of 99.5% of lines and 97.9% of
 branches in the partition and 99.8% and 99.0% at the top. A release run cannot be limited to one check, so the
 figures of the top's bench alone are the notes that the mutant check gives for a release (83.3% of all and
-95.0% of control mutants on commit ddc73a5). The partition's survivors of the top's bench alone are these:
+95.0% of control mutants on commit ddc73a5, and again in the full run at commit acba4f2). The partition's survivors of the top's bench alone are these:
 
 .. list-table::
    :header-rows: 1
@@ -317,22 +317,22 @@ Project scripts
        placement by kind
      - placed total within 10% of the size table's (:doc:`architecture`, section Sizes), final total reported
        against its planned final count
-     - passes, 78,527 placed (+2.0% against 77,000), 103,262 final
+     - passes, 78,959 placed (+2.5% against 77,000), 99,855 final
    * - flat timing (``make flat-timing``)
      - setup at slow, hold at slow and fast, across both levels in one session in both modes, from each
        level's final netlist and parasitics
      - no negative slack
-     - fails, setup -0.060 ns in func at slow (``ahb_haddr[4]`` to ``u_ahb/read_select[24]``), hold
-       +0.009 ns at fast
+     - passes, setup +0.026 ns in func at slow (``ahb_haddr[6]`` to ``u_ahb/read_select[8]``), hold
+       +0.017 ns at fast
    * - skew and insertion (``make skew``)
      - insertion delay from ``clk_core`` to the top's registers and to each partition pin, from the pin to the
        partition's registers, and skew over all core registers of both levels, at slow and fast
      - 5.1 ns, 2.5 ns, 2.6 ns, 0.7 ns (:doc:`clocking`)
-     - fails, skew 0.861 ns at slow and 0.527 ns at fast; insertion 4.35, 2.39 and 1.78 ns at slow
+     - passes, skew 0.672 ns at slow and 0.300 ns at fast; insertion 4.354, 2.342 and 1.817 ns at slow
    * - idle power (``make idle-power``)
      - standard-cell power in idle against the sustained workload, same method and corner
      - 15%
-     - 19.7%
+     - passes, 9.2% (estimate, typical corner)
    * - scan shift (``make scan-shift``)
      - a pattern shifted through each chain of both levels in mode shift
      - each bit out as shifted in
@@ -344,10 +344,9 @@ Project scripts
    * - trace (``make trace``)
      - the sustained workload on the IHP final netlists and the sky130 reference netlist, both without delays
      - every port equal in every cycle
-     - passes, 15,308 cycles
+     - passes, 15,338 cycles
 
-The figures of the cell count, flat timing and skew scripts come from the scripts of commit deb28d3 on
-the databases of the build of commit 303402f. The cell count takes each level's ``5_place.odb`` for the cells
+The figures come from ``make -k scripts`` on build F, commit acba4f2 (``runs/rebuild_acba4f2.rst``). The cell count takes each level's ``5_place.odb`` for the cells
 at global placement and names every later cell by the instance name or cell that its stage gives it, such as
 ``clkbuf_`` and ``clkload`` from the clock tree builder, ``clkdelay`` and ``clkbalance`` for balance delay,
 ``hold`` and ``scanhold`` for hold repair and ``ANTENNA_`` for diodes. A cell that no stage names fails the
