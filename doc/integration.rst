@@ -323,27 +323,19 @@ The design is not signed off. The items below miss their limits or have not been
      - figure
      - run
      - cause
-   * - setup across both levels
-     - at least 0
-     - -0.030 ns in build C, -0.180 ns in build D
-     - ``make flat-timing``, sign-off's RC
-     - In build C the path from u_stream2's ``sts_lines[9]`` to u_ahb's register-file gate, which the
-       partition's views, then written from the nominal extraction, read 0.045 ns better than flat timing.
-       With the views at sign-off's RC (build D) the worst path runs from ``u_clkctl/g_branch[2].en_next`` to
-       ``u_router/credit[3]``, and the ECO's later rounds traded it against ``u_router/stage_data[75]``
-       through pin swaps (build E, ``runs/rebuild_53c0bd4.rst``).
    * - ``swa_stream`` mutants caught by the top's bench alone
      - 26 of 30
      - 25 of 30
-     - partition sign-off run at commit 7f155a3 on build D
+     - partition sign-off runs at commit 7f155a3 on build D and at commit acba4f2 on build F
      - Three survivors change only partition pins that the top's bench cannot observe, and two are
        unreachable in a short run (:doc:`verification`).
    * - DRC of the top
      - clean
      - not judged
-     - sign-off run of ``swa_top`` on build C
-     - The kit's latch-up deck had not finished within the command's 180 minutes. The top's configuration
-       now triples every time-out, and no run has used it yet.
+     - sign-off runs of ``swa_top`` on builds C and F
+     - The kit's latch-up decks run flat on one thread. On build C the one for rules LU.c and LU.c1 had not
+       finished within the command's 180 minutes; on build F, with every time-out tripled, it had run for
+       4 hours 39 minutes when the run was stopped (``runs/rebuild_acba4f2.rst``).
    * - frame count after a capture reset
      - every frame that a reset drops is counted in ``LOST``
      - a reset within three core cycles of a frame's first camera edge is not counted
@@ -353,12 +345,13 @@ The design is not signed off. The items below miss their limits or have not been
      - SIGNOFF PASS
      - not run
      -
-     - A release cannot pass while flat timing is open.
+     - Not run on build F, whose top has no DRC verdict yet. The partition's release fails on its mutants.
    * - ``make signoff`` from an empty build folder
      - reproduces the figures
      - build D, commit 53c0bd4, without the top's sign-off verdict
      -
-     - The committed top views were build C's, so the top's run was stopped once ``rebuilt`` had failed.
+     - Build F repeats build D with the current top ECO, run outside make. A whole run takes more than six
+       hours, most of it in the top's DRC.
    * - scan exception in CI's early run of ``swa_stream``
      - matches a path
      - matches none

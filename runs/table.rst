@@ -332,6 +332,55 @@ partitions).
      - not read
      - 12 shorts to VSS on Metal5 at the index macro
      -
+   * - swa_top, build A of commit 7eb71a0: gating paths sized to 0.45 ns (:doc:`rebuild_7eb71a0`)
+     - sign-off, stopped in DRC; flat timing -0.168 ns, skew 0.797 ns
+     - ECO report 0.000
+     - 0.000
+     - ECO report +0.055
+     - not read
+     - 0 router violations; electrical failed on one slew
+     -
+   * - swa_top, build B of commit 305830a: only the data part of gating paths sized (:doc:`rebuild_7eb71a0`)
+     - ECO; flat timing -0.030 ns
+     - ECO report 0.000
+     - 0.000
+     - ECO report +0.062
+     - not read
+     - 0 router violations
+     -
+   * - swa_top, build C of commit a1ef268: slow gating cells buffered, slow drivers sized (:doc:`rebuild_a1ef268`)
+     - sign-off at commit 475d4eb, every check but DRC passed (latch-up deck over 180 min); flat timing -0.030 ns
+     - +0.087 (sign-off)
+     - 0.000
+     - +0.081
+     - not read
+     - 0 router violations; DRC not decided
+     -
+   * - swa_top, build D of commit 53c0bd4 from an empty build folder, views at sign-off's RC (:doc:`rebuild_53c0bd4`)
+     - ECO, three rounds; flat timing -0.180 ns
+     - -0.180 (ECO report)
+     - -0.253
+     - +0.054
+     - not read
+     - 0 router violations
+     -
+   * - swa_top, build E of commit 7992f15: up to five ECO rounds (:doc:`rebuild_53c0bd4`)
+     - ECO, five rounds; stopped before the views
+     - -0.184 (ECO's own extraction)
+     - not read
+     - not read
+     - not read
+     - 0 router violations
+     -
+   * - swa_top, build F of commit acba4f2: no pin swaps in the later ECO rounds (:doc:`rebuild_acba4f2`)
+     - sign-off at commit acba4f2: every check passed but LVS (partition run missing, passed after it) and DRC (latch-up decks unfinished after 4 hours 39 minutes)
+     - +0.138 (sign-off); flat timing +0.026
+     - 0.000
+     - +0.084
+     - not read
+     - 0 router violations; DRC not decided
+     -
 
 ``signoff.csv`` holds the figures of the last full sign-off run of each level with ``--record``: for swa_stream
-the run at commit ce7ed35 and for swa_top the run at commit b6605e5, both on the build of commit 303402f.
+the run at commit acba4f2 on build F, which wrote the same figures as the runs on builds C and D, and for
+swa_top the run at commit 475d4eb on build C. Build F's top run was stopped before it could record.
