@@ -154,7 +154,7 @@ both::
            note: black boxes, not checked inside: swa_stream (passed in .../signoff/swa_stream/report.json)
    PASS  levels       1 of 1 items passed, 0 s
 
-The DRC check had not reported when the run was stopped at 16:10, to land this record. Two of the kit's latch-up decks, each run flat on one thread, were still running: rules LU.c and LU.c1 (started 11:30, 4 hours 39 minutes, 8 to 11.7 GB) and rule LU.d1 (started 13:41, 2 hours 28 minutes). The other decks had ended. Both were within the 540 minutes that ``patience = 3`` gives a deck. The top's DRC verdict is therefore still open, and a top sign-off run takes more than five hours on this machine.
+The DRC check had not reported when the run was stopped at 16:10. Two of the kit's latch-up decks, each run flat on one thread, were still running: rules LU.c and LU.c1 (started 11:30, 4 hours 39 minutes, 8 to 11.7 GB) and rule LU.d1 (started 13:41, 2 hours 28 minutes). The other decks had ended. Both were within the 540 minutes that ``patience = 3`` gives a deck. The top's DRC verdict is therefore still open, and a top sign-off run takes more than five hours on this machine.
 
 The worst setup path at sign-off is the flat-timing path, with the partition timed by its Liberty view and
 the input budget counted from the arrival that the command takes::
