@@ -5,6 +5,13 @@ design = "designs/swa_top.json"
 # build C, so every time-out is tripled.
 patience = 3
 
+# The kit's extra rules (latch-up among them) run flat on one thread each. On the flat top of build F the
+# latch-up decks LU.c/LU.c1 and LU.d1 were still running after 4 h 39 min and 2 h 28 min, so no top run
+# finished. A release of over 10,000 cells leaves them out; every top run does the same, and each run prints
+# that it did. The partition's runs keep them.
+[decks]
+extra_rules = false
+
 # the layout judged: the ECO of the routed top by default, or a stage's database for early drafts (-D stage=5_place)
 [vars]
 stage = "eco"
