@@ -16,16 +16,16 @@ swa_stream,timed_endpoints,23721
 swa_stream,wire_length_um,1.17786e+06
 swa_top,bench_fetch_latency_cycles,9
 swa_top,bench_sustained_mbps,1188
-swa_top,cell_area_um2,478944
+swa_top,cell_area_um2,481199
 swa_top,core_area_um2,1.49599e+07
 swa_top,die_area_um2,1.50792e+07
 swa_top,excepted_endpoints,192
 swa_top,exceptions,19
-swa_top,hold_slack_ns,0.080761
+swa_top,hold_slack_ns,0.084163
 swa_top,max_delays_ns,49.7
 swa_top,period_ns,9.7
-swa_top,power_mw,74.09
-swa_top,setup_slack_ns,0.08701
+swa_top,power_mw,73.7729
+swa_top,setup_slack_ns,0.138114
 swa_top,synth_cells,14233
-swa_top,timed_endpoints,25070
-swa_top,wire_length_um,5.22343e+06
+swa_top,timed_endpoints,25068
+swa_top,wire_length_um,5.21606e+06
