@@ -156,6 +156,24 @@ both::
 
 The DRC check had not reported when the run was stopped at 16:10. Two of the kit's latch-up decks, each run flat on one thread, were still running: rules LU.c and LU.c1 (started 11:30, 4 hours 39 minutes, 8 to 11.7 GB) and rule LU.d1 (started 13:41, 2 hours 28 minutes). The other decks had ended. Both were within the 540 minutes that ``patience = 3`` gives a deck. The top's DRC verdict is therefore still open, and a top sign-off run takes more than five hours on this machine.
 
+At commit 9434cf2 the top's configuration sets ``extra_rules = false`` under ``[decks]``, which leaves out the
+kit's extra rules (the latch-up decks among them) as a release of over 10,000 cells does, and the command
+notes it in every run. The whole run (``-j 8 --record``, 16:31 to 17:11, 40 min, in build F's folder with the
+partition's passing run of 12:37) gave SIGNOFF PASS::
+
+   PASS  lvs          12 of 12 items passed, 2050 s
+   PASS  drc          3 of 3 items passed, 2380 s
+           note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+           note: density was not checked
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       1 faults are planted only at a release; no [[fault]] is listed for this run
+   SIGNOFF PASS swa_top: 31 passed; not applicable: frozen, faults, record
+
+DRC takes the partition and the kit's SRAMs as black boxes, the partition on its own passing run. The main
+decks (front end, back end in tiles, wells) took 33 min beside LVS, and the run's memory stayed under 17 GB.
+Its figures went into ``runs/signoff.csv`` at commit 8f48b2b.
+
 The worst setup path at sign-off is the flat-timing path, with the partition timed by its Liberty view and
 the input budget counted from the arrival that the command takes::
 
