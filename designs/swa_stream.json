@@ -21,40 +21,23 @@
   "reset": {"port": "rst_core_n", "active": "low", "sync": false},
   "more_resets": [{"port": "rst_cam_n", "active": "low", "sync": false}],
   "bench": {
-    "top": "swa_tb",
+    "top": "swa_stream_tb",
     "timescale": "1ns/1ps",
-    "instance": "dut.u_stream0",
     "files": [
-      "rtl/ihp/swa_mem_512x64.sv",
-      "rtl/ihp/swa_mem_256x64.sv",
-      "rtl/swa_clkctl.sv",
-      "rtl/swa_ahb.sv",
-      "rtl/swa_cmd.sv",
-      "rtl/swa_cpl.sv",
-      "rtl/swa_index.sv",
-      "rtl/swa_router.sv",
-      "rtl/swa_top.sv",
       "model/swa_model.sv",
-      "tb/swa_tb_env.sv",
-      "tb/swa_tb_ahb.sv",
-      "tb/swa_tb_camera.sv",
-      "tb/swa_tb_ssd.sv",
-      "tb/swa_tb.sv"
+      "tests/swa_stream_tb.sv"
     ],
     "inc": [],
     "plusargs": [
       "+test=sustained",
-      "+test=fetch",
+      "+test=read_port",
+      "+test=reads",
       "+test=short_frames",
       "+test=cam_reset",
       "+test=core_reset",
-      "+test=wrap",
-      "+test=errors",
-      "+test=contention",
       "+test=overflow",
-      "+test=pause",
       "+test=release",
-      "+test=late_word"
+      "+test=flush"
     ]
   },
   "spec": "doc/interface.rst",

@@ -21,21 +21,6 @@ sdc = ["constraints/swa_stream/shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 
-# The partition is tested where it stands, in the top's bench, whose RTL holds the top's macros too.
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-# The router keeps two credits per partition, so the top's bench never sees rd_req_ready fall. This bench
-# drives the partition's own pins, holding requests without grants and taking blocks as u_cmd does.
-[[extra_bench]]
-top = "swa_stream_tb"
-files = ["model/swa_model.sv", "tests/swa_stream_tb.sv"]
-timescale = "1ns/1ps"
-plusargs = ["+test=read_port"]
-
 # Port budgets: 20% of the period inside the partition between pin and register, 70% for the top and
 # 10% for skew between the levels. The core reset is not registered and gets half the period.
 [[timing.port]]
@@ -153,9 +138,9 @@ built = "build/handoff/swa_stream/manifest.txt"
 
 # own faults
 # The core side sees the write pointer one word ahead at 2 modulo 4 and one behind at 3 modulo 4. The bench
-# run short_frames catches it: three streams pause at 2 modulo 4 between frames, so an extra stale word is read,
-# the line gaps of its last frame pause at every pointer value, and two streams stop at 3 modulo 4, so their
-# last word stays in the FIFO (doc/verification.rst).
+# run short_frames catches it: the camera pauses at 2 modulo 4 after three of its frames, so an extra stale
+# word is read, the line gaps of the last frame pause at every pointer value, and the run stops at 3 modulo 4,
+# so the last word stays in the FIFO (Verification, section Partition bench).
 [[fault]]
 patch = "tests/faults/fifo_pointer_binary_bit.patch"
 fails = "bench"

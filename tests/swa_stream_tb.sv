@@ -5,12 +5,24 @@ module swa_stream_tb;
   import swa_model::swa_block;
   import swa_model::camera_word;
   import swa_model::BlockWords;
+  import swa_model::SafeWords;
 
   localparam real CameraPeriod = 13.468;
   localparam int LeadIn = 24;
 
+  // camera cycles with valid low after a frame that ends mid-block: one block time and a margin
+  localparam int MinBlank = 2050;
+
+  // an eof or frame start this close to a reset or enable change could go either way
+  localparam int Settle = 16;
+
   // a burst that has not started this long after its grant is taken as lost
   localparam int GrantTimeout = 400;
+
+  // release sweep of the release run, in core cycles after the first word of a frame that waits for a slot
+  localparam int ReleaseFirst = 36;
+  localparam int ReleaseLast = 56;
+  localparam int ReleaseWords = 300;
 
   class read_request;
     bit slot;
@@ -46,6 +58,8 @@ module swa_stream_tb;
   real core_period = 9.7;
   logic clk_core = 0;
   logic clk_cam = 0;
+  bit cam_hold = 0;
+  bit stop_after_first = 0;
 
   initial begin
     if ($value$plusargs("period_ns=%f", core_period))
@@ -53,10 +67,14 @@ module swa_stream_tb;
     forever #(core_period / 2.0) clk_core = ~clk_core;
   end
 
-  // camera edges sit an odd number of picoseconds off the core edges
+  // camera edges sit an odd number of picoseconds off the core edges; a hold stops the clock low
   initial begin
     #1.001;
-    forever #(CameraPeriod / 2.0) clk_cam = ~clk_cam;
+    forever begin
+      #(CameraPeriod / 2.0);
+      if (clk_cam || !cam_hold)
+        clk_cam = ~clk_cam;
+    end
   end
 
   // ports
@@ -140,7 +158,7 @@ module swa_stream_tb;
   // scoreboard
   swa_model::swa_stream model;
   int failures = 0;
-  string test_name = "read_port";
+  string test_name = "sustained";
 
   function automatic void fail(string message);
     failures++;
@@ -153,57 +171,131 @@ module swa_stream_tb;
       fail(message);
   endfunction
 
-  // camera: a frame plan, words pushed into the model once capture is armed
+  // camera: a frame plan, and the frame position as the capture side follows it
   typedef struct {
     int words;
     int line;
     int blank;
-    bit captured;
+    int gap;
   } frame_t;
 
   frame_t plan[$];
-  frame_t frame;
+  frame_t frame = '{0, 1, 0, 0};
   bit in_frame = 0;
   int position = 0;
   int blank_left = 0;
+  int gap_left = 0;
+  int gaps = 0;
   longint serial = 0;
   longint cam_cycle = 0;
   logic [31:0] seed = 0;
 
-  function automatic void add_frame(int words, int line, int blank, bit captured);
+  bit cam_enabled = 0;
+  bit armed = 0;
+  bit known = 0;
+  bit at_start = 0;
+  bit cam_in_reset = 1;
+  int settle = Settle;
+  int cam_reset_hold = 0;
+  int words_stored = 0;
+  int cam_resets = 0;
+
+  // gap > 0 gives line blanking: after each line but the last, valid stays low for 1, 2, ..., gap cycles in turn
+  function automatic void add_frame(int words, int line, int blank, int gap = 0);
     frame_t entry;
     entry.words = words;
     entry.line = line;
     entry.blank = blank;
-    entry.captured = captured;
+    entry.gap = gap;
     plan.push_back(entry);
   endfunction
 
+  function automatic bit camera_idle();
+    return !in_frame && blank_left == 0 && plan.size() == 0;
+  endfunction
+
+  function automatic bit streaming(int margin);
+    return in_frame && position >= margin && frame.words - position >= margin;
+  endfunction
+
+  // the capture side drops a stored frame on a disable, and skips a frame in progress at enable
+  function automatic void set_enable(bit on);
+    if (!on && cam_enabled)
+      void'(model.drop_frame());
+    if (!on)
+      armed = 0;
+    cam_enabled = on;
+    settle = Settle;
+  endfunction
+
+  always @(negedge rst_cam_n) begin
+    cam_in_reset = 1;
+    armed = 0;
+    known = 0;
+    at_start = 0;
+    settle = Settle;
+    if (model != null) begin
+      model.capture_reset();
+      if (cam_enabled)
+        void'(model.drop_frame());
+    end
+  end
+
   always @(posedge clk_cam) begin
     cam_cycle++;
+    if (stop_after_first && in_frame && position == 1) begin
+      cam_hold = 1;
+      stop_after_first = 0;
+    end
+
+    // the word on the port in the cycle that ends here
+    if (rst_cam_n)
+      cam_in_reset = 0;
+    if (cam_valid && !cam_in_reset) begin
+      if (!armed && cam_enabled && at_start) begin
+        check(settle == 0, $sformatf("scenario starts a frame %0d camera cycles after an enable change or reset",
+                                     Settle - settle));
+        armed = 1;
+      end
+      if (armed) begin
+        model.push(cam_data, cam_eol, cam_eof, cam_cycle);
+        words_stored++;
+      end else if (cam_eof) begin
+        check(settle == 0 || !known, "scenario puts an eof too close to a reset or enable change");
+      end
+      known = known || cam_eof;
+      at_start = known && cam_eof;
+    end
+    if (!cam_in_reset && settle > 0)
+      settle--;
+
+    if (cam_reset_hold > 0) begin
+      cam_reset_hold--;
+      if (cam_reset_hold == 0)
+        rst_cam_n <= 1'b1;
+    end
+
+    // next word
     if (!in_frame && blank_left == 0 && plan.size() > 0) begin
       frame = plan.pop_front();
       in_frame = 1;
       position = 0;
+      gap_left = 0;
+      gaps = 0;
     end
-    if (in_frame) begin
-      logic [31:0] word;
-      bit eol;
-      bit eof;
-      word = camera_word(seed, 0, serial);
-      eol = (position + 1) % frame.line == 0 || position + 1 == frame.words;
-      eof = position + 1 == frame.words;
-      cam_data <= word;
+    if (in_frame && gap_left == 0) begin
+      cam_data <= camera_word(seed, 0, serial);
       cam_valid <= 1'b1;
-      cam_eol <= eol;
-      cam_eof <= eof;
-      if (frame.captured)
-        model.push(word, eol, eof, cam_cycle);
+      cam_eol <= (position + 1) % frame.line == 0 || position + 1 == frame.words;
+      cam_eof <= position + 1 == frame.words;
       serial++;
       position++;
       if (position == frame.words) begin
         in_frame = 0;
         blank_left = frame.blank;
+      end else if (frame.gap > 0 && position % frame.line == 0) begin
+        gap_left = 1 + gaps % frame.gap;
+        gaps++;
       end
     end else begin
       // junk on the data lines while valid is low
@@ -211,16 +303,29 @@ module swa_stream_tb;
       cam_valid <= 1'b0;
       cam_eol <= 1'($urandom_range(0, 1));
       cam_eof <= 1'($urandom_range(0, 1));
-      if (blank_left > 0)
+      if (gap_left > 0)
+        gap_left--;
+      else if (blank_left > 0)
         blank_left--;
     end
   end
+
+  // a capture reset asserted between camera edges and released after a number of edges
+  task automatic capture_reset(int edges);
+    #1.0;
+    rst_cam_n = 1'b0;
+    cam_reset_hold = edges;
+    cam_resets++;
+    while (cam_reset_hold > 0)
+      @(posedge clk_cam);
+  endtask
 
   // core side state
   longint cycle = 0;
   bit reset_seen = 0;
   bit judged = 0;
   int since_release = 0;
+  int epoch = 0;
 
   // block announcement: u_cmd's side of the handshake
   typedef enum int {
@@ -235,13 +340,16 @@ module swa_stream_tb;
   longint pulse_cycle = 0;
   swa_block shown;
   swa_block last_taken;
+  bit fields_set = 0;
   swa_block taken[$];
+  swa_block announced_all[$];
   int blocks_seen = 0;
 
   // read port: the router's side, with two credits
   read_request to_send[$];
   read_request sent[$];
   bit hold_grants = 0;
+  bit random_gaps = 1;
   int send_gap = 0;
   int arriving = 0;
   int queued = 0;
@@ -250,8 +358,10 @@ module swa_stream_tb;
   int ready_low_seen = 0;
   longint burst_start = -1;
   int burst_beats = 0;
-  bit release_pending = 0;
-  bit release_slot = 0;
+  logic [127:0] last_beat = '0;
+
+  // releases: u_cpl's pulses, one at a time
+  bit release_slots[$];
 
   function automatic int ungranted();
     foreach (sent[i])
@@ -292,8 +402,11 @@ module swa_stream_tb;
     else if (since_release < 1000)
       since_release++;
 
-    if (!rst_core_n)
+    if (!rst_core_n) begin
       last_taken = null;
+      fields_set = 0;
+      last_beat = '0;
+    end
 
     // in reset
     if (judged && !rst_core_n) begin
@@ -344,16 +457,23 @@ module swa_stream_tb;
         end
         default: begin
           check(!blk_valid, "blk_valid still high two cycles after blk_ready is registered");
-          if (shown != null)
+          if (shown != null) begin
             taken.push_back(shown);
+            announced_all.push_back(shown);
+          end
           last_taken = shown;
+          fields_set = 1;
           blk_state = BlockWait;
         end
       endcase
 
-      // a taken block's fields stay on the pins until the next announcement
+      // a taken block's fields stay on the pins until the next announcement, and a core reset clears them
       if (!blk_valid && last_taken != null)
         check_block_fields(last_taken, "after blk_valid fell");
+      if (!blk_valid && !fields_set && blk_state == BlockWait)
+        check(blk_slot == 0 && blk_lba == 0 && blk_frame == 0 && !blk_last && blk_bytes == 0 && blk_crc == 0,
+              $sformatf("block fields not clear before the first announcement: lba 0x%0h frame %0d bytes %0d crc 0x%08h",
+                        blk_lba, blk_frame, blk_bytes, blk_crc));
 
       // read beats
       if (rd_valid) begin
@@ -378,6 +498,7 @@ module swa_stream_tb;
                           request.slot, rd_data, request.expect_beats[request.received]));
           check(rd_last == (request.received == request.beats - 1),
                 $sformatf("rd_last %0d on beat %0d of %0d", rd_last, request.received, request.beats));
+          last_beat = rd_data;
           request.last_cycle = cycle;
           request.received++;
           if (request.received == request.beats) begin
@@ -386,13 +507,18 @@ module swa_stream_tb;
             bursts++;
           end
         end
-      end else if (sent.size() > 0 && sent[0].received > 0) begin
-        fail($sformatf("gap in the burst of slot %0d beat %0d after %0d beats", sent[0].slot, sent[0].first,
-                       sent[0].received));
-      end else if (sent.size() > 0 && sent[0].granted && cycle > sent[0].grant_cycle + GrantTimeout) begin
-        fail($sformatf("no beat %0d cycles after the grant of slot %0d beat %0d", GrantTimeout, sent[0].slot,
-                       sent[0].first));
-        sent[0].grant_cycle = cycle;
+      end else begin
+        // between bursts the last beat stays on rd_data
+        check(!rd_last && rd_data == last_beat, $sformatf("between bursts rd_last %0d and rd_data 0x%032h, expected 0x%032h",
+                                                          rd_last, rd_data, last_beat));
+        if (sent.size() > 0 && sent[0].received > 0) begin
+          fail($sformatf("gap in the burst of slot %0d beat %0d after %0d beats", sent[0].slot, sent[0].first,
+                         sent[0].received));
+        end else if (sent.size() > 0 && sent[0].granted && cycle > sent[0].grant_cycle + GrantTimeout) begin
+          fail($sformatf("no beat %0d cycles after the grant of slot %0d beat %0d", GrantTimeout, sent[0].slot,
+                         sent[0].first));
+          sent[0].grant_cycle = cycle;
+        end
       end
 
       // rd_req_ready against the requests held, with a cycle of slack on either side for its register
@@ -426,7 +552,8 @@ module swa_stream_tb;
         rd_req_beats <= request.as_zero ? 6'd0 : 6'(request.beats);
         sent.push_back(request);
         arriving = 1;
-        send_gap = $urandom_range(0, 3) == 0 ? $urandom_range(1, 6) : 0;
+        if (random_gaps)
+          send_gap = $urandom_range(0, 3) == 0 ? $urandom_range(1, 6) : 0;
       end
       if (grant_allowed()) begin
         read_request request;
@@ -435,10 +562,9 @@ module swa_stream_tb;
         request.granted = 1;
         request.grant_cycle = cycle;
       end
-      if (release_pending) begin
+      if (release_slots.size() > 0) begin
         rel_valid <= 1'b1;
-        rel_slot <= release_slot;
-        release_pending = 0;
+        rel_slot <= release_slots.pop_front();
       end
     end else begin
       rd_req_slot <= 1'($urandom());
@@ -468,12 +594,12 @@ module swa_stream_tb;
     return request;
   endfunction
 
-  // the SSD's reads of a block, in requests of random length inside each 256-beat half
-  task automatic read_block(swa_block block, int beats);
+  // the SSD's reads of a block inside each 256-beat half: requests of size beats, or of random length for 0
+  task automatic read_block(swa_block block, int beats, int size = 0);
     int next = 0;
     while (next < beats) begin
       int half_end = (next / 256 + 1) * 256;
-      int count = $urandom_range(1, 32);
+      int count = size > 0 ? size : $urandom_range(1, 32);
       if (next + count > half_end)
         count = half_end - next;
       if (next + count > beats)
@@ -482,6 +608,83 @@ module swa_stream_tb;
       next += count;
     end
     wait_reads(20000);
+  endtask
+
+  // the SSD reads a block as whole LBAs
+  function automatic int block_beats(swa_block block);
+    return block.lbas() * 32;
+  endfunction
+
+  function automatic void release_block(swa_block block);
+    release_slots.push_back(block.slot);
+    if (model.watch_slots)
+      model.completed(block);
+  endfunction
+
+  // u_cmd, the SSD and u_cpl: every block taken is read back and released in order, unless held
+  bit drain_on = 0;
+  bit hold_releases = 0;
+  int read_size = 0;
+  swa_block read_done[$];
+  int blocks_read = 0;
+
+  task automatic drain_loop();
+    forever begin
+      if (drain_on && taken.size() > 0) begin
+        swa_block block;
+        int start_epoch;
+        block = taken.pop_front();
+        start_epoch = epoch;
+        read_block(block, block_beats(block), read_size);
+        if (epoch == start_epoch) begin
+          blocks_read++;
+          if (hold_releases)
+            read_done.push_back(block);
+          else
+            release_block(block);
+        end
+      end else begin
+        cycles(1);
+      end
+    end
+  endtask
+
+  task automatic wait_blocks(int count, int limit = 400000);
+    int guard = 0;
+    while (blocks_read < count && guard < limit) begin
+      cycles(16);
+      guard += 16;
+    end
+    check(blocks_read >= count, $sformatf("%0d of %0d blocks read back", blocks_read, count));
+  endtask
+
+  task automatic wait_camera();
+    while (!camera_idle())
+      cycles(16);
+  endtask
+
+  // the camera's last frame stored, read and released, and nothing left in the partition
+  task automatic drain_all(int limit = 100000);
+    int guard = 0;
+    wait_camera();
+    while ((sts_busy || taken.size() > 0 || blk_state != BlockWait || to_send.size() > 0 || sent.size() > 0 ||
+            release_slots.size() > 0) && guard < limit) begin
+      cycles(16);
+      guard += 16;
+    end
+    check(guard < limit, $sformatf("partition still busy %0d cycles after the last frame", limit));
+  endtask
+
+  task automatic final_checks(bit overflow_expected = 0);
+    cycles(40);
+    check(model.announced.size() == 0 && blocks_seen == model.blocks,
+          $sformatf("%0d blocks announced, the model closed %0d", blocks_seen, model.blocks));
+    check(!sts_busy, "sts_busy high with no words, block, request or beat held");
+    check(sts_overflow == overflow_expected, $sformatf("sts_overflow reads %0d, expected %0d", sts_overflow,
+                                                       overflow_expected));
+    check(int'(sts_lost_frames) == model.lost, $sformatf("sts_lost_frames reads %0d, expected %0d", sts_lost_frames,
+                                                         model.lost));
+    check(int'(sts_lines) == model.lines, $sformatf("sts_lines reads %0d, expected %0d", sts_lines, model.lines));
   endtask
 
   // inputs change just after an edge, since verilator runs an initial block's nonblocking assignments as
@@ -503,6 +706,72 @@ module swa_stream_tb;
     cycles(6);
     release_core();
     cycles(4);
+  endtask
+
+  task automatic configure(logic [47:0] base, int ring);
+    #1.0;
+    cfg_lba_base = base;
+    cfg_lba_blocks = 24'(ring);
+    model.configure(base, ring);
+    cycles(4);
+  endtask
+
+  task automatic enable(bit on);
+    @(posedge clk_core);
+    #1.0;
+    cfg_enable = on;
+    set_enable(on);
+  endtask
+
+  // enabled with the camera's lead-in frame on the port, so capture arms on its eof
+  task automatic start_stream(logic [47:0] base, int ring);
+    configure(base, ring);
+    enable(1'b1);
+    cycles(40);
+    add_frame(LeadIn, LeadIn, 0);
+  endtask
+
+  // the core reset in the middle of traffic: the core side forgets every block, request and count
+  task automatic core_reset();
+    #1.0;
+    rst_core_n = 1'b0;
+    cfg_enable = 1'b0;
+    epoch++;
+    to_send.delete();
+    sent.delete();
+    taken.delete();
+    read_done.delete();
+    release_slots.delete();
+    queued = 0;
+    arriving = 0;
+    hold_grants = 0;
+    blk_state = BlockWait;
+    blk_ready <= 1'b0;
+    shown = null;
+    armed = 0;
+    cam_enabled = 0;
+    settle = Settle;
+    model.core_reset();
+    cycles(10);
+    release_core();
+  endtask
+
+  // runs
+
+  // whole-block frames at the camera's full rate, read back with 512-byte requests and released in order;
+  // the ring of five wraps, and its LBAs carry into bit 28
+  task automatic test_sustained();
+    drain_on = 1;
+    read_size = 32;
+    random_gaps = 0;
+    start_stream(48'h1234_5FFF_FFD0, 5);
+    add_frame(BlockWords, 512, 0);
+    add_frame(BlockWords, 512, 0);
+    add_frame(3 * BlockWords, 512, 0);
+    add_frame(BlockWords, 512, 0);
+    wait_blocks(6);
+    drain_all();
+    final_checks();
   endtask
 
   // two requests held with no grant, then granted one at a time
@@ -534,119 +803,341 @@ module swa_stream_tb;
     wait_reads(400);
   endtask
 
-  // blocks filled and read back while the next one is captured
-  task automatic test_blocks();
-    logic [47:0] base = 48'h0123_4FFF_FFF0;
-    int ring = 2;
-    int guard = 0;
-    int read_count = 0;
-
-    #1.0;
-    cfg_lba_base = base;
-    cfg_lba_blocks = 24'(ring);
-    model.configure(base, ring);
-    cycles(4);
-    #1.0;
-    cfg_enable = 1'b1;
-    cycles(40);
-
-    // capture arms on the lead-in's last word; a whole-block frame, then a full and a short block in one frame
-    add_frame(LeadIn, LeadIn, 0, 0);
-    add_frame(BlockWords, 512, 0, 1);
-    add_frame(BlockWords + 700, 100, 0, 1);
-
-    while (read_count < 3 && guard < 200000) begin
-      if (taken.size() > 0) begin
-        swa_block block = taken.pop_front();
-        int beats = block.full() ? 512 : (block.bytes() + 15) / 16 + 17;
-        read_block(block, beats);
-        release_pending = 1;
-        release_slot = block.slot;
-        cycles(2);
-        read_count++;
-      end else begin
-        cycles(16);
-        guard += 16;
-      end
-    end
-    check(read_count == 3, $sformatf("only %0d of 3 blocks announced", read_count));
-    check(blocks_seen == 3 && model.announced.size() == 0, $sformatf("%0d blocks announced, the model closed %0d",
-                                                                     blocks_seen, model.blocks));
+  // blocks read back while the next one is captured: a whole-block frame, then a full and a short block
+  task automatic test_read_port();
+    test_queue();
+    drain_on = 1;
+    start_stream(48'h0123_4FFF_FFF0, 2);
+    add_frame(BlockWords, 512, 0);
+    add_frame(BlockWords + 700, 100, MinBlank);
+    wait_blocks(3);
+    drain_all();
     cycles(40);
 
     // both slots released: every beat reads as zero again
     void'(queue_read(1'b0, 0, 32, null));
     void'(queue_read(1'b1, 480, 32, null));
     wait_reads(400);
-    cycles(40);
-    check(!sts_busy, "sts_busy high with no words, block, request or beat held");
-    check(!sts_overflow, "sts_overflow set although no word met a full FIFO");
-    check(sts_lost_frames == 16'd0, $sformatf("sts_lost_frames reads %0d, expected 0", sts_lost_frames));
-    check(int'(sts_lines) == model.lines, $sformatf("sts_lines reads %0d, expected %0d", sts_lines, model.lines));
-  endtask
+    final_checks();
 
-  // A two-cycle capture reset between frames finds nothing to drop. The 8-word frame after it is lost
-  // because its start was not seen, and the frame right behind it must be stored.
-  task automatic test_capture_reset();
-    int guard = 0;
-    int expected = blocks_seen + 1;
-
-    while (in_frame || blank_left > 0 || plan.size() > 0)
-      cycles(1);
-    cycles(40);
-
-    @(posedge clk_cam);
-    #1.0;
-    rst_cam_n = 1'b0;
-    repeat (2) @(posedge clk_cam);
-    #1.0;
-    rst_cam_n = 1'b1;
-    add_frame(8, 8, 0, 0);
-    add_frame(300, 64, 0, 1);
-
-    while (taken.size() == 0 && guard < 4000) begin
-      cycles(1);
-      guard++;
-    end
-    check(blocks_seen == expected, $sformatf("capture reset: %0d blocks announced after it, expected 1",
-                                             blocks_seen - expected + 1));
-    if (taken.size() > 0) begin
-      swa_block block = taken.pop_front();
-      read_block(block, (block.bytes() + 15) / 16);
-      release_pending = 1;
-      release_slot = block.slot;
-    end
-    cycles(40);
-    check(sts_lost_frames == 16'd0, $sformatf("sts_lost_frames reads %0d after a capture reset between frames",
-                                              sts_lost_frames));
-    check(int'(sts_lines) == model.lines, $sformatf("sts_lines reads %0d, expected %0d", sts_lines, model.lines));
-  endtask
-
-  // the core reset holds every port that takes a transfer
-  task automatic test_reset();
+    // the core reset holds every port that takes a transfer
     void'(queue_read(1'b0, 64, 16, null));
     void'(queue_read(1'b1, 64, 16, null));
     hold_grants = 1;
     cycles(10);
-    #1.0;
-    rst_core_n = 1'b0;
-    to_send.delete();
-    sent.delete();
-    queued = 0;
-    arriving = 0;
-    hold_grants = 0;
-    cycles(10);
-    release_core();
+    core_reset();
     cycles(10);
     check(rd_req_ready, "rd_req_ready still low 10 cycles after the core reset");
+    check(rd_data == '0, "rd_data not cleared by the core reset");
     void'(queue_read(1'b1, 0, 4, null));
     wait_reads(200);
   endtask
 
+  // Frames that end mid-block, each followed by the minimum blank, so that the FIFO's write pointer pauses at
+  // 2 modulo 4 after the frames of 2, 300 and 10 words. The last frame has line gaps of 1 to 8 cycles, which
+  // pause at every pointer value, and stops the pointer at 3 modulo 4.
+  task automatic test_short_frames();
+    drain_on = 1;
+    start_stream(48'h0000_0000_0100, 3);
+    add_frame(2, 2, MinBlank);
+    add_frame(300, 64, MinBlank);
+    add_frame(7, 3, MinBlank);
+    add_frame(66, 13, MinBlank);
+    add_frame(BlockWords + 1, 512, MinBlank);
+    add_frame(10, 10, MinBlank);
+    add_frame(325, 5, MinBlank, 8);
+    wait_blocks(8);
+    drain_all();
+    final_checks();
+    check(words_stored == 2759, $sformatf("%0d words stored, the run plans 2759", words_stored));
+    check(sts_lines == 16'd65, $sformatf("sts_lines reads %0d after a frame of 65 lines", sts_lines));
+  endtask
+
+  // capture resets in a frame and between frames, and one of a single camera cycle that the next frames
+  // must survive
+  task automatic test_cam_reset();
+    int lost;
+
+    drain_on = 1;
+    start_stream(48'h0000_3000_0000, 4);
+    add_frame(400, 40, MinBlank);
+    add_frame(1500, 50, MinBlank);
+    while (!(in_frame && frame.words == 1500 && position >= 600))
+      @(posedge clk_cam);
+    capture_reset(3);
+    wait_camera();
+    check(sts_lost_frames == 16'd1, $sformatf("sts_lost_frames reads %0d after a reset in a frame", sts_lost_frames));
+
+    // the frame after the reset's discard is stored
+    add_frame(300, 30, MinBlank);
+    wait_blocks(2);
+    drain_all();
+    lost = model.lost;
+
+    // between frames: nothing to drop, and the first frame after it is lost because its start was not seen
+    @(posedge clk_cam);
+    capture_reset(2);
+    add_frame(8, 8, 0);
+    blank_left = 8;
+    add_frame(300, 64, MinBlank);
+    wait_blocks(3);
+    drain_all();
+    check(int'(sts_lost_frames) == lost, "sts_lost_frames counted a reset between frames");
+
+    // a reset of one camera cycle: an 8-word frame 4 cycles after the rise is lost, the next, 12 cycles after
+    // the rise, is stored
+    @(posedge clk_cam);
+    capture_reset(1);
+    settle = 0;
+    add_frame(8, 8, 0);
+    blank_left = 3;
+    add_frame(200, 20, MinBlank);
+    wait_blocks(4);
+    drain_all();
+    final_checks();
+  endtask
+
+  // the core reset with a frame on the port, blocks announced and reads in flight
+  task automatic test_core_reset();
+    int start;
+
+    drain_on = 1;
+    start_stream(48'h0000_00FF_0000, 2);
+    add_frame(BlockWords, 512, 0);
+    add_frame(3000, 100, MinBlank);
+    while (blocks_read < 1 || blocks_seen < 1)
+      cycles(1);
+    while (!(in_frame && frame.words == 3000 && position >= 2100))
+      cycles(1);
+    start = bursts;
+    while (bursts < start + 3 || sent.size() == 0)
+      cycles(1);
+    core_reset();
+    blocks_read = 0;
+    blocks_seen = 0;
+    cycles(20);
+    check(sts_lost_frames == 0 && sts_lines == 0 && !blk_valid, "counts not cleared by the core reset");
+    configure(48'h0000_00FF_0000, 2);
+
+    // enabled half way through the frame, which is skipped, so the next frame is frame 0 in slot 0
+    enable(1'b1);
+    add_frame(700, 70, MinBlank);
+    add_frame(BlockWords, 512, 0);
+    wait_blocks(2);
+    drain_all();
+    final_checks();
+  endtask
+
+  // both slots held while a frame of three blocks and a short one comes: the frame is dropped whole
+  task automatic test_overflow();
+    drain_on = 1;
+    hold_releases = 1;
+    model.watch_slots = 1;
+    start_stream(48'h0000_0000_4000, 3);
+    add_frame(BlockWords, 512, 0);
+    add_frame(3 * BlockWords + 500, 100, MinBlank);
+    wait_camera();
+    check(sts_overflow, "sts_overflow low after a frame met both slots held");
+    check(blocks_read == 2 && read_done.size() == 2, $sformatf("%0d blocks read while both slots were held",
+                                                               blocks_read));
+
+    // the newer slot first: the next block needs the older one and still waits
+    release_block(read_done[1]);
+    cycles(200);
+    check(blocks_seen == 2, "a block announced before the older slot was released");
+    release_block(read_done[0]);
+    read_done.delete();
+    hold_releases = 0;
+    cycles(400);
+
+    // the drop is over, so the next frame is stored from its first word with the next frame number
+    add_frame(500, 50, MinBlank);
+    wait_blocks(3);
+    drain_all();
+    final_checks(1);
+    check(model.lost == 1, $sformatf("the model lost %0d frames, the run plans one", model.lost));
+  endtask
+
+  // The older slot is freed one core cycle later in each trial, counted from the first word of a frame that
+  // waits for it, until a trial overflows. The frame of that trial is dropped, and the next one is stored.
+  task automatic test_release();
+    int trials = 0;
+    bit overflowed = 0;
+
+    drain_on = 1;
+    hold_releases = 1;
+    model.watch_slots = 1;
+    start_stream(48'h0000_0001_0000, 4);
+    add_frame(2 * BlockWords, 1024, 0);
+    for (int offset = ReleaseFirst; offset <= ReleaseLast && !overflowed; offset++) begin
+      int guard = 0;
+      while (!(camera_idle() && read_done.size() >= 2) && guard < 40000) begin
+        cycles(1);
+        guard++;
+      end
+      if (read_done.size() < 2) begin
+        fail("release: no block read back to release");
+        break;
+      end
+      add_frame(ReleaseWords, 100, MinBlank);
+      while (!in_frame)
+        @(posedge clk_cam);
+      cycles(offset);
+      #1.0;
+      release_block(read_done.pop_front());
+      while (!streaming(100))
+        cycles(4);
+      overflowed = sts_overflow;
+      model.resolve_overflow(overflowed);
+      trials++;
+      $display("release: slot freed %0d core cycles into the frame, %s", offset,
+               overflowed ? "overflow" : "no overflow");
+    end
+    check(overflowed && trials > 1, $sformatf("release: %0d trials, %s", trials,
+                                              overflowed ? "the first one already overflowed" : "none overflowed"));
+
+    // held releases go out newest first, then the stream stores again
+    wait_camera();
+    cycles(2000);
+    while (read_done.size() > 0)
+      release_block(read_done.pop_back());
+    hold_releases = 0;
+    cycles(400);
+    add_frame(ReleaseWords, 100, MinBlank);
+    drain_all();
+    final_checks(1);
+    check(model.lost == 1, $sformatf("the model lost %0d frames, the run plans one", model.lost));
+  endtask
+
+  // stream disable in a frame and between frames, enable in a frame, and late words after a flush
+  task automatic test_flush();
+    int lost;
+    longint frames;
+
+    drain_on = 1;
+    start_stream(48'h0000_0002_0000, 2);
+    add_frame(300, 30, MinBlank);
+    add_frame(1500, 50, MinBlank);
+    while (!(in_frame && frame.words == 1500 && position >= 500))
+      cycles(1);
+    enable(1'b0);
+    wait_camera();
+    check(sts_lost_frames == 16'd1, $sformatf("sts_lost_frames reads %0d after a disable in a frame",
+                                               sts_lost_frames));
+    enable(1'b1);
+    cycles(40);
+    add_frame(300, 30, MinBlank);
+    wait_blocks(2);
+    drain_all();
+
+    // off between frames, on in a frame that is skipped
+    enable(1'b0);
+    cycles(100);
+    add_frame(600, 60, MinBlank);
+    add_frame(300, 30, MinBlank);
+    while (!(in_frame && frame.words == 600 && position >= 100))
+      cycles(1);
+    enable(1'b1);
+    wait_blocks(3);
+    drain_all();
+    check(sts_lost_frames == 16'd1, "sts_lost_frames counted a disable between frames");
+
+    // the camera clock stops after the edge that registers a frame's first word, the stream is disabled and
+    // its flush ends, and then the clock resumes: the late words are discarded with no count and no number
+    lost = model.lost;
+    frames = model.frame;
+    stop_after_first = 1;
+    add_frame(400, 40, MinBlank);
+    while (!cam_hold)
+      cycles(1);
+
+    // the first word is in the capture side's input register only, so the model forgets it
+    model.current = null;
+    model.in_frame = 0;
+    model.line_count = 0;
+    words_stored--;
+    cam_enabled = 0;
+    armed = 0;
+    @(posedge clk_core);
+    #1.0;
+    cfg_enable = 1'b0;
+    settle = Settle;
+    cycles(200);
+    cam_hold = 0;
+    while (!streaming(100))
+      cycles(4);
+    enable(1'b1);
+    add_frame(300, 30, MinBlank);
+    wait_blocks(4);
+    drain_all();
+    final_checks();
+    check(model.lost == lost && model.frame == frames + 1, "late words after the flush changed the model's counts");
+  endtask
+
+  // requests of every length, 0 meaning 32, from a full and a short block and from free slots, first while
+  // a frame waits in the FIFO for a slot and then while it is written
+  task automatic test_reads();
+    swa_block full;
+    swa_block short_block;
+
+    drain_on = 1;
+    hold_releases = 1;
+    start_stream(48'h0000_0003_0000, 2);
+    add_frame(BlockWords + 700, 64, MinBlank);
+    wait_blocks(2);
+    full = read_done[0];
+    short_block = read_done[1];
+    read_done.delete();
+    add_frame(24, 8, MinBlank);
+    cycles(200);
+
+    for (int length = 0; length <= 32; length++) begin
+      int beats = length == 0 ? 32 : length;
+      int first = $urandom_range(0, 256 - beats) + (length % 2 == 0 ? 256 : 0);
+      read_request request;
+      request = queue_read(full.slot, first, beats, full);
+      request.as_zero = length == 0;
+      first = $urandom_range(0, 256 - beats) + (length % 4 == 1 ? 256 : 0);
+      request = queue_read(short_block.slot, first, beats, short_block);
+      request.as_zero = length == 0;
+    end
+    wait_reads(20000);
+
+    // slot 0 freed: the waiting frame is written there while the short block is read
+    release_block(full);
+    for (int length = 32; length >= 0; length--) begin
+      int beats = length == 0 ? 32 : length;
+      read_request request;
+      request = queue_read(short_block.slot, $urandom_range(0, 256 - beats), beats, short_block);
+      request.as_zero = length == 0;
+    end
+    wait_reads(20000);
+
+    // the waiting frame is in slot 0; slot 1 freed, then read at every length as zero
+    release_block(short_block);
+    cycles(50);
+    for (int length = 0; length <= 32; length++) begin
+      int beats = length == 0 ? 32 : length;
+      read_request request;
+      request = queue_read(1'b1, $urandom_range(0, 512 - beats) / 256 * 256 + $urandom_range(0, 256 - beats),
+                           beats, null);
+      request.as_zero = length == 0;
+    end
+    wait_reads(20000);
+    wait_blocks(3);
+    hold_releases = 0;
+    while (read_done.size() > 0)
+      release_block(read_done.pop_front());
+    add_frame(BlockWords, 512, 0);
+    wait_blocks(4);
+    drain_all();
+    final_checks();
+  endtask
+
   // watchdog
   initial begin
-    #400_000;
-    fail($sformatf("watchdog: run %s still going after 400 us", test_name));
+    #2_000_000;
+    fail($sformatf("watchdog: run %s still going after 2 ms", test_name));
     $display("BENCH FAIL");
     $finish;
   end
@@ -654,22 +1145,30 @@ module swa_stream_tb;
   initial begin
     model = new(0);
     shown = null;
+    last_taken = null;
     void'($value$plusargs("test=%s", test_name));
     seed = $urandom();
     $display("run %s, camera seed 0x%08h", test_name, seed);
 
+    fork
+      drain_loop();
+    join_none
     power_on();
     case (test_name)
-      "read_port": begin
-        test_queue();
-        test_blocks();
-        test_capture_reset();
-        test_reset();
-      end
+      "sustained": test_sustained();
+      "read_port": test_read_port();
+      "short_frames": test_short_frames();
+      "cam_reset": test_cam_reset();
+      "core_reset": test_core_reset();
+      "overflow": test_overflow();
+      "release": test_release();
+      "flush": test_flush();
+      "reads": test_reads();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
 
-    $display("run %s: %0d blocks, %0d bursts", test_name, blocks_seen, bursts);
+    $display("run %s: %0d blocks, %0d bursts, LOST %0d, LINES %0d, overflow %0d", test_name, blocks_seen, bursts,
+             sts_lost_frames, sts_lines, sts_overflow);
     if (failures == 0) begin
       $display("BENCH PASS");
     end else begin
