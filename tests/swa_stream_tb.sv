@@ -10,6 +10,9 @@ module swa_stream_tb;
   localparam real CameraPeriod = 13.468;
   localparam int LeadIn = 24;
 
+  // camera words into a block before its first beats are surely in the macros
+  localparam int FillingWords = 40;
+
   // camera cycles with valid low after a frame that ends mid-block: one block time and a margin
   localparam int MinBlank = 2050;
 
@@ -18,6 +21,10 @@ module swa_stream_tb;
 
   // a burst that has not started this long after its grant is taken as lost
   localparam int GrantTimeout = 400;
+
+  // request and grant leave the bench's registers together: the partition's input registers, the macro's
+  // address and read registers and rd_data, seen here at the edge after
+  localparam int UncontendedCycles = 5;
 
   // release sweep of the release run, in core cycles after the first word of a frame that waits for a slot
   localparam int ReleaseFirst = 36;
@@ -33,8 +40,10 @@ module swa_stream_tb;
     swa_block block;
     bit granted;
     longint grant_cycle;
+    longint send_cycle;
     longint last_cycle;
     int received;
+    bit alone;
 
     function new(bit slot, int first, int beats, swa_block block);
       this.slot = slot;
@@ -44,6 +53,8 @@ module swa_stream_tb;
       this.block = block;
       this.granted = 0;
       this.grant_cycle = 0;
+      this.send_cycle = 0;
+      this.alone = 0;
       this.last_cycle = 0;
       this.received = 0;
       for (int b = 0; b < beats; b++)
@@ -241,6 +252,29 @@ module swa_stream_tb;
     end
   end
 
+  // sts_active: high from 2 to 33 camera cycles after a word, low from 35 on
+  int cam_idle = 1000;
+  int cam_live_edges = 0;
+
+  always @(posedge clk_cam) begin
+    if (!rst_cam_n || !rst_core_n)
+      cam_live_edges = 0;
+    else if (cam_live_edges < 1000)
+      cam_live_edges++;
+    if (cam_valid)
+      cam_idle = 0;
+    else if (cam_idle < 1000)
+      cam_idle++;
+    if (cam_live_edges > 8 && cam_idle < cam_live_edges - 4) begin
+      if (cam_idle >= 3 && cam_idle <= 30)
+        check(sts_active, $sformatf("sts_active low %0d camera cycles after a word", cam_idle));
+      if (cam_idle >= 38)
+        check(!sts_active, $sformatf("sts_active high %0d camera cycles after the last word", cam_idle));
+    end else if (cam_live_edges > 8 && cam_idle >= 38) begin
+      check(!sts_active, $sformatf("sts_active high %0d camera cycles after the last word", cam_idle));
+    end
+  end
+
   always @(posedge clk_cam) begin
     cam_cycle++;
     if (stop_after_first && in_frame && position == 1) begin
@@ -359,6 +393,9 @@ module swa_stream_tb;
   longint burst_start = -1;
   int burst_beats = 0;
   logic [127:0] last_beat = '0;
+
+  // set by a run while the FIFO is surely empty, so that every lone request must take the uncontended latency
+  bit quiet_fifo = 0;
 
   // releases: u_cpl's pulses, one at a time
   bit release_slots[$];
@@ -486,6 +523,10 @@ module swa_stream_tb;
             check(cycle >= request.grant_cycle + 3,
                   $sformatf("first beat %0d cycles after its grant left the register, two at the least",
                             cycle - request.grant_cycle - 1));
+            if (request.alone && quiet_fifo)
+              check(cycle == request.send_cycle + UncontendedCycles,
+                    $sformatf("uncontended request of %0d beats: first beat %0d cycles after the request, expected %0d",
+                              request.beats, cycle - request.send_cycle, UncontendedCycles));
             burst_start = cycle;
             burst_beats = request.beats;
           end else begin
@@ -550,6 +591,8 @@ module swa_stream_tb;
         rd_req_slot <= request.slot;
         rd_req_beat <= 9'(request.first);
         rd_req_beats <= request.as_zero ? 6'd0 : 6'(request.beats);
+        request.send_cycle = cycle;
+        request.alone = sent.size() == 0 && !hold_grants;
         sent.push_back(request);
         arriving = 1;
         if (random_gaps)
@@ -780,6 +823,7 @@ module swa_stream_tb;
     read_request second;
     int guard = 0;
 
+    quiet_fifo = 1;
     hold_grants = 1;
     first = queue_read(1'b0, 0, 8, null);
     second = queue_read(1'b1, 456, 32, null);
@@ -801,6 +845,7 @@ module swa_stream_tb;
     void'(queue_read(1'b0, 255, 1, null));
     void'(queue_read(1'b0, 256, 3, null));
     wait_reads(400);
+    quiet_fifo = 0;
   endtask
 
   // blocks read back while the next one is captured: a whole-block frame, then a full and a short block
@@ -1042,10 +1087,37 @@ module swa_stream_tb;
     drain_all();
     check(sts_lost_frames == 16'd1, "sts_lost_frames counted a disable between frames");
 
-    // the camera clock stops after the edge that registers a frame's first word, the stream is disabled and
-    // its flush ends, and then the clock resumes: the late words are discarded with no count and no number
+    // late words: in the wait's last cycle, counted although a capture reset follows; in the flush's first
+    // cycle, counted only without the reset; and after the flush, never counted
     lost = model.lost;
     frames = model.frame;
+    late_word(15, 1, 1);
+    late_word(16, 1, 0);
+    late_word(16, 0, 1);
+    late_word(200, 0, 0);
+    add_frame(300, 30, MinBlank);
+    wait_blocks(4);
+    drain_all();
+    final_checks();
+    check(model.lost == lost + 2 && model.frame == frames + 3,
+          $sformatf("the model lost %0d frames and numbered %0d in the late-word trials, the run plans 2 and 3",
+                    model.lost - lost, model.frame - frames));
+  endtask
+
+  task automatic wait_cycle(longint target);
+    while (cycle < target) begin
+      @(posedge clk_core);
+      #1.0;
+    end
+  endtask
+
+  // The camera clock stops after the edge that registers a frame's first word, and the stream is disabled at
+  // core edge c. The clock resumes after edge c + resume, so that the word is written before edge
+  // c + resume + 1 and reaches the core side after edge c + resume + 2. The wait's last cycle follows edge
+  // c + 17 and the flush's first cycle edge c + 18.
+  task automatic late_word(int resume, bit reset, bit counted);
+    longint disabled;
+
     stop_after_first = 1;
     add_frame(400, 40, MinBlank);
     while (!cam_hold)
@@ -1062,16 +1134,26 @@ module swa_stream_tb;
     #1.0;
     cfg_enable = 1'b0;
     settle = Settle;
-    cycles(200);
+    disabled = cycle;
+    wait_cycle(disabled + resume);
     cam_hold = 0;
+    if (reset) begin
+      wait_cycle(disabled + 19);
+      capture_reset(2);
+    end
+    if (counted) begin
+      model.lost++;
+      model.frame++;
+    end
+
+    // enabled again in the rest of the frame, which is skipped
     while (!streaming(100))
       cycles(4);
     enable(1'b1);
-    add_frame(300, 30, MinBlank);
-    wait_blocks(4);
-    drain_all();
-    final_checks();
-    check(model.lost == lost && model.frame == frames + 1, "late words after the flush changed the model's counts");
+    wait_camera();
+    check(int'(sts_lost_frames) == model.lost,
+          $sformatf("late word %0d cycles after the disable, capture reset %0d: LOST reads %0d, expected %0d",
+                    resume + 2, reset, sts_lost_frames, model.lost));
   endtask
 
   // requests of every length, 0 meaning 32, from a full and a short block and from free slots, first while
@@ -1089,7 +1171,9 @@ module swa_stream_tb;
     short_block = read_done[1];
     read_done.delete();
     add_frame(24, 8, MinBlank);
-    cycles(200);
+    while (plan.size() > 0 || in_frame)
+      cycles(1);
+    cycles(100);
 
     for (int length = 0; length <= 32; length++) begin
       int beats = length == 0 ? 32 : length;
@@ -1116,6 +1200,7 @@ module swa_stream_tb;
     // the waiting frame is in slot 0; slot 1 freed, then read at every length as zero
     release_block(short_block);
     cycles(50);
+    quiet_fifo = 1;
     for (int length = 0; length <= 32; length++) begin
       int beats = length == 0 ? 32 : length;
       read_request request;
@@ -1124,14 +1209,26 @@ module swa_stream_tb;
       request.as_zero = length == 0;
     end
     wait_reads(20000);
+    quiet_fifo = 0;
     wait_blocks(3);
     hold_releases = 0;
     while (read_done.size() > 0)
       release_block(read_done.pop_front());
+
+    // a slot that is being filled reads as written so far, in both slots
     add_frame(BlockWords, 512, 0);
-    wait_blocks(4);
+    add_frame(BlockWords, 512, 0);
+    read_filling(3);
+    read_filling(4);
+    wait_blocks(5);
     drain_all();
     final_checks();
+  endtask
+
+  task automatic read_filling(int order);
+    while (!(model.current != null && model.current.order == order && model.current.words.size() >= FillingWords))
+      cycles(4);
+    void'(queue_read(model.current.slot, 0, 2, model.current));
   endtask
 
   // watchdog
