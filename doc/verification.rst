@@ -149,8 +149,8 @@ only into a full FIFO, and release hangs after its overflow because the stream s
 with or without a word, and late_word fails because ``LOST`` counts the word that the capture reset cleared in the
 flush and the frame stored after the trials is numbered one too high.
 
-The partition's sign-off configuration plants ``tests/faults/fifo_pointer_binary_bit.patch`` as a fault that the
-bench must catch. It sends bit 0 of the FIFO write pointer's binary count across the clock crossing in place of
+The partition's sign-off configuration plants ``tests/faults/fifo_pointer_binary_bit.patch`` as a fault that its
+design bench must catch, which is now the partition bench (see Partition bench). The top's bench catches it too. It sends bit 0 of the FIFO write pointer's binary count across the clock crossing in place of
 the Gray bit, so the core side sees the write pointer ``w`` as ``w`` with its bit 0 inverted whenever ``w`` is
 2 or 3 modulo 4. Simulated on a patched copy with a monitor of the FIFO's pointers, that gives three
 conditions:
@@ -178,52 +178,110 @@ and 2. With the patch it fails in the SSD model's checks of the commands and bea
 every other run passes. Line blanking is legal on the capture port, where ``camN_valid`` qualifies each word
 and a frame is the words up to its ``eof``.
 
-``signoff run signoff/swa_stream.toml --only faults`` on commit f2d7d2b reports the fault caught by the bench run
-short_frames, whose first error is the SSD model finding a command of stream 1 for which no block waits. The
+``signoff run signoff/swa_stream.toml --only faults`` on commit f2d7d2b, while the top's bench was still the
+partition's design bench, reports the fault caught by the bench run short_frames, whose first error is the SSD model finding a command of stream 1 for which no block waits. The
 patched bench passes its other 14 items. The crossings faults were not judged in that run, because
 the build folder held no layout of the partition for their run without the fault.
 
-The sustained run also gives the switching activity for the power checks. ``signoff`` runs the bench itself,
-at most twelve runs, with the runs above as its list.
+The sustained run also gives the switching activity for the top's power checks. ``signoff`` runs the bench
+itself, at most twelve runs, with the runs above as its list.
 
 Partition bench
 ---------------
 
-The router never sends a partition more requests than the partition has room for, so ``rd_req_ready`` never
-falls where the top's bench can see it. A second bench, ``swa_stream_tb`` in ``tests/swa_stream_tb.sv``, holds
-one partition as ``dut`` and plays the router, u_cmd and u_cpl at its pins. Its one run, ``read_port``, does
-the following:
+The partition has a bench of its own (top ``swa_stream_tb``, file ``tests/swa_stream_tb.sv``), which is its
+design bench in sign-off. It holds one ``swa_stream`` as ``dut`` and plays the camera, u_cmd, the router and
+u_cpl at its pins. The same transaction model as the top's bench predicts every block from the camera words
+that the capture side stores. Blocks are taken with a one-cycle ``blk_ready`` pulse 0 to 12 cycles after they
+are announced, read back as whole LBAs in requests inside each 256-beat half, and released in order unless a
+run holds the releases back. The router's side keeps two credits and grants each request at the earliest edge
+that the rule in :doc:`interface` allows. Every input is driven from time 0, and no output is judged before the
+core reset has been seen low, so the runs also pass on netlists started from random or all-ones contents.
 
-* holds two requests without a grant and checks that ``rd_req_ready`` is low while both are held and high
-  whenever the queue has room, allowing one cycle either way for the port registers;
-* grants each request at the earliest edge that the rule in :doc:`interface` allows, and checks that every
-  burst starts no sooner than two cycles after its grant, has no gap and ends with ``rd_last``;
-* reads three blocks back while the next one is captured (a whole-block frame, then a frame of a full and a
-  short block on an LBA ring of two), and checks each announcement, its handshake timing, each beat, and zero
-  beats past the byte count and in free slots;
-* checks in every cycle with ``blk_valid`` low that the block fields still show the last block taken;
-* pulses ``rst_cam_n`` low for two camera cycles while the camera is between frames, then sends a frame of 8
-  words and right after it one of 300 words. The first is lost because its start was not seen, the second
-  must be announced whole, and ``LOST`` must stay 0 because the reset found no frame in progress;
-* ends with a core reset, in which ``rd_req_ready``, ``rd_valid`` and ``blk_valid`` must stay low.
+Every run checks the following:
+
+* each announcement, its handshake timing and its fields, and in every cycle with ``blk_valid`` low that the
+  fields still show the last block taken, or zero after a core reset until the next announcement;
+* each beat against the model, beats past the byte count and beats of free slots as zero, ``rd_last`` on the
+  last beat, bursts without a gap that start no sooner than two cycles after their grant, and ``rd_data``
+  holding the last beat sent between bursts;
+* ``rd_req_ready`` low while two requests are held and high whenever the queue has room, allowing one cycle
+  either way for the port registers;
+* in the phases where the FIFO is surely empty, a first beat exactly 5 cycles after a request that arrives
+  with its grant and finds no other request held;
+* ``sts_active`` high from 3 to 30 camera cycles after a word and low from 38 cycles on;
+* at the end, every block closed by the model announced, and ``sts_busy``, ``sts_overflow``,
+  ``sts_lost_frames`` and ``sts_lines`` as the model predicts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it checks
+   * - sustained
+     - whole-block frames at the camera's full rate, six blocks in four frames, read with 32-beat requests as
+       the SSD reads them and released in order. The LBA ring of five wraps, and its LBAs carry into bit 28.
+       Its activity gives the partition's power figures
+   * - read_port
+     - two requests held without a grant, a request granted as it arrives, single beats on both sides of a
+       half, three blocks read while the next one is captured (a whole-block frame, then a full and a short
+       block on a ring of two), both slots zero again after their release, and a core reset that holds
+       ``rd_req_ready``, ``rd_valid`` and ``blk_valid`` low and clears ``rd_data``
+   * - reads
+     - requests of every length from 1 to 32 and of 0 (taken as 32) from a full and a short block while a
+       frame of 24 words waits in the FIFO for a slot, then from the short block while that frame is written
+       into the freed slot and the next slot is still held, then from a released slot as zero with the
+       uncontended latency. Last, the first two beats of a block being filled, in each slot, must read as
+       written once 40 words of it are stored
+   * - short_frames
+     - frames of 2, 300, 7, 66, 2,049, 10 and 325 words with odd line lengths, each followed by the minimum
+       blank, on a ring of three. The last has 65 lines of 5 words with gaps of 1 to 8 cycles between lines,
+       and ``LINES`` must read 65. The FIFO's write pointer pauses at 2 modulo 4 after the frames of 2, 300
+       and 10 words, pauses at every value in the line gaps and stops at 3 modulo 4
+   * - cam_reset
+     - a capture reset of 3 camera cycles 600 words into a frame, which is counted in ``LOST`` and dropped
+       through its eof, with the next frame stored under the following number. A reset of 2 cycles between
+       frames counts nothing, and the 8-word frame after it is lost because its start was not seen. After a
+       reset of one cycle, an 8-word frame that starts 4 cycles after the rise is lost and a frame that starts
+       12 cycles after the rise is stored
+   * - core_reset
+     - the core reset 2,100 words into a frame of 3,000 while the block before it is being read. Counts, block
+       fields and ``rd_data`` are cleared, the stream is enabled again in the same frame, which is skipped, and
+       the next frame is stored as frame 0 in slot 0 at the ring's base
+   * - overflow
+     - both slots held while a frame of three full blocks and 500 words arrives. The frame is dropped whole:
+       its second block is written without the last flag, its partial block is never announced,
+       ``sts_overflow`` is set and ``LOST`` counts one. The newer slot is released first, and no block may be
+       announced until the older one is released too. The next frame is stored as frame 2
+   * - release
+     - the older slot is released one core cycle later in each trial, from 36 core cycles after the first word
+       of a 300-word frame that waits for it, until a trial overflows. ``sts_overflow`` is read while the frame
+       is still on the port and settles the model. The held releases then go out newest first, and the next
+       frame is stored
+   * - flush
+     - the stream disabled 500 words into a frame (counted), disabled between frames (not counted) and enabled
+       in a frame (skipped). Then four late-word trials: ``clk_cam`` stops after the edge that registers a
+       frame's first word, ``cfg_enable`` falls, and the clock resumes so that the word reaches the core side
+       in the last cycle of the disable wait, in the first cycle of the flush, or after the flush. ``LOST``
+       must count the first with a capture reset in the second flush cycle, the second only without that
+       reset, and the third never. The frame stored last must take the number that follows the counted words
+
+The nine runs take 3.3 s of simulation together. With ``tests/faults/fifo_pointer_binary_bit.patch`` applied to
+a copy of the sources, ``signoff run --only bench`` fails short_frames, whose first error is a block of 1,200
+bytes with the wrong CRC, and flush, whose first error is a block 4 bytes short. The other seven runs pass.
 
 u_cmd reads the block fields only while ``blk_valid`` is high, and the router's own credits keep it from
-depending on ``rd_req_ready``. The top's bench cannot look at the partition's pins instead, because the sign-off command's
-design check fails a bench that reaches inside the design (item ``bench/inside``). So the block fields between
-announcements and ``rd_req_ready`` are checked only here, and the read port between bursts is checked by
-neither bench.
-
-It stands in the partition's sign-off configuration as an extra bench, so it counts for mutants and coverage
-but not at a release. ``tests/run_bench.sh --extra signoff/swa_stream.toml`` runs it after the top's bench. With
-``tests/cases/swa_retbuf_ready_high.patch`` applied to ``rtl/swa_retbuf.sv`` (given to the script with
-``--swap``), which holds ``rd_req_ready`` high, ``read_port`` fails and every run of the top's bench passes.
+depending on ``rd_req_ready``. The top's bench cannot check these pins, because the sign-off command's design
+check fails a bench that reaches inside the design (item ``bench/inside``). With
+``tests/cases/swa_retbuf_ready_high.patch`` applied to ``rtl/swa_retbuf.sv``, which holds ``rd_req_ready`` high,
+every run fails, because each of them holds two requests while it reads a block.
 
 Mutants and coverage
 --------------------
 
-Both are ``signoff`` checks on the RTL with the runs above. The mutant check draws single-bit faults over all
-modules and over control logic, and a surviving mutant is answered with a better test. The coverage check counts
-lines and branches.
+Both are ``signoff`` checks on the RTL with the design's own bench. The mutant check draws single-bit faults over
+all modules and over control logic, and a surviving mutant is answered with a better test. The coverage check
+counts lines and branches.
 
 .. list-table:: Mutants caught
    :header-rows: 1
@@ -232,56 +290,51 @@ lines and branches.
      - all
      - control
      - bar
-   * - ``swa_stream``, both benches
+   * - ``swa_stream``, partition bench
      - 28 of 30
      - 19 of 20
      - 26 of 30, 14 of 20
-   * - ``swa_stream``, the top's bench alone
-     - 25 of 30
-     - 19 of 20
-     - 26 of 30, 14 of 20 at a release
    * - ``swa_top``
      - 30 of 30
      - 20 of 20
      - 26 of 30, 14 of 20
 
-The partition's figures come from ``signoff run --only lock,design,bench,mutants`` on the change that added
-the late_word run (commit ddc73a5, measured on a commit with the same RTL, bench and sign-off files before it
-was applied to main). The top's figures come from ``signoff run --only lock,design,bench,coverage,mutants`` on
-commit a5224c6. ``signoff run --only bench,coverage,mutants`` on commit f2d7d2b, with the line blanking in
-short_frames, gave the same mutant figures at both levels, with coverage of 99.5% of lines and 97.9% of
-branches in the partition and 99.8% and 99.0% at the top. A release run cannot be limited to one check, so the
-figures of the top's bench alone are the notes that the mutant check gives for a release (83.3% of all and
-95.0% of control mutants on commit ddc73a5, and again in the full run at commit acba4f2). The partition's survivors of the top's bench alone are these:
+The partition's figures come from ``signoff run --only design,bench,coverage,mutants -j 4`` on commit 1d79c80
+(run folder ``build/signoff/pb2``), which also gave coverage of 99.5% of lines (437 of 439) and 97.9% of
+branches (188 of 192). The top's figures come from ``signoff run --only lock,design,bench,coverage,mutants`` on
+commit a5224c6, and ``signoff run --only bench,coverage,mutants`` on commit f2d7d2b gave the same, with
+coverage of 99.8% of lines and 99.0% of branches. The partition's own bench is its design bench, so the same
+figures bind at a release. Its first run with the new runs caught 24 of 30 and 18 of 20. The survivors were then
+answered by the latency check (``capture_behind`` inverted), the ``sts_active`` check, the reads of a filling
+slot (a block's first 32 beats left at limit zero), the reads of a held block while the next slot points at it
+(its limit overwritten by the beat count), and the late-word trials (a discard that pops with no word).
+
+Three mutants survive, within both bars:
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
-     - why the top's bench does not catch it
-   * - ``blk_lba`` bit 42 held at one, and ``blk_crc`` bit 17 inverted, when a block is taken
-     - both change the block fields only while ``blk_valid`` is low, which u_cmd never reads. The partition
-       bench catches both.
-   * - ``rd_req_ready`` held high
-     - the router's two credits never let a third request reach the partition, so the pin changes nothing at
-       the top's ports. The partition bench catches it.
-   * - ``frame`` bit 22 held at zero
+     - why no short test reaches it
+   * - ``frame`` bit 22 held at zero in the flush path
      - the frame number must first pass 2^22 frames
-   * - ``A_REN`` of a block macro held high during writes
-     - it changes only the macro's output after a write, which the read register never passes on
+   * - ``A_REN`` of a block macro held high during writes (all)
+     - it changes only the macro's output after a write. The read register samples the output in the cycle
+       after a read, before the next write can reach it, so no beat ever carries the written data
+   * - ``slot_held[rel_slot_q]`` held at one in ``release_held`` (control)
+     - a release then also clears the limit of a slot that holds no announced block. u_cpl releases only
+       slots whose block it has retired, and :doc:`interface` does not define a release of any other slot
 
-The mutants of the first two rows can be caught only at the partition's pins, which the top's bench may not reach (see Partition
-bench). A release counts the top's bench alone, so the partition stays below the release bar with 25 of 30.
+The coverage report leaves out one branch that no run reaches: a capture reset during the 16-cycle wait of
+a disable (``rtl/swa_segment.sv`` lines 153 and 154). The three ``test_mode`` arms of the reset selection are
+not reached in functional runs.
 
 A capture reset on an enabled stream whose clock runs does not count a frame whose first words are still in
 the FIFO when the reset arrives within three core cycles of the camera edge that wrote them. In a scratch
 simulation a reset 3 core edges after that camera edge left ``LOST`` unchanged and gave the frame no number,
 and one at 4 edges counted it, as the capture-reset rule in :doc:`interface` requires. No run of either bench
-reaches that window, because the bench keeps its resets 48 words from the start of a frame. It is an open
+reaches that window, because both keep their resets 48 words or more from the start of a frame. It is an open
 finding, neither fixed in the RTL nor settled in the specification.
-
-One control mutant survives both benches, within the control bar. It lets a release clear a slot that is not
-held, which differs only when a slot without an announced block is released, and u_cpl never does that.
 
 Gate-level simulation and equivalence
 -------------------------------------
