@@ -1087,6 +1087,22 @@ module swa_stream_tb;
     drain_all();
     check(sts_lost_frames == 16'd1, "sts_lost_frames counted a disable between frames");
 
+    // a capture reset inside the disable's wait ends the wait, and the frame counts once
+    add_frame(1500, 50, MinBlank);
+    while (!(in_frame && frame.words == 1500 && position >= 500))
+      cycles(1);
+    enable(1'b0);
+    cycles(5);
+    capture_reset(2);
+    wait_camera();
+    check(sts_lost_frames == 16'd2, $sformatf("sts_lost_frames reads %0d after a capture reset in the disable wait",
+                                               sts_lost_frames));
+    enable(1'b1);
+    cycles(40);
+    add_frame(300, 30, MinBlank);
+    wait_blocks(4);
+    drain_all();
+
     // late words: in the wait's last cycle, counted although a capture reset follows; in the flush's first
     // cycle, counted only without the reset; and after the flush, never counted
     lost = model.lost;
@@ -1096,7 +1112,7 @@ module swa_stream_tb;
     late_word(16, 0, 1);
     late_word(200, 0, 0);
     add_frame(300, 30, MinBlank);
-    wait_blocks(4);
+    wait_blocks(5);
     drain_all();
     final_checks();
     check(model.lost == lost + 2 && model.frame == frames + 3,
