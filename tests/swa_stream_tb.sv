@@ -5,7 +5,6 @@ module swa_stream_tb;
   import swa_model::swa_block;
   import swa_model::camera_word;
   import swa_model::BlockWords;
-  import swa_model::SafeWords;
 
   localparam real CameraPeriod = 13.468;
   localparam int LeadIn = 24;
@@ -209,7 +208,6 @@ module swa_stream_tb;
   int settle = Settle;
   int cam_reset_hold = 0;
   int words_stored = 0;
-  int cam_resets = 0;
 
   // gap > 0 gives line blanking: after each line but the last, valid stays low for 1, 2, ..., gap cycles in turn
   function automatic void add_frame(int words, int line, int blank, int gap = 0);
@@ -349,7 +347,6 @@ module swa_stream_tb;
     #1.0;
     rst_cam_n = 1'b0;
     cam_reset_hold = edges;
-    cam_resets++;
     while (cam_reset_hold > 0)
       @(posedge clk_cam);
   endtask
@@ -376,7 +373,6 @@ module swa_stream_tb;
   swa_block last_taken;
   bit fields_set = 0;
   swa_block taken[$];
-  swa_block announced_all[$];
   int blocks_seen = 0;
 
   // read port: the router's side, with two credits
@@ -494,10 +490,8 @@ module swa_stream_tb;
         end
         default: begin
           check(!blk_valid, "blk_valid still high two cycles after blk_ready is registered");
-          if (shown != null) begin
+          if (shown != null)
             taken.push_back(shown);
-            announced_all.push_back(shown);
-          end
           last_taken = shown;
           fields_set = 1;
           blk_state = BlockWait;
