@@ -323,12 +323,6 @@ The design is not signed off. The items below miss their limits or have not been
      - figure
      - run
      - cause
-   * - ``swa_stream`` mutants caught by the top's bench alone
-     - 26 of 30
-     - 25 of 30
-     - partition sign-off runs at commit 7f155a3 on build D and at commit acba4f2 on build F
-     - Three survivors change only partition pins that the top's bench cannot observe, and two are
-       unreachable in a short run (:doc:`verification`).
    * - DRC of the top
      - clean
      - not judged

@@ -150,10 +150,10 @@ with or without a word, and late_word fails because ``LOST`` counts the word tha
 flush and the frame stored after the trials is numbered one too high.
 
 The partition's sign-off configuration plants ``tests/faults/fifo_pointer_binary_bit.patch`` as a fault that its
-design bench must catch, which is now the partition bench (see Partition bench). The top's bench catches it too. It sends bit 0 of the FIFO write pointer's binary count across the clock crossing in place of
-the Gray bit, so the core side sees the write pointer ``w`` as ``w`` with its bit 0 inverted whenever ``w`` is
-2 or 3 modulo 4. Simulated on a patched copy with a monitor of the FIFO's pointers, that gives three
-conditions:
+design bench must catch, which is now the partition bench (see Partition bench). The top's bench catches it too.
+It sends bit 0 of the FIFO write pointer's binary count across the clock crossing in place of the Gray bit, so the
+core side sees the write pointer ``w`` as ``w`` with its bit 0 inverted whenever ``w`` is 2 or 3 modulo 4.
+Simulated on a patched copy with a monitor of the FIFO's pointers, that gives three conditions:
 
 * a pause of the camera's writes with ``w`` at 2 modulo 4, once the core side has caught up, makes it read
   the stale entry ``w``, which then stands as an extra word ahead of the next word written. The bench sees it
@@ -166,22 +166,23 @@ conditions:
   one past it, and it reads on through stale entries. This depends on the phase of the two clocks: a frame of
   7 words after the lead-in did it at its second step to 3 modulo 4, a frame of 3 words did not.
 
-Before commit f2d7d2b every bench run paused at 2 modulo 4 only after its last frame and stopped at 3 modulo 4
-only between frames, so the bench passed with the fault, and it stood in ``signoff/pending``. On stream 0 alone,
-a frame of 2, 6, 10 or 66 words followed by the minimum blank and a frame of 300 words failed, and so did
-frames of 3, 11 or 67 words, since the frame of 300 words after them then stopped at 3 modulo 4. Frames of 1,
-4, 5 or 8 words passed. A frame of 65 lines of 5 words failed by its gaps alone, with gaps of 1 cycle, of 2
-cycles or of 1 to 8 cycles, while one of 81 lines of 4 words, whose gaps all fall at 0 modulo 4, passed. The
-short_frames run now pauses at 2 modulo 4 after a frame and before another on streams 0, 1 and 2, pauses at
-every pointer value in the gaps of its last frame on all four streams, and stops at 3 modulo 4 on streams 0
-and 2. With the patch it fails in the SSD model's checks of the commands and beats and in the drain, and
-every other run passes. Line blanking is legal on the capture port, where ``camN_valid`` qualifies each word
-and a frame is the words up to its ``eof``.
+Before commit f2d7d2b every run of the top's bench paused at 2 modulo 4 only after its last frame and stopped at 3
+modulo 4 only between frames, so the bench passed with the fault, and it stood in ``signoff/pending``. On stream 0
+alone, a frame of 2, 6, 10 or 66 words followed by the minimum blank and a frame of 300 words failed, and so did
+frames of 3, 11 or 67 words, since the frame of 300 words after them then stopped at 3 modulo 4. Frames of 1, 4, 5
+or 8 words passed. A frame of 65 lines of 5 words failed by its gaps alone, with gaps of 1 cycle, of 2 cycles or
+of 1 to 8 cycles, while one of 81 lines of 4 words, whose gaps all fall at 0 modulo 4, passed. The short_frames
+run now pauses at 2 modulo 4 after a frame and before another on streams 0, 1 and 2, pauses at every pointer value
+in the gaps of its last frame on all four streams, and stops at 3 modulo 4 on streams 0 and 2. With the patch it
+fails in the SSD model's checks of the commands and beats and in the drain, and every other run passes. Line
+blanking is legal on the capture port, where ``camN_valid`` qualifies each word and a frame is the words up to its
+``eof``.
 
 ``signoff run signoff/swa_stream.toml --only faults`` on commit f2d7d2b, while the top's bench was still the
-partition's design bench, reports the fault caught by the bench run short_frames, whose first error is the SSD model finding a command of stream 1 for which no block waits. The
-patched bench passes its other 14 items. The crossings faults were not judged in that run, because
-the build folder held no layout of the partition for their run without the fault.
+partition's design bench, reports the fault caught by the bench run short_frames, whose first error is the SSD
+model finding a command of stream 1 for which no block waits. The patched bench passes its other 14 items. The
+crossings faults were not judged in that run, because the build folder held no layout of the partition for their
+run without the fault.
 
 The sustained run also gives the switching activity for the top's power checks. ``signoff`` runs the bench
 itself, at most twelve runs, with the runs above as its list.
@@ -221,7 +222,9 @@ Every run checks the following:
    * - sustained
      - whole-block frames at the camera's full rate, six blocks in four frames, read with 32-beat requests as
        the SSD reads them and released in order. The LBA ring of five wraps, and its LBAs carry into bit 28.
-       Its activity gives the partition's power figures
+       Its activity gives the partition's power figures: 18.1 mW at the typical corner in ``signoff run --only
+       power`` on commit 1d79c80, where the top's sustained run gave 14.2 mW. The camera sends at full rate for
+       165 us of this run's 172 us, and for 110 us of the top's 149 us, which accounts for the ratio
    * - read_port
      - two requests held without a grant, a request granted as it arrives, single beats on both sides of a
        half, three blocks read while the next one is captured (a whole-block frame, then a full and a short
@@ -259,16 +262,19 @@ Every run checks the following:
        is still on the port and settles the model. The held releases then go out newest first, and the next
        frame is stored
    * - flush
-     - the stream disabled 500 words into a frame (counted), disabled between frames (not counted) and enabled
-       in a frame (skipped). Then four late-word trials: ``clk_cam`` stops after the edge that registers a
-       frame's first word, ``cfg_enable`` falls, and the clock resumes so that the word reaches the core side
-       in the last cycle of the disable wait, in the first cycle of the flush, or after the flush. ``LOST``
-       must count the first with a capture reset in the second flush cycle, the second only without that
-       reset, and the third never. The frame stored last must take the number that follows the counted words
+     - the stream disabled 500 words into a frame (counted), disabled between frames (not counted), enabled
+       in a frame (skipped), and disabled in a frame with a capture reset 5 cycles later, inside the 16-cycle
+       wait, which ends the wait and counts the frame once. Then four late-word trials: ``clk_cam`` stops
+       after the edge that registers a frame's first word, ``cfg_enable`` falls, and the clock resumes so
+       that the word reaches the core side in the last cycle of the disable wait, in the first cycle of the
+       flush, or after the flush. ``LOST`` must count the first with a capture reset in the second flush
+       cycle, the second only without that reset, and the third never. The frame stored last must take the
+       number that follows the counted words
 
-The nine runs take 3.3 s of simulation together. With ``tests/faults/fifo_pointer_binary_bit.patch`` applied to
-a copy of the sources, ``signoff run --only bench`` fails short_frames, whose first error is a block of 1,200
-bytes with the wrong CRC, and flush, whose first error is a block 4 bytes short. The other seven runs pass.
+The nine runs take 3.5 s of simulation together, the longest being release at 0.9 s. With
+``tests/faults/fifo_pointer_binary_bit.patch`` applied to a copy of the sources of commit 06e77b0, ``signoff
+run --only bench`` (run folder ``build/signoff/fault2``) fails short_frames, whose first error is a block of 1,200 bytes with the wrong CRC, and flush, whose first
+error is a block 4 bytes short. The other seven runs pass.
 
 u_cmd reads the block fields only while ``blk_valid`` is high, and the router's own credits keep it from
 depending on ``rd_req_ready``. The top's bench cannot check these pins, because the sign-off command's design
@@ -299,12 +305,13 @@ counts lines and branches.
      - 20 of 20
      - 26 of 30, 14 of 20
 
-The partition's figures come from ``signoff run --only design,bench,coverage,mutants -j 4`` on commit 1d79c80
-(run folder ``build/signoff/pb2``), which also gave coverage of 99.5% of lines (437 of 439) and 97.9% of
-branches (188 of 192). The top's figures come from ``signoff run --only lock,design,bench,coverage,mutants`` on
+The partition's figures come from ``signoff run --only design,bench,coverage,mutants -j 4`` on commit 06e77b0
+(run folder ``build/signoff/pb4``), which also gave coverage of 100% of lines (439 of 439) and 98.4% of
+branches (189 of 192). The top's figures come from ``signoff run --only lock,design,bench,coverage,mutants`` on
 commit a5224c6, and ``signoff run --only bench,coverage,mutants`` on commit f2d7d2b gave the same, with
 coverage of 99.8% of lines and 99.0% of branches. The partition's own bench is its design bench, so the same
-figures bind at a release. Its first run with the new runs caught 24 of 30 and 18 of 20. The survivors were then
+figures bind at a release. Its first run with the new runs (commit 37cfd65, ``build/signoff/pb1``) caught 24 of
+30 and 18 of 20. The survivors were then
 answered by the latency check (``capture_behind`` inverted), the ``sts_active`` check, the reads of a filling
 slot (a block's first 32 beats left at limit zero), the reads of a held block while the next slot points at it
 (its limit overwritten by the beat count), and the late-word trials (a discard that pops with no word).
@@ -316,7 +323,7 @@ Three mutants survive, within both bars:
 
    * - mutant
      - why no short test reaches it
-   * - ``frame`` bit 22 held at zero in the flush path
+   * - ``frame`` bit 22 held at zero in the register's next value (all)
      - the frame number must first pass 2^22 frames
    * - ``A_REN`` of a block macro held high during writes (all)
      - it changes only the macro's output after a write. The read register samples the output in the cycle
@@ -325,9 +332,8 @@ Three mutants survive, within both bars:
      - a release then also clears the limit of a slot that holds no announced block. u_cpl releases only
        slots whose block it has retired, and :doc:`interface` does not define a release of any other slot
 
-The coverage report leaves out one branch that no run reaches: a capture reset during the 16-cycle wait of
-a disable (``rtl/swa_segment.sv`` lines 153 and 154). The three ``test_mode`` arms of the reset selection are
-not reached in functional runs.
+The three branches left out are the ``test_mode`` arms of the reset selection in ``swa_stream``, which no
+functional run reaches.
 
 A capture reset on an enabled stream whose clock runs does not count a frame whose first words are still in
 the FIFO when the reset arrives within three core cycles of the camera edge that wrote them. In a scratch
@@ -342,6 +348,10 @@ Gate-level simulation and equivalence
 ``signoff`` repeats each run on the synthesized and the final netlist of each level, from random and all-ones
 starts, with ``scan_en`` and ``test_mode`` held low. It proves the final netlist equal to the synthesized one and
 matches it to the RTL. Both checks run in every full sign-off run of each level, on its ECO netlist.
+
+The partition bench's nine runs pass on the partition's synthesized netlist and on its ECO netlist, each from
+three random starts and from all ones, in ``signoff run --only gatesim -j 3`` on commit 06e77b0 (run folder
+``build/signoff/gs2``, 18 of 18 items).
 
 Trace comparison
 ----------------

@@ -250,7 +250,7 @@ module swa_stream_tb;
     end
   end
 
-  // sts_active: high from 2 to 33 camera cycles after a word, low from 35 on
+  // sts_active: high from 3 to 30 camera cycles after a word, low from 38 on
   int cam_idle = 1000;
   int cam_live_edges = 0;
 
