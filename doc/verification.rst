@@ -222,8 +222,9 @@ Every run checks the following:
    * - sustained
      - whole-block frames at the camera's full rate, six blocks in four frames, read with 32-beat requests as
        the SSD reads them and released in order. The LBA ring of five wraps, and its LBAs carry into bit 28.
-       Its activity gives the partition's power figures: 18.1 mW at the typical corner in ``signoff run --only
-       power`` on commit 1d79c80, where the top's sustained run gave 14.2 mW. The camera sends at full rate for
+       Its activity gives the partition's power figures: 18.1 mW at the typical corner and a static IR drop of
+       0.042% in ``signoff run --only power,ir`` on commit 58ce8d8 (``build/signoff/pw2``), where the top's
+       sustained run gave 14.2 mW. The camera sends at full rate for
        165 us of this run's 172 us, and for 110 us of the top's 149 us, which accounts for the ratio
    * - read_port
      - two requests held without a grant, a request granted as it arrives, single beats on both sides of a
