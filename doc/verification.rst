@@ -273,9 +273,10 @@ Every run checks the following:
        number that follows the counted words
 
 The nine runs take 3.5 s of simulation together, the longest being release at 0.9 s. With
-``tests/faults/fifo_pointer_binary_bit.patch`` applied to a copy of the sources of commit 06e77b0, ``signoff
-run --only bench`` (run folder ``build/signoff/fault2``) fails short_frames, whose first error is a block of 1,200 bytes with the wrong CRC, and flush, whose first
-error is a block 4 bytes short. The other seven runs pass.
+``tests/faults/fifo_pointer_binary_bit.patch`` applied to a copy of the sources of commit 06e77b0,
+``signoff run --only bench`` (run folder ``build/signoff/fault2``) fails short_frames, whose first error is a
+block of 1,200 bytes with the wrong CRC, and flush, whose first error is a block 4 bytes short. The other seven
+runs pass.
 
 u_cmd reads the block fields only while ``blk_valid`` is high, and the router's own credits keep it from
 depending on ``rd_req_ready``. The top's bench cannot check these pins, because the sign-off command's design
