@@ -272,7 +272,8 @@ Every run checks the following:
        cycle, the second only without that reset, and the third never. The frame stored last must take the
        number that follows the counted words
 
-The nine runs take 3.5 s of simulation together, the longest being release at 0.9 s. With
+``tests/run_bench.sh --design designs/swa_stream.json`` builds and runs it outside sign-off. The nine runs take
+3.5 s of simulation together in sign-off, the longest being release at 0.9 s. With
 ``tests/faults/fifo_pointer_binary_bit.patch`` applied to a copy of the sources of commit 06e77b0,
 ``signoff run --only bench`` (run folder ``build/signoff/fault2``) fails short_frames, whose first error is a
 block of 1,200 bytes with the wrong CRC, and flush, whose first error is a block 4 bytes short. The other seven
