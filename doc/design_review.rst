@@ -194,9 +194,11 @@ command does not measure. Eight faults were found, each with a case that fails o
      - At a release only the design's own bench counts for mutants. The top's bench alone caught 23 of 30 of
        the partition's draw (bar 85%).
      - serious
-     - Top-bench tests through ``dut.u_stream0``: block fields while ``blk_valid`` is low, a capture reset
-       right after a frame, a slot release across an overflow.
-     - mutant check of ``swa_stream`` with ``--release``
+     - The partition's own bench became its design bench (``tests/swa_stream_tb.sv``, nine runs), so the
+       partition's pins are judged at a release without reaching inside ``dut``: 28 of 30 and 19 of 20 in
+       control. Earlier top-bench tests through ``dut.u_stream0`` (block fields while ``blk_valid`` is low, a
+       capture reset right after a frame, a slot release across an overflow) had reached 25 of 30.
+     - mutant check of ``swa_stream`` in the sign-off run of ``make signoff`` at commit 121fd75
    * - C3
      - The ECO rerouted a data net near the index buffer and left Metal5 shorts to VSS (8 and 12 in two
        builds). The mirrored macro's last grid strap lay 0.46 um inside its 2 um pin-access band.
