@@ -1,6 +1,4 @@
 name,figure,value
-swa_stream,bench_fetch_latency_cycles,9
-swa_stream,bench_sustained_mbps,1188
 swa_stream,cell_area_um2,406574
 swa_stream,core_area_um2,1.64689e+06
 swa_stream,die_area_um2,1.68851e+06
@@ -9,7 +7,7 @@ swa_stream,exceptions,17
 swa_stream,hold_slack_ns,0.035346
 swa_stream,max_delays_ns,49.7
 swa_stream,period_ns,9.7
-swa_stream,power_mw,14.2133
+swa_stream,power_mw,18.0991
 swa_stream,setup_slack_ns,0.182056
 swa_stream,synth_cells,12473
 swa_stream,timed_endpoints,23721
