@@ -205,7 +205,7 @@ command does not measure. Eight faults were found, each with a case that fails o
      - serious
      - Each mirrored macro master gets its own grid, offset from its pin edge. The grid stage fails on any
        supply wire in a macro's pin band, at both levels.
-     - grid stage check, run record ``runs/top_macro_straps.rst``, sign-off DRC
+     - grid stage check, run record *Macro grid straps and pin access*, sign-off DRC
    * - C4
      - The top's tree was the builder's, with buf_16 at every level of the free branches (202 of them, 5.0 mW of
        the 11.9 mW idle), and the latest register (u_cmd ``tail`` at 4.142 ns) sat behind a unit gate placed at
@@ -228,7 +228,7 @@ command does not measure. Eight faults were found, each with a case that fails o
      - moderate
      - Hold margin 0.05 ns at every endpoint, 0.1 ns at the SRAM inputs through hold uncertainty at the macro
        clock pins, 0.08 ns on scan hops. Chain order by branch was measured and not taken.
-     - ``make count-cells``, run record ``runs/scan_chain_order.rst``
+     - ``make count-cells``, run record *Scan chain order by clock branch*
    * - C7
      - Synthesis was stamped with the whole design file, so a bench-only change synthesized both levels again.
      - minor

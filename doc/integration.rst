@@ -5,7 +5,7 @@ Integration
 partitions (u_stream0 to u_stream3) and the three top SRAM macros. It has no parameters. The chip connects it
 to the AHB-Lite fabric, four camera receivers, the PCIe controller that serves the SSD, and the chip's test
 controller. Unless a run is named, the figures below come from build F of commit acba4f2, whose ECO
-databases both sign-off runs judged (``runs/rebuild_acba4f2.rst``).
+databases both sign-off runs judged (run record *Build F of commit acba4f2*).
 
 Hand-off views
 --------------
@@ -329,7 +329,7 @@ The design is not signed off. The items below miss their limits or have not been
      - sign-off runs of ``swa_top`` on builds C and F
      - The kit's latch-up decks run flat on one thread. On build C the one for rules LU.c and LU.c1 had not
        finished within the command's 180 minutes; on build F, with every time-out tripled, it had run for
-       4 hours 39 minutes when the run was stopped (``runs/rebuild_acba4f2.rst``).
+       4 hours 39 minutes when the run was stopped (run record *Build F of commit acba4f2*).
    * - frame count after a capture reset
      - every frame that a reset drops is counted in ``LOST``
      - a reset within three core cycles of a frame's first camera edge is not counted

@@ -39,10 +39,10 @@ and cell-count scripts still missed. The changes since then are listed by area.
      - Extraction between rounds runs in a session of its own on a copy of the database, because
        ``extract_parasitics`` dropped the router's patches and left 9,854 Min_Area faults in the release build. A cell on a gating path that has no larger size is buffered where it drives its wire slowly, and the
        later rounds size up or buffer every driver within 10% of the library's slew limit, which cleared the
-       top's slew miss of build A (build C, ``runs/rebuild_a1ef268.rst``). The later rounds size gating paths
+       top's slew miss of build A (build C, run record *Build C of commit a1ef268*). The later rounds size gating paths
        first, at the final setup margin, go on while a round leaves a miss, up to five, and make no pin swaps
-       (builds D and E, ``runs/rebuild_53c0bd4.rst``). Without pin swaps the top's second round left no miss,
-       and flat timing passed for the first time (build F, ``runs/rebuild_acba4f2.rst``).
+       (builds D and E, run record *Builds D and E of commits 53c0bd4 and 7992f15*). Without pin swaps the top's second round left no miss,
+       and flat timing passed for the first time (build F, run record *Build F of commit acba4f2*).
    * - flow
      - Synthesis is stamped with the files, settings and cells it reads. GDS is written without time stamps.
        The partition's views, the final and ECO reports and the hand-off SPEF and Liberty are timed on the

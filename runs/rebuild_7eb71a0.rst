@@ -1,7 +1,7 @@
 Rebuild of the top at commits 7eb71a0 and 305830a
 =================================================
 
-Two builds follow the release build of commit 752aa63 (``runs/release_1_0.rst``). Neither started from an empty
+Two builds follow the release build of commit 752aa63 (:doc:`release_1_0`). Neither started from an empty
 build folder: each began from a copy of the previous build's databases, and the flow's content stamps redid
 the stages whose inputs had changed.
 
@@ -178,7 +178,7 @@ at slow (mean 3.789). Its sign-off run has not been made.
    * - ``make flat-timing``
      - fails, setup -0.030 ns in func at slow; hold +0.017 ns at fast (+0.188 ns at slow)
    * - ``make clock-figures``
-     - ``runs/clock_tree_release.rst``
+     - :doc:`clock_tree_release`
    * - idle power, scan shift, trace, four-state, cell count
      - not run on build B before this record; build A's figures above
 

@@ -1,7 +1,7 @@
 Build C of commit a1ef268
 =========================
 
-Build C follows build B of commit 305830a (``runs/rebuild_7eb71a0.rst``) in the same build folder, so it did
+Build C follows build B of commit 305830a (:doc:`rebuild_7eb71a0`) in the same build folder, so it did
 not start from an empty one. Commits 20d3eed and a1ef268 changed only the ECO script, and the content stamps
 redid the partition's ECO (same database, GDS and views as before, by checksum) and the top's ECO, with the
 top's reports, GDS, reference netlist and views after it. ``NUM_THREADS=8`` throughout.

@@ -3,7 +3,7 @@ Build F of commit acba4f2
 
 Build F is the ECO of commit df0e989 (no pin swaps in the later rounds) on a copy of build D's routed top,
 with ``NUM_THREADS=8``. Build D is ``make signoff`` from a clean checkout of commit 53c0bd4
-(``runs/rebuild_53c0bd4.rst``). No input of the partition or of the top's stages up to detailed routing has
+(:doc:`rebuild_53c0bd4`). No input of the partition or of the top's stages up to detailed routing has
 changed since, so make's content stamps keep both levels' databases up to routing.
 
 The ECO was started outside make, at commit 18d7d25, as ``openroad flow/steps/eco.tcl`` with the variables
@@ -124,7 +124,7 @@ The worst hold path is +0.017 ns at fast, as in builds C and D.
    * - ``make trace``
      - passes, 15,338 cycles of the sustained workload, every port equal to the sky130 reference
    * - ``make clock-figures``
-     - ``runs/clock_tree_release.rst``
+     - :doc:`clock_tree_release`
 
 Sign-off runs
 -------------

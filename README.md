@@ -11,13 +11,13 @@ runs at 103 MHz (9.7 ns) and is configured over AHB-Lite. This repository ports 
 
 ![swa_top routed, build F of commit acba4f2](runs/swa_top_route.png)
 
-The specification is in `doc/` (start at `doc/index.rst`; ports and registers in `doc/interface.rst`).
+The specification is in `doc/` (start at document *Annan-SWA*; ports and registers in document *Interface*).
 
 ## Status
 
-The design is not signed off. The figures come from build F of commit acba4f2 (`runs/rebuild_acba4f2.rst`)
+The design is not signed off. The figures come from build F of commit acba4f2 (run record *Build F of commit acba4f2*)
 where no other build is named. Build F is build D's layout (`make signoff` from a clean checkout of commit
-53c0bd4, `runs/rebuild_53c0bd4.rst`) with the top's ECO of the current flow, which makes no pin swaps in its
+53c0bd4, run record *Builds D and E of commits 53c0bd4 and 7992f15*) with the top's ECO of the current flow, which makes no pin swaps in its
 later rounds. That ECO was started outside make, and make went on from its database.
 
 - `swa_stream` gives SIGNOFF PASS (31 checks) on build F at commit acba4f2. Its layout is build D's and
@@ -57,7 +57,7 @@ later rounds. That ECO was started outside make, and make went on from its datab
 
 SRAM timing is the kit's Liberty, and the IR and power figures rest on the typical corner and supplies held
 ideal at the pins, so they are estimates. `runs/` holds the run records, the layout pictures, the clock tree
-figures (`runs/clock_tree_release.rst`, build F) and `runs/signoff.csv`.
+figures (run record *Clock tree figures*, build F) and `runs/signoff.csv`.
 
 ## Building
 
@@ -93,10 +93,10 @@ Generated files go to `build/`. Nothing in it is committed.
   took more than 4 hours 39 minutes in build F.
 - `swa_stream` mutants at a release: 25 of 30 by the top's bench alone (bar 26). Three survivors change only
   partition pins that the top's bench cannot observe, since a bench may not reach inside `dut`, and two are
-  unreachable in a short run (`doc/verification.rst`).
+  unreachable in a short run (document *Verification*).
 - A capture reset within three core cycles of a frame's first camera edge leaves that frame uncounted in
   `LOST`, against the interface specification's capture-reset rule. It is neither fixed nor tested
-  (`doc/verification.rst`).
+  (document *Verification*).
 - `--release` has not been run on the top of build F, and the partition's release fails on its mutants.
 - CI's early run of swa_stream reads a database from before scan stitching, so one scan exception matches no
   path there; it stands in `signoff/pending` and passes in the full run.
@@ -111,8 +111,8 @@ script passing, and `make signoff` from a clean checkout reproducing the figures
   that also gives the checksums of the GDS, DEF and SPEF left in `build/handoff/`. All are build F's
   (`rebuilt` passed 11 of 11 at the top and 9 of 9 in the partition at commit acba4f2).
 - Rebuild: `make signoff NUM_THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_JOBS_STREAM=4 SIGNOFF_ARGS=--record` from a clean
-  checkout with `build/` empty. Wall times of build D (`runs/rebuild_53c0bd4.rst`): the partition 36 min, its
+  checkout with `build/` empty. Wall times of build D (run record *Builds D and E of commits 53c0bd4 and 7992f15*): the partition 36 min, its
   sign-off 44 min beside the top's build, the top with its views 129 min (52 to detailed routing, 63 in a
   three-round ECO; build F's two-round ECO took 54). Build F's top sign-off run was stopped after five hours, with the latch-up decks still running.
-- The integrator's guide is `doc/integration.rst`; `doc/release_notes.rst` lists the changes since the first
+- The integrator's guide is document *Integration*; document *Release notes* lists the changes since the first
   full pass.
