@@ -46,8 +46,11 @@ set ::clock_tree_built 1
 read_constraints constraints/$::env(LEVEL)/func.sdc
 set lib $handoff/${design}_$corner.lib
 write_timing_model -library_name ${design}_$corner -cell_name $design $lib.new
-rewrite $lib "/* $generator */\n[read_whole $lib.new]"
-file delete $lib.new
+# The writer puts the arcs of a pin that two clocks check in an order that changes from run to run, so the
+# timing groups of each pin are put in a fixed order (flow/steps/liberty_order.py).
+exec python3 flow/steps/liberty_order.py $lib.new $lib.ordered
+rewrite $lib "/* $generator */\n[read_whole $lib.ordered]"
+file delete $lib.new $lib.ordered
 
 # Port arcs for the read-back check. An output's arc is its latest arrival from the clock edge, an
 # input's setup arc the largest of data delay less capture latency plus the check's margin over its
