@@ -22,7 +22,7 @@ swa_top,exceptions,19
 swa_top,hold_slack_ns,0.084163
 swa_top,max_delays_ns,49.7
 swa_top,period_ns,9.7
-swa_top,power_mw,73.7729
+swa_top,power_mw,89.3159
 swa_top,setup_slack_ns,0.138114
 swa_top,synth_cells,14233
 swa_top,timed_endpoints,25068
