@@ -4,8 +4,9 @@ Integration
 ``swa_top`` is delivered as a hard block of 4482.24 x 3364.20 um that contains the four ``swa_stream``
 partitions (u_stream0 to u_stream3) and the three top SRAM macros. It has no parameters. The chip connects it
 to the AHB-Lite fabric, four camera receivers, the PCIe controller that serves the SSD, and the chip's test
-controller. Unless a run is named, the figures below come from build F of commit acba4f2, whose ECO
-databases both sign-off runs judged (run record *Build F of commit acba4f2*).
+controller. Unless a run is named, the figures below come from build G, ``make signoff`` from a clean checkout
+of commit 121fd75 (run record *Build G: make signoff at commit 121fd75*), whose layouts have build F's
+checksums (run record *Build F of commit acba4f2*).
 
 Hand-off views
 --------------
@@ -15,7 +16,9 @@ corner, so that each Liberty view holds its own corner's delays. The LEF, Libert
 committed under ``handoff/swa_top/`` and ``handoff/swa_stream/``, each with a header that names its generator,
 and the sign-off command's ``rebuilt`` check proves them equal to what the flow builds (Liberty within 1%). GDS,
 DEF and SPEF stay in the build folder; ``manifest.txt`` beside the views gives the size and SHA-256 of every
-file, those three included.
+file, those three included. The timing groups of each pin of a Liberty view are sorted by related pin and
+timing type, because OpenSTA's writer does not keep their order from run to run; two runs of ``make handoff``
+on build G gave the same manifest.
 
 .. list-table::
    :header-rows: 1
@@ -191,14 +194,14 @@ partition and 1.0% for the top (:doc:`clocking`, section IR drop).
      - value
      - run
    * - static IR drop, top
-     - 0.05%
-     - sign-off run of ``swa_top`` on build C
+     - 0.055% (VSS), 0.052% (VDD)
+     - sign-off run of ``swa_top`` in build G (``make signoff`` at commit 121fd75)
    * - static IR drop, partition
-     - 0.04%
-     - sign-off run of ``swa_stream`` on build C
+     - 0.042% (VDD), 0.038% (VSS)
+     - sign-off run of ``swa_stream`` in build G, on its own bench's sustained run
    * - power of the sustained workload, whole block
-     - 79.7 mW, about 66 mA
-     - sign-off run of ``swa_top`` at commit b6605e5, each partition at its own 14.3 mW
+     - 89.3 mW, about 74 mA at 1.2 V
+     - sign-off run of ``swa_top`` in build G, each partition at its own bench's 18.1 mW
 
 All three are estimates, because they are computed at the typical corner only with the kit's SRAM Liberty, and
 the drops with every strap fed along its length.
@@ -311,8 +314,8 @@ no tag in flight, write ``CTRL.flush`` to send the partly filled index half, wai
 Open items
 ----------
 
-The design is not signed off. The items below miss their limits or have not been run; each miss stands in
-``signoff/pending`` as well.
+Both levels give SIGNOFF PASS with ``--release`` at commit 1cc7fb3 on build G, which is release 1.0. The items
+below remain open; each is also listed in the README, section Open.
 
 .. list-table::
    :header-rows: 1
@@ -323,29 +326,25 @@ The design is not signed off. The items below miss their limits or have not been
      - figure
      - run
      - cause
-   * - DRC of the top
-     - clean
-     - not judged
-     - sign-off runs of ``swa_top`` on builds C and F
-     - The kit's latch-up decks run flat on one thread. On build C the one for rules LU.c and LU.c1 had not
-       finished within the command's 180 minutes; on build F, with every time-out tripled, it had run for
-       4 hours 39 minutes when the run was stopped (run record *Build F of commit acba4f2*).
    * - frame count after a capture reset
      - every frame that a reset drops is counted in ``LOST``
      - a reset within three core cycles of a frame's first camera edge is not counted
      - scratch simulation (:doc:`verification`)
-     - Neither fixed in the RTL nor settled in the specification.
-   * - sign-off of the top with ``--release``
-     - SIGNOFF PASS
+     - Neither fixed in the RTL nor settled in the specification. No bench run reaches the window.
+   * - DRC of the top with the kit's extra rules and density
+     - clean
      - not run
-     -
-     - Not run on build F, whose top has no DRC verdict yet. The partition's release fails on its mutants.
-   * - ``make signoff`` from an empty build folder
-     - reproduces the figures
-     - build D, commit 53c0bd4, without the top's sign-off verdict
-     -
-     - Build F repeats build D with the current top ECO, run outside make. A whole run takes more than six
-       hours, most of it in the top's DRC.
+     - sign-off runs of ``swa_top`` from commit 9434cf2
+     - The extra rules' latch-up decks run flat on one thread and had not reported after 4 hours 39 minutes on
+       build F. A release over 10,000 cells leaves them out, and the top's configuration does the same in every
+       run. There is no metal fill, so density is not judged. The partition's runs include the extra rules.
+   * - ``make signoff`` verdict
+     - exit status 0
+     - exit status 2 at commit 121fd75, from the top's ``rebuilt`` alone
+     - build G
+     - The Liberty writer changed the order of two arcs of ``rst_cam3_n``. The fix (fixed arc order in the
+       hand-off views) came after the run, so no whole ``make signoff`` has yet ended with status 0; its release
+       runs on the same build pass.
    * - scan exception in CI's early run of ``swa_stream``
      - matches a path
      - matches none

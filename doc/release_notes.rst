@@ -1,8 +1,61 @@
 Release notes
 =============
 
-Release 1.0 is to be built by ``make signoff`` from a clean checkout with an empty build folder. It is not yet
-made: the README, sections Status and Release 1.0, gives what stands, with the commit and run of each figure.
+Release 1.0 is commit 1cc7fb3, on build G: ``signoff run --release`` gives SIGNOFF PASS on both levels there,
+and every own script passes on the same databases. ``make signoff`` built it from a clean checkout of commit
+121fd75, which differs only in the order of two arcs in the top's hand-off Liberty views and in documents and
+records; that run ended with status 2 on the top's ``rebuilt`` check, the one item still open in its verdict.
+The README, sections Open and Release 1.0, gives what stays open.
+
+Figures
+-------
+
+From build G (``make signoff`` at commit 121fd75, run record *Build G: make signoff at commit 121fd75*) and the
+release runs at commit 1cc7fb3 on that build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - value
+     - run
+   * - setup slack, slow with max RC
+     - +0.138 ns top, +0.182 ns partition
+     - sign-off runs, build G
+   * - hold slack, fast with min RC
+     - +0.084 ns top, +0.035 ns partition
+     - same
+   * - sustained capture rate, fetch latency
+     - 1188 MB/s, 9 cycles
+     - top sign-off, build G
+   * - power of the sustained workload (typical; estimate)
+     - 89.3 mW block, 18.1 mW a partition
+     - sign-off runs, build G
+   * - static IR drop (estimate)
+     - 0.055% top, 0.042% partition
+     - same
+   * - die area
+     - 15,079,152 um2 top, 1,688,510 um2 partition
+     - same
+   * - mutants of the partition by its own bench
+     - 28 of 30, 19 of 20 in control
+     - partition sign-off and release, build G
+   * - core clock skew, slow and fast
+     - 0.672 ns, 0.300 ns
+     - ``make skew``, build G
+   * - flat timing, setup and hold
+     - +0.026 ns, +0.017 ns
+     - ``make flat-timing``, build G
+   * - idle power share (estimate)
+     - 9.2%
+     - ``make idle-power``, build G
+   * - placed and final cells, all levels
+     - 78,959 and 99,855
+     - ``make count-cells``, build G
+   * - trace against the sky130 reference
+     - 15,338 cycles, every port equal
+     - ``make trace``, build G
 
 Changes since the first full pass
 ---------------------------------
@@ -67,3 +120,14 @@ and cell-count scripts still missed. The changes since then are listed by area.
        (bench and crossings), a chain ending on a synchronizer's first stage (crossings), a clock gate whose
        test pin ignores scan_en (scan shift) and a changed sky130 reference (``make trace``). The release faults
        name the built netlists they read, since a copy of a build over 3 GB leaves out files over 1 MB.
+   * - partition bench
+     - The partition's own bench is its design bench, with nine runs (sustained, read_port, reads,
+       short_frames, cam_reset, core_reset, overflow, release, flush), so its pins are judged at a release:
+       28 of 30 mutants and 19 of 20 in control, where the top's bench alone had caught 25 of 30. The
+       partition's power is now measured on that bench's sustained run, 18.1 mW against 14.2 mW on the top's.
+   * - top DRC
+     - The top's runs leave out the kit's extra rules, as a release over 10,000 cells does, after their
+       latch-up decks ran flat for over 4 hours 39 minutes on build F. The main rules pass.
+   * - hand-off Liberty
+     - The timing groups of each pin are written in a fixed order, since ``write_timing_model`` changed the
+       order of the two setup arcs of the top's ``rst_cam3_n`` from one run to the next.

@@ -23,9 +23,9 @@ Netlists
      - ``build/ref/swa_top_sky130.v``, flat, sky130 standard cells and SRAM macros
      - ``make ref``, with the wrappers of ``rtl/sky130`` in place of those of ``rtl/ihp``
 
-The netlists compared below come from the build of commit 303402f, made from an empty build folder. The RTL
-and the reference synthesis are those of commit 190beb6, which no later commit up to 32fff0b changes. The
-figures will be measured again on the release build.
+The netlists compared below come from build G, ``make signoff`` from a clean checkout of commit 121fd75 with an
+empty build folder, which is the build of release 1.0 (commit 1cc7fb3 changes no RTL, reference synthesis or
+netlist). Both netlists, IHP and sky130, are built from the RTL of that commit.
 
 Workload and clocks
 -------------------
@@ -101,7 +101,8 @@ fewer than 1,000 cycles.
 Result
 ------
 
-``make trace`` was run at commit 32fff0b on the netlists of the build of 303402f, with Verilator 5.046.
+``make trace`` ran inside ``make signoff`` on build G (commit 121fd75), with Verilator 5.046, and printed the
+same lines as the earlier run at commit 32fff0b on the build of 303402f.
 
 .. code-block:: text
 

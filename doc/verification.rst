@@ -412,7 +412,8 @@ Project scripts
      - every port equal in every cycle
      - passes, 15,338 cycles
 
-The figures come from ``make -k scripts`` on build F, commit acba4f2 (run record *Build F of commit acba4f2*). The cell count takes each level's ``5_place.odb`` for the cells
+The figures come from ``make -k scripts`` on build G, ``make signoff`` at commit 121fd75 (run record *Build G: make
+signoff at commit 121fd75*), which gave the same figures as build F. The cell count takes each level's ``5_place.odb`` for the cells
 at global placement and names every later cell by the instance name or cell that its stage gives it, such as
 ``clkbuf_`` and ``clkload`` from the clock tree builder, ``clkdelay`` and ``clkbalance`` for balance delay,
 ``hold`` and ``scanhold`` for hold repair and ``ANTENNA_`` for diodes. A cell that no stage names fails the

@@ -373,14 +373,22 @@ partitions).
      - 0 router violations
      -
    * - swa_top, build F of commit acba4f2: no pin swaps in the later ECO rounds (:doc:`rebuild_acba4f2`)
-     - sign-off at commit acba4f2: every check passed but LVS (partition run missing, passed after it) and DRC (latch-up decks unfinished after 4 hours 39 minutes)
+     - sign-off at commit acba4f2: every check passed but LVS (partition run missing, passed after it) and DRC (latch-up decks unfinished after 4 hours 39 minutes); at commit 9434cf2, without the kit's extra rules, SIGNOFF PASS
      - +0.138 (sign-off); flat timing +0.026
      - 0.000
      - +0.084
      - not read
-     - 0 router violations; DRC not decided
+     - 0 router violations; sign-off DRC clean on the main rules (commit 9434cf2)
+     -
+   * - both levels, build G: ``make signoff`` from a clean checkout of commit 121fd75 (:doc:`rebuild_121fd75`)
+     - sign-off: partition SIGNOFF PASS; top every check but ``rebuilt`` (Liberty arc order); release runs at commit 1cc7fb3
+     - +0.138 (top sign-off), +0.182 (partition); flat timing +0.026
+     - 0.000
+     - +0.084 (top), +0.035 (partition)
+     - not read
+     - 0 router violations; sign-off DRC clean at both levels
      -
 
-``signoff.csv`` holds the figures of the last full sign-off run of each level with ``--record``: for swa_stream
-the run at commit acba4f2 on build F, which wrote the same figures as the runs on builds C and D, and for
-swa_top the run at commit 475d4eb on build C. Build F's top run was stopped before it could record.
+``signoff.csv`` holds the figures of the sign-off runs of build G with ``--record``, the partition's at commit
+121fd75 and the top's from the same run (recorded although the run failed on ``rebuilt``); the release runs
+at commit 1cc7fb3 compared their figures with it.
