@@ -9,8 +9,9 @@ HANDOFF_ARCS_swa_top := ahb_hreadyout fetch_req_ready db_valid ahb_hsel cpl_vali
 HANDOFF_OBS_swa_stream := Metal1 Metal2 Metal3 Metal4 Metal5
 HANDOFF_OBS_swa_top := Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
 
-# views committed under handoff/, the rest stays in the build folder with its checksum in the manifest
-HANDOFF_COMMITTED := *.lef *.lib *.v *.sdc manifest.txt
+# Views committed under handoff/: the abstract, timing views, constraints and manifest. The netlists, GDS,
+# DEF and SPEF stay in the build folder, each with its checksum in the committed manifest.
+HANDOFF_COMMITTED := *.lef *.lib *.sdc manifest.txt
 
 .PHONY: handoff handoff-update handoff-check handoff-check-fails $(foreach l,$(HANDOFF_LEVELS),handoff-$(l)) handoff-ref
 
@@ -63,10 +64,10 @@ handoff-update:
 	done
 	@git status --short handoff
 
-# The committed views read back: pins against the netlists and the top's use of the partition, port arcs
-# against the final database's report, constraints against the ports, the reference against the top.
+# The committed views read back: pins against the built netlists and the top's use of the partition, port
+# arcs against the final database's report, constraints against the ports, the reference against the top.
 handoff-check:
-	python3 flow/steps/handoff_check.py --views handoff --reports $(HANDOFF_OUT)/reports
+	python3 flow/steps/handoff_check.py --views handoff --netlists $(HANDOFF_OUT) --reports $(HANDOFF_OUT)/reports
 
 # each read-back check seen to fail on a hand-edited view (CASE=VIEW:CHECKS, checks joined by commas)
 HANDOFF_FAILS := \
@@ -81,7 +82,7 @@ handoff-check-fails:
 	@status=0; for entry in $(HANDOFF_FAILS); do \
 	  case=$${entry%%=*}; rest=$${entry#*=}; view=$${rest%%:*}; checks=$${rest#*:}; \
 	  log=$(HANDOFF_OUT)/fails_$${case%.*}.log; \
-	  if python3 flow/steps/handoff_check.py --views handoff --reports $(HANDOFF_OUT)/reports \
+	  if python3 flow/steps/handoff_check.py --views handoff --netlists $(HANDOFF_OUT) --reports $(HANDOFF_OUT)/reports \
 	    --replace $$view=tests/cases/$$case > $$log 2>&1; then \
 	    echo "handoff-check passed tests/cases/$$case"; status=1; continue; fi; \
 	  for check in $$(echo $$checks | tr , ' '); do \

@@ -125,10 +125,6 @@ committed = "handoff/swa_stream/*.lib"
 built = "build/handoff/swa_stream/*.lib"
 
 [[rebuilt]]
-committed = "handoff/swa_stream/*.v"
-built = "build/handoff/swa_stream/*.v"
-
-[[rebuilt]]
 committed = "handoff/swa_stream/*.sdc"
 built = "build/handoff/swa_stream/*.sdc"
 

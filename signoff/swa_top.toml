@@ -118,20 +118,12 @@ committed = "handoff/swa_top/*.lib"
 built = "build/handoff/swa_top/*.lib"
 
 [[rebuilt]]
-committed = "handoff/swa_top/*.v"
-built = "build/handoff/swa_top/*.v"
-
-[[rebuilt]]
 committed = "handoff/swa_top/*.sdc"
 built = "build/handoff/swa_top/*.sdc"
 
 [[rebuilt]]
 committed = "handoff/swa_top/manifest.txt"
 built = "build/handoff/swa_top/manifest.txt"
-
-[[rebuilt]]
-committed = "handoff/ref/swa_top_sky130.v"
-built = "build/handoff/ref/swa_top_sky130.v"
 
 [[rebuilt]]
 committed = "handoff/ref/manifest.txt"

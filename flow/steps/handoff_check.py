@@ -30,8 +30,9 @@ class CheckError(Exception):
 
 
 class Checks:
-    def __init__(self, views, reports, constraints, replaced):
+    def __init__(self, views, netlists, reports, constraints, replaced):
         self.views = Path(views)
+        self.netlist_root = Path(netlists)
         self.reports = Path(reports)
         self.constraints = Path(constraints)
         self.replaced = replaced
@@ -39,7 +40,10 @@ class Checks:
 
     def path(self, level, name):
         key = f"{level}/{name}"
-        return Path(self.replaced[key]) if key in self.replaced else self.views / level / name
+        if key in self.replaced:
+            return Path(self.replaced[key])
+        # netlists are built, never committed: they are read from the build's hand-off folder
+        return (self.netlist_root if name.endswith(".v") else self.views) / level / name
 
     def read(self, level, name):
         file = self.path(level, name)
@@ -494,13 +498,15 @@ class HandoffChecks(Checks):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--views", default="handoff")
+    parser.add_argument("--netlists", default="build/handoff",
+                        help="hand-off folder of the build, which holds the netlists")
     parser.add_argument("--reports", default="build/handoff/reports")
     parser.add_argument("--constraints", default="constraints")
     parser.add_argument("--replace", action="append", default=[], metavar="LEVEL/FILE=PATH",
                         help="read PATH in place of a view")
     args = parser.parse_args()
     replaced = dict(item.split("=", 1) for item in args.replace)
-    checks = HandoffChecks(args.views, args.reports, args.constraints, replaced)
+    checks = HandoffChecks(args.views, args.netlists, args.reports, args.constraints, replaced)
 
     for level in (PARTITION, TOP):
         checks.run(f"netlists:{level}", lambda: checks.netlists(level))

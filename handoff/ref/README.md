@@ -1,8 +1,9 @@
 # sky130 reference netlist
 
-`swa_top_sky130.v` is the netlist of `make ref` (`flow/ref/synth_ref.tcl`), copied by `make handoff` with a
-generator line added. It is synthesized by Yosys from the same RTL as the IHP netlists, with the wrappers of
-`rtl/sky130/` (memories, clock gate, synchronizer) in place of those of `rtl/ihp/`.
+The reference netlist `swa_top_sky130.v` is built by `make ref` (`flow/ref/synth_ref.tcl`) and copied by
+`make handoff` into `build/handoff/ref/` with a generator line added. It is not committed; `manifest.txt`
+here gives its checksum. It is synthesized by Yosys from the same RTL as the IHP netlists, with the wrappers
+of `rtl/sky130/` (memories, clock gate, synchronizer) in place of those of `rtl/ihp/`.
 
 | item | value |
 |---|---|
