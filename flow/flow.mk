@@ -203,7 +203,7 @@ picture: $(FLOW_OUT)/5_place.odb
 # Views of the routed partition for the top, one session for each corner. They are written before the ECO,
 # which only sizes up drivers into the SRAM macros, so every timing arc at the ports stays as written.
 
-$(FLOW_OUT)/abstract.sha: $(FLOW_OUT)/final.odb flow/steps/abstract.tcl constraints/$(LEVEL)/func.sdc $(SETUP) FORCE
+$(FLOW_OUT)/abstract.sha: $(FLOW_OUT)/final.odb flow/steps/abstract.tcl flow/steps/liberty_order.py constraints/$(LEVEL)/func.sdc $(SETUP) FORCE
 	$(call flow_stamp,$(FLOW_TOP))
 
 $(FLOW_OUT)/$(FLOW_TOP).lef: $(FLOW_OUT)/abstract.sha

@@ -26,7 +26,14 @@ file rename -force $spef $out/final_$corner.spef
 set ::timing_views 1
 set ::clock_tree_built 1
 read_constraints constraints/$::env(LEVEL)/func.sdc
-write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib
+# The writer puts the arcs of a pin that two clocks check in an order that changes from run to run, so the
+# timing groups of each pin are put in the hand-off views' fixed order (flow/steps/liberty_order.py), and
+# the top's stages, which read this view, depend on its content alone.
+set lib $out/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $lib.written
+exec python3 flow/steps/liberty_order.py $lib.written $lib.ordered
+file rename -force $lib.ordered $lib
+file delete $lib.written
 
 if {$corner eq "slow_1p08V_125C"} {
   write_abstract_lef -bloat_occupied_layers $out/$design.lef
