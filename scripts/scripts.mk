@@ -25,12 +25,13 @@ endef
 
 .PHONY: scripts scripts-fails count-cells count-cells-fails four-state four-state-netlist four-state-fails \
   skew skew-fails flat-timing flat-timing-fails idle-power idle-power-fails scan-shift scan-shift-fails \
-  trace trace-fails trace-fails-gate clock-figures
+  trace trace-fails trace-fails-gate clock-figures antenna-strict antenna-strict-fails
 
-scripts: count-cells four-state four-state-netlist skew flat-timing idle-power scan-shift trace
+scripts: count-cells four-state four-state-netlist skew flat-timing idle-power scan-shift trace antenna-strict
 	@echo "scripts: every script passed"
 
-scripts-fails: count-cells-fails four-state-fails skew-fails flat-timing-fails idle-power-fails scan-shift-fails trace-fails trace-fails-gate
+scripts-fails: count-cells-fails four-state-fails skew-fails flat-timing-fails idle-power-fails scan-shift-fails trace-fails \
+  trace-fails-gate antenna-strict-fails
 	@echo "scripts: every script failed its bad input"
 
 # cells at placement and in the final databases of each level by kind, and of all levels
@@ -206,3 +207,26 @@ pin-table-fails:
 	elif ! grep -q "port db_valid of rtl/swa_top.sv has no pin" $(PIN_FAILS)/pin_table.log; then \
 	  cat $(PIN_FAILS)/pin_table.log; echo "pin_table failed the block without db_valid for another reason"; exit 1; \
 	else echo "pin_table failed the block without db_valid, as it must"; fi
+
+# The kit's antenna deck made stricter at run time (no diode that only a higher metal joins counts) on each
+# level's final GDS: a ratio above 1.1 times the limit fails, one within it is listed by net. The top's GDS
+# holds the partitions, so its markers may lie in either database. Not run in CI (the top takes about 40 min).
+ANTENNA_THREADS ?= 4
+
+antenna-strict:
+	scripts/antenna_strict.sh --level swa_stream --db swa_stream=build/swa_stream/eco.odb --threads $(ANTENNA_THREADS)
+	scripts/antenna_strict.sh --level swa_top --db swa_top=build/swa_top/eco.odb --db swa_stream=build/swa_stream/eco.odb \
+	  --threads $(ANTENNA_THREADS)
+
+$(SCRIPTS_OUT)/cases/antenna_case.gds: tests/cases/antenna_strict_long_wire.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) $< $@
+
+antenna-strict-fails: $(SCRIPTS_OUT)/cases/antenna_case.gds
+	@mkdir -p $(SCRIPTS_OUT)
+	$(call expect_failure,antenna_strict,scripts/antenna_strict.sh --level antenna_case --gds $< --top antenna_case \
+	  --out $(SCRIPTS_OUT)/antenna_strict_fails --threads 2,$(SCRIPTS_OUT)/antenna_strict_fails.log,\
+	  gates joined by long Metal1 wires without diodes,FAIL antenna_case: 1 gates above 220)
+	@grep -q "^within	Ant.b_Metal1	210.0	" $(SCRIPTS_OUT)/antenna_strict_fails/markers.tsv || \
+	  { echo "antenna_strict did not list the gate at ratio 210"; exit 1; }
+	@echo "antenna_strict listed the gate at ratio 210, as it must"

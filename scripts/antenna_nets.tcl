@@ -1,0 +1,58 @@
+# Markers lie in the coordinates of the cell that the report names, the level or the partition inside the
+# top, so each is looked up in that cell's own database.
+set dbs {}
+foreach entry $::env(ANT_DBS) {
+  lassign [split $entry =] cell path
+  set db [odb::dbDatabase_create]
+  odb::read_db $db $path
+  dict set dbs $cell [$db getChip]
+}
+
+set in [open $::env(ANT_MARKERS)]
+set out [open $::env(ANT_OUT) w]
+gets $in header
+puts $out "$header\tinstances and input nets"
+set failed 0
+while {[gets $in line] >= 0} {
+  set fields [split $line \t]
+  lassign $fields verdict rule ratio cell x1 y1 x2 y2
+  if {$verdict eq "other"} {
+    puts $out "$line\t-"
+    continue
+  }
+  if {![dict exists $dbs $cell]} {
+    puts "antenna_nets: FAIL a marker in cell $cell, which has no database"
+    set failed 1
+    continue
+  }
+  set block [[dict get $dbs $cell] getBlock]
+  set dbu [$block getDbUnitsPerMicron]
+  set px [expr {round(($x1 + $x2) / 2.0 * $dbu)}]
+  set py [expr {round(($y1 + $y2) / 2.0 * $dbu)}]
+  set found {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {$px < [$box xMin] || $px > [$box xMax] || $py < [$box yMin] || $py > [$box yMax]} {
+      continue
+    }
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend nets "[[$iterm getMTerm] getName]=[[$iterm getNet] getName]"
+      }
+    }
+    lappend found "[$inst getName] ([[$inst getMaster] getName]) [join $nets {, }]"
+  }
+  if {$found eq {}} {
+    puts "antenna_nets: FAIL no instance of $cell holds the gate at $x1 $y1"
+    set failed 1
+    continue
+  }
+  puts $out "$line\t[join $found {; }]"
+  puts "antenna_strict: $verdict $rule $ratio in $cell: [join $found {; }]"
+}
+close $in
+close $out
+if {$failed} {
+  exit 1
+}
