@@ -36,10 +36,22 @@ while {[gets $in line] >= 0} {
       continue
     }
     set nets {}
+    set nearest {}
     foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        lappend nets "[[$iterm getMTerm] getName]=[[$iterm getNet] getName]"
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
       }
+      set pin "[[$iterm getMTerm] getName]=[[$iterm getNet] getName]"
+      lappend nets $pin
+      set pin_box [$iterm getBBox]
+      set dx [expr {max([$pin_box xMin] - $px, $px - [$pin_box xMax], 0)}]
+      set dy [expr {max([$pin_box yMin] - $py, $py - [$pin_box yMax], 0)}]
+      lappend nearest [list [expr {hypot($dx, $dy) / $dbu}] $pin]
+    }
+    # a macro's gate is named by its nearest input pin, since the macro has dozens
+    if {[[$inst getMaster] isBlock] && $nearest ne {}} {
+      lassign [lindex [lsort -real -index 0 $nearest] 0] distance pin
+      set nets [list [format "%s, nearest input pin, %.1f um away" $pin $distance]]
     }
     lappend found "[$inst getName] ([[$inst getMaster] getName]) [join $nets {, }]"
   }
