@@ -52,13 +52,22 @@ at 0, and every tag is free.
 Capture reset
 ~~~~~~~~~~~~~
 
-A capture reset of one stream alone drops that stream's frame in progress and counts it in ``LOST`` (one per
-reset that found a frame in progress, or words in the FIFO or the packer). Blocks of that frame that were
-already announced to u_cmd are written and retired normally; the partial block is discarded and never
-announced. The other streams carry on. After the reset the capture side does not know where the camera is in
-its frame, so it discards words up to and including the next word with ``eof`` high, and the next block starts
-on a frame boundary. A camera that starts sending only after the capture reset has ended therefore loses its
-first frame.
+A capture reset of one stream alone drops that stream's frame in progress. Every frame that loses a stored word
+to the reset is counted once in ``LOST`` and takes a frame number, whatever the offset of the reset to the
+capture clock and to the core clock. A stored word is lost when the reset finds it in the FIFO, crossing to the
+core side or in the packer, and a frame that is being stored (its first word has been written into the FIFO and
+its ``eof`` has not) is lost with it. A reset therefore counts one frame, or two when it clears the end of one
+frame and the first words of the next, and none when it finds no stored word and no frame being stored. A frame
+already counted by an overflow or disable drop is not counted again, and a word that a stopped capture clock
+held back past the end of a disable drop's flush is not counted (section Capture port). The next stored frame's number is one more
+than that of the last frame counted. A reset that asserts within the setup time of the camera edge that writes a
+frame's first word may count that frame or not, and the word is cleared either way.
+
+Blocks of a dropped frame that were already announced to u_cmd are written and retired normally, and the partial
+block is discarded and never announced. The other streams carry on. After the reset the capture side does not
+know where the camera is in its frame, so it discards words up to and including the next word with ``eof`` high,
+and the next block starts on a frame boundary. A camera that starts sending only after the capture reset has
+ended therefore loses its first frame.
 
 While the partition's core clock runs, the capture side is ready again soon after a short capture reset. After
 a reset of one camera cycle, an eof that comes 8 or more camera cycles after ``rst_camN_n`` rises is seen, and
@@ -126,8 +135,10 @@ FIFO. The flush ends in the first cycle that finds the FIFO empty, and a word th
 that is discarded with no count and no frame number. While the capture clock runs, every word that the capture
 side stores after ``enable`` falls reaches the core side within the wait. A capture clock that stops around the
 disable can hold such a word back until the flush has begun. A word that reaches the core side in the flush's
-first cycle is taken in the next cycle and counted. If a capture reset clears the FIFO in that next cycle, the
-word is lost with no count in ``LOST`` and no frame number, although the reset found it in the FIFO.
+first cycle is taken in the next cycle and counted, also when a capture reset clears it from the FIFO. A word
+that reaches the core side after the flush has ended can be held back only by a stopped capture clock. It is
+discarded, also when a capture reset clears it on its way, and if it is the first word of a frame, that
+frame gets neither a count nor a frame number.
 
 A dropped frame is seen by software as a frame number whose announced blocks, if any, end without a block
 that has the last flag. Each of those blocks is complete and has the CRC of its own bytes. No block ever holds
