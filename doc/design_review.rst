@@ -245,3 +245,49 @@ command does not measure. Eight faults were found, each with a case that fails o
        script renames the builder's clones into their module (``u_ahb/clone_1__2891_``), so the SPEF reader
        finds them.
      - no STA-1648 or STA-1650 warning in the top's ECO and final-report logs (``grep STA-16 build/swa_top/*.log``)
+
+Capture-reset ECO review
+------------------------
+
+The change that makes a capture reset count a frame whose first words are still crossing (eco/rtl.patch) was
+reviewed before its ECO as the plan was. The reviewer had no part in it and was given the interface
+specification with the proposed capture-reset rule and the proposed change only. The reviewer drove
+``swa_stream`` from a scratch testbench through cases a to g below, on the patched and on the released RTL,
+and reported only faults shown by a failing case. None was found. The released RTL failed 254 of the trials,
+each with ``LOST`` moving by 0 where 1 was expected, so the cases reach the flaw. Two cases were not decided by
+the proposed rule, and each was settled in the specification and given a bench case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 29 23
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - Back-to-back frames, the first ending on a block boundary and the second starting at once, with a
+       capture reset 0 to 3 core cycles after the second frame's first word (30 of 108 trials of case g). The
+       reset clears the first frame's last words and the second frame's first. ``LOST`` moved by 1 and the
+       next stored frame was one number on, on both RTLs, where the rule's first sentence asked for two frames
+       and its per-reset wording for one.
+     - serious
+     - The specification counts both frames, each with a number. u_segment counts the older frame's loss and
+       the newer frame's unseen start separately at the end of the flush.
+     - ``cam_reset_window`` (back-to-back cases) of the partition's ECO bench
+   * - E2
+     - A word held back by a stopped capture clock past the end of a disable's flush, with a capture reset
+       while it crosses (5 trials of case c). No count and no number, which one sentence of the proposed rule
+       allowed and another forbade.
+     - minor
+     - The specification keeps the discard with no count and no number for such a word, also when a capture
+       reset clears it on its way (section Capture port).
+     - ``flush`` and ``cam_reset_window`` of the partition's ECO bench
+
+The cases that passed on the patched RTL were: a reset 0 to 8 core cycles after a frame's first word at eight
+phases (154 trials), resets after short frames and after an ``eof`` (468), a reset during an overflow drop
+(42), during a disable's wait and flush with and without a stopped capture clock (103), together with a core
+reset (68), with the capture clock stopped (47), in test mode, where the new registers follow ``rst_core_n``,
+and scan shift of a stitched partition netlist with the new flops on two chains (``scan_shift swa_stream
+PASS``, 10 chains, 3,788 flops).

@@ -19,4 +19,5 @@ the top ``swa_top``, and the same RTL gives a sky130 reference netlist.
    trace
    integration
    design_review
+   eco
    release_notes

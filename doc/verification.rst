@@ -339,11 +339,54 @@ The three branches left out are the ``test_mode`` arms of the reset selection in
 functional run reaches.
 
 A capture reset on an enabled stream whose clock runs does not count a frame whose first words are still in
-the FIFO when the reset arrives within three core cycles of the camera edge that wrote them. In a scratch
-simulation a reset 3 core edges after that camera edge left ``LOST`` unchanged and gave the frame no number,
-and one at 4 edges counted it, as the capture-reset rule in :doc:`interface` requires. No run of either bench
-reaches that window, because both keep their resets 48 words or more from the start of a frame. It is an open
-finding, neither fixed in the RTL nor settled in the specification.
+the FIFO when the reset arrives within three core cycles of the camera edge that wrote them, and a word shown
+in a disable's first flush cycle and cleared by a capture reset in the next goes uncounted too. Release 1.0.1
+keeps both against the capture-reset rule of :doc:`interface`. The fix is the ECO of :doc:`eco`, tested as
+below.
+
+Capture-reset ECO bench
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO's benches come from ``eco/bench.patch`` and were written from the specification before the fix. The
+partition bench gains the run ``cam_reset_window``, which drives a capture reset 0 to 8 core cycles after the
+camera edge that writes a frame's first word at four lags of that edge behind a core edge (36 start cases),
+in the last wait cycle and the first flush cycles after a disable with the camera clock stopped (7 flush
+cases), and 0 to 3 core cycles into a frame that follows a one-block frame at once (16 back-to-back cases).
+Each case checks the move of ``LOST`` and the number of the next stored frame and prints a table row. The
+trial of ``flush`` that expected a word cleared in the flush's second cycle to go uncounted now expects it
+counted, and so does the matching trial of the top's ``late_word``. The top's ``cam_reset`` ends with one start
+case, a reset 2 core cycles after the write, checked through ``STREAM 0`` ``LOST`` and the stored frame's index
+record, so the top keeps twelve runs.
+
+``make eco-bench-released`` runs those four runs with the ECO's benches on the released RTL, where each must
+fail. At commit 8de299c it gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - on the released RTL
+   * - ``cam_reset_window`` (partition)
+     - 35 of 59 cases fail: every start case with the reset 0 to 3 core cycles after the write (16), the reset in
+       the wait's last cycle and in flush cycles 1 and 2 (3), and all 16 back-to-back cases, each with
+       ``LOST`` one short and the next frame number one low
+   * - ``flush`` (partition)
+     - fails at the changed trial, ``LOST`` 3 where 4 is expected
+   * - ``cam_reset`` (top)
+     - fails, ``LOST`` moved by 0 and the index record shows frame 8, where 1 and 9 are expected
+   * - ``late_word`` (top)
+     - fails, ``LOST`` moved by 0 and the index record shows frame 2, where 1 and 3 are expected
+
+On the ECO's RTL, ``signoff run signoff/swa_stream_eco.toml --only lock,design,bench,coverage,mutants -j 4``
+passed every run, with 26 of 30 mutants and 19 of 20 in control caught, 100% of lines (467) and 98.1% of
+branches (205 of 209, the four ``test_mode`` arms of the reset selection left out). Of the four surviving
+mutants of the whole draw, ``rst_core_n`` in the ``test_mode`` arm of the new reset selection answers to no
+functional run, and a block macro's write enable seen only in the other macro's read data is of the kind of the
+released survivor of ``A_REN``. Two need a better test and stand as misses of the ECO's bench: the packer's pop
+while discarding (``swa_packer.sv`` line 33), caught before only through the uncounted flush-corner word, and
+``mode == IDLE`` held false in the load of ``started_seen``. The control survivor is the released one of
+``release_held``. The gate-level runs of the ECO's netlists are not made yet, since the layout ECO is not
+written.
 
 Gate-level simulation and equivalence
 -------------------------------------
