@@ -291,3 +291,7 @@ phases (154 trials), resets after short frames and after an ``eof`` (468), a res
 reset (68), with the capture clock stopped (47), in test mode, where the new registers follow ``rst_core_n``,
 and scan shift of a stitched partition netlist with the new flops on two chains (``scan_shift swa_stream
 PASS``, 10 chains, 3,788 flops).
+
+The fix of E1 changed the patch after the review. The reviewer's cases were run again on the final patch: every
+trial of cases a to f passes, and the 30 trials of E1 now count two frames and leave the first frame's last
+block unannounced, as the settled rule asks; the reviewer's testbench still expects one there.
