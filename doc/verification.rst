@@ -385,8 +385,9 @@ functional run, and a block macro's write enable seen only in the other macro's 
 released survivor of ``A_REN``. Two need a better test and stand as misses of the ECO's bench: the packer's pop
 while discarding (``swa_packer.sv`` line 33), caught before only through the uncounted flush-corner word, and
 ``mode == IDLE`` held false in the load of ``started_seen``. The control survivor is the released one of
-``release_held``. The gate-level runs of the ECO's netlists are not made yet, since the layout ECO is not
-written.
+``release_held``. On the top, ``signoff run signoff/swa_top_eco.toml --only lock,design,bench,coverage,mutants
+-j 4`` passed with 30 of 30 and 20 of 20 mutants, 99.7% of lines and 98.6% of branches. The gate-level runs of
+the ECO's netlists are not made yet, since the layout ECO is not written.
 
 Gate-level simulation and equivalence
 -------------------------------------
