@@ -85,5 +85,12 @@ Windows that remain
   the pointer leaving their synchronizers in the same cycle, which a metastable first stage can break by one
   cycle.
 
+* A frame whose words span two flushes, with the capture clock stopped twice around disables, is counted
+  by the second flush when no capture reset comes, and not counted when a reset comes right after the edge
+  that shows its word in the second flush. The specification gives no outcome that the ECO meets there: it
+  asks that such a word be counted also when a reset clears it, and that a frame already counted is not
+  counted again. The packer's surviving mutant (pop while discarding) differs from the ECO only in this
+  corner.
+
 The specification does not yet state these windows, and the layout ECO, its views and its sign-off are not
 done. Both are open in the README.

@@ -378,13 +378,17 @@ fail. At commit 8de299c it gave:
      - fails, ``LOST`` moved by 0 and the index record shows frame 2, where 1 and 3 are expected
 
 On the ECO's RTL, ``signoff run signoff/swa_stream_eco.toml --only lock,design,bench,coverage,mutants -j 4``
-passed every run, with 26 of 30 mutants and 19 of 20 in control caught, 100% of lines (467) and 98.1% of
-branches (205 of 209, the four ``test_mode`` arms of the reset selection left out). Of the four surviving
-mutants of the whole draw, ``rst_core_n`` in the ``test_mode`` arm of the new reset selection answers to no
-functional run, and a block macro's write enable seen only in the other macro's read data is of the kind of the
-released survivor of ``A_REN``. Two need a better test and stand as misses of the ECO's bench: the packer's pop
-while discarding (``swa_packer.sv`` line 33), caught before only through the uncounted flush-corner word, and
-``mode == IDLE`` held false in the load of ``started_seen``. The control survivor is the released one of
+passed every run, with 27 of 30 mutants and 19 of 20 in control caught, 100% of lines (467) and 98.1% of
+branches (205 of 209, the four ``test_mode`` arms of the reset selection left out). A first draw with the
+bench before its last check caught 26 of 30 and left ``mode == IDLE`` held false in the load of
+``started_seen``. The ``flush`` run now ends with a capture reset between frames after a late word that came
+after its flush, which must count nothing, and that mutant fails there. Of the three surviving mutants of the
+whole draw, ``rst_core_n`` in the ``test_mode`` arm of the new reset selection answers to no functional run,
+and a block macro's write enable seen only in the other macro's read data is of the kind of the released
+survivor of ``A_REN``. The packer's pop while discarding (``swa_packer.sv`` line 33) stands as a miss of the
+ECO's bench. It differs from the ECO's RTL only when a frame's words span two flushes with the capture clock
+stopped twice, a corner for which the specification gives no outcome that the ECO meets (:doc:`eco`, section
+Windows that remain). The control survivor is the released one of
 ``release_held``. On the top, ``signoff run signoff/swa_top_eco.toml --only lock,design,bench,coverage,mutants
 -j 4`` passed with 30 of 30 and 20 of 20 mutants, 99.7% of lines and 98.6% of branches. The gate-level runs of
 the ECO's netlists are not made yet, since the layout ECO is not written.

@@ -192,7 +192,7 @@ index 957c72d..aec42c8 100644
        fail($sformatf("ssd: index record 0x%032h for stream %0d, which has no block left to retire", record, stream));
        return;
 diff --git a/tests/swa_stream_tb.sv b/tests/swa_stream_tb.sv
-index f79779f..a9c69b4 100644
+index f79779f..95daaad 100644
 --- a/tests/swa_stream_tb.sv
 +++ b/tests/swa_stream_tb.sv
 @@ -30,6 +30,31 @@ module swa_stream_tb;
@@ -243,7 +243,20 @@ index f79779f..a9c69b4 100644
            if (model.announced.size() == 0) begin
              fail($sformatf("block announced (slot %0d lba 0x%0h bytes %0d) that the model has not closed", blk_slot,
                             blk_lba, blk_bytes));
-@@ -1097,20 +1124,20 @@ module swa_stream_tb;
+@@ -1048,9 +1075,11 @@ module swa_stream_tb;
+     check(model.lost == 1, $sformatf("the model lost %0d frames, the run plans one", model.lost));
+   endtask
+ 
+-  // stream disable in a frame and between frames, enable in a frame, and late words after a flush
++  // stream disable in a frame and between frames, enable in a frame, late words after a flush, and a capture
++  // reset between frames after the last of them
+   task automatic test_flush();
+     int lost;
++    int lost_before;
+     longint frames;
+ 
+     drain_on = 1;
+@@ -1097,20 +1126,33 @@ module swa_stream_tb;
      wait_blocks(4);
      drain_all();
  
@@ -258,6 +271,19 @@ index f79779f..a9c69b4 100644
 +    late_word(16, 1, 1);
      late_word(16, 0, 1);
      late_word(200, 0, 0);
++
++    // The start of the last late word's frame reached the core side while the stream was idle. A capture reset
++    // between frames then finds no stored word and no frame being stored, so that frame stays uncounted.
++    lost_before = int'(sts_lost_frames);
++    @(posedge clk_cam);
++    capture_reset(2);
++    add_frame(8, 8, 0);
++    blank_left = 8;
++    wait_camera();
++    cycles(20);
++    check(int'(sts_lost_frames) == lost_before,
++          $sformatf("capture reset between frames after a late word: LOST moved by %0d, expected 0",
++                    int'(sts_lost_frames) - lost_before));
      add_frame(300, 30, MinBlank);
      wait_blocks(5);
      drain_all();
@@ -269,7 +295,7 @@ index f79779f..a9c69b4 100644
                      model.lost - lost, model.frame - frames));
    endtask
  
-@@ -1235,6 +1262,244 @@ module swa_stream_tb;
+@@ -1235,6 +1277,244 @@ module swa_stream_tb;
      final_checks();
    endtask
  
@@ -514,7 +540,7 @@ index f79779f..a9c69b4 100644
    task automatic read_filling(int order);
      while (!(model.current != null && model.current.order == order && model.current.words.size() >= FillingWords))
        cycles(4);
-@@ -1242,11 +1507,17 @@ module swa_stream_tb;
+@@ -1242,11 +1522,17 @@ module swa_stream_tb;
    endtask
  
    // watchdog
@@ -536,7 +562,7 @@ index f79779f..a9c69b4 100644
    end
  
    initial begin
-@@ -1271,6 +1542,7 @@ module swa_stream_tb;
+@@ -1271,6 +1557,7 @@ module swa_stream_tb;
        "release": test_release();
        "flush": test_flush();
        "reads": test_reads();
