@@ -68,9 +68,12 @@ existing maximum delays between the clocks. ``test_mode`` selects ``rst_core_n``
 u_keep_reset_sync, as for the other reset synchronizers. The ports of swa_stream do not change.
 
 Flow synthesis of the patched partition gives 12,575 cells and 3,790 flops, against 12,473 and 3,782 released.
-Most of the difference is ABC mapping unchanged logic differently (u_crc +112 cells). The ECO itself needs the
-eight flops and about 20 gates (an estimate from the RTL); the figure for the goal ``cells_added`` comes from the
-changed cones once the layout ECO is written.
+Most of the difference is ABC mapping unchanged logic differently (u_crc +112 cells), so the layout ECO copies
+cones rather than the netlist. ``make eco-cones`` counts them in the flattened netlist of the patched RTL's
+synthesis: the 8 new registers, the 48 registers of ``sts_lost_frames`` and ``frame`` whose next state changes
+(the only points that equivalence of the two RTLs left unproven), and the enables of the two clock gates in
+front of those 48 give 125 gates in all. The goal ``cells_added`` of the partition's ECO is therefore 133
+cells at most, before scan replacement of the new registers and any hold buffers.
 
 Windows that remain
 -------------------

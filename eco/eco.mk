@@ -51,3 +51,19 @@ eco-bench-released: $(ECO_RELEASED_DESIGNS)
 	    echo "eco-bench-released: $$level $$run passed on the released RTL"; status=1; \
 	  else grep -c ERROR $$log | xargs echo "eco-bench-released: $$level $$run fails on the released RTL, errors:"; fi; \
 	done; exit $$status
+
+# Cells that the partition's layout ECO copies, from flow synthesis of the released and the patched RTL:
+# the cones of the new registers, of those whose next state the ECO changes (ECO_CHANGED, the registers that
+# equivalence of the two RTLs leaves unproven) and of their clock gates' enables.
+ECO_CHANGED := u_segment\.(sts_lost_frames|frame)\[.*
+ECO_LIBS := $(FLOW_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(FLOW_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C.lib
+eco_flat = yosys -q -p "$(foreach lib,$(ECO_LIBS),read_liberty -lib $(lib);) read_verilog $(1); hierarchy -top swa_stream; flatten; opt_clean -purge; write_json $(2)"
+
+.PHONY: eco-cones
+eco-cones: eco-src
+	$(MAKE) LEVEL=swa_stream FLOW_OUT=build/swa_stream synth
+	$(MAKE) LEVEL=swa_stream DESIGN_JSON=build/eco/designs/swa_stream_eco.json FLOW_OUT=build/swa_stream_eco synth
+	$(call eco_flat,build/swa_stream/1_synth.v,build/eco/released_flat.json)
+	$(call eco_flat,build/swa_stream_eco/1_synth.v,build/eco/patched_flat.json)
+	python3 scripts/eco_cones.py build/eco/released_flat.json build/eco/patched_flat.json --top swa_stream --changed '$(ECO_CHANGED)'
