@@ -19,3 +19,20 @@ from = ["rst_core_n"]
 to = ["u_keep_reset_sync.u_stage1", "u_keep_reset_sync.u_stage2"]
 modes = ["func"]
 reason = "core reset into the capture domain for the frame-start toggle, released through swa_sync, so that a capture reset leaves the toggle as it is"
+
+# The ECO starts from the released partition's database. Its cells stay in place; the copied cones and the
+# new registers go into free sites, and the gates that the ECO leaves without a load are removed.
+[frozen]
+start = "build/swa_stream/eco.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = "a functional ECO on the released layout of swa_stream"
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# make eco-cones: 125 gates in the cones of the 8 new and 48 changed registers and of two clock-gate enables
+# in the patched RTL's synthesis, plus the 8 registers
+[[goal]]
+figure = "cells_added"
+max = 133
