@@ -4,21 +4,22 @@ Integration
 ``swa_top`` is delivered as a hard block of 4482.24 x 3364.20 um that contains the four ``swa_stream``
 partitions (u_stream0 to u_stream3) and the three top SRAM macros. It has no parameters. The chip connects it
 to the AHB-Lite fabric, four camera receivers, the PCIe controller that serves the SSD, and the chip's test
-controller. Unless a run is named, the figures below come from build G, ``make signoff`` from a clean checkout
-of commit 121fd75 (run record *Build G: make signoff at commit 121fd75*), whose layouts have build F's
-checksums (run record *Build F of commit acba4f2*).
+controller. Unless a run is named, the figures below come from build H, ``make signoff`` with ``--release`` from
+a clean checkout of commit 42de674 (run record *Build H: release 1.0.1*), whose layouts have the checksums of
+builds F and G (run records *Build F of commit acba4f2* and *Build G: make signoff at commit 121fd75*).
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views of each level from its final (ECO) database, one OpenROAD session for each
-corner, so that each Liberty view holds its own corner's delays. The LEF, Liberty, netlists and SDC are
-committed under ``handoff/swa_top/`` and ``handoff/swa_stream/``, each with a header that names its generator,
-and the sign-off command's ``rebuilt`` check proves them equal to what the flow builds (Liberty within 1%). GDS,
-DEF and SPEF stay in the build folder; ``manifest.txt`` beside the views gives the size and SHA-256 of every
-file, those three included. The timing groups of each pin of a Liberty view are sorted by related pin and
-timing type, because OpenSTA's writer does not keep their order from run to run; two runs of ``make handoff``
-on build G gave the same manifest.
+corner, so that each Liberty view holds its own corner's delays. The LEF, Liberty views, SDC and a manifest of
+each level are committed under ``handoff/swa_top/`` and ``handoff/swa_stream/``, each with a header that names
+its generator. The netlists, GDS, DEF and SPEF are built, not committed: ``make signoff`` (or ``make handoff``
+on built databases) writes them to ``build/handoff/``, and the committed manifest gives the size and SHA-256 of
+every file, so that a rebuilt netlist or layout can be checked against the release. The sign-off command's
+``rebuilt`` check proves the committed views and manifests equal to what the flow builds (Liberty within 1%).
+The timing groups of each pin of a Liberty view are sorted by related pin and timing type, because OpenSTA's
+writer does not keep their order from run to run.
 
 .. list-table::
    :header-rows: 1
@@ -33,17 +34,17 @@ on build G gave the same manifest.
    * - Liberty
      - ``swa_top_slow_1p08V_125C.lib``, ``_typ_1p20V_25C.lib``, ``_fast_1p32V_m40C.lib``
      - port timing of the routed block with its extracted parasitics, the clock tree built
-   * - netlist
-     - ``swa_top.v`` (logical) and ``swa_top_lvs.v`` (with physical cells, for LVS)
+   * - netlist (built)
+     - ``build/handoff/swa_top/swa_top.v`` (logical) and ``swa_top_lvs.v`` (with physical cells, for LVS)
      - ``swa_stream`` as a module, whose own views are in ``handoff/swa_stream/``
    * - SDC
      - ``swa_top_func.sdc``, ``swa_top_shift.sdc``
      - the block's constraints by mode, as signed off
-   * - GDS, DEF, SPEF
+   * - GDS, DEF, SPEF (built)
      - ``build/handoff/swa_top/``, checksums in ``manifest.txt``
      - the partitions' GDS merged in; SPEF of the flow's extraction for each corner
 
-``make handoff-check`` reads the committed views back: pins and directions against the netlists and the top's
+``make handoff-check`` reads the committed views back: pins and directions against the built netlists and the top's
 use of the partition, bus order, the SDC against the ports, and each Liberty arc against the port paths of the
 final database within a stated tolerance.
 
@@ -195,13 +196,13 @@ partition and 1.0% for the top (:doc:`clocking`, section IR drop).
      - run
    * - static IR drop, top
      - 0.055% (VSS), 0.052% (VDD)
-     - sign-off run of ``swa_top`` in build G (``make signoff`` at commit 121fd75)
+     - sign-off run of ``swa_top`` in build H (``make signoff --release`` at commit 42de674)
    * - static IR drop, partition
      - 0.042% (VDD), 0.038% (VSS)
-     - sign-off run of ``swa_stream`` in build G, on its own bench's sustained run
+     - sign-off run of ``swa_stream`` in build H, on its own bench's sustained run
    * - power of the sustained workload, whole block
      - 89.3 mW, about 74 mA at 1.2 V
-     - sign-off run of ``swa_top`` in build G, each partition at its own bench's 18.1 mW
+     - sign-off run of ``swa_top`` in build H, each partition at its own bench's 18.1 mW
 
 All three are estimates, because they are computed at the typical corner only with the kit's SRAM Liberty, and
 the drops with every strap fed along its length.
@@ -263,8 +264,9 @@ sky130 reference netlist
 ------------------------
 
 ``make ref`` synthesizes the same RTL with the sky130 wrappers (``rtl/sky130/``) into
-``build/ref/swa_top_sky130.v``, which ``make handoff`` commits as ``handoff/ref/swa_top_sky130.v`` with the
-kit, library and wrappers it was built with (``handoff/ref/README.md``). It serves the trace comparison only,
+``build/ref/swa_top_sky130.v``, which ``make handoff`` copies to ``build/handoff/ref/`` with a generator line.
+Only its manifest is committed, beside the kit, library and wrappers it was built with
+(``handoff/ref/README.md``). It serves the trace comparison only,
 which runs the sustained workload on it and on the IHP ECO netlists and compares every output port in every
 cycle (:doc:`trace`).
 
@@ -314,8 +316,9 @@ no tag in flight, write ``CTRL.flush`` to send the partly filled index half, wai
 Open items
 ----------
 
-Both levels give SIGNOFF PASS with ``--release`` at commit 1cc7fb3 on build G, which is release 1.0. The items
-below remain open; each is also listed in the README, section Open.
+Release 1.0.1 is commit 42de674: ``make signoff`` with ``--release`` from a clean checkout of it (build H, run
+record *Build H: release 1.0.1*) gives SIGNOFF PASS at both levels. The items below remain open; each is also
+listed in the README, section Open.
 
 .. list-table::
    :header-rows: 1
@@ -327,24 +330,25 @@ below remain open; each is also listed in the README, section Open.
      - run
      - cause
    * - frame count after a capture reset
-     - every frame that a reset drops is counted in ``LOST``
-     - a reset within three core cycles of a frame's first camera edge is not counted
-     - scratch simulation (:doc:`verification`)
-     - Neither fixed in the RTL nor settled in the specification. No bench run reaches the window.
+     - every frame that a reset drops is counted in ``LOST`` and takes a number
+     - a reset within three core cycles of a frame's first camera edge, or in the cycle after a word shows in
+       a flush's first cycle, is not counted
+     - ``make eco-bench-released`` (:doc:`verification`)
+     - Release 1.0.1 keeps the released RTL. The fix is the capture-reset ECO (:doc:`eco`), whose RTL and bench
+       pass at RTL level; its layout ECO and new views are not made yet.
    * - DRC of the top with the kit's extra rules and density
      - clean
      - not run
      - sign-off runs of ``swa_top`` from commit 9434cf2
      - The extra rules' latch-up decks run flat on one thread and had not reported after 4 hours 39 minutes on
        build F. A release over 10,000 cells leaves them out, and the top's configuration does the same in every
-       run. There is no metal fill, so density is not judged. The partition's runs include the extra rules.
-   * - ``make signoff`` verdict
-     - exit status 0
-     - exit status 2 at commit 121fd75, from the top's ``rebuilt`` alone
-     - build G
-     - The Liberty writer changed the order of two arcs of ``rst_cam3_n``. The fix (fixed arc order in the
-       hand-off views) came after the run, so no whole ``make signoff`` has yet ended with status 0; its release
-       runs on the same build pass.
+       run. There is no metal fill, so density is not judged. The partition's runs without ``--release`` include the extra rules.
+   * - stricter antenna deck
+     - ratio 200, up to 220 allowed
+     - 202.9 at two gates of u_cmd's SRAM, nearest input pin ``A_CLK`` (``clknet_leaf_4_cmd_clk``)
+     - ``make antenna-strict``, build H
+     - OpenROAD's abstract of the partition has no antenna values and the kit's deck counts a diode that only a
+       higher metal joins, so the sign-off antenna check does not see such nets. No gate is above 220.
    * - scan exception in CI's early run of ``swa_stream``
      - matches a path
      - matches none

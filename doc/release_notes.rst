@@ -1,14 +1,58 @@
 Release notes
 =============
 
-Release 1.0 is commit 1cc7fb3, on build G: ``signoff run --release`` gives SIGNOFF PASS on both levels there,
-and every own script passes on the same databases. ``make signoff`` built it from a clean checkout of commit
-121fd75, which differs only in the order of two arcs in the top's hand-off Liberty views and in documents and
-records; that run ended with status 2 on the top's ``rebuilt`` check, the one item still open in its verdict.
-The README, sections Open and Release 1.0, gives what stays open.
+Release 1.0.1 is commit 42de674. ``make signoff`` with ``--release`` ran from a clean checkout of that commit
+with an empty build folder (build H, run record *Build H: release 1.0.1*) and ended with status 0 in 265 minutes: both levels give SIGNOFF PASS under ``--release``, compared with
+``runs/signoff.csv`` in the same run, and every own script passes, the stricter antenna deck included. The README,
+sections Open and Release 1.0.1, gives what stays open.
 
-Figures
--------
+Release 1.0.1
+-------------
+
+Release 1.0.1 changes the hand-off and the flow's inputs, not the design. The figures are those of release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - area
+     - change
+   * - hand-off
+     - The netlists (logical and for LVS, of both levels) and the sky130 reference netlist are no longer
+       committed. ``handoff/`` keeps the LEF, Liberty, SDC and manifests, and each manifest gives the checksum
+       of every netlist beside those of the GDS, DEF and SPEF, so ``rebuilt`` on the manifests still fails on a
+       changed netlist. ``make handoff-check`` reads the netlists from ``build/handoff/``.
+   * - partition views
+     - The partition's Liberty views that the top's stages read are put through the same arc ordering as the
+       hand-off views, so the top's inputs depend on their content alone. In build H the top's placed, clock-tree and routed databases
+       and every hand-off manifest came out with build G's checksums.
+   * - antennas
+     - ``make antenna-strict`` runs a stricter copy of the kit's antenna deck, made at run time, on each level's
+       final GDS. It counts no diode that only a higher metal joins. A ratio above 220 fails and one from 200 to
+       220 is listed by net. The partition has no marker, and the top has two gates at
+       202.9 inside u_cmd's SRAM macro, nearest its clock pin, and none above 220.
+   * - README
+     - The README is cut to the design, one picture, the target table, status, building and the open items.
+       The history of builds is kept here and in the run records.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 1cc7fb3, on build G (``make signoff NUM_THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_JOBS_STREAM=4
+SIGNOFF_ARGS=--record`` from a clean checkout of commit 121fd75, run record *Build G: make signoff at commit
+121fd75*). Both levels gave SIGNOFF PASS with ``signoff run --release`` at commit 1cc7fb3 on that build: the
+partition with 32 checks in 25 minutes at 3 cores, the top with 33 checks in 104 minutes at 8 cores. Every own
+script passed on the same databases. Build G itself ended with status 2, because the top's ``rebuilt`` failed
+on the order of the two setup arcs of ``rst_cam3_n`` in the top's slow Liberty view. Commit 3909c91 sorts the
+timing groups of each pin, and commit 1cc7fb3 holds the rewritten views. Build G's layouts had the checksums
+of build F (run record *Build F of commit acba4f2*).
+
+Build G's wall times were 27 minutes for the partition, 33 for its sign-off beside the top's build, 124 for
+the top with its views (route 41, ECO 60), and 35 for the top's sign-off with the own scripts (58) beside it,
+210 minutes in all.
+
+Figures of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~
 
 From build G (``make signoff`` at commit 121fd75, run record *Build G: make signoff at commit 121fd75*) and the
 release runs at commit 1cc7fb3 on that build.
@@ -57,8 +101,8 @@ release runs at commit 1cc7fb3 on that build.
      - 15,338 cycles, every port equal
      - ``make trace``, build G
 
-Changes since the first full pass
----------------------------------
+Changes from the first full pass to release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Both levels first gave SIGNOFF PASS on the build of commit 303402f, while the project's own skew, idle-power
 and cell-count scripts still missed. The changes since then are listed by area.

@@ -389,6 +389,15 @@ partitions).
      - 0 router violations; sign-off DRC clean at both levels
      -
 
+   * - both levels, build H: ``make signoff`` with ``--release`` from a clean checkout of commit 42de674 (:doc:`release_1_0_1`)
+     - sign-off with ``--release``: SIGNOFF PASS at both levels; layouts of build G
+     - +0.138 (top sign-off), +0.182 (partition); flat timing +0.026
+     - 0.000
+     - +0.084 (top), +0.035 (partition)
+     - not read
+     - 0 router violations; sign-off DRC clean at both levels; stricter antenna deck: no gate above 220
+     -
+
 ``signoff.csv`` holds the figures of the sign-off runs of build G with ``--record``, the partition's at commit
 121fd75 and the top's from the same run (recorded although the run failed on ``rebuilt``); the release runs
-at commit 1cc7fb3 compared their figures with it.
+at commit 1cc7fb3 and build H compared their figures with it.
