@@ -3,15 +3,14 @@ include flow/ref/ref.mk
 include flow/handoff.mk
 include model/model.mk
 include scripts/scripts.mk
-include eco/eco.mk
 
 CI_OUT := build/ci
 SIGNOFF_JOBS ?= 8
 
-.PHONY: ci ci-function ci-early ci-eco ci-checks wrappers
+.PHONY: ci ci-function ci-early ci-checks wrappers
 
 # the test command: functional checks, the partition through global placement, early sign-off of both levels
-ci: ci-checks ci-function ci-early ci-eco
+ci: ci-checks ci-function ci-early
 	@echo "ci: every step passed"
 
 ci-checks:
@@ -26,12 +25,6 @@ ci-checks:
 ci-function:
 	signoff run signoff/swa_stream.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/stream_function
 	signoff run signoff/swa_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/top_function
-
-# the capture-reset ECO's sources, benches, coverage and mutants (its layout is not part of CI)
-ci-eco:
-	$(MAKE) eco-src
-	signoff run signoff/swa_stream_eco.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/stream_eco_function
-	signoff run signoff/swa_top_eco.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/top_eco_function
 
 ci-early:
 	$(MAKE) LEVEL=swa_top FLOW_OUT=build/swa_top synth

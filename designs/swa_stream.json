@@ -37,7 +37,8 @@
       "+test=core_reset",
       "+test=overflow",
       "+test=release",
-      "+test=flush"
+      "+test=flush",
+      "+test=cam_reset_window"
     ]
   },
   "spec": "doc/interface.rst",

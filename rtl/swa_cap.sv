@@ -10,6 +10,7 @@ module swa_cap (
   input  logic        fifo_full,
   output logic        fifo_write,
   output logic [34:0] fifo_word,
+  output logic        first_write,
   output logic        sts_active,
   output logic        sts_overflow
 );
@@ -65,6 +66,9 @@ module swa_cap (
   assign marker_write = abort_due && enabled && !fifo_full;
   assign fifo_write   = data_write || marker_write;
   assign fifo_word    = {marker_write, eof_q, eol_q, data_q};
+
+  // frame start written
+  assign first_write = data_write && !storing;
 
   // After an overflow the rest of the frame is dropped and one marker follows its stored words. No frame
   // starts until enable has been seen low, so capture resumes only after the core side has finished the drop.

@@ -21,6 +21,7 @@ module swa_segment (
   input  logic         rel_slot,
 
   input  logic         cam_live,
+  input  logic         cam_started,
   input  logic         fifo_holding,
   output logic         cam_enable,
   output logic         pack_run,
@@ -80,6 +81,11 @@ module swa_segment (
   logic        flush_now;
   logic        flush_done;
   logic        lost_pending;
+  logic        started_seen;
+  logic        start_unseen;
+  logic        frame_lost;
+  logic        reset_open;
+  logic        second_lost;
 
   logic        slot;
   logic [1:0]  slot_held;
@@ -178,6 +184,41 @@ module swa_segment (
   assign pack_clear   = flush_now;
 
   // lost frames
+  // At the end of a flush, a frame start that no first beat has taken up belongs to words that a capture
+  // reset cleared before they reached the packer. Starts seen while idle belong to words discarded uncounted.
+  assign start_unseen = cam_started != started_seen;
+  assign frame_lost   = lost_pending || start_unseen;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      started_seen <= 1'b0;
+    else if ((accept && !frame_open) || flush_done || (mode == IDLE))
+      started_seen <= cam_started;
+  end
+
+  // A capture reset that finds a frame open can also clear the first words of the next frame, which then
+  // shows as an unseen start at flush_done. That frame is counted two cycles after flush_done, once frame_next
+  // has caught up with the first count. Disable and overflow drops count one frame at most.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      reset_open <= 1'b0;
+    else if ((mode == RUN) && cam_fell)
+      reset_open <= 1'b1;
+    else if (flush_now)
+      reset_open <= reset_open && frame_open;
+    else if (flush_done)
+      reset_open <= reset_open && start_unseen;
+    else if (mode == IDLE)
+      reset_open <= 1'b0;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      second_lost <= 1'b0;
+    else
+      second_lost <= reset_open && (mode == IDLE);
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lost_pending    <= 1'b0;
@@ -186,10 +227,12 @@ module swa_segment (
       lost_pending <= frame_open || pack_holding || fifo_holding;
     end else if (flush_done) begin
       lost_pending <= 1'b0;
-      if (lost_pending)
+      if (frame_lost)
         sts_lost_frames <= sts_lost_frames + 16'd1;
     end else if ((mode == FLUSH) && pack_pop) begin
       lost_pending <= 1'b1;
+    end else if (second_lost) begin
+      sts_lost_frames <= sts_lost_frames + 16'd1;
     end
   end
 
@@ -302,7 +345,7 @@ module swa_segment (
           frame <= frame_next;
       end
 
-      if (flush_done && lost_pending)
+      if ((flush_done && frame_lost) || second_lost)
         frame <= frame_next;
     end
   end

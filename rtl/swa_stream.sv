@@ -62,6 +62,12 @@ module swa_stream #(
   logic         frame_reset_n;
   logic         cam_live;
   logic         test_en;
+  logic         keep_reset_sync_n;
+  logic         keep_reset_n;
+
+  logic         first_write;
+  logic         start_toggle;
+  logic         start_toggle_core;
 
   logic         cam_enable;
   logic         fifo_full;
@@ -139,9 +145,18 @@ module swa_stream #(
     .q     (frame_reset_sync_n)
   );
 
+  // the core reset alone in the capture domain, for the frame starts below
+  swa_sync u_keep_reset_sync (
+    .clk   (clk_cam),
+    .rst_n (rst_core_n),
+    .d     (1'b1),
+    .q     (keep_reset_sync_n)
+  );
+
   assign cam_reset_n   = test_mode ? rst_cam_n : cam_reset_sync_n;
   assign fifo_reset_n  = test_mode ? rst_core_n : fifo_reset_sync_n;
   assign frame_reset_n = test_mode ? rst_cam_n : frame_reset_sync_n;
+  assign keep_reset_n  = test_mode ? rst_core_n : keep_reset_sync_n;
 
   // the FIFO reset also asserts asynchronously, so the core logic sees it only through this synchronizer
   swa_sync u_cam_live_sync (
@@ -164,8 +179,26 @@ module swa_stream #(
     .fifo_full    (fifo_full),
     .fifo_write   (fifo_write),
     .fifo_word    (fifo_word),
+    .first_write  (first_write),
     .sts_active   (sts_active),
     .sts_overflow (sts_overflow)
+  );
+
+  // frame starts
+  // The toggle flips when a frame's first word is written and is not cleared by the capture reset, so the
+  // core side still learns of a frame whose words that reset cleared before their pointer had crossed.
+  always_ff @(posedge clk_cam or negedge keep_reset_n) begin
+    if (!keep_reset_n)
+      start_toggle <= 1'b0;
+    else if (first_write)
+      start_toggle <= !start_toggle;
+  end
+
+  swa_sync u_start_sync (
+    .clk   (clk_core),
+    .rst_n (rst_core_n),
+    .d     (start_toggle),
+    .q     (start_toggle_core)
   );
 
   swa_cdc_fifo u_fifo (
@@ -224,6 +257,7 @@ module swa_stream #(
     .rel_valid       (rel_valid),
     .rel_slot        (rel_slot),
     .cam_live        (cam_live),
+    .cam_started     (start_toggle_core),
     .fifo_holding    (fifo_holding),
     .cam_enable      (cam_enable),
     .pack_run        (pack_run),

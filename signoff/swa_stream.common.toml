@@ -1,4 +1,4 @@
-# modes, macros, port budgets, crossings and scan of swa_stream, shared by its released and ECO configurations
+# modes, macros, port budgets, crossings and scan of swa_stream
 
 [[mode]]
 name = "func"
@@ -86,6 +86,18 @@ from = ["rst_core_n"]
 to = ["u_cam_reset_sync.u_stage1", "u_cam_reset_sync.u_stage2"]
 modes = ["func"]
 reason = "core reset into the capture domain, released through swa_sync so that the FIFO leaves reset on both sides together"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["start_toggle"]
+reason = "frame-start toggle into the core domain through swa_sync; it changes once for each stored frame, and frames start at least a block time apart"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_keep_reset_sync.u_stage1", "u_keep_reset_sync.u_stage2"]
+modes = ["func"]
+reason = "core reset into the capture domain for the frame-start toggle, released through swa_sync, so that a capture reset leaves the toggle as it is"
 
 [[crossing]]
 scheme = "other"

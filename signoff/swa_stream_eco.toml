@@ -8,18 +8,6 @@ synth = "build/swa_stream_eco/1_synth.v"
 odb = "build/swa_stream_eco/eco.odb"
 gds = "build/swa_stream_eco/final.gds"
 
-[[crossing]]
-scheme = "synchroniser"
-from = ["start_toggle"]
-reason = "frame-start toggle into the core domain through swa_sync; it changes once for each stored frame, and frames start at least a block time apart"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_core_n"]
-to = ["u_keep_reset_sync.u_stage1", "u_keep_reset_sync.u_stage2"]
-modes = ["func"]
-reason = "core reset into the capture domain for the frame-start toggle, released through swa_sync, so that a capture reset leaves the toggle as it is"
-
 # The ECO starts from the released partition's database. Its cells stay in place; the copied cones and the
 # new registers go into free sites, and the gates that the ECO leaves without a load are removed.
 [frozen]

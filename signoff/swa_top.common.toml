@@ -1,4 +1,4 @@
-# modes, macros, port budgets, crossings and scan of swa_top, shared by its released and ECO configurations
+# modes, macros, port budgets, crossings and scan of swa_top
 
 [[mode]]
 name = "func"

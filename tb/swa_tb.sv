@@ -82,6 +82,16 @@ module swa_tb;
   localparam int LateBlank = 20;
   localparam int LateWords = 64;
 
+  // The cam_reset run ends with a frame of stream 0 whose first word is written into the FIFO on a camera edge
+  // that lags a core edge by WindowLag, and rst_cam0_n falls WindowDelay plus WindowCycles core periods after
+  // that edge. The skipped lead-in ends just before the frame, so the partition's clock runs throughout.
+  localparam real WindowLag = 3.0;
+  localparam real WindowTolerance = 0.3;
+  localparam real WindowDelay = 0.3;
+  localparam int WindowCycles = 2;
+  localparam int WindowWords = 40;
+  localparam int WindowSearch = 24;
+
   // clocks
   real core_period = 9.7;
   logic clk_core = 0;
@@ -354,6 +364,7 @@ module swa_tb;
 
   string test_name = "sustained";
   longint watchdog_ns = 400_000;
+  int window_cycles = WindowCycles;
   int expect_lost[4] = '{0, 0, 0, 0};
   logic [3:0] expect_overflow = 0;
   bit quiet = 0;
@@ -1013,10 +1024,74 @@ module swa_tb;
     note($sformatf("cam_reset: rst_cam%0d_n low for one cycle, next frame %0d cycles after the release", n, ResetReady));
   endtask
 
+  realtime core_edge = 0;
+
+  always @(posedge clk_core)
+    core_edge = $realtime;
+
+  function automatic real lag_of(realtime moment);
+    real since = moment - core_edge;
+    return since - core_period * $floor(since / core_period);
+  endfunction
+
+  function automatic string right(string text, int width);
+    while (text.len() < width)
+      text = {" ", text};
+    return text;
+  endfunction
+
+  // stream 0 disabled, then enabled again in a lead-in that is skipped, and a capture reset delay core cycles
+  // after the camera edge that writes the next frame's first word
+  task automatic reset_after_write(int delay, output real lag);
+    realtime written;
+    int guard = 0;
+
+    while (!camera_idle(0))
+      cycles(1);
+    ctrl[0] = 1'b0;
+    u_ahb.write(RegCtrl, ctrl);
+    camera_enable(0, 0);
+
+    // The lead-in starts well after the disable. A frame that starts before the capture side sees the
+    // disable would be stored and then dropped, which counts in LOST.
+    cycles(40);
+    camera_frame(0, LateLeadIn, LateLeadIn, 0);
+    while (!(u_cam0.frame_words() == LateLeadIn && camera_to_eof(0) <= LateEnable))
+      cycles(1);
+    ctrl[0] = 1'b1;
+    u_ahb.write(RegCtrl, ctrl);
+    camera_enable(0, 1);
+    while (!camera_idle(0))
+      @(posedge clk_cam0);
+
+    // the word goes on the port at the next edge, is registered at the one after and written at the third
+    do begin
+      @(posedge clk_cam0);
+      #0.5;
+      written = $realtime - 0.5 + 3 * CameraPeriod;
+      guard++;
+    end while ((lag_of(written) < WindowLag - WindowTolerance || lag_of(written) > WindowLag + WindowTolerance)
+               && guard < WindowSearch);
+    check(guard < WindowSearch, $sformatf("cam_reset: no camera edge %0.1f ns after a core edge in %0d cycles",
+                                          WindowLag, WindowSearch));
+    camera_frame(0, WindowWords, WindowWords, 0);
+    camera_frame(0, 300, 100, MinBlank);
+    repeat (3) @(posedge clk_cam0);
+    lag = lag_of($realtime);
+    #(WindowDelay + delay * core_period);
+    u_cam0.reset_now(2);
+  endtask
+
   // each capture reset alone, in mid-traffic, while the SSD reads that stream
   task automatic test_cam_reset();
     int lines[4] = '{3, 3, 3, 3};
     logic [31:0] value;
+    int lost;
+    int records;
+    int frame;
+    real lag;
+    bit indexed;
+    bit passed;
 
     watchdog_ns = 450_000;
     configure();
@@ -1079,7 +1154,28 @@ module swa_tb;
       reset_before_frame(3);
     join
 
+    // the frame counts although the reset comes soon after its first word is written
+    u_ahb.read(RegStream, value);
+    lost = int'(value[15:0]);
+    records = u_ssd.records[0];
+    frame = streams[0].frame + 1;
+    reset_after_write(window_cycles, lag);
+    expect_lost[0]++;
+
     drain(150);
+    u_ahb.read(RegStream, value);
+    lost = int'(value[15:0]) - lost;
+    indexed = u_ssd.records[0] > records;
+    passed = lost == 1 && indexed && u_ssd.record_frame[0] == 30'(frame);
+    $display("window %-6s %6s %-6s %-6s %5s %5s %6s %6s  %s", "case", "lag_ns", "reset", "first", "lost", "seen",
+             "frame", "seen", "result");
+    $display("window %-6s %6.3f %-6s %-6s %s %s %s %s  %s", "start", lag, $sformatf("%0d", window_cycles), "-",
+             right("1", 5), right($sformatf("%0d", lost), 5), right($sformatf("%0d", frame), 6),
+             right(indexed ? $sformatf("%0d", u_ssd.record_frame[0]) : "none", 6), passed ? "pass" : "fail");
+    check(passed, $sformatf("cam_reset: reset %0d core cycles after the write of a frame's first word on stream 0, lag %0.3f ns: LOST moved by %0d and the last index record of the stream is %s, expected 1 and frame %0d",
+                            window_cycles, lag, lost,
+                            indexed ? $sformatf("of frame %0d", u_ssd.record_frame[0]) : "not new", frame));
+
     final_checks(lines);
     for (int n = 0; n < 4; n++)
       check(streams[n].lost == expect_lost[n], $sformatf("cam_reset: model lost %0d frames on stream %0d, the run planned %0d",
@@ -1929,21 +2025,20 @@ module swa_tb;
     watchdog_ns = 100_000;
     configure();
 
-    // in the wait's last cycle the word counts, even when a capture reset clears it in the next
+    // in the wait's last cycle and in the flush's first cycle the word counts, also when a capture reset
+    // clears it in the next cycle
     late_trial(FlushStart - 1, 1, 1);
-
-    // in the flush's first cycle it counts only if the flush takes it before a capture reset clears it
-    late_trial(FlushStart, 1, 0);
+    late_trial(FlushStart, 1, 1);
     late_trial(FlushStart, 0, 1);
 
-    // the next frame stored takes the number after those of the two counted words
+    // the next frame stored takes the number after those of the three counted words
     camera_frame(0, LeadIn, LeadIn, 0);
     camera_frame(0, 300, 100, 0);
     enable_streams(4'b0001);
     drain(50);
     final_checks(lines);
-    check(streams[0].blocks == 1 && streams[0].lost == 2,
-          $sformatf("late_word: model closed %0d blocks and lost %0d frames on stream 0, the run planned 1 and 2",
+    check(streams[0].blocks == 1 && streams[0].lost == 3,
+          $sformatf("late_word: model closed %0d blocks and lost %0d frames on stream 0, the run planned 1 and 3",
                     streams[0].blocks, streams[0].lost));
   endtask
 
@@ -1964,6 +2059,7 @@ module swa_tb;
     logic [31:0] seed;
     setup();
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("window_cycles=%d", window_cycles));
     seed = $urandom();
     camera_seed(seed);
     default_config();

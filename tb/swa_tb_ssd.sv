@@ -89,6 +89,10 @@ module swa_tb_ssd (
   int posted_sequence[4] = '{-1, -1, -1, -1};
   int data_commands = 0;
 
+  // frame number of each stream's last index record, as software reads it
+  logic [29:0] record_frame[4] = '{0, 0, 0, 0};
+  int records[4] = '{0, 0, 0, 0};
+
   // figures and counts
   longint cycle = 0;
   longint last_beat_cycle = -10;
@@ -446,6 +450,8 @@ module swa_tb_ssd (
     end
     command.records++;
     stream = int'(record[63:62]);
+    record_frame[stream] = record[125:96];
+    records[stream]++;
     if (streams[stream].retiring.size() == 0) begin
       fail($sformatf("ssd: index record 0x%032h for stream %0d, which has no block left to retire", record, stream));
       return;
