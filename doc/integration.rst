@@ -309,8 +309,9 @@ The registers and queue formats are specified in :doc:`interface`.
 #. Set ``CTRL.run``, then the ``CTRL.enable`` bit of each stream. A stream starts with the first frame that
    begins after an end of frame.
 
-To stop, clear the enable bits (a frame in progress is dropped and counted as lost), wait until ``STATUS`` shows
-no tag in flight, write ``CTRL.flush`` to send the partly filled index half, wait for the tags again and clear
+To stop, clear the enable bits (a frame in progress is dropped and counted as lost) and wait until
+``STATUS.busy`` reads 0. Every closed block has then been written and has retired, and its record is in the
+current index half. Write ``CTRL.flush`` to send that half, wait until ``STATUS.busy`` reads 0 again and clear
 ``CTRL.run``.
 
 Open items

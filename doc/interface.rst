@@ -163,8 +163,10 @@ The CRC is the IEEE 802.3 CRC-32 (polynomial 0x04C11DB7, reflected, initial valu
 
 Frame numbers start at 0 after a core reset and count every frame whose storing started, dropped frames
 included. A frame that was skipped because it was in progress at enable gets no number. Block
-LBAs follow a ring per stream: the k-th block after a core reset gets ``LBA_BASE + 16 * (k mod LBA_BLOCKS)``,
-so every block, short or full, uses 16 LBAs of the ring. Lost partial blocks use no LBA.
+LBAs follow a ring per stream. The ring position p is 0 after a core reset, a closed block gets
+``LBA_BASE + 16 * p``, and p then advances by one and wraps to 0 at ``LBA_BLOCKS``. A block that finds p at or
+above ``LBA_BLOCKS``, because the ring was shortened, takes position 0 instead. Every block, short or full, uses
+16 LBAs of the ring, and lost partial blocks use none.
 
 Slots
 ~~~~~
@@ -409,7 +411,9 @@ fills, or on ``CTRL.flush`` when it holds at least one record, in which case the
 already written and the rest of it reads as zero. A record whose retirement starts in the cycle of the flush
 waits for the next half. After a core reset the first record goes to half 0.
 The next records go to the other half. While both halves wait for their commands, retirement waits.
-Index LBAs follow their own ring: ``IDX_BASE + 4 * (k mod IDX_BLOCKS)``.
+Index LBAs follow their own ring in the same way: a half gets ``IDX_BASE + 4 * q``, where q is 0 after a core
+reset and advances by one with each half and wraps to 0 at ``IDX_BLOCKS``, and a half that finds q at or above
+``IDX_BLOCKS`` takes position 0.
 
 Contention
 ----------
@@ -479,8 +483,8 @@ register. Core reset adds wait states to both, as stated there.
      - STATUS
      - RO
      - 0
-     - bit 0 ready (CQ clear done); bits 7:4 overflow per stream (sticky until reset); bits 11:8 active per
-       stream; bits 20:16 tags in flight
+     - bit 0 ready (CQ clear done); bits 7:4 overflow per stream (sticky until a core reset); bits 11:8
+       active per stream; bit 12 busy; bits 20:16 tags in flight
    * - 0x010, 0x014
      - WINDOW
      - RW
@@ -532,6 +536,12 @@ register. Core reset adds wait states to both, as stated there.
      - 0
      - bits 7:0 status (completions with non-zero status), bits 15:8 unknown_tag, bits 23:16 cpl_addr;
        each saturates at 255
+
+``STATUS.busy`` is set while any ``CTRL.enable`` bit is set, while a stream holds a stored word or a block that
+has not retired or is dropping a frame, while a record waits in u_cpl for an open half, and while an index half
+that has been closed has not retired. It is clear otherwise. A read of ``STATUS`` sees the effect of every
+register write that completed before its address phase, so software can poll it right after a write to
+``CTRL``.
 
 Partition interface
 -------------------
