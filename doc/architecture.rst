@@ -259,9 +259,10 @@ Read-ahead and grants
 u_router passes each request to its source as soon as the request is queued, and the source reads ahead into its
 return buffer. A partition holds two requests and ``RETBUF_DEPTH`` beats. The router grants the return mux with a
 one-cycle ``rd_ready`` to the source whose request is next in return order, and may grant the next source before
-the current burst ends. A source starts its burst only when it can send all its beats without a gap. Bursts from
-different sources therefore follow each other without an idle cycle. The rule for the time of the next grant is
-given in :doc:`interface`, section Read requests and grants.
+the current burst ends. A source starts its burst only when it can send all its beats without a gap. A partition's burst follows the
+previous burst without an idle cycle when that burst spans 4 cycles or more, and an SQ, index or error burst
+starts at least two cycles after the previous one ends. The rule for the time of the next grant is given in
+:doc:`interface`, section Read requests and grants.
 
 ``RETBUF_DEPTH`` must cover the grant's round trip, about six cycles, plus the macro cycles that capture writes
 take in the meantime. Six is the smallest depth allowed and eight is planned.
@@ -311,19 +312,19 @@ of each stream fills.
    * - index reads per period
      - about 8 cycles
      - a 2 KB half and its entry (264 cycles) every 32 periods
-   * - port cycles, gapless bursts
-     - about 2,090
-     - sum of the three lines above
+   * - port cycles, bursts back to back
+     - about 2,100
+     - sum of the three lines above, and two idle cycles before each SQ burst
    * - port cycles, 4 idle cycles per request
-     - about 2,350
-     - 2,090 plus 4 x 68 requests (64 data reads of 512 bytes, 4 SQ reads)
+     - about 2,370
+     - 2,100 plus 4 x 68 requests (64 data reads of 512 bytes, 4 SQ reads)
    * - left for the SSD
-     - about 490 cycles (4.8 us)
-     - block period less 2,350
+     - about 470 cycles (4.6 us)
+     - block period less 2,370
 
 The allowance of four idle cycles per request is margin for a controller that does not keep the request queue
 full. With 128-byte reads the same allowance would need more than 3,100 cycles, more than the block period,
-which is why bursts from different sources must follow each other without a gap.
+which is why a partition's burst must follow the burst before it without a gap.
 
 Sizes
 -----
@@ -390,7 +391,7 @@ Known risks
      - enable registers on the balanced tree beside the gates, so only a short hop loses it
    * - the 6-source, 128-bit return mux lies toward the east edge
      - registered partition outputs, one mux stage near the east end, 7 of 10 cycles used, read-ahead so that
-       sources follow each other without a gap
+       a partition's burst follows the burst before it without a gap
    * - macro pins and ports both want the logic side
      - macros along the far edge of the partition, ports on the opposite edge
    * - the top is sparse at 50% utilization

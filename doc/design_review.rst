@@ -50,8 +50,8 @@ it.
        the port idle for 4 cycles. With genlocked cameras and 128-byte reads the port then needs about 3,100
        cycles per 2,841-cycle block period, and words are lost.
      - serious
-     - ``rd_ready`` grants the mux. Sources read ahead on queued requests, bursts from different sources
-       follow without a gap, and ``RETBUF_DEPTH`` covers the round trip.
+     - ``rd_ready`` grants the mux. Sources read ahead on queued requests, a partition's burst follows the
+       burst before it without a gap, and ``RETBUF_DEPTH`` covers the round trip.
      - bench run sustained with 512-byte and 128-byte reads, ``FIGURE sustained_mbps``
    * - R6
      - A frame that ends mid-block with no blank loses words. Padding the other 384 beats takes 384 macro

@@ -362,7 +362,7 @@ Known limitations
 * A frame that ends mid-block must be followed by at least one block time with ``camN_valid`` low
   (:doc:`interface`, section Capture port).
 * The SSD namespace must use 512-byte LBAs, and a fetch request must stay within one 4 KB page.
-* The sustained rate leaves the SSD about 4.8 us of each block period for its latency (:doc:`architecture`,
+* The sustained rate leaves the SSD about 4.6 us of each block period for its latency (:doc:`architecture`,
   section Sustained rate).
 * The ring and window registers are refused while streams or commands are running, and the static
   configuration of a stream changes only while it is disabled and empty.

@@ -166,12 +166,13 @@ included. A frame that was skipped because it was in progress at enable gets no 
 LBAs follow a ring per stream. The ring position p is 0 after a core reset, a closed block gets
 ``LBA_BASE + 16 * p``, and p then advances by one and wraps to 0 at ``LBA_BLOCKS``. A block that finds p at or
 above ``LBA_BLOCKS``, because the ring was shortened, takes position 0 instead. Every block, short or full, uses
-16 LBAs of the ring, and lost partial blocks use none.
+16 LBAs of the ring, and lost partial blocks use none. The sum is taken modulo 2^48.
 
 Slots
 ~~~~~
 
-Each stream has two slots of 8 KB. Blocks fill slot 0, slot 1, slot 0 and so on. A slot is free again when
+Each stream has two slots of 8 KB. Blocks fill slot 0, slot 1, slot 0 and so on. A discarded partial block's
+slot takes the next block. A slot is free again when
 u_cpl releases it after the block's command has completed and the block has retired. A stream whose next slot
 is not free stops writing to the macros, and its FIFO fills, after which the frame in progress is dropped (see
 Capture port).
@@ -366,7 +367,7 @@ slots) and two index commands can be in flight, so a free tag is always found.
 u_cpl polls the CQ entry at its head until the entry's phase equals the expected phase. It then consumes the
 entry, advances the head (mod 128, inverting the expected phase at the wrap) and rings the CQ head doorbell.
 An entry whose CID is 16 or more, or names a free tag or a tag already completed, is counted in
-``ERRORS.unknown_tag`` and has no other effect. A known CID marks its tag complete with its status. The count
+``ERRORS.unknown_tag``. It is consumed like any other entry, with no effect on the tags. A known CID marks its tag complete with its status. The count
 is a diagnostic only: a CID that names a free tag is counted only if no new command has taken that tag before
 the entry is consumed, so the SSD must return only CIDs that it has fetched. u_cmd never reads the SQ head from
 the completions. The SQ cannot overflow because at most 16 commands are in flight against 64 entries, and the
@@ -410,7 +411,9 @@ A half of 128 records is written to the SSD as one 2 KB command (4 LBAs at the i
 fills, or on ``CTRL.flush`` when it holds at least one record, in which case the half is closed with the records
 already written and the rest of it reads as zero. A record whose retirement starts in the cycle of the flush
 waits for the next half. After a core reset the first record goes to half 0.
-The next records go to the other half. While both halves wait for their commands, retirement waits.
+The next records go to the other half. While both halves wait for their commands, one more block can retire,
+its record held in u_cpl until a half is open, and later retirements wait. A flush while the current half is
+closed has no effect.
 Index LBAs follow their own ring in the same way: a half gets ``IDX_BASE + 4 * q``, where q is 0 after a core
 reset and advances by one with each half and wraps to 0 at ``IDX_BLOCKS``, and a half that finds q at or above
 ``IDX_BLOCKS`` takes position 0.
@@ -445,8 +448,9 @@ Contention
        issued, which is never written until that command retires.
    * - registers
      - AHB-Lite write against a running stream
-     - ``LBA_BASE`` and ``LBA_BLOCKS`` of a stream are refused with an ERROR response while the stream is
-       enabled or holds blocks, and keep their value. ``WINDOW``, ``NSID``, ``IDX_BASE`` and ``IDX_BLOCKS``
+     - ``LBA_BASE`` and ``LBA_BLOCKS`` of a stream are refused with an ERROR response, and keep their value,
+       while the stream is enabled, while its partition is busy (it holds words, a block, a read request or a
+       beat) and while a block of it has not been released, a block waiting for ``CTRL.run`` included. ``WINDOW``, ``NSID``, ``IDX_BASE`` and ``IDX_BLOCKS``
        are refused while ``CTRL.run`` is set.
    * - u_cmd
      - blocks of several streams and an index half ready together
@@ -459,7 +463,7 @@ The AHB-Lite slave takes 32-bit transfers (``ahb_hsize`` 2) at word addresses. A
 unmapped address, a write to a read-only register or a refused write gets the two-cycle ERROR response and
 has no effect. Writes complete with no wait state. Reads complete with one wait state, in which the selected
 register is copied into the register that drives ``ahb_hrdata``, so the read data leaves the block from a
-register. Core reset adds wait states to both, as stated there.
+register. Core reset adds wait states to both, as stated there. Unlisted bits read as zero and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -478,7 +482,8 @@ register. Core reset adds wait states to both, as stated there.
      - CTRL
      - RW
      - 0
-     - bits 3:0 enable per stream; bit 8 run (commands may be issued); bit 16 flush (write 1, reads 0)
+     - bits 3:0 enable per stream; bit 8 run (commands may be issued; clearing it stops only the issue of new
+       commands, while completions are still taken and blocks retire); bit 16 flush (write 1, reads 0)
    * - 0x008
      - STATUS
      - RO
@@ -514,7 +519,7 @@ register. Core reset adds wait states to both, as stated there.
      - STREAM n
      - RO
      - 0
-     - bits 15:0 LOST (frames lost), bits 31:16 LINES
+     - bits 15:0 LOST (frames lost), bits 31:16 LINES, each modulo 2^16
    * - 0x060, 0x064
      - IDX_BASE
      - RW
@@ -648,11 +653,13 @@ when it is next in return order. After its grant, the partition sends the reques
 when it can send every beat without a gap. The first beat can leave the partition's output register two
 cycles after the grant leaves the router's register (the grant is registered at the partition's pin, and the
 beat at its output). The router's return mux register is the top's register for ``rd_data``, so a beat that a
-grant at edge t can release is in that register at edge t + 3 at the earliest. So that bursts follow each
-other without an idle cycle, the router grants the next request, in whatever source, as soon as the next burst
+grant at edge t can release is in that register at edge t + 3 at the earliest. The router grants the next request, in whatever source, as soon as the next burst
 can no longer overlap the current one: when the first beat of an N-beat burst is in its return mux register at
 edge T, it may grant the next request at edge T + S - 3, where S is the burst's span in cycles (N for a
-partition and for an error response, 2N - 1 for the SQ and the index buffer), or at once when S is 3 or less.
+partition and for an error response, 2N - 1 for the SQ and the index buffer), or at edge T + 1 when S is 3 or
+less. A partition's burst therefore follows a burst that spans 4 cycles or more without an idle cycle. The SQ
+and index sources take five cycles from grant to the return mux register, so an SQ, index or error burst
+starts at least two cycles after the previous burst ends.
 
 Between bursts ``rd_valid`` and ``rd_last`` are low, and ``rd_data`` keeps the last beat sent until the next
 burst starts or the internal core reset clears it.
@@ -673,9 +680,9 @@ local gates in u_router and u_ahb stop the registers behind them while no transf
 register is reset to 1 and is cleared only after its branch has been idle for 16 cycles: for a partition, no
 ``sts_busy``, no synchronized ``sts_active``, no request queued for it in the router and no block of it in
 flight; for the command branch, no tag in flight, no block announced, no index record pending, the CQ clear
-done, no ``cpl_valid``, no flush pending and no ``CTRL.run`` waiting for its first command. A write to ``CTRL``
+done, no ``cpl_valid`` and no flush pending. A write to ``CTRL``
 or to a stream's ring registers also keeps that partition awake for 16 cycles, so that the configuration
-reaches it. Any of these sets the enable again. ``cpl_ready`` stays low for 2 to 3 cycles while the command
-branch wakes. The router holds a request or a completion
+reaches it. Any of these sets the enable again. While the command branch wakes, ``cpl_ready`` is low for 3 cycles
+after the branch has been idle for 8 to 15 cycles and for 4 once it has been idle for 16 or more. The router holds a request or a completion
 for a gated branch until its enable register is set, so gating never loses a transfer; it can add up to three
 cycles to the latency of a request that finds its source gated. A gated branch keeps all its state.
