@@ -42,8 +42,17 @@ module swa_index (
   logic [47:0] half_lba [2];
 
   // index ring
+  // IDX_BLOCKS can change with records still retiring, so the half that closes compares it at once and
+  // takes position 0 when the ring has been shortened below its count.
   logic [23:0] ring_count;
   logic [47:0] ring_offset;
+  logic        ring_over;
+  logic [23:0] ring_position;
+  logic [47:0] ring_start;
+
+  assign ring_over     = (ring_count >= cfg_idx_blocks);
+  assign ring_position = ring_over ? '0 : ring_count;
+  assign ring_start    = ring_over ? '0 : ring_offset;
 
   // flush request from the register file, as a toggle so that a gated clock cannot lose it
   logic flush_seen;
@@ -206,14 +215,14 @@ module swa_index (
       if (close) begin
         closed[current]   <= 1'b1;
         waiting[current]  <= 1'b1;
-        half_lba[current] <= cfg_idx_base + ring_offset;
+        half_lba[current] <= cfg_idx_base + ring_start;
         current           <= ~current;
-        if (ring_count + 24'd1 >= cfg_idx_blocks) begin
+        if (ring_position + 24'd1 >= cfg_idx_blocks) begin
           ring_count  <= '0;
           ring_offset <= '0;
         end else begin
-          ring_count  <= ring_count + 24'd1;
-          ring_offset <= ring_offset + 48'd4;
+          ring_count  <= ring_position + 24'd1;
+          ring_offset <= ring_start + 48'd4;
         end
       end
       if (cmd_ready) begin

@@ -99,6 +99,8 @@ module swa_segment (
   logic [31:0] frame;
   logic [31:0] frame_next;
   logic [23:0] ring_index;
+  logic        ring_over;
+  logic [23:0] ring_position;
   logic [23:0] ring_step;
   logic [28:0] ring_low;
   logic [19:0] ring_high;
@@ -285,7 +287,10 @@ module swa_segment (
   end
 
   assign limit_beats = beat_count;
-  assign ring_step   = ring_index + 24'd1;
+
+  // a ring shortened below the index puts the next block at position 0
+  assign ring_position = ring_over ? '0 : ring_index;
+  assign ring_step     = ring_position + 24'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -301,13 +306,16 @@ module swa_segment (
       frame      <= '0;
       frame_next <= 32'd1;
       ring_index <= '0;
+      ring_over  <= 1'b0;
       ring_low   <= '0;
       ring_high  <= '0;
       ring_lba   <= '0;
     end else begin
-      // the lba add and the frame increment are registered ahead, since a close comes at least three cycles
-      // after the index or the frame moves
-      ring_low  <= {1'b0, base_q[27:0]} + {1'b0, ring_index, 4'd0};
+      // The lba add and the frame increment are registered ahead, since a close comes at least three cycles
+      // after the index or the frame moves. The length compare is registered too, and a close clears it
+      // because the index it leaves is always inside the ring.
+      ring_over <= (ring_index >= blocks_q);
+      ring_low  <= {1'b0, base_q[27:0]} + {1'b0, ring_position, 4'd0};
       ring_high <= base_q[47:28];
       ring_lba  <= {ring_high + {19'd0, ring_low[28]}, ring_low[27:0]};
       frame_next <= frame + 32'd1;
@@ -341,6 +349,7 @@ module swa_segment (
         word_count      <= '0;
         closing         <= 1'b0;
         ring_index      <= (ring_step >= blocks_q) ? '0 : ring_step;
+        ring_over       <= 1'b0;
         if (close_last)
           frame <= frame_next;
       end
