@@ -35,6 +35,7 @@ module swa_ahb (
   input  logic [3:0]          active,
   input  logic [4:0]          tags_in_flight,
   input  logic [3:0]          stream_holds,
+  input  logic                index_holds,
   input  logic [3:0][15:0]    lost_frames,
   input  logic [3:0][15:0]    lines,
   input  logic [3:0][31:0]    retired,
@@ -70,6 +71,7 @@ module swa_ahb (
   logic [31:0] read_word;
 
   logic [3:0]       overflow_sticky;
+  logic             busy;
   logic [3:0][15:0] stream_lost;
   logic [3:0][15:0] stream_lines;
 
@@ -123,7 +125,7 @@ module swa_ahb (
     end else if (w == REG_CTRL) begin : g_ctrl
       assign file_view[w] = {23'd0, cfg_run, 4'd0, cfg_enable};
     end else if (w == REG_STATUS) begin : g_status
-      assign file_view[w] = {11'd0, tags_in_flight, 4'd0, active, overflow_sticky, 3'd0, cq_ready};
+      assign file_view[w] = {11'd0, tags_in_flight, 3'd0, busy, active, overflow_sticky, 3'd0, cq_ready};
     end else if (w == REG_WINDOW_LO) begin : g_window_lo
       assign file_view[w] = {cfg_window[31:18], 18'd0};
     end else if (w == REG_WINDOW_HI) begin : g_window_hi
@@ -287,6 +289,25 @@ module swa_ahb (
       end
     end
   end
+
+  // busy
+  // A cleared enable bit reaches the partition's busy at the top up to seven cycles later when that
+  // partition's clock has to wake first, so busy is held over that time.
+  localparam logic [3:0] DISABLE_HOLD = 4'd8;
+
+  logic [3:0] disable_hold;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      disable_hold <= '0;
+    end else if (|cfg_enable) begin
+      disable_hold <= DISABLE_HOLD;
+    end else if (disable_hold != '0) begin
+      disable_hold <= disable_hold - 4'd1;
+    end
+  end
+
+  assign busy = (|cfg_enable) | (disable_hold != '0) | (|stream_holds) | index_holds;
 
   // stream rings
   for (genvar n = 0; n < 4; n++) begin : g_stream

@@ -31,6 +31,7 @@ module swa_index (
   output logic [127:0] beat_data,
   output logic         beat_last,
 
+  output logic         half_closed,
   output logic         busy
 );
 
@@ -239,6 +240,8 @@ module swa_index (
   assign cmd_valid = |waiting;
   assign cmd_half  = (&waiting) ? current : waiting[1];
   assign cmd_lba   = half_lba[cmd_half];
+
+  assign half_closed = |closed;
 
   assign busy = rec_valid | write_phase | flush_pending | (|waiting) | rd_valid | reading | sample_valid | data_valid | beat_valid;
 

@@ -169,6 +169,7 @@ module swa_top (
   logic         idx_cmd_ready;
   logic         idx_done_valid;
   logic         idx_done_half;
+  logic         idx_half_closed;
 
   // activity and counters
   logic [3:0]       router_stream_busy;
@@ -413,6 +414,7 @@ module swa_top (
     .active             (active),
     .tags_in_flight     (tags_in_flight),
     .stream_holds       (busy | stream_blocks | stream_pending),
+    .index_holds        (rec_valid | idx_half_closed | flush_pending),
     .lost_frames        (sts_lost_frames),
     .lines              (sts_lines),
     .retired            (retired),
@@ -586,6 +588,7 @@ module swa_top (
     .beat_valid     (idx_beat_valid),
     .beat_data      (idx_beat_data),
     .beat_last      (idx_beat_last),
+    .half_closed    (idx_half_closed),
     .busy           (index_busy)
   );
 
