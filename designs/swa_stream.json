@@ -35,6 +35,7 @@
       "+test=short_frames",
       "+test=cam_reset",
       "+test=core_reset",
+      "+test=ring",
       "+test=overflow",
       "+test=release",
       "+test=flush",

@@ -189,6 +189,7 @@ package swa_model;
     int lost;
     int lines;
     int line_count;
+    int position;
     swa_block current;
     swa_block announced[$];
     swa_block retiring[$];
@@ -217,6 +218,7 @@ package swa_model;
       lost = 0;
       lines = 0;
       line_count = 0;
+      position = 0;
       current = null;
       announced.delete();
       retiring.delete();
@@ -233,8 +235,13 @@ package swa_model;
       lba_blocks = ring;
     endfunction
 
-    function logic [47:0] lba_of(int order);
-      return lba_base + 48'(BlockLbas) * 48'(order % lba_blocks);
+    // ring position of the next block, which restarts at 0 when a shortened ring finds it past the end
+    function int ring_position();
+      return position < lba_blocks ? position : 0;
+    endfunction
+
+    function logic [47:0] next_lba();
+      return lba_base + 48'(BlockLbas) * 48'(ring_position());
     endfunction
 
     function void close();
@@ -242,7 +249,21 @@ package swa_model;
       retiring.push_back(current);
       unreleased.push_back(current);
       blocks++;
+      position = ring_position() + 1;
+      if (position >= lba_blocks)
+        position = 0;
       current = null;
+    endfunction
+
+    // the newest closed block was cleared with its frame before the partition could close it, so it gives
+    // back its order, slot and ring position
+    function swa_block withdraw();
+      swa_block block = announced.pop_back();
+      void'(retiring.pop_back());
+      void'(unreleased.pop_back());
+      blocks--;
+      position = int'((block.lba - lba_base) / 48'(BlockLbas));
+      return block;
     endfunction
 
     function bit slot_free();
@@ -268,7 +289,7 @@ package swa_model;
         return;
       end
       if (current == null)
-        current = new(id, blocks, 1'(blocks % 2), lba_of(blocks), frame);
+        current = new(id, blocks, 1'(blocks % 2), next_lba(), frame);
       in_frame = 1;
       current.add(word, cycle);
       if (eol)

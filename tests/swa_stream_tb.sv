@@ -400,6 +400,7 @@ module swa_stream_tb;
   swa_block taken[$];
   int blocks_seen = 0;
   logic [31:0] frame_seen = 0;
+  logic [47:0] lba_seen[$];
 
   // read port: the router's side, with two credits
   read_request to_send[$];
@@ -479,6 +480,7 @@ module swa_stream_tb;
       case (blk_state)
         BlockWait: if (blk_valid) begin
           frame_seen = blk_frame;
+          lba_seen.push_back(blk_lba);
           if (model.announced.size() == 0) begin
             fail($sformatf("block announced (slot %0d lba 0x%0h bytes %0d) that the model has not closed", blk_slot,
                            blk_lba, blk_bytes));
@@ -1208,6 +1210,50 @@ module swa_stream_tb;
                     resume + 2, reset, sts_lost_frames, model.lost));
   endtask
 
+  // The ring length changes between frames with the stream disabled and no block held. A block that finds the
+  // ring position at or past the new length takes position 0, and the position then wraps at the new length.
+  localparam logic [47:0] RingBase = 48'h0000_0005_0000;
+  localparam int RingLengths[4] = '{5, 2, 4, 3};
+  localparam int RingBlocks[4] = '{4, 3, 2, 3};
+  localparam int RingPositions[12] = '{0, 1, 2, 3, 0, 1, 0, 1, 2, 0, 1, 2};
+
+  task automatic test_ring();
+    int total = 0;
+
+    drain_on = 1;
+    random_gaps = 0;
+    start_stream(RingBase, RingLengths[0]);
+    for (int step = 0; step < $size(RingLengths); step++) begin
+      if (step > 0) begin
+        enable(1'b0);
+        cycles(20);
+        drain_all();
+        cycles(20);
+        check(!sts_busy && !blk_valid, "ring: the partition still holds a block where the ring length may change");
+        configure(RingBase, RingLengths[step]);
+        enable(1'b1);
+        cycles(40);
+      end
+      repeat (RingBlocks[step])
+        add_frame(BlockWords, 512, 0);
+      total += RingBlocks[step];
+      wait_blocks(total);
+    end
+    drain_all();
+    final_checks();
+
+    check(lba_seen.size() == $size(RingPositions), $sformatf("ring: %0d blocks announced, the run plans %0d",
+                                                             lba_seen.size(), $size(RingPositions)));
+    foreach (lba_seen[i])
+      if (i < $size(RingPositions)) begin
+        logic [47:0] expected = RingBase + 48'(16 * RingPositions[i]);
+        $display("ring: block %0d lba 0x%0h, expected 0x%0h (position %0d)  %s", i, lba_seen[i], expected,
+                 RingPositions[i], lba_seen[i] == expected ? "pass" : "fail");
+        check(lba_seen[i] == expected, $sformatf("ring: block %0d at lba 0x%0h, expected 0x%0h", i, lba_seen[i],
+                                                 expected));
+      end
+  endtask
+
   // requests of every length, 0 meaning 32, from a full and a short block and from free slots, first while
   // a frame waits in the FIFO for a slot and then while it is written
   task automatic test_reads();
@@ -1471,10 +1517,7 @@ module swa_stream_tb;
     if (!stored) begin
       check(model.announced.size() == 1 && model.announced[0].frame == expected - 2 && model.announced[0].full(),
             "bench: the model holds no whole block of the first frame of a pair case");
-      void'(model.announced.pop_back());
-      void'(model.retiring.pop_back());
-      void'(model.unreleased.pop_back());
-      model.blocks--;
+      void'(model.withdraw());
       model.lost++;
       model.lines = lines;
     end
@@ -1557,6 +1600,7 @@ module swa_stream_tb;
       "release": test_release();
       "flush": test_flush();
       "reads": test_reads();
+      "ring": test_ring();
       "cam_reset_window": test_cam_reset_window();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
