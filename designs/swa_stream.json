@@ -34,6 +34,7 @@
       "+test=reads",
       "+test=short_frames",
       "+test=cam_reset",
+      "+test=cam_reset_read",
       "+test=core_reset",
       "+test=ring",
       "+test=overflow",

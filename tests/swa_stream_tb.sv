@@ -1254,6 +1254,117 @@ module swa_stream_tb;
       end
   endtask
 
+  // Capture resets while the block of slot 1 is read back and a frame is written into slot 0. Each reset falls
+  // at one of ReadResetOffsets after a core edge, in a burst at one of ReadResetBeats, and both of its edges
+  // stay EdgeMargin clear of every edge of either clock.
+  localparam real ReadResetOffsets[6] = '{1.2, 2.5, 3.7, 6.0, 7.3, 8.5};
+  localparam int ReadResetBeats[4] = '{3, 11, 19, 27};
+  localparam int ReadResetBurst = 4;
+  localparam int ReadResetWords = 1000;
+  localparam real EdgeMargin = 1.0;
+
+  realtime cam_edge = 0;
+
+  always @(posedge clk_cam)
+    cam_edge = $realtime;
+
+  function automatic bit clear_of_edges(realtime moment);
+    real half = CameraPeriod / 2.0;
+    real since_cam = moment - cam_edge;
+    real since_core = moment - core_edge;
+    since_cam = since_cam - half * $floor(since_cam / half);
+    since_core = since_core - core_period / 2.0 * $floor(since_core / (core_period / 2.0));
+    return since_cam >= EdgeMargin && half - since_cam >= EdgeMargin && since_core >= EdgeMargin &&
+           core_period / 2.0 - since_core >= EdgeMargin;
+  endfunction
+
+  // the SSD reads the whole block in 32-beat requests
+  function automatic void queue_block(swa_block block);
+    for (int first = 0; first < block_beats(block); first += 32)
+      void'(queue_read(block.slot, first, 32, block));
+  endfunction
+
+  task automatic read_reset(swa_block block, real offset, int beat);
+    int lost = int'(sts_lost_frames);
+    int model_lost = model.lost;
+    int start;
+    realtime fall;
+    realtime rise;
+    int low = 0;
+    int guard = 0;
+
+    add_frame(ReadResetWords, 100, 100);
+    while (!streaming(200))
+      cycles(1);
+    start = bursts;
+    queue_block(block);
+
+    // the reset falls offset after the edge that shows the chosen beat, or a few beats later if that moment
+    // is too close to a camera edge
+    do begin
+      @(posedge clk_core);
+      #0.1;
+      guard++;
+    end while (!(bursts == start + ReadResetBurst && sent.size() > 0 && sent[0].received >= beat &&
+                 clear_of_edges(core_edge + offset)) && guard < 4000);
+    check(guard < 4000, $sformatf("cam_reset_read: no reset moment %0.1f ns after a core edge in burst %0d",
+                                  offset, ReadResetBurst));
+    fall = core_edge + offset;
+    beat = sent.size() > 0 ? sent[0].received : -1;
+    #(fall - $realtime);
+    rst_cam_n = 1'b0;
+    do
+      low++;
+    while (!clear_of_edges(fall + low * core_period) || low < 3);
+    rise = fall + low * core_period;
+    #(rise - $realtime);
+    rst_cam_n = 1'b1;
+
+    wait_reads(20000);
+    wait_camera();
+    cycles(50);
+    check(model.lost == model_lost + 1, "cam_reset_read: the scenario's reset found no frame being stored");
+    $display("read_reset %5.2f ns %2d beats %0d cycles low: LOST moved by %0d, expected 1  %s", offset, beat, low,
+             int'(sts_lost_frames) - lost, int'(sts_lost_frames) == lost + 1 ? "pass" : "fail");
+    check(int'(sts_lost_frames) == lost + 1,
+          $sformatf("cam_reset_read: reset %0.2f ns after a core edge at beat %0d of a burst: LOST moved by %0d, expected 1",
+                    offset, beat, int'(sts_lost_frames) - lost));
+  endtask
+
+  task automatic test_cam_reset_read();
+    swa_block held;
+
+    drain_on = 1;
+    hold_releases = 1;
+    random_gaps = 0;
+    start_stream(48'h0000_0006_0000, 4);
+    add_frame(BlockWords, 512, 0);
+    add_frame(BlockWords, 512, 0);
+    wait_blocks(2);
+    cycles(100);
+    release_block(read_done[0]);
+    held = read_done[1];
+    read_done.delete();
+    check(held.slot == 1'b1, "cam_reset_read: the held block is not in slot 1");
+
+    foreach (ReadResetOffsets[i])
+      foreach (ReadResetBeats[j])
+        read_reset(held, ReadResetOffsets[i], ReadResetBeats[j]);
+
+    // the held block once more, then the stream stores again in both slots
+    queue_block(held);
+    wait_reads(20000);
+    hold_releases = 0;
+    release_block(held);
+    add_frame(BlockWords + 300, 100, MinBlank);
+    wait_blocks(4);
+    drain_all();
+    final_checks();
+    check(model.lost == $size(ReadResetOffsets) * $size(ReadResetBeats),
+          $sformatf("the model lost %0d frames, the run plans %0d", model.lost,
+                    $size(ReadResetOffsets) * $size(ReadResetBeats)));
+  endtask
+
   // requests of every length, 0 meaning 32, from a full and a short block and from free slots, first while
   // a frame waits in the FIFO for a slot and then while it is written
   task automatic test_reads();
@@ -1601,6 +1712,7 @@ module swa_stream_tb;
       "flush": test_flush();
       "reads": test_reads();
       "ring": test_ring();
+      "cam_reset_read": test_cam_reset_read();
       "cam_reset_window": test_cam_reset_window();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
