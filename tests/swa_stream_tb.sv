@@ -1640,8 +1640,119 @@ module swa_stream_tb;
                seen);
   endtask
 
+  // Double cases: both slots are held by two frames of HeldWords, a short frame waits whole in the FIFO for a
+  // block time, and the frame after it is cleared by a capture reset, by a disable or by an overflow and then
+  // a capture reset. Both frames take a number; LOST counts both, except after a disable, which counts one.
+  localparam int HeldWords = 64;
+  localparam int DoubleResetFirst = 6;
+  localparam int DoubleResetSecond = 40;
+  localparam int DoubleResetEdges = 5;
+  localparam real DoubleResetDelays[5] = '{1.0, 3.7, 6.3, 9.0, 11.6};
+  localparam int DoubleDisableSecond = 30;
+  localparam int DoubleDisableFirstMax = 12;
+  localparam int DoubleDisableCycles = 60;
+  localparam int DoubleOverflowSecond = 400;
+  localparam int DoubleOverflowResets[2] = '{10, 40};
+
+  typedef enum int {
+    DoubleReset,
+    DoubleDisable,
+    DoubleOverflow
+  } double_t;
+
+  // delay: ns after camera edge DoubleResetEdges of the second frame for a reset, camera cycles after its first
+  // word for a disable, camera cycles after sts_overflow for an overflow
+  task automatic window_double(double_t kind, int first_words, real delay);
+    int second_words = kind == DoubleReset ? DoubleResetSecond :
+                       kind == DoubleDisable ? DoubleDisableSecond : DoubleOverflowSecond;
+    int lost;
+    int seen;
+    int lines;
+    int guard = 0;
+    logic [31:0] expected;
+    real measured;
+    string when;
+
+    drain_all();
+    hold_releases = 1;
+    add_frame(HeldWords, HeldWords, MinBlank);
+    add_frame(HeldWords, HeldWords, MinBlank);
+    while (read_done.size() < 2 && guard < 40000) begin
+      cycles(1);
+      guard++;
+    end
+    check(read_done.size() == 2, "cam_reset_window: the slots of a double case are not held");
+    lost = int'(sts_lost_frames);
+    lines = model.lines;
+    expected = model.frame + 2;
+    seen = blocks_seen;
+
+    add_frame(first_words, first_words, MinBlank);
+    add_frame(second_words, second_words, 100);
+    do begin
+      @(posedge clk_cam);
+      #0.1;
+    end while (!(plan.size() == 0 && in_frame && position == 1));
+    measured = lag_of($realtime - 0.1);
+
+    case (kind)
+      DoubleReset: begin
+        repeat (DoubleResetEdges) @(posedge clk_cam);
+        #(delay - 0.1);
+        measured = lag_of($realtime);
+        rst_cam_n = 1'b0;
+        #(CameraPeriod);
+        rst_cam_n = 1'b1;
+        when = $sformatf("%0.1f", delay);
+      end
+      DoubleDisable: begin
+        repeat (int'(delay)) @(posedge clk_cam);
+        @(posedge clk_core);
+        #1.0;
+        cfg_enable = 1'b0;
+        set_enable(1'b0);
+        cycles(DoubleDisableCycles - 1);
+        enable(1'b1);
+        when = $sformatf("%0d", int'(delay));
+      end
+      default: begin
+        guard = 0;
+        while (!sts_overflow && guard < 1000) begin
+          @(posedge clk_cam);
+          guard++;
+        end
+        check(sts_overflow, "cam_reset_window: the second frame of an overflow case does not overflow");
+        repeat (int'(delay)) @(posedge clk_cam);
+        measured = lag_of($realtime + 1.0);
+        capture_reset(2);
+        check(!sts_overflow, "cam_reset_window: sts_overflow still set after a capture reset");
+        when = $sformatf("%0d", int'(delay));
+      end
+    endcase
+    wait_camera();
+    cycles(50);
+
+    // the model closed the first frame's block, which the drop cleared from the FIFO
+    check(model.announced.size() == 1 && model.announced[0].words.size() == first_words,
+          "bench: the model holds no block of the first frame of a double case");
+    void'(model.withdraw());
+    if (kind != DoubleDisable)
+      model.lost++;
+    model.lines = lines;
+
+    while (read_done.size() > 0)
+      release_block(read_done.pop_front());
+    hold_releases = 0;
+    cycles(100);
+    add_frame(WindowStored, WindowStored, MinBlank);
+    window_announced(seen);
+    wait_camera();
+    window_row(kind == DoubleReset ? "reset" : kind == DoubleDisable ? "enable" : "over", measured, when,
+               $sformatf("%0d", first_words), lost, kind == DoubleDisable ? 1 : 2, expected, seen);
+  endtask
+
   task automatic test_cam_reset_window();
-    watchdog_ns = 3_000_000;
+    watchdog_ns = 6_000_000;
     drain_on = 1;
     start_stream(48'h0000_0004_0000, 3);
     $display("window %-6s %6s %-6s %-6s %5s %5s %6s %6s  %s", "case", "lag_ns", "reset", "first", "lost", "seen",
@@ -1664,6 +1775,14 @@ module swa_stream_tb;
         stored_earlier = stored_earlier || stored;
       end
     end
+
+    // two started frames cleared by one drop
+    foreach (DoubleResetDelays[i])
+      window_double(DoubleReset, DoubleResetFirst, DoubleResetDelays[i]);
+    for (int words = 1; words <= DoubleDisableFirstMax; words++)
+      window_double(DoubleDisable, words, 4 + (words - 1) % 5);
+    foreach (DoubleOverflowResets[i])
+      window_double(DoubleOverflow, DoubleResetFirst, DoubleOverflowResets[i]);
     drain_all();
     final_checks();
     $display("window: %0d of %0d cases failed", window_failed, window_cases);
