@@ -248,10 +248,23 @@ Every run checks the following:
        frames counts nothing, and the 8-word frame after it is lost because its start was not seen. After a
        reset of one cycle, an 8-word frame that starts 4 cycles after the rise is lost and a frame that starts
        12 cycles after the rise is stored
+   * - cam_reset_read
+     - the block of slot 1 held and read back in 32-beat requests while a frame of 1,000 words is written into
+       slot 0. In the fourth burst of each read a capture reset falls at beat 3, 11, 19 or 27, and 1.2, 2.5,
+       3.7, 6.0, 7.3 or 8.5 ns after a core edge (24 resets), with both of its edges at least 1 ns from every
+       edge of either clock. Every beat of the held block, which is read once more after the resets, and
+       ``LOST`` after each reset are checked, and the next frame is stored in both slots under the following
+       number. A simulation cannot show a clear inside a setup window, and the FIFO level at each reset is not
+       seen at the pins
    * - core_reset
      - the core reset 2,100 words into a frame of 3,000 while the block before it is being read. Counts, block
        fields and ``rd_data`` are cleared, the stream is enabled again in the same frame, which is skipped, and
        the next frame is stored as frame 0 in slot 0 at the ring's base
+   * - ring
+     - whole-block frames on a ring of five (four blocks), then, each time with the stream disabled and no
+       block held, on rings of two (three blocks), four (two) and three (three). A block that finds the ring
+       position at or past the new length takes position 0, so the positions must be 0 to 3, then 0, 1, 0,
+       then 1, 2, and 0, 1, 2. Each LBA is checked at its announcement and listed at the end
    * - overflow
      - both slots held while a frame of three full blocks and 500 words arrives. The frame is dropped whole:
        its second block is written without the last flag, its partial block is never announced,
@@ -271,9 +284,18 @@ Every run checks the following:
        flush, or after the flush. ``LOST`` must count the first with a capture reset in the second flush
        cycle, the second only without that reset, and the third never. The frame stored last must take the
        number that follows the counted words
+   * - cam_reset_window
+     - the 59 cases of section Capture-reset ECO bench, then 19 double cases. In each, both slots are held by
+       two frames of 64 words and a frame of 1 to 12 words waits whole in the FIFO for a block time. The frame
+       after it is cleared by a capture reset of one camera period that falls 5 camera periods and 1.0 to
+       11.6 ns after its first word (5 cases), by a disable 4 to 8 camera cycles after its first word that is
+       set again 60 core cycles later (12 cases, one for each length of the waiting frame), or by an overflow
+       and a capture reset 10 or 40 camera cycles after ``sts_overflow`` rises (2 cases). Both frames must take
+       a number, and ``LOST`` must move by two, or by one after the disable
 
-``tests/run_bench.sh --design designs/swa_stream.json`` builds and runs it outside sign-off. The nine runs take
-3.5 s of simulation together in sign-off, the longest being release at 0.9 s. With
+``tests/run_bench.sh --design designs/swa_stream.json`` builds and runs it outside sign-off. On the RTL of commit
+3861c4f its twelve runs take 7.3 s together, the longest being cam_reset_window at 4.0 s. The nine runs of
+commit 06e77b0 took 3.5 s in sign-off, the longest being release at 0.9 s. With
 ``tests/faults/fifo_pointer_binary_bit.patch`` applied to a copy of the sources of commit 06e77b0,
 ``signoff run --only bench`` (run folder ``build/signoff/fault2``) fails short_frames, whose first error is a
 block of 1,200 bytes with the wrong CRC, and flush, whose first error is a block 4 bytes short. The other seven
@@ -284,6 +306,13 @@ depending on ``rd_req_ready``. The top's bench cannot check these pins, because 
 check fails a bench that reaches inside the design (item ``bench/inside``). With
 ``tests/cases/swa_retbuf_ready_high.patch`` applied to ``rtl/swa_retbuf.sv``, which holds ``rd_req_ready`` high,
 every run fails, because each of them holds two requests while it reads a block.
+
+A capture reset that disturbs the macros can write a capture beat into an announced block. With
+``tests/cases/swa_stream_write_slot_at_capture_reset.patch`` applied to ``rtl/swa_stream.sv``, a capture write
+that is still pending while the FIFO's core side is held in reset goes to the other slot. On commit 3861c4f
+cam_reset_read then fails on the held block (first error ``beat 74 of slot 1 reads 0x96640afd...``), and
+cam_reset_window on beat 511 of slot 1 in its pair cases, while the nine other runs that pass without the
+patch still pass.
 
 Mutants and coverage
 --------------------

@@ -1484,7 +1484,7 @@ module swa_stream_tb;
     if (passed)
       return;
     window_failed++;
-    fail($sformatf("cam_reset_window: %s case, lag %0.3f ns, reset %s: LOST moved by %0d and the next frame is %s, expected %0d and %0d",
+    fail($sformatf("cam_reset_window: %s case, lag %0.3f ns, at %s: LOST moved by %0d and the next frame is %s, expected %0d and %0d",
                    place, lag, when, lost_delta, announced ? $sformatf("%0d", frame_seen) : "not announced",
                    lost_expected, expected));
     model.lost = int'(sts_lost_frames);

@@ -58,7 +58,7 @@ platforms under `$FLOW_HOME`. `rumur` (Debian) is needed for `make model` only.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: wrapper check, swa_stream through global placement with the floorplan and scan check, lock, design, bench, coverage and mutants of both levels and of both ECO configurations, early sign-off of both levels |
-| `tests/run_bench.sh` | builds the top's testbench once with Verilator and runs its twelve runs; with `--design designs/swa_stream.json` the partition's bench and its nine runs |
+| `tests/run_bench.sh` | builds the top's testbench once with Verilator and runs its twelve runs; with `--design designs/swa_stream.json` the partition's bench and its twelve runs |
 | `make LEVEL=swa_stream gds` | one level from RTL through synthesis, scan, floorplan, grid, placement, scan stitching, clock tree and routing to GDS (`LEVEL=swa_top` for the top) |
 | `make LEVEL=swa_top eco` | the ECO stage on a routed level: at the top slew, load, clock balance and timing repair on the extracted parasitics, then a sizing round on its own routes; in the partition the drivers into its macros; reroute of what changed |
 | `make LEVEL=swa_stream abstract` | LEF and Liberty views of the partition for the top, one session per corner |
