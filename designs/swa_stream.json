@@ -34,7 +34,9 @@
       "+test=reads",
       "+test=short_frames",
       "+test=cam_reset",
+      "+test=cam_reset_read",
       "+test=core_reset",
+      "+test=ring",
       "+test=overflow",
       "+test=release",
       "+test=flush",

@@ -400,6 +400,7 @@ module swa_stream_tb;
   swa_block taken[$];
   int blocks_seen = 0;
   logic [31:0] frame_seen = 0;
+  logic [47:0] lba_seen[$];
 
   // read port: the router's side, with two credits
   read_request to_send[$];
@@ -479,6 +480,7 @@ module swa_stream_tb;
       case (blk_state)
         BlockWait: if (blk_valid) begin
           frame_seen = blk_frame;
+          lba_seen.push_back(blk_lba);
           if (model.announced.size() == 0) begin
             fail($sformatf("block announced (slot %0d lba 0x%0h bytes %0d) that the model has not closed", blk_slot,
                            blk_lba, blk_bytes));
@@ -1208,6 +1210,161 @@ module swa_stream_tb;
                     resume + 2, reset, sts_lost_frames, model.lost));
   endtask
 
+  // The ring length changes between frames with the stream disabled and no block held. A block that finds the
+  // ring position at or past the new length takes position 0, and the position then wraps at the new length.
+  localparam logic [47:0] RingBase = 48'h0000_0005_0000;
+  localparam int RingLengths[4] = '{5, 2, 4, 3};
+  localparam int RingBlocks[4] = '{4, 3, 2, 3};
+  localparam int RingPositions[12] = '{0, 1, 2, 3, 0, 1, 0, 1, 2, 0, 1, 2};
+
+  task automatic test_ring();
+    int total = 0;
+
+    drain_on = 1;
+    random_gaps = 0;
+    start_stream(RingBase, RingLengths[0]);
+    for (int step = 0; step < $size(RingLengths); step++) begin
+      if (step > 0) begin
+        enable(1'b0);
+        cycles(20);
+        drain_all();
+        cycles(20);
+        check(!sts_busy && !blk_valid, "ring: the partition still holds a block where the ring length may change");
+        configure(RingBase, RingLengths[step]);
+        enable(1'b1);
+        cycles(40);
+      end
+      repeat (RingBlocks[step])
+        add_frame(BlockWords, 512, 0);
+      total += RingBlocks[step];
+      wait_blocks(total);
+    end
+    drain_all();
+    final_checks();
+
+    check(lba_seen.size() == $size(RingPositions), $sformatf("ring: %0d blocks announced, the run plans %0d",
+                                                             lba_seen.size(), $size(RingPositions)));
+    foreach (lba_seen[i])
+      if (i < $size(RingPositions)) begin
+        logic [47:0] expected = RingBase + 48'(16 * RingPositions[i]);
+        $display("ring: block %0d lba 0x%0h, expected 0x%0h (position %0d)  %s", i, lba_seen[i], expected,
+                 RingPositions[i], lba_seen[i] == expected ? "pass" : "fail");
+        check(lba_seen[i] == expected, $sformatf("ring: block %0d at lba 0x%0h, expected 0x%0h", i, lba_seen[i],
+                                                 expected));
+      end
+  endtask
+
+  // Capture resets while the block of slot 1 is read back and a frame is written into slot 0. Each reset falls
+  // at one of ReadResetOffsets after a core edge, in a burst at one of ReadResetBeats, and both of its edges
+  // stay EdgeMargin clear of every edge of either clock.
+  localparam real ReadResetOffsets[6] = '{1.2, 2.5, 3.7, 6.0, 7.3, 8.5};
+  localparam int ReadResetBeats[4] = '{3, 11, 19, 27};
+  localparam int ReadResetBurst = 4;
+  localparam int ReadResetWords = 1000;
+  localparam real EdgeMargin = 1.0;
+
+  realtime cam_edge = 0;
+
+  always @(posedge clk_cam)
+    cam_edge = $realtime;
+
+  function automatic bit clear_of_edges(realtime moment);
+    real half = CameraPeriod / 2.0;
+    real since_cam = moment - cam_edge;
+    real since_core = moment - core_edge;
+    since_cam = since_cam - half * $floor(since_cam / half);
+    since_core = since_core - core_period / 2.0 * $floor(since_core / (core_period / 2.0));
+    return since_cam >= EdgeMargin && half - since_cam >= EdgeMargin && since_core >= EdgeMargin &&
+           core_period / 2.0 - since_core >= EdgeMargin;
+  endfunction
+
+  // the SSD reads the whole block in 32-beat requests
+  function automatic void queue_block(swa_block block);
+    for (int first = 0; first < block_beats(block); first += 32)
+      void'(queue_read(block.slot, first, 32, block));
+  endfunction
+
+  task automatic read_reset(swa_block block, real offset, int beat);
+    int lost = int'(sts_lost_frames);
+    int model_lost = model.lost;
+    int start;
+    realtime fall;
+    realtime rise;
+    int low = 0;
+    int guard = 0;
+
+    add_frame(ReadResetWords, 100, 100);
+    while (!streaming(200))
+      cycles(1);
+    start = bursts;
+    queue_block(block);
+
+    // the reset falls offset after the edge that shows the chosen beat, or a few beats later if that moment
+    // is too close to a camera edge
+    do begin
+      @(posedge clk_core);
+      #0.1;
+      guard++;
+    end while (!(bursts == start + ReadResetBurst && sent.size() > 0 && sent[0].received >= beat &&
+                 clear_of_edges(core_edge + offset)) && guard < 4000);
+    check(guard < 4000, $sformatf("cam_reset_read: no reset moment %0.1f ns after a core edge in burst %0d",
+                                  offset, ReadResetBurst));
+    fall = core_edge + offset;
+    beat = sent.size() > 0 ? sent[0].received : -1;
+    #(fall - $realtime);
+    rst_cam_n = 1'b0;
+    do
+      low++;
+    while (!clear_of_edges(fall + low * core_period) || low < 3);
+    rise = fall + low * core_period;
+    #(rise - $realtime);
+    rst_cam_n = 1'b1;
+
+    wait_reads(20000);
+    wait_camera();
+    cycles(50);
+    check(model.lost == model_lost + 1, "cam_reset_read: the scenario's reset found no frame being stored");
+    $display("read_reset %5.2f ns %2d beats %0d cycles low: LOST moved by %0d, expected 1  %s", offset, beat, low,
+             int'(sts_lost_frames) - lost, int'(sts_lost_frames) == lost + 1 ? "pass" : "fail");
+    check(int'(sts_lost_frames) == lost + 1,
+          $sformatf("cam_reset_read: reset %0.2f ns after a core edge at beat %0d of a burst: LOST moved by %0d, expected 1",
+                    offset, beat, int'(sts_lost_frames) - lost));
+  endtask
+
+  task automatic test_cam_reset_read();
+    swa_block held;
+
+    drain_on = 1;
+    hold_releases = 1;
+    random_gaps = 0;
+    start_stream(48'h0000_0006_0000, 4);
+    add_frame(BlockWords, 512, 0);
+    add_frame(BlockWords, 512, 0);
+    wait_blocks(2);
+    cycles(100);
+    release_block(read_done[0]);
+    held = read_done[1];
+    read_done.delete();
+    check(held.slot == 1'b1, "cam_reset_read: the held block is not in slot 1");
+
+    foreach (ReadResetOffsets[i])
+      foreach (ReadResetBeats[j])
+        read_reset(held, ReadResetOffsets[i], ReadResetBeats[j]);
+
+    // the held block once more, then the stream stores again in both slots
+    queue_block(held);
+    wait_reads(20000);
+    hold_releases = 0;
+    release_block(held);
+    add_frame(BlockWords + 300, 100, MinBlank);
+    wait_blocks(4);
+    drain_all();
+    final_checks();
+    check(model.lost == $size(ReadResetOffsets) * $size(ReadResetBeats),
+          $sformatf("the model lost %0d frames, the run plans %0d", model.lost,
+                    $size(ReadResetOffsets) * $size(ReadResetBeats)));
+  endtask
+
   // requests of every length, 0 meaning 32, from a full and a short block and from free slots, first while
   // a frame waits in the FIFO for a slot and then while it is written
   task automatic test_reads();
@@ -1327,7 +1484,7 @@ module swa_stream_tb;
     if (passed)
       return;
     window_failed++;
-    fail($sformatf("cam_reset_window: %s case, lag %0.3f ns, reset %s: LOST moved by %0d and the next frame is %s, expected %0d and %0d",
+    fail($sformatf("cam_reset_window: %s case, lag %0.3f ns, at %s: LOST moved by %0d and the next frame is %s, expected %0d and %0d",
                    place, lag, when, lost_delta, announced ? $sformatf("%0d", frame_seen) : "not announced",
                    lost_expected, expected));
     model.lost = int'(sts_lost_frames);
@@ -1471,10 +1628,7 @@ module swa_stream_tb;
     if (!stored) begin
       check(model.announced.size() == 1 && model.announced[0].frame == expected - 2 && model.announced[0].full(),
             "bench: the model holds no whole block of the first frame of a pair case");
-      void'(model.announced.pop_back());
-      void'(model.retiring.pop_back());
-      void'(model.unreleased.pop_back());
-      model.blocks--;
+      void'(model.withdraw());
       model.lost++;
       model.lines = lines;
     end
@@ -1486,8 +1640,119 @@ module swa_stream_tb;
                seen);
   endtask
 
+  // Double cases: both slots are held by two frames of HeldWords, a short frame waits whole in the FIFO for a
+  // block time, and the frame after it is cleared by a capture reset, by a disable or by an overflow and then
+  // a capture reset. Both frames take a number; LOST counts both, except after a disable, which counts one.
+  localparam int HeldWords = 64;
+  localparam int DoubleResetFirst = 6;
+  localparam int DoubleResetSecond = 40;
+  localparam int DoubleResetEdges = 5;
+  localparam real DoubleResetDelays[5] = '{1.0, 3.7, 6.3, 9.0, 11.6};
+  localparam int DoubleDisableSecond = 30;
+  localparam int DoubleDisableFirstMax = 12;
+  localparam int DoubleDisableCycles = 60;
+  localparam int DoubleOverflowSecond = 400;
+  localparam int DoubleOverflowResets[2] = '{10, 40};
+
+  typedef enum int {
+    DoubleReset,
+    DoubleDisable,
+    DoubleOverflow
+  } double_t;
+
+  // delay: ns after camera edge DoubleResetEdges of the second frame for a reset, camera cycles after its first
+  // word for a disable, camera cycles after sts_overflow for an overflow
+  task automatic window_double(double_t kind, int first_words, real delay);
+    int second_words = kind == DoubleReset ? DoubleResetSecond :
+                       kind == DoubleDisable ? DoubleDisableSecond : DoubleOverflowSecond;
+    int lost;
+    int seen;
+    int lines;
+    int guard = 0;
+    logic [31:0] expected;
+    real measured;
+    string when;
+
+    drain_all();
+    hold_releases = 1;
+    add_frame(HeldWords, HeldWords, MinBlank);
+    add_frame(HeldWords, HeldWords, MinBlank);
+    while (read_done.size() < 2 && guard < 40000) begin
+      cycles(1);
+      guard++;
+    end
+    check(read_done.size() == 2, "cam_reset_window: the slots of a double case are not held");
+    lost = int'(sts_lost_frames);
+    lines = model.lines;
+    expected = model.frame + 2;
+    seen = blocks_seen;
+
+    add_frame(first_words, first_words, MinBlank);
+    add_frame(second_words, second_words, 100);
+    do begin
+      @(posedge clk_cam);
+      #0.1;
+    end while (!(plan.size() == 0 && in_frame && position == 1));
+    measured = lag_of($realtime - 0.1);
+
+    case (kind)
+      DoubleReset: begin
+        repeat (DoubleResetEdges) @(posedge clk_cam);
+        #(delay - 0.1);
+        measured = lag_of($realtime);
+        rst_cam_n = 1'b0;
+        #(CameraPeriod);
+        rst_cam_n = 1'b1;
+        when = $sformatf("%0.1f", delay);
+      end
+      DoubleDisable: begin
+        repeat (int'(delay)) @(posedge clk_cam);
+        @(posedge clk_core);
+        #1.0;
+        cfg_enable = 1'b0;
+        set_enable(1'b0);
+        cycles(DoubleDisableCycles - 1);
+        enable(1'b1);
+        when = $sformatf("%0d", int'(delay));
+      end
+      default: begin
+        guard = 0;
+        while (!sts_overflow && guard < 1000) begin
+          @(posedge clk_cam);
+          guard++;
+        end
+        check(sts_overflow, "cam_reset_window: the second frame of an overflow case does not overflow");
+        repeat (int'(delay)) @(posedge clk_cam);
+        measured = lag_of($realtime + 1.0);
+        capture_reset(2);
+        check(!sts_overflow, "cam_reset_window: sts_overflow still set after a capture reset");
+        when = $sformatf("%0d", int'(delay));
+      end
+    endcase
+    wait_camera();
+    cycles(50);
+
+    // the model closed the first frame's block, which the drop cleared from the FIFO
+    check(model.announced.size() == 1 && model.announced[0].words.size() == first_words,
+          "bench: the model holds no block of the first frame of a double case");
+    void'(model.withdraw());
+    if (kind != DoubleDisable)
+      model.lost++;
+    model.lines = lines;
+
+    while (read_done.size() > 0)
+      release_block(read_done.pop_front());
+    hold_releases = 0;
+    cycles(100);
+    add_frame(WindowStored, WindowStored, MinBlank);
+    window_announced(seen);
+    wait_camera();
+    window_row(kind == DoubleReset ? "reset" : kind == DoubleDisable ? "enable" : "over", measured, when,
+               $sformatf("%0d", first_words), lost, kind == DoubleDisable ? 1 : 2, expected, seen);
+  endtask
+
   task automatic test_cam_reset_window();
-    watchdog_ns = 3_000_000;
+    watchdog_ns = 6_000_000;
     drain_on = 1;
     start_stream(48'h0000_0004_0000, 3);
     $display("window %-6s %6s %-6s %-6s %5s %5s %6s %6s  %s", "case", "lag_ns", "reset", "first", "lost", "seen",
@@ -1510,6 +1775,14 @@ module swa_stream_tb;
         stored_earlier = stored_earlier || stored;
       end
     end
+
+    // two started frames cleared by one drop
+    foreach (DoubleResetDelays[i])
+      window_double(DoubleReset, DoubleResetFirst, DoubleResetDelays[i]);
+    for (int words = 1; words <= DoubleDisableFirstMax; words++)
+      window_double(DoubleDisable, words, 4 + (words - 1) % 5);
+    foreach (DoubleOverflowResets[i])
+      window_double(DoubleOverflow, DoubleResetFirst, DoubleOverflowResets[i]);
     drain_all();
     final_checks();
     $display("window: %0d of %0d cases failed", window_failed, window_cases);
@@ -1557,6 +1830,8 @@ module swa_stream_tb;
       "release": test_release();
       "flush": test_flush();
       "reads": test_reads();
+      "ring": test_ring();
+      "cam_reset_read": test_cam_reset_read();
       "cam_reset_window": test_cam_reset_window();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
