@@ -332,17 +332,21 @@ package swa_model;
     logic [47:0] base;
     int ring;
     int commands;
+    int position;
 
     function new();
       base = 0;
       ring = 1;
       commands = 0;
+      position = 0;
     endfunction
 
     function void core_reset();
       commands = 0;
+      position = 0;
     endfunction
 
+    // the position is kept when the ring is written, and one past a shortened ring takes position 0
     function void configure(logic [47:0] base, int ring);
       this.base = base;
       this.ring = ring;
@@ -352,8 +356,17 @@ package swa_model;
       return commands % 2;
     endfunction
 
+    function int next_position();
+      return position >= ring ? 0 : position;
+    endfunction
+
     function logic [47:0] next_lba();
-      return base + 48'(IndexLbas) * 48'(commands % ring);
+      return base + 48'(IndexLbas) * 48'(next_position());
+    endfunction
+
+    function void issued();
+      position = (next_position() + 1) % ring;
+      commands++;
     endfunction
   endclass
 

@@ -61,6 +61,33 @@ module swa_tb;
   localparam int ReleaseWords = 300;
   localparam real PhaseWindow = 2.0;
 
+  // A drop that clears two started frames: the SSD holds the completions of two frames of HeldWords, so a
+  // short frame waits whole in the FIFO, and the frame after it is cleared soon after its first word. A capture
+  // reset is low from ClearResetAt to ClearResetAt + 1 camera periods after that word, and CTRL.enable falls
+  // about ClearDisableAt camera cycles after it and rises again ClearDisableHold core cycles later.
+  localparam int HeldWords = 64;
+  localparam int ClearResetFirst = 6;
+  localparam int ClearResetSecond = 40;
+  localparam int ClearResetAt = 5;
+  localparam int ClearDisableFirst = 5;
+  localparam int ClearDisableSecond = 30;
+  localparam int ClearDisableAt = 4;
+  localparam int ClearDisableHold = 60;
+
+  // The pause run begins with stream 2's LBA ring and the index ring at RingFirst, shortened to RingSecond
+  // after RingBlocks blocks
+  localparam int RingFirst = 5;
+  localparam int RingSecond = 2;
+  localparam int RingBlocks = 4;
+
+  // The pause run ends with the stop sequence of the integration guide, once for each disable delay from 0
+  // to StopLast core cycles after the first core edge that follows the camera edge sampling a frame's eof
+  localparam int StopLast = 16;
+  localparam int StopWords = 16;
+  localparam int StopLine = 8;
+  localparam int StopPolls = 4000;
+  localparam int StopSettle = 300;
+
   // core cycles that the pause run holds its blocks with CTRL.run clear, far beyond the 16 idle cycles after
   // which a branch gate closes, and the cycles it then allows for their three commands
   localparam int PauseCycles = 600;
@@ -522,6 +549,41 @@ module swa_tb;
     endcase
   endtask
 
+  task automatic camera_posedge(int n);
+    case (n)
+      0: @(posedge clk_cam0);
+      1: @(posedge clk_cam1);
+      2: @(posedge clk_cam2);
+      default: @(posedge clk_cam3);
+    endcase
+  endtask
+
+  function automatic bit camera_eof_driven(int n);
+    case (n)
+      0: return cam0_valid && cam0_eof;
+      1: return cam1_valid && cam1_eof;
+      2: return cam2_valid && cam2_eof;
+      default: return cam3_valid && cam3_eof;
+    endcase
+  endfunction
+
+  function automatic bit camera_first_driven(int n, int words);
+    case (n)
+      0: return u_cam0.frame_words() == words && u_cam0.frame_position() == 1;
+      1: return u_cam1.frame_words() == words && u_cam1.frame_position() == 1;
+      2: return u_cam2.frame_words() == words && u_cam2.frame_position() == 1;
+      default: return u_cam3.frame_words() == words && u_cam3.frame_position() == 1;
+    endcase
+  endfunction
+
+  // a block that the model closed and a drop then cleared from the FIFO: never announced, no ring position
+  function automatic void uncloses_last(int n);
+    void'(streams[n].announced.pop_back());
+    void'(streams[n].retiring.pop_back());
+    void'(streams[n].unreleased.pop_back());
+    streams[n].blocks--;
+  endfunction
+
   // release rst_core_n on an edge and make an access in the cycle that follows
   // ID and STATUS answer at once inside the internal core reset, every other register holds the transfer
   task automatic release_core(input logic [31:0] nsid_first, input bit status_first = 0);
@@ -753,6 +815,8 @@ module swa_tb;
     check(value[11:8] == 0, $sformatf("STATUS.active is 0x%0h with the cameras stopped", value[11:8]));
     tags = int'(value[20:16]);
     check(tags == 0, $sformatf("STATUS reports %0d tags in flight after the drain", tags));
+    if (ctrl[3:0] != 0)
+      check(value[12], $sformatf("STATUS.busy clear with CTRL.enable 0x%0h set", ctrl[3:0]));
     for (int n = 0; n < 4; n++) begin
       u_ahb.read(RegStream + 16'(16 * n), value);
       check(int'(value[15:0]) == streams[n].lost,
@@ -833,12 +897,14 @@ module swa_tb;
 
   // fetch port: every region, uncontended latency, errors, free slots
   task automatic test_fetch();
-    int lines[4] = '{3, 3, 3, 3};
+    int lines[4] = '{4, 4, 3, 3};
     ssd_command last;
     logic [31:0] value;
     int retired = 0;
+    int writing;
+    int late;
 
-    watchdog_ns = 300_000;
+    watchdog_ns = 450_000;
     configure();
     u_ssd.request_gap = 24;
 
@@ -956,6 +1022,23 @@ module swa_tb;
       void'(u_ssd.probe(IndexRegion + 18'h0400, 5, ProbeAny));
     end
     wait_probes(280_000);
+
+    // 512-byte reads one at a time, each uncontended, of blocks whose camera writes the other slot
+    u_ssd.request_gap = 1;
+    writing = u_ssd.writing_requests;
+    late = u_ssd.late_requests;
+    for (int n = 0; n < 2; n++) begin
+      camera_frame(n, BlockWords, 512, 0);
+      camera_frame(n, 2 * BlockWords, 512, 0);
+      camera_frame(n, BlockWords, 512, 0);
+    end
+    drain(150);
+    note($sformatf("fetch: %0d uncontended reads while their camera wrote, %0d of them past the bound",
+                   u_ssd.writing_requests - writing, u_ssd.late_requests - late));
+    check(u_ssd.writing_requests - writing >= 40,
+          $sformatf("fetch: only %0d uncontended reads of a stream while its camera wrote",
+                    u_ssd.writing_requests - writing));
+
     final_checks(lines);
     check(u_ssd.uncontended_requests > 40, $sformatf("fetch: only %0d uncontended requests measured",
                                                      u_ssd.uncontended_requests));
@@ -1082,6 +1165,80 @@ module swa_tb;
     u_cam0.reset_now(2);
   endtask
 
+  // two frames cleared by one drop: the short frame that waits whole in the FIFO behind two held blocks, and the
+  // first words of the frame after it, by a capture reset or by a disable
+  task automatic clear_two_frames(int n, bit reset);
+    logic [31:0] value;
+    int lost;
+    int held_frame;
+    int first_words = reset ? ClearResetFirst : ClearDisableFirst;
+    int second_words = reset ? ClearResetSecond : ClearDisableSecond;
+    int counted = reset ? 2 : 1;
+    int guard = 0;
+    string drop = reset ? "capture reset" : "disable";
+
+    while (!(camera_idle(n) && streams[n].announced.size() == 0 && !u_ssd.stream_in_flight(n)) && guard < 40000) begin
+      cycles(4);
+      guard += 4;
+    end
+    u_ahb.read(RegStream + 16'(16 * n), value);
+    lost = int'(value[15:0]);
+    u_ssd.hold_streams[n] = 1'b1;
+    held_frame = int'(streams[n].frame) + 1;
+    camera_frame(n, HeldWords, HeldWords, MinBlank);
+    camera_frame(n, HeldWords, HeldWords, MinBlank);
+    camera_frame(n, first_words, first_words, MinBlank);
+    camera_frame(n, second_words, second_words, MinBlank);
+
+    // the second frame's first word is sampled at the next camera edge
+    guard = 0;
+    while (!camera_first_driven(n, second_words) && guard < 20000) begin
+      camera_negedge(n);
+      guard++;
+    end
+    camera_posedge(n);
+    if (reset) begin
+      repeat (ClearResetAt) camera_negedge(n);
+      camera_reset_pulse(n, 1);
+      streams[n].lost++;
+    end else begin
+      repeat (ClearDisableAt) camera_negedge(n);
+      ctrl[n] = 1'b0;
+      u_ahb.write(RegCtrl, ctrl);
+      camera_enable(n, 0);
+      cycles(ClearDisableHold);
+      ctrl[n] = 1'b1;
+      u_ahb.write(RegCtrl, ctrl);
+      camera_enable(n, 1);
+    end
+    uncloses_last(n);
+    expect_lost[n] += counted;
+
+    // the completions go out once the second frame has passed, and the next frame comes after both slots are free
+    while (!camera_idle(n))
+      cycles(16);
+    u_ssd.hold_streams[n] = 1'b0;
+    while (u_ssd.stream_in_flight(n))
+      cycles(16);
+    cycles(200);
+    camera_frame(n, 300, 100, MinBlank);
+    while (!camera_idle(n) || streams[n].announced.size() > 0 || u_ssd.stream_in_flight(n) || streams[n].retiring.size() > 0)
+      if (streams[n].retiring.size() > 0 && camera_idle(n) && streams[n].announced.size() == 0 &&
+          !u_ssd.stream_in_flight(n)) begin
+        cycles(40);
+        flush_index();
+        cycles(400);
+      end else begin
+        cycles(16);
+      end
+    u_ahb.read(RegStream + 16'(16 * n), value);
+    check(int'(value[15:0]) - lost == counted && u_ssd.record_frame[n] == 30'(held_frame + 3),
+          $sformatf("cam_reset: %s clearing a frame whole in the FIFO and the next one's first words on stream %0d: LOST moved by %0d and the next frame stored is frame %0d, expected %0d and %0d",
+                    drop, n, int'(value[15:0]) - lost, u_ssd.record_frame[n], counted, held_frame + 3));
+    note($sformatf("cam_reset: %s on stream %0d cleared two started frames, LOST moved by %0d, next frame %0d",
+                   drop, n, int'(value[15:0]) - lost, u_ssd.record_frame[n]));
+  endtask
+
   // each capture reset alone, in mid-traffic, while the SSD reads that stream
   task automatic test_cam_reset();
     int lines[4] = '{3, 3, 3, 3};
@@ -1093,7 +1250,7 @@ module swa_tb;
     bit indexed;
     bit passed;
 
-    watchdog_ns = 450_000;
+    watchdog_ns = 700_000;
     configure();
     u_ssd.read_bytes = 512;
     enable_streams(4'hF);
@@ -1152,6 +1309,12 @@ module swa_tb;
       reset_before_frame(1);
       reset_before_frame(2);
       reset_before_frame(3);
+    join
+
+    // one drop clears the end of one frame and the start of the next
+    fork
+      clear_two_frames(1, 1);
+      clear_two_frames(2, 0);
     join
 
     // the frame counts although the reset comes soon after its first word is written
@@ -1292,7 +1455,7 @@ module swa_tb;
     u_ahb.expect_read(RegRetired, 32'h0, 32'hFFFF_FFFF);
     u_ahb.expect_read(RegStream, 32'h0, 32'hFFFF_FFFF);
     u_ahb.expect_read(RegErrors, 32'h0, 32'hFFFF_FFFF);
-    u_ahb.expect_read(RegStatus, 32'h1, 32'h001F_0001);
+    u_ahb.expect_read(RegStatus, 32'h1, 32'h001F_1001);
 
     // software creates the queues again, sets CTRL.run and enables the streams half way through a frame,
     // which is skipped, so the next one is stored from its first word as frame 0
@@ -1462,16 +1625,179 @@ module swa_tb;
     end
   endtask
 
+  // the k-th block and index half each take the SLBA of their ring position
+  task automatic index_after_retire(int n, int k, int block_position, int half_position);
+    logic [31:0] value;
+    int halves = u_ssd.index_commands_seen;
+    int guard = 0;
+    do begin
+      u_ahb.read(RegRetired + 16'(4 * n), value);
+      guard++;
+      if (int'(value) != k + 1)
+        cycles(16);
+    end while (int'(value) != k + 1 && guard < 400);
+    check(int'(value) == k + 1, $sformatf("ring: RETIRED %0d reads %0d, expected %0d", n, value, k + 1));
+    check(u_ssd.data_slba[n] == lba_base[n] + 48'(16 * block_position),
+          $sformatf("ring: block %0d of stream %0d written at LBA_BASE + %0d, expected LBA_BASE + %0d", k, n,
+                    u_ssd.data_slba[n] - lba_base[n], 16 * block_position));
+    cycles(20);
+    flush_index();
+    guard = 0;
+    while (!(u_ssd.index_commands_seen == halves + 1 && u_ssd.index_in_flight() == 0) && guard < 8000) begin
+      cycles(8);
+      guard += 8;
+    end
+    check(u_ssd.index_commands_seen == halves + 1 && u_ssd.index_in_flight() == 0,
+          $sformatf("ring: index half %0d was not written and completed after its flush", k));
+    check(u_ssd.index_slba == index_base + 48'(4 * half_position),
+          $sformatf("ring: index half %0d written at IDX_BASE + %0d, expected IDX_BASE + %0d", k,
+                    u_ssd.index_slba - index_base, 4 * half_position));
+  endtask
+
+  // stream 2's ring and the index ring shortened while the stream is disabled and CTRL.run is clear
+  task automatic ring_shortened();
+    logic [31:0] value;
+    int guard = 0;
+
+    // camera 3 ends a frame as well, so the stop sequences later find its position known
+    camera_frame(2, LeadIn, LeadIn, 0);
+    camera_frame(3, LeadIn, LeadIn, 0);
+    enable_streams(4'b0100);
+    camera_frame(2, RingBlocks * BlockWords, 1024, 0);
+    for (int k = 0; k < RingBlocks; k++)
+      index_after_retire(2, k, k, k);
+
+    while (!camera_idle(2))
+      cycles(16);
+    ctrl = 0;
+    u_ahb.write(RegCtrl, ctrl);
+    camera_enable(2, 0);
+    do begin
+      u_ahb.read(RegStatus, value);
+      guard++;
+    end while (value[20:16] != 0 && guard < 1000);
+    check(value[20:16] == 0, "ring: tags still in flight after the stream and CTRL.run were cleared");
+    lba_blocks[2] = RingSecond;
+    index_blocks = RingSecond;
+    u_ahb.write(RegLbaBlocks + 16'h20, 32'(RingSecond));
+    u_ahb.write(RegIndexBlocks, 32'(RingSecond));
+    u_ahb.expect_read(RegLbaBlocks + 16'h20, 32'(RingSecond), 32'h00FF_FFFF);
+    u_ahb.expect_read(RegIndexBlocks, 32'(RingSecond), 32'h00FF_FFFF);
+    streams[2].configure(lba_base[2], RingSecond);
+    index.configure(index_base, RingSecond);
+
+    // positions 4 are past the new rings and take position 0
+    ctrl = CtrlRun;
+    u_ahb.write(RegCtrl, ctrl);
+    enable_streams(4'b0100);
+    camera_frame(2, 2 * BlockWords, 1024, 0);
+    index_after_retire(2, RingBlocks, 0, 0);
+    index_after_retire(2, RingBlocks + 1, 1, 1);
+    while (!camera_idle(2))
+      cycles(16);
+    ctrl[2] = 1'b0;
+    u_ahb.write(RegCtrl, ctrl);
+    camera_enable(2, 0);
+  endtask
+
+  realtime ctrl_address_edge = 0;
+
+  always @(posedge clk_core)
+    if (ahb_hsel && ahb_htrans == 2'b10 && ahb_hwrite && ahb_haddr == RegCtrl && ahb_hready)
+      ctrl_address_edge = $realtime;
+
+  task automatic wait_not_busy(output logic [31:0] value, output int polls);
+    polls = 0;
+    do begin
+      u_ahb.read(RegStatus, value);
+      polls++;
+    end while (value[12] && polls < StopPolls);
+  endtask
+
+  // one stop sequence on stream n, the disable's address phase delay core edges after the edge that follows
+  // the camera edge sampling the frame's eof
+  task automatic stop_trial(int n, int delay);
+    logic [31:0] value;
+    realtime sampled;
+    realtime after_eof;
+    realtime target;
+    int placed;
+    int polls;
+    int halves;
+    int doorbells;
+    bit first_ok;
+    bit second_ok;
+
+    ctrl = CtrlRun;
+    u_ahb.write(RegCtrl, ctrl);
+    enable_streams(4'(1 << n));
+    u_ahb.read(RegStatus, value);
+    check(value[12], $sformatf("stop: STATUS.busy clear with CTRL.enable[%0d] set", n));
+    camera_frame(n, StopWords, StopLine, MinBlank);
+
+    do begin
+      camera_posedge(n);
+      #0.1;
+    end while (!camera_eof_driven(n));
+    sampled = $realtime - 0.1 + CameraPeriod;
+    after_eof = core_edge + core_period * $ceil((sampled - core_edge) / core_period);
+
+    // the bench's master drives an address phase at the first clk_core edge after the call
+    target = after_eof + (delay - 2) * core_period + 1.0;
+    if (target > $realtime)
+      #(target - $realtime);
+    ctrl = CtrlRun;
+    u_ahb.write(RegCtrl, ctrl);
+    camera_enable(n, 0);
+    placed = int'($floor((ctrl_address_edge - after_eof) / core_period + 0.5));
+    check(placed == delay, $sformatf("stop: bench placed the disable %0d cycles after the eof's core edge, planned %0d",
+                                     placed, delay));
+
+    // every closed block written and retired, its record in the open half
+    wait_not_busy(value, polls);
+    first_ok = !value[12] && all_commanded() && u_ssd.data_in_flight() == 0;
+    check(!value[12], $sformatf("stop: STATUS.busy still set %0d polls after stream %0d was disabled", polls, n));
+    check(all_commanded() && u_ssd.data_in_flight() == 0,
+          $sformatf("stop: STATUS.busy read 0 after %0d polls, disable %0d cycles after the eof, with %0d blocks not commanded and %0d commands not completed",
+                    polls, delay, streams[n].announced.size(), u_ssd.data_in_flight()));
+    u_ahb.read(RegRetired + 16'(4 * n), value);
+    check(int'(value) == streams[n].blocks, $sformatf("stop: RETIRED %0d reads %0d once STATUS.busy read 0, expected %0d",
+                                                      n, value, streams[n].blocks));
+
+    // the half with the record sent and its command completed
+    halves = u_ssd.index_commands_seen;
+    u_ahb.write(RegCtrl, ctrl | CtrlFlush);
+    wait_not_busy(value, polls);
+    second_ok = !value[12] && u_ssd.index_commands_seen == halves + 1 && u_ssd.index_in_flight() == 0 &&
+                unindexed() == 0;
+    check(second_ok, $sformatf("stop: STATUS.busy read %0d after the flush (%0d polls), disable %0d cycles after the eof, with %0d index halves sent, %0d not completed and %0d records not read",
+                               value[12], polls, delay, u_ssd.index_commands_seen - halves, u_ssd.index_in_flight(),
+                               unindexed()));
+    ctrl = 0;
+    u_ahb.write(RegCtrl, ctrl);
+    doorbells = u_ssd.sq_doorbells;
+    u_ahb.read(RegStatus, value);
+    check(!value[12], "stop: STATUS.busy set after the stop sequence ended");
+    cycles(StopSettle);
+    check(u_ssd.sq_doorbells == doorbells && all_commanded(),
+          $sformatf("stop: %0d SQ doorbells rung after the stop sequence ended", u_ssd.sq_doorbells - doorbells));
+    $display("stop %6d %6d %6s %6s", n, delay, first_ok ? "pass" : "fail", second_ok ? "pass" : "fail");
+  endtask
+
   // CTRL.run cleared while two streams are enabled, so their blocks wait for commands with no tag in flight,
   // and set again
   task automatic test_pause();
-    int lines[4] = '{3, 2, 0, 0};
+    int lines[4] = '{3, 2, 4, 0};
+    int stop_lines[4] = '{2, 2, 2, 2};
     int doorbells;
     int guard = 0;
     logic [31:0] value;
 
-    watchdog_ns = 200_000;
+    watchdog_ns = 700_000;
+    lba_blocks[2] = RingFirst;
+    index_blocks = RingFirst;
     configure();
+    ring_shortened();
     enable_streams(4'b0011);
 
     // run is cleared only after it has been set, because a run that waits for its first command keeps the
@@ -1514,6 +1840,14 @@ module swa_tb;
 
     drain(100);
     final_checks(lines);
+
+    $display("stop %6s %6s %6s %6s", "stream", "delay", "busy", "flush");
+    for (int delay = 0; delay <= StopLast; delay++)
+      stop_trial(delay % 4, delay);
+    ctrl = CtrlRun;
+    u_ahb.write(RegCtrl, ctrl);
+    drain(50);
+    final_checks(stop_lines);
   endtask
 
   // a slot release moved across the overflow of the frame that waits for it, until one overflows
@@ -2082,8 +2416,8 @@ module swa_tb;
       default: fail($sformatf("unknown run %s", test_name));
     endcase
 
-    // every run holds uncontended requests to the bound; the figure is the fetch run's, which covers every source
-    if (test_name == "fetch" && u_ssd.uncontended_requests > 0)
+    // every run holds its uncontended requests to the bound and gives the figure
+    if (u_ssd.uncontended_requests > 0)
       $display("FIGURE fetch_latency_cycles %0d", u_ssd.max_latency);
     $display("run %s: %0d commands, %0d index commands, %0d completions, %0d reads, %0d CQ wraps, %0d SQ wraps",
              test_name, u_ssd.commands_seen, u_ssd.index_commands_seen, u_ssd.completions_posted, u_ssd.reads_done,

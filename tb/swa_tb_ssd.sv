@@ -29,8 +29,8 @@ module swa_tb_ssd (
   localparam int LatencyBound = 10;
   localparam int LatencyNominal = 7;
 
-  // a stream request counts as uncontended only when its camera has been quiet this long, because
-  // capture writes may delay a burst while the FIFO is behind
+  // a stream whose camera has been quiet this long has an empty FIFO, so its burst starts without
+  // read-ahead and an awake source must meet the nominal latency
   localparam realtime QuietNs = 2000.0;
 
   // a partition read this recently cannot have had its clock gated, which takes 16 idle cycles
@@ -102,6 +102,8 @@ module swa_tb_ssd (
   int max_latency = -1;
   int uncontended_requests = 0;
   int awake_requests = 0;
+  int writing_requests = 0;
+  int late_requests = 0;
   int reads_done = 0;
   int probes_queued = 0;
   int probes_done = 0;
@@ -115,6 +117,10 @@ module swa_tb_ssd (
   int cq_wraps = 0;
   int sq_wraps = 0;
   int dropped_taken = 0;
+
+  // SLBA of the last data command of each stream and of the last index command
+  logic [47:0] data_slba[4] = '{0, 0, 0, 0};
+  logic [47:0] index_slba = 0;
 
   // data requests queued behind a data request of another stream that had not returned its last beat
   int stream_switches = 0;
@@ -322,6 +328,21 @@ module swa_tb_ssd (
     return count;
   endfunction
 
+  function automatic bit stream_in_flight(int stream);
+    foreach (live[i])
+      if (live[i].block != null && live[i].block.stream == stream)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic int index_in_flight();
+    int count = 0;
+    foreach (live[i])
+      if (live[i].is_index)
+        count++;
+    return count;
+  endfunction
+
   function automatic void expect_closure();
     ssd_closure closure = new(sq_doorbells);
     closures.push_back(closure);
@@ -389,13 +410,14 @@ module swa_tb_ssd (
                        sq_index, stream, offset[13], command_fields(entry)));
         return;
       end
+      data_slba[stream] = entry[10*32 +: 48];
       command.block = streams[stream].announced.pop_front();
       expected = data_command(command.block, command.cid, nsid, window);
+      // a wrong entry is still carried out, so that the run goes on to its later checks
       if (entry != expected) begin
         fail($sformatf("ssd: SQ entry %0d is wrong for %s", sq_index, command.block.describe()));
         $display("    seen     %s", command_fields(entry));
         $display("    expected %s", command_fields(expected));
-        return;
       end
       data_commands++;
       foreach (closures[i])
@@ -408,15 +430,15 @@ module swa_tb_ssd (
     end else if (offset == 64'(IndexRegion) || offset == 64'(IndexRegion) + 64'h800) begin
       command.is_index = 1;
       command.half = int'(offset[11]);
+      index_slba = entry[10*32 +: 48];
       expected = index_command(index.next_half(), index.next_lba(), command.cid, nsid, window);
       index_commands_seen++;
       if (entry != expected) begin
         fail($sformatf("ssd: SQ entry %0d is wrong for index command %0d", sq_index, index.commands));
         $display("    seen     %s", command_fields(entry));
         $display("    expected %s", command_fields(expected));
-        return;
       end
-      index.commands++;
+      index.issued();
       if (closures.size() > 0) begin
         ssd_closure closure = closures.pop_front();
         if (closure.data_after > 1)
@@ -501,12 +523,17 @@ module swa_tb_ssd (
         uncontended_requests++;
         if (latency > max_latency)
           max_latency = latency;
+        if (!request.quiet)
+          writing_requests++;
+        if (latency > LatencyBound)
+          late_requests++;
         if (latency > LatencyBound || latency < LatencyNominal)
-          fail($sformatf("fetch: uncontended request at 0x%05h returned its first beat after %0d cycles, expected %0d to %0d",
-                         request.address, latency, LatencyNominal, LatencyBound));
-        if (request.awake)
+          fail($sformatf("fetch: uncontended request at 0x%05h returned its first beat after %0d cycles, expected %0d to %0d%s",
+                         request.address, latency, LatencyNominal, LatencyBound,
+                         request.quiet ? "" : " (its camera writing)"));
+        if (request.awake && request.quiet)
           awake_requests++;
-        if (request.awake && latency != LatencyNominal)
+        if (request.awake && request.quiet && latency != LatencyNominal)
           fail($sformatf("fetch: uncontended request at 0x%05h to a source whose clock cannot be gated returned its first beat after %0d cycles, expected %0d",
                          request.address, latency, LatencyNominal));
       end
@@ -785,9 +812,8 @@ module swa_tb_ssd (
         request = pending.pop_front();
         request.accepted = cycle;
         request.uncontended = outstanding.size() == 0 && last_beat_cycle < cycle;
-        if (region_of(request.address) == RegionStream &&
-            $realtime - last_word[int'(request.address[15:14])] < QuietNs)
-          request.uncontended = 0;
+        request.quiet = region_of(request.address) != RegionStream ||
+                        $realtime - last_word[int'(request.address[15:14])] >= QuietNs;
         if (region_of(request.address) == RegionStream)
           request.awake = cycle - stream_beat_cycle[int'(request.address[15:14])] <= AwakeCycles;
         else if (region_of(request.address) == RegionSq || region_of(request.address) == RegionIndex)
