@@ -55,8 +55,10 @@ edges. Each run checks itself, has a watchdog and ends with ``BENCH PASS`` or ``
        lost, ``FIGURE sustained_mbps``
      - R5, R11
    * - fetch
-     - all window regions, uncontended latency from each source (``FIGURE fetch_latency_cycles``), requests
-       outside a readable region, free slots reading as zero
+     - all window regions, uncontended latency from each source, requests outside a readable region, free
+       slots reading as zero. Last, streams 0 and 1 capture frames of one and two whole blocks at full rate
+       while the SSD reads each block with 512-byte requests one at a time, so that at least 40 uncontended
+       requests find their camera writing the other slot
      - R11
    * - short_frames
      - frames that end mid-block, each followed by the minimum blank, zero beats past the byte count, CRC over
@@ -71,7 +73,12 @@ edges. Each run checks itself, has a watchdog and ends with ``BENCH PASS`` or ``
        through the next eof, and a stream enabled while its camera is between frames stores the next frame.
        Last, each stream gets a capture reset of one camera cycle in a blank while its last block is in flight,
        so its core clock runs. A frame of 8 words starts 4 cycles after the release and is lost, and the frame
-       after it, which starts 12 cycles after the release, must be stored
+       after it, which starts 12 cycles after the release, must be stored. Then the SSD holds the completions
+       of two 64-word frames on streams 1 and 2, a short frame waits whole in the FIFO behind them, and the
+       frame after it is cleared soon after its first word: by a capture reset of one camera period, 5 periods
+       after that word, on stream 1 (``LOST`` must move by 2), and by clearing ``CTRL.enable[2]`` about 5
+       camera cycles after it for 60 core cycles (``LOST`` must move by 1). On both, the frame stored after the
+       completions must be numbered 3 above the second held frame
      - R1, R11, S5
    * - core_reset
      - the core reset alone in mid-traffic with commands in flight and the SSD's next CQ entry at 20 (phase 1),
@@ -104,10 +111,17 @@ edges. Each run checks itself, has a watchdog and ends with ``BENCH PASS`` or ``
        number
      - S3
    * - pause
-     - ``CTRL.run`` cleared after it has been set, with streams 0 and 1 enabled. A short block of stream 0 and
-       a full and a short block of stream 1 are announced and wait 600 cycles with no SQ doorbell and no tag in
-       flight. The command gate must stay open for them, so once ``CTRL.run`` is set again their three commands
-       must be written within 400 cycles, and every block is then read, retired and indexed
+     - first, stream 2's LBA ring and the index ring of 5 take four blocks, each retired and followed by
+       ``CTRL.flush``. Both rings are cut to 2 with the stream and ``CTRL.run`` clear, and the next two blocks and
+       halves must take positions 0 and 1. Then ``CTRL.run`` is cleared after it has been set, with streams 0 and
+       1 enabled. A short block of stream 0 and a full and a short block of stream 1 are announced and wait 600
+       cycles with no SQ doorbell and no tag in flight. The command gate must stay open for them, so once
+       ``CTRL.run`` is set again their three commands must be written within 400 cycles, and every block is
+       then read, retired and indexed. Last, the stop sequence of :doc:`integration` runs once for each delay
+       from 0 to 16 core cycles between the core edge after the camera edge that samples the eof of a 16-word
+       frame and the address phase of the disable, with every transfer as early as the AHB-Lite master allows.
+       When ``STATUS.busy`` first reads 0 the block must be written and retired, and when it reads 0 after the
+       flush exactly one index half must have been sent with its record and completed
      -
    * - release
      - stream 0 alone, its two slots held. In each trial a frame starts while both slots are held, on a camera
@@ -139,6 +153,12 @@ edges. Each run checks itself, has a watchdog and ends with ``BENCH PASS`` or ``
    * - ``fetch_latency_cycles``
      - longest latency of an uncontended request, from the cycle in which it is accepted to its first beat
      - at most 10
+
+A request is taken as uncontended when the SSD model has no earlier request outstanding and the last beat of
+the one before has arrived. Every run holds such requests to 10 cycles and prints the figure, whether or not the
+stream's camera is writing. A request to a stream that was read in the 8 cycles before, and whose camera has
+sent no word for 2 us, must take exactly 7 cycles, because its FIFO is empty. At the end of every run
+``STATUS.busy`` must be set if any ``CTRL.enable`` bit is.
 
 Three runs are seen to fail on hand-made faults kept in ``tests/cases/`` and given to ``tests/run_bench.sh`` with
 ``--swap``. With ``swa_segment_late_flush.patch`` applied to ``rtl/swa_segment.sv`` the flush after a capture
