@@ -1,7 +1,7 @@
 module swa_cap (
   input  logic        clk_cam,
-  input  logic        rst_cam_n,
-  input  logic        rst_frame_n,
+  input  logic        rst_n,
+  input  logic        run,
   input  logic [31:0] cam_data,
   input  logic        cam_valid,
   input  logic        cam_eol,
@@ -10,7 +10,7 @@ module swa_cap (
   input  logic        fifo_full,
   output logic        fifo_write,
   output logic [34:0] fifo_word,
-  output logic        first_write,
+  output logic        enabled,
   output logic        sts_active,
   output logic        sts_overflow
 );
@@ -19,7 +19,6 @@ module swa_cap (
   logic        valid_q;
   logic        eol_q;
   logic        eof_q;
-  logic        enabled;
   logic        frame_start;
   logic        storing;
   logic        abort_due;
@@ -30,23 +29,18 @@ module swa_cap (
   logic        marker_write;
   logic [4:0]  active_count;
 
-  // input registers and frame position, cleared by the capture reset alone
-  always_ff @(posedge clk_cam or negedge rst_frame_n) begin
-    if (!rst_frame_n) begin
-      data_q  <= '0;
-      valid_q <= 1'b0;
-      eol_q   <= 1'b0;
-      eof_q   <= 1'b0;
-    end else begin
-      data_q  <= cam_data;
-      valid_q <= cam_valid;
-      eol_q   <= cam_eol;
-      eof_q   <= cam_eof;
-    end
+  // input registers
+  always_ff @(posedge clk_cam) begin
+    data_q  <= cam_data;
+    valid_q <= cam_valid;
+    eol_q   <= cam_eol;
+    eof_q   <= cam_eof;
   end
 
-  always_ff @(posedge clk_cam or negedge rst_frame_n) begin
-    if (!rst_frame_n)
+  // Frame position. It survives a core reset and is cleared by the capture reset only through run, which
+  // changes on clk_cam edges, so the write pointer never sees a reset arrive between edges.
+  always_ff @(posedge clk_cam) begin
+    if (!run)
       frame_start <= 1'b0;
     else if (valid_q)
       frame_start <= eof_q;
@@ -54,39 +48,36 @@ module swa_cap (
 
   swa_sync u_enable_sync (
     .clk   (clk_cam),
-    .rst_n (rst_cam_n),
+    .rst_n (rst_n),
     .d     (enable),
     .q     (enabled)
   );
 
   // storing
-  assign stored       = valid_q && enabled && (storing || (frame_start && !abort_hold));
+  assign stored       = valid_q && enabled && run && (storing || (frame_start && !abort_hold));
   assign overflow     = stored && fifo_full;
   assign data_write   = stored && !fifo_full;
-  assign marker_write = abort_due && enabled && !fifo_full;
+  assign marker_write = abort_due && enabled && run && !fifo_full;
   assign fifo_write   = data_write || marker_write;
   assign fifo_word    = {marker_write, eof_q, eol_q, data_q};
-
-  // frame start written
-  assign first_write = data_write && !storing;
 
   // After an overflow the rest of the frame is dropped and one marker follows its stored words. No frame
   // starts until enable has been seen low, so capture resumes only after the core side has finished the drop.
   // A marker still waiting for room when enable falls is not written, since the core side drops that frame.
-  always_ff @(posedge clk_cam or negedge rst_cam_n) begin
-    if (!rst_cam_n) begin
+  always_ff @(posedge clk_cam or negedge rst_n) begin
+    if (!rst_n) begin
       storing    <= 1'b0;
       abort_due  <= 1'b0;
       abort_hold <= 1'b0;
     end else begin
-      if (!enabled || overflow)
+      if (!enabled || !run || overflow)
         storing <= 1'b0;
       else if (data_write)
         storing <= !eof_q;
 
       if (overflow)
         abort_due <= 1'b1;
-      else if (marker_write || !enabled)
+      else if (marker_write || !enabled || !run)
         abort_due <= 1'b0;
 
       if (overflow)
@@ -97,13 +88,16 @@ module swa_cap (
   end
 
   // status
-  always_ff @(posedge clk_cam or negedge rst_cam_n) begin
-    if (!rst_cam_n) begin
+  // activity is kept over a capture reset, so that words still in the FIFO keep the core branch awake
+  always_ff @(posedge clk_cam or negedge rst_n) begin
+    if (!rst_n) begin
       sts_overflow <= 1'b0;
       sts_active   <= 1'b0;
       active_count <= '0;
     end else begin
-      if (overflow)
+      if (!run)
+        sts_overflow <= 1'b0;
+      else if (overflow)
         sts_overflow <= 1'b1;
       if (valid_q)
         active_count <= '1;

@@ -1,7 +1,7 @@
 module swa_segment (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         rst_fifo_n,
+  input  logic         rst_live_n,
 
   input  logic         cfg_enable,
   input  logic [47:0]  cfg_lba_base,
@@ -21,8 +21,9 @@ module swa_segment (
   input  logic         rel_slot,
 
   input  logic         cam_live,
-  input  logic         cam_started,
+  input  logic         cam_storing,
   input  logic         fifo_holding,
+  input  logic         fifo_end,
   output logic         cam_enable,
   output logic         pack_run,
   output logic         pack_discard,
@@ -73,6 +74,7 @@ module swa_segment (
   logic        rel_slot_q;
 
   logic        cam_live_d;
+  logic        cam_storing_d;
   logic        cam_fell;
   logic        abort_now;
   mode_t       mode;
@@ -80,12 +82,16 @@ module swa_segment (
   logic        processing;
   logic        flush_now;
   logic        flush_done;
-  logic        lost_pending;
-  logic        started_seen;
-  logic        start_unseen;
-  logic        frame_lost;
+  logic        drop_reset;
+  logic        reset_now;
+  logic        word_open;
+  logic        open_counted;
+  logic        lost_once;
+  logic        pack_ends;
+  logic        flush_first;
   logic        reset_open;
-  logic        second_lost;
+  logic [1:0]  drop_frames;
+  logic [1:0]  drop_lost;
 
   logic        slot;
   logic [1:0]  slot_held;
@@ -118,6 +124,7 @@ module swa_segment (
       rel_valid_q <= 1'b0;
       rel_slot_q  <= 1'b0;
       cam_live_d  <= 1'b0;
+      cam_storing_d <= 1'b0;
     end else begin
       enable_q    <= cfg_enable;
       base_q      <= cfg_lba_base;
@@ -126,14 +133,18 @@ module swa_segment (
       rel_valid_q <= rel_valid;
       rel_slot_q  <= rel_slot;
       cam_live_d  <= cam_live;
+      cam_storing_d <= cam_storing;
     end
   end
 
   // capture control
+  // After a capture reset the flush also waits for the capture side to report enable low, one cycle more
+  // for the write pointer's own synchronizer, so that every word written before the reset took effect there
+  // is discarded by this drop.
   assign cam_fell   = cam_live_d && !cam_live;
   assign processing = (mode == RUN) || (mode == STOP);
   assign flush_now  = (mode == STOP) && (stop_timer == 4'd0) && !closing;
-  assign flush_done = (mode == FLUSH) && cam_live && !fifo_holding;
+  assign flush_done = (mode == FLUSH) && cam_live && !fifo_holding && !(drop_reset && (cam_storing || cam_storing_d));
 
   // an abort marker drops the frame once every word ahead of it has left the packer
   assign abort_now  = (mode == RUN) && pack_abort && !beat_valid;
@@ -171,69 +182,78 @@ module swa_segment (
     end
   end
 
-  // a capture reset clears this flop at once, so the capture side is not enabled before the drop is done
-  always_ff @(posedge clk or negedge rst_fifo_n) begin
-    if (!rst_fifo_n)
+  // The capture reset clears this flop at once, also while clk_core is gated, so the capture side stops
+  // storing and cannot start again before the drop is done. Only u_enable_sync in the capture domain reads it.
+  always_ff @(posedge clk or negedge rst_live_n) begin
+    if (!rst_live_n)
       cam_enable <= 1'b0;
     else
       cam_enable <= (mode == RUN) && enable_q && !cam_fell && !abort_now;
   end
 
   assign pack_run     = cam_live && processing && !flush_now;
-  assign pack_discard = cam_live && !processing;
+  assign pack_discard = !processing;
   assign pack_clear   = flush_now;
 
   // lost frames
-  // At the end of a flush, a frame start that no first beat has taken up belongs to words that a capture
-  // reset cleared before they reached the packer. Starts seen while idle belong to words discarded uncounted.
-  assign start_unseen = cam_started != started_seen;
-  assign frame_lost   = lost_pending || start_unseen;
+  // A drop discards every stored word, so it sees each frame that it drops: a frame whose last beat waits in
+  // the packer, the frame open after the words already popped (word_open), and every frame whose first word
+  // the flush pops. Each takes a frame number. A capture reset counts each in LOST, the other drops the first.
+  assign reset_now   = drop_reset || cam_fell;
+  assign pack_ends   = beat_valid && beat_eof;
+  assign flush_first = (mode == FLUSH) && pack_pop && !word_open;
+  assign reset_open  = (mode == FLUSH) && cam_fell && !drop_reset && word_open && !open_counted && fifo_holding;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      started_seen <= 1'b0;
-    else if ((accept && !frame_open) || flush_done || (mode == IDLE))
-      started_seen <= cam_started;
-  end
-
-  // A capture reset that finds a frame open can also clear the first words of the next frame, which then
-  // shows as an unseen start at flush_done. That frame is counted two cycles after flush_done, once frame_next
-  // has caught up with the first count. Disable and overflow drops count one frame at most.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      reset_open <= 1'b0;
-    else if ((mode == RUN) && cam_fell)
-      reset_open <= 1'b1;
-    else if (flush_now)
-      reset_open <= reset_open && frame_open;
-    else if (flush_done)
-      reset_open <= reset_open && start_unseen;
-    else if (mode == IDLE)
-      reset_open <= 1'b0;
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      second_lost <= 1'b0;
-    else
-      second_lost <= reset_open && (mode == IDLE);
+  always_comb begin
+    drop_frames = '0;
+    drop_lost   = '0;
+    if (flush_now) begin
+      drop_frames = {1'b0, pack_ends} + {1'b0, word_open};
+      drop_lost   = reset_now ? drop_frames : {1'b0, pack_ends || word_open};
+    end else if (flush_first) begin
+      drop_frames = 2'd1;
+      drop_lost   = {1'b0, reset_now || !lost_once};
+    end
+    if (reset_open)
+      drop_lost = drop_lost + 2'd1;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      lost_pending    <= 1'b0;
-      sts_lost_frames <= '0;
-    end else if (flush_now) begin
-      lost_pending <= frame_open || pack_holding || fifo_holding;
-    end else if (flush_done) begin
-      lost_pending <= 1'b0;
-      if (frame_lost)
-        sts_lost_frames <= sts_lost_frames + 16'd1;
-    end else if ((mode == FLUSH) && pack_pop) begin
-      lost_pending <= 1'b1;
-    end else if (second_lost) begin
-      sts_lost_frames <= sts_lost_frames + 16'd1;
+      drop_reset   <= 1'b0;
+      word_open    <= 1'b0;
+      open_counted <= 1'b0;
+      lost_once    <= 1'b0;
+    end else begin
+      if (mode == IDLE || (mode == RUN && !cam_fell))
+        drop_reset <= 1'b0;
+      else if (cam_fell)
+        drop_reset <= 1'b1;
+
+      if (mode == IDLE)
+        word_open <= 1'b0;
+      else if (pack_pop)
+        word_open <= !fifo_end;
+
+      if (processing && !flush_now)
+        lost_once <= 1'b0;
+      else if (drop_lost != 2'd0)
+        lost_once <= 1'b1;
+
+      if (flush_now)
+        open_counted <= word_open && (reset_now || !pack_ends);
+      else if (flush_first)
+        open_counted <= reset_now || !lost_once;
+      else if (reset_open)
+        open_counted <= 1'b1;
     end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      sts_lost_frames <= '0;
+    else
+      sts_lost_frames <= sts_lost_frames + {14'd0, drop_lost};
   end
 
   // beats in
@@ -345,8 +365,8 @@ module swa_segment (
           frame <= frame_next;
       end
 
-      if ((flush_done && frame_lost) || second_lost)
-        frame <= frame_next;
+      if (drop_frames != 2'd0)
+        frame <= frame + {30'd0, drop_frames};
     end
   end
 

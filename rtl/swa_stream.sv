@@ -55,21 +55,18 @@ module swa_stream #(
 
   logic         reset_both_n;
   logic         cam_reset_sync_n;
-  logic         fifo_reset_sync_n;
-  logic         frame_reset_sync_n;
-  logic         cam_reset_n;
-  logic         fifo_reset_n;
-  logic         frame_reset_n;
+  logic         cam_run_sync;
+  logic         cam_run;
+  logic         live_reset_sync_n;
+  logic         live_reset_n;
   logic         cam_live;
   logic         test_en;
   logic         keep_reset_sync_n;
   logic         keep_reset_n;
 
-  logic         first_write;
-  logic         start_toggle;
-  logic         start_toggle_core;
-
   logic         cam_enable;
+  logic         cam_enabled;
+  logic         cam_storing;
   logic         fifo_full;
   logic         fifo_write;
   logic [34:0]  fifo_word;
@@ -119,33 +116,35 @@ module swa_stream #(
   logic         retbuf_busy;
 
   // resets
-  // both sides of the FIFO are cleared by either reset and released only after both have ended
+  // The capture reset clears no register that core logic or the write pointer reads. It reaches the capture
+  // side as run, synchronous to clk_cam, and the core side as cam_live, synchronous to clk_core. The FIFO is
+  // cleared by the core reset alone, on both sides.
   assign reset_both_n = rst_cam_n & rst_core_n;
   assign test_en      = test_mode | scan_en;
 
   swa_sync u_cam_reset_sync (
     .clk   (clk_cam),
-    .rst_n (reset_both_n),
+    .rst_n (rst_cam_n),
     .d     (1'b1),
     .q     (cam_reset_sync_n)
   );
 
-  swa_sync u_fifo_reset_sync (
+  // the frame position survives a core reset, so this synchronizer has no reset of its own
+  swa_sync u_cam_run_sync (
+    .clk   (clk_cam),
+    .rst_n (1'b1),
+    .d     (cam_reset_sync_n),
+    .q     (cam_run_sync)
+  );
+
+  // cleared also while clk_core is gated, so that the core side sees every capture reset once it runs
+  swa_sync u_live_reset_sync (
     .clk   (clk_core),
     .rst_n (reset_both_n),
     .d     (1'b1),
-    .q     (fifo_reset_sync_n)
+    .q     (live_reset_sync_n)
   );
 
-  // the frame position survives a core reset, so this one follows the capture reset alone
-  swa_sync u_frame_reset_sync (
-    .clk   (clk_cam),
-    .rst_n (rst_cam_n),
-    .d     (1'b1),
-    .q     (frame_reset_sync_n)
-  );
-
-  // the core reset alone in the capture domain, for the frame starts below
   swa_sync u_keep_reset_sync (
     .clk   (clk_cam),
     .rst_n (rst_core_n),
@@ -153,24 +152,29 @@ module swa_stream #(
     .q     (keep_reset_sync_n)
   );
 
-  assign cam_reset_n   = test_mode ? rst_cam_n : cam_reset_sync_n;
-  assign fifo_reset_n  = test_mode ? rst_core_n : fifo_reset_sync_n;
-  assign frame_reset_n = test_mode ? rst_cam_n : frame_reset_sync_n;
-  assign keep_reset_n  = test_mode ? rst_core_n : keep_reset_sync_n;
+  assign cam_run      = test_mode ? rst_cam_n : cam_run_sync;
+  assign live_reset_n = test_mode ? rst_core_n : live_reset_sync_n;
+  assign keep_reset_n = test_mode ? rst_core_n : keep_reset_sync_n;
 
-  // the FIFO reset also asserts asynchronously, so the core logic sees it only through this synchronizer
   swa_sync u_cam_live_sync (
     .clk   (clk_core),
     .rst_n (rst_core_n),
-    .d     (fifo_reset_n),
+    .d     (live_reset_n),
     .q     (cam_live)
+  );
+
+  swa_sync u_storing_sync (
+    .clk   (clk_core),
+    .rst_n (rst_core_n),
+    .d     (cam_enabled),
+    .q     (cam_storing)
   );
 
   // capture
   swa_cap u_cap (
     .clk_cam      (clk_cam),
-    .rst_cam_n    (cam_reset_n),
-    .rst_frame_n  (frame_reset_n),
+    .rst_n        (keep_reset_n),
+    .run          (cam_run),
     .cam_data     (cam_data),
     .cam_valid    (cam_valid),
     .cam_eol      (cam_eol),
@@ -179,36 +183,19 @@ module swa_stream #(
     .fifo_full    (fifo_full),
     .fifo_write   (fifo_write),
     .fifo_word    (fifo_word),
-    .first_write  (first_write),
+    .enabled      (cam_enabled),
     .sts_active   (sts_active),
     .sts_overflow (sts_overflow)
   );
 
-  // frame starts
-  // The toggle flips when a frame's first word is written and is not cleared by the capture reset, so the
-  // core side still learns of a frame whose words that reset cleared before their pointer had crossed.
-  always_ff @(posedge clk_cam or negedge keep_reset_n) begin
-    if (!keep_reset_n)
-      start_toggle <= 1'b0;
-    else if (first_write)
-      start_toggle <= !start_toggle;
-  end
-
-  swa_sync u_start_sync (
-    .clk   (clk_core),
-    .rst_n (rst_core_n),
-    .d     (start_toggle),
-    .q     (start_toggle_core)
-  );
-
   swa_cdc_fifo u_fifo (
     .clk_cam    (clk_cam),
-    .rst_cam_n  (cam_reset_n),
+    .rst_cam_n  (keep_reset_n),
     .write      (fifo_write),
     .write_word (fifo_word),
     .full       (fifo_full),
     .clk_core   (clk_core),
-    .rst_core_n (fifo_reset_n),
+    .rst_core_n (rst_core_n),
     .pop        (fifo_pop),
     .out_valid  (fifo_out_valid),
     .out_word   (fifo_out_word),
@@ -240,7 +227,7 @@ module swa_stream #(
   swa_segment u_segment (
     .clk             (clk_core),
     .rst_n           (rst_core_n),
-    .rst_fifo_n      (fifo_reset_n),
+    .rst_live_n      (live_reset_n),
     .cfg_enable      (cfg_enable),
     .cfg_lba_base    (cfg_lba_base),
     .cfg_lba_blocks  (cfg_lba_blocks),
@@ -257,8 +244,9 @@ module swa_stream #(
     .rel_valid       (rel_valid),
     .rel_slot        (rel_slot),
     .cam_live        (cam_live),
-    .cam_started     (start_toggle_core),
+    .cam_storing     (cam_storing),
     .fifo_holding    (fifo_holding),
+    .fifo_end        (fifo_out_word[33] || fifo_out_word[34]),
     .cam_enable      (cam_enable),
     .pack_run        (pack_run),
     .pack_discard    (pack_discard),

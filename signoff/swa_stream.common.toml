@@ -69,35 +69,31 @@ from = ["u_fifo.write_gray", "u_fifo.read_gray", "u_segment.cam_enable"]
 reason = "FIFO Gray pointers into the other domain, and the stream enable into the capture domain, each through swa_sync"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_cap.u_enable_sync.u_stage2"]
+reason = "the capture side's own view of the enable back into the core domain through u_storing_sync; after a capture reset the flush ends only once it is low, when every word written before the capture side stopped shows in the FIFO"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_fifo.entry_word"]
 to = ["u_fifo.out_word"]
 reason = "FIFO words, held from their write until the synchronized write pointer shows them to the read side"
 
+# The capture reset clears no register that the FIFO or core logic reads. Each catcher below holds a short
+# reset until its own clock runs, and logic reads it only through a second synchronizer (u_cam_run_sync,
+# u_cam_live_sync) or as the clear of u_segment.cam_enable, which only u_enable_sync reads.
 [[crossing]]
 scheme = "reset"
 from = ["rst_cam_n"]
 modes = ["func"]
-reason = "capture reset, asserted asynchronously and released through swa_sync in each domain of the FIFO"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_core_n"]
-to = ["u_cam_reset_sync.u_stage1", "u_cam_reset_sync.u_stage2"]
-modes = ["func"]
-reason = "core reset into the capture domain, released through swa_sync so that the FIFO leaves reset on both sides together"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["start_toggle"]
-reason = "frame-start toggle into the core domain through swa_sync; it changes once for each stored frame, and frames start at least a block time apart"
+reason = "capture reset, asserted asynchronously into the catchers u_cam_reset_sync (clk_cam) and u_live_reset_sync (clk_core), released through them"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
 to = ["u_keep_reset_sync.u_stage1", "u_keep_reset_sync.u_stage2"]
 modes = ["func"]
-reason = "core reset into the capture domain for the frame-start toggle, released through swa_sync, so that a capture reset leaves the toggle as it is"
+reason = "core reset into the capture domain through swa_sync; it clears the FIFO's write side and the capture control together with the read side, and leaves the frame position as it is"
 
 [[crossing]]
 scheme = "other"
