@@ -74,15 +74,16 @@ All resets are active low and asserted asynchronously.
      - all other core registers, through the ``rst_core_n`` pin of each partition
    * - ``rst_camN_n``
      - by the camera side, at any time
-     - swa_sync in ``clk_cam``, in the partition
-     - capture side of stream N
-   * - FIFO write side
-     - when both resets have ended in the ``clk_cam`` view
+     - swa_sync in ``clk_cam`` and in ``clk_core``, each followed by a second swa_sync
+     - frame position and storing of stream N on ``clk_cam`` edges, the core side's drop on ``clk_core``
+       edges, and the capture enable register at once
+   * - FIFO write side, capture control
+     - two ``clk_cam`` edges after the internal core reset
      - swa_sync of the internal core reset into ``clk_cam``
-     - write pointer and its synchronizers
+     - write pointer, FIFO words, their synchronizers, storing state and status
    * - FIFO read side
-     - when both resets have ended in the ``clk_core`` view
-     - swa_sync of the capture reset into ``clk_core``
+     - with the internal core reset
+     - none
      - read pointer and its synchronizers
 
 With ``test_mode`` high, the reset synchronizers are bypassed, so the reset ports control their registers
@@ -95,9 +96,10 @@ Each domain can be reset while the others run, and no port accepts a transfer wh
 reset. The outcomes are specified in :doc:`interface`, sections Core reset and Capture reset. Three points set
 the clock and reset structure:
 
-* The FIFO of a stream is reset from both sides. Each reset reaches the other domain through a synchronizer whose
-  flops are cleared asynchronously, so both pointers are cleared together and stay at zero until both domains
-  have left reset (design review, R1).
+* The FIFO of a stream is cleared by the core reset alone, on both sides, so its pointers never go apart
+  (design review, R1). A capture reset clears no register that the FIFO or core logic reads. It reaches each
+  domain through a synchronizer whose flops are cleared asynchronously, so a short reset is held, and through a
+  second synchronizer, so that it acts only on clock edges.
 * A core reset invalidates the SSD's I/O queues. After it, u_cpl clears all 256 CQ rows with ``cpl_ready`` low
   before it polls, so no completion from before the reset is taken (R2).
 * ``rst_core_n`` is the AHB-Lite fabric's reset. u_ahb's front end uses it directly and is timed against it, and

@@ -56,12 +56,15 @@ A capture reset of one stream alone drops that stream's frame in progress. Every
 to the reset is counted once in ``LOST`` and takes a frame number, whatever the offset of the reset to the
 capture clock and to the core clock. A stored word is lost when the reset finds it in the FIFO, crossing to the
 core side or in the packer, and a frame that is being stored (its first word has been written into the FIFO and
-its ``eof`` has not) is lost with it. A reset therefore counts one frame, or two when it clears the end of one
-frame and the first words of the next, and none when it finds no stored word and no frame being stored. A frame
-already counted by an overflow or disable drop is not counted again, and a word that a stopped capture clock
-held back past the end of a disable drop's flush is not counted (section Capture port). The next stored frame's number is one more
-than that of the last frame counted. A reset that asserts within the setup time of the camera edge that writes a
-frame's first word may count that frame or not, and the word is cleared either way.
+its ``eof`` has not) is lost with it. A reset therefore counts each frame of which it finds stored words, for
+example two when it finds the end of one frame and the first words of the next, and none when it finds no
+stored word and no frame being stored. A frame already counted by an overflow or disable drop is not counted
+again, and a word that a stopped capture clock held back past the end of a disable drop's flush is not counted
+(section Capture port). The next stored frame's number is one more than that of the last frame counted.
+
+Words are still written into the FIFO on the first two camera edges after the reset asserts, or on the
+first three when the reset asserts within the setup time of the first edge. They are dropped with the frame,
+so a frame whose first word is written on one of those edges is counted.
 
 Blocks of a dropped frame that were already announced to u_cmd are written and retired normally, and the partial
 block is discarded and never announced. The other streams carry on. After the reset the capture side does not
@@ -72,11 +75,19 @@ ended therefore loses its first frame.
 While the partition's core clock runs, the capture side is ready again soon after a short capture reset. After
 a reset of one camera cycle, an eof that comes 8 or more camera cycles after ``rst_camN_n`` rises is seen, and
 the frame after it is stored if it starts 12 or more camera cycles after the rise and the stream is enabled.
+The drop discards one word per core cycle, so each word that it still has to discard after the rise delays that
+frame by one core cycle.
 
-Each FIFO is reset from both sides. The capture reset is synchronized into the core domain and the internal
-core reset into the capture domain, each by a synchronizer whose flops are cleared asynchronously, so that
-both pointers are cleared at once, and each side leaves reset only when both resets have ended in its own
-view. A reset of either domain alone therefore never leaves the pointers apart.
+The FIFO is cleared by the internal core reset alone, on both sides, and its capture side leaves reset
+through a synchronizer of the core reset in the capture domain. A capture reset clears no FIFO pointer or
+word. It reaches each domain through a synchronizer that holds even a short reset until its clock runs, and
+a second synchronizer after it, so the capture control stops on a capture clock edge and the core side
+learns of the reset on a core clock edge. The core side then drops the frame as a disable drop does, without
+the 16-cycle wait. It discards every word in the packer and the FIFO, and its flush ends only when the FIFO
+is empty and the capture side shows the enable low in the core domain, so that every word written before the
+capture side stopped is discarded by this drop. The capture side stores again only after that drop has
+finished. While the core branch is gated, the reset is held until the branch runs again, and the capture
+side's enable is cleared at once so that no frame is stored before the drop.
 
 Test mode
 ~~~~~~~~~
@@ -127,18 +138,22 @@ frame. Storing resumes with the first word of the first frame that starts after 
 that starts earlier is skipped as a frame in progress at enable is: it is not stored, gets no frame number and
 is not counted in ``LOST``. Clearing ``CTRL.enable[N]`` while a frame is stored drops that frame in the same
 way. The disable drop also discards words that are still in the FIFO 16 cycles after ``enable`` falls, so while
-both slots are held it can take the end of the frame before as well, and ``LOST`` then counts one frame.
+both slots are held it can take the end of the frame before as well. ``LOST`` then counts one frame, and each
+of the two frames takes a frame number.
 
 The disable drop waits those 16 cycles and then flushes the FIFO. It counts one frame in ``LOST`` if a frame is in
 progress or words are in the FIFO or the packer when the wait ends, or if the flush then takes a word from the
-FIFO. The flush ends in the first cycle that finds the FIFO empty, and a word that reaches the core side after
-that is discarded with no count and no frame number. While the capture clock runs, every word that the capture
+FIFO. Every frame of which the drop discards a stored word takes a frame number. The flush ends in the first
+cycle that finds the FIFO empty, and a word that reaches the core side after that is discarded with no count
+and no frame number. While the capture clock runs, every word that the capture
 side stores after ``enable`` falls reaches the core side within the wait. A capture clock that stops around the
 disable can hold such a word back until the flush has begun. A word that reaches the core side in the flush's
-first cycle is taken in the next cycle and counted, also when a capture reset clears it from the FIFO. A word
-that reaches the core side after the flush has ended can be held back only by a stopped capture clock. It is
-discarded, also when a capture reset clears it on its way, and if it is the first word of a frame, that
-frame gets neither a count nor a frame number.
+first cycle is taken in the next cycle and counted, also when a capture reset follows. A word that reaches the
+core side after the flush has ended can be held back only by a stopped capture clock. It is discarded, also
+when a capture reset follows, and if it is the first word of a frame, that frame gets neither a count nor a
+frame number. A capture reset during a disable drop counts in ``LOST`` each frame that the drop discards after
+it, and the frame being discarded when it comes if that frame still has words in the FIFO and is not yet
+counted.
 
 A dropped frame is seen by software as a frame number whose announced blocks, if any, end without a block
 that has the last flag. Each of those blocks is complete and has the CRC of its own bytes. No block ever holds
