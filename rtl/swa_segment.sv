@@ -117,22 +117,22 @@ module swa_segment (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      enable_q    <= 1'b0;
-      base_q      <= '0;
-      blocks_q    <= '0;
-      blk_ready_q <= 1'b0;
-      rel_valid_q <= 1'b0;
-      rel_slot_q  <= 1'b0;
-      cam_live_d  <= 1'b0;
+      enable_q      <= 1'b0;
+      base_q        <= '0;
+      blocks_q      <= '0;
+      blk_ready_q   <= 1'b0;
+      rel_valid_q   <= 1'b0;
+      rel_slot_q    <= 1'b0;
+      cam_live_d    <= 1'b0;
       cam_storing_d <= 1'b0;
     end else begin
-      enable_q    <= cfg_enable;
-      base_q      <= cfg_lba_base;
-      blocks_q    <= cfg_lba_blocks;
-      blk_ready_q <= blk_ready;
-      rel_valid_q <= rel_valid;
-      rel_slot_q  <= rel_slot;
-      cam_live_d  <= cam_live;
+      enable_q      <= cfg_enable;
+      base_q        <= cfg_lba_base;
+      blocks_q      <= cfg_lba_blocks;
+      blk_ready_q   <= blk_ready;
+      rel_valid_q   <= rel_valid;
+      rel_slot_q    <= rel_slot;
+      cam_live_d    <= cam_live;
       cam_storing_d <= cam_storing;
     end
   end
@@ -252,7 +252,7 @@ module swa_segment (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       sts_lost_frames <= '0;
-    else
+    else if (drop_lost != 2'd0)
       sts_lost_frames <= sts_lost_frames + {14'd0, drop_lost};
   end
 
