@@ -97,3 +97,12 @@ Windows that remain
 
 The specification does not yet state these windows, and the layout ECO, its views and its sign-off are not
 done. Both are open in the README.
+
+Successor in the RTL
+--------------------
+
+The RTL after this ECO replaces its mechanism. A capture reset no longer clears the FIFO, which only the core
+reset clears, and the core side drops the frame by discarding every stored word, so it counts and numbers each
+dropped frame from the words' ``eof`` bits (:doc:`interface`, section Capture reset). ``start_toggle``,
+u_start_sync, ``started_seen``, ``reset_open`` and ``second_lost`` are gone, and with them the first four
+windows above. The two-flush corner has not been examined again.

@@ -75,8 +75,8 @@ ended therefore loses its first frame.
 While the partition's core clock runs, the capture side is ready again soon after a short capture reset. After
 a reset of one camera cycle, an eof that comes 8 or more camera cycles after ``rst_camN_n`` rises is seen, and
 the frame after it is stored if it starts 12 or more camera cycles after the rise and the stream is enabled.
-The drop discards one word per core cycle, so each word that it still has to discard after the rise delays that
-frame by one core cycle.
+The drop discards one word per core cycle, so each word that it still has to discard after the rise can delay
+that frame by one core cycle.
 
 The FIFO is cleared by the internal core reset alone, on both sides, and its capture side leaves reset
 through a synchronizer of the core reset in the capture domain. A capture reset clears no FIFO pointer or
