@@ -596,11 +596,14 @@ sends and receives as well, except the capture buses, which cross the top as wir
    * - ``sts_active``
      - out
      - ``clk_cam``
-     - capture activity: high from a cycle with ``cam_valid`` until 32 ``clk_cam`` cycles after the last one
+     - capture activity: high from a cycle with ``cam_valid`` until 32 ``clk_cam`` cycles after the last one;
+       cleared by the core reset and not set while it is asserted, and kept over a capture reset so that words
+       still in the FIFO keep the core branch awake
    * - ``sts_overflow``
      - out
      - ``clk_cam``
-     - a word was dropped at a full FIFO; sticky until either reset
+     - a word was dropped at a full FIFO; sticky until a core reset, or until the third ``clk_cam`` edge
+       after a capture reset asserts
    * - ``sts_busy``
      - out
      - ``clk_core``

@@ -578,10 +578,7 @@ module swa_tb;
 
   // a block that the model closed and a drop then cleared from the FIFO: never announced, no ring position
   function automatic void uncloses_last(int n);
-    void'(streams[n].announced.pop_back());
-    void'(streams[n].retiring.pop_back());
-    void'(streams[n].unreleased.pop_back());
-    streams[n].blocks--;
+    void'(streams[n].withdraw());
   endfunction
 
   // release rst_core_n on an edge and make an access in the cycle that follows

@@ -1725,7 +1725,10 @@ module swa_stream_tb;
         repeat (int'(delay)) @(posedge clk_cam);
         measured = lag_of($realtime + 1.0);
         capture_reset(2);
-        check(!sts_overflow, "cam_reset_window: sts_overflow still set after a capture reset");
+        // the capture reset clears the flag on the third camera edge after it asserts
+        @(posedge clk_cam);
+        #0.1;
+        check(!sts_overflow, "cam_reset_window: sts_overflow still set three camera edges after a capture reset");
         when = $sformatf("%0d", int'(delay));
       end
     endcase
