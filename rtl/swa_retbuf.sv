@@ -15,7 +15,7 @@ module swa_retbuf #(
   output logic [127:0] rd_data,
   output logic         rd_last,
 
-  input  logic         capture_behind,
+  input  logic [5:0]   fifo_level,
 
   output logic         read_valid,
   output logic         read_urgent,
@@ -30,6 +30,14 @@ module swa_retbuf #(
 
   localparam int INDEX_BITS = $clog2(DEPTH);
 
+  // A request granted as it arrives at an empty queue is uncontended and must start by the latency bound,
+  // three cycles after the nominal start, so it reads five beats ahead and leaves capture three macro cycles
+  // in its burst. From FAR_LEVEL words on those three writes cannot keep a 32-beat burst from overfilling the
+  // FIFO, so capture writes then go first, and once one has taken a macro cycle the request waits for the full
+  // read-ahead. A FIFO that is full because no slot is free takes no write, so it does not delay the start.
+  localparam int PROMPT_LEAD = 5;
+  localparam int FAR_LEVEL   = 11;
+
   // input registers
   logic       req_valid_q;
   logic       req_slot_q;
@@ -37,6 +45,8 @@ module swa_retbuf #(
   logic [5:0] req_beats_q;
   logic       grant_q;
   logic       ready_shown;
+  logic       capture_behind;
+  logic       capture_far;
 
   // request queue, entry 0 oldest
   logic [1:0]      entry_valid;
@@ -45,6 +55,7 @@ module swa_retbuf #(
   logic [1:0][5:0] entry_count;
   logic [1:0][5:0] entry_issued;
   logic [1:0]      entry_granted;
+  logic            head_prompt;
 
   logic [1:0]      new_valid;
   logic [1:0]      new_slot;
@@ -52,6 +63,7 @@ module swa_retbuf #(
   logic [1:0][5:0] new_count;
   logic [1:0][5:0] new_issued;
   logic [1:0]      new_granted;
+  logic            new_prompt;
 
   logic       take;
   logic [5:0] take_count;
@@ -67,6 +79,9 @@ module swa_retbuf #(
   logic       pick_in;
   logic       issue;
   logic       low_lead;
+  logic       prompt_urgent;
+  logic       head_urgent;
+  logic       yielded;
   logic [5:0] lead;
 
   // burst and storage
@@ -122,15 +137,21 @@ module swa_retbuf #(
   assign pick1   = !left0 && left1;
   assign pick_in = !left0 && !left1 && take;
 
+  assign capture_behind = (fifo_level >= 6'd4);
+  assign capture_far    = (fifo_level >= 6'(FAR_LEVEL));
+
   // A read is urgent only when the head burst has two beats or fewer in hand, the least that keeps it
-  // gapless. While capture is behind, the head fills the buffer before it starts and its reads yield.
-  assign low_lead = (outstanding <= 6'd2);
+  // gapless. While capture is behind, the head reads ahead before it starts and its reads yield, except
+  // that a prompt head takes its five beats first unless the FIFO is far behind.
+  assign low_lead      = (outstanding <= 6'd2);
+  assign prompt_urgent = head_prompt && !capture_far && (outstanding < 6'(PROMPT_LEAD));
+  assign head_urgent   = (burst || !capture_behind) ? low_lead : prompt_urgent;
 
   always_comb begin
     if (pick0) begin
       read_slot   = entry_slot[0];
       read_beat   = entry_next[0];
-      read_urgent = granted0 && low_lead && (burst || !capture_behind);
+      read_urgent = granted0 && head_urgent;
     end else if (pick1) begin
       read_slot   = entry_slot[1];
       read_beat   = entry_next[1];
@@ -138,7 +159,7 @@ module swa_retbuf #(
     end else begin
       read_slot   = req_slot_q;
       read_beat   = req_beat_q;
-      read_urgent = grant_in && !entry_valid[0] && low_lead && !capture_behind;
+      read_urgent = grant_in && !entry_valid[0] && low_lead && !capture_far;
     end
   end
 
@@ -147,7 +168,8 @@ module swa_retbuf #(
 
   // burst start: the first beat is here, and urgent reads keep every later one in time
   assign have_beat = (stored != '0) || beat_valid;
-  assign lead      = capture_behind ? 6'(DEPTH - 1) : 6'd2;
+  assign lead      = !capture_behind ? 6'd2 :
+                     (head_prompt && !(capture_far && yielded)) ? 6'(PROMPT_LEAD) : 6'(DEPTH - 1);
   assign primed    = (entry_issued[0] == entry_count[0]) || (entry_issued[0] >= lead);
   assign start     = !burst && entry_valid[0] && granted0 && have_beat && primed;
   assign send      = burst || start;
@@ -162,6 +184,7 @@ module swa_retbuf #(
     new_count   = entry_count;
     new_issued  = entry_issued;
     new_granted = {granted1, granted0};
+    new_prompt  = head_prompt;
 
     if (issue && pick0) begin
       new_next[0]   = entry_next[0] + 9'd1;
@@ -181,6 +204,7 @@ module swa_retbuf #(
       new_granted[0] = new_granted[1];
       new_valid[1]   = 1'b0;
       new_granted[1] = 1'b0;
+      new_prompt     = 1'b0;
     end
 
     if (take) begin
@@ -191,6 +215,7 @@ module swa_retbuf #(
         new_count[0]   = take_count;
         new_issued[0]  = {5'd0, issue && pick_in};
         new_granted[0] = grant_in;
+        new_prompt     = grant_in && !entry_valid[0];
       end else begin
         new_valid[1]   = 1'b1;
         new_slot[1]    = req_slot_q;
@@ -210,6 +235,7 @@ module swa_retbuf #(
       entry_count   <= '0;
       entry_issued  <= '0;
       entry_granted <= '0;
+      head_prompt   <= 1'b0;
     end else begin
       entry_valid   <= new_valid;
       entry_slot    <= new_slot;
@@ -217,7 +243,16 @@ module swa_retbuf #(
       entry_count   <= new_count;
       entry_issued  <= new_issued;
       entry_granted <= new_granted;
+      head_prompt   <= new_prompt;
     end
+  end
+
+  // a read has given way to a capture write since the last burst start
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      yielded <= 1'b0;
+    else
+      yielded <= !start && (yielded || (read_valid && !read_grant && !burst));
   end
 
   // ready is low in reset and while both entries are held; the router's two credits keep a request

@@ -328,7 +328,7 @@ module swa_stream #(
     .clk          (clk_core),
     .rst_n        (rst_core_n),
     .test_en        (test_en),
-    .capture_behind (fifo_level >= 6'd4),
+    .fifo_level     (fifo_level),
     .rd_req_valid (rd_req_valid),
     .rd_req_ready (rd_req_ready),
     .rd_req_slot  (rd_req_slot),
