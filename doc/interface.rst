@@ -467,8 +467,10 @@ Contention
      - AHB-Lite write against a running stream
      - ``LBA_BASE`` and ``LBA_BLOCKS`` of a stream are refused with an ERROR response, and keep their value,
        while the stream is enabled, while its partition is busy (it holds words, a block, a read request or a
-       beat) and while a block of it has not been released, a block waiting for ``CTRL.run`` included. ``WINDOW``, ``NSID``, ``IDX_BASE`` and ``IDX_BLOCKS``
-       are refused while ``CTRL.run`` is set.
+       beat) and while a block of it has not been released, a block waiting for ``CTRL.run`` included.
+       ``WINDOW``, ``NSID``, ``IDX_BASE`` and ``IDX_BLOCKS`` are refused while ``CTRL.run`` is set.
+       ``IDX_BASE`` and ``IDX_BLOCKS`` are also refused while an index half has closed and not retired, while
+       a record waits in u_cpl and while a flush is pending.
    * - u_cmd
      - blocks of several streams and an index half ready together
      - The index half goes first, then the streams in round-robin order.

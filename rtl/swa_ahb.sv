@@ -94,6 +94,7 @@ module swa_ahb (
   logic       index_write;
   logic       index_config;
   logic       index_stream;
+  logic       index_ring;
   logic [1:0] index_n;
   logic       refused;
   logic       early;
@@ -105,9 +106,12 @@ module swa_ahb (
   assign index_ok     = resume ? data_ok : (haddr[15:8] == 8'd0) && (haddr[1:0] == 2'd0) && (hsize == 3'd2);
   assign index_write  = resume ? data_write : hwrite;
   assign index_config = (index[5:2] == 4'd1) | (index[5:2] == 4'd6);
+  assign index_ring   = (index[5:2] == 4'd6);
   assign index_stream = (index[5:3] == 3'd1) | (index[5:3] == 3'd2);
   assign index_n      = index[3:2] ^ 2'b10;
-  assign refused      = (index_config & run_next) | (index_stream & (enable_next[index_n] | stream_holds[index_n]));
+  // a closed half keeps the ring position it took at its close, so the index ring waits for it to retire
+  assign refused      = (index_config & run_next) | (index_ring & index_holds)
+                        | (index_stream & (enable_next[index_n] | stream_holds[index_n]));
   assign early        = (index == REG_ID) || (index == REG_STATUS);
   assign bad          = ~index_ok | ~MAPPED[index] | (index_write & (~WRITABLE[index] | refused));
 
