@@ -5,13 +5,13 @@ module swa_cdc_fifo (
   input  logic [34:0] write_word,
   output logic        full,
 
-  input  logic        clk_core,
-  input  logic        rst_core_n,
-  input  logic        pop,
-  output logic        out_valid,
-  output logic [34:0] out_word,
-  output logic        holding,
-  output logic [5:0]  level,
+  input  logic             clk_core,
+  input  logic             rst_core_n,
+  input  logic [2:0]       pop,
+  output logic [2:0]       out_count,
+  output logic [3:0][34:0] out_word,
+  output logic             holding,
+  output logic [5:0]       level,
 
   input  logic        test_en
 );
@@ -20,15 +20,16 @@ module swa_cdc_fifo (
   logic [5:0]  write_next;
   logic [5:0]  write_gray;
   logic [5:0]  read_gray_cam;
-  logic [31:0][34:0] entry_word;
+  logic [3:0][7:0][34:0] bank_word;
 
   logic [5:0]  read_bin;
-  logic [5:0]  read_next;
+  logic [5:0]  read_shown;
+  logic [5:0]  shown_next;
   logic [5:0]  read_gray;
   logic [5:0]  write_gray_core;
   logic [5:0]  write_bin_core;
-  logic        empty;
-  logic        load;
+  logic [5:0]  stored;
+  logic [3:0][34:0] head_word;
 
   // write side
   assign write_next = write_bin + 6'd1;
@@ -44,7 +45,7 @@ module swa_cdc_fifo (
     end
   end
 
-  // storage, one clock gate per entry
+  // storage, entry i in bank i mod 4, one clock gate per entry
   for (genvar i = 0; i < 32; i++) begin : g_entry
     logic        entry_write;
     logic        entry_clk;
@@ -66,7 +67,7 @@ module swa_cdc_fifo (
         word_q <= write_word;
     end
 
-    assign entry_word[i] = word_q;
+    assign bank_word[i % 4][i / 4] = word_q;
   end
 
   // pointer crossings
@@ -86,31 +87,42 @@ module swa_cdc_fifo (
     );
   end
 
-  // read side
+  // read side: the four oldest words, one from each bank
   for (genvar i = 0; i < 6; i++) begin : g_binary
     assign write_bin_core[i] = ^(write_gray_core >> i);
   end
 
-  assign empty     = (read_gray == write_gray_core);
-  assign load      = !empty && (!out_valid || pop);
-  assign read_next = read_bin + 6'd1;
-  assign holding   = out_valid || !empty;
+  for (genvar b = 0; b < 4; b++) begin : g_head
+    logic [2:0] row;
+
+    assign row          = read_bin[4:2] + {2'b00, (2'(b) < read_bin[1:0])};
+    assign head_word[b] = bank_word[b][row];
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_rotate
+    assign out_word[k] = head_word[2'(read_bin[1:0] + 2'(k))];
+  end
+
+  assign stored    = write_bin_core - read_bin;
+  assign out_count = (stored >= 6'd4) ? 3'd4 : stored[2:0];
+  assign holding   = (stored != 6'd0);
+
+  // The pointer shown to the capture side follows read_bin one word per cycle, so its Gray code changes by
+  // one bit at a time. Behind read_bin it only shows less room, and since it gains on any camera rate the
+  // capture side never sees more words than the FIFO held at some earlier cycle.
+  assign shown_next = read_shown + {5'd0, (read_shown != read_bin)};
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      read_bin  <= '0;
-      read_gray <= '0;
-      out_valid <= 1'b0;
-      out_word  <= '0;
-      level     <= '0;
+      read_bin   <= '0;
+      read_shown <= '0;
+      read_gray  <= '0;
+      level      <= '0;
     end else begin
-      if (load) begin
-        read_bin  <= read_next;
-        read_gray <= read_next ^ (read_next >> 1);
-        out_word  <= entry_word[read_bin[4:0]];
-      end
-      out_valid <= load || (out_valid && !pop);
-      level     <= write_bin_core - read_bin;
+      read_bin   <= read_bin + {3'd0, pop};
+      read_shown <= shown_next;
+      read_gray  <= shown_next ^ (shown_next >> 1);
+      level      <= stored;
     end
   end
 

@@ -32,11 +32,13 @@ module swa_retbuf #(
 
   // A request granted as it arrives at an empty queue is uncontended and must start by the latency bound,
   // three cycles after the nominal start, so it reads five beats ahead and leaves capture three macro cycles
-  // in its burst. From FAR_LEVEL words on those three writes cannot keep a 32-beat burst from overfilling the
-  // FIFO, so capture writes then go first, and once one has taken a macro cycle the request waits for the full
-  // read-ahead. A FIFO that is full because no slot is free takes no write, so it does not delay the start.
+  // in its burst. Its 32 reads hold the macros for 35 cycles, in which up to 26 words arrive, and the three
+  // writes move 12 words on, so the FIFO gains at most 14. The reads therefore go first only while fewer than
+  // FAR_LEVEL words are counted, which with 3 more still crossing fills at most 28 of the 32 entries. From
+  // FAR_LEVEL words capture writes go first, a beat per cycle, until the count is below the mark again. A FIFO
+  // that is full because no slot is free takes no write, so it does not delay the start.
   localparam int PROMPT_LEAD = 5;
-  localparam int FAR_LEVEL   = 11;
+  localparam int FAR_LEVEL   = 12;
 
   // input registers
   logic       req_valid_q;
@@ -81,7 +83,6 @@ module swa_retbuf #(
   logic       low_lead;
   logic       prompt_urgent;
   logic       head_urgent;
-  logic       yielded;
   logic [5:0] lead;
 
   // burst and storage
@@ -168,8 +169,7 @@ module swa_retbuf #(
 
   // burst start: the first beat is here, and urgent reads keep every later one in time
   assign have_beat = (stored != '0) || beat_valid;
-  assign lead      = !capture_behind ? 6'd2 :
-                     (head_prompt && !(capture_far && yielded)) ? 6'(PROMPT_LEAD) : 6'(DEPTH - 1);
+  assign lead      = !capture_behind ? 6'd2 : head_prompt ? 6'(PROMPT_LEAD) : 6'(DEPTH - 1);
   assign primed    = (entry_issued[0] == entry_count[0]) || (entry_issued[0] >= lead);
   assign start     = !burst && entry_valid[0] && granted0 && have_beat && primed;
   assign send      = burst || start;
@@ -245,14 +245,6 @@ module swa_retbuf #(
       entry_granted <= new_granted;
       head_prompt   <= new_prompt;
     end
-  end
-
-  // a read has given way to a capture write since the last burst start
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      yielded <= 1'b0;
-    else
-      yielded <= !start && (yielded || (read_valid && !read_grant && !burst));
   end
 
   // ready is low in reset and while both entries are held; the router's two credits keep a request

@@ -259,7 +259,9 @@ module swa_segment (
   end
 
   // beats in
-  assign beat_ready = processing && !flush_now && !closing && !write_valid && !crc_valid && !crc_busy
+  // A beat can follow into the write register as the one before leaves it. The crc takes that one from the
+  // register in the same cycle, and a short beat always closes the block, so it never has a beat behind it.
+  assign beat_ready = processing && !flush_now && !closing && (!write_valid || write_grant) && !crc_busy
                       && !slot_held[slot];
   assign accept     = beat_valid && beat_ready;
 

@@ -70,9 +70,10 @@ module swa_stream #(
   logic         fifo_full;
   logic         fifo_write;
   logic [34:0]  fifo_word;
-  logic         fifo_pop;
-  logic         fifo_out_valid;
-  logic [34:0]  fifo_out_word;
+  logic [2:0]   fifo_pop;
+  logic [2:0]   fifo_out_count;
+  logic [3:0][34:0] fifo_out_word;
+  logic         fifo_pop_end;
   logic         fifo_holding;
   logic [5:0]   fifo_level;
 
@@ -197,7 +198,7 @@ module swa_stream #(
     .clk_core   (clk_core),
     .rst_core_n (rst_core_n),
     .pop        (fifo_pop),
-    .out_valid  (fifo_out_valid),
+    .out_count  (fifo_out_count),
     .out_word   (fifo_out_word),
     .holding    (fifo_holding),
     .level      (fifo_level),
@@ -211,9 +212,10 @@ module swa_stream #(
     .run        (pack_run),
     .discard    (pack_discard),
     .clear      (pack_clear),
-    .word_valid (fifo_out_valid),
+    .word_count (fifo_out_count),
     .word       (fifo_out_word),
     .pop        (fifo_pop),
+    .pop_end    (fifo_pop_end),
     .abort      (pack_abort),
     .beat_valid (beat_valid),
     .beat_data  (beat_data),
@@ -246,13 +248,13 @@ module swa_stream #(
     .cam_live        (cam_live),
     .cam_storing     (cam_storing),
     .fifo_holding    (fifo_holding),
-    .fifo_end        (fifo_out_word[33] || fifo_out_word[34]),
+    .fifo_end        (fifo_pop_end),
     .cam_enable      (cam_enable),
     .pack_run        (pack_run),
     .pack_discard    (pack_discard),
     .pack_clear      (pack_clear),
     .pack_abort      (pack_abort),
-    .pack_pop        (fifo_pop),
+    .pack_pop        (fifo_pop != 3'd0),
     .pack_holding    (pack_holding),
     .beat_valid      (beat_valid),
     .beat_data       (beat_data),
