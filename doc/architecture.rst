@@ -272,14 +272,61 @@ Sharing the block buffer
 
 Capture writes and read bursts share the two single-port macros of a stream. At full rate a stream delivers
 0.72 words per core cycle, which is one beat in about 5.5 cycles, so in a block period the macros spend 512
-cycles writing and 512 reading out of 2,841. Between bursts a capture write goes first once the FIFO holds 16
-words (:doc:`interface`, section Contention).
+cycles writing and 512 reading out of 2,841.
 
-A burst holds the macros for up to 32 cycles, and up to 24 words arrive meanwhile. A burst can start with 15 words
-in the FIFO, which leaves room for 17, so the packer must take the other seven. It can do so when its staging is
-empty at the start of the burst, but not when a complete beat is already waiting for the macros. In that case a
-burst that starts with 15 words in the FIFO ends with up to 39 words for 32 entries, and words are dropped. A
-burst is safe only if it starts while the FIFO and the packer together can take 24 more words. See Known risks.
+The write path moves one beat per cycle. The FIFO holds entry i in bank i mod 4, so its four oldest words come
+from four 8:1 multiplexers and a rotation by the low bits of the read pointer, and the read pointer advances by
+up to four words a cycle. The packer takes a whole beat at once, four words or fewer through the frame's last
+word, and otherwise waits, so it holds no partial beat. The segment tracker takes a beat into its write
+register in the cycle in which the beat before is written. A drop still discards one word per cycle, because
+the drop counts frames word by word.
+
+The read pointer shown to the capture side is a separate count that follows the read pointer by one word per
+core cycle, so its Gray code still changes one bit at a time. It can only show the capture side less room than
+there is. Because it gains on the camera, which writes at most one word per core cycle, the capture side never
+sees more words than the FIFO held at some earlier cycle, and the margins below hold for what it sees.
+
+A capture write takes the macros in every cycle that no read is urgent (:doc:`interface`, section Read
+requests and grants). Every start of a burst leaves the FIFO room for the words that arrive while its reads
+hold the macros. Counted words are those of the level register, and up to 3 more are still in the write
+pointer's synchronizer and that register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - start
+     - words at the start
+     - macro cycles of its reads
+     - words arriving
+     - words moved on
+     - entries used at most
+   * - nominal, fewer than 4 words counted
+     - 3 + 3
+     - 32
+     - 24
+     - none needed
+     - 30
+   * - uncontended, reads first below 12 words
+     - 11 + 3
+     - 35, 3 of them left to writes
+     - 26
+     - 12, by those 3 writes
+     - 28
+   * - other requests, ``RETBUF_DEPTH`` - 1 beats ahead
+     - 3 + 3, since the read-ahead yields to every waiting write
+     - 32, 6 of them left to writes
+     - 24
+     - none needed
+     - 30
+
+The arriving words are the camera edges in the given number of 9.7 ns cycles at 13.468 ns, rounded up. A
+burst therefore cannot overfill the FIFO while the stream has a free slot. This closes the risk of an earlier
+write path that moved one word per cycle and a beat in two, with which a burst that started beside a waiting
+beat could overfill the FIFO.
+
+Between two uncontended requests the macros are free for at least six cycles, from the last read of one burst
+to the first of the next, and in them the write path moves 24 words. An uncontended request therefore finds
+fewer than 12 words and meets the latency bound, also with the camera at full rate.
 
 Sustained rate
 --------------
@@ -396,9 +443,6 @@ Known risks
      - macros along the far edge of the partition, ports on the opposite edge
    * - the top is sparse at 50% utilization
      - top logic kept near the router and along the middle region by placement density
-   * - a read burst can overfill the FIFO (see Sharing the block buffer)
-     - Open. The write-first mark must count the words waiting in the packer as well, or a burst must wait
-       until the FIFO and the packer have room for 24 words.
    * - the partition's flops may outgrow its scan chains
      - flop count measured at the first synthesis; at depth 9 the core domain needed a sixth chain, so the
        partition has ten scan ports

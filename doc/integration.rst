@@ -366,9 +366,6 @@ Known limitations
   section Sustained rate).
 * The ring and window registers are refused while streams or commands are running, and the static
   configuration of a stream changes only while it is disabled and empty.
-* A read burst that starts while the FIFO and the packer cannot take 24 more words can overfill the FIFO. The
-  specification lists the risk as open (:doc:`architecture`, section Known risks). The sustained and contention
-  runs of the bench, with all four cameras at full rate, lose no word.
 * The capture cycle of a scan test is not a separate timing mode and is meant to run at the shift period.
 * The macros cannot be tested from the chip, because their BIST inputs are tied off.
 * SRAM timing is the kit's Liberty, and the kit's fast view is at -55 C, which is used at the fast corner.

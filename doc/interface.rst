@@ -277,9 +277,10 @@ Latency
 
 Uncontended, the first beat of a request appears on the fetch port 7 cycles after the cycle in which it is
 accepted: the request is registered at edge 0 and the first beat at edge 7. A stream request takes up to 10
-cycles while the stream's FIFO holds 4 words or more, and longer only when it finds 11 words or more there while
-capture writes are waiting (section Read requests and grants). A request is uncontended when the router holds no
-earlier request and no response is in flight. The bound is 10 cycles.
+cycles while the stream's FIFO holds 4 words or more, and longer only while it holds 12 words or more (section
+Read requests and grants). An uncontended request does not find 12 words while the stream stores at full rate
+and has a free slot, because the macros are free for at least six cycles before its first read. A request is
+uncontended when the router holds no earlier request and no response is in flight. The bound is 10 cycles.
 
 Completion port
 ---------------
@@ -448,8 +449,8 @@ Contention
      - capture write against fetch reads
      - A read burst, once started at the port, is never interrupted there: the partition starts it only when
        it can send every beat without a gap. Capture writes take the macro cycles that the return buffer can
-       spare, so that at the sustained rate the FIFO never overflows. A frame is dropped only when the
-       SSD falls behind and both slots are full. Beats of a slot that is still being filled read the memory as it
+       spare, one beat in each, so that the FIFO never overflows while a slot is free. A frame is dropped only
+       when the SSD falls behind and both slots are full. Beats of a slot that is still being filled read the memory as it
        is; the SSD reads only announced blocks.
    * - SQ memory
      - command row writes against fetch reads
@@ -661,16 +662,17 @@ return buffer of ``RETBUF_DEPTH`` beats. ``rd_req_ready`` is high while its queu
 the router a cycle late, the router itself never has more than two requests of one partition that have not
 finished their bursts. Requests stay inside one 256-beat half of a slot.
 
-The partition shares its macros between capture writes and reads. A burst starts at once when the FIFO holds
-fewer than 4 words and two beats are in hand, which gives the nominal latency. Otherwise a request that is
-granted as it arrives at an empty queue, as every uncontended request is, starts with five beats in hand, three
-cycles later than nominal, and reads them before any capture write while the FIFO holds 4 to 10 words. From 11
-words on capture writes go first, and once one has taken a macro cycle the burst waits until
-``RETBUF_DEPTH`` - 1 beats have been read ahead, as the burst of every other request does while the FIFO holds 4
-words or more. In every case capture writes take macro cycles inside the burst while the read-ahead stays two
-beats or more ahead of the port. A request that finds the FIFO behind can therefore wait longer than the nominal
-latency, and longer than the bound when it is contended or when capture writes are waiting with 11 words or more
-in the FIFO.
+The partition shares its macros between capture writes and reads. Capture writes move one beat per cycle
+from the FIFO to the macros in every cycle that no read takes. A burst starts at once when the FIFO holds fewer
+than 4 words and two beats are in hand, which gives the nominal latency. Otherwise a request that is granted as
+it arrives at an empty queue, as every uncontended request is, starts with five beats in hand, three cycles later
+than nominal, and reads them before any capture write while the FIFO holds fewer than 12 words. From 12 words
+on capture writes go first until the FIFO holds fewer than 12 again, and the request still starts with five
+beats in hand. The burst of every other request waits until ``RETBUF_DEPTH`` - 1 beats have been read ahead
+while the FIFO holds 4 words or more. In every case capture writes take macro cycles inside the burst while the
+read-ahead stays two beats or more ahead of the port. A request that finds the FIFO behind can therefore wait
+longer than the nominal latency, and longer than the bound when it is contended or when it finds 12 words or
+more in the FIFO.
 
 ``rd_ready`` is a one-cycle grant for the partition's oldest ungranted request. The router grants a request
 when it is next in return order. After its grant, the partition sends the request's beats on
