@@ -325,8 +325,10 @@ write path that moved one word per cycle and a beat in two, with which a burst t
 beat could overfill the FIFO.
 
 Between two uncontended requests the macros are free for at least six cycles, from the last read of one burst
-to the first of the next, and in them the write path moves 24 words. An uncontended request therefore finds
-fewer than 12 words and meets the latency bound, also with the camera at full rate.
+to the first of the next. In them the write path moves up to 24 words while at most 5 arrive, so even a FIFO
+that held 30 words at the last read holds at most 11 when the next request arrives. An uncontended request
+therefore reads first and meets the latency bound, also with the camera at full rate, unless a closing block or
+a held slot has stopped the write path.
 
 Sustained rate
 --------------

@@ -95,12 +95,21 @@ module swa_cdc_fifo (
   for (genvar b = 0; b < 4; b++) begin : g_head
     logic [2:0] row;
 
-    assign row          = read_bin[4:2] + {2'b00, (2'(b) < read_bin[1:0])};
-    assign head_word[b] = bank_word[b][row];
+    assign row = read_bin[4:2] + {2'b00, (2'(b) < read_bin[1:0])};
+
+    always_comb begin
+      head_word[b] = '0;
+      for (int r = 0; r < 8; r++)
+        head_word[b] = head_word[b] | (bank_word[b][r] & {35{row == 3'(r)}});
+    end
   end
 
   for (genvar k = 0; k < 4; k++) begin : g_rotate
-    assign out_word[k] = head_word[2'(read_bin[1:0] + 2'(k))];
+    always_comb begin
+      out_word[k] = '0;
+      for (int b = 0; b < 4; b++)
+        out_word[k] = out_word[k] | (head_word[b] & {35{read_bin[1:0] + 2'(k) == 2'(b)}});
+    end
   end
 
   assign stored    = write_bin_core - read_bin;
