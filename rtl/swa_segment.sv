@@ -203,7 +203,9 @@ module swa_segment (
   // the flush pops. Each takes a frame number. A capture reset counts each in LOST, the other drops the first.
   assign reset_now   = drop_reset || cam_fell;
   assign pack_ends   = beat_valid && beat_eof;
-  assign flush_first = (mode == FLUSH) && pack_pop && !word_open;
+  // The flush pops a word whenever the FIFO holds one, so fifo_holding stands for the pop here and keeps the
+  // packer's beat logic off the path into the frame and LOST counts.
+  assign flush_first = (mode == FLUSH) && fifo_holding && !word_open;
   assign reset_open  = (mode == FLUSH) && cam_fell && !drop_reset && word_open && !open_counted && fifo_holding;
 
   always_comb begin
