@@ -86,7 +86,10 @@ learns of the reset on a core clock edge. The core side then drops the frame as 
 the 16-cycle wait. It discards every word in the packer and the FIFO, and its flush ends only when the FIFO
 is empty and the capture side shows the enable low in the core domain, so that every word written before the
 capture side stopped is discarded by this drop. The capture side stores again only after that drop has
-finished. While the core branch is gated, the reset is held until the branch runs again, and the capture
+finished. Once the FIFO and the packer are empty, the drop waits only for the capture side, which needs
+capture clock edges, and for the reset to end. During that wait the stream holds nothing and is not busy
+(``sts_busy``, ``STATUS.busy``), so a stopped capture clock does not hold the stop sequence, and words that
+the capture side writes when its clock runs again are discarded by the drop. While the core branch is gated, the reset is held until the branch runs again, and the capture
 side's enable is cleared at once so that no frame is stored before the drop.
 
 Test mode
@@ -563,7 +566,8 @@ register. Core reset adds wait states to both, as stated there. Unlisted bits re
        each saturates at 255
 
 ``STATUS.busy`` is set while any ``CTRL.enable`` bit is set, while a stream holds a stored word or a block that
-has not retired or is dropping a frame, while a record waits in u_cpl for an open half, and while an index half
+has not retired or is dropping a frame (apart from a capture-reset drop that waits only for the capture
+side, section Capture reset), while a record waits in u_cpl for an open half, and while an index half
 that has been closed has not retired. It is clear otherwise. A read of ``STATUS`` sees the effect of every
 register write that completed before its address phase, so software can poll it right after a write to
 ``CTRL``.

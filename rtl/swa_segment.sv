@@ -83,6 +83,7 @@ module swa_segment (
   logic        flush_now;
   logic        flush_done;
   logic        drop_reset;
+  logic        capture_wait;
   logic        reset_now;
   logic        word_open;
   logic        open_counted;
@@ -414,7 +415,13 @@ module swa_segment (
     end
   end
 
-  assign busy = (mode == STOP) || (mode == FLUSH) || fifo_holding || pack_holding || frame_open || write_valid
-                || closing || blk_valid || (slot_held != 2'b00);
+  // A capture reset's drop whose words are all discarded waits only for the capture side, which needs capture
+  // clock edges. That wait holds no word or block, so it does not count as busy, and a stopped camera cannot
+  // hold STATUS.busy or the ring registers.
+  assign capture_wait = (mode == FLUSH) && drop_reset && !fifo_holding && !pack_holding
+                        && (!cam_live || cam_storing || cam_storing_d);
+
+  assign busy = (mode == STOP) || ((mode == FLUSH) && !capture_wait) || fifo_holding || pack_holding || frame_open
+                || write_valid || closing || blk_valid || (slot_held != 2'b00);
 
 endmodule
