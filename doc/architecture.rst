@@ -249,8 +249,9 @@ the port.
      - ``fetch_rsp`` register, first beat on the port
      - same
 
-A request that finds its source clock-gated can take up to three cycles more (:doc:`interface`, section Clock
-gating and wake), which still meets the limit. Later beats of a partition follow one per cycle, and the SQ and
+A request whose source's branch has been idle for 8 cycles or more takes one or two cycles more, gated or not,
+and a stream request while its FIFO holds 4 words or more up to three more (:doc:`interface`, section
+Latency), which still meets the limit. Later beats of a partition follow one per cycle, and the SQ and
 index buffer, which are 64 bits wide, give one beat every two cycles.
 
 Read-ahead and grants
@@ -320,9 +321,7 @@ pointer's synchronizer and that register.
      - 30
 
 The arriving words are the camera edges in the given number of 9.7 ns cycles at 13.468 ns, rounded up. A
-burst therefore cannot overfill the FIFO while the stream has a free slot. This closes the risk of an earlier
-write path that moved one word per cycle and a beat in two, with which a burst that started beside a waiting
-beat could overfill the FIFO.
+burst therefore cannot overfill the FIFO while the stream has a free slot.
 
 Between two uncontended requests the macros are free for at least six cycles, from the last read of one burst
 to the first of the next. In them the write path moves up to 24 words while at most 5 arrive, so even a FIFO

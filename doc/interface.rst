@@ -144,8 +144,8 @@ way. The disable drop also discards words that are still in the FIFO 16 cycles a
 both slots are held it can take the end of the frame before as well. ``LOST`` then counts one frame, and each
 of the two frames takes a frame number.
 
-The disable drop waits those 16 cycles and then flushes the FIFO. It counts one frame in ``LOST`` if a frame is in
-progress or words are in the FIFO or the packer when the wait ends, or if the flush then takes a word from the
+The disable drop waits those 16 cycles and then flushes the FIFO. It counts one frame in ``LOST`` if a frame is being
+stored or words are in the FIFO or the packer when the wait ends, or if the flush then takes a word from the
 FIFO. Every frame of which the drop discards a stored word takes a frame number. The flush ends in the first
 cycle that finds the FIFO empty, and a word that reaches the core side after that is discarded with no count
 and no frame number. While the capture clock runs, every word that the capture
@@ -279,7 +279,10 @@ Latency
 ~~~~~~~
 
 Uncontended, the first beat of a request appears on the fetch port 7 cycles after the cycle in which it is
-accepted: the request is registered at edge 0 and the first beat at edge 7. A stream request takes up to 10
+accepted (the request is registered at edge 0 and the first beat at edge 7) while its source's clock branch has
+been busy within the last 8 cycles. u_clkctl counts a branch as on only while its idle count is below 8, and the
+router holds a request for a branch that is not on, so after 8 to 15 idle cycles the request takes 8 cycles and
+after 16 or more it takes 9, whether the gate has closed or not. A stream request takes up to 10
 cycles while the stream's FIFO holds 4 words or more, and longer only while it holds 12 words or more (section
 Read requests and grants). An uncontended request does not find 12 words while the stream stores at full rate
 and has a free slot, because the macros are free for at least six cycles before its first read. A request is
@@ -713,9 +716,9 @@ local gates in u_router and u_ahb stop the registers behind them while no transf
 register is reset to 1 and is cleared only after its branch has been idle for 16 cycles: for a partition, no
 ``sts_busy``, no synchronized ``sts_active``, no request queued for it in the router and no block of it in
 flight; for the command branch, no tag in flight, no block announced, no index record pending, the CQ clear
-done, no ``cpl_valid`` and no flush pending. A write to ``CTRL``
-or to a stream's ring registers also keeps that partition awake for 16 cycles, so that the configuration
-reaches it. Any of these sets the enable again. While the command branch wakes, ``cpl_ready`` is low for 3 cycles
-after the branch has been idle for 8 to 15 cycles and for 4 once it has been idle for 16 or more. The router holds a request or a completion
-for a gated branch until its enable register is set, so gating never loses a transfer; it can add up to three
-cycles to the latency of a request that finds its source gated. A gated branch keeps all its state.
+done, no ``cpl_valid`` and no flush pending. A write to ``CTRL`` or to a stream's ring registers also keeps
+that partition awake for 16 cycles, so that the configuration reaches it. Any of these sets the enable again.
+While the command branch wakes, ``cpl_ready`` is low for 3 cycles after the branch has been idle for 8 to 15
+cycles and for 4 once it has been idle for 16 or more. The router holds a request or a completion for a branch
+that is not on until its enable register is set, so gating never loses a transfer; it adds up to two cycles to
+the latency of a request (section Latency). A gated branch keeps all its state.
