@@ -273,9 +273,9 @@ the proposed rule, and each was settled in the specification and given a bench c
        next stored frame was one number on, on both RTLs, where the rule's first sentence asked for two frames
        and its per-reset wording for one.
      - serious
-     - The specification counts both frames, each with a number. u_segment counts the older frame's loss and
-       the newer frame's unseen start separately at the end of the flush.
-     - ``cam_reset_window`` (back-to-back cases) of the partition's ECO bench
+     - The specification counts both frames, each with a number. The capture reset leaves the FIFO as it is,
+       and u_segment counts every frame of which its drop discards a stored word.
+     - ``cam_reset_window`` (back-to-back cases) of the partition bench
    * - E2
      - A word held back by a stopped capture clock past the end of a disable's flush, with a capture reset
        while it crosses (5 trials of case c). No count and no number, which one sentence of the proposed rule
@@ -283,7 +283,7 @@ the proposed rule, and each was settled in the specification and given a bench c
      - minor
      - The specification keeps the discard with no count and no number for such a word, also when a capture
        reset clears it on its way (section Capture port).
-     - ``flush`` and ``cam_reset_window`` of the partition's ECO bench
+     - ``flush`` and ``cam_reset_window`` of the partition bench
 
 The cases that passed on the patched RTL were: a reset 0 to 8 core cycles after a frame's first word at eight
 phases (154 trials), resets after short frames and after an ``eof`` (468), a reset during an overflow drop
@@ -295,3 +295,49 @@ PASS``, 10 chains, 3,788 flops).
 The fix of E1 changed the patch after the review. The reviewer's cases were run again on the final patch: every
 trial of cases a to f passes, and the 30 trials of E1 now count two frames and leave the first frame's last
 block unannounced, as the settled rule asks; the reviewer's testbench still expects one there.
+
+Review of the design-fault fixes
+--------------------------------
+
+The fixes of the ring positions, ``STATUS.busy``, the capture reset's crossing and the drop count were read
+again by a reviewer who had no part in them, with the specification, the integration guide and the RTL, and
+worked through cycle by cycle, partly in scratch benches. Both findings were fixed and given tests.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 29 23
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - A capture reset of 200 ns on an enabled stream whose capture clock has stopped, idle or with two words
+       in the FIFO. The drop waited for the capture side to report its enable low, which needs capture clock
+       edges, so the stream stayed busy, ``STATUS.busy`` never cleared, the stop sequence hung and the ring
+       registers stayed refused until the clock ran again or a core reset.
+     - serious
+     - A capture-reset drop that has discarded every word and waits only for the capture side does not count
+       as busy (document *Interface*, section Capture reset). The drop still discards any word written when
+       the clock runs again.
+     - stopped-clock cases of the partition and top benches
+   * - D2
+     - An index half closed while ``CTRL.run`` was clear took position 5 of an 8-half ring. ``IDX_BLOCKS``
+       was then written as 2 and accepted, and the half went to ``IDX_BASE + 20`` when run was set, outside
+       the ring in force.
+     - moderate
+     - ``IDX_BASE`` and ``IDX_BLOCKS`` are refused while an index half has closed and not retired, a record
+       waits in u_cpl or a flush is pending (section Contention).
+     - ring checks of the top's ``pause`` run
+
+The cases that showed no fault were: each reset alone and both together with the FIFO pointers, a core reset
+with the capture clock stopped, a one-cycle capture reset and a glitch without a camera edge, a reset just after
+an enable, a reset while the partition's core branch is gated (finding E3 of the ECO review among them), the
+capture clock stopped before the reset and resumed after it, the counts and numbers of every combination of a
+frame end in the packer, an open frame and a next frame's first word, a reset during a disable's wait, its
+flush and at its start; ``STATUS.busy`` across the wake of a gated partition (no gap, but no spare cycle), back
+to back ``CTRL`` writes, an enable set again during the stop, a block from close to release and a flush; and
+the ring rules for shortened and lengthened rings, refused writes and a change while a half is open. Not
+covered: the metastable resolution of the first synchronizer stages, gate-level timing and the two-flush
+corner.

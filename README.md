@@ -13,41 +13,49 @@ The specification is in `doc/` (start at document *Annan-SWA*; ports and registe
 
 ## Status
 
-Release 1.0.1 is commit 42de674. `make signoff` with `--release` from a clean checkout of that commit, with an
-empty build folder (build H, run record *Build H: release 1.0.1*), ended with status 0 in 265 minutes, with
-SIGNOFF PASS at both levels and every own script passing. Every figure below comes from build H unless another
-run is named. The items under Open remain.
+The RTL on main is not yet laid out. It fixes six faults against document *Interface* that release 1.0.1 has
+(run record *Design faults: bench runs before and after the fixes*): blocks and index halves written past a
+shortened ring, a stop sequence that could end with a block not written or not indexed (now `STATUS.busy`), a
+capture reset that changed core registers between clock edges, two dropped frames counted as one, the
+capture-reset rule, and uncontended stream reads that took up to 16 cycles while the camera wrote (the write path
+now moves a beat per cycle). Both levels will be laid out again from this RTL in one new run and signed off
+under `--release`; until then the layout figures below are those of release 1.0.1 (commit 42de674, build H,
+run record *Build H: release 1.0.1*) and do not describe the current RTL. The column "current RTL" gives the
+figures measured on the RTL of commit CURRENT_COMMIT by the function runs of the sign-off command (`--only
+lock,design,bench,coverage,mutants`) and by the partition's placement.
 
-| target | limit | measured | from |
+| target | limit | release 1.0.1 (build H) | current RTL |
 |---|---|---|---|
-| sustained capture rate (`bench_sustained_mbps`) | at least 1188 MB/s | 1188 | top sign-off, build H |
-| uncontended fetch latency | at most 10 cycles | 9 | same |
-| swa_stream setup and hold slack | at least 0 | +0.182 ns (slow, max RC), +0.035 ns (fast, min RC) | partition sign-off, build H |
-| swa_stream DRC, LVS, antennas, routing | clean | clean; DRC on the kit's main rules (a release leaves out the extra rules, which passed in build G) | same |
-| swa_stream static IR drop | at most 2.0% | 0.042% (estimate, supplies ideal at the TopMetal1 pins) | same |
-| swa_stream die area goal | at most 1,730,000 um2 | 1,688,510 um2 | same |
-| swa_stream mutants, own bench | 85% of 30, 70% of 20 control | 28 of 30, 19 of 20 | same |
-| swa_stream coverage | 90% | lines 100%, branches 98.4% | partition sign-off, build H |
-| swa_top setup and hold slack, both modes | at least 0 | +0.138 ns (slow, max RC), +0.084 ns (fast, min RC) | top sign-off, build H |
-| swa_top slew, capacitance, fanout | at most the Liberty limits | passes (19 of 19 items) | same |
-| swa_top routing, LVS | clean | routing 6 of 6, LVS 12 of 12 | same |
-| swa_top DRC | clean | clean on the kit's main rules; extra rules and density not run | same |
-| swa_top static IR drop | at most 1.0% | 0.055% (estimate, supplies ideal at the TopMetal2 pins) | same |
-| swa_top die area goal | at most 15,170,000 um2 | 15,079,152 um2 | same |
-| core clock skew over both levels | at most 0.7 ns | 0.672 ns at slow (max RC), 0.300 ns at fast (min RC) | `make skew`, build H |
-| insertion: all, to a partition pin, inside a partition | 5.1, 2.5, 2.6 ns | 4.354, 2.342, 1.817 ns at slow | same |
-| flat timing across both levels | at least 0 | setup +0.026 ns (func, slow), hold +0.017 ns (fast) | `make flat-timing`, build H |
-| idle standard-cell power | at most 15% of sustained | 9.2% (6.030 mW idle, typical; estimate) | `make idle-power`, build H |
-| scan shift through every chain | every chain | 48 chains, 18,948 flops, longest 478; partition alone 10 chains | `make scan-shift`, build H |
-| trace against the sky130 reference | every cycle equal | 15,338 cycles, every port equal | `make trace`, build H |
-| placed cells, all levels | 77,000 within 10% | 78,959 (4 x 15,145 + 18,379) | `make count-cells`, build H |
-| final cells, all levels | reported | 99,855 (4 x 18,247 + 26,867) | same |
-| four-state, RTL and final netlists | no control output unknown | passes | `make four-state four-state-netlist`, build H |
+| sustained capture rate (`bench_sustained_mbps`) | at least 1188 MB/s | 1188 | SUSTAINED |
+| uncontended fetch latency, every request that finds the router idle | at most 10 cycles | 9, counted only for streams whose camera had been idle for 2 us; 16 with the camera writing | FETCH |
+| swa_stream mutants, own bench | 85% of 30, 70% of 20 control | 28 of 30, 19 of 20 | STREAM_MUT |
+| swa_stream coverage | 90% | lines 100%, branches 98.4% | STREAM_COV |
+| swa_top mutants, own bench | 85% of 30, 70% of 20 control | 30 of 30, 20 of 20 | TOP_MUT |
+| swa_top coverage | 90% | lines 99.7%, branches 98.6% | TOP_COV |
+| swa_stream setup and hold slack | at least 0 | +0.182 ns (slow, max RC), +0.035 ns (fast, min RC) | STREAM_SLACK |
+| swa_stream DRC, LVS, antennas, routing | clean | clean; DRC on the kit's main rules | STREAM_DRC |
+| swa_stream static IR drop | at most 2.0% | 0.042% (estimate, supplies ideal at the TopMetal1 pins) | not run |
+| swa_stream die area goal | at most 1,730,000 um2 | 1,688,510 um2 | unchanged outline |
+| swa_top setup and hold slack, both modes | at least 0 | +0.138 ns (slow, max RC), +0.084 ns (fast, min RC) | not run |
+| swa_top slew, capacitance, fanout | at most the Liberty limits | passes (19 of 19 items) | not run |
+| swa_top routing, LVS | clean | routing 6 of 6, LVS 12 of 12 | not run |
+| swa_top DRC | clean | clean on the kit's main rules; extra rules and density not run | not run |
+| swa_top static IR drop | at most 1.0% | 0.055% (estimate, supplies ideal at the TopMetal2 pins) | not run |
+| swa_top die area goal | at most 15,170,000 um2 | 15,079,152 um2 | unchanged outline |
+| core clock skew over both levels | at most 0.7 ns | 0.672 ns at slow (max RC), 0.300 ns at fast (min RC) | not run |
+| insertion: all, to a partition pin, inside a partition | 5.1, 2.5, 2.6 ns | 4.354, 2.342, 1.817 ns at slow | not run |
+| flat timing across both levels | at least 0 | setup +0.026 ns (func, slow), hold +0.017 ns (fast) | not run |
+| idle standard-cell power | at most 15% of sustained | 9.2% (6.030 mW idle, typical; estimate) | not run |
+| scan shift through every chain | every chain | 48 chains, 18,948 flops, longest 478 | not run |
+| trace against the sky130 reference | every cycle equal | 15,338 cycles, every port equal | not run |
+| placed cells, all levels | 77,000 within 10% | 78,959 (4 x 15,145 + 18,379) | STREAM_CELLS |
+| four-state, RTL and final netlists | no control output unknown | passes | RTL only: FOUR_STATE |
 
-Power of the sustained workload is 18.1 mW for a partition on its own bench and 89.3 mW for the whole block
-(typical corner). IR drop and power rest on the typical corner with supplies held ideal at the pins, and SRAM
-timing on the kit's Liberty, so those figures are estimates. `runs/` holds the run records, layout pictures,
-clock tree figures and `runs/signoff.csv`; document *Release notes* gives the history of builds.
+Power of the sustained workload on release 1.0.1 is 18.1 mW for a partition on its own bench and 89.3 mW for the
+whole block (typical corner). IR drop and power rest on the typical corner with supplies held ideal at the pins,
+and SRAM timing on the kit's Liberty, so those figures are estimates. `runs/` holds the run records, layout
+pictures of release 1.0.1, clock tree figures and `runs/signoff.csv`; document *Release notes* gives the history
+of builds.
 
 ## Building
 
@@ -57,12 +65,11 @@ platforms under `$FLOW_HOME`. `rumur` (Debian) is needed for `make model` only.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: wrapper check, swa_stream through global placement with the floorplan and scan check, lock, design, bench, coverage and mutants of both levels and of both ECO configurations, early sign-off of both levels |
+| `make ci` | the test command: wrapper check, swa_stream through global placement with the floorplan and scan check, lock, design, bench, coverage and mutants of both levels, early sign-off of both levels |
 | `tests/run_bench.sh` | builds the top's testbench once with Verilator and runs its twelve runs; with `--design designs/swa_stream.json` the partition's bench and its twelve runs |
 | `make LEVEL=swa_stream gds` | one level from RTL through synthesis, scan, floorplan, grid, placement, scan stitching, clock tree and routing to GDS (`LEVEL=swa_top` for the top) |
 | `make LEVEL=swa_top eco` | the ECO stage on a routed level: at the top slew, load, clock balance and timing repair on the extracted parasitics, then a sizing round on its own routes; in the partition the drivers into its macros; reroute of what changed |
 | `make LEVEL=swa_stream abstract` | LEF and Liberty views of the partition for the top, one session per corner |
-| `make eco-src` | the capture-reset ECO's sources: `eco/rtl.patch` and `eco/bench.patch` applied to a copy of the released sources in `build/eco/src/`, with the ECO's design files; `make eco-bench-released` runs the ECO's changed bench runs on the released RTL, where they must fail |
 | `make model` | the Murphi models of the command and completion protocol (about 7 minutes) |
 | `make ref` | the sky130 reference netlist from the same RTL |
 | `signoff run signoff/swa_stream.toml` | the sign-off command in full on a level |
@@ -74,20 +81,26 @@ Generated files go to `build/`. Nothing in it is committed.
 
 ## Open
 
-- Release 1.0.1 does not meet the capture-reset rule of the interface specification: a capture reset within
-  three core cycles of a frame's first camera edge, or in the cycle after a word reaches the core side in a
-  flush's first cycle, leaves the frame uncounted in `LOST` and without a number. The fix is the capture-reset
-  ECO (document *Capture-reset ECO*). Its RTL and bench patches under `eco/` pass bench, coverage and mutants in
-  the configurations `swa_stream_eco` (27 of 30, 19 of 20) and `swa_top_eco` (30 of 30, 20 of 20), and the
-  ECO's bench fails on the released RTL (`make eco-bench-released`). Still open for it: the layout ECO of both
-  levels with its views, sign-off and own scripts; the packer's surviving mutant; and five windows (document
-  *Capture-reset ECO*, section Windows that remain) that the specification does not state yet.
+- The current RTL is not laid out. Still to do for the next release: both levels to GDS from a clean checkout
+  (`make signoff` with `--release`), SIGNOFF PASS at both levels, every own script, the gate-level runs of the
+  new tests on the final netlists, and new hand-off views (`handoff/` holds release 1.0.1's).
+- Release 1.0.1 misses the capture-reset rule of document *Interface*: a capture reset up to about 8.5 core
+  cycles (82.8 ns) after the camera edge that writes a frame's first word into the FIFO leaves the frame
+  uncounted in `LOST` and without a number. It also has the other five faults above. The current RTL fixes
+  them.
+- The capture-reset ECO that was prepared for release 1.0.1 is no longer built: `eco/`, `scripts/eco_cones.py`
+  and the configurations `swa_stream_eco` and `swa_top_eco` run at commit 34ac945 (document *Capture-reset
+  ECO*).
+- Weaknesses of the current RTL that no test shows: the FIFO margins of the write path are derived by hand
+  (document *Annan-SWA*, section Sharing the block buffer), and no bench measures the FIFO's occupancy; a
+  capture reset pulse too short to clear both synchronizer flops that catch it could reach one domain and not
+  the other; after a capture reset the drop ends only once the capture clock has run again (the stream is not
+  busy meanwhile).
 - The kit's extra DRC rules (latch-up among them) and its density rules are not run at the top. The extra
   rules ran flat for more than 4 hours 39 minutes on build F without a verdict, and a release over 10,000
-  cells leaves them out. The partition's runs without `--release` include them (build G). There is no metal
-  fill.
+  cells leaves them out. There is no metal fill.
 - The stricter antenna deck lists two gates of the SRAM in u_cmd at a ratio of 202.9 on Metal3 (limit 200,
-  up to 220 allowed), on the clock leaf net nearest to them. No gate is above 220.
+  up to 220 allowed) in release 1.0.1. No gate is above 220.
 - CI's early run of swa_stream reads a database from before scan stitching, so one scan exception matches no
   path there; it stands in `signoff/pending` and passes in the full run.
 
