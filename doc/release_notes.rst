@@ -6,6 +6,34 @@ with an empty build folder (build H, run record *Build H: release 1.0.1*) and en
 ``runs/signoff.csv`` in the same run, and every own script passes, the stricter antenna deck included. The README,
 sections Open and Release 1.0.1, gives what stays open.
 
+After release 1.0.1
+-------------------
+
+The RTL on main changes the design and is not yet laid out or released. Each change fixes a fault against
+:doc:`interface` (run record *Design faults: bench runs before and after the fixes*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - area
+     - change
+   * - ring positions
+     - A block or an index half that finds its ring position at or above the length in force takes position 0.
+       ``IDX_BASE`` and ``IDX_BLOCKS`` are also refused while an index half has closed and not retired.
+   * - ``STATUS.busy``
+     - New bit 12, set while any stream is enabled or holds a word, a block or a drop, and while a record or an
+       index half waits. The stop sequence in :doc:`integration` waits on it.
+   * - capture reset
+     - The capture reset clears no FIFO register. It reaches each domain through two synchronizers, and the core
+       side drops the frame by discarding the stored words, counting and numbering every frame of which it
+       discards a word. The capture-reset ECO prepared for release 1.0.1 is not built (:doc:`eco`).
+   * - write path and fetch latency
+     - The FIFO reads its four oldest words at once, the packer takes whole beats and the segment a beat per
+       cycle. An uncontended request reads five beats ahead before capture writes while the FIFO holds fewer
+       than 12 words, so every uncontended request gets its first beat within 10 cycles with the camera
+       writing.
+
 Release 1.0.1
 -------------
 
