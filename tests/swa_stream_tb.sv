@@ -24,6 +24,7 @@ module swa_stream_tb;
   // request and grant leave the bench's registers together: the partition's input registers, the macro's
   // address and read registers and rd_data, seen here at the edge after
   localparam int UncontendedCycles = 5;
+  localparam int PromptCycles = 3;
 
   // release sweep of the release run, in core cycles after the first word of a frame that waits for a slot
   localparam int ReleaseFirst = 36;
@@ -54,6 +55,10 @@ module swa_stream_tb;
   // comes at least 35 camera cycles after the reset, so the stored frame after it starts past that point.
   localparam int PairCycles = 3;
   localparam int PairDecide = 32;
+
+  // core cycles for sts_busy to fall after a capture reset with the capture clock stopped, and to stay low
+  localparam int StoppedBusy = 100;
+  localparam int StoppedHold = 2000;
 
   class read_request;
     bit slot;
@@ -95,6 +100,7 @@ module swa_stream_tb;
   logic clk_cam = 0;
   bit cam_hold = 0;
   bit stop_after_first = 0;
+  int stop_position = 0;
 
   initial begin
     if ($value$plusargs("period_ns=%f", core_period))
@@ -304,6 +310,10 @@ module swa_stream_tb;
       cam_hold = 1;
       stop_after_first = 0;
     end
+    if (stop_position > 0 && in_frame && position == stop_position) begin
+      cam_hold = 1;
+      stop_position = 0;
+    end
 
     // the word on the port in the cycle that ends here
     if (rst_cam_n)
@@ -420,6 +430,10 @@ module swa_stream_tb;
   // set by a run while the FIFO is surely empty, so that every lone request must take the uncontended latency
   bit quiet_fifo = 0;
 
+  // set by a run whose stream always has a free slot, so that the FIFO stays below 12 words and every lone
+  // request starts with five beats in hand, at most PromptCycles after the nominal latency
+  bit prompt_bound = 0;
+
   // releases: u_cpl's pulses, one at a time
   bit release_slots[$];
 
@@ -428,6 +442,13 @@ module swa_stream_tb;
       if (!sent[i].granted)
         return i;
     return -1;
+  endfunction
+
+  // beats received of the oldest request, or -1 with none held
+  function automatic int head_received();
+    if (sent.size() == 0)
+      return -1;
+    return sent[0].received;
   endfunction
 
   function automatic bit grant_allowed();
@@ -537,7 +558,9 @@ module swa_stream_tb;
 
       // read beats
       if (rd_valid) begin
-        if (sent.size() == 0 || !sent[0].granted) begin
+        if (sent.size() == 0) begin
+          fail("rd_valid with no request held");
+        end else if (!sent[0].granted) begin
           fail("rd_valid with no granted request");
         end else begin
           read_request request;
@@ -546,6 +569,10 @@ module swa_stream_tb;
             check(cycle >= request.grant_cycle + 3,
                   $sformatf("first beat %0d cycles after its grant left the register, two at the least",
                             cycle - request.grant_cycle - 1));
+            if (request.alone && prompt_bound)
+              check(cycle <= request.send_cycle + UncontendedCycles + PromptCycles,
+                    $sformatf("request granted on arrival at an empty queue: first beat %0d cycles after the request, expected %0d at most",
+                              cycle - request.send_cycle, UncontendedCycles + PromptCycles));
             if (request.alone && quiet_fifo)
               check(cycle == request.send_cycle + UncontendedCycles,
                     $sformatf("uncontended request of %0d beats: first beat %0d cycles after the request, expected %0d",
@@ -575,13 +602,18 @@ module swa_stream_tb;
         // between bursts the last beat stays on rd_data
         check(!rd_last && rd_data == last_beat, $sformatf("between bursts rd_last %0d and rd_data 0x%032h, expected 0x%032h",
                                                           rd_last, rd_data, last_beat));
-        if (sent.size() > 0 && sent[0].received > 0) begin
-          fail($sformatf("gap in the burst of slot %0d beat %0d after %0d beats", sent[0].slot, sent[0].first,
-                         sent[0].received));
-        end else if (sent.size() > 0 && sent[0].granted && cycle > sent[0].grant_cycle + GrantTimeout) begin
-          fail($sformatf("no beat %0d cycles after the grant of slot %0d beat %0d", GrantTimeout, sent[0].slot,
-                         sent[0].first));
-          sent[0].grant_cycle = cycle;
+        // sent[0] is read only under its own size test, because verilator has read it through a && chain
+        if (sent.size() > 0) begin
+          read_request head;
+          head = sent[0];
+          if (head.received > 0) begin
+            fail($sformatf("gap in the burst of slot %0d beat %0d after %0d beats", head.slot, head.first,
+                           head.received));
+          end else if (head.granted && cycle > head.grant_cycle + GrantTimeout) begin
+            fail($sformatf("no beat %0d cycles after the grant of slot %0d beat %0d", GrantTimeout, head.slot,
+                           head.first));
+            head.grant_cycle = cycle;
+          end
         end
       end
 
@@ -830,6 +862,7 @@ module swa_stream_tb;
     drain_on = 1;
     read_size = 32;
     random_gaps = 0;
+    prompt_bound = 1;
     start_stream(48'h1234_5FFF_FFD0, 5);
     add_frame(BlockWords, 512, 0);
     add_frame(BlockWords, 512, 0);
@@ -962,7 +995,63 @@ module swa_stream_tb;
     add_frame(200, 20, MinBlank);
     wait_blocks(4);
     drain_all();
+
+    // capture clock stopped between frames, then with two words of a frame in the FIFO
+    stopped_reset(0);
+    add_frame(8, 8, 0);
+    blank_left = 8;
+    add_frame(300, 64, MinBlank);
+    wait_blocks(5);
+    drain_all();
+    stopped_reset(300);
+    add_frame(200, 20, MinBlank);
+    wait_blocks(6);
+    drain_all();
     final_checks();
+  endtask
+
+  // The capture clock stops and rst_cam_n is low for 200 ns. Once the drop has discarded every stored word it
+  // waits only for capture clock edges, and the stream must not be busy then. With words > 0 the clock stops
+  // in a frame of that length with words 0 and 1 written into the FIFO and word 2 in the input register.
+  task automatic stopped_reset(int words);
+    int guard = 0;
+
+    if (words > 0) begin
+      stop_position = 3;
+      add_frame(words, 30, MinBlank);
+      while (!cam_hold)
+        cycles(1);
+    end else begin
+      @(posedge clk_cam);
+      cam_hold = 1;
+    end
+    cycles(20);
+    #1.0;
+    rst_cam_n = 1'b0;
+    #200.0;
+    rst_cam_n = 1'b1;
+
+    while (sts_busy && guard < StoppedBusy) begin
+      cycles(1);
+      guard++;
+    end
+    check(!sts_busy, $sformatf("stopped capture clock, %0d words stored: sts_busy still high %0d cycles after the capture reset",
+                               words > 0 ? 2 : 0, StoppedBusy));
+    repeat (sts_busy ? 0 : StoppedHold) begin
+      cycles(1);
+      if (sts_busy) begin
+        fail($sformatf("stopped capture clock, %0d words stored: sts_busy high again after the capture reset",
+                       words > 0 ? 2 : 0));
+        break;
+      end
+    end
+    check(int'(sts_lost_frames) == model.lost,
+          $sformatf("stopped capture clock: LOST reads %0d after the capture reset, expected %0d", sts_lost_frames,
+                    model.lost));
+
+    // the clock runs again, and the activity check restarts with it
+    cam_live_edges = 0;
+    cam_hold = 0;
   endtask
 
   // the core reset with a frame on the port, blocks announced and reads in flight
@@ -1305,12 +1394,12 @@ module swa_stream_tb;
       @(posedge clk_core);
       #0.1;
       guard++;
-    end while (!(bursts == start + ReadResetBurst && sent.size() > 0 && sent[0].received >= beat &&
-                 clear_of_edges(core_edge + offset)) && guard < 4000);
+    end while (!(bursts == start + ReadResetBurst && head_received() >= beat && clear_of_edges(core_edge + offset))
+               && guard < 4000);
     check(guard < 4000, $sformatf("cam_reset_read: no reset moment %0.1f ns after a core edge in burst %0d",
                                   offset, ReadResetBurst));
     fall = core_edge + offset;
-    beat = sent.size() > 0 ? sent[0].received : -1;
+    beat = head_received();
     #(fall - $realtime);
     rst_cam_n = 1'b0;
     do
