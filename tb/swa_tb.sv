@@ -88,6 +88,9 @@ module swa_tb;
   localparam int StopPolls = 4000;
   localparam int StopSettle = 300;
 
+  // cycles that a half closed with CTRL.run clear waits before the ring registers are written
+  localparam int HeldCycles = 200;
+
   // core cycles that the pause run holds its blocks with CTRL.run clear, far beyond the 16 idle cycles after
   // which a branch gate closes, and the cycles it then allows for their three commands
   localparam int PauseCycles = 600;
@@ -1781,6 +1784,72 @@ module swa_tb;
     $display("stop %6d %6d %6s %6s", n, delay, first_ok ? "pass" : "fail", second_ok ? "pass" : "fail");
   endtask
 
+  // one frame on stream 0, its block retired and its record in the open index half
+  task automatic index_record();
+    logic [31:0] value;
+    int polls;
+
+    ctrl = CtrlRun;
+    u_ahb.write(RegCtrl, ctrl);
+    enable_streams(4'b0001);
+    camera_frame(0, StopWords, StopLine, MinBlank);
+    while (!camera_idle(0))
+      cycles(16);
+    ctrl = CtrlRun;
+    u_ahb.write(RegCtrl, ctrl);
+    camera_enable(0, 0);
+    wait_not_busy(value, polls);
+    check(!value[12], $sformatf("index: STATUS.busy still set %0d polls after stream 0 was disabled", polls));
+  endtask
+
+  task automatic wait_index(int halves);
+    int guard = 0;
+    while (!(u_ssd.index_commands_seen == halves && u_ssd.index_in_flight() == 0) && guard < 8000) begin
+      cycles(8);
+      guard += 8;
+    end
+    check(u_ssd.index_commands_seen == halves && u_ssd.index_in_flight() == 0,
+          $sformatf("index: %0d of %0d halves written and completed", u_ssd.index_commands_seen, halves));
+  endtask
+
+  // A half closed by CTRL.flush while CTRL.run is clear waits for run with the ring position it took at its
+  // close, so IDX_BASE and IDX_BLOCKS must be refused until it retires. The ring is cut to the half's position
+  // to place it outside the ring if the write were taken.
+  task automatic index_ring_held();
+    logic [31:0] value;
+    int position;
+    int halves;
+
+    if (index.next_position() == 0) begin
+      index_record();
+      halves = u_ssd.index_commands_seen + 1;
+      flush_index();
+      wait_index(halves);
+    end
+    index_record();
+    position = index.next_position();
+    halves = u_ssd.index_commands_seen;
+
+    ctrl = 0;
+    u_ahb.write(RegCtrl, ctrl);
+    u_ahb.write(RegCtrl, CtrlFlush);
+    cycles(HeldCycles);
+    check(u_ssd.index_commands_seen == halves, "index: a half was written with CTRL.run clear");
+    u_ahb.read(RegStatus, value);
+    check(value[12], "index: STATUS.busy clear while a closed half waits for CTRL.run");
+    u_ahb.expect_error(1, RegIndexBlocks, 32'(position), 3'd2);
+    u_ahb.expect_error(1, RegIndexBaseLow, index_base[31:0] + 32'h100, 3'd2);
+    u_ahb.expect_read(RegIndexBlocks, 32'(index_blocks), 32'h00FF_FFFF);
+    u_ahb.expect_read(RegIndexBaseLow, index_base[31:0], 32'hFFFF_FFFF);
+
+    ctrl = CtrlRun;
+    u_ahb.write(RegCtrl, ctrl);
+    wait_index(halves + 1);
+    check(u_ssd.index_slba == index_base + 48'(4 * position),
+          $sformatf("index: half closed at position %0d of a ring of %0d written at IDX_BASE + %0d, expected IDX_BASE + %0d",
+                    position, index_blocks, u_ssd.index_slba - index_base, 4 * position));
+  endtask
+
   // CTRL.run cleared while two streams are enabled, so their blocks wait for commands with no tag in flight,
   // and set again
   task automatic test_pause();
@@ -1841,6 +1910,7 @@ module swa_tb;
     $display("stop %6s %6s %6s %6s", "stream", "delay", "busy", "flush");
     for (int delay = 0; delay <= StopLast; delay++)
       stop_trial(delay % 4, delay);
+    index_ring_held();
     ctrl = CtrlRun;
     u_ahb.write(RegCtrl, ctrl);
     drain(50);
