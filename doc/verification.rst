@@ -121,7 +121,10 @@ edges. Each run checks itself, has a watchdog and ends with ``BENCH PASS`` or ``
        from 0 to 16 core cycles between the core edge after the camera edge that samples the eof of a 16-word
        frame and the address phase of the disable, with every transfer as early as the AHB-Lite master allows.
        When ``STATUS.busy`` first reads 0 the block must be written and retired, and when it reads 0 after the
-       flush exactly one index half must have been sent with its record and completed
+       flush exactly one index half must have been sent with its record and completed. Then a record is left
+       in an index half at position 1 of the ring of 2, ``CTRL.run`` is cleared and ``CTRL.flush`` closes the
+       half, which must not be written for 200 cycles. Writes of ``IDX_BLOCKS`` (1) and ``IDX_BASE`` must get
+       ERROR and keep their values, and once ``CTRL.run`` is set the half must go to ``IDX_BASE + 4``
      -
    * - release
      - stream 0 alone, its two slots held. In each trial a frame starts while both slots are held, on a camera
@@ -160,14 +163,33 @@ stream's camera is writing. A request to a stream that was read in the 8 cycles 
 sent no word for 2 us, must take exactly 7 cycles, because its FIFO is empty. At the end of every run
 ``STATUS.busy`` must be set if any ``CTRL.enable`` bit is.
 
-Three runs are seen to fail on hand-made faults kept in ``tests/cases/`` and given to ``tests/run_bench.sh`` with
-``--swap``. With ``swa_segment_late_flush.patch`` applied to ``rtl/swa_segment.sv`` the flush after a capture
-reset waits out the 16-cycle stop timer, and cam_reset fails because the frame 12 cycles after the short reset
-is not stored. With ``swa_cap_marker_when_full.patch`` applied to ``rtl/swa_cap.sv`` the abort marker is written
-only into a full FIFO, and release hangs after its overflow because the stream stores no further frame. With
-``swa_packer_pop_while_discarding.patch`` applied to ``rtl/swa_packer.sv`` the packer pops whenever it discards,
-with or without a word, and late_word fails because ``LOST`` counts the word that the capture reset cleared in the
-flush and the frame stored after the trials is numbered one too high.
+Hand-made faults kept in ``tests/cases/`` are given to ``tests/run_bench.sh`` with ``--swap``. On commit
+f8b3c6b they were run on the partition bench only, with these results:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - what it does
+     - partition runs that fail
+   * - ``swa_segment_late_flush.patch`` (``rtl/swa_segment.sv``)
+     - the flush after a capture reset waits out the 16-cycle stop timer
+     - cam_reset, which does not end within its 2 ms watchdog
+   * - ``swa_cap_marker_when_full.patch`` (``rtl/swa_cap.sv``)
+     - the abort marker is written only into a full FIFO
+     - overflow (the frame after the overflow numbered one high), release (no frame stored after its
+       overflow, ``sts_busy`` held) and cam_reset_window
+   * - ``swa_packer_pop_while_discarding.patch`` (``rtl/swa_packer.sv``)
+     - the packer pops a word whenever the segment discards, whether or not the FIFO shows one. The segment's
+       discard is now high whenever it is not processing, idle included
+     - all twelve, from the first block of each run
+   * - ``swa_stream_write_slot_at_capture_reset.patch`` (``rtl/swa_stream.sv``)
+     - a capture write goes to the other slot while ``fifo_reset_n`` is low
+     - all twelve, from beat 0 of the first block read
+
+The last two no longer isolate the late word of a disable flush or a capture reset during a read. They are
+too coarse to show that late_word or cam_reset_read is needed, and the top's runs were not repeated with any
+of the four.
 
 The partition's sign-off configuration plants ``tests/faults/fifo_pointer_binary_bit.patch`` as a fault that its
 design bench must catch, which is now the partition bench (see Partition bench). The top's bench catches it too.
@@ -242,6 +264,8 @@ Every run checks the following:
    * - sustained
      - whole-block frames at the camera's full rate, six blocks in four frames, read with 32-beat requests as
        the SSD reads them and released in order. The LBA ring of five wraps, and its LBAs carry into bit 28.
+       The stream always has a free slot, so every lone request, granted as it arrives, must give its first
+       beat at most 8 cycles after the request (5 nominal and 3 for the five beats read first).
        Its activity gives the partition's power figures: 18.1 mW at the typical corner and a static IR drop of
        0.042% in ``signoff run --only power,ir`` on commit 58ce8d8 (``build/signoff/pw2``), where the top's
        sustained run gave 14.2 mW. The camera sends at full rate for
@@ -267,7 +291,11 @@ Every run checks the following:
        through its eof, with the next frame stored under the following number. A reset of 2 cycles between
        frames counts nothing, and the 8-word frame after it is lost because its start was not seen. After a
        reset of one cycle, an 8-word frame that starts 4 cycles after the rise is lost and a frame that starts
-       12 cycles after the rise is stored
+       12 cycles after the rise is stored. Last, ``clk_cam`` stops, once between frames and once with two
+       words of a 300-word frame in the FIFO and a third in the input register, and ``rst_cam_n`` is low for
+       200 ns. ``sts_busy`` must fall within 100 core cycles and stay low for 2,000 with the clock stopped, and
+       ``LOST`` must count the cut frame. When the clock runs again no word of that frame may be stored, and
+       the next frames are stored under the following numbers
    * - cam_reset_read
      - the block of slot 1 held and read back in 32-beat requests while a frame of 1,000 words is written into
        slot 0. In the fourth burst of each read a capture reset falls at beat 3, 11, 19 or 27, and 1.2, 2.5,
@@ -305,7 +333,11 @@ Every run checks the following:
        cycle, the second only without that reset, and the third never. The frame stored last must take the
        number that follows the counted words
    * - cam_reset_window
-     - the 59 cases of section Capture-reset ECO bench, then 19 double cases. In each, both slots are held by
+     - 59 single cases, each printed as a table row with the move of ``LOST`` and the next stored frame's
+       number: a capture reset 0 to 8 core cycles after the camera edge that writes a frame's first word, at
+       four lags of that edge behind a core edge (36), in the last wait cycle and the first flush cycles of a
+       disable with the camera clock stopped (7), and 0 to 3 core cycles into a frame that follows a one-block
+       frame at once (16). Then 19 double cases. In each, both slots are held by
        two frames of 64 words and a frame of 1 to 12 words waits whole in the FIFO for a block time. The frame
        after it is cleared by a capture reset of one camera period that falls 5 camera periods and 1.0 to
        11.6 ns after its first word (5 cases), by a disable 4 to 8 camera cycles after its first word that is
@@ -313,8 +345,8 @@ Every run checks the following:
        and a capture reset 10 or 40 camera cycles after ``sts_overflow`` rises (2 cases). Both frames must take
        a number, and ``LOST`` must move by two, or by one after the disable
 
-``tests/run_bench.sh --design designs/swa_stream.json`` builds and runs it outside sign-off. On the RTL of commit
-3861c4f its twelve runs take 7.3 s together, the longest being cam_reset_window at 4.0 s. The nine runs of
+``tests/run_bench.sh --design designs/swa_stream.json`` builds and runs it outside sign-off. On commit 84a422d
+its twelve runs take 6.7 s together, the longest being cam_reset_window at 3.8 s. The nine runs of
 commit 06e77b0 took 3.5 s in sign-off, the longest being release at 0.9 s. With
 ``tests/faults/fifo_pointer_binary_bit.patch`` applied to a copy of the sources of commit 06e77b0,
 ``signoff run --only bench`` (run folder ``build/signoff/fault2``) fails short_frames, whose first error is a
@@ -326,13 +358,6 @@ depending on ``rd_req_ready``. The top's bench cannot check these pins, because 
 check fails a bench that reaches inside the design (item ``bench/inside``). With
 ``tests/cases/swa_retbuf_ready_high.patch`` applied to ``rtl/swa_retbuf.sv``, which holds ``rd_req_ready`` high,
 every run fails, because each of them holds two requests while it reads a block.
-
-A capture reset that disturbs the macros can write a capture beat into an announced block. With
-``tests/cases/swa_stream_write_slot_at_capture_reset.patch`` applied to ``rtl/swa_stream.sv``, a capture write
-that is still pending while the FIFO's core side is held in reset goes to the other slot. On commit 3861c4f
-cam_reset_read then fails on the held block (first error ``beat 74 of slot 1 reads 0x96640afd...``), and
-cam_reset_window on beat 511 of slot 1 in its pair cases, while the nine other runs that pass without the
-patch still pass.
 
 Mutants and coverage
 --------------------
@@ -387,60 +412,13 @@ Three mutants survive, within both bars:
 The three branches left out are the ``test_mode`` arms of the reset selection in ``swa_stream``, which no
 functional run reaches.
 
-A capture reset on an enabled stream whose clock runs does not count a frame whose first words are still in
-the FIFO when the reset arrives within three core cycles of the camera edge that wrote them, and a word shown
-in a disable's first flush cycle and cleared by a capture reset in the next goes uncounted too. Release 1.0.1
-keeps both against the capture-reset rule of :doc:`interface`. The fix is the ECO of :doc:`eco`, tested as
-below.
-
-Capture-reset ECO bench
-~~~~~~~~~~~~~~~~~~~~~~~
-
-The ECO's benches come from ``eco/bench.patch`` and were written from the specification before the fix. The
-partition bench gains the run ``cam_reset_window``, which drives a capture reset 0 to 8 core cycles after the
-camera edge that writes a frame's first word at four lags of that edge behind a core edge (36 start cases),
-in the last wait cycle and the first flush cycles after a disable with the camera clock stopped (7 flush
-cases), and 0 to 3 core cycles into a frame that follows a one-block frame at once (16 back-to-back cases).
-Each case checks the move of ``LOST`` and the number of the next stored frame and prints a table row. The
-trial of ``flush`` that expected a word cleared in the flush's second cycle to go uncounted now expects it
-counted, and so does the matching trial of the top's ``late_word``. The top's ``cam_reset`` ends with one start
-case, a reset 2 core cycles after the write, checked through ``STREAM 0`` ``LOST`` and the stored frame's index
-record, so the top keeps twelve runs.
-
-``make eco-bench-released`` runs those four runs with the ECO's benches on the released RTL, where each must
-fail. At commit 8de299c it gave:
-
-.. list-table::
-   :header-rows: 1
-
-   * - run
-     - on the released RTL
-   * - ``cam_reset_window`` (partition)
-     - 35 of 59 cases fail: every start case with the reset 0 to 3 core cycles after the write (16), the reset in
-       the wait's last cycle and in flush cycles 1 and 2 (3), and all 16 back-to-back cases, each with
-       ``LOST`` one short and the next frame number one low
-   * - ``flush`` (partition)
-     - fails at the changed trial, ``LOST`` 3 where 4 is expected
-   * - ``cam_reset`` (top)
-     - fails, ``LOST`` moved by 0 and the index record shows frame 8, where 1 and 9 are expected
-   * - ``late_word`` (top)
-     - fails, ``LOST`` moved by 0 and the index record shows frame 2, where 1 and 3 are expected
-
-On the ECO's RTL, ``signoff run signoff/swa_stream_eco.toml --only lock,design,bench,coverage,mutants -j 4``
-passed every run, with 27 of 30 mutants and 19 of 20 in control caught, 100% of lines (467) and 98.1% of
-branches (205 of 209, the four ``test_mode`` arms of the reset selection left out). A first draw with the
-bench before its last check caught 26 of 30 and left ``mode == IDLE`` held false in the load of
-``started_seen``. The ``flush`` run now ends with a capture reset between frames after a late word that came
-after its flush, which must count nothing, and that mutant fails there. Of the three surviving mutants of the
-whole draw, ``rst_core_n`` in the ``test_mode`` arm of the new reset selection answers to no functional run,
-and a block macro's write enable seen only in the other macro's read data is of the kind of the released
-survivor of ``A_REN``. The packer's pop while discarding (``swa_packer.sv`` line 33) stands as a miss of the
-ECO's bench. It differs from the ECO's RTL only when a frame's words span two flushes with the capture clock
-stopped twice, a corner for which the specification gives no outcome that the ECO meets (:doc:`eco`, section
-Windows that remain). The control survivor is the released one of
-``release_held``. On the top, ``signoff run signoff/swa_top_eco.toml --only lock,design,bench,coverage,mutants
--j 4`` passed with 30 of 30 and 20 of 20 mutants, 99.7% of lines and 98.6% of branches. The gate-level runs of
-the ECO's netlists are not made yet, since the layout ECO is not written.
+The capture-reset rule of :doc:`interface` is tested at both levels without history. In the partition bench,
+cam_reset_window resets at each core-cycle offset after a frame's first word, in a disable's wait and flush,
+after a one-block frame and with both slots held, and checks ``LOST`` and the next frame number in each case.
+cam_reset_read resets during read bursts and checks every beat of the held block, flush checks the late words
+of a disable with and without a reset, and cam_reset checks a stopped capture clock with the reset, where
+``sts_busy`` must fall. At the top, cam_reset and late_word check the same rules through ``LOST``, the index
+records and the stored frames. :doc:`eco` keeps the ECO's own files.
 
 Gate-level simulation and equivalence
 -------------------------------------
