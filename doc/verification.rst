@@ -374,43 +374,42 @@ counts lines and branches.
      - control
      - bar
    * - ``swa_stream``, partition bench
-     - 28 of 30
-     - 19 of 20
+     - 27 of 30 (one equivalent)
+     - 18 of 20
      - 26 of 30, 14 of 20
    * - ``swa_top``
      - 30 of 30
      - 20 of 20
      - 26 of 30, 14 of 20
 
-The partition's figures come from ``signoff run --only design,bench,coverage,mutants -j 4`` on commit 06e77b0
-(run folder ``build/signoff/pb4``), which also gave coverage of 100% of lines (439 of 439) and 98.4% of
-branches (189 of 192). The top's figures come from ``signoff run --only lock,design,bench,coverage,mutants`` on
-commit a5224c6, and ``signoff run --only bench,coverage,mutants`` on commit f2d7d2b gave the same, with
-coverage of 99.8% of lines and 99.0% of branches. The partition's own bench is its design bench, so the same
-figures bind at a release. Its first run with the new runs (commit 37cfd65, ``build/signoff/pb1``) caught 24 of
-30 and 18 of 20. The survivors were then
-answered by the latency check (``capture_behind`` inverted), the ``sts_active`` check, the reads of a filling
-slot (a block's first 32 beats left at limit zero), the reads of a held block while the next slot points at it
-(its limit overwritten by the beat count), and the late-word trials (a discard that pops with no word).
+The partition's figures come from ``signoff run --only design,bench,coverage,mutants -j 3`` on commit ec9a833
+(run folder ``build/so_stream2``), which also gave coverage of 99.2% of lines and 97.7% of branches, with the
+twelve runs at 5.5 s together in sign-off. The top's figures are those of commit a5224c6 and were not measured
+again on the current RTL. The partition's own bench is its design bench, so the same figures bind at a
+release.
 
-Three mutants survive, within both bars:
+Five mutants survive, within both bars:
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
-     - why no short test reaches it
-   * - ``frame`` bit 22 held at zero in the register's next value (all)
-     - the frame number must first pass 2^22 frames
-   * - ``A_REN`` of a block macro held high during writes (all)
-     - it changes only the macro's output after a write. The read register samples the output in the cycle
-       after a read, before the next write can reach it, so no beat ever carries the written data
+     - why no test catches it
+   * - ``rst_core_n`` in the ``test_mode`` arm of the reset selection of ``keep_reset_n`` held at one (all)
+     - no functional run sets ``test_mode``
+   * - ``we`` of one block macro held low in ``~we`` (all)
+     - it changes only the other macro's read data after a write, which no beat carries, as ``A_REN`` before
+   * - ``!entry_valid[0]`` held at one, and inverted, in ``new_prompt`` of u_retbuf (all, control)
+     - both change only whether a request granted on arrival starts with five beats or with
+       ``RETBUF_DEPTH`` - 1 while the FIFO holds 4 words or more. The bound of 8 cycles on lone requests in
+       sustained did not catch them, and a test that does is still to be written
    * - ``slot_held[rel_slot_q]`` held at one in ``release_held`` (control)
      - a release then also clears the limit of a slot that holds no announced block. u_cpl releases only
        slots whose block it has retired, and :doc:`interface` does not define a release of any other slot
 
-The three branches left out are the ``test_mode`` arms of the reset selection in ``swa_stream``, which no
-functional run reaches.
+Of the branches left out, three are the ``test_mode`` arms of the reset selection in ``swa_stream``, which no
+functional run reaches. The other two are the ``reset_open`` arms in ``swa_segment``, which no run has reached
+yet.
 
 The capture-reset rule of :doc:`interface` is tested at both levels without history. In the partition bench,
 cam_reset_window resets at each core-cycle offset after a frame's first word, in a disable's wait and flush,
