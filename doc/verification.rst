@@ -184,12 +184,11 @@ f8b3c6b they were run on the partition bench only, with these results:
        discard is now high whenever it is not processing, idle included
      - all twelve, from the first block of each run
    * - ``swa_stream_write_slot_at_capture_reset.patch`` (``rtl/swa_stream.sv``)
-     - a capture write goes to the other slot while ``fifo_reset_n`` is low
-     - all twelve, from beat 0 of the first block read
+     - a capture write goes to the other slot while ``cam_live`` is low
+     - cam_reset_read (``beat 76 of slot 1`` wrong) and cam_reset_window (``beat 511 of slot 1`` wrong)
 
-The last two no longer isolate the late word of a disable flush or a capture reset during a read. They are
-too coarse to show that late_word or cam_reset_read is needed, and the top's runs were not repeated with any
-of the four.
+The packer's fault no longer isolates the late word of a disable flush, so it does not show that late_word is
+needed. The top's runs were not repeated with any of the four.
 
 The partition's sign-off configuration plants ``tests/faults/fifo_pointer_binary_bit.patch`` as a fault that its
 design bench must catch, which is now the partition bench (see Partition bench). The top's bench catches it too.
