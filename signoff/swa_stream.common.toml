@@ -76,6 +76,7 @@ reason = "the capture side's own view of the enable back into the core domain th
 [[crossing]]
 scheme = "qualified"
 from = ["u_fifo.bank_word"]
+to = ["u_packer.*", "u_fifo.*", "u_segment.*"]
 reason = "FIFO words, held from their write until the synchronized write pointer shows them to the read side; the four oldest reach the packer's beat registers, the read pointer and the segment's drop control through the head multiplexers, each only when the pointer counts them"
 
 # The capture reset clears no register that the FIFO or core logic reads. Each catcher below holds a short
