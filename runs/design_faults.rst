@@ -77,3 +77,104 @@ Tests on the RTL before the fixes
        request held to 10 cycles in every run
      - ``uncontended request at 0x00200 returned its first beat after 15 cycles, expected 7 to 10 (its camera
        writing)``; 50 of 100 such requests over 10 cycles
+
+Tests on the fixed RTL
+----------------------
+
+On the RTL of commit dc6efe8 every run of both benches passes (``tests/run_bench.sh``; partition twelve runs in
+6.7 s, top twelve runs in about 23 s). The top's ``fetch`` run gives its first beat in 9 cycles where it gave
+15, and the worst uncontended request over all twelve runs takes 10 cycles (``overflow`` and ``release``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before (3861c4f)
+     - after (dc6efe8)
+   * - ``fetch_latency_cycles``, every uncontended request
+     - 15 (50 of 100 reads of a writing stream over 10)
+     - 10
+   * - ``sustained_mbps``
+     - 1188.0
+     - 1188.0
+   * - partition lines, branches
+     - 100%, 98.1%
+     - 99.2%, 97.7%
+   * - partition mutants, all and control
+     - 27 of 30, 19 of 20
+     - 27 of 30, 18 of 20
+   * - top lines, branches
+     - 99.7%, 98.6%
+     - TOP_COV
+   * - top mutants, all and control
+     - 30 of 30, 20 of 20
+     - TOP_MUT
+
+Surviving mutants stand as misses of the benches: ``new_prompt`` in u_retbuf (``!entry_valid[0]`` held at 1,
+and inverted), which changes only the read-ahead of a request granted while another is queued, a case whose
+start the specification leaves to the capture writes; the test-mode arm of ``keep_reset_n``; a block macro's
+write enable seen only in the other macro's read data; and ``release_held`` in u_segment, as before.
+
+Layout trial
+------------
+
+To judge the layout before the release run, the partition was built from the RTL of commit e81326f with the
+committed flow (``make LEVEL=swa_stream NUM_THREADS=6 gds final-report eco-report abstract``, 30 minutes), the
+sign-off command was run on it without ``--release``, and the top was built on its views through routing and
+its final report. The figures are not a sign-off. The partition's sign-off gave:
+
+.. code-block:: text
+
+   FAIL  crossings    7 of 8 items passed
+           fail qualified/u_fifo.bank_word: scan_out[0] takes u_fifo.bank_word with no select, enable or clock gate ...
+   FAIL  slack        41 of 42 items passed
+           fail setup/func/slow_1p08V_125C: -0.007282 ns (at least 0), cfg_enable to u_segment/enable_q$_DFF_PN0_/D
+   SIGNOFF FAIL swa_stream (not signed off): 28 passed; failed: crossings, slack, rebuilt, record
+
+The crossing entry of the FIFO words lost its list of destinations with the new read side, so the capture
+domain's chain into ``scan_out`` fell under it. With the destinations named (packer, FIFO read side, segment)
+``--only crossings`` passes 8 of 8 on the same database. The setup miss is the port register of ``cfg_enable``:
+a hold delay cell (0.60 ns) and an input buffer ``sg13g2_buf_1`` driving 82 fF to ``enable_q`` take 1.07 ns
+after the 7.76 ns input budget. The flow's partition ECO sizes only the drivers into the macros, so the release
+run must size or move that buffer. ``rebuilt`` and ``record`` fail because the hand-off views and
+``runs/signoff.csv`` are release 1.0.1's (synthesis 12,734 cells against 12,473, power 17.3 mW against 18.1).
+DRC, LVS, antennas, routing, gatesim, electrical, IR drop (0.043%) and every other check pass. The flow's
+report also lists four registers over the fanout limit of 8 (``u_segment/write_data[111]`` 13, three bits of
+``u_crc/state`` 9), which the sign-off's electrical check passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, stage
+     - cells
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+   * - swa_stream, placement
+     - 15,362
+     - 0.000
+     - 0.000
+     - -0.417 (ideal clocks)
+   * - swa_stream, final, slow
+     - 69,178 with fill
+     - -0.049
+     - -0.049
+     - +0.109
+   * - swa_top, placement
+     - 18,841
+     - 0.000
+     - 0.000
+     - -0.444 (ideal clocks)
+   * - swa_top, routed before its ECO stage, slow
+     - 503,200 with fill
+     - -0.475
+     - -10.892
+     - -0.174
+   * - swa_top, routed before its ECO stage, fast
+     - 
+     - 0.000
+     - 0.000
+     - -0.082
+
+The top's misses before its ECO stage are AHB-Lite inputs into ``u_ahb/read_select`` (``ahb_htrans[1]``,
+``ahb_haddr[5]``, -0.48 to -0.43 ns), the kind that the ECO stage repaired in release 1.0 (:doc:`top_eco_repair`), and hold paths inside the command branch. TOP_ECO

@@ -401,3 +401,19 @@ partitions).
 ``signoff.csv`` holds the figures of the sign-off runs of build G with ``--record``, the partition's at commit
 121fd75 and the top's from the same run (recorded although the run failed on ``rebuilt``); the release runs
 at commit 1cc7fb3 and build H compared their figures with it.
+   * - swa_stream, layout trial of the design-fault fixes, commit e81326f (:doc:`design_faults`)
+     - sign-off without ``--release``: 28 checks pass; crossings (entry fixed after), slack, rebuilt, record fail
+     - -0.007 (sign-off), -0.049 (flow report)
+     - -0.007
+     - +0.010 (fast)
+     - not read
+     - 0 router violations; sign-off DRC clean on the main rules
+     - 934,116
+   * - swa_top on those views, commit e81326f, routed before its ECO stage (:doc:`design_faults`)
+     - routing and final report
+     - -0.475
+     - -10.892
+     - -0.174 (slow), -0.082 (fast)
+     - not read
+     - not read
+     - not read
