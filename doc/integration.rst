@@ -318,8 +318,9 @@ Open items
 ----------
 
 Release 1.0.1 is commit 42de674: ``make signoff`` with ``--release`` from a clean checkout of it (build H, run
-record *Build H: release 1.0.1*) gives SIGNOFF PASS at both levels. The items below remain open; each is also
-listed in the README, section Open.
+record *Build H: release 1.0.1*) gives SIGNOFF PASS at both levels, and its views are the ones in ``handoff/``.
+The RTL on main differs from it and is not yet laid out. The items below remain open; each is also listed in
+the README, section Open.
 
 .. list-table::
    :header-rows: 1
@@ -330,13 +331,15 @@ listed in the README, section Open.
      - figure
      - run
      - cause
-   * - frame count after a capture reset
-     - every frame that a reset drops is counted in ``LOST`` and takes a number
-     - a reset within three core cycles of a frame's first camera edge, or in the cycle after a word shows in
-       a flush's first cycle, is not counted
-     - ``make eco-bench-released`` (:doc:`verification`)
-     - Release 1.0.1 keeps the released RTL. The fix is the capture-reset ECO (:doc:`eco`), whose RTL and bench
-       pass at RTL level; its layout ECO and new views are not made yet.
+   * - design faults of release 1.0.1
+     - :doc:`interface`
+     - a shortened ring written past its end, a stop sequence that can leave a block unwritten or unindexed, a
+       capture reset that changes core registers between clock edges, two dropped frames counted as one, a
+       capture reset up to about 8.5 core cycles (82.8 ns) after the camera edge that writes a frame's first word
+       into the FIFO left uncounted, and stream reads of up to 16 cycles while the camera writes
+     - run record *Design faults: bench runs before and after the fixes*
+     - The RTL on main fixes all six. Both levels are to be laid out again from it and signed off; until then
+       the hand-off views are release 1.0.1's.
    * - DRC of the top with the kit's extra rules and density
      - clean
      - not run

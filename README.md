@@ -21,19 +21,20 @@ capture-reset rule, and uncontended stream reads that took up to 16 cycles while
 now moves a beat per cycle). Both levels will be laid out again from this RTL in one new run and signed off
 under `--release`; until then the layout figures below are those of release 1.0.1 (commit 42de674, build H,
 run record *Build H: release 1.0.1*) and do not describe the current RTL. The column "current RTL" gives the
-figures measured on the RTL of commit CURRENT_COMMIT by the function runs of the sign-off command (`--only
-lock,design,bench,coverage,mutants`) and by the partition's placement.
+figures measured on the RTL of commit dc6efe8 by the function runs of the sign-off command (`--only
+lock,design,bench,coverage,mutants`), and by a layout trial of the partition that is not a sign-off (run record
+*Design faults: bench runs before and after the fixes*, section Layout trial).
 
 | target | limit | release 1.0.1 (build H) | current RTL |
 |---|---|---|---|
-| sustained capture rate (`bench_sustained_mbps`) | at least 1188 MB/s | 1188 | SUSTAINED |
-| uncontended fetch latency, every request that finds the router idle | at most 10 cycles | 9, counted only for streams whose camera had been idle for 2 us; 16 with the camera writing | FETCH |
-| swa_stream mutants, own bench | 85% of 30, 70% of 20 control | 28 of 30, 19 of 20 | STREAM_MUT |
-| swa_stream coverage | 90% | lines 100%, branches 98.4% | STREAM_COV |
+| sustained capture rate (`bench_sustained_mbps`) | at least 1188 MB/s | 1188 | 1188 |
+| uncontended fetch latency, every request that finds the router idle | at most 10 cycles | 9, counted only for streams whose camera had been idle for 2 us; 16 with the camera writing | 10 (9 in the `fetch` run of reads while the camera writes) |
+| swa_stream mutants, own bench | 85% of 30, 70% of 20 control | 28 of 30, 19 of 20 | 27 of 30, 18 of 20 |
+| swa_stream coverage | 90% | lines 100%, branches 98.4% | lines 99.2%, branches 97.7% |
 | swa_top mutants, own bench | 85% of 30, 70% of 20 control | 30 of 30, 20 of 20 | TOP_MUT |
 | swa_top coverage | 90% | lines 99.7%, branches 98.6% | TOP_COV |
-| swa_stream setup and hold slack | at least 0 | +0.182 ns (slow, max RC), +0.035 ns (fast, min RC) | STREAM_SLACK |
-| swa_stream DRC, LVS, antennas, routing | clean | clean; DRC on the kit's main rules | STREAM_DRC |
+| swa_stream setup and hold slack | at least 0 | +0.182 ns (slow, max RC), +0.035 ns (fast, min RC) | -0.007 ns (slow, max RC; `cfg_enable` port register), +0.010 ns (fast); layout trial, not signed off |
+| swa_stream DRC, LVS, antennas, routing | clean | clean; DRC on the kit's main rules | clean on the main rules; layout trial |
 | swa_stream static IR drop | at most 2.0% | 0.042% (estimate, supplies ideal at the TopMetal1 pins) | not run |
 | swa_stream die area goal | at most 1,730,000 um2 | 1,688,510 um2 | unchanged outline |
 | swa_top setup and hold slack, both modes | at least 0 | +0.138 ns (slow, max RC), +0.084 ns (fast, min RC) | not run |
@@ -48,8 +49,8 @@ lock,design,bench,coverage,mutants`) and by the partition's placement.
 | idle standard-cell power | at most 15% of sustained | 9.2% (6.030 mW idle, typical; estimate) | not run |
 | scan shift through every chain | every chain | 48 chains, 18,948 flops, longest 478 | not run |
 | trace against the sky130 reference | every cycle equal | 15,338 cycles, every port equal | not run |
-| placed cells, all levels | 77,000 within 10% | 78,959 (4 x 15,145 + 18,379) | STREAM_CELLS |
-| four-state, RTL and final netlists | no control output unknown | passes | RTL only: FOUR_STATE |
+| placed cells, all levels | 77,000 within 10% | 78,959 (4 x 15,145 + 18,379) | partition 15,362 at placement in the layout trial (build H: 15,145); the top not counted |
+| four-state, RTL and final netlists | no control output unknown | passes | RTL passes (`make four-state`, commit dc6efe8); netlists not run |
 
 Power of the sustained workload on release 1.0.1 is 18.1 mW for a partition on its own bench and 89.3 mW for the
 whole block (typical corner). IR drop and power rest on the typical corner with supplies held ideal at the pins,
