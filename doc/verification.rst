@@ -377,17 +377,16 @@ counts lines and branches.
      - 18 of 20
      - 26 of 30, 14 of 20
    * - ``swa_top``
-     - 30 of 30
-     - 20 of 20
+     - 29 of 30
+     - 18 of 20
      - 26 of 30, 14 of 20
 
-The partition's figures come from ``signoff run --only design,bench,coverage,mutants -j 3`` on commit ec9a833
-(run folder ``build/so_stream2``), which also gave coverage of 99.2% of lines and 97.7% of branches, with the
-twelve runs at 5.5 s together in sign-off. The top's figures are those of commit a5224c6 and were not measured
-again on the current RTL. The partition's own bench is its design bench, so the same figures bind at a
-release.
+The figures come from ``signoff run --only lock,design,bench,coverage,mutants`` on commit dc6efe8, which also
+gave coverage of 99.2% of lines and 97.7% of branches in the partition and 99.5% and 98.7% at the top, with
+``bench_max_fetch_latency_cycles`` 10 and ``bench_sustained_mbps`` 1188. The partition's own bench is its
+design bench, so the same figures bind at a release.
 
-Five mutants survive, within both bars:
+Five mutants of the partition survive, within both bars:
 
 .. list-table::
    :header-rows: 1
@@ -405,6 +404,11 @@ Five mutants survive, within both bars:
    * - ``slot_held[rel_slot_q]`` held at one in ``release_held`` (control)
      - a release then also clears the limit of a slot that holds no announced block. u_cpl releases only
        slots whose block it has retired, and :doc:`interface` does not define a release of any other slot
+
+At the top, three survive: ``outstanding < PROMPT_LEAD`` held at one in u_stream0's u_retbuf and
+``head_prompt`` held at zero in u_stream1's, which change only the read-ahead of a request granted on arrival
+as above, and ``mode == FLUSH`` held at zero in the partition's ``busy``, which differs only in a flush cycle
+that holds no word, no block and no capture-reset drop. No test catches them yet.
 
 Of the branches left out, three are the ``test_mode`` arms of the reset selection in ``swa_stream``, which no
 functional run reaches. The other two are the ``reset_open`` arms in ``swa_segment``, which no run has reached

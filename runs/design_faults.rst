@@ -105,15 +105,18 @@ On the RTL of commit dc6efe8 every run of both benches passes (``tests/run_bench
      - 27 of 30, 18 of 20
    * - top lines, branches
      - 99.7%, 98.6%
-     - TOP_COV
+     - 99.5%, 98.7%
    * - top mutants, all and control
      - 30 of 30, 20 of 20
-     - TOP_MUT
+     - 29 of 30, 18 of 20
 
 Surviving mutants stand as misses of the benches: ``new_prompt`` in u_retbuf (``!entry_valid[0]`` held at 1,
 and inverted), which changes only the read-ahead of a request granted while another is queued, a case whose
 start the specification leaves to the capture writes; the test-mode arm of ``keep_reset_n``; a block macro's
-write enable seen only in the other macro's read data; and ``release_held`` in u_segment, as before.
+write enable seen only in the other macro's read data; and ``release_held`` in u_segment, as before. At the top
+the survivors are ``outstanding < PROMPT_LEAD`` held at 1 in u_stream0's u_retbuf and ``head_prompt`` held at 0
+in u_stream1's, of the same start rule, and ``mode == FLUSH`` held at 0 in the partition's ``busy``, which
+differs only in a cycle of a flush that holds no word, block or drop of a capture reset.
 
 Layout trial
 ------------

@@ -31,8 +31,8 @@ lock,design,bench,coverage,mutants`), and by a layout trial of the partition tha
 | uncontended fetch latency, every request that finds the router idle | at most 10 cycles | 9, counted only for streams whose camera had been idle for 2 us; 16 with the camera writing | 10 (9 in the `fetch` run of reads while the camera writes) |
 | swa_stream mutants, own bench | 85% of 30, 70% of 20 control | 28 of 30, 19 of 20 | 27 of 30, 18 of 20 |
 | swa_stream coverage | 90% | lines 100%, branches 98.4% | lines 99.2%, branches 97.7% |
-| swa_top mutants, own bench | 85% of 30, 70% of 20 control | 30 of 30, 20 of 20 | TOP_MUT |
-| swa_top coverage | 90% | lines 99.7%, branches 98.6% | TOP_COV |
+| swa_top mutants, own bench | 85% of 30, 70% of 20 control | 30 of 30, 20 of 20 | 29 of 30, 18 of 20 |
+| swa_top coverage | 90% | lines 99.7%, branches 98.6% | lines 99.5%, branches 98.7% |
 | swa_stream setup and hold slack | at least 0 | +0.182 ns (slow, max RC), +0.035 ns (fast, min RC) | -0.007 ns (slow, max RC; `cfg_enable` port register), +0.010 ns (fast); layout trial, not signed off |
 | swa_stream DRC, LVS, antennas, routing | clean | clean; DRC on the kit's main rules | clean on the main rules; layout trial |
 | swa_stream static IR drop | at most 2.0% | 0.042% (estimate, supplies ideal at the TopMetal1 pins) | not run |
