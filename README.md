@@ -85,6 +85,13 @@ Generated files go to `build/`. Nothing in it is committed.
 - The current RTL is not laid out. Still to do for the next release: both levels to GDS from a clean checkout
   (`make signoff` with `--release`), SIGNOFF PASS at both levels, every own script, the gate-level runs of the
   new tests on the final netlists, and new hand-off views (`handoff/` holds release 1.0.1's).
+- The layout trial of the current partition misses setup by 0.007 ns at the slow corner on the port register
+  of `cfg_enable` (a hold delay cell and an `sg13g2_buf_1` driving 82 fF), and the flow reports four registers
+  over a fanout of 8. The release run must fix both (run record *Design faults: bench runs before and after
+  the fixes*, section Layout trial).
+- Surviving mutants, within the bars, have no test yet: the read-ahead of a request granted on arrival in
+  u_retbuf (two in the partition, two at the top), the partition's `busy` in a flush cycle that holds nothing,
+  and three of earlier releases (document *Verification*, section Mutants and coverage).
 - Release 1.0.1 misses the capture-reset rule of document *Interface*: a capture reset up to about 8.5 core
   cycles (82.8 ns) after the camera edge that writes a frame's first word into the FIFO leaves the frame
   uncounted in `LOST` and without a number. It also has the other five faults above. The current RTL fixes
