@@ -90,8 +90,9 @@ Generated files go to `build/`. Nothing in it is committed.
   over a fanout of 8. The release run must fix both (run record *Design faults: bench runs before and after
   the fixes*, section Layout trial).
 - Surviving mutants, within the bars, have no test yet: the read-ahead of a request granted on arrival in
-  u_retbuf (two in the partition, two at the top), the partition's `busy` in a flush cycle that holds nothing,
-  and three of earlier releases (document *Verification*, section Mutants and coverage).
+  u_retbuf (two in the partition, two at the top) and the partition's `busy` in a flush cycle that holds
+  nothing. Three more answer to no functional run or beat: the `test_mode` arm of `keep_reset_n`, a block
+  macro's write enable and `release_held` (document *Verification*, section Mutants and coverage).
 - Release 1.0.1 misses the capture-reset rule of document *Interface*: a capture reset up to about 8.5 core
   cycles (82.8 ns) after the camera edge that writes a frame's first word into the FIFO leaves the frame
   uncounted in `LOST` and without a number. It also has the other five faults above. The current RTL fixes
