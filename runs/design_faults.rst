@@ -180,4 +180,16 @@ report also lists four registers over the fanout limit of 8 (``u_segment/write_d
      - -0.082
 
 The top's misses before its ECO stage are AHB-Lite inputs into ``u_ahb/read_select`` (``ahb_htrans[1]``,
-``ahb_haddr[5]``, -0.48 to -0.43 ns), the kind that the ECO stage repaired in release 1.0 (:doc:`top_eco_repair`), and hold paths inside the command branch. TOP_ECO
+``ahb_haddr[5]``, -0.48 to -0.43 ns), the kind that the ECO stage repaired in release 1.0 (:doc:`top_eco_repair`), and hold paths inside the command branch. The top's ECO stage then ran on the trial (``make LEVEL=swa_top
+NUM_THREADS=8 eco eco-report``, 52 minutes) and left:
+
+.. code-block:: text
+
+   eco func slow_1p08V_125C: cells 503404, utilization 50.9%, WNS -0.438 ns, TNS -1.193 ns, worst hold 0.138 ns
+   eco func fast_1p32V_m40C: cells 503404, utilization 50.9%, WNS 0.000 ns, TNS 0.000 ns, worst hold -0.072 ns
+
+The worst setup path runs from ``ahb_hready`` into ``u_ahb/clone_1__2963_``, then ``ahb_haddr[5]`` into
+``u_ahb/file_term[0]``, ``read_wait`` and ``read_select`` (-0.12 to -0.08 ns), and the hold misses are fetch
+address inputs into ``u_router/req_addr`` (-0.07 ns). The address phase's refusal logic in u_ahb gained the
+index ring's term and ``STATUS`` the ``busy`` bit, so these paths are the first to read in the release run; it
+was not diagnosed further here.

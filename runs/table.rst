@@ -417,3 +417,11 @@ at commit 1cc7fb3 and build H compared their figures with it.
      - not read
      - not read
      - not read
+   * - swa_top trial after its ECO stage, commit e81326f (:doc:`design_faults`)
+     - ECO stage and its report
+     - -0.438
+     - -1.193
+     - -0.072 (fast)
+     - not read
+     - not read
+     - not read

@@ -87,7 +87,8 @@ Generated files go to `build/`. Nothing in it is committed.
   new tests on the final netlists, and new hand-off views (`handoff/` holds release 1.0.1's).
 - The layout trial of the current partition misses setup by 0.007 ns at the slow corner on the port register
   of `cfg_enable` (a hold delay cell and an `sg13g2_buf_1` driving 82 fF), and the flow reports four registers
-  over a fanout of 8. The release run must fix both (run record *Design faults: bench runs before and after
+  over a fanout of 8. The top built on that partition misses setup by 0.438 ns after its ECO stage on
+  AHB-Lite inputs into u_ahb and hold by 0.072 ns on fetch address inputs. The release run must fix these (run record *Design faults: bench runs before and after
   the fixes*, section Layout trial).
 - Surviving mutants, within the bars, have no test yet: the read-ahead of a request granted on arrival in
   u_retbuf (two in the partition, two at the top) and the partition's `busy` in a flush cycle that holds
