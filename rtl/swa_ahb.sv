@@ -99,6 +99,7 @@ module swa_ahb (
   logic       refused;
   logic       early;
   logic       bad;
+  logic       read_ok;
 
   assign start        = hsel & htrans[1] & hready;
   assign resume       = data_wait & core_rst_n;
@@ -114,6 +115,8 @@ module swa_ahb (
                         | (index_stream & (enable_next[index_n] | stream_holds[index_n]));
   assign early        = (index == REG_ID) || (index == REG_STATUS);
   assign bad          = ~index_ok | ~MAPPED[index] | (index_write & (~WRITABLE[index] | refused));
+  // a read needs no refusal term, which keeps the word select two gates shorter from haddr
+  assign read_ok      = index_ok & MAPPED[index] & ~index_write;
 
   // read data
   // The address phase registers a one-hot word select. The first data phase cycle, a wait state, reads the
@@ -194,14 +197,17 @@ module swa_ahb (
       commit      <= 1'b0;
     end else begin
       commit    <= decide & ~bad & index_write;
-      read_wait <= decide & ~bad & ~index_write;
+      read_wait <= decide & read_ok;
       if (read_wait) begin
         read_word <= file_word;
       end
       for (int w = 0; w < 64; w++) begin
-        read_select[w] <= decide & ~bad & ~index_write & (index == 6'(w));
+        read_select[w] <= decide & read_ok & (index == 6'(w));
       end
-      if (start) begin
+      // The address phase is taken in every cycle in which the slave is ready, which includes every start,
+      // so that the clock gate of these registers is enabled by hreadyout and not by the AHB inputs. They are
+      // read only under commit or resume.
+      if (hreadyout) begin
         data_write <= hwrite;
         data_ok    <= (haddr[15:8] == 8'd0) && (haddr[1:0] == 2'd0) && (hsize == 3'd2);
         data_index <= haddr[7:2];

@@ -1,3 +1,5 @@
+# setup slack that hold repair must leave, which a level whose routed timing is final can raise
+set hold_setup_margin 0.0
 source flow/$::env(LEVEL)/setup.tcl
 foreach file [glob flow/lib/*.tcl] {
   source $file
@@ -51,7 +53,7 @@ if {[info exists macro_hold_uncertainty]} {
   set macro_clock_pins [get_pins -of_objects [get_cells -hier -filter "ref_name =~ RM_IHPSG13*"] -filter "direction == input && is_clock"]
   set_clock_uncertainty -hold $macro_hold_uncertainty $macro_clock_pins
 }
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
 if {[llength $macro_clock_pins]} {
   unset_clock_uncertainty -hold $macro_clock_pins
 }

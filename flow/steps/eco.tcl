@@ -357,6 +357,43 @@ proc eco_delay_scan_hops {} {
   puts "eco: $hops scan hops under $scan_hold_margin ns of hold slack delayed"
 }
 
+# Hold repair left the top's fetch address inputs at -0.07 ns (RSZ-0064) at commit e81326f. A register's D
+# pin still under the margin gets a delay cell beside it where its setup slack covers the cell's slow delay
+# of about 0.6 ns (sd3) or 0.3 ns (sd1).
+proc eco_delay_hold_misses {margin} {
+  global dbu
+  set found {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
+                      -slack_max $margin] {
+    set pin [$path_end pin]
+    if {![catch {get_property $pin lib_pin_name} name] && $name eq "D"} {
+      lappend found [get_full_name $pin]
+    }
+  }
+
+  # The slacks are all read before the first cell goes in, since a change to the graph invalidates the
+  # path ends found above.
+  set cells {}
+  set left 0
+  foreach name $found {
+    set setup [expr {1e9 * [[lindex [find_timing_paths -to [get_pins $name] -path_delay max] 0] slack]}]
+    if {$setup > 1.5} {
+      lappend cells $name sg13g2_dlygate4sd3_1
+    } elseif {$setup > 0.6} {
+      lappend cells $name sg13g2_dlygate4sd1_1
+    } else {
+      incr left
+    }
+  }
+  foreach {name cell} $cells {
+    set pin [get_pins $name]
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found_xy x y
+    insert_buffer -load_pins $pin -buffer_cell $cell \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name holdmiss
+  }
+  puts "eco: [expr {[llength $cells] / 2}] data pins under $margin ns of hold slack delayed, $left without the setup slack for it"
+}
+
 # Each driver of an SRAM input over macro_input_slew takes the next size of its own family, and no buffer
 # is added.
 proc eco_size_macro_drivers {} {
@@ -589,6 +626,7 @@ if {!$repair_on_routes} {
   eco_size_slow_drivers $setup_margin
   eco_size_gating_paths $gating_margin
   eco_repair repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0
+  eco_delay_hold_misses $hold_margin
   eco_delay_scan_hops
   eco_size_macro_drivers
   eco_route
@@ -631,6 +669,7 @@ if {!$repair_on_routes} {
     # round did, so slow drivers are sized up to the first round's margin.
     eco_size_slow_drivers $setup_margin
     eco_repair repair_timing -hold -hold_margin $final_hold_margin -setup_margin 0.0
+    eco_delay_hold_misses $final_hold_margin
     eco_delay_scan_hops
     eco_size_macro_drivers
     eco_route

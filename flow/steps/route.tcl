@@ -2,6 +2,8 @@
 set slew_margin 0
 set cap_margin 0
 set repair_fresh_routes 0
+# setup slack that hold repair must leave, which a level whose routed timing is final can raise
+set hold_setup_margin 0.0
 
 source flow/$::env(LEVEL)/setup.tcl
 foreach file [glob flow/lib/*.tcl] {
@@ -44,7 +46,7 @@ unset_case_analysis [get_ports scan_en]
 # a net into one of them (RSZ-3006).
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_gate_cloning
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
 detailed_placement
 global_route -congestion_iterations 100 -congestion_report_file $out/8_route.congestion.rpt -verbose
 estimate_parasitics -global_routing

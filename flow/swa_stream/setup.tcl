@@ -43,6 +43,9 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 # clock pins take 0.05 ns more hold uncertainty than the constraints give, during the repair only.
 set setup_margin 0.05
 set hold_margin 0.05
+# The partition's ECO sizes only the SRAM drivers, so its routed timing is final and hold repair keeps
+# setup slack. A 0.6 ns hold cell on cfg_enable took all of it at commit e81326f (-0.007 ns at sign-off).
+set hold_setup_margin 0.05
 set macro_hold_uncertainty 0.1
 
 # routing
