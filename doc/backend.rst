@@ -74,7 +74,9 @@ After the tree the SDC is read again with ``::clock_tree_built`` set, since the 
 mean clock arrival of the built tree. ``scan_en`` is then released from case analysis for the repair, so that
 the stitched chains, which only mode shift times, get hold repair and the enable gets a buffer tree. Setup
 is repaired with a margin of 0.05 ns and hold at both corners with a margin of 0.1 ns, because the macros'
-hold time grows with the sharp slews of the extracted wires.
+hold time grows with the sharp slews of the extracted wires. In the partition, hold repair here and on the
+global routes must leave 0.05 ns of setup slack, because the partition's ECO changes no port path. A 0.6 ns hold
+cell had taken all the slack of ``cfg_enable``'s port register in the trial of commit e81326f.
 
 At the top each partition's root gate stands in the middle region 45 um in front of the partition's
 ``clk_core`` pin, and the command gate at the centre of the registers that it clocks. The tree builder leaves
@@ -148,8 +150,11 @@ the build of commit 303402f).
 Flat timing across the levels counts the input budgets from that mean, and three AHB input paths that passed
 the top's sign-off had missed it by 0.032 ns. The level's own constraints are read again for its report. A cell on a path under that margin whose output slew exceeds 1.0 ns
 takes the next size, or a buf_4 beside it where the kit has no larger size. Hold is repaired with 0.1 ns of
-margin, every scan hop (Q to SCD) under 0.15 ns of hold slack gets a delay cell beside its SCD pin, and the
-drivers of SRAM inputs are sized as in the partition. The second round extracts the first round's routes and
+margin, every scan hop (Q to SCD) under 0.08 ns of hold slack gets a delay cell beside its SCD pin, and the
+drivers of SRAM inputs are sized as in the partition. Hold repair can leave a few endpoints under its margin
+(RSZ-0064), as it left the fetch address inputs into ``u_router/req_addr`` at -0.072 ns in that trial. Each
+register data pin so left gets a delay cell beside it, dlygate4sd3 where its setup slack exceeds 1.5 ns and
+dlygate4sd1 where it exceeds 0.6 ns. The second round extracts the first round's routes and
 repeats the sizing, hold and scan-hop steps with margins of 0.05 ns for setup and 0.08 ns for hold, and sizes
 slow drivers on paths under the first round's 0.2 ns, so that few nets are routed again. A third round, the
 same as the second, runs only where the second round's extraction still shows a setup or hold miss or an SRAM

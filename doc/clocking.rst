@@ -265,7 +265,11 @@ beat one cycle after the queue has emptied. ``fetch_rsp_valid`` keeps the gate o
 equal to copies taken in every cycle. The first version opened the AHB gate in the address phase straight from
 ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready``. With the 5.3 ns input budget counted from the clock tree,
 that enable reached the gate 1.2 ns after the gate's clock at the tree stage of commit dadff91, and setup repair
-buffered the decode net into a 1.5 ns miss on ``hreadyout``.
+buffered the decode net into a 1.5 ns miss on ``hreadyout``. The address-phase copies that resume and commit
+read (``data_write``, ``data_ok``, ``data_index``) are eight registers, so synthesis gives them a gate of their
+own. They load in every cycle in which ``hreadyout`` is high, which includes every transfer start, so that this
+gate is enabled by a register as well. Loaded only on a start, they put the AHB inputs on that gate's enable,
+and the layout trial of commit e81326f missed its gating check by 0.438 ns.
 
 The registers left on the free clock must sample every cycle or open a gate: ``req_valid``, ``q_valid``,
 ``fetch_req_ready``, ``req_ready_q``, ``fetch_rsp_valid``, ``cpl_seen`` and ``cpl_ready`` in u_router, and

@@ -493,7 +493,7 @@ The figures come from ``make -k scripts`` on build G, ``make signoff`` at commit
 signoff at commit 121fd75*), which gave the same figures as build F. The cell count takes each level's ``5_place.odb`` for the cells
 at global placement and names every later cell by the instance name or cell that its stage gives it, such as
 ``clkbuf_`` and ``clkload`` from the clock tree builder, ``clkdelay`` and ``clkbalance`` for balance delay,
-``hold`` and ``scanhold`` for hold repair and ``ANTENNA_`` for diodes. A cell that no stage names fails the
+``hold``, ``holdmiss`` and ``scanhold`` for hold repair and ``ANTENNA_`` for diodes. A cell that no stage names fails the
 count.
 
 The flow's SPEF and the sign-off command's extraction use the same rules and via resistances. The sign-off

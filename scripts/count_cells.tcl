@@ -132,7 +132,7 @@ set kinds {
 set patterns {
   clock   {(^|/)(clkbuf_|clkload[0-9]+$|clone_[0-9]+_|clkfar[0-9]+$|clkgate_drive[0-9]+$)}
   balance {(^|/)(delaybuf_|clkdelay[0-9]+$|clkbalance[0-9]+$)}
-  hold    {(^|/)hold[0-9]+$}
+  hold    {(^|/)(hold|holdmiss)[0-9]+$}
   scan    {(^|/)scanhold[0-9]+$}
   repair  {(^|/)(wire|max_cap|max_length|load_slew|fanout|split|rebuffer|clone|slowdriver|place|input|output)[0-9]+$}
   diode   {(^|/)(ANTENNA_|partition_diode_)}
