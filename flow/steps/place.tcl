@@ -22,7 +22,12 @@ set clock_gates [get_cells -hier -filter "ref_name =~ sg13g2_*lgcp*"]
 set_dont_touch $clock_gates
 
 # port buffers and electrical repair
-buffer_ports -inputs -outputs
+if {[info exists input_buffer_cell]} {
+  buffer_ports -inputs -buffer_cell $input_buffer_cell
+  buffer_ports -outputs
+} else {
+  buffer_ports -inputs -outputs
+}
 repair_design
 detailed_placement
 estimate_parasitics -placement

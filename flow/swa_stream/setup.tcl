@@ -36,6 +36,9 @@ set pin_layer Metal4
 set place_density 0.62
 set place_options {-timing_driven -routability_driven}
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+# A port register can stand 400 um from its pin, and a buf_1 at the pin took 0.47 ns to drive the 82 fF of
+# cfg_enable's wire at commit b32f776, with 0.48 ns of setup time at its 0.52 ns slew.
+set input_buffer_cell sg13g2_buf_4
 
 # repair after the clock tree
 # Only the SRAM inputs need 0.1 ns of hold margin: the macro's hold time falls from 1.05 ns at sharp slews to
