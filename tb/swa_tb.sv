@@ -74,6 +74,13 @@ module swa_tb;
   localparam int ClearDisableAt = 4;
   localparam int ClearDisableHold = 60;
 
+  // Both slots of each stream held by frames of HeldWords, and a frame of WaitWords waiting behind them, which
+  // leaves 4 to 11 words in the FIFO with no capture write possible. An uncontended read of a held block then
+  // starts with five beats in hand, three cycles after the nominal 7.
+  localparam int WaitWords = 10;
+  localparam int WaitLine = 4;
+  localparam int HeldLatency = 10;
+
   // The pause run begins with stream 2's LBA ring and the index ring at RingFirst, shortened to RingSecond
   // after RingBlocks blocks
   localparam int RingFirst = 5;
@@ -895,6 +902,50 @@ module swa_tb;
       $display("FIGURE sustained_mbps %0.1f", mbps);
   endtask
 
+  // uncontended reads of held blocks while a short frame waits for a slot on every stream
+  task automatic held_slot_reads();
+    ssd_read reads[$];
+    int closed[4];
+    int guard = 0;
+    bit ready = 0;
+
+    u_ssd.hold_streams = 4'hF;
+    for (int n = 0; n < 4; n++) begin
+      closed[n] = streams[n].blocks;
+      camera_frame(n, HeldWords, HeldWords, MinBlank);
+      camera_frame(n, HeldWords, HeldWords, MinBlank);
+      camera_frame(n, WaitWords, WaitLine, MinBlank);
+    end
+    while (!ready && guard < 20000) begin
+      cycles(16);
+      guard += 16;
+      ready = u_ssd.pending.size() == 0 && u_ssd.outstanding.size() == 0;
+      for (int n = 0; n < 4; n++)
+        ready &= streams[n].blocks == closed[n] + 3 && $realtime - last_word[n] > 1000.0 &&
+                 u_ssd.finished_block(n) != null;
+    end
+    check(ready, "fetch: the held blocks were not read, or the waiting frames not sent");
+    cycles(200);
+    u_ssd.request_gap = 24;
+
+    for (int s = 0; s < 2; s++)
+      for (int n = 0; n < 4; n++)
+        foreach (u_ssd.pool[i])
+          if (u_ssd.pool[i].block != null && u_ssd.pool[i].block.stream == n && u_ssd.pool[i].block.slot == s) begin
+            ssd_read request = u_ssd.probe(slot_address(n, s), 32, ProbeExpect);
+            for (int b = 0; b < 32; b++)
+              request.expect_data.push_back(u_ssd.pool[i].block.beat(b));
+            reads.push_back(request);
+          end
+    wait_probes(longint'($realtime) + 20_000);
+    check(reads.size() == 8, $sformatf("fetch: %0d held blocks found, expected 8", reads.size()));
+    foreach (reads[i])
+      check(reads[i].uncontended && reads[i].latency == HeldLatency,
+            $sformatf("fetch: %suncontended read of a held block at 0x%05h with a frame waiting: first beat after %0d cycles, expected %0d",
+                      reads[i].uncontended ? "" : "not ", reads[i].address, reads[i].latency, HeldLatency));
+    u_ssd.hold_streams = 0;
+  endtask
+
   // fetch port: every region, uncontended latency, errors, free slots
   task automatic test_fetch();
     int lines[4] = '{4, 4, 3, 3};
@@ -1022,6 +1073,7 @@ module swa_tb;
       void'(u_ssd.probe(IndexRegion + 18'h0400, 5, ProbeAny));
     end
     wait_probes(280_000);
+    held_slot_reads();
 
     // 512-byte reads one at a time, each uncontended, of blocks whose camera writes the other slot
     u_ssd.request_gap = 1;

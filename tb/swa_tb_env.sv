@@ -74,6 +74,7 @@ package swa_tb_env;
     bit awake;
     int received;
     longint last_beat;
+    int latency;
     logic [127:0] data[$];
     logic [127:0] expect_data[$];
 
@@ -93,6 +94,7 @@ package swa_tb_env;
       this.awake = 0;
       this.received = 0;
       this.last_beat = 0;
+      this.latency = -1;
     endfunction
   endclass
 

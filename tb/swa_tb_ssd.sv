@@ -519,6 +519,7 @@ module swa_tb_ssd (
 
     if (request.received == 0) begin
       int latency = int'(now - 1 - request.accepted);
+      request.latency = latency;
       if (request.uncontended) begin
         uncontended_requests++;
         if (latency > max_latency)

@@ -25,6 +25,7 @@ module swa_stream_tb;
   // address and read registers and rd_data, seen here at the edge after
   localparam int UncontendedCycles = 5;
   localparam int PromptCycles = 3;
+  localparam int PromptBeats = 5;
 
   // release sweep of the release run, in core cycles after the first word of a frame that waits for a slot
   localparam int ReleaseFirst = 36;
@@ -121,6 +122,7 @@ module swa_stream_tb;
   // ports
   logic         rst_core_n = 1;
   logic         rst_cam_n = 1;
+  logic         test_mode = 0;
   logic [31:0]  cam_data = 0;
   logic         cam_valid = 0;
   logic         cam_eol = 0;
@@ -172,7 +174,7 @@ module swa_stream_tb;
     .clk_core        (clk_core),
     .rst_core_n      (rst_core_n),
     .scan_en         (1'b0),
-    .test_mode       (1'b0),
+    .test_mode       (test_mode),
     .scan_in         (10'h0),
     .scan_out        (scan_out),
     .blk_valid       (blk_valid),
@@ -434,6 +436,11 @@ module swa_stream_tb;
   // request starts with five beats in hand, at most PromptCycles after the nominal latency
   bit prompt_bound = 0;
 
+  // Set by a run while both slots are held and a frame waits in the FIFO. No capture write can take the
+  // macros, so a lone request of PromptBeats or more must start exactly PromptCycles after the nominal latency.
+  bit slots_full = 0;
+  int full_prompts = 0;
+
   // releases: u_cpl's pulses, one at a time
   bit release_slots[$];
 
@@ -573,6 +580,12 @@ module swa_stream_tb;
               check(cycle <= request.send_cycle + UncontendedCycles + PromptCycles,
                     $sformatf("request granted on arrival at an empty queue: first beat %0d cycles after the request, expected %0d at most",
                               cycle - request.send_cycle, UncontendedCycles + PromptCycles));
+            if (request.alone && slots_full && request.beats >= PromptBeats) begin
+              check(cycle == request.send_cycle + UncontendedCycles + PromptCycles,
+                    $sformatf("request of %0d beats granted on arrival with both slots held: first beat %0d cycles after the request, expected %0d",
+                              request.beats, cycle - request.send_cycle, UncontendedCycles + PromptCycles));
+              full_prompts++;
+            end
             if (request.alone && quiet_fifo)
               check(cycle == request.send_cycle + UncontendedCycles,
                     $sformatf("uncontended request of %0d beats: first beat %0d cycles after the request, expected %0d",
@@ -1113,6 +1126,44 @@ module swa_stream_tb;
     drain_all();
     final_checks(1);
     check(model.lost == 1, $sformatf("the model lost %0d frames, the run plans one", model.lost));
+    test_mode_reset();
+  endtask
+
+  // With test_mode high the core reset reaches the capture side directly. It clears sts_overflow and sts_active
+  // and both sides of the FIFO, so the disabled stream then stays idle. The clock gates are transparent in test
+  // mode, so no word is stored and no beat read meanwhile.
+  task automatic test_mode_reset();
+    enable(1'b0);
+    cycles(200);
+    test_mode = 1'b1;
+    cycles(4);
+    add_frame(400, 100, MinBlank);
+    while (!streaming(100))
+      cycles(4);
+    check(sts_active && sts_overflow, $sformatf("sts_active %0d sts_overflow %0d before the core reset in test mode",
+                                                sts_active, sts_overflow));
+    fork
+      core_reset();
+    join_none
+    repeat (2) @(posedge clk_cam);
+    #1.0;
+    while (!rst_core_n) begin
+      check(!sts_active && !sts_overflow, $sformatf("sts_active %0d sts_overflow %0d with rst_core_n low in test mode",
+                                                    sts_active, sts_overflow));
+      @(posedge clk_cam);
+      #1.0;
+    end
+    blocks_read = 0;
+    blocks_seen = 0;
+    repeat (200) begin
+      cycles(1);
+      check(!sts_busy && !sts_overflow, $sformatf("sts_busy %0d sts_overflow %0d after the core reset in test mode",
+                                                  sts_busy, sts_overflow));
+    end
+    wait_camera();
+    test_mode = 1'b0;
+    cycles(100);
+    final_checks();
   endtask
 
   // The older slot is freed one core cycle later in each trial, counted from the first word of a frame that
@@ -1473,6 +1524,7 @@ module swa_stream_tb;
       cycles(1);
     cycles(100);
 
+    slots_full = 1;
     for (int length = 0; length <= 32; length++) begin
       int beats = length == 0 ? 32 : length;
       int first = $urandom_range(0, 256 - beats) + (length % 2 == 0 ? 256 : 0);
@@ -1484,6 +1536,16 @@ module swa_stream_tb;
       request.as_zero = length == 0;
     end
     wait_reads(20000);
+
+    // lone requests with the frame still waiting
+    for (int beats = PromptBeats; beats <= 32; beats += 9) begin
+      void'(queue_read(full.slot, $urandom_range(0, 1) * 256 + $urandom_range(0, 256 - beats), beats, full));
+      wait_reads(400);
+      void'(queue_read(short_block.slot, $urandom_range(0, 256 - beats), beats, short_block));
+      wait_reads(400);
+    end
+    slots_full = 0;
+    check(full_prompts >= 8, $sformatf("only %0d lone requests measured with both slots held", full_prompts));
 
     // slot 0 freed: the waiting frame is written there while the short block is read
     release_block(full);
