@@ -941,8 +941,9 @@ module swa_tb;
     check(reads.size() == 8, $sformatf("fetch: %0d held blocks found, expected 8", reads.size()));
     foreach (reads[i])
       check(reads[i].uncontended && reads[i].latency == HeldLatency,
-            $sformatf("fetch: %suncontended read of a held block at 0x%05h with a frame waiting: first beat after %0d cycles, expected %0d",
-                      reads[i].uncontended ? "" : "not ", reads[i].address, reads[i].latency, HeldLatency));
+            $sformatf("fetch: %suncontended read of a held block at 0x%05h with a frame waiting, accepted at cycle %0d: first beat after %0d cycles, expected %0d",
+                      reads[i].uncontended ? "" : "not ", reads[i].address, reads[i].accepted, reads[i].latency,
+                      HeldLatency));
     u_ssd.hold_streams = 0;
   endtask
 

@@ -582,8 +582,8 @@ module swa_stream_tb;
                               cycle - request.send_cycle, UncontendedCycles + PromptCycles));
             if (request.alone && slots_full && request.beats >= PromptBeats) begin
               check(cycle == request.send_cycle + UncontendedCycles + PromptCycles,
-                    $sformatf("request of %0d beats granted on arrival with both slots held: first beat %0d cycles after the request, expected %0d",
-                              request.beats, cycle - request.send_cycle, UncontendedCycles + PromptCycles));
+                    $sformatf("request of %0d beats granted on arrival with both slots held: first beat at cycle %0d, %0d cycles after the request, expected %0d",
+                              request.beats, cycle, cycle - request.send_cycle, UncontendedCycles + PromptCycles));
               full_prompts++;
             end
             if (request.alone && quiet_fifo)
@@ -1148,8 +1148,8 @@ module swa_stream_tb;
     repeat (2) @(posedge clk_cam);
     #1.0;
     while (!rst_core_n) begin
-      check(!sts_active && !sts_overflow, $sformatf("sts_active %0d sts_overflow %0d with rst_core_n low in test mode",
-                                                    sts_active, sts_overflow));
+      check(!sts_active && !sts_overflow, $sformatf("sts_active %0d sts_overflow %0d with rst_core_n low in test mode, cycle %0d",
+                                                    sts_active, sts_overflow, cycle));
       @(posedge clk_cam);
       #1.0;
     end
@@ -1157,8 +1157,8 @@ module swa_stream_tb;
     blocks_seen = 0;
     repeat (200) begin
       cycles(1);
-      check(!sts_busy && !sts_overflow, $sformatf("sts_busy %0d sts_overflow %0d after the core reset in test mode",
-                                                  sts_busy, sts_overflow));
+      check(!sts_busy && !sts_overflow, $sformatf("sts_busy %0d sts_overflow %0d after the core reset in test mode, cycle %0d",
+                                                  sts_busy, sts_overflow, cycle));
     end
     wait_camera();
     test_mode = 1'b0;
