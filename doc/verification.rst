@@ -58,7 +58,10 @@ edges. Each run checks itself, has a watchdog and ends with ``BENCH PASS`` or ``
      - all window regions, uncontended latency from each source, requests outside a readable region, free
        slots reading as zero. Last, streams 0 and 1 capture frames of one and two whole blocks at full rate
        while the SSD reads each block with 512-byte requests one at a time, so that at least 40 uncontended
-       requests find their camera writing the other slot
+       requests find their camera writing the other slot. Then every stream holds both slots with two 64-word
+       frames whose completions are held, and a 10-word frame waits behind them in the FIFO. Each of the eight
+       held blocks is read once, uncontended, and must give its first beat exactly 10 cycles after the request
+       (7 nominal and 3 for the five beats read first)
      - R11
    * - short_frames
      - frames that end mid-block, each followed by the minimum blank, zero beats past the byte count, CRC over
@@ -160,7 +163,9 @@ edges. Each run checks itself, has a watchdog and ends with ``BENCH PASS`` or ``
 A request is taken as uncontended when the SSD model has no earlier request outstanding and the last beat of
 the one before has arrived. Every run holds such requests to 10 cycles and prints the figure, whether or not the
 stream's camera is writing. A request to a stream that was read in the 8 cycles before, and whose camera has
-sent no word for 2 us, must take exactly 7 cycles, because its FIFO is empty. At the end of every run
+sent no word for 2 us, must take exactly 7 cycles, because its FIFO is taken to be empty. That does not hold
+while both slots are held and a frame waits in the FIFO (10 cycles), so the held-slot reads of the fetch run
+leave more than 8 cycles between requests. At the end of every run
 ``STATUS.busy`` must be set if any ``CTRL.enable`` bit is.
 
 Hand-made faults kept in ``tests/cases/`` are given to ``tests/run_bench.sh`` with ``--swap``. On commit
@@ -278,8 +283,10 @@ Every run checks the following:
      - requests of every length from 1 to 32 and of 0 (taken as 32) from a full and a short block while a
        frame of 24 words waits in the FIFO for a slot, then from the short block while that frame is written
        into the freed slot and the next slot is still held, then from a released slot as zero with the
-       uncontended latency. Last, the first two beats of a block being filled, in each slot, must read as
-       written once 40 words of it are stored
+       uncontended latency. While both slots are held and the frame waits, eight lone requests of 5, 14, 23
+       and 32 beats, in each slot, are granted as they arrive and must give their first beat exactly 8 cycles
+       after the request (5 nominal and 3). Last, the first two beats of a block being filled, in each slot,
+       must read as written once 40 words of it are stored
    * - short_frames
      - frames of 2, 300, 7, 66, 2,049, 10 and 325 words with odd line lengths, each followed by the minimum
        blank, on a ring of three. The last has 65 lines of 5 words with gaps of 1 to 8 cycles between lines,
@@ -316,7 +323,11 @@ Every run checks the following:
      - both slots held while a frame of three full blocks and 500 words arrives. The frame is dropped whole:
        its second block is written without the last flag, its partial block is never announced,
        ``sts_overflow`` is set and ``LOST`` counts one. The newer slot is released first, and no block may be
-       announced until the older one is released too. The next frame is stored as frame 2
+       announced until the older one is released too. The next frame is stored as frame 2. Last, with the
+       stream disabled, ``test_mode`` is raised and the core reset applied while the camera sends, which
+       bypasses the reset synchronizers. ``sts_active`` and ``sts_overflow`` must be low while ``rst_core_n``
+       is, and ``sts_busy`` and ``sts_overflow`` for 200 cycles after it. The run then returns to functional
+       mode
    * - release
      - the older slot is released one core cycle later in each trial, from 36 core cycles after the first word
        of a 300-word frame that waits for it, until a trial overflows. ``sts_overflow`` is read while the frame
@@ -373,46 +384,47 @@ counts lines and branches.
      - control
      - bar
    * - ``swa_stream``, partition bench
-     - 27 of 30 (one equivalent)
-     - 18 of 20
+     - 28 of 30 (one equivalent)
+     - 19 of 20
      - 26 of 30, 14 of 20
    * - ``swa_top``
      - 29 of 30
-     - 18 of 20
+     - 19 of 20 (one equivalent)
      - 26 of 30, 14 of 20
 
-The figures come from ``signoff run --only lock,design,bench,coverage,mutants`` on commit dc6efe8, which also
-gave coverage of 99.2% of lines and 97.7% of branches in the partition and 99.5% and 98.7% at the top, with
+The figures come from ``signoff run --only design,bench,coverage,mutants`` on commit cce954a, which also gave
+coverage of 99.2% of lines and 99.1% of branches in the partition and 99.5% and 98.7% at the top, with
 ``bench_max_fetch_latency_cycles`` 10 and ``bench_sustained_mbps`` 1188. The partition's own bench is its
 design bench, so the same figures bind at a release.
 
-Five mutants of the partition survive, within both bars:
+Three mutants of the partition survive, within both bars:
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
      - why no test catches it
-   * - ``rst_core_n`` in the ``test_mode`` arm of the reset selection of ``keep_reset_n`` held at one (all)
-     - no functional run sets ``test_mode``
    * - ``we`` of one block macro held low in ``~we`` (all)
-     - it changes only the other macro's read data after a write, which no beat carries, as ``A_REN`` before
-   * - ``!entry_valid[0]`` held at one, and inverted, in ``new_prompt`` of u_retbuf (all, control)
-     - both change only whether a request granted on arrival starts with five beats or with
-       ``RETBUF_DEPTH`` - 1 while the FIFO holds 4 words or more. The bound of 8 cycles on lone requests in
-       sustained did not catch them, and a test that does is still to be written
+     - the macro's read enable then stays high during a write, which the kit's model treats as write-through.
+       No beat samples the macro output in the cycle after a write, so nothing changes at the ports
+   * - ``!entry_valid[0]`` held at one in ``new_prompt`` of u_retbuf (all)
+     - it differs only for a request granted in the cycle in which the burst before sends its last beat. The
+       router grants a partition's next request at the earliest one cycle after that, so no legal input reaches
+       the difference. A bench that granted one cycle early showed it (11 cycles against 8 from the grant)
    * - ``slot_held[rel_slot_q]`` held at one in ``release_held`` (control)
      - a release then also clears the limit of a slot that holds no announced block. u_cpl releases only
        slots whose block it has retired, and :doc:`interface` does not define a release of any other slot
 
-At the top, three survive: ``outstanding < PROMPT_LEAD`` held at one in u_stream0's u_retbuf and
-``head_prompt`` held at zero in u_stream1's, which change only the read-ahead of a request granted on arrival
-as above, and ``mode == FLUSH`` held at zero in the partition's ``busy``, which differs only in a flush cycle
-that holds no word, no block and no capture-reset drop. No test catches them yet.
+At the top, two survive. ``outstanding < PROMPT_LEAD`` held at one in u_stream0's u_retbuf lets the sixth
+read-ahead beat of a request granted on arrival take the macro ahead of a waiting capture write, which moves
+that write by one cycle and leaves every beat and its timing as before. ``mode == FLUSH`` held at zero in the
+partition's ``busy`` lets ``sts_busy`` fall one cycle earlier at the end of a drop, and :doc:`interface` gives
+no cycle count for that end. The inverted ``!entry_valid[0]``, ``head_prompt`` held at zero and the
+``test_mode`` arm of ``keep_reset_n`` are caught by the held-slot reads (partition reads, top fetch) and by
+the test-mode reset at the end of the partition's overflow run.
 
-Of the branches left out, three are the ``test_mode`` arms of the reset selection in ``swa_stream``, which no
-functional run reaches. The other two are the ``reset_open`` arms in ``swa_segment``, which no run has reached
-yet.
+The two branches left out in the partition are the ``reset_open`` arms in ``swa_segment``, which no run has
+reached yet.
 
 The capture-reset rule of :doc:`interface` is tested at both levels without history. In the partition bench,
 cam_reset_window resets at each core-cycle offset after a frame's first word, in a disable's wait and flush,
