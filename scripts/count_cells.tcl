@@ -134,7 +134,7 @@ set patterns {
   balance {(^|/)(delaybuf_|clkdelay[0-9]+$|clkbalance[0-9]+$)}
   hold    {(^|/)(hold|holdmiss)[0-9]+$}
   scan    {(^|/)scanhold[0-9]+$}
-  repair  {(^|/)(wire|max_cap|max_length|load_slew|fanout|split|rebuffer|clone|slowdriver|place|input|output)[0-9]+$}
+  repair  {(^|/)(wire|max_cap|max_length|load_slew|fanout|split|rebuffer|clone|slowdriver|macroout|place|input|output)[0-9]+$}
   diode   {(^|/)(ANTENNA_|partition_diode_)}
   port    {^scan_in_[0-9]+_buffer$}
 }

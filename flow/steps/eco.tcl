@@ -359,7 +359,9 @@ proc eco_delay_scan_hops {} {
 
 # Hold repair left the top's fetch address inputs at -0.07 ns (RSZ-0064) at commit e81326f. A register's D
 # pin still under the margin gets a delay cell beside it where its setup slack covers the cell's slow delay
-# of about 0.6 ns (sd3) or 0.3 ns (sd1).
+# of about 0.6 ns (sd3) or 0.3 ns (sd1). Repair re-estimates the nets it reads, and after it the same inputs
+# read +0.08 ns against -0.018 ns on the extraction at commit d066437, so in the later rounds this runs
+# before any repair, while every net is still timed on the extraction.
 proc eco_delay_hold_misses {margin} {
   global dbu
   set found {}
@@ -392,6 +394,40 @@ proc eco_delay_hold_misses {margin} {
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name holdmiss
   }
   puts "eco: [expr {[llength $cells] / 2}] data pins under $margin ns of hold slack delayed, $left without the setup slack for it"
+}
+
+# An SRAM output has no larger size, so one whose load exceeds macro_output_cap gets a buffer beside its pin
+# that drives every load. Repair on the global routes left u_cpl's A_DOUT[35] at 71.7 fF at sign-off (at most
+# 64) at commit d066437. This runs on the extraction, before any repair re-estimates the nets.
+proc eco_buffer_macro_outputs {} {
+  global macro_output_cap dbu
+  set scene [sta::cmd_scene]
+  set buffered 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      if {[[get_nets [$net getName]] capacitance $scene max] <= $macro_output_cap * 1e-12} {
+        continue
+      }
+      set loads {}
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          lappend loads [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+        }
+      }
+      lassign [$iterm getAvgXY] found x y
+      insert_buffer -load_pins $loads -buffer_cell sg13g2_buf_4 \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name macroout
+      incr buffered
+    }
+  }
+  puts "eco: $buffered SRAM outputs over $macro_output_cap pF buffered"
 }
 
 # Each driver of an SRAM input over macro_input_slew takes the next size of its own family, and no buffer
@@ -658,6 +694,8 @@ if {!$repair_on_routes} {
     # On the extraction the final setup margin serves, as for timing repair. At the first round's 0.2 ns,
     # build D's third round sized five u_router cells of a path at +0.199 ns.
     eco_size_gating_paths $final_setup_margin
+    eco_delay_hold_misses $final_hold_margin
+    eco_buffer_macro_outputs
     eco_size_loaded_drivers
     eco_repair_slew
     # Pin swaps are left out here. In build E of commit 7992f15 each later round mended its worst path by
@@ -669,7 +707,6 @@ if {!$repair_on_routes} {
     # round did, so slow drivers are sized up to the first round's margin.
     eco_size_slow_drivers $setup_margin
     eco_repair repair_timing -hold -hold_margin $final_hold_margin -setup_margin 0.0
-    eco_delay_hold_misses $final_hold_margin
     eco_delay_scan_hops
     eco_size_macro_drivers
     eco_route

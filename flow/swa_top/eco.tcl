@@ -18,6 +18,8 @@ set max_wire_length 1500
 
 # The SRAM inputs allow 0.5952 ns, and the drivers in front of them are sized as in the partition.
 set macro_input_slew 0.4
+# The SRAM outputs allow 64 fF (pF here), and the ECO reads its parasitics scaled as sign-off does.
+set macro_output_cap 0.058
 
 # Window below the latest register that the routed tree is balanced to, 0.1 ns inside the 0.7 ns limit.
 set clock_balance_window 0.6
