@@ -503,7 +503,9 @@ module swa_stream_tb;
                                                blk_valid));
     end
 
-    if (judged && rst_core_n) begin
+    // In test mode the netlist's clock gates drop the load enables of the registers behind them, so the
+    // ports follow no functional rule there.
+    if (judged && rst_core_n && !test_mode) begin
       // block announcement
       case (blk_state)
         BlockWait: if (blk_valid) begin
@@ -1129,9 +1131,10 @@ module swa_stream_tb;
     test_mode_reset();
   endtask
 
-  // With test_mode high the core reset reaches the capture side directly. It clears sts_overflow and sts_active
-  // and both sides of the FIFO, so the disabled stream then stays idle. The clock gates are transparent in test
-  // mode, so no word is stored and no beat read meanwhile.
+  // With test_mode high the core reset reaches the capture side directly and clears sts_overflow and
+  // sts_active. Only the pins in reset are judged in test mode, because the netlist's clock gates then load
+  // every register behind them in every cycle. Test mode ends inside the reset, and the disabled stream must
+  // then stay idle.
   task automatic test_mode_reset();
     enable(1'b0);
     cycles(200);
@@ -1147,12 +1150,16 @@ module swa_stream_tb;
     join_none
     repeat (2) @(posedge clk_cam);
     #1.0;
-    while (!rst_core_n) begin
+    repeat (3) begin
+      check(!rst_core_n, "the core reset ended before test mode");
       check(!sts_active && !sts_overflow, $sformatf("sts_active %0d sts_overflow %0d with rst_core_n low in test mode, cycle %0d",
                                                     sts_active, sts_overflow, cycle));
       @(posedge clk_cam);
       #1.0;
     end
+    test_mode = 1'b0;
+    while (!rst_core_n)
+      cycles(1);
     blocks_read = 0;
     blocks_seen = 0;
     repeat (200) begin
@@ -1161,7 +1168,6 @@ module swa_stream_tb;
                                                   sts_busy, sts_overflow, cycle));
     end
     wait_camera();
-    test_mode = 1'b0;
     cycles(100);
     final_checks();
   endtask
