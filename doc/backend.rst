@@ -154,16 +154,21 @@ margin, every scan hop (Q to SCD) under 0.08 ns of hold slack gets a delay cell 
 drivers of SRAM inputs are sized as in the partition. Hold repair can leave a few endpoints under its margin
 (RSZ-0064), as it left the fetch address inputs into ``u_router/req_addr`` at -0.072 ns in that trial. Each
 register data pin so left gets a delay cell beside it, dlygate4sd3 where its setup slack exceeds 1.5 ns and
-dlygate4sd1 where it exceeds 0.6 ns. The second round extracts the first round's routes and
+dlygate4sd1 where it exceeds 0.6 ns. Repair re-estimates the nets that it reads, so in the later rounds this
+step runs first, on the extraction, together with a buf_4 beside every SRAM output pin whose load exceeds
+58 fF (the kit allows 64 fF, and an SRAM output has no larger size). The second round extracts the first round's routes and
 repeats the sizing, hold and scan-hop steps with margins of 0.05 ns for setup and 0.08 ns for hold, and sizes
 slow drivers on paths under the first round's 0.2 ns, so that few nets are routed again. A third round, the
 same as the second, runs only where the second round's extraction still shows a setup or hold miss or an SRAM
 input over 0.4 ns.
 
-In the partition the ECO only sizes up the drivers of SRAM input pins whose extracted slew exceeds 0.4 ns,
-two thirds of the macros' limit of 0.5952 ns. Sign-off read 0.634 ns on one address pin, driven by a buf_1
+In the partition the ECO puts a delay cell beside each SRAM input pin under the level's hold margin of
+0.05 ns, and sizes up the drivers of SRAM input pins whose extracted slew exceeds 0.4 ns,
+two thirds of the macros' limit of 0.5952 ns. Flat timing across both levels had read -0.018 ns of hold on
+``A_DIN[28]`` of a partition's second block macro in build I, where the partition's own sign-off read
++0.007 ns. Sign-off read 0.634 ns on one address pin, driven by a buf_1
 through 0.07 pF that is mostly coupling to the neighbouring address nets, which the global routes do not
-show. No other cell changes, so the partition's views, written from the routed database before the ECO, keep
+show. No other cell changes and no port path is touched, so the partition's views, written from the routed database before the ECO, keep
 every timing arc of its ports.
 
 GDS and netlist

@@ -362,13 +362,17 @@ proc eco_delay_scan_hops {} {
 # of about 0.6 ns (sd3) or 0.3 ns (sd1). Repair re-estimates the nets it reads, and after it the same inputs
 # read +0.08 ns against -0.018 ns on the extraction at commit d066437, so in the later rounds this runs
 # before any repair, while every net is still timed on the extraction.
-proc eco_delay_hold_misses {margin} {
+proc eco_delay_hold_misses {margin {pins registers}} {
   global dbu
   set found {}
   foreach path_end [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
                       -slack_max $margin] {
     set pin [$path_end pin]
-    if {![catch {get_property $pin lib_pin_name} name] && $name eq "D"} {
+    if {[catch {get_property $pin lib_pin_name} name]} {
+      continue
+    }
+    set macro [string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]
+    if {($pins eq "registers" && $name eq "D") || ($pins eq "macros" && $macro)} {
       lappend found [get_full_name $pin]
     }
   }
@@ -621,6 +625,9 @@ dict for {name net} $touched {
 # second on the extraction of the first one's routes. Without it, only the drivers of the SRAM macros'
 # inputs are sized, so that the timing of the level's ports stays as routed.
 if {!$repair_on_routes} {
+  # SRAM data pins under the hold margin get a delay cell, which changes no port path either. Flat timing on
+  # build I read -0.018 ns at fast on a partition's A_DIN[28] behind its hold cell.
+  eco_delay_hold_misses $hold_margin macros
   eco_size_macro_drivers
   eco_route
 } else {
