@@ -625,10 +625,11 @@ dict for {name net} $touched {
 # second on the extraction of the first one's routes. Without it, only the drivers of the SRAM macros'
 # inputs are sized, so that the timing of the level's ports stays as routed.
 if {!$repair_on_routes} {
-  # SRAM data pins under the hold margin get a delay cell, which changes no port path either. Flat timing on
-  # build I read -0.018 ns at fast on a partition's A_DIN[28] behind its hold cell.
-  eco_delay_hold_misses $hold_margin macros
+  # SRAM input pins under the hold margin get a delay cell, which changes no port path either. Flat timing on
+  # build I read -0.018 ns at fast on a partition's A_DIN[28] behind its hold cell. The drivers are sized
+  # first, since a larger driver took back 0.025 ns of such a delay.
   eco_size_macro_drivers
+  eco_delay_hold_misses $hold_margin macros
   eco_route
 } else {
   # The stored guides follow the detailed routes round the macros, so their estimate gives the router a tree
