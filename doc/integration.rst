@@ -319,8 +319,9 @@ Open items
 
 Release 1.0.1 is commit 42de674: ``make signoff`` with ``--release`` from a clean checkout of it (build H, run
 record *Build H: release 1.0.1*) gives SIGNOFF PASS at both levels, and its views are the ones in ``handoff/``.
-The RTL on main differs from it and is not yet laid out. The items below remain open; each is also listed in
-the README, section Open.
+The RTL on main differs from it. It is laid out in build I (run record *Build I: both levels from the
+design-fault fixes*), whose views are now the ones in ``handoff/``, and no release run has been made of it. The
+items below remain open; each is also listed in the README, section Open.
 
 .. list-table::
    :header-rows: 1
@@ -338,8 +339,8 @@ the README, section Open.
        capture reset up to about 8.5 core cycles (82.8 ns) after the camera edge that writes a frame's first word
        into the FIFO left uncounted, and stream reads of up to 16 cycles while the camera writes
      - run record *Design faults: bench runs before and after the fixes*
-     - The RTL on main fixes all six. Both levels are to be laid out again from it and signed off; until then
-       the hand-off views are release 1.0.1's.
+     - The RTL on main fixes all six, and build I lays it out. A release run from a clean checkout, which must
+       rebuild build I's layouts, is still to be made.
    * - DRC of the top with the kit's extra rules and density
      - clean
      - not run

@@ -9,8 +9,9 @@ sections Open and Release 1.0.1, gives what stays open.
 After release 1.0.1
 -------------------
 
-The RTL on main changes the design and is not yet laid out or released. Each change fixes a fault against
-:doc:`interface` (run record *Design faults: bench runs before and after the fixes*).
+The RTL on main changes the design. It is laid out at both levels in build I (run record *Build I: both levels
+from the design-fault fixes*), whose views are the ones in ``handoff/``, and is not yet released. Each change
+fixes a fault against :doc:`interface` (run record *Design faults: bench runs before and after the fixes*).
 
 .. list-table::
    :header-rows: 1
@@ -33,6 +34,12 @@ The RTL on main changes the design and is not yet laid out or released. Each cha
        cycle. An uncontended request reads five beats ahead before capture writes while the FIFO holds fewer
        than 12 words, so every uncontended request gets its first beat within 10 cycles with the camera
        writing.
+   * - AHB-Lite address phase
+     - The address-phase copies that commit and resume read load in every cycle in which ``hreadyout`` is
+       high, so their clock gate is enabled by a register. No transfer sees a difference.
+   * - flow
+     - Partition inputs get a buf_4 at the pin. The top's ECO delays data pins that hold repair leaves and
+       buffers SRAM outputs over 58 fF, and the partition's ECO delays SRAM input pins under its hold margin.
 
 Release 1.0.1
 -------------

@@ -191,5 +191,5 @@ NUM_THREADS=8 eco eco-report``, 52 minutes) and left:
 The worst setup path runs from ``ahb_hready`` into ``u_ahb/clone_1__2963_``, then ``ahb_haddr[5]`` into
 ``u_ahb/file_term[0]``, ``read_wait`` and ``read_select`` (-0.12 to -0.08 ns), and the hold misses are fetch
 address inputs into ``u_router/req_addr`` (-0.07 ns). The address phase's refusal logic in u_ahb gained the
-index ring's term and ``STATUS`` the ``busy`` bit, so these paths are the first to read in the release run; it
-was not diagnosed further here.
+index ring's term and ``STATUS`` the ``busy`` bit. Run record *Build I: both levels from the design-fault
+fixes* gives the causes of these misses, their fixes and the layout of both levels that followed.
