@@ -472,22 +472,21 @@ Project scripts
        placement by kind
      - placed total within 10% of the size table's (:doc:`architecture`, section Sizes), final total reported
        against its planned final count
-     - passes, 78,959 placed (+2.5% against 77,000), 99,855 final
+     - passes, 80,168 placed (+4.1% against 77,000), 101,487 final
    * - flat timing (``make flat-timing``)
      - setup at slow, hold at slow and fast, across both levels in one session in both modes, from each
        level's final netlist and parasitics
      - no negative slack
-     - passes, setup +0.026 ns in func at slow (``ahb_haddr[6]`` to ``u_ahb/read_select[8]``), hold
-       +0.017 ns at fast
+     - passes, setup +0.241 ns in func at slow, hold +0.016 ns at fast
    * - skew and insertion (``make skew``)
      - insertion delay from ``clk_core`` to the top's registers and to each partition pin, from the pin to the
        partition's registers, and skew over all core registers of both levels, at slow and fast
      - 5.1 ns, 2.5 ns, 2.6 ns, 0.7 ns (:doc:`clocking`)
-     - passes, skew 0.672 ns at slow and 0.300 ns at fast; insertion 4.354, 2.342 and 1.817 ns at slow
+     - passes, skew 0.654 ns at slow and 0.328 ns at fast; insertion 4.530, 2.376 and 1.884 ns at slow
    * - idle power (``make idle-power``)
      - standard-cell power in idle against the sustained workload, same method and corner
      - 15%
-     - passes, 9.2% (estimate, typical corner)
+     - passes, 10.1% (estimate, typical corner)
    * - scan shift (``make scan-shift``)
      - a pattern shifted through each chain of both levels in mode shift
      - each bit out as shifted in
@@ -499,10 +498,10 @@ Project scripts
    * - trace (``make trace``)
      - the sustained workload on the IHP final netlists and the sky130 reference netlist, both without delays
      - every port equal in every cycle
-     - passes, 15,338 cycles
+     - no result on build I yet (release 1.0.1: passes, 15,338 cycles)
 
-The figures come from ``make -k scripts`` on build G, ``make signoff`` at commit 121fd75 (run record *Build G: make
-signoff at commit 121fd75*), which gave the same figures as build F. The cell count takes each level's ``5_place.odb`` for the cells
+The figures come from ``make -k scripts`` on build I at commit ef6fca6 (run record *Build I: both levels from the
+design-fault fixes*). The cell count takes each level's ``5_place.odb`` for the cells
 at global placement and names every later cell by the instance name or cell that its stage gives it, such as
 ``clkbuf_`` and ``clkload`` from the clock tree builder, ``clkdelay`` and ``clkbalance`` for balance delay,
 ``hold``, ``holdmiss`` and ``scanhold`` for hold repair and ``ANTENNA_`` for diodes. A cell that no stage names fails the

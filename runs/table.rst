@@ -398,9 +398,6 @@ partitions).
      - 0 router violations; sign-off DRC clean at both levels; stricter antenna deck: no gate above 220
      -
 
-``signoff.csv`` holds the figures of the sign-off runs of build G with ``--record``, the partition's at commit
-121fd75 and the top's from the same run (recorded although the run failed on ``rebuilt``); the release runs
-at commit 1cc7fb3 and build H compared their figures with it.
    * - swa_stream, layout trial of the design-fault fixes, commit e81326f (:doc:`design_faults`)
      - sign-off without ``--release``: 28 checks pass; crossings (entry fixed after), slack, rebuilt, record fail
      - -0.007 (sign-off), -0.049 (flow report)
@@ -425,3 +422,14 @@ at commit 1cc7fb3 and build H compared their figures with it.
      - not read
      - not read
      - not read
+   * - both levels, build I: ``make signoff`` from a clean checkout of commit d066437, stages redone at commits 96352ec and 9770a43 (:doc:`build_i`)
+     - sign-off with ``--record`` at commit ef6fca6: SIGNOFF PASS at both levels; not a release run
+     - +0.142 (top sign-off), +0.118 (partition); flat timing +0.241
+     - 0.000
+     - +0.070 (top), +0.041 (partition); flat timing +0.016
+     - not read
+     - 0 router violations; sign-off DRC clean on the main rules at both levels
+     -
+
+``signoff.csv`` holds the figures of the sign-off runs of build I with ``--record`` at commit ef6fca6.
+Release 1.0.1's figures (build G, compared by build H) are given in its run record.

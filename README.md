@@ -7,56 +7,60 @@ block into its submission queue, lets the SSD fetch data through a 128-bit fetch
 completions against a 16-entry tag table, retires blocks in frame order and keeps an index of every block. It
 runs at 103 MHz (9.7 ns) and is configured over AHB-Lite. This repository ports it from sky130 to IHP SG13G2.
 
-<img src="runs/swa_top_route.png" width="480" alt="swa_top routed">
+<img src="runs/swa_top_route.png" width="480" alt="swa_top routed, build I">
 
 The specification is in `doc/` (start at document *Annan-SWA*; ports and registers in document *Interface*).
 
 ## Status
 
-The RTL on main is not yet laid out. It fixes six faults against document *Interface* that release 1.0.1 has
-(run record *Design faults: bench runs before and after the fixes*): blocks and index halves written past a
-shortened ring, a stop sequence that could end with a block not written or not indexed (now `STATUS.busy`), a
-capture reset that changed core registers between clock edges, two dropped frames counted as one, the
-capture-reset rule, and uncontended stream reads that took up to 16 cycles while the camera wrote (the write path
-now moves a beat per cycle). Both levels will be laid out again from this RTL in one new run and signed off
-under `--release`; until then the layout figures below are those of release 1.0.1 (commit 42de674, build H,
-run record *Build H: release 1.0.1*) and do not describe the current RTL. The column "current RTL" gives the
-figures measured on the RTL of commit dc6efe8 by the function runs of the sign-off command (`--only
-lock,design,bench,coverage,mutants`), and by a layout trial of the partition that is not a sign-off (run record
-*Design faults: bench runs before and after the fixes*, section Layout trial).
+Both levels were laid out from the current RTL in build I (run record *Build I: both levels from the
+design-fault fixes*). It began as `make signoff` from a clean checkout of commit d066437 with an empty build
+folder. Misses found in it were fixed in the flow and the bench, and `make` then redid the stages whose inputs
+had changed on the same folder, last at commit 9770a43: the partition's ECO stage and everything after it, and
+the top's ECO stage and everything after it. The sign-off runs with `--record` on that build at commit
+ef6fca6, whose hand-off views are build I's, gave SIGNOFF PASS at both levels (31 checks each, `rebuilt` and the top's `levels` among them). The own scripts ran beside them: cell count, four-state, skew, flat timing, idle power and scan shift pass; the trace against the sky130 reference and the stricter antenna deck had not finished when these figures were written. Build I is not the release
+run: the design is signed off only once `make signoff` with `--release` from a clean checkout gives SIGNOFF
+PASS at both levels, which has not been run on this RTL.
 
-| target | limit | release 1.0.1 (build H) | current RTL |
+The RTL fixes six faults against document *Interface* that release 1.0.1 has (run record *Design faults: bench
+runs before and after the fixes*): blocks and index halves written past a shortened ring, a stop sequence that
+could end with a block not written or not indexed (now `STATUS.busy`), a capture reset that changed core
+registers between clock edges, two dropped frames counted as one, the capture-reset rule, and uncontended
+stream reads that took up to 16 cycles while the camera wrote (the write path now moves a beat per cycle).
+
+| target | limit | build I (current RTL) | release 1.0.1 (build H) |
 |---|---|---|---|
 | sustained capture rate (`bench_sustained_mbps`) | at least 1188 MB/s | 1188 | 1188 |
-| uncontended fetch latency, every request that finds the router idle | at most 10 cycles | 9, counted only for streams whose camera had been idle for 2 us; 16 with the camera writing | 10 (9 in the `fetch` run of reads while the camera writes) |
-| swa_stream mutants, own bench | 85% of 30, 70% of 20 control | 28 of 30, 19 of 20 | 27 of 30, 18 of 20 |
-| swa_stream coverage | 90% | lines 100%, branches 98.4% | lines 99.2%, branches 97.7% |
-| swa_top mutants, own bench | 85% of 30, 70% of 20 control | 30 of 30, 20 of 20 | 29 of 30, 18 of 20 |
-| swa_top coverage | 90% | lines 99.7%, branches 98.6% | lines 99.5%, branches 98.7% |
-| swa_stream setup and hold slack | at least 0 | +0.182 ns (slow, max RC), +0.035 ns (fast, min RC) | -0.007 ns (slow, max RC; `cfg_enable` port register), +0.010 ns (fast); layout trial, not signed off |
-| swa_stream DRC, LVS, antennas, routing | clean | clean; DRC on the kit's main rules | clean on the main rules; layout trial |
-| swa_stream static IR drop | at most 2.0% | 0.042% (estimate, supplies ideal at the TopMetal1 pins) | not run |
-| swa_stream die area goal | at most 1,730,000 um2 | 1,688,510 um2 | unchanged outline |
-| swa_top setup and hold slack, both modes | at least 0 | +0.138 ns (slow, max RC), +0.084 ns (fast, min RC) | not run |
-| swa_top slew, capacitance, fanout | at most the Liberty limits | passes (19 of 19 items) | not run |
-| swa_top routing, LVS | clean | routing 6 of 6, LVS 12 of 12 | not run |
-| swa_top DRC | clean | clean on the kit's main rules; extra rules and density not run | not run |
-| swa_top static IR drop | at most 1.0% | 0.055% (estimate, supplies ideal at the TopMetal2 pins) | not run |
-| swa_top die area goal | at most 15,170,000 um2 | 15,079,152 um2 | unchanged outline |
-| core clock skew over both levels | at most 0.7 ns | 0.672 ns at slow (max RC), 0.300 ns at fast (min RC) | not run |
-| insertion: all, to a partition pin, inside a partition | 5.1, 2.5, 2.6 ns | 4.354, 2.342, 1.817 ns at slow | not run |
-| flat timing across both levels | at least 0 | setup +0.026 ns (func, slow), hold +0.017 ns (fast) | not run |
-| idle standard-cell power | at most 15% of sustained | 9.2% (6.030 mW idle, typical; estimate) | not run |
-| scan shift through every chain | every chain | 48 chains, 18,948 flops, longest 478 | not run |
-| trace against the sky130 reference | every cycle equal | 15,338 cycles, every port equal | not run |
-| placed cells, all levels | 77,000 within 10% | 78,959 (4 x 15,145 + 18,379) | partition 15,362 at placement in the layout trial (build H: 15,145); the top not counted |
-| four-state, RTL and final netlists | no control output unknown | passes | RTL passes (`make four-state`, commit dc6efe8); netlists not run |
+| uncontended fetch latency, every request that finds the router idle | at most 10 cycles | 10 (`bench_max_fetch_latency_cycles`; 9 in the `fetch` run of reads while the camera writes, 10 in its held-slot reads) | 9, counted only for streams whose camera had been idle for 2 us; 16 with the camera writing |
+| swa_stream mutants, own bench | 85% of 30, 70% of 20 control | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 |
+| swa_stream coverage | 90% | lines 99.2%, branches 99.1% | lines 100%, branches 98.4% |
+| swa_top mutants, own bench | 85% of 30, 70% of 20 control | 29 of 30, 19 of 20 (one equivalent) | 30 of 30, 20 of 20 |
+| swa_top coverage | 90% | lines 99.5%, branches 98.7% | lines 99.7%, branches 98.6% |
+| swa_stream setup and hold slack | at least 0 | +0.118 ns (slow, max RC), +0.041 ns (fast, min RC) | +0.182 ns, +0.035 ns |
+| swa_stream DRC, LVS, antennas, routing | clean | clean; DRC on the kit's main rules | clean; DRC on the kit's main rules |
+| swa_stream static IR drop | at most 2.0% | 0.045% (estimate, supplies ideal at the TopMetal1 pins) | 0.042% (estimate) |
+| swa_stream die area goal | at most 1,730,000 um2 | 1,684,525 um2 | 1,688,510 um2 |
+| swa_top setup and hold slack, both modes | at least 0 | +0.142 ns (slow, max RC), +0.070 ns (fast, min RC) | +0.138 ns (slow, max RC), +0.084 ns (fast, min RC) |
+| swa_top slew, capacitance, fanout | at most the Liberty limits | passes (19 of 19 items) | passes (19 of 19 items) |
+| swa_top routing, LVS | clean | routing 6 of 6, LVS 12 of 12 | routing 6 of 6, LVS 12 of 12 |
+| swa_top DRC | clean | clean on the kit's main rules; extra rules and density not run | clean on the kit's main rules; extra rules and density not run |
+| swa_top static IR drop | at most 1.0% | 0.099% (estimate, supplies ideal at the TopMetal2 pins) | 0.055% (estimate, supplies ideal at the TopMetal2 pins) |
+| swa_top die area goal | at most 15,170,000 um2 | 15,066,233 um2 | 15,079,152 um2 |
+| core clock skew over both levels | at most 0.7 ns | 0.654 ns at slow (max RC), 0.328 ns at fast (min RC) | 0.672 ns at slow (max RC), 0.300 ns at fast (min RC) |
+| insertion: all, to a partition pin, inside a partition | 5.1, 2.5, 2.6 ns | 4.530, 2.376, 1.884 ns at slow | 4.354, 2.342, 1.817 ns at slow |
+| flat timing across both levels | at least 0 | setup +0.241 ns (func, slow), hold +0.016 ns (fast) | setup +0.026 ns, hold +0.017 ns |
+| idle standard-cell power | at most 15% of sustained | 10.1% (6.305 mW idle against 62.142 mW sustained, typical; estimate) | 9.2% (6.030 mW idle, typical; estimate) |
+| scan shift through every chain | every chain | 48 chains at the top (10 in each partition), longest 478 | 48 chains, 18,948 flops, longest 478 |
+| trace against the sky130 reference | every cycle equal | not finished in build I | 15,338 cycles, every port equal |
+| placed cells, all levels | 77,000 within 10% | 80,168 (4 x 15,362 + 18,720, +4.1%) | 78,959 (4 x 15,145 + 18,379) |
+| four-state, RTL and final netlists | no control output unknown | passes, 1,161 cycles on the RTL and on the final netlists | passes |
 
-Power of the sustained workload on release 1.0.1 is 18.1 mW for a partition on its own bench and 89.3 mW for the
+Power of the sustained workload in build I is 17.3 mW for a partition on its own bench and 85.9 mW for the
 whole block (typical corner). IR drop and power rest on the typical corner with supplies held ideal at the pins,
-and SRAM timing on the kit's Liberty, so those figures are estimates. `runs/` holds the run records, layout
-pictures of release 1.0.1, clock tree figures and `runs/signoff.csv`; document *Release notes* gives the history
-of builds.
+and SRAM timing on the kit's Liberty, so those figures are estimates. The mutant and coverage figures come from
+the sign-off runs of build I at commit ef6fca6. `runs/` holds the run records, the layout pictures of build I,
+the clock tree figures of release 1.0.1 and `runs/signoff.csv` (build I's figures); document *Release notes*
+gives the history of builds.
 
 ## Building
 
@@ -82,18 +86,17 @@ Generated files go to `build/`. Nothing in it is committed.
 
 ## Open
 
-- The current RTL is not laid out. Still to do for the next release: both levels to GDS from a clean checkout
-  (`make signoff` with `--release`), SIGNOFF PASS at both levels, every own script, the gate-level runs of the
-  new tests on the final netlists, and new hand-off views (`handoff/` holds release 1.0.1's).
-- The layout trial of the current partition misses setup by 0.007 ns at the slow corner on the port register
-  of `cfg_enable` (a hold delay cell and an `sg13g2_buf_1` driving 82 fF), and the flow reports four registers
-  over a fanout of 8. The top built on that partition misses setup by 0.438 ns after its ECO stage on
-  AHB-Lite inputs into u_ahb and hold by 0.072 ns on fetch address inputs. The release run must fix these (run record *Design faults: bench runs before and after
-  the fixes*, section Layout trial).
-- Surviving mutants, within the bars, have no test yet: the read-ahead of a request granted on arrival in
-  u_retbuf (two in the partition, two at the top) and the partition's `busy` in a flush cycle that holds
-  nothing. Three more answer to no functional run or beat: the `test_mode` arm of `keep_reset_n`, a block
-  macro's write enable and `release_held` (document *Verification*, section Mutants and coverage).
+- Build I passes the sign-off command at both levels, but it is not the release run, since its stages were
+  redone on one build folder at three commits. Still to do for the next release: `make signoff NUM_THREADS=8
+  SIGNOFF_JOBS=8 SIGNOFF_JOBS_STREAM=4 SIGNOFF_ARGS=--release` from a clean checkout, which must rebuild build
+  I's layouts so that `rebuilt` and `record` pass against the committed views and `runs/signoff.csv`, with
+  SIGNOFF PASS at both levels, the release faults and every own script passing.
+- The trace against the sky130 reference and the stricter antenna deck had not finished on build I when these
+  figures were written, so neither has a result on the current RTL.
+- Surviving mutants, within the bars (document *Verification*, section Mutants and coverage): in the partition
+  a block macro's write enable, the `!entry_valid[0]` term of `new_prompt` held at one (reached only by a grant
+  one cycle earlier than the router gives) and `release_held`; at the top `outstanding < PROMPT_LEAD` held at
+  one and the `mode == FLUSH` term of `busy`, which change no figure that the specification states.
 - Release 1.0.1 misses the capture-reset rule of document *Interface*: a capture reset up to about 8.5 core
   cycles (82.8 ns) after the camera edge that writes a frame's first word into the FIFO leaves the frame
   uncounted in `LOST` and without a number. It also has the other five faults above. The current RTL fixes
@@ -105,12 +108,20 @@ Generated files go to `build/`. Nothing in it is committed.
   (document *Annan-SWA*, section Sharing the block buffer), and no bench measures the FIFO's occupancy; a
   capture reset pulse too short to clear both synchronizer flops that catch it could reach one domain and not
   the other; after a capture reset the drop ends only once the capture clock has run again (the stream is not
-  busy meanwhile).
+  busy meanwhile); a stream that is enabled and disabled again while its capture reset is held keeps
+  `sts_busy`, and so `STATUS.busy`, set until the reset ends, and document *Interface* does not say whether
+  such a stream is dropping a frame; a release of a slot that holds no announced block is not defined.
+- Weaknesses of the benches: the rule that a quiet stream read 8 cycles before takes exactly 7 cycles assumes
+  an empty FIFO, which does not hold while both slots are held and a frame waits, so the runs keep such reads
+  apart; the test-mode reset in the partition's overflow run judges only the pins in reset, because the
+  netlist's clock gates change every register behind them in test mode; the top's model clears
+  `STATUS.overflow` on a capture reset, while the RTL and document *Interface* keep it until a core reset (no
+  run combines the two).
 - The kit's extra DRC rules (latch-up among them) and its density rules are not run at the top. The extra
   rules ran flat for more than 4 hours 39 minutes on build F without a verdict, and a release over 10,000
   cells leaves them out. There is no metal fill.
-- The stricter antenna deck lists two gates of the SRAM in u_cmd at a ratio of 202.9 on Metal3 (limit 200,
-  up to 220 allowed) in release 1.0.1. No gate is above 220.
+- The stricter antenna deck listed two gates of the SRAM in u_cmd at a ratio of 202.9 on Metal3 (limit 200,
+  up to 220 allowed) in release 1.0.1, with no gate above 220. It has no result on build I yet.
 - CI's early run of swa_stream reads a database from before scan stitching, so one scan exception matches no
   path there; it stands in `signoff/pending` and passes in the full run.
 
