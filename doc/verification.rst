@@ -498,7 +498,7 @@ Project scripts
    * - trace (``make trace``)
      - the sustained workload on the IHP final netlists and the sky130 reference netlist, both without delays
      - every port equal in every cycle
-     - no result on build I yet (release 1.0.1: passes, 15,338 cycles)
+     - passes, 15,330 cycles
 
 The figures come from ``make -k scripts`` on build I at commit ef6fca6 (run record *Build I: both levels from the
 design-fault fixes*). The cell count takes each level's ``5_place.odb`` for the cells

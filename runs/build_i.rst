@@ -165,7 +165,8 @@ Own scripts
    * - ``make scan-shift``
      - passes, 10 chains in the partition (longest 400) and 48 at the top (longest 478)
    * - ``make trace``
-     - not finished when this record was written
+     - passes, 15,330 cycles of the sustained workload, every port equal on the IHP final netlists and the
+       sky130 reference netlist
    * - ``make antenna-strict``
      - not finished when this record was written
 

@@ -18,7 +18,7 @@ design-fault fixes*). It began as `make signoff` from a clean checkout of commit
 folder. Misses found in it were fixed in the flow and the bench, and `make` then redid the stages whose inputs
 had changed on the same folder, last at commit 9770a43: the partition's ECO stage and everything after it, and
 the top's ECO stage and everything after it. The sign-off runs with `--record` on that build at commit
-ef6fca6, whose hand-off views are build I's, gave SIGNOFF PASS at both levels (31 checks each, `rebuilt` and the top's `levels` among them). The own scripts ran beside them: cell count, four-state, skew, flat timing, idle power and scan shift pass; the trace against the sky130 reference and the stricter antenna deck had not finished when these figures were written. Build I is not the release
+ef6fca6, whose hand-off views are build I's, gave SIGNOFF PASS at both levels (31 checks each, `rebuilt` and the top's `levels` among them). The own scripts ran beside them: cell count, four-state, skew, flat timing, idle power, scan shift and the trace against the sky130 reference pass; the stricter antenna deck had not finished when these figures were written. Build I is not the release
 run: the design is signed off only once `make signoff` with `--release` from a clean checkout gives SIGNOFF
 PASS at both levels, which has not been run on this RTL.
 
@@ -51,7 +51,7 @@ stream reads that took up to 16 cycles while the camera wrote (the write path no
 | flat timing across both levels | at least 0 | setup +0.241 ns (func, slow), hold +0.016 ns (fast) | setup +0.026 ns, hold +0.017 ns |
 | idle standard-cell power | at most 15% of sustained | 10.1% (6.305 mW idle against 62.142 mW sustained, typical; estimate) | 9.2% (6.030 mW idle, typical; estimate) |
 | scan shift through every chain | every chain | 48 chains at the top (10 in each partition), longest 478 | 48 chains, 18,948 flops, longest 478 |
-| trace against the sky130 reference | every cycle equal | not finished in build I | 15,338 cycles, every port equal |
+| trace against the sky130 reference | every cycle equal | 15,330 cycles, every port equal | 15,338 cycles, every port equal |
 | placed cells, all levels | 77,000 within 10% | 80,168 (4 x 15,362 + 18,720, +4.1%) | 78,959 (4 x 15,145 + 18,379) |
 | four-state, RTL and final netlists | no control output unknown | passes, 1,161 cycles on the RTL and on the final netlists | passes |
 
@@ -91,8 +91,8 @@ Generated files go to `build/`. Nothing in it is committed.
   SIGNOFF_JOBS=8 SIGNOFF_JOBS_STREAM=4 SIGNOFF_ARGS=--release` from a clean checkout, which must rebuild build
   I's layouts so that `rebuilt` and `record` pass against the committed views and `runs/signoff.csv`, with
   SIGNOFF PASS at both levels, the release faults and every own script passing.
-- The trace against the sky130 reference and the stricter antenna deck had not finished on build I when these
-  figures were written, so neither has a result on the current RTL.
+- The stricter antenna deck had not finished on build I when these figures were written, so it has no result
+  on the current RTL.
 - Surviving mutants, within the bars (document *Verification*, section Mutants and coverage): in the partition
   a block macro's write enable, the `!entry_valid[0]` term of `new_prompt` held at one (reached only by a grant
   one cycle earlier than the router gives) and `release_held`; at the top `outstanding < PROMPT_LEAD` held at
