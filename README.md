@@ -17,10 +17,12 @@ Both levels were laid out from the current RTL in build I (run record *Build I: 
 design-fault fixes*). It began as `make signoff` from a clean checkout of commit d066437 with an empty build
 folder. Misses found in it were fixed in the flow and the bench, and `make` then redid the stages whose inputs
 had changed on the same folder, last at commit 9770a43: the partition's ECO stage and everything after it, and
-the top's ECO stage and everything after it. The sign-off runs with `--record` on that build at commit
-ef6fca6, whose hand-off views are build I's, gave SIGNOFF PASS at both levels (31 checks each, `rebuilt` and the top's `levels` among them). The own scripts ran beside them: cell count, four-state, skew, flat timing, idle power, scan shift and the trace against the sky130 reference pass; the stricter antenna deck had not finished when these figures were written. Build I is not the release
-run: the design is signed off only once `make signoff` with `--release` from a clean checkout gives SIGNOFF
-PASS at both levels, which has not been run on this RTL.
+the top's ECO stage and everything after it. The sign-off runs with `--record` on that build at commit ef6fca6,
+whose hand-off views are build I's, gave SIGNOFF PASS at both levels (31 checks each, `rebuilt` and the top's
+`levels` among them). The own scripts ran beside them: cell count, four-state, skew, flat timing, idle power,
+scan shift and the trace against the sky130 reference pass; the stricter antenna deck had not finished when
+these figures were written. Build I is not the release run: the design is signed off only once `make signoff`
+with `--release` from a clean checkout gives SIGNOFF PASS at both levels, which has not been run on this RTL.
 
 The RTL fixes six faults against document *Interface* that release 1.0.1 has (run record *Design faults: bench
 runs before and after the fixes*): blocks and index halves written past a shortened ring, a stop sequence that
