@@ -139,12 +139,12 @@ are those of release 1.0.
   views 134 min (placement 8, clock tree 5, route 43, ECO 62), the top's sign-off 98 min with the own
   scripts (102 min, the stricter antenna deck included) beside it, 265 min in all (run record *Build H:
   release 1.0.1*).
-- Delivered, under `handoff/`: the LEF, Liberty (slow, typical, fast) and SDC of `swa_top` and of `swa_stream`,
-  each with a generator header, and for each level and the sky130 reference a manifest with the size and
-  SHA-256 of every hand-off file. The netlists (logical and for LVS), GDS, DEF and SPEF are built, not
-  committed: `make signoff` writes them to `build/handoff/`. Build H's GDS, DEF, SPEF and netlists have the
-  checksums of the committed manifests, and `rebuilt` proves the committed views and manifests equal to build
-  H's (8 of 8 at the top, 7 of 7 in the partition).
+- Delivered, under `handoff/` at commit 42de674: the LEF, Liberty (slow, typical, fast) and SDC of `swa_top`
+  and of `swa_stream`, each with a generator header, and for each level and the sky130 reference a manifest
+  with the size and SHA-256 of every hand-off file. The netlists (logical and for LVS), GDS, DEF and SPEF are
+  built, not committed: `make signoff` writes them to `build/handoff/`. Build H's GDS, DEF, SPEF and netlists
+  have the checksums of those manifests, and `rebuilt` proved those views and manifests equal to build H's (8
+  of 8 at the top, 7 of 7 in the partition). On main, `handoff/` now holds build I's views and manifests.
 - The top's stages read the partition's Liberty views in the same fixed arc order as the hand-off views.
 - The integrator's guide is document *Integration*; document *Release notes* lists the changes and the history
   of builds.
