@@ -168,7 +168,8 @@ Own scripts
      - passes, 15,330 cycles of the sustained workload, every port equal on the IHP final netlists and the
        sky130 reference netlist
    * - ``make antenna-strict``
-     - not finished when this record was written
+     - partition passes (5 minutes), two gates at 203.8 on Metal3 (limit 200, up to 220 allowed), the input of
+       ``hold7654`` on ``write_data[71]``; the top had not finished when this record was written
 
 Not done
 --------

@@ -20,9 +20,10 @@ had changed on the same folder, last at commit 9770a43: the partition's ECO stag
 the top's ECO stage and everything after it. The sign-off runs with `--record` on that build at commit ef6fca6,
 whose hand-off views are build I's, gave SIGNOFF PASS at both levels (31 checks each, `rebuilt` and the top's
 `levels` among them). The own scripts ran beside them: cell count, four-state, skew, flat timing, idle power,
-scan shift and the trace against the sky130 reference pass; the stricter antenna deck had not finished when
-these figures were written. Build I is not the release run: the design is signed off only once `make signoff`
-with `--release` from a clean checkout gives SIGNOFF PASS at both levels, which has not been run on this RTL.
+scan shift and the trace against the sky130 reference pass, and the stricter antenna deck passes on the
+partition and had not finished on the top when these figures were written. Build I is not the release run: the
+design is signed off only once `make signoff` with `--release` from a clean checkout gives SIGNOFF PASS at both
+levels, which has not been run on this RTL.
 
 The RTL fixes six faults against document *Interface* that release 1.0.1 has (run record *Design faults: bench
 runs before and after the fixes*): blocks and index halves written past a shortened ring, a stop sequence that
@@ -93,8 +94,6 @@ Generated files go to `build/`. Nothing in it is committed.
   SIGNOFF_JOBS=8 SIGNOFF_JOBS_STREAM=4 SIGNOFF_ARGS=--release` from a clean checkout, which must rebuild build
   I's layouts so that `rebuilt` and `record` pass against the committed views and `runs/signoff.csv`, with
   SIGNOFF PASS at both levels, the release faults and every own script passing.
-- The stricter antenna deck had not finished on build I when these figures were written, so it has no result
-  on the current RTL.
 - Surviving mutants, within the bars (document *Verification*, section Mutants and coverage): in the partition
   a block macro's write enable, the `!entry_valid[0]` term of `new_prompt` held at one (reached only by a grant
   one cycle earlier than the router gives) and `release_held`; at the top `outstanding < PROMPT_LEAD` held at
@@ -122,8 +121,9 @@ Generated files go to `build/`. Nothing in it is committed.
 - The kit's extra DRC rules (latch-up among them) and its density rules are not run at the top. The extra
   rules ran flat for more than 4 hours 39 minutes on build F without a verdict, and a release over 10,000
   cells leaves them out. There is no metal fill.
-- The stricter antenna deck listed two gates of the SRAM in u_cmd at a ratio of 202.9 on Metal3 (limit 200,
-  up to 220 allowed) in release 1.0.1, with no gate above 220. It has no result on build I yet.
+- The stricter antenna deck passes on build I's partition with two gates at a ratio of 203.8 on Metal3 (limit
+  200, up to 220 allowed; the input of hold cell `hold7654` on `write_data[71]`). On the top it had not
+  finished when these figures were written (release 1.0.1: two gates of u_cmd's SRAM at 202.9, none above 220).
 - CI's early run of swa_stream reads a database from before scan stitching, so one scan exception matches no
   path there; it stands in `signoff/pending` and passes in the full run.
 
