@@ -297,10 +297,10 @@ fail.
 Figures
 -------
 
-The runs are recorded in ``runs/``. These are the figures from ``make eco-report`` at both levels of build F
-(commit acba4f2), on the extraction scaled as the sign-off command scales it (capacitance 1.12 times at slow
-and 0.88 times at fast). Arrival is the clock latency at a register's clock pin, midway between early and
-late, as the port budgets count it.
+The runs are recorded in ``runs/``. These are the figures from ``make eco-report`` at both levels of build J
+(release 1.1, commit 0619578), on the extraction scaled as the sign-off command scales it (capacitance 1.12 times
+at slow and 0.88 times at fast). Arrival is the clock latency at a register's clock pin,
+midway between early and late, as the port budgets count it.
 
 .. list-table::
    :header-rows: 1
@@ -316,28 +316,28 @@ late, as the port budgets count it.
      - 0.000 ns (none negative)
      -
    * - worst hold slack, func and shift
-     - +0.188 ns
-     - +0.017 ns
-     - +0.210 ns
-     - +0.050 ns
+     - +0.167 ns
+     - +0.016 ns
+     - +0.160 ns
+     - +0.039 ns
    * - ``clk_core`` arrival at the level's registers
-     - 1.359 to 1.795 ns
-     - 0.574 to 0.755 ns
-     - 3.654 to 4.316 ns
-     - 1.519 to 1.799 ns
+     - 1.540 to 1.860 ns
+     - 0.652 to 0.791 ns
+     - 3.855 to 4.503 ns
+     - 1.635 to 1.960 ns
    * - ``clk_core`` arrival at macros and partition pins
-     - 1.546 ns
-     - 0.670 ns
-     - 2.277 to 2.904 ns
-     - 0.980 to 1.175 ns
+     - 1.667 to 1.733 ns
+     - 0.719 to 0.756 ns
+     - 2.313 to 3.613 ns
+     - 0.986 to 1.535 ns
    * - ``clk_cam`` arrival at registers or partition pins
-     - 1.125 to 1.270 ns
-     - 0.478 to 0.541 ns
-     - 0.078 to 0.428 ns
-     - 0.031 to 0.269 ns
+     - 1.144 to 1.267 ns
+     - 0.481 to 0.539 ns
+     - 0.088 to 0.474 ns
+     - 0.034 to 0.299 ns
 
-The partition's registers are reached 1.36 to 1.80 ns after its pin, within its 2.6 ns, and the top reaches
-the partition pins at 2.30 to 2.34 ns, within its 2.5 ns (``make skew``). Over all core registers of both
-levels the skew is 0.672 ns at slow and 0.300 ns at fast, against 0.7 ns, and the latest core register is
-reached at 4.354 ns (``make skew`` on build F). The partition's hold of +0.017 ns at fast is its own report's
-figure; the sign-off command reads +0.035 ns there.
+With sign-off's RC scale (``make skew``), the partition's registers are reached 1.56 to 1.88 ns after its pin,
+within its 2.6 ns, and the top reaches the partition pins at 2.33 to 2.38 ns, within its 2.5 ns. Over all core
+registers of both levels the skew is 0.654 ns at slow and 0.328 ns at fast, against 0.7 ns, and the latest core
+register is reached at 4.530 ns, within 5.1 ns. The partition's hold of +0.016 ns at fast is its own report's
+figure; the sign-off command reads +0.041 ns there.

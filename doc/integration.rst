@@ -4,9 +4,9 @@ Integration
 ``swa_top`` is delivered as a hard block of 4482.24 x 3364.20 um that contains the four ``swa_stream``
 partitions (u_stream0 to u_stream3) and the three top SRAM macros. It has no parameters. The chip connects it
 to the AHB-Lite fabric, four camera receivers, the PCIe controller that serves the SSD, and the chip's test
-controller. Unless a run is named, the figures below come from build H, ``make signoff`` with ``--release`` from
-a clean checkout of commit 42de674 (run record *Build H: release 1.0.1*), whose layouts have the checksums of
-builds F and G (run records *Build F of commit acba4f2* and *Build G: make signoff at commit 121fd75*).
+controller. Unless a run is named, the figures below come from build J, ``make signoff`` with ``--release`` from
+a clean checkout of commit 0619578 (run record *Build J: release 1.1*), whose layouts have the checksums of
+build I (run record *Build I: both levels from the design-fault fixes*).
 
 Hand-off views
 --------------
@@ -114,9 +114,9 @@ Clocks and resets
 
 The port budgets count from the mean clock arrival at the block's registers, so the chip must balance the block's
 ``clk_core`` pin as a sink that adds the block's own insertion delay. At the top's registers the mean arrival is
-3.904 ns at slow, 2.445 ns at typical and 1.622 ns at fast (``make LEVEL=swa_top eco-report`` of build F, the
-flow's extraction). The
-arrivals of both clocks at each level are given in :doc:`backend`, section Figures.
+4.128 ns at slow, 2.614 ns at typical and 1.754 ns at fast (``make LEVEL=swa_top eco-report`` of build J, on the
+extraction scaled as sign-off scales it). The arrivals of both clocks at each level are given in
+:doc:`backend`, section Figures.
 
 Both resets are asserted asynchronously and need no clock to take effect. Apart from u_ahb's front end, which uses
 ``rst_core_n`` directly, each reset is released through a two-stage synchronizer in every domain that it resets, so
@@ -160,17 +160,17 @@ the mean clock arrival inside the block. The SDC adds the following.
      - result
      - run
    * - setup, both modes
-     - +0.138 ns at slow (``ahb_haddr[6]`` to u_ahb's ``read_select[8]``)
-     - sign-off run of ``swa_top`` on build F, at commit acba4f2
+     - +0.142 ns at slow (``ahb_hsize[2]`` to u_ahb's ``read_select[19]``)
+     - sign-off run of ``swa_top`` in build J
    * - hold, both modes
-     - +0.084 ns at fast
+     - +0.070 ns at fast (u_router's ``fetch_rsp_data[104]`` to the scan input of u_cmd's ``read_q[60]``)
      - same
    * - slew, capacitance, clock-pin slew
      - passes (19 of 19 items)
      - same
    * - setup and hold across both levels
-     - setup +0.026 ns at slow (the same AHB-Lite path), hold +0.017 ns at fast
-     - ``make flat-timing`` on build F, sign-off's RC
+     - setup +0.241 ns at slow, hold +0.016 ns at fast
+     - ``make flat-timing`` on build J, sign-off's RC
 
 Supplies
 --------
@@ -195,14 +195,14 @@ partition and 1.0% for the top (:doc:`clocking`, section IR drop).
      - value
      - run
    * - static IR drop, top
-     - 0.055% (VSS), 0.052% (VDD)
-     - sign-off run of ``swa_top`` in build H (``make signoff --release`` at commit 42de674)
+     - 0.099% (VDD), 0.079% (VSS)
+     - sign-off run of ``swa_top`` in build J (``make signoff --release`` at commit 0619578)
    * - static IR drop, partition
-     - 0.042% (VDD), 0.038% (VSS)
-     - sign-off run of ``swa_stream`` in build H, on its own bench's sustained run
+     - 0.045% (VDD), 0.041% (VSS)
+     - sign-off run of ``swa_stream`` in build J, on its own bench's sustained run
    * - power of the sustained workload, whole block
-     - 89.3 mW, about 74 mA at 1.2 V
-     - sign-off run of ``swa_top`` in build H, each partition at its own bench's 18.1 mW
+     - 85.9 mW, about 72 mA at 1.2 V
+     - sign-off run of ``swa_top`` in build J, each partition at its own bench's 17.3 mW
 
 All three are estimates, because they are computed at the typical corner only with the kit's SRAM Liberty, and
 the drops with every strap fed along its length.
@@ -317,11 +317,9 @@ current index half. Write ``CTRL.flush`` to send that half, wait until ``STATUS.
 Open items
 ----------
 
-Release 1.0.1 is commit 42de674: ``make signoff`` with ``--release`` from a clean checkout of it (build H, run
-record *Build H: release 1.0.1*) gives SIGNOFF PASS at both levels, and its views are the ones in ``handoff/``.
-The RTL on main differs from it. It is laid out in build I (run record *Build I: both levels from the
-design-fault fixes*), whose views are now the ones in ``handoff/``, and no release run has been made of it. The
-items below remain open; each is also listed in the README, section Open.
+Release 1.1 is commit 0619578: ``make signoff`` with ``--release`` from a clean checkout of it (build J, run
+record *Build J: release 1.1*) gives SIGNOFF PASS at both levels, and its views are the ones in ``handoff/``.
+The items below remain open; each is also listed in the README, section Open.
 
 .. list-table::
    :header-rows: 1
@@ -332,15 +330,6 @@ items below remain open; each is also listed in the README, section Open.
      - figure
      - run
      - cause
-   * - design faults of release 1.0.1
-     - :doc:`interface`
-     - a shortened ring written past its end, a stop sequence that can leave a block unwritten or unindexed, a
-       capture reset that changes core registers between clock edges, two dropped frames counted as one, a
-       capture reset up to about 8.5 core cycles (82.8 ns) after the camera edge that writes a frame's first word
-       into the FIFO left uncounted, and stream reads of up to 16 cycles while the camera writes
-     - run record *Design faults: bench runs before and after the fixes*
-     - The RTL on main fixes all six, and build I lays it out. A release run from a clean checkout, which must
-       rebuild build I's layouts, is still to be made.
    * - DRC of the top with the kit's extra rules and density
      - clean
      - not run
@@ -350,10 +339,11 @@ items below remain open; each is also listed in the README, section Open.
        run. There is no metal fill, so density is not judged. The partition's runs without ``--release`` include the extra rules.
    * - stricter antenna deck
      - ratio 200, up to 220 allowed
-     - 202.9 at two gates of u_cmd's SRAM, nearest input pin ``A_CLK`` (``clknet_leaf_4_cmd_clk``)
-     - ``make antenna-strict``, build H
+     - eight gates from 200 to 220, the highest 203.8 at the input of hold cell ``hold7654`` on
+       ``write_data[71]`` in the partition; none above 220
+     - ``make antenna-strict``, build J
      - OpenROAD's abstract of the partition has no antenna values and the kit's deck counts a diode that only a
-       higher metal joins, so the sign-off antenna check does not see such nets. No gate is above 220.
+       higher metal joins, so the sign-off antenna check does not see such nets.
    * - scan exception in CI's early run of ``swa_stream``
      - matches a path
      - matches none

@@ -1,17 +1,19 @@
 Release notes
 =============
 
-Release 1.0.1 is commit 42de674. ``make signoff`` with ``--release`` ran from a clean checkout of that commit
-with an empty build folder (build H, run record *Build H: release 1.0.1*) and ended with status 0 in 265 minutes: both levels give SIGNOFF PASS under ``--release``, compared with
-``runs/signoff.csv`` in the same run, and every own script passes, the stricter antenna deck included. The README,
-sections Open and Release 1.0.1, gives what stays open.
+Release 1.1 is commit 0619578. ``make signoff`` with ``--release`` ran from a clean checkout of that commit with
+an empty build folder (build J, run record *Build J: release 1.1*) and ended with status 0 in 164 minutes: both
+levels give SIGNOFF PASS under ``--release``, compared with ``runs/signoff.csv`` in the same run, and every own
+script passes, the stricter antenna deck included. The README, sections Open and Release 1.1, gives what stays
+open.
 
-After release 1.0.1
--------------------
+Release 1.1
+-----------
 
-The RTL on main changes the design. It is laid out at both levels in build I (run record *Build I: both levels
-from the design-fault fixes*), whose views are the ones in ``handoff/``, and is not yet released. Each change
-fixes a fault against :doc:`interface` (run record *Design faults: bench runs before and after the fixes*).
+Release 1.1 changes the design. Each change fixes a fault against :doc:`interface` (run record *Design faults:
+bench runs before and after the fixes*). Its layouts were first made in build I (run record *Build I: both
+levels from the design-fault fixes*), and build J rebuilt them byte for byte from a clean checkout; the views in
+``handoff/`` are theirs.
 
 .. list-table::
    :header-rows: 1
@@ -44,7 +46,9 @@ fixes a fault against :doc:`interface` (run record *Design faults: bench runs be
 Release 1.0.1
 -------------
 
-Release 1.0.1 changes the hand-off and the flow's inputs, not the design. The figures are those of release 1.0.
+Release 1.0.1 is commit 42de674. ``make signoff`` with ``--release`` from a clean checkout of it (build H, run
+record *Build H: release 1.0.1*) ended with status 0 in 265 minutes. Release 1.0.1 changes the hand-off and the
+flow's inputs, not the design. The figures are those of release 1.0.
 
 .. list-table::
    :header-rows: 1

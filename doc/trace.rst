@@ -23,9 +23,9 @@ Netlists
      - ``build/ref/swa_top_sky130.v``, flat, sky130 standard cells and SRAM macros
      - ``make ref``, with the wrappers of ``rtl/sky130`` in place of those of ``rtl/ihp``
 
-The netlists compared below come from build G, ``make signoff`` from a clean checkout of commit 121fd75 with an
-empty build folder, which is the build of release 1.0 (commit 1cc7fb3 changes no RTL, reference synthesis or
-netlist). Both netlists, IHP and sky130, are built from the RTL of that commit.
+The netlists compared below come from build J, ``make signoff`` with ``--release`` from a clean checkout of
+commit 0619578 with an empty build folder, which is the build of release 1.1 (run record *Build J: release
+1.1*). Both netlists, IHP and sky130, are built from the RTL of that commit.
 
 Workload and clocks
 -------------------
@@ -101,19 +101,18 @@ fewer than 1,000 cycles.
 Result
 ------
 
-``make trace`` ran inside ``make signoff`` on build G (commit 121fd75), with Verilator 5.046, and printed the
-same lines as the earlier run at commit 32fff0b on the build of 303402f.
+``make trace`` ran inside ``make signoff`` on build J (commit 0619578), with Verilator 5.046, and printed:
 
 .. code-block:: text
 
    trace: IHP build/swa_top/eco.v build/swa_stream/eco.v: BENCH PASS
    trace: sky130 build/ref/swa_top_sky130.v: BENCH PASS
-   FIGURE trace_cycles 15338
+   FIGURE trace_cycles 15330
    FIGURE trace_differing_cycles 0
-   trace: 15338 cycles, every port equal
+   trace: 15330 cycles, every port equal
    trace PASS
 
-Every port is equal in all 15,338 core cycles, and the bench passes on both netlists.
+Every port is equal in all 15,330 core cycles, and the bench passes on both netlists.
 
 Bad inputs
 ----------
@@ -154,4 +153,6 @@ in release runs. ``tests/faults/trace_reference_three_stages.patch`` gives the s
 stage, ``make ref`` rebuilds the reference and ``make trace`` runs on it. Planted by the sign-off command's
 fault check on the tree of commit 732d591, the trace first differs at cycle 23, where the reference leaves
 reset a cycle later (``ahb_hreadyout`` and ``fetch_req_ready``). 15,091 of 15,323 cycles differ, and the bench
-passes on both netlists. The same check's run without the fault gives 15,338 cycles, all equal.
+passes on both netlists. The same check's run without the fault gives 15,338 cycles, all equal. In build J's
+release run of ``swa_top`` the fault check passed 1 of 1 in 24 minutes: the trace failed on the changed
+reference, as it must.

@@ -395,7 +395,8 @@ counts lines and branches.
 The figures come from ``signoff run --only design,bench,coverage,mutants`` on commit cce954a, which also gave
 coverage of 99.2% of lines and 99.1% of branches in the partition and 99.5% and 98.7% at the top, with
 ``bench_max_fetch_latency_cycles`` 10 and ``bench_sustained_mbps`` 1188. The partition's own bench is its
-design bench, so the same figures bind at a release.
+design bench, so the same figures bind at a release. The sign-off runs of build J, the release run of commit
+0619578, gave the same mutant and coverage figures.
 
 Three mutants of the partition survive, within both bars:
 
@@ -500,9 +501,9 @@ Project scripts
      - every port equal in every cycle
      - passes, 15,330 cycles
 
-The figures come from ``make -k scripts`` on build I at commit ef6fca6 (run record *Build I: both levels from the
-design-fault fixes*). The cell count takes each level's ``5_place.odb`` for the cells
-at global placement and names every later cell by the instance name or cell that its stage gives it, such as
+The figures come from ``make -k scripts`` inside build J, the release run of commit 0619578 (run record *Build
+J: release 1.1*), and equal those of build I. The cell count takes each level's ``5_place.odb`` for the cells at
+global placement and names every later cell by the instance name or cell that its stage gives it, such as
 ``clkbuf_`` and ``clkload`` from the clock tree builder, ``clkdelay`` and ``clkbalance`` for balance delay,
 ``hold``, ``holdmiss`` and ``scanhold`` for hold repair and ``ANTENNA_`` for diodes. A cell that no stage names fails the
 count.
@@ -539,5 +540,6 @@ database or synthesized netlist, and the partition flow through global placement
 all levels from a clean checkout to GDS and runs ``signoff`` and the project scripts. It takes hours and runs
 outside CI. Until one such run passes at all levels, each miss stands in ``signoff/pending`` with its figure.
 
-No complete sign-off run of both levels from a clean checkout has been made yet. The figures of the last runs
-are in the README and in ``signoff/pending``.
+``make signoff`` with ``--release`` from a clean checkout of commit 0619578 (build J, run record *Build J:
+release 1.1*) ended with status 0: SIGNOFF PASS at both levels and every own script passing. The README gives
+its figures, and ``signoff/pending`` holds the one row that stays open, CI's early run.

@@ -169,13 +169,13 @@ Own scripts
        sky130 reference netlist
    * - ``make antenna-strict``
      - partition passes (5 minutes), two gates at 203.8 on Metal3 (limit 200, up to 220 allowed), the input of
-       ``hold7654`` on ``write_data[71]``; the top had not finished when this record was written
+       ``hold7654`` on ``write_data[71]``; the top's run had not finished at landing, and passed on the same GDS
+       afterwards (21 minutes at 3 threads, no gate above 220, eight from 200 to 220)
 
-Not done
---------
+Release run
+-----------
 
-Build I is not the release run. The release run, ``make signoff`` with ``--release`` from a clean checkout and
-an empty build folder, must rebuild these layouts, so that ``rebuilt`` and ``record`` compare against the
-committed views and ``runs/signoff.csv``. Its release faults (the changed sky130 reference at the top) have
-not run on this RTL. The kit's extra DRC rules and density were not run at the top, as in release 1.0.1.
-
+Build I is not the release run. ``make signoff`` with ``--release`` from a clean checkout of commit 0619578 and an
+empty build folder (run record *Build J: release 1.1*) rebuilt these layouts byte for byte and passed at both
+levels, against the committed views and ``runs/signoff.csv``, with the top's release fault. The kit's extra DRC
+rules and density were not run at the top, as in release 1.0.1.

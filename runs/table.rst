@@ -430,6 +430,15 @@ partitions).
      - not read
      - 0 router violations; sign-off DRC clean on the main rules at both levels
      -
+   * - both levels, build J: ``make signoff`` with ``--release`` from a clean checkout of commit 0619578, release 1.1 (:doc:`build_j`)
+     - sign-off with ``--release``: SIGNOFF PASS at both levels; every own script passes; build I's checksums
+     - +0.142 (top sign-off), +0.118 (partition); flat timing +0.241
+     - 0.000
+     - +0.070 (top), +0.041 (partition); flat timing +0.016
+     - not read
+     - 0 router violations; sign-off DRC clean on the main rules at both levels; stricter antenna deck: no gate above 220
+     -
 
-``signoff.csv`` holds the figures of the sign-off runs of build I with ``--record`` at commit ef6fca6.
+``signoff.csv`` holds the figures of the sign-off runs of build I with ``--record`` at commit ef6fca6, which
+build J's release runs compared and matched.
 Release 1.0.1's figures (build G, compared by build H) are given in its run record.

@@ -7,23 +7,21 @@ block into its submission queue, lets the SSD fetch data through a 128-bit fetch
 completions against a 16-entry tag table, retires blocks in frame order and keeps an index of every block. It
 runs at 103 MHz (9.7 ns) and is configured over AHB-Lite. This repository ports it from sky130 to IHP SG13G2.
 
-<img src="runs/swa_top_route.png" width="480" alt="swa_top routed, build I">
+<img src="runs/swa_top_route.png" width="480" alt="swa_top routed, build J (release 1.1)">
 
 The specification is in `doc/` (start at document *Annan-SWA*; ports and registers in document *Interface*).
 
 ## Status
 
-Both levels were laid out from the current RTL in build I (run record *Build I: both levels from the
-design-fault fixes*). It began as `make signoff` from a clean checkout of commit d066437 with an empty build
-folder. Misses found in it were fixed in the flow and the bench, and `make` then redid the stages whose inputs
-had changed on the same folder, last at commit 9770a43: the partition's ECO stage and everything after it, and
-the top's ECO stage and everything after it. The sign-off runs with `--record` on that build at commit ef6fca6,
-whose hand-off views are build I's, gave SIGNOFF PASS at both levels (31 checks each, `rebuilt` and the top's
-`levels` among them). The own scripts ran beside them: cell count, four-state, skew, flat timing, idle power,
-scan shift and the trace against the sky130 reference pass, and the stricter antenna deck passes on the
-partition and had not finished on the top when these figures were written. Build I is not the release run: the
-design is signed off only once `make signoff` with `--release` from a clean checkout gives SIGNOFF PASS at both
-levels, which has not been run on this RTL.
+Release 1.1 is commit 0619578, and it is signed off. `make signoff NUM_THREADS=8 SIGNOFF_JOBS=8
+SIGNOFF_JOBS_STREAM=4 SIGNOFF_ARGS=--release` from a clean checkout of that commit with an empty build folder
+(build J, run record *Build J: release 1.1*) ended with status 0 in 164 minutes: both levels give SIGNOFF PASS
+under `--release` (the partition 31 checks, the top 33), each compared with `runs/signoff.csv` in the same run,
+and every own script passes, the stricter antenna deck included. Both levels came out byte for byte as in build
+I (run record *Build I: both levels from the design-fault fixes*), and every hand-off manifest equals the one
+committed in `handoff/`. The partition's run had no locked limits beside the checkout, so its `lock` check was
+not applicable; run again on the same build with them, it passed 32 checks, `lock` among them. The figures
+below are build J's; later commits change documents only.
 
 The RTL fixes six faults against document *Interface* that release 1.0.1 has (run record *Design faults: bench
 runs before and after the fixes*): blocks and index halves written past a shortened ring, a stop sequence that
@@ -31,7 +29,7 @@ could end with a block not written or not indexed (now `STATUS.busy`), a capture
 registers between clock edges, two dropped frames counted as one, the capture-reset rule, and uncontended
 stream reads that took up to 16 cycles while the camera wrote (the write path now moves a beat per cycle).
 
-| target | limit | build I (current RTL) | release 1.0.1 (build H) |
+| target | limit | release 1.1 (build J) | release 1.0.1 (build H) |
 |---|---|---|---|
 | sustained capture rate (`bench_sustained_mbps`) | at least 1188 MB/s | 1188 | 1188 |
 | uncontended fetch latency, every request that finds the router idle | at most 10 cycles | 10 (`bench_max_fetch_latency_cycles`; 9 in the `fetch` run of reads while the camera writes, 10 in its held-slot reads) | 9, counted only for streams whose camera had been idle for 2 us; 16 with the camera writing |
@@ -58,12 +56,12 @@ stream reads that took up to 16 cycles while the camera wrote (the write path no
 | placed cells, all levels | 77,000 within 10% | 80,168 (4 x 15,362 + 18,720, +4.1%) | 78,959 (4 x 15,145 + 18,379) |
 | four-state, RTL and final netlists | no control output unknown | passes, 1,161 cycles on the RTL and on the final netlists | passes |
 
-Power of the sustained workload in build I is 17.3 mW for a partition on its own bench and 85.9 mW for the
-whole block (typical corner). IR drop and power rest on the typical corner with supplies held ideal at the pins,
-and SRAM timing on the kit's Liberty, so those figures are estimates. The mutant and coverage figures come from
-the sign-off runs of build I at commit ef6fca6. `runs/` holds the run records, the layout pictures of build I,
-the clock tree figures of release 1.0.1 and `runs/signoff.csv` (build I's figures); document *Release notes*
-gives the history of builds.
+Power of the sustained workload in build J is 17.3 mW for a partition on its own bench and 85.9 mW for the whole
+block (typical corner). IR drop and power rest on the typical corner with supplies held ideal at the pins, and
+SRAM timing on the kit's Liberty, so those figures are estimates. The mutant and coverage figures come from the
+sign-off runs of build J. `runs/` holds the run records, the routed layout pictures of build J, the clock tree
+figures of build J (`runs/clock_tree_release.rst`) and `runs/signoff.csv` (the figures that build J was compared
+with, written by build I's runs with `--record`); document *Release notes* gives the history of builds.
 
 ## Building
 
@@ -82,26 +80,20 @@ platforms under `$FLOW_HOME`. `rumur` (Debian) is needed for `make model` only.
 | `make ref` | the sky130 reference netlist from the same RTL |
 | `signoff run signoff/swa_stream.toml` | the sign-off command in full on a level |
 | `make handoff` | GDS, LEF, Liberty at three corners, netlists, DEF, SPEF, SDC and a manifest of each level and of the sky130 reference, from the final databases, into `build/handoff/`; `make handoff-update` copies the committed views (LEF, Liberty, SDC, manifests) to `handoff/`, `make handoff-check` reads them back against the built netlists |
-| `make scripts` | the own scripts: cell count, four-state, skew, flat timing, idle power, scan shift, trace and the stricter antenna deck (`make antenna-strict`, about 40 minutes); `make clock-figures` then writes `runs/clock_tree_release.rst` |
+| `make scripts` | the own scripts: cell count, four-state, skew, flat timing, idle power, scan shift, trace and the stricter antenna deck (`make antenna-strict`, about 30 minutes); `make clock-figures` then writes `runs/clock_tree_release.rst` |
 | `make signoff` | both levels to GDS, the hand-off views and the reference netlist, the sign-off command on each level (the partition's while the top is built), and the project's own scripts beside the top's run (`make scripts`; `make scripts-fails` shows each failing its bad input) |
 
 Generated files go to `build/`. Nothing in it is committed.
 
 ## Open
 
-- Build I passes the sign-off command at both levels, but it is not the release run, since its stages were
-  redone on one build folder at three commits. Still to do for the next release: `make signoff NUM_THREADS=8
-  SIGNOFF_JOBS=8 SIGNOFF_JOBS_STREAM=4 SIGNOFF_ARGS=--release` from a clean checkout, which must rebuild build
-  I's layouts so that `rebuilt` and `record` pass against the committed views and `runs/signoff.csv`, with
-  SIGNOFF PASS at both levels, the release faults and every own script passing.
 - Surviving mutants, within the bars (document *Verification*, section Mutants and coverage): in the partition
   a block macro's write enable, the `!entry_valid[0]` term of `new_prompt` held at one (reached only by a grant
   one cycle earlier than the router gives) and `release_held`; at the top `outstanding < PROMPT_LEAD` held at
   one and the `mode == FLUSH` term of `busy`, which change no figure that the specification states.
 - Release 1.0.1 misses the capture-reset rule of document *Interface*: a capture reset up to about 8.5 core
   cycles (82.8 ns) after the camera edge that writes a frame's first word into the FIFO leaves the frame
-  uncounted in `LOST` and without a number. It also has the other five faults above. The current RTL fixes
-  them.
+  uncounted in `LOST` and without a number. It also has the other five faults above. Release 1.1 fixes them.
 - The capture-reset ECO that was prepared for release 1.0.1 is no longer built: `eco/`, `scripts/eco_cones.py`
   and the configurations `swa_stream_eco` and `swa_top_eco` run at commit 34ac945 (document *Capture-reset
   ECO*).
@@ -121,30 +113,29 @@ Generated files go to `build/`. Nothing in it is committed.
 - The kit's extra DRC rules (latch-up among them) and its density rules are not run at the top. The extra
   rules ran flat for more than 4 hours 39 minutes on build F without a verdict, and a release over 10,000
   cells leaves them out. There is no metal fill.
-- The stricter antenna deck passes on build I's partition with two gates at a ratio of 203.8 on Metal3 (limit
-  200, up to 220 allowed; the input of hold cell `hold7654` on `write_data[71]`). On the top it had not
-  finished when these figures were written (release 1.0.1: two gates of u_cmd's SRAM at 202.9, none above 220).
+- The stricter antenna deck passes at both levels of build J with no gate above 220, and lists eight gates from
+  200 to 220 (the highest 203.8 on Metal3, the input of hold cell `hold7654` on `write_data[71]` in the
+  partition; at the top 202.6, 200.6 and 200.4). A ratio up to 220 may stand, so no route was changed.
 - CI's early run of swa_stream reads a database from before scan stitching, so one scan exception matches no
   path there; it stands in `signoff/pending` and passes in the full run.
 
-## Release 1.0.1
+## Release 1.1
 
-Release 1.0.1 is commit 42de674. It changes the hand-off and the flow's inputs, not the design, so its figures
-are those of release 1.0.
+Release 1.1 is commit 0619578. It fixes the design faults of release 1.0.1 and changes the flow (document
+*Release notes*, section Release 1.1).
 
 - Signed off: `make signoff NUM_THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_JOBS_STREAM=4 SIGNOFF_ARGS=--release` from a
-  clean checkout of commit 42de674 with `build/` empty (build H) ended with status 0: both levels give
+  clean checkout of commit 0619578 with `build/` empty (build J) ended with status 0: both levels give
   SIGNOFF PASS under `--release`, compared with `runs/signoff.csv` in the same run, and every own script passes.
-- Wall time of build H: the partition 29 min, its sign-off 20 min beside the top's build, the top with its
-  views 134 min (placement 8, clock tree 5, route 43, ECO 62), the top's sign-off 98 min with the own
-  scripts (102 min, the stricter antenna deck included) beside it, 265 min in all (run record *Build H:
-  release 1.0.1*).
-- Delivered, under `handoff/` at commit 42de674: the LEF, Liberty (slow, typical, fast) and SDC of `swa_top`
+- Wall time of build J: the partition 14 min, its sign-off 11 min beside the top's build, the top with its
+  views 76 min (placement 4, clock tree 2, route 16, ECO 45), the top's sign-off 44 min with the own scripts
+  (74 min, the stricter antenna deck included) beside it, 164 min in all (run record *Build J: release 1.1*).
+- Delivered, under `handoff/` at commit 0619578: the LEF, Liberty (slow, typical, fast) and SDC of `swa_top`
   and of `swa_stream`, each with a generator header, and for each level and the sky130 reference a manifest
   with the size and SHA-256 of every hand-off file. The netlists (logical and for LVS), GDS, DEF and SPEF are
-  built, not committed: `make signoff` writes them to `build/handoff/`. Build H's GDS, DEF, SPEF and netlists
-  have the checksums of those manifests, and `rebuilt` proved those views and manifests equal to build H's (8
-  of 8 at the top, 7 of 7 in the partition). On main, `handoff/` now holds build I's views and manifests.
-- The top's stages read the partition's Liberty views in the same fixed arc order as the hand-off views.
+  built, not committed: `make signoff` writes them to `build/handoff/`. Build J's GDS, DEF, SPEF and netlists
+  have the checksums of those manifests, and `rebuilt` proved the views and manifests equal (8 of 8 at the
+  top, 7 of 7 in the partition).
+- Release 1.0.1 is commit 42de674, signed off in build H (run record *Build H: release 1.0.1*).
 - The integrator's guide is document *Integration*; document *Release notes* lists the changes and the history
   of builds.
