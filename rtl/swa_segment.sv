@@ -415,11 +415,12 @@ module swa_segment (
     end
   end
 
-  // A capture reset's drop whose words are all discarded waits only for the capture side, which needs capture
-  // clock edges. That wait holds no word or block, so it does not count as busy, and a stopped camera cannot
-  // hold STATUS.busy or the ring registers.
-  assign capture_wait = (mode == FLUSH) && drop_reset && !fifo_holding && !pack_holding
-                        && (!cam_live || cam_storing || cam_storing_d);
+  // A drop whose words are all discarded and that waits only for the capture side, for the end of a capture
+  // reset or for capture clock edges, holds no word or block. It does not count as busy, so a stopped camera
+  // or one held in reset cannot hold STATUS.busy or the ring registers. A reset held since before the enable
+  // gives no cam_fell and so leaves drop_reset low, hence the separate cam_live term.
+  assign capture_wait = (mode == FLUSH) && !fifo_holding && !pack_holding
+                        && (!cam_live || (drop_reset && (cam_storing || cam_storing_d)));
 
   assign busy = (mode == STOP) || ((mode == FLUSH) && !capture_wait) || fifo_holding || pack_holding || frame_open
                 || write_valid || closing || blk_valid || (slot_held != 2'b00);
