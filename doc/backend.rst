@@ -22,7 +22,7 @@ with the level's own settings in ``flow/swa_stream/`` and ``flow/swa_top/``. Eve
      - ``final.odb``, ``final.def``, ``final.v``
    * - ``eco``
      - ECO on the routed database: the top's slew, load, clock balance and timing repair, the partition's
-       drivers into its macros
+       drivers into its macros and its capture-side reset tree
      - ``eco.odb``, ``eco.def``, ``eco.v``
    * - ``gds``
      - stream-out of the ECO database with the kit's cells and macros, and at the top the partition's GDS
@@ -162,14 +162,18 @@ slow drivers on paths under the first round's 0.2 ns, so that few nets are route
 same as the second, runs only where the second round's extraction still shows a setup or hold miss or an SRAM
 input over 0.4 ns.
 
-In the partition the ECO puts a delay cell beside each SRAM input pin under the level's hold margin of
-0.05 ns, and sizes up the drivers of SRAM input pins whose extracted slew exceeds 0.4 ns,
-two thirds of the macros' limit of 0.5952 ns. Flat timing across both levels had read -0.018 ns of hold on
-``A_DIN[28]`` of a partition's second block macro in build I, where the partition's own sign-off read
-+0.007 ns. Sign-off read 0.634 ns on one address pin, driven by a buf_1
-through 0.07 pF that is mostly coupling to the neighbouring address nets, which the global routes do not
-show. No other cell changes and no port path is touched, so the partition's views, written from the routed database before the ECO, keep
-every timing arc of its ports.
+In the partition the ECO puts a delay cell beside each SRAM input pin under the level's hold margin of 0.05 ns,
+and sizes up the drivers of SRAM input pins whose extracted slew exceeds 0.4 ns, two thirds of the macros' limit
+of 0.5952 ns. Flat timing across both levels had read -0.018 ns of hold on ``A_DIN[28]`` of a partition's second
+block macro in build I, where the partition's own sign-off read +0.007 ns. Sign-off read 0.634 ns on one address
+pin, driven by a buf_1 through 0.07 pF that is mostly coupling to the neighbouring address nets, which the global
+routes do not show. The ECO also sizes every buffer of the capture side's reset net ``keep_reset_n`` up to buf_4,
+and its driver one size. In test mode that net carries ``rst_core_n`` to the capture side, and shift leaves the
+path the partition's 8 ns of the 40 ns period. Design repair at placement builds its tree of about 190 buffers
+from buf_1, up to ten deep, and in build K that path missed by 0.669 ns at the slow corner before the sizing. The
+net is static in functional mode, where a synchronizer drives it. No other cell changes and no port path is
+touched, so the partition's views, written from the routed database before the ECO, keep every timing arc of its
+ports.
 
 GDS and netlist
 ---------------

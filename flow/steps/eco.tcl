@@ -478,6 +478,56 @@ proc eco_size_macro_drivers {} {
   }
 }
 
+# Every buffer in the tree below a net, with the tree's depth.
+proc eco_buffer_tree {net depth} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    lappend found [list $inst $depth]
+    set output [[$inst findITerm X] getNet]
+    if {$output ne "NULL"} {
+      lappend found {*}[eco_buffer_tree $output [expr {$depth + 1}]]
+    }
+  }
+  return $found
+}
+
+# Sizes every buffer below each of the nets up to tree_buffer_cell, and the net's driver one size.
+proc eco_size_buffer_trees {names} {
+  global tree_buffer_cell
+  set block [ord::get_db_block]
+  set size [regexp -inline {[0-9]+$} $tree_buffer_cell]
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: no net $name for its buffer tree"
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "eco: net $name has no driving cell"
+    }
+    set master [eco_larger [$driver getInst]]
+    if {$master ne "NULL"} {
+      replace_cell [[$driver getInst] getName] [$master getName]
+    }
+    set sized 0
+    set deepest 0
+    set tree [eco_buffer_tree $net 1]
+    foreach entry $tree {
+      lassign $entry inst depth
+      set deepest [expr {max($deepest, $depth)}]
+      if {[regexp -inline {[0-9]+$} [[$inst getMaster] getName]] < $size} {
+        replace_cell [$inst getName] $tree_buffer_cell
+        incr sized
+      }
+    }
+    puts "eco: $name, [llength $tree] buffers [expr {$deepest}] deep, $sized sized up to $tree_buffer_cell"
+  }
+}
+
 # Legalise new and resized cells only, route every net of a changed cell and every net in touched again,
 # then add diodes for any antenna that remains, as in the route stage. A round of diodes and routing can
 # leave a net over the ratio, as one reset net at the top was, so up to five rounds are run.
@@ -625,6 +675,10 @@ dict for {name net} $touched {
 # second on the extraction of the first one's routes. Without it, only the drivers of the SRAM macros'
 # inputs are sized, so that the timing of the level's ports stays as routed.
 if {!$repair_on_routes} {
+  if {[info exists buffer_tree_nets]} {
+    eco_size_buffer_trees $buffer_tree_nets
+  }
+
   # SRAM input pins under the hold margin get a delay cell, which changes no port path either. Flat timing on
   # build I read -0.018 ns at fast on a partition's A_DIN[28] behind its hold cell. The drivers are sized
   # first, since a larger driver took back 0.025 ns of such a delay.
