@@ -320,14 +320,17 @@ pointer's synchronizer and that register.
      - none needed
      - 30
 
-The arriving words are the camera edges in the given number of 9.7 ns cycles at 13.468 ns, rounded up. A
-burst therefore cannot overfill the FIFO while the stream has a free slot.
+The arriving words are the camera edges in the given number of 9.7 ns cycles at 13.468 ns, rounded up. A burst
+therefore cannot overfill the FIFO while the stream has a free slot, except for a burst that starts just as the
+release of a held slot restarts the write path with 20 words or more in the FIFO. Such a burst leaves capture
+about 3 of its macro cycles, and the FIFO can then overflow (:doc:`interface`, section Contention).
 
-Between two uncontended requests the macros are free for at least six cycles, from the last read of one burst
-to the first of the next. In them the write path moves up to 24 words while at most 5 arrive, so even a FIFO
-that held 30 words at the last read holds at most 11 when the next request arrives. An uncontended request
-therefore reads first and meets the latency bound, also with the camera at full rate, unless a closing block or
-a held slot has stopped the write path.
+Between two uncontended requests the macros are free for at least six cycles, from the last read of one burst to
+the first of the next. In them the write path moves up to 24 words while at most 5 arrive, so even a FIFO that
+held 30 words at the last read holds at most 11 when the next request arrives. An uncontended request therefore
+reads first and meets the latency bound, also with the camera at full rate. The margin does not hold when the
+release of a held slot restarts a write path that had stopped while the FIFO filled, and a request that arrives
+then misses the bound (:doc:`interface`, section Latency).
 
 Sustained rate
 --------------

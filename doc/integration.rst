@@ -309,10 +309,11 @@ The registers and queue formats are specified in :doc:`interface`.
 #. Set ``CTRL.run``, then the ``CTRL.enable`` bit of each stream. A stream starts with the first frame that
    begins after an end of frame.
 
-To stop, clear the enable bits (a frame in progress is dropped and counted as lost) and wait until
-``STATUS.busy`` reads 0. Every closed block has then been written and has retired, and its record is in the
-current index half. Write ``CTRL.flush`` to send that half, wait until ``STATUS.busy`` reads 0 again and clear
-``CTRL.run``.
+To stop, clear the enable bits (a frame in progress is dropped and counted as lost) and wait until ``STATUS.busy``
+reads 0. Every closed block has then been written and has retired, and its record is in the current index half.
+Write ``CTRL.flush`` to send that half, wait until ``STATUS.busy`` reads 0 again and clear ``CTRL.run``. A camera
+held in capture reset, also one held since before its stream was enabled, does not keep ``STATUS.busy`` set, so
+the sequence does not wait for the reset to end (:doc:`interface`, section Capture reset).
 
 Open items
 ----------

@@ -62,9 +62,10 @@ stored word and no frame being stored. A frame already counted by an overflow or
 again, and a word that a stopped capture clock held back past the end of a disable drop's flush is not counted
 (section Capture port). The next stored frame's number is one more than that of the last frame counted.
 
-Words are still written into the FIFO on the first two camera edges after the reset asserts, or on the
-first three when the reset asserts within the setup time of the first edge. They are dropped with the frame,
-so a frame whose first word is written on one of those edges is counted.
+A word is written into the FIFO on the camera edge after the one that samples it at the pins. Words are still
+written into the FIFO on the first two camera edges after the reset asserts, or on the first three when the reset
+asserts within the setup time of the first edge. They are dropped with the frame, so a frame whose first word is
+written on one of those edges is counted.
 
 Blocks of a dropped frame that were already announced to u_cmd are written and retired normally, and the partial
 block is discarded and never announced. The other streams carry on. After the reset the capture side does not
@@ -78,19 +79,24 @@ the frame after it is stored if it starts 12 or more camera cycles after the ris
 The drop discards one word per core cycle, so each word that it still has to discard after the rise can delay
 that frame by one core cycle.
 
-The FIFO is cleared by the internal core reset alone, on both sides, and its capture side leaves reset
-through a synchronizer of the core reset in the capture domain. A capture reset clears no FIFO pointer or
-word. It reaches each domain through a synchronizer that holds even a short reset until its clock runs, and
-a second synchronizer after it, so the capture control stops on a capture clock edge and the core side
-learns of the reset on a core clock edge. The core side then drops the frame as a disable drop does, without
-the 16-cycle wait. It discards every word in the packer and the FIFO, and its flush ends only when the FIFO
-is empty and the capture side shows the enable low in the core domain, so that every word written before the
-capture side stopped is discarded by this drop. The capture side stores again only after that drop has
-finished. Once the FIFO and the packer are empty, the drop waits only for the capture side, which needs
-capture clock edges, and for the reset to end. During that wait the stream holds nothing and is not busy
-(``sts_busy``, ``STATUS.busy``), so a stopped capture clock does not hold the stop sequence, and words that
-the capture side writes when its clock runs again are discarded by the drop. While the core branch is gated, the reset is held until the branch runs again, and the capture
-side's enable is cleared at once so that no frame is stored before the drop.
+The FIFO is cleared by the internal core reset alone, on both sides, and its capture side leaves reset through a
+synchronizer of the core reset in the capture domain. A capture reset clears no FIFO pointer or word. It reaches
+each domain through a synchronizer that holds even a short reset until its clock runs, and a second synchronizer
+after it, so the capture control stops on a capture clock edge and the core side learns of the reset on a core
+clock edge. The core side then drops the frame as a disable drop does, without the 16-cycle wait. It discards
+every word in the packer and the FIFO, and its flush ends only when the FIFO is empty and the capture side shows
+the enable low in the core domain, so that every word written before the capture side stopped is discarded by this
+drop. The capture side stores again only after that drop has finished. Once the FIFO and the packer are empty, the
+drop waits only for the capture side, which needs capture clock edges, and for the reset to end. During that wait
+the stream holds nothing and is not busy (``sts_busy``, ``STATUS.busy``), so a stopped capture clock does not hold
+the stop sequence, and words that the capture side writes when its clock runs again are discarded by the drop.
+While the core branch is gated, the reset is held until the branch runs again, and the capture side's enable is
+cleared at once so that no frame is stored before the drop.
+
+A stream can also be enabled while its capture reset is held. It stores nothing until the reset has ended, and a
+disable while the reset is still held starts a disable drop that finds nothing to discard. After its 16-cycle
+wait and the flush of the empty FIFO, that drop too waits only for the reset to end and is not busy, so a camera
+held in capture reset never holds ``STATUS.busy`` or the ring registers of its stream.
 
 Test mode
 ~~~~~~~~~
@@ -282,11 +288,15 @@ Uncontended, the first beat of a request appears on the fetch port 7 cycles afte
 accepted (the request is registered at edge 0 and the first beat at edge 7) while its source's clock branch has
 been busy within the last 8 cycles. u_clkctl counts a branch as on only while its idle count is below 8, and the
 router holds a request for a branch that is not on, so after 8 to 15 idle cycles the request takes 8 cycles and
-after 16 or more it takes 9, whether the gate has closed or not. A stream request takes up to 10
-cycles while the stream's FIFO holds 4 words or more, and longer only while it holds 12 words or more (section
-Read requests and grants). An uncontended request does not find 12 words while the stream stores at full rate
-and has a free slot, because the macros are free for at least six cycles before its first read. A request is
-uncontended when the router holds no earlier request and no response is in flight. The bound is 10 cycles.
+after 16 or more it takes 9, whether the gate has closed or not. A stream request takes up to 10 cycles while the
+stream's FIFO holds 4 words or more (section Read requests and grants). A request is uncontended when the router
+holds no earlier request and no response is in flight, and the bound is 10 cycles for every uncontended request.
+
+The design misses the bound in one case. A held slot stops the stream's write path while its FIFO fills, and
+the release of a slot restarts it. While the FIFO then holds 12 words or more, capture writes take the macros
+first, a beat per cycle. An uncontended request for the stream's other slot whose request register is set from
+3 cycles before to about 7 cycles after the release register in u_cpl takes more than 10 cycles once the FIFO
+held about 10 words at the release, and 16 cycles once it held 26 or more.
 
 Completion port
 ---------------
@@ -455,9 +465,11 @@ Contention
      - capture write against fetch reads
      - A read burst, once started at the port, is never interrupted there: the partition starts it only when
        it can send every beat without a gap. Capture writes take the macro cycles that the return buffer can
-       spare, one beat in each, so that the FIFO never overflows while a slot is free. A frame is dropped only
-       when the SSD falls behind and both slots are full. Beats of a slot that is still being filled read the memory as it
-       is; the SSD reads only announced blocks.
+       spare, one beat in each, so that the FIFO does not overflow while a slot is free. A frame is dropped
+       when the SSD falls behind and both slots are full, and also when the release of a held slot finds 20
+       words or more in the FIFO and a request for the other slot, made a few cycles before it, starts its
+       burst as the write path restarts, which leaves capture about 3 of the burst's macro cycles. Beats of a
+       slot that is still being filled read the memory as it is. The SSD reads only announced blocks.
    * - SQ memory
      - command row writes against fetch reads
      - A fetch read goes first and the write waits a cycle. A fetch of an entry that no doorbell has announced
@@ -569,11 +581,11 @@ register. Core reset adds wait states to both, as stated there. Unlisted bits re
        each saturates at 255
 
 ``STATUS.busy`` is set while any ``CTRL.enable`` bit is set, while a stream holds a stored word or a block that
-has not retired or is dropping a frame (apart from a capture-reset drop that waits only for the capture
-side, section Capture reset), while a record waits in u_cpl for an open half, and while an index half
-that has been closed has not retired. It is clear otherwise. A read of ``STATUS`` sees the effect of every
-register write that completed before its address phase, so software can poll it right after a write to
-``CTRL``.
+has not retired or is dropping a frame (apart from a drop that has emptied the FIFO and the packer and waits only
+for the capture side or for a capture reset to end, section Capture reset), while a record waits in u_cpl for an
+open half, and while an index half that has been closed has not retired. It is clear otherwise. A read of
+``STATUS`` sees the effect of every register write that completed before its address phase, so software can poll
+it right after a write to ``CTRL``.
 
 Partition interface
 -------------------
@@ -671,17 +683,17 @@ return buffer of ``RETBUF_DEPTH`` beats. ``rd_req_ready`` is high while its queu
 the router a cycle late, the router itself never has more than two requests of one partition that have not
 finished their bursts. Requests stay inside one 256-beat half of a slot.
 
-The partition shares its macros between capture writes and reads. Capture writes move one beat per cycle
-from the FIFO to the macros in every cycle that no read takes. A burst starts at once when the FIFO holds fewer
-than 4 words and two beats are in hand, which gives the nominal latency. Otherwise a request that is granted as
-it arrives at an empty queue, as every uncontended request is, starts with five beats in hand, three cycles later
-than nominal, and reads them before any capture write while the FIFO holds fewer than 12 words. From 12 words
-on capture writes go first until the FIFO holds fewer than 12 again, and the request still starts with five
-beats in hand. The burst of every other request waits until ``RETBUF_DEPTH`` - 1 beats have been read ahead
-while the FIFO holds 4 words or more. In every case capture writes take macro cycles inside the burst while the
-read-ahead stays two beats or more ahead of the port. A request that finds the FIFO behind can therefore wait
-longer than the nominal latency, and longer than the bound when it is contended or when it finds 12 words or
-more in the FIFO.
+The partition shares its macros between capture writes and reads. Capture writes move one beat per cycle from the
+FIFO to the macros in every cycle that no read takes. A burst starts at once when the FIFO holds fewer than 4
+words and two beats are in hand, which gives the nominal latency. Otherwise a request that is granted as it
+arrives at an empty queue, as every uncontended request is, starts with five beats in hand, three cycles later
+than nominal, and reads them before any capture write while the FIFO holds fewer than 12 words. From 12 words on
+capture writes go first until the FIFO holds fewer than 12 again, and the request still starts with five beats in
+hand. The burst of every other request waits until ``RETBUF_DEPTH`` - 1 beats have been read ahead while the FIFO
+holds 4 words or more. In every case capture writes take macro cycles inside the burst while the read-ahead stays
+two beats or more ahead of the port. A request that finds the FIFO behind can therefore wait longer than the
+nominal latency, and longer than the bound when it is contended or in the case after a slot release that section
+Latency names.
 
 ``rd_ready`` is a one-cycle grant for the partition's oldest ungranted request. The router grants a request
 when it is next in return order. After its grant, the partition sends the request's beats on
@@ -709,16 +721,16 @@ inside the top follow the same schedule for their first beat.
 Clock gating and wake
 ---------------------
 
-u_clkctl holds five root clock gates, one for each partition and one for u_cmd, u_cpl and u_index together.
-The router's port registers, u_ahb's front end, u_clkctl and the wake synchronizers run on the free clock, and
-local gates in u_router and u_ahb stop the registers behind them while no transfer is in flight
-(:doc:`clocking`). A root gate's enable
-register is reset to 1 and is cleared only after its branch has been idle for 16 cycles: for a partition, no
-``sts_busy``, no synchronized ``sts_active``, no request queued for it in the router and no block of it in
-flight; for the command branch, no tag in flight, no block announced, no index record pending, the CQ clear
-done, no ``cpl_valid`` and no flush pending. A write to ``CTRL`` or to a stream's ring registers also keeps
-that partition awake for 16 cycles, so that the configuration reaches it. Any of these sets the enable again.
-While the command branch wakes, ``cpl_ready`` is low for 3 cycles after the branch has been idle for 8 to 15
-cycles and for 4 once it has been idle for 16 or more. The router holds a request or a completion for a branch
-that is not on until its enable register is set, so gating never loses a transfer; it adds up to two cycles to
-the latency of a request (section Latency). A gated branch keeps all its state.
+u_clkctl holds five root clock gates, one for each partition and one for u_cmd, u_cpl and u_index together. The
+router's port registers, u_ahb's front end, u_clkctl and the wake synchronizers run on the free clock, and local
+gates in u_router and u_ahb stop the registers behind them while no transfer is in flight (:doc:`clocking`). A
+root gate's enable register is reset to 1 and is cleared only after its branch has been idle for 16 cycles: for a
+partition, no ``sts_busy``, no synchronized ``sts_active``, no request queued for it in the router and no block of
+it in flight; for the command branch, no tag in flight, no block announced, no index record pending, the CQ clear
+done, no ``cpl_valid``, no flush pending and no SQ or index request queued in the router. A write to ``CTRL`` or
+to a stream's ring registers also keeps that partition awake for 16 cycles, so that the configuration reaches it.
+Any of these sets the enable again. Counting idle cycles as section Latency does, ``cpl_ready`` stays high while
+the command branch wakes after 8 or 9 idle cycles, is low for 3 cycles after 10 to 15 and for 4 after 16 or more.
+The router holds a request or a completion for a branch that is not on until its enable register is set, so gating
+never loses a transfer; it adds up to two cycles to the latency of a request (section Latency). A gated branch
+keeps all its state.

@@ -160,13 +160,14 @@ edges. Each run checks itself, has a watchdog and ends with ``BENCH PASS`` or ``
      - longest latency of an uncontended request, from the cycle in which it is accepted to its first beat
      - at most 10
 
-A request is taken as uncontended when the SSD model has no earlier request outstanding and the last beat of
-the one before has arrived. Every run holds such requests to 10 cycles and prints the figure, whether or not the
-stream's camera is writing. A request to a stream that was read in the 8 cycles before, and whose camera has
-sent no word for 2 us, must take exactly 7 cycles, because its FIFO is taken to be empty. That does not hold
-while both slots are held and a frame waits in the FIFO (10 cycles), so the held-slot reads of the fetch run
-leave more than 8 cycles between requests. At the end of every run
-``STATUS.busy`` must be set if any ``CTRL.enable`` bit is.
+A request is taken as uncontended when the SSD model has no earlier request outstanding and the last beat of the
+one before has arrived. Every run holds such requests to 10 cycles and prints the figure, whether or not the
+stream's camera is writing. A request to a stream that was read in the 8 cycles before, and whose camera has sent
+no word for 2 us, must take exactly 7 cycles, because its FIFO is taken to be empty. That does not hold while both
+slots are held and a frame waits in the FIFO (10 cycles), so the held-slot reads of the fetch run leave more than
+8 cycles between requests. No run makes a request within a few cycles of a slot release that restarts a stopped
+write path, where the design misses the bound (:doc:`interface`, section Latency), so the figure does not show
+that miss. At the end of every run ``STATUS.busy`` must be set if any ``CTRL.enable`` bit is.
 
 Hand-made faults kept in ``tests/cases/`` are given to ``tests/run_bench.sh`` with ``--swap``. On commit
 f8b3c6b they were run on the partition bench only, with these results:
