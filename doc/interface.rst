@@ -631,7 +631,8 @@ sends and receives as well, except the capture buses, which cross the top as wir
    * - ``sts_busy``
      - out
      - ``clk_core``
-     - the partition holds words, a block, a request or a beat
+     - the partition holds words, a block, a request or a beat, or is dropping a frame (section Capture
+       reset gives the drops that do not count)
    * - ``sts_lost_frames[15:0]``, ``sts_lines[15:0]``
      - out
      - ``clk_core``

@@ -81,7 +81,12 @@ edges. Each run checks itself, has a watchdog and ends with ``BENCH PASS`` or ``
        frame after it is cleared soon after its first word: by a capture reset of one camera period, 5 periods
        after that word, on stream 1 (``LOST`` must move by 2), and by clearing ``CTRL.enable[2]`` about 5
        camera cycles after it for 60 core cycles (``LOST`` must move by 1). On both, the frame stored after the
-       completions must be numbered 3 above the second held frame
+       completions must be numbered 3 above the second held frame. Last, with every stream cleared,
+       ``rst_cam1_n`` is held low, ``CTRL`` is set to 0x10F 20 cycles later, cameras 0, 2 and 3 send a frame
+       each and ``CTRL`` returns to 0x100 once their blocks have retired. ``STATUS.busy`` must read 0 within
+       50 polls of the disable and in every read over the next 2,000 cycles, writes of ``LBA_BASE`` and
+       ``LBA_BLOCKS`` of stream 1 must take, and the flush must send the open half, all with the reset still
+       held. After the reset rises, stream 1 must store and index a frame at its new ring
      - R1, R11, S5
    * - core_reset
      - the core reset alone in mid-traffic with commands in flight and the SSD's next CQ entry at 20 (phase 1),
@@ -302,7 +307,10 @@ Every run checks the following:
        words of a 300-word frame in the FIFO and a third in the input register, and ``rst_cam_n`` is low for
        200 ns. ``sts_busy`` must fall within 100 core cycles and stay low for 2,000 with the clock stopped, and
        ``LOST`` must count the cut frame. When the clock runs again no word of that frame may be stored, and
-       the next frames are stored under the following numbers
+       the next frames are stored under the following numbers. Last, once every earlier drop has ended,
+       ``rst_cam_n`` is held low, ``cfg_enable`` is set for 40 cycles and cleared, and ``sts_busy``
+       must be low from 24 cycles after the disable for 2,000 cycles with the reset still held. After the
+       release the stream must store and announce a frame
    * - cam_reset_read
      - the block of slot 1 held and read back in 32-beat requests while a frame of 1,000 words is written into
        slot 0. In the fourth burst of each read a capture reset falls at beat 3, 11, 19 or 27, and 1.2, 2.5,

@@ -129,6 +129,19 @@ module swa_tb;
   localparam int WindowWords = 40;
   localparam int WindowSearch = 24;
 
+  // The cam_reset run then holds rst_cam1_n low while stream 1 is enabled with the others and cleared again.
+  // Its disable drop finds the FIFO empty and then waits only for the capture side, so STATUS.busy must read 0
+  // within HeldResetPolls (a poll takes four core cycles) and stay 0 for HeldResetCycles after the disable,
+  // while the ring registers of stream 1 are written and the stop sequence runs with the reset still low.
+  localparam int HeldResetLead = 20;
+  localparam int HeldResetWords = 12;
+  localparam int HeldResetLine = 4;
+  localparam int HeldResetPolls = 50;
+  localparam int HeldResetCycles = 2000;
+  localparam int HeldResetFlushPolls = 500;
+  localparam logic [47:0] HeldResetBase = 48'h0456_7000_0000;
+  localparam int HeldResetRing = 3;
+
   // clocks
   real core_period = 9.7;
   logic clk_core = 0;
@@ -763,8 +776,8 @@ module swa_tb;
     return 1;
   endfunction
 
-  // wait for every block to reach the SSD and retire, then index the rest
-  task automatic drain(int limit_us);
+  // wait for every block to reach the SSD and retire, then index the rest unless the run flushes itself
+  task automatic drain(int limit_us, bit flush = 1);
     longint deadline;
     logic [31:0] retired;
     int stable = 0;
@@ -799,12 +812,13 @@ module swa_tb;
       check(retired == 32'(streams[n].blocks),
             $sformatf("RETIRED %0d reads %0d, expected %0d", n, retired, streams[n].blocks));
     end
-    if (unindexed() > 0) begin
+    if (flush && unindexed() > 0) begin
       flush_index();
       while ($realtime < deadline && !(unindexed() == 0 && u_ssd.idle()))
         cycles(16);
     end
-    check(unindexed() == 0, $sformatf("drain: %0d retired blocks never appeared in an index half", unindexed()));
+    check(!flush || unindexed() == 0, $sformatf("drain: %0d retired blocks never appeared in an index half",
+                                                unindexed()));
     cycles(40);
   endtask
 
@@ -1392,6 +1406,7 @@ module swa_tb;
                             window_cycles, lag, lost,
                             indexed ? $sformatf("of frame %0d", u_ssd.record_frame[0]) : "not new", frame));
 
+    held_reset_stop();
     final_checks(lines);
     for (int n = 0; n < 4; n++)
       check(streams[n].lost == expect_lost[n], $sformatf("cam_reset: model lost %0d frames on stream %0d, the run planned %0d",
@@ -1759,12 +1774,27 @@ module swa_tb;
     if (ahb_hsel && ahb_htrans == 2'b10 && ahb_hwrite && ahb_haddr == RegCtrl && ahb_hready)
       ctrl_address_edge = $realtime;
 
-  task automatic wait_not_busy(output logic [31:0] value, output int polls);
+  task automatic wait_not_busy(output logic [31:0] value, output int polls, input int limit = StopPolls);
     polls = 0;
     do begin
       u_ahb.read(RegStatus, value);
       polls++;
-    end while (value[12] && polls < StopPolls);
+    end while (value[12] && polls < limit);
+  endtask
+
+  // the end of the stop sequence: CTRL.flush, STATUS.busy 0 again with the half sent and completed, run cleared
+  task automatic stop_flush(output bit sent, output string state, input int limit = StopPolls);
+    logic [31:0] value;
+    int polls;
+    int halves = u_ssd.index_commands_seen;
+
+    u_ahb.write(RegCtrl, ctrl | CtrlFlush);
+    wait_not_busy(value, polls, limit);
+    sent = !value[12] && u_ssd.index_commands_seen == halves + 1 && u_ssd.index_in_flight() == 0 && unindexed() == 0;
+    state = $sformatf("STATUS.busy read %0d after the flush (%0d polls), with %0d index halves sent, %0d not completed and %0d records not read",
+                      value[12], polls, u_ssd.index_commands_seen - halves, u_ssd.index_in_flight(), unindexed());
+    ctrl = 0;
+    u_ahb.write(RegCtrl, ctrl);
   endtask
 
   // one stop sequence on stream n, the disable's address phase delay core edges after the edge that follows
@@ -1776,10 +1806,10 @@ module swa_tb;
     realtime target;
     int placed;
     int polls;
-    int halves;
     int doorbells;
     bit first_ok;
     bit second_ok;
+    string state;
 
     ctrl = CtrlRun;
     u_ahb.write(RegCtrl, ctrl);
@@ -1818,16 +1848,8 @@ module swa_tb;
                                                       n, value, streams[n].blocks));
 
     // the half with the record sent and its command completed
-    halves = u_ssd.index_commands_seen;
-    u_ahb.write(RegCtrl, ctrl | CtrlFlush);
-    wait_not_busy(value, polls);
-    second_ok = !value[12] && u_ssd.index_commands_seen == halves + 1 && u_ssd.index_in_flight() == 0 &&
-                unindexed() == 0;
-    check(second_ok, $sformatf("stop: STATUS.busy read %0d after the flush (%0d polls), disable %0d cycles after the eof, with %0d index halves sent, %0d not completed and %0d records not read",
-                               value[12], polls, delay, u_ssd.index_commands_seen - halves, u_ssd.index_in_flight(),
-                               unindexed()));
-    ctrl = 0;
-    u_ahb.write(RegCtrl, ctrl);
+    stop_flush(second_ok, state);
+    check(second_ok, $sformatf("stop: disable %0d cycles after the eof: %s", delay, state));
     doorbells = u_ssd.sq_doorbells;
     u_ahb.read(RegStatus, value);
     check(!value[12], "stop: STATUS.busy set after the stop sequence ended");
@@ -1835,6 +1857,104 @@ module swa_tb;
     check(u_ssd.sq_doorbells == doorbells && all_commanded(),
           $sformatf("stop: %0d SQ doorbells rung after the stop sequence ended", u_ssd.sq_doorbells - doorbells));
     $display("stop %6d %6d %6s %6s", n, delay, first_ok ? "pass" : "fail", second_ok ? "pass" : "fail");
+  endtask
+
+  // Camera 1 held in capture reset while stream 1 is enabled and cleared again: STATUS.busy falls after the
+  // disable drop's wait and stays clear, the ring registers and the stop sequence go through with the reset
+  // low, and after the release stream 1 stores a frame at its new ring
+  task automatic held_reset_stop();
+    logic [31:0] value;
+    logic [31:0] base_low;
+    logic [31:0] base_high;
+    logic [31:0] blocks;
+    logic [47:0] lba;
+    realtime disabled;
+    int polls;
+    int waited;
+    int reads = 0;
+    int busy_reads = 0;
+    int first_busy = -1;
+    int records = u_ssd.records[1];
+    int frame = int'(streams[1].frame);
+    bit sent;
+    string state;
+
+    // every stream cleared and idle, then the reset
+    ctrl = CtrlRun;
+    u_ahb.write(RegCtrl, ctrl);
+    for (int n = 0; n < 4; n++)
+      camera_enable(n, 0);
+    wait_not_busy(value, polls);
+    check(!value[12], $sformatf("cam_reset: STATUS.busy still set %0d polls after every stream was cleared", polls));
+    u_cam1.hold_reset();
+    @(negedge rst_cam1_n);
+    cycles(HeldResetLead);
+
+    // a frame from each camera but camera 1, retired with its record left in the open half
+    enable_streams(4'hF);
+    for (int n = 0; n < 4; n++)
+      if (n != 1)
+        camera_frame(n, HeldResetWords, HeldResetLine, 0);
+    drain(50, 0);
+
+    // disable
+    ctrl = CtrlRun;
+    u_ahb.write(RegCtrl, ctrl);
+    for (int n = 0; n < 4; n++)
+      camera_enable(n, 0);
+    disabled = ctrl_address_edge;
+    wait_not_busy(value, polls, HeldResetPolls);
+    waited = int'(($realtime - disabled) / core_period + 0.5);
+    check(!value[12], $sformatf("cam_reset: STATUS.busy still 1 after %0d polls, %0d core cycles after CTRL = 0x%03h with rst_cam1_n held, expected 0 about 20 cycles after the disable",
+                                polls, waited, ctrl));
+    if (!value[12])
+      note($sformatf("cam_reset: STATUS.busy read 0 %0d core cycles after CTRL = 0x%03h with rst_cam1_n held", waited,
+                     ctrl));
+
+    // ring registers of stream 1
+    u_ahb.write(RegLbaBaseLow + 16'h10, HeldResetBase[31:0]);
+    u_ahb.write(RegLbaBaseHigh + 16'h10, {16'h0, HeldResetBase[47:32]});
+    u_ahb.write(RegLbaBlocks + 16'h10, 32'(HeldResetRing));
+    u_ahb.read(RegLbaBaseLow + 16'h10, base_low);
+    u_ahb.read(RegLbaBaseHigh + 16'h10, base_high);
+    u_ahb.read(RegLbaBlocks + 16'h10, blocks);
+    check({base_high[15:0], base_low} == HeldResetBase && blocks[23:0] == 24'(HeldResetRing),
+          $sformatf("cam_reset: LBA_BASE 1 reads 0x%012h and LBA_BLOCKS 1 reads %0d after their writes with stream 1 cleared and rst_cam1_n held, expected 0x%012h and %0d",
+                    {base_high[15:0], base_low}, blocks[23:0], HeldResetBase, HeldResetRing));
+    lba_base[1] = {base_high[15:0], base_low};
+    lba_blocks[1] = int'(blocks[23:0]);
+    streams[1].configure(lba_base[1], lba_blocks[1]);
+
+    // STATUS.busy stays clear with the reset held
+    while ($realtime - disabled < HeldResetCycles * core_period) begin
+      u_ahb.read(RegStatus, value);
+      reads++;
+      if (value[12] && first_busy < 0)
+        first_busy = int'(($realtime - disabled) / core_period + 0.5);
+      busy_reads += int'(value[12]);
+    end
+    check(busy_reads == 0, $sformatf("cam_reset: STATUS.busy read 1 in %0d of %0d reads over the %0d core cycles after the disable with rst_cam1_n held, first at cycle %0d, expected 0 in every read",
+                                     busy_reads, reads, HeldResetCycles, first_busy));
+
+    stop_flush(sent, state, HeldResetFlushPolls);
+    check(sent, $sformatf("cam_reset: stop sequence with rst_cam1_n held: %s", state));
+    if (sent && busy_reads == 0)
+      note($sformatf("cam_reset: with rst_cam1_n held, STATUS.busy 0 in all %0d reads over %0d cycles, and %s", reads,
+                     HeldResetCycles, state));
+
+    // stream 1 after the release, its lead-in skipped
+    u_cam1.release_reset();
+    @(posedge rst_cam1_n);
+    ctrl = CtrlRun;
+    u_ahb.write(RegCtrl, ctrl);
+    enable_streams(4'b0010);
+    lba = streams[1].next_lba();
+    camera_frame(1, HeldResetWords, HeldResetWords, 0);
+    camera_frame(1, HeldResetWords, HeldResetLine, 0);
+    drain(50);
+    check(u_ssd.records[1] == records + 1 && u_ssd.record_frame[1] == 30'(frame) && u_ssd.data_slba[1] == lba,
+          $sformatf("cam_reset: after rst_cam1_n rose stream 1 indexed %0d blocks, the last of frame %0d, and wrote LBA 0x%012h, expected 1 of frame %0d at LBA 0x%012h",
+                    u_ssd.records[1] - records, u_ssd.record_frame[1], u_ssd.data_slba[1], frame, lba));
   endtask
 
   // one frame on stream 0, its block retired and its record in the open index half

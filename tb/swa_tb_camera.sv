@@ -81,6 +81,12 @@ module swa_tb_camera #(
     reset_release = 1;
   endfunction
 
+  // low from the next edge until release_reset
+  function automatic void hold_reset();
+    reset_hold = 1;
+    reset_release = 0;
+  endfunction
+
   // asserted at once, between camera edges, and released after length edges
   function automatic void reset_now(int length);
     rst_n = 1'b0;

@@ -61,6 +61,13 @@ module swa_stream_tb;
   localparam int StoppedBusy = 100;
   localparam int StoppedHold = 2000;
 
+  // rst_cam_n held low while the idle stream is enabled for HeldEnable core cycles and cleared again. The
+  // disable drop finds the FIFO empty and then waits only for the capture side, so sts_busy must fall within
+  // HeldBusy cycles of the disable and stay low for StoppedHold cycles with the reset still held.
+  localparam int HeldLead = 20;
+  localparam int HeldEnable = 40;
+  localparam int HeldBusy = 24;
+
   class read_request;
     bit slot;
     int first;
@@ -1022,6 +1029,7 @@ module swa_stream_tb;
     add_frame(200, 20, MinBlank);
     wait_blocks(6);
     drain_all();
+    held_reset();
     final_checks();
   endtask
 
@@ -1029,7 +1037,7 @@ module swa_stream_tb;
   // waits only for capture clock edges, and the stream must not be busy then. With words > 0 the clock stops
   // in a frame of that length with words 0 and 1 written into the FIFO and word 2 in the input register.
   task automatic stopped_reset(int words);
-    int guard = 0;
+    int fell;
 
     if (words > 0) begin
       stop_position = 3;
@@ -1046,20 +1054,8 @@ module swa_stream_tb;
     #200.0;
     rst_cam_n = 1'b1;
 
-    while (sts_busy && guard < StoppedBusy) begin
-      cycles(1);
-      guard++;
-    end
-    check(!sts_busy, $sformatf("stopped capture clock, %0d words stored: sts_busy still high %0d cycles after the capture reset",
-                               words > 0 ? 2 : 0, StoppedBusy));
-    repeat (sts_busy ? 0 : StoppedHold) begin
-      cycles(1);
-      if (sts_busy) begin
-        fail($sformatf("stopped capture clock, %0d words stored: sts_busy high again after the capture reset",
-                       words > 0 ? 2 : 0));
-        break;
-      end
-    end
+    busy_settles($sformatf("stopped capture clock, %0d words stored", words > 0 ? 2 : 0), "the capture reset",
+                 StoppedBusy, StoppedHold, fell);
     check(int'(sts_lost_frames) == model.lost,
           $sformatf("stopped capture clock: LOST reads %0d after the capture reset, expected %0d", sts_lost_frames,
                     model.lost));
@@ -1067,6 +1063,70 @@ module swa_stream_tb;
     // the clock runs again, and the activity check restarts with it
     cam_live_edges = 0;
     cam_hold = 0;
+  endtask
+
+  // sts_busy may be high for the first limit core cycles and must then stay low for hold more; fell gives the
+  // cycle after its last high sample in the first part, or -1 when it was high later
+  task automatic busy_settles(string place, string after, int limit, int hold, output int fell);
+    int high = 0;
+    int first = -1;
+
+    fell = 0;
+    for (int k = 0; k < limit + hold; k++) begin
+      if (sts_busy && k < limit)
+        fell = k + 1;
+      if (sts_busy && k >= limit) begin
+        high++;
+        if (first < 0)
+          first = k;
+      end
+      cycles(1);
+    end
+    check(high == 0, $sformatf("%s: sts_busy high in %0d of the %0d core cycles from %0d after %s, first at cycle %0d, expected low from cycle %0d on",
+                               place, high, hold, limit, after, first, limit));
+    if (high > 0)
+      fell = -1;
+  endtask
+
+  // The stream is enabled and cleared again while rst_cam_n is held. The reset falls only once the drop of the
+  // disable before it has ended, as at the top when software waits for STATUS.busy first, because a reset
+  // inside that drop's wait would turn it into a capture-reset drop. Once released, the lead-in is skipped up
+  // to its eof and the next frame is stored and announced.
+  task automatic held_reset();
+    int fell;
+    int seen;
+    logic [31:0] frames;
+
+    drain_all();
+    enable(1'b0);
+    busy_settles("disable before the held reset", "cfg_enable fell", HeldBusy, HeldLead, fell);
+    @(posedge clk_cam);
+    #1.0;
+    rst_cam_n = 1'b0;
+    cycles(HeldLead);
+    enable(1'b1);
+    cycles(HeldEnable);
+    enable(1'b0);
+    busy_settles("capture reset held", "cfg_enable fell", HeldBusy, StoppedHold, fell);
+    if (fell >= 0)
+      $display("cam_reset: rst_cam_n held, sts_busy low from %0d to %0d core cycles after cfg_enable fell", fell,
+               HeldBusy + StoppedHold);
+
+    // released
+    seen = blocks_seen;
+    frames = model.frame;
+    @(posedge clk_cam);
+    #1.0;
+    rst_cam_n = 1'b1;
+    enable(1'b1);
+    cycles(40);
+    add_frame(LeadIn, LeadIn, 0);
+    add_frame(200, 20, 0);
+    wait_blocks(blocks_read + 1);
+    drain_all();
+    check(blocks_seen == seen + 1 && model.frame == frames + 1,
+          $sformatf("capture reset held: %0d blocks announced and %0d frames stored after the release, expected 1 and 1",
+                    blocks_seen - seen, model.frame - frames));
   endtask
 
   // the core reset with a frame on the port, blocks announced and reads in flight
