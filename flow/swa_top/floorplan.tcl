@@ -107,3 +107,56 @@ place_pins_along east [ports_in_order {cpl_*}] [expr {$middle_top + $halo}] [exp
 place_pins_along east [ports_in_order {db_*}] [expr {$core_bottom + $halo}] [expr {$middle_bottom - $halo}] $pin_layer_along
 
 place_pins_along south [ports_in_order {test_mode scan_en scan_in scan_out}] [expr {$strip_left + 40.0}] [expr {$die_right - 40.0}] $pin_layer_across
+
+# AHB-Lite's address phase is registered in u_ahb's front end with 4.4 ns of the period inside the top. The
+# placer pulled those registers, read_select among them, toward the register file at the centre of the die,
+# about 2.5 mm from the pins, and build K's top missed there by 0.43 ns after its ECO. Every cell from the
+# address-phase inputs to the first registers, and those registers, is kept in a region under the pins, in
+# the north of the east strip. The path from read_select to read_word keeps a whole period for the distance.
+set front_depth 300.0
+set block [ord::get_db_block]
+set front_nets {}
+foreach bterm [$block getBTerms] {
+  foreach pattern {ahb_haddr* ahb_htrans* ahb_hsel ahb_hsize* ahb_hwrite ahb_hready} {
+    if {[string match $pattern [$bterm getName]]} {
+      lappend front_nets [$bterm getNet]
+    }
+  }
+}
+set front_cells [dict create]
+while {[llength $front_nets]} {
+  set net [lindex $front_nets 0]
+  set front_nets [lrange $front_nets 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {![$iterm isInputSignal] || [$master getType] ne "CORE" || [dict exists $front_cells [$inst getName]]} {
+      continue
+    }
+    dict set front_cells [$inst getName] $inst
+    if {[$master isSequential]} {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend front_nets [$output getNet]
+      }
+    }
+  }
+}
+set front_registers 0
+foreach inst [dict values $front_cells] {
+  incr front_registers [[$inst getMaster] isSequential]
+}
+if {$front_registers == 0} {
+  error "floorplan: no register behind the AHB-Lite address-phase inputs"
+}
+set region [odb::dbRegion_create $block ahb_front]
+odb::dbBox_create $region [expr {round($strip_left * $dbu)}] [expr {round(($core_top - $front_depth) * $dbu)}] \
+  [expr {round(($core_left + $core_width) * $dbu)}] [expr {round($core_top * $dbu)}]
+set group [odb::dbGroup_create $region ahb_front]
+foreach inst [dict values $front_cells] {
+  $group addInst $inst
+}
+puts [format "floorplan: AHB-Lite front end, %d cells with %d registers, in %.0f x %.0f um under its pins" \
+  [dict size $front_cells] $front_registers [expr {$core_left + $core_width - $strip_left}] $front_depth]
