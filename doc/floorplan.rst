@@ -131,6 +131,13 @@ The kit's macros are strips too long to stand turned in the middle region.
      - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - under the east strip
 
+AHB-Lite's address phase is registered in u_ahb's front end with 4.4 ns of the period inside the top, so the
+front end is kept near its pins. Every cell from the address-phase inputs (``ahb_haddr``, ``ahb_htrans``,
+``ahb_hsel``, ``ahb_hsize``, ``ahb_hwrite``, ``ahb_hready``) to the first registers, and those registers, is
+placed in a region of the full width of the east strip and 300 um deep under the north edge. Without it the
+placer drew ``read_select`` and half of its decode to the register file at the centre of the die, about 2.5 mm
+from the pins. The register file itself is placed freely, since ``read_select`` reaches it with a whole period.
+
 Rows are cut within 40 um of every partition and macro, so the channels between partitions hold wires only.
 Signals route on Metal2 to TopMetal1. The grid has Metal1 rails joined to upright TopMetal1 straps and level
 TopMetal2 straps (4 um wide, 50.4 um pitch), which are the top's supply pins. Each partition is joined by

@@ -320,7 +320,8 @@ Open items
 
 Release 1.1 is commit 0619578: ``make signoff`` with ``--release`` from a clean checkout of it (build J, run
 record *Build J: release 1.1*) gives SIGNOFF PASS at both levels, and its views are the ones in ``handoff/``.
-The items below remain open; each is also listed in the README, section Open.
+Main holds later changes that are not released (:doc:`release_notes`, section After release 1.1), and its
+top does not yet meet timing. The items below remain open; each is also listed in the README, section Open.
 
 .. list-table::
    :header-rows: 1
@@ -345,6 +346,18 @@ The items below remain open; each is also listed in the README, section Open.
      - ``make antenna-strict``, build J
      - OpenROAD's abstract of the partition has no antenna values and the kit's deck counts a diode that only a
        higher metal joins, so the sign-off antenna check does not see such nets.
+   * - uncontended fetch latency after a slot release
+     - 10 cycles
+     - up to 16 cycles
+     - directed sweep at both levels, outside the benches
+     - The release of a held slot restarts a write path whose FIFO has filled, and capture writes go first
+       while it holds 12 words or more (:doc:`interface`, section Latency).
+   * - frame dropped with a slot free
+     - no overflow while a slot is free
+     - frames dropped
+     - the same sweep
+     - A burst that starts as such a release restarts the write path leaves capture about 3 of its macro
+       cycles (:doc:`interface`, section Contention).
    * - scan exception in CI's early run of ``swa_stream``
      - matches a path
      - matches none

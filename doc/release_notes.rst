@@ -7,6 +7,29 @@ levels give SIGNOFF PASS under ``--release``, compared with ``runs/signoff.csv``
 script passes, the stricter antenna deck included. The README, sections Open and Release 1.1, gives what stays
 open.
 
+After release 1.1
+-----------------
+
+The changes below are on main and have not been released. Their layouts were made in build K (run record
+*Build K: the held capture reset*), which is not a release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - area
+     - change
+   * - capture reset held
+     - A disable drop whose FIFO and packer are empty and that waits only for a capture reset to end no longer
+       counts as busy, also when the reset was asserted before the stream was enabled. A camera held in
+       capture reset no longer holds ``STATUS.busy`` or the ring registers of its stream.
+   * - partition ECO
+     - Every buffer of ``keep_reset_n``, the capture side's reset, which test mode takes from ``rst_core_n``,
+       is sized up to buf_4, for the shift mode's recovery paths.
+   * - top floorplan
+     - The cells from AHB-Lite's address-phase inputs to the first registers stand in a region under the
+       pins.
+
 Release 1.1
 -----------
 
@@ -34,8 +57,9 @@ levels from the design-fault fixes*), and build J rebuilt them byte for byte fro
    * - write path and fetch latency
      - The FIFO reads its four oldest words at once, the packer takes whole beats and the segment a beat per
        cycle. An uncontended request reads five beats ahead before capture writes while the FIFO holds fewer
-       than 12 words, so every uncontended request gets its first beat within 10 cycles with the camera
-       writing.
+       than 12 words, so an uncontended request gets its first beat within 10 cycles with the camera writing.
+       A request made within a few cycles of the release of a held slot can take up to 16
+       (:doc:`interface`, section Latency).
    * - AHB-Lite address phase
      - The address-phase copies that commit and resume read load in every cycle in which ``hreadyout`` is
        high, so their clock gate is enabled by a register. No transfer sees a difference.
