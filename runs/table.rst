@@ -438,6 +438,38 @@ partitions).
      - not read
      - 0 router violations; sign-off DRC clean on the main rules at both levels; stricter antenna deck: no gate above 220
      -
+   * - swa_stream, build K at commit 01ab1d9, the held capture reset (:doc:`build_k`)
+     - sign-off: slack, rebuilt and record failed
+     - -0.669 (shift recovery through the test-mode reset)
+     - -8.98 (23 endpoints)
+     - +0.042
+     - not read
+     - 0 router violations; sign-off DRC clean on the main rules
+     - 932,429
+   * - swa_stream, build K at commit 96b3fe4, reset tree sized in the ECO (:doc:`build_k`)
+     - sign-off: every check but rebuilt passes
+     - +0.081
+     - 0.000
+     - +0.042
+     - not read
+     - 0 router violations; sign-off DRC clean on the main rules
+     - 933,948
+   * - swa_top, build K on the partition views of commit 01ab1d9 (:doc:`build_k`)
+     - ECO
+     - -0.425 (flow's report at sign-off RC)
+     - -11.53
+     - +0.146
+     - not read
+     - 0 router violations
+     - 503,624 cells, 50.9% utilization
+   * - swa_top, build K at commit 7faadf3, AHB-Lite front end in a region (:doc:`build_k`)
+     - sign-off: slack, rebuilt, levels and record failed; flat timing -0.328
+     - -0.163 (top sign-off); -0.270 (flow's ECO report at sign-off RC)
+     - -0.42 (sign-off, 5 endpoints)
+     - +0.087 (top sign-off); flat timing +0.012
+     - not read
+     - 0 router violations; sign-off DRC clean on the main rules
+     - 503,634 cells, 50.9% utilization
 
 ``signoff.csv`` holds the figures of the sign-off runs of build I with ``--record`` at commit ef6fca6, which
 build J's release runs compared and matched.

@@ -16,52 +16,53 @@ The specification is in `doc/` (start at document *Annan-SWA*; ports and registe
 Release 1.1 is commit 0619578, and it is signed off. `make signoff NUM_THREADS=8 SIGNOFF_JOBS=8
 SIGNOFF_JOBS_STREAM=4 SIGNOFF_ARGS=--release` from a clean checkout of that commit with an empty build folder
 (build J, run record *Build J: release 1.1*) ended with status 0 in 164 minutes: both levels give SIGNOFF PASS
-under `--release` (the partition 31 checks, the top 33), each compared with `runs/signoff.csv` in the same run,
-and every own script passes, the stricter antenna deck included. Both levels came out byte for byte as in build
-I (run record *Build I: both levels from the design-fault fixes*), and every hand-off manifest equals the one
-committed in `handoff/`. The partition's run had no locked limits beside the checkout, so its `lock` check was
-not applicable; run again on the same build with them, it passed 32 checks, `lock` among them. The figures
-below are build J's; later commits change documents only.
+under `--release`, each compared with `runs/signoff.csv` in the same run, and every own script passes. Its
+views are the ones in `handoff/`.
 
-The RTL fixes six faults against document *Interface* that release 1.0.1 has (run record *Design faults: bench
-runs before and after the fixes*): blocks and index halves written past a shortened ring, a stop sequence that
-could end with a block not written or not indexed (now `STATUS.busy`), a capture reset that changed core
-registers between clock edges, two dropped frames counted as one, the capture-reset rule, and uncontended
-stream reads that took up to 16 cycles while the camera wrote (the write path now moves a beat per cycle).
+Main is not released and not signed off. It mends a fault of release 1.1 against document *Interface*: a camera
+held in capture reset while its stream was enabled and disabled kept `STATUS.busy` set, and the ring registers of
+its stream refused, until the reset ended (run record *Build K: the held capture reset*, which also gives the test
+failing before the mend and passing after it, on the RTL and on the netlists). Build K made the layouts of main.
+The partition passes every check of the sign-off command but `rebuilt`, which compares its views with release
+1.1's in `handoff/`. The top misses setup by 0.163 ns at sign-off on five AHB-Lite address-phase paths (section
+Open). No `make signoff` from a clean checkout of main has been run. The column for main below gives build K's
+figures, and those marked as CI runs come from CI's run of commit 7faadf3.
 
-| target | limit | release 1.1 (build J) | release 1.0.1 (build H) |
+| target | limit | main (build K, commit 7faadf3) | release 1.1 (build J) |
 |---|---|---|---|
 | sustained capture rate (`bench_sustained_mbps`) | at least 1188 MB/s | 1188 | 1188 |
-| uncontended fetch latency, every request that finds the router idle | at most 10 cycles | 10 (`bench_max_fetch_latency_cycles`; 9 in the `fetch` run of reads while the camera writes, 10 in its held-slot reads) | 9, counted only for streams whose camera had been idle for 2 us; 16 with the camera writing |
+| uncontended fetch latency, every request that finds the router idle | at most 10 cycles | missed: up to 16 cycles for a request made within a few cycles of a slot release that restarts a stopped write path (directed sweep, section Open); 10 in the bench runs (`bench_max_fetch_latency_cycles`) | the same miss; 10 in the bench runs |
 | swa_stream mutants, own bench | 85% of 30, 70% of 20 control | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 |
-| swa_stream coverage | 90% | lines 99.2%, branches 99.1% | lines 100%, branches 98.4% |
-| swa_top mutants, own bench | 85% of 30, 70% of 20 control | 29 of 30, 19 of 20 (one equivalent) | 30 of 30, 20 of 20 |
-| swa_top coverage | 90% | lines 99.5%, branches 98.7% | lines 99.7%, branches 98.6% |
-| swa_stream setup and hold slack | at least 0 | +0.118 ns (slow, max RC), +0.041 ns (fast, min RC) | +0.182 ns, +0.035 ns |
+| swa_stream coverage | 90% | lines 99.2%, branches 99.1% | lines 99.2%, branches 99.1% |
+| swa_top mutants, own bench | 85% of 30, 70% of 20 control | 29 of 30, 19 of 20 (one equivalent; CI run) | 29 of 30, 19 of 20 (one equivalent) |
+| swa_top coverage | 90% | lines 99.5%, branches 98.7% (CI run) | lines 99.5%, branches 98.7% |
+| swa_stream setup and hold slack | at least 0 | +0.081 ns (slow, max RC), +0.042 ns (fast, min RC) | +0.118 ns (slow, max RC), +0.041 ns (fast, min RC) |
 | swa_stream DRC, LVS, antennas, routing | clean | clean; DRC on the kit's main rules | clean; DRC on the kit's main rules |
-| swa_stream static IR drop | at most 2.0% | 0.045% (estimate, supplies ideal at the TopMetal1 pins) | 0.042% (estimate) |
-| swa_stream die area goal | at most 1,730,000 um2 | 1,684,525 um2 | 1,688,510 um2 |
-| swa_top setup and hold slack, both modes | at least 0 | +0.142 ns (slow, max RC), +0.070 ns (fast, min RC) | +0.138 ns (slow, max RC), +0.084 ns (fast, min RC) |
+| swa_stream static IR drop | at most 2.0% | 0.042% (estimate, supplies ideal at the TopMetal1 pins) | 0.045% (estimate) |
+| swa_stream die area goal | at most 1,730,000 um2 | 1,684,525 um2 | 1,684,525 um2 |
+| swa_top setup and hold slack, both modes | at least 0 | missed: setup -0.163 ns (func, slow, max RC) on five AHB-Lite address-phase paths; hold +0.087 ns (fast, min RC) | +0.142 ns (slow, max RC), +0.070 ns (fast, min RC) |
 | swa_top slew, capacitance, fanout | at most the Liberty limits | passes (19 of 19 items) | passes (19 of 19 items) |
 | swa_top routing, LVS | clean | routing 6 of 6, LVS 12 of 12 | routing 6 of 6, LVS 12 of 12 |
 | swa_top DRC | clean | clean on the kit's main rules; extra rules and density not run | clean on the kit's main rules; extra rules and density not run |
-| swa_top static IR drop | at most 1.0% | 0.099% (estimate, supplies ideal at the TopMetal2 pins) | 0.055% (estimate, supplies ideal at the TopMetal2 pins) |
-| swa_top die area goal | at most 15,170,000 um2 | 15,066,233 um2 | 15,079,152 um2 |
-| core clock skew over both levels | at most 0.7 ns | 0.654 ns at slow (max RC), 0.328 ns at fast (min RC) | 0.672 ns at slow (max RC), 0.300 ns at fast (min RC) |
-| insertion: all, to a partition pin, inside a partition | 5.1, 2.5, 2.6 ns | 4.530, 2.376, 1.884 ns at slow | 4.354, 2.342, 1.817 ns at slow |
-| flat timing across both levels | at least 0 | setup +0.241 ns (func, slow), hold +0.016 ns (fast) | setup +0.026 ns, hold +0.017 ns |
-| idle standard-cell power | at most 15% of sustained | 10.1% (6.305 mW idle against 62.142 mW sustained, typical; estimate) | 9.2% (6.030 mW idle, typical; estimate) |
-| scan shift through every chain | every chain | 48 chains at the top (10 in each partition), longest 478 | 48 chains, 18,948 flops, longest 478 |
-| trace against the sky130 reference | every cycle equal | 15,330 cycles, every port equal | 15,338 cycles, every port equal |
-| placed cells, all levels | 77,000 within 10% | 80,168 (4 x 15,362 + 18,720, +4.1%) | 78,959 (4 x 15,145 + 18,379) |
-| four-state, RTL and final netlists | no control output unknown | passes, 1,161 cycles on the RTL and on the final netlists | passes |
+| swa_top static IR drop | at most 1.0% | 0.132% (estimate, supplies ideal at the TopMetal2 pins) | 0.099% (estimate, supplies ideal at the TopMetal2 pins) |
+| swa_top die area goal | at most 15,170,000 um2 | 15,066,233 um2 | 15,066,233 um2 |
+| core clock skew over both levels | at most 0.7 ns | 0.695 ns at slow (max RC), 0.309 ns at fast (min RC) | 0.654 ns at slow (max RC), 0.328 ns at fast (min RC) |
+| insertion: all, to a partition pin, inside a partition | 5.1, 2.5, 2.6 ns | 4.311, 2.310, 1.794 ns at slow | 4.530, 2.376, 1.884 ns at slow |
+| flat timing across both levels | at least 0 | missed: setup -0.328 ns (func, slow) on the same paths; hold +0.012 ns (fast) | setup +0.241 ns (func, slow), hold +0.016 ns (fast) |
+| idle standard-cell power | at most 15% of sustained | 11.6% (7.225 mW idle against 62.553 mW sustained, typical; estimate) | 10.1% (6.305 mW idle against 62.142 mW sustained, typical; estimate) |
+| scan shift through every chain | every chain | 48 chains at the top (10 in each partition), longest 478 | 48 chains at the top (10 in each partition), longest 478 |
+| trace against the sky130 reference | every cycle equal | 15,330 cycles, every port equal | 15,330 cycles, every port equal |
+| placed cells, all levels | 77,000 within 10% | 80,219 (4 x 15,359 + 18,783, +4.2%) | 80,168 (4 x 15,362 + 18,720, +4.1%) |
+| four-state, RTL and final netlists | no control output unknown | passes, 1,161 cycles on the RTL and on the final netlists | passes, 1,161 cycles on the RTL and on the final netlists |
 
 Power of the sustained workload in build J is 17.3 mW for a partition on its own bench and 85.9 mW for the whole
-block (typical corner). IR drop and power rest on the typical corner with supplies held ideal at the pins, and
-SRAM timing on the kit's Liberty, so those figures are estimates. The mutant and coverage figures come from the
-sign-off runs of build J. `runs/` holds the run records, the routed layout pictures of build J, the clock tree
-figures of build J (`runs/clock_tree_release.rst`) and `runs/signoff.csv` (the figures that build J was compared
-with, written by build I's runs with `--record`); document *Release notes* gives the history of builds.
+block (typical corner), and 17.1 mW for build K's partition. IR drop and power rest on the typical corner with
+supplies held ideal at the pins, and SRAM timing on the kit's Liberty, so those figures are estimates. The
+mutant and coverage figures come from the sign-off runs of each build, or from CI where marked. `runs/` holds
+the run records, the routed layout pictures of build J (`runs/swa_*_route.png`) and of build K
+(`runs/build_k_*_route.png`), the clock tree figures of build J (`runs/clock_tree_release.rst`) and
+`runs/signoff.csv` (the figures that build J was compared with, written by build I's runs with `--record`);
+document *Release notes* gives the history of builds.
 
 ## Building
 
@@ -74,7 +75,7 @@ platforms under `$FLOW_HOME`. `rumur` (Debian) is needed for `make model` only.
 | `make ci` | the test command: wrapper check, swa_stream through global placement with the floorplan and scan check, lock, design, bench, coverage and mutants of both levels, early sign-off of both levels |
 | `tests/run_bench.sh` | builds the top's testbench once with Verilator and runs its twelve runs; with `--design designs/swa_stream.json` the partition's bench and its twelve runs |
 | `make LEVEL=swa_stream gds` | one level from RTL through synthesis, scan, floorplan, grid, placement, scan stitching, clock tree and routing to GDS (`LEVEL=swa_top` for the top) |
-| `make LEVEL=swa_top eco` | the ECO stage on a routed level: at the top slew, load, clock balance and timing repair on the extracted parasitics, then a sizing round on its own routes; in the partition the drivers into its macros; reroute of what changed |
+| `make LEVEL=swa_top eco` | the ECO stage on a routed level: at the top slew, load, clock balance and timing repair on the extracted parasitics, then a sizing round on its own routes; in the partition the drivers into its macros and the capture side's reset tree; reroute of what changed |
 | `make LEVEL=swa_stream abstract` | LEF and Liberty views of the partition for the top, one session per corner |
 | `make model` | the Murphi models of the command and completion protocol (about 7 minutes) |
 | `make ref` | the sky130 reference netlist from the same RTL |
@@ -87,37 +88,47 @@ Generated files go to `build/`. Nothing in it is committed.
 
 ## Open
 
-- Surviving mutants, within the bars (document *Verification*, section Mutants and coverage): in the partition
-  a block macro's write enable, the `!entry_valid[0]` term of `new_prompt` held at one (reached only by a grant
-  one cycle earlier than the router gives) and `release_held`; at the top `outstanding < PROMPT_LEAD` held at
-  one and the `mode == FLUSH` term of `busy`, which change no figure that the specification states.
-- Release 1.0.1 misses the capture-reset rule of document *Interface*: a capture reset up to about 8.5 core
-  cycles (82.8 ns) after the camera edge that writes a frame's first word into the FIFO leaves the frame
-  uncounted in `LOST` and without a number. It also has the other five faults above. Release 1.1 fixes them.
-- The capture-reset ECO that was prepared for release 1.0.1 is no longer built: `eco/`, `scripts/eco_cones.py`
-  and the configurations `swa_stream_eco` and `swa_top_eco` run at commit 34ac945 (document *Capture-reset
-  ECO*).
+- Main is not signed off. Build K's top misses setup by 0.163 ns at sign-off on five AHB-Lite address-phase paths
+  into `u_ahb/read_select` (run record *Build K: the held capture reset*, with the causes read from the reports),
+  and `handoff/` still holds release 1.1's views, so `rebuilt` fails at both levels. Flat timing misses on the same
+  paths by 0.328 ns. These misses, with `levels` and `record` of the top that follow from them, stand in
+  `signoff/pending`. No `make signoff` from a clean checkout of main has been run.
+- Surviving mutants, within the bars (document *Verification*, section Mutants and coverage): in the partition a
+  block macro's write enable, the `!entry_valid[0]` term of `new_prompt` held at one (reached only by a grant one
+  cycle earlier than the router gives) and `release_held`; at the top `outstanding < PROMPT_LEAD` held at one and
+  the `mode == FLUSH` term of `busy`, which change no figure that the specification states.
+- Release 1.0.1 misses the capture-reset rule of document *Interface*: a capture reset up to about 8.5 core cycles
+  (82.8 ns) after the camera edge that writes a frame's first word into the FIFO leaves the frame uncounted in
+  `LOST` and without a number. It also has the other five faults above. Release 1.1 fixes them.
+- The capture-reset ECO that was prepared for release 1.0.1 is no longer built: `eco/`, `scripts/eco_cones.py` and
+  the configurations `swa_stream_eco` and `swa_top_eco` run at commit 34ac945 (document *Capture-reset ECO*).
+- The uncontended fetch latency misses its bound of 10 cycles in one case, in release 1.1 and on main alike. When
+  the release of a held slot restarts a write path that had stopped while the FIFO filled, capture writes go first
+  while the FIFO holds 12 words or more, and a request for the stream's other slot made from 3 cycles before to
+  about 7 cycles after the release takes more than 10 cycles from about 10 words at the release and 16 cycles from
+  26 words (document *Interface*, section Latency). A directed sweep at the partition and at the top showed it,
+  outside the benches; no bench run makes such a request, so `bench_max_fetch_latency_cycles` reads 10.
+- The same sweep dropped frames while a slot was free: a burst that starts as the release of a held slot restarts
+  the write path with 20 words or more in the FIFO leaves capture about 3 of its macro cycles, and the FIFO
+  overflows (document *Interface*, section Contention). No bench run covers it.
 - Weaknesses of the current RTL that no test shows: the FIFO margins of the write path are derived by hand
-  (document *Annan-SWA*, section Sharing the block buffer), and no bench measures the FIFO's occupancy; a
-  capture reset pulse too short to clear both synchronizer flops that catch it could reach one domain and not
-  the other; after a capture reset the drop ends only once the capture clock has run again (the stream is not
-  busy meanwhile); a stream that is enabled and disabled again while its capture reset is held keeps
-  `sts_busy`, and so `STATUS.busy`, set until the reset ends, and document *Interface* does not say whether
-  such a stream is dropping a frame; a release of a slot that holds no announced block is not defined.
-- Weaknesses of the benches: the rule that a quiet stream read 8 cycles before takes exactly 7 cycles assumes
-  an empty FIFO, which does not hold while both slots are held and a frame waits, so the runs keep such reads
-  apart; the test-mode reset in the partition's overflow run judges only the pins in reset, because the
-  netlist's clock gates change every register behind them in test mode; the top's model clears
-  `STATUS.overflow` on a capture reset, while the RTL and document *Interface* keep it until a core reset (no
-  run combines the two).
-- The kit's extra DRC rules (latch-up among them) and its density rules are not run at the top. The extra
-  rules ran flat for more than 4 hours 39 minutes on build F without a verdict, and a release over 10,000
-  cells leaves them out. There is no metal fill.
+  (document *Annan-SWA*, section Sharing the block buffer), and no bench measures the FIFO's occupancy; a capture
+  reset pulse too short to clear both synchronizer flops that catch it could reach one domain and not the other;
+  after a capture reset the drop ends only once the capture clock has run again (the stream is not busy
+  meanwhile); a release of a slot that holds no announced block is not defined.
+- Weaknesses of the benches: the rule that a quiet stream read 8 cycles before takes exactly 7 cycles assumes an
+  empty FIFO, which does not hold while both slots are held and a frame waits, so the runs keep such reads apart;
+  the test-mode reset in the partition's overflow run judges only the pins in reset, because the netlist's clock
+  gates change every register behind them in test mode; the top's model clears `STATUS.overflow` on a capture
+  reset, while the RTL and document *Interface* keep it until a core reset (no run combines the two).
+- The kit's extra DRC rules (latch-up among them) and its density rules are not run at the top. The extra rules
+  ran flat for more than 4 hours 39 minutes on build F without a verdict, and a release over 10,000 cells leaves
+  them out. There is no metal fill.
 - The stricter antenna deck passes at both levels of build J with no gate above 220, and lists eight gates from
-  200 to 220 (the highest 203.8 on Metal3, the input of hold cell `hold7654` on `write_data[71]` in the
-  partition; at the top 202.6, 200.6 and 200.4). A ratio up to 220 may stand, so no route was changed.
-- CI's early run of swa_stream reads a database from before scan stitching, so one scan exception matches no
-  path there; it stands in `signoff/pending` and passes in the full run.
+  200 to 220 (the highest 203.8 on Metal3, the input of hold cell `hold7654` on `write_data[71]` in the partition;
+  at the top 202.6, 200.6 and 200.4). A ratio up to 220 may stand, so no route was changed.
+- CI's early run of swa_stream reads a database from before scan stitching, so one scan exception matches no path
+  there; it stands in `signoff/pending` and passes in the full run.
 
 ## Release 1.1
 
