@@ -176,14 +176,19 @@ among them), mutants 29 of 30 and 19 of 20, lines 99.5% and branches 98.7%, IR 0
 86.32 mW. Each failing item stands in ``signoff/pending``.
 
 Own scripts: cell count passes (80,219 placed, 4 x 15,359 + 18,783, +4.2%), four-state passes on the RTL and the
-final netlists (1,161 cycles), skew passes (0.695 ns at slow, 0.309 ns at fast; insertion 4.311, 2.310 and
-1.794 ns at slow), and flat timing fails on the same paths (setup -0.328 ns at slow, hold +0.012 ns at fast).
-Idle power is 11.6% of the sustained workload's (7.225 mW against 62.553 mW, typical; estimate), scan shift
-passes through the 10 chains of the partition and the 48 of the top (longest 478), and the trace against the
-sky130 reference covers 15,330 cycles with every port equal. ANTENNA_REST
+final netlists (1,161 cycles), skew passes (0.695 ns at slow, 0.309 ns at fast; insertion 4.311, 2.310 and 1.794
+ns at slow), and flat timing fails on the same paths (setup -0.328 ns at slow, hold +0.012 ns at fast). Idle power
+is 11.6% of the sustained workload's (7.225 mW against 62.553 mW, typical; estimate), scan shift passes through
+the 10 chains of the partition and the 48 of the top (longest 478), and the trace against the sky130 reference
+covers 15,330 cycles with every port equal. The stricter antenna deck passes at both levels with no gate above
+220: none from 200 up in the partition, and at the top markers from 200 to 220 on three nets, the highest 211.0 on
+Metal4 at the SQ macro's ``A_MEN``, then 200.6 on TopMetal1 at the input buffer of ``ahb_hready`` and 200.3 on
+Metal4 at ``wire3557`` on ``ahb_hwdata[17]``. ``make signoff`` ended with status 2, from the top's sign-off and
+flat timing.
 
 What was not run
 ----------------
 
 No ``make signoff`` from a clean checkout of the final commit has been run, so the new layouts are not
-released. Release 1.1 stays the signed-off release.
+released. Release 1.1 stays the signed-off release. The top was not iterated past the front-end region, and
+the ``--release`` bars were not run on build K.
