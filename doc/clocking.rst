@@ -198,7 +198,9 @@ at one end of a long column. Every buffer of the tree then takes the smallest si
 its loads at the slow corner, a leaf from buf_4 and a buffer that drives the tree from buf_8, since buf_2 at
 every level made the registers 1.3 ns later. A script then delays the early branches with delay cells at
 their roots until each ends with the latest, partition pins up to their target, and the ECO balances the
-routed tree once more on the extracted wires (see Back end).
+routed tree once more on the extracted wires. The ECO then clocks registers that capture from a core input
+and miss their budget later, within 0.4 ns of the mean and below the latest register: in build N the AHB-Lite
+address-phase registers of ``u_ahb`` (see Back end).
 
 The macro clock pins are taken from an earlier branch point than the registers because of the 1024x64 read.
 Its clock to output is up to 7.47 ns at the slow corner with a 0.19 ns clock slew, or 7.84 ns after the 5% late

@@ -29,6 +29,10 @@ The changes below are on main and have not been released. Their layouts were mad
    * - top floorplan
      - The cells from AHB-Lite's address-phase inputs to the first registers stand in a region under the
        pins.
+   * - top ECO
+     - Registers that capture from a core input and miss their budget are clocked later, by a delay chain of
+       their own, within their hold at fast, the slack of the paths that they launch, 0.4 ns of the mean
+       arrival and the latest register (the AHB-Lite address-phase registers of u_ahb).
 
 Release 1.1
 -----------

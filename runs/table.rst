@@ -474,3 +474,27 @@ partitions).
 ``signoff.csv`` holds the figures of the sign-off runs of build I with ``--record`` at commit ef6fca6, which
 build J's release runs compared and matched.
 Release 1.0.1's figures (build G, compared by build H) are given in its run record.
+   * - swa_top, build L: build K's routed top, useful skew in one pass (:doc:`useful_skew`)
+     - sign-off ``--only timing``: clocks failed (port skew 0.521 ns); own skew 0.748 ns failed
+     - +0.137 (top sign-off); flat timing +0.201
+     - 0.000
+     - +0.077 (top sign-off); flat timing +0.012
+     - not read
+     - 0 router violations
+     - 503,626 cells, 50.9% utilization
+   * - swa_top, build M: two passes on routed estimates, port window (:doc:`useful_skew`)
+     - sign-off ``--only timing``: clocks failed (port skew 0.510 ns); own skew 0.736 ns failed
+     - +0.186 (top sign-off); flat timing +0.226
+     - 0.000
+     - +0.077 (top sign-off); flat timing +0.012
+     - not read
+     - 0 router violations
+     - 503,620 cells, 50.9% utilization
+   * - swa_top, build N: chain allowance of 0.15 ns (:doc:`useful_skew`)
+     - sign-off ``--only timing`` passes; flat timing and skew pass
+     - +0.066 (top sign-off); -0.039 (flow's ECO report); flat timing +0.132
+     - 0.000 (sign-off)
+     - +0.077 (top sign-off); flat timing +0.012
+     - not read
+     - 0 router violations
+     - 503,589 cells, 50.9% utilization

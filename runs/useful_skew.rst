@@ -1,0 +1,127 @@
+Builds L to N: useful skew at the AHB-Lite front end
+====================================================
+
+Build K (run record *Build K: the held capture reset*) left the top 0.163 ns short of setup at sign-off and
+0.328 ns short in flat timing, on the AHB-Lite address-phase paths from ``ahb_hsize`` and ``ahb_haddr`` into
+``u_ahb/read_select``. Builds L, M and N redo only the top's ECO stage and what follows it on build K's routed
+top (the stages before it are unchanged by content), each with a version of a useful-skew step added to the
+ECO's clock balance (``flow/swa_top/eco_clock.tcl``; document *Back end*, section ECO). All ran with
+``NUM_THREADS=8``; the partition is build K's.
+
+Cause
+-----
+
+Read on build K's sign-off database with the sign-off constraints and parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - paths at slow (setup) and fast (hold)
+     - build K
+   * - setup into ``read_select`` and ``file_term[0]`` from ``ahb_hsize[0]``
+     - -0.163 ns worst, five endpoints under 0, 24 under 0.3 ns; no other endpoint under 0.32 ns
+   * - their clock arrival (late, slow)
+     - 3.80 to 4.03 ns, against 4.005 ns at the register that the input budget counts from
+   * - setup of the paths that they launch (into ``read_word``)
+     - +1.21 ns worst
+   * - hold at fast into the same registers
+     - +0.106 ns worst (``read_select[12]``, ``[14]``, ``[32]``), +0.30 to +0.35 ns at the five that miss setup
+
+So the registers that miss setup have about a nanosecond to give on their output side and 0.3 ns of hold at
+fast, and clocking them later moves the miss to where there is room. Their hold is set by short paths from
+``ahb_haddr[2]`` through the index compare, and their setup by the 12-cell decode from ``ahb_hsize``.
+
+Build L: one pass
+-----------------
+
+The first version delayed each such register once, by the table of delay-cell delays, bounded by the slack of
+its launched paths less 0.3 ns, by its hold at fast less 0.12 ns over 0.45, and by the latest register's
+arrival. It put chains on 36 registers (30 of them ``read_select`` and ``file_term[0]``, delays of 0.12 to 0.67 ns
+by the table). Results on the ECO's database:
+
+- sign-off, ``--only timing``: setup +0.137 ns (``ahb_hsize[0]`` to ``read_select[17]``), hold +0.077 ns, but
+  ``clocks`` failed: ``port_skew/func/slow_1p08V_125C/clk_core: 0.52095 ns (at most 0.5),
+  u_ahb/file_term[0]$_DFF_PN0_/CLK at 4.337, mean 3.816``;
+- own scripts: flat timing setup +0.201 ns and hold +0.012 ns; skew failed at slow, 0.748 ns (limit 0.7), with
+  ``file_term[0]`` the latest register.
+
+The ECO had read the chains on nets that had no global route yet and therefore no parasitics, and
+``file_term[0]``'s chain came out 0.13 ns later at sign-off than the ECO had read it. Sign-off also holds the
+registers on port paths within 0.5 ns of the mean, which the first version did not bound.
+
+Build M: two passes on routed estimates, port window
+----------------------------------------------------
+
+The step then routed the new nets globally before each of two passes, and bounded each register's clock at
+0.4 ns after the top's mean arrival (``useful_skew_port_window`` in ``flow/swa_top/eco.tcl``). Pass 1 put
+chains on 36 registers and pass 2 added a buf_8 to 17 of them.
+
+- sign-off, ``--only timing``: setup +0.186 ns (``ahb_haddr[5]`` to ``read_select[11]``), hold +0.077 ns, and
+  ``clocks`` failed again: ``port_skew/func/slow_1p08V_125C/clk_core: 0.51045 ns (at most 0.5),
+  u_ahb/file_term[0]$_DFF_PN0_/CLK at 4.323, mean 3.813``;
+- own scripts: flat timing setup +0.226 ns, hold +0.012 ns; skew failed at slow, 0.736 ns, with
+  ``file_term[0]`` at 4.350 ns the latest register, and ``read_select[9]`` (4.317 ns) and ``read_select[4]``
+  (4.311 ns) also later than build K's latest, ``u_cpl/db_head[2]`` at 4.308 ns. The earliest stayed at
+  3.614 ns.
+
+Pass 2 had read ``file_term[0]`` at 4.279 ns (late, 4.075 ns nominal), and sign-off's clock path puts it at
+4.22 ns before pass 2's buf_8: the ECO read the chain of pass 1 (a dlygate4sd2_1 and a buf_8) 0.12 ns shorter
+than sign-off did, even with the nets routed globally, and ``read_select[9]`` and ``read_select[10]`` by as
+much. Sign-off's path, early at slow::
+
+      0.29   13.22 ^ clkfar13140/X (sg13g2_buf_4)
+      0.35   13.57 ^ clkbalance16803/X (sg13g2_dlygate4sd2_1)
+      0.14   13.71 ^ clkbalance16802/X (sg13g2_buf_8)
+      0.10   13.81 ^ clkbalance16858/X (sg13g2_buf_8)
+      0.00   13.81 ^ u_ahb/file_term[0]$_DFF_PN0_/CLK (sg13g2_sdfrbpq_1)
+
+Build N: allowance for the chains
+---------------------------------
+
+Both upper bounds of a chain's arrival, the port window and the latest register, now keep 0.15 ns below them
+(``useful_skew_chain_allowance``). Pass 1 put chains on the same 36 registers and pass 2 added a buf_8 to 9 of
+them. The flow's own report after the ECO read ``WNS -0.039 ns, TNS -0.105 ns, worst hold 0.047 ns`` on its
+extraction.
+
+- sign-off, ``--only timing``: every group passes, setup +0.066 ns (``ahb_hsize[0]`` to ``read_select[11]``,
+  then ``file_term[0]`` +0.080, ``read_select[1]`` and ``[5]`` +0.096), hold +0.077 ns, clocks 10 of 10, port
+  skew 0.451 ns (at most 0.5), clock skew 0.684 ns;
+- own scripts: flat timing passes, setup +0.132 ns at slow and hold +0.012 ns at fast; skew passes, 0.686 ns at
+  slow (earliest ``u_ahb/file_view[759]``, latest ``u_cpl/head[1]``) and 0.302 ns at fast; insertion 4.293 ns
+  at the top's registers, 2.310 ns to a partition pin, 1.794 ns inside a partition, at slow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - setup (sign-off)
+     - hold (sign-off)
+     - port skew
+     - flat setup
+     - own skew at slow
+   * - K, no useful skew
+     - -0.163 ns
+     - +0.087 ns
+     - passed
+     - -0.328 ns
+     - 0.695 ns
+   * - L, one pass
+     - +0.137 ns
+     - +0.077 ns
+     - 0.521 ns, fails
+     - +0.201 ns
+     - 0.748 ns, fails
+   * - M, two passes, port window
+     - +0.186 ns
+     - +0.077 ns
+     - 0.510 ns, fails
+     - +0.226 ns
+     - 0.736 ns, fails
+   * - N, chain allowance
+     - +0.066 ns
+     - +0.077 ns
+     - 0.451 ns
+     - +0.132 ns
+     - 0.686 ns
+
+Build N's routed top is ``runs/build_n_swa_top_route.png`` (``make LEVEL=swa_top layout-picture``).
