@@ -6,7 +6,8 @@ partitions (u_stream0 to u_stream3) and the three top SRAM macros. It has no par
 to the AHB-Lite fabric, four camera receivers, the PCIe controller that serves the SSD, and the chip's test
 controller. Unless a run is named, the figures below come from build J, ``make signoff`` with ``--release`` from
 a clean checkout of commit 0619578 (run record *Build J: release 1.1*), whose layouts have the checksums of
-build I (run record *Build I: both levels from the design-fault fixes*).
+build I (run record *Build I: both levels from the design-fault fixes*). The views in ``handoff/`` on main are
+build N's, which is not a release run (README, section Status), and the timing at sign-off below is build N's.
 
 Hand-off views
 --------------
@@ -160,17 +161,17 @@ the mean clock arrival inside the block. The SDC adds the following.
      - result
      - run
    * - setup, both modes
-     - +0.142 ns at slow (``ahb_hsize[2]`` to u_ahb's ``read_select[19]``)
-     - sign-off run of ``swa_top`` in build J
+     - +0.066 ns at slow (``ahb_hsize[0]`` to u_ahb's ``read_select[11]``)
+     - sign-off run of ``swa_top`` in build N, whose views ``handoff/`` holds
    * - hold, both modes
-     - +0.070 ns at fast (u_router's ``fetch_rsp_data[104]`` to the scan input of u_cmd's ``read_q[60]``)
+     - +0.077 ns at fast (u_ahb's ``cfg_lba_base[135]`` to the scan input of ``file_view[70]``)
      - same
    * - slew, capacitance, clock-pin slew
      - passes (19 of 19 items)
      - same
    * - setup and hold across both levels
-     - setup +0.241 ns at slow, hold +0.016 ns at fast
-     - ``make flat-timing`` on build J, sign-off's RC
+     - setup +0.132 ns at slow, hold +0.012 ns at fast
+     - ``make flat-timing`` on build N, sign-off's RC
 
 Supplies
 --------
@@ -319,9 +320,11 @@ Open items
 ----------
 
 Release 1.1 is commit 0619578: ``make signoff`` with ``--release`` from a clean checkout of it (build J, run
-record *Build J: release 1.1*) gives SIGNOFF PASS at both levels, and its views are the ones in ``handoff/``.
-Main holds later changes that are not released (:doc:`release_notes`, section After release 1.1), and its
-top does not yet meet timing. The items below remain open; each is also listed in the README, section Open.
+record *Build J: release 1.1*) gives SIGNOFF PASS at both levels, and its views are those in ``handoff/`` at
+that commit. Main holds later changes that are not released (:doc:`release_notes`, section After release 1.1).
+Their layouts, build K's partition and build N's top, pass the sign-off command without ``--release``, and no
+release run of main from a clean checkout has been made. The items below remain open; each is also listed in
+the README, section Open.
 
 .. list-table::
    :header-rows: 1

@@ -11,7 +11,8 @@ After release 1.1
 -----------------
 
 The changes below are on main and have not been released. Their layouts were made in build K (run record
-*Build K: the held capture reset*), which is not a release run.
+*Build K: the held capture reset*), whose top ECO build N redid with the useful-skew step (run record *Builds L
+to N: useful skew at the AHB-Lite front end*). Neither is a release run.
 
 .. list-table::
    :header-rows: 1

@@ -491,10 +491,10 @@ Release 1.0.1's figures (build G, compared by build H) are given in its run reco
      - 0 router violations
      - 503,620 cells, 50.9% utilization
    * - swa_top, build N: chain allowance of 0.15 ns (:doc:`useful_skew`)
-     - sign-off ``--only timing`` passes; flat timing and skew pass
+     - sign-off passes (without ``--release``); flat timing and skew pass
      - +0.066 (top sign-off); -0.039 (flow's ECO report); flat timing +0.132
      - 0.000 (sign-off)
      - +0.077 (top sign-off); flat timing +0.012
      - not read
-     - 0 router violations
+     - 0 router violations; sign-off DRC clean on the main rules
      - 503,589 cells, 50.9% utilization

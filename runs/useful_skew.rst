@@ -125,3 +125,41 @@ extraction.
      - 0.686 ns
 
 Build N's routed top is ``runs/build_n_swa_top_route.png`` (``make LEVEL=swa_top layout-picture``).
+
+Sign-off of build N
+-------------------
+
+With ``handoff/`` holding the views that ``make handoff`` wrote from build N (``make handoff-update``), the
+sign-off command ran on both levels without ``--release`` at 15:09 UTC (partition) and 15:36 UTC (top), with
+``signoff/pending`` holding only the row for CI's early run. The top's first run had started before the
+partition's ended, so ``levels`` found no judged partition GDS and ``record`` read 18.4 mW of power without the
+partitions; it was run again after the partition's run.
+
+``swa_stream`` (build K's layout): SIGNOFF PASS, 32 checks, ``rebuilt`` 7 of 7, record 15 of 15, setup
++0.081 ns, hold +0.042 ns, mutants 28 of 30 and 19 of 20 (build J's three survivors), lines 99.2% and branches
+99.1%, gate-level runs 24 of 24, LVS 10 of 10, DRC 3 of 3 on the main rules, IR 0.042% (estimate), power
+17.10 mW.
+
+``swa_top``: SIGNOFF PASS, 32 checks, ``rebuilt`` 8 of 8, ``levels`` 1 of 1, record 17 of 17::
+
+   figures: bench_sustained_mbps=1188 bench_fetch_latency_cycles=7 synth_cells=14624 die_area_um2=1.5066e+07
+   cell_area_um2=4.8834e+05 wire_length_um=5.2983e+06 power_mw=86.823 period_ns=9.7 setup_slack_ns=0.066247
+   hold_slack_ns=0.077482 timed_endpoints=25092 exceptions=19 excepted_endpoints=192 max_delays_ns=49.7
+
+Electrical 19 of 19, clocks 10 of 10, LVS 12 of 12, DRC 3 of 3 on the main rules, routing 6 of 6, gate-level
+runs 24 of 24, mutants 29 of 30 and 19 of 20 (survivors: the ``mode == FLUSH`` term of ``busy`` and
+``outstanding < PROMPT_LEAD``, as in build J), lines 99.5% and branches 98.7%, IR 0.131% (estimate).
+
+Own scripts (``make scripts`` on build N): cell count passes (80,219 placed, +4.2%; 27,500 cells at the top
+after the ECO), four-state passes on the RTL and the final netlists (1,161 cycles), skew and flat timing pass
+as above, idle power is 12.3% of the sustained workload's (7.728 mW against 63.064 mW, typical; estimate; the
+chains and clock cells of the ECO raise the idle clock power from build K's 7.225 mW), scan shift passes
+through 10 and 48 chains (longest 478), and the trace against the sky130 reference covers 15,330 cycles with
+every port equal. The stricter antenna deck passes in the partition; at the top it had not ended when this
+record was written.
+
+What was not run
+----------------
+
+No ``make signoff`` with ``--release`` from a clean checkout of main has been run, so the layouts of main are
+not released, and the ``--release`` bars (the planted faults among them) were not applied to build N.

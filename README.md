@@ -17,52 +17,55 @@ Release 1.1 is commit 0619578, and it is signed off. `make signoff NUM_THREADS=8
 SIGNOFF_JOBS_STREAM=4 SIGNOFF_ARGS=--release` from a clean checkout of that commit with an empty build folder
 (build J, run record *Build J: release 1.1*) ended with status 0 in 164 minutes: both levels give SIGNOFF PASS
 under `--release`, each compared with `runs/signoff.csv` in the same run, and every own script passes. Its
-views are the ones in `handoff/`.
+views are those in `handoff/` at that commit.
 
-Main is not released and not signed off. It mends a fault of release 1.1 against document *Interface*: a camera
-held in capture reset while its stream was enabled and disabled kept `STATUS.busy` set, and the ring registers of
-its stream refused, until the reset ended (run record *Build K: the held capture reset*, which also gives the test
-failing before the mend and passing after it, on the RTL and on the netlists). Build K made the layouts of main.
-The partition passes every check of the sign-off command but `rebuilt`, which compares its views with release
-1.1's in `handoff/`. The top misses setup by 0.163 ns at sign-off on five AHB-Lite address-phase paths (section
-Open). No `make signoff` from a clean checkout of main has been run. The column for main below gives build K's
-figures, and those marked as CI runs come from CI's run of commit 7faadf3.
+Main is not released. It mends a fault of release 1.1 against document *Interface*: a camera held in capture reset
+while its stream was enabled and disabled kept `STATUS.busy` set, and the ring registers of its stream refused,
+until the reset ended (run record *Build K: the held capture reset*, which also gives the test failing before the
+mend and passing after it, on the RTL and on the netlists). Build K made the layouts of main, and build N redid
+the top's ECO stage on build K's routed top with a useful-skew step for the AHB-Lite address-phase registers (run
+record *Builds L to N: useful skew at the AHB-Lite front end*), which took the top from a setup miss of 0.163 ns
+to +0.066 ns. On build N, with `handoff/` holding its views, the sign-off command gives SIGNOFF PASS at both
+levels (without `--release`), and every own script passes but the stricter antenna deck at the top, which had not
+ended when this was written (section Open). Build N is not a release run: its stages were redone by content in
+build K's folder with the flow of commit 4be29ac, and no `make signoff` with `--release` from a clean checkout of
+main has been run (section Open). The column for main below gives build N's figures; its partition is build K's.
 
-| target | limit | main (build K, commit 7faadf3) | release 1.1 (build J) |
+| target | limit | main (build N: build K's partition, top ECO redone) | release 1.1 (build J) |
 |---|---|---|---|
 | sustained capture rate (`bench_sustained_mbps`) | at least 1188 MB/s | 1188 | 1188 |
 | uncontended fetch latency, every request that finds the router idle | at most 10 cycles | missed: up to 16 cycles for a request made within a few cycles of a slot release that restarts a stopped write path (directed sweep, section Open); 10 in the bench runs (`bench_max_fetch_latency_cycles`) | the same miss; 10 in the bench runs |
 | swa_stream mutants, own bench | 85% of 30, 70% of 20 control | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 |
 | swa_stream coverage | 90% | lines 99.2%, branches 99.1% | lines 99.2%, branches 99.1% |
-| swa_top mutants, own bench | 85% of 30, 70% of 20 control | 29 of 30, 19 of 20 (one equivalent; CI run) | 29 of 30, 19 of 20 (one equivalent) |
-| swa_top coverage | 90% | lines 99.5%, branches 98.7% (CI run) | lines 99.5%, branches 98.7% |
+| swa_top mutants, own bench | 85% of 30, 70% of 20 control | 29 of 30, 19 of 20 (one equivalent) | 29 of 30, 19 of 20 (one equivalent) |
+| swa_top coverage | 90% | lines 99.5%, branches 98.7% | lines 99.5%, branches 98.7% |
 | swa_stream setup and hold slack | at least 0 | +0.081 ns (slow, max RC), +0.042 ns (fast, min RC) | +0.118 ns (slow, max RC), +0.041 ns (fast, min RC) |
 | swa_stream DRC, LVS, antennas, routing | clean | clean; DRC on the kit's main rules | clean; DRC on the kit's main rules |
 | swa_stream static IR drop | at most 2.0% | 0.042% (estimate, supplies ideal at the TopMetal1 pins) | 0.045% (estimate) |
 | swa_stream die area goal | at most 1,730,000 um2 | 1,684,525 um2 | 1,684,525 um2 |
-| swa_top setup and hold slack, both modes | at least 0 | missed: setup -0.163 ns (func, slow, max RC) on five AHB-Lite address-phase paths; hold +0.087 ns (fast, min RC) | +0.142 ns (slow, max RC), +0.070 ns (fast, min RC) |
+| swa_top setup and hold slack, both modes | at least 0 | +0.066 ns (slow, max RC), +0.077 ns (fast, min RC) | +0.142 ns (slow, max RC), +0.070 ns (fast, min RC) |
 | swa_top slew, capacitance, fanout | at most the Liberty limits | passes (19 of 19 items) | passes (19 of 19 items) |
 | swa_top routing, LVS | clean | routing 6 of 6, LVS 12 of 12 | routing 6 of 6, LVS 12 of 12 |
 | swa_top DRC | clean | clean on the kit's main rules; extra rules and density not run | clean on the kit's main rules; extra rules and density not run |
-| swa_top static IR drop | at most 1.0% | 0.132% (estimate, supplies ideal at the TopMetal2 pins) | 0.099% (estimate, supplies ideal at the TopMetal2 pins) |
+| swa_top static IR drop | at most 1.0% | 0.131% (estimate, supplies ideal at the TopMetal2 pins) | 0.099% (estimate, supplies ideal at the TopMetal2 pins) |
 | swa_top die area goal | at most 15,170,000 um2 | 15,066,233 um2 | 15,066,233 um2 |
-| core clock skew over both levels | at most 0.7 ns | 0.695 ns at slow (max RC), 0.309 ns at fast (min RC) | 0.654 ns at slow (max RC), 0.328 ns at fast (min RC) |
-| insertion: all, to a partition pin, inside a partition | 5.1, 2.5, 2.6 ns | 4.311, 2.310, 1.794 ns at slow | 4.530, 2.376, 1.884 ns at slow |
-| flat timing across both levels | at least 0 | missed: setup -0.328 ns (func, slow) on the same paths; hold +0.012 ns (fast) | setup +0.241 ns (func, slow), hold +0.016 ns (fast) |
-| idle standard-cell power | at most 15% of sustained | 11.6% (7.225 mW idle against 62.553 mW sustained, typical; estimate) | 10.1% (6.305 mW idle against 62.142 mW sustained, typical; estimate) |
+| core clock skew over both levels | at most 0.7 ns | 0.686 ns at slow (max RC), 0.302 ns at fast (min RC) | 0.654 ns at slow (max RC), 0.328 ns at fast (min RC) |
+| insertion: all, to a partition pin, inside a partition | 5.1, 2.5, 2.6 ns | 4.293, 2.310, 1.794 ns at slow | 4.530, 2.376, 1.884 ns at slow |
+| flat timing across both levels | at least 0 | setup +0.132 ns (func, slow), hold +0.012 ns (fast) | setup +0.241 ns (func, slow), hold +0.016 ns (fast) |
+| idle standard-cell power | at most 15% of sustained | 12.3% (7.728 mW idle against 63.064 mW sustained, typical; estimate) | 10.1% (6.305 mW idle against 62.142 mW sustained, typical; estimate) |
 | scan shift through every chain | every chain | 48 chains at the top (10 in each partition), longest 478 | 48 chains at the top (10 in each partition), longest 478 |
 | trace against the sky130 reference | every cycle equal | 15,330 cycles, every port equal | 15,330 cycles, every port equal |
 | placed cells, all levels | 77,000 within 10% | 80,219 (4 x 15,359 + 18,783, +4.2%) | 80,168 (4 x 15,362 + 18,720, +4.1%) |
 | four-state, RTL and final netlists | no control output unknown | passes, 1,161 cycles on the RTL and on the final netlists | passes, 1,161 cycles on the RTL and on the final netlists |
 
 Power of the sustained workload in build J is 17.3 mW for a partition on its own bench and 85.9 mW for the whole
-block (typical corner), and 17.1 mW for build K's partition. IR drop and power rest on the typical corner with
-supplies held ideal at the pins, and SRAM timing on the kit's Liberty, so those figures are estimates. The
-mutant and coverage figures come from the sign-off runs of each build, or from CI where marked. `runs/` holds
-the run records, the routed layout pictures of build J (`runs/swa_*_route.png`) and of build K
-(`runs/build_k_*_route.png`), the clock tree figures of build J (`runs/clock_tree_release.rst`) and
-`runs/signoff.csv` (the figures that build J was compared with, written by build I's runs with `--record`);
-document *Release notes* gives the history of builds.
+block (typical corner), and 17.1 mW and 86.8 mW in build N. IR drop and power rest on the typical corner with
+supplies held ideal at the pins, and SRAM timing on the kit's Liberty, so those figures are estimates. The mutant
+and coverage figures come from the sign-off runs of each build. `runs/` holds the run records, the routed layout
+pictures of build J (`runs/swa_*_route.png`), of build K (`runs/build_k_*_route.png`; its partition is main's) and
+of build N's top (`runs/build_n_swa_top_route.png`), the clock tree figures of build J
+(`runs/clock_tree_release.rst`) and `runs/signoff.csv` (the figures that builds J and N were compared with,
+written by build I's runs with `--record`); document *Release notes* gives the history of builds.
 
 ## Building
 
@@ -88,11 +91,14 @@ Generated files go to `build/`. Nothing in it is committed.
 
 ## Open
 
-- Main is not signed off. Build K's top misses setup by 0.163 ns at sign-off on five AHB-Lite address-phase paths
-  into `u_ahb/read_select` (run record *Build K: the held capture reset*, with the causes read from the reports),
-  and `handoff/` still holds release 1.1's views, so `rebuilt` fails at both levels. Flat timing misses on the same
-  paths by 0.328 ns. These misses, with `levels` and `record` of the top that follow from them, stand in
-  `signoff/pending`. No `make signoff` from a clean checkout of main has been run.
+- Main is not released. Build N passes the sign-off command at both levels without `--release`, but its stages
+  were redone by content in build K's folder. `make signoff NUM_THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_JOBS_STREAM=4
+  SIGNOFF_ARGS=--release` from a clean checkout with an empty build folder (about 165 minutes) has not been run
+  on main; it must rebuild the views in `handoff/`, which are build N's, byte for byte.
+- The useful-skew step reads its delay chains 0.12 to 0.16 ns shorter than sign-off does, for a cause not found;
+  its bounds keep 0.15 ns for it (run record *Builds L to N: useful skew at the AHB-Lite front end*). Build N's
+  top meets setup by 0.066 ns, with `ahb_hsize` to `u_ahb/read_select[11]` the worst path, and the clock skew over
+  both levels is 0.686 ns against 0.7.
 - Surviving mutants, within the bars (document *Verification*, section Mutants and coverage): in the partition a
   block macro's write enable, the `!entry_valid[0]` term of `new_prompt` held at one (reached only by a grant one
   cycle earlier than the router gives) and `release_held`; at the top `outstanding < PROMPT_LEAD` held at one and
