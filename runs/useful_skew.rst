@@ -155,8 +155,10 @@ after the ECO), four-state passes on the RTL and the final netlists (1,161 cycle
 as above, idle power is 12.3% of the sustained workload's (7.728 mW against 63.064 mW, typical; estimate; the
 chains and clock cells of the ECO raise the idle clock power from build K's 7.225 mW), scan shift passes
 through 10 and 48 chains (longest 478), and the trace against the sky130 reference covers 15,330 cycles with
-every port equal. The stricter antenna deck passes in the partition; at the top it had not ended when this
-record was written.
+every port equal. The stricter antenna deck passes at both levels with no gate above 220: none from 200 up in
+the partition, and at the top 12 markers from 200 to 220 on four nets, the highest 211.0 on Metal4 at the SQ
+macro's ``A_MEN`` (as in build K), then 200.6 at the input buffer of ``ahb_hready``, 200.3 at ``wire3557`` on
+``ahb_hwdata[17]`` and 200.1 on Metal5 at ``u_index/_3182_``. The scripts ended at 16:07 UTC.
 
 What was not run
 ----------------

@@ -26,10 +26,10 @@ mend and passing after it, on the RTL and on the netlists). Build K made the lay
 the top's ECO stage on build K's routed top with a useful-skew step for the AHB-Lite address-phase registers (run
 record *Builds L to N: useful skew at the AHB-Lite front end*), which took the top from a setup miss of 0.163 ns
 to +0.066 ns. On build N, with `handoff/` holding its views, the sign-off command gives SIGNOFF PASS at both
-levels (without `--release`), and every own script passes but the stricter antenna deck at the top, which had not
-ended when this was written (section Open). Build N is not a release run: its stages were redone by content in
-build K's folder with the flow of commit 4be29ac, and no `make signoff` with `--release` from a clean checkout of
-main has been run (section Open). The column for main below gives build N's figures; its partition is build K's.
+levels (without `--release`), and every own script passes. Build N is not a release run: its stages were redone by
+content in build K's folder with the flow of commit 4be29ac, and no `make signoff` with `--release` from a clean
+checkout of main has been run (section Open). The column for main below gives build N's figures; its partition is
+build K's.
 
 | target | limit | main (build N: build K's partition, top ECO redone) | release 1.1 (build J) |
 |---|---|---|---|
@@ -133,6 +133,9 @@ Generated files go to `build/`. Nothing in it is committed.
 - The stricter antenna deck passes at both levels of build J with no gate above 220, and lists eight gates from
   200 to 220 (the highest 203.8 on Metal3, the input of hold cell `hold7654` on `write_data[71]` in the partition;
   at the top 202.6, 200.6 and 200.4). A ratio up to 220 may stand, so no route was changed.
+  On build N it passes again: none from 200 up in the partition, and at the top 12 markers from 200 to 220 on four
+  nets, the highest 211.0 on Metal4 at the SQ macro's `A_MEN`, then 200.6 at the input buffer of `ahb_hready`,
+  200.3 at `wire3557` on `ahb_hwdata[17]` and 200.1 on Metal5 at a u_index nor2b_1.
 - CI's early run of swa_stream reads a database from before scan stitching, so one scan exception matches no path
   there; it stands in `signoff/pending` and passes in the full run.
 
