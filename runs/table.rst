@@ -470,10 +470,6 @@ partitions).
      - not read
      - 0 router violations; sign-off DRC clean on the main rules
      - 503,634 cells, 50.9% utilization
-
-``signoff.csv`` holds the figures of the sign-off runs of build I with ``--record`` at commit ef6fca6, which
-build J's release runs compared and matched.
-Release 1.0.1's figures (build G, compared by build H) are given in its run record.
    * - swa_top, build L: build K's routed top, useful skew in one pass (:doc:`useful_skew`)
      - sign-off ``--only timing``: clocks failed (port skew 0.521 ns); own skew 0.748 ns failed
      - +0.137 (top sign-off); flat timing +0.201
@@ -498,3 +494,7 @@ Release 1.0.1's figures (build G, compared by build H) are given in its run reco
      - not read
      - 0 router violations; sign-off DRC clean on the main rules
      - 503,589 cells, 50.9% utilization
+
+``signoff.csv`` holds the figures of the sign-off runs of build I with ``--record`` at commit ef6fca6, which
+build J's release runs compared and matched.
+Release 1.0.1's figures (build G, compared by build H) are given in its run record.
