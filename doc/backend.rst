@@ -141,8 +141,11 @@ from case analysis for this, since its port has no buffer and drives eleven load
 is then balanced once more (``flow/swa_top/eco_clock.tcl``). First, while the latest register of both levels
 has a delay buffer of the tree stage (a buf_1 or buf_2 named ``clkdelay``) on its clock path, the slowest of
 them takes a buf_8, as long as that makes the latest arrival earlier. Then each group of registers on one clock net that
-arrives more than 0.6 ns before the latest register of both levels, and each partition clock pin whose
-registers inside do, gets delay cells at the net's driver.
+arrives more than 0.55 ns before the latest register of both levels, and each partition clock pin whose
+registers inside do, gets delay cells at the net's driver. The delay table rounds each chain down to the cells
+that it holds, so the earliest registers stay up to 0.15 ns below that window, and a window of 0.6 ns gave
+0.686 and 0.701 ns of skew over both levels in builds N and O (run record *Builds O to S: make signoff from a
+clean checkout of main, and the top ECO after it*).
 
 Last comes useful skew for the registers that capture from a core input. The constraints are read again, since
 the input budgets count from the register that was nearest the mean when they were read. Each register whose
@@ -151,8 +154,9 @@ ns gets a chain of its own in front of its clock pin: a buf_8 at the leaf net's 
 delay is the least of what the 0.25 ns needs, the slack of the paths through the register's output less 0.3
 ns, its hold slack at fast less 0.12 ns over 0.45 (the delay cells' delay at fast over their delay at slow),
 the room below the latest register of both levels, and the room below 0.4 ns after the top's mean arrival,
-since sign-off holds the registers on port paths within 0.5 ns of it. Two passes run, each after a global
-route of the nets made before it, because a net without a route has no parasitics. Even so the ECO read each
+since sign-off holds the registers on port paths within 0.5 ns of it. A register that asks for 0.06 ns or more
+gets a chain. Two passes run, each after a global route of the nets made before it, because a net without a
+route has no parasitics. Even so the ECO read each
 chain 0.12 to 0.16 ns shorter than sign-off and the skew script did, so both upper bounds keep 0.15 ns below
 them. The AHB-Lite address-phase decode into ``u_ahb/read_select`` is what this is for: a 12-cell cone from
 ``ahb_hsize`` and ``ahb_haddr`` whose registers were clocked up to 0.3 ns before the mean, with 1.2 ns of

@@ -322,9 +322,10 @@ Open items
 Release 1.1 is commit 0619578: ``make signoff`` with ``--release`` from a clean checkout of it (build J, run
 record *Build J: release 1.1*) gives SIGNOFF PASS at both levels, and its views are those in ``handoff/`` at
 that commit. Main holds later changes that are not released (:doc:`release_notes`, section After release 1.1).
-Their layouts, build K's partition and build N's top, pass the sign-off command without ``--release``, and no
-release run of main from a clean checkout has been made. The items below remain open; each is also listed in
-the README, section Open.
+Their layouts, build K's partition and build N's top, pass the sign-off command without ``--release``. The one
+run of ``make signoff`` from a clean checkout of main (build O) did not rebuild build N's top, because the top's
+ECO does not repeat exactly, and missed the skew limit by 0.001 ns, so main's views do not yet come from a
+repeatable build. The items below remain open; each is also listed in the README, section Open.
 
 .. list-table::
    :header-rows: 1

@@ -12,7 +12,9 @@ After release 1.1
 
 The changes below are on main and have not been released. Their layouts were made in build K (run record
 *Build K: the held capture reset*), whose top ECO build N redid with the useful-skew step (run record *Builds L
-to N: useful skew at the AHB-Lite front end*). Neither is a release run.
+to N: useful skew at the AHB-Lite front end*). Neither is a release run. Build O, ``make signoff`` from a clean
+checkout of commit aeea32e, did not repeat build N's top ECO and missed the skew limit by 0.001 ns, which the
+last change below addresses in part.
 
 .. list-table::
    :header-rows: 1
@@ -34,6 +36,11 @@ to N: useful skew at the AHB-Lite front end*). Neither is a release run.
      - Registers that capture from a core input and miss their budget are clocked later, by a delay chain of
        their own, within their hold at fast, the slack of the paths that they launch, 0.4 ns of the mean
        arrival and the latest register (the AHB-Lite address-phase registers of u_ahb).
+   * - top ECO balance
+     - The routed tree is balanced to 0.55 ns below the latest register instead of 0.6 ns, and a register
+       that asks for 0.06 ns of useful skew or more gets its chain (0.1 ns before). No build of these settings
+       is signed off (run record *Builds O to S: make signoff from a clean checkout of main, and the top ECO
+       after it*).
 
 Release 1.1
 -----------

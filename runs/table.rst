@@ -494,6 +494,38 @@ partitions).
      - not read
      - 0 router violations; sign-off DRC clean on the main rules
      - 503,589 cells, 50.9% utilization
+   * - swa_top, build O: ``make signoff`` from a clean checkout of aeea32e (:doc:`build_o`)
+     - sign-off: rebuilt failed (the ECO did not repeat build N's); own skew 0.701 ns failed
+     - +0.017 (top sign-off); flat timing +0.065
+     - 0.000 (sign-off)
+     - +0.088 (top sign-off); flat timing +0.012
+     - not read
+     - 0 router violations; sign-off DRC clean on the main rules
+     - 503,592 cells, 50.9% utilization
+   * - swa_top, build P: build O's routed top, balance window 0.55 ns (:doc:`build_o`)
+     - sign-off passes (without ``--release``); own skew 0.677 ns passes; flat timing -0.061 failed
+     - +0.086 (top sign-off); flat timing -0.061
+     - 0.000 (sign-off); flat timing -0.086
+     - +0.045 (top sign-off); flat timing +0.012
+     - not read
+     - 0 router violations; sign-off DRC clean on the main rules
+     - 503,651 cells, 50.9% utilization
+   * - swa_top, builds Q and R: build P with the ECO's detailed routes on one thread, two runs (:doc:`build_o`)
+     - ECO stopped in its second round, where the two runs had parted (guides 251,088 and 251,104)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+   * - swa_top, build S: build P with useful-skew chains from 0.06 ns (:doc:`build_o`)
+     - ECO and its reports; own skew 0.687 ns passes; flat timing -0.024 failed; no sign-off run
+     - 0.000 (flow's ECO report); flat timing -0.024
+     - flat timing -0.073
+     - flat timing +0.012
+     - not read
+     - 0 router violations
+     - 503,648 cells, 50.9% utilization
 
 ``signoff.csv`` holds the figures of the sign-off runs of build I with ``--record`` at commit ef6fca6, which
 build J's release runs compared and matched.

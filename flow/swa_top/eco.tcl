@@ -21,8 +21,10 @@ set macro_input_slew 0.4
 # The SRAM outputs allow 64 fF (pF here), and the ECO reads its parasitics scaled as sign-off does.
 set macro_output_cap 0.058
 
-# Window below the latest register that the routed tree is balanced to, 0.1 ns inside the 0.7 ns limit.
-set clock_balance_window 0.6
+# Window below the latest register that the routed tree is balanced to, in the ECO's derated view. The skew
+# script read 0.686 and 0.701 ns over both levels in builds N and O, whose balance used 0.6, so the window
+# keeps 0.15 ns inside the 0.7 ns limit.
+set clock_balance_window 0.55
 
 # Useful skew for registers that capture from a core input (flow/swa_top/eco_clock.tcl): the flat-timing
 # setup slack that it aims for (flat timing read the address-phase paths 0.165 ns worse than sign-off in

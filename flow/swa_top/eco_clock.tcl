@@ -292,7 +292,9 @@ foreach pass {1 2} {
                           $port_limit - $arrival)}]
     puts [format "eco: skew pass %d, %s setup %.3f ns (%.3f flat), hold %.3f at fast, launch %.3f, clock %.3f, delay %.3f" \
       $pass $name $setup [expr {$setup - $shift}] $hold $launch $arrival $amount]
-    if {$amount >= 0.1} {
+    # A chain starts with a buf_8, 0.12 ns by the table. In build P the second pass asked 0.077 ns for
+    # u_ahb/read_select[11] and added nothing under a threshold of 0.1 ns, and flat timing missed by 0.061 ns.
+    if {$amount >= 0.06} {
       lappend skewed $clock $amount
     }
   }

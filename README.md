@@ -27,9 +27,13 @@ the top's ECO stage on build K's routed top with a useful-skew step for the AHB-
 record *Builds L to N: useful skew at the AHB-Lite front end*), which took the top from a setup miss of 0.163 ns
 to +0.066 ns. On build N, with `handoff/` holding its views, the sign-off command gives SIGNOFF PASS at both
 levels (without `--release`), and every own script passes. Build N is not a release run: its stages were redone by
-content in build K's folder with the flow of commit 4be29ac, and no `make signoff` with `--release` from a clean
-checkout of main has been run (section Open). The column for main below gives build N's figures; its partition is
-build K's.
+content in build K's folder with the flow of commit 4be29ac. `make signoff` with `--release` from a clean checkout
+of commit aeea32e (build O, run record *Builds O to S: make signoff from a clean checkout of main, and the top
+ECO after it*) rebuilt the partition and the top up to its route byte for byte, but not the top's ECO, so
+`rebuilt` failed at the top, and the skew script read 0.701 ns against 0.7. Main's flow has since changed the
+top's clock balance (section Open); its ECO on build O's routed top (build S) meets the skew limit but misses
+flat timing by 0.024 ns, and no build of it has been signed off. The column for main below gives build N's
+figures; its partition is build K's.
 
 | target | limit | main (build N: build K's partition, top ECO redone) | release 1.1 (build J) |
 |---|---|---|---|
@@ -91,10 +95,21 @@ Generated files go to `build/`. Nothing in it is committed.
 
 ## Open
 
-- Main is not released. Build N passes the sign-off command at both levels without `--release`, but its stages
-  were redone by content in build K's folder. `make signoff NUM_THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_JOBS_STREAM=4
-  SIGNOFF_ARGS=--release` from a clean checkout with an empty build folder (about 165 minutes) has not been run
-  on main; it must rebuild the views in `handoff/`, which are build N's, byte for byte.
+- Main is not released, and its top is not signed off. Build N passes the sign-off command at both levels without
+  `--release`, but its stages were redone by content in build K's folder, and build O, `make signoff
+  NUM_THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_JOBS_STREAM=4 SIGNOFF_ARGS=--release` from a clean checkout of commit
+  aeea32e, failed `rebuilt` at the top and the skew script (0.701 ns against 0.7). Main's flow balances the
+  routed tree to 0.55 ns below the latest register instead of 0.6 ns and gives a useful-skew chain from 0.06 ns
+  instead of 0.1 ns. On build O's routed top (build S) that gives 0.687 ns of skew, but flat timing reads
+  -0.024 ns from `ahb_hsize[0]` to `u_ahb/read_select[11]`, about 0.12 ns worse than the top's own timing beyond
+  the shift of the mean clock arrival that the ECO accounts for, for a cause not found. The latest registers,
+  eight of `u_cpl`, came out later in each build (4.308, 4.337 and 4.346 ns in builds O, P and S). The views in
+  `handoff/` are still build N's, and no clean checkout of main rebuilds them.
+- The top's ECO does not repeat exactly. Runs of the stage from one routed top part from the second round on,
+  in the incremental global route that starts from the guides stored after the first round's detailed route
+  (builds N and O, and two runs with the ECO's detailed routes on one thread, builds Q and R); a repeat of build
+  O's ECO parted from it in the fourth round. The partition's ECO repeats. A release therefore needs an ECO
+  that repeats, before the views that it must rebuild can be committed.
 - The useful-skew step reads its delay chains 0.12 to 0.16 ns shorter than sign-off does, for a cause not found;
   its bounds keep 0.15 ns for it (run record *Builds L to N: useful skew at the AHB-Lite front end*). Build N's
   top meets setup by 0.066 ns, with `ahb_hsize` to `u_ahb/read_select[11]` the worst path, and the clock skew over
