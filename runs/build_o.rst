@@ -178,8 +178,9 @@ Build S: useful-skew threshold of 0.06 ns
 -----------------------------------------
 
 A chain starts with a buf_8, 0.12 ns by the table, so a request under 0.1 ns was dropped although a buf_8 would
-have served it. Build S is build P with chains given from 0.06 ns, at 8 threads, on build O's routed top; the
-stage's own reports and the skew and flat-timing scripts were run on it, the sign-off command was not. Its
+have served it. Build S is build P with chains given from 0.06 ns, at 8 threads, on build O's routed top. The
+stage's reports, the skew and flat-timing scripts and the top's sign-off run (without ``--release``, 6 cores)
+were run on it, and the other own scripts were not. Its
 second skew pass put chains on 26 registers (15 in build P), ``read_select[11]`` among them, and the ECO ended
 with WNS 0.000 ns on its own extraction.
 
@@ -198,15 +199,28 @@ with WNS 0.000 ns on its own extraction.
    * - flat timing, hold at fast
      - +0.012 ns
      - +0.012 ns
+   * - top sign-off, setup and hold
+     - +0.086 ns, +0.045 ns
+     - +0.127 ns (``read_select[11]``), +0.048 ns (``u_router/req_tag[4]``)
+   * - top sign-off, verdict
+     - SIGNOFF PASS, 32 checks
+     - SIGNOFF FAIL, 31 passed, record failed (cell area)
 
-Flat timing still reads the AHB-Lite address-phase paths about 0.12 ns worse than the top's own timing beyond
+The record check compares the figures with ``runs/signoff.csv``, written by build I's runs::
+
+   FAIL  record       16 of 17 items passed, 0 s
+         fail cell_area_um2: 4.9155e+05, recorded as 4.815e+05 (within 9.63e+03)
+
+The chains and balance cells took the top's cell area about 420 um2 past the 2% that the record allows (build P
+was 20 um2 under it). Flat timing still reads the AHB-Lite address-phase paths about 0.12 ns worse than the top's own timing beyond
 the shift of the mean that the ECO computes, and the latest ``u_cpl`` registers moved later in each build (4.308,
 4.337 and 4.346 ns in builds O, P and S), taking back what the narrower window gave.
 
 What was not run
 ----------------
 
-No build of this work is signed off with ``--release``. Build P passed the sign-off command without it; build S
-had no sign-off run. Neither the cause of the gap between flat timing and the top's timing on the AHB-Lite paths
+No build of this work is signed off with ``--release``. Build P passed the sign-off command without it, and build
+S failed its record check; the other own scripts (four-state, idle power, scan shift, trace, stricter antenna
+deck) were not run on build S. Neither the cause of the gap between flat timing and the top's timing on the AHB-Lite paths
 nor the cause of the later ``u_cpl`` branch was found. Main's flow is build S's, and the views in ``handoff/``
 are still build N's.

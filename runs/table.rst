@@ -519,10 +519,11 @@ partitions).
      - not read
      - not read
    * - swa_top, build S: build P with useful-skew chains from 0.06 ns (:doc:`build_o`)
-     - ECO and its reports; own skew 0.687 ns passes; flat timing -0.024 failed; no sign-off run
-     - 0.000 (flow's ECO report); flat timing -0.024
-     - flat timing -0.073
-     - flat timing +0.012
+     - sign-off: record failed (cell area 491,550 um2 against 481,500 within 2%); own skew 0.687 ns passes;
+       flat timing -0.024 failed
+     - +0.127 (top sign-off); flat timing -0.024
+     - 0.000 (sign-off); flat timing -0.073
+     - +0.048 (top sign-off); flat timing +0.012
      - not read
      - 0 router violations
      - 503,648 cells, 50.9% utilization

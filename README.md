@@ -32,7 +32,7 @@ of commit aeea32e (build O, run record *Builds O to S: make signoff from a clean
 ECO after it*) rebuilt the partition and the top up to its route byte for byte, but not the top's ECO, so
 `rebuilt` failed at the top, and the skew script read 0.701 ns against 0.7. Main's flow has since changed the
 top's clock balance (section Open); its ECO on build O's routed top (build S) meets the skew limit but misses
-flat timing by 0.024 ns, and no build of it has been signed off. The column for main below gives build N's
+flat timing by 0.024 ns and the sign-off record's cell area, and no build of it has been signed off. The column for main below gives build N's
 figures; its partition is build K's.
 
 | target | limit | main (build N: build K's partition, top ECO redone) | release 1.1 (build J) |
@@ -100,8 +100,10 @@ Generated files go to `build/`. Nothing in it is committed.
   NUM_THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_JOBS_STREAM=4 SIGNOFF_ARGS=--release` from a clean checkout of commit
   aeea32e, failed `rebuilt` at the top and the skew script (0.701 ns against 0.7). Main's flow balances the
   routed tree to 0.55 ns below the latest register instead of 0.6 ns and gives a useful-skew chain from 0.06 ns
-  instead of 0.1 ns. On build O's routed top (build S) that gives 0.687 ns of skew, but flat timing reads
-  -0.024 ns from `ahb_hsize[0]` to `u_ahb/read_select[11]`, about 0.12 ns worse than the top's own timing beyond
+  instead of 0.1 ns. On build O's routed top (build S) that gives 0.687 ns of skew and top setup of +0.127 ns at
+  sign-off, but the top's cell area exceeds the figure recorded in `runs/signoff.csv` by more than the 2% that
+  the record check allows (491,550 against 481,500 um2), and flat timing reads -0.024 ns from `ahb_hsize[0]` to
+  `u_ahb/read_select[11]`, about 0.12 ns worse than the top's own timing beyond
   the shift of the mean clock arrival that the ECO accounts for, for a cause not found. The latest registers,
   eight of `u_cpl`, came out later in each build (4.308, 4.337 and 4.346 ns in builds O, P and S). The views in
   `handoff/` are still build N's, and no clean checkout of main rebuilds them.
