@@ -135,7 +135,7 @@ set patterns {
   hold    {(^|/)(hold|holdmiss)[0-9]+$}
   scan    {(^|/)scanhold[0-9]+$}
   repair  {(^|/)(wire|max_cap|max_length|load_slew|fanout|split|rebuffer|clone|slowdriver|macroout|place|input|output)[0-9]+$}
-  diode   {(^|/)(ANTENNA_|partition_diode_)}
+  diode   {(^|/)(ANTENNA_|partition_diode_|macro_diode_|port_diode_)}
   port    {^scan_in_[0-9]+_buffer$}
 }
 set tie_masters {sg13g2_tiehi sg13g2_tielo}

@@ -50,6 +50,7 @@ set macro_hold_uncertainty 0.1
 # routing
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 set diode_cell sg13g2_antennanp
+set protect_input_ports 1
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 
 # The global routes' estimate put u_router's long nets 30% under the extracted slew, and sign-off adds 12%
