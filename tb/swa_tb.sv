@@ -95,6 +95,10 @@ module swa_tb;
   localparam int StopPolls = 4000;
   localparam int StopSettle = 300;
 
+  // cycles from a completion outside the CQ to the SQ and index reads after it, which must find the command
+  // branch busy within the last 8 cycles, then idle for 8 to 15
+  localparam int CompletionDelays[2] = '{2, 10};
+
   // cycles that a half closed with CTRL.run clear waits before the ring registers are written
   localparam int HeldCycles = 200;
 
@@ -961,6 +965,39 @@ module swa_tb;
     u_ssd.hold_streams = 0;
   endtask
 
+  // SQ and index reads long after any command branch activity, and after a completion outside the CQ
+  task automatic idle_command_reads();
+    longint taken;
+    int planned[3] = '{2, 2, 2};
+
+    cycles(300);
+    u_ssd.command_idle_known = 1;
+    u_ssd.request_gap = 40;
+    void'(u_ssd.probe(SqRegion + 18'h0400, 2, ProbeAny));
+    void'(u_ssd.probe(IndexRegion + 18'h0200, 2, ProbeAny));
+    wait_probes(longint'($realtime) + 10_000);
+
+    // a completion outside the CQ is taken and dropped, so the port shows the branch's last busy cycle
+    u_ssd.request_gap = 0;
+    foreach (CompletionDelays[k])
+      for (int source = 0; source < 2; source++) begin
+        cycles(40);
+        taken = u_ssd.cpl_accept_cycle;
+        u_ssd.post_outside(14'h1280);
+        while (u_ssd.cpl_accept_cycle == taken)
+          cycles(1);
+        cycles(CompletionDelays[k]);
+        void'(u_ssd.probe(source == 1 ? IndexRegion + 18'(16 * k) : SqRegion + 18'(64 * k), 2, ProbeAny));
+        wait_probes(longint'($realtime) + 10_000);
+      end
+    u_ssd.command_idle_known = 0;
+
+    for (int k = 0; k < 3; k++)
+      check(u_ssd.idle_requests[k] == planned[k],
+            $sformatf("fetch: %0d SQ and index reads judged to take %0d cycles by their idle count, the test planned %0d",
+                      u_ssd.idle_requests[k], 7 + k, planned[k]));
+  endtask
+
   // fetch port: every region, uncontended latency, errors, free slots
   task automatic test_fetch();
     int lines[4] = '{4, 4, 3, 3};
@@ -1006,6 +1043,9 @@ module swa_tb;
     end
     u_ssd.request_gap = 60;
     wait_probes(150_000);
+
+    // an idle command branch: no command yet, no camera, no flush
+    idle_command_reads();
 
     // requests back to back to a gated partition wait in the router and must reach it in order
     cycles(300);

@@ -36,6 +36,15 @@ module swa_tb_ssd (
   // a partition read this recently cannot have had its clock gated, which takes 16 idle cycles
   localparam int AwakeCycles = 8;
 
+  // latency after 8 to 15 idle cycles of the source's branch, and after LongIdleCycles or more
+  localparam int LatencyIdle = 8;
+  localparam int LatencyLongIdle = 9;
+  localparam int LongIdleCycles = 16;
+
+  // An idle count within IdleMargin cycles of 8 or 16 is not judged. Whether the busy cycle itself counts is
+  // not given, and the second CQ row of an entry is written in the cycle after cpl_valid falls.
+  localparam int IdleMargin = 2;
+
   // behaviour, set by the tests
   int read_bytes = 512;
   bit mixed_reads = 0;
@@ -52,6 +61,7 @@ module swa_tb_ssd (
   bit hold_index_reads = 0;
   logic [3:0] hold_streams = 0;
   bit command_awake = 0;
+  bit command_idle_known = 0;
   bit reset_seen = 0;
   bit judged = 0;
   bit sq_flood = 0;
@@ -102,6 +112,7 @@ module swa_tb_ssd (
   int max_latency = -1;
   int uncontended_requests = 0;
   int awake_requests = 0;
+  int idle_requests[3] = '{0, 0, 0};
   int writing_requests = 0;
   int late_requests = 0;
   int reads_done = 0;
@@ -117,6 +128,11 @@ module swa_tb_ssd (
   int cq_wraps = 0;
   int sq_wraps = 0;
   int dropped_taken = 0;
+
+  // last cycle of command branch activity that the ports show, surely or possibly: cpl_valid, and SQ and
+  // index reads from their acceptance to their last beat
+  longint command_busy_sure = 0;
+  longint command_busy_last = 0;
 
   // SLBA of the last data command of each stream and of the last index command
   logic [47:0] data_slba[4] = '{0, 0, 0, 0};
@@ -233,6 +249,21 @@ module swa_tb_ssd (
       return 0;
     return outstanding[0].command.block.stream == stream && outstanding[0].received >= 8 &&
            outstanding[0].received < outstanding[0].beats - 4;
+  endfunction
+
+  // With command_idle_known set by the test, no tag is in flight, no block announced and no flush pending, so
+  // the ports show every activity of the command branch and an SQ or index read is held to the latency of
+  // its idle count. It returns 0 where that count is unknown.
+  function automatic int idle_latency(ssd_read request);
+    if (!command_idle_known || live.size() > 0 || sq_fetch != sq_tail)
+      return 0;
+    if (request.idle_least >= LongIdleCycles + IdleMargin)
+      return LatencyLongIdle;
+    if (request.idle_least >= AwakeCycles + IdleMargin && request.idle_most <= LongIdleCycles - IdleMargin)
+      return LatencyIdle;
+    if (request.idle_most <= AwakeCycles - IdleMargin)
+      return LatencyNominal;
+    return 0;
   endfunction
 
   function automatic void post_unknown(logic [15:0] cid, logic [14:0] status);
@@ -537,6 +568,12 @@ module swa_tb_ssd (
         if (request.awake && request.quiet && latency != LatencyNominal)
           fail($sformatf("fetch: uncontended request at 0x%05h to a source whose clock cannot be gated returned its first beat after %0d cycles, expected %0d",
                          request.address, latency, LatencyNominal));
+        if (request.idle_latency > 0)
+          idle_requests[request.idle_latency - LatencyNominal]++;
+        if (request.idle_latency > 0 && latency != request.idle_latency)
+          fail($sformatf("fetch: uncontended request at 0x%05h accepted %s cycles after the command branch was last busy returned its first beat after %0d cycles, expected %0d",
+                         request.address, request.idle_least == request.idle_most ? $sformatf("%0d", request.idle_least) :
+                         $sformatf("%0d to %0d", request.idle_least, request.idle_most), latency, request.idle_latency));
       end
     end else if (!region_error) begin
       longint gap = now - request.last_beat;
@@ -584,6 +621,8 @@ module swa_tb_ssd (
     if (request.received == request.beats) begin
       void'(outstanding.pop_front());
       last_beat_cycle = now;
+      if (region == RegionSq || region == RegionIndex)
+        command_busy_last = now;
       reads_done++;
       case (request.purpose)
         ReadEntries:
@@ -802,6 +841,11 @@ module swa_tb_ssd (
     if (judged && cpl_ready && cpl_accept_cycle == cycle - 1)
       fail("cpl: cpl_ready high in the cycle after an accepted entry");
 
+    if (judged && cpl_valid) begin
+      command_busy_sure = cycle;
+      command_busy_last = cycle;
+    end
+
     if (judged && fetch_rsp_valid)
       beat(cycle);
 
@@ -817,8 +861,15 @@ module swa_tb_ssd (
                         $realtime - last_word[int'(request.address[15:14])] >= QuietNs;
         if (region_of(request.address) == RegionStream)
           request.awake = cycle - stream_beat_cycle[int'(request.address[15:14])] <= AwakeCycles;
-        else if (region_of(request.address) == RegionSq || region_of(request.address) == RegionIndex)
+        else if (region_of(request.address) == RegionSq || region_of(request.address) == RegionIndex) begin
           request.awake = command_awake;
+          request.idle_least = int'(cycle - command_busy_last);
+          request.idle_most = int'(cycle - command_busy_sure);
+          if (request.uncontended)
+            request.idle_latency = idle_latency(request);
+          command_busy_sure = cycle;
+          command_busy_last = cycle;
+        end
         if (request.purpose == ReadData) begin
           if (last_data != null && last_data.received < last_data.beats &&
               last_data.command.block.stream == switch_from && request.command.block.stream == switch_to)
