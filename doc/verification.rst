@@ -174,15 +174,26 @@ slots are held and a frame waits in the FIFO (10 cycles), so the held-slot reads
 write path, where the design misses the bound (:doc:`interface`, section Latency), so the figure does not show
 that miss. At the end of every run ``STATUS.busy`` must be set if any ``CTRL.enable`` bit is.
 
-Hand-made faults kept in ``tests/cases/`` are given to ``tests/run_bench.sh`` with ``--swap``. On commit
-f8b3c6b they were run on the partition bench only, with these results:
+The fetch run also holds SQ and index reads to the latency that :doc:`interface`, section Latency, gives for the
+command branch's idle count, at a point where no command has been issued, no camera runs and no flush is
+pending. The SSD model takes the branch's last busy cycle from the ports (``cpl_valid`` high, or an SQ or index
+read from its acceptance to its last beat) and does not judge a count within 2 cycles of 8 or 16. An SQ read
+made more than 300 cycles after any such activity, and an index read made more than 40 cycles after that read's
+last beat, must each take exactly 9 cycles. A completion outside the CQ is then taken and dropped, which marks
+the last busy cycle at the port. An SQ and an index read accepted 4 cycles after it must take exactly 7 cycles,
+and a pair accepted 12 cycles after another such completion exactly 8. The run fails unless two reads fall in
+each case.
+
+Hand-made faults kept in ``tests/cases/`` are given to ``tests/run_bench.sh`` with ``--swap``. The first four
+were run on the partition bench only, on commit f8b3c6b, and the router's fault on the top's bench, on commit
+a2438a7, with these results:
 
 .. list-table::
    :header-rows: 1
 
    * - fault
      - what it does
-     - partition runs that fail
+     - runs that fail
    * - ``swa_segment_late_flush.patch`` (``rtl/swa_segment.sv``)
      - the flush after a capture reset waits out the 16-cycle stop timer
      - cam_reset, which does not end within its 2 ms watchdog
@@ -197,9 +208,19 @@ f8b3c6b they were run on the partition bench only, with these results:
    * - ``swa_stream_write_slot_at_capture_reset.patch`` (``rtl/swa_stream.sv``)
      - a capture write goes to the other slot while ``cam_live`` is low
      - cam_reset_read (``beat 76 of slot 1`` wrong) and cam_reset_window (``beat 511 of slot 1`` wrong)
+   * - ``swa_router_cmd_busy_and.patch`` (``rtl/swa_router.sv``)
+     - an SQ or index request counts as command branch activity only once it is in the router's queue, so the
+       command branch wakes one cycle later
+     - fetch, whose first error is the SQ read made more than 300 idle cycles after any activity taking 10
+       cycles against 9. The index read after it also takes 10, and both reads 12 cycles after a completion
+       take 9 against 8. The other eleven runs pass
 
 The packer's fault no longer isolates the late word of a disable flush, so it does not show that late_word is
 needed. The top's runs were not repeated with any of the four.
+
+``make bench-faults`` applies the router's patch to a copy in ``build/bench_faults``, runs only the fetch run
+with that copy swapped in, and passes only when the run fails with the message of the idle-count check. On
+commit a2438a7 it passed in 11 minutes, nearly all of it the Verilator build, so it is not part of ``make ci``.
 
 The partition's sign-off configuration plants ``tests/faults/fifo_pointer_binary_bit.patch`` as a fault that its
 design bench must catch, which is now the partition bench (see Partition bench). The top's bench catches it too.
