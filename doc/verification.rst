@@ -184,9 +184,9 @@ the last busy cycle at the port. An SQ and an index read accepted 4 cycles after
 and a pair accepted 12 cycles after another such completion exactly 8. The run fails unless two reads fall in
 each case.
 
-Hand-made faults kept in ``tests/cases/`` are given to ``tests/run_bench.sh`` with ``--swap``. The first four
-were run on the partition bench only, on commit f8b3c6b, and the router's fault on the top's bench, on commit
-a2438a7, with these results:
+Hand-made faults are given to ``tests/run_bench.sh`` with ``--swap``. The first four, kept in ``tests/cases/``,
+were run on the partition bench only, on commit f8b3c6b, and the router's fault, kept in ``tests/faults/``, on
+the top's bench, on commit ffd140e, with these results:
 
 .. list-table::
    :header-rows: 1
@@ -208,7 +208,7 @@ a2438a7, with these results:
    * - ``swa_stream_write_slot_at_capture_reset.patch`` (``rtl/swa_stream.sv``)
      - a capture write goes to the other slot while ``cam_live`` is low
      - cam_reset_read (``beat 76 of slot 1`` wrong) and cam_reset_window (``beat 511 of slot 1`` wrong)
-   * - ``swa_router_cmd_busy_and.patch`` (``rtl/swa_router.sv``)
+   * - ``router_cmd_busy_and.patch`` (``rtl/swa_router.sv``)
      - an SQ or index request counts as command branch activity only once it is in the router's queue, so the
        command branch wakes one cycle later
      - fetch, whose first error is the SQ read made more than 300 idle cycles after any activity taking 10
@@ -218,9 +218,8 @@ a2438a7, with these results:
 The packer's fault no longer isolates the late word of a disable flush, so it does not show that late_word is
 needed. The top's runs were not repeated with any of the four.
 
-``make bench-faults`` applies the router's patch to a copy in ``build/bench_faults``, runs only the fetch run
-with that copy swapped in, and passes only when the run fails with the message of the idle-count check. On
-commit a2438a7 it passed in 11 minutes, nearly all of it the Verilator build, so it is not part of ``make ci``.
+The top's sign-off configuration plants ``tests/faults/router_cmd_busy_and.patch`` as a fault that its bench
+must catch, and ``make ci`` runs the ``faults`` check on the top.
 
 The partition's sign-off configuration plants ``tests/faults/fifo_pointer_binary_bit.patch`` as a fault that its
 design bench must catch, which is now the partition bench (see Partition bench). The top's bench catches it too.
@@ -535,7 +534,8 @@ The figures come from ``make -k scripts`` inside build J, the release run of com
 J: release 1.1*), and equal those of build I. The cell count takes each level's ``5_place.odb`` for the cells at
 global placement and names every later cell by the instance name or cell that its stage gives it, such as
 ``clkbuf_`` and ``clkload`` from the clock tree builder, ``clkdelay`` and ``clkbalance`` for balance delay,
-``hold``, ``holdmiss`` and ``scanhold`` for hold repair and ``ANTENNA_`` for diodes. A cell that no stage names fails the
+``hold``, ``holdmiss`` and ``scanhold`` for hold repair and ``ANTENNA_``, ``partition_diode_``, ``macro_diode_``
+and ``port_diode_`` for diodes. A cell that no stage names fails the
 count.
 
 The flow's SPEF and the sign-off command's extraction use the same rules and via resistances. The sign-off

@@ -50,6 +50,10 @@ committed = "handoff/ref/manifest.txt"
 built = "build/handoff/ref/manifest.txt"
 
 # own faults
+[[fault]]
+patch = "tests/faults/router_cmd_busy_and.patch"
+fails = "bench"
+
 # The trace compares the final netlists with the reference, which a copy of a build over 3 GB leaves out
 # unless they are named.
 [[fault]]
