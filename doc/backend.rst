@@ -117,9 +117,10 @@ macro, after pdngen, leaving 2 um open along the pin edge.
 The partition's abstract carries no antenna values, so at the top a diode is placed beside each input pin of
 each partition and beside each gate that a partition drives, before global routing. An SRAM input's wire inside
 the macro counts against its gate as well, and the drivers of the top's input ports lie outside its layout, so
-once repair on the global routes is done a diode is placed beside every SRAM input that no tie cell holds, at
-both levels, and at the top beside every gate that an input port drives. Placed after repair, no buffer comes
-between such a diode and its gate.
+at the top, once repair on the global routes is done, a diode is placed beside every SRAM input that no tie cell
+holds and beside every gate that an input port drives. Placed after repair, no buffer comes between such a
+diode and its gate. The partition's nets have stayed under the limit on the stricter deck (section Open items of
+document *Integration*), so the partition places none of these.
 
 Fill cells (sg13g2_fill_1 to sg13g2_fill_8) are placed before detailed routing, so that the router sees them.
 The kit's decap cells are not used, because they break the Metal1 spacing rule.

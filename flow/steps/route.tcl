@@ -4,8 +4,8 @@ set cap_margin 0
 set repair_fresh_routes 0
 # setup slack that hold repair must leave, which a level whose routed timing is final can raise
 set hold_setup_margin 0.0
-# diodes behind the input ports, for a level that no enclosing level protects
-set protect_input_ports 0
+# diodes at the SRAM inputs and behind the input ports, which a level's own settings can ask for
+set protect_inputs 0
 
 source flow/$::env(LEVEL)/setup.tcl
 foreach file [glob flow/lib/*.tcl] {
@@ -51,11 +51,11 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_gate_clon
 repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
 
 # Diodes that repair must not part from their gates go in after it.
-puts "route: [protect_macro_inputs $macro_masters $diode_cell] diodes at the SRAM inputs"
-if {$protect_input_ports} {
+if {$protect_inputs} {
+  puts "route: [protect_macro_inputs $macro_masters $diode_cell] diodes at the SRAM inputs"
   puts "route: [protect_port_loads $diode_cell] diodes behind the input ports"
+  global_connect
 }
-global_connect
 detailed_placement
 global_route -congestion_iterations 100 -congestion_report_file $out/8_route.congestion.rpt -verbose
 estimate_parasitics -global_routing

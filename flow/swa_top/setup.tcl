@@ -50,7 +50,11 @@ set macro_hold_uncertainty 0.1
 # routing
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 set diode_cell sg13g2_antennanp
-set protect_input_ports 1
+# The kit's antenna deck, counting only the diodes and drivers that the lower metal joins, read 227 against
+# 200 on ahb_hready in a top built from commit c9fec5c and 211 at the SQ macro's A_MEN in build N, so every
+# SRAM input that no tie cell holds and every gate behind an input port gets a diode. The partition's nets
+# stayed under 200 in builds J, N and O, so it places none.
+set protect_inputs 1
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 
 # The global routes' estimate put u_router's long nets 30% under the extracted slew, and sign-off adds 12%
