@@ -41,6 +41,13 @@ last change below addresses in part.
        that asks for 0.06 ns of useful skew or more gets its chain (0.1 ns before). No build of these settings
        is signed off (run record *Builds O to S: make signoff from a clean checkout of main, and the top ECO
        after it*).
+   * - top antennas
+     - A diode stands beside every SRAM input that no tie cell holds and beside every gate that an input port
+       drives, placed after repair on the global routes. No build of it is signed off (run record *Builds T and
+       U: diodes at the SRAM inputs and behind the top's input ports*).
+   * - top bench
+     - The fetch run holds SQ and index reads to the latency of the command branch's idle count, and the top's
+       sign-off configuration plants a router fault that wakes the branch late, which the bench must catch.
 
 Release 1.1
 -----------

@@ -527,6 +527,31 @@ partitions).
      - not read
      - 0 router violations
      - 503,648 cells, 50.9% utilization
+   * - swa_stream, build T: diodes at the SRAM inputs, from a clean checkout of c6b3098 (:doc:`build_t`)
+     - sign-off: rebuilt failed (new views); stricter antenna deck clean
+     - +0.092 (sign-off)
+     - 0.000 (sign-off)
+     - +0.007 (sign-off)
+     - not read
+     - 0 router violations; sign-off DRC clean on the main rules
+     - 934,779
+   * - swa_top, build T: diodes at the SRAM inputs and behind the input ports (:doc:`build_t`)
+     - ECO, stopped before sign-off; stricter antenna deck none above 220, highest 200.5
+     - -0.426 (ECO's own extraction)
+     - -5.384 (ECO's own extraction)
+     - +0.052 (ECO's own extraction)
+     - not read
+     - 0 router violations
+     - 503,768 cells, 50.8% utilization
+   * - swa_top, build U: diodes at the top only, from a clean checkout of 90fdd92 (:doc:`build_t`)
+     - sign-off: rebuilt failed (new views), faults and record not reported at the time of writing; own skew
+       0.648 ns and flat timing pass; stricter antenna deck none above 220, highest 200.7
+     - -0.020 (ECO's own extraction); flat timing +0.180
+     - -0.033 (ECO's own extraction)
+     - +0.031 (ECO's own extraction); flat timing +0.012
+     - not read
+     - 0 router violations; sign-off DRC clean on the main rules
+     - 503,821 cells, 50.9% utilization
 
 ``signoff.csv`` holds the figures of the sign-off runs of build I with ``--record`` at commit ef6fca6, which
 build J's release runs compared and matched.

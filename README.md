@@ -32,8 +32,26 @@ of commit aeea32e (build O, run record *Builds O to S: make signoff from a clean
 ECO after it*) rebuilt the partition and the top up to its route byte for byte, but not the top's ECO, so
 `rebuilt` failed at the top, and the skew script read 0.701 ns against 0.7. Main's flow has since changed the
 top's clock balance (section Open); its ECO on build O's routed top (build S) meets the skew limit but misses
-flat timing by 0.024 ns and the sign-off record's cell area, and no build of it has been signed off. The column for main below gives build N's
-figures; its partition is build K's.
+flat timing by 0.024 ns and the sign-off record's cell area, and no build of it has been signed off.
+
+Main's top also places a diode beside every SRAM input that no tie cell holds and beside every gate that an input
+port drives, because the kit's antenna deck, made stricter so that it counts only the diodes and drivers that
+the lower metal joins, read 227 against 200 at the input buffer of `ahb_hready` in a top built from commit
+c9fec5c (run record *Builds T and U: diodes at the SRAM inputs and behind the top's input ports*). With these
+diodes at both levels, build T's top had no gate above 220 on that deck (the highest 200.5, on a u_router net),
+but its ECO ended with setup at -0.426 ns from `ahb_hsize[2]` to `u_ahb/read_select[4]`. Build U, `make signoff
+NUM_THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_JOBS_STREAM=3 SIGNOFF_ARGS=--release` from a clean checkout of commit
+90fdd92, places them at the top only. It rebuilt build K's partition byte for byte (SIGNOFF PASS under
+`--release`), and its top's ECO ended at -0.020 ns on its own extraction. The top's sign-off run under `--release`
+passed slack (42 of 42), electrical, antenna, DRC on the main rules, LVS, IR drop, bench, coverage and mutants, and
+failed `rebuilt`, because `handoff/` then held build N's views. Its `faults` and `record` checks had not
+reported when this was written, so the top has no verdict here. The own scripts passed the cell count,
+four-state, skew (0.648 ns) and flat timing (setup +0.180 ns, hold +0.012 ns), idle power and the partition's scan shift, and the top's scan shift, the
+trace and the stricter antenna deck of `make scripts` had not reported; that deck, run on its own on the top's
+GDS, found no gate above 220. `handoff/` now holds
+build U's views. Build U is not a release: its top's ECO is not known to repeat (section Open).
+
+The column for main below gives build N's figures; its partition is build K's.
 
 | target | limit | main (build N: build K's partition, top ECO redone) | release 1.1 (build J) |
 |---|---|---|---|
@@ -79,7 +97,7 @@ platforms under `$FLOW_HOME`. `rumur` (Debian) is needed for `make model` only.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: wrapper check, swa_stream through global placement with the floorplan and scan check, lock, design, bench, coverage and mutants of both levels, early sign-off of both levels |
+| `make ci` | the test command: wrapper check, swa_stream through global placement with the floorplan and scan check, lock, design, bench, coverage and mutants of both levels, the top's planted faults (`faults`, those not kept for a release), early sign-off of both levels |
 | `tests/run_bench.sh` | builds the top's testbench once with Verilator and runs its twelve runs; with `--design designs/swa_stream.json` the partition's bench and its twelve runs |
 | `make LEVEL=swa_stream gds` | one level from RTL through synthesis, scan, floorplan, grid, placement, scan stitching, clock tree and routing to GDS (`LEVEL=swa_top` for the top) |
 | `make LEVEL=swa_top eco` | the ECO stage on a routed level: at the top slew, load, clock balance and timing repair on the extracted parasitics, then a sizing round on its own routes; in the partition the drivers into its macros and the capture side's reset tree; reroute of what changed |
@@ -95,18 +113,12 @@ Generated files go to `build/`. Nothing in it is committed.
 
 ## Open
 
-- Main is not released, and its top is not signed off. Build N passes the sign-off command at both levels without
-  `--release`, but its stages were redone by content in build K's folder, and build O, `make signoff
-  NUM_THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_JOBS_STREAM=4 SIGNOFF_ARGS=--release` from a clean checkout of commit
-  aeea32e, failed `rebuilt` at the top and the skew script (0.701 ns against 0.7). Main's flow balances the
-  routed tree to 0.55 ns below the latest register instead of 0.6 ns and gives a useful-skew chain from 0.06 ns
-  instead of 0.1 ns. On build O's routed top (build S) that gives 0.687 ns of skew and top setup of +0.127 ns at
-  sign-off, but the top's cell area exceeds the figure recorded in `runs/signoff.csv` by more than the 2% that
-  the record check allows (491,550 against 481,500 um2), and flat timing reads -0.024 ns from `ahb_hsize[0]` to
-  `u_ahb/read_select[11]`, about 0.12 ns worse than the top's own timing beyond
-  the shift of the mean clock arrival that the ECO accounts for, for a cause not found. The latest registers,
-  eight of `u_cpl`, came out later in each build (4.308, 4.337 and 4.346 ns in builds O, P and S). The views in
-  `handoff/` are still build N's, and no clean checkout of main rebuilds them.
+- Main is not released, and its top is not signed off. Build U (section Status) is a clean `make signoff` of
+  main's flow with the new diodes, but its top's `rebuilt` failed against build N's views, which `handoff/` held
+  then, and a clean run that must rebuild build U's views needs a top ECO that repeats (next item). Build U's
+  flat timing passes by 0.180 ns, where build S, on build O's routed top, read -0.024 ns from `ahb_hsize[0]` to
+  `u_ahb/read_select[11]`; the AHB-Lite address-phase registers stay the top's tightest paths (ECO -0.020 ns,
+  `read_select[10]`).
 - The top's ECO does not repeat exactly. Runs of the stage from one routed top part from the second round on,
   in the incremental global route that starts from the guides stored after the first round's detailed route
   (builds N and O, and two runs with the ECO's detailed routes on one thread, builds Q and R); a repeat of build
@@ -152,7 +164,11 @@ Generated files go to `build/`. Nothing in it is committed.
   at the top 202.6, 200.6 and 200.4). A ratio up to 220 may stand, so no route was changed.
   On build N it passes again: none from 200 up in the partition, and at the top 12 markers from 200 to 220 on four
   nets, the highest 211.0 on Metal4 at the SQ macro's `A_MEN`, then 200.6 at the input buffer of `ahb_hready`,
-  200.3 at `wire3557` on `ahb_hwdata[17]` and 200.1 on Metal5 at a u_index nor2b_1.
+  200.3 at `wire3557` on `ahb_hwdata[17]` and 200.1 on Metal5 at a u_index nor2b_1. A top built from commit
+  c9fec5c read 227 at the input buffer of `ahb_hready`, over 220, so main's top places diodes at its SRAM inputs
+  and behind its input ports. With them, build T's top had 8 markers from 200.3 to 200.5 on two u_router nets
+  and build U's top 2 markers at 200.7 on one u_index net, none above 220. CI builds no routed layout, so only
+  `make antenna-strict` (part of `make signoff`) can show such a net.
 - CI's early run of swa_stream reads a database from before scan stitching, so one scan exception matches no path
   there; it stands in `signoff/pending` and passes in the full run.
 
