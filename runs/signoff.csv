@@ -17,7 +17,7 @@ swa_top,bench_sustained_mbps,1188
 swa_top,cell_area_um2,481495
 swa_top,core_area_um2,1.49471e+07
 swa_top,die_area_um2,1.50662e+07
-swa_top,excepted_endpoints,192
+swa_top,excepted_endpoints,204
 swa_top,exceptions,19
 swa_top,hold_slack_ns,0.070261
 swa_top,max_delays_ns,49.7

@@ -544,11 +544,11 @@ partitions).
      - 0 router violations
      - 503,768 cells, 50.8% utilization
    * - swa_top, build U: diodes at the top only, from a clean checkout of 90fdd92 (:doc:`build_t`)
-     - sign-off: rebuilt failed (new views), faults and record not reported at the time of writing; own skew
-       0.648 ns and flat timing pass; stricter antenna deck none above 220, highest 200.7
-     - -0.020 (ECO's own extraction); flat timing +0.180
+     - sign-off: rebuilt failed (new views), record failed (excepted_endpoints 204 against 192); own skew
+       0.648 ns, flat timing, scan shift and trace pass; stricter antenna deck none above 220, highest 200.7
+     - +0.093 (sign-off); -0.020 (ECO's own extraction); flat timing +0.180
      - -0.033 (ECO's own extraction)
-     - +0.031 (ECO's own extraction); flat timing +0.012
+     - +0.056 (sign-off); flat timing +0.012
      - not read
      - 0 router violations; sign-off DRC clean on the main rules
      - 503,821 cells, 50.9% utilization
