@@ -554,5 +554,6 @@ partitions).
      - 503,821 cells, 50.9% utilization
 
 ``signoff.csv`` holds the figures of the sign-off runs of build I with ``--record`` at commit ef6fca6, which
-build J's release runs compared and matched.
+build J's release runs compared and matched, except the top's ``excepted_endpoints`` (204), which a run of
+``--only exceptions --record`` on build U renewed.
 Release 1.0.1's figures (build G, compared by build H) are given in its run record.
