@@ -184,9 +184,14 @@ dlygate4sd1 where it exceeds 0.6 ns. Repair re-estimates the nets that it reads,
 step runs first, on the extraction, together with a buf_4 beside every SRAM output pin whose load exceeds
 58 fF (the kit allows 64 fF, and an SRAM output has no larger size). The second round extracts the first round's routes and
 repeats the sizing, hold and scan-hop steps with margins of 0.05 ns for setup and 0.08 ns for hold, and sizes
-slow drivers on paths under the first round's 0.2 ns, so that few nets are routed again. A third round, the
-same as the second, runs only where the second round's extraction still shows a setup or hold miss or an SRAM
-input over 0.4 ns.
+slow drivers on paths under the first round's 0.2 ns, so that few nets are routed again. Further rounds, the
+same as the second and up to five in all, run only while the last round's extraction still shows a setup or
+hold miss, an SRAM input over 0.4 ns or a driver within 10% of the slew limit.
+
+Each round after the first, and the writing of the result, runs in an OpenROAD session of its own that reads
+the database written by the round before it and keeps the first round's input shift. Run in the first
+round's session, the second round's incremental global route did not repeat between runs from one routed top,
+while the first round, which starts from a database read in, always did.
 
 In the partition the ECO puts a delay cell beside each SRAM input pin under the level's hold margin of 0.05 ns,
 and sizes up the drivers of SRAM input pins whose extracted slew exceeds 0.4 ns, two thirds of the macros' limit

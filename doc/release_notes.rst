@@ -48,6 +48,13 @@ last change below addresses in part.
    * - top bench
      - The fetch run holds SQ and index reads to the latency of the command branch's idle count, and the top's
        sign-off configuration plants a router fault that wakes the branch late, which the bench must catch.
+   * - top ECO sessions
+     - Each round after the first, and the writing of the result, runs in an OpenROAD session of its own on
+       the database that the round before it wrote, so that its incremental global route starts from a
+       database read in, as the first round's does.
+   * - sign-off record
+     - ``excepted_endpoints`` of the top is 204, since the input-port diodes on the capture reset nets are
+       endpoints of those ports' exceptions.
 
 Release 1.1
 -----------

@@ -19,13 +19,25 @@ if {![info exists last_round]} {
 set_thread_count $::env(NUM_THREADS)
 set out $::env(FLOW_OUT)
 
-# The routed level with the parasitics of its final report, one SPEF for each corner.
-read_db $out/final.odb
+# Round 1 starts from the routed level with the parasitics of its final report, one SPEF for each corner.
+# Each later round, and the writing of the result, runs in a session of its own on the database that the
+# round before it wrote (ECO_ROUND and ECO_DB).
+set round 1
+if {[info exists ::env(ECO_ROUND)]} {
+  set round $::env(ECO_ROUND)
+}
+if {$round eq "1"} {
+  read_db $out/final.odb
+} else {
+  read_db $::env(ECO_DB)
+}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-foreach corner $corners {
-  read_spef -corner $corner $out/final_$corner.spef
+if {$round eq "1"} {
+  foreach corner $corners {
+    read_spef -corner $corner $out/final_$corner.spef
+  }
 }
 set ::clock_tree_built 1
 read_constraints constraints/$::env(LEVEL)/func.sdc
@@ -39,19 +51,21 @@ dict for {layer adjustment} $route_adjustments {
 # Nets that the router left with a violation. The report gives the database's names with their escapes
 # (u_index/mem_wdata\[13\]), and the name without them is tried as well.
 set touched {}
-set report [open $out/8_route.drc.rpt]
-foreach name [regexp -all -inline {net:\S+} [read $report]] {
-  set name [string range $name 4 end]
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    set net [$block findNet [string map {\\ {}} $name]]
+if {$round eq "1"} {
+  set report [open $out/8_route.drc.rpt]
+  foreach name [regexp -all -inline {net:\S+} [read $report]] {
+    set name [string range $name 4 end]
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set touched [$net getName] $net
+    }
   }
-  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-    dict set touched [$net getName] $net
-  }
+  close $report
+  puts "eco: [dict size $touched] nets with routing violations"
 }
-close $report
-puts "eco: [dict size $touched] nets with routing violations"
 
 proc eco_cells {} {
   set cells [dict create]
@@ -658,6 +672,97 @@ foreach inst [$block getInsts] {
   set_global_routing_region_adjustment $region -layer Metal5 -adjustment 1.0
 }
 
+# The later rounds and the result run in sessions of their own. The incremental global route of a second
+# round in the session of the first parted from its earlier runs on the same routed top (builds N, O, Q
+# and R), while the first round, which starts from a database read in, always repeated.
+proc eco_session {round db drvs} {
+  global out input_shift
+  set shift {}
+  if {[info exists input_shift]} {
+    set shift ECO_INPUT_SHIFT=[format %.3f $input_shift]
+  }
+  exec env LEVEL=$::env(LEVEL) FLOW_OUT=$out NUM_THREADS=$::env(NUM_THREADS) ECO_ROUND=$round ECO_DB=$db \
+    ECO_DRVS=$drvs {*}$shift openroad -exit -no_init -no_splash -threads $::env(NUM_THREADS) flow/steps/eco.tcl \
+    |& tee $out/9_eco_round$round.log >@stdout 2>@stderr
+  set log [open $out/9_eco_round$round.log]
+  set found [regexp -all -inline {eco: ([0-9]+) routing violations} [read $log]]
+  close $log
+  if {[llength $found]} {
+    return [lindex $found end]
+  }
+  return $drvs
+}
+
+# what the last round left, written and read on its own extraction
+proc eco_result {drvs extracted} {
+  global out fill_cells
+  puts "9_eco: $drvs routing violations"
+  write_db $out/eco.odb
+  write_def $out/eco.def
+  write_verilog -remove_cells $fill_cells $out/eco.v
+  if {!$extracted} {
+    eco_extract
+  }
+  read_constraints constraints/$::env(LEVEL)/func.sdc
+  puts "eco: after the last round, [eco_misses]"
+  set_case_analysis 0 [get_ports scan_en]
+  report_stage 9_eco $out/9_eco.txt
+}
+
+if {$round ne "1"} {
+  # A later round first reads the routes of the round before it. From the third round on, it ends the ECO
+  # where those routes leave no setup or hold miss, no SRAM input over macro_input_slew and no driver near
+  # the slew limit.
+  set drvs $::env(ECO_DRVS)
+  eco_extract
+  if {$round eq "final"} {
+    eco_result $drvs 1
+    exit
+  }
+  if {[info exists ::env(ECO_INPUT_SHIFT)] && [file exists flow/$::env(LEVEL)/eco_ports.tcl]} {
+    source flow/$::env(LEVEL)/eco_ports.tcl
+  }
+  if {$round > 2} {
+    set misses [eco_misses]
+    puts "eco: after round [expr {$round - 1}], $misses"
+    if {$misses eq "none"} {
+      eco_result $drvs 1
+      exit
+    }
+  }
+  set before [eco_cells]
+  remove_fillers
+  global_route -start_incremental -allow_congestion
+  estimate_parasitics -global_routing
+  eco_read_parasitics $out/9_eco_routed.spef
+
+  # Gating paths are sized first, while every net is still timed on the extraction. Each cell that a
+  # later step sizes gets the global routes' estimate on its nets, on which the flat-timing path of
+  # build C read +0.42 ns against +0.015 ns extracted, so that the step found nothing under its margin.
+  # On the extraction the final setup margin serves, as for timing repair. At the first round's 0.2 ns,
+  # build D's third round sized five u_router cells of a path at +0.199 ns.
+  eco_size_gating_paths $final_setup_margin
+  eco_delay_hold_misses $final_hold_margin
+  eco_buffer_macro_outputs
+  eco_size_loaded_drivers
+  eco_repair_slew
+  # Pin swaps are left out here. In build E of commit 7992f15 each later round mended its worst path by
+  # pin swaps alone, and the round's own routes then left u_router's credit[3] or stage_data[75] at a
+  # similar miss (-0.137, -0.184 and -0.118 ns after rounds 2, 3 and 4).
+  eco_repair repair_timing -setup -setup_margin $final_setup_margin -skip_buffering -skip_buffer_removal \
+    -skip_gate_cloning -skip_pin_swap
+  # Sign-off read a register, a nor3_1 and a nand3_1 at 1.1 to 1.2 ns of slew 0.12 ns worse than this
+  # round did, so slow drivers are sized up to the first round's margin.
+  eco_size_slow_drivers $setup_margin
+  eco_repair repair_timing -hold -hold_margin $final_hold_margin -setup_margin 0.0
+  eco_delay_scan_hops
+  eco_size_macro_drivers
+  eco_route
+  write_db $out/9_eco_round$round.odb
+  exit
+}
+
+file delete -force {*}[glob -nocomplain $out/9_eco_round*] $out/eco.odb $out/eco.def $out/eco.v
 remove_fillers
 global_route -start_incremental -allow_congestion
 
@@ -736,57 +841,29 @@ if {!$repair_on_routes} {
   # extraction, up to last_round. The second round of commit 6758210 rerouted that data pin round the macro
   # after sizing its driver, and sign-off read 0.717 ns on it. In build D of commit 53c0bd4 the third round
   # left u_router's credit[3] at -0.180 ns, which had met timing before it, and no round followed.
-  for {set round 2} {$round <= $last_round} {incr round} {
-    eco_extract
-    if {$round > 2} {
-      set misses [eco_misses]
-      puts "eco: after round [expr {$round - 1}], $misses"
-      if {$misses eq "none"} {
-        break
-      }
+  set drvs [detailed_route_num_drvs]
+  write_db $out/9_eco_round1.odb
+  set last 1
+  for {set next 2} {$next <= $last_round} {incr next} {
+    set drvs [eco_session $next $out/9_eco_round$last.odb $drvs]
+    if {[file exists $out/eco.odb]} {
+      break
     }
-    set before [eco_cells]
-    set touched {}
-    remove_fillers
-    global_route -start_incremental -allow_congestion
-
-    # Gating paths are sized first, while every net is still timed on the extraction. Each cell that a
-    # later step sizes gets the global routes' estimate on its nets, on which the flat-timing path of
-    # build C read +0.42 ns against +0.015 ns extracted, so that the step found nothing under its margin.
-    # On the extraction the final setup margin serves, as for timing repair. At the first round's 0.2 ns,
-    # build D's third round sized five u_router cells of a path at +0.199 ns.
-    eco_size_gating_paths $final_setup_margin
-    eco_delay_hold_misses $final_hold_margin
-    eco_buffer_macro_outputs
-    eco_size_loaded_drivers
-    eco_repair_slew
-    # Pin swaps are left out here. In build E of commit 7992f15 each later round mended its worst path by
-    # pin swaps alone, and the round's own routes then left u_router's credit[3] or stage_data[75] at a
-    # similar miss (-0.137, -0.184 and -0.118 ns after rounds 2, 3 and 4).
-    eco_repair repair_timing -setup -setup_margin $final_setup_margin -skip_buffering -skip_buffer_removal \
-      -skip_gate_cloning -skip_pin_swap
-    # Sign-off read a register, a nor3_1 and a nand3_1 at 1.1 to 1.2 ns of slew 0.12 ns worse than this
-    # round did, so slow drivers are sized up to the first round's margin.
-    eco_size_slow_drivers $setup_margin
-    eco_repair repair_timing -hold -hold_margin $final_hold_margin -setup_margin 0.0
-    eco_delay_scan_hops
-    eco_size_macro_drivers
-    eco_route
+    set last $next
   }
+  if {![file exists $out/eco.odb]} {
+    eco_session final $out/9_eco_round$last.odb $drvs
+  }
+  if {![file exists $out/eco.odb]} {
+    error "eco: no session wrote $out/eco.odb"
+  }
+  exit
 }
 puts "9_eco: [detailed_route_num_drvs] routing violations"
 
 write_db $out/eco.odb
 write_def $out/eco.def
 write_verilog -remove_cells $fill_cells $out/eco.v
-if {[info exists eco_constraints_shifted]} {
-  read_constraints constraints/$::env(LEVEL)/func.sdc
-}
-if {$repair_on_routes} {
-  eco_extract
-  puts "eco: after the last round, [eco_misses]"
-} else {
-  estimate_parasitics -global_routing
-}
+estimate_parasitics -global_routing
 set_case_analysis 0 [get_ports scan_en]
 report_stage 9_eco $out/9_eco.txt

@@ -4,7 +4,12 @@
 # 5e2f259, where three AHB input paths passed sign-off and missed flat timing by 0.032 ns. Timing repair
 # therefore counts every core input from the later of the two means, and the level's own constraints are
 # read again for its report.
-set input_shift [eco_input_shift]
+# The later rounds, in sessions of their own, keep the first round's shift.
+if {[info exists ::env(ECO_INPUT_SHIFT)]} {
+  set input_shift $::env(ECO_INPUT_SHIFT)
+} else {
+  set input_shift [eco_input_shift]
+}
 
 set core [at_mean_arrival clk_core]
 set_input_delay {*}$core -max [expr {5.3 + $input_shift}] [get_ports {rst_core_n ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
