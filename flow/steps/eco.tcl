@@ -732,6 +732,21 @@ if {$round ne "1"} {
   }
   set before [eco_cells]
   remove_fillers
+
+  # insert_buffer legalises each new cell on the detailed placer's grid, which a new session builds only in
+  # a detailed placement, so one runs with every placed cell locked.
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+
   global_route -start_incremental -allow_congestion
   estimate_parasitics -global_routing
   eco_read_parasitics $out/9_eco_routed.spef
