@@ -552,6 +552,15 @@ partitions).
      - not read
      - 0 router violations; sign-off DRC clean on the main rules
      - 503,821 cells, 50.9% utilization
+   * - swa_top, builds V and W: the ECO's later rounds in sessions of their own, twice from build U's routed
+       top (:doc:`eco_sessions`)
+     - ECO, the same database after every round in both runs; not signed off
+     - -0.014 (ECO's own extraction)
+     - -0.026 (ECO's own extraction)
+     - +0.031 (ECO's own extraction)
+     - not read
+     - 0 router violations
+     - 503,818 cells, 50.9% utilization
 
 ``signoff.csv`` holds the figures of the sign-off runs of build I with ``--record`` at commit ef6fca6, which
 build J's release runs compared and matched, except the top's ``excepted_endpoints`` (204), which a run of
