@@ -19,41 +19,34 @@ SIGNOFF_JOBS_STREAM=4 SIGNOFF_ARGS=--release` from a clean checkout of that comm
 under `--release`, each compared with `runs/signoff.csv` in the same run, and every own script passes. Its
 views are those in `handoff/` at that commit.
 
-Main is not released. It mends a fault of release 1.1 against document *Interface*: a camera held in capture reset
-while its stream was enabled and disabled kept `STATUS.busy` set, and the ring registers of its stream refused,
-until the reset ended (run record *Build K: the held capture reset*, which also gives the test failing before the
-mend and passing after it, on the RTL and on the netlists). Build K made the layouts of main, and build N redid
-the top's ECO stage on build K's routed top with a useful-skew step for the AHB-Lite address-phase registers (run
-record *Builds L to N: useful skew at the AHB-Lite front end*), which took the top from a setup miss of 0.163 ns
-to +0.066 ns. On build N, with `handoff/` holding its views, the sign-off command gives SIGNOFF PASS at both
-levels (without `--release`), and every own script passes. Build N is not a release run: its stages were redone by
-content in build K's folder with the flow of commit 4be29ac. `make signoff` with `--release` from a clean checkout
-of commit aeea32e (build O, run record *Builds O to S: make signoff from a clean checkout of main, and the top
-ECO after it*) rebuilt the partition and the top up to its route byte for byte, but not the top's ECO, so
-`rebuilt` failed at the top, and the skew script read 0.701 ns against 0.7. Main's flow has since changed the
-top's clock balance (section Open); its ECO on build O's routed top (build S) meets the skew limit but misses
-flat timing by 0.024 ns and the sign-off record's cell area, and no build of it has been signed off.
+Main is not released. It holds two repairs that only a new layout delivers. The first mends a fault of release
+1.1 against document *Interface*: a camera held in capture reset while its stream was enabled and disabled kept
+`STATUS.busy` set, and the ring registers of its stream refused, until the reset ended (run record *Build K:
+the held capture reset*, which gives the test failing before the mend and passing after it, on the RTL and on
+the netlists). The second places a diode beside every SRAM input that no tie cell holds and beside every gate
+that an input port drives, at the top, because the kit's antenna deck, made stricter so that it counts only
+the diodes and drivers that the lower metal joins, read 227 against 200 at the input buffer of `ahb_hready` in a
+top built from commit c9fec5c (run record *Builds T and U: diodes at the SRAM inputs and behind the top's input
+ports*).
 
-Main's top also places a diode beside every SRAM input that no tie cell holds and beside every gate that an input
-port drives, because the kit's antenna deck, made stricter so that it counts only the diodes and drivers that
-the lower metal joins, read 227 against 200 at the input buffer of `ahb_hready` in a top built from commit
-c9fec5c (run record *Builds T and U: diodes at the SRAM inputs and behind the top's input ports*). With these
-diodes at both levels, build T's top had no gate above 220 on that deck (the highest 200.5, on a u_router net),
-but its ECO ended with setup at -0.426 ns from `ahb_hsize[2]` to `u_ahb/read_select[4]`. Build U, `make signoff
-NUM_THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_JOBS_STREAM=3 SIGNOFF_ARGS=--release` from a clean checkout of commit
-90fdd92, places them at the top only. It rebuilt build K's partition byte for byte (SIGNOFF PASS under
-`--release`), and its top's ECO ended at -0.020 ns on its own extraction. The top's sign-off run under `--release`
-passed slack (42 of 42), electrical, antenna, DRC on the main rules, LVS, IR drop, bench, coverage and mutants, and
-failed `rebuilt`, because `handoff/` then held build N's views. Its `faults` and `record` checks had not
-reported when this was written, so the top has no verdict here. The own scripts passed the cell count,
-four-state, skew (0.648 ns) and flat timing (setup +0.180 ns, hold +0.012 ns), idle power and the partition's scan shift, and the top's scan shift, the
-trace and the stricter antenna deck of `make scripts` had not reported; that deck, run on its own on the top's
-GDS, found no gate above 220. `handoff/` now holds
-build U's views. Build U is not a release: its top's ECO is not known to repeat (section Open).
+Build U, `make signoff NUM_THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_JOBS_STREAM=3 SIGNOFF_ARGS=--release` from a clean
+checkout of commit 90fdd92, laid out both repairs, and the column for main below gives its figures. Its
+partition is build K's byte for byte and gives SIGNOFF PASS under `--release`. Its top gives SIGNOFF FAIL, 31
+checks passed, setup +0.093 ns and hold +0.056 ns. `rebuilt` failed because `handoff/` then held build N's
+views, and `record` failed on `excepted_endpoints`, 204 against 192, because each new diode on a capture reset
+port's net is an unconstrained endpoint of that port's exceptions. `runs/signoff.csv` now holds 204, written
+by a run of `signoff run signoff/swa_top.toml --only exceptions --record` on build U. Every own script that
+reported passed (cell count, four-state, skew, flat timing, idle power, scan shift at both levels, trace), and
+the stricter antenna deck, run on its own on the top's GDS, found no gate above 220.
 
-The column for main below gives build N's figures; its partition is build K's.
+Build U's top ECO could not be repeated, because the later rounds' incremental global route ran in the first
+round's session. Main now runs each later round in a session of its own. Two runs of the new stage from build
+U's routed top (builds V and W, run record *Builds V and W: the top ECO in sessions of its own*) wrote the same
+database after every round and the same result, setup -0.014 ns on the ECO's own extraction, and the
+partition's ECO still gives build K's result byte for byte. `handoff/` holds build V's top views and build K's
+partition views. Build V is not signed off, and no clean `make signoff --release` of main has been run since.
 
-| target | limit | main (build N: build K's partition, top ECO redone) | release 1.1 (build J) |
+| target | limit | main (build U, commit 90fdd92) | release 1.1 (build J) |
 |---|---|---|---|
 | sustained capture rate (`bench_sustained_mbps`) | at least 1188 MB/s | 1188 | 1188 |
 | uncontended fetch latency, every request that finds the router idle | at most 10 cycles | missed: up to 16 cycles for a request made within a few cycles of a slot release that restarts a stopped write path (directed sweep, section Open); 10 in the bench runs (`bench_max_fetch_latency_cycles`) | the same miss; 10 in the bench runs |
@@ -65,29 +58,30 @@ The column for main below gives build N's figures; its partition is build K's.
 | swa_stream DRC, LVS, antennas, routing | clean | clean; DRC on the kit's main rules | clean; DRC on the kit's main rules |
 | swa_stream static IR drop | at most 2.0% | 0.042% (estimate, supplies ideal at the TopMetal1 pins) | 0.045% (estimate) |
 | swa_stream die area goal | at most 1,730,000 um2 | 1,684,525 um2 | 1,684,525 um2 |
-| swa_top setup and hold slack, both modes | at least 0 | +0.066 ns (slow, max RC), +0.077 ns (fast, min RC) | +0.142 ns (slow, max RC), +0.070 ns (fast, min RC) |
+| swa_top setup and hold slack, both modes | at least 0 | +0.093 ns (slow, max RC), +0.056 ns (fast, min RC) | +0.142 ns (slow, max RC), +0.070 ns (fast, min RC) |
 | swa_top slew, capacitance, fanout | at most the Liberty limits | passes (19 of 19 items) | passes (19 of 19 items) |
 | swa_top routing, LVS | clean | routing 6 of 6, LVS 12 of 12 | routing 6 of 6, LVS 12 of 12 |
 | swa_top DRC | clean | clean on the kit's main rules; extra rules and density not run | clean on the kit's main rules; extra rules and density not run |
-| swa_top static IR drop | at most 1.0% | 0.131% (estimate, supplies ideal at the TopMetal2 pins) | 0.099% (estimate, supplies ideal at the TopMetal2 pins) |
+| swa_top static IR drop | at most 1.0% | 0.119% (estimate, supplies ideal at the TopMetal2 pins) | 0.099% (estimate, supplies ideal at the TopMetal2 pins) |
 | swa_top die area goal | at most 15,170,000 um2 | 15,066,233 um2 | 15,066,233 um2 |
-| core clock skew over both levels | at most 0.7 ns | 0.686 ns at slow (max RC), 0.302 ns at fast (min RC) | 0.654 ns at slow (max RC), 0.328 ns at fast (min RC) |
-| insertion: all, to a partition pin, inside a partition | 5.1, 2.5, 2.6 ns | 4.293, 2.310, 1.794 ns at slow | 4.530, 2.376, 1.884 ns at slow |
-| flat timing across both levels | at least 0 | setup +0.132 ns (func, slow), hold +0.012 ns (fast) | setup +0.241 ns (func, slow), hold +0.016 ns (fast) |
-| idle standard-cell power | at most 15% of sustained | 12.3% (7.728 mW idle against 63.064 mW sustained, typical; estimate) | 10.1% (6.305 mW idle against 62.142 mW sustained, typical; estimate) |
+| core clock skew over both levels | at most 0.7 ns | 0.648 ns at slow (max RC), 0.304 ns at fast (min RC) | 0.654 ns at slow (max RC), 0.328 ns at fast (min RC) |
+| insertion: all, to a partition pin, inside a partition | 5.1, 2.5, 2.6 ns | 4.251, 2.288, 1.794 ns at slow | 4.530, 2.376, 1.884 ns at slow |
+| flat timing across both levels | at least 0 | setup +0.180 ns (func, slow), hold +0.012 ns (fast) | setup +0.241 ns (func, slow), hold +0.016 ns (fast) |
+| idle standard-cell power | at most 15% of sustained | 12.1% (7.646 mW idle against 63.017 mW sustained, typical; estimate) | 10.1% (6.305 mW idle against 62.142 mW sustained, typical; estimate) |
 | scan shift through every chain | every chain | 48 chains at the top (10 in each partition), longest 478 | 48 chains at the top (10 in each partition), longest 478 |
 | trace against the sky130 reference | every cycle equal | 15,330 cycles, every port equal | 15,330 cycles, every port equal |
 | placed cells, all levels | 77,000 within 10% | 80,219 (4 x 15,359 + 18,783, +4.2%) | 80,168 (4 x 15,362 + 18,720, +4.1%) |
 | four-state, RTL and final netlists | no control output unknown | passes, 1,161 cycles on the RTL and on the final netlists | passes, 1,161 cycles on the RTL and on the final netlists |
 
 Power of the sustained workload in build J is 17.3 mW for a partition on its own bench and 85.9 mW for the whole
-block (typical corner), and 17.1 mW and 86.8 mW in build N. IR drop and power rest on the typical corner with
+block (typical corner), and 17.1 mW and 86.8 mW in build U. IR drop and power rest on the typical corner with
 supplies held ideal at the pins, and SRAM timing on the kit's Liberty, so those figures are estimates. The mutant
 and coverage figures come from the sign-off runs of each build. `runs/` holds the run records, the routed layout
 pictures of build J (`runs/swa_*_route.png`), of build K (`runs/build_k_*_route.png`; its partition is main's) and
-of build N's top (`runs/build_n_swa_top_route.png`), the clock tree figures of build J
-(`runs/clock_tree_release.rst`) and `runs/signoff.csv` (the figures that builds J and N were compared with,
-written by build I's runs with `--record`); document *Release notes* gives the history of builds.
+of the tops of builds N and V (`runs/build_n_swa_top_route.png`, `runs/build_v_swa_top_route.png`, written by
+`flow/steps/layout_picture.py` from each GDS), the clock tree figures of build J (`runs/clock_tree_release.rst`)
+and `runs/signoff.csv` (the figures that builds J and N were compared with, written by build I's runs with
+`--record`, and the top's `excepted_endpoints` from build U); document *Release notes* gives the history of builds.
 
 ## Building
 
@@ -100,7 +94,7 @@ platforms under `$FLOW_HOME`. `rumur` (Debian) is needed for `make model` only.
 | `make ci` | the test command: wrapper check, swa_stream through global placement with the floorplan and scan check, lock, design, bench, coverage and mutants of both levels, the top's planted faults (`faults`, those not kept for a release), early sign-off of both levels |
 | `tests/run_bench.sh` | builds the top's testbench once with Verilator and runs its twelve runs; with `--design designs/swa_stream.json` the partition's bench and its twelve runs |
 | `make LEVEL=swa_stream gds` | one level from RTL through synthesis, scan, floorplan, grid, placement, scan stitching, clock tree and routing to GDS (`LEVEL=swa_top` for the top) |
-| `make LEVEL=swa_top eco` | the ECO stage on a routed level: at the top slew, load, clock balance and timing repair on the extracted parasitics, then a sizing round on its own routes; in the partition the drivers into its macros and the capture side's reset tree; reroute of what changed |
+| `make LEVEL=swa_top eco` | the ECO stage on a routed level: at the top slew, load, clock balance and timing repair on the extracted parasitics, then up to four sizing rounds on its own routes, each in a session of its own; in the partition the drivers into its macros and the capture side's reset tree; reroute of what changed |
 | `make LEVEL=swa_stream abstract` | LEF and Liberty views of the partition for the top, one session per corner |
 | `make model` | the Murphi models of the command and completion protocol (about 7 minutes) |
 | `make ref` | the sky130 reference netlist from the same RTL |
@@ -113,21 +107,19 @@ Generated files go to `build/`. Nothing in it is committed.
 
 ## Open
 
-- Main is not released, and its top is not signed off. Build U (section Status) is a clean `make signoff` of
-  main's flow with the new diodes, but its top's `rebuilt` failed against build N's views, which `handoff/` held
-  then, and a clean run that must rebuild build U's views needs a top ECO that repeats (next item). Build U's
-  flat timing passes by 0.180 ns, where build S, on build O's routed top, read -0.024 ns from `ahb_hsize[0]` to
-  `u_ahb/read_select[11]`; the AHB-Lite address-phase registers stay the top's tightest paths (ECO -0.020 ns,
-  `read_select[10]`).
-- The top's ECO does not repeat exactly. Runs of the stage from one routed top part from the second round on,
-  in the incremental global route that starts from the guides stored after the first round's detailed route
-  (builds N and O, and two runs with the ECO's detailed routes on one thread, builds Q and R); a repeat of build
-  O's ECO parted from it in the fourth round. The partition's ECO repeats. A release therefore needs an ECO
-  that repeats, before the views that it must rebuild can be committed.
+- Main is not released, and its top is not signed off. A clean `make signoff --release` of main must give
+  SIGNOFF PASS at both levels and rebuild the views in `handoff/`. Build U's top failed `rebuilt` and `record`
+  (section Status), and builds V and W, which repeat each other, ran only the ECO stage from build U's routed
+  top.
+- The top's ECO now repeats from one routed top (builds V and W), but only its later rounds were run in that
+  form, from a first-round database, by a script that starts each session as the stage does; the stage has not
+  run whole under make since. Its last two rounds change no cell while setup stays at -0.026 ns on the ECO's
+  own extraction, which costs about 9 minutes. The AHB-Lite address-phase registers stay the top's tightest
+  paths (`ahb_hsize[0]` to `u_ahb/read_select[10]`, -0.014 ns on the ECO's extraction in build V, +0.093 ns at
+  sign-off in build U).
 - The useful-skew step reads its delay chains 0.12 to 0.16 ns shorter than sign-off does, for a cause not found;
-  its bounds keep 0.15 ns for it (run record *Builds L to N: useful skew at the AHB-Lite front end*). Build N's
-  top meets setup by 0.066 ns, with `ahb_hsize` to `u_ahb/read_select[11]` the worst path, and the clock skew over
-  both levels is 0.686 ns against 0.7.
+  its bounds keep 0.15 ns for it (run record *Builds L to N: useful skew at the AHB-Lite front end*). Build U's
+  clock skew over both levels is 0.648 ns against 0.7.
 - Surviving mutants, within the bars (document *Verification*, section Mutants and coverage): in the partition a
   block macro's write enable, the `!entry_valid[0]` term of `new_prompt` held at one (reached only by a grant one
   cycle earlier than the router gives) and `release_held`; at the top `outstanding < PROMPT_LEAD` held at one and
