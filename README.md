@@ -39,8 +39,8 @@ by a run of `signoff run signoff/swa_top.toml --only exceptions --record` on bui
 reported passed (cell count, four-state, skew, flat timing, idle power, scan shift at both levels, trace), and
 the stricter antenna deck, run on its own on the top's GDS, found no gate above 220.
 
-Build U's top ECO could not be repeated, because the later rounds' incremental global route ran in the first
-round's session. Main now runs each later round in a session of its own. Two runs of the new stage from build
+Build U's top ECO could not be repeated: its later rounds ran in the first round's session, and runs from one
+routed top parted in their incremental global route. Main now runs each later round in a session of its own. Two runs of the new stage from build
 U's routed top (builds V and W, run record *Builds V and W: the top ECO in sessions of its own*) wrote the same
 database after every round and the same result, setup -0.014 ns on the ECO's own extraction, and the
 partition's ECO still gives build K's result byte for byte. `handoff/` holds build V's top views and build K's
