@@ -87,6 +87,11 @@ What was not run
 ----------------
 
 The stage was not run end to end by make in one piece after the two fixes: the first round of the fixed stage
-is the code that ran, and the sessions after it were started by the script. Neither build was signed off.
-Build V's GDS and hand-off views were written from its result with the flow's own commands. A clean ``make
+is the code that ran, and the sessions after it were started by the script. Build V's GDS and hand-off views
+were written from its result with the flow's own commands, and the sign-off command ran on it with ``--only
+slack,electrical``, which passed (slack 42 of 42)::
+
+   figures: period_ns=9.7 setup_slack_ns=0.090868 hold_slack_ns=0.057031
+
+No other check of the sign-off command and none of the own scripts ran on build V, so it is not signed off. A clean ``make
 signoff --release`` of main, which would show whether the whole flow repeats, has not been run.

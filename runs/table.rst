@@ -554,10 +554,10 @@ partitions).
      - 503,821 cells, 50.9% utilization
    * - swa_top, builds V and W: the ECO's later rounds in sessions of their own, twice from build U's routed
        top (:doc:`eco_sessions`)
-     - ECO, the same database after every round in both runs; not signed off
-     - -0.014 (ECO's own extraction)
+     - ECO, the same database after every round in both runs; sign-off slack and electrical only (pass)
+     - +0.091 (sign-off slack); -0.014 (ECO's own extraction)
      - -0.026 (ECO's own extraction)
-     - +0.031 (ECO's own extraction)
+     - +0.057 (sign-off slack)
      - not read
      - 0 router violations
      - 503,818 cells, 50.9% utilization

@@ -44,7 +44,9 @@ routed top parted in their incremental global route. Main now runs each later ro
 U's routed top (builds V and W, run record *Builds V and W: the top ECO in sessions of its own*) wrote the same
 database after every round and the same result, setup -0.014 ns on the ECO's own extraction, and the
 partition's ECO still gives build K's result byte for byte. `handoff/` holds build V's top views and build K's
-partition views. Build V is not signed off, and no clean `make signoff --release` of main has been run since.
+partition views. On build V the sign-off command's slack and electrical checks alone were run, and passed
+(setup +0.091 ns, hold +0.057 ns). Build V is not signed off, and no clean `make signoff --release` of main has
+been run since.
 
 | target | limit | main (build U, commit 90fdd92) | release 1.1 (build J) |
 |---|---|---|---|
