@@ -561,8 +561,25 @@ partitions).
      - not read
      - 0 router violations
      - 503,818 cells, 50.9% utilization
+   * - swa_stream, build X: release 1.2, from a clean checkout of f919b0e (:doc:`build_x`)
+     - sign-off: SIGNOFF PASS under ``--release``; stricter antenna deck none from 200 up
+     - +0.081 (sign-off)
+     - 0.000 (sign-off)
+     - +0.042 (sign-off)
+     - not read
+     - 0 router violations; sign-off DRC clean on the main rules
+     - 933,948
+   * - swa_top, build X: release 1.2, from a clean checkout of f919b0e (:doc:`build_x`)
+     - sign-off: SIGNOFF PASS under ``--release``, ECO databases equal to builds V and W; own skew 0.656 ns,
+       flat timing, scan shift and trace pass; stricter antenna deck none above 220, highest 200.7
+     - +0.091 (sign-off); -0.014 (ECO's own extraction); flat timing +0.182
+     - -0.026 (ECO's own extraction)
+     - +0.057 (sign-off); flat timing +0.012
+     - not read
+     - 0 router violations; sign-off DRC clean on the main rules
+     - 503,818 cells, 50.9% utilization
 
 ``signoff.csv`` holds the figures of the sign-off runs of build I with ``--record`` at commit ef6fca6, which
 build J's release runs compared and matched, except the top's ``excepted_endpoints`` (204), which a run of
-``--only exceptions --record`` on build U renewed.
+``--only exceptions --record`` on build U renewed. Build X's release runs compared them and matched.
 Release 1.0.1's figures (build G, compared by build H) are given in its run record.
