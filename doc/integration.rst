@@ -4,10 +4,8 @@ Integration
 ``swa_top`` is delivered as a hard block of 4482.24 x 3364.20 um that contains the four ``swa_stream``
 partitions (u_stream0 to u_stream3) and the three top SRAM macros. It has no parameters. The chip connects it
 to the AHB-Lite fabric, four camera receivers, the PCIe controller that serves the SSD, and the chip's test
-controller. Unless a run is named, the figures below come from build J, ``make signoff`` with ``--release`` from
-a clean checkout of commit 0619578 (run record *Build J: release 1.1*), whose layouts have the checksums of
-build I (run record *Build I: both levels from the design-fault fixes*). The views in ``handoff/`` on main are
-build N's, which is not a release run (README, section Status), and the timing at sign-off below is build N's.
+controller. Unless a run is named, the figures below come from build X, ``make signoff`` with ``--release`` from
+a clean checkout of commit f919b0e (run record *Build X: release 1.2*), whose views are those in ``handoff/``.
 
 Hand-off views
 --------------
@@ -115,7 +113,7 @@ Clocks and resets
 
 The port budgets count from the mean clock arrival at the block's registers, so the chip must balance the block's
 ``clk_core`` pin as a sink that adds the block's own insertion delay. At the top's registers the mean arrival is
-4.128 ns at slow, 2.614 ns at typical and 1.754 ns at fast (``make LEVEL=swa_top eco-report`` of build J, on the
+3.776 ns at slow, 2.366 ns at typical and 1.579 ns at fast (``make LEVEL=swa_top eco-report`` of build X, on the
 extraction scaled as sign-off scales it). The arrivals of both clocks at each level are given in
 :doc:`backend`, section Figures.
 
@@ -161,17 +159,17 @@ the mean clock arrival inside the block. The SDC adds the following.
      - result
      - run
    * - setup, both modes
-     - +0.066 ns at slow (``ahb_hsize[0]`` to u_ahb's ``read_select[11]``)
-     - sign-off run of ``swa_top`` in build N, whose views ``handoff/`` holds
+     - +0.091 ns at slow (``ahb_hsize[0]`` to u_ahb's ``read_select[11]``)
+     - sign-off run of ``swa_top`` in build X, whose views ``handoff/`` holds
    * - hold, both modes
-     - +0.077 ns at fast (u_ahb's ``cfg_lba_base[135]`` to the scan input of ``file_view[70]``)
+     - +0.057 ns at fast (u_router's ``fetch_rsp_data[46]`` to the scan input of u_cpl's ``read_q[57]``)
      - same
    * - slew, capacitance, clock-pin slew
      - passes (19 of 19 items)
      - same
    * - setup and hold across both levels
-     - setup +0.132 ns at slow, hold +0.012 ns at fast
-     - ``make flat-timing`` on build N, sign-off's RC
+     - setup +0.182 ns at slow, hold +0.012 ns at fast
+     - ``make flat-timing`` on build X, sign-off's RC
 
 Supplies
 --------
@@ -196,14 +194,14 @@ partition and 1.0% for the top (:doc:`clocking`, section IR drop).
      - value
      - run
    * - static IR drop, top
-     - 0.099% (VDD), 0.079% (VSS)
-     - sign-off run of ``swa_top`` in build J (``make signoff --release`` at commit 0619578)
+     - 0.119% (VDD), 0.090% (VSS)
+     - sign-off run of ``swa_top`` in build X (``make signoff --release`` at commit f919b0e)
    * - static IR drop, partition
-     - 0.045% (VDD), 0.041% (VSS)
-     - sign-off run of ``swa_stream`` in build J, on its own bench's sustained run
+     - 0.042% (VDD), 0.036% (VSS)
+     - sign-off run of ``swa_stream`` in build X, on its own bench's sustained run
    * - power of the sustained workload, whole block
-     - 85.9 mW, about 72 mA at 1.2 V
-     - sign-off run of ``swa_top`` in build J, each partition at its own bench's 17.3 mW
+     - 86.7 mW, about 72 mA at 1.2 V
+     - sign-off run of ``swa_top`` in build X, each partition at its own bench's 17.1 mW
 
 All three are estimates, because they are computed at the typical corner only with the kit's SRAM Liberty, and
 the drops with every strap fed along its length.
@@ -225,18 +223,18 @@ order of its own ``scan_in[9:0]``, and bits 40 to 47 those of the top outside th
    * - 10n to 10n+2
      - u_stream n, capture domain
      - ``clk_camN``
-     - 398, 399, 399
+     - 399, 399, 400
    * - 10n+3 to 10n+9
      - u_stream n, core domain
      - ``clk_core``
-     - 369 or 370
+     - 352
    * - 40 to 47
      - top, core domain
      - ``clk_core``
-     - 477 or 478
+     - 478
 
-The lengths are those of the stitch stage (``6_stitch.log`` and ``scan_chains.tsv`` of each level), 18,948
-flops in all. ``make scan-shift`` shifts a pattern through every chain of both ECO netlists and passes. A full
+The lengths are those of the stitch stage (``6_stitch.log`` and ``scan_chains.tsv`` of each level) in build X,
+18,472 flops in all. ``make scan-shift`` shifts a pattern through every chain of both ECO netlists and passes. A full
 load takes 478 shift cycles, 19.12 us at 40 ns.
 
 #. Hold ``rst_core_n`` and every ``rst_camN_n`` high. With ``test_mode`` high the reset synchronizers are
@@ -319,13 +317,9 @@ the sequence does not wait for the reset to end (:doc:`interface`, section Captu
 Open items
 ----------
 
-Release 1.1 is commit 0619578: ``make signoff`` with ``--release`` from a clean checkout of it (build J, run
-record *Build J: release 1.1*) gives SIGNOFF PASS at both levels, and its views are those in ``handoff/`` at
-that commit. Main holds later changes that are not released (:doc:`release_notes`, section After release 1.1).
-Their layouts, build K's partition and build N's top, pass the sign-off command without ``--release``. The one
-run of ``make signoff`` from a clean checkout of main (build O) did not rebuild build N's top, because the top's
-ECO does not repeat exactly, and missed the skew limit by 0.001 ns, so main's views do not yet come from a
-repeatable build. The items below remain open; each is also listed in the README, section Open.
+Release 1.2 is commit f919b0e: ``make signoff`` with ``--release`` from a clean checkout of it (build X, run
+record *Build X: release 1.2*) gives SIGNOFF PASS at both levels, and its views are those in ``handoff/`` at
+that commit. The items below remain open; each is also listed in the README, section Open.
 
 .. list-table::
    :header-rows: 1
@@ -345,9 +339,9 @@ repeatable build. The items below remain open; each is also listed in the README
        run. There is no metal fill, so density is not judged. The partition's runs without ``--release`` include the extra rules.
    * - stricter antenna deck
      - ratio 200, up to 220 allowed
-     - eight gates from 200 to 220, the highest 203.8 at the input of hold cell ``hold7654`` on
-       ``write_data[71]`` in the partition; none above 220
-     - ``make antenna-strict``, build J
+     - two markers at 200.7 on Metal4, at one u_index gate of the top (``u_index/_3153_``); none above 220,
+       none from 200 up in the partition
+     - ``make antenna-strict``, build X
      - OpenROAD's abstract of the partition has no antenna values and the kit's deck counts a diode that only a
        higher metal joins, so the sign-off antenna check does not see such nets.
    * - uncontended fetch latency after a slot release

@@ -1,20 +1,20 @@
 Release notes
 =============
 
-Release 1.1 is commit 0619578. ``make signoff`` with ``--release`` ran from a clean checkout of that commit with
-an empty build folder (build J, run record *Build J: release 1.1*) and ended with status 0 in 164 minutes: both
-levels give SIGNOFF PASS under ``--release``, compared with ``runs/signoff.csv`` in the same run, and every own
-script passes, the stricter antenna deck included. The README, sections Open and Release 1.1, gives what stays
-open.
+Release 1.2 is commit f919b0e. ``make signoff`` with ``--release`` ran from a clean checkout of that commit with
+an empty build folder (build X, run record *Build X: release 1.2*) and ended with status 0 in 156 minutes: both
+levels give SIGNOFF PASS under ``--release``, compared with ``runs/signoff.csv`` in the same run, every own
+script passes, the stricter antenna deck included, and the views in ``handoff/`` are those it rebuilt. The
+README, sections Open and Release 1.2, gives what stays open.
 
-After release 1.1
------------------
+Release 1.2
+-----------
 
-The changes below are on main and have not been released. Their layouts were made in build K (run record
-*Build K: the held capture reset*), whose top ECO build N redid with the useful-skew step (run record *Builds L
-to N: useful skew at the AHB-Lite front end*). Neither is a release run. Build O, ``make signoff`` from a clean
-checkout of commit aeea32e, did not repeat build N's top ECO and missed the skew limit by 0.001 ns, which the
-last change below addresses in part.
+The changes below are those of release 1.2 against release 1.1. Their layouts were first made in build K (run
+record *Build K: the held capture reset*) and builds L to W (run records *Builds L to N: useful skew at the
+AHB-Lite front end*, *Builds O to S: make signoff from a clean checkout of main, and the top ECO after it*,
+*Builds T and U: diodes at the SRAM inputs and behind the top's input ports* and *Builds V and W: the top ECO in
+sessions of its own*); build X is the release run.
 
 .. list-table::
    :header-rows: 1
@@ -38,13 +38,10 @@ last change below addresses in part.
        arrival and the latest register (the AHB-Lite address-phase registers of u_ahb).
    * - top ECO balance
      - The routed tree is balanced to 0.55 ns below the latest register instead of 0.6 ns, and a register
-       that asks for 0.06 ns of useful skew or more gets its chain (0.1 ns before). No build of these settings
-       is signed off (run record *Builds O to S: make signoff from a clean checkout of main, and the top ECO
-       after it*).
+       that asks for 0.06 ns of useful skew or more gets its chain (0.1 ns before).
    * - top antennas
      - A diode stands beside every SRAM input that no tie cell holds and beside every gate that an input port
-       drives, placed after repair on the global routes. No build of it is signed off (run record *Builds T and
-       U: diodes at the SRAM inputs and behind the top's input ports*).
+       drives, placed after repair on the global routes.
    * - top bench
      - The fetch run holds SQ and index reads to the latency of the command branch's idle count, and the top's
        sign-off configuration plants a router fault that wakes the branch late, which the bench must catch.

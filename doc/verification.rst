@@ -424,8 +424,8 @@ counts lines and branches.
 The figures come from ``signoff run --only design,bench,coverage,mutants`` on commit cce954a, which also gave
 coverage of 99.2% of lines and 99.1% of branches in the partition and 99.5% and 98.7% at the top, with
 ``bench_max_fetch_latency_cycles`` 10 and ``bench_sustained_mbps`` 1188. The partition's own bench is its
-design bench, so the same figures bind at a release. The sign-off runs of build J, the release run of commit
-0619578, gave the same mutant and coverage figures.
+design bench, so the same figures bind at a release. The sign-off runs of build J and build X, the release
+runs of commits 0619578 and f919b0e, gave the same mutant and coverage figures.
 
 Three mutants of the partition survive, within both bars:
 
@@ -502,21 +502,21 @@ Project scripts
        placement by kind
      - placed total within 10% of the size table's (:doc:`architecture`, section Sizes), final total reported
        against its planned final count
-     - passes, 80,168 placed (+4.1% against 77,000), 101,487 final
+     - passes, 80,219 placed (+4.2% against 77,000), 101,834 final
    * - flat timing (``make flat-timing``)
      - setup at slow, hold at slow and fast, across both levels in one session in both modes, from each
        level's final netlist and parasitics
      - no negative slack
-     - passes, setup +0.241 ns in func at slow, hold +0.016 ns at fast
+     - passes, setup +0.182 ns in func at slow, hold +0.012 ns at fast
    * - skew and insertion (``make skew``)
      - insertion delay from ``clk_core`` to the top's registers and to each partition pin, from the pin to the
        partition's registers, and skew over all core registers of both levels, at slow and fast
      - 5.1 ns, 2.5 ns, 2.6 ns, 0.7 ns (:doc:`clocking`)
-     - passes, skew 0.654 ns at slow and 0.328 ns at fast; insertion 4.530, 2.376 and 1.884 ns at slow
+     - passes, skew 0.656 ns at slow and 0.305 ns at fast; insertion 4.255, 2.288 and 1.794 ns at slow
    * - idle power (``make idle-power``)
      - standard-cell power in idle against the sustained workload, same method and corner
      - 15%
-     - passes, 10.1% (estimate, typical corner)
+     - passes, 12.1% (estimate, typical corner)
    * - scan shift (``make scan-shift``)
      - a pattern shifted through each chain of both levels in mode shift
      - each bit out as shifted in
@@ -530,8 +530,8 @@ Project scripts
      - every port equal in every cycle
      - passes, 15,330 cycles
 
-The figures come from ``make -k scripts`` inside build J, the release run of commit 0619578 (run record *Build
-J: release 1.1*), and equal those of build I. The cell count takes each level's ``5_place.odb`` for the cells at
+The figures come from ``make -k scripts`` inside build X, the release run of commit f919b0e (run record *Build
+X: release 1.2*). The cell count takes each level's ``5_place.odb`` for the cells at
 global placement and names every later cell by the instance name or cell that its stage gives it, such as
 ``clkbuf_`` and ``clkload`` from the clock tree builder, ``clkdelay`` and ``clkbalance`` for balance delay,
 ``hold``, ``holdmiss`` and ``scanhold`` for hold repair and ``ANTENNA_``, ``partition_diode_``, ``macro_diode_``
@@ -570,6 +570,6 @@ database or synthesized netlist, and the partition flow through global placement
 all levels from a clean checkout to GDS and runs ``signoff`` and the project scripts. It takes hours and runs
 outside CI. Until one such run passes at all levels, each miss stands in ``signoff/pending`` with its figure.
 
-``make signoff`` with ``--release`` from a clean checkout of commit 0619578 (build J, run record *Build J:
-release 1.1*) ended with status 0: SIGNOFF PASS at both levels and every own script passing. The README gives
+``make signoff`` with ``--release`` from a clean checkout of commit f919b0e (build X, run record *Build X:
+release 1.2*) ended with status 0: SIGNOFF PASS at both levels and every own script passing. The README gives
 its figures, and ``signoff/pending`` holds the one row that stays open, CI's early run.

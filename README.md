@@ -7,48 +7,32 @@ block into its submission queue, lets the SSD fetch data through a 128-bit fetch
 completions against a 16-entry tag table, retires blocks in frame order and keeps an index of every block. It
 runs at 103 MHz (9.7 ns) and is configured over AHB-Lite. This repository ports it from sky130 to IHP SG13G2.
 
-<img src="runs/swa_top_route.png" width="480" alt="swa_top routed, build J (release 1.1)">
+<img src="runs/build_v_swa_top_route.png" width="480" alt="swa_top routed, release 1.2 (build X, whose top GDS is build V's byte for byte)">
 
 The specification is in `doc/` (start at document *Annan-SWA*; ports and registers in document *Interface*).
 
 ## Status
 
-Release 1.1 is commit 0619578, and it is signed off. `make signoff NUM_THREADS=8 SIGNOFF_JOBS=8
-SIGNOFF_JOBS_STREAM=4 SIGNOFF_ARGS=--release` from a clean checkout of that commit with an empty build folder
-(build J, run record *Build J: release 1.1*) ended with status 0 in 164 minutes: both levels give SIGNOFF PASS
-under `--release`, each compared with `runs/signoff.csv` in the same run, and every own script passes. Its
-views are those in `handoff/` at that commit.
+Release 1.2 is commit f919b0e, and it is signed off: a clean `make signoff --release` of that commit (build X)
+ended with status 0, with SIGNOFF PASS at both levels, every own script passing and the views in `handoff/`
+rebuilt (section Release 1.2; run record *Build X: release 1.2*).
 
-Main is not released. It holds two repairs that only a new layout delivers. The first mends a fault of release
-1.1 against document *Interface*: a camera held in capture reset while its stream was enabled and disabled kept
-`STATUS.busy` set, and the ring registers of its stream refused, until the reset ended (run record *Build K:
-the held capture reset*, which gives the test failing before the mend and passing after it, on the RTL and on
-the netlists). The second places a diode beside every SRAM input that no tie cell holds and beside every gate
-that an input port drives, at the top, because the kit's antenna deck, made stricter so that it counts only
-the diodes and drivers that the lower metal joins, read 227 against 200 at the input buffer of `ahb_hready` in a
-top built from commit c9fec5c (run record *Builds T and U: diodes at the SRAM inputs and behind the top's input
-ports*).
+Release 1.2 holds two repairs of release 1.1. The first mends a fault against document *Interface*: a camera
+held in capture reset while its stream was enabled and disabled kept `STATUS.busy` set, and the ring registers
+of its stream refused, until the reset ended (run record *Build K: the held capture reset*). The test that
+shows it, the last phases of the `cam_reset` runs, passes in build X on the RTL and, in the sign-off command's
+gate-level runs, on each level's final netlist. The second places a diode beside every SRAM input that no tie
+cell holds and beside every gate that an input port drives, at the top, because the kit's antenna deck, made
+stricter so that it counts only the diodes and drivers that the lower metal joins, read 227 against 200 at the
+input buffer of `ahb_hready` in a top built from commit c9fec5c (run record *Builds T and U: diodes at the SRAM
+inputs and behind the top's input ports*). The top's ECO runs each round after the first in an OpenROAD session
+of its own, and build X wrote the same database after every round as two earlier runs of the stage (run record
+*Builds V and W: the top ECO in sessions of its own*).
 
-Build U, `make signoff NUM_THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_JOBS_STREAM=3 SIGNOFF_ARGS=--release` from a clean
-checkout of commit 90fdd92, laid out both repairs, and the column for main below gives its figures. Its
-partition is build K's byte for byte and gives SIGNOFF PASS under `--release`. Its top gives SIGNOFF FAIL, 31
-checks passed, setup +0.093 ns and hold +0.056 ns. `rebuilt` failed because `handoff/` then held build N's
-views, and `record` failed on `excepted_endpoints`, 204 against 192, because each new diode on a capture reset
-port's net is an unconstrained endpoint of that port's exceptions. `runs/signoff.csv` now holds 204, written
-by a run of `signoff run signoff/swa_top.toml --only exceptions --record` on build U. Every own script that
-reported passed (cell count, four-state, skew, flat timing, idle power, scan shift at both levels, trace), and
-the stricter antenna deck, run on its own on the top's GDS, found no gate above 220.
+The figures below for release 1.2 come from build X at commit f919b0e; main has changed only documents and run
+records since.
 
-Build U's top ECO could not be repeated: its later rounds ran in the first round's session, and runs from one
-routed top parted in their incremental global route. Main now runs each later round in a session of its own. Two runs of the new stage from build
-U's routed top (builds V and W, run record *Builds V and W: the top ECO in sessions of its own*) wrote the same
-database after every round and the same result, setup -0.014 ns on the ECO's own extraction, and the
-partition's ECO still gives build K's result byte for byte. `handoff/` holds build V's top views and build K's
-partition views. On build V the sign-off command's slack and electrical checks alone were run, and passed
-(setup +0.091 ns, hold +0.057 ns). Build V is not signed off, and no clean `make signoff --release` of main has
-been run since.
-
-| target | limit | main (build U, commit 90fdd92) | release 1.1 (build J) |
+| target | limit | release 1.2 (build X, commit f919b0e) | release 1.1 (build J) |
 |---|---|---|---|
 | sustained capture rate (`bench_sustained_mbps`) | at least 1188 MB/s | 1188 | 1188 |
 | uncontended fetch latency, every request that finds the router idle | at most 10 cycles | missed: up to 16 cycles for a request made within a few cycles of a slot release that restarts a stopped write path (directed sweep, section Open); 10 in the bench runs (`bench_max_fetch_latency_cycles`) | the same miss; 10 in the bench runs |
@@ -60,29 +44,30 @@ been run since.
 | swa_stream DRC, LVS, antennas, routing | clean | clean; DRC on the kit's main rules | clean; DRC on the kit's main rules |
 | swa_stream static IR drop | at most 2.0% | 0.042% (estimate, supplies ideal at the TopMetal1 pins) | 0.045% (estimate) |
 | swa_stream die area goal | at most 1,730,000 um2 | 1,684,525 um2 | 1,684,525 um2 |
-| swa_top setup and hold slack, both modes | at least 0 | +0.093 ns (slow, max RC), +0.056 ns (fast, min RC) | +0.142 ns (slow, max RC), +0.070 ns (fast, min RC) |
+| swa_top setup and hold slack, both modes | at least 0 | +0.091 ns (slow, max RC), +0.057 ns (fast, min RC) | +0.142 ns (slow, max RC), +0.070 ns (fast, min RC) |
 | swa_top slew, capacitance, fanout | at most the Liberty limits | passes (19 of 19 items) | passes (19 of 19 items) |
 | swa_top routing, LVS | clean | routing 6 of 6, LVS 12 of 12 | routing 6 of 6, LVS 12 of 12 |
 | swa_top DRC | clean | clean on the kit's main rules; extra rules and density not run | clean on the kit's main rules; extra rules and density not run |
 | swa_top static IR drop | at most 1.0% | 0.119% (estimate, supplies ideal at the TopMetal2 pins) | 0.099% (estimate, supplies ideal at the TopMetal2 pins) |
 | swa_top die area goal | at most 15,170,000 um2 | 15,066,233 um2 | 15,066,233 um2 |
-| core clock skew over both levels | at most 0.7 ns | 0.648 ns at slow (max RC), 0.304 ns at fast (min RC) | 0.654 ns at slow (max RC), 0.328 ns at fast (min RC) |
-| insertion: all, to a partition pin, inside a partition | 5.1, 2.5, 2.6 ns | 4.251, 2.288, 1.794 ns at slow | 4.530, 2.376, 1.884 ns at slow |
-| flat timing across both levels | at least 0 | setup +0.180 ns (func, slow), hold +0.012 ns (fast) | setup +0.241 ns (func, slow), hold +0.016 ns (fast) |
-| idle standard-cell power | at most 15% of sustained | 12.1% (7.646 mW idle against 63.017 mW sustained, typical; estimate) | 10.1% (6.305 mW idle against 62.142 mW sustained, typical; estimate) |
+| core clock skew over both levels | at most 0.7 ns | 0.656 ns at slow (max RC), 0.305 ns at fast (min RC) | 0.654 ns at slow (max RC), 0.328 ns at fast (min RC) |
+| insertion: all, to a partition pin, inside a partition | 5.1, 2.5, 2.6 ns | 4.255, 2.288, 1.794 ns at slow | 4.530, 2.376, 1.884 ns at slow |
+| flat timing across both levels | at least 0 | setup +0.182 ns (func, slow), hold +0.012 ns (fast) | setup +0.241 ns (func, slow), hold +0.016 ns (fast) |
+| idle standard-cell power | at most 15% of sustained | 12.1% (7.629 mW idle against 63.002 mW sustained, typical; estimate) | 10.1% (6.305 mW idle against 62.142 mW sustained, typical; estimate) |
 | scan shift through every chain | every chain | 48 chains at the top (10 in each partition), longest 478 | 48 chains at the top (10 in each partition), longest 478 |
 | trace against the sky130 reference | every cycle equal | 15,330 cycles, every port equal | 15,330 cycles, every port equal |
 | placed cells, all levels | 77,000 within 10% | 80,219 (4 x 15,359 + 18,783, +4.2%) | 80,168 (4 x 15,362 + 18,720, +4.1%) |
 | four-state, RTL and final netlists | no control output unknown | passes, 1,161 cycles on the RTL and on the final netlists | passes, 1,161 cycles on the RTL and on the final netlists |
 
 Power of the sustained workload in build J is 17.3 mW for a partition on its own bench and 85.9 mW for the whole
-block (typical corner), and 17.1 mW and 86.8 mW in build U. IR drop and power rest on the typical corner with
+block (typical corner), and 17.1 mW and 86.7 mW in build X. IR drop and power rest on the typical corner with
 supplies held ideal at the pins, and SRAM timing on the kit's Liberty, so those figures are estimates. The mutant
 and coverage figures come from the sign-off runs of each build. `runs/` holds the run records, the routed layout
-pictures of build J (`runs/swa_*_route.png`), of build K (`runs/build_k_*_route.png`; its partition is main's) and
-of the tops of builds N and V (`runs/build_n_swa_top_route.png`, `runs/build_v_swa_top_route.png`, written by
-`flow/steps/layout_picture.py` from each GDS), the clock tree figures of build J (`runs/clock_tree_release.rst`)
-and `runs/signoff.csv` (the figures that builds J and N were compared with, written by build I's runs with
+pictures of build J (`runs/swa_*_route.png`), of build K (`runs/build_k_*_route.png`; its partition is release
+1.2's byte for byte) and of the tops of builds N and V (`runs/build_n_swa_top_route.png`,
+`runs/build_v_swa_top_route.png`; build V's top GDS is release 1.2's byte for byte), written by
+`flow/steps/layout_picture.py` from each GDS, the clock tree figures of build J (`runs/clock_tree_release.rst`)
+and `runs/signoff.csv` (the figures that builds J and X were compared with, written by build I's runs with
 `--record`, and the top's `excepted_endpoints` from build U); document *Release notes* gives the history of builds.
 
 ## Building
@@ -109,19 +94,13 @@ Generated files go to `build/`. Nothing in it is committed.
 
 ## Open
 
-- Main is not released, and its top is not signed off. A clean `make signoff --release` of main must give
-  SIGNOFF PASS at both levels and rebuild the views in `handoff/`. Build U's top failed `rebuilt` and `record`
-  (section Status), and builds V and W, which repeat each other, ran only the ECO stage from build U's routed
-  top.
-- The top's ECO now repeats from one routed top (builds V and W), but only its later rounds were run in that
-  form, from a first-round database, by a script that starts each session as the stage does; the stage has not
-  run whole under make since. Its last two rounds change no cell while setup stays at -0.026 ns on the ECO's
-  own extraction, which costs about 9 minutes. The AHB-Lite address-phase registers stay the top's tightest
-  paths (`ahb_hsize[0]` to `u_ahb/read_select[10]`, -0.014 ns on the ECO's extraction in build V, +0.093 ns at
-  sign-off in build U).
+- The top's last two ECO rounds change no cell while setup stays at -0.026 ns on the ECO's own extraction, which
+  costs about 8 minutes (build X). The ECO's extraction reads the AHB-Lite address-phase paths about 0.1 ns worse
+  than sign-off, and they stay the top's tightest (`ahb_hsize[0]` to `u_ahb/read_select[10]`, -0.014 ns on the
+  ECO's extraction; `read_select[11]`, +0.091 ns at sign-off, build X).
 - The useful-skew step reads its delay chains 0.12 to 0.16 ns shorter than sign-off does, for a cause not found;
-  its bounds keep 0.15 ns for it (run record *Builds L to N: useful skew at the AHB-Lite front end*). Build U's
-  clock skew over both levels is 0.648 ns against 0.7.
+  its bounds keep 0.15 ns for it (run record *Builds L to N: useful skew at the AHB-Lite front end*). Build X's
+  clock skew over both levels is 0.656 ns against 0.7.
 - Surviving mutants, within the bars (document *Verification*, section Mutants and coverage): in the partition a
   block macro's write enable, the `!entry_valid[0]` term of `new_prompt` held at one (reached only by a grant one
   cycle earlier than the router gives) and `release_held`; at the top `outstanding < PROMPT_LEAD` held at one and
@@ -131,7 +110,7 @@ Generated files go to `build/`. Nothing in it is committed.
   `LOST` and without a number. It also has the other five faults above. Release 1.1 fixes them.
 - The capture-reset ECO that was prepared for release 1.0.1 is no longer built: `eco/`, `scripts/eco_cones.py` and
   the configurations `swa_stream_eco` and `swa_top_eco` run at commit 34ac945 (document *Capture-reset ECO*).
-- The uncontended fetch latency misses its bound of 10 cycles in one case, in release 1.1 and on main alike. When
+- The uncontended fetch latency misses its bound of 10 cycles in one case, in releases 1.1 and 1.2 alike. When
   the release of a held slot restarts a write path that had stopped while the FIFO filled, capture writes go first
   while the FIFO holds 12 words or more, and a request for the stream's other slot made from 3 cycles before to
   about 7 cycles after the release takes more than 10 cycles from about 10 words at the release and 16 cycles from
@@ -153,18 +132,30 @@ Generated files go to `build/`. Nothing in it is committed.
 - The kit's extra DRC rules (latch-up among them) and its density rules are not run at the top. The extra rules
   ran flat for more than 4 hours 39 minutes on build F without a verdict, and a release over 10,000 cells leaves
   them out. There is no metal fill.
-- The stricter antenna deck passes at both levels of build J with no gate above 220, and lists eight gates from
-  200 to 220 (the highest 203.8 on Metal3, the input of hold cell `hold7654` on `write_data[71]` in the partition;
-  at the top 202.6, 200.6 and 200.4). A ratio up to 220 may stand, so no route was changed.
-  On build N it passes again: none from 200 up in the partition, and at the top 12 markers from 200 to 220 on four
-  nets, the highest 211.0 on Metal4 at the SQ macro's `A_MEN`, then 200.6 at the input buffer of `ahb_hready`,
-  200.3 at `wire3557` on `ahb_hwdata[17]` and 200.1 on Metal5 at a u_index nor2b_1. A top built from commit
-  c9fec5c read 227 at the input buffer of `ahb_hready`, over 220, so main's top places diodes at its SRAM inputs
-  and behind its input ports. With them, build T's top had 8 markers from 200.3 to 200.5 on two u_router nets
-  and build U's top 2 markers at 200.7 on one u_index net, none above 220. CI builds no routed layout, so only
-  `make antenna-strict` (part of `make signoff`) can show such a net.
+- The stricter antenna deck passes at both levels of release 1.2 (build X) with no gate above 220. The partition
+  has no gate from 200 up; the top has two markers at 200.7 on Metal4, at one u_index nor2b_1 (`u_index/_3153_`).
+  A ratio up to 220 may stand, so no route was changed. CI builds no routed layout, so only `make antenna-strict`
+  (part of `make signoff`) can show such a net.
 - CI's early run of swa_stream reads a database from before scan stitching, so one scan exception matches no path
   there; it stands in `signoff/pending` and passes in the full run.
+
+## Release 1.2
+
+Release 1.2 is commit f919b0e. Document *Release notes*, section Release 1.2, lists its changes.
+
+- Signed off: `make signoff NUM_THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_JOBS_STREAM=3 SIGNOFF_ARGS=--release` from a
+  clean checkout of commit f919b0e with `build/` empty (build X) ended with status 0: both levels give
+  SIGNOFF PASS under `--release`, compared with `runs/signoff.csv` in the same run, and every own script passes.
+- Wall time of build X: the partition 15 min, its sign-off 12 min beside the top's build, the top with its
+  views 71 min (placement 4, clock tree 2, route 16, ECO 41), the top's sign-off 69 min (52 of them the release
+  faults) with the own scripts (70 min, the stricter antenna deck included) beside it, 156 min in all (run
+  record *Build X: release 1.2*).
+- Delivered, under `handoff/` at commit f919b0e: the LEF, Liberty (slow, typical, fast) and SDC of `swa_top`
+  and of `swa_stream`, each with a generator header, and for each level and the sky130 reference a manifest
+  with the size and SHA-256 of every hand-off file. The netlists (logical and for LVS), GDS, DEF and SPEF are
+  built, not committed: `make signoff` writes them to `build/handoff/`. Build X's GDS, DEF, SPEF and netlists
+  have the checksums of those manifests, `rebuilt` proved the views and manifests equal (8 of 8 at the top, 7
+  of 7 in the partition), and `make handoff-check` passes on them.
 
 ## Release 1.1
 
