@@ -98,6 +98,10 @@ Generated files go to `build/`. Nothing in it is committed.
   costs about 8 minutes (build X). The ECO's extraction reads the AHB-Lite address-phase paths about 0.1 ns worse
   than sign-off, and they stay the top's tightest (`ahb_hsize[0]` to `u_ahb/read_select[10]`, -0.014 ns on the
   ECO's extraction; `read_select[11]`, +0.091 ns at sign-off, build X).
+- The partition's ECO stage ends with a summary line of `worst hold -0.769 ns` (build X), timed in the ECO's
+  session on wires that the reroute left without a route to some resized cells' pins (EST-0026 warnings); its
+  reports on the extracted parasitics read +0.012 ns at fast, and sign-off +0.042 ns. The summary line's method
+  was not changed.
 - The useful-skew step reads its delay chains 0.12 to 0.16 ns shorter than sign-off does, for a cause not found;
   its bounds keep 0.15 ns for it (run record *Builds L to N: useful skew at the AHB-Lite front end*). Build X's
   clock skew over both levels is 0.656 ns against 0.7.
