@@ -99,7 +99,7 @@ Generated files go to `build/`. Nothing in it is committed.
   than sign-off, and they stay the top's tightest (`ahb_hsize[0]` to `u_ahb/read_select[10]`, -0.014 ns on the
   ECO's extraction; `read_select[11]`, +0.091 ns at sign-off, build X).
 - The partition's ECO stage ends with a summary line of `worst hold -0.769 ns` (build X), timed in the ECO's
-  session on wires that the reroute left without a route to some resized cells' pins (EST-0026 warnings); its
+  session while some nets lack a route to some of their pins (EST-0026 warnings, not traced further); its
   reports on the extracted parasitics read +0.012 ns at fast, and sign-off +0.042 ns. The summary line's method
   was not changed.
 - The useful-skew step reads its delay chains 0.12 to 0.16 ns shorter than sign-off does, for a cause not found;
